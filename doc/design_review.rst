@@ -1,0 +1,206 @@
+Design review
+=============
+
+The plan was reviewed before any design work, with the requirements as the only
+other input. Concrete cases were worked through it step by step, its budgets
+were recomputed, and only faults that could be shown with a failing case were
+kept. Rows R1 to R9 are those faults. A second review of the corrected plan
+found the faults in rows S1 to S6. The plan has been corrected for every row.
+
+The last column is the plan of tests. It names the testbench run
+(``test=NAME``) or project script that is to show each fix, and the case names
+within ``test=review`` follow the row IDs in lower case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Planned test or run
+   * - R1
+     - A coincidence packet waits 5.2 us behind 404 words of a coincidence
+       FIFO at 79 %, below every threshold. At the next node it matches an
+       unrelated event one 4.096 us period later in the same 4 ns bin, a false
+       pair.
+     - serious
+     - Events and packets carry an age in 64 ns units from the event's arrival
+       at its sensor port, advanced by residence and a link allowance.
+       Coincidence packets older than the match limit are dropped and counted,
+       also at the head of a held lane, and local events retire at the
+       retention age. Both limits are at most 3.5 us.
+     - ``test=review`` r1: a packet delayed past 4.096 us against an event in
+       the aliased bin gives no match and one expiry count.
+   * - R2
+     - Two packets match one local event in close succession. The second tag
+       write cannot see the first, so the event becomes both sender and holder
+       and ends in two pairs.
+     - serious
+     - A match-state array of one flop per history slot is read in the compare
+       cycle and written at the tag stage, with a bypass for back-to-back hits.
+       The first match owns the event. A later one is counted as multiple and
+       starts nothing.
+     - ``test=review`` r2: two matching packets for one event, back to back
+       and some cycles apart.
+   * - R3
+     - The sender's CDP is delayed past the holder's time-out, so the holder
+       sends its own CDP. The two CDPs cross, each reaches a node that holds
+       the named event, and the pair is formed twice.
+     - serious
+     - A node that has sent a CDP for an event joins an incoming CDP for it
+       only if its own event is the earlier one (lower node number on a tie),
+       and otherwise drops it without a count. The holder time-out is shorter
+       than the retention age less the largest ring latency that the match
+       limit allows.
+     - ``test=review`` r3: a pair seen by both sides, by the sender only, by
+       the holder only and with crossing CDPs, each giving exactly one true
+       pair.
+   * - R4
+     - With one occupancy figure per node, node A's coincidence FIFO and node
+       B's pair FIFO both stay above 80 %. A's ``txd`` waits for B and B's
+       ``txu`` waits for A, so neither drains, acquisition never resumes and a
+       drain never ends.
+     - serious
+     - The two channels are flow-controlled as separate networks. Status on
+       each lane carries the fill of the FIFO that the neighbour's lane feeds,
+       and a lane holds only on that figure. The largest fill, pending-pair
+       buffer included, drives only the acquisition stop. A held coincidence
+       lane still drops expired packets, and the drain does not wait for the
+       TX FIFOs.
+     - ``test=flow``: both lanes congested and held from the neighbour side.
+       Both drain, acquisition resumes and a drain is acknowledged.
+   * - R5
+     - The pair FIFO passes 80 % (205 of 256 words) just after a status
+       packet. The next periodic status can be 256 words away, while the
+       neighbour fills the 51 free words in 0.65 us, and the receive FIFO then
+       overruns without a count.
+     - serious
+     - A status packet also goes at the next packet boundary whenever a fill
+       crosses 80 % or 10 %. The round trip to the neighbour's hold fits in 51
+       words for the link latency bounded in the integration notes (Link
+       latency and flow control). Words dropped at a full buffer are counted.
+     - ``test=flow``: pair packets at line rate into a node whose pair lane is
+       held. No overflow within the stated link latency, counted drops beyond
+       it.
+   * - R6
+     - The throughput run sends one coincidence packet with hops left per core
+       cycle at nominal ``clk_tx``. Forwarding needs two TX FIFO words per
+       packet and the lane drains 0.32 packets per core cycle, so the lookup
+       waits and ``packet_interval_cycles`` settles near 3.
+     - serious
+     - The lookup pipeline never waits for forwarding. A forwarded packet that
+       finds no room in the TX FIFO is dropped and counted. The throughput run
+       raises ``clk_tx`` together with the receive clocks.
+     - ``test=throughput``, which prints ``event_interval_cycles`` and
+       ``packet_interval_cycles`` and reads the drop counters.
+   * - R7
+     - ``rst_sns_n`` falls while the core reads beat 6 of a published event,
+       and the crossing pointers are cleared, so that event and those behind
+       it reach no outcome. A ``clk_tx`` relock clears the TX FIFOs, and a
+       half-sent pair packet resumes at word 4, which is framed as a header.
+     - serious
+     - Crossing pointers and their synchronized copies, configuration and
+       counters are reset by ``por_n`` alone. The sensor side publishes whole
+       events, each TX lane commits its read pointer per packet and resends a
+       cut packet whole, and a receiver writes only whole packets with a good
+       CRC. Everything discarded is counted by kind.
+     - ``test=resets``: each domain reset alone mid-event, mid-packet and
+       mid-read, with every event reconciled and an access in the first cycle
+       after each reset.
+   * - R8
+     - ``rst_core_n`` alone in mid-traffic leaves an even bin valid for slot
+       120 while the history restarts at slot 0, so a packet in that bin
+       4.096 us later tags an unrelated slot. A drained stop also clears the
+       configuration, and reprogramming it takes longer than the 64 cycles
+       allowed for a restart.
+     - serious
+     - Configuration and counters are reset by ``por_n`` only. An index-dirty
+       flag, set by ``por_n`` and by insertion and cleared by a completed drain
+       or sweep, makes an undrained restart sweep both banks (256 cycles). SRAM
+       enables are held low while ``scan_en`` is high.
+     - ``test=resets``: no false match after an undrained core reset.
+       ``test=clockstops``: a drained stop is back in service within 64 cycles
+       without reprogramming.
+   * - R9
+     - Counting cells and macros over the whole core, as sign-off does, the
+       first outline of 2.07 by 1.66 mm gave 51.7 % against 53 %. The cell
+       estimate left out the clock tree, hold buffers and tie cells.
+     - minor
+     - Utilization is cells plus macros over the core less the keep-out,
+       measured by a project script. The estimate adds tree, hold and tie
+       cells (about 38,000 placed at 16 counts per cycle), and
+       ``COUNTS_PER_CYCLE`` is set from the first synthesis.
+     - Utilization script, and the cell count of the first synthesis recorded
+       in ``runs/``.
+   * - S1
+     - ``rst_sns_n`` is asserted and released while the front end is at beat 5
+       of an event. The port takes beat 6 as beat 0, so that event and every
+       later one are split out of step.
+     - serious
+     - Input ``sns_first`` marks beat 0. After a sensor reset, beats are
+       discarded until ``sns_first``, and the interrupted event is counted.
+       ``sns_first`` at any other beat is a counted framing error, the partial
+       event is dropped and a new one starts at that beat.
+     - ``test=resets`` (sensor reset mid-event), ``test=review`` s1
+       (``sns_first`` at a wrong beat).
+   * - S2
+     - ``rst_sns_n`` falls just before a ``clk_sns`` edge while beat 11 is
+       written and the event count is about to advance. The asynchronous clear
+       moves the SRAM address and the count's next state inside their setup
+       windows, so a published event is overwritten or the surviving count
+       takes a wrong value.
+     - serious
+     - State that survives a domain reset is reset by ``por_n`` only. A domain
+       reset clears only the port handshake outputs asynchronously, and all
+       other state of the domain resets synchronously through a two-flop
+       synchronizer. ``rst_<domain>_n`` is held low for at least 4 cycles of
+       the running clock after the clock returns.
+     - ``test=clockstops`` and ``test=resets`` on RTL and the final netlist,
+       ``test=review`` s2, and the crossing and recovery and removal checks of
+       sign-off.
+   * - S3
+     - A receiver commits a 6-word packet at once, so its published Gray
+       pointer jumps by 6 and changes several bits. A core synchronizer
+       sampling during the change can take a pointer that was never written
+       and read words not yet stored. The input buffer's address jumps by 12
+       per event alike.
+     - serious
+     - A published Gray pointer steps one count per source cycle toward the
+       committed position, and the consumer starts a packet only when all its
+       words are published. The input buffer crosses an event count (mod 64)
+       separately from its address (slot mod 21, address slot*12 + beat).
+     - ``test=workload`` and ``test=clockstops`` with packets of every length
+       back to back, ``test=review`` s3, and the crossing check of sign-off.
+   * - S4
+     - A CDP for a module that has just been removed is forwarded by every
+       node, because none is its destination and nothing ages it. It circles
+       the ring for ever and takes lane time from every pair packet.
+     - serious
+     - CDP age advances at every node by residence and the link allowance,
+       saturating. A CDP older than the retention age is dropped and counted.
+     - ``test=review`` s4: a CDP for an absent node is dropped and counted
+       once past the retention age.
+   * - S5
+     - ``pm_stop_req`` arrives while a coincidence packet taken from the
+       ``rxu`` FIFO is being forwarded. ``pm_stop_ack`` rises, and the core
+       clock is gated and ``rst_core_n`` asserted before the packet reaches
+       the TX FIFO, so it is neither sent nor counted.
+     - serious
+     - The drain stops reading both receive FIFOs, finishes and publishes
+       every packet already taken, and keeps forwarding stopped until the core
+       restarts. ``pm_stop_ack`` rises only after those packets are published.
+     - ``test=clockstops`` (core stops under traffic, every packet
+       reconciled), ``test=review`` s5.
+   * - S6
+     - An event waits at the sensor port while ``sns_ready`` is low, or a
+       coincidence packet waits in the ``rxu`` FIFO through a core stop of
+       several microseconds. Neither wait enters the age, so the packet can
+       match an event in the aliased bin after the restart, as in R1.
+     - serious
+     - The port wait is measured in 64 ns units (saturating at 63) and added
+       to the event age. Coincidence packets in the ``rxu`` FIFO when the
+       core leaves reset are dropped and counted.
+     - ``test=clockstops`` (core stop with packets queued), ``test=review``
+       s6.

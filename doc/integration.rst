@@ -1,0 +1,386 @@
+Integration notes
+=================
+
+Manadora-CEP (module ``manadora_cep``) is delivered as one flat hard block in
+IHP SG13G2. It runs on five asynchronous clocks, contains eight SRAM macros and
+has one supply pair, ``VDD`` and ``VSS``. The outline is a rectangle of 1.25 to
+1 (about 2.08 by 1.66 mm of core), and a 250 by 250 um keep-out at its
+north-east corner is left for the chip's temperature and process monitor. The
+final outline and pin positions are those of the LEF view.
+
+Every functional input goes straight into a flop and every functional output
+comes straight from one, so the port timing is that of the port registers and
+the wiring to them. The behaviour at the ports and registers is given in the
+interface specification.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Pins
+     - Faces
+   * - South
+     - ``sns_data[63:0]``, ``sns_valid``, ``sns_first``, ``sns_ready``
+     - front end
+   * - West
+     - ``rxu_data[31:0]``, ``rxu_k[3:0]``, ``txu_data[31:0]``, ``txu_k[3:0]``
+     - upstream SerDes
+   * - East
+     - ``rxd_data[31:0]``, ``rxd_k[3:0]``, ``txd_data[31:0]``, ``txd_k[3:0]``
+     - downstream SerDes
+   * - North
+     - ``clk_core``, ``clk_sns``, ``clk_rxu``, ``clk_rxd``, ``clk_tx``,
+       ``por_n``, ``rst_core_n``, ``rst_sns_n``, ``rst_rxu_n``,
+       ``rst_rxd_n``, ``rst_tx_n``, ``cfg_*``, ``pm_stop_req``,
+       ``pm_stop_ack``, ``scan_*``
+     - clock generator, register master, power manager, tester
+
+The LEF has no obstruction in the keep-out on any layer. The monitor is placed
+there by the chip and is wired to from the north or east. TopMetal2 is not used
+by the block and is free for the chip over the whole outline.
+
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 38
+
+   * - Clock
+     - Source
+     - Period
+     - Port registers
+   * - ``clk_core``
+     - chip clock generator, gated at the root
+     - 8.333 ns
+     - ``cfg_*``, ``pm_*`` (both asynchronous, synchronized inside)
+   * - ``clk_sns``
+     - front-end readout
+     - 10.0 ns
+     - ``sns_*``
+   * - ``clk_rxu``
+     - recovered by the upstream SerDes
+     - 12.8 ns
+     - ``rxu_*``
+   * - ``clk_rxd``
+     - recovered by the downstream SerDes
+     - 12.8 ns
+     - ``rxd_*``
+   * - ``clk_tx``
+     - SerDes transmit PLL
+     - 12.8 ns
+     - ``txu_*``, ``txd_*``
+
+Every port budget counts from the mean arrival of the clock at the block's port
+registers, not from the clock pin. Inside the block each clock reaches its
+registers at most 2.7 ns after its pin, and the Liberty view of each corner
+gives the measured insertion delay of every clock. The chip must balance the
+SerDes and front-end clocks to that delay. The registers outside the block that
+launch or capture port data (the front end's data and ready registers and the
+SerDes word registers) must see their clock edge at the same time as the
+block's port registers, so the chip's tree must reach the block's clock pin
+earlier than those registers, by the block's insertion delay. For the receive
+clocks this means that the SerDes output timing is referred to the recovered
+clock as it arrives at the block's port registers, not at the SerDes clock
+output. Skew among the port registers of one clock is at most 0.6 ns on
+``clk_core`` and 0.5 ns on the other clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``sns_data``, ``sns_valid``, ``sns_first``
+     - ``clk_sns``
+     - arrive at most 4.5 ns after the clock edge
+   * - ``sns_ready``
+     - ``clk_sns``
+     - 4.0 ns from the pin to the front end's capture edge
+   * - ``rxu_*``, ``rxd_*``
+     - ``clk_rxu``, ``clk_rxd``
+     - arrive at most 5.1 ns after the clock edge
+   * - ``txu_*``, ``txd_*``
+     - ``clk_tx``
+     - 5.8 ns from the pin to the SerDes capture edge
+   * - ``cfg_*``, ``pm_*``
+     - none
+     - four-phase handshakes, below
+
+The minimum external delay is 0 ns on every port. Input data must stay stable
+until the clock has reached the port registers, and output data may change as
+soon as it has.
+
+The SerDes delivers 8b/10b-decoded words of 32 bits with one K flag per byte,
+one word per cycle of its recovered clock. Byte lanes may arrive rotated, since
+each receiver aligns on the first packet-start K character after its reset. No
+elastic buffer or clock correction is needed in the SerDes, because each
+receiver runs on its own recovered clock and the block crosses into the core
+itself. Idle words in both directions are commas (``0xBCBCBCBC`` with all four
+K flags set).
+
+Link latency and flow control
+-----------------------------
+
+Each transmit lane holds its data packets while the neighbour reports the FIFO
+that the lane feeds at 80 % or more. Every word that reaches that FIFO after it
+crosses 80 % must fit in the remaining 20 %. The pair TX FIFO is the smaller
+(256 words), so its headroom of 51 words sets the bound. At one word per
+12.8 ns this is 652.8 ns.
+
+The words to be absorbed are those that the downstream neighbour sends on its
+``txu`` from the moment the crossing is detected until its hold takes effect
+and its packet in progress ends, together with the words already on their way
+at the crossing. The fixed terms are listed below, with each synchronizer taken
+at 3 cycles of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 22 18
+
+   * - Step
+     - Allowance
+     - ns
+   * - Crossing registered and carried into ``clk_tx``
+     - 4 ``clk_tx`` cycles
+     - 51.2
+   * - Packet in progress on this node's ``txd`` (coincidence or status)
+     - 2 words
+     - 25.6
+   * - Status packet
+     - 2 words
+     - 25.6
+   * - Link and SerDes, downstream
+     - L
+     -
+   * - Neighbour's receiver: port register, alignment, delimiting, CRC check
+     - 3 ``clk_rxu`` cycles
+     - 38.4
+   * - Neighbour's hold flag into ``clk_core``, its register, and into
+       ``clk_tx``
+     - 4 ``clk_core`` and 3 ``clk_tx`` cycles
+     - 71.7
+   * - Packet in progress on the neighbour's ``txu`` (longest, true pair)
+     - 6 words
+     - 76.8
+   * - Link and SerDes, upstream
+     - L
+     -
+   * - Rest of a 6-word packet before its CRC is checked
+     - 5 words
+     - 64.0
+   * - This node's receiver: port register, alignment, delimiting, CRC check
+     - 3 ``clk_rxd`` cycles
+     - 38.4
+   * - Published pointer stepping over a 6-word packet
+     - 6 ``clk_rxd`` cycles
+     - 76.8
+   * - Pointer into ``clk_core`` (3 cycles) and forwarding to the TX FIFO
+       (5 cycles)
+     - 8 ``clk_core`` cycles
+     - 66.7
+   * - Total without the link
+     - 41.8 words
+     - 535.2
+
+This leaves 117.6 ns for the two link crossings. The link and SerDes latency
+(L), from the block's transmit pins to the neighbour's receive pins, with
+serialization, the channel, clock recovery, deserialization and word alignment
+included, must therefore be at most 58.8 ns in each direction, which is 4.6
+words. A SerDes whose latency is a whole number of words may take 4 words
+(51.2 ns) each way. For the coincidence TX FIFO (102 words of headroom) the
+status travels on ``txu`` behind packets of up to 6 words, while the packets to
+be absorbed are of 2 words. The same count leaves it about 437 ns per
+direction, so the pair FIFO sets the bound.
+
+The count covers the words that the neighbour sends. A CDP addressed to this
+node leaves as a 6-word true pair, and this node's own CDPs enter the same
+FIFO, so under a sustained hold they can still fill it. A longer link, or a
+packet that waits in the receive FIFO beyond the 8 core cycles above, has the
+same effect. In every such case a packet that finds the FIFO full is dropped
+and counted, and nothing is lost uncounted.
+
+Sensor front end
+----------------
+
+An event is 12 beats of ``sns_data``, and a beat is taken on each ``clk_sns``
+edge at which ``sns_valid`` and ``sns_ready`` are both high. ``sns_first`` must
+be high with beat 0 of every event and low with every other beat. After a
+sensor reset the block discards beats until it sees ``sns_first``, and a
+``sns_first`` at any other beat is counted as a framing error, so the front end
+must drive it on every event, not only after a reset. ``sns_ready`` falls only
+between events.
+
+The age of an event is counted from its arrival at the sensor port, and the
+time that beat 0 waits there while ``sns_ready`` is low is measured and added.
+Time spent in a queue inside the front end is not seen. The front end must
+therefore offer every event at the port within a fixed latency of its
+detection, the same in every module, plus at most the transfer of one earlier
+event (12 beats, 120 ns). An event that would wait longer must be dropped by
+the front end rather than queued. Any unmeasured wait must stay well inside
+the 0.596 us between the 3.5 us limit on compared ages and the 4.096 us period
+of the event time.
+
+Register port
+-------------
+
+The register master keeps ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` stable
+from before ``cfg_req`` rises until it sees ``cfg_ack`` high. ``cfg_rdata`` is
+loaded one core cycle before ``cfg_ack`` rises, and the paths from the input
+pins and to ``cfg_rdata`` are bounded to one core period inside the block. The
+master must synchronize ``cfg_ack`` into its own clock before it samples
+``cfg_rdata``. Accesses are served only while the core runs. While the core is
+in reset ``cfg_ack`` stays low and a request waits.
+
+Power grid
+----------
+
+The block's grid has Metal1 rails, Metal5 stripes and TopMetal1 stripes. The
+Metal5 stripes also feed the SRAMs over their Metal4 supply pins, and each
+macro's ``VDD!`` and ``VDDARRAY!`` join ``VDD``. The supply pins of the block
+are its TopMetal1 ``VDD`` and ``VSS`` stripes, which run north to south. The
+keep-out holds none of the block's grid.
+
+The chip must run TopMetal2 straps east to west over the block, in ``VDD`` and
+``VSS`` pairs at a pitch of at most 150 um, with the outermost pairs within
+75 um of the north and south core edges. Each strap connects to every TopMetal1
+stripe of its net that it crosses. Sign-off feeds the block's grid at those
+crossings, and the static drop of at most 3 % per rail is measured from them at
+the typical corner with the activity of the sustained workload. The drop from
+the chip's pads to the straps adds to it and belongs to the chip's own budget.
+
+Resets
+------
+
+``por_n`` resets the whole block, including the state that must outlive a clock
+stop (crossing pointers, configuration, counters and time bases). Each
+``rst_<domain>_n`` resets its own domain and nothing else. All six resets are
+asynchronous and active low, and the block synchronizes their release to each
+clock, so the chip may release them at any phase. The chip must keep to these
+rules:
+
+- ``por_n`` is held low until ``VDD`` is within its range. Its release needs
+  no running clock.
+- Each ``rst_<domain>_n`` is low whenever its clock is absent. It is asserted
+  no later than the clock stops, so that the domain's port outputs go inactive
+  at once.
+- After the clock returns, ``rst_<domain>_n`` stays low for at least 4 cycles
+  of that running clock before it is released. The logic of a domain resets
+  synchronously and needs these edges.
+- A clock stops and starts with full pulses only. A recovered clock that can
+  run fast or carry short pulses while its lane loses lock must be gated
+  glitch-free on the loss-of-lock indication, at the same time as its reset is
+  asserted.
+
+A domain in reset accepts nothing at its port: ``sns_ready``, ``cfg_ack`` and
+``pm_stop_ack`` stay low and the transmit outputs send idles. A SerDes cannot
+be held off, so words that reach a receiver in reset are dropped and counted.
+Packets already in the TX FIFOs survive a ``clk_tx`` reset, and a packet cut by
+a relock is sent again whole.
+
+Core stop
+---------
+
+``clk_core`` is stopped only through ``pm_stop_req`` and ``pm_stop_ack``, which
+are levels:
+
+#. The power manager raises ``pm_stop_req`` and holds it high.
+#. The block stops acquisition at the next event boundary, empties the input
+   buffer and estimator, closes every history and pending-pair entry as a
+   counted outcome, stops reading the receive FIFOs and publishes every packet
+   already taken. It then raises ``pm_stop_ack``.
+#. Software may read the counters while ``pm_stop_ack`` is high and the clock
+   still runs.
+#. The power manager may then gate ``clk_core`` at the root and assert
+   ``rst_core_n``, but never while ``cfg_req`` or ``cfg_ack`` is high.
+#. To restart, the clock is ungated and ``rst_core_n`` released as the reset
+   rules require. When ``pm_stop_req`` falls, ``pm_stop_ack`` falls and the
+   block resumes. If the request is still high when the core leaves reset,
+   the block drains again at once (it is already empty) and raises the
+   acknowledge.
+
+During the stop ``clk_tx`` goes on sending what is in the TX FIFOs, and the
+receivers go on filling their FIFOs. Coincidence packets that are in the
+``rxu`` FIFO when the core leaves reset are dropped and counted, because their
+waiting time is not known. A core reset without a drain is also safe, but the
+core then sweeps its bin index for 256 cycles before it matches anything.
+
+Scan
+----
+
+The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, and no
+chain crosses a clock domain. Chains 0 to 3 run on ``clk_core``, and chains 4
+to 7 on ``clk_sns``, ``clk_rxu``, ``clk_rxd`` and ``clk_tx`` in that order.
+The tester drives all five clock pins at 25 MHz in shift and may pulse them
+together. ``scan_en`` selects shift and also enables every clock gate.
+``scan_mode`` is held high throughout test and bypasses the reset
+synchronizers, so ``por_n`` and the domain resets reach their flops directly
+and must be held high during shift. In functional operation ``scan_en`` and
+``scan_mode`` are tied low. The shift SDC gives the port timing of
+``scan_in`` and ``scan_out``.
+
+SRAM macros
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Macro
+     - Count
+     - Use
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 3
+     - input buffer (two), pair TX FIFO
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 1
+     - coincidence TX FIFO
+   * - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - 2
+     - bin index, even and odd banks
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - event history, pending-pair buffer
+
+The BIST ports of every macro are tied off inside the block and every ``DLY``
+pin is tied to 1, as the macro data sheet requires. No memory test access
+reaches the block's pins, and the macros are not covered by scan, because
+their enables are held low while ``scan_en`` is high. The kit models the
+macros at -55 C for the fast corner, so hold at ``fast_1p32V_m40C`` is checked
+with that model beside the -40 C cells.
+
+Delivered views
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - View
+     - Contents
+     - Sets
+   * - GDS
+     - full layout, with the SRAM macros merged
+     - one
+   * - LEF
+     - outline, pins, obstructions from Metal1 to TopMetal1, open keep-out
+     - one
+   * - Liberty
+     - port timing, clock insertion delays, pin loads
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+   * - Netlist
+     - routed Verilog with the scan chains stitched
+     - one
+   * - SPEF
+     - parasitics of the routed block
+     - max, nominal and min RC, one for each corner
+   * - SDC
+     - clocks, port budgets and exceptions
+     - ``func``, ``shift``
+
+The Makefile builds every view from the final routed database.

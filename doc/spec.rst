@@ -1,0 +1,830 @@
+Manadora-CEP specification
+==========================
+
+Manadora-CEP is the event processor and ring coincidence engine of one detector-module
+ASIC, built flat in IHP SG13G2 at 120 MHz with about 32,000 placed cells and eight SRAM
+macros. What is seen at its ports and registers is given in the Manadora-CEP
+interface document. This specification gives its units, clocking, memories, size,
+floorplan and the derivations behind them.
+
+The design follows the data. Events enter on the south edge in ``clk_sns``, wait in the
+input buffer, and are read by the core at one beat per cycle. The estimator turns each
+event into a record of time, energy and centroid, which the history stores and the bin
+index files by its 4 ns bin. Coincidence packets arrive from the west in ``clk_rxu``,
+are looked up against the bin index at one packet per core cycle, and leave on the east
+in ``clk_tx``. Pair packets run the other way, from ``clk_rxd`` on the east to
+``txu`` on the west. Between the two, the pair unit holds the roles of matched events
+and builds CDPs and true pairs.
+
+Clocks and resets
+-----------------
+
+.. csv-table::
+   :header: "Clock", "Period", "Setup uncertainty", "Domain contents", "Placed near"
+   :widths: 12, 10, 12, 44, 22
+
+   "``clk_core``", "8.333 ns", "0.25 ns", "input-buffer read, estimator, match, history, pair unit, forwarding, flow control, drain, registers, core sides of all FIFOs", "centre"
+   "``clk_sns``", "10.0 ns", "0.3 ns", "``sns_if``, input-buffer write ports", "south, between the input buffers"
+   "``clk_rxu``", "12.8 ns", "0.4 ns", "``u_ring_rxu`` and its FIFO storage", "west"
+   "``clk_rxd``", "12.8 ns", "0.4 ns", "``u_ring_rxd`` and its FIFO storage", "east"
+   "``clk_tx``", "12.8 ns", "0.4 ns", "``ring_tx``, both TX FIFO read ports", "both lanes: ``txu`` west, ``txd`` east"
+
+All five clocks are asynchronous to each other. Hold uncertainty is 50 ps everywhere.
+In ``shift`` mode the tester drives every clock port at 25 MHz (40 ns) under the same
+clock names. Each tree has at most 2.7 ns insertion delay, with skew at most 0.6 ns on
+``clk_core`` and 0.5 ns on the others. The ``clk_tx`` tree spans the block, because its
+two lanes sit at opposite edges, so its skew budget is spent on the width of the block
+and ``ring_tx`` keeps no path between the lanes other than the fills and the time base.
+Every port budget is counted from the mean clock arrival at the port registers, so
+chip integration balances the front-end and SerDes clocks to the block's insertion
+delay as the integration notes state.
+
+Each domain has one ``rst_sync`` with three outputs (see Units). ``por_<d>_n`` and
+``rst_<d>_n`` are asynchronous resets, checked for recovery and removal, and each is
+built as a buffer tree from its ``rst_sync`` so that its release spread within the
+domain is at most 1.5 ns. ``por_core_n`` reaches about 3,000 flops (counters,
+registers, pointers) and is the largest. ``srst_<d>_n`` is an ordinary synchronous
+input and is timed as data, which is how the core's reset reaches its thousands of
+control flops without a release-spread problem. ``scan_mode`` bypasses all three.
+Every flop that a domain reset clears but that feeds a surviving flop or an SRAM pin
+uses ``srst_n``, so surviving state changes only at clean edges.
+
+.. csv-table::
+   :header: "Crossing", "From, to", "Method"
+   :widths: 26, 18, 56
+
+   "Input buffer", "sns, core", "SRAM; published event count, 6-bit Gray, one step per event; slot wait table read only for published slots"
+   "Input buffer release", "core, sns", "released event count, 6-bit Gray"
+   "Receive FIFOs", "rx, core", "64 x 32 flops; write pointer, 7-bit Gray, stepped one word per cycle; words read only below it"
+   "Receive FIFO release", "core, rx", "read pointer, 7-bit Gray"
+   "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
+   "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
+   "tx time base", "tx, core", "8-bit Gray, one step per tick"
+   "Status and stop mailboxes", "rxu, core; core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
+   "Hold flags, levels", "rx, tx; core, sns; sns, core; tx, core", "``sync_bit``"
+   "Remote counters", "sns, rx, tx to core", "8-bit Gray counts"
+   "Static configuration", "core, tx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
+   "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
+
+Memories
+--------
+
+Every SRAM output is captured in a flop next to its pins with no logic in between,
+because at the slow corner the 512-deep macros deliver read data 6.4 to 6.6 ns after
+the clock. The BIST pins are tied off and ``*_DLY`` is tied to 1. Pins of every macro
+lie on its south edge in R0.
+
+.. csv-table::
+   :header: "Instance", "Macro", "Size (um)", "Area (mm2)", "Ports", "Contents"
+   :widths: 15, 24, 15, 9, 17, 20
+
+   "``u_ibuf0``, ``u_ibuf1``", "RM_IHPSG13_2P_256x32", "702.83 x 136.97", "0.0963 each", "A sns write, B core read", "beat bits 31:0 and 63:32, 21 events"
+   "``u_history_ram``", "RM_IHPSG13_1P_512x64", "784.48 x 191.34", "0.1501", "core", "event records"
+   "``u_bin_even``, ``u_bin_odd``", "RM_IHPSG13_2P_512x16", "402.61 x 219.77", "0.0885 each", "A lookup, B insert and clear", "bin words"
+   "``u_pending_ram``", "RM_IHPSG13_1P_512x64", "784.48 x 191.34", "0.1501", "core", "pending words"
+   "``u_coin_fifo``", "RM_IHPSG13_2P_512x32", "685.49 x 219.77", "0.1507", "A core write, B tx read", "``txd`` lane"
+   "``u_pair_fifo``", "RM_IHPSG13_2P_256x32", "702.83 x 136.97", "0.0963", "A core write, B tx read", "``txu`` lane"
+   "Total", "", "", "0.9166", "", ""
+
+
+Units
+-----
+
+The block is one flat level, ``manadora_cep``. The top module instantiates the units
+below, the eight SRAM wrappers, the crossing modules and one ``rst_sync`` per clock
+domain, and contains no other logic. Units are named as in the table, and each is one
+module in one file of the same name.
+
+.. csv-table::
+   :header: "Instance", "Module", "Clock", "Job"
+   :widths: 18, 16, 10, 56
+
+   "``u_sns_if``", "``sns_if``", "sns", "sensor port, input-buffer write, publishes whole events"
+   "``u_ibuf_reader``", "``ibuf_reader``", "core", "reads one beat per cycle, stamps publication, computes the birth time"
+   "``u_est_time``", "``est_time``", "core", "skew correction and event time"
+   "``u_est_sums``", "``est_sums``", "core", "energy and centroid numerators, starts the dividers"
+   "``u_div_x``, ``u_div_y``", "``divider``", "core", "pipelined centroid quotients"
+   "``u_history``", "``history``", "core", "history RAM, insertion, match-state array, retirement and time-out walkers"
+   "``u_bin_index``", "``bin_index``", "core", "both bin banks, lookup read and bypass, insert and clear, sweep, index-dirty flag"
+   "``u_match_engine``", "``match_engine``", "core", "lookup pipeline E0 to E4"
+   "``u_pair_unit``", "``pair_unit``", "core", "record queue, pending-pair RAM, roles, CDPs and true pairs"
+   "``u_ring_fwd``", "``ring_fwd``", "core", "TX FIFO write arbitration, forwarding, rxd dispatch, stamps"
+   "``u_flow_ctrl``", "``flow_ctrl``", "core", "core time base, fills, local and ring stop, acquisition"
+   "``u_drain_ctrl``", "``drain_ctrl``", "core", "``pm_stop`` protocol, drain sequence, flushes"
+   "``u_cfg_regs``", "``cfg_regs``", "core", "register port, configuration, counters, state registers"
+   "``u_ring_rxu``, ``u_ring_rxd``", "``ring_rx``", "rxu, rxd", "alignment, delimiting, CRC check, receive FIFO write side, status"
+   "``u_ring_tx``", "``ring_tx``", "tx", "both lanes: FIFO read side, commit, ages, CRC, status, idles, tx time base"
+   "``u_rx_fifo_rxu``, ``u_rx_fifo_rxd``", "``rx_fifo_read``", "core", "core side of a receive FIFO, flush"
+   "``u_tx_fifo_coin``, ``u_tx_fifo_pair``", "``tx_fifo_write``", "core", "core side of a TX FIFO, commit per packet"
+   "``u_rst_core`` and four more", "``rst_sync``", "each", "the three resets of one domain"
+
+.. csv-table::
+   :header: "Instance", "Wrapper", "Port A", "Port B"
+   :widths: 18, 18, 32, 32
+
+   "``u_ibuf0``, ``u_ibuf1``", "``sram_tp_256x32``", "``sns_if`` write, bits 31:0 and 63:32", "``ibuf_reader`` read"
+   "``u_history_ram``", "``sram_sp_512x64``", "``history``", ""
+   "``u_bin_even``, ``u_bin_odd``", "``sram_tp_512x16``", "``bin_index`` lookup read", "``bin_index`` insert, clear, sweep"
+   "``u_pending_ram``", "``sram_sp_512x64``", "``pair_unit``", ""
+   "``u_coin_fifo``", "``sram_tp_512x32``", "``u_tx_fifo_coin`` write", "``ring_tx`` ``txd`` lane read"
+   "``u_pair_fifo``", "``sram_tp_256x32``", "``u_tx_fifo_pair`` write", "``ring_tx`` ``txu`` lane read"
+
+Conventions
+~~~~~~~~~~~
+
+Every unit has ``clk``, ``por_n`` and ``srst_n`` of its domain, and units with
+port-facing outputs also ``arst_n``. They come from that domain's ``rst_sync``:
+
+* ``por_n`` (``por_<d>_n``) is asynchronous reset for state that survives a domain
+  reset: crossing pointers and their synchronized copies, registers, counters, time
+  bases, the index-dirty flag;
+* ``arst_n`` (``rst_<d>_n``) is asynchronous reset for port-facing handshake outputs
+  only (``sns_ready``, ``cfg_ack``, ``pm_stop_ack``, the link outputs) and for the
+  few flags that feed only a synchronizer in another domain (``acq_active``,
+  ``sns_quiet``);
+* ``srst_n`` (``srst_<d>_n``) is synchronous reset for every other flop of the domain.
+
+Signals are active high unless named ``_n``. A width written N x W is a packed array
+``[N-1:0][W-1:0]`` whose element 0 is in the low bits, and ``cfg_skew`` is
+``[15:0][15:0]`` with channel *i* in element *i*. A "pulse" is high for one cycle per item.
+Gray buses change by one step per source cycle and are synchronized by the receiving
+unit with ``sync_bit``. All counts that go to ``cfg_regs`` from the core are pulses,
+except where a width is given. Input pins go straight into a flop, which captures
+every cycle, and output pins come straight from a flop. Configuration inputs named
+``cfg_*`` come from ``cfg_regs`` and are listed per unit without further comment.
+
+Wrappers and crossing modules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_sync`` (one per domain, clock of that domain):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``clk``", "in", "1", "domain clock"
+   "``scan_mode``", "in", "1", "bypass: each output follows its asynchronous input"
+   "``por_pin_n``", "in", "1", "``por_n`` pin"
+   "``rst_pin_n``", "in", "1", "the domain's reset pin"
+   "``por_sync_n``", "out", "1", "asserted with ``por_pin_n``, released at the second edge after it rises"
+   "``rst_async_n``", "out", "1", "asserted with ``por_pin_n & rst_pin_n``, released at the second edge"
+   "``rst_sync_n``", "out", "1", "two-flop synchronized copy of ``por_pin_n & rst_pin_n``, flops cleared by ``por_pin_n``; falls at the second edge after the pin falls and rises at the same edge as ``rst_async_n``"
+
+``sync_bit`` (parameter ``WIDTH``, default 1): ``clk``, ``rst_n`` (asynchronous clear
+to 0), ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``. Two flops per bit, each bit independent,
+so it is used only for levels and Gray codes. The first stage of a receiving unit's
+synchronizer is always a ``sync_bit`` flop.
+
+``gray_stepper`` (parameter ``WIDTH``): ``clk``, ``rst_n``, ``target[WIDTH-1:0]``
+(committed binary pointer), ``gray[WIDTH-1:0]`` (published Gray pointer, a flop),
+``value[WIDTH-1:0]`` (binary of the published pointer). The published pointer steps by
+one per cycle toward the target, so its Gray code changes by one bit per cycle.
+
+``clock_gate``: ``clk``, ``en``, ``test_en``, ``gclk``, built on sg13g2_slgcp_1, with
+``test_en`` always ``scan_en``. It is used in ``cfg_regs`` for the configuration bank
+(``en`` is the write strobe) and in each ``ring_rx`` once per FIFO word (``en`` is the
+write of that word), which avoids an enable multiplexer on every storage bit.
+
+SRAM wrappers (``sram_tp_256x32``, ``sram_sp_512x64``, ``sram_tp_512x16``,
+``sram_tp_512x32``) take ``scan_en`` and per port ``clk``, ``en``, ``we``, ``addr``,
+``wdata`` and ``rdata``. Read data is valid after the edge that follows the read edge
+and must be captured into a flop at that edge with no logic before it. No design
+reads and writes one address in the same cycle on the two ports of a macro.
+
+``rx_fifo_read`` (core side of one receive FIFO):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``fifo_words``", "in", "64 x 32", "storage flops of ``ring_rx``, stable wherever published"
+   "``wr_gray``", "in", "7", "published write pointer (words, modulo 128)"
+   "``rd_gray``", "out", "7", "read pointer, Gray, to ``ring_rx``"
+   "``word0``, ``word1``", "out", "32, 32", "the two words at the read pointer (combinational from the storage)"
+   "``avail``", "out", "7", "published words from the read pointer"
+   "``pop``", "in", "2", "words consumed this cycle, 0 to 2, never more than ``avail``"
+   "``flush``", "in", "1", "pulse: drop every whole packet published at this edge, one packet per cycle"
+   "``flushing``", "out", "1", "flush in progress; the consumer must not pop"
+   "``cnt_flush``", "out", "1", "pulse per flushed packet"
+
+``tx_fifo_write`` (parameter ``AW``, 9 for the coincidence FIFO and 8 for the pair
+FIFO):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``wr_valid``", "in", "1", "write ``wr_word`` at the working write pointer this edge"
+   "``wr_word``", "in", "32", "FIFO word (formats under Internal buses)"
+   "``wr_commit``", "in", "1", "with the last word of a packet: the committed pointer moves to the working pointer"
+   "``room``", "out", "AW+1", "free words counted from the working pointer, registered"
+   "``fill``", "out", "AW+1", "committed words not yet committed as sent by the lane"
+   "``a_en``, ``a_we``, ``a_addr``, ``a_wdata``", "out", "1, 1, AW, 32", "port A of the macro"
+   "``wr_gray``", "out", "AW+1", "published committed write pointer, from a ``gray_stepper``"
+   "``rd_gray``", "in", "AW+1", "committed read pointer from ``ring_tx``"
+
+A core reset returns the working pointer to the committed one, so a packet that was
+not committed is discarded. The committed pointer is reset by ``por_n`` only.
+
+Sensor domain
+~~~~~~~~~~~~~
+
+``sns_if`` (``clk_sns``):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``sns_data``, ``sns_valid``, ``sns_first``", "in", "64, 1, 1", "pins"
+   "``sns_ready``", "out", "1", "pin, flop, cleared by ``arst_n``"
+   "``ibuf_en``, ``ibuf_we``, ``ibuf_addr``, ``ibuf_wdata``", "out", "1, 1, 8, 64", "port A of both input-buffer macros; address = slot x 12 + beat"
+   "``pub_gray``", "out", "6", "published event count modulo 64, one step per event"
+   "``read_gray``", "in", "6", "events released by the core, modulo 64"
+   "``slot_wait``", "out", "21 x 6", "per slot, 64 ns ticks of the sensor time base from the first cycle in which beat 0 is offered (``sns_valid`` and ``sns_first`` high at the port flops) to the transfer of beat 11, saturating at 63; written before the slot is published and unchanged until it is released"
+   "``acq_active``", "in", "1", "core level, synchronized here"
+   "``sns_quiet``", "out", "1", "no event in progress and synchronized ``acq_active`` low; forced high by ``arst_n``"
+   "``cnt_gray``", "out", "3 x 8", "Gray counts of ``EV_ACCEPTED``, ``EV_CUT``, ``EV_FRAMING``"
+
+Slots are used in order modulo 21. ``sns_if`` accepts beat 0 only with a free slot,
+where free slots are 21 less (published less released) modulo 64. The sensor time base
+adds 5 per ``clk_sns`` cycle modulo 32 and ticks when it wraps (64 ns).
+
+Estimator and history
+~~~~~~~~~~~~~~~~~~~~~
+
+``ibuf_reader`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``pub_gray``", "in", "6", "from ``sns_if``"
+   "``read_gray``", "out", "6", "released count; an event is released after its beat 11 has been read, or when it is discarded"
+   "``ibuf_en``, ``ibuf_addr``, ``ibuf_rdata``", "out, out, in", "1, 8, 64", "port B of both macros"
+   "``slot_wait``", "in", "21 x 6", "from ``sns_if``, read only for published slots"
+   "``core_time``", "in", "6", "from ``flow_ctrl``"
+   "``beat_valid``", "out", "1", "one beat per cycle, 12 consecutive cycles per event"
+   "``beat_index``", "out", "4", "0 to 11"
+   "``beat_data``", "out", "64", "the beat, from the capture flops"
+   "``beat_birth``", "out", "6", "with beat 0: core time of the event's arrival at the sensor port, modulo 64"
+   "``ev_valid``", "in", "1", "from the event record, to count the estimator's contents"
+   "``ibuf_count``", "out", "5", "published events not yet released (``INFLIGHT[4:0]``)"
+   "``est_count``", "out", "3", "events between beat 0 and ``ev_valid`` (``INFLIGHT[10:8]``)"
+   "``cnt_stale``", "out", "1", "pulse per event discarded after a core reset"
+
+The reader records ``core_time`` for every event it sees newly published (all with the
+same time when several appear in one cycle) in a table of 21 entries, and computes
+``beat_birth = stamp - slot_wait`` modulo 64. In the first cycle after a core reset ends
+it marks every event then published as stale, and releases them one per cycle without
+reading them. It then reads each published event as soon as the previous one is
+finished.
+
+``est_time`` (core): inputs ``beat_valid``, ``beat_index``, ``beat_data``,
+``beat_birth``, ``cfg_skew[16 x 16]``; outputs ``ev_valid``, ``ev_time[15:0]``,
+``ev_birth[5:0]``. It applies the time rule of the interface document. ``ev_valid``
+rises exactly 32 cycles after the cycle in which beat 0 was on ``beat_valid``.
+
+``est_sums`` (core, parameter ``COUNTS_PER_CYCLE``): inputs ``beat_valid``,
+``beat_index``, ``beat_data``; outputs ``div_valid``, ``div_x_num[21:0]``,
+``div_y_num[21:0]``, ``div_den[15:0]`` to the dividers, and ``ev_energy[15:0]``.
+The numerators are ``32 * sum(count * x)`` and ``32 * sum(count * y)``, the divisor is
+the energy. ``div_valid`` rises 23 cycles after beat 0, and ``ev_energy`` is valid in
+the ``ev_valid`` cycle. It sums ``COUNTS_PER_CYCLE`` counts per cycle, holding beats as
+needed.
+
+``divider`` (core, two instances): ``in_valid``, ``dividend[21:0]``,
+``divisor[15:0]``, ``out_valid``, ``quotient[7:0]``. A restoring divider with one
+stage per quotient bit and an input register, so ``out_valid`` follows ``in_valid`` by
+exactly 9 cycles and one division can start every cycle. A zero divisor gives 0.
+
+``history`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``ev_*``", "in", "", "event record"
+   "``ram_en``, ``ram_we``, ``ram_addr``, ``ram_wdata``, ``ram_rdata``", "", "1, 1, 9, 64, 64", "history macro"
+   "``owned``", "out", "512", "match-state array, one flop per slot, cleared at insertion and by ``srst_n``"
+   "``tag_valid``, ``tag_slot``", "in", "1, 9", "E4 tag: ``owned[tag_slot]`` is set at this edge"
+   "``bop_*``", "out/in", "", "bin operation request to ``bin_index``"
+   "``wrec_*``", "out/in", "", "walker records to ``pair_unit``"
+   "``prd_req``, ``prd_slot``", "in", "1, 9", "history read by the pair unit"
+   "``prd_ack``, ``prd_word``", "out", "1, 64", "read data, held until the next ``prd_req``"
+   "``loc_valid``, ``loc_time``, ``loc_age``", "out", "1, 16, 6", "pulse: own coincidence packet, to ``ring_fwd``"
+   "``core_time``", "in", "6", "from ``flow_ctrl``"
+   "``close_all``", "in", "1", "drain: retire every live entry regardless of age"
+   "``closed``", "out", "1", "no live entry and no walker record outstanding"
+   "``live_count``", "out", "10", "live entries (``INFLIGHT[25:16]``)"
+   "``dirty_set``", "out", "1", "pulse with every insertion"
+   "``cnt_stale``", "out", "1", "pulse per event not inserted for age"
+   "``cfg_retention``, ``cfg_hold_timeout``, ``cfg_hops``", "in", "6 each", ""
+
+History word: ``time[63:48]``, ``energy[47:32]``, ``x[31:24]``, ``y[23:16]``,
+``birth[15:10]``, zero below. An event's age is ``(core_time - birth) mod 64``.
+Slots are used in order. Insertion writes the word, clears the slot's ``owned`` bit,
+requests the bin insertion and emits ``loc_valid`` (when ``cfg_hops`` is not zero), all
+within 4 cycles of ``ev_valid``. The history port is given, in this order, to insertion,
+pair-unit reads, the retirement walker and the time-out walker. The retirement walker
+reads the oldest live slot and, when its age reaches ``cfg_retention`` or
+``close_all`` is high, requests the bin clear and offers the close record no earlier
+than 3 cycles after ``bop_done`` of the clear. The time-out walker follows the slots in
+order, offers a time-out record for each slot that is owned when its age reaches
+``cfg_hold_timeout``, and is pushed forward by the retirement walker if it falls behind it.
+
+``bin_index`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``even_*``, ``odd_*``", "", "", "ports A and B of the two bank macros"
+   "``lk_valid``", "in", "1", "a lookup samples both banks at this edge (E1)"
+   "``lk_even_addr``, ``lk_odd_addr``", "in", "9, 9", "bin ``[9:1]`` of the even and the odd bin"
+   "``lk_even_word``, ``lk_odd_word``", "out", "16, 16", "capture flops, valid from E2; a port B write at E1 to the same address is given instead of the macro's data"
+   "``bop_valid``, ``bop_ready``", "in, out", "1, 1", "bin operation request and acceptance"
+   "``bop_clear``", "in", "1", "0 insert, 1 clear"
+   "``bop_bin``, ``bop_slot``, ``bop_fine``", "in", "10, 9, 6", "operation fields"
+   "``bop_done``", "out", "1", "pulse at the edge of the operation's write"
+   "``sweep_start``", "in", "1", "pulse from ``cfg_regs`` (``index_clear``)"
+   "``sweeping``", "out", "1", "sweep in progress, 256 cycles"
+   "``index_dirty``", "out", "1", "flag, reset by ``por_n`` to 1"
+   "``dirty_set``, ``drain_clean``", "in", "1, 1", "set and clear the flag"
+   "``cnt_replaced``", "out", "1", "insertion found a valid word"
+
+Bin word: ``valid[15]``, ``slot[14:6]``, ``fine[5:0]``. A bin goes to the even bank
+when ``bin[0]`` is 0, at address ``bin[9:1]``. Insertion reads the word on port B and
+writes it one cycle later. A clear reads the word and writes ``valid = 0`` only when its
+slot is the retiring slot, so a replaced event's clear leaves its successor. A sweep
+writes zero to two addresses of each bank per cycle, port A and port B each taking
+one, and takes 256 cycles. It runs in the first cycle after a core reset ends when
+``index_dirty`` is set, and on ``sweep_start``. It clears ``index_dirty`` when it ends.
+
+Match and pairs
+~~~~~~~~~~~~~~~
+
+``match_engine`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``rxu_word0``, ``rxu_word1``, ``rxu_avail``, ``rxu_pop``", "", "", "read interface of ``u_rx_fifo_rxu``"
+   "``join_valid``, ``join_ready``", "in, out", "1, 1", "CDP join request from ``ring_fwd``, taken at E0 ahead of ``rxu``"
+   "``join_cdp``", "in", "79", "``dst_time``, ``src_node``, ``src_time``, ``src_energy``, ``src_x``, ``src_y``, ``age`` (16, 9, 16, 16, 8, 8, 6 bits, packed in that order from bit 78)"
+   "``lk_*``", "", "", "lookup port of ``bin_index``"
+   "``owned``", "in", "512", "match-state array"
+   "``tag_valid``, ``tag_slot``", "out", "1, 9", "E4 tag"
+   "``mrec_*``", "out", "", "match records to ``pair_unit``"
+   "``mrec_free``", "in", "3", "free entries of the pair queue, registered"
+   "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "out", "1, 32, 32", "pulse at E1: packet to forward, ``hops_left`` already less one"
+   "``lookup_enable``", "in", "1", "no new packet is taken at E0 while low"
+   "``idle``", "out", "1", "no packet in E0 to E4"
+   "``cnt_lookup``, ``cnt_match``, ``cnt_multiple``, ``cnt_busy``, ``cnt_returned``, ``cnt_no_event``", "out", "1 each", "counts"
+   "``cfg_node``, ``cfg_fov_min``, ``cfg_fov_max``, ``cfg_hops``, ``cfg_window``", "in", "9, 6, 6, 6, 6", ""
+
+``pair_unit`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``mrec_valid``", "in", "1", "a match record enters the queue at this edge; never refused"
+   "``mrec_kind``", "in", "2", "0 sender, 1 holder, 2 join"
+   "``mrec_slot``", "in", "9", "history slot of this node's event"
+   "``mrec_claimed``", "in", "1", "join only: the event was unowned and this CDP owned it"
+   "``mrec_partner_node``, ``mrec_partner_time``", "in", "9, 16", "sender and holder: the packet's source and time"
+   "``mrec_cdp``", "in", "79", "join only: ``join_cdp``"
+   "``mrec_free``", "out", "3", "free queue entries, registered"
+   "``wrec_valid``, ``wrec_ready``", "in, out", "1, 1", "walker record, taken only while ``mrec_free`` is at least three"
+   "``wrec_kind``", "in", "1", "0 time-out, 1 close"
+   "``wrec_drain``", "in", "1", "close during a drain"
+   "``wrec_slot``, ``wrec_word``", "in", "9, 64", "slot and its history word"
+   "``owned``", "in", "512", "read for the record being handled"
+   "``prd_*``", "", "", "history read"
+   "``pend_en``, ``pend_we``, ``pend_addr``, ``pend_wdata``, ``pend_rdata``", "", "1, 1, 9, 64, 64", "pending-pair macro"
+   "``pkt_valid``, ``pkt_ready``, ``pkt_word``, ``pkt_last``", "out, in, out, out", "1, 1, 32, 1", "CDP and true-pair words in pair-FIFO format to ``ring_fwd``"
+   "``core_time``", "in", "6", ""
+   "``holders``", "out", "10", "holder entries not yet joined or timed out"
+   "``idle``", "out", "1", "queue empty, no packet in progress"
+   "``cnt_single``, ``cnt_sender``, ``cnt_joined``, ``cnt_timeout``, ``cnt_drained``, ``cnt_pair``, ``cnt_cdp_sent``, ``cnt_crossed``, ``cnt_duplicate``", "out", "1 each", "outcomes and pair counts"
+   "``cfg_node``", "in", "9", ""
+
+The queue holds four records and is handled strictly in order, so records for one slot
+are handled in the order of their E4 or walker edges. Pending word:
+``role[63:62]`` (0 none, 1 sender, 2 holder, 3 timed out), ``joined[61]``,
+``partner_node[60:52]``, ``partner_time[51:36]``, zero below. The word of a slot is
+written whole by the first record that finds the slot owned, and is read only while
+the slot is owned. The handling of each record:
+
+.. csv-table::
+   :header: "Record", "Action"
+   :widths: 20, 80
+
+   "sender", "write role sender; read the history word; send the CDP; ``cnt_cdp_sent``"
+   "holder", "write role holder and partner; ``holders`` plus one"
+   "join, claimed", "write role none, joined; read the history word; send the true pair; ``cnt_pair``"
+   "join, not claimed", "read the pending word and apply the table of Joining a CDP; on a join set ``joined``, send the true pair, and if holder ``holders`` less one"
+   "time-out", "if owned: read the pending word; if holder and not joined, send the CDP, write role timed out, ``holders`` less one"
+   "close", "if owned read the pending word; count the outcome of the interface document's table (``wrec_drain`` selects drain); a holder not joined lowers ``holders``"
+
+``ring_fwd`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``loc_valid``, ``loc_time``, ``loc_age``", "in", "1, 16, 6", "own coincidence packet, held in a one-packet buffer"
+   "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "in", "1, 32, 32", "forwarded coincidence packet, held in a one-packet buffer"
+   "``rxd_word0``, ``rxd_word1``, ``rxd_avail``, ``rxd_pop``", "", "", "read interface of ``u_rx_fifo_rxd``"
+   "``join_valid``, ``join_ready``, ``join_cdp``", "out, in, out", "1, 1, 79", "CDP addressed here, to ``match_engine``"
+   "``pkt_*``", "", "", "pair unit's packets"
+   "``coin_wr_valid``, ``coin_wr_word``, ``coin_wr_commit``, ``coin_room``", "", "1, 32, 1, 10", "write interface of ``u_tx_fifo_coin``"
+   "``pair_wr_valid``, ``pair_wr_word``, ``pair_wr_commit``, ``pair_room``", "", "1, 32, 1, 9", "write interface of ``u_tx_fifo_pair``"
+   "``tx_time``", "in", "8", "tx time base, for stamps"
+   "``rxd_enable``, ``fwd_enable``, ``draining``", "in", "1 each", "from ``drain_ctrl``"
+   "``idle``", "out", "1", "no buffered packet and no packet being written or assembled"
+   "``cnt_co_fwd``, ``cnt_co_fwd_drop``, ``cnt_co_local``, ``cnt_co_local_drop``, ``cnt_pr_fwd``, ``cnt_pr_fwd_drop``", "out", "1 each", ""
+   "``cfg_node``, ``cfg_hops``", "in", "9, 6", ""
+
+Each FIFO write port writes one word per cycle and a packet on consecutive cycles,
+committing with its last word. A packet is started only when ``room`` covers all its
+words. On the coincidence FIFO the own packet goes before the forwarded one. On the
+pair FIFO, packets from ``rxd`` go first at a packet boundary, and the pair unit's
+packets take the port when none is waiting. ``rxd`` packets are dispatched from the
+head: a CDP with ``dst_node`` equal to ``cfg_node`` is assembled (two pops of two
+words) and offered as a join, and every other packet is copied one word per cycle,
+or dropped whole when the pair FIFO lacks room. The pair unit's packets start only
+while the pair FIFO's fill is below 205 words (except during a drain), so its words never
+use the headroom that the flow-control budget keeps for the link.
+
+Flow, drain and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow_ctrl`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``core_time``, ``core_tick``", "out", "6, 1", "core time base, reset by ``por_n``"
+   "``tx_time_gray``", "in", "8", "from ``ring_tx``"
+   "``tx_time``", "out", "8", "synchronized binary copy"
+   "``mb_req``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "in", "1, 1, 9, 6", "status mailbox of ``u_ring_rxu``"
+   "``mb_ack``", "out", "1", "mailbox acknowledge toggle"
+   "``coin_fill``, ``pair_fill``, ``holders``", "in", "10, 9, 10", "local fills"
+   "``cfg_acq_enable``, ``drain_req``, ``sweeping``", "in", "1 each", ""
+   "``acq_active``", "out", "1", "to ``sns_if``; cleared by ``arst_n``"
+   "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "out", "1, 1, 9, 6", "stop mailbox to ``ring_tx``"
+   "``stop_ack``", "in", "1", "from ``ring_tx``"
+   "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``"
+   "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "out", "1 each", "registered levels: ``coin_fill >= 410``, ``coin_fill <= 51``, ``pair_fill >= 205``, ``pair_fill <= 25``, to ``ring_tx``"
+   "``cnt_stop_ticks``", "out", "1", "pulse per tick with acquisition stopped by a stop"
+   "``cfg_node``", "in", "9", ""
+
+``drain_ctrl`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``pm_stop_req``", "in", "1", "pin, into a ``sync_bit`` cleared by ``arst_n``"
+   "``pm_stop_ack``", "out", "1", "pin, flop, cleared by ``arst_n``"
+   "``sns_quiet``", "in", "1", "from ``sns_if``, synchronized here"
+   "``ibuf_count``, ``est_count``", "in", "5, 3", ""
+   "``me_idle``, ``pu_idle``, ``fwd_idle``, ``closed``, ``sweeping``", "in", "1 each", ""
+   "``rxu_flushing``, ``rxd_flushing``", "in", "1, 1", "from both ``rx_fifo_read``"
+   "``drain_req``", "out", "1", "acquisition off"
+   "``lookup_enable``, ``rxd_enable``, ``fwd_enable``", "out", "1 each", "low during the sweep, a flush and from drain step 3 until resume or restart"
+   "``close_all``", "out", "1", "drain step 4"
+   "``drain_clean``", "out", "1", "pulse at drain step 5"
+   "``flush``", "out", "1", "pulse to both ``rx_fifo_read``: first cycle after a core reset ends, and at resume"
+   "``draining``, ``drained``", "out", "1, 1", "for ``STATUS``"
+
+Step 2 waits for synchronized ``sns_quiet``, then 4 more cycles, then for
+``ibuf_count`` and ``est_count`` zero. Step 3 waits for ``me_idle``, ``pu_idle`` and
+``fwd_idle``. Step 4 waits for ``closed``.
+
+``cfg_regs`` (core):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``", "in", "1, 1, 16, 32", "pins; ``cfg_req`` into a ``sync_bit`` cleared by ``arst_n``, the others into port flops"
+   "``cfg_ack``, ``cfg_rdata``", "out", "1, 32", "pins, flops; ``cfg_ack`` cleared by ``arst_n``"
+   "``scan_en``", "in", "1", "clock gate test enable"
+   "``cfg_*``", "out", "", "configuration, listed below"
+   "``sweep_start``", "out", "1", "``index_clear`` accepted"
+   "``cnt_*``", "in", "", "count pulses of the core units; ``est_count`` and ``live_count`` also, added to ``EV_RESET_LOST`` at the first edge at which ``srst_n`` is low"
+   "``sns_cnt_gray``, ``tx_cnt_gray``, ``rxu_cnt_gray``, ``rxd_cnt_gray``", "in", "3 x 8, 10 x 8, 4 x 8, 4 x 8", "remote counts, synchronized and accumulated here"
+   "state inputs", "in", "", "the fields of ``STATUS``, ``INFLIGHT``, ``FILLS`` and ``HOLDERS``; ``txd_held`` and ``txu_held`` from ``ring_tx`` are synchronized here"
+
+Configuration outputs: ``cfg_acq_enable``, ``cfg_collection``, ``cfg_node[8:0]``,
+``cfg_fov_min[5:0]``, ``cfg_fov_max[5:0]``, ``cfg_hops[5:0]``, ``cfg_window[5:0]``,
+``cfg_match_limit[5:0]``, ``cfg_retention[5:0]``, ``cfg_hold_timeout[5:0]``,
+``cfg_link_allow[3:0]``, ``cfg_skew[15:0][15:0]``. Window, match limit and retention
+leave ``cfg_regs`` already limited to 32, 54 and 54. Remote counters are accumulated by
+adding, every cycle, the difference modulo 256 between the synchronized Gray count and
+its previous value.
+
+Ring domains
+~~~~~~~~~~~~
+
+``ring_rx`` (``clk_rxu`` or ``clk_rxd``, parameter ``STOP_INFO``, 1 for ``rxu``):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``rx_data``, ``rx_k``", "in", "32, 4", "pins"
+   "``scan_en``", "in", "1", "clock gate test enable"
+   "``fifo_words``", "out", "64 x 32", "storage flops, aligned link words of whole packets, K character in the top byte of the first word, CRC kept"
+   "``wr_gray``", "out", "7", "published write pointer, advanced only past packets with a good CRC"
+   "``rd_gray``", "in", "7", "from ``rx_fifo_read``"
+   "``hold``", "out", "1", "``hold`` of the last good status; cleared by ``srst_n``"
+   "``mb_req``", "out", "1", "toggles when the mailbox fields change to a newly received status; only with ``STOP_INFO``"
+   "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
+   "``mb_ack``", "in", "1", "from ``flow_ctrl``"
+   "``cnt_gray``", "out", "4 x 8", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
+
+A status received while the mailbox is not yet acknowledged waits in one register, and
+a newer status replaces it.
+
+``ring_tx`` (``clk_tx``):
+
+.. csv-table::
+   :header: "Signal", "Dir", "Width", "Meaning and timing"
+   :widths: 20, 6, 8, 66
+
+   "``txd_data``, ``txd_k``, ``txu_data``, ``txu_k``", "out", "32, 4 each", "pins, flops, set to idle by ``arst_n``"
+   "``coin_en``, ``coin_addr``, ``coin_rdata``", "", "1, 9, 32", "port B of ``u_coin_fifo``"
+   "``pair_en``, ``pair_addr``, ``pair_rdata``", "", "1, 8, 32", "port B of ``u_pair_fifo``"
+   "``coin_wr_gray``, ``coin_rd_gray``", "in, out", "10, 10", "pointers of the coincidence FIFO"
+   "``pair_wr_gray``, ``pair_rd_gray``", "in, out", "9, 9", "pointers of the pair FIFO"
+   "``hold_rxu``, ``hold_rxd``", "in", "1, 1", "from ``ring_rx``, synchronized here; ``txu`` obeys ``hold_rxu`` unless ``cfg_collection``, ``txd`` obeys ``hold_rxd``"
+   "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "in", "1, 1, 9, 6", "stop mailbox"
+   "``stop_ack``", "out", "1", ""
+   "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here; they give the ``hold`` bits of the status packets, and each change of one of them makes a status due on both lanes"
+   "``tx_time_gray``", "out", "8", "tx time base"
+   "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
+   "``cnt_gray``", "out", "10 x 8", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``"
+   "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "in", "1, 6, 6, 4", "static"
+
+Each lane chooses its next packet during the last word of the current one, so a due
+status packet follows without a gap. Each lane keeps a working read pointer and a
+committed one. It starts a packet only
+when all its words are published, reads it one word per cycle, and advances the
+committed pointer after the last word has gone out. A ``clk_tx`` reset returns the
+working pointer to the committed one. At the first edge after the reset ends each lane
+records the synchronized write pointer, and packets below it are checked against the
+reset rules of the interface document. The lane computes both fills for the ``fill`` fields from the synchronized write
+pointers and its committed read pointers.
+
+Internal buses
+--------------
+
+.. csv-table::
+   :header: "Bus", "From, to", "Signals", "Rule"
+   :widths: 16, 18, 34, 32
+
+   "Event record", "estimator to ``history``", "``ev_valid``, ``ev_time[15:0]``, ``ev_birth[5:0]``, ``ev_energy[15:0]``, ``ev_x[7:0]``, ``ev_y[7:0]``", "all from flops, valid in the ``ev_valid`` cycle, 32 cycles after beat 0; at least 12 cycles apart; never held"
+   "Receive FIFO read", "``rx_fifo_read`` to its consumer", "``word0``, ``word1``, ``avail[6:0]``, ``pop[1:0]``", "the consumer tracks packet boundaries from the type byte of ``word0``"
+   "TX FIFO write", "``ring_fwd`` to ``tx_fifo_write``", "``wr_valid``, ``wr_word[31:0]``, ``wr_commit``, ``room``", "one word per cycle, commit with the last word"
+   "Status mailbox", "``ring_rx`` (``rxu``) to ``flow_ctrl``", "``mb_req``, ``mb_ack``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "toggle handshake, fields stable while ``mb_req`` differs from ``mb_ack``"
+   "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request"
+   "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``"
+   "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels, synchronized in ``ring_tx``"
+   "Remote counts", "each domain to ``cfg_regs``", "8-bit Gray counts", "one step per source cycle at most"
+   "Static configuration", "``cfg_regs`` to ``ring_tx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
+   "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
+
+TX FIFO words. The coincidence FIFO holds ``W0 = {stamp[7:0], node[8:0],
+hops_left[5:0], age[5:0], 3'b0}`` and ``W1 = {time[15:0], 16'b0}``. The pair FIFO holds
+``W0 = {type, stamp[6:0], bits 23:0 of the link W0}``, with ``type`` 0 for a CDP and 1
+for a true pair, and then the link words, the low 16 bits of the last word being
+ignored. ``stamp`` is ``tx_time`` when the first word is written. The lane puts the K
+character in place of the top byte, adds ``(tx_time - stamp)`` (modulo 256 on the
+coincidence lane and 128 on the pair lane) and ``cfg_link_allow`` to the age,
+saturating at 63, and writes the CRC.
+
+Match pipeline
+--------------
+
+One packet enters the pipeline per cycle, at edge E0, and each later edge is one
+cycle on.
+
+.. csv-table::
+   :header: "Edge", "What happens at the edge", "Work in the cycle that follows"
+   :widths: 8, 44, 48
+
+   "E0", "A join request, or else the ``rxu`` head packet (both words), is loaded into the E0 register and popped.", "Self, forwarding and field-of-view checks. Bins of ``time - 32`` and ``time + 32``, their bank and address."
+   "E1", "Both banks sample their addresses on port A. A port B write to the same address at this edge disables that port A and is captured instead. A forwarded packet goes to ``ring_fwd``.", "Macro access."
+   "E2", "Both bin words are captured in ``bin_index``.", "Own times from address and fine time, window or exact compare, nearest selection, ``owned`` read for the selected slot with the bypass, role decision and the tag decision against ``mrec_free``."
+   "E3", "Hit, slot, kind, claim and the tag decision are registered.", "Record built."
+   "E4", "``owned[slot]`` is set, the record enters the pair queue, counters count.", ""
+
+Bypasses. A lookup in its E2 cycle reads ``owned`` while the lookup ahead of it is in
+its E3 cycle, whose tag lands at the same edge. The E3 register's slot and tag bit are
+therefore compared with the slot being read, and a match counts as owned. A lookup
+takes a first match only when ``mrec_free``, less one if the lookup in its E3 cycle
+holds a record, is at least one. Walker records enter only when ``mrec_free`` is at
+least three, so the queue never overflows. Tags from
+lookups two or more ahead are already in the array. The port B write bypass covers a
+lookup and a write of the same bin at E1. No other bypass is needed, and the pipeline
+never stalls: a lookup that cannot place its record counts ``MATCH_BUSY``.
+
+Retirement. The retirement walker clears the bin, and the clear's write edge is W.
+Every lookup that could have read the bin before the clear had its E1 at W - 1 or
+earlier and its E4 at W + 2 or earlier, and a lookup with E1 at W takes the cleared
+word by bypass. The close record is therefore offered no earlier than W + 3, and since
+the pair queue is handled in order, the close sees every match of the event. A slot is
+inserted again only after its close record has been queued.
+
+Flow-control budget
+-------------------
+
+The pair FIFO is the smaller, so it sets the budget. From the moment the core commits
+the word that brings its fill to 205, every word that still reaches it must fit in the
+51 words of headroom. The pair unit starts no packet above 205 words, so only words
+from the link use that headroom. They are the words that the downstream neighbour sends
+until its hold takes effect, and the words already on their way at the crossing. With
+the FIFO not draining at all and each synchronizer taken at 3 cycles of its clock:
+
+.. csv-table::
+   :header: "Step", "ns", "Derivation"
+   :widths: 48, 10, 42
+
+   "Crossing registered in ``flow_ctrl`` and carried into ``clk_tx``", "46.7", "1 core cycle and 3 ``clk_tx`` cycles"
+   "Coincidence or status packet in progress on this node's ``txd``", "25.6", "2 words; the next packet is chosen during the last word"
+   "Status packet", "25.6", "2 words"
+   "Link and SerDes, downstream", "L", ""
+   "Neighbour's ``rxu`` receiver to its registered hold flag", "51.2", "port flop, alignment, CRC check, flag: 4 cycles"
+   "Hold flag into the neighbour's ``clk_tx``", "38.4", "3 cycles"
+   "True pair in progress on the neighbour's ``txu``", "76.8", "6 words"
+   "Link and SerDes, upstream (words on their way)", "L", ""
+   "Rest of a 6-word packet before its CRC is checked", "64.0", "5 words"
+   "This node's ``rxd`` receiver: port flop, alignment, CRC check", "38.4", "3 cycles"
+   "Published write pointer stepping over a 6-word packet", "76.8", "6 ``clk_rxd`` cycles"
+   "Pointer into ``clk_core``, a pair-unit packet in progress, forwarding", "91.7", "3 + 6 + 2 core cycles"
+   "Total", "535.2 + 2 L", ""
+
+The headroom is 51 words of 12.8 ns, 652.8 ns, so ``2 L <= 117.6 ns`` and the link and
+SerDes latency must be at most 58.8 ns in each direction, which is the bound in the
+integration notes. Status packets of the neighbour are counted as data, which adds a
+little margin. The coincidence FIFO has 102 words of headroom and its neighbour's
+packets are 2 words long, so the same count leaves it more than 400 ns per direction.
+A packet that finds a FIFO full despite this, for example behind a longer link, is
+dropped and counted.
+
+Throughput
+----------
+
+Events. The reader reads one beat per cycle and starts an event's beat 0 in the cycle
+after the previous event's beat 11. The estimator is fully pipelined and takes one
+event per 12 cycles, and insertion takes at most 4 history-port cycles of every 12,
+with priority on the port, so nothing behind the reader can slow it. The event interval
+is therefore 12 cycles whenever the input buffer is not empty. The sensor port
+delivers an event every 120 ns at 100 MHz, which is 14.4 core cycles, so the
+throughput run drives ``clk_sns`` at 125 MHz or more to keep the buffer full.
+
+Packets. A lookup enters E0 every cycle and the pipeline never stalls: forwarding is
+handed to a one-packet buffer at E1 and dropped when it cannot be written, and a first
+match that finds the pair queue full is counted and not taken. The receive FIFO gives
+both words of a coincidence packet in one cycle. The packet interval is therefore one
+cycle whenever the ``rxu`` FIFO holds a packet. A link delivers one word per 12.8 ns,
+0.33 packets per core cycle, so the throughput run drives ``clk_rxu`` at 250 MHz or
+more (two words per core cycle). It also drives ``clk_tx`` at 250 MHz, so the
+coincidence FIFO drains faster than its write port can fill it, stays below 80 % and
+never stops acquisition. Forwarded packets beyond the write port's rate of one word per
+core cycle are dropped and counted. The run prints ``FIGURE event_interval_cycles`` and
+``FIGURE packet_interval_cycles`` measured over a window in which input is always
+waiting.
+
+Size and outline
+----------------
+
+The table gives the planned synthesized cell counts at 16 counts per cycle beside the
+present estimate for the units as this specification defines them.
+
+.. csv-table::
+   :header: "Unit group", "Planned cells", "Present estimate", "Flops, present"
+   :widths: 40, 18, 20, 22
+
+   "sensor interface, input-buffer reader", "1,100", "1,500", "550"
+   "estimator time path", "5,000", "5,000", "600"
+   "estimator sums", "3,500", "3,500", "300"
+   "two dividers", "4,000", "4,000", "720"
+   "match engine, history, bin index, match-state array", "6,000", "6,000", "1,000"
+   "pair unit, forwarding, flow control, ages, drain", "6,000", "6,000", "900"
+   "register block and counters", "4,000", "6,000", "2,350"
+   "two receivers with their FIFOs", "3,600", "8,800", "4,780"
+   "two transmit lanes and TX FIFO write sides", "2,000", "2,300", "520"
+   "resets, synchronizers, clock gates", "500", "650", "150"
+   "Synthesized total", "35,700", "43,750", "11,870"
+
+The estimate rises in two places. Each receive FIFO holds 64 words of 32 bits in flops,
+2,048 flops with a two-word read multiplexer in the core, written through one clock
+gate per word to avoid an enable multiplexer on every bit. The register block holds 48
+counters of 32 bits and 21 remote counts with their synchronizers. The estimator sums
+scale with ``COUNTS_PER_CYCLE`` (about 1,800 cells at 8 and 7,000 at 32).
+
+Placement adds the clock tree (about one buffer for 8 sinks), hold buffers (500 to
+1,000, mostly at SRAM pins) and tie cells for the unused SRAM inputs, shared within a
+fanout of 8 (about 220). The plan's placed count at 16 counts per cycle is about 38,000,
+and ``COUNTS_PER_CYCLE`` is set from the first synthesis toward 8 to come nearest
+32,000. At the present estimate the placed count is about 46,000 at 16 and 44,300 at 8.
+If the first synthesis confirms it, the planned size is corrected: the design is
+neither padded nor cut.
+
+Utilization is counted as standard cells plus macros over the core less the part of
+the keep-out inside it, and the outline is a rectangle of 1.25 to 1 at 53 %. With the
+planned figures:
+
+* standard cells: 0.88 mm2 (7,500 scan flops at 63.5 um2, the other cells at about
+  11 um2, and 15 % for the tree and repair);
+* macros: 0.9166 mm2 (table under Memories);
+* keep-out inside the core: 240 by 240 um, 0.0576 mm2;
+* core: (0.88 + 0.9166) / 0.53 + 0.0576 = 3.447 mm2;
+* die, with a 10 um core margin on every side: 2,100 by 1,680 um, core 2,080 by
+  1,660 um (3.453 mm2), which gives 52.9 %.
+
+Sign-off counts the keep-out as core and will read 52.0 %. With the present estimate
+(about 11,900 flops and 44,300 placed cells at 8 counts per cycle) the standard cells
+would take about 1.15 mm2 and the die would grow to about 2,240 by 1,790 um. The
+outline is fixed from the measured area at RTL freeze by the same derivation.
+
+Floorplan
+---------
+
+Coordinates are in um from the die's south-west corner, for the planned die of 2,100
+by 1,680 um. Macros sit on the periphery with their pin edge toward the logic, in R0 or
+MX only (no rotation, for the bit-cell poly direction), with a 20 um halo and at least
+40 um of channel where pins face. The scripts find every macro by its instance name
+and compute these places from the die size.
+
+.. csv-table::
+   :header: "Instance", "Lower-left", "Orientation", "Reason"
+   :widths: 20, 16, 16, 48
+
+   "``u_ibuf0``", "(250, 30)", "MX, pins north", "south edge; sensor write and core read capture share the band above"
+   "``u_ibuf1``", "(1150, 30)", "MX, pins north", "south edge; the 197 um gap between the two holds the sensor pins"
+   "``u_pair_fifo``", "(30, 400)", "MX, pins north", "west, lower half, beside the ``txu`` pins"
+   "``u_coin_fifo``", "(1384, 400)", "MX, pins north", "east, lower half, beside the ``txd`` pins"
+   "``u_bin_even``", "(30, 1110)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
+   "``u_bin_odd``", "(472, 1110)", "MX, pins north", "beside the even bank"
+   "``u_history_ram``", "(30, 1450)", "R0, pins south", "north-west corner, facing the banks across a 120 um match-engine channel"
+   "``u_pending_ram``", "(1285, 1210)", "R0, pins south", "east, below the keep-out, CDPs enter from the east"
+
+The keep-out covers x 1,850 to 2,100 and y 1,430 to 1,680 and holds no cell, signal
+wire or block grid. The receivers sit at their edges, ``sns_if`` between and above the
+input buffers, the estimator in the centre above them, the register block below the
+north pins, and ``ring_tx`` in two groups beside its FIFOs.
+
+.. csv-table::
+   :header: "Edge", "Pins", "Span", "Layer"
+   :widths: 12, 44, 26, 18
+
+   "South", "``sns_*`` (68)", "x 960 to 1,140", "Metal4"
+   "West", "``rxu_*``, ``txu_*`` (72)", "y 580 to 1,080", "Metal3"
+   "East", "``rxd_*``, ``txd_*`` (72)", "y 660 to 1,180", "Metal3"
+   "North", "clocks, resets, ``cfg_*``, ``pm_*``, ``scan_*`` (114)", "x 860 to 1,800", "Metal4"
+
+The clock pins sit together near x 1,050 to 1,150 on the north edge, north of centre
+and west of the keep-out. The core trunk runs from there to the centroid of the core
+flops, which the input buffers and the keep-out push south and west of the die centre.
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``, and each SRAM's ``VDD!`` and ``VDDARRAY!``
+join ``VDD``. Standard cells take Metal1 rails along their rows. TopMetal1 stripes run
+north to south across the core, 5 um wide at a pitch of 75.6 um per pair, and reach
+the rails through stacked vias at every crossing. They carry the block's supply pins,
+and sign-off feeds the grid where the chip's TopMetal2 straps cross them, at the pitch
+that the integration notes state. Over each macro, Metal5 stripes run east to west,
+2 um wide at a 20 um pitch, crossing the macro's Metal4 supply pins and the TopMetal1
+stripes above. Signals use Metal1 to Metal5 only, TopMetal2 belongs to the chip, and
+no grid enters the keep-out.
+
+The static drop limit is 3 % per rail, 36 mV at 1.2 V. The block draws about 21 mA at
+the typical corner (an estimate of 25 mW from the clock tree, the logic and the SRAMs at
+the sustained workload's activity). Spread over 439 rows, a Metal1 rail (0.135 ohm per
+square, 0.44 um wide) fed every 75.6 um drops about 5 uV, and a TopMetal1 stripe
+(0.021 ohm per square) fed every 150 um by the chip's straps drops about 6 uV, so the limit is set by the
+vias and the chip's straps, and sign-off's analysis with the workload's activity
+measures it. These figures are estimates.
+
+Scan
+----
+
+Scan uses eight chains of sg13g2_sdfrbpq flops, swapped after the floorplan and
+stitched by location after global placement. No chain crosses a clock domain, so no
+lockup latch is needed. Chains 0 to 3 are on ``clk_core`` and balanced within it, and
+chains 4 to 7 are on ``clk_sns``, ``clk_rxu``, ``clk_rxd`` and ``clk_tx``. At the
+present estimate the core chains are about 1,600 flops each, the receive chains about
+2,350 (their FIFO storage), the ``clk_sns`` chain about 290 and the ``clk_tx`` chain
+about 450, so one load takes about 94 us at 25 MHz. No chain ends on the first stage of
+a synchronizer. Clock gates take ``scan_en`` on their test enable, ``scan_en`` holds
+every SRAM enable low so that shifting never writes a macro, ``scan_en`` gets its own
+buffer tree, and ``scan_mode`` bypasses the reset synchronizers.
