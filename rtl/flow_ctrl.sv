@@ -1,0 +1,216 @@
+module flow_ctrl (
+    input  logic       clk,
+    input  logic       por_n,
+    input  logic       srst_n,
+    input  logic       arst_n,
+    output logic [5:0] core_time,
+    output logic       core_tick,
+    input  logic [7:0] tx_time_gray,
+    output logic [7:0] tx_time,
+    input  logic       mb_req,
+    input  logic       mb_stop,
+    input  logic [8:0] mb_stop_node,
+    input  logic [5:0] mb_stop_hops,
+    output logic       mb_ack,
+    input  logic [9:0] coin_fill,
+    input  logic [8:0] pair_fill,
+    input  logic [9:0] holders,
+    input  logic       cfg_acq_enable,
+    input  logic       drain_req,
+    input  logic       sweeping,
+    output logic       acq_active,
+    output logic       stop_req,
+    output logic       stop_flag,
+    output logic [8:0] stop_node,
+    output logic [5:0] stop_hops,
+    input  logic       stop_ack,
+    output logic       local_stop,
+    output logic       ring_stop,
+    output logic [8:0] ring_stop_node,
+    output logic       cnt_stop_ticks,
+    input  logic [8:0] cfg_node
+);
+
+    // core time base, 25/3 ns per cycle against 64 ns per tick
+    logic [7:0] phase;
+    logic [7:0] phase_sum;
+    logic       phase_wrap;
+
+    assign phase_sum  = phase + 8'd25;
+    assign phase_wrap = phase_sum >= 8'd192;
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            phase     <= 8'd0;
+            core_time <= 6'd0;
+            core_tick <= 1'b0;
+        end else begin
+            phase     <= phase_wrap ? phase_sum - 8'd192 : phase_sum;
+            core_time <= core_time + {5'd0, phase_wrap};
+            core_tick <= phase_wrap;
+        end
+    end
+
+    // tx time base
+    logic [7:0] tx_gray_sync;
+    logic [7:0] tx_binary;
+
+    sync_bit #(.WIDTH(8)) u_tx_time_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (tx_time_gray),
+        .q     (tx_gray_sync)
+    );
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            tx_binary[i] = ^(tx_gray_sync >> i);
+        end
+    end
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            tx_time <= 8'd0;
+        end else begin
+            tx_time <= tx_binary;
+        end
+    end
+
+    // status mailbox from the upstream receiver
+    logic mb_req_sync;
+    logic mb_new;
+    logic mb_sets;
+
+    sync_bit u_mb_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (mb_req),
+        .q     (mb_req_sync)
+    );
+
+    assign mb_new  = mb_req_sync ^ mb_ack;
+    assign mb_sets = mb_stop & (mb_stop_hops != 6'd0) & (mb_stop_node != cfg_node);
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            mb_ack <= 1'b0;
+        end else if (mb_new) begin
+            mb_ack <= mb_req_sync;
+        end
+    end
+
+    // relayed stop, lapses after 205 ticks without a refresh
+    logic [5:0] ring_stop_hops;
+    logic [7:0] lapse;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            ring_stop      <= 1'b0;
+            ring_stop_node <= 9'd0;
+            ring_stop_hops <= 6'd0;
+            lapse          <= 8'd0;
+        end else if (mb_new && mb_sets) begin
+            ring_stop      <= 1'b1;
+            ring_stop_node <= mb_stop_node;
+            ring_stop_hops <= mb_stop_hops;
+            lapse          <= 8'd0;
+        end else if (mb_new && !mb_stop) begin
+            ring_stop      <= 1'b0;
+            ring_stop_node <= 9'd0;
+            ring_stop_hops <= 6'd0;
+        end else if (ring_stop && core_tick) begin
+            if (lapse == 8'd204) begin
+                ring_stop      <= 1'b0;
+                ring_stop_node <= 9'd0;
+                ring_stop_hops <= 6'd0;
+            end
+            lapse <= lapse + 8'd1;
+        end
+    end
+
+    // local stop at 80 %, cleared below 10 %
+    logic fill_high;
+    logic fill_low;
+
+    assign fill_high = (coin_fill >= 10'd410) | (pair_fill >= 9'd205) | (holders >= 10'd410);
+    assign fill_low  = (coin_fill <= 10'd51) & (pair_fill <= 9'd25) & (holders <= 10'd51);
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            local_stop <= 1'b0;
+        end else if (fill_high) begin
+            local_stop <= 1'b1;
+        end else if (fill_low) begin
+            local_stop <= 1'b0;
+        end
+    end
+
+    // stop fields for the status packets
+    logic       want_flag;
+    logic [8:0] want_node;
+    logic [5:0] want_hops;
+
+    always_comb begin
+        want_flag = 1'b0;
+        want_node = 9'd0;
+        want_hops = 6'd0;
+        if (local_stop) begin
+            want_flag = 1'b1;
+            want_node = cfg_node;
+            want_hops = 6'd63;
+        end else if (ring_stop) begin
+            want_flag = 1'b1;
+            want_node = ring_stop_node;
+            want_hops = ring_stop_hops - 6'd1;
+        end
+    end
+
+    // stop mailbox to the transmit lanes
+    logic stop_ack_sync;
+    logic stop_load;
+    logic stop_idle;
+    logic stop_changed;
+
+    sync_bit u_stop_ack_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (stop_ack),
+        .q     (stop_ack_sync)
+    );
+
+    assign stop_idle    = (stop_ack_sync == stop_req) & ~stop_load;
+    assign stop_changed = {want_flag, want_node, want_hops} != {stop_flag, stop_node, stop_hops};
+
+    // fields settle one cycle before the request toggles
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            stop_flag <= 1'b0;
+            stop_node <= 9'd0;
+            stop_hops <= 6'd0;
+            stop_load <= 1'b0;
+            stop_req  <= 1'b0;
+        end else begin
+            stop_load <= stop_idle & stop_changed;
+            if (stop_idle && stop_changed) begin
+                stop_flag <= want_flag;
+                stop_node <= want_node;
+                stop_hops <= want_hops;
+            end
+            if (stop_load) begin
+                stop_req <= ~stop_req;
+            end
+        end
+    end
+
+    // acquisition
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            acq_active <= 1'b0;
+        end else begin
+            acq_active <= cfg_acq_enable & ~local_stop & ~ring_stop & ~drain_req & ~sweeping;
+        end
+    end
+
+    assign cnt_stop_ticks = core_tick & (local_stop | ring_stop);
+
+endmodule

@@ -1,0 +1,397 @@
+module history (
+    input  logic         clk,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic         por_n,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic         srst_n,
+
+    input  logic         ev_valid,
+    input  logic [15:0]  ev_time,
+    input  logic [5:0]   ev_birth,
+    input  logic [15:0]  ev_energy,
+    input  logic [7:0]   ev_x,
+    input  logic [7:0]   ev_y,
+
+    output logic         ram_en,
+    output logic         ram_we,
+    output logic [8:0]   ram_addr,
+    output logic [63:0]  ram_wdata,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [63:0]  ram_rdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output logic [511:0] owned,
+    input  logic         tag_valid,
+    input  logic [8:0]   tag_slot,
+
+    output logic         bop_valid,
+    input  logic         bop_ready,
+    output logic         bop_clear,
+    output logic [9:0]   bop_bin,
+    output logic [8:0]   bop_slot,
+    output logic [5:0]   bop_fine,
+    input  logic         bop_done,
+
+    output logic         wrec_valid,
+    input  logic         wrec_ready,
+    output logic         wrec_kind,
+    output logic         wrec_drain,
+    output logic [8:0]   wrec_slot,
+    output logic [63:0]  wrec_word,
+
+    input  logic         prd_req,
+    input  logic [8:0]   prd_slot,
+    output logic         prd_ack,
+    output logic [63:0]  prd_word,
+
+    output logic         loc_valid,
+    output logic [15:0]  loc_time,
+    output logic [5:0]   loc_age,
+
+    input  logic [5:0]   core_time,
+    input  logic         close_all,
+    output logic         closed,
+    output logic [9:0]   live_count,
+    output logic         dirty_set,
+    output logic         cnt_stale,
+
+    input  logic [5:0]   cfg_retention,
+    input  logic [5:0]   cfg_hold_timeout,
+    input  logic [5:0]   cfg_hops
+);
+
+    localparam logic [1:0] READ_NONE = 2'd0;
+    localparam logic [1:0] READ_PAIR = 2'd1;
+    localparam logic [1:0] READ_RETIRE = 2'd2;
+    localparam logic [1:0] READ_TIMEOUT = 2'd3;
+
+    typedef enum logic [2:0] {
+        RETIRE_EMPTY,
+        RETIRE_READ,
+        RETIRE_LOADED,
+        RETIRE_CLEAR,
+        RETIRE_WAIT,
+        RETIRE_HOLD,
+        RETIRE_OFFER
+    } retire_state_t;
+
+    typedef enum logic [1:0] {
+        TIMEOUT_EMPTY,
+        TIMEOUT_READ,
+        TIMEOUT_LOADED,
+        TIMEOUT_OFFER
+    } timeout_state_t;
+
+    logic [8:0]  head;
+    logic [8:0]  tail;
+    logic [8:0]  timeout_slot;
+
+    logic        insert_pending;
+    logic [15:0] insert_time;
+    logic [8:0]  insert_slot;
+
+    logic        pair_pending;
+    logic [1:0]  read_owner;
+    logic [1:0]  capture_owner;
+    logic [53:0] capture;
+    logic [53:0] pair_word;
+
+    retire_state_t  retire_state;
+    logic [15:0]    retire_time;
+    logic [5:0]     retire_birth;
+    logic           retire_hold;
+
+    timeout_state_t timeout_state;
+    logic [53:0]    timeout_word;
+
+    // insertion
+    logic [5:0]  event_age;
+    logic        event_stale;
+    logic        insert;
+
+    assign event_age = core_time - ev_birth;
+    assign event_stale = event_age >= cfg_retention;
+    assign insert = ev_valid && !event_stale;
+
+    // history port: insertion, pair-unit reads, retirement walker, time-out walker
+    logic        pair_grant;
+    logic        retire_grant;
+    logic        timeout_grant;
+    logic        timeout_in_flight;
+    logic        timeout_due;
+
+    assign timeout_in_flight = read_owner == READ_TIMEOUT || capture_owner == READ_TIMEOUT;
+    assign timeout_due = timeout_slot != head;
+    assign pair_grant = pair_pending && !insert;
+    assign retire_grant = retire_state == RETIRE_EMPTY && live_count != 10'd0 && !insert && !pair_grant;
+    assign timeout_grant = timeout_state == TIMEOUT_EMPTY && timeout_due && !timeout_in_flight
+                           && !insert && !pair_grant && !retire_grant;
+
+    assign ram_en = insert || pair_grant || retire_grant || timeout_grant;
+    assign ram_we = insert;
+    assign ram_wdata = {ev_time, ev_energy, ev_x, ev_y, ev_birth, 10'd0};
+
+    always_comb begin
+        if (insert) begin
+            ram_addr = head;
+        end else if (pair_grant) begin
+            ram_addr = prd_slot;
+        end else if (retire_grant) begin
+            ram_addr = tail;
+        end else begin
+            ram_addr = timeout_slot;
+        end
+    end
+
+    // read data capture, nothing between pins and flops
+    always_ff @(posedge clk) begin
+        capture <= ram_rdata[63:10];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            read_owner <= READ_NONE;
+            capture_owner <= READ_NONE;
+        end else begin
+            capture_owner <= read_owner;
+            if (pair_grant) begin
+                read_owner <= READ_PAIR;
+            end else if (retire_grant) begin
+                read_owner <= READ_RETIRE;
+            end else if (timeout_grant) begin
+                read_owner <= READ_TIMEOUT;
+            end else begin
+                read_owner <= READ_NONE;
+            end
+        end
+    end
+
+    // pair-unit reads
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            pair_pending <= 1'b0;
+            prd_ack <= 1'b0;
+        end else begin
+            prd_ack <= capture_owner == READ_PAIR;
+            if (prd_req) begin
+                pair_pending <= 1'b1;
+            end else if (pair_grant) begin
+                pair_pending <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture_owner == READ_PAIR) begin
+            pair_word <= capture;
+        end
+    end
+
+    assign prd_word = {pair_word, 10'd0};
+
+    // walker records, time-outs ahead of closes
+    logic        timeout_offer;
+    logic        retire_offer;
+    logic        timeout_taken;
+    logic        retire_taken;
+
+    assign timeout_offer = timeout_state == TIMEOUT_OFFER && !close_all;
+    assign retire_offer = retire_state == RETIRE_OFFER && !timeout_offer;
+    assign timeout_taken = timeout_offer && wrec_ready;
+    assign retire_taken = retire_offer && wrec_ready;
+
+    assign wrec_valid = timeout_offer || retire_offer;
+    assign wrec_kind = !timeout_offer;
+    assign wrec_drain = close_all;
+    assign wrec_slot = timeout_offer ? timeout_slot : tail;
+    assign wrec_word = timeout_offer ? {timeout_word, 10'd0} : {retire_time, 32'd0, retire_birth, 10'd0};
+
+    // slots, live count and match state
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            head <= 9'd0;
+            tail <= 9'd0;
+            live_count <= 10'd0;
+        end else begin
+            if (insert) begin
+                head <= head + 9'd1;
+            end
+            if (retire_taken) begin
+                tail <= tail + 9'd1;
+            end
+            if (insert && !retire_taken) begin
+                live_count <= live_count + 10'd1;
+            end else if (retire_taken && !insert) begin
+                live_count <= live_count - 10'd1;
+            end
+        end
+    end
+
+    assign closed = live_count == 10'd0;
+
+    // the slot is cleared a cycle after its insertion, before its bin can be written
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            owned <= '0;
+        end else begin
+            if (dirty_set) begin
+                owned[insert_slot] <= 1'b0;
+            end
+            if (tag_valid) begin
+                owned[tag_slot] <= 1'b1;
+            end
+        end
+    end
+
+    // own packet, bin insertion request, counts
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            insert_pending <= 1'b0;
+            loc_valid <= 1'b0;
+            dirty_set <= 1'b0;
+            cnt_stale <= 1'b0;
+        end else begin
+            loc_valid <= insert && cfg_hops != 6'd0;
+            dirty_set <= insert;
+            cnt_stale <= ev_valid && event_stale;
+            if (insert) begin
+                insert_pending <= 1'b1;
+            end else if (bop_ready) begin
+                insert_pending <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (insert) begin
+            insert_time <= ev_time;
+            insert_slot <= head;
+            loc_age <= event_age;
+        end
+    end
+
+    assign loc_time = insert_time;
+
+    // bin operations, insertion first
+    assign bop_valid = insert_pending || retire_state == RETIRE_CLEAR;
+    assign bop_clear = !insert_pending;
+    assign bop_bin = insert_pending ? insert_time[15:6] : retire_time[15:6];
+    assign bop_fine = insert_pending ? insert_time[5:0] : retire_time[5:0];
+    assign bop_slot = insert_pending ? insert_slot : tail;
+
+    // retirement walker
+    // the close waits three edges after the clear's write, so every lookup that read the bin
+    // before it has tagged and queued its record
+    logic [5:0]  retire_age;
+
+    assign retire_age = core_time - retire_birth;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            retire_state <= RETIRE_EMPTY;
+            retire_hold <= 1'b0;
+        end else begin
+            case (retire_state)
+                RETIRE_EMPTY: begin
+                    if (retire_grant) begin
+                        retire_state <= RETIRE_READ;
+                    end
+                end
+                RETIRE_READ: begin
+                    if (capture_owner == READ_RETIRE) begin
+                        retire_state <= RETIRE_LOADED;
+                    end
+                end
+                RETIRE_LOADED: begin
+                    if (close_all || retire_age >= cfg_retention) begin
+                        retire_state <= RETIRE_CLEAR;
+                    end
+                end
+                RETIRE_CLEAR: begin
+                    if (!insert_pending && bop_ready) begin
+                        retire_state <= RETIRE_WAIT;
+                    end
+                end
+                RETIRE_WAIT: begin
+                    if (bop_done) begin
+                        retire_state <= RETIRE_HOLD;
+                        retire_hold <= 1'b0;
+                    end
+                end
+                RETIRE_HOLD: begin
+                    retire_hold <= 1'b1;
+                    if (retire_hold) begin
+                        retire_state <= RETIRE_OFFER;
+                    end
+                end
+                default: begin
+                    if (retire_taken) begin
+                        retire_state <= RETIRE_EMPTY;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture_owner == READ_RETIRE) begin
+            retire_time <= capture[53:38];
+            retire_birth <= capture[5:0];
+        end
+    end
+
+    // time-out walker, pushed on by the retirement walker
+    logic [5:0]  timeout_age;
+    logic        timeout_owned;
+    logic        timeout_pushed;
+
+    assign timeout_age = core_time - timeout_word[5:0];
+    assign timeout_owned = owned[timeout_slot];
+    assign timeout_pushed = retire_taken && timeout_slot == tail;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            timeout_state <= TIMEOUT_EMPTY;
+            timeout_slot <= 9'd0;
+        end else if (timeout_pushed) begin
+            timeout_state <= TIMEOUT_EMPTY;
+            timeout_slot <= tail + 9'd1;
+        end else begin
+            case (timeout_state)
+                TIMEOUT_EMPTY: begin
+                    if (timeout_grant) begin
+                        timeout_state <= TIMEOUT_READ;
+                    end
+                end
+                TIMEOUT_READ: begin
+                    if (capture_owner == READ_TIMEOUT) begin
+                        timeout_state <= TIMEOUT_LOADED;
+                    end
+                end
+                TIMEOUT_LOADED: begin
+                    if (!close_all && timeout_age >= cfg_hold_timeout) begin
+                        if (timeout_owned) begin
+                            timeout_state <= TIMEOUT_OFFER;
+                        end else begin
+                            timeout_state <= TIMEOUT_EMPTY;
+                            timeout_slot <= timeout_slot + 9'd1;
+                        end
+                    end
+                end
+                default: begin
+                    if (timeout_taken) begin
+                        timeout_state <= TIMEOUT_EMPTY;
+                        timeout_slot <= timeout_slot + 9'd1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture_owner == READ_TIMEOUT && timeout_state == TIMEOUT_READ) begin
+            timeout_word <= capture;
+        end
+    end
+
+endmodule

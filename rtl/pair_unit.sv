@@ -1,0 +1,403 @@
+module pair_unit (
+    input  logic         clk,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic         por_n,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic         srst_n,
+
+    input  logic         mrec_valid,
+    input  logic [1:0]   mrec_kind,
+    input  logic [8:0]   mrec_slot,
+    input  logic         mrec_claimed,
+    input  logic [8:0]   mrec_partner_node,
+    input  logic [15:0]  mrec_partner_time,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [78:0]  mrec_cdp,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [2:0]   mrec_free,
+
+    input  logic         wrec_valid,
+    output logic         wrec_ready,
+    input  logic         wrec_kind,
+    input  logic         wrec_drain,
+    input  logic [8:0]   wrec_slot,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [63:0]  wrec_word,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input  logic [511:0] owned,
+
+    output logic         prd_req,
+    output logic [8:0]   prd_slot,
+    input  logic         prd_ack,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [63:0]  prd_word,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output logic         pend_en,
+    output logic         pend_we,
+    output logic [8:0]   pend_addr,
+    output logic [63:0]  pend_wdata,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [63:0]  pend_rdata,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output logic         pkt_valid,
+    input  logic         pkt_ready,
+    output logic [31:0]  pkt_word,
+    output logic         pkt_last,
+
+    input  logic [5:0]   core_time,
+    output logic [9:0]   holders,
+    output logic         idle,
+
+    output logic         cnt_single,
+    output logic         cnt_sender,
+    output logic         cnt_joined,
+    output logic         cnt_timeout,
+    output logic         cnt_drained,
+    output logic         cnt_pair,
+    output logic         cnt_cdp_sent,
+    output logic         cnt_crossed,
+    output logic         cnt_duplicate,
+
+    input  logic [8:0]   cfg_node
+);
+
+    localparam logic [2:0] KIND_SENDER = 3'd0;
+    localparam logic [2:0] KIND_HOLDER = 3'd1;
+    localparam logic [2:0] KIND_JOIN = 3'd2;
+    localparam logic [2:0] KIND_TIMEOUT = 3'd3;
+    localparam logic [2:0] KIND_CLOSE = 3'd4;
+
+    localparam logic [1:0] ROLE_NONE = 2'd0;
+    localparam logic [1:0] ROLE_SENDER = 2'd1;
+    localparam logic [1:0] ROLE_HOLDER = 2'd2;
+    localparam logic [1:0] ROLE_TIMED_OUT = 2'd3;
+
+    typedef enum logic [2:0] {
+        ST_IDLE,
+        ST_HISTORY,
+        ST_PENDING,
+        ST_DECIDE,
+        ST_JOIN,
+        ST_SEND
+    } state_t;
+
+    // record queue
+    // data holds the partner's node and time, the cdp fields below its destination time,
+    // or the history word of a time-out
+    logic [2:0]  queue_kind [4];
+    logic        queue_flag [4];
+    logic [8:0]  queue_slot [4];
+    logic [62:0] queue_data [4];
+    logic [1:0]  write_index;
+    logic [1:0]  read_index;
+    logic [2:0]  count;
+
+    logic        wrec_taken;
+    logic        dequeue;
+    logic [2:0]  count_next;
+    logic [1:0]  wrec_index;
+
+    assign wrec_ready = mrec_free >= 3'd3;
+    assign wrec_taken = wrec_valid && wrec_ready;
+    assign wrec_index = write_index + {1'b0, mrec_valid};
+    assign count_next = count + {2'b00, mrec_valid} + {2'b00, wrec_taken} - {2'b00, dequeue};
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            write_index <= 2'd0;
+            read_index <= 2'd0;
+            count <= 3'd0;
+            mrec_free <= 3'd4;
+        end else begin
+            write_index <= write_index + {1'b0, mrec_valid} + {1'b0, wrec_taken};
+            read_index <= read_index + {1'b0, dequeue};
+            count <= count_next;
+            mrec_free <= 3'd4 - count_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (mrec_valid) begin
+            queue_kind[write_index] <= {1'b0, mrec_kind};
+            queue_flag[write_index] <= mrec_claimed;
+            queue_slot[write_index] <= mrec_slot;
+            if (mrec_kind == KIND_JOIN[1:0]) begin
+                queue_data[write_index] <= mrec_cdp[62:0];
+            end else begin
+                queue_data[write_index] <= {mrec_partner_node, mrec_partner_time, 38'd0};
+            end
+        end
+        if (wrec_taken) begin
+            queue_kind[wrec_index] <= wrec_kind ? KIND_CLOSE : KIND_TIMEOUT;
+            queue_flag[wrec_index] <= wrec_drain;
+            queue_slot[wrec_index] <= wrec_slot;
+            queue_data[wrec_index] <= {9'd0, wrec_word[63:10]};
+        end
+    end
+
+    // head record
+    logic [2:0]  head_kind;
+    logic        head_flag;
+    logic [8:0]  head_slot;
+    logic [62:0] head_data;
+    logic        head_owned;
+
+    assign head_kind = queue_kind[read_index];
+    assign head_flag = queue_flag[read_index];
+    assign head_slot = queue_slot[read_index];
+    assign head_data = queue_data[read_index];
+
+    // the head is stable from its dispatch, so its match state is sampled a cycle late
+    always_ff @(posedge clk) begin
+        head_owned <= owned[head_slot];
+    end
+
+    // pending word, captured next to the macro
+    logic [27:0] pend_capture;
+    logic [1:0]  pend_role;
+    logic        pend_joined;
+    logic [24:0] pend_partner;
+
+    always_ff @(posedge clk) begin
+        pend_capture <= pend_rdata[63:36];
+    end
+
+    assign pend_role = pend_capture[27:26];
+    assign pend_joined = pend_capture[25];
+    assign pend_partner = pend_capture[24:0];
+
+    // own event: from the time-out record or from the history read
+    logic        own_from_record;
+    logic [15:0] own_time;
+    logic [15:0] own_energy;
+    logic [7:0]  own_x;
+    logic [7:0]  own_y;
+    logic [5:0]  own_birth;
+    logic [5:0]  own_age;
+
+    assign own_from_record = head_kind == KIND_TIMEOUT;
+    assign own_time = own_from_record ? head_data[53:38] : prd_word[63:48];
+    assign own_energy = own_from_record ? head_data[37:22] : prd_word[47:32];
+    assign own_x = own_from_record ? head_data[21:14] : prd_word[31:24];
+    assign own_y = own_from_record ? head_data[13:6] : prd_word[23:16];
+    assign own_birth = own_from_record ? head_data[5:0] : prd_word[15:10];
+    assign own_age = core_time - own_birth;
+
+    // crossing rule: own event earlier than the cdp's source, lower node on equal times
+    logic [15:0] time_difference;
+    logic        own_earlier;
+
+    assign time_difference = own_time - head_data[53:38];
+    assign own_earlier = time_difference[15] || (time_difference == 16'd0 && cfg_node < head_data[62:54]);
+
+    // record handling
+    state_t      state;
+    logic [2:0]  word_index;
+    logic        send_pair;
+
+    logic        dispatch;
+    logic        first_write;
+    logic        first_read;
+    logic        timeout_fires;
+    logic        join_duplicate;
+    logic        join_partner;
+    logic        join_takes;
+    logic        packet_done;
+
+    assign dispatch = state == ST_IDLE && count != 3'd0;
+    assign first_write = dispatch && (head_kind == KIND_SENDER || head_kind == KIND_HOLDER
+                                      || (head_kind == KIND_JOIN && head_flag));
+    assign first_read = dispatch && !first_write && head_kind != KIND_HOLDER;
+    assign timeout_fires = state == ST_DECIDE && head_kind == KIND_TIMEOUT && head_owned
+                           && pend_role == ROLE_HOLDER && !pend_joined;
+    assign join_duplicate = pend_joined;
+
+    // an event with a role joins only its own partner's cdp, so a cdp from a node whose
+    // match came second can never pair the event twice
+    assign join_partner = pend_partner == head_data[62:38];
+    assign join_takes = state == ST_JOIN && !join_duplicate
+                        && (pend_role == ROLE_NONE || (join_partner && (pend_role == ROLE_HOLDER || own_earlier)));
+    assign packet_done = state == ST_SEND && pkt_ready && pkt_last;
+
+    assign dequeue = (dispatch && head_kind == KIND_HOLDER)
+                     || (state == ST_DECIDE && !timeout_fires)
+                     || (state == ST_JOIN && !join_takes)
+                     || packet_done;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            state <= ST_IDLE;
+            word_index <= 3'd0;
+            send_pair <= 1'b0;
+        end else begin
+            case (state)
+                ST_IDLE: begin
+                    if (dispatch) begin
+                        if (head_kind == KIND_SENDER || head_kind == KIND_JOIN) begin
+                            state <= ST_HISTORY;
+                        end else if (head_kind != KIND_HOLDER) begin
+                            state <= ST_PENDING;
+                        end
+                    end
+                end
+                ST_HISTORY: begin
+                    if (prd_ack) begin
+                        send_pair <= head_kind == KIND_JOIN;
+                        if (head_kind == KIND_JOIN && !head_flag) begin
+                            state <= ST_JOIN;
+                        end else begin
+                            state <= ST_SEND;
+                        end
+                    end
+                end
+                ST_PENDING: begin
+                    state <= ST_DECIDE;
+                end
+                ST_DECIDE: begin
+                    send_pair <= 1'b0;
+                    if (timeout_fires) begin
+                        state <= ST_SEND;
+                    end else begin
+                        state <= ST_IDLE;
+                    end
+                end
+                ST_JOIN: begin
+                    if (join_takes) begin
+                        state <= ST_SEND;
+                    end else begin
+                        state <= ST_IDLE;
+                    end
+                end
+                default: begin
+                    if (pkt_ready) begin
+                        if (pkt_last) begin
+                            state <= ST_IDLE;
+                            word_index <= 3'd0;
+                        end else begin
+                            word_index <= word_index + 3'd1;
+                        end
+                    end
+                end
+            endcase
+        end
+    end
+
+    // pending-pair macro
+    logic [1:0]  write_role;
+    logic        write_joined;
+    logic [24:0] write_partner;
+
+    always_comb begin
+        if (state == ST_IDLE) begin
+            write_joined = head_kind == KIND_JOIN;
+            write_partner = head_data[62:38];
+            if (head_kind == KIND_SENDER) begin
+                write_role = ROLE_SENDER;
+            end else if (head_kind == KIND_HOLDER) begin
+                write_role = ROLE_HOLDER;
+            end else begin
+                write_role = ROLE_NONE;
+            end
+        end else if (state == ST_JOIN) begin
+            write_role = pend_role;
+            write_joined = 1'b1;
+            write_partner = pend_partner;
+        end else begin
+            write_role = ROLE_TIMED_OUT;
+            write_joined = pend_joined;
+            write_partner = pend_partner;
+        end
+    end
+
+    assign pend_en = first_write || first_read || timeout_fires || join_takes;
+    assign pend_we = first_write || timeout_fires || join_takes;
+    assign pend_addr = head_slot;
+    assign pend_wdata = {write_role, write_joined, write_partner, 36'd0};
+
+    // history read
+    assign prd_req = dispatch && (head_kind == KIND_SENDER || head_kind == KIND_JOIN);
+    assign prd_slot = head_slot;
+
+    // packets in pair-fifo format, stamp left for the forwarding unit
+    logic [8:0]  destination_node;
+    logic [15:0] destination_time;
+    logic [5:0]  pair_age;
+    logic [5:0]  packet_age;
+
+    assign destination_node = own_from_record ? pend_partner[24:16] : head_data[62:54];
+    assign destination_time = own_from_record ? pend_partner[15:0] : head_data[53:38];
+    assign pair_age = own_age > head_data[5:0] ? own_age : head_data[5:0];
+
+    // the age is taken in the cycle before the packet starts, off the word path
+    always_ff @(posedge clk) begin
+        if (state != ST_SEND) begin
+            packet_age <= head_kind == KIND_JOIN ? pair_age : own_age;
+        end
+    end
+
+    always_comb begin
+        pkt_word = 32'd0;
+        if (send_pair) begin
+            case (word_index)
+                3'd0: pkt_word = {1'b1, 7'd0, cfg_node, head_data[62:54], packet_age};
+                3'd1: pkt_word = {own_time, head_data[53:38]};
+                3'd2: pkt_word = {own_energy, own_x, own_y};
+                3'd3: pkt_word = {head_data[37:22], head_data[21:14], head_data[13:6]};
+                default: pkt_word = 32'd0;
+            endcase
+        end else begin
+            case (word_index)
+                3'd0: pkt_word = {1'b0, 7'd0, destination_node, cfg_node, packet_age};
+                3'd1: pkt_word = {destination_time, own_time};
+                3'd2: pkt_word = {own_energy, own_x, own_y};
+                default: pkt_word = 32'd0;
+            endcase
+        end
+    end
+
+    assign pkt_valid = state == ST_SEND;
+    assign pkt_last = send_pair ? word_index == 3'd5 : word_index == 3'd3;
+
+    // holder entries
+    logic        holder_up;
+    logic        holder_down;
+    logic        close_owned;
+    logic        close_holding;
+
+    assign close_owned = state == ST_DECIDE && head_kind == KIND_CLOSE && head_owned;
+    assign close_holding = close_owned && pend_role == ROLE_HOLDER && !pend_joined;
+    assign holder_up = dispatch && head_kind == KIND_HOLDER;
+    assign holder_down = timeout_fires || (join_takes && pend_role == ROLE_HOLDER) || close_holding;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            holders <= 10'd0;
+        end else if (holder_up && !holder_down) begin
+            holders <= holders + 10'd1;
+        end else if (holder_down && !holder_up) begin
+            holders <= holders - 10'd1;
+        end
+    end
+
+    // outcomes and pair counts
+    logic        close_free;
+
+    assign close_free = state == ST_DECIDE && head_kind == KIND_CLOSE
+                        && (!head_owned || (pend_role == ROLE_NONE && !pend_joined));
+
+    assign cnt_single = close_free && !head_flag;
+    assign cnt_drained = (close_free || close_holding) && head_flag;
+    assign cnt_sender = close_owned && pend_role == ROLE_SENDER;
+    assign cnt_joined = close_owned && (pend_role == ROLE_NONE || pend_role == ROLE_HOLDER) && pend_joined;
+    assign cnt_timeout = (close_owned && pend_role == ROLE_TIMED_OUT) || (close_holding && !head_flag);
+    assign cnt_pair = packet_done && send_pair;
+    assign cnt_cdp_sent = packet_done && !send_pair;
+    assign cnt_crossed = state == ST_JOIN && !join_duplicate && !join_takes;
+    assign cnt_duplicate = state == ST_JOIN && join_duplicate;
+
+    assign idle = count == 3'd0 && state == ST_IDLE;
+
+endmodule

@@ -1,0 +1,307 @@
+module ring_fwd (
+    input  logic        clk,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        por_n,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic        srst_n,
+    input  logic        loc_valid,
+    input  logic [15:0] loc_time,
+    input  logic [5:0]  loc_age,
+    input  logic        fwd_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [31:0] fwd_w0,
+    input  logic [31:0] fwd_w1,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [31:0] rxd_word0,
+    input  logic [31:0] rxd_word1,
+    input  logic [6:0]  rxd_avail,
+    output logic [1:0]  rxd_pop,
+    output logic        join_valid,
+    input  logic        join_ready,
+    output logic [78:0] join_cdp,
+    input  logic        pkt_valid,
+    output logic        pkt_ready,
+    input  logic [31:0] pkt_word,
+    input  logic        pkt_last,
+    output logic        coin_wr_valid,
+    output logic [31:0] coin_wr_word,
+    output logic        coin_wr_commit,
+    input  logic [9:0]  coin_room,
+    output logic        pair_wr_valid,
+    output logic [31:0] pair_wr_word,
+    output logic        pair_wr_commit,
+    input  logic [8:0]  pair_room,
+    input  logic [7:0]  tx_time,
+    input  logic        rxd_enable,
+    input  logic        fwd_enable,
+    input  logic        draining,
+    output logic        idle,
+    output logic        cnt_co_fwd,
+    output logic        cnt_co_fwd_drop,
+    output logic        cnt_co_local,
+    output logic        cnt_co_local_drop,
+    output logic        cnt_pr_fwd,
+    output logic        cnt_pr_fwd_drop,
+    input  logic [8:0]  cfg_node,
+    input  logic [5:0]  cfg_hops
+);
+
+    localparam logic [7:0] TYPE_CDP  = 8'h7C;
+    localparam logic [7:0] TYPE_PAIR = 8'h9C;
+
+    // own and forwarded coincidence buffers
+    logic        own_full;
+    logic [15:0] own_time;
+    logic [5:0]  own_age;
+    logic        fwd_full;
+    logic [20:0] fwd_head;
+    logic [15:0] fwd_time;
+    logic        coin_second;
+    logic [15:0] second_time;
+    logic        coin_fits;
+    logic        own_take;
+    logic        fwd_take;
+    logic        fwd_write;
+    logic        fwd_load;
+
+    // room is registered after each write, so it lacks the word now presented
+    assign coin_fits = {1'b0, coin_room} >= 11'd2 + {10'd0, coin_wr_valid};
+    assign own_take  = ~coin_second & own_full;
+    assign fwd_take  = ~coin_second & ~own_full & fwd_full;
+    assign fwd_write = fwd_take & coin_fits & fwd_enable;
+    assign fwd_load  = fwd_valid & (~fwd_full | fwd_take);
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            own_full          <= 1'b0;
+            own_time          <= 16'd0;
+            own_age           <= 6'd0;
+            fwd_full          <= 1'b0;
+            fwd_head          <= 21'd0;
+            fwd_time          <= 16'd0;
+            coin_second       <= 1'b0;
+            second_time       <= 16'd0;
+            coin_wr_valid     <= 1'b0;
+            coin_wr_word      <= 32'd0;
+            coin_wr_commit    <= 1'b0;
+            cnt_co_local      <= 1'b0;
+            cnt_co_local_drop <= 1'b0;
+            cnt_co_fwd        <= 1'b0;
+            cnt_co_fwd_drop   <= 1'b0;
+        end else begin
+            cnt_co_local      <= own_take & coin_fits;
+            cnt_co_local_drop <= own_take & ~coin_fits;
+            cnt_co_fwd        <= fwd_write;
+            cnt_co_fwd_drop   <= (fwd_take & ~fwd_write) | (fwd_valid & ~fwd_load);
+
+            if (own_take) begin
+                own_full <= 1'b0;
+            end
+            if (loc_valid) begin
+                own_full <= 1'b1;
+                own_time <= loc_time;
+                own_age  <= loc_age;
+            end
+
+            if (fwd_take) begin
+                fwd_full <= 1'b0;
+            end
+            if (fwd_load) begin
+                fwd_full <= 1'b1;
+                fwd_head <= fwd_w0[23:3];
+                fwd_time <= fwd_w1[31:16];
+            end
+
+            coin_wr_valid  <= 1'b0;
+            coin_wr_commit <= 1'b0;
+            if (coin_second) begin
+                coin_wr_valid  <= 1'b1;
+                coin_wr_commit <= 1'b1;
+                coin_wr_word   <= {second_time, 16'd0};
+                coin_second    <= 1'b0;
+            end else if (own_take && coin_fits) begin
+                coin_wr_valid <= 1'b1;
+                coin_wr_word  <= {tx_time, cfg_node, cfg_hops, own_age, 3'd0};
+                second_time   <= own_time;
+                coin_second   <= 1'b1;
+            end else if (fwd_write) begin
+                coin_wr_valid <= 1'b1;
+                coin_wr_word  <= {tx_time, fwd_head, 3'd0};
+                second_time   <= fwd_time;
+                coin_second   <= 1'b1;
+            end
+        end
+    end
+
+    // rxd head packet
+    logic [7:0] head_type;
+    logic       head_cdp;
+    logic       head_pair;
+    logic       head_here;
+    logic       head_forward;
+    logic [2:0] head_words;
+    logic       head_ready;
+
+    assign head_type    = rxd_word0[31:24];
+    assign head_cdp     = head_type == TYPE_CDP;
+    assign head_pair    = head_type == TYPE_PAIR;
+    assign head_here    = head_cdp & (rxd_word0[23:15] == cfg_node);
+    assign head_forward = (head_cdp & ~head_here) | head_pair;
+    assign head_words   = head_pair ? 3'd6 : (head_cdp ? 3'd4 : 3'd2);
+
+    typedef enum logic [1:0] {
+        D_IDLE,
+        D_JOIN,
+        D_COPY,
+        D_DROP
+    } dispatch_t;
+
+    dispatch_t  dispatch;
+    logic [2:0] dispatch_left;
+
+    // pair FIFO port
+    logic pkt_active;
+    logic pkt_dropping;
+    logic port_free;
+    logic pair_fits_head;
+    logic pair_fits_pkt;
+    logic rxd_copy_start;
+    logic rxd_drop_start;
+    logic rxd_join_start;
+    logic rxd_skip;
+    logic rxd_port;
+    logic rxd_waiting;
+    logic pkt_start;
+    logic pkt_drop_start;
+    logic pkt_take;
+    logic pkt_write;
+
+    assign head_ready     = rxd_enable & (dispatch == D_IDLE) & ({4'd0, head_words} <= rxd_avail);
+    assign port_free      = (dispatch != D_COPY) & ~pkt_active;
+    assign pair_fits_head = {1'b0, pair_room} >= {7'd0, head_words} + {9'd0, pair_wr_valid};
+    assign pair_fits_pkt  = {1'b0, pair_room} >= (pkt_word[31] ? 10'd6 : 10'd4) + {9'd0, pair_wr_valid};
+
+    // an rxd packet that had to wait goes first at the next packet boundary. The
+    // pair unit's start is decided from registers alone, so that pkt_ready does
+    // not depend on the receive FIFO's read mux.
+    assign pkt_start      = port_free & ~rxd_waiting & pkt_valid & pair_fits_pkt;
+    assign pkt_drop_start = port_free & ~rxd_waiting & pkt_valid & ~pair_fits_pkt & draining;
+    assign pkt_ready      = pkt_active | pkt_start | pkt_drop_start;
+
+    assign rxd_join_start = head_ready & head_here & ~join_valid;
+    assign rxd_port       = head_ready & head_forward & port_free & ~pkt_start & ~pkt_drop_start;
+    assign rxd_copy_start = rxd_port & pair_fits_head;
+    assign rxd_drop_start = rxd_port & ~pair_fits_head;
+    assign rxd_skip       = head_ready & ~head_here & ~head_forward;
+    assign pkt_take       = pkt_valid & pkt_ready;
+    assign pkt_write      = pkt_start | (pkt_valid & pkt_active & ~pkt_dropping);
+
+    always_comb begin
+        rxd_pop = 2'd0;
+        case (dispatch)
+            D_IDLE: begin
+                if (rxd_join_start || rxd_drop_start || rxd_skip) begin
+                    rxd_pop = 2'd2;
+                end else if (rxd_copy_start) begin
+                    rxd_pop = 2'd1;
+                end
+            end
+            D_JOIN: rxd_pop = 2'd2;
+            D_COPY: rxd_pop = 2'd1;
+            D_DROP: rxd_pop = 2'd2;
+            default: rxd_pop = 2'd0;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            dispatch        <= D_IDLE;
+            dispatch_left   <= 3'd0;
+            join_valid      <= 1'b0;
+            join_cdp        <= 79'd0;
+            pkt_active      <= 1'b0;
+            pkt_dropping    <= 1'b0;
+            pair_wr_valid   <= 1'b0;
+            pair_wr_word    <= 32'd0;
+            pair_wr_commit  <= 1'b0;
+            cnt_pr_fwd      <= 1'b0;
+            cnt_pr_fwd_drop <= 1'b0;
+            rxd_waiting     <= 1'b0;
+        end else begin
+            cnt_pr_fwd      <= rxd_copy_start;
+            cnt_pr_fwd_drop <= rxd_drop_start | pkt_drop_start;
+            rxd_waiting     <= head_ready & head_forward & ~rxd_port;
+
+            if (join_valid && join_ready) begin
+                join_valid <= 1'b0;
+            end
+
+            pair_wr_valid  <= 1'b0;
+            pair_wr_commit <= 1'b0;
+
+            case (dispatch)
+                D_IDLE: begin
+                    if (rxd_join_start) begin
+                        join_cdp[78:63] <= rxd_word1[31:16];
+                        join_cdp[62:54] <= rxd_word0[14:6];
+                        join_cdp[53:38] <= rxd_word1[15:0];
+                        join_cdp[5:0]   <= rxd_word0[5:0];
+                        dispatch        <= D_JOIN;
+                    end else if (rxd_copy_start) begin
+                        pair_wr_valid <= 1'b1;
+                        pair_wr_word  <= {head_pair, tx_time[6:0], rxd_word0[23:0]};
+                        dispatch      <= D_COPY;
+                        dispatch_left <= head_words - 3'd1;
+                    end else if (rxd_drop_start && head_pair) begin
+                        dispatch      <= D_DROP;
+                        dispatch_left <= 3'd2;
+                    end else if (rxd_drop_start) begin
+                        dispatch      <= D_DROP;
+                        dispatch_left <= 3'd1;
+                    end
+                end
+                D_JOIN: begin
+                    join_cdp[37:6] <= rxd_word0;
+                    join_valid     <= 1'b1;
+                    dispatch       <= D_IDLE;
+                end
+                D_COPY: begin
+                    pair_wr_valid  <= 1'b1;
+                    pair_wr_word   <= rxd_word0;
+                    pair_wr_commit <= dispatch_left == 3'd1;
+                    dispatch_left  <= dispatch_left - 3'd1;
+                    if (dispatch_left == 3'd1) begin
+                        dispatch <= D_IDLE;
+                    end
+                end
+                D_DROP: begin
+                    dispatch_left <= dispatch_left - 3'd1;
+                    if (dispatch_left == 3'd1) begin
+                        dispatch <= D_IDLE;
+                    end
+                end
+                default: begin
+                    dispatch <= D_IDLE;
+                end
+            endcase
+
+            // pair unit packets, dropped whole during a drain when there is no room
+            if (pkt_start || pkt_drop_start) begin
+                pkt_active   <= 1'b1;
+                pkt_dropping <= pkt_drop_start;
+            end
+            if (pkt_take && pkt_last) begin
+                pkt_active <= 1'b0;
+            end
+            if (pkt_write) begin
+                pair_wr_valid  <= 1'b1;
+                pair_wr_commit <= pkt_last;
+                pair_wr_word   <= pkt_start ? {pkt_word[31], tx_time[6:0], pkt_word[23:0]} : pkt_word;
+            end
+        end
+    end
+
+    assign idle = ~own_full & ~fwd_full & ~coin_second & ~coin_wr_valid & (dispatch == D_IDLE)
+                & ~join_valid & ~pkt_active & ~pair_wr_valid;
+
+endmodule

@@ -1,0 +1,453 @@
+module ring_rx #(
+    parameter bit STOP_INFO = 1'b1,
+    parameter int AW = 6
+) (
+    input  logic             clk,
+    input  logic             por_n,
+    input  logic             srst_n,
+    input  logic             arst_n,
+    input  logic [31:0]      rx_data,
+    input  logic [3:0]       rx_k,
+    output logic [(1<<AW)-1:0][31:0] fifo_words,
+    output logic [AW:0]      wr_gray,
+    input  logic [AW:0]      rd_gray,
+    output logic             hold,
+    output logic             mb_req,
+    output logic             mb_stop,
+    output logic [8:0]       mb_stop_node,
+    output logic [5:0]       mb_stop_hops,
+    input  logic             mb_ack,
+    output logic [3:0][7:0]  cnt_gray
+);
+
+    localparam logic [7:0] COMMA = 8'hBC;
+    localparam int DEPTH = 1 << AW;
+
+    function automatic logic [15:0] crc_bits24(input logic [15:0] crc, input logic [23:0] data);
+        logic [15:0] value;
+        value = crc;
+        for (int i = 23; i >= 0; i--) begin
+            value = {value[14:0], 1'b0} ^ ((value[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+        end
+        return value;
+    endfunction
+
+    function automatic logic [15:0] crc_bits32(input logic [15:0] crc, input logic [31:0] data);
+        logic [15:0] value;
+        value = crc;
+        for (int i = 31; i >= 0; i--) begin
+            value = {value[14:0], 1'b0} ^ ((value[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+        end
+        return value;
+    endfunction
+
+    function automatic logic [AW:0] gray_to_binary(input logic [AW:0] gray);
+        logic [AW:0] binary;
+        binary[AW] = gray[AW];
+        for (int i = AW - 1; i >= 0; i--) begin
+            binary[i] = binary[i + 1] ^ gray[i];
+        end
+        return binary;
+    endfunction
+
+    function automatic logic [7:0] gray_increment(input logic [7:0] gray);
+        logic [7:0] binary;
+        binary[7] = gray[7];
+        for (int i = 6; i >= 0; i--) begin
+            binary[i] = binary[i + 1] ^ gray[i];
+        end
+        binary = binary + 1'b1;
+        return binary ^ (binary >> 1);
+    endfunction
+
+    // pin registers and the word before
+    logic [31:0] pin_data;
+    logic [3:0]  pin_k;
+    logic [31:0] last_data;
+    logic [3:0]  last_k;
+
+    always_ff @(posedge clk) begin
+        pin_data <= rx_data;
+        pin_k <= rx_k;
+        last_data <= pin_data;
+        last_k <= pin_k;
+    end
+
+    // packet starts in the newest word
+    logic [3:0] raw_start;
+    logic       any_start;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            raw_start[j] = pin_k[j] && (pin_data[8*j +: 8] != COMMA);
+        end
+    end
+
+    assign any_start = |raw_start;
+
+    // alignment
+    logic       aligned;
+    logic [1:0] lane;
+    logic [3:0] other_start;
+    logic       realign;
+    logic [1:0] start_lane;
+
+    always_comb begin
+        other_start = raw_start;
+        if (aligned) begin
+            other_start[lane] = 1'b0;
+        end
+    end
+
+    assign realign = |other_start;
+
+    always_comb begin
+        if (other_start[3]) begin
+            start_lane = 2'd3;
+        end else if (other_start[2]) begin
+            start_lane = 2'd2;
+        end else if (other_start[1]) begin
+            start_lane = 2'd1;
+        end else begin
+            start_lane = 2'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            aligned <= 1'b0;
+            lane <= 2'd3;
+        end else if (realign) begin
+            aligned <= 1'b1;
+            lane <= start_lane;
+        end
+    end
+
+    // aligned word
+    logic [31:0] word;
+    logic [3:0]  word_k;
+    logic        word_valid;
+
+    always_comb begin
+        case (lane)
+            2'd3: begin
+                word = last_data;
+                word_k = last_k;
+            end
+            2'd2: begin
+                word = {last_data[23:0], pin_data[31:24]};
+                word_k = {last_k[2:0], pin_k[3]};
+            end
+            2'd1: begin
+                word = {last_data[15:0], pin_data[31:16]};
+                word_k = {last_k[1:0], pin_k[3:2]};
+            end
+            default: begin
+                word = {last_data[7:0], pin_data[31:8]};
+                word_k = {last_k[0], pin_k[3:1]};
+            end
+        endcase
+    end
+
+    // a realignment discards the word formed with the old lane
+    assign word_valid = aligned && !realign;
+
+    // delimiting
+    logic        in_packet;
+    logic        in_status;
+    logic [2:0]  words_left;
+    logic [15:0] crc;
+    logic        word_start;
+    logic        type_known;
+    logic [2:0]  type_length;
+    logic        type_status;
+    logic [15:0] crc_next;
+    logic        last_word;
+    logic        crc_good;
+
+    assign word_start = word_k[3] && (word[31:24] != COMMA);
+
+    always_comb begin
+        type_known = 1'b1;
+        type_status = 1'b0;
+        case (word[31:24])
+            8'h1C: type_length = 3'd2;
+            8'h5C: begin
+                type_length = 3'd2;
+                type_status = 1'b1;
+            end
+            8'h7C: type_length = 3'd4;
+            8'h9C: type_length = 3'd6;
+            default: begin
+                type_length = 3'd2;
+                type_known = 1'b0;
+            end
+        endcase
+    end
+
+    assign crc_next = crc_bits32(crc, word);
+    assign last_word = (words_left == 3'd1);
+    assign crc_good = (crc_next == 16'h0000);
+
+    // receive storage room
+    logic [AW:0] read_gray_sync;
+    logic [AW:0] read_pointer;
+    logic [AW:0] commit_pointer;
+    logic [AW:0] work_pointer;
+    logic [AW:0] used;
+    logic        room;
+
+    sync_bit #(
+        .WIDTH (AW + 1)
+    ) u_read_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (rd_gray),
+        .q     (read_gray_sync)
+    );
+
+    assign read_pointer = gray_to_binary(read_gray_sync);
+
+
+    assign used = commit_pointer - read_pointer;
+    assign room = (32'(used) + 32'(type_length)) <= DEPTH;
+
+    // word handling
+    logic start_frame_error;
+    logic start_data;
+    logic start_status;
+    logic start_overflow;
+    logic body_word;
+    logic body_frame_error;
+    logic packet_good;
+    logic packet_bad;
+    logic write_enable;
+    logic [AW-1:0] write_slot;
+
+    assign start_frame_error = word_valid && word_start && (!type_known || (word_k[2:0] != 3'b000));
+    assign start_status = word_valid && word_start && !start_frame_error && type_status;
+    assign start_data = word_valid && word_start && !start_frame_error && !type_status && room;
+    assign start_overflow = word_valid && word_start && !start_frame_error && !type_status && !room;
+    assign body_word = word_valid && !word_start && in_packet && (word_k == 4'b0000);
+    assign body_frame_error = word_valid && !word_start && in_packet && (word_k != 4'b0000);
+    assign packet_good = body_word && last_word && crc_good;
+    assign packet_bad = body_word && last_word && !crc_good;
+
+    assign write_enable = start_data || (body_word && !in_status);
+    assign write_slot = start_data ? commit_pointer[AW-1:0] : work_pointer[AW-1:0];
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            in_packet <= 1'b0;
+            in_status <= 1'b0;
+            words_left <= '0;
+            crc <= '0;
+        end else if (realign) begin
+            in_packet <= 1'b0;
+        end else if (word_valid && word_start) begin
+            in_packet <= start_data || start_status;
+            in_status <= type_status;
+            words_left <= type_length - 1'b1;
+            crc <= crc_bits24(16'hFFFF, word[23:0]);
+        end else if (body_word) begin
+            in_packet <= !last_word;
+            words_left <= words_left - 1'b1;
+            crc <= crc_next;
+        end else if (body_frame_error) begin
+            in_packet <= 1'b0;
+        end
+    end
+
+    // storage, written at the tentative pointer
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < DEPTH; i++) begin
+            if (write_enable && (write_slot == i[AW-1:0])) begin
+                fifo_words[i] <= word;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start_data) begin
+            work_pointer <= commit_pointer + 1'b1;
+        end else if (write_enable) begin
+            work_pointer <= work_pointer + 1'b1;
+        end
+    end
+
+    // commit on a good CRC
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            commit_pointer <= '0;
+        end else if (srst_n && packet_good && !in_status) begin
+            commit_pointer <= work_pointer + 1'b1;
+        end
+    end
+
+    gray_stepper #(
+        .WIDTH (AW + 1)
+    ) u_publish (
+        .clk    (clk),
+        .rst_n  (por_n),
+        .target (commit_pointer),
+        .gray   (wr_gray),
+        .value  ()
+    );
+
+    // status packets
+    logic       status_hold;
+    logic       status_stop;
+    logic [8:0] status_node;
+    logic       status_good;
+
+    assign status_good = packet_good && in_status;
+
+    always_ff @(posedge clk) begin
+        if (start_status) begin
+            status_hold <= word[13];
+            status_stop <= word[12];
+            status_node <= word[11:3];
+        end
+    end
+
+    // the hold feeds only a synchronizer in clk_tx, so it clears at once when the
+    // lane loses lock and its clock stops, and a removed neighbour holds nothing
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            hold <= 1'b0;
+        end else if (!srst_n) begin
+            hold <= 1'b0;
+        end else if (status_good) begin
+            hold <= status_hold;
+        end
+    end
+
+    // status mailbox
+    generate
+        if (STOP_INFO) begin : g_mailbox
+            logic       ack_sync;
+            logic       waiting;
+            logic       waiting_stop;
+            logic [8:0] waiting_node;
+            logic [5:0] waiting_hops;
+            logic       loading;
+            logic       transfer;
+
+            sync_bit #(
+                .WIDTH (1)
+            ) u_ack_sync (
+                .clk   (clk),
+                .rst_n (por_n),
+                .d     (mb_ack),
+                .q     (ack_sync)
+            );
+
+            assign transfer = waiting && !loading && (ack_sync == mb_req);
+
+            always_ff @(posedge clk) begin
+                if (!srst_n) begin
+                    waiting <= 1'b0;
+                end else if (status_good) begin
+                    waiting <= 1'b1;
+                end else if (transfer) begin
+                    waiting <= 1'b0;
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (status_good) begin
+                    waiting_stop <= status_stop;
+                    waiting_node <= status_node;
+                    waiting_hops <= word[31:26];
+                end
+            end
+
+            // fields settle one cycle ahead of the toggle
+            always_ff @(posedge clk or negedge por_n) begin
+                if (!por_n) begin
+                    loading <= 1'b0;
+                    mb_req <= 1'b0;
+                    mb_stop <= 1'b0;
+                    mb_stop_node <= '0;
+                    mb_stop_hops <= '0;
+                end else begin
+                    loading <= transfer;
+                    if (loading) begin
+                        mb_req <= !mb_req;
+                    end
+                    if (transfer) begin
+                        mb_stop <= waiting_stop;
+                        mb_stop_node <= waiting_node;
+                        mb_stop_hops <= waiting_hops;
+                    end
+                end
+            end
+        end else begin : g_no_mailbox
+            assign mb_req = 1'b0;
+            assign mb_stop = 1'b0;
+            assign mb_stop_node = '0;
+            assign mb_stop_hops = '0;
+        end
+    endgenerate
+
+    // drop counts, at most one step a cycle
+    logic [1:0] crc_events;
+    logic [1:0] frame_events;
+    logic [1:0] overflow_events;
+    logic [1:0] reset_events;
+
+    assign crc_events = {1'b0, srst_n && packet_bad};
+    assign overflow_events = {1'b0, srst_n && start_overflow};
+
+    always_comb begin
+        if (!srst_n) begin
+            frame_events = 2'd0;
+        end else if (realign) begin
+            frame_events = {1'b0, aligned};
+        end else if (word_valid && word_start) begin
+            frame_events = {1'b0, in_packet} + {1'b0, start_frame_error};
+        end else begin
+            frame_events = {1'b0, body_frame_error};
+        end
+    end
+
+    // in the first reset cycle the aligned word may still hold a start that was seen
+    // in the pin register but not yet taken
+    always_comb begin
+        reset_events = 2'd0;
+        if (!srst_n) begin
+            reset_events = {1'b0, in_packet} + {1'b0, aligned && word_start} + {1'b0, any_start};
+        end
+    end
+
+    logic [3:0][1:0] events;
+    logic [3:0][1:0] owed;
+    logic [3:0][2:0] pending;
+
+    assign events[0] = crc_events;
+    assign events[1] = frame_events;
+    assign events[2] = overflow_events;
+    assign events[3] = reset_events;
+
+    // events beyond one a cycle are owed to the following cycles
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            pending[c] = {1'b0, events[c]} + {1'b0, owed[c]};
+        end
+    end
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            cnt_gray <= '0;
+            owed <= '0;
+        end else begin
+            for (int c = 0; c < 4; c++) begin
+                if (pending[c] != 3'd0) begin
+                    cnt_gray[c] <= gray_increment(cnt_gray[c]);
+                    owed[c] <= (pending[c] > 3'd4) ? 2'd3 : 2'(pending[c] - 3'd1);
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,804 @@
+module ring_tx (
+    input  logic            clk,
+    input  logic            por_n,
+    input  logic            srst_n,
+    input  logic            arst_n,
+    output logic [31:0]     txd_data,
+    output logic [3:0]      txd_k,
+    output logic [31:0]     txu_data,
+    output logic [3:0]      txu_k,
+    output logic            coin_en,
+    output logic [8:0]      coin_addr,
+    input  logic [31:0]     coin_rdata,
+    output logic            pair_en,
+    output logic [7:0]      pair_addr,
+    input  logic [31:0]     pair_rdata,
+    input  logic [9:0]      coin_wr_gray,
+    output logic [9:0]      coin_rd_gray,
+    input  logic [8:0]      pair_wr_gray,
+    output logic [8:0]      pair_rd_gray,
+    input  logic            hold_rxu,
+    input  logic            hold_rxd,
+    input  logic            stop_req,
+    input  logic            stop_flag,
+    input  logic [8:0]      stop_node,
+    input  logic [5:0]      stop_hops,
+    output logic            stop_ack,
+    output logic [7:0]      tx_time_gray,
+    output logic            txd_held,
+    output logic            txu_held,
+    output logic [9:0][7:0] cnt_gray,
+    input  logic            cfg_collection,
+    input  logic [5:0]      cfg_match_limit,
+    input  logic [5:0]      cfg_retention,
+    input  logic [3:0]      cfg_link_allow
+);
+
+    localparam logic [31:0] IDLE_WORD = 32'hBCBCBCBC;
+    localparam logic [3:0]  IDLE_K = 4'b1111;
+    localparam logic [3:0]  START_K = 4'b1000;
+    localparam logic [3:0]  DATA_K = 4'b0000;
+
+    function automatic logic [15:0] crc_bits16(input logic [15:0] crc, input logic [15:0] data);
+        logic [15:0] value;
+        value = crc;
+        for (int i = 15; i >= 0; i--) begin
+            value = {value[14:0], 1'b0} ^ ((value[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+        end
+        return value;
+    endfunction
+
+    function automatic logic [15:0] crc_bits24(input logic [15:0] crc, input logic [23:0] data);
+        logic [15:0] value;
+        value = crc;
+        for (int i = 23; i >= 0; i--) begin
+            value = {value[14:0], 1'b0} ^ ((value[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+        end
+        return value;
+    endfunction
+
+    function automatic logic [15:0] crc_bits32(input logic [15:0] crc, input logic [31:0] data);
+        logic [15:0] value;
+        value = crc;
+        for (int i = 31; i >= 0; i--) begin
+            value = {value[14:0], 1'b0} ^ ((value[15] ^ data[i]) ? 16'h1021 : 16'h0000);
+        end
+        return value;
+    endfunction
+
+    function automatic logic [7:0] gray_increment(input logic [7:0] gray);
+        logic [7:0] binary;
+        binary[7] = gray[7];
+        for (int i = 6; i >= 0; i--) begin
+            binary[i] = binary[i + 1] ^ gray[i];
+        end
+        binary = binary + 1'b1;
+        return binary ^ (binary >> 1);
+    endfunction
+
+    function automatic logic [9:0] gray_to_binary10(input logic [9:0] gray);
+        logic [9:0] binary;
+        binary[9] = gray[9];
+        for (int i = 8; i >= 0; i--) begin
+            binary[i] = binary[i + 1] ^ gray[i];
+        end
+        return binary;
+    endfunction
+
+    function automatic logic [8:0] gray_to_binary9(input logic [8:0] gray);
+        logic [8:0] binary;
+        binary[8] = gray[8];
+        for (int i = 7; i >= 0; i--) begin
+            binary[i] = binary[i + 1] ^ gray[i];
+        end
+        return binary;
+    endfunction
+
+    // age after residence and link allowance, saturating at 63
+    function automatic logic [5:0] built_age(input logic [5:0] age, input logic [7:0] residence,
+                                             input logic [3:0] allowance);
+        logic [5:0] waited;
+        logic [7:0] sum;
+        waited = (residence[7:6] != 2'b00) ? 6'd63 : residence[5:0];
+        sum = {2'b0, age} + {2'b0, waited} + {4'b0, allowance};
+        return (sum > 8'd63) ? 6'd63 : sum[5:0];
+    endfunction
+
+    // tx time base, one tick every 5 cycles
+    logic [2:0] prescale;
+    logic       tick;
+    logic [7:0] tx_time;
+    logic [7:0] tx_time_next;
+
+    assign tick = (prescale == 3'd4);
+    assign tx_time_next = tick ? tx_time + 1'b1 : tx_time;
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            prescale <= '0;
+            tx_time <= '0;
+            tx_time_gray <= '0;
+        end else begin
+            prescale <= tick ? 3'd0 : prescale + 1'b1;
+            tx_time <= tx_time_next;
+            tx_time_gray <= tx_time_next ^ (tx_time_next >> 1);
+        end
+    end
+
+    // neighbour holds
+    logic hold_rxu_sync;
+    logic hold_rxd_sync;
+
+    sync_bit #(
+        .WIDTH (2)
+    ) u_hold_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     ({hold_rxu, hold_rxd}),
+        .q     ({hold_rxu_sync, hold_rxd_sync})
+    );
+
+    assign txd_held = hold_rxd_sync;
+    assign txu_held = hold_rxu_sync && !cfg_collection;
+
+    // write pointers from the core
+    logic [9:0] coin_write_sync;
+    logic [8:0] pair_write_sync;
+    logic [9:0] coin_write_decoded;
+    logic [8:0] pair_write_decoded;
+    logic [9:0] coin_written;
+    logic [8:0] pair_written;
+
+    sync_bit #(
+        .WIDTH (10)
+    ) u_coin_write_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (coin_wr_gray),
+        .q     (coin_write_sync)
+    );
+
+    sync_bit #(
+        .WIDTH (9)
+    ) u_pair_write_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (pair_wr_gray),
+        .q     (pair_write_sync)
+    );
+
+    assign coin_write_decoded = gray_to_binary10(coin_write_sync);
+    assign pair_write_decoded = gray_to_binary9(pair_write_sync);
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            coin_written <= '0;
+            pair_written <= '0;
+        end else begin
+            coin_written <= coin_write_decoded;
+            pair_written <= pair_write_decoded;
+        end
+    end
+
+    // committed read pointers, fills and thresholds
+    logic [9:0] coin_commit;
+    logic [8:0] pair_commit;
+    logic [9:0] coin_fill;
+    logic [8:0] pair_fill;
+    logic [3:0] level;
+    logic [3:0] level_last;
+    logic       level_change;
+
+    always_ff @(posedge clk) begin
+        coin_fill <= coin_written - coin_commit;
+        pair_fill <= pair_written - pair_commit;
+    end
+
+    assign level[0] = (coin_fill >= 10'd410);
+    assign level[1] = (coin_fill <= 10'd51);
+    assign level[2] = (pair_fill >= 9'd205);
+    assign level[3] = (pair_fill <= 9'd25);
+
+    always_ff @(posedge clk) begin
+        level_last <= level;
+    end
+
+    assign level_change = (level != level_last);
+
+    // stop mailbox
+    logic       stop_req_sync;
+    logic       stop_capture;
+    logic       stop_busy;
+    logic       sent_stop;
+    logic [8:0] sent_stop_node;
+    logic [5:0] sent_stop_hops;
+
+    sync_bit #(
+        .WIDTH (1)
+    ) u_stop_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (stop_req),
+        .q     (stop_req_sync)
+    );
+
+    // the stop fields change only between status packets
+    assign stop_capture = (stop_req_sync != stop_ack) && !stop_busy;
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            stop_ack <= 1'b0;
+            sent_stop <= 1'b0;
+            sent_stop_node <= '0;
+            sent_stop_hops <= '0;
+        end else if (stop_capture) begin
+            stop_ack <= stop_req_sync;
+            sent_stop <= stop_flag;
+            sent_stop_node <= stop_node;
+            sent_stop_hops <= stop_hops;
+        end
+    end
+
+    // first cycle after a reset
+    logic was_reset;
+
+    always_ff @(posedge clk) begin
+        was_reset <= !srst_n;
+    end
+
+    // coincidence lane, txd
+    logic [9:0]       coin_read_pointer;
+    logic             coin_issued;
+    logic             coin_captured;
+    logic [31:3]      coin_capture;
+    logic [3:0][31:3] coin_queue;
+    logic [2:0]       coin_queue_head;
+    logic [2:0]       coin_queue_tail;
+    logic [2:0]       coin_count;
+    logic [31:9]      coin_entry;
+    logic [1:0]       coin_behind;
+    logic [31:3]      coin_head_word;
+    logic [7:0]       coin_behind_stamp;
+    logic [5:0]       coin_behind_field;
+    logic [5:0]       coin_head_age;
+    logic [5:0]       coin_behind_age;
+    logic [5:0]       coin_next_age;
+    logic             coin_checked;
+    logic [9:0]       coin_head;
+    logic [9:0]       coin_stage1;
+    logic [9:0]       coin_stage2;
+    logic [1:0]       coin_event0;
+    logic [1:0]       coin_event1;
+    logic [1:0]       coin_event2;
+    logic             coin_drop_old;
+    logic [9:0]       coin_mark;
+    logic [9:0]       coin_mark_distance;
+    logic             coin_old;
+    logic [5:0]       coin_age;
+    logic             coin_expired;
+    logic             coin_present;
+    logic             coin_published;
+    logic             coin_ready;
+    logic             coin_drop;
+    logic             coin_send;
+    logic             coin_pop;
+    logic             coin_issue;
+    logic [2:0]       coin_space;
+    logic             txd_second;
+    logic             txd_status_second;
+    logic             txd_status_due;
+    logic [7:0]       txd_since_status;
+    logic             txd_boundary;
+    logic             txd_status_start;
+    logic [15:0]      txd_crc;
+    logic [23:0]      txd_start_bits;
+    logic [23:0]      txd_status_bits;
+
+    assign coin_count = coin_queue_tail - coin_queue_head;
+    assign coin_entry = coin_head_word[31:9];
+
+    // checks of the next head word, registered. The word behind the head is
+    // taken only after the last word of a packet.
+    assign coin_behind = coin_queue_head[1:0] + 2'd1;
+    assign coin_head_word = coin_queue[coin_queue_head[1:0]];
+    assign coin_behind_stamp = coin_queue[coin_behind][31:24];
+    assign coin_behind_field = coin_queue[coin_behind][8:3];
+    assign coin_head_age = built_age(coin_head_word[8:3], tx_time_next - coin_head_word[31:24], cfg_link_allow);
+    assign coin_behind_age = built_age(coin_behind_field, tx_time_next - coin_behind_stamp, cfg_link_allow);
+    assign coin_next_age = txd_second ? coin_behind_age : coin_head_age;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n || coin_drop) begin
+            coin_checked <= 1'b0;
+        end else begin
+            coin_checked <= (coin_count > {2'b0, txd_second});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        coin_age <= coin_next_age;
+        coin_expired <= (coin_next_age > cfg_match_limit);
+    end
+
+    assign coin_mark_distance = coin_mark - coin_head;
+    assign coin_old = coin_drop_old && (coin_mark_distance != 10'd0) && (coin_mark_distance <= 10'd512);
+    assign coin_present = srst_n && !txd_second && coin_checked;
+    assign coin_published = ((coin_written - coin_head) >= 10'd2);
+    assign coin_ready = ((coin_count + {2'b0, coin_captured}) >= 3'd2);
+    assign coin_drop = coin_present && coin_published && (coin_old || coin_expired);
+
+    assign txd_boundary = !txd_second && !txd_status_second;
+    assign txd_status_start = srst_n && txd_boundary && (txd_status_due || (txd_since_status >= 8'd248));
+    assign coin_send = txd_boundary && !txd_status_start && !txd_held && coin_present && coin_published
+                       && !coin_old && !coin_expired && coin_ready;
+    assign coin_pop = coin_send || txd_second;
+
+    // prefetch from the macro, rewound when a packet is dropped
+    assign coin_space = coin_count - {2'b0, coin_pop} + {2'b0, coin_captured} + {2'b0, coin_issued};
+    assign coin_issue = srst_n && !coin_drop && (coin_read_pointer != coin_written) && (coin_space <= 3'd3);
+    assign coin_en = coin_issue;
+    assign coin_addr = coin_read_pointer[8:0];
+
+    always_ff @(posedge clk) begin
+        coin_capture <= coin_rdata[31:3];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            coin_read_pointer <= coin_commit;
+            coin_issued <= 1'b0;
+            coin_captured <= 1'b0;
+            coin_queue_head <= '0;
+            coin_queue_tail <= '0;
+        end else if (coin_drop) begin
+            coin_read_pointer <= coin_head + 10'd2;
+            coin_issued <= 1'b0;
+            coin_captured <= 1'b0;
+            coin_queue_head <= coin_queue_tail;
+        end else begin
+            if (coin_issue) begin
+                coin_read_pointer <= coin_read_pointer + 1'b1;
+            end
+            coin_issued <= coin_issue;
+            coin_captured <= coin_issued;
+            if (coin_captured) begin
+                coin_queue_tail <= coin_queue_tail + 1'b1;
+            end
+            if (coin_pop) begin
+                coin_queue_head <= coin_queue_head + 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (coin_captured) begin
+            coin_queue[coin_queue_tail[1:0]] <= coin_capture;
+        end
+    end
+
+    // framing and status
+    assign txd_start_bits = {coin_entry[23:9], coin_age, 3'b000};
+    assign txd_status_bits = {1'b0, pair_fill, level[2], sent_stop, sent_stop_node, 3'b000};
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            txd_second <= 1'b0;
+            txd_status_second <= 1'b0;
+            txd_status_due <= 1'b1;
+            txd_since_status <= '0;
+        end else begin
+            txd_second <= coin_send;
+            txd_status_second <= txd_status_start;
+            if (stop_capture || level_change) begin
+                txd_status_due <= 1'b1;
+            end else if (txd_status_start) begin
+                txd_status_due <= 1'b0;
+            end
+            if (txd_status_start) begin
+                txd_since_status <= 8'd1;
+            end else if (txd_since_status != 8'd255) begin
+                txd_since_status <= txd_since_status + 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (txd_status_start) begin
+            txd_crc <= crc_bits24(16'hFFFF, txd_status_bits);
+        end else if (coin_send) begin
+            txd_crc <= crc_bits24(16'hFFFF, txd_start_bits);
+        end
+    end
+
+    // pins, idle from the moment of reset
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            txd_data <= IDLE_WORD;
+            txd_k <= IDLE_K;
+        end else if (txd_status_second) begin
+            txd_data <= {sent_stop_hops, 10'b0, crc_bits16(txd_crc, {sent_stop_hops, 10'b0})};
+            txd_k <= DATA_K;
+        end else if (txd_second) begin
+            txd_data <= {coin_entry[31:16], crc_bits16(txd_crc, coin_entry[31:16])};
+            txd_k <= DATA_K;
+        end else if (txd_status_start) begin
+            txd_data <= {8'h5C, txd_status_bits};
+            txd_k <= START_K;
+        end else if (coin_send) begin
+            txd_data <= {8'h1C, txd_start_bits};
+            txd_k <= START_K;
+        end else begin
+            txd_data <= IDLE_WORD;
+            txd_k <= IDLE_K;
+        end
+    end
+
+    // commit three edges after the last word, so that a packet whose last word
+    // was forced to idle by an asynchronous reset is never committed
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            coin_head <= coin_commit;
+            coin_stage1 <= coin_commit;
+            coin_stage2 <= coin_commit;
+            coin_event0 <= '0;
+            coin_event1 <= '0;
+            coin_event2 <= '0;
+        end else begin
+            if (coin_drop || txd_second) begin
+                coin_head <= coin_head + 10'd2;
+            end
+            coin_event0 <= {coin_drop && coin_old, coin_drop && !coin_old};
+            coin_stage1 <= coin_head;
+            coin_stage2 <= coin_stage1;
+            coin_event1 <= coin_event0;
+            coin_event2 <= coin_event1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            coin_commit <= '0;
+        end else if (srst_n) begin
+            coin_commit <= coin_stage2;
+        end
+    end
+
+    gray_stepper #(
+        .WIDTH (10)
+    ) u_coin_publish (
+        .clk    (clk),
+        .rst_n  (por_n),
+        .target (coin_commit),
+        .gray   (coin_rd_gray),
+        .value  ()
+    );
+
+    // packets present when a reset ends are dropped
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            coin_drop_old <= 1'b0;
+            coin_mark <= coin_commit;
+        end else if (was_reset) begin
+            coin_drop_old <= 1'b1;
+            coin_mark <= coin_written;
+        end else if (!coin_old) begin
+            coin_drop_old <= 1'b0;
+        end
+    end
+
+    // pair lane, txu
+    logic [8:0]       pair_read_pointer;
+    logic             pair_issued;
+    logic             pair_captured;
+    logic [31:0]      pair_capture;
+    logic [3:0][31:0] pair_queue;
+    logic [2:0]       pair_queue_head;
+    logic [2:0]       pair_queue_tail;
+    logic [2:0]       pair_count;
+    logic [31:0]      pair_entry;
+    logic [1:0]       pair_behind;
+    logic             pair_behind_type;
+    logic [6:0]       pair_behind_stamp;
+    logic [5:0]       pair_behind_field;
+    logic [6:0]       pair_head_waited;
+    logic [6:0]       pair_behind_waited;
+    logic [5:0]       pair_head_age;
+    logic [5:0]       pair_behind_age;
+    logic             pair_next_type;
+    logic [5:0]       pair_next_age;
+    logic             pair_checked;
+    logic [8:0]       pair_head;
+    logic [8:0]       pair_stage1;
+    logic [8:0]       pair_stage2;
+    logic [2:0]       pair_event0;
+    logic [2:0]       pair_event1;
+    logic [2:0]       pair_event2;
+    logic             pair_drop_old;
+    logic [8:0]       pair_mark;
+    logic [8:0]       pair_mark_distance;
+    logic             pair_old;
+    logic [8:0]       pair_resend_end;
+    logic [8:0]       pair_resend_distance;
+    logic             pair_repeat;
+    logic             pair_resending;
+    logic             pair_true;
+    logic [8:0]       pair_length;
+    logic [5:0]       pair_age;
+    logic             pair_expired;
+    logic             pair_present;
+    logic             pair_published;
+    logic             pair_ready;
+    logic             pair_drop;
+    logic             pair_send;
+    logic             pair_pop;
+    logic             pair_issue;
+    logic [2:0]       pair_space;
+    logic [2:0]       txu_left;
+    logic             txu_busy;
+    logic             txu_last;
+    logic             txu_long;
+    logic             txu_status_second;
+    logic             txu_status_due;
+    logic [7:0]       txu_since_status;
+    logic             txu_boundary;
+    logic             txu_status_start;
+    logic [15:0]      txu_crc;
+    logic [23:0]      txu_start_bits;
+    logic [23:0]      txu_status_bits;
+
+    assign pair_count = pair_queue_tail - pair_queue_head;
+    assign pair_entry = pair_queue[pair_queue_head[1:0]];
+    assign txu_busy = (txu_left != 3'd0);
+    assign txu_last = (txu_left == 3'd1);
+
+    // checks of the next head word as on txd, where true pairs never expire
+    assign pair_behind = pair_queue_head[1:0] + 2'd1;
+    assign pair_behind_type = pair_queue[pair_behind][31];
+    assign pair_behind_stamp = pair_queue[pair_behind][30:24];
+    assign pair_behind_field = pair_queue[pair_behind][5:0];
+    assign pair_head_waited = tx_time_next[6:0] - pair_entry[30:24];
+    assign pair_behind_waited = tx_time_next[6:0] - pair_behind_stamp;
+    assign pair_head_age = built_age(pair_entry[5:0], {1'b0, pair_head_waited}, cfg_link_allow);
+    assign pair_behind_age = built_age(pair_behind_field, {1'b0, pair_behind_waited}, cfg_link_allow);
+    assign pair_next_age = txu_last ? pair_behind_age : pair_head_age;
+    assign pair_next_type = txu_last ? pair_behind_type : pair_entry[31];
+
+    always_ff @(posedge clk) begin
+        if (!srst_n || pair_drop) begin
+            pair_checked <= 1'b0;
+        end else begin
+            pair_checked <= (pair_count > {2'b0, txu_last});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pair_age <= pair_next_age;
+        pair_true <= pair_next_type;
+        pair_expired <= !pair_next_type && (pair_next_age > cfg_retention);
+    end
+
+    assign pair_length = pair_true ? 9'd6 : 9'd4;
+    assign pair_mark_distance = pair_mark - pair_head;
+    assign pair_old = pair_drop_old && (pair_mark_distance != 9'd0) && (pair_mark_distance <= 9'd256);
+    assign pair_resend_distance = pair_resend_end - pair_head;
+    assign pair_repeat = (pair_resend_distance != 9'd0) && (pair_resend_distance <= 9'd256);
+    assign pair_present = srst_n && !txu_busy && pair_checked;
+    assign pair_published = ((pair_written - pair_head) >= pair_length);
+    assign pair_ready = ((pair_count + {2'b0, pair_captured}) >= 3'd2)
+                        && ((pair_count + {2'b0, pair_captured} + {2'b0, pair_issued}) >= 3'd3);
+    assign pair_drop = pair_present && pair_published && !pair_true && (pair_old || pair_expired);
+
+    assign txu_boundary = !txu_busy && !txu_status_second;
+    assign txu_status_start = srst_n && txu_boundary && (txu_status_due || (txu_since_status >= 8'd248));
+    assign pair_send = txu_boundary && !txu_status_start && !txu_held && pair_present && pair_published
+                       && !pair_drop && pair_ready;
+    assign pair_pop = pair_send || txu_busy;
+
+    // prefetch from the macro, rewound when a packet is dropped
+    assign pair_space = pair_count - {2'b0, pair_pop} + {2'b0, pair_captured} + {2'b0, pair_issued};
+    assign pair_issue = srst_n && !pair_drop && (pair_read_pointer != pair_written) && (pair_space <= 3'd3);
+    assign pair_en = pair_issue;
+    assign pair_addr = pair_read_pointer[7:0];
+
+    always_ff @(posedge clk) begin
+        pair_capture <= pair_rdata;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            pair_read_pointer <= pair_commit;
+            pair_issued <= 1'b0;
+            pair_captured <= 1'b0;
+            pair_queue_head <= '0;
+            pair_queue_tail <= '0;
+        end else if (pair_drop) begin
+            pair_read_pointer <= pair_head + pair_length;
+            pair_issued <= 1'b0;
+            pair_captured <= 1'b0;
+            pair_queue_head <= pair_queue_tail;
+        end else begin
+            if (pair_issue) begin
+                pair_read_pointer <= pair_read_pointer + 1'b1;
+            end
+            pair_issued <= pair_issue;
+            pair_captured <= pair_issued;
+            if (pair_captured) begin
+                pair_queue_tail <= pair_queue_tail + 1'b1;
+            end
+            if (pair_pop) begin
+                pair_queue_head <= pair_queue_head + 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pair_captured) begin
+            pair_queue[pair_queue_tail[1:0]] <= pair_capture;
+        end
+    end
+
+    // framing and status
+    assign txu_start_bits = {pair_entry[23:6], pair_age};
+    assign txu_status_bits = {coin_fill, level[0], sent_stop, sent_stop_node, 3'b000};
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            txu_left <= '0;
+            txu_long <= 1'b0;
+            txu_status_second <= 1'b0;
+            txu_status_due <= 1'b1;
+            txu_since_status <= '0;
+        end else begin
+            if (pair_send) begin
+                txu_left <= pair_true ? 3'd5 : 3'd3;
+                txu_long <= pair_true;
+            end else if (txu_busy) begin
+                txu_left <= txu_left - 1'b1;
+            end
+            txu_status_second <= txu_status_start;
+            if (stop_capture || level_change) begin
+                txu_status_due <= 1'b1;
+            end else if (txu_status_start) begin
+                txu_status_due <= 1'b0;
+            end
+            if (txu_status_start) begin
+                txu_since_status <= 8'd1;
+            end else if (txu_since_status != 8'd255) begin
+                txu_since_status <= txu_since_status + 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (txu_status_start) begin
+            txu_crc <= crc_bits24(16'hFFFF, txu_status_bits);
+        end else if (pair_send) begin
+            txu_crc <= crc_bits24(16'hFFFF, txu_start_bits);
+        end else if (txu_busy) begin
+            txu_crc <= crc_bits32(txu_crc, pair_entry);
+        end
+    end
+
+    // pins, idle from the moment of reset
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            txu_data <= IDLE_WORD;
+            txu_k <= IDLE_K;
+        end else if (txu_status_second) begin
+            txu_data <= {sent_stop_hops, 10'b0, crc_bits16(txu_crc, {sent_stop_hops, 10'b0})};
+            txu_k <= DATA_K;
+        end else if (txu_last) begin
+            txu_data <= {pair_entry[31:16], crc_bits16(txu_crc, pair_entry[31:16])};
+            txu_k <= DATA_K;
+        end else if (txu_busy) begin
+            txu_data <= pair_entry;
+            txu_k <= DATA_K;
+        end else if (txu_status_start) begin
+            txu_data <= {8'h5C, txu_status_bits};
+            txu_k <= START_K;
+        end else if (pair_send) begin
+            txu_data <= {pair_true ? 8'h9C : 8'h7C, txu_start_bits};
+            txu_k <= START_K;
+        end else begin
+            txu_data <= IDLE_WORD;
+            txu_k <= IDLE_K;
+        end
+    end
+
+    // commit three edges after the last word, as on txd
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            pair_head <= pair_commit;
+            pair_stage1 <= pair_commit;
+            pair_stage2 <= pair_commit;
+            pair_resending <= 1'b0;
+            pair_event0 <= '0;
+            pair_event1 <= '0;
+            pair_event2 <= '0;
+        end else begin
+            if (pair_drop) begin
+                pair_head <= pair_head + pair_length;
+            end else if (txu_last) begin
+                pair_head <= pair_head + (txu_long ? 9'd6 : 9'd4);
+            end
+            if (pair_send) begin
+                pair_resending <= pair_repeat;
+            end
+            pair_event0 <= {txu_last && pair_resending, pair_drop && pair_old, pair_drop && !pair_old};
+            pair_stage1 <= pair_head;
+            pair_stage2 <= pair_stage1;
+            pair_event1 <= pair_event0;
+            pair_event2 <= pair_event1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            pair_commit <= '0;
+        end else if (srst_n) begin
+            pair_commit <= pair_stage2;
+        end
+    end
+
+    gray_stepper #(
+        .WIDTH (9)
+    ) u_pair_publish (
+        .clk    (clk),
+        .rst_n  (por_n),
+        .target (pair_commit),
+        .gray   (pair_rd_gray),
+        .value  ()
+    );
+
+    // CDPs present when a reset ends are dropped and true pairs are sent
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            pair_drop_old <= 1'b0;
+            pair_mark <= pair_commit;
+        end else if (was_reset) begin
+            pair_drop_old <= 1'b1;
+            pair_mark <= pair_written;
+        end else if (!pair_old) begin
+            pair_drop_old <= 1'b0;
+        end
+    end
+
+    // end of what has gone out once, to recognize a packet sent again
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            pair_resend_end <= '0;
+        end else if ((pair_send || pair_drop) && !pair_repeat) begin
+            pair_resend_end <= pair_head + pair_length;
+        end
+    end
+
+    // status packets hold the stop fields still
+    assign stop_busy = txd_status_start || txd_status_second || txu_status_start || txu_status_second;
+
+    // counts
+    logic [9:0] count_event;
+
+    assign count_event[0] = srst_n && coin_event2[0];
+    assign count_event[1] = srst_n && pair_event2[0];
+    assign count_event[2] = srst_n && coin_event2[1];
+    assign count_event[3] = srst_n && pair_event2[1];
+    assign count_event[4] = txd_status_start;
+    assign count_event[5] = txu_status_start;
+    assign count_event[6] = tick && txd_held;
+    assign count_event[7] = tick && txu_held;
+    assign count_event[8] = 1'b0;
+    assign count_event[9] = srst_n && pair_event2[2];
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            cnt_gray <= '0;
+        end else begin
+            for (int c = 0; c < 10; c++) begin
+                if (count_event[c]) begin
+                    cnt_gray[c] <= gray_increment(cnt_gray[c]);
+                end
+            end
+        end
+    end
+
+endmodule

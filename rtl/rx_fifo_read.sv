@@ -1,0 +1,129 @@
+module rx_fifo_read #(
+    parameter int AW = 6
+) (
+    input  logic             clk,
+    input  logic             por_n,
+    input  logic             srst_n,
+    input  logic [(1<<AW)-1:0][31:0] fifo_words,
+    input  logic [AW:0]      wr_gray,
+    output logic [AW:0]      rd_gray,
+    output logic [31:0]      word0,
+    output logic [31:0]      word1,
+    output logic [AW:0]      avail,
+    input  logic [1:0]       pop,
+    input  logic             flush,
+    output logic             flushing,
+    output logic             cnt_flush
+);
+
+    function automatic logic [AW:0] gray_to_binary(input logic [AW:0] gray);
+        logic [AW:0] binary;
+        binary[AW] = gray[AW];
+        for (int i = AW - 1; i >= 0; i--) begin
+            binary[i] = binary[i + 1] ^ gray[i];
+        end
+        return binary;
+    endfunction
+
+    logic [AW:0]   write_gray_sync;
+    logic [AW:0]   write_decoded;
+    logic [AW:0]   write_pointer;
+    logic [AW:0]   read_pointer;
+    logic [AW-1:0] second_index;
+    logic [AW:0]   flush_end;
+    logic [AW:0]   flush_left;
+    logic [2:0] head_length;
+    logic       drop_head;
+    logic [2:0] advance;
+
+    // write pointer from the receiver
+    sync_bit #(
+        .WIDTH (AW + 1)
+    ) u_write_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (wr_gray),
+        .q     (write_gray_sync)
+    );
+
+    assign write_decoded = gray_to_binary(write_gray_sync);
+
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            write_pointer <= '0;
+        end else begin
+            write_pointer <= write_decoded;
+        end
+    end
+
+    // head words from the even and the odd half of the storage
+    logic [31:0] even_word;
+    logic [31:0] odd_word;
+
+    assign even_word = fifo_words[{second_index[AW-1:1], 1'b0}];
+    assign odd_word = fifo_words[{read_pointer[AW-1:1], 1'b1}];
+    assign word0 = read_pointer[0] ? odd_word : even_word;
+    assign word1 = read_pointer[0] ? even_word : odd_word;
+    assign avail = write_pointer - read_pointer;
+
+    // flush, one whole packet a cycle
+    always_comb begin
+        case (word0[31:24])
+            8'h7C: head_length = 3'd4;
+            8'h9C: head_length = 3'd6;
+            default: head_length = 3'd2;
+        endcase
+    end
+
+    assign flush_left = flush_end - read_pointer;
+    assign drop_head = flushing && (32'(flush_left) >= 32'(head_length));
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            flushing <= 1'b0;
+            flush_end <= '0;
+            cnt_flush <= 1'b0;
+        end else begin
+            cnt_flush <= drop_head;
+            if (flush) begin
+                flushing <= 1'b1;
+                flush_end <= write_pointer;
+            end else if (flushing && !drop_head) begin
+                flushing <= 1'b0;
+            end
+        end
+    end
+
+    // read pointer
+    always_comb begin
+        if (!srst_n) begin
+            advance = 3'd0;
+        end else if (flushing) begin
+            advance = drop_head ? head_length : 3'd0;
+        end else begin
+            advance = {1'b0, pop};
+        end
+    end
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            read_pointer <= '0;
+            second_index <= 1;
+        end else begin
+            read_pointer <= read_pointer + (AW + 1)'(advance);
+            second_index <= second_index + AW'(advance);
+        end
+    end
+
+    gray_stepper #(
+        .WIDTH (AW + 1)
+    ) u_publish (
+        .clk    (clk),
+        .rst_n  (por_n),
+        .target (read_pointer),
+        .gray   (rd_gray),
+        .value  ()
+    );
+
+endmodule

@@ -1,0 +1,202 @@
+module sns_if (
+    input  logic             clk,
+    input  logic             por_n,
+    input  logic             srst_n,
+    input  logic             arst_n,
+    input  logic [63:0]      sns_data,
+    input  logic             sns_valid,
+    input  logic             sns_first,
+    output logic             sns_ready,
+    output logic             ibuf_en,
+    output logic             ibuf_we,
+    output logic [7:0]       ibuf_addr,
+    output logic [63:0]      ibuf_wdata,
+    output logic [5:0]       pub_gray,
+    input  logic [5:0]       read_gray,
+    output logic [20:0][5:0] slot_wait,
+    input  logic             acq_active,
+    output logic             sns_quiet,
+    output logic [2:0][7:0]  cnt_gray
+);
+
+    // port flops
+    logic [63:0] data_q;
+    logic        valid_q;
+    logic        first_q;
+
+    always_ff @(posedge clk) begin
+        data_q <= sns_data;
+        valid_q <= sns_valid;
+        first_q <= sns_first;
+    end
+
+    // synchronizers
+    logic       acq_sync;
+    logic [5:0] read_sync;
+    logic [5:0] released;
+
+    sync_bit #(.WIDTH(1)) u_acq_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (acq_active),
+        .q     (acq_sync)
+    );
+
+    sync_bit #(.WIDTH(6)) u_read_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (read_gray),
+        .q     (read_sync)
+    );
+
+    always_comb begin
+        for (int i = 0; i < 6; i++) begin
+            released[i] = ^(read_sync >> i);
+        end
+    end
+
+    // beat decode
+    logic       ready_d;
+    logic [3:0] beat_count;
+    logic       take;
+    logic       keep;
+    logic       framing;
+    logic       complete;
+    logic [3:0] beat;
+    logic [5:0] slot_base;
+
+    assign take = valid_q & ready_d & srst_n;
+    assign keep = take & (first_q | (beat_count != 4'd0));
+    assign framing = take & first_q & (beat_count != 4'd0);
+    assign beat = first_q ? 4'd0 : beat_count;
+    assign complete = keep & (beat == 4'd11);
+
+    // input buffer write
+    assign ibuf_en = keep;
+    assign ibuf_we = 1'b1;
+    assign ibuf_addr = {slot_base, 2'b00} + {4'd0, beat};
+    assign ibuf_wdata = data_q;
+
+    // slot accounting
+    logic [7:0] accepted;
+    logic [5:0] published;
+    logic [5:0] outstanding;
+    logic [3:0] beat_count_next;
+    logic       ready_next;
+    logic       quiet_next;
+
+    // the published count is the low six bits of the accepted count
+    assign published = accepted[5:0];
+    assign outstanding = published + {5'd0, complete} - released;
+
+    always_comb begin
+        if (keep) begin
+            beat_count_next = complete ? 4'd0 : beat + 4'd1;
+        end else begin
+            beat_count_next = beat_count;
+        end
+    end
+
+    // ready rises only with a slot for the whole event. with beat 11 due and no
+    // room for another event, ready is high only every other cycle, so that no
+    // beat 0 can follow beat 11 before the registered ready has fallen.
+    always_comb begin
+        if (!srst_n) begin
+            ready_next = 1'b0;
+        end else if (beat_count_next == 4'd0) begin
+            ready_next = acq_sync & (outstanding < 6'd21);
+        end else if (beat_count_next == 4'd11) begin
+            ready_next = (acq_sync & (outstanding < 6'd20)) | ~sns_ready;
+        end else begin
+            ready_next = 1'b1;
+        end
+    end
+
+    assign quiet_next = ~srst_n | ((beat_count_next == 4'd0) & ~complete & ~acq_sync & ~sns_ready);
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            sns_ready <= 1'b0;
+            sns_quiet <= 1'b1;
+        end else begin
+            sns_ready <= ready_next;
+            sns_quiet <= quiet_next;
+        end
+    end
+
+    // sensor time base
+    logic [4:0] time_phase;
+    logic [5:0] time_step;
+    logic       tick;
+
+    assign time_step = {1'b0, time_phase} + 6'd5;
+    assign tick = time_step[5];
+
+    // port wait of the event in progress
+    logic [5:0] event_wait;
+    logic [5:0] wait_final;
+
+    assign wait_final = (tick && event_wait != 6'd63) ? event_wait + 6'd1 : event_wait;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            ready_d <= 1'b0;
+            beat_count <= 4'd0;
+            event_wait <= 6'd0;
+        end else begin
+            ready_d <= sns_ready;
+            beat_count <= beat_count_next;
+            if (keep && beat == 4'd0) begin
+                event_wait <= 6'd0;
+            end else if (beat_count != 4'd0) begin
+                event_wait <= wait_final;
+            end
+        end
+    end
+
+    // published events and counts
+    logic [7:0] cut;
+    logic [7:0] framed;
+    logic       published_top;
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            time_phase <= 5'd0;
+            published_top <= 1'b0;
+            slot_base <= 6'd0;
+            slot_wait <= '0;
+            accepted <= 8'd0;
+            cut <= 8'd0;
+            framed <= 8'd0;
+            cnt_gray <= '0;
+        end else begin
+            time_phase <= time_step[4:0];
+
+            // slot base is slot x 3, in units of four words
+            if (complete) begin
+                for (int slot = 0; slot < 21; slot++) begin
+                    if (slot_base == 6'(3 * slot)) begin
+                        slot_wait[slot] <= wait_final;
+                    end
+                end
+                accepted <= accepted + 8'd1;
+                slot_base <= (slot_base == 6'd60) ? 6'd0 : slot_base + 6'd3;
+            end
+
+            // gray copies follow one cycle after the beat 11 write
+            published_top <= accepted[5];
+            if (!srst_n && beat_count != 4'd0) begin
+                cut <= cut + 8'd1;
+            end
+            if (framing) begin
+                framed <= framed + 8'd1;
+            end
+            cnt_gray[0] <= accepted ^ (accepted >> 1);
+            cnt_gray[1] <= cut ^ (cut >> 1);
+            cnt_gray[2] <= framed ^ (framed >> 1);
+        end
+    end
+
+    assign pub_gray = {published_top, cnt_gray[0][4:0]};
+
+endmodule
