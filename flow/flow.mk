@@ -1,0 +1,136 @@
+include tools/tools.mk
+
+export DESIGN_NAME  := manadora_cep
+export NUM_CORES    ?= 8
+export RESULTS_DIR  := build/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+          RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# cells as sign-off reads them, from the platform; SRAMs from the kit, because the
+# platform's copy of the 512x64 view gives its outputs a load limit of 6.4e-14 pF
+export TECH_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF          := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
+export SLOW_LIB_FILES  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                          $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+
+export VERILOG_FILES  ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE       := constraints/func.sdc
+
+# flops with an inverted output have no scan twin of the kind the chains use, and
+# latches, three-state drivers and scan flops never come from synthesis
+export SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* \
+                         sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+export DONT_USE_CELLS := sg13g2_dfrbp_* sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* \
+                         sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
+
+export MIN_ROUTING_LAYER := Metal1
+export MAX_ROUTING_LAYER := Metal5
+
+export SYNTH_DIR     := $(RESULTS_DIR)/synth
+export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+stage = $(RESULTS_DIR)/$(1)/$(DESIGN_NAME)
+VIEWS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
+LAYOUT_SETTINGS := $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+# a stage reruns when the content of its inputs or settings changes, never for a
+# newer date alone: its stamp is rewritten only when the sums differ
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# a stage that fails leaves no database behind for the next one to take
+define layout_stage
+	$(call run_layout,$(call stage,$(1)),$(2)) > /dev/null || { rm -f $@; tail -20 $(call stage,$(1)).log; exit 1; }
+endef
+
+.PHONY: synth floorplan scan pdn place picture equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(call stage,floorplan).odb
+scan: $(call stage,scan).odb
+pdn: $(call stage,pdn).odb
+place: $(call stage,place).odb
+picture: $(call stage,place).png
+
+flow-ci: place check-floorplan check-floorplan-bad equivalence equivalence-place early
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl $(VIEWS),$(SYNTH_DONT_USE))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $@
+	$(synthesize) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
+
+# floorplan, scan flops, power grid, placement
+$(RESULTS_DIR)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(SDC_FILE) flow/floorplan.tcl $(VIEWS),$(LAYOUT_SETTINGS))
+
+$(call stage,floorplan).odb: $(RESULTS_DIR)/floorplan/inputs.sha256
+	$(call layout_stage,floorplan,flow/floorplan.tcl)
+
+$(RESULTS_DIR)/scan/inputs.sha256: $(call stage,floorplan).odb FORCE
+	$(call content_stamp,$(call stage,floorplan).odb $(SDC_FILE) flow/scan_swap.tcl $(VIEWS),$(LAYOUT_SETTINGS))
+
+$(call stage,scan).odb: $(RESULTS_DIR)/scan/inputs.sha256
+	$(call layout_stage,scan,flow/scan_swap.tcl)
+
+$(RESULTS_DIR)/pdn/inputs.sha256: $(call stage,scan).odb FORCE
+	$(call content_stamp,$(call stage,scan).odb $(SDC_FILE) flow/pdn.tcl $(VIEWS),$(LAYOUT_SETTINGS))
+
+$(call stage,pdn).odb: $(RESULTS_DIR)/pdn/inputs.sha256
+	$(call layout_stage,pdn,flow/pdn.tcl)
+
+$(RESULTS_DIR)/place/inputs.sha256: $(call stage,pdn).odb FORCE
+	$(call content_stamp,$(call stage,pdn).odb $(SDC_FILE) flow/place.tcl $(PLATFORM_DIR)/setRC.tcl $(VIEWS),$(LAYOUT_SETTINGS))
+
+$(call stage,place).odb: $(RESULTS_DIR)/place/inputs.sha256
+	$(call layout_stage,place,flow/place.tcl)
+	cat $(RESULTS_DIR)/place/slack.tsv
+
+# the router's database is not readable by openroad, so the picture comes from the DEF
+$(RESULTS_DIR)/picture/inputs.sha256: $(call stage,place).odb FORCE
+	$(call content_stamp,$(call stage,place).def flow/picture.tcl,)
+
+$(call stage,place).png: $(RESULTS_DIR)/picture/inputs.sha256
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS_DIR)/picture/picture.log 2>&1 \
+		|| { tail $(RESULTS_DIR)/picture/picture.log; exit 1; }
+
+# equivalence with the RTL, of the synthesized and of the placed netlist
+equivalence: $(SYNTH_NETLIST)
+	$(call check_equivalence,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(RESULTS_DIR)/equivalence)
+
+equivalence-place: $(call stage,place).odb
+	$(call check_equivalence,$(call stage,place).v,$(SYNTH_DIR)/stages,$(RESULTS_DIR)/equivalence-place,scan)
+
+# constraints and taps of the placed design
+EARLY_CONFIG ?= signoff/$(DESIGN_NAME).toml
+
+early: $(call stage,place).odb
+	signoff run $(EARLY_CONFIG) --early $(call stage,place).def --out $(RESULTS_DIR)/early -j $(NUM_CORES)
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(call stage,place).odb
+	CHECK_DEF=$(call stage,place).def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# the check must fail on a macro turned by 90 degrees and on a pin moved to another edge
+check-floorplan-bad: $(call stage,place).odb
+	mkdir -p $(RESULTS_DIR)/check
+	sed -E 's/^( +- [^ ]*u_history[^ ]* RM_[^ ]+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/\1 W ;/' \
+		$(call stage,place).def > $(RESULTS_DIR)/check/rotated.def
+	awk '/^DIEAREA/ { top = $$8 } /^ +- sns_data\[0\] / { pin = 1 } pin && /PLACED/ { sub(/ [0-9]+ \) N ;/, " " top - 360 " ) S ;"); pin = 0 } { print }' \
+		$(call stage,place).def > $(RESULTS_DIR)/check/moved.def
+	! CHECK_DEF=$(RESULTS_DIR)/check/rotated.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/rotated.log 2>&1
+	grep 'FAIL: .*u_history.* is turned to R90' $(RESULTS_DIR)/check/rotated.log
+	! CHECK_DEF=$(RESULTS_DIR)/check/moved.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/moved.log 2>&1
+	grep 'FAIL: port sns_data\[0\] is on the top edge' $(RESULTS_DIR)/check/moved.log
+
+FORCE:

@@ -1,0 +1,140 @@
+set design  $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+set reports $results/place
+
+foreach library $::env(SLOW_LIB_FILES) {
+    read_liberty $library
+}
+read_db $results/pdn/$design.odb
+
+# a constraint that matches nothing fails the stage
+tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
+if {[regexp -line {^.*(not found|does nothing|WARNING|ERROR).*$} $sdc_messages line]} {
+    error "constraints: $line"
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# an unconstrained endpoint fails the stage. check_setup also lists the first
+# flops behind asynchronous inputs, which set_max_delay bounds, so a listed pin
+# passes if a bounded path ends there. The scan data pins stay open until the
+# chains are stitched
+tee -variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+set unconstrained {}
+foreach line [split $setup_messages \n] {
+    set pin [string trim $line]
+    if {[string match Warning* $pin] || $pin eq "" || [string match */SCD $pin]} {
+        continue
+    }
+    if {[llength [get_pins -quiet $pin]] && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
+        continue
+    }
+    lappend unconstrained $pin
+}
+if {[llength $unconstrained]} {
+    error "[llength $unconstrained] unconstrained or unclocked pins, such as [lrange $unconstrained 0 4]"
+}
+
+# a path between two clocks without its bound would be timed as if they were
+# related, which hides a crossing that the constraints missed
+set clocks [lmap clock [all_clocks] { get_name $clock }]
+foreach source $clocks {
+    foreach destination $clocks {
+        if {$source eq $destination} {
+            continue
+        }
+        foreach end [find_timing_paths -from [get_clocks $source] -to [get_clocks $destination] -path_delay max \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            if {![$end is_path_delay]} {
+                error "crossing from $source to $destination without a bound, at [get_full_name [get_property $end endpoint]]"
+            }
+        }
+    }
+}
+
+# ports
+buffer_ports -inputs -outputs
+
+# global placement
+global_placement -timing_driven -density 0.55
+
+# tie cells, shared within the fanout limit
+estimate_parasitics -placement
+share_tie_cells sg13g2_tielo/L_LO -max_fanout 8
+share_tie_cells sg13g2_tiehi/L_HI -max_fanout 8
+
+# electrical repair; the scan enable is held by case analysis in this mode, yet
+# needs its own buffer tree
+repair_design -case_ports -slew_margin 10
+
+# legal placement
+detailed_placement
+improve_placement
+repair_design -case_ports -slew_margin 10
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name $reports/placement.rpt
+
+# macros: placed, fixed, inside the core, apart and never rotated
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+        error "macro [$inst getName] is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+        error "macro [$inst getName] is turned to [$inst getOrient]; only R0 and MX keep the bit cells' poly direction"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$inst getName] lies outside the core"
+    }
+    foreach neighbour $macros {
+        set other [$neighbour getBBox]
+        if {$neighbour ne $inst && [$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            error "macros [$inst getName] and [$neighbour getName] overlap"
+        }
+    }
+}
+
+# every supply pin on its net, and both grids whole
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# timing at the slow corner, with the constraints' derates and uncertainty
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 3 > $reports/paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+set summary [open $reports/slack.tsv w]
+puts $summary "group\tworst_slack_ns\twns_ns\ttns_ns\tfailing_endpoints"
+foreach group [concat [lsort [lmap clock [all_clocks] { get_name $clock }]] {asynchronous {path delay}}] {
+    set worst [get_property [lindex [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1] 0] slack]
+    set failing [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set total [tcl::mathop::+ 0.0 {*}[lmap end $failing { get_property $end slack }]]
+    puts $summary [format "%s\t%.3f\t%.3f\t%.3f\t%d" $group $worst [expr {min(0.0, $worst)}] $total [llength $failing]]
+}
+close $summary
+report_design_area
+
+write_db $results/place/$design.odb
+write_def $results/place/$design.def
+write_verilog $results/place/$design.v

@@ -1,0 +1,294 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set faults {}
+
+proc fault {text} {
+    lappend ::faults $text
+}
+proc um {value} {
+    expr {double($value) / $::units}
+}
+proc overlaps {box x1 y1 x2 y2} {
+    expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}
+}
+
+# targets of the specification. Until the RTL is frozen the outline follows the
+# planned cell area, so utilization may stray by 3 points, about a tenth of the
+# cells' area; the clock tree and hold buffers still to come add about one point
+set utilization_target    0.53
+set utilization_tolerance 0.03
+set aspect_target         1.25
+set keepout               250.0
+set halo                  20.0
+set orientations {
+    *u_ibuf0*    MX
+    *u_ibuf1*    MX
+    *u_bin_even* MX
+    *u_bin_odd*  MX
+    *u_history*  R0
+    *u_pending*  R0
+    *coin*       MX
+    *pair*       MX
+}
+set edges {
+    sns_*  bottom
+    rxu_*  left
+    txu_*  left
+    rxd_*  right
+    txd_*  right
+    cfg_*  top
+    pm_*   top
+    clk_*  top
+    por_n  top
+    rst_*  top
+    scan_* top
+}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set supply_layers {Metal1 Metal4 Metal5 TopMetal1}
+
+# outline
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect      [expr {$core_width / $core_height}]
+if {abs($aspect - $aspect_target) > 0.01} {
+    fault [format "core is %.1f x %.1f um, %.3f:1 against %.2f:1" $core_width $core_height $aspect $aspect_target]
+}
+
+# keep-out at the core's north-east corner
+set keep_x1 [expr {[$core xMax] - round($keepout * $units)}]
+set keep_y1 [expr {[$core yMax] - round($keepout * $units)}]
+set keep_x2 [$core xMax]
+set keep_y2 [$core yMax]
+
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+set flops      {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box    [$inst getBBox]
+    if {![$inst isPlaced]} {
+        fault "[$inst getName] is not placed"
+    }
+    if {[overlaps $box $keep_x1 $keep_y1 $keep_x2 $keep_y2]} {
+        fault "[$inst getName] lies in the keep-out"
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[regexp {^sg13g2_s?df} [$master getName]]} {
+        lappend flops $inst
+    }
+}
+
+set keepout_blocked {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $keep_x1 && [$box yMin] <= $keep_y1 && [$box xMax] >= $keep_x2 && [$box yMax] >= $keep_y2} {
+        lappend keepout_blocked [[$box getTechLayer] getName]
+    }
+}
+foreach layer [concat $signal_layers TopMetal1] {
+    if {$layer ni $keepout_blocked} {
+        fault "the keep-out has no routing blockage on $layer"
+    }
+}
+
+# supply wires: nothing in the keep-out, and only the grid's layers
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[overlaps $wire $keep_x1 $keep_y1 $keep_x2 $keep_y2]} {
+                fault "[$net getName] has a wire in the keep-out"
+                break
+            }
+            if {![$wire isVia] && [[$wire getTechLayer] getName] ni $supply_layers} {
+                fault "[$net getName] has a wire on [[$wire getTechLayer] getName]"
+                break
+            }
+        }
+    }
+}
+
+# utilization: cells and macros over the core less the keep-out
+set free_core   [expr {$core_width * $core_height - $keepout * $keepout}]
+set utilization [expr {($cell_area + $macro_area) / $free_core}]
+if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    fault [format "utilization %.1f %% against %.0f +- %.0f %%" [expr {100 * $utilization}] \
+        [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+}
+
+# macros
+if {[llength $macros] != [dict size $orientations]} {
+    fault "[llength $macros] macros against [dict size $orientations] in the floorplan"
+}
+dict for {pattern orientation} $orientations {
+    set found [lsearch -all -inline -glob [lmap inst $macros { $inst getName }] $pattern]
+    if {[llength $found] != 1} {
+        fault "[llength $found] macros match $pattern"
+        continue
+    }
+    set inst [$block findInst [lindex $found 0]]
+    if {[$inst getOrient] ni {R0 MX}} {
+        fault "[$inst getName] is turned to [$inst getOrient]"
+    } elseif {[$inst getOrient] ne $orientation} {
+        fault "[$inst getName] is [$inst getOrient], the floorplan has $orientation"
+    }
+}
+set gap [expr {round(2 * $halo * $units)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fault "[$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [overlaps [$other getBBox] [expr {[$box xMin] - $gap + 1}] [expr {[$box yMin] - $gap + 1}] \
+                [expr {[$box xMax] + $gap - 1}] [expr {[$box yMax] + $gap - 1}]]} {
+            fault "[$inst getName] and [$other getName] are less than [expr {2 * $halo}] um apart"
+        }
+    }
+}
+
+# pins by edge
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set expected ""
+    foreach {pattern edge} $edges {
+        if {[string match $pattern $name]} {
+            set expected $edge
+            break
+        }
+    }
+    set pins [$bterm getBPins]
+    if {$expected eq "" || ![llength $pins]} {
+        fault "port $name has no edge in the floorplan or no pin"
+        continue
+    }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set distance [list left [expr {$x - [$die xMin]}] right [expr {[$die xMax] - $x}] \
+        bottom [expr {$y - [$die yMin]}] top [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
+    if {$edge ne $expected} {
+        fault "port $name is on the $edge edge, the floorplan has $expected"
+    }
+    if {[overlaps $shape $keep_x1 $keep_y1 [$die xMax] [$die yMax]]} {
+        fault "port $name is in the keep-out"
+    }
+    if {[string match clk_* $name] && (abs($x - $centre) > 0.05 * [$die dx] || $x >= $keep_x1)} {
+        fault "clock port $name is not north of the centre"
+    }
+    if {[[$shape getTechLayer] getName] ni $signal_layers} {
+        fault "port $name is on [[$shape getTechLayer] getName]"
+    }
+}
+
+# routing layers: the flow's setting and any signal wiring so far
+if {$::env(MIN_ROUTING_LAYER) ni $signal_layers || $::env(MAX_ROUTING_LAYER) ni $signal_layers} {
+    fault "the flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+set def [open $::env(CHECK_DEF)]
+set text [read $def]
+close $def
+set nets_section [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+set routed_nets [regexp -all {\+ ROUTED } $nets_section]
+foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $nets_section] {
+    if {$layer ni $signal_layers} {
+        fault "signal wiring on $layer"
+        break
+    }
+}
+
+# scan: every flop a scan flop on the scan enable; chains are stitched after placement
+proc source_through_buffers {net} {
+    set inversions 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
+            break
+        }
+        incr inversions [expr {$kind eq "inv"}]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    list $net [expr {$inversions % 2}]
+}
+
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set plain      0
+set off_enable 0
+set stitched   0
+foreach inst $flops {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+        incr plain
+        continue
+    }
+    if {[source_through_buffers [[$inst findITerm SCE] getNet]] ne [list $scan_en_net 0]} {
+        incr off_enable
+    }
+    if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+        incr stitched
+    }
+}
+if {$plain} {
+    fault "$plain flops are not sg13g2_sdfrbpq"
+}
+if {$off_enable} {
+    fault "$off_enable scan flops are not on scan_en"
+}
+
+set chain_ends 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    lassign [source_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]] net inverted
+    foreach iterm [$net getITerms] {
+        if {!$inverted && [$iterm isOutputSignal] && [string match sg13g2_sdfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
+            incr chain_ends
+        }
+    }
+}
+if {$stitched == 0 && $chain_ends == 0} {
+    set chain_state "not stitched yet: every scan input open, scan outputs tied"
+} elseif {$stitched == [llength $flops] && $chain_ends == 8} {
+    set chain_state "8 chains stitched"
+} else {
+    set chain_state "partly stitched"
+    fault "$stitched of [llength $flops] scan inputs and $chain_ends of 8 scan outputs are connected"
+}
+
+puts [format "%-20s %.1f x %.1f um (%.3f:1)" core $core_width $core_height $aspect]
+puts [format "%-20s %.1f %% (cells %.0f um2, macros %.0f um2, keep-out left out)" utilization \
+    [expr {100 * $utilization}] $cell_area $macro_area]
+puts [format "%-20s %d" macros [llength $macros]]
+puts [format "%-20s %d, %s" "scan flops" [llength $flops] $chain_state]
+puts [format "%-20s %s to %s, %d nets routed" "signal layers" $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER) $routed_nets]
+
+foreach text $faults {
+    puts "FAIL: $text"
+}
+if {[llength $faults]} {
+    puts "floorplan check: [llength $faults] faults"
+    exit 1
+}
+puts "floorplan check: pass"
