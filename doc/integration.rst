@@ -4,9 +4,10 @@ Integration notes
 Manadora-CEP (module ``manadora_cep``) is delivered as one flat hard block in
 IHP SG13G2. It runs on five asynchronous clocks, contains eight SRAM macros and
 has one supply pair, ``VDD`` and ``VSS``. The outline is a rectangle of 1.25 to
-1 (about 2.08 by 1.66 mm of core), and a 250 by 250 um keep-out at its
-north-east corner is left for the chip's temperature and process monitor. The
-final outline and pin positions are those of the LEF view.
+1. Before RTL freeze it is 2,186.4 by 1,753.9 um (a core of 2,166.2 by
+1,731.2 um), and a 250 by 250 um keep-out at its north-east corner is left for
+the chip's temperature and process monitor. The final outline and pin positions
+are those of the LEF view.
 
 Every functional input goes straight into a flop and every functional output
 comes straight from one, so the port timing is that of the port registers and
@@ -276,6 +277,11 @@ rules:
   run fast or carry short pulses while its lane loses lock must be gated
   glitch-free on the loss-of-lock indication, at the same time as its reset is
   asserted.
+- ``rst_rxu_n`` and ``rst_rxd_n`` are asserted when their lane loses lock. The
+  receiver's reset clears at once the hold that the neighbour last reported, and
+  nothing else releases a hold when a neighbour is removed, because the block
+  lets no hold lapse by time. A neighbour whose link stays locked while its
+  ``rst_tx_n`` is held low sends no status, so its last hold stays in force.
 
 A domain in reset accepts nothing at its port: ``sns_ready``, ``cfg_ack`` and
 ``pm_stop_ack`` stay low and the transmit outputs send idles. A SerDes cannot
@@ -304,11 +310,22 @@ are levels:
    the block drains again at once (it is already empty) and raises the
    acknowledge.
 
+The power manager may also lower ``pm_stop_req`` before ``pm_stop_ack`` rises.
+The drain then stops where it is and the block resumes.
+
 During the stop ``clk_tx`` goes on sending what is in the TX FIFOs, and the
 receivers go on filling their FIFOs. Coincidence packets that are in the
 ``rxu`` FIFO when the core leaves reset are dropped and counted, because their
-waiting time is not known. A core reset without a drain is also safe, but the
-core then sweeps its bin index for 256 cycles before it matches anything.
+waiting time is not known. A core reset without a drain is also allowed, but
+the core then sweeps its bin index for 256 cycles before it matches anything,
+and up to two events whose outcome was about to be counted are lost without a
+count.
+
+The counters of the other domains go on counting during the stop and are
+brought up to date when the core restarts, but only modulo 256. A stop long
+enough for one of them to count 256 or more (about 0.8 ms for the status
+counters of an idle lane, 16.4 us for a held lane's hold ticks) loses a
+multiple of 256 in that counter, so software reads them before a long stop.
 
 Scan
 ----

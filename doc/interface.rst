@@ -192,7 +192,7 @@ domain is in reset. "Edge" is the block edge on which the pin is placed.
      - Scan chain outputs. Chains 0 to 3 are on ``clk_core``, chain 4 on ``clk_sns``,
        5 on ``clk_rxu``, 6 on ``clk_rxd`` and 7 on ``clk_tx``.
 
-The parameter ``COUNTS_PER_CYCLE`` (8 to 32, default 16) changes the size of the
+The parameter ``COUNTS_PER_CYCLE`` (8 to 32, default 8) changes the size of the
 estimator and nothing that is visible at the ports.
 
 Sensor port
@@ -272,8 +272,9 @@ Register map
 
 Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zero and
 ignore writes. Every register and counter is reset by ``por_n`` only, so a domain reset
-or a clock stop changes no register. Bits not listed read as zero. Counters are 32
-bits, read-only, wrapping, and count by one per item.
+or a clock stop changes no register. Bits not listed read as zero, and no register
+uses write data above bit 15. Counters are 32 bits, read-only, wrapping, and count by
+one per item.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -357,6 +358,9 @@ Configuration
      - 15:0
      - 0
      - Skew of photon channel *i* (0 to 15), 62.5 ps units.
+
+``WINDOW``, ``MATCH_LIMIT`` and ``RETENTION`` read back the value written. Only the
+value that acts is limited.
 
 ``HOLD_TIMEOUT`` must be smaller than ``RETENTION`` less the largest time that a CDP
 takes round the ring, so that a time-out CDP finds the other event still live.
@@ -558,23 +562,37 @@ Performance
    * - 0x01A4, 0x01A8
      - ``TXD_STATUS``, ``TXU_STATUS``
      - tx
-     - Status packets sent per lane.
+     - Status packets sent per lane, counted at their first word.
    * - 0x01AC, 0x01B0
      - ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``
      - tx
-     - 64 ns ticks during which the lane held data packets.
-   * - 0x01B4, 0x01B8
-     - ``TXD_RESENT``, ``TXU_RESENT``
+     - 64 ns ticks of the ``clk_tx`` time base with the lane's hold in force,
+       whether or not data was waiting.
+   * - 0x01B4
+     - ``TXD_RESENT``
      - tx
-     - Packets sent again whole after a ``clk_tx`` reset.
+     - Always 0. A coincidence packet cut by a ``clk_tx`` reset is dropped
+       with the others in the FIFO (``TXD_RESET_DROP``).
+   * - 0x01B8
+     - ``TXU_RESENT``
+     - tx
+     - True pairs sent again whole after a ``clk_tx`` reset whose first word had
+       gone out before the reset.
    * - 0x01BC
      - ``STOP_TICKS``
      - core
-     - 64 ns ticks with acquisition stopped by a local or ring stop.
+     - 64 ns ticks of the core time base with a local or relayed stop in force,
+       whether or not ``CTRL.acq_enable`` is set.
 
 A counter of another domain is kept there as an 8-bit Gray count and accumulated into
 its 32-bit register in ``clk_core``, so its register trails the event by at most 4
-core cycles and holds while that domain's clock is stopped.
+core cycles and holds while that domain's clock is stopped. Such a count steps at most
+once per cycle of its clock, and an event that adds more in one cycle (a receiver reset
+that drops several packets) is counted over the following cycles. While ``clk_core`` is
+stopped the other domains go on counting, and the register catches up when the clock
+returns, but only modulo 256. A domain that counts 256 or more in that time loses a
+multiple of 256, which ``TX*_HOLD_TICKS`` can do after 16.4 us of hold and
+``TX*_STATUS`` after about 0.8 ms on an idle lane.
 
 State
 ~~~~~
@@ -766,18 +784,23 @@ its K flag set and a value other than 0xBC. The byte lane in which it appears be
 the top lane: each aligned word is that byte and the bytes below it in the same received
 word, followed by the bytes above it in the next received word. A packet-start K that
 later appears in another lane re-aligns the receiver, drops the packet in progress and
-counts a frame error.
+counts one frame error. The first alignment after a reset counts none.
 
 A packet is written into the receive FIFO only when it is complete and its CRC is good,
-and status packets are taken by the receiver and never written. These are errors, each
-counted once, after which the receiver waits for the next packet start:
+and status packets are taken by the receiver and never written. These are errors,
+after which the receiver waits for the next packet start:
 
-* bad CRC (``*_CRC_ERR``);
-* a start K that names no known type, any K flag inside a packet, or re-alignment
-  (``*_FRAME_ERR``); a start K inside a packet also starts a new packet;
-* no room in the receive FIFO for the whole packet (``*_OVERFLOW``).
+* bad CRC, status packets included (one ``*_CRC_ERR``);
+* a start K that names no known type or whose word carries another K flag (one
+  ``*_FRAME_ERR``);
+* any K flag inside a packet (one ``*_FRAME_ERR``);
+* a start K inside a packet, which ends that packet with one ``*_FRAME_ERR`` and
+  starts a new one (a second ``*_FRAME_ERR`` if the new start is itself bad);
+* a re-alignment (one ``*_FRAME_ERR``);
+* no room in the receive FIFO for the whole packet, judged at its start word (one
+  ``*_OVERFLOW``, and the whole packet is dropped).
 
-The receive FIFO holds 64 words. The link cannot be held off, so the core drains it
+The receive FIFO holds 32 words. The link cannot be held off, so the core drains it
 faster than the link fills it, except during a drain and a core stop, when it
 overflows and counts.
 
@@ -791,6 +814,8 @@ packet's residence in the FIFO plus ``LINK_ALLOW``, saturating at 63. The coinci
 lane drops and counts a packet whose age so built exceeds ``MATCH_LIMIT``, and the
 pair lane a CDP whose age exceeds ``RETENTION``. These checks are made at the head of
 the FIFO, also while the lane is held, so a held lane keeps dropping expired packets.
+A packet leaves the FIFO, sent or dropped, at the third rising edge of ``clk_tx``
+after its last word was driven or it was dropped, and the drop is counted then.
 
 Flow control
 ------------
@@ -817,21 +842,28 @@ A lane sends a status packet:
 * when 248 words have gone out since the start of its last status packet, at the next
   packet boundary, so that the starts of two status packets are never more than 256
   words apart;
-* at the next packet boundary after either fill crosses a threshold in either
-  direction, the thresholds being 410 and 51 words for the coincidence FIFO and 205 and
-  25 words for the pair FIFO (80 % and 10 %);
-* at the next packet boundary after the node's stop fields change;
+* on both lanes, at the next packet boundary of each, after either fill crosses one of
+  the four thresholds in either direction, the thresholds being 410 and 51 words for
+  the coincidence FIFO and 205 and 25 words for the pair FIFO (80 % and 10 %);
+* on both lanes, at the next packet boundary of each, after the node's stop fields
+  change;
 * as the first packet after a ``clk_tx`` reset.
+
+The lanes take new stop fields only while neither of them is sending a status packet,
+so the words of one status packet never mix two settings.
 
 Hold rules
 ~~~~~~~~~~
 
 The ``txd`` lane holds data packets while the last good status received on ``rxd`` had
-``hold = 1``. The ``txu`` lane holds data packets while the last good status received
-on ``rxu`` had ``hold = 1``, except at the collection node. A receiver reset clears the
-flag that it supplies. A held lane still sends status packets and idles and still
-drops expired packets from its head. The hold takes effect at a packet boundary and
-never cuts a packet.
+``hold = 1``. The ``txu`` lane holds data packets while the last good status received on
+``rxu`` had ``hold = 1``, except at the collection node. The flag is cleared at once,
+without a clock, when the reset of the receiver that supplies it is asserted. A
+neighbour that is removed therefore holds nothing, because its lane loses lock and the
+chip holds that receiver's reset low. A hold does not lapse by time: while the receiver
+runs and no status arrives, the last hold stays in force. A held lane still sends status
+packets and idles and still drops expired packets from its head. The hold takes effect
+at a packet boundary and never cuts a packet.
 
 Collection node
 ~~~~~~~~~~~~~~~
@@ -884,14 +916,18 @@ modules compare.
 The core keeps a time base that adds 25 per cycle modulo 192 and ticks when it wraps,
 exactly every 64 ns. ``clk_tx`` keeps one that ticks every 5 cycles. Both are reset by
 ``por_n`` only. An event's age is the sum of three parts: its wait in the sensor domain
-from the first offer of beat 0 to the transfer of beat 11, its wait in the input buffer measured in the core from the
-moment the core sees it published, and its time in the core. A packet's age grows at
-each lane by its residence in the TX FIFO and by ``LINK_ALLOW``. A packet's wait in a
-receive FIFO is not counted, because the core reads the receive FIFOs faster than the
-links fill them. Waits that cannot be measured are handled by discarding: events in
-the input buffer when the core leaves reset count as ``EV_STALE``, packets in the
-receive FIFOs when the core restarts or resumes are flushed, and coincidence packets
-and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped.
+from the first offer of beat 0 to the transfer of beat 11, its wait in the input buffer
+measured in the core from the moment the core sees it published, and its time in the
+core. A packet's age grows at each lane by its residence in the TX FIFO and by
+``LINK_ALLOW``. The lane measures the residence in 64 ns ticks modulo 256 on ``txd`` and
+modulo 128 on ``txu``, and a residence of 64 ticks or more gives age 63. A CDP that
+waits 128 ticks (8.19 us) or more in the pair TX FIFO is therefore sent with too small
+an age. A packet's wait in a receive FIFO is not counted, because the core reads the
+receive FIFOs faster than the links fill them. Waits that cannot be measured are handled
+by discarding: events in the input buffer when the core leaves reset count as
+``EV_STALE``, packets in the receive FIFOs when the core restarts or resumes are
+flushed, and coincidence packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends
+are dropped.
 
 ``MATCH_LIMIT`` and ``RETENTION`` are at most 54 units (3.456 us), so two times that
 are compared are never more than 3.5 us apart and the 16-bit time never aliases.
@@ -913,7 +949,8 @@ but retires and counts normally.
 Lookup
 ~~~~~~
 
-A coincidence packet from ``rxu`` is handled as follows:
+Packets of other types than coincidence that arrive on ``rxu`` are passed over whole
+without a count. A coincidence packet from ``rxu`` is handled as follows:
 
 #. A packet whose ``node`` is ``NODE`` has come round the ring. It is neither matched
    nor forwarded and counts as ``CO_RETURNED``.
@@ -926,6 +963,10 @@ A coincidence packet from ``rxu`` is handled as follows:
 #. Of two candidates the nearer is taken, and of two equally near, the earlier.
 #. The first match of an event owns it and starts its role. A later match of an owned
    event counts as ``EV_MULTIPLE`` and starts nothing.
+
+The lookup makes no age check. The lane that sent the packet has dropped it if its age,
+with ``LINK_ALLOW`` included, exceeded ``MATCH_LIMIT``, and its wait in the receive
+FIFO is not counted (see Time and age).
 
 Roles
 ~~~~~
@@ -940,13 +981,19 @@ is lower than the packet's ``node``. Otherwise it is the holder.
   join, the holder sends a CDP of its own to the packet's source, built in the same
   way, and becomes timed out.
 
+The time-out is decided once, when the event's age reaches ``HOLD_TIMEOUT``. A holder
+whose first match comes after that age never times out and sends no CDP of its own.
+Unless a CDP joins it, it closes as holder timed out (``EV_TIMEOUT``), or as closed by
+drain in a drain.
+
 Joining a CDP
 ~~~~~~~~~~~~~
 
-A CDP received on ``rxd`` with ``dst_node`` other than ``NODE`` is forwarded on
-``txu``. One addressed to this node is looked up by ``dst_time`` through the bin index
-and must find a live event whose time equals ``dst_time`` exactly, or it counts as
-``CDP_NO_EVENT``. The event's state then decides:
+A CDP received on ``rxd`` with ``dst_node`` other than ``NODE`` is forwarded on ``txu``,
+and so is every true pair. Packets of other types that arrive on ``rxd`` are dropped
+without a count. A CDP addressed to this node is looked up by ``dst_time`` through the
+bin index and must find a live event whose time equals ``dst_time`` exactly, or it
+counts as ``CDP_NO_EVENT``. The event's state then decides:
 
 .. list-table::
    :header-rows: 1
@@ -954,7 +1001,7 @@ and must find a live event whose time equals ``dst_time`` exactly, or it counts 
 
    * - State of the event
      - Result of the CDP
-   * - Unowned
+   * - No role (unowned), CDP from any node
      - Joined: a true pair is sent on ``txu`` and the event becomes joined.
    * - Holder, CDP from its partner (the node and event time that made it holder)
      - Joined, as above.
@@ -971,9 +1018,11 @@ and must find a live event whose time equals ``dst_time`` exactly, or it counts 
 A CDP that joins an unowned event makes it owned, so later coincidence matches of it
 count as multiples. An event with a role joins only its partner's CDP. Without that
 rule a node whose match came second (counted as a multiple at the owner) could send a
-CDP of its own and pair the event a second time. The crossing rule makes a pair form exactly once when a time-out
-CDP crosses the sender's CDP: the holder's later event refuses the sender's CDP, and
-the sender's earlier event accepts the holder's.
+CDP of its own and pair the event a second time. An event with no role joins any CDP
+addressed to it, so a pair seen by one side only is still formed. The crossing rule
+makes a pair form exactly once when a time-out CDP crosses the sender's CDP: the
+holder's later event refuses the sender's CDP, and the sender's earlier event accepts
+the holder's.
 
 Outcomes
 ~~~~~~~~
@@ -1007,8 +1056,10 @@ closes (retirement, drain or core reset) or when it is found stale:
      - ``EV_STALE``
      - Never inserted (see Own events and Time and age).
 
-Events discarded by a core reset are counted in ``EV_RESET_LOST``. At any quiescent
-moment the testbench can check::
+Events discarded by a core reset are counted in ``EV_RESET_LOST``. An undrained core
+reset also loses, without a count, the events that had retired but whose outcome was not
+yet counted, at most two. After such a reset the left side of the equation below can
+exceed the right by up to that number. At any quiescent moment the testbench can check::
 
     EV_ACCEPTED = EV_SINGLE + EV_SENDER + EV_JOINED + EV_TIMEOUT + EV_DRAINED
                 + EV_STALE + EV_RESET_LOST + INFLIGHT[4:0] + INFLIGHT[10:8]
@@ -1046,18 +1097,23 @@ kind at the first edge of its clock at which the reset is in effect.
        ``rst_sns_n`` rises, given active acquisition and a free slot, so the first beat
        transfers at the fourth. Beats are discarded until ``sns_first``.
    * - ``rst_rxu_n``, ``rst_rxd_n``
-     - The packet being received and the alignment (``RX*_RESET_DROP``, also for
-       every packet start seen in reset). The hold flag that it supplies.
+     - The packet being received and the alignment. ``RX*_RESET_DROP`` counts the
+       packet in progress, a packet start seen but not yet taken, and every packet
+       start that arrives while in reset. The hold flag that the receiver supplies
+       falls at once.
      - Complete packets already in its receive FIFO.
-     - Words before the third rising edge after the reset rises are dropped. The next
-       packet-start K sets the alignment and is received.
+     - The first word that can be received is the one sampled at the second rising
+       edge after the reset rises, and earlier words are dropped. The first
+       packet-start K from then on sets the alignment and is received.
    * - ``rst_tx_n``
-     - The packet being sent, which is sent again whole later. Both outputs idle at
-       once.
+     - The packet being sent, and one whose last word was on the pins when the reset
+       was asserted, stay in the FIFO. Both outputs idle at once.
      - Both TX FIFOs. Packets committed by the core stay.
      - Idle is sent until the third rising edge, then a status packet on each lane.
-       Coincidence packets and CDPs that were in the FIFOs at that edge are dropped
-       (``TX*_RESET_DROP``), true pairs are sent.
+       Coincidence packets and CDPs that were in the FIFOs at that edge, as published
+       to the lane, are dropped (``TX*_RESET_DROP``), and so is one of which only
+       some words were published then. True pairs are sent, a cut one again whole
+       (``TXU_RESENT``).
    * - ``rst_core_n``
      - Events in the estimator and live in the history (``EV_RESET_LOST``), lookups,
        the pair unit and every packet not yet committed to a TX FIFO. ``cfg_ack`` and
@@ -1087,20 +1143,23 @@ the block drains and then holds ``pm_stop_ack`` high. The drain proceeds as foll
 #. The core waits until the sensor domain reports no event in progress, reads the
    input buffer empty and lets the estimator finish, inserting every event.
 #. It stops reading both receive FIFOs, and finishes and commits every packet already
-   taken, including every pending CDP and true pair. A packet that then finds no room
-   in its TX FIFO is dropped and counted (``CO_LOCAL_DROP``, ``CO_FWD_DROP`` or
-   ``PR_FWD_DROP``), so a held lane cannot stop the drain.
+   taken, including every pending CDP and true pair and a CDP already taken from
+   ``rxd`` for a join. A packet that then finds no room in its TX FIFO is dropped and
+   counted (``CO_LOCAL_DROP``, ``CO_FWD_DROP`` or ``PR_FWD_DROP``), so a held lane
+   cannot stop the drain.
 #. It stops forwarding, and closes every live history entry, clearing its bin and
-   counting its outcome. Entries unowned or holding count as ``EV_DRAINED``.
+   counting its outcome. Entries unowned or holding count as ``EV_DRAINED``. No
+   holder times out from this step on, so no time-out CDP is sent.
 #. It clears the index-dirty flag and raises ``pm_stop_ack``.
 
 Packets already in the TX FIFOs stay there and are sent by ``clk_tx`` during the stop.
 The power manager may gate ``clk_core`` and assert ``rst_core_n`` at any time after
 ``pm_stop_ack`` rises. When ``pm_stop_req`` falls, ``pm_stop_ack`` falls within 4 core
 cycles, packets in the receive FIFOs are flushed and counted, and the block resumes. If
-``pm_stop_req`` is still high when the core leaves reset, the block drains again,
-finds itself empty, and raises ``pm_stop_ack``. Register accesses are served
-throughout.
+``pm_stop_req`` falls before ``pm_stop_ack`` rises, the drain stops where it is and the
+block resumes, flushing the receive FIFOs first if step 3 had stopped reading them. If
+``pm_stop_req`` is still high when the core leaves reset, the block drains again, finds
+itself empty, and raises ``pm_stop_ack``. Register accesses are served throughout.
 
 Contention
 ----------
@@ -1135,9 +1194,15 @@ These are the places where two requests can meet on one address or resource.
    * - Two CDPs crossing
      - The crossing rule joins exactly one of them, at the node whose event is
        earlier.
-   * - A CDP and a coincidence packet in the same cycle
-     - The CDP is looked up first. The coincidence packet waits one cycle in its
-       receive FIFO.
+   * - A CDP addressed here and coincidence packets
+     - The CDP is looked up first. While it waits for the lookups ahead of it to
+       leave room in the pair unit, no coincidence packet is taken, which holds them
+       in their receive FIFO for 3 or 4 cycles. While the pair unit is full,
+       coincidence packets go on being looked up and the CDP waits.
+   * - A CDP addressed here and an index sweep
+     - A CDP that is looked up while the sweep runs finds no event and counts as
+       ``CDP_NO_EVENT``. A coincidence packet whose lookup was under way when the
+       sweep began finds no event either.
    * - A register write during traffic
      - The write takes effect at its access edge. A packet or event in process at that
        edge may use the old value for some fields and the new for others. Which

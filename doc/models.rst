@@ -59,7 +59,7 @@ The model contains the following:
      - 512 and 256 words, 80 % and 10 %
    * - Receive FIFO depth
      - 1 packet
-     - 64 words
+     - 32 words
    * - Time step
      - one status period
      - at most 256 words

@@ -2,7 +2,7 @@ Manadora-CEP specification
 ==========================
 
 Manadora-CEP is the event processor and ring coincidence engine of one detector-module
-ASIC, built flat in IHP SG13G2 at 120 MHz with about 32,000 placed cells and eight SRAM
+ASIC, built flat in IHP SG13G2 at 120 MHz with about 53,000 placed cells and eight SRAM
 macros. What is seen at its ports and registers is given in the Manadora-CEP
 interface document. This specification gives its units, clocking, memories, size,
 floorplan and the derivations behind them.
@@ -55,8 +55,8 @@ uses ``srst_n``, so surviving state changes only at clean edges.
 
    "Input buffer", "sns, core", "SRAM; published event count, 6-bit Gray, one step per event; slot wait table read only for published slots"
    "Input buffer release", "core, sns", "released event count, 6-bit Gray"
-   "Receive FIFOs", "rx, core", "64 x 32 flops; write pointer, 7-bit Gray, stepped one word per cycle; words read only below it"
-   "Receive FIFO release", "core, rx", "read pointer, 7-bit Gray"
+   "Receive FIFOs", "rx, core", "32 x 32 flops; write pointer, 6-bit Gray, stepped one word per cycle; words read only below it"
+   "Receive FIFO release", "core, rx", "read pointer, 6-bit Gray, stepped"
    "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
    "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
    "tx time base", "tx, core", "8-bit Gray, one step per tick"
@@ -141,17 +141,24 @@ port-facing outputs also ``arst_n``. They come from that domain's ``rst_sync``:
 * ``arst_n`` (``rst_<d>_n``) is asynchronous reset for port-facing handshake outputs
   only (``sns_ready``, ``cfg_ack``, ``pm_stop_ack``, the link outputs) and for the
   few flags that feed only a synchronizer in another domain (``acq_active``,
-  ``sns_quiet``);
-* ``srst_n`` (``srst_<d>_n``) is synchronous reset for every other flop of the domain.
+  ``sns_quiet``, the ``hold`` of each ``ring_rx``);
+* ``srst_n`` (``srst_<d>_n``) is synchronous reset for every other control flop of
+  the domain.
+
+Data flops that are always written before they are read have no reset. These are the
+pin and capture registers, FIFO storage, the transmit prefetch queues and the
+receivers' tentative write pointers.
 
 Signals are active high unless named ``_n``. A width written N x W is a packed array
-``[N-1:0][W-1:0]`` whose element 0 is in the low bits, and ``cfg_skew`` is
-``[15:0][15:0]`` with channel *i* in element *i*. A "pulse" is high for one cycle per item.
-Gray buses change by one step per source cycle and are synchronized by the receiving
-unit with ``sync_bit``. All counts that go to ``cfg_regs`` from the core are pulses,
-except where a width is given. Input pins go straight into a flop, which captures
-every cycle, and output pins come straight from a flop. Configuration inputs named
-``cfg_*`` come from ``cfg_regs`` and are listed per unit without further comment.
+``[N-1:0][W-1:0]`` whose element 0 is in the low bits (``fifo_words``, ``cnt_gray`` and
+the like), and ``cfg_skew`` is ``[15:0][15:0]`` with channel *i* in element *i*. Where a
+row lists several counts for one bus, element 0 is the first listed. A "pulse" is high
+for one cycle per item. Gray buses change by one step per source cycle and are
+synchronized by the receiving unit with ``sync_bit``. All counts that go to ``cfg_regs``
+from the core are pulses, except where a width is given. Input pins go straight into a
+flop, which captures every cycle, and output pins come straight from a flop.
+Configuration inputs named ``cfg_*`` come from ``cfg_regs`` and are listed per unit
+without further comment.
 
 Wrappers and crossing modules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,9 +188,10 @@ synchronizer is always a ``sync_bit`` flop.
 one per cycle toward the target, so its Gray code changes by one bit per cycle.
 
 ``clock_gate``: ``clk``, ``en``, ``test_en``, ``gclk``, built on sg13g2_slgcp_1, with
-``test_en`` always ``scan_en``. It is used in ``cfg_regs`` for the configuration bank
-(``en`` is the write strobe) and in each ``ring_rx`` once per FIFO word (``en`` is the
-write of that word), which avoids an enable multiplexer on every storage bit.
+``test_en`` always ``scan_en``. It is used once, in ``cfg_regs`` for the configuration
+bank. Its ``en`` is the write strobe or ``por_n`` low, so the bank also sees clock
+edges during a power-on reset, which a simulation that starts with ``por_n`` already
+low needs to reset it.
 
 SRAM wrappers (``sram_tp_256x32``, ``sram_sp_512x64``, ``sram_tp_512x16``,
 ``sram_tp_512x32``) take ``scan_en`` and per port ``clk``, ``en``, ``we``, ``addr``,
@@ -191,21 +199,22 @@ SRAM wrappers (``sram_tp_256x32``, ``sram_sp_512x64``, ``sram_tp_512x16``,
 and must be captured into a flop at that edge with no logic before it. No design
 reads and writes one address in the same cycle on the two ports of a macro.
 
-``rx_fifo_read`` (core side of one receive FIFO):
+``rx_fifo_read`` (core side of one receive FIFO, parameter ``AW``, 5 in ``manadora_cep``
+for 32 words):
 
 .. csv-table::
    :header: "Signal", "Dir", "Width", "Meaning and timing"
    :widths: 20, 6, 8, 66
 
-   "``fifo_words``", "in", "64 x 32", "storage flops of ``ring_rx``, stable wherever published"
-   "``wr_gray``", "in", "7", "published write pointer (words, modulo 128)"
-   "``rd_gray``", "out", "7", "read pointer, Gray, to ``ring_rx``"
+   "``fifo_words``", "in", "32 x 32", "storage flops of ``ring_rx``, stable wherever published"
+   "``wr_gray``", "in", "6", "published write pointer (words, modulo 64)"
+   "``rd_gray``", "out", "6", "read pointer, Gray, from a ``gray_stepper``, to ``ring_rx``"
    "``word0``, ``word1``", "out", "32, 32", "the two words at the read pointer (combinational from the storage)"
-   "``avail``", "out", "7", "published words from the read pointer"
+   "``avail``", "out", "6", "published words from the read pointer, zero-extended to 7 bits at the consumers"
    "``pop``", "in", "2", "words consumed this cycle, 0 to 2, never more than ``avail``"
    "``flush``", "in", "1", "pulse: drop every whole packet published at this edge, one packet per cycle"
    "``flushing``", "out", "1", "flush in progress; the consumer must not pop"
-   "``cnt_flush``", "out", "1", "pulse per flushed packet"
+   "``cnt_flush``", "out", "1", "pulse per flushed packet, from a flop, one cycle after the drop"
 
 ``tx_fifo_write`` (parameter ``AW``, 9 for the coincidence FIFO and 8 for the pair
 FIFO):
@@ -218,8 +227,8 @@ FIFO):
    "``wr_word``", "in", "32", "FIFO word (formats under Internal buses)"
    "``wr_commit``", "in", "1", "with the last word of a packet: the committed pointer moves to the working pointer"
    "``room``", "out", "AW+1", "free words counted from the working pointer, registered"
-   "``fill``", "out", "AW+1", "committed words not yet committed as sent by the lane"
-   "``a_en``, ``a_we``, ``a_addr``, ``a_wdata``", "out", "1, 1, AW, 32", "port A of the macro"
+   "``fill``", "out", "AW+1", "committed words not yet committed as sent by the lane, registered"
+   "``a_en``, ``a_we``, ``a_addr``, ``a_wdata``", "out", "1, 1, AW, 32", "port A of the macro, from flops, so a word reaches the macro one cycle after ``wr_valid``; ``a_we`` is tied high"
    "``wr_gray``", "out", "AW+1", "published committed write pointer, from a ``gray_stepper``"
    "``rd_gray``", "in", "AW+1", "committed read pointer from ``ring_tx``"
 
@@ -305,12 +314,12 @@ exactly 9 cycles and one division can start every cycle. A zero divisor gives 0.
 
    "``ev_*``", "in", "", "event record"
    "``ram_en``, ``ram_we``, ``ram_addr``, ``ram_wdata``, ``ram_rdata``", "", "1, 1, 9, 64, 64", "history macro"
-   "``owned``", "out", "512", "match-state array, one flop per slot, cleared at insertion and by ``srst_n``"
+   "``owned``", "out", "512", "match-state array, one flop per slot, cleared one cycle after the insertion's write and by ``srst_n``"
    "``tag_valid``, ``tag_slot``", "in", "1, 9", "E4 tag: ``owned[tag_slot]`` is set at this edge"
    "``bop_*``", "out/in", "", "bin operation request to ``bin_index``"
    "``wrec_*``", "out/in", "", "walker records to ``pair_unit``"
-   "``prd_req``, ``prd_slot``", "in", "1, 9", "history read by the pair unit"
-   "``prd_ack``, ``prd_word``", "out", "1, 64", "read data, held until the next ``prd_req``"
+   "``prd_req``, ``prd_slot``", "in", "1, 9", "pulse: history read by the pair unit; ``prd_slot`` stable until ``prd_ack``"
+   "``prd_ack``, ``prd_word``", "out", "1, 64", "pulse with the read data; ``prd_word`` held until the next read"
    "``loc_valid``, ``loc_time``, ``loc_age``", "out", "1, 16, 6", "pulse: own coincidence packet, to ``ring_fwd``"
    "``core_time``", "in", "6", "from ``flow_ctrl``"
    "``close_all``", "in", "1", "drain: retire every live entry regardless of age"
@@ -322,15 +331,21 @@ exactly 9 cycles and one division can start every cycle. A zero divisor gives 0.
 
 History word: ``time[63:48]``, ``energy[47:32]``, ``x[31:24]``, ``y[23:16]``,
 ``birth[15:10]``, zero below. An event's age is ``(core_time - birth) mod 64``.
-Slots are used in order. Insertion writes the word, clears the slot's ``owned`` bit,
-requests the bin insertion and emits ``loc_valid`` (when ``cfg_hops`` is not zero), all
-within 4 cycles of ``ev_valid``. The history port is given, in this order, to insertion,
-pair-unit reads, the retirement walker and the time-out walker. The retirement walker
-reads the oldest live slot and, when its age reaches ``cfg_retention`` or
-``close_all`` is high, requests the bin clear and offers the close record no earlier
-than 3 cycles after ``bop_done`` of the clear. The time-out walker follows the slots in
-order, offers a time-out record for each slot that is owned when its age reaches
-``cfg_hold_timeout``, and is pushed forward by the retirement walker if it falls behind it.
+Slots are used in order. Insertion writes the word, requests the bin insertion and
+emits ``loc_valid`` (when ``cfg_hops`` is not zero), all within 4 cycles of
+``ev_valid``. The slot's ``owned`` bit is cleared one cycle after the word is written,
+which is still before the bin word can be written, so no lookup can tag the slot
+first. The history port is given, in this order, to insertion, pair-unit reads, the
+retirement walker and the time-out walker. The retirement walker reads the oldest live
+slot and, when its age reaches ``cfg_retention`` or ``close_all`` is high, requests
+the bin clear and offers the close record no earlier than 3 cycles after ``bop_done``
+of the clear. The time-out walker follows the slots in order. When a slot's age
+reaches ``cfg_hold_timeout`` it offers a time-out record if the slot is owned, and
+otherwise passes it over, so an event whose first match comes later never gets a
+time-out record. It is pushed forward by the retirement walker if it falls behind it.
+When both walkers offer a record, the time-out goes first. While ``close_all`` is high
+the time-out walker offers nothing. A time-out record carries the slot's whole history
+word, and a close record only its time and birth.
 
 ``bin_index`` (core):
 
@@ -338,14 +353,14 @@ order, offers a time-out record for each slot that is owned when its age reaches
    :header: "Signal", "Dir", "Width", "Meaning and timing"
    :widths: 20, 6, 8, 66
 
-   "``even_*``, ``odd_*``", "", "", "ports A and B of the two bank macros"
+   "``even_a_*``, ``even_b_*``, ``odd_a_*``, ``odd_b_*``", "", "", "ports A and B of the two bank macros (``en``, ``we``, ``addr``, ``wdata``, ``rdata`` each)"
    "``lk_valid``", "in", "1", "a lookup samples both banks at this edge (E1)"
    "``lk_even_addr``, ``lk_odd_addr``", "in", "9, 9", "bin ``[9:1]`` of the even and the odd bin"
-   "``lk_even_word``, ``lk_odd_word``", "out", "16, 16", "capture flops, valid from E2; a port B write at E1 to the same address is given instead of the macro's data"
+   "``lk_even_word``, ``lk_odd_word``", "out", "16, 16", "valid from E2: the port A capture flops, or in their place the word of a port B write at E1 to the same address, or zero for a lookup during a sweep; the choice is made after the capture flops by flags registered at E1 and again at E2"
    "``bop_valid``, ``bop_ready``", "in, out", "1, 1", "bin operation request and acceptance"
    "``bop_clear``", "in", "1", "0 insert, 1 clear"
    "``bop_bin``, ``bop_slot``, ``bop_fine``", "in", "10, 9, 6", "operation fields"
-   "``bop_done``", "out", "1", "pulse at the edge of the operation's write"
+   "``bop_done``", "out", "1", "high in the cycle whose closing edge does the operation's write, also for a clear that writes nothing"
    "``sweep_start``", "in", "1", "pulse from ``cfg_regs`` (``index_clear``)"
    "``sweeping``", "out", "1", "sweep in progress, 256 cycles"
    "``index_dirty``", "out", "1", "flag, reset by ``por_n`` to 1"
@@ -354,11 +369,14 @@ order, offers a time-out record for each slot that is owned when its age reaches
 
 Bin word: ``valid[15]``, ``slot[14:6]``, ``fine[5:0]``. A bin goes to the even bank
 when ``bin[0]`` is 0, at address ``bin[9:1]``. Insertion reads the word on port B and
-writes it one cycle later. A clear reads the word and writes ``valid = 0`` only when its
-slot is the retiring slot, so a replaced event's clear leaves its successor. A sweep
-writes zero to two addresses of each bank per cycle, port A and port B each taking
-one, and takes 256 cycles. It runs in the first cycle after a core reset ends when
-``index_dirty`` is set, and on ``sweep_start``. It clears ``index_dirty`` when it ends.
+writes it one cycle later. A clear reads the word, captures it, and one cycle later
+writes ``valid = 0`` only when its slot is the retiring slot, so a replaced event's
+clear leaves its successor. A sweep writes zero to two addresses of each bank per
+cycle, port A taking the lower half and port B the upper half, and takes 256 cycles.
+It runs in the first cycle after a core reset ends when ``index_dirty`` is set, and on
+``sweep_start``. It clears ``index_dirty`` when it ends. No bin operation is accepted
+during a sweep, and a lookup or join that samples the banks then reads both bins as
+empty.
 
 Match and pairs
 ~~~~~~~~~~~~~~~
@@ -378,10 +396,22 @@ Match and pairs
    "``mrec_*``", "out", "", "match records to ``pair_unit``"
    "``mrec_free``", "in", "3", "free entries of the pair queue, registered"
    "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "out", "1, 32, 32", "pulse at E1: packet to forward, ``hops_left`` already less one"
-   "``lookup_enable``", "in", "1", "no new packet is taken at E0 while low"
+   "``lookup_enable``", "in", "1", "no ``rxu`` packet is taken at E0 while low; joins are taken regardless"
    "``idle``", "out", "1", "no packet in E0 to E4"
    "``cnt_lookup``, ``cnt_match``, ``cnt_multiple``, ``cnt_busy``, ``cnt_returned``, ``cnt_no_event``", "out", "1 each", "counts"
    "``cfg_node``, ``cfg_fov_min``, ``cfg_fov_max``, ``cfg_hops``, ``cfg_window``", "in", "9, 6, 6, 6, 6", ""
+
+A join always places a record at E4 when it finds its event, so it is taken only when
+that record is sure of a queue entry. ``join_ready`` is high when no other join is in
+E0 to E2 and either ``mrec_free`` is at least 2 with at most one record possibly
+ahead (lookups in E0 to E2 and a record in E3), or ``mrec_free`` is at least 1 with
+none. While a join waits and ``mrec_free`` is not zero, no ``rxu`` packet is taken, so
+the lookups ahead drain and ``rxu`` is held for 3 or 4 cycles. While the queue is
+full, ``rxu`` packets go on being looked up. Joins ignore ``lookup_enable``, because a
+join assembled before drain step 3 would otherwise wait for ever and hold up the drain.
+A join compares for equal times (window 0). Packets on ``rxu`` of other types than
+coincidence are popped whole, two words per cycle by their length, without a count.
+The lookup makes no age check, as the interface document states.
 
 ``pair_unit`` (core):
 
@@ -399,7 +429,7 @@ Match and pairs
    "``wrec_valid``, ``wrec_ready``", "in, out", "1, 1", "walker record, taken only while ``mrec_free`` is at least three"
    "``wrec_kind``", "in", "1", "0 time-out, 1 close"
    "``wrec_drain``", "in", "1", "close during a drain"
-   "``wrec_slot``, ``wrec_word``", "in", "9, 64", "slot and its history word"
+   "``wrec_slot``, ``wrec_word``", "in", "9, 64", "slot and its history word; a close record carries only ``time`` and ``birth``"
    "``owned``", "in", "512", "read for the record being handled"
    "``prd_*``", "", "", "history read"
    "``pend_en``, ``pend_we``, ``pend_addr``, ``pend_wdata``, ``pend_rdata``", "", "1, 1, 9, 64, 64", "pending-pair macro"
@@ -411,7 +441,10 @@ Match and pairs
    "``cfg_node``", "in", "9", ""
 
 The queue holds four records and is handled strictly in order, so records for one slot
-are handled in the order of their E4 or walker edges. Pending word:
+are handled in the order of their E4 or walker edges. A walker record is taken only
+while the queue holds at most one record, so at most two walker records wait at a time.
+A core reset clears the queue, and the events of close records that wait in it are then
+counted nowhere (see Open items). Pending word:
 ``role[63:62]`` (0 none, 1 sender, 2 holder, 3 timed out), ``joined[61]``,
 ``partner_node[60:52]``, ``partner_time[51:36]``, zero below. The word of a slot is
 written whole by the first record that finds the slot owned, and is read only while
@@ -424,7 +457,7 @@ the slot is owned. The handling of each record:
    "sender", "write role sender; read the history word; send the CDP; ``cnt_cdp_sent``"
    "holder", "write role holder and partner; ``holders`` plus one"
    "join, claimed", "write role none, joined; read the history word; send the true pair; ``cnt_pair``"
-   "join, not claimed", "read the pending word and apply the table of Joining a CDP; on a join set ``joined``, send the true pair, and if holder ``holders`` less one"
+   "join, not claimed", "read the pending word and the history word and apply the table of Joining a CDP: an already joined event counts ``cnt_duplicate``; with role none the CDP joins; with a role it joins only when its ``src_node`` and ``src_time`` equal the pending word's partner fields (one compare), and for a sender or timed-out event only when its own event is the earlier; otherwise ``cnt_crossed``. On a join set ``joined``, send the true pair, and if holder ``holders`` less one"
    "time-out", "if owned: read the pending word; if holder and not joined, send the CDP, write role timed out, ``holders`` less one"
    "close", "if owned read the pending word; count the outcome of the interface document's table (``wrec_drain`` selects drain); a holder not joined lowers ``holders``"
 
@@ -434,7 +467,7 @@ the slot is owned. The handling of each record:
    :header: "Signal", "Dir", "Width", "Meaning and timing"
    :widths: 20, 6, 8, 66
 
-   "``loc_valid``, ``loc_time``, ``loc_age``", "in", "1, 16, 6", "own coincidence packet, held in a one-packet buffer"
+   "``loc_valid``, ``loc_time``, ``loc_age``", "in", "1, 16, 6", "own coincidence packet, held in a one-packet buffer, which is enough because own events come at least 12 cycles apart and the buffer empties within 2 cycles"
    "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "in", "1, 32, 32", "forwarded coincidence packet, held in a one-packet buffer"
    "``rxd_word0``, ``rxd_word1``, ``rxd_avail``, ``rxd_pop``", "", "", "read interface of ``u_rx_fifo_rxd``"
    "``join_valid``, ``join_ready``, ``join_cdp``", "out, in, out", "1, 1, 79", "CDP addressed here, to ``match_engine``"
@@ -453,8 +486,10 @@ words. On the coincidence FIFO the own packet goes before the forwarded one. On 
 pair FIFO, packets from ``rxd`` go first at a packet boundary, and the pair unit's
 packets take the port when none is waiting. ``rxd`` packets are dispatched from the
 head: a CDP with ``dst_node`` equal to ``cfg_node`` is assembled (two pops of two
-words) and offered as a join, and every other packet is copied one word per cycle,
-or dropped whole when the pair FIFO lacks room. The pair unit's packets start only
+words) and offered as a join. Other CDPs and true pairs are copied one word per cycle,
+or dropped whole when the pair FIFO lacks room. Packets of any other type are popped
+and dropped without a count. While ``fwd_enable`` is low, a forwarded coincidence
+packet is dropped and counted in ``cnt_co_fwd_drop``. The pair unit's packets start only
 while the pair FIFO's fill is below 205 words (except during a drain), so its words never
 use the headroom that the flow-control budget keeps for the link.
 
@@ -479,7 +514,7 @@ Flow, drain and registers
    "``stop_ack``", "in", "1", "from ``ring_tx``"
    "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "out", "1 each", "registered levels: ``coin_fill >= 410``, ``coin_fill <= 51``, ``pair_fill >= 205``, ``pair_fill <= 25``, to ``ring_tx``"
-   "``cnt_stop_ticks``", "out", "1", "pulse per tick with acquisition stopped by a stop"
+   "``cnt_stop_ticks``", "out", "1", "pulse per core tick with a local or relayed stop in force, whether or not acquisition is enabled"
    "``cfg_node``", "in", "9", ""
 
 ``drain_ctrl`` (core):
@@ -488,22 +523,36 @@ Flow, drain and registers
    :header: "Signal", "Dir", "Width", "Meaning and timing"
    :widths: 20, 6, 8, 66
 
-   "``pm_stop_req``", "in", "1", "pin, into a ``sync_bit`` cleared by ``arst_n``"
+   "``pm_stop_req``", "in", "1", "pin, into a ``sync_bit`` cleared by ``por_n``"
    "``pm_stop_ack``", "out", "1", "pin, flop, cleared by ``arst_n``"
    "``sns_quiet``", "in", "1", "from ``sns_if``, synchronized here"
    "``ibuf_count``, ``est_count``", "in", "5, 3", ""
    "``me_idle``, ``pu_idle``, ``fwd_idle``, ``closed``, ``sweeping``", "in", "1 each", ""
    "``rxu_flushing``, ``rxd_flushing``", "in", "1, 1", "from both ``rx_fifo_read``"
-   "``drain_req``", "out", "1", "acquisition off"
-   "``lookup_enable``, ``rxd_enable``, ``fwd_enable``", "out", "1 each", "low during the sweep, a flush and from drain step 3 until resume or restart"
-   "``close_all``", "out", "1", "drain step 4"
+   "``drain_req``", "out", "1", "acquisition off; high out of a core reset for 8 cycles, and from drain step 1 until resume"
+   "``lookup_enable``, ``rxd_enable``", "out", "1, 1", "low for 8 cycles after a core reset, during a sweep or a flush, and from drain step 3 until resume or restart"
+   "``fwd_enable``", "out", "1", "low for 8 cycles after a core reset, and from drain step 4 until resume or restart"
+   "``close_all``", "out", "1", "drain steps 4 and 5"
    "``drain_clean``", "out", "1", "pulse at drain step 5"
-   "``flush``", "out", "1", "pulse to both ``rx_fifo_read``: first cycle after a core reset ends, and at resume"
+   "``flush``", "out", "1", "to both ``rx_fifo_read``: high out of a core reset, so it acts in the first cycle after the reset ends, and a pulse at a resume after reading had stopped"
    "``draining``, ``drained``", "out", "1, 1", "for ``STATUS``"
 
-Step 2 waits for synchronized ``sns_quiet``, then 4 more cycles, then for
-``ibuf_count`` and ``est_count`` zero. Step 3 waits for ``me_idle``, ``pu_idle`` and
-``fwd_idle``. Step 4 waits for ``closed``.
+The steps are those of the interface document. Every wait needs its condition on
+consecutive cycles, so that a record or packet passing between two units is never
+taken for idle:
+
+* step 2 waits for synchronized ``sns_quiet``, and then for ``ibuf_count`` and
+  ``est_count`` zero on 8 consecutive cycles;
+* step 3 stops reading and waits for ``me_idle``, ``pu_idle`` and ``fwd_idle`` on 4
+  consecutive cycles;
+* step 4 lowers ``fwd_enable``, raises ``close_all`` and waits for the three idles,
+  ``closed`` and no sweep on 4 consecutive cycles;
+* step 5 pulses ``drain_clean``, and ``pm_stop_ack`` rises at the next edge.
+
+When the synchronized ``pm_stop_req`` falls at any step, the block returns to normal
+operation, flushing both receive FIFOs first if step 3 had stopped reading them. After
+a core reset the drain starts when the 8 cycles have passed, if ``pm_stop_req`` is
+then high.
 
 ``cfg_regs`` (core):
 
@@ -511,12 +560,12 @@ Step 2 waits for synchronized ``sns_quiet``, then 4 more cycles, then for
    :header: "Signal", "Dir", "Width", "Meaning and timing"
    :widths: 20, 6, 8, 66
 
-   "``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``", "in", "1, 1, 16, 32", "pins; ``cfg_req`` into a ``sync_bit`` cleared by ``arst_n``, the others into port flops"
+   "``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``", "in", "1, 1, 16, 32", "pins; ``cfg_req`` into a ``sync_bit`` cleared by ``arst_n``; ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` into port flops reset by ``por_n`` (no register uses write bits 31:16)"
    "``cfg_ack``, ``cfg_rdata``", "out", "1, 32", "pins, flops; ``cfg_ack`` cleared by ``arst_n``"
    "``scan_en``", "in", "1", "clock gate test enable"
    "``cfg_*``", "out", "", "configuration, listed below"
    "``sweep_start``", "out", "1", "``index_clear`` accepted"
-   "``cnt_*``", "in", "", "count pulses of the core units; ``est_count`` and ``live_count`` also, added to ``EV_RESET_LOST`` at the first edge at which ``srst_n`` is low"
+   "``cnt_*``", "in", "", "count pulses of the core units, among them ``cnt_stale_ibuf`` and ``cnt_stale_history`` (both add to ``EV_STALE``), ``cnt_rxu_flush`` and ``cnt_rxd_flush``; ``est_count`` and ``live_count`` also, added to ``EV_RESET_LOST`` at the first edge at which ``srst_n`` is low"
    "``sns_cnt_gray``, ``tx_cnt_gray``, ``rxu_cnt_gray``, ``rxd_cnt_gray``", "in", "3 x 8, 10 x 8, 4 x 8, 4 x 8", "remote counts, synchronized and accumulated here"
    "state inputs", "in", "", "the fields of ``STATUS``, ``INFLIGHT``, ``FILLS`` and ``HOLDERS``; ``txd_held`` and ``txu_held`` from ``ring_tx`` are synchronized here"
 
@@ -524,32 +573,47 @@ Configuration outputs: ``cfg_acq_enable``, ``cfg_collection``, ``cfg_node[8:0]``
 ``cfg_fov_min[5:0]``, ``cfg_fov_max[5:0]``, ``cfg_hops[5:0]``, ``cfg_window[5:0]``,
 ``cfg_match_limit[5:0]``, ``cfg_retention[5:0]``, ``cfg_hold_timeout[5:0]``,
 ``cfg_link_allow[3:0]``, ``cfg_skew[15:0][15:0]``. Window, match limit and retention
-leave ``cfg_regs`` already limited to 32, 54 and 54. Remote counters are accumulated by
-adding, every cycle, the difference modulo 256 between the synchronized Gray count and
-its previous value.
+are stored and read back as written, and leave ``cfg_regs`` limited to 32, 54 and 54.
+The low byte of a remote counter always equals the synchronized count. Every cycle the
+new count is taken as the low byte, with a carry into bit 8 when it is below the old
+one, which adds the difference modulo 256. A remote domain that counts 256 or more
+while ``clk_core`` is stopped therefore loses a multiple of 256.
 
 Ring domains
 ~~~~~~~~~~~~
 
-``ring_rx`` (``clk_rxu`` or ``clk_rxd``, parameter ``STOP_INFO``, 1 for ``rxu``):
+``ring_rx`` (``clk_rxu`` or ``clk_rxd``, parameters ``STOP_INFO``, 1 for ``rxu``, and
+``AW``, 5 for 32 words):
 
 .. csv-table::
    :header: "Signal", "Dir", "Width", "Meaning and timing"
    :widths: 20, 6, 8, 66
 
    "``rx_data``, ``rx_k``", "in", "32, 4", "pins"
-   "``scan_en``", "in", "1", "clock gate test enable"
-   "``fifo_words``", "out", "64 x 32", "storage flops, aligned link words of whole packets, K character in the top byte of the first word, CRC kept"
-   "``wr_gray``", "out", "7", "published write pointer, advanced only past packets with a good CRC"
-   "``rd_gray``", "in", "7", "from ``rx_fifo_read``"
-   "``hold``", "out", "1", "``hold`` of the last good status; cleared by ``srst_n``"
-   "``mb_req``", "out", "1", "toggles when the mailbox fields change to a newly received status; only with ``STOP_INFO``"
+   "``fifo_words``", "out", "32 x 32", "storage flops, aligned link words of whole packets, K character in the top byte of the first word, CRC kept"
+   "``wr_gray``", "out", "6", "published write pointer, advanced only past packets with a good CRC"
+   "``rd_gray``", "in", "6", "from ``rx_fifo_read``"
+   "``hold``", "out", "1", "``hold`` of the last good status; cleared at once by ``arst_n``"
+   "``mb_req``", "out", "1", "toggles once for every good status received; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
    "``mb_ack``", "in", "1", "from ``flow_ctrl``"
    "``cnt_gray``", "out", "4 x 8", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
 
-A status received while the mailbox is not yet acknowledged waits in one register, and
-a newer status replaces it.
+A data packet is taken at its start word only when the FIFO has room for its whole
+length, counted against the synchronized read pointer. Its words are written at a
+tentative pointer, and the committed pointer moves past the packet when its CRC is
+good. Every good status packet is a new mailbox item, even when its fields equal the
+last. A status received while the mailbox is not yet acknowledged waits in one
+register, and a newer status replaces it. ``mb_req`` and the mailbox fields are reset
+by ``por_n`` only. Each count steps at most once per cycle, and a cycle that adds more
+(a reset cycle, or a start of an unknown type inside a packet) carries the rest into
+the following cycles.
+
+The hold is cleared asynchronously by ``arst_n``. A neighbour that is removed therefore
+holds nothing, because its lane loses lock, the recovered clock stops and the chip
+holds ``rst_rx*_n`` low, and the hold falls at once although no clock runs. A hold is
+not lapsed by time. While the receiver runs and no status arrives, the last hold stays in
+force (see Open items).
 
 ``ring_tx`` (``clk_tx``):
 
@@ -573,12 +637,24 @@ a newer status replaces it.
 
 Each lane chooses its next packet during the last word of the current one, so a due
 status packet follows without a gap. Each lane keeps a working read pointer and a
-committed one. It starts a packet only
-when all its words are published, reads it one word per cycle, and advances the
-committed pointer after the last word has gone out. A ``clk_tx`` reset returns the
-working pointer to the committed one. At the first edge after the reset ends each lane
-records the synchronized write pointer, and packets below it are checked against the
-reset rules of the interface document. The lane computes both fills for the ``fill`` fields from the synchronized write
+committed one. It starts a packet only when all its words are published and reads it
+one word per cycle. The committed pointer moves past a packet at the third edge after
+its last word was driven on the pins, or after it was dropped, and only while the lane
+is out of reset. The three edges cover the reset synchronizer, so a packet whose last
+word was forced to idle by ``arst_n`` is never committed. Expired and reset-drop
+counts are made at that commit. A ``clk_tx`` reset returns the working pointer to the
+committed one. At the first edge after the reset ends each lane records the
+synchronized write pointer as its mark. Every packet below the mark, including one
+that straddles it, is handled by the reset rules of the interface document, so
+``TXD_RESENT`` stays 0 and ``TXU_RESENT`` counts true pairs sent again whose first
+word had gone out before the reset. ``TX*_STATUS`` counts at the first word of a
+status packet, and ``TX*_HOLD_TICKS`` counts the ticks of the tx time base with that
+lane's hold in force.
+
+Any change of one of the four threshold levels, or of the stop fields, makes a status
+due on both lanes. The lanes take new stop fields from the mailbox only while neither
+of them is sending a status packet, so both words of a status packet carry one set.
+The lane computes both fills for the ``fill`` fields from the synchronized write
 pointers and its committed read pointers.
 
 Internal buses
@@ -589,11 +665,11 @@ Internal buses
    :widths: 16, 18, 34, 32
 
    "Event record", "estimator to ``history``", "``ev_valid``, ``ev_time[15:0]``, ``ev_birth[5:0]``, ``ev_energy[15:0]``, ``ev_x[7:0]``, ``ev_y[7:0]``", "all from flops, valid in the ``ev_valid`` cycle, 32 cycles after beat 0; at least 12 cycles apart; never held"
-   "Receive FIFO read", "``rx_fifo_read`` to its consumer", "``word0``, ``word1``, ``avail[6:0]``, ``pop[1:0]``", "the consumer tracks packet boundaries from the type byte of ``word0``"
+   "Receive FIFO read", "``rx_fifo_read`` to its consumer", "``word0``, ``word1``, ``avail[6:0]``, ``pop[1:0]``", "``avail`` zero-extended from 6 bits; the consumer tracks packet boundaries from the type byte of ``word0``"
    "TX FIFO write", "``ring_fwd`` to ``tx_fifo_write``", "``wr_valid``, ``wr_word[31:0]``, ``wr_commit``, ``room``", "one word per cycle, commit with the last word"
    "Status mailbox", "``ring_rx`` (``rxu``) to ``flow_ctrl``", "``mb_req``, ``mb_ack``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "toggle handshake, fields stable while ``mb_req`` differs from ``mb_ack``"
    "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request"
-   "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``"
+   "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "8-bit Gray counts", "one step per source cycle at most"
    "Static configuration", "``cfg_regs`` to ``ring_tx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
@@ -606,7 +682,11 @@ for a true pair, and then the link words, the low 16 bits of the last word being
 ignored. ``stamp`` is ``tx_time`` when the first word is written. The lane puts the K
 character in place of the top byte, adds ``(tx_time - stamp)`` (modulo 256 on the
 coincidence lane and 128 on the pair lane) and ``cfg_link_allow`` to the age,
-saturating at 63, and writes the CRC.
+saturating at 63, and writes the CRC. A residence of 64 ticks (4.1 us) or more gives
+age 63. On the pair lane a residence of 128 ticks (8.19 us) wraps to zero, so a CDP
+that waits that long, for example behind true pairs on a held lane, is sent with too
+small an age instead of being dropped (see Open items). A held coincidence lane drops
+expired packets from its head, so its packets never wait 256 ticks.
 
 Match pipeline
 --------------
@@ -618,9 +698,9 @@ cycle on.
    :header: "Edge", "What happens at the edge", "Work in the cycle that follows"
    :widths: 8, 44, 48
 
-   "E0", "A join request, or else the ``rxu`` head packet (both words), is loaded into the E0 register and popped.", "Self, forwarding and field-of-view checks. Bins of ``time - 32`` and ``time + 32``, their bank and address."
-   "E1", "Both banks sample their addresses on port A. A port B write to the same address at this edge disables that port A and is captured instead. A forwarded packet goes to ``ring_fwd``.", "Macro access."
-   "E2", "Both bin words are captured in ``bin_index``.", "Own times from address and fine time, window or exact compare, nearest selection, ``owned`` read for the selected slot with the bypass, role decision and the tag decision against ``mrec_free``."
+   "E0", "A join request that ``join_ready`` admits, or else the ``rxu`` head packet (both words), is loaded into the E0 register and popped.", "Self, forwarding and field-of-view checks. Bins of ``time - 32`` and ``time + 32``, their bank and address."
+   "E1", "Both banks sample their addresses on port A. A port B write to the same address at this edge disables that port A, and its word is kept with a flag. During a sweep neither bank is read, and a flag marks the lookup. A forwarded packet goes to ``ring_fwd``.", "Macro access."
+   "E2", "Both bin words are captured in ``bin_index``, and the flags move on one stage. After the capture flops the kept word or zero takes the place of the macro's data where a flag says so.", "Own times from address and fine time, window or exact compare, nearest selection, ``owned`` read for the selected slot with the bypass, role decision and the tag decision against ``mrec_free``."
    "E3", "Hit, slot, kind, claim and the tag decision are registered.", "Record built."
    "E4", "``owned[slot]`` is set, the record enters the pair queue, counters count.", ""
 
@@ -628,8 +708,9 @@ Bypasses. A lookup in its E2 cycle reads ``owned`` while the lookup ahead of it 
 its E3 cycle, whose tag lands at the same edge. The E3 register's slot and tag bit are
 therefore compared with the slot being read, and a match counts as owned. A lookup
 takes a first match only when ``mrec_free``, less one if the lookup in its E3 cycle
-holds a record, is at least one. Walker records enter only when ``mrec_free`` is at
-least three, so the queue never overflows. Tags from
+holds a record, is at least one. A join is admitted at E0 only when its record is
+sure of a place (see ``match_engine``), and walker records enter only when
+``mrec_free`` is at least three, so the queue never overflows. Tags from
 lookups two or more ahead are already in the array. The port B write bypass covers a
 lookup and a write of the same bin at E1. No other bypass is needed, and the pipeline
 never stalls: a lookup that cannot place its record counts ``MATCH_BUSY``.
@@ -692,10 +773,11 @@ Packets. A lookup enters E0 every cycle and the pipeline never stalls: forwardin
 handed to a one-packet buffer at E1 and dropped when it cannot be written, and a first
 match that finds the pair queue full is counted and not taken. The receive FIFO gives
 both words of a coincidence packet in one cycle. The packet interval is therefore one
-cycle whenever the ``rxu`` FIFO holds a packet. A link delivers one word per 12.8 ns,
-0.33 packets per core cycle, so the throughput run drives ``clk_rxu`` at 250 MHz or
-more (two words per core cycle). It also drives ``clk_tx`` at 250 MHz, so the
-coincidence FIFO drains faster than its write port can fill it, stays below 80 % and
+cycle whenever the ``rxu`` FIFO holds a packet and no CDP addressed to this node waits
+to be joined, since a waiting join holds ``rxu`` for 3 or 4 cycles. A link delivers one
+word per 12.8 ns, 0.33 packets per core cycle, so the throughput run drives ``clk_rxu``
+at 250 MHz or more (two words per core cycle). It also drives ``clk_tx`` at 250 MHz, so
+the coincidence FIFO drains faster than its write port can fill it, stays below 80 % and
 never stops acquisition. Forwarded packets beyond the write port's rate of one word per
 core cycle are dropped and counted. The run prints ``FIGURE event_interval_cycles`` and
 ``FIGURE packet_interval_cycles`` measured over a window in which input is always
@@ -704,93 +786,129 @@ waiting.
 Size and outline
 ----------------
 
-The table gives the planned synthesized cell counts at 16 counts per cycle beside the
-present estimate for the units as this specification defines them.
+The figures in this section come from the first synthesis and placement of the
+complete RTL, before RTL freeze, and will change with it. The first synthesis at 16
+counts per cycle gave 46,713 cells, 8 of them macros, with 9,596 registers and
+0.820 mm2 of cell area, against the plan's 35,700 cells and 7,500 flops.
+``COUNTS_PER_CYCLE`` is therefore set to 8, the low end of its range.
 
 .. csv-table::
-   :header: "Unit group", "Planned cells", "Present estimate", "Flops, present"
-   :widths: 40, 18, 20, 22
+   :header: "Figure", "Planned", "Measured"
+   :widths: 52, 24, 24
 
-   "sensor interface, input-buffer reader", "1,100", "1,500", "550"
-   "estimator time path", "5,000", "5,000", "600"
-   "estimator sums", "3,500", "3,500", "300"
-   "two dividers", "4,000", "4,000", "720"
-   "match engine, history, bin index, match-state array", "6,000", "6,000", "1,000"
-   "pair unit, forwarding, flow control, ages, drain", "6,000", "6,000", "900"
-   "register block and counters", "4,000", "6,000", "2,350"
-   "two receivers with their FIFOs", "3,600", "8,800", "4,780"
-   "two transmit lanes and TX FIFO write sides", "2,000", "2,300", "520"
-   "resets, synchronizers, clock gates", "500", "650", "150"
-   "Synthesized total", "35,700", "43,750", "11,870"
+   "Synthesized cells at 16 counts per cycle, macros included", "35,700", "46,713"
+   "Registers at 16 counts per cycle", "7,500", "9,596"
+   "Cell area at 16 counts per cycle, macros excluded", "", "0.820 mm2"
+   "Synthesized cells at 8 counts per cycle, macros included", "about 34,000", "45,809"
+   "Registers at 8 counts per cycle", "", "9,508"
+   "Placed instances at 8 counts per cycle, before the clock tree", "about 32,000", "53,207"
+   "Standard-cell area placed, before the clock tree", "0.88 mm2 with the tree", "0.996 mm2"
 
-The estimate rises in two places. Each receive FIFO holds 64 words of 32 bits in flops,
-2,048 flops with a two-word read multiplexer in the core, written through one clock
-gate per word to avoid an enable multiplexer on every bit. The register block holds 48
-counters of 32 bits and 21 remote counts with their synchronizers. The estimator sums
-scale with ``COUNTS_PER_CYCLE`` (about 1,800 cells at 8 and 7,000 at 32).
+The placed figures include the scan flops, 2,865 tie cells and the repair buffers.
+The planned size of about 32,000 placed cells is exceeded by about two thirds, and the
+planned size is corrected to the measured one. The design is neither padded nor cut to
+reach a size. The flops of the first synthesis at 8 counts per cycle fall on the unit
+groups as follows. Synchronizers are counted in the unit that contains them.
 
-Placement adds the clock tree (about one buffer for 8 sinks), hold buffers (500 to
-1,000, mostly at SRAM pins) and tie cells for the unused SRAM inputs, shared within a
-fanout of 8 (about 220). The plan's placed count at 16 counts per cycle is about 38,000,
-and ``COUNTS_PER_CYCLE`` is set from the first synthesis toward 8 to come nearest
-32,000. At the present estimate the placed count is about 46,000 at 16 and 44,300 at 8.
-If the first synthesis confirms it, the planned size is corrected: the design is
-neither padded nor cut.
+.. csv-table::
+   :header: "Unit group", "Planned cells at 16", "Flops at 8, measured"
+   :widths: 52, 24, 24
+
+   "sensor interface, input-buffer reader", "1,100", "559"
+   "estimator time path", "5,000", "473"
+   "estimator sums", "3,500", "139"
+   "two dividers", "4,000", "650"
+   "match engine, history, bin index, match-state array", "6,000", "1,137"
+   "pair unit, forwarding, flow control, ages, drain", "6,000", "713"
+   "register block and counters", "4,000", "2,260"
+   "two receivers with their FIFOs", "3,600", "2,444"
+   "two transmit lanes and TX FIFO write sides", "2,000", "1,103"
+   "resets, synchronizers, clock gates", "500", "30"
+   "Total", "35,700", "9,508"
+
+The main causes of the excess are these:
+
+* The register block holds 48 counters of 32 bits with their adders, and 21 remote
+  counts with two-flop synchronizers, 2,260 flops in all where the plan counted
+  4,000 cells.
+* Each receive FIFO holds 32 words of 32 bits in flops, 2,048 flops for the two, with a
+  two-word read multiplexer in the core, where the plan counted 3,600 cells for both
+  receivers.
+* The layout ties the reset pin of every scan flop without an asynchronous reset high,
+  and every unused SRAM input low. The tie-high cells are shared within a fanout of 8,
+  which leaves 1,539. The tie-low cells are not shared on macro pins, which leaves
+  1,326, where the plan expected about 220 ties in all.
+
+The estimator sums scale with ``COUNTS_PER_CYCLE`` (about 1,800 cells at 8 and 7,000
+at 32 by the plan's estimate).
+
+Receive FIFOs. The core takes a coincidence packet per cycle from ``rxu`` and a word
+per cycle from ``rxd``, faster than a link delivers one word per 12.8 ns, so a receive
+FIFO holds only the words in flight around its crossing. These are the packet being
+received (up to 6 words, for which room is reserved at its start), the published write
+pointer stepping over it (6 receive cycles), its synchronizer and register in the core
+(3 core cycles), the read pointer stepping back (up to 6 core cycles) and its
+synchronizer in the receive domain (3 receive cycles). The four crossing terms take
+190 ns, 15 words, so 21 words are in flight with the packet. 32 words leave a margin
+of 11, and 64 words would add about 4,000 cells without a use.
 
 Utilization is counted as standard cells plus macros over the core less the part of
-the keep-out inside it, and the outline is a rectangle of 1.25 to 1 at 53 %. With the
-planned figures:
+the keep-out inside it, and the outline is a rectangle of 1.25 to 1 at 53 %. The
+floorplan script derives it from the measured area:
 
-* standard cells: 0.88 mm2 (7,500 scan flops at 63.5 um2, the other cells at about
-  11 um2, and 15 % for the tree and repair);
+* standard cells: 1.04 mm2, the placed area of 0.996 mm2 plus 4 % for the clock tree
+  and hold buffers;
 * macros: 0.9166 mm2 (table under Memories);
-* keep-out inside the core: 240 by 240 um, 0.0576 mm2;
-* core: (0.88 + 0.9166) / 0.53 + 0.0576 = 3.447 mm2;
-* die, with a 10 um core margin on every side: 2,100 by 1,680 um, core 2,080 by
-  1,660 um (3.453 mm2), which gives 52.9 %.
+* keep-out inside the core: 250 by 250 um, 0.0625 mm2;
+* core: (1.04 + 0.9166) / 0.53 + 0.0625 = 3.754 mm2;
+* core 2,166.2 by 1,731.2 um (3.750 mm2) after rounding to the site width and the row
+  height, and die 2,186.4 by 1,753.9 um with margins of 21 sites and 3 rows.
 
-Sign-off counts the keep-out as core and will read 52.0 %. With the present estimate
-(about 11,900 flops and 44,300 placed cells at 8 counts per cycle) the standard cells
-would take about 1.15 mm2 and the die would grow to about 2,240 by 1,790 um. The
-outline is fixed from the measured area at RTL freeze by the same derivation.
+At placement, before the clock tree, cells and macros fill 51.9 % of the core less the
+keep-out, and the tree and hold buffers are expected to bring this to 53 %. Sign-off
+counts the keep-out as core and reads about 1 % lower. The plan's figures (0.88 mm2 of
+standard cells, a core of 2,080 by 1,660 um) gave the first floorplan. The outline is
+fixed again from the measured area at RTL freeze by the same derivation.
 
 Floorplan
 ---------
 
-Coordinates are in um from the die's south-west corner, for the planned die of 2,100
-by 1,680 um. Macros sit on the periphery with their pin edge toward the logic, in R0 or
-MX only (no rotation, for the bit-cell poly direction), with a 20 um halo and at least
-40 um of channel where pins face. The scripts find every macro by its instance name
-and compute these places from the die size.
+Coordinates are in um from the die's south-west corner, for the die of 2,186.4 by
+1,753.9 um derived above. Macros sit on the periphery with their pin edge toward the
+logic, in R0 or MX only (no rotation, for the bit-cell poly direction), with a 20 um
+halo and at least 40 um of channel where pins face. The scripts find every macro by its
+instance name and compute these places from the die size.
 
 .. csv-table::
    :header: "Instance", "Lower-left", "Orientation", "Reason"
    :widths: 20, 16, 16, 48
 
-   "``u_ibuf0``", "(250, 30)", "MX, pins north", "south edge; sensor write and core read capture share the band above"
-   "``u_ibuf1``", "(1150, 30)", "MX, pins north", "south edge; the 197 um gap between the two holds the sensor pins"
-   "``u_pair_fifo``", "(30, 400)", "MX, pins north", "west, lower half, beside the ``txu`` pins"
-   "``u_coin_fifo``", "(1384, 400)", "MX, pins north", "east, lower half, beside the ``txd`` pins"
-   "``u_bin_even``", "(30, 1110)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
-   "``u_bin_odd``", "(472, 1110)", "MX, pins north", "beside the even bank"
-   "``u_history_ram``", "(30, 1450)", "R0, pins south", "north-west corner, facing the banks across a 120 um match-engine channel"
-   "``u_pending_ram``", "(1285, 1210)", "R0, pins south", "east, below the keep-out, CDPs enter from the east"
+   "``u_ibuf0``", "(290.4, 11.3)", "MX, pins north", "south edge; sensor write and core read capture share the 200 um band above"
+   "``u_ibuf1``", "(1,193.3, 11.3)", "MX, pins north", "south edge; the 200 um gap between the two holds the sensor pins"
+   "``u_pair_fifo``", "(10.1, 351.5)", "MX, pins north", "west, lower half, above the capture band, beside the ``txu`` pins"
+   "``u_coin_fifo``", "(1,490.4, 351.5)", "MX, pins north", "east, lower half, above the capture band, beside the ``txd`` pins"
+   "``u_bin_even``", "(10.1, 1,134.0)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
+   "``u_bin_odd``", "(453.1, 1,134.0)", "MX, pins north", "beside the even bank, two halos apart"
+   "``u_history_ram``", "(10.1, 1,549.8)", "R0, pins south", "north-west corner, facing the banks across a 200 um match-engine channel"
+   "``u_pending_ram``", "(1,391.5, 1,281.4)", "R0, pins south", "east, one halo below the keep-out, CDPs enter from the east"
 
-The keep-out covers x 1,850 to 2,100 and y 1,430 to 1,680 and holds no cell, signal
-wire or block grid. The receivers sit at their edges, ``sns_if`` between and above the
-input buffers, the estimator in the centre above them, the register block below the
-north pins, and ``ring_tx`` in two groups beside its FIFOs.
+The keep-out covers the north-east 250 by 250 um of the core, x 1,926.3 to 2,176.3 and
+y 1,492.6 to 1,742.6, and its obstructions run on to the die edge at x 2,186.4 and
+y 1,753.9. It holds no cell, signal wire or block grid. The receivers sit at their
+edges, ``sns_if`` between and above the input buffers, the estimator in the centre
+above them, the register block below the north pins, and ``ring_tx`` in two groups
+beside its FIFOs.
 
 .. csv-table::
    :header: "Edge", "Pins", "Span", "Layer"
    :widths: 12, 44, 26, 18
 
-   "South", "``sns_*`` (68)", "x 960 to 1,140", "Metal4"
-   "West", "``rxu_*``, ``txu_*`` (72)", "y 580 to 1,080", "Metal3"
-   "East", "``rxd_*``, ``txd_*`` (72)", "y 660 to 1,180", "Metal3"
-   "North", "clocks, resets, ``cfg_*``, ``pm_*``, ``scan_*`` (114)", "x 860 to 1,800", "Metal4"
+   "South", "``sns_*`` (67)", "x 1,013 to 1,173", "Metal2"
+   "West", "``txu_*`` (36), ``rxu_*`` (36)", "y 505 to 808, y 808 to 1,111", "Metal3"
+   "East", "``txd_*`` (36), ``rxd_*`` (36)", "y 588 to 925, y 925 to 1,261", "Metal3"
+   "North", "``scan_*`` and ``pm_*`` (20), clocks (5), resets (6), ``cfg_*`` (83)", "x 815 to 1,053, 1,053 to 1,133, 1,133 to 1,193, 1,193 to 1,906", "Metal2"
 
-The clock pins sit together near x 1,050 to 1,150 on the north edge, north of centre
+The clock pins sit together at x 1,053 to 1,133 on the north edge, north of centre
 and west of the keep-out. The core trunk runs from there to the centroid of the core
 flops, which the input buffers and the keep-out push south and west of the die centre.
 
@@ -809,7 +927,7 @@ no grid enters the keep-out.
 
 The static drop limit is 3 % per rail, 36 mV at 1.2 V. The block draws about 21 mA at
 the typical corner (an estimate of 25 mW from the clock tree, the logic and the SRAMs at
-the sustained workload's activity). Spread over 439 rows, a Metal1 rail (0.135 ohm per
+the sustained workload's activity). Spread over 458 rows, a Metal1 rail (0.135 ohm per
 square, 0.44 um wide) fed every 75.6 um drops about 5 uV, and a TopMetal1 stripe
 (0.021 ohm per square) fed every 150 um by the chip's straps drops about 6 uV, so the limit is set by the
 vias and the chip's straps, and sign-off's analysis with the workload's activity
@@ -818,13 +936,33 @@ measures it. These figures are estimates.
 Scan
 ----
 
-Scan uses eight chains of sg13g2_sdfrbpq flops, swapped after the floorplan and
-stitched by location after global placement. No chain crosses a clock domain, so no
-lockup latch is needed. Chains 0 to 3 are on ``clk_core`` and balanced within it, and
-chains 4 to 7 are on ``clk_sns``, ``clk_rxu``, ``clk_rxd`` and ``clk_tx``. At the
-present estimate the core chains are about 1,600 flops each, the receive chains about
-2,350 (their FIFO storage), the ``clk_sns`` chain about 290 and the ``clk_tx`` chain
-about 450, so one load takes about 94 us at 25 MHz. No chain ends on the first stage of
-a synchronizer. Clock gates take ``scan_en`` on their test enable, ``scan_en`` holds
-every SRAM enable low so that shifting never writes a macro, ``scan_en`` gets its own
-buffer tree, and ``scan_mode`` bypasses the reset synchronizers.
+Scan uses eight chains of sg13g2_sdfrbpq flops, swapped after the floorplan and stitched
+by location after global placement. No chain crosses a clock domain, so no lockup latch
+is needed. Chains 0 to 3 are on ``clk_core`` and balanced within it, and chains 4 to 7
+are on ``clk_sns``, ``clk_rxu``, ``clk_rxd`` and ``clk_tx``. By the flops of the first
+synthesis at 8 counts per cycle, the core chains are about 1,500 flops each, the
+``clk_rxu`` and ``clk_rxd`` chains about 1,160 and 1,200 (their FIFO storage), the
+``clk_sns`` chain about 290 and the ``clk_tx`` chain about 860, so one load takes about
+48 us at 25 MHz. No chain ends on the first stage of a synchronizer. Clock gates take
+``scan_en`` on their test enable, ``scan_en`` holds every SRAM enable low so that
+shifting never writes a macro, ``scan_en`` gets its own buffer tree, and ``scan_mode``
+bypasses the reset synchronizers.
+
+Open items
+----------
+
+These gaps of the design as built, against the protocol models or the requirements,
+are known and not yet closed. Each is also stated where it applies.
+
+* A hold does not lapse by time. The ring model lets a lane's hold lapse after four
+  status periods without a status from that neighbour (Protocol models, section
+  Decisions, D4), and this lapse is not built. A removed neighbour is covered by the
+  receiver's reset, which clears the hold at once. A neighbour whose link stays locked
+  but that sends no status, for example one whose ``clk_tx`` runs while its
+  ``rst_tx_n`` is held low, leaves the last hold in force until a status clears it.
+* An undrained core reset loses the events whose close records wait in the pair
+  unit's queue, at most two, without counting them in ``EV_RESET_LOST``.
+* The pair lane takes a packet's residence modulo 8.19 us, so a CDP that waits that
+  long in the pair FIFO is sent with too small an age.
+* A counter of another domain that counts 256 or more while ``clk_core`` is stopped
+  loses a multiple of 256.
