@@ -91,12 +91,26 @@
   "bench": {
     "top": "tb_manadora_cep",
     "files": [
+      "tb/manadora_ref.sv",
+      "tb/manadora_link.sv",
+      "tb/manadora_pins.sv",
+      "tb/manadora_tests.sv",
       "tb/tb_manadora_cep.sv"
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 5,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=clockstops",
+      "+test=resets",
+      "+test=review",
+      "+test=review2",
+      "+test=crc",
+      "+test=flow",
+      "+test=regs"
     ]
   },
   "spec": "doc/spec.rst",
