@@ -27,6 +27,10 @@ module flow_ctrl (
     output logic       local_stop,
     output logic       ring_stop,
     output logic [8:0] ring_stop_node,
+    output logic       coin_high,
+    output logic       coin_low,
+    output logic       pair_high,
+    output logic       pair_low,
     output logic       cnt_stop_ticks,
     input  logic [8:0] cfg_node
 );
@@ -142,6 +146,23 @@ module flow_ctrl (
             local_stop <= 1'b1;
         end else if (fill_low) begin
             local_stop <= 1'b0;
+        end
+    end
+
+    // threshold levels for the status packets. They feed only synchronizers in
+    // clk_tx, so a core reset clears them at once, and the lanes then see both
+    // FIFOs low, as the fills read during the reset.
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            coin_high <= 1'b0;
+            coin_low  <= 1'b1;
+            pair_high <= 1'b0;
+            pair_low  <= 1'b1;
+        end else begin
+            coin_high <= coin_fill >= 10'd410;
+            coin_low  <= coin_fill <= 10'd51;
+            pair_high <= pair_fill >= 9'd205;
+            pair_low  <= pair_fill <= 9'd25;
         end
     end
 

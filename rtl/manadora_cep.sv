@@ -273,8 +273,8 @@ module manadora_cep #(
 
     // receive FIFOs
     logic [RX_WORDS-1:0][31:0] rxu_fifo_words;
-    logic [RX_AW:0]            rxu_wr_gray;
-    logic [RX_AW:0]            rxu_rd_gray;
+    logic [RX_AW-1:0]          rxu_wr_gray;
+    logic [RX_AW-1:0]          rxu_rd_gray;
     logic [RX_AW:0]            rxu_avail_words;
     logic [31:0]       rxu_word0;
     logic [31:0]       rxu_word1;
@@ -282,8 +282,8 @@ module manadora_cep #(
     logic [1:0]        rxu_pop;
     logic              rxu_flushing;
     logic [RX_WORDS-1:0][31:0] rxd_fifo_words;
-    logic [RX_AW:0]            rxd_wr_gray;
-    logic [RX_AW:0]            rxd_rd_gray;
+    logic [RX_AW-1:0]          rxd_wr_gray;
+    logic [RX_AW-1:0]          rxd_rd_gray;
     logic [RX_AW:0]            rxd_avail_words;
     logic [31:0]       rxd_word0;
     logic [31:0]       rxd_word1;
@@ -349,6 +349,10 @@ module manadora_cep #(
     logic       local_stop;
     logic       ring_stop;
     logic [8:0] ring_stop_node;
+    logic       coin_high;
+    logic       coin_low;
+    logic       pair_high;
+    logic       pair_low;
     logic       drain_req;
     logic       lookup_enable;
     logic       rxd_enable;
@@ -787,6 +791,7 @@ module manadora_cep #(
         .pair_wr_word      (pair_wr_word),
         .pair_wr_commit    (pair_wr_commit),
         .pair_room         (pair_room),
+        .pair_fill         (pair_fill),
         .tx_time           (tx_time),
         .rxd_enable        (rxd_enable),
         .fwd_enable        (fwd_enable),
@@ -832,6 +837,10 @@ module manadora_cep #(
         .local_stop     (local_stop),
         .ring_stop      (ring_stop),
         .ring_stop_node (ring_stop_node),
+        .coin_high      (coin_high),
+        .coin_low       (coin_low),
+        .pair_high      (pair_high),
+        .pair_low       (pair_low),
         .cnt_stop_ticks (cnt_stop_ticks),
         .cfg_node       (cfg_node)
     );
@@ -1117,6 +1126,10 @@ module manadora_cep #(
         .stop_node       (stop_node),
         .stop_hops       (stop_hops),
         .stop_ack        (stop_ack),
+        .coin_high       (coin_high),
+        .coin_low        (coin_low),
+        .pair_high       (pair_high),
+        .pair_low        (pair_low),
         .tx_time_gray    (tx_time_gray),
         .txd_held        (txd_held),
         .txu_held        (txu_held),

@@ -31,6 +31,7 @@ module ring_fwd (
     output logic [31:0] pair_wr_word,
     output logic        pair_wr_commit,
     input  logic [8:0]  pair_room,
+    input  logic [8:0]  pair_fill,
     input  logic [7:0]  tx_time,
     input  logic        rxd_enable,
     input  logic        fwd_enable,
@@ -165,6 +166,7 @@ module ring_fwd (
     logic port_free;
     logic pair_fits_head;
     logic pair_fits_pkt;
+    logic pair_below;
     logic rxd_copy_start;
     logic rxd_drop_start;
     logic rxd_join_start;
@@ -180,11 +182,13 @@ module ring_fwd (
     assign port_free      = (dispatch != D_COPY) & ~pkt_active;
     assign pair_fits_head = {1'b0, pair_room} >= {7'd0, head_words} + {9'd0, pair_wr_valid};
     assign pair_fits_pkt  = {1'b0, pair_room} >= (pkt_word[31] ? 10'd6 : 10'd4) + {9'd0, pair_wr_valid};
+    assign pair_below     = pair_fill < 9'd205;
 
     // an rxd packet that had to wait goes first at the next packet boundary. The
     // pair unit's start is decided from registers alone, so that pkt_ready does
-    // not depend on the receive FIFO's read mux.
-    assign pkt_start      = port_free & ~rxd_waiting & pkt_valid & pair_fits_pkt;
+    // not depend on the receive FIFO's read mux. Above 80 % its packets wait, so
+    // the headroom is kept for the link, except in a drain, which must finish.
+    assign pkt_start      = port_free & ~rxd_waiting & pkt_valid & pair_fits_pkt & (pair_below | draining);
     assign pkt_drop_start = port_free & ~rxd_waiting & pkt_valid & ~pair_fits_pkt & draining;
     assign pkt_ready      = pkt_active | pkt_start | pkt_drop_start;
 

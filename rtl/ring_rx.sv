@@ -9,8 +9,8 @@ module ring_rx #(
     input  logic [31:0]      rx_data,
     input  logic [3:0]       rx_k,
     output logic [(1<<AW)-1:0][31:0] fifo_words,
-    output logic [AW:0]      wr_gray,
-    input  logic [AW:0]      rd_gray,
+    output logic [AW-1:0]    wr_gray,
+    input  logic [AW-1:0]    rd_gray,
     output logic             hold,
     output logic             mb_req,
     output logic             mb_stop,
@@ -41,10 +41,10 @@ module ring_rx #(
         return value;
     endfunction
 
-    function automatic logic [AW:0] gray_to_binary(input logic [AW:0] gray);
-        logic [AW:0] binary;
-        binary[AW] = gray[AW];
-        for (int i = AW - 1; i >= 0; i--) begin
+    function automatic logic [AW-1:0] gray_to_binary(input logic [AW-1:0] gray);
+        logic [AW-1:0] binary;
+        binary[AW-1] = gray[AW-1];
+        for (int i = AW - 2; i >= 0; i--) begin
             binary[i] = binary[i + 1] ^ gray[i];
         end
         return binary;
@@ -189,16 +189,17 @@ module ring_rx #(
     assign last_word = (words_left == 3'd1);
     assign crc_good = (crc_next == 16'h0000);
 
-    // receive storage room
-    logic [AW:0] read_gray_sync;
+    // receive storage room, the read pointer crossing in pairs of words
+    logic [AW-1:0] read_gray_sync;
     logic [AW:0] read_pointer;
+    logic [AW-1:0] commit_pairs;
     logic [AW:0] commit_pointer;
     logic [AW:0] work_pointer;
     logic [AW:0] used;
     logic        room;
 
     sync_bit #(
-        .WIDTH (AW + 1)
+        .WIDTH (AW)
     ) u_read_sync (
         .clk   (clk),
         .rst_n (por_n),
@@ -206,7 +207,7 @@ module ring_rx #(
         .q     (read_gray_sync)
     );
 
-    assign read_pointer = gray_to_binary(read_gray_sync);
+    assign read_pointer = {gray_to_binary(read_gray_sync), 1'b0};
 
 
     assign used = commit_pointer - read_pointer;
@@ -275,21 +276,25 @@ module ring_rx #(
         end
     end
 
-    // commit on a good CRC
+    // commit on a good CRC. Every packet is an even number of words, so the
+    // committed pointer is kept and published in pairs of words, and the last
+    // word of a packet is always at an odd pointer.
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
-            commit_pointer <= '0;
+            commit_pairs <= '0;
         end else if (srst_n && packet_good && !in_status) begin
-            commit_pointer <= work_pointer + 1'b1;
+            commit_pairs <= work_pointer[AW:1] + 1'b1;
         end
     end
 
+    assign commit_pointer = {commit_pairs, 1'b0};
+
     gray_stepper #(
-        .WIDTH (AW + 1)
+        .WIDTH (AW)
     ) u_publish (
         .clk    (clk),
         .rst_n  (por_n),
-        .target (commit_pointer),
+        .target (commit_pairs),
         .gray   (wr_gray),
         .value  ()
     );

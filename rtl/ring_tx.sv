@@ -24,6 +24,10 @@ module ring_tx (
     input  logic [8:0]      stop_node,
     input  logic [5:0]      stop_hops,
     output logic            stop_ack,
+    input  logic            coin_high,
+    input  logic            coin_low,
+    input  logic            pair_high,
+    input  logic            pair_low,
     output logic [7:0]      tx_time_gray,
     output logic            txd_held,
     output logic            txu_held,
@@ -180,24 +184,32 @@ module ring_tx (
         end
     end
 
-    // committed read pointers, fills and thresholds
+    // committed read pointers and fills
     logic [9:0] coin_commit;
     logic [8:0] pair_commit;
     logic [9:0] coin_fill;
     logic [8:0] pair_fill;
-    logic [3:0] level;
-    logic [3:0] level_last;
-    logic       level_change;
 
     always_ff @(posedge clk) begin
         coin_fill <= coin_written - coin_commit;
         pair_fill <= pair_written - pair_commit;
     end
 
-    assign level[0] = (coin_fill >= 10'd410);
-    assign level[1] = (coin_fill <= 10'd51);
-    assign level[2] = (pair_fill >= 9'd205);
-    assign level[3] = (pair_fill <= 9'd25);
+    // thresholds, judged by the core on its own fills, which never trail the
+    // writes as the fills above do. A change starts a status at once at a packet
+    // boundary, without waiting for the due flag, to keep within the link budget.
+    logic [3:0] level;
+    logic [3:0] level_last;
+    logic       level_change;
+
+    sync_bit #(
+        .WIDTH (4)
+    ) u_level_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     ({pair_low, pair_high, coin_low, coin_high}),
+        .q     (level)
+    );
 
     always_ff @(posedge clk) begin
         level_last <= level;
@@ -328,7 +340,7 @@ module ring_tx (
     assign coin_drop = coin_present && coin_published && (coin_old || coin_expired);
 
     assign txd_boundary = !txd_second && !txd_status_second;
-    assign txd_status_start = srst_n && txd_boundary && (txd_status_due || (txd_since_status >= 8'd248));
+    assign txd_status_start = srst_n && txd_boundary && (txd_status_due || level_change || (txd_since_status >= 8'd248));
     assign coin_send = txd_boundary && !txd_status_start && !txd_held && coin_present && coin_published
                        && !coin_old && !coin_expired && coin_ready;
     assign coin_pop = coin_send || txd_second;
@@ -389,10 +401,10 @@ module ring_tx (
         end else begin
             txd_second <= coin_send;
             txd_status_second <= txd_status_start;
-            if (stop_capture || level_change) begin
-                txd_status_due <= 1'b1;
-            end else if (txd_status_start) begin
+            if (txd_status_start) begin
                 txd_status_due <= 1'b0;
+            end else if (stop_capture || level_change) begin
+                txd_status_due <= 1'b1;
             end
             if (txd_status_start) begin
                 txd_since_status <= 8'd1;
@@ -589,7 +601,7 @@ module ring_tx (
     assign pair_drop = pair_present && pair_published && !pair_true && (pair_old || pair_expired);
 
     assign txu_boundary = !txu_busy && !txu_status_second;
-    assign txu_status_start = srst_n && txu_boundary && (txu_status_due || (txu_since_status >= 8'd248));
+    assign txu_status_start = srst_n && txu_boundary && (txu_status_due || level_change || (txu_since_status >= 8'd248));
     assign pair_send = txu_boundary && !txu_status_start && !txu_held && pair_present && pair_published
                        && !pair_drop && pair_ready;
     assign pair_pop = pair_send || txu_busy;
@@ -656,10 +668,10 @@ module ring_tx (
                 txu_left <= txu_left - 1'b1;
             end
             txu_status_second <= txu_status_start;
-            if (stop_capture || level_change) begin
-                txu_status_due <= 1'b1;
-            end else if (txu_status_start) begin
+            if (txu_status_start) begin
                 txu_status_due <= 1'b0;
+            end else if (stop_capture || level_change) begin
+                txu_status_due <= 1'b1;
             end
             if (txu_status_start) begin
                 txu_since_status <= 8'd1;

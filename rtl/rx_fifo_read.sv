@@ -5,8 +5,8 @@ module rx_fifo_read #(
     input  logic             por_n,
     input  logic             srst_n,
     input  logic [(1<<AW)-1:0][31:0] fifo_words,
-    input  logic [AW:0]      wr_gray,
-    output logic [AW:0]      rd_gray,
+    input  logic [AW-1:0]    wr_gray,
+    output logic [AW-1:0]    rd_gray,
     output logic [31:0]      word0,
     output logic [31:0]      word1,
     output logic [AW:0]      avail,
@@ -16,17 +16,17 @@ module rx_fifo_read #(
     output logic             cnt_flush
 );
 
-    function automatic logic [AW:0] gray_to_binary(input logic [AW:0] gray);
-        logic [AW:0] binary;
-        binary[AW] = gray[AW];
-        for (int i = AW - 1; i >= 0; i--) begin
+    function automatic logic [AW-1:0] gray_to_binary(input logic [AW-1:0] gray);
+        logic [AW-1:0] binary;
+        binary[AW-1] = gray[AW-1];
+        for (int i = AW - 2; i >= 0; i--) begin
             binary[i] = binary[i + 1] ^ gray[i];
         end
         return binary;
     endfunction
 
-    logic [AW:0]   write_gray_sync;
-    logic [AW:0]   write_decoded;
+    logic [AW-1:0] write_gray_sync;
+    logic [AW-1:0] write_decoded;
     logic [AW:0]   write_pointer;
     logic [AW:0]   read_pointer;
     logic [AW-1:0] second_index;
@@ -36,9 +36,9 @@ module rx_fifo_read #(
     logic       drop_head;
     logic [2:0] advance;
 
-    // write pointer from the receiver
+    // write pointer from the receiver, in pairs of words
     sync_bit #(
-        .WIDTH (AW + 1)
+        .WIDTH (AW)
     ) u_write_sync (
         .clk   (clk),
         .rst_n (por_n),
@@ -53,7 +53,7 @@ module rx_fifo_read #(
         if (!por_n) begin
             write_pointer <= '0;
         end else begin
-            write_pointer <= write_decoded;
+            write_pointer <= {write_decoded, 1'b0};
         end
     end
 
@@ -116,12 +116,15 @@ module rx_fifo_read #(
         end
     end
 
+    // published in pairs of words, so one step a cycle keeps up with two words a
+    // cycle. A copy that pops single words leaves the pointer odd for a while, and
+    // the receiver then sees one word less room until the packet ends.
     gray_stepper #(
-        .WIDTH (AW + 1)
+        .WIDTH (AW)
     ) u_publish (
         .clk    (clk),
         .rst_n  (por_n),
-        .target (read_pointer),
+        .target (read_pointer[AW:1]),
         .gray   (rd_gray),
         .value  ()
     );
