@@ -178,7 +178,8 @@ module ring_fwd (
     logic pkt_take;
     logic pkt_write;
 
-    assign head_ready     = rxd_enable & (dispatch == D_IDLE) & ({4'd0, head_words} <= rxd_avail);
+    // the type is decoded only from a published word, never from empty storage
+    assign head_ready     = rxd_enable & (dispatch == D_IDLE) & (rxd_avail >= 7'd2) & ({4'd0, head_words} <= rxd_avail);
     assign port_free      = (dispatch != D_COPY) & ~pkt_active;
     assign pair_fits_head = {1'b0, pair_room} >= {7'd0, head_words} + {9'd0, pair_wr_valid};
     assign pair_fits_pkt  = {1'b0, pair_room} >= (pkt_word[31] ? 10'd6 : 10'd4) + {9'd0, pair_wr_valid};

@@ -97,18 +97,35 @@ module sns_if (
         end
     end
 
-    // ready rises only with a slot for the whole event. with beat 11 due and no
-    // room for another event, ready is high only every other cycle, so that no
-    // beat 0 can follow beat 11 before the registered ready has fallen.
+    // the next ready is decided from the pins of the coming edge, because the port
+    // flops show a transfer one cycle too late to keep ready high after a beat 0 or
+    // to drop it at once after beat 11. this is the only path from a pin to logic.
+    logic port_take;
+    logic ready_idle;
+    logic ready_none;
+    logic ready_data;
+
+    assign port_take = sns_valid & sns_ready;
+    assign ready_idle = acq_sync & (outstanding < 6'd21);
+    assign ready_none = (beat_count_next != 4'd0) | ready_idle;
+
+    always_comb begin
+        if (beat_count_next == 4'd11) begin
+            ready_data = acq_sync & (outstanding < 6'd20);
+        end else begin
+            ready_data = ready_none;
+        end
+    end
+
     always_comb begin
         if (!srst_n) begin
             ready_next = 1'b0;
-        end else if (beat_count_next == 4'd0) begin
-            ready_next = acq_sync & (outstanding < 6'd21);
-        end else if (beat_count_next == 4'd11) begin
-            ready_next = (acq_sync & (outstanding < 6'd20)) | ~sns_ready;
-        end else begin
+        end else if (!port_take) begin
+            ready_next = ready_none;
+        end else if (sns_first) begin
             ready_next = 1'b1;
+        end else begin
+            ready_next = ready_data;
         end
     end
 
@@ -132,9 +149,10 @@ module sns_if (
     assign time_step = {1'b0, time_phase} + 6'd5;
     assign tick = time_step[5];
 
-    // port wait of the event in progress
+    // port wait from the first offer of beat 0
     logic [5:0] event_wait;
     logic [5:0] wait_final;
+    logic       offer_waiting;
 
     assign wait_final = (tick && event_wait != 6'd63) ? event_wait + 6'd1 : event_wait;
 
@@ -143,12 +161,17 @@ module sns_if (
             ready_d <= 1'b0;
             beat_count <= 4'd0;
             event_wait <= 6'd0;
+            offer_waiting <= 1'b0;
         end else begin
             ready_d <= sns_ready;
             beat_count <= beat_count_next;
             if (keep && beat == 4'd0) begin
+                event_wait <= offer_waiting ? wait_final : 6'd0;
+                offer_waiting <= 1'b0;
+            end else if (valid_q && first_q && !offer_waiting) begin
                 event_wait <= 6'd0;
-            end else if (beat_count != 4'd0) begin
+                offer_waiting <= 1'b1;
+            end else if (offer_waiting || beat_count != 4'd0) begin
                 event_wait <= wait_final;
             end
         end
