@@ -65,16 +65,6 @@ module history (
     localparam logic [1:0] READ_RETIRE = 2'd2;
     localparam logic [1:0] READ_TIMEOUT = 2'd3;
 
-    typedef enum logic [2:0] {
-        RETIRE_EMPTY,
-        RETIRE_READ,
-        RETIRE_LOADED,
-        RETIRE_CLEAR,
-        RETIRE_WAIT,
-        RETIRE_HOLD,
-        RETIRE_OFFER
-    } retire_state_t;
-
     typedef enum logic [1:0] {
         TIMEOUT_EMPTY,
         TIMEOUT_READ,
@@ -84,6 +74,7 @@ module history (
 
     logic [8:0]  head;
     logic [8:0]  tail;
+    logic [8:0]  clear_slot;
     logic [8:0]  timeout_slot;
 
     logic        insert_pending;
@@ -94,22 +85,51 @@ module history (
     logic [1:0]  read_owner;
     logic [1:0]  capture_owner;
     logic [53:0] capture;
+    logic        capture_high;
     logic [53:0] pair_word;
 
-    retire_state_t  retire_state;
-    logic [15:0]    retire_time;
-    logic [5:0]     retire_birth;
-    logic           retire_hold;
+    logic           load_valid;
+    logic [15:0]    load_time;
+    logic [6:0]     load_birth;
+
+    logic [1:0]     close_count;
+    logic           close_write;
+    logic           close_read;
+    logic           clear_busy;
+    logic [15:0]    close_time [2];
+    logic [5:0]     close_birth [2];
+    logic           close_done [2];
+    logic [1:0]     close_hold [2];
 
     timeout_state_t timeout_state;
     logic [53:0]    timeout_word;
 
+    // core time with one bit above the time base, kept so that a retirement that comes late
+    // is still seen as due; a 6-bit age would wrap and keep the event another 64 ticks
+    logic        time_top;
+    logic        time_high;
+    logic [6:0]  time_long;
+
+    assign time_long = {time_high ^ (time_top & !core_time[5]), core_time};
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            time_top <= 1'b0;
+            time_high <= 1'b0;
+        end else begin
+            time_top <= core_time[5];
+            time_high <= time_long[6];
+        end
+    end
+
     // insertion
     logic [5:0]  event_age;
+    logic        birth_high;
     logic        event_stale;
     logic        insert;
 
     assign event_age = core_time - ev_birth;
+    assign birth_high = time_long[6] ^ (ev_birth > core_time);
     assign event_stale = event_age >= cfg_retention;
     assign insert = ev_valid && !event_stale;
 
@@ -117,19 +137,21 @@ module history (
     logic        pair_grant;
     logic        retire_grant;
     logic        timeout_grant;
+    logic        retire_in_flight;
     logic        timeout_in_flight;
     logic        timeout_due;
 
+    assign retire_in_flight = read_owner == READ_RETIRE || capture_owner == READ_RETIRE;
     assign timeout_in_flight = read_owner == READ_TIMEOUT || capture_owner == READ_TIMEOUT;
     assign timeout_due = timeout_slot != head;
     assign pair_grant = pair_pending && !insert;
-    assign retire_grant = retire_state == RETIRE_EMPTY && live_count != 10'd0 && !insert && !pair_grant;
+    assign retire_grant = !load_valid && !retire_in_flight && clear_slot != head && !insert && !pair_grant;
     assign timeout_grant = timeout_state == TIMEOUT_EMPTY && timeout_due && !timeout_in_flight
                            && !insert && !pair_grant && !retire_grant;
 
     assign ram_en = insert || pair_grant || retire_grant || timeout_grant;
     assign ram_we = insert;
-    assign ram_wdata = {ev_time, ev_energy, ev_x, ev_y, ev_birth, 10'd0};
+    assign ram_wdata = {ev_time, ev_energy, ev_x, ev_y, ev_birth, birth_high, 9'd0};
 
     always_comb begin
         if (insert) begin
@@ -137,7 +159,7 @@ module history (
         end else if (pair_grant) begin
             ram_addr = prd_slot;
         end else if (retire_grant) begin
-            ram_addr = tail;
+            ram_addr = clear_slot;
         end else begin
             ram_addr = timeout_slot;
         end
@@ -146,6 +168,7 @@ module history (
     // read data capture, nothing between pins and flops
     always_ff @(posedge clk) begin
         capture <= ram_rdata[63:10];
+        capture_high <= ram_rdata[9];
     end
 
     always_ff @(posedge clk) begin
@@ -166,13 +189,13 @@ module history (
         end
     end
 
-    // pair-unit reads
+    // pair-unit reads, the word handed over from the capture flops and then held
+    assign prd_ack = capture_owner == READ_PAIR;
+
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             pair_pending <= 1'b0;
-            prd_ack <= 1'b0;
         end else begin
-            prd_ack <= capture_owner == READ_PAIR;
             if (prd_req) begin
                 pair_pending <= 1'b1;
             end else if (pair_grant) begin
@@ -187,7 +210,7 @@ module history (
         end
     end
 
-    assign prd_word = {pair_word, 10'd0};
+    assign prd_word = prd_ack ? {capture, 10'd0} : {pair_word, 10'd0};
 
     // walker records, time-outs ahead of closes
     logic        timeout_offer;
@@ -196,7 +219,8 @@ module history (
     logic        retire_taken;
 
     assign timeout_offer = timeout_state == TIMEOUT_OFFER && !close_all;
-    assign retire_offer = retire_state == RETIRE_OFFER && !timeout_offer;
+    assign retire_offer = close_count != 2'd0 && close_done[close_read] && close_hold[close_read] == 2'd0
+                          && !timeout_offer;
     assign timeout_taken = timeout_offer && wrec_ready;
     assign retire_taken = retire_offer && wrec_ready;
 
@@ -204,7 +228,8 @@ module history (
     assign wrec_kind = !timeout_offer;
     assign wrec_drain = close_all;
     assign wrec_slot = timeout_offer ? timeout_slot : tail;
-    assign wrec_word = timeout_offer ? {timeout_word, 10'd0} : {retire_time, 32'd0, retire_birth, 10'd0};
+    assign wrec_word = timeout_offer ? {timeout_word, 10'd0}
+                                     : {close_time[close_read], 32'd0, close_birth[close_read], 10'd0};
 
     // slots, live count and match state
     always_ff @(posedge clk) begin
@@ -272,71 +297,81 @@ module history (
 
     assign loc_time = insert_time;
 
-    // bin operations, insertion first
-    assign bop_valid = insert_pending || retire_state == RETIRE_CLEAR;
-    assign bop_clear = !insert_pending;
-    assign bop_bin = insert_pending ? insert_time[15:6] : retire_time[15:6];
-    assign bop_fine = insert_pending ? insert_time[5:0] : retire_time[5:0];
-    assign bop_slot = insert_pending ? insert_slot : tail;
-
     // retirement walker
-    // the close waits three edges after the clear's write, so every lookup that read the bin
-    // before it has tagged and queued its record
-    logic [5:0]  retire_age;
+    // the next slot is read and cleared while earlier closes wait, so retirement keeps ahead
+    // of insertion. a close waits three edges after the clear's write, so every lookup that
+    // read the bin before it has tagged and queued its record.
+    logic        load_due;
+    logic        clear_request;
+    logic        clear_accept;
 
-    assign retire_age = core_time - retire_birth;
+    assign load_due = close_all || time_long - load_birth >= {1'b0, cfg_retention};
+    assign clear_request = load_valid && load_due && close_count != 2'd2;
+    assign clear_accept = clear_request && !insert_pending && bop_ready;
 
     always_ff @(posedge clk) begin
         if (!srst_n) begin
-            retire_state <= RETIRE_EMPTY;
-            retire_hold <= 1'b0;
-        end else begin
-            case (retire_state)
-                RETIRE_EMPTY: begin
-                    if (retire_grant) begin
-                        retire_state <= RETIRE_READ;
-                    end
-                end
-                RETIRE_READ: begin
-                    if (capture_owner == READ_RETIRE) begin
-                        retire_state <= RETIRE_LOADED;
-                    end
-                end
-                RETIRE_LOADED: begin
-                    if (close_all || retire_age >= cfg_retention) begin
-                        retire_state <= RETIRE_CLEAR;
-                    end
-                end
-                RETIRE_CLEAR: begin
-                    if (!insert_pending && bop_ready) begin
-                        retire_state <= RETIRE_WAIT;
-                    end
-                end
-                RETIRE_WAIT: begin
-                    if (bop_done) begin
-                        retire_state <= RETIRE_HOLD;
-                        retire_hold <= 1'b0;
-                    end
-                end
-                RETIRE_HOLD: begin
-                    retire_hold <= 1'b1;
-                    if (retire_hold) begin
-                        retire_state <= RETIRE_OFFER;
-                    end
-                end
-                default: begin
-                    if (retire_taken) begin
-                        retire_state <= RETIRE_EMPTY;
-                    end
-                end
-            endcase
+            clear_slot <= 9'd0;
+            load_valid <= 1'b0;
+        end else if (clear_accept) begin
+            clear_slot <= clear_slot + 9'd1;
+            load_valid <= 1'b0;
+        end else if (capture_owner == READ_RETIRE) begin
+            load_valid <= 1'b1;
         end
     end
 
     always_ff @(posedge clk) begin
         if (capture_owner == READ_RETIRE) begin
-            retire_time <= capture[53:38];
-            retire_birth <= capture[5:0];
+            load_time <= capture[53:38];
+            load_birth <= {capture_high, capture[5:0]};
+        end
+    end
+
+    // bin operations, insertion first
+    assign bop_valid = insert_pending || clear_request;
+    assign bop_clear = !insert_pending;
+    assign bop_bin = insert_pending ? insert_time[15:6] : load_time[15:6];
+    assign bop_fine = insert_pending ? insert_time[5:0] : load_time[5:0];
+    assign bop_slot = insert_pending ? insert_slot : clear_slot;
+
+    // closes in slot order from the tail, the newest one's clear in flight
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            close_count <= 2'd0;
+            close_write <= 1'b0;
+            close_read <= 1'b0;
+            clear_busy <= 1'b0;
+            close_done[0] <= 1'b0;
+            close_done[1] <= 1'b0;
+            close_hold[0] <= 2'd0;
+            close_hold[1] <= 2'd0;
+        end else begin
+            close_count <= close_count + {1'b0, clear_accept} - {1'b0, retire_taken};
+            close_write <= close_write ^ clear_accept;
+            close_read <= close_read ^ retire_taken;
+            if (clear_accept) begin
+                clear_busy <= 1'b1;
+            end else if (bop_done) begin
+                clear_busy <= 1'b0;
+            end
+            for (int i = 0; i < 2; i++) begin
+                if (clear_accept && close_write == 1'(i)) begin
+                    close_done[i] <= 1'b0;
+                end else if (clear_busy && bop_done && close_write != 1'(i)) begin
+                    close_done[i] <= 1'b1;
+                    close_hold[i] <= 2'd2;
+                end else if (close_hold[i] != 2'd0) begin
+                    close_hold[i] <= close_hold[i] - 2'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear_accept) begin
+            close_time[close_write] <= load_time;
+            close_birth[close_write] <= load_birth[5:0];
         end
     end
 

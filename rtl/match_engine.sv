@@ -120,12 +120,11 @@ module match_engine (
 
     assign head_type = rxu_word0[31:24];
 
-    // a join needs a queue entry at E4, so it waits until the records ahead of it leave one
+    // a join needs a queue entry at E4, so it waits until the free entries cover every record
+    // that may enter ahead of it
     assign join_in_flight = (e0_valid && e0_join) || (e1_valid && e1_join) || (e2_valid && e2_join);
     assign records_ahead = {2'b00, e3_record} + {2'b00, e2_look} + {2'b00, e1_look} + {2'b00, e0_valid};
-    assign join_ready = !join_in_flight
-                        && ((mrec_free >= 3'd2 && records_ahead <= 3'd1)
-                            || (mrec_free >= 3'd1 && records_ahead == 3'd0));
+    assign join_ready = !join_in_flight && mrec_free > records_ahead;
     assign take_join = join_valid && join_ready;
 
     assign head_ready = lookup_enable && rxu_avail >= 7'd2 && !(join_valid && mrec_free != 3'd0);

@@ -84,76 +84,153 @@ module pair_unit (
         ST_SEND
     } state_t;
 
-    // record queue
-    // data holds the partner's node and time, the cdp fields below its destination time,
-    // or the history word of a time-out
-    logic [2:0]  queue_kind [4];
-    logic        queue_flag [4];
-    logic [8:0]  queue_slot [4];
-    logic [62:0] queue_data [4];
-    logic [1:0]  write_index;
-    logic [1:0]  read_index;
-    logic [2:0]  count;
+    state_t      state;
+
+    // match records, handled in order
+    // data holds the partner's node and time, or the cdp fields below its destination time
+    localparam int DEPTH = 8;
+
+    logic [1:0]  match_kind [DEPTH];
+    logic        match_claimed [DEPTH];
+    logic [8:0]  match_slot [DEPTH];
+    logic [62:0] match_data [DEPTH];
+    logic [7:0]  match_valid;
+    logic [2:0]  write_index;
+    logic [2:0]  read_index;
+    logic [3:0]  count;
+
+    // walker records have two places of their own and go ahead of the match records, except
+    // those of their own slot that entered before them, so that no time-out or close waits
+    // behind a burst of matches
+    logic        walker_close [2];
+    logic        walker_owned [2];
+    logic        walker_drain [2];
+    logic [8:0]  walker_slot [2];
+    logic [53:0] walker_word [2];
+    logic [7:0]  walker_after [2];
+    logic        walker_write;
+    logic        walker_read;
+    logic [1:0]  walker_count;
 
     logic        wrec_taken;
     logic        dequeue;
-    logic [2:0]  count_next;
-    logic [1:0]  wrec_index;
+    logic        use_walker;
+    logic        walker_first;
+    logic        current_walker;
+    logic        match_dequeue;
+    logic        walker_dequeue;
+    logic [3:0]  count_next;
+    logic [3:0]  free_next;
+    logic [7:0]  dequeue_mask;
+    logic [7:0]  insert_mask;
+    logic [7:0]  same_slot;
 
-    assign wrec_ready = mrec_free >= 3'd3;
+    assign wrec_ready = walker_count != 2'd2;
     assign wrec_taken = wrec_valid && wrec_ready;
-    assign wrec_index = write_index + {1'b0, mrec_valid};
-    assign count_next = count + {2'b00, mrec_valid} + {2'b00, wrec_taken} - {2'b00, dequeue};
+    assign match_dequeue = dequeue && !use_walker;
+    assign walker_dequeue = dequeue && use_walker;
+    assign count_next = count + {3'd0, mrec_valid} - {3'd0, match_dequeue};
+    assign free_next = 4'd8 - count_next;
+
+    always_comb begin
+        for (int i = 0; i < DEPTH; i++) begin
+            dequeue_mask[i] = match_dequeue && read_index == 3'(i);
+            insert_mask[i] = mrec_valid && write_index == 3'(i);
+            same_slot[i] = ((match_valid[i] && !dequeue_mask[i]) || insert_mask[i])
+                           && (insert_mask[i] ? mrec_slot : match_slot[i]) == wrec_slot;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!srst_n) begin
-            write_index <= 2'd0;
-            read_index <= 2'd0;
-            count <= 3'd0;
-            mrec_free <= 3'd4;
+            write_index <= 3'd0;
+            read_index <= 3'd0;
+            count <= 4'd0;
+            mrec_free <= 3'd7;
+            match_valid <= 8'd0;
+            walker_write <= 1'b0;
+            walker_read <= 1'b0;
+            walker_count <= 2'd0;
+            walker_after[0] <= 8'd0;
+            walker_after[1] <= 8'd0;
+            current_walker <= 1'b0;
         end else begin
-            write_index <= write_index + {1'b0, mrec_valid} + {1'b0, wrec_taken};
-            read_index <= read_index + {1'b0, dequeue};
+            write_index <= write_index + {2'd0, mrec_valid};
+            read_index <= read_index + {2'd0, match_dequeue};
             count <= count_next;
-            mrec_free <= 3'd4 - count_next;
+            // the free count reads at most seven on its three bits
+            mrec_free <= free_next[3] ? 3'd7 : free_next[2:0];
+            match_valid <= (match_valid & ~dequeue_mask) | insert_mask;
+
+            walker_write <= walker_write ^ wrec_taken;
+            walker_read <= walker_read ^ walker_dequeue;
+            walker_count <= walker_count + {1'b0, wrec_taken} - {1'b0, walker_dequeue};
+            for (int j = 0; j < 2; j++) begin
+                if (wrec_taken && walker_write == 1'(j)) begin
+                    walker_after[j] <= same_slot;
+                end else begin
+                    walker_after[j] <= walker_after[j] & ~dequeue_mask;
+                end
+            end
+
+            if (state == ST_IDLE) begin
+                current_walker <= walker_first;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (mrec_valid) begin
-            queue_kind[write_index] <= {1'b0, mrec_kind};
-            queue_flag[write_index] <= mrec_claimed;
-            queue_slot[write_index] <= mrec_slot;
+            match_kind[write_index] <= mrec_kind;
+            match_claimed[write_index] <= mrec_claimed;
+            match_slot[write_index] <= mrec_slot;
             if (mrec_kind == KIND_JOIN[1:0]) begin
-                queue_data[write_index] <= mrec_cdp[62:0];
+                match_data[write_index] <= mrec_cdp[62:0];
             end else begin
-                queue_data[write_index] <= {mrec_partner_node, mrec_partner_time, 38'd0};
+                match_data[write_index] <= {mrec_partner_node, mrec_partner_time, 38'd0};
             end
         end
         if (wrec_taken) begin
-            queue_kind[wrec_index] <= wrec_kind ? KIND_CLOSE : KIND_TIMEOUT;
-            queue_flag[wrec_index] <= wrec_drain;
-            queue_slot[wrec_index] <= wrec_slot;
-            queue_data[wrec_index] <= {9'd0, wrec_word[63:10]};
+            walker_close[walker_write] <= wrec_kind;
+            walker_owned[walker_write] <= owned[wrec_slot];
+            walker_drain[walker_write] <= wrec_drain;
+            walker_slot[walker_write] <= wrec_slot;
+            walker_word[walker_write] <= wrec_word[63:10];
         end
     end
 
-    // head record
+    // head record, chosen at dispatch and held until it is done
     logic [2:0]  head_kind;
     logic        head_flag;
     logic [8:0]  head_slot;
     logic [62:0] head_data;
     logic        head_owned;
 
-    assign head_kind = queue_kind[read_index];
-    assign head_flag = queue_flag[read_index];
-    assign head_slot = queue_slot[read_index];
-    assign head_data = queue_data[read_index];
+    assign walker_first = walker_count != 2'd0 && walker_after[walker_read] == 8'd0;
+    assign use_walker = (state == ST_IDLE) ? walker_first : current_walker;
 
-    // the head is stable from its dispatch, so its match state is sampled a cycle late
-    always_ff @(posedge clk) begin
-        head_owned <= owned[head_slot];
+    // a walker record keeps the match state of its slot from its entry, which is final by
+    // then, so the close of an unowned event is counted at its dispatch
+    logic        close_unowned;
+
+    assign close_unowned = state == ST_IDLE && walker_first && walker_close[walker_read]
+                           && !walker_owned[walker_read];
+
+    always_comb begin
+        if (use_walker) begin
+            head_kind = walker_close[walker_read] ? KIND_CLOSE : KIND_TIMEOUT;
+            head_flag = walker_drain[walker_read];
+            head_slot = walker_slot[walker_read];
+            head_data = {9'd0, walker_word[walker_read]};
+        end else begin
+            head_kind = {1'b0, match_kind[read_index]};
+            head_flag = match_claimed[read_index];
+            head_slot = match_slot[read_index];
+            head_data = match_data[read_index];
+        end
     end
+
+    assign head_owned = walker_owned[walker_read];
 
     // pending word, captured next to the macro
     logic [27:0] pend_capture;
@@ -194,7 +271,6 @@ module pair_unit (
     assign own_earlier = time_difference[15] || (time_difference == 16'd0 && cfg_node < head_data[62:54]);
 
     // record handling
-    state_t      state;
     logic [2:0]  word_index;
     logic        send_pair;
 
@@ -207,10 +283,10 @@ module pair_unit (
     logic        join_takes;
     logic        packet_done;
 
-    assign dispatch = state == ST_IDLE && count != 3'd0;
+    assign dispatch = state == ST_IDLE && (walker_first || count != 4'd0);
     assign first_write = dispatch && (head_kind == KIND_SENDER || head_kind == KIND_HOLDER
                                       || (head_kind == KIND_JOIN && head_flag));
-    assign first_read = dispatch && !first_write && head_kind != KIND_HOLDER;
+    assign first_read = dispatch && !first_write && head_kind != KIND_HOLDER && !close_unowned;
     assign timeout_fires = state == ST_DECIDE && head_kind == KIND_TIMEOUT && head_owned
                            && pend_role == ROLE_HOLDER && !pend_joined;
     assign join_duplicate = pend_joined;
@@ -222,7 +298,7 @@ module pair_unit (
                         && (pend_role == ROLE_NONE || (join_partner && (pend_role == ROLE_HOLDER || own_earlier)));
     assign packet_done = state == ST_SEND && pkt_ready && pkt_last;
 
-    assign dequeue = (dispatch && head_kind == KIND_HOLDER)
+    assign dequeue = (dispatch && (head_kind == KIND_HOLDER || close_unowned))
                      || (state == ST_DECIDE && !timeout_fires)
                      || (state == ST_JOIN && !join_takes)
                      || packet_done;
@@ -238,7 +314,7 @@ module pair_unit (
                     if (dispatch) begin
                         if (head_kind == KIND_SENDER || head_kind == KIND_JOIN) begin
                             state <= ST_HISTORY;
-                        end else if (head_kind != KIND_HOLDER) begin
+                        end else if (head_kind != KIND_HOLDER && !close_unowned) begin
                             state <= ST_PENDING;
                         end
                     end
@@ -331,9 +407,10 @@ module pair_unit (
     assign destination_time = own_from_record ? pend_partner[15:0] : head_data[53:38];
     assign pair_age = own_age > head_data[5:0] ? own_age : head_data[5:0];
 
-    // the age is taken in the cycle before the packet starts, off the word path
+    // the age is taken a cycle before the first word leaves, off the word path, and follows
+    // the time base while that word waits for the port
     always_ff @(posedge clk) begin
-        if (state != ST_SEND) begin
+        if (state != ST_SEND || word_index == 3'd0) begin
             packet_age <= head_kind == KIND_JOIN ? pair_age : own_age;
         end
     end
@@ -385,8 +462,8 @@ module pair_unit (
     // outcomes and pair counts
     logic        close_free;
 
-    assign close_free = state == ST_DECIDE && head_kind == KIND_CLOSE
-                        && (!head_owned || (pend_role == ROLE_NONE && !pend_joined));
+    assign close_free = close_unowned || (state == ST_DECIDE && head_kind == KIND_CLOSE
+                                          && (!head_owned || (pend_role == ROLE_NONE && !pend_joined)));
 
     assign cnt_single = close_free && !head_flag;
     assign cnt_drained = (close_free || close_holding) && head_flag;
@@ -398,6 +475,6 @@ module pair_unit (
     assign cnt_crossed = state == ST_JOIN && !join_duplicate && !join_takes;
     assign cnt_duplicate = state == ST_JOIN && join_duplicate;
 
-    assign idle = count == 3'd0 && state == ST_IDLE;
+    assign idle = count == 4'd0 && walker_count == 2'd0 && state == ST_IDLE;
 
 endmodule
