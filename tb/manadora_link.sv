@@ -8,6 +8,10 @@ package manadora_link;
   localparam int F_UNKNOWN_TYPE = 3;
   localparam int F_CUT_BY_START = 4;
 
+  // clk_tx cycles by which the status packets that one threshold crossing makes due on both
+  // lanes may lie apart: a true pair (6 words) finished first, and a cycle each for the choice
+  localparam int STATUS_SKEW = 8;
+
   // one neighbour's transmitter, as seen at a receive port of the block
   class link_source extends bench_object;
     string       name;
@@ -71,6 +75,17 @@ package manadora_link;
       queue.push_back(p);
       not_before.push_back(earliest);
       fault.push_back(fault_kind);
+    endfunction
+
+    // a CDP for that node still queued or on the wire
+    function bit holds_cdp_for(int node_value);
+      foreach (queue[i])
+        if (queue[i].kind == PK_CDP && int'(queue[i].node_a) == node_value)
+          return 1;
+      foreach (on_wire[i])
+        if (on_wire[i].kind == PK_CDP && int'(on_wire[i].node_a) == node_value)
+          return 1;
+      return 0;
     endfunction
 
     // nothing queued and nothing but commas on the wire
@@ -222,6 +237,16 @@ package manadora_link;
     real            hold_grace;
     int             hold_violations;
 
+    // status fields against the core's count of the FIFO that this lane reports
+    int             fill_trail;
+    int             hold_rise;
+    int             hold_fall;
+    link_sink       other_lane;
+    link_packet     last_status;
+    bit             hold_known;
+    bit             hold_sent;
+    int             status_due_by;
+
     function new(string name_value, bit pair_value, manadora_model model_value);
       name = name_value;
       pair_lane = pair_value;
@@ -244,6 +269,32 @@ package manadora_link;
       hold_since = 0;
       hold_grace = 160.0;
       hold_violations = 0;
+      hold_known = 0;
+      hold_sent = 0;
+      status_due_by = -1;
+      set_timing(8.333, 12.8);
+    endfunction
+
+    // the hold bit follows the core's count C of the FIFO (words committed less words whose
+    // sending the core has seen) and the fill field is the lane's count L (synchronized write
+    // pointer less committed read pointer), so L <= C and C - L is the words on the two
+    // pointer crossings. The write pointer steps one word per core cycle and so trails the
+    // committed one by at most a packet, and its synchronizer in clk_tx (3 tx cycles, as the
+    // flow-control budget takes it) lets the core commit ceil(3 tx / core) words more. The
+    // read pointer steps one word per tx cycle, at most a packet behind, and its synchronizer
+    // with the registered fill (4 core cycles) lets the lane commit ceil(4 core / tx) words
+    // more. The hold reaches the status word 2 core cycles (registered fill and level) and
+    // 5 tx cycles (synchronizer, choice during the last word of a packet, output flop) after
+    // the count it was judged on. In that time C rises by at most one word per core cycle and
+    // falls by at most one word per tx cycle, plus one for the sampling.
+    function void set_timing(real core_ns, real tx_ns);
+      int  packet;
+      real delay;
+      packet = pair_lane ? 2 : 6;
+      delay = 2.0 * core_ns + 5.0 * tx_ns;
+      fill_trail = 2 * packet + int'($ceil(3.0 * tx_ns / core_ns)) + int'($ceil(4.0 * core_ns / tx_ns));
+      hold_rise = int'($ceil(delay / core_ns));
+      hold_fall = int'($ceil(delay / tx_ns)) + 1;
     endfunction
 
     function void reset_begin();
@@ -259,6 +310,7 @@ package manadora_link;
       words.delete();
       in_packet = 0;
       in_reset = 1;
+      status_due_by = -1;
     endfunction
 
     function void reset_end();
@@ -267,6 +319,8 @@ package manadora_link;
       reset_release_cycle = cycles;
       release_to_first = -1;
       status_seen = 0;
+      hold_known = 0;
+      status_due_by = -1;
     endfunction
 
     function void check_status(link_packet p);
@@ -276,8 +330,22 @@ package manadora_link;
       threshold = pair_lane ? 410 : 205;
       if (int'(p.fill) > capacity)
         model.fail($sformatf("%s: status fill %0d above the FIFO size", name, p.fill));
-      if (p.hold != (int'(p.fill) >= threshold))
-        model.fail($sformatf("%s: status hold %0d with fill %0d", name, p.hold, p.fill));
+      if (p.hold && int'(p.fill) < threshold - fill_trail - hold_fall)
+        model.fail($sformatf("%s: status hold 1 with fill %0d, more than %0d words below %0d", name,
+                             p.fill, fill_trail + hold_fall, threshold));
+      if (!p.hold && int'(p.fill) >= threshold + hold_rise)
+        model.fail($sformatf("%s: status hold 0 with fill %0d, at least %0d words above %0d", name,
+                             p.fill, hold_rise, threshold));
+
+      // a change of the hold is a crossing, after which both lanes send a status at their next
+      // packet boundary
+      if (hold_known && p.hold != hold_sent && present(other_lane) && !other_lane.in_reset
+          && !other_lane.expect_status_first) begin
+        if (!(other_lane.status_seen && other_lane.last_status_cycle >= last_status_cycle - STATUS_SKEW))
+          other_lane.status_due_by = last_status_cycle + STATUS_SKEW;
+      end
+      hold_known = 1;
+      hold_sent = p.hold;
       if (!p.stop && (p.stop_node != 0 || p.stop_hops != 0))
         model.fail($sformatf("%s: status without stop has stop fields: %s", name, p.text()));
       if (p.stop && int'(p.stop_node) == model.node && p.stop_hops != 63)
@@ -287,6 +355,11 @@ package manadora_link;
     // one word at a clk_tx edge
     function void push(logic [31:0] data, logic [3:0] k, realtime now);
       cycles++;
+      if (status_due_by >= 0 && cycles > status_due_by) begin
+        model.fail($sformatf("%s: no status packet within %0d words of a hold change on the other lane",
+                             name, STATUS_SKEW));
+        status_due_by = -1;
+      end
       if (in_reset) begin
         if (data != IDLE_WORD || k != 4'b1111)
           model.fail($sformatf("%s: word 0x%08h k %b while clk_tx is in reset", name, data, k));
@@ -315,6 +388,7 @@ package manadora_link;
           last_status_cycle = cycles;
           status_seen = 1;
           expect_status_first = 0;
+          status_due_by = -1;
         end else begin
           if (expect_status_first)
             model.fail($sformatf("%s: first packet after a clk_tx reset is not a status packet", name));
@@ -347,6 +421,7 @@ package manadora_link;
         if (p.kind == PK_STATUS) begin
           status_count++;
           check_status(p);
+          last_status = p;
         end
         received.push_back(p);
         received_at.push_back(now);

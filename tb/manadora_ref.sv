@@ -578,6 +578,9 @@ package manadora_ref;
     logic [8:0]   partner_node;
     logic [15:0]  partner_time;
     realtime      role_at;
+    realtime      claimed_at;
+    bit           claim_counted;
+    bit           role_lossy;
     bit           timeout_sent;
     expected_packet timeout_packet;
 
@@ -613,6 +616,9 @@ package manadora_ref;
       partner_node = 0;
       partner_time = 0;
       role_at = 0;
+      claimed_at = -1.0e9;
+      claim_counted = 0;
+      role_lossy = 0;
       timeout_sent = 0;
     endfunction
 
@@ -718,6 +724,19 @@ package manadora_ref;
     // age margin in 64 ns units for decisions that the bench keeps away from
     int          age_margin;
 
+    // a drain is under way, and its end decides what retired before it
+    bit          draining;
+
+    // a coincidence packet this soon after a CDP on rxd may be looked up before the CDP's
+    // join; the documents bound the CDP's wait for room in the pair unit nowhere, and 500 ns
+    // covers a full queue of records
+    real         join_race_ns;
+
+    // a packet's age against the bench's clock may fall short by age_below or exceed it by
+    // age_above units
+    real         age_below;
+    real         age_above;
+
     sensor_event events[$];
     sensor_event awaiting_own[$];
     sensor_event bin_table[int];
@@ -771,6 +790,9 @@ package manadora_ref;
       for (int i = 0; i < 16; i++)
         skew[i] = 0;
       age_margin = 3;
+      join_race_ns = 500.0;
+      draining = 0;
+      set_age_tolerance(10.0, 8.333, 12.8);
       errors = 0;
       next_serial = 1;
       verbose = 0;
@@ -972,6 +994,8 @@ package manadora_ref;
     // holder time-outs and retirements that are certain by now
     function void advance(realtime now);
       sensor_event keep[$];
+      if (draining)
+        return;
       foreach (live_events[i]) begin
         sensor_event e;
         e = live_events[i];
@@ -1095,6 +1119,18 @@ package manadora_ref;
       if (!certain || best.uncertain) begin
         mark_uncertain(best);
       end
+      // a CDP goes from rxd to its join through a longer path than a coincidence packet from
+      // rxu to its lookup, and it waits while the pair unit is full, so a packet that arrives
+      // shortly after the CDP that claimed the event may still be first. The CDP then meets
+      // an event with a role and may be crossed.
+      if (best.owned && now - best.claimed_at < join_race_ns) begin
+        mark_uncertain(best);
+        best.outcome_mask |= (1 << close_outcome(best, 0));
+        if (best.claim_counted)
+          low[C_PAIR_FORMED]--;
+        best.claim_counted = 0;
+        maybe(P_CDP_CROSSED);
+      end
       if (best.owned) begin
         count_or_maybe(C_EV_MULTIPLE, certain && !best.uncertain);
         note($sformatf("multiple on %s", best.text()));
@@ -1106,14 +1142,16 @@ package manadora_ref;
       end
       count_or_maybe(P_MATCHES, certain && !best.uncertain);
       if (!certain) begin
-        // the packet may be lost: both results stay possible
+        // the packet may be lost: both results stay possible, and a lost one leaves the event
+        // to retire or to be closed by a drain
         maybe(C_EV_MULTIPLE);
-        best.outcome_mask |= (1 << O_SINGLE);
+        best.outcome_mask |= (1 << O_SINGLE) | (1 << O_DRAINED);
       end
       best.owned = 1;
       best.partner_node = p.node;
       best.partner_time = p.time_value;
       best.role_at = now;
+      best.role_lossy = !certain;
       if (best_signed < 0 || (best_signed == 0 && node < int'(p.node))) begin
         link_packet c;
         expected_packet x;
@@ -1229,6 +1267,25 @@ package manadora_ref;
       cdp_join(p, now, certain);
     endfunction
 
+    function void expect_pair(sensor_event e, link_packet p, bit certain, realtime now);
+      link_packet t;
+      expected_packet x;
+      t = new(PK_PAIR);
+      t.node_a = 9'(node);
+      t.node_b = p.node_b;
+      t.time_a = e.time_value;
+      t.time_b = p.time_b;
+      t.energy_a = e.energy;
+      t.x_a = e.x;
+      t.y_a = e.y;
+      t.energy_b = p.energy_b;
+      t.x_b = p.x_b;
+      t.y_b = p.y_b;
+      x = new(t, e, certain, now);
+      own_pair.push_back(x);
+      count_or_maybe(C_PAIR_FORMED, certain);
+    endfunction
+
     function void cdp_join(link_packet p, realtime now, bit certain);
       int bin;
       sensor_event e;
@@ -1270,37 +1327,45 @@ package manadora_ref;
               || ((e.role == ROLE_SENDER || e.role == ROLE_TIMED_OUT) && !own_earlier))) begin
         count_or_maybe(P_CDP_CROSSED, certain);
         note($sformatf("CDP crossed on %s", e.text()));
+        // the packet that gave the role may have been lost, and then this CDP joins
+        if (e.role_lossy) begin
+          expect_pair(e, p, 0, now);
+          e.outcome_mask |= (1 << O_JOINED);
+        end
         return;
       end
-      begin
-        link_packet t;
-        expected_packet x;
-        t = new(PK_PAIR);
-        t.node_a = 9'(node);
-        t.node_b = p.node_b;
-        t.time_a = e.time_value;
-        t.time_b = p.time_b;
-        t.energy_a = e.energy;
-        t.x_a = e.x;
-        t.y_a = e.y;
-        t.energy_b = p.energy_b;
-        t.x_b = p.x_b;
-        t.y_b = p.y_b;
-        x = new(t, e, certain, now);
-        own_pair.push_back(x);
-        count_or_maybe(C_PAIR_FORMED, certain);
-      end
+      expect_pair(e, p, certain, now);
       if (!certain)
-        e.outcome_mask |= (1 << close_outcome(e, 0));
+        e.outcome_mask |= (1 << close_outcome(e, 0)) | (1 << close_outcome(e, 1));
+      if (!e.owned) begin
+        e.claimed_at = now;
+        e.claim_counted = certain;
+      end
       e.joined = 1;
       e.owned = 1;
       note($sformatf("joined %s", e.text()));
     endfunction
 
-    // age window of a packet built from an event at the time it is seen
-    function bit age_plausible(sensor_event e, int age, realtime now, output string why);
+    // the age sent is three tick counts and LINK_ALLOW: sensor ticks from the first offer at
+    // the port flops to the transfer of beat 11, core ticks from the core's record of the
+    // published event to the packet's build, and tx ticks from the stamp to the send. Every
+    // time base ticks each 64 ns at a fixed phase, so a count over an interval of D ns is
+    // floor(D / 64) or one more, within one unit of D / 64 either way and 3 units for the
+    // three. The bench measures from the first offer on the pins to W0 on the pins. Left out
+    // of the counts are the port flops (0 to 1 sns cycle), the publication (a flop in clk_sns
+    // and the synchronizer and record in the core, 1 sns and 2 core to 2 sns and 4 core
+    // cycles), the build to the FIFO write (one-packet buffer and write flop, 0 to 3 core
+    // cycles) and the lane's choice and output flop (0 to 2 tx cycles). Counted in addition is
+    // the stamp's lag, the core's synchronized copy of tx_time being 1 to 4 core cycles late.
+    function void set_age_tolerance(real sns_ns, real core_ns, real tx_ns);
+      age_below = 3.0 + (3.0 * sns_ns + 6.0 * core_ns + 2.0 * tx_ns) / 64.0;
+      age_above = 3.0 + (2.0 * core_ns - sns_ns) / 64.0;
+    endfunction
+
+    // age window of a packet built from an event, with W0 driven on the pins at sent_at
+    function bit age_plausible(sensor_event e, int age, realtime sent_at, output string why);
       real expected;
-      expected = age_of(e, now) + link_allow;
+      expected = age_of(e, sent_at) + link_allow;
       if (expected > 63.0)
         expected = 63.0;
       why = $sformatf("age %0d, expected about %0.1f", age, expected);
@@ -1312,11 +1377,11 @@ package manadora_ref;
         age_error_max = real'(age) - expected;
       if (!check_ages)
         return 1;
-      return real'(age) >= expected - 3.5 && real'(age) <= expected + 1.5;
+      return real'(age) >= expected - age_below && real'(age) <= expected + age_above;
     endfunction
 
     // a packet seen on txd; returns the event of an own packet
-    function sensor_event txd_seen(link_packet p, realtime now);
+    function sensor_event txd_seen(link_packet p, realtime now, realtime sent_at);
       string why;
       sensor_event e;
       if (p.kind == PK_STATUS) begin
@@ -1330,7 +1395,7 @@ package manadora_ref;
         fail($sformatf("txd: %s sent with an age above MATCH_LIMIT %0d", p.text(), effective_match_limit()));
       if (int'(p.node) == node && int'(p.hops) == hops) begin
         e = own_coin_seen(p, now);
-        if (present(e) && !e.uncertain && !age_plausible(e, p.age, now, why))
+        if (present(e) && !e.uncertain && !age_plausible(e, p.age, sent_at, why))
           fail($sformatf("txd: own packet %s of %s: %s", p.text(), e.text(), why));
         return e;
       end
@@ -1359,7 +1424,7 @@ package manadora_ref;
     endfunction
 
     // a packet seen on txu
-    function void txu_seen(link_packet p, realtime now);
+    function void txu_seen(link_packet p, realtime now, realtime sent_at);
       if (p.kind == PK_STATUS) begin
         return;
       end
@@ -1376,7 +1441,7 @@ package manadora_ref;
             own_cdp[i].seen = 1;
             seen_own_cdp++;
             if (present(own_cdp[i].source) && !own_cdp[i].source.uncertain
-                && !age_plausible(own_cdp[i].source, p.age, now, why))
+                && !age_plausible(own_cdp[i].source, p.age, sent_at, why))
               fail($sformatf("txu: own CDP %s: %s", p.text(), why));
             return;
           end
@@ -1416,22 +1481,25 @@ package manadora_ref;
       fail($sformatf("txu: packet neither own nor forwarded: %s", p.text()));
     endfunction
 
-    // a drain closes every live event; one near a time limit may close either way
-    function void drain_all(realtime now);
-      advance(now);
+    // a drain closes every live event. Retirements and time-outs go on until drain step 4,
+    // which lies somewhere between the request and pm_stop_ack, so an event that reaches
+    // either age in that time may end either way.
+    function void drain_all(realtime requested, realtime acknowledged);
+      draining = 0;
+      advance(requested);
       foreach (live_events[i]) begin
         sensor_event e;
         e = live_events[i];
         if (e.closed)
           continue;
-        if (age_of(e, now) >= real'(effective_retention() - age_margin)) begin
+        if (age_of(e, acknowledged) >= real'(effective_retention() - age_margin)) begin
           mark_uncertain(e);
           e.outcome_mask |= (1 << close_outcome(e, 0));
         end
         if (e.role == ROLE_HOLDER && !e.joined && !e.timeout_sent
-            && age_of(e, now) >= real'(hold_timeout - age_margin)) begin
+            && age_of(e, acknowledged) >= real'(hold_timeout - age_margin)) begin
           mark_uncertain(e);
-          holder_timeout(e, now);
+          holder_timeout(e, acknowledged);
           e.outcome_mask |= (1 << O_TIMEOUT) | (1 << O_DRAINED);
           e.role = ROLE_HOLDER;
         end

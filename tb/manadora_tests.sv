@@ -54,9 +54,12 @@ package manadora_tests;
     bit      clocks_started = 0;
     bit      powered = 0;
 
+    realtime core_edge_at = 0;
+
     // counted in the blocks that sample on these edges, so that both see one count
     function void on_core_edge();
       edges[D_CORE]++;
+      core_edge_at = $realtime;
     endfunction
 
     function void set_reset(int domain, logic value);
@@ -118,6 +121,10 @@ package manadora_tests;
     longint      sns_first_transfer_edge = -1;
     bit          sns_check_ready = 1;
     longint      sns_starved = 0;
+    bit          sns_beat0_waited = 0;
+    bit          port_log_on = 0;
+    realtime     port_log_at[$];
+    int          port_log_unwaited = 0;
 
     task on_sns_edge();
       bit transfer;
@@ -138,6 +145,11 @@ package manadora_tests;
           if (sns_beat == 0) begin
             sns_offered++;
             sns_current.first_at = $realtime;
+            if (port_log_on) begin
+              port_log_at.push_back($realtime);
+              if (!sns_beat0_waited)
+                port_log_unwaited++;
+            end
             sns_current.state = EV_SENDING;
             if (present(sns_truncated)) begin
               sns_truncated.state = EV_FRAMING;
@@ -156,9 +168,17 @@ package manadora_tests;
             sns_beat++;
           end
         end
-      end else if (sns_check_ready && vif.rst_sns_n && vif.por_n && vif.sns_valid && !vif.sns_ready && present(sns_current)
-                   && sns_beat > 0 && !sns_orphans) begin
-        fail($sformatf("sns_ready low in the middle of %s at beat %0d", sns_current.text(), sns_beat));
+      end else if (vif.sns_valid && vif.sns_first && present(sns_current) && sns_beat == 0) begin
+        sns_beat0_waited = 1;
+      end
+      if (sns_check_ready && vif.rst_sns_n && vif.por_n && !vif.sns_ready && !sns_orphans
+          && (present(sns_current) && sns_beat > 0 || present(sns_truncated))) begin
+        // ready stays high from beat 0 to beat 11, whether or not the front end offers a beat,
+        // and through an event that only a later beat 0 can end
+        if (present(sns_current) && sns_beat > 0)
+          fail($sformatf("sns_ready low in the middle of %s at beat %0d", sns_current.text(), sns_beat));
+        else
+          fail($sformatf("sns_ready low while %s is in progress", sns_truncated.text()));
       end
 
       // a sensor reset cuts the event in progress
@@ -190,6 +210,7 @@ package manadora_tests;
       if (absent(sns_current) && !sns_orphans && sns_queue.size() > 0) begin
         sns_current = sns_queue.pop_front();
         sns_beat = 0;
+        sns_beat0_waited = 0;
         sns_current.offered_at = $realtime;
         sns_current.age_origin = $realtime;
       end
@@ -209,7 +230,8 @@ package manadora_tests;
       end
     endtask
 
-    // neighbours' transmitters
+    // neighbours' transmitters; rxd_joins off keeps CDPs addressed here off the rxd link
+    bit     rxd_joins = 1;
     bit     lossy_rxu = 0;
     bit     lossy_rxd = 0;
     bit     suspend_rxu = 0;
@@ -317,7 +339,7 @@ package manadora_tests;
           end
           if (trace_tx)
             $display("[%0t] txd %s", $time, p.text());
-          e = model.txd_seen(p, at);
+          e = model.txd_seen(p, at, start - period[D_TX]);
           if (present(e))
             scenario_start(e);
         end
@@ -333,7 +355,7 @@ package manadora_tests;
           end
           if (trace_tx)
             $display("[%0t] txu %s", $time, p.text());
-          model.txu_seen(p, at);
+          model.txu_seen(p, at, start - period[D_TX]);
         end
       end
     endtask
@@ -746,7 +768,8 @@ package manadora_tests;
       fork
         begin
           #(delay_ns);
-          source_rxd.send(p, 0);
+          if (rxd_joins || p.kind != PK_CDP || int'(p.node_a) != model.node)
+            source_rxd.send(p, 0);
           outstanding--;
         end
       join_none
@@ -883,9 +906,11 @@ package manadora_tests;
             p.node_b = p.node_b + 9'd1;
         end else if (choice < 8) begin
           p = pair_packet($urandom_range(20, 0));
-        end else begin
+        end else if (rxd_joins) begin
           p = cdp_packet(model.node, background_time(), $urandom_range(511, 10), 16'($urandom),
                          $urandom_range(20, 0));
+        end else begin
+          p = pair_packet($urandom_range(20, 0));
         end
         source_rxd.send(p, 0);
         #(random_ns(0.5, 1.5) * background_rxd_gap);
@@ -1104,12 +1129,35 @@ package manadora_tests;
                        txu_status_at_read));
       if (c(S_HOLDERS) != 0)
         fail($sformatf("%s: HOLDERS %0d at a quiescent point", tag, c(S_HOLDERS)));
+      if (c(S_FILLS) == 0)
+        expect_empty_status(tag);
 
       // packets that had to come out
       missing = model.count_missing(model.own_cdp);
       if (missing > c(P_MATCH_BUSY) + c(C_TXU_RESET_DROP) + c(C_PR_FWD_DROP))
         void'(model.missing_must(model.own_cdp, "txu own CDP"));
       void'(model.missing_must(model.own_pair, "txu own true pair"));
+    endtask
+
+    // with both FIFOs empty, the next status on each lane reports a fill of zero
+    task expect_empty_status(string tag);
+      int      txd_before;
+      int      txu_before;
+      realtime limit;
+      txd_before = sink_txd.status_count;
+      txu_before = sink_txu.status_count;
+      limit = $realtime + 600.0 * period[D_TX];
+      while ((sink_txd.status_count == txd_before || sink_txu.status_count == txu_before)
+             && $realtime < limit)
+        #(10.0);
+      if (sink_txd.status_count == txd_before || sink_txu.status_count == txu_before) begin
+        fail($sformatf("%s: no status packet on %s within 600 words of a quiescent point", tag,
+                       sink_txd.status_count == txd_before ? "txd" : "txu"));
+        return;
+      end
+      if (sink_txd.last_status.fill != 0 || sink_txu.last_status.fill != 0)
+        fail($sformatf("%s: status fill %0d on txd and %0d on txu with both FIFOs empty", tag,
+                       sink_txd.last_status.fill, sink_txu.last_status.fill));
     endtask
 
     // counters that the model does not predict by itself, as a run leaves them
@@ -1129,20 +1177,27 @@ package manadora_tests;
     task drain(real timeout_ns, output realtime acknowledged);
       realtime start;
       start = $realtime;
+      model.draining = 1;
       vif.pm_stop_req = 1;
+      // the wait runs in a process of its own, so that disable fork ends only the wait and
+      // not the traffic that the caller forked before
       fork
         begin
-          while (!(vif.pm_stop_ack === 1'b1)) #(0.5);
+          fork
+            begin
+              while (!(vif.pm_stop_ack === 1'b1)) #(0.5);
+            end
+            begin
+              #(timeout_ns);
+            end
+          join_any
+          disable fork;
         end
-        begin
-          #(timeout_ns);
-        end
-      join_any
-      disable fork;
+      join
       if (vif.pm_stop_ack !== 1'b1)
         fail($sformatf("pm_stop_ack not raised within %0.0f ns of pm_stop_req", timeout_ns));
       acknowledged = $realtime;
-      model.drain_all(start);
+      model.drain_all(start, acknowledged);
     endtask
 
     task resume();
@@ -1306,14 +1361,21 @@ package manadora_tests;
       longint lookup_edge_end;
       real    event_interval;
       real    packet_interval;
+      real    core_ns;
+      real    port_error;
       longint starved;
       int     idle_words;
+      int     events;
+      longint own_floor;
+      realtime core_mark_at;
+      longint  core_mark_edge;
       period[D_SNS] = period_core * 0.6;
       period[D_RXU] = period_core * 0.45;
       period[D_RXD] = period_core * 0.5;
       period[D_TX] = period_core * 0.4;
       for (int d = 1; d < 5; d++)
         phase[d] = random_ns(0.1, period[d]);
+      clock_timing();
       cfg = default_config();
       bring_up(cfg, 1);
       // both time bases count nominal periods, so ages run fast with these clocks
@@ -1330,40 +1392,78 @@ package manadora_tests;
         keep_rxu_full();
         background_rxd();
       join_none
-      #(3000.0);
+      #(2000.0);
 
-      // windows start and end at the same phase of the core clock, a multiple of 12 cycles apart
+      // a CDP addressed here holds rxu while it waits to be joined, so none is sent from here
+      // on and those already sent are taken before the windows open
+      rxd_joins = 0;
+      while (source_rxd.holds_cdp_for(model.node))
+        #(10.0);
+      #(1000.0);
+
+      // events are timed at the port. With the input buffer full, each release by the reader
+      // lets the next beat 0 in, so the interval is (last - first) / (events - 1) over beat-0
+      // transfers that all waited for sns_ready, in core periods taken from the core's edges.
+      // Each transfer lags its release by a fixed latency plus less than one sns period to the
+      // next clk_sns edge, which bounds the error of the span.
+      // packets are counted in LOOKUPS, read at two known access edges. At most one lookup
+      // enters per cycle, so a count over whole cycles has no counting error and equals the
+      // cycles only when a packet was looked up in every one.
       cfg_fixed_phase = period[D_CORE] / 2.0;
+      port_log_at.delete();
+      port_log_unwaited = 0;
+      core_mark_at = core_edge_at;
+      core_mark_edge = edges[D_CORE];
+      port_log_on = 1;
       measure_read(P_CO_LOCAL_SENT, -1, event_start, event_edge_start);
       measure_read(P_LOOKUPS, -1, lookup_start, lookup_edge_start);
       starved = sns_starved;
       idle_words = source_rxu.idle_words;
       measure_read(P_CO_LOCAL_SENT, event_edge_start + 12 * 200, event_end, event_edge_end);
       measure_read(P_LOOKUPS, lookup_edge_start + 12 * 200, lookup_end, lookup_edge_end);
+      port_log_on = 0;
       cfg_fixed_phase = 0.0;
+      core_ns = (core_edge_at - core_mark_at) / real'(edges[D_CORE] - core_mark_edge);
+      events = port_log_at.size();
 
-      // input always waits: the sensor always offers an event and the link never idles
+      // input always waits: the sensor always offers an event, which waits for room, and the
+      // link never idles
       if (sns_starved != starved)
         fail($sformatf("throughput: the sensor had no event to offer for %0d cycles of the window",
                        sns_starved - starved));
+      if (port_log_unwaited != 0)
+        fail($sformatf("throughput: %0d of %0d events in the window found room in the input buffer at once",
+                       port_log_unwaited, events));
       if (source_rxu.idle_words != idle_words)
         fail($sformatf("throughput: rxu idled for %0d words in the window",
                        source_rxu.idle_words - idle_words));
-      if ((event_edge_end - event_edge_start) % 12 != 0)
-        $display("event window %0d cycles, not a multiple of 12", event_edge_end - event_edge_start);
-      event_interval = real'(event_edge_end - event_edge_start) / real'(event_end - event_start);
+      if (events < 100) begin
+        fail($sformatf("throughput: %0d events taken at the port in the window", events));
+        return;
+      end
+      event_interval = (port_log_at[events - 1] - port_log_at[0]) / real'(events - 1) / core_ns;
+      port_error = period[D_SNS] / real'(events - 1) / core_ns;
       packet_interval = real'(lookup_edge_end - lookup_edge_start) / real'(lookup_end - lookup_start);
-      $display("event window %0d cycles, %0d events; packet window %0d cycles, %0d lookups",
-               event_edge_end - event_edge_start, event_end - event_start,
-               lookup_edge_end - lookup_edge_start, lookup_end - lookup_start);
+      $display("event span %0.1f ns, %0d events at the port; packet window %0d cycles, %0d lookups",
+               port_log_at[events - 1] - port_log_at[0], events, lookup_edge_end - lookup_edge_start,
+               lookup_end - lookup_start);
       $display("FIGURE event_interval_cycles %0.2f", event_interval);
       $display("FIGURE packet_interval_cycles %0.2f", packet_interval);
-      if (event_interval > 12.0)
-        fail($sformatf("event interval %0.3f cycles, above 12", event_interval));
+      if (event_interval > 12.0 + port_error)
+        fail($sformatf("event interval %0.4f cycles, above 12", event_interval));
       if (packet_interval > 1.0)
-        fail($sformatf("packet interval %0.3f cycles, above 1", packet_interval));
+        fail($sformatf("packet interval %0.4f cycles, above 1", packet_interval));
+
+      // every event reaches the coincidence FIFO at that rate: an own packet is written within
+      // 4 cycles of its record and 2 more of the write port, less than one event interval, so
+      // a window of whole intervals counts at most one fewer than it holds
+      own_floor = (event_edge_end - event_edge_start) / 12 - 1;
+      if (event_end - event_start < own_floor)
+        fail($sformatf("throughput: %0d own packets written in %0d cycles", event_end - event_start,
+                       event_edge_end - event_edge_start));
 
       // back to nominal traffic, then reconcile
+      rxd_joins = 1;
       background_on = 0;
       events_on = 0;
       settle(1);
@@ -1586,6 +1686,7 @@ package manadora_tests;
       foreach (order[i]) begin
         clock_stop(order[i], random_ns(150.0, 900.0));
         #(random_ns(300.0, 700.0));
+        check_live("clockstops");
       end
       #(1000.0);
       settle(1);
@@ -1867,10 +1968,8 @@ package manadora_tests;
       start_traffic(1, 1);
       #(1500.0);
       set_weights(1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0);
-      background_on = 0;
-      events_on = 0;
-      while (outstanding != 0 || !(source_rxu.idle() && source_rxd.idle()))
-        #(10.0);
+      // partner packets of events still on their way would meet the registers' reset values
+      stop_traffic();
       #(random_ns(0.1, 5.0));
       sink_txd.reset_begin();
       sink_txu.reset_begin();
@@ -2952,6 +3051,13 @@ package manadora_tests;
         fail("EV_DRAINED counted with nothing to drain");
     endtask
 
+    // tolerances that follow from the clock periods
+    function void clock_timing();
+      sink_txd.set_timing(period[D_CORE], period[D_TX]);
+      sink_txu.set_timing(period[D_CORE], period[D_TX]);
+      model.set_age_tolerance(period[D_SNS], period[D_CORE], period[D_TX]);
+    endfunction
+
     real watchdog_ns = 400000.0;
 
     task watchdog();
@@ -2978,11 +3084,14 @@ package manadora_tests;
       source_rxd = new("rxd");
       sink_txd = new("txd", 0, model);
       sink_txu = new("txu", 1, model);
+      sink_txd.other_lane = sink_txu;
+      sink_txu.other_lane = sink_txd;
       period[D_CORE] = period_core;
       period[D_SNS] = 10.0;
       period[D_RXU] = 12.8;
       period[D_RXD] = 12.8;
       period[D_TX] = 12.8;
+      clock_timing();
       for (int d = 0; d < 5; d++)
         phase[d] = random_ns(0.1, period[d]);
       foreach (scenario_weights[i])
