@@ -9,7 +9,8 @@ found the faults in rows S1 to S6. The plan has been corrected for every row.
 
 The last column is the plan of tests. It names the testbench run
 (``test=NAME``) or project script that is to show each fix, and the case names
-within ``test=review`` follow the row IDs in lower case.
+within ``test=review``, ``test=review2`` and ``test=flow`` follow the row IDs in
+lower case.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +122,8 @@ within ``test=review`` follow the row IDs in lower case.
        or sweep, makes an undrained restart sweep both banks (256 cycles). SRAM
        enables are held low while ``scan_en`` is high.
      - ``test=resets``: no false match after an undrained core reset.
-       ``test=clockstops``: a drained stop is back in service within 64 cycles
-       without reprogramming.
+       ``test=clockstops`` and ``test=review2`` r8: a drained stop is back in
+       service within 64 cycles without reprogramming.
    * - R9
      - Counting cells and macros over the whole core, as sign-off does, the
        first outline of 2.07 by 1.66 mm gave 51.7 % against 53 %. The cell
@@ -158,7 +159,7 @@ within ``test=review`` follow the row IDs in lower case.
        synchronizer. ``rst_<domain>_n`` is held low for at least 4 cycles of
        the running clock after the clock returns.
      - ``test=clockstops`` and ``test=resets`` on RTL and the final netlist,
-       ``test=review`` s2, and the crossing and recovery and removal checks of
+       ``test=review2`` s2, and the crossing and recovery and removal checks of
        sign-off.
    * - S3
      - A receiver commits a 6-word packet at once, so its published Gray
@@ -192,7 +193,7 @@ within ``test=review`` follow the row IDs in lower case.
        every packet already taken, and keeps forwarding stopped until the core
        restarts. ``pm_stop_ack`` rises only after those packets are published.
      - ``test=clockstops`` (core stops under traffic, every packet
-       reconciled), ``test=review`` s5.
+       reconciled), ``test=review2`` s5.
    * - S6
      - An event waits at the sensor port while ``sns_ready`` is low, or a
        coincidence packet waits in the ``rxu`` FIFO through a core stop of
@@ -202,5 +203,5 @@ within ``test=review`` follow the row IDs in lower case.
      - The port wait is measured in 64 ns units (saturating at 63) and added
        to the event age. Coincidence packets in the ``rxu`` FIFO when the
        core leaves reset are dropped and counted.
-     - ``test=clockstops`` (core stop with packets queued), ``test=review``
-       s6.
+     - ``test=clockstops`` and ``test=review2`` s6 (core stop with packets
+       queued), ``test=review`` s6 (wait at the sensor port).

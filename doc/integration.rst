@@ -11,8 +11,12 @@ are those of the LEF view.
 
 Every functional input goes straight into a flop and every functional output
 comes straight from one, so the port timing is that of the port registers and
-the wiring to them. The behaviour at the ports and registers is given in the
-interface specification.
+the wiring to them. The one exception is ``sns_valid`` and ``sns_first``, which
+also reach the ``sns_ready`` flop through three gates, because the ready for the
+next edge must know whether the coming edge transfers beat 0 or beat 11, so
+that ready never falls inside an event. Their budget is the same 4.5 ns of the
+10 ns period as for the other sensor inputs. The behaviour at the ports and
+registers is given in the interface specification.
 
 Pins
 ----
@@ -147,9 +151,9 @@ at 3 cycles of its clock.
    * - Step
      - Allowance
      - ns
-   * - Crossing registered and carried into ``clk_tx``
-     - 4 ``clk_tx`` cycles
-     - 51.2
+   * - Fill and level registered in the core and carried into ``clk_tx``
+     - 2 ``clk_core`` and 3 ``clk_tx`` cycles
+     - 55.1
    * - Packet in progress on this node's ``txd`` (coincidence or status)
      - 2 words
      - 25.6
@@ -159,13 +163,12 @@ at 3 cycles of its clock.
    * - Link and SerDes, downstream
      - L
      -
-   * - Neighbour's receiver: port register, alignment, delimiting, CRC check
-     - 3 ``clk_rxu`` cycles
+   * - Neighbour's receiver: port register, alignment, CRC check, hold flag
+     - 4 ``clk_rxu`` cycles
+     - 51.2
+   * - Neighbour's hold flag into its ``clk_tx``
+     - 3 ``clk_tx`` cycles
      - 38.4
-   * - Neighbour's hold flag into ``clk_core``, its register, and into
-       ``clk_tx``
-     - 4 ``clk_core`` and 3 ``clk_tx`` cycles
-     - 71.7
    * - Packet in progress on the neighbour's ``txu`` (longest, true pair)
      - 6 words
      - 76.8
@@ -178,33 +181,34 @@ at 3 cycles of its clock.
    * - This node's receiver: port register, alignment, delimiting, CRC check
      - 3 ``clk_rxd`` cycles
      - 38.4
-   * - Published pointer stepping over a 6-word packet
-     - 6 ``clk_rxd`` cycles
-     - 76.8
-   * - Pointer into ``clk_core`` (3 cycles) and forwarding to the TX FIFO
-       (5 cycles)
-     - 8 ``clk_core`` cycles
-     - 66.7
+   * - Published pointer stepping over a 6-word packet, one pair of words
+       per cycle
+     - 3 ``clk_rxd`` cycles
+     - 38.4
+   * - Pointer into ``clk_core`` (3 cycles), a packet of the pair unit in
+       progress (6 cycles) and forwarding to the TX FIFO (2 cycles)
+     - 11 ``clk_core`` cycles
+     - 91.7
    * - Total without the link
-     - 41.8 words
-     - 535.2
+     - 39.5 words
+     - 505.2
 
-This leaves 117.6 ns for the two link crossings. The link and SerDes latency
+This leaves 147.6 ns for the two link crossings. The link and SerDes latency
 (L), from the block's transmit pins to the neighbour's receive pins, with
 serialization, the channel, clock recovery, deserialization and word alignment
-included, must therefore be at most 58.8 ns in each direction, which is 4.6
-words. A SerDes whose latency is a whole number of words may take 4 words
-(51.2 ns) each way. For the coincidence TX FIFO (102 words of headroom) the
+included, must therefore be at most 73.8 ns in each direction, which is 5.7
+words. A SerDes whose latency is a whole number of words may take 5 words
+(64.0 ns) each way. For the coincidence TX FIFO (102 words of headroom) the
 status travels on ``txu`` behind packets of up to 6 words, while the packets to
-be absorbed are of 2 words. The same count leaves it about 437 ns per
+be absorbed are of 2 words. The same count leaves it more than 400 ns per
 direction, so the pair FIFO sets the bound.
 
-The count covers the words that the neighbour sends. A CDP addressed to this
-node leaves as a 6-word true pair, and this node's own CDPs enter the same
-FIFO, so under a sustained hold they can still fill it. A longer link, or a
-packet that waits in the receive FIFO beyond the 8 core cycles above, has the
-same effect. In every such case a packet that finds the FIFO full is dropped
-and counted, and nothing is lost uncounted.
+The count covers the words that the neighbour sends. This node's own CDPs and
+true pairs enter the same FIFO, but they start only while it holds fewer than
+205 words, except during a drain, so they leave the headroom to the link. A
+longer link, or a packet that waits in the receive FIFO beyond the 11 core
+cycles above, can still fill the FIFO. In every such case a packet that finds
+the FIFO full is dropped and counted, and nothing is lost uncounted.
 
 Sensor front end
 ----------------
@@ -314,12 +318,17 @@ The power manager may also lower ``pm_stop_req`` before ``pm_stop_ack`` rises.
 The drain then stops where it is and the block resumes.
 
 During the stop ``clk_tx`` goes on sending what is in the TX FIFOs, and the
-receivers go on filling their FIFOs. Coincidence packets that are in the
-``rxu`` FIFO when the core leaves reset are dropped and counted, because their
-waiting time is not known. A core reset without a drain is also allowed, but
+receivers go on filling their FIFOs. Until ``rst_core_n`` is asserted, the
+status packets report the fill levels of the moment the clock stopped, so a
+hold reported then stays in force at the neighbour although the TX FIFO
+drains. The core reset clears the levels, which is a further reason to assert
+it no later than the gating. Coincidence packets that are in the ``rxu`` FIFO
+when the core leaves reset are dropped and counted, because their waiting time
+is not known. A core reset without a drain is also allowed, but
 the core then sweeps its bin index for 256 cycles before it matches anything,
 and up to two events whose outcome was about to be counted are lost without a
-count.
+count. A core reset that cuts the reading of a CDP or true pair can also leave
+a receive FIFO misread from then on (Manadora-CEP specification, Open items).
 
 The counters of the other domains go on counting during the stop and are
 brought up to date when the core restarts, but only modulo 256. A stop long

@@ -13,8 +13,12 @@ Ports
 -----
 
 Every functional input goes straight into a flop and every functional output comes
-straight from a flop. The reset column gives the value that an output takes while its
-domain is in reset. "Edge" is the block edge on which the pin is placed.
+straight from a flop, with one exception. ``sns_valid`` and ``sns_first`` also pass
+through three gates into the ``sns_ready`` flop, because the ready for the next edge
+must know whether the coming edge transfers beat 0 or beat 11, so that ready never
+falls inside an event. They keep the sensor input budget of 4.5 ns of the 10 ns period.
+The reset column gives the value that an output takes while its domain is in reset.
+"Edge" is the block edge on which the pin is placed.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +205,12 @@ Sensor port
 A beat is transferred at every rising edge of ``clk_sns`` at which ``sns_valid`` and
 ``sns_ready`` are both high. An event is exactly 12 beats, and ``sns_first`` is high
 with beat 0. The front end may leave gaps between beats. ``sns_ready`` rises only when
-the input buffer has room for a whole event, and it falls only after beat 11 of an
-event or while no event is in progress, so the front end never waits in the middle of
-an event. ``sns_ready`` is low while acquisition is not active (see Acquisition).
+acquisition is active and the input buffer has room for a whole event. From the
+transfer of beat 0 it stays high until beat 11 is transferred, whatever acquisition
+does, so the front end never waits in the middle of an event and only a sensor reset
+cuts one. At the edge that transfers beat 11 it falls unless acquisition is active and
+the buffer has room for another event. While no event is in progress ``sns_ready`` is
+low whenever acquisition is not active (see Acquisition).
 
 Beats 0 to 3 carry the 16 photon stamps, four per beat: stamp *i* is in bits
 ``16*(i%4)+15 : 16*(i%4)`` of beat ``i/4``. A stamp is 16 bits in 62.5 ps units,
@@ -918,16 +925,17 @@ exactly every 64 ns. ``clk_tx`` keeps one that ticks every 5 cycles. Both are re
 ``por_n`` only. An event's age is the sum of three parts: its wait in the sensor domain
 from the first offer of beat 0 to the transfer of beat 11, its wait in the input buffer
 measured in the core from the moment the core sees it published, and its time in the
-core. A packet's age grows at each lane by its residence in the TX FIFO and by
-``LINK_ALLOW``. The lane measures the residence in 64 ns ticks modulo 256 on ``txd`` and
-modulo 128 on ``txu``, and a residence of 64 ticks or more gives age 63. A CDP that
-waits 128 ticks (8.19 us) or more in the pair TX FIFO is therefore sent with too small
-an age. A packet's wait in a receive FIFO is not counted, because the core reads the
-receive FIFOs faster than the links fill them. Waits that cannot be measured are handled
-by discarding: events in the input buffer when the core leaves reset count as
-``EV_STALE``, packets in the receive FIFOs when the core restarts or resumes are
-flushed, and coincidence packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends
-are dropped.
+core. A CDP or true pair built by this node follows the core time base until its first
+word is written into the pair TX FIFO. A packet's age grows at each lane by its
+residence in the TX FIFO and by ``LINK_ALLOW``. The lane measures the residence in 64 ns
+ticks modulo 256 on ``txd`` and modulo 128 on ``txu``, and a residence of 64 ticks or
+more gives age 63. A CDP that waits 128 ticks (8.19 us) or more in the pair TX FIFO is
+therefore sent with too small an age. A packet's wait in a receive FIFO is not counted,
+because the core reads the receive FIFOs faster than the links fill them. Waits that
+cannot be measured are handled by discarding: events in the input buffer when the core
+leaves reset count as ``EV_STALE``, packets in the receive FIFOs when the core restarts
+or resumes are flushed, and coincidence packets and CDPs in the TX FIFOs when a
+``clk_tx`` reset ends are dropped.
 
 ``MATCH_LIMIT`` and ``RETENTION`` are at most 54 units (3.456 us), so two times that
 are compared are never more than 3.5 us apart and the 16-bit time never aliases.
@@ -1117,14 +1125,18 @@ kind at the first edge of its clock at which the reset is in effect.
    * - ``rst_core_n``
      - Events in the estimator and live in the history (``EV_RESET_LOST``), lookups,
        the pair unit and every packet not yet committed to a TX FIFO. ``cfg_ack`` and
-       ``pm_stop_ack`` are low at once and acquisition becomes inactive.
+       ``pm_stop_ack`` are low at once and acquisition becomes inactive. The lanes
+       take both TX FIFO fills as below 10 % at once, so status packets carry
+       ``hold = 0`` until the core is out of reset.
      - Registers and counters, the input buffer, both receive and TX FIFOs, the
        index-dirty flag.
      - A pending register request is served (see Register port). Events in the input
        buffer count as ``EV_STALE``. Packets in both receive FIFOs are flushed
-       (``RX*_FLUSH``). If the index is dirty, a sweep of 256 cycles runs first, and
-       lookups and acquisition start after it. After a drained stop, lookups start
-       within 40 cycles.
+       (``RX*_FLUSH``). If the reset cut the reading of a CDP or true pair, the
+       flush starts inside that packet, and the receive FIFO can be misread from then
+       on (Manadora-CEP specification, Open items). If the index is dirty, a sweep of
+       256 cycles runs first, and lookups and acquisition start after it. After a
+       drained stop, lookups start within 40 cycles.
 
 The index-dirty flag is set by ``por_n`` and by the first insertion, and cleared by a
 completed drain or sweep. After an undrained core reset the bin index may still hold
@@ -1148,18 +1160,22 @@ the block drains and then holds ``pm_stop_ack`` high. The drain proceeds as foll
    counted (``CO_LOCAL_DROP``, ``CO_FWD_DROP`` or ``PR_FWD_DROP``), so a held lane
    cannot stop the drain.
 #. It stops forwarding, and closes every live history entry, clearing its bin and
-   counting its outcome. Entries unowned or holding count as ``EV_DRAINED``. No
-   holder times out from this step on, so no time-out CDP is sent.
+   counting its outcome, at about 4 core cycles per entry. Entries unowned or holding
+   count as ``EV_DRAINED``. No holder times out from this step on, so no time-out CDP is
+   sent.
 #. It clears the index-dirty flag and raises ``pm_stop_ack``.
 
 Packets already in the TX FIFOs stay there and are sent by ``clk_tx`` during the stop.
 The power manager may gate ``clk_core`` and assert ``rst_core_n`` at any time after
-``pm_stop_ack`` rises. When ``pm_stop_req`` falls, ``pm_stop_ack`` falls within 4 core
-cycles, packets in the receive FIFOs are flushed and counted, and the block resumes. If
-``pm_stop_req`` falls before ``pm_stop_ack`` rises, the drain stops where it is and the
-block resumes, flushing the receive FIFOs first if step 3 had stopped reading them. If
-``pm_stop_req`` is still high when the core leaves reset, the block drains again, finds
-itself empty, and raises ``pm_stop_ack``. Register accesses are served throughout.
+``pm_stop_ack`` rises. While the clock is stopped and ``rst_core_n`` is still high, the
+status packets report the fill levels of the moment the clock stopped, so a hold that
+was reported then stays in force at the neighbour. When ``pm_stop_req`` falls,
+``pm_stop_ack`` falls within 4 core cycles, packets in the receive FIFOs are flushed and
+counted, and the block resumes. If ``pm_stop_req`` falls before ``pm_stop_ack`` rises,
+the drain stops where it is and the block resumes, flushing the receive FIFOs first if
+step 3 had stopped reading them. If ``pm_stop_req`` is still high when the core leaves
+reset, the block drains again, finds itself empty, and raises ``pm_stop_ack``. Register
+accesses are served throughout.
 
 Contention
 ----------
@@ -1196,9 +1212,10 @@ These are the places where two requests can meet on one address or resource.
        earlier.
    * - A CDP addressed here and coincidence packets
      - The CDP is looked up first. While it waits for the lookups ahead of it to
-       leave room in the pair unit, no coincidence packet is taken, which holds them
-       in their receive FIFO for 3 or 4 cycles. While the pair unit is full,
-       coincidence packets go on being looked up and the CDP waits.
+       leave room in the pair unit, no coincidence packet is taken. The pair unit
+       normally has that room, so the CDP holds them in their receive FIFO for one
+       cycle. While the pair unit is full, coincidence packets go on being looked up
+       and the CDP waits.
    * - A CDP addressed here and an index sweep
      - A CDP that is looked up while the sweep runs finds no event and counts as
        ``CDP_NO_EVENT``. A coincidence packet whose lookup was under way when the

@@ -55,13 +55,13 @@ uses ``srst_n``, so surviving state changes only at clean edges.
 
    "Input buffer", "sns, core", "SRAM; published event count, 6-bit Gray, one step per event; slot wait table read only for published slots"
    "Input buffer release", "core, sns", "released event count, 6-bit Gray"
-   "Receive FIFOs", "rx, core", "32 x 32 flops; write pointer, 6-bit Gray, stepped one word per cycle; words read only below it"
-   "Receive FIFO release", "core, rx", "read pointer, 6-bit Gray, stepped"
+   "Receive FIFOs", "rx, core", "32 x 32 flops; committed write pointer in pairs of words, 5-bit Gray, stepped one pair per cycle; words read only below it"
+   "Receive FIFO release", "core, rx", "read pointer in pairs of words (the word pointer halved and rounded down), 5-bit Gray, stepped one pair per core cycle"
    "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
    "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
    "tx time base", "tx, core", "8-bit Gray, one step per tick"
    "Status and stop mailboxes", "rxu, core; core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
-   "Hold flags, levels", "rx, tx; core, sns; sns, core; tx, core", "``sync_bit``"
+   "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``"
    "Remote counters", "sns, rx, tx to core", "8-bit Gray counts"
    "Static configuration", "core, tx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
    "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
@@ -141,7 +141,8 @@ port-facing outputs also ``arst_n``. They come from that domain's ``rst_sync``:
 * ``arst_n`` (``rst_<d>_n``) is asynchronous reset for port-facing handshake outputs
   only (``sns_ready``, ``cfg_ack``, ``pm_stop_ack``, the link outputs) and for the
   few flags that feed only a synchronizer in another domain (``acq_active``,
-  ``sns_quiet``, the ``hold`` of each ``ring_rx``);
+  ``sns_quiet``, the ``hold`` of each ``ring_rx``, the four threshold levels of
+  ``flow_ctrl``);
 * ``srst_n`` (``srst_<d>_n``) is synchronous reset for every other control flop of
   the domain.
 
@@ -159,6 +160,13 @@ from the core are pulses, except where a width is given. Input pins go straight 
 flop, which captures every cycle, and output pins come straight from a flop.
 Configuration inputs named ``cfg_*`` come from ``cfg_regs`` and are listed per unit
 without further comment.
+
+The sensor ready is the one exception to the rule for input pins. The next value of
+``sns_ready`` is decided from ``sns_valid`` and ``sns_first`` at the pins and from the
+``sns_ready`` flop, through three gates into that flop. The ready for the next edge
+must know whether the coming edge transfers beat 0 or beat 11, so that ready never
+falls inside an event. These paths have the sensor input budget: the pins settle
+4.5 ns into the 10 ns period, and the rest of the period is left for the gates.
 
 Wrappers and crossing modules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,14 +215,22 @@ for 32 words):
    :widths: 20, 6, 8, 66
 
    "``fifo_words``", "in", "32 x 32", "storage flops of ``ring_rx``, stable wherever published"
-   "``wr_gray``", "in", "6", "published write pointer (words, modulo 64)"
-   "``rd_gray``", "out", "6", "read pointer, Gray, from a ``gray_stepper``, to ``ring_rx``"
+   "``wr_gray``", "in", "5", "published write pointer in pairs of words, modulo 32"
+   "``rd_gray``", "out", "5", "read pointer in pairs of words, the word pointer halved and rounded down, Gray, from a ``gray_stepper``, to ``ring_rx``"
    "``word0``, ``word1``", "out", "32, 32", "the two words at the read pointer (combinational from the storage)"
    "``avail``", "out", "6", "published words from the read pointer, zero-extended to 7 bits at the consumers"
    "``pop``", "in", "2", "words consumed this cycle, 0 to 2, never more than ``avail``"
    "``flush``", "in", "1", "pulse: drop every whole packet published at this edge, one packet per cycle"
    "``flushing``", "out", "1", "flush in progress; the consumer must not pop"
    "``cnt_flush``", "out", "1", "pulse per flushed packet, from a flop, one cycle after the drop"
+
+Every packet is an even number of words, so both pointers cross in pairs of words and
+each steps one pair per cycle of its clock. This keeps up with the two words per cycle
+that the core can read, and either pointer steps over a 6-word packet in 3 cycles. The
+read pointer is kept in words inside, because ``ring_fwd`` pops single words while it
+copies a packet, and while a copy leaves it odd the receiver sees one word less room.
+The read pointer is reset by ``por_n`` only, so it keeps its place through a core reset
+(see Open items).
 
 ``tx_fifo_write`` (parameter ``AW``, 9 for the coincidence FIFO and 8 for the pair
 FIFO):
@@ -245,7 +261,7 @@ Sensor domain
    :widths: 20, 6, 8, 66
 
    "``sns_data``, ``sns_valid``, ``sns_first``", "in", "64, 1, 1", "pins"
-   "``sns_ready``", "out", "1", "pin, flop, cleared by ``arst_n``"
+   "``sns_ready``", "out", "1", "pin, flop, cleared by ``arst_n``; its next value also depends on ``sns_valid`` and ``sns_first`` at the pins (see Conventions)"
    "``ibuf_en``, ``ibuf_we``, ``ibuf_addr``, ``ibuf_wdata``", "out", "1, 1, 8, 64", "port A of both input-buffer macros; address = slot x 12 + beat"
    "``pub_gray``", "out", "6", "published event count modulo 64, one step per event"
    "``read_gray``", "in", "6", "events released by the core, modulo 64"
@@ -255,8 +271,12 @@ Sensor domain
    "``cnt_gray``", "out", "3 x 8", "Gray counts of ``EV_ACCEPTED``, ``EV_CUT``, ``EV_FRAMING``"
 
 Slots are used in order modulo 21. ``sns_if`` accepts beat 0 only with a free slot,
-where free slots are 21 less (published less released) modulo 64. The sensor time base
-adds 5 per ``clk_sns`` cycle modulo 32 and ticks when it wraps (64 ns).
+where free slots are 21 less (published less released) modulo 64. ``sns_ready`` rises
+only while the synchronized ``acq_active`` is high and a slot is free. Once beat 0 has
+been transferred it stays high until beat 11 is transferred, whatever acquisition does,
+so only a sensor reset cuts an event. At the edge that transfers beat 11 it falls unless
+acquisition is active and a further slot is free. The sensor time base adds 5 per
+``clk_sns`` cycle modulo 32 and ticks when it wraps (64 ns).
 
 Estimator and history
 ~~~~~~~~~~~~~~~~~~~~~
@@ -319,7 +339,7 @@ exactly 9 cycles and one division can start every cycle. A zero divisor gives 0.
    "``bop_*``", "out/in", "", "bin operation request to ``bin_index``"
    "``wrec_*``", "out/in", "", "walker records to ``pair_unit``"
    "``prd_req``, ``prd_slot``", "in", "1, 9", "pulse: history read by the pair unit; ``prd_slot`` stable until ``prd_ack``"
-   "``prd_ack``, ``prd_word``", "out", "1, 64", "pulse with the read data; ``prd_word`` held until the next read"
+   "``prd_ack``, ``prd_word``", "out", "1, 64", "pulse with the read data, which comes straight from the capture flops; ``prd_word`` held after it until the next read"
    "``loc_valid``, ``loc_time``, ``loc_age``", "out", "1, 16, 6", "pulse: own coincidence packet, to ``ring_fwd``"
    "``core_time``", "in", "6", "from ``flow_ctrl``"
    "``close_all``", "in", "1", "drain: retire every live entry regardless of age"
@@ -330,22 +350,27 @@ exactly 9 cycles and one division can start every cycle. A zero divisor gives 0.
    "``cfg_retention``, ``cfg_hold_timeout``, ``cfg_hops``", "in", "6 each", ""
 
 History word: ``time[63:48]``, ``energy[47:32]``, ``x[31:24]``, ``y[23:16]``,
-``birth[15:10]``, zero below. An event's age is ``(core_time - birth) mod 64``.
-Slots are used in order. Insertion writes the word, requests the bin insertion and
-emits ``loc_valid`` (when ``cfg_hops`` is not zero), all within 4 cycles of
-``ev_valid``. The slot's ``owned`` bit is cleared one cycle after the word is written,
-which is still before the bin word can be written, so no lookup can tag the slot
-first. The history port is given, in this order, to insertion, pair-unit reads, the
-retirement walker and the time-out walker. The retirement walker reads the oldest live
-slot and, when its age reaches ``cfg_retention`` or ``close_all`` is high, requests
-the bin clear and offers the close record no earlier than 3 cycles after ``bop_done``
-of the clear. The time-out walker follows the slots in order. When a slot's age
+``birth[15:10]``, birth bit 6 in bit 9, zero below. The seventh birth bit comes from a
+core time extended by one bit above ``core_time``. An event's age is
+``(core_time - birth) mod 64``, except in the retirement walker, which compares a 7-bit
+age, so that a retirement that comes late is still seen as due instead of keeping the
+event another 64 ticks. Slots are used in order. Insertion writes the word, requests the
+bin insertion and emits ``loc_valid`` (when ``cfg_hops`` is not zero), all within 4
+cycles of ``ev_valid``. The slot's ``owned`` bit is cleared one cycle after the word is
+written, which is still before the bin word can be written, so no lookup can tag the
+slot first. The history port is given, in this order, to insertion, pair-unit reads, the
+retirement walker and the time-out walker. The retirement walker reads the live slots in
+order and, when a slot's age reaches ``cfg_retention`` or ``close_all`` is high,
+requests its bin clear. Each close waits until 3 cycles after ``bop_done`` of its clear
+before its record is offered. The walker is pipelined: it reads and clears the next slot
+while up to two closes wait, and takes about 4 cycles per event, also when a drain
+closes every entry. The time-out walker follows the slots in order. When a slot's age
 reaches ``cfg_hold_timeout`` it offers a time-out record if the slot is owned, and
 otherwise passes it over, so an event whose first match comes later never gets a
 time-out record. It is pushed forward by the retirement walker if it falls behind it.
 When both walkers offer a record, the time-out goes first. While ``close_all`` is high
-the time-out walker offers nothing. A time-out record carries the slot's whole history
-word, and a close record only its time and birth.
+the time-out walker offers nothing. A time-out record carries the slot's history word,
+and a close record only its time and the low six bits of its birth.
 
 ``bin_index`` (core):
 
@@ -394,7 +419,7 @@ Match and pairs
    "``owned``", "in", "512", "match-state array"
    "``tag_valid``, ``tag_slot``", "out", "1, 9", "E4 tag"
    "``mrec_*``", "out", "", "match records to ``pair_unit``"
-   "``mrec_free``", "in", "3", "free entries of the pair queue, registered"
+   "``mrec_free``", "in", "3", "free match places of the pair queue, registered, at most 7"
    "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "out", "1, 32, 32", "pulse at E1: packet to forward, ``hops_left`` already less one"
    "``lookup_enable``", "in", "1", "no ``rxu`` packet is taken at E0 while low; joins are taken regardless"
    "``idle``", "out", "1", "no packet in E0 to E4"
@@ -402,13 +427,14 @@ Match and pairs
    "``cfg_node``, ``cfg_fov_min``, ``cfg_fov_max``, ``cfg_hops``, ``cfg_window``", "in", "9, 6, 6, 6, 6", ""
 
 A join always places a record at E4 when it finds its event, so it is taken only when
-that record is sure of a queue entry. ``join_ready`` is high when no other join is in
-E0 to E2 and either ``mrec_free`` is at least 2 with at most one record possibly
-ahead (lookups in E0 to E2 and a record in E3), or ``mrec_free`` is at least 1 with
-none. While a join waits and ``mrec_free`` is not zero, no ``rxu`` packet is taken, so
-the lookups ahead drain and ``rxu`` is held for 3 or 4 cycles. While the queue is
-full, ``rxu`` packets go on being looked up. Joins ignore ``lookup_enable``, because a
-join assembled before drain step 3 would otherwise wait for ever and hold up the drain.
+that record is sure of a place in the pair queue. ``join_ready`` is high when no other
+join is in E0 to E2 and ``mrec_free`` is greater than the number of records that may
+enter ahead of it (a packet in E0, lookups in E1 and E2, a record in E3). While a join
+waits and ``mrec_free`` is not zero, no ``rxu`` packet is taken. The queue normally has
+that room, so the join is taken at once and holds ``rxu`` for 1 cycle. While the queue
+is full, ``rxu`` packets go on being looked up. Joins ignore ``lookup_enable``, because
+a join assembled before drain step 3 would otherwise wait for ever and hold up the
+drain.
 A join compares for equal times (window 0). Packets on ``rxu`` of other types than
 coincidence are popped whole, two words per cycle by their length, without a count.
 The lookup makes no age check, as the interface document states.
@@ -425,8 +451,8 @@ The lookup makes no age check, as the interface document states.
    "``mrec_claimed``", "in", "1", "join only: the event was unowned and this CDP owned it"
    "``mrec_partner_node``, ``mrec_partner_time``", "in", "9, 16", "sender and holder: the packet's source and time"
    "``mrec_cdp``", "in", "79", "join only: ``join_cdp``"
-   "``mrec_free``", "out", "3", "free queue entries, registered"
-   "``wrec_valid``, ``wrec_ready``", "in, out", "1, 1", "walker record, taken only while ``mrec_free`` is at least three"
+   "``mrec_free``", "out", "3", "free match places, registered, at most 7"
+   "``wrec_valid``, ``wrec_ready``", "in, out", "1, 1", "walker record, taken while a walker place is free"
    "``wrec_kind``", "in", "1", "0 time-out, 1 close"
    "``wrec_drain``", "in", "1", "close during a drain"
    "``wrec_slot``, ``wrec_word``", "in", "9, 64", "slot and its history word; a close record carries only ``time`` and ``birth``"
@@ -440,11 +466,19 @@ The lookup makes no age check, as the interface document states.
    "``cnt_single``, ``cnt_sender``, ``cnt_joined``, ``cnt_timeout``, ``cnt_drained``, ``cnt_pair``, ``cnt_cdp_sent``, ``cnt_crossed``, ``cnt_duplicate``", "out", "1 each", "outcomes and pair counts"
    "``cfg_node``", "in", "9", ""
 
-The queue holds four records and is handled strictly in order, so records for one slot
-are handled in the order of their E4 or walker edges. A walker record is taken only
-while the queue holds at most one record, so at most two walker records wait at a time.
-A core reset clears the queue, and the events of close records that wait in it are then
-counted nowhere (see Open items). Pending word:
+The queue has 8 places for match records and 2 for walker records, and ``mrec_free``
+reads at most 7 of the 8 on its three bits. Match records are handled in the order of
+their E4 edges. A walker record goes ahead of every waiting match record except those of
+its own slot that entered before it, so no time-out or close waits behind a burst of
+matches, and the records of one slot are still handled in the order in which they
+entered. A walker record keeps the ``owned`` bit of its slot from its entry, which is
+final by then, and the close of an unowned event is counted in the cycle in which it is
+dispatched. A core reset clears the queue, and the events of close records that wait in
+it are then counted nowhere (see Open items).
+
+The age of a CDP or true pair is taken from ``core_time`` in every cycle until
+``ring_fwd`` takes its first word, so it follows the time base while the packet waits
+for the port. Pending word:
 ``role[63:62]`` (0 none, 1 sender, 2 holder, 3 timed out), ``joined[61]``,
 ``partner_node[60:52]``, ``partner_time[51:36]``, zero below. The word of a slot is
 written whole by the first record that finds the slot owned, and is read only while
@@ -459,7 +493,7 @@ the slot is owned. The handling of each record:
    "join, claimed", "write role none, joined; read the history word; send the true pair; ``cnt_pair``"
    "join, not claimed", "read the pending word and the history word and apply the table of Joining a CDP: an already joined event counts ``cnt_duplicate``; with role none the CDP joins; with a role it joins only when its ``src_node`` and ``src_time`` equal the pending word's partner fields (one compare), and for a sender or timed-out event only when its own event is the earlier; otherwise ``cnt_crossed``. On a join set ``joined``, send the true pair, and if holder ``holders`` less one"
    "time-out", "if owned: read the pending word; if holder and not joined, send the CDP, write role timed out, ``holders`` less one"
-   "close", "if owned read the pending word; count the outcome of the interface document's table (``wrec_drain`` selects drain); a holder not joined lowers ``holders``"
+   "close", "if owned at entry, read the pending word, count the outcome of the interface document's table (``wrec_drain`` selects drain), and for a holder not joined lower ``holders``; if not owned, count single or drained in 1 cycle"
 
 ``ring_fwd`` (core):
 
@@ -474,6 +508,7 @@ the slot is owned. The handling of each record:
    "``pkt_*``", "", "", "pair unit's packets"
    "``coin_wr_valid``, ``coin_wr_word``, ``coin_wr_commit``, ``coin_room``", "", "1, 32, 1, 10", "write interface of ``u_tx_fifo_coin``"
    "``pair_wr_valid``, ``pair_wr_word``, ``pair_wr_commit``, ``pair_room``", "", "1, 32, 1, 9", "write interface of ``u_tx_fifo_pair``"
+   "``pair_fill``", "in", "9", "fill of ``u_tx_fifo_pair``, registered there"
    "``tx_time``", "in", "8", "tx time base, for stamps"
    "``rxd_enable``, ``fwd_enable``, ``draining``", "in", "1 each", "from ``drain_ctrl``"
    "``idle``", "out", "1", "no buffered packet and no packet being written or assembled"
@@ -485,12 +520,14 @@ committing with its last word. A packet is started only when ``room`` covers all
 words. On the coincidence FIFO the own packet goes before the forwarded one. On the
 pair FIFO, packets from ``rxd`` go first at a packet boundary, and the pair unit's
 packets take the port when none is waiting. ``rxd`` packets are dispatched from the
-head: a CDP with ``dst_node`` equal to ``cfg_node`` is assembled (two pops of two
-words) and offered as a join. Other CDPs and true pairs are copied one word per cycle,
+head. The type byte is decoded only while at least two words are published, so that
+unwritten storage is never decoded, and a packet is dispatched only when all its words
+are published. A CDP with ``dst_node`` equal to ``cfg_node`` is assembled (two pops of
+two words) and offered as a join. Other CDPs and true pairs are copied one word per cycle,
 or dropped whole when the pair FIFO lacks room. Packets of any other type are popped
 and dropped without a count. While ``fwd_enable`` is low, a forwarded coincidence
 packet is dropped and counted in ``cnt_co_fwd_drop``. The pair unit's packets start only
-while the pair FIFO's fill is below 205 words (except during a drain), so its words never
+while ``pair_fill`` is below 205 words, except during a drain, so that its words never
 use the headroom that the flow-control budget keeps for the link.
 
 Flow, drain and registers
@@ -513,9 +550,14 @@ Flow, drain and registers
    "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "out", "1, 1, 9, 6", "stop mailbox to ``ring_tx``"
    "``stop_ack``", "in", "1", "from ``ring_tx``"
    "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``"
-   "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "out", "1 each", "registered levels: ``coin_fill >= 410``, ``coin_fill <= 51``, ``pair_fill >= 205``, ``pair_fill <= 25``, to ``ring_tx``"
+   "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "out", "1 each", "registered levels without hysteresis: ``coin_fill >= 410``, ``coin_fill <= 51``, ``pair_fill >= 205``, ``pair_fill <= 25``, to ``ring_tx``; cleared by ``arst_n`` to 0 for the high levels and 1 for the low levels"
    "``cnt_stop_ticks``", "out", "1", "pulse per core tick with a local or relayed stop in force, whether or not acquisition is enabled"
    "``cfg_node``", "in", "9", ""
+
+The threshold levels feed only the synchronizers in ``ring_tx``, so ``arst_n`` clears
+them at once. During a core reset the lanes therefore see both FIFOs below 10 % and
+report no hold. While ``clk_core`` is stopped and ``rst_core_n`` is still high, the
+levels keep their last values (see Open items).
 
 ``drain_ctrl`` (core):
 
@@ -591,8 +633,8 @@ Ring domains
 
    "``rx_data``, ``rx_k``", "in", "32, 4", "pins"
    "``fifo_words``", "out", "32 x 32", "storage flops, aligned link words of whole packets, K character in the top byte of the first word, CRC kept"
-   "``wr_gray``", "out", "6", "published write pointer, advanced only past packets with a good CRC"
-   "``rd_gray``", "in", "6", "from ``rx_fifo_read``"
+   "``wr_gray``", "out", "5", "published write pointer in pairs of words, stepped toward the committed pointer, which moves only past packets with a good CRC"
+   "``rd_gray``", "in", "5", "read pointer in pairs of words, from ``rx_fifo_read``"
    "``hold``", "out", "1", "``hold`` of the last good status; cleared at once by ``arst_n``"
    "``mb_req``", "out", "1", "toggles once for every good status received; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
@@ -600,14 +642,14 @@ Ring domains
    "``cnt_gray``", "out", "4 x 8", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
 
 A data packet is taken at its start word only when the FIFO has room for its whole
-length, counted against the synchronized read pointer. Its words are written at a
-tentative pointer, and the committed pointer moves past the packet when its CRC is
-good. Every good status packet is a new mailbox item, even when its fields equal the
-last. A status received while the mailbox is not yet acknowledged waits in one
-register, and a newer status replaces it. ``mb_req`` and the mailbox fields are reset
-by ``por_n`` only. Each count steps at most once per cycle, and a cycle that adds more
-(a reset cycle, or a start of an unknown type inside a packet) carries the rest into
-the following cycles.
+length, counted against the synchronized read pointer in words (twice the pairs). Its
+words are written at a tentative pointer, and the committed pointer moves past the
+packet when its CRC is good. Every good status packet is a new mailbox item, even when
+its fields equal the last. A status received while the mailbox is not yet acknowledged
+waits in one register, and a newer status replaces it. ``mb_req`` and the mailbox fields
+are reset by ``por_n`` only. Each count steps at most once per cycle, and a cycle that
+adds more (a reset cycle, or a start of an unknown type inside a packet) carries the
+rest into the following cycles.
 
 The hold is cleared asynchronously by ``arst_n``. A neighbour that is removed therefore
 holds nothing, because its lane loses lock, the recovered clock stops and the chip
@@ -629,7 +671,7 @@ force (see Open items).
    "``hold_rxu``, ``hold_rxd``", "in", "1, 1", "from ``ring_rx``, synchronized here; ``txu`` obeys ``hold_rxu`` unless ``cfg_collection``, ``txd`` obeys ``hold_rxd``"
    "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "in", "1, 1, 9, 6", "stop mailbox"
    "``stop_ack``", "out", "1", ""
-   "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here; they give the ``hold`` bits of the status packets, and each change of one of them makes a status due on both lanes"
+   "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit``; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
    "``tx_time_gray``", "out", "8", "tx time base"
    "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
    "``cnt_gray``", "out", "10 x 8", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``"
@@ -651,11 +693,14 @@ word had gone out before the reset. ``TX*_STATUS`` counts at the first word of a
 status packet, and ``TX*_HOLD_TICKS`` counts the ticks of the tx time base with that
 lane's hold in force.
 
-Any change of one of the four threshold levels, or of the stop fields, makes a status
-due on both lanes. The lanes take new stop fields from the mailbox only while neither
-of them is sending a status packet, so both words of a status packet carry one set.
-The lane computes both fills for the ``fill`` fields from the synchronized write
-pointers and its committed read pointers.
+A change of any of the four synchronized threshold levels starts a status on each lane
+at its next packet boundary, without waiting a cycle for the due flag, to keep within
+the flow-control budget. A change of the stop fields makes a status due on both lanes.
+The lanes take new stop fields from the mailbox only while neither of them is sending a
+status packet, so both words of a status packet carry one set.
+The ``fill`` fields are the lane's own counts, taken from the synchronized write
+pointers and its committed read pointers, so they may trail the core's fills by a few
+words.
 
 Internal buses
 --------------
@@ -670,7 +715,7 @@ Internal buses
    "Status mailbox", "``ring_rx`` (``rxu``) to ``flow_ctrl``", "``mb_req``, ``mb_ack``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "toggle handshake, fields stable while ``mb_req`` differs from ``mb_ack``"
    "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request"
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
-   "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels, synchronized in ``ring_tx``"
+   "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "8-bit Gray counts", "one step per source cycle at most"
    "Static configuration", "``cfg_regs`` to ``ring_tx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
@@ -709,9 +754,9 @@ its E3 cycle, whose tag lands at the same edge. The E3 register's slot and tag b
 therefore compared with the slot being read, and a match counts as owned. A lookup
 takes a first match only when ``mrec_free``, less one if the lookup in its E3 cycle
 holds a record, is at least one. A join is admitted at E0 only when its record is
-sure of a place (see ``match_engine``), and walker records enter only when
-``mrec_free`` is at least three, so the queue never overflows. Tags from
-lookups two or more ahead are already in the array. The port B write bypass covers a
+sure of a place (see ``match_engine``), and walker records have places of their own,
+so the queue never overflows. Tags from lookups two or more ahead are already in the
+array. The port B write bypass covers a
 lookup and a write of the same bin at E1. No other bypass is needed, and the pipeline
 never stalls: a lookup that cannot place its record counts ``MATCH_BUSY``.
 
@@ -719,8 +764,9 @@ Retirement. The retirement walker clears the bin, and the clear's write edge is 
 Every lookup that could have read the bin before the clear had its E1 at W - 1 or
 earlier and its E4 at W + 2 or earlier, and a lookup with E1 at W takes the cleared
 word by bypass. The close record is therefore offered no earlier than W + 3, and since
-the pair queue is handled in order, the close sees every match of the event. A slot is
-inserted again only after its close record has been queued.
+the pair unit handles it after every match record of its slot that entered before it,
+the close sees every match of the event. A slot is inserted again only after its close
+record has been queued.
 
 Flow-control budget
 -------------------
@@ -736,7 +782,7 @@ the FIFO not draining at all and each synchronizer taken at 3 cycles of its cloc
    :header: "Step", "ns", "Derivation"
    :widths: 48, 10, 42
 
-   "Crossing registered in ``flow_ctrl`` and carried into ``clk_tx``", "46.7", "1 core cycle and 3 ``clk_tx`` cycles"
+   "Fill and level registered in the core and carried into ``clk_tx``", "55.1", "2 core cycles and 3 ``clk_tx`` cycles"
    "Coincidence or status packet in progress on this node's ``txd``", "25.6", "2 words; the next packet is chosen during the last word"
    "Status packet", "25.6", "2 words"
    "Link and SerDes, downstream", "L", ""
@@ -746,12 +792,12 @@ the FIFO not draining at all and each synchronizer taken at 3 cycles of its cloc
    "Link and SerDes, upstream (words on their way)", "L", ""
    "Rest of a 6-word packet before its CRC is checked", "64.0", "5 words"
    "This node's ``rxd`` receiver: port flop, alignment, CRC check", "38.4", "3 cycles"
-   "Published write pointer stepping over a 6-word packet", "76.8", "6 ``clk_rxd`` cycles"
+   "Published write pointer stepping over a 6-word packet", "38.4", "3 ``clk_rxd`` cycles, one pair of words each"
    "Pointer into ``clk_core``, a pair-unit packet in progress, forwarding", "91.7", "3 + 6 + 2 core cycles"
-   "Total", "535.2 + 2 L", ""
+   "Total", "505.2 + 2 L", ""
 
-The headroom is 51 words of 12.8 ns, 652.8 ns, so ``2 L <= 117.6 ns`` and the link and
-SerDes latency must be at most 58.8 ns in each direction, which is the bound in the
+The headroom is 51 words of 12.8 ns, 652.8 ns, so ``2 L <= 147.6 ns`` and the link and
+SerDes latency must be at most 73.8 ns in each direction, which is the bound in the
 integration notes. Status packets of the neighbour are counted as data, which adds a
 little margin. The coincidence FIFO has 102 words of headroom and its neighbour's
 packets are 2 words long, so the same count leaves it more than 400 ns per direction.
@@ -774,14 +820,14 @@ handed to a one-packet buffer at E1 and dropped when it cannot be written, and a
 match that finds the pair queue full is counted and not taken. The receive FIFO gives
 both words of a coincidence packet in one cycle. The packet interval is therefore one
 cycle whenever the ``rxu`` FIFO holds a packet and no CDP addressed to this node waits
-to be joined, since a waiting join holds ``rxu`` for 3 or 4 cycles. A link delivers one
-word per 12.8 ns, 0.33 packets per core cycle, so the throughput run drives ``clk_rxu``
-at 250 MHz or more (two words per core cycle). It also drives ``clk_tx`` at 250 MHz, so
-the coincidence FIFO drains faster than its write port can fill it, stays below 80 % and
-never stops acquisition. Forwarded packets beyond the write port's rate of one word per
-core cycle are dropped and counted. The run prints ``FIGURE event_interval_cycles`` and
-``FIGURE packet_interval_cycles`` measured over a window in which input is always
-waiting.
+to be joined, since a join normally takes the place of one ``rxu`` packet. A link
+delivers one word per 12.8 ns, 0.33 packets per core cycle, so the throughput run drives
+``clk_rxu`` at 250 MHz or more (two words per core cycle). It also drives ``clk_tx`` at
+250 MHz, so the coincidence FIFO drains faster than its write port can fill it, stays
+below 80 % and never stops acquisition. Forwarded packets beyond the write port's rate
+of one word per core cycle are dropped and counted. The run prints
+``FIGURE event_interval_cycles`` and ``FIGURE packet_interval_cycles`` measured over a
+window in which input is always waiting.
 
 Size and outline
 ----------------
@@ -846,11 +892,12 @@ Receive FIFOs. The core takes a coincidence packet per cycle from ``rxu`` and a 
 per cycle from ``rxd``, faster than a link delivers one word per 12.8 ns, so a receive
 FIFO holds only the words in flight around its crossing. These are the packet being
 received (up to 6 words, for which room is reserved at its start), the published write
-pointer stepping over it (6 receive cycles), its synchronizer and register in the core
-(3 core cycles), the read pointer stepping back (up to 6 core cycles) and its
+pointer stepping over it (3 receive cycles), its synchronizer and register in the core
+(3 core cycles), the read pointer stepping back (up to 3 core cycles) and its
 synchronizer in the receive domain (3 receive cycles). The four crossing terms take
-190 ns, 15 words, so 21 words are in flight with the packet. 32 words leave a margin
-of 11, and 64 words would add about 4,000 cells without a use.
+127 ns, 10 words, and a copy holds back one more word while it leaves the read pointer
+odd, so 17 words are in flight with the packet. 32 words leave a margin of 15, and
+64 words would add about 4,000 cells without a use.
 
 Utilization is counted as standard cells plus macros over the core less the part of
 the keep-out inside it, and the outline is a rectangle of 1.25 to 1 at 53 %. The
@@ -961,7 +1008,18 @@ are known and not yet closed. Each is also stated where it applies.
   but that sends no status, for example one whose ``clk_tx`` runs while its
   ``rst_tx_n`` is held low, leaves the last hold in force until a status clears it.
 * An undrained core reset loses the events whose close records wait in the pair
-  unit's queue, at most two, without counting them in ``EV_RESET_LOST``.
+  unit's two walker places without counting them in ``EV_RESET_LOST``.
+* A core reset in the middle of an ``rxd`` copy, or while ``match_engine`` passes over
+  a CDP or true pair on ``rxu``, leaves the read pointer of that receive FIFO, which
+  only ``por_n`` resets, inside a packet. The flush after the reset then takes a data
+  word for a packet header. A pointer left at an odd word, which only a copy can leave,
+  stays out of step with the packets from then on, because every packet and every pop
+  of a whole packet is an even number of words. Later ``rxd`` packets are then misread,
+  and most are dropped without a count.
+* If ``clk_core`` stops while ``rst_core_n`` stays high, the four threshold levels of
+  ``flow_ctrl`` keep their last values. The lanes then go on reporting the hold bits of
+  that moment, and a hold stays in force at the neighbour although the TX FIFO drains,
+  until the core reset clears the levels.
 * The pair lane takes a packet's residence modulo 8.19 us, so a CDP that waits that
   long in the pair FIFO is sent with too small an age.
 * A counter of another domain that counts 256 or more while ``clk_core`` is stopped
