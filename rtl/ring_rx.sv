@@ -149,7 +149,7 @@ module ring_rx #(
         endcase
     end
 
-    // a realignment discards the word formed with the old lane
+    // a realignment discards the word formed with the old lane unless it ends a packet
     assign word_valid = aligned && !realign;
 
     // delimiting
@@ -229,7 +229,8 @@ module ring_rx #(
     assign start_status = word_valid && word_start && !start_frame_error && type_status;
     assign start_data = word_valid && word_start && !start_frame_error && !type_status && room;
     assign start_overflow = word_valid && word_start && !start_frame_error && !type_status && !room;
-    assign body_word = word_valid && !word_start && in_packet && (word_k == 4'b0000);
+    // a word without K flags lies wholly ahead of a new start in a lower lane
+    assign body_word = aligned && (!realign || last_word) && !word_start && in_packet && (word_k == 4'b0000);
     assign body_frame_error = word_valid && !word_start && in_packet && (word_k != 4'b0000);
     assign packet_good = body_word && last_word && crc_good;
     assign packet_bad = body_word && last_word && !crc_good;
