@@ -113,6 +113,22 @@ package manadora_link;
         stream.push_back({1'b0, 1'b1, K_COMMA});
     endfunction
 
+    // byte lane in which the next packet start appears, while the link idles
+    function int start_lane();
+      return 3 - stream.size() % 4;
+    endfunction
+
+    // two packets with no idle word between, the second start K shifted by some bytes into
+    // another lane; call only while the link idles
+    function void send_shifted(link_packet first, int bytes, link_packet second, realtime now);
+      first.sent_at = now;
+      second.sent_at = now;
+      packets_started += 2;
+      push_packet(first, F_NONE);
+      rotate(bytes);
+      push_packet(second, F_NONE);
+    endfunction
+
     function link_packet status_packet();
       link_packet s;
       s = new(PK_STATUS);
@@ -229,6 +245,7 @@ package manadora_link;
     logic [31:0]    cut_words[$];
     int             data_starts;
     int             status_count;
+    int             status_gap;
     int             longest_status_gap;
 
     // hold that this lane must obey
@@ -264,6 +281,7 @@ package manadora_link;
       cut_packets = 0;
       data_starts = 0;
       status_count = 0;
+      status_gap = 0;
       longest_status_gap = 0;
       hold_on = 0;
       hold_since = 0;
@@ -385,6 +403,7 @@ package manadora_link;
                                  cycles - last_status_cycle));
           if (status_seen && cycles - last_status_cycle > longest_status_gap)
             longest_status_gap = cycles - last_status_cycle;
+          status_gap = status_seen ? cycles - last_status_cycle : 0;
           last_status_cycle = cycles;
           status_seen = 1;
           expect_status_first = 0;

@@ -758,7 +758,7 @@ package manadora_ref;
     bit          stale_possible;
     bit          expire_possible;
     bit          pair_expire_possible;
-    bit          check_ages;
+    bit          ages_fast;
 
     // observed totals
     int          seen_own_coin;
@@ -799,7 +799,7 @@ package manadora_ref;
       stale_possible = 0;
       expire_possible = 0;
       pair_expire_possible = 0;
-      check_ages = 1;
+      ages_fast = 0;
       seen_own_coin = 0;
       seen_fwd_coin = 0;
       seen_own_cdp = 0;
@@ -1375,8 +1375,10 @@ package manadora_ref;
         age_error_min = real'(age) - expected;
       if (real'(age) - expected > age_error_max)
         age_error_max = real'(age) - expected;
-      if (!check_ages)
-        return 1;
+      // a time base on a clock above its nominal rate ticks early, so then an age can only come
+      // out too large
+      if (ages_fast)
+        return real'(age) >= expected - age_below;
       return real'(age) >= expected - age_below && real'(age) <= expected + age_above;
     endfunction
 

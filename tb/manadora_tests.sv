@@ -1129,8 +1129,10 @@ package manadora_tests;
                        txu_status_at_read));
       if (c(S_HOLDERS) != 0)
         fail($sformatf("%s: HOLDERS %0d at a quiescent point", tag, c(S_HOLDERS)));
-      if (c(S_FILLS) == 0)
+      if (c(S_FILLS) == 0) begin
         expect_empty_status(tag);
+        expect_status_period(tag);
+      end
 
       // packets that had to come out
       missing = model.count_missing(model.own_cdp);
@@ -1158,6 +1160,35 @@ package manadora_tests;
       if (sink_txd.last_status.fill != 0 || sink_txu.last_status.fill != 0)
         fail($sformatf("%s: status fill %0d on txd and %0d on txu with both FIFOs empty", tag,
                        sink_txd.last_status.fill, sink_txu.last_status.fill));
+    endtask
+
+    // with both FIFOs empty and the stop fields still, only the period makes a status due, and
+    // the starts of two status packets on a lane lie 248 to 256 words apart
+    task expect_status_period(string tag);
+      int      seen[2];
+      int      counted[2];
+      realtime limit;
+      counted[0] = sink_txd.status_count;
+      counted[1] = sink_txu.status_count;
+      seen = '{0, 0};
+      limit = $realtime + 3.0 * 300.0 * period[D_TX];
+      while ((seen[0] < 2 || seen[1] < 2) && $realtime < limit) begin
+        #(10.0);
+        for (int lane = 0; lane < 2; lane++) begin
+          link_sink sink;
+          sink = lane == 0 ? sink_txd : sink_txu;
+          if (sink.status_count != counted[lane]) begin
+            counted[lane] = sink.status_count;
+            seen[lane]++;
+            if (sink.status_gap < 248 || sink.status_gap > 256)
+              fail($sformatf("%s: %s status packet %0d words after the last on an idle lane", tag,
+                             sink.name, sink.status_gap));
+          end
+        end
+      end
+      if (seen[0] < 2 || seen[1] < 2)
+        fail($sformatf("%s: %0d status packets on txd and %0d on txu in %0.0f ns", tag, seen[0],
+                       seen[1], 3.0 * 300.0 * period[D_TX]));
     endtask
 
     // counters that the model does not predict by itself, as a run leaves them
@@ -1378,8 +1409,9 @@ package manadora_tests;
       clock_timing();
       cfg = default_config();
       bring_up(cfg, 1);
-      // both time bases count nominal periods, so ages run fast with these clocks
-      model.check_ages = 0;
+      // both time bases count nominal periods, so ages run fast with these clocks, and the wait
+      // of every event behind others in the full input buffer is checked against its floor
+      model.ages_fast = 1;
       lossy_rxu = 1;
       lossy_rxd = 1;
       set_weights(70, 10, 0, 5, 0, 0, 0, 15, 0, 0, 0, 0);
@@ -2255,6 +2287,7 @@ package manadora_tests;
       wait_own(e, 4000.0);
       $display("event waited %0.0f ns at the port, own packet age %0d", e.first_at - e.offered_at,
                e.own_age);
+      port_wait_slots(42);
 
       // r1: an aliased packet one time period after its event finds nothing
       $display("[%0t] review r1", $time);
@@ -2296,6 +2329,26 @@ package manadora_tests;
       show_scenarios();
     endtask
 
+    // every other event waits about 10 units at the port. The wait is kept with the event's
+    // input-buffer slot, so 42 events give each of the 21 slots a long and a short wait in turn,
+    // and a wait left from the slot's last event shows in the age of the own packet.
+    task port_wait_slots(int count);
+      sensor_event e;
+      for (int i = 0; i < count; i++) begin
+        if (i % 2 == 0) begin
+          acquisition(0);
+          #(5 * period[D_SNS] + 2 * period[D_CORE]);
+          while (!(absent(sns_current))) #(2.0);
+          e = push_event(SC_SINGLE);
+          #(640.0);
+          acquisition(1);
+        end else begin
+          e = push_event(SC_SINGLE);
+        end
+        wait_own(e, 4000.0);
+      end
+    endtask
+
     // coincidence packets that may expire while their lane is held
     // CDPs that may expire while the pair lane is held
     function void hold_pair_lane();
@@ -2321,6 +2374,112 @@ package manadora_tests;
       logic [31:0] data;
       reg_read(address, data);
       value = data;
+    endtask
+
+    // receive-domain counters reach the core as 8-bit Gray counts, so each is stepped once per
+    // packet and read after every step. While the block is drained the core reads neither
+    // receive FIFO, so 16 coincidence packets fill the 32 words of rxu and 5 true pairs those of
+    // rxd, every later packet is one overflow, and the resume flushes exactly those that fit.
+    task rx_counter_steps(int steps);
+      realtime acknowledged;
+      longint  base[int];
+      int      addresses[$];
+
+      addresses = '{C_RXU_CRC_ERR, C_RXU_OVERFLOW, C_RXU_RESET_DROP, C_RXU_FLUSH, C_RXD_CRC_ERR,
+                    C_RXD_OVERFLOW, C_RXD_RESET_DROP, C_RXD_FLUSH};
+      foreach (addresses[i])
+        read_value(addresses[i], base[addresses[i]]);
+
+      // overflows while drained
+      drain(20000.0, acknowledged);
+      for (int i = 0; i < 16; i++)
+        send_unseen(D_RXU, F_NONE);
+      for (int i = 0; i < 5; i++)
+        send_unseen(D_RXD, F_NONE);
+      for (int step = 1; step <= steps; step++) begin
+        send_unseen(D_RXU, F_NONE);
+        send_unseen(D_RXD, F_NONE);
+        expect_count(C_RXU_OVERFLOW, base[C_RXU_OVERFLOW] + step, "drained");
+        expect_count(C_RXD_OVERFLOW, base[C_RXD_OVERFLOW] + step, "drained");
+      end
+      resume();
+      #(200.0);
+      expect_count(C_RXU_FLUSH, base[C_RXU_FLUSH] + 16, "resume with a full receive FIFO");
+      expect_count(C_RXD_FLUSH, base[C_RXD_FLUSH] + 5, "resume with a full receive FIFO");
+
+      // bad crc
+      for (int step = 1; step <= steps; step++) begin
+        send_unseen(D_RXU, F_BAD_CRC);
+        send_unseen(D_RXD, F_BAD_CRC);
+        expect_count(C_RXU_CRC_ERR, base[C_RXU_CRC_ERR] + step, "bad CRC");
+        expect_count(C_RXD_CRC_ERR, base[C_RXD_CRC_ERR] + step, "bad CRC");
+      end
+
+      // packet starts while each receiver is in reset
+      for (int domain = D_RXU; domain <= D_RXD; domain++) begin
+        link_source source;
+        int         address;
+        source = domain == D_RXU ? source_rxu : source_rxd;
+        address = domain == D_RXU ? C_RXU_RESET_DROP : C_RXD_RESET_DROP;
+        source.status_enable = 0;
+        while (!source.idle() || source.on_wire.size() != 0)
+          wait_edges(domain, 1);
+        wait_edges(domain, 4);
+        set_reset(domain, 0);
+        if (domain == D_RXD)
+          sink_txd.hold_on = 0;
+        else
+          sink_txu.hold_on = 0;
+        for (int step = 1; step <= steps; step++) begin
+          send_unseen(domain, F_NONE);
+          expect_count(address, base[address] + step, "receiver in reset");
+        end
+        #(random_ns(0.2, period[domain] - 0.2));
+        release_reset(domain);
+        wait_edges(domain, 4);
+        source.status_enable = 1;
+        source.status_request = 1;
+        #(500.0);
+        expect_count(address, base[address] + steps, "after the receiver reset");
+      end
+
+      model.count(C_RXU_OVERFLOW, steps);
+      model.count(C_RXD_OVERFLOW, steps);
+      model.count(C_RXU_FLUSH, 16);
+      model.count(C_RXD_FLUSH, 5);
+      model.count(C_RXU_CRC_ERR, steps);
+      model.count(C_RXD_CRC_ERR, steps);
+      model.count(C_RXU_RESET_DROP, steps);
+      model.count(C_RXD_RESET_DROP, steps);
+    endtask
+
+    // one packet that the block must not take, sent on an idle link and waited for
+    task send_unseen(int domain, int fault_kind);
+      link_packet p;
+      if (domain == D_RXU) begin
+        p = coin_packet($urandom_range(400, 10), model.hops, 2, background_time());
+        if (int'(p.node) == model.node)
+          p.node = p.node + 1;
+      end else begin
+        p = pair_packet(3);
+      end
+      p.serial = -1;
+      if (domain == D_RXU) begin
+        source_rxu.send(p, 0, fault_kind);
+        while (!source_rxu.idle()) #(5.0);
+      end else begin
+        source_rxd.send(p, 0, fault_kind);
+        while (!source_rxd.idle()) #(5.0);
+      end
+    endtask
+
+    // read after the receiver's last word and the 4 core cycles by which the register trails
+    task expect_count(int address, longint expected, string what);
+      longint value;
+      #(6 * period[D_CORE] + 4 * (period[D_RXU] > period[D_RXD] ? period[D_RXU] : period[D_RXD]));
+      read_value(address, value);
+      if (value != expected)
+        fail($sformatf("%s: %s %0d, expected %0d", what, reg_name(address), value, expected));
     endtask
 
     task test_review2();
@@ -2430,6 +2589,10 @@ package manadora_tests;
       if (after - flushes_before != 5)
         fail($sformatf("s6: %0d packets flushed at the restart, 5 were queued", after - flushes_before));
 
+      // receive counters over 24 steps
+      $display("[%0t] receive counters", $time);
+      rx_counter_steps(24);
+
       // index clear: ignored while acquisition is active, a 256-cycle sweep otherwise
       $display("[%0t] index clear", $time);
       reg_write(R_CTRL, ctrl_value(1, 0) | 32'h4);
@@ -2466,6 +2629,170 @@ package manadora_tests;
       show_scenarios();
     endtask
 
+    // re-alignment right behind a complete packet
+    //
+    // the Receiving section of the Manadora-CEP interface says that "A packet-start K that
+    // later appears in another lane re-aligns the receiver, drops the packet in progress and
+    // counts one frame error", lists "a re-alignment (one *_FRAME_ERR)" among the errors, and
+    // says that "A packet is written into the receive FIFO only when it is complete and its CRC
+    // is good, and status packets are taken by the receiver and never written". A packet whose
+    // last byte arrived before the new start K is no longer in progress, so it is taken, and so
+    // is the packet that the K starts. Taken means counted in LOOKUPS and CO_FWD or in PR_FWD
+    // and sent on, or for a status packet its hold shown in STATUS.txd_hold ("The txd lane
+    // holds data packets while the last good status received on rxd had hold = 1").
+    task realign_trial(int domain, link_packet first, int bytes, link_packet second, output int lane);
+      link_source source;
+      string      what;
+      int         frame_address;
+      int         crc_address;
+      int         forward_address;
+      int         taken;
+      int         seen_before;
+      int         seen;
+      longint     frame_before;
+      longint     crc_before;
+      longint     lookups_before;
+      longint     forwarded_before;
+      longint     value;
+      realtime    limit;
+      source = domain == D_RXU ? source_rxu : source_rxd;
+      frame_address = domain == D_RXU ? C_RXU_FRAME_ERR : C_RXD_FRAME_ERR;
+      crc_address = domain == D_RXU ? C_RXU_CRC_ERR : C_RXD_CRC_ERR;
+      forward_address = domain == D_RXU ? P_CO_FWD : P_PR_FWD;
+      taken = first.kind == PK_STATUS ? 1 : 2;
+
+      while (!source.idle()) #(2.0);
+      read_value(frame_address, frame_before);
+      read_value(crc_address, crc_before);
+      read_value(forward_address, forwarded_before);
+      if (domain == D_RXU)
+        read_value(P_LOOKUPS, lookups_before);
+      seen_before = domain == D_RXU ? model.seen_fwd_coin : model.seen_fwd_pair;
+
+      if (domain == D_RXU)
+        @(negedge vif.clk_rxu);
+      else
+        @(negedge vif.clk_rxd);
+      lane = source.start_lane();
+      what = $sformatf("%s: %0d-word %s packet in lane %0d, next start K in lane %0d", source.name,
+                       first.length(), kind_name(first), lane, (lane + 4 - bytes) % 4);
+      source.send_shifted(first, bytes, second, $realtime);
+      while (!source.idle()) #(2.0);
+
+      // forwarded copies on the transmit lane
+      limit = $realtime + 2000.0;
+      seen = 0;
+      while (seen < taken && $realtime < limit) begin
+        #(10.0);
+        seen = (domain == D_RXU ? model.seen_fwd_coin : model.seen_fwd_pair) - seen_before;
+      end
+      #(100.0);
+      if (seen != taken)
+        fail($sformatf("%s: %0d of %0d packets forwarded", what, seen, taken));
+      if (first.kind == PK_STATUS)
+        wait_status(7, first.hold, 1500.0, what);
+
+      read_value(frame_address, value);
+      if (value - frame_before != 1)
+        fail($sformatf("%s: %s rose by %0d, expected 1", what, reg_name(frame_address),
+                       value - frame_before));
+      read_value(crc_address, value);
+      if (value != crc_before)
+        fail($sformatf("%s: %s rose by %0d", what, reg_name(crc_address), value - crc_before));
+      read_value(forward_address, value);
+      if (value - forwarded_before != taken)
+        fail($sformatf("%s: %s rose by %0d, expected %0d", what, reg_name(forward_address),
+                       value - forwarded_before, taken));
+      if (domain == D_RXU) begin
+        read_value(P_LOOKUPS, value);
+        if (value - lookups_before != 2)
+          fail($sformatf("%s: LOOKUPS rose by %0d, expected 2", what, value - lookups_before));
+      end
+    endtask
+
+    function string kind_name(link_packet p);
+      case (p.kind)
+        PK_COIN:   return "coincidence";
+        PK_STATUS: return "status";
+        PK_CDP:    return "CDP";
+        default:   return "true pair";
+      endcase
+    endfunction
+
+    // shifts that start once from every top lane: four of 1, then 2, 2, 1, 2, 2, then four of 3
+    int      realign_shifts[13] = '{1, 1, 1, 1, 2, 2, 1, 2, 2, 3, 3, 3, 3};
+    longint  realign_hold_ticks = 0;
+
+    // every length on both links, the coincidence lane first so that the hold set on txd
+    // meets no data. Each status packet inverts the hold that STATUS shows, so that every one
+    // that is lost shows.
+    task realign_cases(output int frame_rxu_count, output int frame_rxd_count);
+      realtime     hold_from;
+      logic [31:0] status;
+      frame_rxu_count = 0;
+      frame_rxd_count = 0;
+      source_rxu.status_enable = 0;
+      source_rxd.status_enable = 0;
+      hold_from = 0;
+      for (int kind = PK_COIN; kind <= PK_PAIR; kind++) begin
+        bit    covered[4][4];
+        int    lane;
+        int    combinations;
+        string name;
+        foreach (covered[i, j])
+          covered[i][j] = 0;
+        if (kind == PK_STATUS)
+          hold_from = $realtime;
+        for (int i = 0; i < 13; i++) begin
+          link_packet first;
+          link_packet second;
+          case (kind)
+            PK_COIN: begin
+              first = coin_packet(120 + i, 3, 2, background_time());
+              second = coin_packet(140 + i, 3, 2, background_time());
+            end
+            PK_STATUS: begin
+              reg_read(S_STATUS, status);
+              source_rxd.status_hold = !status[7];
+              first = source_rxd.status_packet();
+              second = cdp_packet(220 + i, 16'($urandom), 42, 16'($urandom), 3);
+            end
+            PK_CDP: begin
+              first = cdp_packet(240 + i, 16'($urandom), 43, 16'($urandom), 3);
+              second = cdp_packet(260 + i, 16'($urandom), 44, 16'($urandom), 3);
+            end
+            default: begin
+              first = pair_packet(3);
+              second = pair_packet(3);
+            end
+          endcase
+          name = kind_name(first);
+          realign_trial(kind == PK_COIN ? D_RXU : D_RXD, first, realign_shifts[i], second, lane);
+          covered[lane][realign_shifts[i]] = 1;
+          if (kind == PK_COIN)
+            frame_rxu_count++;
+          else
+            frame_rxd_count++;
+        end
+        combinations = 0;
+        foreach (covered[i, j])
+          combinations += covered[i][j];
+        if (combinations != 12)
+          fail($sformatf("re-alignment behind %s packets met %0d of 12 lanes and shifts", name,
+                         combinations));
+
+        // hold off again before the next lengths
+        if (kind == PK_STATUS) begin
+          source_rxd.status_hold = 0;
+          source_rxd.send(source_rxd.status_packet(), 0);
+          wait_status(7, 0, 2000.0, "rxd: hold release after the re-alignment cases");
+          realign_hold_ticks = longint'(($realtime - hold_from) / 64.0) + 2;
+        end
+      end
+      source_rxu.status_enable = 1;
+      source_rxd.status_enable = 1;
+    endtask
+
     // crc errors, framing errors and lane alignment
     task test_crc();
       node_config_t cfg;
@@ -2473,6 +2800,8 @@ package manadora_tests;
       int crc_rxd;
       int frame_rxu;
       int frame_rxd;
+      int realign_rxu;
+      int realign_rxd;
       cfg = default_config();
       bring_up(cfg, 1);
       set_weights(60, 10, 0, 10, 0, 0, 0, 0, 0, 0, 0, 0);
@@ -2541,6 +2870,15 @@ package manadora_tests;
         #(500.0);
       end
 
+      // a complete packet right before a re-alignment
+      events_on = 0;
+      quiet_links();
+      realign_cases(realign_rxu, realign_rxd);
+      frame_rxu += realign_rxu;
+      frame_rxd += realign_rxd;
+      start_traffic(1, 1);
+      #(1500.0);
+
       // alignment taken afresh after a receiver reset
       for (int round = 0; round < 2; round++) begin
         int domain;
@@ -2580,6 +2918,7 @@ package manadora_tests;
       model.count(C_RXD_FRAME_ERR, frame_rxd);
       settle(1);
       open_counters();
+      free_counter(P_TXD_HOLD_TICKS, 1, realign_hold_ticks);
       reconcile("crc");
       show_scenarios();
     endtask
@@ -2978,6 +3317,7 @@ package manadora_tests;
       reg_read(R_NODE, value);
       if (value != 32'h0AA)
         fail("NODE changed by writes to unmapped addresses");
+      unmapped_aliases(addresses, masks);
 
       // a request waits while the core is in reset and is served after it
       $display("[%0t] request during a core reset", $time);
@@ -3049,6 +3389,40 @@ package manadora_tests;
       reg_read(C_EV_DRAINED, value);
       if (value != 0)
         fail("EV_DRAINED counted with nothing to drain");
+    endtask
+
+    // every configuration register is set, and its complement is written to the unmapped
+    // addresses that equal its own but for one of bits 9 to 15
+    task unmapped_aliases(int addresses[$], int masks[$]);
+      logic [31:0] value;
+      logic [31:0] kept[$];
+      foreach (addresses[i]) begin
+        kept.push_back(32'($urandom) & 32'(masks[i]));
+        reg_write(addresses[i], kept[i]);
+      end
+      reg_write(R_CTRL, 0);
+      foreach (addresses[i])
+        for (int bit_index = 9; bit_index <= 15; bit_index++) begin
+          reg_write(addresses[i] | (1 << bit_index), ~kept[i]);
+          reg_read(addresses[i] | (1 << bit_index), value);
+          if (value != 0)
+            fail($sformatf("unmapped 0x%04h reads 0x%08h", addresses[i] | (1 << bit_index), value));
+        end
+      for (int bit_index = 9; bit_index <= 15; bit_index++)
+        reg_write(R_CTRL | (1 << bit_index), 32'hFFFFFFFF);
+      foreach (addresses[i]) begin
+        reg_read(addresses[i], value);
+        if (value != kept[i])
+          fail($sformatf("%s reads 0x%08h after writes to its unmapped aliases, 0x%08h was written",
+                         reg_name(addresses[i]), value, kept[i]));
+      end
+      reg_read(R_CTRL, value);
+      if (value != 0)
+        fail($sformatf("CTRL reads 0x%08h after writes to its unmapped aliases", value));
+      reg_read(S_STATUS, value);
+      if (value[4])
+        fail("an index sweep started by a write to an unmapped address");
+      reg_write(R_NODE, 32'h0AA);
     endtask
 
     // tolerances that follow from the clock periods
