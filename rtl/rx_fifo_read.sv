@@ -77,7 +77,8 @@ module rx_fifo_read #(
     end
 
     assign flush_left = flush_end - read_pointer;
-    assign drop_head = flushing && (32'(flush_left) >= 32'(head_length));
+    // the head's type is decoded only while published words remain, never from empty storage
+    assign drop_head = flushing && (flush_left != 0) && (32'(flush_left) >= 32'(head_length));
 
     always_ff @(posedge clk) begin
         if (!srst_n) begin
