@@ -7,11 +7,11 @@ module est_time (
     input  logic              beat_valid,
     input  logic [3:0]        beat_index,
     input  logic [63:0]       beat_data,
-    input  logic [5:0]        beat_birth,
+    input  logic [6:0]        beat_birth,
     input  logic [15:0][15:0] cfg_skew,
     output logic              ev_valid,
     output logic [15:0]       ev_time,
-    output logic [5:0]        ev_birth
+    output logic [6:0]        ev_birth
 );
 
     function automatic logic [4:0] popcount(input logic [15:0] bits);
@@ -43,7 +43,7 @@ module est_time (
     logic [3:0][15:0] corrected;
     logic [3:0][15:0] corrected_q;
     logic [15:0]      reference;
-    logic [5:0]       birth_first;
+    logic [6:0]       birth_first;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -176,7 +176,7 @@ module est_time (
 
     // result held until its record slot
     logic [15:0] hold_time;
-    logic [5:0]  hold_birth;
+    logic [6:0]  hold_birth;
     logic [3:0]  out_count;
     logic [3:0]  valid_count;
     logic        out_load;

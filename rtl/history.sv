@@ -7,7 +7,7 @@ module history (
 
     input  logic         ev_valid,
     input  logic [15:0]  ev_time,
-    input  logic [5:0]   ev_birth,
+    input  logic [6:0]   ev_birth,
     input  logic [15:0]  ev_energy,
     input  logic [7:0]   ev_x,
     input  logic [7:0]   ev_y,
@@ -104,8 +104,8 @@ module history (
     timeout_state_t timeout_state;
     logic [53:0]    timeout_word;
 
-    // core time with one bit above the time base, kept so that a retirement that comes late
-    // is still seen as due; a 6-bit age would wrap and keep the event another 64 ticks
+    // core time with one bit above the time base, kept so that an event that arrives old or
+    // retires late is still seen as due; a 6-bit age would wrap and make it young again
     logic        time_top;
     logic        time_high;
     logic [6:0]  time_long;
@@ -123,14 +123,12 @@ module history (
     end
 
     // insertion
-    logic [5:0]  event_age;
-    logic        birth_high;
+    logic [6:0]  event_age;
     logic        event_stale;
     logic        insert;
 
-    assign event_age = core_time - ev_birth;
-    assign birth_high = time_long[6] ^ (ev_birth > core_time);
-    assign event_stale = event_age >= cfg_retention;
+    assign event_age = time_long - ev_birth;
+    assign event_stale = event_age >= {1'b0, cfg_retention};
     assign insert = ev_valid && !event_stale;
 
     // history port: insertion, pair-unit reads, retirement walker, time-out walker
@@ -151,7 +149,7 @@ module history (
 
     assign ram_en = insert || pair_grant || retire_grant || timeout_grant;
     assign ram_we = insert;
-    assign ram_wdata = {ev_time, ev_energy, ev_x, ev_y, ev_birth, birth_high, 9'd0};
+    assign ram_wdata = {ev_time, ev_energy, ev_x, ev_y, ev_birth[5:0], ev_birth[6], 9'd0};
 
     always_comb begin
         if (insert) begin
@@ -291,7 +289,7 @@ module history (
         if (insert) begin
             insert_time <= ev_time;
             insert_slot <= head;
-            loc_age <= event_age;
+            loc_age <= event_age[5:0];
         end
     end
 

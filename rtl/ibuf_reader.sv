@@ -12,7 +12,7 @@ module ibuf_reader (
     output logic             beat_valid,
     output logic [3:0]       beat_index,
     output logic [63:0]      beat_data,
-    output logic [5:0]       beat_birth,
+    output logic [6:0]       beat_birth,
     input  logic             ev_valid,
     output logic [4:0]       ibuf_count,
     output logic [2:0]       est_count,
@@ -36,16 +36,35 @@ module ibuf_reader (
         end
     end
 
+    // core time with one bit above the time base, extended exactly as in the history, which
+    // takes ages against these births. a port wait near 63 and the wait behind it can pass
+    // 64 ticks, and a 6-bit birth would then make an old event look young.
+    logic       time_top;
+    logic       time_high;
+    logic [6:0] time_long;
+
+    assign time_long = {time_high ^ (time_top & !core_time[5]), core_time};
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            time_top <= 1'b0;
+            time_high <= 1'b0;
+        end else begin
+            time_top <= core_time[5];
+            time_high <= time_long[6];
+        end
+    end
+
     // birth of each newly published event
     logic [5:0] seen;
     logic [4:0] seen_slot;
-    logic [5:0] birth_table [21];
+    logic [6:0] birth_table [21];
 
     // decoded by slot, so that no slot number beyond the table is ever read
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 21; slot++) begin
             if (published != seen && seen_slot == 5'(slot)) begin
-                birth_table[slot] <= core_time - slot_wait[slot];
+                birth_table[slot] <= time_long - {1'b0, slot_wait[slot]};
             end
         end
     end
@@ -107,7 +126,7 @@ module ibuf_reader (
     // events published when the core leaves reset are stale
     logic       stage_valid;
     logic [3:0] stage_beat;
-    logic [5:0] stage_birth;
+    logic [6:0] stage_birth;
 
     always_ff @(posedge clk) begin
         if (!srst_n) begin
@@ -149,10 +168,10 @@ module ibuf_reader (
     end
 
     // birth of the event being read, whose slot is read_base / 3
-    logic [5:0] read_birth;
+    logic [6:0] read_birth;
 
     always_comb begin
-        read_birth = 6'd0;
+        read_birth = 7'd0;
         for (int slot = 0; slot < 21; slot++) begin
             if (read_base == 6'(3 * slot)) begin
                 read_birth = birth_table[slot];

@@ -156,7 +156,7 @@ module manadora_cep #(
     logic        beat_valid;
     logic [3:0]  beat_index;
     logic [63:0] beat_data;
-    logic [5:0]  beat_birth;
+    logic [6:0]  beat_birth;
     logic        div_valid;
     logic [21:0] div_x_num;
     logic [21:0] div_y_num;
@@ -165,7 +165,7 @@ module manadora_cep #(
     // event record
     logic        ev_valid;
     logic [15:0] ev_time;
-    logic [5:0]  ev_birth;
+    logic [6:0]  ev_birth;
     logic [15:0] ev_energy;
     logic [7:0]  ev_x;
     logic [7:0]  ev_y;
