@@ -2289,6 +2289,10 @@ package manadora_tests;
                e.own_age);
       port_wait_slots(42);
 
+      // events held at the port below, near and above RETENTION and past 63 units
+      $display("[%0t] port holds against RETENTION", $time);
+      port_hold_retention();
+
       // r1: an aliased packet one time period after its event finds nothing
       $display("[%0t] review r1", $time);
       e = push_event(SC_SINGLE);
@@ -2347,6 +2351,184 @@ package manadora_tests;
         end
         wait_own(e, 4000.0);
       end
+    endtask
+
+    // events held at the port with acquisition off, against a RETENTION of 32
+    //
+    // the Time and age section of the Manadora-CEP interface gives every event "an age in 64 ns
+    // units, saturating at 63, counted from the event's arrival at its own sensor port, which is
+    // the first cycle in which its beat 0 is offered (sns_valid and sns_first high), whether or
+    // not sns_ready is high". Own events says that "An estimated event whose age has reached
+    // RETENTION is not inserted and counts as EV_STALE", and that every other event is inserted
+    // and sends a coincidence packet "with hops_left = HOPS, this node's number, its time and its
+    // age". Outcomes lists EV_STALE as "Never inserted", and says that at a quiescent moment
+    // "EV_ACCEPTED = EV_SINGLE + EV_SENDER + EV_JOINED + EV_TIMEOUT + EV_DRAINED + EV_STALE +
+    // EV_RESET_LOST + INFLIGHT[4:0] + INFLIGHT[10:8] + INFLIGHT[25:16]". Acquisition says that
+    // "While it is inactive sns_ready is low", so beat 0 waits on the pins for as long as the
+    // bench keeps acquisition off.
+    //
+    // an event is stale for certain when its age on acceptance, less the bench's age tolerance,
+    // has reached RETENTION, and inserted for certain when the model holds it clear of RETENTION.
+    // An event between the two may end either way, but exactly one way.
+    localparam int HELD_INSERTED = 0;
+    localparam int HELD_EITHER   = 1;
+    localparam int HELD_STALE    = 2;
+
+    task port_hold_retention();
+      int          holds[9];
+      int          stated[9];
+      int          verdict[9];
+      sensor_event held[9];
+      string       names[3];
+      longint      at_start[int];
+      longint      at_end[int];
+      int          addresses[$];
+      longint      value;
+      longint      outcomes;
+      longint      inflight;
+      int          sent;
+      int          inserted;
+      int          stale;
+      int          retention;
+      int          previous;
+      realtime     limit;
+
+      holds = '{4, 14, 22, 27, 31, 44, 58, 70, 90};
+      stated = '{HELD_INSERTED, HELD_INSERTED, HELD_EITHER, HELD_EITHER, HELD_EITHER, HELD_STALE,
+                 HELD_STALE, HELD_STALE, HELD_STALE};
+      names = '{"inserted", "either", "stale"};
+      addresses = '{C_EV_ACCEPTED, C_EV_SINGLE, C_EV_STALE, P_CO_LOCAL_SENT};
+      retention = 32;
+
+      // empty history and quiet links, then the shorter retention
+      events_on = 0;
+      while (sns_queue.size() != 0 || present(sns_current))
+        #(10.0);
+      acquisition(0);
+      quiet_links();
+      #((model.effective_retention() + model.age_margin + 4) * 64.0);
+      model.advance($realtime);
+      previous = model.retention;
+      reg_write(R_RETENTION, 32'(retention));
+      model.retention = retention;
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_start[addresses[i]] = value;
+      end
+
+      // one event at a time, beat 0 offered for the stated hold at_start acquisition starts
+      foreach (holds[i]) begin
+        acquisition(0);
+        #(5 * period[D_SNS] + 2 * period[D_CORE]);
+        held[i] = push_event(SC_SINGLE);
+        while (sns_current != held[i])
+          #(1.0);
+        #(holds[i] * 64.0);
+        acquisition(1);
+        limit = $realtime + 2000.0;
+        while (held[i].state != EV_ACCEPTED && $realtime < limit)
+          #(1.0);
+        if (held[i].state != EV_ACCEPTED) begin
+          fail($sformatf("port hold: %s not accepted within 2000 ns of acquisition", held[i].text()));
+          acquisition(0);
+          return;
+        end
+        if (model.age_of(held[i], held[i].accepted_at) - model.age_below >= real'(retention))
+          verdict[i] = HELD_STALE;
+        else if (!held[i].uncertain)
+          verdict[i] = HELD_INSERTED;
+        else
+          verdict[i] = HELD_EITHER;
+        if (verdict[i] != stated[i])
+          fail($sformatf("port hold: %s held %0d units is %0.1f units old on acceptance, which makes it %s, not %s",
+                         held[i].text(), holds[i], model.age_of(held[i], held[i].accepted_at),
+                         names[verdict[i]], names[stated[i]]));
+        // the model would otherwise retire it as a single
+        if (verdict[i] == HELD_STALE) begin
+          held[i].outcome_mask = 1 << O_STALE;
+          held[i].closed = 1;
+          held[i].live = 0;
+        end
+      end
+      acquisition(0);
+
+      // quiescent: retention and 64 core cycles with acquisition off and no packet arriving
+      #((retention + model.age_margin + 4) * 64.0 + 1500.0);
+      model.advance($realtime);
+
+      // each event against its own packet
+      sent = 0;
+      inserted = 0;
+      stale = 0;
+      foreach (held[i]) begin
+        sensor_event e;
+        string       what;
+        real         expected;
+        e = held[i];
+        what = $sformatf("port hold: %s offered %0.1f units before its beat 0 was taken and %0.1f units old on acceptance, RETENTION %0d",
+                         e.text(), (e.first_at - e.offered_at) / 64.0, model.age_of(e, e.accepted_at),
+                         retention);
+        if (verdict[i] == HELD_STALE || verdict[i] == HELD_EITHER && !e.own_seen)
+          stale++;
+        else
+          inserted++;
+        if (e.own_seen) begin
+          sent++;
+          expected = model.age_of(e, e.own_seen_at - 2.0 * period[D_TX]) + model.link_allow;
+          if (expected > 63.0)
+            expected = 63.0;
+          $display("%0d units held: %0.1f units old on acceptance, own packet age %0d, expected about %0.1f",
+                   holds[i], model.age_of(e, e.accepted_at), e.own_age, expected);
+          if (verdict[i] == HELD_STALE)
+            fail($sformatf("%s: own packet sent with age %0d, but its age had reached RETENTION, so it must not be inserted",
+                           what, e.own_age));
+          else if (real'(e.own_age) < expected - model.age_below || real'(e.own_age) > expected + model.age_above)
+            fail($sformatf("%s: own packet age %0d, expected about %0.1f", what, e.own_age, expected));
+        end else begin
+          $display("%0d units held: %0.1f units old on acceptance, no own packet", holds[i],
+                   model.age_of(e, e.accepted_at));
+          if (verdict[i] == HELD_INSERTED)
+            fail($sformatf("%s: no own packet", what));
+        end
+      end
+
+      // counters and the accounting equation
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_end[addresses[i]] = value;
+      end
+      if (at_end[C_EV_ACCEPTED] - at_start[C_EV_ACCEPTED] != $size(holds))
+        fail($sformatf("port hold: EV_ACCEPTED rose by %0d for %0d events",
+                       at_end[C_EV_ACCEPTED] - at_start[C_EV_ACCEPTED], $size(holds)));
+      if (at_end[C_EV_STALE] - at_start[C_EV_STALE] != stale)
+        fail($sformatf("port hold: EV_STALE rose by %0d, but %0d events must not have been inserted",
+                       at_end[C_EV_STALE] - at_start[C_EV_STALE], stale));
+      if (at_end[C_EV_SINGLE] - at_start[C_EV_SINGLE] != inserted)
+        fail($sformatf("port hold: EV_SINGLE rose by %0d, but %0d events were inserted and retired",
+                       at_end[C_EV_SINGLE] - at_start[C_EV_SINGLE], inserted));
+      if (at_end[P_CO_LOCAL_SENT] - at_start[P_CO_LOCAL_SENT] != sent)
+        fail($sformatf("port hold: CO_LOCAL_SENT rose by %0d, but %0d own packets were sent",
+                       at_end[P_CO_LOCAL_SENT] - at_start[P_CO_LOCAL_SENT], sent));
+      outcomes = 0;
+      for (int address = C_EV_SINGLE; address <= C_EV_RESET_LOST; address += 4) begin
+        read_value(address, value);
+        outcomes += value;
+      end
+      read_value(S_INFLIGHT, inflight);
+      if (outcomes + (inflight & 'h1F) + ((inflight >> 8) & 'h7) + ((inflight >> 16) & 'h3FF)
+            + uncounted_allowance < at_end[C_EV_ACCEPTED]
+          || outcomes + (inflight & 'h1F) + ((inflight >> 8) & 'h7) + ((inflight >> 16) & 'h3FF)
+            > at_end[C_EV_ACCEPTED])
+        fail($sformatf("port hold: EV_ACCEPTED %0d, outcomes %0d, INFLIGHT 0x%08h at a quiescent point",
+                       at_end[C_EV_ACCEPTED], outcomes, inflight));
+      $display("port holds: %0d of %0d events sent an own packet, EV_STALE rose by %0d", sent,
+               $size(holds), at_end[C_EV_STALE] - at_start[C_EV_STALE]);
+
+      // back to the run's retention, with acquisition and background traffic
+      reg_write(R_RETENTION, 32'(previous));
+      model.retention = previous;
+      acquisition(1);
+      start_traffic(0, 1);
     endtask
 
     // coincidence packets that may expire while their lane is held
