@@ -1,4 +1,4 @@
-include = "signoff/manadora_cep.limits.toml"
+include = ["signoff/manadora_cep.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
 [files]
@@ -43,3 +43,11 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# the chains are stitched by location after placement; in functional mode the
+# scan enable is low and the scan outputs are no function of the RTL
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout, so the RTL ties scan_out low"
