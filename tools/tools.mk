@@ -4,6 +4,13 @@ LAYOUT    := laypnr
 # synthesis at the slow corner, by tools/synth.tcl
 synthesize = $(SYNTHESIS) tools/synth.tcl
 
+# wire estimates that foretell extraction, sourced by the layout stages after
+# the platform's layer values
+export ESTIMATE_TCL := tools/estimates.tcl
+
+# the tree builder spends skew on timing unless this bounds it
+export CTS_SKEW_ARGS := -max_skew 0.25
+
 # a layout stage: $(call run_layout,LOG_STEM,SCRIPT)
 run_layout = $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) -log $(1).log $(2)
 
