@@ -16,6 +16,10 @@ export SC_LEF          := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
 export SLOW_LIB_FILES  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                           $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export TYP_LIB_FILES   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+export FAST_LIB_FILES  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                          $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 export VERILOG_FILES  ?= $(sort $(wildcard rtl/*.sv))
 export SDC_FILE       := constraints/func.sdc
@@ -27,6 +31,9 @@ export SYNTH_DONT_USE := sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg
 export DONT_USE_CELLS := sg13g2_dfrbp_* sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* \
                          sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1
 
+# fill cells only: the kit's decap cells break rule M1.b
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 export MIN_ROUTING_LAYER := Metal1
 export MAX_ROUTING_LAYER := Metal5
 
@@ -36,6 +43,7 @@ export SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 stage = $(RESULTS_DIR)/$(1)/$(DESIGN_NAME)
 VIEWS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
 LAYOUT_SETTINGS := $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+TIMING_SCRIPTS  := flow/flow_timing.tcl $(ESTIMATE_TCL)
 
 # a stage reruns when the content of its inputs or settings changes, never for a
 # newer date alone: its stamp is rewritten only when the sums differ
@@ -50,13 +58,18 @@ define layout_stage
 	$(call run_layout,$(call stage,$(1)),$(2)) > /dev/null || { rm -f $@; tail -20 $(call stage,$(1)).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place picture equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(call stage,floorplan).odb
 scan: $(call stage,scan).odb
 pdn: $(call stage,pdn).odb
 place: $(call stage,place).odb
+cts: $(call stage,cts).odb
+grt: $(call stage,grt).odb
+route: $(call stage,route).odb
+final: $(call stage,final).odb
+gds: $(call stage,final).gds
 picture: $(call stage,place).png
 
 flow-ci: place check-floorplan check-floorplan-bad equivalence equivalence-place early
@@ -90,11 +103,105 @@ $(call stage,pdn).odb: $(RESULTS_DIR)/pdn/inputs.sha256
 	$(call layout_stage,pdn,flow/pdn.tcl)
 
 $(RESULTS_DIR)/place/inputs.sha256: $(call stage,pdn).odb FORCE
-	$(call content_stamp,$(call stage,pdn).odb $(SDC_FILE) flow/place.tcl $(PLATFORM_DIR)/setRC.tcl $(VIEWS),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(call stage,pdn).odb $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl $(PLATFORM_DIR)/setRC.tcl $(VIEWS),$(LAYOUT_SETTINGS))
 
 $(call stage,place).odb: $(RESULTS_DIR)/place/inputs.sha256
 	$(call layout_stage,place,flow/place.tcl)
 	cat $(RESULTS_DIR)/place/slack.tsv
+
+# reset trees, clock trunk and trees, and timing repair at both corners
+$(RESULTS_DIR)/cts/inputs.sha256: $(call stage,place).odb FORCE
+	$(call content_stamp,$(call stage,place).odb $(SDC_FILE) flow/cts.tcl $(TIMING_SCRIPTS) $(PLATFORM_DIR)/setRC.tcl $(VIEWS) $(FAST_LIB_FILES),$(LAYOUT_SETTINGS) $(CTS_SKEW_ARGS))
+
+$(call stage,cts).odb: $(RESULTS_DIR)/cts/inputs.sha256
+	$(call layout_stage,cts,flow/cts.tcl)
+	cat $(RESULTS_DIR)/cts/slack.tsv
+
+# global routes, antenna diodes
+$(RESULTS_DIR)/grt/inputs.sha256: $(call stage,cts).odb FORCE
+	$(call content_stamp,$(call stage,cts).odb $(SDC_FILE) flow/global_route.tcl $(TIMING_SCRIPTS) $(PLATFORM_DIR)/setRC.tcl $(VIEWS) $(FAST_LIB_FILES),$(LAYOUT_SETTINGS))
+
+$(call stage,grt).odb: $(RESULTS_DIR)/grt/inputs.sha256
+	$(call layout_stage,grt,flow/global_route.tcl)
+	cat $(RESULTS_DIR)/grt/slack.tsv $(RESULTS_DIR)/grt/electrical.rpt
+
+# detailed routes
+$(RESULTS_DIR)/route/inputs.sha256: $(call stage,grt).odb FORCE
+	$(call content_stamp,$(call stage,grt).odb $(SDC_FILE) flow/route.tcl $(TIMING_SCRIPTS) $(PLATFORM_DIR)/setRC.tcl $(VIEWS) $(FAST_LIB_FILES),$(LAYOUT_SETTINGS))
+
+$(call stage,route).odb: $(RESULTS_DIR)/route/inputs.sha256
+	$(call layout_stage,route,flow/route.tcl)
+
+# fill, checks, the final layout and its netlist
+$(RESULTS_DIR)/final/inputs.sha256: $(call stage,route).odb FORCE
+	$(call content_stamp,$(call stage,route).odb $(SDC_FILE) flow/finish.tcl $(TIMING_SCRIPTS) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(VIEWS) $(FAST_LIB_FILES),$(LAYOUT_SETTINGS) $(FILL_CELLS))
+
+$(call stage,final).odb: $(RESULTS_DIR)/final/inputs.sha256
+	$(call layout_stage,final,flow/finish.tcl)
+	cat $(RESULTS_DIR)/final/slack.tsv $(RESULTS_DIR)/final/electrical.rpt
+
+# GDS: the final DEF with the kit's cell and SRAM layouts merged in
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+            $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
+# the SRAMs' bit-cell kit holds placeholder cells with no shapes
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(call stage,final).gds: $(call stage,final).odb flow/stream_gds.py $(CELL_GDS)
+	klayout -zz -r flow/stream_gds.py -rd def=$(call stage,final).def -rd out=$@ -rd top=$(DESIGN_NAME) \
+		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(CELL_GDS)" \
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(RESULTS_DIR)/final/stream.log 2>&1 || { rm -f $@; tail $(RESULTS_DIR)/final/stream.log; exit 1; }
+	tail -1 $(RESULTS_DIR)/final/stream.log
+
+# hand-off views: LEF, Liberty and SPEF per corner, netlist and the SDC of each mode
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+lib_files_slow_1p08V_125C := $(SLOW_LIB_FILES)
+lib_files_typ_1p20V_25C   := $(TYP_LIB_FILES)
+lib_files_fast_1p32V_m40C := $(FAST_LIB_FILES)
+view = $(RESULTS_DIR)/views/$(DESIGN_NAME)$(1)
+VIEW_FILES := $(call view,.lef) $(call view,.v) $(call view,_func.sdc) $(call view,_shift.sdc) \
+              $(foreach corner,$(VIEW_CORNERS),$(call view,_$(corner).lib) $(call view,_$(corner).spef))
+
+views: $(VIEW_FILES) $(call stage,final).gds
+
+# timing models take the clock port's driving cell into every arc, so they are
+# written from constraints without it
+$(call view,_model.sdc): $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(call view,_%.lib) $(call view,_%.spef): $(call stage,final).odb $(call view,_model.sdc) flow/timing_view.tcl
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(lib_files_$*)" VIEW_SDC=$(call view,_model.sdc) \
+		$(call run_layout,$(call view,_$*),flow/timing_view.tcl) > /dev/null || { tail $(call view,_$*).log; exit 1; }
+
+$(call view,_%.sdc): $(call stage,final).odb constraints/%.sdc flow/abstract.tcl
+	@mkdir -p $(@D)
+	VIEW_MODE=$* $(call run_layout,$(call view,_$*),flow/abstract.tcl) > /dev/null || { tail $(call view,_$*).log; exit 1; }
+
+$(call view,.lef) $(call view,.v): $(call view,_func.sdc)
+
+# clock trees and reset release against the targets, at every corner
+CLOCK_REPORT_ENV = CLOCK_SPEF=$(call view,_%s.spef) TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)"
+
+clock-report: $(call stage,final).odb $(foreach corner,$(VIEW_CORNERS),$(call view,_$(corner).spef))
+	CLOCK_DEF=$(call stage,final).def CLOCK_REPORT=$(RESULTS_DIR)/final/clock_report.tsv $(CLOCK_REPORT_ENV) \
+		openroad -no_splash -exit scripts/clock_report.tcl > $(RESULTS_DIR)/final/clock_report.log 2>&1 \
+		|| { grep 'clock report' $(RESULTS_DIR)/final/clock_report.log; exit 1; }
+	grep -E '^(slow|typ|fast)|clock report' $(RESULTS_DIR)/final/clock_report.log
+
+# the report must fail without parasitics, and on a register clocked from the trunk
+CHECK_REGISTER := u_cfg_regs.busy$$_DFF_P_
+clock-report-bad: clock-report
+	mkdir -p $(RESULTS_DIR)/check
+	! CLOCK_DEF=$(call stage,final).def CLOCK_REPORT=$(RESULTS_DIR)/check/clock_missing.tsv $(CLOCK_REPORT_ENV) \
+		CLOCK_SPEF=$(RESULTS_DIR)/check/none_%s.spef openroad -no_splash -exit scripts/clock_report.tcl > $(RESULTS_DIR)/check/clock_missing.log 2>&1
+	grep 'FAIL: cannot read .*none_slow_1p08V_125C.spef' $(RESULTS_DIR)/check/clock_missing.log
+	awk -v pin='( $(CHECK_REGISTER) CLK )' '{ at = index($$0, pin); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)) } \
+		/^ *- clk_core_trunk_1 / { at = index($$0, " + USE"); $$0 = substr($$0, 1, at - 1) " " pin substr($$0, at) } { print }' \
+		$(call stage,final).def > $(RESULTS_DIR)/check/early_register.def
+	! CLOCK_DEF=$(RESULTS_DIR)/check/early_register.def CLOCK_REPORT=$(RESULTS_DIR)/check/clock_early.tsv $(CLOCK_REPORT_ENV) \
+		openroad -no_splash -exit scripts/clock_report.tcl > $(RESULTS_DIR)/check/clock_early.log 2>&1
+	grep 'FAIL: slow_1p08V_125C clk_core skew' $(RESULTS_DIR)/check/clock_early.log
 
 # the router's database is not readable by openroad, so the picture comes from the DEF
 $(RESULTS_DIR)/picture/inputs.sha256: $(call stage,place).odb FORCE

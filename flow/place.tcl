@@ -60,6 +60,9 @@ buffer_ports -inputs -outputs
 # global placement
 global_placement -timing_driven -density 0.55
 
+# scan chains by location
+source flow/scan_stitch.tcl
+
 # tie cells, shared within the fanout limit
 estimate_parasitics -placement
 share_tie_cells sg13g2_tielo/L_LO -max_fanout 8

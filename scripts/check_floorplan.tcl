@@ -265,6 +265,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     foreach iterm [$net getITerms] {
         if {!$inverted && [$iterm isOutputSignal] && [string match sg13g2_sdfrbpq_* [[[$iterm getInst] getMaster] getName]]} {
             incr chain_ends
+            if {[regexp {first_stage|por_first|rst_first} [[$iterm getInst] getName]]} {
+                fault "scan chain $chain ends on the synchronizer stage [[$iterm getInst] getName]"
+            }
         }
     }
 }
