@@ -1,0 +1,54 @@
+CHECK_DIR     := build/checks
+CHECK_THREADS ?= 4
+CHECK_RTL     := $(sort $(wildcard rtl/*.sv))
+FINAL_NETLIST := build/flow/final/manadora_cep.v
+SCAN_CHAINS   := build/flow/place/chains.txt
+
+# port outputs must be known from this many cycles of their own clock after the resets end
+KNOWN_AFTER := 0
+
+.PHONY: checks checks-bad scan-shift scan-shift-bad reset-known reset-known-netlist reset-known-bad
+
+checks: scan-shift reset-known reset-known-netlist
+
+checks-bad: scan-shift-bad reset-known-bad
+
+# every chain of the final netlist, shifted at 25 MHz
+scan-shift:
+	tools/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan_shift $(CHECK_THREADS)
+
+# the check must fail on a chain one flop short, made by swapping two scan inputs in chain 5
+BROKEN_CHAIN := 5
+scan-shift-bad:
+	mkdir -p $(CHECK_DIR)/scan_shift_bad
+	scripts/break_chain.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(BROKEN_CHAIN) $(CHECK_DIR)/scan_shift_bad/manadora_cep.v
+	! tools/scan_shift.sh $(CHECK_DIR)/scan_shift_bad/manadora_cep.v $(SCAN_CHAINS) $(CHECK_DIR)/scan_shift_bad $(CHECK_THREADS) \
+		> $(CHECK_DIR)/scan_shift_bad/check.log 2>&1
+	short=$$(awk '$$1 == "chain" && $$2 == $(BROKEN_CHAIN) { print $$4 - 1 }' $(SCAN_CHAINS)); \
+		grep -x "chain $(BROKEN_CHAIN): FAIL, .* the pattern comes out after $$short" $(CHECK_DIR)/scan_shift_bad/check.log
+	test $$(grep -c '^chain [0-9]*: [0-9]* flops' $(CHECK_DIR)/scan_shift_bad/check.log) -eq 7
+
+# no port output unknown after reset, on the RTL and on the final netlist
+reset-known:
+	tools/reset_known.sh $(CHECK_DIR)/reset_known_rtl $(CHECK_THREADS) $(KNOWN_AFTER) $(CHECK_RTL)
+
+reset-known-netlist:
+	tools/reset_known.sh $(CHECK_DIR)/reset_known_netlist $(CHECK_THREADS) $(KNOWN_AFTER) $(FINAL_NETLIST)
+
+# the check must fail on RTL copies in which cfg_ack loses its asynchronous reset,
+# and in which the beat counter behind sns_ready loses its reset
+reset-known-bad:
+	rm -rf $(CHECK_DIR)/reset_known_bad
+	mkdir -p $(CHECK_DIR)/reset_known_bad/async/rtl $(CHECK_DIR)/reset_known_bad/sync/rtl
+	cp $(CHECK_RTL) $(CHECK_DIR)/reset_known_bad/async/rtl
+	cp $(CHECK_RTL) $(CHECK_DIR)/reset_known_bad/sync/rtl
+	sed -i 's/always_ff @(posedge clk or negedge arst_n)/always_ff @(posedge clk)/' $(CHECK_DIR)/reset_known_bad/async/rtl/cfg_regs.sv
+	sed -i '/^ *beat_count <= 4.d0;$$/d' $(CHECK_DIR)/reset_known_bad/sync/rtl/sns_if.sv
+	! cmp -s rtl/cfg_regs.sv $(CHECK_DIR)/reset_known_bad/async/rtl/cfg_regs.sv
+	! cmp -s rtl/sns_if.sv $(CHECK_DIR)/reset_known_bad/sync/rtl/sns_if.sv
+	! tools/reset_known.sh $(CHECK_DIR)/reset_known_bad/async $(CHECK_THREADS) $(KNOWN_AFTER) \
+		$(patsubst rtl/%,$(CHECK_DIR)/reset_known_bad/async/rtl/%,$(CHECK_RTL)) > $(CHECK_DIR)/reset_known_bad/async.log 2>&1
+	grep '^FAIL: cfg_ack is x in reset at ' $(CHECK_DIR)/reset_known_bad/async.log
+	! tools/reset_known.sh $(CHECK_DIR)/reset_known_bad/sync $(CHECK_THREADS) $(KNOWN_AFTER) \
+		$(patsubst rtl/%,$(CHECK_DIR)/reset_known_bad/sync/rtl/%,$(CHECK_RTL)) > $(CHECK_DIR)/reset_known_bad/sync.log 2>&1
+	grep -m 1 '^FAIL: sns_ready is x at .* after release' $(CHECK_DIR)/reset_known_bad/sync.log
