@@ -30,6 +30,9 @@ step check_floorplan_bad make check-floorplan-bad
 step equivalence make equivalence
 step equivalence_place make equivalence-place
 step early make early
+step final make final
+step checks make checks
+step checks_bad make checks-bad
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
