@@ -58,7 +58,7 @@ define layout_stage
 	$(call run_layout,$(call stage,$(1)),$(2)) > /dev/null || { rm -f $@; tail -20 $(call stage,$(1)).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture picture-final equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(call stage,floorplan).odb
@@ -71,6 +71,7 @@ route: $(call stage,route).odb
 final: $(call stage,final).odb
 gds: $(call stage,final).gds
 picture: $(call stage,place).png
+picture-final: doc/layout.png
 
 flow-ci: place check-floorplan check-floorplan-bad equivalence equivalence-place early
 
@@ -208,8 +209,20 @@ $(RESULTS_DIR)/picture/inputs.sha256: $(call stage,place).odb FORCE
 	$(call content_stamp,$(call stage,place).def flow/picture.tcl,)
 
 $(call stage,place).png: $(RESULTS_DIR)/picture/inputs.sha256
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS_DIR)/picture/picture.log 2>&1 \
+	PICTURE_STAGE=place PICTURE_WIDTH=1600 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS_DIR)/picture/picture.log 2>&1 \
 		|| { tail $(RESULTS_DIR)/picture/picture.log; exit 1; }
+
+# the routed layout, and the small copy that the README shows
+$(RESULTS_DIR)/picture_final/inputs.sha256: $(call stage,final).odb FORCE
+	$(call content_stamp,$(call stage,final).def flow/picture.tcl,)
+
+$(call stage,final).png: $(RESULTS_DIR)/picture_final/inputs.sha256
+	PICTURE_STAGE=final PICTURE_WIDTH=1600 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS_DIR)/picture_final/picture.log 2>&1 \
+		|| { tail $(RESULTS_DIR)/picture_final/picture.log; exit 1; }
+
+doc/layout.png: $(call stage,final).png
+	PICTURE_STAGE=final PICTURE_WIDTH=640 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
+		> $(RESULTS_DIR)/picture_final/small.log 2>&1 || { tail $(RESULTS_DIR)/picture_final/small.log; exit 1; }
 
 # equivalence with the RTL, of the synthesized and of the placed netlist
 equivalence: $(SYNTH_NETLIST)

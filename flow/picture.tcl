@@ -6,6 +6,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-read_def $results/place/$design.def
+set stage   $::env(PICTURE_STAGE)
+read_def $results/$stage/$design.def
 
-save_image -width 1600 $results/place/$design.png
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
