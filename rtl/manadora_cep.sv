@@ -280,6 +280,7 @@ module manadora_cep #(
     logic [31:0]       rxu_word1;
     logic [6:0]        rxu_avail;
     logic [1:0]        rxu_pop;
+    logic              rxu_end;
     logic              rxu_flushing;
     logic [RX_WORDS-1:0][31:0] rxd_fifo_words;
     logic [RX_AW-1:0]          rxd_wr_gray;
@@ -289,6 +290,7 @@ module manadora_cep #(
     logic [31:0]       rxd_word1;
     logic [6:0]        rxd_avail;
     logic [1:0]        rxd_pop;
+    logic              rxd_end;
     logic              rxd_flushing;
     logic              hold_rxu;
     logic              hold_rxd;
@@ -667,6 +669,7 @@ module manadora_cep #(
         .rxu_word1         (rxu_word1),
         .rxu_avail         (rxu_avail),
         .rxu_pop           (rxu_pop),
+        .rxu_end           (rxu_end),
         .join_valid        (join_valid),
         .join_ready        (join_ready),
         .join_cdp          (join_cdp),
@@ -776,6 +779,7 @@ module manadora_cep #(
         .rxd_word1         (rxd_word1),
         .rxd_avail         (rxd_avail),
         .rxd_pop           (rxd_pop),
+        .rxd_end           (rxd_end),
         .join_valid        (join_valid),
         .join_ready        (join_ready),
         .join_cdp          (join_cdp),
@@ -1005,6 +1009,7 @@ module manadora_cep #(
         .word1      (rxu_word1),
         .avail      (rxu_avail_words),
         .pop        (rxu_pop),
+        .packet_end (rxu_end),
         .flush      (flush),
         .flushing   (rxu_flushing),
         .cnt_flush  (cnt_rxu_flush)
@@ -1023,6 +1028,7 @@ module manadora_cep #(
         .word1      (rxd_word1),
         .avail      (rxd_avail_words),
         .pop        (rxd_pop),
+        .packet_end (rxd_end),
         .flush      (flush),
         .flushing   (rxd_flushing),
         .cnt_flush  (cnt_rxd_flush)

@@ -11,6 +11,7 @@ module match_engine (
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [6:0]   rxu_avail,
     output logic [1:0]   rxu_pop,
+    output logic         rxu_end,
 
     input  logic         join_valid,
     output logic         join_ready,
@@ -144,6 +145,16 @@ module match_engine (
             end else if (head_type == TYPE_PAIR) begin
                 skip_pairs <= 2'd2;
             end
+        end
+    end
+
+    // a packet leaves the receive FIFO a cycle after its last pop
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            rxu_end <= 1'b0;
+        end else begin
+            rxu_end <= take_coincidence || (take_other && skip_pairs == 2'd1)
+                || (take_other && skip_pairs == 2'd0 && head_type != TYPE_CDP && head_type != TYPE_PAIR);
         end
     end
 

@@ -16,6 +16,7 @@ module ring_fwd (
     input  logic [31:0] rxd_word1,
     input  logic [6:0]  rxd_avail,
     output logic [1:0]  rxd_pop,
+    output logic        rxd_end,
     output logic        join_valid,
     input  logic        join_ready,
     output logic [78:0] join_cdp,
@@ -142,6 +143,8 @@ module ring_fwd (
     logic       head_forward;
     logic [2:0] head_words;
     logic       head_ready;
+    logic       rxd_last;
+    logic       copy_end;
 
     assign head_type    = rxd_word0[31:24];
     assign head_cdp     = head_type == TYPE_CDP;
@@ -218,8 +221,13 @@ module ring_fwd (
         endcase
     end
 
+    // a packet leaves the receive FIFO a cycle after its last pop, with the commit of a copy
+    assign rxd_last = (dispatch == D_IDLE) ? rxd_skip : ((dispatch == D_JOIN) || (dispatch_left == 3'd1));
+
     always_ff @(posedge clk) begin
         if (!srst_n) begin
+            rxd_end         <= 1'b0;
+            copy_end        <= 1'b0;
             dispatch        <= D_IDLE;
             dispatch_left   <= 3'd0;
             join_valid      <= 1'b0;
@@ -233,7 +241,9 @@ module ring_fwd (
             cnt_pr_fwd_drop <= 1'b0;
             rxd_waiting     <= 1'b0;
         end else begin
-            cnt_pr_fwd      <= rxd_copy_start;
+            rxd_end         <= rxd_last;
+            copy_end        <= (dispatch == D_COPY) && (dispatch_left == 3'd1);
+            cnt_pr_fwd      <= copy_end;
             cnt_pr_fwd_drop <= rxd_drop_start | pkt_drop_start;
             rxd_waiting     <= head_ready & head_forward & ~rxd_port;
 

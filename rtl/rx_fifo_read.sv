@@ -11,6 +11,7 @@ module rx_fifo_read #(
     output logic [31:0]      word1,
     output logic [AW:0]      avail,
     input  logic [1:0]       pop,
+    input  logic             packet_end,
     input  logic             flush,
     output logic             flushing,
     output logic             cnt_flush
@@ -30,6 +31,10 @@ module rx_fifo_read #(
     logic [AW:0]   write_pointer;
     logic [AW:0]   read_pointer;
     logic [AW-1:0] second_index;
+    logic [AW:0]   packet_start;
+    logic          rewind;
+    logic [AW:0]   read_base;
+    logic [AW-1:0] second_base;
     logic [AW:0]   flush_end;
     logic [AW:0]   flush_left;
     logic [2:0] head_length;
@@ -107,25 +112,39 @@ module rx_fifo_read #(
         end
     end
 
+    // a core reset returns the read pointer to the start of a packet cut by it.
+    // A dropped packet is final at once, because its count is taken at the reset edge.
+    assign rewind = !srst_n && !cnt_flush;
+    assign read_base = rewind ? packet_start : read_pointer;
+    assign second_base = rewind ? packet_start[AW-1:0] + AW'(1) : second_index;
+
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             read_pointer <= '0;
             second_index <= 1;
         end else begin
-            read_pointer <= read_pointer + (AW + 1)'(advance);
-            second_index <= second_index + AW'(advance);
+            read_pointer <= read_base + (AW + 1)'(advance);
+            second_index <= second_base + AW'(advance);
+        end
+    end
+
+    // start of the packet being read, moved a cycle after its last pop
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            packet_start <= '0;
+        end else if (cnt_flush || (srst_n && packet_end)) begin
+            packet_start <= read_pointer;
         end
     end
 
     // published in pairs of words, so one step a cycle keeps up with two words a
-    // cycle. A copy that pops single words leaves the pointer odd for a while, and
-    // the receiver then sees one word less room until the packet ends.
+    // cycle. The words of a packet being read stay protected until it ends.
     gray_stepper #(
         .WIDTH (AW)
     ) u_publish (
         .clk    (clk),
         .rst_n  (por_n),
-        .target (read_pointer[AW:1]),
+        .target (packet_start[AW:1]),
         .gray   (rd_gray),
         .value  ()
     );
