@@ -287,6 +287,10 @@ package manadora_tests;
             continue;
           if (trace_tx)
             $display("[%0t] rxd %s%s", $time, p.text(), p.lossy ? " (may be lost)" : "");
+          if (copy_watch && p.kind != PK_STATUS) begin
+            copy_sent.push_back(p);
+            copy_sent_at.push_back(at);
+          end
           if (p.kind == PK_STATUS)
             rxd_status_delivered(p, at);
           else
@@ -312,6 +316,12 @@ package manadora_tests;
         sink_txu.hold_since = at;
       sink_txu.hold_on = p.hold && !model.collection;
     endfunction
+
+    // rxd packets delivered and txu packets seen, while a directed case watches the forwarding
+    bit         copy_watch = 0;
+    link_packet copy_sent[$];
+    realtime    copy_sent_at[$];
+    link_packet copy_seen[$];
 
     // the block's transmitters, as the neighbours see them
     link_packet last_txd_status;
@@ -355,6 +365,8 @@ package manadora_tests;
           end
           if (trace_tx)
             $display("[%0t] txu %s", $time, p.text());
+          if (copy_watch && p.kind != PK_STATUS)
+            copy_seen.push_back(p);
           model.txu_seen(p, at, start - period[D_TX]);
         end
       end
@@ -1903,6 +1915,192 @@ package manadora_tests;
       $display("%0d lookups for events live before the core reset", remembered.size());
     endtask
 
+    function link_packet forward_cdp();
+      int destination;
+      int source_node;
+      destination = $urandom_range(300, 10);
+      if (destination == model.node)
+        destination++;
+      source_node = $urandom_range(511, 10);
+      if (source_node == model.node)
+        source_node++;
+      return cdp_packet(destination, 16'($urandom), source_node, 16'($urandom), $urandom_range(10, 0));
+    endfunction
+
+    // Resets, rst_core_n: the receive FIFOs survive, "Packets in both receive FIFOs are flushed
+    // (RX*_FLUSH)" in the first cycle after the reset ends, and every packet not yet committed to
+    // a TX FIFO is cleared. Joining a CDP: "A CDP received on rxd with dst_node other than NODE
+    // is forwarded on txu, and so is every true pair." A cut copy may therefore lose its packet,
+    // counted as flushed or not, but every later rxd packet must come out whole and in order, and
+    // PR_FWD counts only the packets forwarded.
+    // one trial: a periodic stream of pairs and CDPs, with a status packet in each round when
+    // asked, and the reset placed a given number of core edges after a pair was delivered
+    task copy_trial(bit with_status, int offset, inout longint flushed, inout int cut_lost,
+                    inout int flush_trials);
+      int          target;
+      int          first_late;
+      int          next;
+      int          runs;
+      int          missing;
+      int          first_missing;
+      int          last_missing;
+      longint      flushed_now;
+      longint      forwarded;
+      realtime     asserted_at;
+      logic [31:0] value;
+      reg_read(P_PR_FWD, value);
+      forwarded = value;
+      copy_sent.delete();
+      copy_sent_at.delete();
+      copy_seen.delete();
+
+      // the stream is periodic for two rounds ahead of the target and two after it, so the edge
+      // offsets, which span a round, meet every word of the copies in progress
+      for (int round = 0; round < 5; round++) begin
+        if (with_status)
+          source_rxd.send(source_rxd.status_packet(), 0);
+        source_rxd.send(pair_packet($urandom_range(10, 0)), 0);
+        source_rxd.send(forward_cdp(), 0);
+      end
+      target = 6;
+      first_late = 10;
+      while (copy_sent.size() <= target)
+        #(0.5);
+      wait_edges(D_CORE, offset);
+      #(0.5 * period[D_CORE]);
+      set_reset(D_CORE, 0);
+      asserted_at = $realtime;
+      model.core_reset($realtime);
+      wait_edges(D_CORE, 4 + $urandom_range(4, 0));
+      #(random_ns(0.2, period[D_CORE] - 0.2));
+      release_reset(D_CORE);
+      wait_status(4, 0, 256 * period[D_CORE] + 2000.0, "sweep after a core reset in a copy");
+      #(64 * period[D_CORE]);
+
+      // later packets, which must all be forwarded
+      if (with_status)
+        source_rxd.send(source_rxd.status_packet(), 0);
+      for (int i = 0; i < 2; i++) begin
+        source_rxd.send(pair_packet($urandom_range(10, 0)), 0);
+        source_rxd.send(forward_cdp(), 0);
+      end
+      while (!source_rxd.idle())
+        #(10.0);
+      #(1500.0);
+      reg_read(C_RXD_FLUSH, value);
+      flushed_now = value;
+
+      // txu must carry the rxd stream in order, less one run of packets around the reset
+      next = 0;
+      runs = 0;
+      missing = 0;
+      first_missing = -1;
+      last_missing = -1;
+      foreach (copy_seen[i]) begin
+        int found;
+        found = -1;
+        for (int j = next; j < copy_sent.size(); j++) begin
+          if (copy_sent[j].same_content(copy_seen[i])) begin
+            found = j;
+            break;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("core reset %0d edges into a copy: txu %s is no rxd packet in order", offset,
+                         copy_seen[i].text()));
+          continue;
+        end
+        if (found > next) begin
+          runs++;
+          if (first_missing < 0)
+            first_missing = next;
+          last_missing = found - 1;
+          missing += found - next;
+        end
+        next = found + 1;
+      end
+      if (next < copy_sent.size()) begin
+        runs++;
+        if (first_missing < 0)
+          first_missing = next;
+        last_missing = copy_sent.size() - 1;
+        missing += copy_sent.size() - next;
+      end
+      if (copy_sent.size() != first_late + 4)
+        fail($sformatf("core reset %0d edges into a copy: %0d rxd packets delivered", offset,
+                       copy_sent.size()));
+      if (runs > 1)
+        fail($sformatf("core reset %0d edges into a copy: rxd packets lost in %0d places", offset, runs));
+      if (missing > 0 && last_missing >= first_late)
+        fail($sformatf("core reset %0d edges into a copy: rxd packet %0d, sent after the restart, not forwarded",
+                       offset, last_missing));
+      if (missing > 0 && copy_sent_at[first_missing] < asserted_at - 400.0)
+        fail($sformatf("core reset %0d edges into a copy: rxd packet delivered %0.1f ns before the reset not forwarded",
+                       offset, asserted_at - copy_sent_at[first_missing]));
+      if (missing != flushed_now - flushed && missing != flushed_now - flushed + 1)
+        fail($sformatf("core reset %0d edges into a copy: %0d rxd packets not forwarded, RXD_FLUSH rose by %0d",
+                       offset, missing, flushed_now - flushed));
+      reg_read(P_PR_FWD, value);
+      if (value - forwarded != copy_seen.size())
+        fail($sformatf("core reset %0d edges into a copy: PR_FWD rose by %0d, %0d packets forwarded on txu",
+                       offset, value - forwarded, copy_seen.size()));
+      if (missing == flushed_now - flushed + 1)
+        cut_lost++;
+      if (flushed_now > flushed)
+        flush_trials++;
+      model.count(C_RXD_FLUSH, int'(flushed_now - flushed));
+      flushed = flushed_now;
+    endtask
+
+    task core_reset_in_copy();
+      realtime     acknowledged;
+      logic [31:0] value;
+      int          quiet[$];
+      longint      quiet_before[$];
+      longint      flushed;
+      int          saved_interval;
+      int          trials;
+      int          cut_lost;
+      int          flush_trials;
+      $display("[%0t] core resets while forwarded packets are copied from rxd to txu", $time);
+      stop_traffic();
+      acquisition(0);
+      drain(20000.0, acknowledged);
+      resume();
+      quiet = '{C_RXU_FLUSH, C_RXD_OVERFLOW, C_RXD_CRC_ERR, C_RXD_FRAME_ERR, C_PR_FWD_DROP, C_TXU_EXPIRED};
+      foreach (quiet[i]) begin
+        reg_read(quiet[i], value);
+        quiet_before.push_back(value);
+      end
+      reg_read(C_RXD_FLUSH, value);
+      flushed = value;
+      saved_interval = source_rxd.status_interval;
+      source_rxd.status_interval = 1 << 20;
+      lossy_rxd = 1;
+      copy_watch = 1;
+      trials = 0;
+      cut_lost = 0;
+      flush_trials = 0;
+      for (int with_status = 0; with_status < 2; with_status++) begin
+        int span;
+        span = int'($ceil((with_status ? 12 : 10) * period[D_RXD] / period[D_CORE])) + 2;
+        for (int offset = 0; offset < span; offset++) begin
+          copy_trial(with_status, offset, flushed, cut_lost, flush_trials);
+          trials++;
+        end
+      end
+      copy_watch = 0;
+      lossy_rxd = 0;
+      source_rxd.status_interval = saved_interval;
+      foreach (quiet[i]) begin
+        reg_read(quiet[i], value);
+        if (value != quiet_before[i])
+          fail($sformatf("core resets in a copy: %s rose by %0d", reg_name(quiet[i]), value - quiet_before[i]));
+      end
+      $display("%0d core resets in a copy, %0d of them flushing packets, %0d losing the cut packet uncounted",
+               trials, flush_trials, cut_lost);
+    endtask
+
     // the accounting equation at a drained point in the middle of a run
     task account(string tag);
       realtime     acknowledged;
@@ -1985,6 +2183,7 @@ package manadora_tests;
       core_reset_alone();
       #(1000.0);
       account("core reset");
+      core_reset_in_copy();
       settle(1);
       open_counters();
       free_counter(C_EV_CUT, sns_cut, sns_cut);
