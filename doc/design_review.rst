@@ -8,9 +8,9 @@ kept. Rows R1 to R9 are those faults. A second review of the corrected plan
 found the faults in rows S1 to S6. The plan has been corrected for every row.
 
 The last column is the plan of tests. It names the testbench run
-(``test=NAME``) or project script that is to show each fix, and the case names
+(``test=NAME``) or project script that is to show each fix. The case names
 within ``test=review``, ``test=review2`` and ``test=flow`` follow the row IDs in
-lower case.
+lower case, and two further cases are named by what they do.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,9 @@ lower case.
        CRC. Everything discarded is counted by kind.
      - ``test=resets``: each domain reset alone mid-event, mid-packet and
        mid-read, with every event reconciled and an access in the first cycle
-       after each reset.
+       after each reset. Its case ``core_reset_in_copy`` asserts a core
+       reset at each successive core edge around the copy of a forwarded packet
+       from ``rxd`` to ``txu``.
    * - R8
      - ``rst_core_n`` alone in mid-traffic leaves an even bin valid for slot
        120 while the history restarts at slot 0, so a packet in that bin
@@ -204,4 +206,6 @@ lower case.
        to the event age. Coincidence packets in the ``rxu`` FIFO when the
        core leaves reset are dropped and counted.
      - ``test=clockstops`` and ``test=review2`` s6 (core stop with packets
-       queued), ``test=review`` s6 (wait at the sensor port).
+       queued), ``test=review`` s6 (wait at the sensor port) and its case
+       ``port_hold_retention`` (events held at the port below, near and above
+       the retention age and past 63 units).

@@ -239,8 +239,9 @@ from before ``cfg_req`` rises until it sees ``cfg_ack`` high. ``cfg_rdata`` is
 loaded one core cycle before ``cfg_ack`` rises, and the paths from the input
 pins and to ``cfg_rdata`` are bounded to one core period inside the block. The
 master must synchronize ``cfg_ack`` into its own clock before it samples
-``cfg_rdata``. Accesses are served only while the core runs. While the core is
-in reset ``cfg_ack`` stays low and a request waits.
+``cfg_rdata``. Bits 31:16 of ``cfg_wdata`` are not read by any register, and
+the chip may tie them. Accesses are served only while the core runs. While the
+core is in reset ``cfg_ack`` stays low and a request waits.
 
 Power grid
 ----------
@@ -327,8 +328,9 @@ when the core leaves reset are dropped and counted, because their waiting time
 is not known. A core reset without a drain is also allowed, but
 the core then sweeps its bin index for 256 cycles before it matches anything,
 and up to two events whose outcome was about to be counted are lost without a
-count. A core reset that cuts the reading of a CDP or true pair can also leave
-a receive FIFO misread from then on (Manadora-CEP specification, Open items).
+count, as is a CDP for this node that was read but not yet joined. A packet
+whose reading the reset cuts is flushed whole and counted, and none of its
+words is sent.
 
 The counters of the other domains go on counting during the stop and are
 brought up to date when the core restarts, but only modulo 256. A stop long

@@ -145,7 +145,7 @@ The reset column gives the value that an output takes while its domain is in res
      - 32
      - four-phase
      - north
-     - Write data.
+     - Write data. Bits 31:16 are not read.
    * - ``cfg_ack``
      - out
      - 1
@@ -565,7 +565,8 @@ Performance
    * - 0x01A0
      - ``PR_FWD``
      - core
-     - CDPs and true pairs forwarded.
+     - CDPs and true pairs forwarded, counted when the whole packet is committed to
+       the pair TX FIFO.
    * - 0x01A4, 0x01A8
      - ``TXD_STATUS``, ``TXU_STATUS``
      - tx
@@ -1124,19 +1125,22 @@ kind at the first edge of its clock at which the reset is in effect.
        (``TXU_RESENT``).
    * - ``rst_core_n``
      - Events in the estimator and live in the history (``EV_RESET_LOST``), lookups,
-       the pair unit and every packet not yet committed to a TX FIFO. ``cfg_ack`` and
-       ``pm_stop_ack`` are low at once and acquisition becomes inactive. The lanes
-       take both TX FIFO fills as below 10 % at once, so status packets carry
-       ``hold = 0`` until the core is out of reset.
+       the pair unit and every packet not yet committed to a TX FIFO. A CDP addressed
+       to this node whose reading had ended but whose join had not started is lost
+       without a count. ``cfg_ack`` and ``pm_stop_ack`` are low at once and
+       acquisition becomes inactive. The lanes take both TX FIFO fills as below
+       10 % at once, so status packets carry ``hold = 0`` until the core is out of
+       reset.
      - Registers and counters, the input buffer, both receive and TX FIFOs, the
        index-dirty flag.
      - A pending register request is served (see Register port). Events in the input
        buffer count as ``EV_STALE``. Packets in both receive FIFOs are flushed
-       (``RX*_FLUSH``). If the reset cut the reading of a CDP or true pair, the
-       flush starts inside that packet, and the receive FIFO can be misread from then
-       on (Manadora-CEP specification, Open items). If the index is dirty, a sweep of
-       256 cycles runs first, and lookups and acquisition start after it. After a
-       drained stop, lookups start within 40 cycles.
+       (``RX*_FLUSH``). A packet whose reading the reset cut, up to and including
+       the edge at which its last word is committed to the TX FIFO, is flushed whole
+       and counted in ``RX*_FLUSH``, and none of its words is sent. A packet that was
+       being dropped for lack of room then also counts in ``PR_FWD_DROP``. If the
+       index is dirty, a sweep of 256 cycles runs first, and lookups and acquisition
+       start after it. After a drained stop, lookups start within 40 cycles.
 
 The index-dirty flag is set by ``por_n`` and by the first insertion, and cleared by a
 completed drain or sweep. After an undrained core reset the bin index may still hold

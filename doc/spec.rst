@@ -56,7 +56,7 @@ uses ``srst_n``, so surviving state changes only at clean edges.
    "Input buffer", "sns, core", "SRAM; published event count, 6-bit Gray, one step per event; slot wait table read only for published slots"
    "Input buffer release", "core, sns", "released event count, 6-bit Gray"
    "Receive FIFOs", "rx, core", "32 x 32 flops; committed write pointer in pairs of words, 5-bit Gray, stepped one pair per cycle; words read only below it"
-   "Receive FIFO release", "core, rx", "read pointer in pairs of words (the word pointer halved and rounded down), 5-bit Gray, stepped one pair per core cycle"
+   "Receive FIFO release", "core, rx", "start of the packet being read, in pairs of words, 5-bit Gray, stepped one pair per core cycle"
    "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
    "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
    "tx time base", "tx, core", "8-bit Gray, one step per tick"
@@ -216,10 +216,11 @@ for 32 words):
 
    "``fifo_words``", "in", "32 x 32", "storage flops of ``ring_rx``, stable wherever published"
    "``wr_gray``", "in", "5", "published write pointer in pairs of words, modulo 32"
-   "``rd_gray``", "out", "5", "read pointer in pairs of words, the word pointer halved and rounded down, Gray, from a ``gray_stepper``, to ``ring_rx``"
+   "``rd_gray``", "out", "5", "``packet_start`` halved (pairs of words), Gray, from a ``gray_stepper``, to ``ring_rx``"
    "``word0``, ``word1``", "out", "32, 32", "the two words at the read pointer (combinational from the storage)"
    "``avail``", "out", "6", "published words from the read pointer, zero-extended to 7 bits at the consumers"
    "``pop``", "in", "2", "words consumed this cycle, 0 to 2, never more than ``avail``"
+   "``packet_end``", "in", "1", "pulse from a flop of the consumer, in the cycle after the last pop of a packet"
    "``flush``", "in", "1", "pulse: drop every whole packet published at this edge, one packet per cycle"
    "``flushing``", "out", "1", "flush in progress; the consumer must not pop"
    "``cnt_flush``", "out", "1", "pulse per flushed packet, from a flop, one cycle after the drop"
@@ -228,9 +229,18 @@ Every packet is an even number of words, so both pointers cross in pairs of word
 each steps one pair per cycle of its clock. This keeps up with the two words per cycle
 that the core can read, and either pointer steps over a 6-word packet in 3 cycles. The
 read pointer is kept in words inside, because ``ring_fwd`` pops single words while it
-copies a packet, and while a copy leaves it odd the receiver sees one word less room.
-The read pointer is reset by ``por_n`` only, so it keeps its place through a core reset
-(see Open items).
+copies a packet.
+
+A second pointer, ``packet_start``, holds the start of the packet being read. It takes
+the read pointer when ``packet_end`` is high and ``srst_n`` is high, and after every
+packet dropped by a flush. It is the pointer that is published, so the words of a
+packet stay protected until it ends, and the receiver sees up to one packet less room
+until one cycle after the last pop of the packet. Both pointers are reset by ``por_n``
+only. While ``srst_n`` is low the read pointer returns to ``packet_start`` at every
+edge, so a packet whose reading a core reset cut is read again from its first word and
+is flushed whole after the reset. The exception is the edge right after a flush drop,
+at which ``packet_start`` moves past the dropped packet and the read pointer stays, so a
+drop is final as soon as it is counted.
 
 ``tx_fifo_write`` (parameter ``AW``, 9 for the coincidence FIFO and 8 for the pair
 FIFO):
@@ -295,22 +305,23 @@ Estimator and history
    "``beat_valid``", "out", "1", "one beat per cycle, 12 consecutive cycles per event"
    "``beat_index``", "out", "4", "0 to 11"
    "``beat_data``", "out", "64", "the beat, from the capture flops"
-   "``beat_birth``", "out", "6", "with beat 0: core time of the event's arrival at the sensor port, modulo 64"
+   "``beat_birth``", "out", "7", "with beat 0: extended core time of the event's arrival at the sensor port, modulo 128"
    "``ev_valid``", "in", "1", "from the event record, to count the estimator's contents"
    "``ibuf_count``", "out", "5", "published events not yet released (``INFLIGHT[4:0]``)"
    "``est_count``", "out", "3", "events between beat 0 and ``ev_valid`` (``INFLIGHT[10:8]``)"
    "``cnt_stale``", "out", "1", "pulse per event discarded after a core reset"
 
-The reader records ``core_time`` for every event it sees newly published (all with the
-same time when several appear in one cycle) in a table of 21 entries, and computes
-``beat_birth = stamp - slot_wait`` modulo 64. In the first cycle after a core reset ends
-it marks every event then published as stale, and releases them one per cycle without
-reading them. It then reads each published event as soon as the previous one is
+The reader extends ``core_time`` by one bit above it, in the same way as ``history``,
+so that the extended time wraps every 128 ticks. For every event that it sees newly
+published (all at the same time when several appear in one cycle) it stores the birth
+``time - slot_wait`` modulo 128 in a table of 21 entries, and sends it as
+``beat_birth``. In the first cycle after a core reset ends it marks every event then
+published as stale, and releases them one per cycle without reading them. It then reads each published event as soon as the previous one is
 finished.
 
 ``est_time`` (core): inputs ``beat_valid``, ``beat_index``, ``beat_data``,
 ``beat_birth``, ``cfg_skew[16 x 16]``; outputs ``ev_valid``, ``ev_time[15:0]``,
-``ev_birth[5:0]``. It applies the time rule of the interface document. ``ev_valid``
+``ev_birth[6:0]``. It applies the time rule of the interface document. ``ev_valid``
 rises exactly 32 cycles after the cycle in which beat 0 was on ``beat_valid``.
 
 ``est_sums`` (core, parameter ``COUNTS_PER_CYCLE``): inputs ``beat_valid``,
@@ -350,13 +361,19 @@ exactly 9 cycles and one division can start every cycle. A zero divisor gives 0.
    "``cfg_retention``, ``cfg_hold_timeout``, ``cfg_hops``", "in", "6 each", ""
 
 History word: ``time[63:48]``, ``energy[47:32]``, ``x[31:24]``, ``y[23:16]``,
-``birth[15:10]``, birth bit 6 in bit 9, zero below. The seventh birth bit comes from a
-core time extended by one bit above ``core_time``. An event's age is
-``(core_time - birth) mod 64``, except in the retirement walker, which compares a 7-bit
-age, so that a retirement that comes late is still seen as due instead of keeping the
-event another 64 ticks. Slots are used in order. Insertion writes the word, requests the
-bin insertion and emits ``loc_valid`` (when ``cfg_hops`` is not zero), all within 4
-cycles of ``ev_valid``. The slot's ``owned`` bit is cleared one cycle after the word is
+``birth[15:10]`` (the low six bits), birth bit 6 in bit 9, zero below. The seventh
+birth bit arrives with the event record. ``history`` extends ``core_time`` by one bit
+above it in the same way as ``ibuf_reader``, and takes the insertion age as the extended
+time less ``ev_birth``, modulo 128. The event is stale when this age is at least
+``cfg_retention``. The retirement walker also compares a 7-bit age. An event that
+arrives old, or a retirement that comes late, is therefore still seen as due instead of
+looking 64 ticks younger. Elsewhere an event's age is ``(core_time - birth) mod 64``.
+The insertion age is exact while it is below 128, and it is at most about 105 (63 at
+the port, 36 in the input buffer and 6 in the estimator).
+
+Slots are used in order. Insertion writes the word, requests the bin insertion and
+emits ``loc_valid`` (when ``cfg_hops`` is not zero), all within 4 cycles of
+``ev_valid``. The slot's ``owned`` bit is cleared one cycle after the word is
 written, which is still before the bin word can be written, so no lookup can tag the
 slot first. The history port is given, in this order, to insertion, pair-unit reads, the
 retirement walker and the time-out walker. The retirement walker reads the live slots in
@@ -422,6 +439,7 @@ Match and pairs
    "``mrec_free``", "in", "3", "free match places of the pair queue, registered, at most 7"
    "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "out", "1, 32, 32", "pulse at E1: packet to forward, ``hops_left`` already less one"
    "``lookup_enable``", "in", "1", "no ``rxu`` packet is taken at E0 while low; joins are taken regardless"
+   "``rxu_end``", "out", "1", "``packet_end`` of ``u_rx_fifo_rxu``, from a flop"
    "``idle``", "out", "1", "no packet in E0 to E4"
    "``cnt_lookup``, ``cnt_match``, ``cnt_multiple``, ``cnt_busy``, ``cnt_returned``, ``cnt_no_event``", "out", "1 each", "counts"
    "``cfg_node``, ``cfg_fov_min``, ``cfg_fov_max``, ``cfg_hops``, ``cfg_window``", "in", "9, 6, 6, 6, 6", ""
@@ -437,7 +455,8 @@ a join assembled before drain step 3 would otherwise wait for ever and hold up t
 drain.
 A join compares for equal times (window 0). Packets on ``rxu`` of other types than
 coincidence are popped whole, two words per cycle by their length, without a count.
-The lookup makes no age check, as the interface document states.
+``rxu_end`` is high in the cycle after the pop of a coincidence packet and after the last
+pop of any other packet. The lookup makes no age check, as the interface document states.
 
 ``pair_unit`` (core):
 
@@ -504,6 +523,7 @@ the slot is owned. The handling of each record:
    "``loc_valid``, ``loc_time``, ``loc_age``", "in", "1, 16, 6", "own coincidence packet, held in a one-packet buffer, which is enough because own events come at least 12 cycles apart and the buffer empties within 2 cycles"
    "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "in", "1, 32, 32", "forwarded coincidence packet, held in a one-packet buffer"
    "``rxd_word0``, ``rxd_word1``, ``rxd_avail``, ``rxd_pop``", "", "", "read interface of ``u_rx_fifo_rxd``"
+   "``rxd_end``", "out", "1", "``packet_end`` of ``u_rx_fifo_rxd``, from a flop, high in the cycle after the last pop of a packet, which for a copy is the cycle in which its commit is taken"
    "``join_valid``, ``join_ready``, ``join_cdp``", "out, in, out", "1, 1, 79", "CDP addressed here, to ``match_engine``"
    "``pkt_*``", "", "", "pair unit's packets"
    "``coin_wr_valid``, ``coin_wr_word``, ``coin_wr_commit``, ``coin_room``", "", "1, 32, 1, 10", "write interface of ``u_tx_fifo_coin``"
@@ -529,6 +549,15 @@ and dropped without a count. While ``fwd_enable`` is low, a forwarded coincidenc
 packet is dropped and counted in ``cnt_co_fwd_drop``. The pair unit's packets start only
 while ``pair_fill`` is below 205 words, except during a drain, so that its words never
 use the headroom that the flow-control budget keeps for the link.
+
+An ``rxd`` packet leaves the receive FIFO at the edge that ends the ``rxd_end`` cycle. A
+core reset before that edge returns the packet to the FIFO, and the flush after the
+reset drops it whole and counts it in ``RXD_FLUSH``. ``cnt_pr_fwd`` pulses when the
+commit of a copy is taken, so a copy cut by a core reset is counted only by the flush. A
+drop for lack of room is counted in ``cnt_pr_fwd_drop`` when it starts, so a drop cut by a
+core reset is counted there and again in ``RXD_FLUSH``. A join whose packet has left the
+FIFO but that ``match_engine`` has not yet taken is lost at a core reset without a count
+(see Open items).
 
 Flow, drain and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,7 +631,7 @@ then high.
    :header: "Signal", "Dir", "Width", "Meaning and timing"
    :widths: 20, 6, 8, 66
 
-   "``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``", "in", "1, 1, 16, 32", "pins; ``cfg_req`` into a ``sync_bit`` cleared by ``arst_n``; ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` into port flops reset by ``por_n`` (no register uses write bits 31:16)"
+   "``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``", "in", "1, 1, 16, 32", "pins; ``cfg_req`` into a ``sync_bit`` cleared by ``arst_n``; ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` into port flops reset by ``por_n`` (no register uses write bits 31:16, which the crossing check of sign-off lists as unread inputs)"
    "``cfg_ack``, ``cfg_rdata``", "out", "1, 32", "pins, flops; ``cfg_ack`` cleared by ``arst_n``"
    "``scan_en``", "in", "1", "clock gate test enable"
    "``cfg_*``", "out", "", "configuration, listed below"
@@ -634,7 +663,7 @@ Ring domains
    "``rx_data``, ``rx_k``", "in", "32, 4", "pins"
    "``fifo_words``", "out", "32 x 32", "storage flops, aligned link words of whole packets, K character in the top byte of the first word, CRC kept"
    "``wr_gray``", "out", "5", "published write pointer in pairs of words, stepped toward the committed pointer, which moves only past packets with a good CRC"
-   "``rd_gray``", "in", "5", "read pointer in pairs of words, from ``rx_fifo_read``"
+   "``rd_gray``", "in", "5", "start of the packet being read in the core, in pairs of words, from ``rx_fifo_read``"
    "``hold``", "out", "1", "``hold`` of the last good status; cleared at once by ``arst_n``"
    "``mb_req``", "out", "1", "toggles once for every good status received; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
@@ -709,8 +738,8 @@ Internal buses
    :header: "Bus", "From, to", "Signals", "Rule"
    :widths: 16, 18, 34, 32
 
-   "Event record", "estimator to ``history``", "``ev_valid``, ``ev_time[15:0]``, ``ev_birth[5:0]``, ``ev_energy[15:0]``, ``ev_x[7:0]``, ``ev_y[7:0]``", "all from flops, valid in the ``ev_valid`` cycle, 32 cycles after beat 0; at least 12 cycles apart; never held"
-   "Receive FIFO read", "``rx_fifo_read`` to its consumer", "``word0``, ``word1``, ``avail[6:0]``, ``pop[1:0]``", "``avail`` zero-extended from 6 bits; the consumer tracks packet boundaries from the type byte of ``word0``"
+   "Event record", "estimator to ``history``", "``ev_valid``, ``ev_time[15:0]``, ``ev_birth[6:0]``, ``ev_energy[15:0]``, ``ev_x[7:0]``, ``ev_y[7:0]``", "all from flops, valid in the ``ev_valid`` cycle, 32 cycles after beat 0; at least 12 cycles apart; never held"
+   "Receive FIFO read", "``rx_fifo_read`` to its consumer", "``word0``, ``word1``, ``avail[6:0]``, ``pop[1:0]``, ``packet_end``", "``avail`` zero-extended from 6 bits; the consumer tracks packet boundaries from the type byte of ``word0`` and pulses ``packet_end`` from a flop in the cycle after the last pop of each packet"
    "TX FIFO write", "``ring_fwd`` to ``tx_fifo_write``", "``wr_valid``, ``wr_word[31:0]``, ``wr_commit``, ``room``", "one word per cycle, commit with the last word"
    "Status mailbox", "``ring_rx`` (``rxu``) to ``flow_ctrl``", "``mb_req``, ``mb_ack``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "toggle handshake, fields stable while ``mb_req`` differs from ``mb_ack``"
    "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request"
@@ -894,10 +923,10 @@ FIFO holds only the words in flight around its crossing. These are the packet be
 received (up to 6 words, for which room is reserved at its start), the published write
 pointer stepping over it (3 receive cycles), its synchronizer and register in the core
 (3 core cycles), the read pointer stepping back (up to 3 core cycles) and its
-synchronizer in the receive domain (3 receive cycles). The four crossing terms take
-127 ns, 10 words, and a copy holds back one more word while it leaves the read pointer
-odd, so 17 words are in flight with the packet. 32 words leave a margin of 15, and
-64 words would add about 4,000 cells without a use.
+synchronizer in the receive domain (3 receive cycles). The four crossing terms and the
+cycle of ``packet_end`` take 135 ns, 11 words. The packet being read in the core is held
+back until it ends, up to 6 words more, so 23 words are in flight with the packet.
+32 words leave a margin of 9, and 64 words would add about 4,000 cells without a use.
 
 Utilization is counted as standard cells plus macros over the core less the part of
 the keep-out inside it, and the outline is a rectangle of 1.25 to 1 at 53 %. The
@@ -1009,13 +1038,10 @@ are known and not yet closed. Each is also stated where it applies.
   ``rst_tx_n`` is held low, leaves the last hold in force until a status clears it.
 * An undrained core reset loses the events whose close records wait in the pair
   unit's two walker places without counting them in ``EV_RESET_LOST``.
-* A core reset in the middle of an ``rxd`` copy, or while ``match_engine`` passes over
-  a CDP or true pair on ``rxu``, leaves the read pointer of that receive FIFO, which
-  only ``por_n`` resets, inside a packet. The flush after the reset then takes a data
-  word for a packet header. A pointer left at an odd word, which only a copy can leave,
-  stays out of step with the packets from then on, because every packet and every pop
-  of a whole packet is an even number of words. Later ``rxd`` packets are then misread,
-  and most are dropped without a count.
+* An ``rxd`` packet that ``ring_fwd`` was dropping for lack of room when a core reset
+  cut it is counted in ``PR_FWD_DROP`` and again in ``RXD_FLUSH``.
+* A CDP addressed to this node whose packet has left the ``rxd`` FIFO but whose join
+  ``match_engine`` has not yet taken is lost at a core reset without a count.
 * If ``clk_core`` stops while ``rst_core_n`` stays high, the four threshold levels of
   ``flow_ctrl`` keep their last values. The lanes then go on reporting the hold bits of
   that moment, and a hold stays in force at the neighbour although the TX FIFO drains,
