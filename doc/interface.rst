@@ -1127,7 +1127,9 @@ kind at the first edge of its clock at which the reset is in effect.
      - Events in the estimator and live in the history (``EV_RESET_LOST``), lookups,
        the pair unit and every packet not yet committed to a TX FIFO. A CDP addressed
        to this node whose reading had ended but whose join had not started is lost
-       without a count. ``cfg_ack`` and ``pm_stop_ack`` are low at once and
+       without a count. So is a coincidence packet that had been taken from ``rxu``
+       but not yet committed to the coincidence TX FIFO, and such a packet may already
+       be counted in ``CO_FWD``. ``cfg_ack`` and ``pm_stop_ack`` are low at once and
        acquisition becomes inactive. The lanes take both TX FIFO fills as below
        10 % at once, so status packets carry ``hold = 0`` until the core is out of
        reset.

@@ -1042,6 +1042,10 @@ are known and not yet closed. Each is also stated where it applies.
   cut it is counted in ``PR_FWD_DROP`` and again in ``RXD_FLUSH``.
 * A CDP addressed to this node whose packet has left the ``rxd`` FIFO but whose join
   ``match_engine`` has not yet taken is lost at a core reset without a count.
+* A coincidence packet that the core has taken from ``rxu`` but not yet committed to
+  the coincidence TX FIFO when ``rst_core_n`` falls is lost without a count, and may
+  already be counted in ``CO_FWD``, which counts when forwarding starts. Counting it
+  at the commit, and the loss in ``RXU_FLUSH``, would close the gap.
 * If ``clk_core`` stops while ``rst_core_n`` stays high, the four threshold levels of
   ``flow_ctrl`` keep their last values. The lanes then go on reporting the hold bits of
   that moment, and a hold stays in force at the neighbour although the TX FIFO drains,

@@ -257,6 +257,8 @@ package manadora_ref;
     logic [7:0]  y_a;
     logic [7:0]  x_b;
     logic [7:0]  y_b;
+    // unused W4 of a true pair, which a receiver ignores
+    logic [31:0] unused;
 
     // bench bookkeeping
     int          serial;
@@ -288,6 +290,7 @@ package manadora_ref;
       y_a = 0;
       x_b = 0;
       y_b = 0;
+      unused = 0;
       serial = 0;
       sent_at = 0;
       lossy = 0;
@@ -319,6 +322,7 @@ package manadora_ref;
       other.y_a = y_a;
       other.x_b = x_b;
       other.y_b = y_b;
+      other.unused = unused;
       other.serial = serial;
       other.sent_at = sent_at;
       other.lossy = lossy;
@@ -360,7 +364,7 @@ package manadora_ref;
           words.push_back({time_a, time_b});
           words.push_back({energy_a, x_a, y_a});
           words.push_back({energy_b, x_b, y_b});
-          words.push_back(32'h0);
+          words.push_back(unused);
           words.push_back(32'h0);
         end
       endcase

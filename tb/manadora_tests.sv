@@ -258,9 +258,13 @@ package manadora_tests;
             continue;
           if (trace_tx)
             $display("[%0t] rxu %s%s", $time, p.text(), p.lossy ? " (may be lost)" : "");
+          if (pass_watch && p.kind != PK_STATUS) begin
+            pass_sent.push_back(p);
+            pass_sent_at.push_back(at);
+          end
           if (p.kind == PK_STATUS)
             rxu_status_delivered(p, at);
-          else
+          else if (p.kind == PK_COIN)
             model.rxu_coin(p, at);
         end
       end
@@ -323,6 +327,12 @@ package manadora_tests;
     realtime    copy_sent_at[$];
     link_packet copy_seen[$];
 
+    // the same for rxu packets and the coincidence packets that txd forwards
+    bit         pass_watch = 0;
+    link_packet pass_sent[$];
+    realtime    pass_sent_at[$];
+    link_packet pass_seen[$];
+
     // the block's transmitters, as the neighbours see them
     link_packet last_txd_status;
     bit         trace_tx = 0;
@@ -349,6 +359,8 @@ package manadora_tests;
           end
           if (trace_tx)
             $display("[%0t] txd %s", $time, p.text());
+          if (pass_watch && p.kind == PK_COIN)
+            pass_seen.push_back(p);
           e = model.txd_seen(p, at, start - period[D_TX]);
           if (present(e))
             scenario_start(e);
@@ -512,6 +524,7 @@ package manadora_tests;
     // resets
     longint core_release_edge = -1;
     int     uncounted_allowance = 0;
+    int     co_fwd_unsent = 0;
 
     task release_reset(int domain);
       set_reset(domain, 1);
@@ -1117,7 +1130,7 @@ package manadora_tests;
       // nothing leaves the transmit FIFOs uncounted
       if (c(S_FILLS) != 0)
         fail($sformatf("%s: FILLS 0x%08h at a quiescent point", tag, c(S_FILLS)));
-      left = c(P_CO_LOCAL_SENT) + c(P_CO_FWD);
+      left = c(P_CO_LOCAL_SENT) + c(P_CO_FWD) - co_fwd_unsent;
       right = model.seen_own_coin + model.seen_fwd_coin + c(C_TXD_EXPIRED) + c(C_TXD_RESET_DROP);
       if (left != right)
         fail($sformatf("%s: coincidence FIFO written %0d, sent %0d + %0d, expired %0d, reset drops %0d",
@@ -2101,6 +2114,257 @@ package manadora_tests;
                trials, flush_trials, cut_lost);
     endtask
 
+    // Lookup: "Packets of other types than coincidence that arrive on rxu are passed over whole
+    // without a count." Packet formats: unused bits are "ignored on receipt". Resets, rst_core_n: "Packets in both receive FIFOs are flushed (RX*_FLUSH).
+    // A packet whose reading the reset cut, up to and including the edge at which its last word is
+    // committed to the TX FIFO, is flushed whole and counted in RX*_FLUSH, and none of its words is
+    // sent." A reset in the middle of a pass over a CDP or true pair must therefore flush that
+    // packet whole, and every coincidence packet after the restart must be looked up and forwarded.
+    function link_packet pass_coin();
+      return coin_packet((model.node - 2) & 511, model.hops - 1, 2, 16'($urandom));
+    endfunction
+
+    // W2 of every CDP and pair carries an energy, never a CDP or pair character, and the unused
+    // W4 of a pair carries one of those characters
+    task send_pass(int kind, bit pair_like);
+      link_packet p;
+      case (kind)
+        PK_CDP: p = forward_cdp();
+        PK_PAIR: begin
+          p = pair_packet($urandom_range(10, 0));
+          p.unused = {pair_like ? K_PAIR : K_CDP, 24'($urandom)};
+        end
+        default: p = pass_coin();
+      endcase
+      source_rxu.send(p, 0);
+    endtask
+
+    // one trial: rounds of CDP, coincidence, pair and coincidence back to back on rxu, the last
+    // round ending with its pair, and the reset placed a given number of core edges after that
+    // round's CDP was delivered. The later packets start with a coincidence packet, so that any
+    // word of the cut pair left in the FIFO shows.
+    task pass_trial(bit pair_like, int offset, inout longint flushed, inout int flush_trials,
+                    inout int cut_lost, inout int cut_counted);
+      int          target;
+      int          first_late;
+      int          next;
+      int          runs;
+      int          missing;
+      int          first_missing;
+      int          last_missing;
+      int          low_index;
+      int          high_index;
+      int          coins[$];
+      bit          forwarded[$];
+      longint      lookups;
+      longint      moved;
+      longint      lookups_mid;
+      longint      moved_mid;
+      longint      flushed_now;
+      longint      value;
+      realtime     asserted_at;
+      read_value(P_LOOKUPS, lookups);
+      read_value(P_CO_FWD, moved);
+      pass_sent.delete();
+      pass_sent_at.delete();
+      pass_seen.delete();
+
+      for (int round = 0; round < 3; round++) begin
+        send_pass(PK_CDP, pair_like);
+        send_pass(PK_COIN, pair_like);
+        send_pass(PK_PAIR, pair_like);
+        if (round < 2)
+          send_pass(PK_COIN, pair_like);
+      end
+      target = 8;
+      first_late = 11;
+      while (pass_sent.size() <= target)
+        #(0.5);
+      wait_edges(D_CORE, offset);
+      #(0.5 * period[D_CORE]);
+      set_reset(D_CORE, 0);
+      asserted_at = $realtime;
+      model.core_reset($realtime);
+      wait_edges(D_CORE, 4 + $urandom_range(4, 0));
+      #(random_ns(0.2, period[D_CORE] - 0.2));
+      release_reset(D_CORE);
+      wait_status(4, 0, 256 * period[D_CORE] + 2000.0, "sweep after a core reset in a pass");
+      #(64 * period[D_CORE]);
+      while (!source_rxu.idle())
+        #(10.0);
+      #(500.0);
+      read_value(P_LOOKUPS, lookups_mid);
+      read_value(P_CO_FWD, moved_mid);
+      read_value(C_RXU_FLUSH, flushed_now);
+
+      // later packets, which must all be looked up and forwarded
+      lossy_rxu = 0;
+      for (int round = 0; round < 2; round++) begin
+        send_pass(PK_COIN, pair_like);
+        send_pass(PK_CDP, pair_like);
+        send_pass(PK_COIN, pair_like);
+        send_pass(PK_PAIR, pair_like);
+      end
+      while (!source_rxu.idle())
+        #(10.0);
+      #(1500.0);
+      lossy_rxu = 1;
+      read_value(P_LOOKUPS, value);
+      if (value - lookups_mid != 4)
+        fail($sformatf("core reset %0d edges into a pass: LOOKUPS rose by %0d for 4 later packets", offset,
+                       value - lookups_mid));
+      read_value(P_CO_FWD, value);
+      if (value - moved_mid != 4)
+        fail($sformatf("core reset %0d edges into a pass: CO_FWD rose by %0d for 4 later packets", offset,
+                       value - moved_mid));
+      read_value(C_RXU_FLUSH, value);
+      if (value != flushed_now)
+        fail($sformatf("core reset %0d edges into a pass: RXU_FLUSH rose by %0d after the restart", offset,
+                       value - flushed_now));
+      if (pass_sent.size() != first_late + 8)
+        fail($sformatf("core reset %0d edges into a pass: %0d rxu packets delivered", offset, pass_sent.size()));
+
+      // txd must carry the rxu coincidence packets in order, less one run around the reset
+      foreach (pass_sent[i]) begin
+        if (pass_sent[i].kind == PK_COIN) begin
+          coins.push_back(i);
+          forwarded.push_back(0);
+        end
+      end
+      next = 0;
+      foreach (pass_seen[i]) begin
+        int found;
+        found = -1;
+        for (int j = next; j < coins.size(); j++) begin
+          link_packet p;
+          p = pass_sent[coins[j]];
+          if (p.node == pass_seen[i].node && p.hops == pass_seen[i].hops + 6'd1
+              && p.time_value == pass_seen[i].time_value) begin
+            found = j;
+            break;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("core reset %0d edges into a pass: txd %s is no rxu packet in order", offset,
+                         pass_seen[i].text()));
+          continue;
+        end
+        forwarded[found] = 1;
+        next = found + 1;
+      end
+      runs = 0;
+      missing = 0;
+      first_missing = -1;
+      last_missing = -1;
+      foreach (forwarded[j]) begin
+        if (forwarded[j])
+          continue;
+        if (j == 0 || forwarded[j - 1])
+          runs++;
+        if (first_missing < 0)
+          first_missing = coins[j];
+        last_missing = coins[j];
+        missing++;
+      end
+      if (runs > 1)
+        fail($sformatf("core reset %0d edges into a pass: rxu packets lost in %0d places", offset, runs));
+      if (missing > 0 && last_missing >= first_late)
+        fail($sformatf("core reset %0d edges into a pass: rxu packet %0d, sent after the restart, not forwarded",
+                       offset, last_missing));
+      if (missing > 0 && pass_sent_at[first_missing] < asserted_at - 400.0)
+        fail($sformatf("core reset %0d edges into a pass: rxu packet delivered %0.1f ns before the reset not forwarded",
+                       offset, asserted_at - pass_sent_at[first_missing]));
+
+      // the flushed packets are one run that holds every lost coincidence packet and may reach
+      // as far as the CDP or pair on either side of it, or a single CDP or pair when none is lost
+      if (missing > 0) begin
+        low_index = first_missing;
+        high_index = last_missing;
+        while (low_index > 0 && pass_sent[low_index - 1].kind != PK_COIN)
+          low_index--;
+        while (high_index < pass_sent.size() - 1 && pass_sent[high_index + 1].kind != PK_COIN)
+          high_index++;
+        if (flushed_now - flushed < missing - 1 || flushed_now - flushed > high_index - low_index + 1)
+          fail($sformatf("core reset %0d edges into a pass: rxu packets %0d to %0d lost, RXU_FLUSH rose by %0d",
+                         offset, first_missing, last_missing, flushed_now - flushed));
+      end else if (flushed_now - flushed > 1) begin
+        fail($sformatf("core reset %0d edges into a pass: no rxu packet lost, RXU_FLUSH rose by %0d", offset,
+                       flushed_now - flushed));
+      end
+      // A coincidence packet taken from rxu but not yet committed to the TX FIFO is lost without a
+      // count and may already be counted in CO_FWD (interface, reset table, rst_core_n). One such
+      // packet per reset is therefore accepted and counted, and the FIFO balance corrected for it.
+      if (flushed_now - flushed < missing)
+        cut_lost++;
+      if (moved_mid - moved == pass_seen.size() - 4 + 1 && missing > 0) begin
+        cut_counted++;
+        co_fwd_unsent++;
+      end else if (moved_mid - moved != pass_seen.size() - 4)
+        fail($sformatf("core reset %0d edges into a pass: CO_FWD rose by %0d, %0d packets forwarded on txd",
+                       offset, moved_mid - moved, pass_seen.size() - 4));
+      if (lookups_mid - lookups < pass_seen.size() - 4 || lookups_mid - lookups > pass_seen.size() - 4 + (missing > 0))
+        fail($sformatf("core reset %0d edges into a pass: LOOKUPS rose by %0d, %0d packets forwarded on txd",
+                       offset, lookups_mid - lookups, pass_seen.size() - 4));
+      if (flushed_now > flushed)
+        flush_trials++;
+      model.count(C_RXU_FLUSH, int'(flushed_now - flushed));
+      flushed = flushed_now;
+    endtask
+
+    task core_reset_in_pass();
+      realtime     acknowledged;
+      logic [31:0] value;
+      int          quiet[$];
+      longint      quiet_before[$];
+      longint      flushed;
+      int          saved_interval;
+      int          trials;
+      int          flush_trials;
+      int          cut_lost;
+      int          cut_counted;
+      int          span;
+      $display("[%0t] core resets while CDPs and pairs on rxu are passed over", $time);
+      if (model.hops < 3 || model.fov_min > 2 || model.fov_max < 2)
+        fail("core resets in a pass: HOPS and FOV do not look up and forward at distance 2");
+      stop_traffic();
+      acquisition(0);
+      drain(20000.0, acknowledged);
+      resume();
+      quiet = '{C_RXD_FLUSH, C_RXU_OVERFLOW, C_RXU_CRC_ERR, C_RXU_FRAME_ERR, C_CO_FWD_DROP, C_TXD_EXPIRED,
+                C_CO_RETURNED, P_MATCHES};
+      foreach (quiet[i]) begin
+        reg_read(quiet[i], value);
+        quiet_before.push_back(value);
+      end
+      reg_read(C_RXU_FLUSH, value);
+      flushed = value;
+      saved_interval = source_rxu.status_interval;
+      source_rxu.status_interval = 1 << 20;
+      lossy_rxu = 1;
+      pass_watch = 1;
+      trials = 0;
+      flush_trials = 0;
+      cut_lost = 0;
+      cut_counted = 0;
+      span = int'($ceil(14 * period[D_RXU] / period[D_CORE])) + 8;
+      for (int pair_like = 0; pair_like < 2; pair_like++) begin
+        for (int offset = 0; offset < span; offset++) begin
+          pass_trial(pair_like, offset, flushed, flush_trials, cut_lost, cut_counted);
+          trials++;
+        end
+      end
+      pass_watch = 0;
+      lossy_rxu = 0;
+      source_rxu.status_interval = saved_interval;
+      foreach (quiet[i]) begin
+        reg_read(quiet[i], value);
+        if (value != quiet_before[i])
+          fail($sformatf("core resets in a pass: %s rose by %0d", reg_name(quiet[i]), value - quiet_before[i]));
+      end
+      $display("%0d core resets in a pass, %0d of them flushing packets, %0d losing a coincidence packet uncounted, %0d counting one in CO_FWD unsent",
+               trials, flush_trials, cut_lost, cut_counted);
+    endtask
+
     // the accounting equation at a drained point in the middle of a run
     task account(string tag);
       realtime     acknowledged;
@@ -2184,6 +2448,7 @@ package manadora_tests;
       #(1000.0);
       account("core reset");
       core_reset_in_copy();
+      core_reset_in_pass();
       settle(1);
       open_counters();
       free_counter(C_EV_CUT, sns_cut, sns_cut);
@@ -3813,7 +4078,7 @@ package manadora_tests;
       model.set_age_tolerance(period[D_SNS], period[D_CORE], period[D_TX]);
     endfunction
 
-    real watchdog_ns = 400000.0;
+    real watchdog_ns = 600000.0;
 
     task watchdog();
       #(watchdog_ns);
