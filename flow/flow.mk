@@ -58,7 +58,7 @@ define layout_stage
 	$(call run_layout,$(call stage,$(1)),$(2)) > /dev/null || { rm -f $@; tail -20 $(call stage,$(1)).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture picture-final equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture picture-final power-sources equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(call stage,floorplan).odb
@@ -254,3 +254,7 @@ check-floorplan-bad: $(call stage,place).odb
 	grep 'FAIL: port sns_data\[0\] is on the top edge' $(RESULTS_DIR)/check/moved.log
 
 FORCE:
+
+# the chip's feed points for the static drop, from the routed grid; the result is committed
+power-sources: $(call stage,final).odb
+	python3 scripts/power_sources.py $(call stage,final).def signoff/power.toml

@@ -1,4 +1,4 @@
-include = ["signoff/manadora_cep.limits.toml", "signoff/crossings.toml"]
+include = ["signoff/manadora_cep.limits.toml", "signoff/crossings.toml", "signoff/power.toml"]
 design = "design.json"
 
 [files]
