@@ -946,6 +946,29 @@ counts the keep-out as core and reads about 1 % lower. The plan's figures (0.88 
 standard cells, a core of 2,080 by 1,660 um) gave the first floorplan. The outline is
 fixed again from the measured area at RTL freeze by the same derivation.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit c22b076, the RTL of the first whole sign-off run (r09 in
+the run records). From then on an RTL change needs a reason from a report, a review
+or a failing test, written in its commit. The measured figures of that run's routed
+layout and the outline they give by the derivation above are these:
+
+.. csv-table::
+   :header: "Figure", "Measured at freeze"
+   :widths: 60, 40
+
+   "Synthesized cells, macros included", "48,598"
+   "Registers", "10,069"
+   "Standard-cell area, routed (tree, hold and repair buffers included, fill excluded)", "1.084 mm2"
+   "Macro area", "0.917 mm2"
+   "Core, (1.084 + 0.917) / 0.53 + 0.0625", "3.838 mm2"
+   "Core at 1.25 to 1", "about 2,190 by 1,752 um"
+
+The layout of run r09 still uses the core of 2,166.2 by 1,731.2 um from the placed
+area, where cells and macros fill 54.3 % of the core less the keep-out after routing.
+The next layout takes the frozen outline, which brings this back to 53 %.
+
 Floorplan
 ---------
 
