@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is a run that decided something; its record is the file named in the
+first column. Slack is at the slow corner with 5 % derates and the setup
+uncertainty; hold is the worst of the slow and fast corners. Before the clock
+tree, clocks are ideal. "Flow" figures come from the router's own extraction,
+"sign-off" figures from the sign-off run's. Area is the standard-cell area, or
+utilization of cells and macros over the core less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 11 8 10 9 8 14
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01_first_synthesis
+     - 4f3d47e
+     - synthesis
+     - -1.40 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 0.820 mm2, 46,713 cells
+   * - r02_outline (planned outline)
+     - 4f3d47e
+     - placement
+     - +0.55
+     - 0
+     - -
+     - -
+     - -
+     - 56.4 %
+   * - r02_outline (derived outline)
+     - 4f3d47e
+     - placement
+     - +0.87
+     - 0
+     - -
+     - -
+     - -
+     - 51.9 %
+   * - r03_wire_length (400 um limit)
+     - 4f3d47e
+     - placement
+     - -1.53
+     - -13.1
+     - -
+     - -
+     - -
+     - 56.8 %
+   * - r04_power_grid
+     - 4f3d47e
+     - power grid
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r05_clock_tree
+     - 0954a54
+     - clock tree
+     - met
+     - 0
+     - met
+     - -
+     - -
+     - 53 %
+   * - r06_hold_after_extraction
+     - 0954a54
+     - final (flow)
+     - met
+     - 0
+     - -0.511, then +0.031
+     - 0
+     - 0
+     - 53 %
+   * - r07_reset_spread
+     - 0954a54
+     - final (flow)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 53 %
+   * - r08_first_signoff
+     - 0954a54
+     - sign-off
+     - +0.617
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1.083 mm2
+   * - r09_signoff
+     - c22b076
+     - sign-off
+     - +0.694
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 1.084 mm2, 54.2 %
