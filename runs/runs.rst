@@ -111,3 +111,12 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.084 mm2, 54.2 %
+   * - r10_signoff
+     - c22b076
+     - sign-off pass
+     - +0.694
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 1.084 mm2, 54.2 %
