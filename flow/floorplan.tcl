@@ -42,21 +42,17 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 proc macro_width {inst}  { expr {double([[$inst getMaster] getWidth]) / $::units} }
 proc macro_height {inst} { expr {double([[$inst getMaster] getHeight]) / $::units} }
 
-# outline
+# outline, fixed at RTL freeze: 1.084 mm2 of routed cells and 0.917 mm2 of macros at
+# 53 % of the core less the keep-out, at 1.25 to 1, rounded to whole sites and rows
 set utilization   0.53
-set aspect        1.25
 set keepout       250.0
-# standard cells as placed before the clock tree (996,000 um2 with scan flops, ties
-# and repair buffers, at 8 counts per cycle) and 4 % for the tree and hold buffers
-set cell_area     1040000.0
-set macro_area    [tcl::mathop::+ {*}[lmap inst $macros { expr {[macro_width $inst] * [macro_height $inst]} }]]
-set core_area     [expr {($cell_area + $macro_area) / $utilization + $keepout * $keepout}]
-
 set site          [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set site_width    [expr {double([$site getWidth]) / $units}]
 set row_height    [expr {double([$site getHeight]) / $units}]
-set core_width    [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height   [expr {round($core_width / $aspect / $row_height) * $row_height}]
+set core_width    [expr {4563 * $site_width}]
+set core_height   [expr {464 * $row_height}]
+set macro_area    [tcl::mathop::+ {*}[lmap inst $macros { expr {[macro_width $inst] * [macro_height $inst]} }]]
+set cell_budget   [expr {$utilization * ($core_width * $core_height - $keepout * $keepout) - $macro_area}]
 set margin_x      [expr {21 * $site_width}]
 set margin_y      [expr {3 * $row_height}]
 
@@ -64,7 +60,7 @@ initialize_floorplan -site CoreSite \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-puts [format "core %.2f x %.2f um, macros %.0f um2, planned cells %.0f um2" $core_width $core_height $macro_area $cell_area]
+puts [format "core %.2f x %.2f um, macros %.0f um2, cells at 53 %%: %.0f um2" $core_width $core_height $macro_area $cell_budget]
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

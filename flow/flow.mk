@@ -58,7 +58,7 @@ define layout_stage
 	$(call run_layout,$(call stage,$(1)),$(2)) > /dev/null || { rm -f $@; tail -20 $(call stage,$(1)).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture picture-final power-sources equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture picture-final power-sources equivalence equivalence-place early check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(call stage,floorplan).odb
@@ -237,9 +237,27 @@ EARLY_CONFIG ?= signoff/$(DESIGN_NAME).toml
 early: $(call stage,place).odb
 	signoff run $(EARLY_CONFIG) --early $(call stage,place).def --out $(RESULTS_DIR)/early -j $(NUM_CORES)
 
-# floorplan and scan targets of the placed design
+# floorplan and scan targets of the placed and of the routed design
 check-floorplan: $(call stage,place).odb
-	CHECK_DEF=$(call stage,place).def openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(call stage,place).def openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan-final: $(call stage,final).odb
+	CHECK_STAGE=routed CHECK_DEF=$(call stage,final).def openroad -no_splash -exit scripts/check_floorplan.tcl \
+		> $(RESULTS_DIR)/final/check_floorplan.log 2>&1 || { cat $(RESULTS_DIR)/final/check_floorplan.log; exit 1; }
+	cat $(RESULTS_DIR)/final/check_floorplan.log
+
+# on the routed design the check must fail on a wire run into the keep-out
+check-floorplan-final-bad: $(call stage,final).odb
+	mkdir -p $(RESULTS_DIR)/check
+	awk '/^DIEAREA/ { x = $$7 - 100000; y = $$8 - 100000 } /^ +- clk_core [(] PIN / { net = 1 } \
+		net && /\+ ROUTED / { sub(/\+ ROUTED /, "+ ROUTED Metal2 ( " x " " y " ) ( " x " " y - 20000 " )\n    NEW "); net = 0 } { print }' \
+		$(call stage,final).def > $(RESULTS_DIR)/check/keepout_wire.def
+	! CHECK_STAGE=routed CHECK_DEF=$(RESULTS_DIR)/check/keepout_wire.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+		> $(RESULTS_DIR)/check/keepout_wire.log 2>&1
+	grep 'FAIL: 1 wiring statements reach into the keep-out' $(RESULTS_DIR)/check/keepout_wire.log
+	! CHECK_STAGE=routed CHECK_DEF=$(call stage,place).def openroad -no_splash -exit scripts/check_floorplan.tcl \
+		> $(RESULTS_DIR)/check/placed_as_routed.log 2>&1
+	grep 'FAIL: utilization .* when routed' $(RESULTS_DIR)/check/placed_as_routed.log
 
 # the check must fail on a macro turned by 90 degrees and on a pin moved to another edge
 check-floorplan-bad: $(call stage,place).odb
@@ -248,9 +266,9 @@ check-floorplan-bad: $(call stage,place).odb
 		$(call stage,place).def > $(RESULTS_DIR)/check/rotated.def
 	awk '/^DIEAREA/ { top = $$8 } /^ +- sns_data\[0\] / { pin = 1 } pin && /PLACED/ { sub(/ [0-9]+ \) N ;/, " " top - 360 " ) S ;"); pin = 0 } { print }' \
 		$(call stage,place).def > $(RESULTS_DIR)/check/moved.def
-	! CHECK_DEF=$(RESULTS_DIR)/check/rotated.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/rotated.log 2>&1
+	! CHECK_STAGE=placed CHECK_DEF=$(RESULTS_DIR)/check/rotated.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/rotated.log 2>&1
 	grep 'FAIL: .*u_history.* is turned to R90' $(RESULTS_DIR)/check/rotated.log
-	! CHECK_DEF=$(RESULTS_DIR)/check/moved.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/moved.log 2>&1
+	! CHECK_STAGE=placed CHECK_DEF=$(RESULTS_DIR)/check/moved.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/moved.log 2>&1
 	grep 'FAIL: port sns_data\[0\] is on the top edge' $(RESULTS_DIR)/check/moved.log
 
 FORCE:

@@ -21,11 +21,15 @@ proc overlaps {box x1 y1 x2 y2} {
     expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}
 }
 
-# targets of the specification. Until the RTL is frozen the outline follows the
-# planned cell area, so utilization may stray by 3 points, about a tenth of the
-# cells' area; the clock tree and hold buffers still to come add about one point
-set utilization_target    0.53
-set utilization_tolerance 0.03
+# targets of the specification. After routing, cells and macros fill 53 % of the
+# core less the keep-out within half a point. A placed design has no clock tree and
+# no hold buffers yet, which add about a point, so it may lie two points below
+set utilization_target 0.53
+switch -- $::env(CHECK_STAGE) {
+    routed  { set utilization_band {-0.005 0.005} }
+    placed  { set utilization_band {-0.020 0.005} }
+    default { error "CHECK_STAGE is $::env(CHECK_STAGE), not placed or routed" }
+}
 set aspect_target         1.25
 set keepout               250.0
 set halo                  20.0
@@ -126,9 +130,10 @@ foreach net [$block getNets] {
 # utilization: cells and macros over the core less the keep-out
 set free_core   [expr {$core_width * $core_height - $keepout * $keepout}]
 set utilization [expr {($cell_area + $macro_area) / $free_core}]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    fault [format "utilization %.1f %% against %.0f +- %.0f %%" [expr {100 * $utilization}] \
-        [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+lassign $utilization_band below above
+if {$utilization < $utilization_target + $below || $utilization > $utilization_target + $above} {
+    fault [format "utilization %.1f %% against %.1f to %.1f %% when %s" [expr {100 * $utilization}] \
+        [expr {100 * ($utilization_target + $below)}] [expr {100 * ($utilization_target + $above)}] $::env(CHECK_STAGE)]
 }
 
 # macros
@@ -215,6 +220,37 @@ foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $nets_section]
         fault "signal wiring on $layer"
         break
     }
+}
+
+# signal wiring in the keep-out: each point of a route, with * for a repeated coordinate
+set keepout_wires 0
+foreach statement [regexp -all -inline {(?:ROUTED|NEW) [^\n]*} $nets_section] {
+    set last_x ""
+    set last_y ""
+    foreach {point x y} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $statement] {
+        if {$x eq "*"} {
+            set x $last_x
+        }
+        if {$y eq "*"} {
+            set y $last_y
+        }
+        if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+            error "cannot read the route point $point"
+        }
+        if {$last_x eq ""} {
+            set last_x $x
+            set last_y $y
+        }
+        if {max($x, $last_x) > $keep_x1 && min($x, $last_x) < $keep_x2 && max($y, $last_y) > $keep_y1 && min($y, $last_y) < $keep_y2} {
+            incr keepout_wires
+            break
+        }
+        set last_x $x
+        set last_y $y
+    }
+}
+if {$keepout_wires} {
+    fault "$keepout_wires wiring statements reach into the keep-out"
 }
 
 # scan: every flop a scan flop on the scan enable; chains are stitched after placement

@@ -31,6 +31,8 @@ step equivalence make equivalence
 step equivalence_place make equivalence-place
 step early make early
 step final make final
+step check_floorplan_final make check-floorplan-final
+step check_floorplan_final_bad make check-floorplan-final-bad
 step checks make checks
 step checks_bad make checks-bad
 
