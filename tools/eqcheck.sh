@@ -1,7 +1,13 @@
 #!/bin/bash
 # usage: tools/eqcheck.sh NETLIST STAGES_DIR WORK_DIR [scan]
+# exit 0 proved, 1 a difference, 2 no answer, 3 the check could not run
 set -euo pipefail
 
+# any stop short of a verdict, a missing input or variable among them, is exit 3
+outcome=
+trap '[ -n "$outcome" ] || { echo "equivalence: FAIL, the check could not run"; exit 3; }' EXIT
+
+[ $# -ge 3 ] || { echo "usage: $0 NETLIST STAGES_DIR WORK_DIR [scan]" >&2; exit 3; }
 netlist=$1
 stages=$2
 work=$(realpath -m "$3")
@@ -34,14 +40,9 @@ gatesyn ref --top "$DESIGN_NAME" --threads "$NUM_CORES" "${libraries[@]}" "${rem
     --findings "$work/inputs/findings.txt" -o "$work/inputs/ref.v" $VERILOG_FILES > "$work/ref.log" 2>&1
 
 liberty=$(printf "'%s', " $SLOW_LIB_FILES)
+seconds=${EQUIVALENCE_SECONDS:-1800}
 
-# where the RTL leaves a value open (x, reads past an array's end, undriven nets),
-# the netlist may take any value there
-golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/inputs/findings.txt"; then
-    golden_x=dont_care
-fi
-
+# an x of the reference is no don't care: the netlist must agree whatever it holds
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes']
@@ -50,17 +51,36 @@ verilog_design1_top: '$DESIGN_NAME'
 verilog_design2_top: '$DESIGN_NAME'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: [clk_core, clk_sns, clk_rxu, clk_rxd, clk_tx]
 control_rule: off
 constants: {scan_en: 0}
 hints: ['inputs/stages']
 threads: $NUM_CORES
-budget_wall_s: 1800
+budget_wall_s: $seconds
 report_json: report.json
 log_file: eqcheck.log
 JOB
 
+# a proof that ends without an answer fails as a difference does
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+read -r verdict why < <(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print(report["verdict"], report["why"])' report.json)
+
+case "$status $verdict" in
+    "0 EQUIVALENT")
+        outcome=0
+        echo "equivalence: pass, $netlist" ;;
+    "1 NOT-EQUIVALENT")
+        outcome=1
+        echo "equivalence: FAIL, the netlist differs from the RTL: $why" ;;
+    "2 INCONCLUSIVE")
+        outcome=2
+        echo "equivalence: FAIL, no answer: $why" ;;
+    *)
+        outcome=3
+        echo "equivalence: FAIL, the check could not run (exit $status, $verdict)" ;;
+esac
+exit "$outcome"
