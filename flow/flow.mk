@@ -58,7 +58,7 @@ define layout_stage
 	$(call run_layout,$(call stage,$(1)),$(2)) > /dev/null || { rm -f $@; tail -20 $(call stage,$(1)).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture picture-final power-sources equivalence equivalence-place early check-floorplan check-floorplan-bad flow-ci FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture picture-final power-sources equivalence equivalence-place equivalence-bad early check-floorplan check-floorplan-bad flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(call stage,floorplan).odb
@@ -73,7 +73,7 @@ gds: $(call stage,final).gds
 picture: $(call stage,place).png
 picture-final: doc/layout.png
 
-flow-ci: place check-floorplan check-floorplan-bad equivalence equivalence-place early
+flow-ci: place check-floorplan check-floorplan-bad equivalence equivalence-place equivalence-bad early
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -230,6 +230,20 @@ equivalence: $(SYNTH_NETLIST)
 
 equivalence-place: $(call stage,place).odb
 	$(call check_equivalence,$(call stage,place).v,$(SYNTH_DIR)/stages,$(RESULTS_DIR)/equivalence-place,scan)
+
+# the check must find the difference when the AND before the cfg_ack register is
+# an OR, and must fail, not pass, when the proof runs out of time
+equivalence-bad: $(SYNTH_NETLIST)
+	mkdir -p $(RESULTS_DIR)/check
+	perl -0pe '($$net) = /cfg_ack\$$_DFF\w*\s+\(.*?\.D\((\w+)\)/s; s/sg13g2_and2_1(\s+\S+\s+\(\s*\.X\(\Q$$net\E\))/sg13g2_or2_1$$1/s' \
+		$(SYNTH_NETLIST) > $(RESULTS_DIR)/check/ack_or.v
+	test $$(diff $(SYNTH_NETLIST) $(RESULTS_DIR)/check/ack_or.v | grep -c '^>') -eq 1
+	status=0; $(call check_equivalence,$(RESULTS_DIR)/check/ack_or.v,$(SYNTH_DIR)/stages,$(RESULTS_DIR)/equivalence-bad) \
+		> $(RESULTS_DIR)/check/ack_or.log 2>&1 || status=$$?; test $$status -eq 1
+	grep -x 'equivalence: FAIL, the netlist differs from the RTL: .*cfg_ack.*' $(RESULTS_DIR)/check/ack_or.log
+	status=0; EQUIVALENCE_SECONDS=2 $(call check_equivalence,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,$(RESULTS_DIR)/equivalence-short) \
+		> $(RESULTS_DIR)/check/short.log 2>&1 || status=$$?; test $$status -eq 2
+	grep -x 'equivalence: FAIL, no answer: .*' $(RESULTS_DIR)/check/short.log
 
 # constraints and taps of the placed design
 EARLY_CONFIG ?= signoff/$(DESIGN_NAME).toml

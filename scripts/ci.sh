@@ -29,6 +29,7 @@ step check_floorplan make check-floorplan
 step check_floorplan_bad make check-floorplan-bad
 step equivalence make equivalence
 step equivalence_place make equivalence-place
+step equivalence_bad make equivalence-bad
 step early make early
 step final make final
 step checks make checks
