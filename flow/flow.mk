@@ -212,17 +212,19 @@ $(call stage,place).png: $(RESULTS_DIR)/picture/inputs.sha256
 	PICTURE_STAGE=place PICTURE_WIDTH=1600 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS_DIR)/picture/picture.log 2>&1 \
 		|| { tail $(RESULTS_DIR)/picture/picture.log; exit 1; }
 
-# the routed layout, and the small copy that the README shows
+# the routed layout by unit, with macros, keep-out and port groups, and the small
+# copy that the README shows: $(call draw_layout,PNG,WIDTH,LOG)
+draw_layout = klayout -zz -r flow/layout_picture.py -rd def=$(call stage,final).def \
+	-rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd out=$(1) -rd width=$(2) > $(3) 2>&1 || { tail $(3); exit 1; }
+
 $(RESULTS_DIR)/picture_final/inputs.sha256: $(call stage,final).odb FORCE
-	$(call content_stamp,$(call stage,final).def flow/picture.tcl,)
+	$(call content_stamp,$(call stage,final).def flow/layout_picture.py $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),)
 
 $(call stage,final).png: $(RESULTS_DIR)/picture_final/inputs.sha256
-	PICTURE_STAGE=final PICTURE_WIDTH=1600 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(RESULTS_DIR)/picture_final/picture.log 2>&1 \
-		|| { tail $(RESULTS_DIR)/picture_final/picture.log; exit 1; }
+	$(call draw_layout,$@,1600,$(RESULTS_DIR)/picture_final/picture.log)
 
 doc/layout.png: $(call stage,final).png
-	PICTURE_STAGE=final PICTURE_WIDTH=640 PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
-		> $(RESULTS_DIR)/picture_final/small.log 2>&1 || { tail $(RESULTS_DIR)/picture_final/small.log; exit 1; }
+	$(call draw_layout,$@,640,$(RESULTS_DIR)/picture_final/small.log)
 
 # equivalence with the RTL, of the synthesized and of the placed netlist
 equivalence: $(SYNTH_NETLIST)
