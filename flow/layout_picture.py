@@ -186,6 +186,8 @@ canvas = picture.create_cell("picture")
 font = pya.TextGenerator.default_generator()
 TEXT = 30 * um
 GAP = 12 * um
+# the built-in font has capitals only, 0.7 um high at magnification 1
+FONT_HEIGHT = 0.7
 DIE_LAYER, CELL_LAYER, MACRO_LAYER, KEEPOUT_LAYER, TEXT_LAYER = 1, 10, 40, 60, 70
 
 
@@ -196,7 +198,7 @@ def draw(number, shapes):
 def words(text, x, y, anchor="left", rotation=pya.Trans.R0):
     glyphs = pya.Region()
     for row, line in enumerate(text.split("\n")):
-        line_glyphs = font.text(line, dbu, TEXT / um / 0.7)
+        line_glyphs = font.text(line, dbu, TEXT / um / FONT_HEIGHT)
         box = line_glyphs.bbox()
         glyphs.insert(line_glyphs.moved(-box.width() // 2 if anchor == "centre" else 0, -row * TEXT * 3 // 2))
     box = glyphs.bbox()
