@@ -16,3 +16,6 @@ run_layout = $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) -log $(1).log $(2)
 
 # equivalence with the RTL: $(call check_equivalence,NETLIST,STAGES,FOLDER[,scan])
 check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4)
+
+# a proof that ended on a difference, as against one that could not run: $(call equivalence_differs,LOG)
+equivalence_differs = grep 'Verdict: NOT-EQUIVALENT' $(1)
