@@ -4,10 +4,12 @@ Integration notes
 Manadora-CEP (module ``manadora_cep``) is delivered as one flat hard block in
 IHP SG13G2. It runs on five asynchronous clocks, contains eight SRAM macros and
 has one supply pair, ``VDD`` and ``VSS``. The outline is a rectangle of 1.25 to
-1. Before RTL freeze it is 2,186.4 by 1,753.9 um (a core of 2,166.2 by
-1,731.2 um), and a 250 by 250 um keep-out at its north-east corner is left for
-the chip's temperature and process monitor. The final outline and pin positions
-are those of the LEF view.
+1, with a 250 by 250 um keep-out at its north-east corner for the chip's
+temperature and process monitor. The layout of run r10 is 2,186.4 by 1,753.9 um
+(a core of 2,166.2 by 1,731.2 um). The outline frozen with the RTL gives a core of
+about 2,190 by 1,752 um, which the next layout takes, so the final outline and pin
+positions are those of the LEF view. The behaviour at the ports and registers is
+given in the interface specification.
 
 Every functional input goes straight into a flop and every functional output
 comes straight from one, so the port timing is that of the port registers and
@@ -15,38 +17,81 @@ the wiring to them. The one exception is ``sns_valid`` and ``sns_first``, which
 also reach the ``sns_ready`` flop through three gates, because the ready for the
 next edge must know whether the coming edge transfers beat 0 or beat 11, so
 that ready never falls inside an event. Their budget is the same 4.5 ns of the
-10 ns period as for the other sensor inputs. The behaviour at the ports and
-registers is given in the interface specification.
+10 ns period as for the other sensor inputs.
 
 Pins
 ----
 
+Every signal pin lies on the die edge that faces the unit it connects to, on
+Metal2 on the north and south edges and on Metal3 on the east and west edges.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 10 52 10 28
 
    * - Edge
      - Pins
+     - Layer
      - Faces
    * - South
-     - ``sns_data[63:0]``, ``sns_valid``, ``sns_first``, ``sns_ready``
+     - ``sns_data[63:0]``, ``sns_valid``, ``sns_first``, ``sns_ready`` (67)
+     - Metal2
      - front end
    * - West
      - ``rxu_data[31:0]``, ``rxu_k[3:0]``, ``txu_data[31:0]``, ``txu_k[3:0]``
+       (72)
+     - Metal3
      - upstream SerDes
    * - East
      - ``rxd_data[31:0]``, ``rxd_k[3:0]``, ``txd_data[31:0]``, ``txd_k[3:0]``
+       (72)
+     - Metal3
      - downstream SerDes
    * - North
-     - ``clk_core``, ``clk_sns``, ``clk_rxu``, ``clk_rxd``, ``clk_tx``,
-       ``por_n``, ``rst_core_n``, ``rst_sns_n``, ``rst_rxu_n``,
-       ``rst_rxd_n``, ``rst_tx_n``, ``cfg_*``, ``pm_stop_req``,
-       ``pm_stop_ack``, ``scan_*``
-     - clock generator, register master, power manager, tester
+     - ``scan_*`` and ``pm_*`` (20), ``clk_core``, ``clk_sns``, ``clk_rxu``,
+       ``clk_rxd``, ``clk_tx`` (5), ``por_n``, ``rst_core_n``, ``rst_sns_n``,
+       ``rst_rxu_n``, ``rst_rxd_n``, ``rst_tx_n`` (6), ``cfg_*`` (83)
+     - Metal2
+     - tester, power manager, clock generator, register master
 
-The LEF has no obstruction in the keep-out on any layer. The monitor is placed
-there by the chip and is wired to from the north or east. TopMetal2 is not used
-by the block and is free for the chip over the whole outline.
+The north pins run from west to east in the order of the table, the clock pins
+together just north of the die centre. No pin lies within the keep-out's span of
+the north or east edge. The supply pins are described below.
+
+Power supply
+------------
+
+The block's grid has Metal1 rails, Metal5 stripes and TopMetal1 stripes. The
+Metal5 stripes also feed the SRAMs over their Metal4 supply pins, and each
+macro's ``VDD!`` and ``VDDARRAY!`` join ``VDD``. The supply pins of the block
+are its TopMetal1 ``VDD`` and ``VSS`` stripes, which run north to south across
+the core, 2.2 um wide, in pairs at a pitch of 75.6 um. The stripes whose line
+crosses the keep-out end below it. The block uses no TopMetal2.
+
+The chip must run TopMetal2 straps east to west over the block, in ``VDD`` and
+``VSS`` pairs at a pitch of at most 150 um, with the outermost pairs within
+75 um of the north and south core edges. Each strap connects to every TopMetal1
+stripe of its net that it crosses. Sign-off feeds the block's grid at those
+crossings, and the static drop limit of 3 % per rail is measured from them at
+the typical corner with the activity of the sustained workload. Run r10 fed the
+analysis at the crossings of 12 strap pairs 143.4 um apart, 330 on ``VDD`` and
+342 on ``VSS``, and read a drop of 0.07 % (0.85 mV). The drop from the
+chip's pads to the straps adds to it and belongs to the chip's own budget.
+
+Keep-out
+--------
+
+The keep-out is the north-east 250 by 250 um of the core, x 1,926.3 to 2,176.3
+and y 1,492.6 to 1,742.6 in the layout of run r10, and it continues to the die's
+north and east edges. The chip places its temperature and process monitor there,
+so that the monitor tracks the heat of the SPAD array, and wires it from the
+north or east. The keep-out holds no cell, signal wire or grid of the block.
+
+The LEF view obstructs Metal1 to TopMetal1 over the whole outline, the keep-out
+included, so the chip's router takes no route through the block on those layers.
+The chip must therefore treat the keep-out as free for the monitor and its
+wiring in its own floorplan, since the abstract does not show it. TopMetal2 is
+free over the whole outline.
 
 Clocks and port timing
 ----------------------
@@ -80,19 +125,41 @@ Clocks and port timing
      - 12.8 ns
      - ``txu_*``, ``txd_*``
 
-Every port budget counts from the mean arrival of the clock at the block's port
-registers, not from the clock pin. Inside the block each clock reaches its
-registers at most 2.7 ns after its pin, and the Liberty view of each corner
-gives the measured insertion delay of every clock. The chip must balance the
-SerDes and front-end clocks to that delay. The registers outside the block that
-launch or capture port data (the front end's data and ready registers and the
-SerDes word registers) must see their clock edge at the same time as the
-block's port registers, so the chip's tree must reach the block's clock pin
-earlier than those registers, by the block's insertion delay. For the receive
+Every port budget counts from the mean arrival of the clock at the block's
+registers, not from the clock pin. The registers outside the block that launch
+or capture port data (the front end's data and ready registers and the SerDes
+word registers) must see their clock edge at the same time as the block's
+registers, so the chip's tree must reach the block's clock pin earlier than
+those registers, by the block's insertion delay at each corner. For the receive
 clocks this means that the SerDes output timing is referred to the recovered
-clock as it arrives at the block's port registers, not at the SerDes clock
-output. Skew among the port registers of one clock is at most 0.6 ns on
-``clk_core`` and 0.5 ns on the other clocks.
+clock as it arrives at the block's registers, not at the SerDes clock output.
+
+Inside the block each clock reaches its registers at most 2.7 ns after its pin,
+with a skew of at most 0.6 ns on ``clk_core`` and 0.5 ns on the other clocks.
+The Liberty view of each corner gives the earliest and latest arrival of every
+clock at its registers (the minimum and maximum clock tree path of the clock
+pin), and ``make clock-report`` measures both at every corner from the routed
+layout. The chip balances the front end and the SerDes to the mean arrival,
+which lies between the two. The figures of run r10 at the slow corner are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock
+     - Latest arrival (r10)
+     - Skew (r10)
+   * - ``clk_core``
+     - 1.68 ns
+     - 0.12 ns
+   * - ``clk_sns``, ``clk_rxu``, ``clk_rxd``, ``clk_tx``
+     - 1.09 ns at most
+     - 0.06 ns at most
+
+The typical and fast corners give shorter delays, and the chip must balance to
+each corner's own figure rather than scale the slow one. Run r10 recorded the
+slow corner only, so the figures of the other corners are taken from the Liberty
+views of the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +195,117 @@ elastic buffer or clock correction is needed in the SerDes, because each
 receiver runs on its own recovered clock and the block crosses into the core
 itself. Idle words in both directions are commas (``0xBCBCBCBC`` with all four
 K flags set).
+
+Resets
+------
+
+``por_n`` resets the whole block, including the state that must outlive a clock
+stop (crossing pointers, configuration, counters and time bases). Each
+``rst_<domain>_n`` resets its own domain and nothing else. All six resets are
+asynchronous and active low, and the block synchronizes their release to each
+clock, so the chip may release them at any phase. The chip must keep to these
+rules:
+
+- ``por_n`` is held low until ``VDD`` is within its range. Its release needs
+  no running clock.
+- Each ``rst_<domain>_n`` is low whenever its clock is absent. It is asserted
+  no later than the clock stops, so that the domain's port outputs go inactive
+  at once.
+- After the clock returns, ``rst_<domain>_n`` stays low for at least 4 cycles
+  of that running clock before it is released. The logic of a domain resets
+  synchronously and needs these edges.
+- A clock stops and starts with full pulses only. A recovered clock that can
+  run fast or carry short pulses while its lane loses lock must be gated
+  glitch-free on the loss-of-lock indication, at the same time as its reset is
+  asserted.
+- ``rst_rxu_n`` and ``rst_rxd_n`` are asserted when their lane loses lock. The
+  receiver's reset clears at once the hold that the neighbour last reported, and
+  nothing else releases a hold when a neighbour is removed, because the block
+  lets no hold lapse by time. A neighbour whose link stays locked while its
+  ``rst_tx_n`` is held low sends no status, so its last hold stays in force.
+
+A domain in reset accepts nothing at its port: ``sns_ready``, ``cfg_ack`` and
+``pm_stop_ack`` stay low and the transmit outputs send idles. A SerDes cannot
+be held off, so words that reach a receiver in reset are dropped and counted.
+Packets already in the TX FIFOs survive a ``clk_tx`` reset, and a packet cut by
+a relock is sent again whole.
+
+Core stop
+---------
+
+``clk_core`` is stopped only through ``pm_stop_req`` and ``pm_stop_ack``, which
+are levels:
+
+#. The power manager raises ``pm_stop_req`` and holds it high.
+#. The block stops acquisition at the next event boundary, empties the input
+   buffer and estimator, closes every history and pending-pair entry as a
+   counted outcome, stops reading the receive FIFOs and publishes every packet
+   already taken. It then raises ``pm_stop_ack``.
+#. Software may read the counters while ``pm_stop_ack`` is high and the clock
+   still runs.
+#. The power manager may then gate ``clk_core`` at the root and assert
+   ``rst_core_n``, but never while ``cfg_req`` or ``cfg_ack`` is high.
+#. To restart, the clock is ungated and ``rst_core_n`` released as the reset
+   rules require. When ``pm_stop_req`` falls, ``pm_stop_ack`` falls and the
+   block resumes. If the request is still high when the core leaves reset,
+   the block drains again at once (it is already empty) and raises the
+   acknowledge.
+
+The power manager may also lower ``pm_stop_req`` before ``pm_stop_ack`` rises.
+The drain then stops where it is and the block resumes.
+
+During the stop ``clk_tx`` goes on sending what is in the TX FIFOs, and the
+receivers go on filling their FIFOs. Until ``rst_core_n`` is asserted, the
+status packets report the fill levels of the moment the clock stopped, so a
+hold reported then stays in force at the neighbour although the TX FIFO
+drains. The core reset clears the levels, which is a further reason to assert
+it no later than the gating. Coincidence packets that are in the ``rxu`` FIFO
+when the core leaves reset are dropped and counted, because their waiting time
+is not known. A core reset without a drain is also allowed, but
+the core then sweeps its bin index for 256 cycles before it matches anything,
+and up to two events whose outcome was about to be counted are lost without a
+count, as is a CDP for this node that was read but not yet joined. A packet
+whose reading the reset cuts is flushed whole and counted, and none of its
+words is sent.
+
+The counters of the other domains go on counting during the stop and are
+brought up to date when the core restarts, but only modulo 256. A stop long
+enough for one of them to count 256 or more (about 0.8 ms for the status
+counters of an idle lane, 16.4 us for a held lane's hold ticks) loses a
+multiple of 256 in that counter, so software reads them before a long stop.
+
+Register port
+-------------
+
+The register master keeps ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` stable
+from before ``cfg_req`` rises until it sees ``cfg_ack`` high. ``cfg_rdata`` is
+loaded one core cycle before ``cfg_ack`` rises, and the paths from the input
+pins and to ``cfg_rdata`` are bounded to one core period inside the block. The
+master must synchronize ``cfg_ack`` into its own clock before it samples
+``cfg_rdata``. Bits 31:16 of ``cfg_wdata`` are not read by any register, and
+the chip may tie them. Accesses are served only while the core runs. While the
+core is in reset ``cfg_ack`` stays low and a request waits.
+
+Sensor front end
+----------------
+
+An event is 12 beats of ``sns_data``, and a beat is taken on each ``clk_sns``
+edge at which ``sns_valid`` and ``sns_ready`` are both high. ``sns_first`` must
+be high with beat 0 of every event and low with every other beat. After a
+sensor reset the block discards beats until it sees ``sns_first``, and a
+``sns_first`` at any other beat is counted as a framing error, so the front end
+must drive it on every event, not only after a reset. ``sns_ready`` falls only
+between events.
+
+The age of an event is counted from its arrival at the sensor port, and the
+time that beat 0 waits there while ``sns_ready`` is low is measured and added.
+Time spent in a queue inside the front end is not seen. The front end must
+therefore offer every event at the port within a fixed latency of its
+detection, the same in every module, plus at most the transfer of one earlier
+event (12 beats, 120 ns). An event that would wait longer must be dropped by
+the front end rather than queued. Any unmeasured wait must stay well inside
+the 0.596 us between the 3.5 us limit on compared ages and the 4.096 us period
+of the event time.
 
 Link latency and flow control
 -----------------------------
@@ -210,140 +388,13 @@ longer link, or a packet that waits in the receive FIFO beyond the 11 core
 cycles above, can still fill the FIFO. In every such case a packet that finds
 the FIFO full is dropped and counted, and nothing is lost uncounted.
 
-Sensor front end
-----------------
-
-An event is 12 beats of ``sns_data``, and a beat is taken on each ``clk_sns``
-edge at which ``sns_valid`` and ``sns_ready`` are both high. ``sns_first`` must
-be high with beat 0 of every event and low with every other beat. After a
-sensor reset the block discards beats until it sees ``sns_first``, and a
-``sns_first`` at any other beat is counted as a framing error, so the front end
-must drive it on every event, not only after a reset. ``sns_ready`` falls only
-between events.
-
-The age of an event is counted from its arrival at the sensor port, and the
-time that beat 0 waits there while ``sns_ready`` is low is measured and added.
-Time spent in a queue inside the front end is not seen. The front end must
-therefore offer every event at the port within a fixed latency of its
-detection, the same in every module, plus at most the transfer of one earlier
-event (12 beats, 120 ns). An event that would wait longer must be dropped by
-the front end rather than queued. Any unmeasured wait must stay well inside
-the 0.596 us between the 3.5 us limit on compared ages and the 4.096 us period
-of the event time.
-
-Register port
--------------
-
-The register master keeps ``cfg_addr``, ``cfg_we`` and ``cfg_wdata`` stable
-from before ``cfg_req`` rises until it sees ``cfg_ack`` high. ``cfg_rdata`` is
-loaded one core cycle before ``cfg_ack`` rises, and the paths from the input
-pins and to ``cfg_rdata`` are bounded to one core period inside the block. The
-master must synchronize ``cfg_ack`` into its own clock before it samples
-``cfg_rdata``. Bits 31:16 of ``cfg_wdata`` are not read by any register, and
-the chip may tie them. Accesses are served only while the core runs. While the
-core is in reset ``cfg_ack`` stays low and a request waits.
-
-Power grid
-----------
-
-The block's grid has Metal1 rails, Metal5 stripes and TopMetal1 stripes. The
-Metal5 stripes also feed the SRAMs over their Metal4 supply pins, and each
-macro's ``VDD!`` and ``VDDARRAY!`` join ``VDD``. The supply pins of the block
-are its TopMetal1 ``VDD`` and ``VSS`` stripes, which run north to south. The
-keep-out holds none of the block's grid.
-
-The chip must run TopMetal2 straps east to west over the block, in ``VDD`` and
-``VSS`` pairs at a pitch of at most 150 um, with the outermost pairs within
-75 um of the north and south core edges. Each strap connects to every TopMetal1
-stripe of its net that it crosses. Sign-off feeds the block's grid at those
-crossings, and the static drop of at most 3 % per rail is measured from them at
-the typical corner with the activity of the sustained workload. The drop from
-the chip's pads to the straps adds to it and belongs to the chip's own budget.
-
-Resets
-------
-
-``por_n`` resets the whole block, including the state that must outlive a clock
-stop (crossing pointers, configuration, counters and time bases). Each
-``rst_<domain>_n`` resets its own domain and nothing else. All six resets are
-asynchronous and active low, and the block synchronizes their release to each
-clock, so the chip may release them at any phase. The chip must keep to these
-rules:
-
-- ``por_n`` is held low until ``VDD`` is within its range. Its release needs
-  no running clock.
-- Each ``rst_<domain>_n`` is low whenever its clock is absent. It is asserted
-  no later than the clock stops, so that the domain's port outputs go inactive
-  at once.
-- After the clock returns, ``rst_<domain>_n`` stays low for at least 4 cycles
-  of that running clock before it is released. The logic of a domain resets
-  synchronously and needs these edges.
-- A clock stops and starts with full pulses only. A recovered clock that can
-  run fast or carry short pulses while its lane loses lock must be gated
-  glitch-free on the loss-of-lock indication, at the same time as its reset is
-  asserted.
-- ``rst_rxu_n`` and ``rst_rxd_n`` are asserted when their lane loses lock. The
-  receiver's reset clears at once the hold that the neighbour last reported, and
-  nothing else releases a hold when a neighbour is removed, because the block
-  lets no hold lapse by time. A neighbour whose link stays locked while its
-  ``rst_tx_n`` is held low sends no status, so its last hold stays in force.
-
-A domain in reset accepts nothing at its port: ``sns_ready``, ``cfg_ack`` and
-``pm_stop_ack`` stay low and the transmit outputs send idles. A SerDes cannot
-be held off, so words that reach a receiver in reset are dropped and counted.
-Packets already in the TX FIFOs survive a ``clk_tx`` reset, and a packet cut by
-a relock is sent again whole.
-
-Core stop
----------
-
-``clk_core`` is stopped only through ``pm_stop_req`` and ``pm_stop_ack``, which
-are levels:
-
-#. The power manager raises ``pm_stop_req`` and holds it high.
-#. The block stops acquisition at the next event boundary, empties the input
-   buffer and estimator, closes every history and pending-pair entry as a
-   counted outcome, stops reading the receive FIFOs and publishes every packet
-   already taken. It then raises ``pm_stop_ack``.
-#. Software may read the counters while ``pm_stop_ack`` is high and the clock
-   still runs.
-#. The power manager may then gate ``clk_core`` at the root and assert
-   ``rst_core_n``, but never while ``cfg_req`` or ``cfg_ack`` is high.
-#. To restart, the clock is ungated and ``rst_core_n`` released as the reset
-   rules require. When ``pm_stop_req`` falls, ``pm_stop_ack`` falls and the
-   block resumes. If the request is still high when the core leaves reset,
-   the block drains again at once (it is already empty) and raises the
-   acknowledge.
-
-The power manager may also lower ``pm_stop_req`` before ``pm_stop_ack`` rises.
-The drain then stops where it is and the block resumes.
-
-During the stop ``clk_tx`` goes on sending what is in the TX FIFOs, and the
-receivers go on filling their FIFOs. Until ``rst_core_n`` is asserted, the
-status packets report the fill levels of the moment the clock stopped, so a
-hold reported then stays in force at the neighbour although the TX FIFO
-drains. The core reset clears the levels, which is a further reason to assert
-it no later than the gating. Coincidence packets that are in the ``rxu`` FIFO
-when the core leaves reset are dropped and counted, because their waiting time
-is not known. A core reset without a drain is also allowed, but
-the core then sweeps its bin index for 256 cycles before it matches anything,
-and up to two events whose outcome was about to be counted are lost without a
-count, as is a CDP for this node that was read but not yet joined. A packet
-whose reading the reset cuts is flushed whole and counted, and none of its
-words is sent.
-
-The counters of the other domains go on counting during the stop and are
-brought up to date when the core restarts, but only modulo 256. A stop long
-enough for one of them to count 256 or more (about 0.8 ms for the status
-counters of an idle lane, 16.4 us for a held lane's hold ticks) loses a
-multiple of 256 in that counter, so software reads them before a long stop.
-
-Scan
-----
+Scan and test mode
+------------------
 
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, and no
 chain crosses a clock domain. Chains 0 to 3 run on ``clk_core``, and chains 4
 to 7 on ``clk_sns``, ``clk_rxu``, ``clk_rxd`` and ``clk_tx`` in that order.
+The longest chain holds 1,644 flops in run r10, so one load takes about 66 us.
 The tester drives all five clock pins at 25 MHz in shift and may pulse them
 together. ``scan_en`` selects shift and also enables every clock gate.
 ``scan_mode`` is held high throughout test and bypasses the reset
@@ -351,6 +402,9 @@ synchronizers, so ``por_n`` and the domain resets reach their flops directly
 and must be held high during shift. In functional operation ``scan_en`` and
 ``scan_mode`` are tied low. The shift SDC gives the port timing of
 ``scan_in`` and ``scan_out``.
+
+The SRAM macros are not covered by scan, because their enables are held low
+while ``scan_en`` is high, and no memory test access reaches the block's pins.
 
 SRAM macros
 -----------
@@ -376,11 +430,29 @@ SRAM macros
      - event history, pending-pair buffer
 
 The BIST ports of every macro are tied off inside the block and every ``DLY``
-pin is tied to 1, as the macro data sheet requires. No memory test access
-reaches the block's pins, and the macros are not covered by scan, because
-their enables are held low while ``scan_en`` is high. The kit models the
-macros at -55 C for the fast corner, so hold at ``fast_1p32V_m40C`` is checked
-with that model beside the -40 C cells.
+pin is tied to 1, as the macro data sheet requires.
+
+Left to the chip
+----------------
+
+The block's sign-off covers its own layout, and these checks remain for the
+chip:
+
+- Metal fill and density. The block carries filler cells in its rows but no
+  metal fill, and its DRC ran without the kit's density rules. The chip fills
+  the block's area with its own and checks density over the whole die.
+- The SRAM layouts. The block's DRC and LVS treat the eight macros as black
+  boxes: their pins are compared, and spacing and shorts to their metal are
+  checked, but the layers inside them are not. The chip's DRC must read the
+  macros' full layouts, which the block's GDS contains.
+- The SRAM fast corner. The kit models the macros at -55 C for the fast corner,
+  so hold at ``fast_1p32V_m40C`` was checked with that model beside the -40 C
+  cells, and the block's fast Liberty view carries the same mix. The chip must
+  sign off its fast corner with the same views, or with a -40 C model of the
+  macros if one becomes available, and recheck the block's hold then.
+- On-chip variation. The Liberty views are written without the 5 % derates of
+  the block's sign-off, so their early and late arcs carry the same delays. The
+  chip applies its own derates to them.
 
 Delivered views
 ---------------
@@ -396,19 +468,38 @@ Delivered views
      - full layout, with the SRAM macros merged
      - one
    * - LEF
-     - outline, pins, obstructions from Metal1 to TopMetal1, open keep-out
+     - outline, pins, supply stripes, obstructions from Metal1 to TopMetal1
+       over the whole outline
      - one
    * - Liberty
-     - port timing, clock insertion delays, pin loads
+     - port arcs, clock tree paths (insertion delays), pin loads
      - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
    * - Netlist
-     - routed Verilog with the scan chains stitched
+     - routed Verilog with the scan chains stitched, filler cells left out
      - one
    * - SPEF
      - parasitics of the routed block
-     - max, nominal and min RC, one for each corner
+     - one for each corner
    * - SDC
      - clocks, port budgets and exceptions
      - ``func``, ``shift``
 
-The Makefile builds every view from the final routed database.
+The Makefile builds every view from the final routed database. The timing views
+are written one corner to a session of the router, because with several corners
+loaded the fast view takes the slow corner's clock-to-output delays and hides hold
+misses at the next level. The kit's extraction rules hold one process model, so
+the three SPEF files carry the same parasitics. The SDC views are written out in
+full and source no file. Their port budgets refer to the clock pin of one
+register of each clock, the one nearest that clock's mean arrival, so they are
+read with the netlist view.
+
+``make check-views`` reads each view back as the chip does and fails on any
+fault. It holds the LEF to the pins by edge and layer above, the supply pins to
+TopMetal1 and the obstructions to the keep-out. It holds each Liberty view's
+arcs to the port budgets at its corner, with a setup arc on every clocked input,
+a hold arc on every input with a budget and clock-to-output arcs on every output,
+and requires every insertion and clock-to-output delay to fall from the slow view
+to the typical and the fast. It reads each SDC view with the netlist view
+and the kit's cell libraries alone, and proves the netlist view equal to the RTL.
+``make check-views-bad`` shows each of these checks failing on a view with one
+fault.
