@@ -26,13 +26,36 @@ proc sram_clock_pins {} {
     }
     return $pins
 }
+
+# the port budgets start at the tree's mean arrival, so a capture flop that the tree
+# clocks later than the mean loses that skew from its hold. Flops behind the data
+# inputs keep 0.05 ns more in hand, which sign-off's extraction can take back
+proc port_capture_clock_pins {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_|por_n|rst_)} [get_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set pins {}
+    foreach end [get_fanout -from $inputs -endpoints_only -flat] {
+        set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $end]]/CLK"]
+        if {[llength $clock_pin]} {
+            lappend pins $clock_pin
+        }
+    }
+    return [lsort -unique $pins]
+}
 proc repair_margins {} {
     unset_case_analysis [get_ports scan_en]
     set_clock_uncertainty -hold 0.15 [sram_clock_pins]
+    set ::port_capture_pins [port_capture_clock_pins]
+    set_clock_uncertainty -hold 0.10 $::port_capture_pins
 }
 proc constraints_as_written {} {
     set_case_analysis 0 [get_ports scan_en]
     unset_clock_uncertainty -hold [sram_clock_pins]
+    unset_clock_uncertainty -hold $::port_capture_pins
 }
 
 # worst slack and total negative slack of each path group, setup and hold, at both corners
