@@ -120,3 +120,21 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.084 mm2, 54.2 %
+   * - r11_frozen_outline (r11a, outline)
+     - c22b076
+     - sign-off (slack only)
+     - +0.825
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 1.088 mm2, 53.1 %
+   * - r11_frozen_outline (r11b, input hold margin)
+     - c22b076
+     - sign-off (slack only)
+     - +0.834
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 53.1 %
