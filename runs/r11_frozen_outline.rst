@@ -8,8 +8,9 @@ from the planned cell area. Macro places, pin regions and the keep-out follow fr
 core by the floorplan script's queries, as before.
 
 Run r11a, the outline alone (flow at 8 threads, then sign-off's slack, electrical and
-power checks), routed with no router DRC and no overflow left by global routing's
-incremental passes. Cells and macros fill 53.1 % of the core less the keep-out after
+power checks), routed with no router DRC. Global routing ended with 20 gcell edges
+over their adjusted capacity by 39 tracks in all, each with free tracks left, at the
+west die edge beside the pair FIFO's lower corner, and detailed routing cleared them. Cells and macros fill 53.1 % of the core less the keep-out after
 routing, against 54.2 % in r10. Setup improved a little with the room, but fast-corner
 hold at the data inputs fell:
 
