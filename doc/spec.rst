@@ -929,22 +929,21 @@ back until it ends, up to 6 words more, so 23 words are in flight with the packe
 32 words leave a margin of 9, and 64 words would add about 4,000 cells without a use.
 
 Utilization is counted as standard cells plus macros over the core less the part of
-the keep-out inside it, and the outline is a rectangle of 1.25 to 1 at 53 %. The
-floorplan script derives it from the measured area:
+the keep-out inside it, and the outline is a rectangle of 1.25 to 1 at 53 %. Until RTL
+freeze the floorplan script derived the core from the placed cell area. Since RTL freeze
+it takes the outline derived in the next section as fixed figures:
 
-* standard cells: 1.04 mm2, the placed area of 0.996 mm2 plus 4 % for the clock tree
-  and hold buffers;
+* standard cells: 1.084 mm2 routed, at RTL freeze;
 * macros: 0.9166 mm2 (table under Memories);
 * keep-out inside the core: 250 by 250 um, 0.0625 mm2;
-* core: (1.04 + 0.9166) / 0.53 + 0.0625 = 3.754 mm2;
-* core 2,166.2 by 1,731.2 um (3.750 mm2) after rounding to the site width and the row
-  height, and die 2,186.4 by 1,753.9 um with margins of 21 sites and 3 rows.
+* core: (1.084 + 0.9166) / 0.53 + 0.0625 = 3.837 mm2;
+* core 2,190.24 by 1,753.92 um (4,563 sites by 464 rows, 3.842 mm2), and die 2,210.4 by
+  1,776.6 um (3.927 mm2, 1.244 to 1) with margins of 21 sites and 3 rows.
 
-At placement, before the clock tree, cells and macros fill 51.9 % of the core less the
-keep-out, and the tree and hold buffers are expected to bring this to 53 %. Sign-off
-counts the keep-out as core and reads about 1 % lower. The plan's figures (0.88 mm2 of
-standard cells, a core of 2,080 by 1,660 um) gave the first floorplan. The outline is
-fixed again from the measured area at RTL freeze by the same derivation.
+At 53 % this core holds 1.086 mm2 of standard cells. The floorplan check holds the
+routed layout within half a point of 53 %, which is 1.067 to 1.105 mm2, and the placed
+one between 51 and 53.5 %, since the clock tree and hold buffers add about a point.
+Sign-off counts the keep-out as core and reads about 1 % lower.
 
 RTL freeze
 ~~~~~~~~~~
@@ -965,15 +964,13 @@ layout and the outline they give by the derivation above are these:
    "Core, (1.084 + 0.917) / 0.53 + 0.0625", "3.838 mm2"
    "Core at 1.25 to 1", "about 2,190 by 1,752 um"
 
-The layout of run r09 still uses the core of 2,166.2 by 1,731.2 um from the placed
-area, where cells and macros fill 54.3 % of the core less the keep-out after routing.
-The next layout takes the frozen outline, which brings this back to 53 %.
+From run r11 on, the layout takes this outline (Size and outline).
 
 Floorplan
 ---------
 
-Coordinates are in um from the die's south-west corner, for the die of 2,186.4 by
-1,753.9 um derived above. Macros sit on the periphery with their pin edge toward the
+Coordinates are in um from the die's south-west corner, for the die of 2,210.4 by
+1,776.6 um derived above. Macros sit on the periphery with their pin edge toward the
 logic, in R0 or MX only (no rotation, for the bit-cell poly direction), with a 20 um
 halo and at least 40 um of channel where pins face. The scripts find every macro by its
 instance name and compute these places from the die size.
@@ -982,33 +979,41 @@ instance name and compute these places from the die size.
    :header: "Instance", "Lower-left", "Orientation", "Reason"
    :widths: 20, 16, 16, 48
 
-   "``u_ibuf0``", "(290.4, 11.3)", "MX, pins north", "south edge; sensor write and core read capture share the 200 um band above"
-   "``u_ibuf1``", "(1,193.3, 11.3)", "MX, pins north", "south edge; the 200 um gap between the two holds the sensor pins"
+   "``u_ibuf0``", "(302.4, 11.3)", "MX, pins north", "south edge; sensor write and core read capture share the 200 um band above"
+   "``u_ibuf1``", "(1,205.3, 11.3)", "MX, pins north", "south edge; the 200 um gap between the two holds the sensor pins"
    "``u_pair_fifo``", "(10.1, 351.5)", "MX, pins north", "west, lower half, above the capture band, beside the ``txu`` pins"
-   "``u_coin_fifo``", "(1,490.4, 351.5)", "MX, pins north", "east, lower half, above the capture band, beside the ``txd`` pins"
-   "``u_bin_even``", "(10.1, 1,134.0)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
-   "``u_bin_odd``", "(453.1, 1,134.0)", "MX, pins north", "beside the even bank, two halos apart"
-   "``u_history_ram``", "(10.1, 1,549.8)", "R0, pins south", "north-west corner, facing the banks across a 200 um match-engine channel"
-   "``u_pending_ram``", "(1,391.5, 1,281.4)", "R0, pins south", "east, one halo below the keep-out, CDPs enter from the east"
+   "``u_coin_fifo``", "(1,514.4, 351.5)", "MX, pins north", "east, lower half, above the capture band, beside the ``txd`` pins"
+   "``u_bin_even``", "(10.1, 1,156.7)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
+   "``u_bin_odd``", "(453.1, 1,156.7)", "MX, pins north", "beside the even bank, two halos apart"
+   "``u_history_ram``", "(10.1, 1,572.5)", "R0, pins south", "north-west corner, facing the banks across a 200 um match-engine channel"
+   "``u_pending_ram``", "(1,415.5, 1,304.1)", "R0, pins south", "east, one halo below the keep-out, CDPs enter from the east"
 
-The keep-out covers the north-east 250 by 250 um of the core, x 1,926.3 to 2,176.3 and
-y 1,492.6 to 1,742.6, and its obstructions run on to the die edge at x 2,186.4 and
-y 1,753.9. It holds no cell, signal wire or block grid. The receivers sit at their
-edges, ``sns_if`` between and above the input buffers, the estimator in the centre
-above them, the register block below the north pins, and ``ring_tx`` in two groups
-beside its FIFOs.
+The keep-out covers the north-east 250 by 250 um of the core, x 1,950.3 to 2,200.3 and
+y 1,515.3 to 1,765.3, and its obstructions run on to the die edge at x 2,210.4 and
+y 1,776.6. It holds no cell, signal wire or block grid. The units are not fenced, and
+the placer puts them by their connections. In the layout of run r11b the receivers
+sit near their pins, ``sns_if`` between and above the input buffers, the estimator
+above them and along the west edge, the match engine between the bin banks and the
+history, the register block east of centre with its 48 counters, and ``ring_tx``
+between its two FIFOs (the picture in the README shows each unit).
 
 .. csv-table::
-   :header: "Edge", "Pins", "Span", "Layer"
-   :widths: 12, 44, 26, 18
+   :header: "Edge", "Pins", "Region", "Placed in run r11b", "Layer"
+   :widths: 10, 34, 20, 20, 16
 
-   "South", "``sns_*`` (67)", "x 1,013 to 1,173", "Metal2"
-   "West", "``txu_*`` (36), ``rxu_*`` (36)", "y 505 to 808, y 808 to 1,111", "Metal3"
-   "East", "``txd_*`` (36), ``rxd_*`` (36)", "y 588 to 925, y 925 to 1,261", "Metal3"
-   "North", "``scan_*`` and ``pm_*`` (20), clocks (5), resets (6), ``cfg_*`` (83)", "x 815 to 1,053, 1,053 to 1,133, 1,133 to 1,193, 1,193 to 1,906", "Metal2"
+   "South", "``sns_*`` (67)", "x 1,025 to 1,185", "x 1,026 to 1,185", "Metal2"
+   "West", "``txu_*`` (36)", "y 505 to 820", "y 550 to 579", "Metal3"
+   "West", "``rxu_*`` (36)", "y 820 to 1,134", "y 928 to 973", "Metal3"
+   "East", "``txd_*`` (36)", "y 588 to 936", "y 588 to 618", "Metal3"
+   "East", "``rxd_*`` (36)", "y 936 to 1,284", "y 1,216 to 1,257", "Metal3"
+   "North", "``scan_*`` and ``pm_*`` (20)", "x 815 to 1,065", "x 816 to 1,065", "Metal2"
+   "North", "clocks (5)", "x 1,065 to 1,145", "x 1,066 to 1,145", "Metal2"
+   "North", "``por_n`` and resets (6)", "x 1,145 to 1,205", "x 1,181 to 1,204", "Metal2"
+   "North", "``cfg_*`` (83)", "x 1,205 to 1,930", "x 1,205 to 1,930", "Metal2"
 
-The clock pins sit together at x 1,053 to 1,133 on the north edge, north of centre
-and west of the keep-out. The core trunk runs from there to the centroid of the core
+The pin placer puts each group at the part of its region nearest the logic that it
+serves, at the minimum pitch. The clock pins sit together at x 1,066 to 1,145 on the
+north edge, north of centre and west of the keep-out. The core trunk runs from there to the centroid of the core
 flops, which the input buffers and the keep-out push south and west of the die centre.
 
 Power grid
@@ -1016,11 +1021,11 @@ Power grid
 
 The supply nets are ``VDD`` and ``VSS``, and each SRAM's ``VDD!`` and ``VDDARRAY!``
 join ``VDD``. Standard cells take Metal1 rails along their rows. TopMetal1 stripes run
-north to south across the core, 5 um wide at a pitch of 75.6 um per pair, and reach
+north to south across the core, 2.2 um wide at a pitch of 75.6 um per pair, and reach
 the rails through stacked vias at every crossing. They carry the block's supply pins,
 and sign-off feeds the grid where the chip's TopMetal2 straps cross them, at the pitch
 that the integration notes state. Over each macro, Metal5 stripes run east to west,
-2 um wide at a 20 um pitch, crossing the macro's Metal4 supply pins and the TopMetal1
+2.2 um wide at a 20 um pitch, crossing the macro's Metal4 supply pins and the TopMetal1
 stripes above. Signals use Metal1 to Metal5 only, TopMetal2 belongs to the chip, and
 no grid enters the keep-out.
 
