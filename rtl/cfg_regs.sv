@@ -39,7 +39,7 @@ module cfg_regs (
     input  logic             cnt_returned,
     input  logic             cnt_co_fwd_drop,
     input  logic             cnt_co_local_drop,
-    input  logic             cnt_pr_fwd_drop,
+    input  logic [1:0]       cnt_pr_fwd_drop,
     input  logic             cnt_rxu_flush,
     input  logic             cnt_rxd_flush,
     input  logic             cnt_lookup,
@@ -69,6 +69,11 @@ module cfg_regs (
     input  logic [4:0]       ibuf_count,
     input  logic [2:0]       est_count,
     input  logic [9:0]       live_count,
+    input  logic [1:0]       reset_closes,
+    input  logic [1:0]       reset_coins,
+    input  logic             reset_join_fwd,
+    input  logic [1:0]       reset_joins_match,
+    input  logic [3:0]       reset_joins_pair,
     input  logic [9:0]       coin_fill,
     input  logic [8:0]       pair_fill,
     input  logic [9:0]       holders
@@ -266,9 +271,13 @@ module cfg_regs (
     // local count increments, by word index from 0x100
     logic [10:0] increment [COUNTERS];
     logic        in_reset;
+    logic        reset_first;
     logic [10:0] reset_lost;
+    logic [1:0]  reset_rxu;
+    logic [4:0]  reset_rxd;
 
-    // events in the estimator and history are lost at the first edge of a core reset
+    // work that a core reset discards is counted at its first edge: events in the estimator,
+    // the history and the walker places, and packets that left a receive FIFO uncounted
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             in_reset <= 1'b1;
@@ -277,7 +286,10 @@ module cfg_regs (
         end
     end
 
-    assign reset_lost = (!srst_n && !in_reset) ? {8'd0, est_count} + {1'b0, live_count} : 11'd0;
+    assign reset_first = !srst_n && !in_reset;
+    assign reset_lost  = reset_first ? {8'd0, est_count} + {1'b0, live_count} + {9'd0, reset_closes} : 11'd0;
+    assign reset_rxu   = reset_first ? reset_coins : 2'd0;
+    assign reset_rxd   = reset_first ? {4'd0, reset_join_fwd} + {3'd0, reset_joins_match} + {1'b0, reset_joins_pair} : 5'd0;
 
     always_comb begin
         for (int i = 0; i < COUNTERS; i++) begin
@@ -297,9 +309,9 @@ module cfg_regs (
         increment[14] = {10'd0, cnt_returned};
         increment[15] = {10'd0, cnt_co_fwd_drop};
         increment[16] = {10'd0, cnt_co_local_drop};
-        increment[17] = {10'd0, cnt_pr_fwd_drop};
-        increment[18] = {10'd0, cnt_rxu_flush};
-        increment[19] = {10'd0, cnt_rxd_flush};
+        increment[17] = {9'd0, cnt_pr_fwd_drop};
+        increment[18] = {10'd0, cnt_rxu_flush} + {9'd0, reset_rxu};
+        increment[19] = {10'd0, cnt_rxd_flush} + {6'd0, reset_rxd};
         increment[32] = {10'd0, cnt_lookup};
         increment[33] = {10'd0, cnt_match};
         increment[34] = {10'd0, cnt_busy};

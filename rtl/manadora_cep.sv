@@ -382,7 +382,7 @@ module manadora_cep #(
     logic cnt_returned;
     logic cnt_co_fwd_drop;
     logic cnt_co_local_drop;
-    logic cnt_pr_fwd_drop;
+    logic [1:0] cnt_pr_fwd_drop;
     logic cnt_rxu_flush;
     logic cnt_rxd_flush;
     logic cnt_lookup;
@@ -395,6 +395,13 @@ module manadora_cep #(
     logic cnt_co_fwd;
     logic cnt_pr_fwd;
     logic cnt_stop_ticks;
+
+    // discarded by a core reset
+    logic [1:0] reset_closes;
+    logic [1:0] reset_coins;
+    logic       reset_join_fwd;
+    logic [1:0] reset_joins_match;
+    logic [3:0] reset_joins_pair;
 
     // sensor domain
     sns_if u_sns_if (
@@ -694,6 +701,7 @@ module manadora_cep #(
         .fwd_w1            (fwd_w1),
         .lookup_enable     (lookup_enable),
         .idle              (me_idle),
+        .reset_joins       (reset_joins_match),
         .cnt_lookup        (cnt_lookup),
         .cnt_match         (cnt_match),
         .cnt_multiple      (cnt_multiple),
@@ -742,6 +750,8 @@ module manadora_cep #(
         .core_time         (core_time),
         .holders           (holders),
         .idle              (pu_idle),
+        .reset_closes      (reset_closes),
+        .reset_joins       (reset_joins_pair),
         .cnt_single        (cnt_single),
         .cnt_sender        (cnt_sender),
         .cnt_joined        (cnt_joined),
@@ -807,6 +817,8 @@ module manadora_cep #(
         .cnt_co_local_drop (cnt_co_local_drop),
         .cnt_pr_fwd        (cnt_pr_fwd),
         .cnt_pr_fwd_drop   (cnt_pr_fwd_drop),
+        .reset_coins       (reset_coins),
+        .reset_join        (reset_join_fwd),
         .cfg_node          (cfg_node),
         .cfg_hops          (cfg_hops)
     );
@@ -946,6 +958,11 @@ module manadora_cep #(
         .ibuf_count        (ibuf_count),
         .est_count         (est_count),
         .live_count        (live_count),
+        .reset_closes      (reset_closes),
+        .reset_coins       (reset_coins),
+        .reset_join_fwd    (reset_join_fwd),
+        .reset_joins_match (reset_joins_match),
+        .reset_joins_pair  (reset_joins_pair),
         .coin_fill         (coin_fill),
         .pair_fill         (pair_fill),
         .holders           (holders)

@@ -42,6 +42,7 @@ module match_engine (
 
     input  logic         lookup_enable,
     output logic         idle,
+    output logic [1:0]   reset_joins,
 
     output logic         cnt_lookup,
     output logic         cnt_match,
@@ -369,5 +370,9 @@ module match_engine (
     assign cnt_no_event = e3_no_event;
 
     assign idle = !(e0_valid || e1_valid || e2_valid || e3_valid);
+
+    // joins that a core reset discards before their outcome is counted, one in E0 to E2 and
+    // one whose record enters the pair queue at this edge
+    assign reset_joins = {1'b0, join_in_flight} + {1'b0, e3_record && e3_kind == KIND_JOIN};
 
 endmodule

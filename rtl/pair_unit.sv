@@ -50,6 +50,8 @@ module pair_unit (
     input  logic [5:0]   core_time,
     output logic [9:0]   holders,
     output logic         idle,
+    output logic [1:0]   reset_closes,
+    output logic [3:0]   reset_joins,
 
     output logic         cnt_single,
     output logic         cnt_sender,
@@ -476,5 +478,24 @@ module pair_unit (
     assign cnt_duplicate = state == ST_JOIN && join_duplicate;
 
     assign idle = count == 4'd0 && walker_count == 2'd0 && state == ST_IDLE;
+
+    // records that a core reset discards before their outcome is counted: closes in the walker
+    // places and joins in the match places, less the one that counts in this cycle
+    logic [1:0]  walker_held;
+    logic [7:0]  join_held;
+
+    always_comb begin
+        for (int j = 0; j < 2; j++) begin
+            walker_held[j] = (walker_count == 2'd2 || (walker_count == 2'd1 && walker_read == 1'(j)))
+                             && walker_close[j] && !(walker_dequeue && walker_read == 1'(j));
+        end
+        reset_joins = 4'd0;
+        for (int i = 0; i < DEPTH; i++) begin
+            join_held[i] = match_valid[i] && !dequeue_mask[i] && match_kind[i] == KIND_JOIN[1:0];
+            reset_joins = reset_joins + {3'd0, join_held[i]};
+        end
+    end
+
+    assign reset_closes = {1'b0, walker_held[0]} + {1'b0, walker_held[1]};
 
 endmodule

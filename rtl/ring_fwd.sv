@@ -43,7 +43,9 @@ module ring_fwd (
     output logic        cnt_co_local,
     output logic        cnt_co_local_drop,
     output logic        cnt_pr_fwd,
-    output logic        cnt_pr_fwd_drop,
+    output logic [1:0]  cnt_pr_fwd_drop,
+    output logic [1:0]  reset_coins,
+    output logic        reset_join,
     input  logic [8:0]  cfg_node,
     input  logic [5:0]  cfg_hops
 );
@@ -59,6 +61,7 @@ module ring_fwd (
     logic [20:0] fwd_head;
     logic [15:0] fwd_time;
     logic        coin_second;
+    logic        coin_forwarded;
     logic [15:0] second_time;
     logic        coin_fits;
     logic        own_take;
@@ -82,6 +85,7 @@ module ring_fwd (
             fwd_head          <= 21'd0;
             fwd_time          <= 16'd0;
             coin_second       <= 1'b0;
+            coin_forwarded    <= 1'b0;
             second_time       <= 16'd0;
             coin_wr_valid     <= 1'b0;
             coin_wr_word      <= 32'd0;
@@ -91,9 +95,9 @@ module ring_fwd (
             cnt_co_fwd        <= 1'b0;
             cnt_co_fwd_drop   <= 1'b0;
         end else begin
-            cnt_co_local      <= own_take & coin_fits;
+            cnt_co_local      <= coin_wr_commit & ~coin_forwarded;
             cnt_co_local_drop <= own_take & ~coin_fits;
-            cnt_co_fwd        <= fwd_write;
+            cnt_co_fwd        <= coin_wr_commit & coin_forwarded;
             cnt_co_fwd_drop   <= (fwd_take & ~fwd_write) | (fwd_valid & ~fwd_load);
 
             if (own_take) begin
@@ -126,14 +130,20 @@ module ring_fwd (
                 coin_wr_word  <= {tx_time, cfg_node, cfg_hops, own_age, 3'd0};
                 second_time   <= own_time;
                 coin_second   <= 1'b1;
+                coin_forwarded <= 1'b0;
             end else if (fwd_write) begin
                 coin_wr_valid <= 1'b1;
                 coin_wr_word  <= {tx_time, fwd_head, 3'd0};
                 second_time   <= fwd_time;
                 coin_second   <= 1'b1;
+                coin_forwarded <= 1'b1;
             end
         end
     end
+
+    // packets that a core reset discards after they left their receive FIFO, counted in the
+    // first cycle of the reset from the state that it clears
+    assign reset_coins = {1'b0, fwd_valid} + {1'b0, fwd_full} + {1'b0, coin_forwarded & (coin_second | coin_wr_commit)};
 
     // rxd head packet
     logic [7:0] head_type;
@@ -145,6 +155,8 @@ module ring_fwd (
     logic       head_ready;
     logic       rxd_last;
     logic       copy_end;
+    logic       drop_end;
+    logic       join_end;
 
     assign head_type    = rxd_word0[31:24];
     assign head_cdp     = head_type == TYPE_CDP;
@@ -228,6 +240,8 @@ module ring_fwd (
         if (!srst_n) begin
             rxd_end         <= 1'b0;
             copy_end        <= 1'b0;
+            drop_end        <= 1'b0;
+            join_end        <= 1'b0;
             dispatch        <= D_IDLE;
             dispatch_left   <= 3'd0;
             join_valid      <= 1'b0;
@@ -238,13 +252,15 @@ module ring_fwd (
             pair_wr_word    <= 32'd0;
             pair_wr_commit  <= 1'b0;
             cnt_pr_fwd      <= 1'b0;
-            cnt_pr_fwd_drop <= 1'b0;
+            cnt_pr_fwd_drop <= 2'd0;
             rxd_waiting     <= 1'b0;
         end else begin
             rxd_end         <= rxd_last;
             copy_end        <= (dispatch == D_COPY) && (dispatch_left == 3'd1);
+            drop_end        <= (dispatch == D_DROP) && (dispatch_left == 3'd1);
+            join_end        <= dispatch == D_JOIN;
             cnt_pr_fwd      <= copy_end;
-            cnt_pr_fwd_drop <= rxd_drop_start | pkt_drop_start;
+            cnt_pr_fwd_drop <= {1'b0, drop_end} + {1'b0, pkt_drop_start};
             rxd_waiting     <= head_ready & head_forward & ~rxd_port;
 
             if (join_valid && join_ready) begin
@@ -315,6 +331,9 @@ module ring_fwd (
             end
         end
     end
+
+    // a join whose packet ends in this cycle is still in the receive FIFO and is flushed there
+    assign reset_join = join_valid & ~join_end;
 
     assign idle = ~own_full & ~fwd_full & ~coin_second & ~coin_wr_valid & (dispatch == D_IDLE)
                 & ~join_valid & ~pkt_active & ~pair_wr_valid;

@@ -264,6 +264,9 @@ package manadora_link;
     bit             hold_sent;
     int             status_due_by;
 
+    // set by a test around a core reset, during which the core reports both fills as low
+    bit             core_resetting;
+
     function new(string name_value, bit pair_value, manadora_model model_value);
       name = name_value;
       pair_lane = pair_value;
@@ -290,6 +293,7 @@ package manadora_link;
       hold_known = 0;
       hold_sent = 0;
       status_due_by = -1;
+      core_resetting = 0;
       set_timing(8.333, 12.8);
     endfunction
 
@@ -351,7 +355,7 @@ package manadora_link;
       if (p.hold && int'(p.fill) < threshold - fill_trail - hold_fall)
         model.fail($sformatf("%s: status hold 1 with fill %0d, more than %0d words below %0d", name,
                              p.fill, fill_trail + hold_fall, threshold));
-      if (!p.hold && int'(p.fill) >= threshold + hold_rise)
+      if (!p.hold && int'(p.fill) >= threshold + hold_rise && !core_resetting)
         model.fail($sformatf("%s: status hold 0 with fill %0d, at least %0d words above %0d", name,
                              p.fill, hold_rise, threshold));
 

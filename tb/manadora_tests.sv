@@ -523,8 +523,6 @@ package manadora_tests;
 
     // resets
     longint core_release_edge = -1;
-    int     uncounted_allowance = 0;
-    int     co_fwd_unsent = 0;
 
     task release_reset(int domain);
       set_reset(domain, 1);
@@ -1055,16 +1053,14 @@ package manadora_tests;
       outcomes = c(C_EV_SINGLE) + c(C_EV_SENDER) + c(C_EV_JOINED) + c(C_EV_TIMEOUT) + c(C_EV_DRAINED)
                  + c(C_EV_STALE) + c(C_EV_RESET_LOST);
       if (outcomes + (inflight & 'h1F) + ((inflight >> 8) & 'h7) + ((inflight >> 16) & 'h3FF)
-            > c(C_EV_ACCEPTED)
-          || outcomes + (inflight & 'h1F) + ((inflight >> 8) & 'h7) + ((inflight >> 16) & 'h3FF)
-            + uncounted_allowance < c(C_EV_ACCEPTED))
+            != c(C_EV_ACCEPTED))
         fail($sformatf("%s: EV_ACCEPTED %0d but outcomes %0d and INFLIGHT 0x%08h", tag,
                        c(C_EV_ACCEPTED), outcomes, inflight));
       model.outcome_bounds(certain, possible, unknown);
       for (int o = 0; o < O_COUNT; o++) begin
         int address;
         address = outcome_counter(o);
-        if (c(address) + c(P_MATCH_BUSY) + uncounted_allowance < certain[o]
+        if (c(address) + c(P_MATCH_BUSY) < certain[o]
             || c(address) > certain[o] + possible[o] + c(P_MATCH_BUSY))
           fail($sformatf("%s: %s %0d, the model expects %0d to %0d", tag, reg_name(address), c(address),
                          certain[o], certain[o] + possible[o]));
@@ -1130,7 +1126,7 @@ package manadora_tests;
       // nothing leaves the transmit FIFOs uncounted
       if (c(S_FILLS) != 0)
         fail($sformatf("%s: FILLS 0x%08h at a quiescent point", tag, c(S_FILLS)));
-      left = c(P_CO_LOCAL_SENT) + c(P_CO_FWD) - co_fwd_unsent;
+      left = c(P_CO_LOCAL_SENT) + c(P_CO_FWD);
       right = model.seen_own_coin + model.seen_fwd_coin + c(C_TXD_EXPIRED) + c(C_TXD_RESET_DROP);
       if (left != right)
         fail($sformatf("%s: coincidence FIFO written %0d, sent %0d + %0d, expired %0d, reset drops %0d",
@@ -1890,7 +1886,6 @@ package manadora_tests;
       #(random_ns(1.0, 2.0 * period[D_CORE]));
       set_reset(D_CORE, 0);
       model.core_reset($realtime);
-      uncounted_allowance += 2;
       model.maybe(C_RXU_FLUSH, 100);
       model.maybe(C_RXD_FLUSH, 100);
       model.maybe(C_RXU_OVERFLOW, 1000);
@@ -1943,13 +1938,12 @@ package manadora_tests;
     // Resets, rst_core_n: the receive FIFOs survive, "Packets in both receive FIFOs are flushed
     // (RX*_FLUSH)" in the first cycle after the reset ends, and every packet not yet committed to
     // a TX FIFO is cleared. Joining a CDP: "A CDP received on rxd with dst_node other than NODE
-    // is forwarded on txu, and so is every true pair." A cut copy may therefore lose its packet,
-    // counted as flushed or not, but every later rxd packet must come out whole and in order, and
-    // PR_FWD counts only the packets forwarded.
+    // is forwarded on txu, and so is every true pair." A cut copy is therefore flushed whole and
+    // counted in RXD_FLUSH, every later rxd packet must come out whole and in order, and PR_FWD
+    // counts only the packets forwarded.
     // one trial: a periodic stream of pairs and CDPs, with a status packet in each round when
     // asked, and the reset placed a given number of core edges after a pair was delivered
-    task copy_trial(bit with_status, int offset, inout longint flushed, inout int cut_lost,
-                    inout int flush_trials);
+    task copy_trial(bit with_status, int offset, inout longint flushed, inout int flush_trials);
       int          target;
       int          first_late;
       int          next;
@@ -2050,15 +2044,13 @@ package manadora_tests;
       if (missing > 0 && copy_sent_at[first_missing] < asserted_at - 400.0)
         fail($sformatf("core reset %0d edges into a copy: rxd packet delivered %0.1f ns before the reset not forwarded",
                        offset, asserted_at - copy_sent_at[first_missing]));
-      if (missing != flushed_now - flushed && missing != flushed_now - flushed + 1)
+      if (missing != flushed_now - flushed)
         fail($sformatf("core reset %0d edges into a copy: %0d rxd packets not forwarded, RXD_FLUSH rose by %0d",
                        offset, missing, flushed_now - flushed));
       reg_read(P_PR_FWD, value);
       if (value - forwarded != copy_seen.size())
         fail($sformatf("core reset %0d edges into a copy: PR_FWD rose by %0d, %0d packets forwarded on txu",
                        offset, value - forwarded, copy_seen.size()));
-      if (missing == flushed_now - flushed + 1)
-        cut_lost++;
       if (flushed_now > flushed)
         flush_trials++;
       model.count(C_RXD_FLUSH, int'(flushed_now - flushed));
@@ -2073,7 +2065,6 @@ package manadora_tests;
       longint      flushed;
       int          saved_interval;
       int          trials;
-      int          cut_lost;
       int          flush_trials;
       $display("[%0t] core resets while forwarded packets are copied from rxd to txu", $time);
       stop_traffic();
@@ -2092,13 +2083,12 @@ package manadora_tests;
       lossy_rxd = 1;
       copy_watch = 1;
       trials = 0;
-      cut_lost = 0;
       flush_trials = 0;
       for (int with_status = 0; with_status < 2; with_status++) begin
         int span;
         span = int'($ceil((with_status ? 12 : 10) * period[D_RXD] / period[D_CORE])) + 2;
         for (int offset = 0; offset < span; offset++) begin
-          copy_trial(with_status, offset, flushed, cut_lost, flush_trials);
+          copy_trial(with_status, offset, flushed, flush_trials);
           trials++;
         end
       end
@@ -2110,8 +2100,7 @@ package manadora_tests;
         if (value != quiet_before[i])
           fail($sformatf("core resets in a copy: %s rose by %0d", reg_name(quiet[i]), value - quiet_before[i]));
       end
-      $display("%0d core resets in a copy, %0d of them flushing packets, %0d losing the cut packet uncounted",
-               trials, flush_trials, cut_lost);
+      $display("%0d core resets in a copy, %0d of them flushing packets", trials, flush_trials);
     endtask
 
     // Lookup: "Packets of other types than coincidence that arrive on rxu are passed over whole
@@ -2143,8 +2132,7 @@ package manadora_tests;
     // round ending with its pair, and the reset placed a given number of core edges after that
     // round's CDP was delivered. The later packets start with a coincidence packet, so that any
     // word of the cut pair left in the FIFO shows.
-    task pass_trial(bit pair_like, int offset, inout longint flushed, inout int flush_trials,
-                    inout int cut_lost, inout int cut_counted);
+    task pass_trial(bit pair_like, int offset, inout longint flushed, inout int flush_trials);
       int          target;
       int          first_late;
       int          next;
@@ -2284,22 +2272,16 @@ package manadora_tests;
           low_index--;
         while (high_index < pass_sent.size() - 1 && pass_sent[high_index + 1].kind != PK_COIN)
           high_index++;
-        if (flushed_now - flushed < missing - 1 || flushed_now - flushed > high_index - low_index + 1)
+        if (flushed_now - flushed < missing || flushed_now - flushed > high_index - low_index + 1)
           fail($sformatf("core reset %0d edges into a pass: rxu packets %0d to %0d lost, RXU_FLUSH rose by %0d",
                          offset, first_missing, last_missing, flushed_now - flushed));
       end else if (flushed_now - flushed > 1) begin
         fail($sformatf("core reset %0d edges into a pass: no rxu packet lost, RXU_FLUSH rose by %0d", offset,
                        flushed_now - flushed));
       end
-      // A coincidence packet taken from rxu but not yet committed to the TX FIFO is lost without a
-      // count and may already be counted in CO_FWD (interface, reset table, rst_core_n). One such
-      // packet per reset is therefore accepted and counted, and the FIFO balance corrected for it.
-      if (flushed_now - flushed < missing)
-        cut_lost++;
-      if (moved_mid - moved == pass_seen.size() - 4 + 1 && missing > 0) begin
-        cut_counted++;
-        co_fwd_unsent++;
-      end else if (moved_mid - moved != pass_seen.size() - 4)
+      // a coincidence packet taken from rxu but not committed to the TX FIFO counts in RXU_FLUSH
+      // and not in CO_FWD, which counts at the commit
+      if (moved_mid - moved != pass_seen.size() - 4)
         fail($sformatf("core reset %0d edges into a pass: CO_FWD rose by %0d, %0d packets forwarded on txd",
                        offset, moved_mid - moved, pass_seen.size() - 4));
       if (lookups_mid - lookups < pass_seen.size() - 4 || lookups_mid - lookups > pass_seen.size() - 4 + (missing > 0))
@@ -2320,8 +2302,6 @@ package manadora_tests;
       int          saved_interval;
       int          trials;
       int          flush_trials;
-      int          cut_lost;
-      int          cut_counted;
       int          span;
       $display("[%0t] core resets while CDPs and pairs on rxu are passed over", $time);
       if (model.hops < 3 || model.fov_min > 2 || model.fov_max < 2)
@@ -2344,12 +2324,10 @@ package manadora_tests;
       pass_watch = 1;
       trials = 0;
       flush_trials = 0;
-      cut_lost = 0;
-      cut_counted = 0;
       span = int'($ceil(14 * period[D_RXU] / period[D_CORE])) + 8;
       for (int pair_like = 0; pair_like < 2; pair_like++) begin
         for (int offset = 0; offset < span; offset++) begin
-          pass_trial(pair_like, offset, flushed, flush_trials, cut_lost, cut_counted);
+          pass_trial(pair_like, offset, flushed, flush_trials);
           trials++;
         end
       end
@@ -2361,8 +2339,294 @@ package manadora_tests;
         if (value != quiet_before[i])
           fail($sformatf("core resets in a pass: %s rose by %0d", reg_name(quiet[i]), value - quiet_before[i]));
       end
-      $display("%0d core resets in a pass, %0d of them flushing packets, %0d losing a coincidence packet uncounted, %0d counting one in CO_FWD unsent",
-               trials, flush_trials, cut_lost, cut_counted);
+      $display("%0d core resets in a pass, %0d of them flushing packets", trials, flush_trials);
+    endtask
+
+    // Resets, rst_core_n: a packet that a core reset discards after it has left its receive FIFO
+    // and before it was counted elsewhere counts in RXU_FLUSH or RXD_FLUSH, a close record that
+    // waits in a walker place counts in EV_RESET_LOST, and a drop for lack of room counts in
+    // PR_FWD_DROP only once its packet has left the rxd FIFO. Each sweep below places resets
+    // one core edge apart across the phases of one of these losses and balances every packet
+    // offered against the counters exactly.
+    longint loss_base[int];
+    int     loss_addresses[$];
+    int     loss_quiet[$];
+    longint loss_quiet_base[$];
+
+    // the counters that balance one sweep's packets, and those that must not move in it
+    task loss_mark(int addresses[$], int quiet[$]);
+      loss_addresses = addresses;
+      loss_quiet = quiet;
+      loss_quiet_base.delete();
+      foreach (loss_addresses[i]) begin
+        longint value;
+        read_value(loss_addresses[i], value);
+        loss_base[loss_addresses[i]] = value;
+      end
+      foreach (loss_quiet[i]) begin
+        longint value;
+        read_value(loss_quiet[i], value);
+        loss_quiet_base.push_back(value);
+      end
+    endtask
+
+    // counter rises since the last call
+    task loss_rise(output longint rise[int]);
+      foreach (loss_addresses[i]) begin
+        longint value;
+        read_value(loss_addresses[i], value);
+        rise[loss_addresses[i]] = value - loss_base[loss_addresses[i]];
+        loss_base[loss_addresses[i]] = value;
+      end
+    endtask
+
+    task loss_quiet_check(string what);
+      foreach (loss_quiet[i]) begin
+        longint value;
+        read_value(loss_quiet[i], value);
+        if (value != loss_quiet_base[i])
+          fail($sformatf("%s: %s rose by %0d", what, reg_name(loss_quiet[i]), value - loss_quiet_base[i]));
+      end
+    endtask
+
+    task loss_reset(int offset, bit wait_sweep, string what);
+      wait_edges(D_CORE, offset);
+      #(0.5 * period[D_CORE]);
+      sink_txd.core_resetting = 1;
+      set_reset(D_CORE, 0);
+      model.core_reset($realtime);
+      wait_edges(D_CORE, 4 + $urandom_range(4, 0));
+      #(random_ns(0.2, period[D_CORE] - 0.2));
+      release_reset(D_CORE);
+      if (wait_sweep)
+        wait_status(4, 0, 256 * period[D_CORE] + 2000.0, what);
+      #(64 * period[D_CORE]);
+      // a status packet sent in the reset ends within one packet of the longest kind
+      #(8 * period[D_TX]);
+      sink_txd.core_resetting = 0;
+    endtask
+
+    // rxu: coincidence packets between their take and the commit of their forwarded copy
+    task loss_coin_trial(int offset);
+      longint rise[int];
+      int      offered;
+      offered = 6;
+      pass_sent.delete();
+      pass_seen.delete();
+      for (int i = 0; i < offered; i++)
+        source_rxu.send(pass_coin(), 0);
+      while (pass_sent.size() < 2)
+        #(0.5);
+      loss_reset(offset, 1, "sweep after a core reset in a forward");
+      while (!source_rxu.idle())
+        #(10.0);
+      #(1000.0);
+      loss_rise(rise);
+      if (rise[P_CO_FWD] + rise[C_CO_FWD_DROP] + rise[C_RXU_FLUSH] + rise[C_RXU_OVERFLOW] != offered)
+        fail($sformatf("core reset %0d edges into a forward: %0d coincidence packets offered, CO_FWD %0d + CO_FWD_DROP %0d + RXU_FLUSH %0d + RXU_OVERFLOW %0d",
+                       offset, offered, rise[P_CO_FWD], rise[C_CO_FWD_DROP], rise[C_RXU_FLUSH],
+                       rise[C_RXU_OVERFLOW]));
+      if (rise[P_CO_FWD] != pass_seen.size())
+        fail($sformatf("core reset %0d edges into a forward: CO_FWD rose by %0d, %0d packets forwarded on txd",
+                       offset, rise[P_CO_FWD], pass_seen.size()));
+      model.count(C_RXU_FLUSH, int'(rise[C_RXU_FLUSH]));
+    endtask
+
+    // rxd: CDPs addressed here that queued during an index sweep are joined back to back when it
+    // ends, each waiting a cycle for the one ahead to leave E2, and find no event
+    task loss_join_trial(int offset);
+      longint rise[int];
+      longint start_edge;
+      int     offered;
+      offered = 6;
+      reg_write(R_CTRL, ctrl_value(0, model.collection) | 32'h4);
+      start_edge = cfg_access_edge;
+      for (int i = 0; i < offered; i++)
+        source_rxd.send(cdp_packet(model.node, background_time(), $urandom_range(511, 10), 16'($urandom),
+                                   $urandom_range(10, 0)), 0);
+      while (edges[D_CORE] < start_edge + 252)
+        @(posedge vif.clk_core);
+      loss_reset(offset, 1, "sweep after a core reset in a join");
+      while (!source_rxd.idle())
+        #(10.0);
+      #(1000.0);
+      loss_rise(rise);
+      if (rise[C_CDP_NO_EVENT] + rise[C_RXD_FLUSH] + rise[C_RXD_OVERFLOW] != offered)
+        fail($sformatf("core reset %0d edges into a join burst: %0d CDPs offered, CDP_NO_EVENT %0d + RXD_FLUSH %0d + RXD_OVERFLOW %0d",
+                       offset, offered, rise[C_CDP_NO_EVENT], rise[C_RXD_FLUSH], rise[C_RXD_OVERFLOW]));
+      model.count(C_RXD_FLUSH, int'(rise[C_RXD_FLUSH]));
+    endtask
+
+    // rxd: true pairs dropped for lack of room in the held pair FIFO
+    task loss_drop_trial(int offset);
+      longint rise[int];
+      int     offered;
+      offered = 4;
+      copy_sent.delete();
+      for (int i = 0; i < offered; i++)
+        source_rxd.send(pair_packet($urandom_range(6, 0)), 0);
+      while (copy_sent.size() < 2)
+        #(0.5);
+      loss_reset(offset, 0, "");
+      while (!source_rxd.idle())
+        #(10.0);
+      #(1000.0);
+      loss_rise(rise);
+      if (rise[P_PR_FWD] + rise[C_PR_FWD_DROP] + rise[C_RXD_FLUSH] + rise[C_RXD_OVERFLOW] != offered)
+        fail($sformatf("core reset %0d edges into a drop: %0d pairs offered, PR_FWD %0d + PR_FWD_DROP %0d + RXD_FLUSH %0d + RXD_OVERFLOW %0d",
+                       offset, offered, rise[P_PR_FWD], rise[C_PR_FWD_DROP], rise[C_RXD_FLUSH],
+                       rise[C_RXD_OVERFLOW]));
+      if (rise[P_PR_FWD] != 0)
+        fail($sformatf("core reset %0d edges into a drop: PR_FWD rose by %0d with the pair FIFO full", offset,
+                       rise[P_PR_FWD]));
+      model.count(C_RXD_FLUSH, int'(rise[C_RXD_FLUSH]));
+      model.count(C_PR_FWD_DROP, int'(rise[C_PR_FWD_DROP]));
+    endtask
+
+    task wait_pair_fill(int words, string what);
+      logic [31:0] fills;
+      realtime     limit;
+      limit = $realtime + 10000.0;
+      forever begin
+        reg_read(S_FILLS, fills);
+        if (int'(fills[24:16]) >= words)
+          return;
+        if ($realtime > limit) begin
+          fail($sformatf("%s: FILLS 0x%08h, expected a pair fill of %0d words", what, fills, words));
+          return;
+        end
+        #(200.0);
+      end
+    endtask
+
+    // every accepted event is in exactly one outcome or still in flight
+    task loss_events(string tag);
+      longint accepted;
+      longint closed;
+      longint value;
+      read_value(C_EV_ACCEPTED, accepted);
+      closed = 0;
+      for (int address = C_EV_SINGLE; address <= C_EV_RESET_LOST; address += 4) begin
+        read_value(address, value);
+        closed += value;
+      end
+      read_value(S_INFLIGHT, value);
+      closed += (value & 'h1F) + ((value >> 8) & 'h7) + ((value >> 16) & 'h3FF);
+      if (closed != accepted)
+        fail($sformatf("%s: EV_ACCEPTED %0d, outcomes and INFLIGHT %0d", tag, accepted, closed));
+    endtask
+
+    longint loss_hold_ns = 0;
+
+    task core_reset_losses();
+      realtime     acknowledged;
+      realtime     held_at;
+      sensor_event senders[$];
+      longint      lost_before;
+      longint      lost_after;
+      int          span;
+      int          saved_interval[2];
+      $display("[%0t] core resets across the losses of work taken from a receive FIFO", $time);
+      stop_traffic();
+      acquisition(0);
+      drain(20000.0, acknowledged);
+      resume();
+      saved_interval[0] = source_rxu.status_interval;
+      saved_interval[1] = source_rxd.status_interval;
+      source_rxu.status_interval = 1 << 20;
+      source_rxd.status_interval = 1 << 20;
+      lossy_rxu = 1;
+      lossy_rxd = 1;
+
+      // coincidence packets, taken and not yet committed
+      pass_watch = 1;
+      loss_mark('{P_CO_FWD, C_CO_FWD_DROP, C_RXU_FLUSH, C_RXU_OVERFLOW},
+                '{C_RXU_CRC_ERR, C_RXU_FRAME_ERR, C_CO_RETURNED, C_RXD_FLUSH});
+      span = int'($ceil(6 * period[D_RXU] / period[D_CORE])) + 10;
+      for (int offset = 0; offset < span; offset++)
+        loss_coin_trial(offset);
+      loss_quiet_check("core resets in a forward");
+      pass_watch = 0;
+      $display("[%0t] %0d core resets in a forward", $time, span);
+
+      // joins between the rxd FIFO and the end of their lookup
+      loss_mark('{C_CDP_NO_EVENT, C_RXD_FLUSH, C_RXD_OVERFLOW},
+                '{C_CDP_DUPLICATE, P_CDP_CROSSED, C_PAIR_FORMED, P_PR_FWD, C_RXD_CRC_ERR, C_RXD_FRAME_ERR,
+                  C_RXU_FLUSH});
+      for (int offset = 0; offset < 16; offset++)
+        loss_join_trial(offset);
+      loss_quiet_check("core resets in a burst of joins");
+      $display("[%0t] 16 core resets in a burst of joins", $time);
+
+      // a pair FIFO held above 80 %: the first of three senders waits with its CDP, and the
+      // closes of the first two wait in the walker places
+      held_at = $realtime;
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      hold_pair_lane();
+      #(500.0);
+      stream_pairs(33, 1);
+      wait_pair_fill(198, "pairs into a held txu");
+      acquisition(1);
+      for (int i = 0; i < 3; i++) begin
+        senders.push_back(make_event(SC_SINGLE));
+        sns_queue.push_back(senders[i]);
+      end
+      while (!(sns_queue.size() == 0 && absent(sns_current)))
+        #(10.0);
+      #(300.0);
+      acquisition(0);
+      stream_pairs(2, 1);
+      wait_pair_fill(205, "pairs above 80 % of a held txu");
+      // the partners come after the time-out walker has passed the events, which would otherwise
+      // fill the walker places with time-outs that wait behind the stuck sender. The model closes
+      // an event a few units after the block retires it, so each outcome is left open between
+      // sender and a loss at the reset.
+      while (model.age_of(senders[2], $realtime) < real'(model.hold_timeout + model.age_margin + 1))
+        #(50.0);
+      foreach (senders[i]) begin
+        source_rxu.send(partner_packet(senders[i], random_offset(1), partner_distance()), 0);
+        model.mark_uncertain(senders[i]);
+        senders[i].outcome_mask |= 1 << O_RESET_LOST;
+      end
+      while (model.age_of(senders[2], $realtime) < real'(model.effective_retention() + model.age_margin + 2))
+        #(50.0);
+      read_value(C_EV_RESET_LOST, lost_before);
+      loss_reset(0, 1, "sweep after a core reset with full walker places");
+      read_value(C_EV_RESET_LOST, lost_after);
+      loss_events("core reset with the walker places full");
+      $display("[%0t] core reset with the walker places full", $time);
+      if (lost_after - lost_before != 3)
+        fail($sformatf("core reset with the walker places full: EV_RESET_LOST rose by %0d for 3 live events",
+                       lost_after - lost_before));
+
+      // the held FIFO full, so that every later pair is dropped
+      copy_watch = 1;
+      model.maybe(C_PR_FWD_DROP, 9);
+      stream_pairs(9, 1);
+      while (!source_rxd.idle())
+        #(10.0);
+      #(1000.0);
+      loss_mark('{P_PR_FWD, C_PR_FWD_DROP, C_RXD_FLUSH, C_RXD_OVERFLOW},
+                '{C_RXD_CRC_ERR, C_RXD_FRAME_ERR, C_RXU_FLUSH});
+      span = int'($ceil(12 * period[D_RXD] / period[D_CORE])) + 4;
+      for (int offset = 0; offset < span; offset++)
+        loss_drop_trial(offset);
+      loss_quiet_check("core resets in a drop");
+      copy_watch = 0;
+      $display("[%0t] %0d core resets in a drop", $time, span);
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+      wait_fills_empty(20000.0, "pair FIFO after the drops");
+      loss_hold_ns += longint'($realtime - held_at);
+      model.pair_expire_possible = 0;
+      wait_status(1, 0, 3000.0, "local stop after the drops");
+
+      lossy_rxu = 0;
+      lossy_rxd = 0;
+      source_rxu.status_interval = saved_interval[0];
+      source_rxd.status_interval = saved_interval[1];
+      loss_events("core resets across the losses");
     endtask
 
     // the accounting equation at a drained point in the middle of a run
@@ -2380,12 +2644,9 @@ package manadora_tests;
         closed += value;
       end
       reg_read(S_INFLIGHT, value);
-      if (closed > accepted || closed + uncounted_allowance < accepted || value != 0)
+      if (closed != accepted || value != 0)
         fail($sformatf("%s: EV_ACCEPTED %0d, outcomes %0d, INFLIGHT 0x%08h after a drain", tag, accepted,
                        closed, value));
-      if (closed != accepted)
-        $display("%s: %0d events lost without a count by an undrained core reset", tag,
-                 accepted - closed);
       if (accepted != sns_accepted)
         fail($sformatf("%s: EV_ACCEPTED %0d, the port transferred %0d", tag, accepted, sns_accepted));
       resume();
@@ -2449,11 +2710,13 @@ package manadora_tests;
       account("core reset");
       core_reset_in_copy();
       core_reset_in_pass();
+      core_reset_losses();
       settle(1);
       open_counters();
       free_counter(C_EV_CUT, sns_cut, sns_cut);
       free_counter(P_TXD_HOLD_TICKS, 1, 200);
-      free_counter(P_TXU_HOLD_TICKS, 1, 200);
+      free_counter(P_TXU_HOLD_TICKS, 1, 200 + loss_hold_ns / 64 + 2);
+      free_counter(P_STOP_TICKS, 1, loss_hold_ns / 64 + 2);
       reconcile("resets");
       show_scenarios();
       resume();
@@ -2980,9 +3243,7 @@ package manadora_tests;
       end
       read_value(S_INFLIGHT, inflight);
       if (outcomes + (inflight & 'h1F) + ((inflight >> 8) & 'h7) + ((inflight >> 16) & 'h3FF)
-            + uncounted_allowance < at_end[C_EV_ACCEPTED]
-          || outcomes + (inflight & 'h1F) + ((inflight >> 8) & 'h7) + ((inflight >> 16) & 'h3FF)
-            > at_end[C_EV_ACCEPTED])
+            != at_end[C_EV_ACCEPTED])
         fail($sformatf("port hold: EV_ACCEPTED %0d, outcomes %0d, INFLIGHT 0x%08h at a quiescent point",
                        at_end[C_EV_ACCEPTED], outcomes, inflight));
       $display("port holds: %0d of %0d events sent an own packet, EV_STALE rose by %0d", sent,
@@ -4093,6 +4354,8 @@ package manadora_tests;
       void'($value$plusargs("period_ns=%f", period_core));
       if ($value$plusargs("seed=%d", seed))
         void'($urandom(seed));
+      if (test_name == "resets")
+        watchdog_ns = 1200000.0;
       fork
         watchdog();
         time_loop();
