@@ -209,3 +209,21 @@ lower case, and two further cases are named by what they do.
        queued), ``test=review`` s6 (wait at the sensor port) and its case
        ``port_hold_retention`` (events held at the port below, near and above
        the retention age and past 63 units).
+   * - F1
+     - An undrained core reset in the middle of traffic falls while two close
+       records wait in the walker places behind a sender whose CDP waits for
+       the pair FIFO, while a forwarded coincidence packet is between E1 and
+       its commit (already counted in ``CO_FWD``), while a CDP addressed here
+       waits for its join or is in its lookup, or while an ``rxd`` pair is
+       dropped for lack of room. The first three are lost without a count and
+       the last is counted in ``PR_FWD_DROP`` and again in ``RXD_FLUSH``, so
+       offered events and packets no longer balance the counters.
+     - serious
+     - ``CO_FWD`` and ``CO_LOCAL_SENT`` count at the commit and an ``rxd``
+       drop counts when its packet leaves the FIFO. At the first edge of the
+       reset the closes in the walker places are added to ``EV_RESET_LOST``,
+       the forwarded coincidence packets not committed to ``RXU_FLUSH`` and
+       the CDPs addressed here whose outcome is not counted to ``RXD_FLUSH``.
+     - ``test=resets`` case ``core_reset_losses``: core resets one edge apart
+       across a forward, a burst of joins and a run of drops, and one with
+       the walker places full, each balanced exactly.

@@ -427,7 +427,8 @@ Event accounting
    * - 0x0124
      - ``EV_RESET_LOST``
      - core
-     - Events discarded by a core reset (in the estimator or live in the history).
+     - Events discarded by a core reset: in the estimator, live in the history, or
+       retired with their outcome not yet counted.
    * - 0x0128
      - ``EV_MULTIPLE``
      - core
@@ -471,16 +472,20 @@ Packet drops
    * - 0x0144
      - ``PR_FWD_DROP``
      - core
-     - CDPs and true pairs not written for lack of room: forwarded ones, and during a
-       drain also this node's own.
+     - CDPs and true pairs not written for lack of room: forwarded ones, counted when the
+       packet has left the ``rxd`` receive FIFO, and during a drain also this node's own.
    * - 0x0148
      - ``RXU_FLUSH``
      - core
-     - Packets flushed from the ``rxu`` receive FIFO at a core restart or resume.
+     - Packets flushed from the ``rxu`` receive FIFO at a core restart or resume, and
+       coincidence packets taken from it for forwarding that a core reset discarded
+       before their commit to the coincidence TX FIFO.
    * - 0x014C
      - ``RXD_FLUSH``
      - core
-     - Packets flushed from the ``rxd`` receive FIFO at a core restart or resume.
+     - Packets flushed from the ``rxd`` receive FIFO at a core restart or resume, and
+       CDPs addressed here taken from it that a core reset discarded before their
+       outcome was counted.
    * - 0x0150
      - ``TXD_EXPIRED``
      - tx
@@ -557,11 +562,13 @@ Performance
    * - 0x0198
      - ``CO_LOCAL_SENT``
      - core
-     - Own coincidence packets written.
+     - Own coincidence packets written, counted when the packet is committed to the
+       coincidence TX FIFO.
    * - 0x019C
      - ``CO_FWD``
      - core
-     - Coincidence packets forwarded.
+     - Coincidence packets forwarded, counted when the packet is committed to the
+       coincidence TX FIFO.
    * - 0x01A0
      - ``PR_FWD``
      - core
@@ -1065,10 +1072,9 @@ closes (retirement, drain or core reset) or when it is found stale:
      - ``EV_STALE``
      - Never inserted (see Own events and Time and age).
 
-Events discarded by a core reset are counted in ``EV_RESET_LOST``. An undrained core
-reset also loses, without a count, the events that had retired but whose outcome was not
-yet counted, at most two. After such a reset the left side of the equation below can
-exceed the right by up to that number. At any quiescent moment the testbench can check::
+Events discarded by a core reset are counted in ``EV_RESET_LOST``, those that had
+retired but whose outcome was not yet counted included. At any quiescent moment, after
+any reset, the testbench can check::
 
     EV_ACCEPTED = EV_SINGLE + EV_SENDER + EV_JOINED + EV_TIMEOUT + EV_DRAINED
                 + EV_STALE + EV_RESET_LOST + INFLIGHT[4:0] + INFLIGHT[10:8]
@@ -1124,12 +1130,12 @@ kind at the first edge of its clock at which the reset is in effect.
        some words were published then. True pairs are sent, a cut one again whole
        (``TXU_RESENT``).
    * - ``rst_core_n``
-     - Events in the estimator and live in the history (``EV_RESET_LOST``), lookups,
-       the pair unit and every packet not yet committed to a TX FIFO. A CDP addressed
-       to this node whose reading had ended but whose join had not started is lost
-       without a count. So is a coincidence packet that had been taken from ``rxu``
-       but not yet committed to the coincidence TX FIFO, and such a packet may already
-       be counted in ``CO_FWD``. ``cfg_ack`` and ``pm_stop_ack`` are low at once and
+     - Events in the estimator, live in the history or retired with their outcome not
+       yet counted (``EV_RESET_LOST``), lookups, the pair unit and every packet not yet
+       committed to a TX FIFO. A forwarded coincidence packet that had been taken from
+       ``rxu`` and not yet committed counts in ``RXU_FLUSH``, and a CDP addressed to
+       this node that had been taken from ``rxd`` and whose outcome was not yet
+       counted counts in ``RXD_FLUSH``. ``cfg_ack`` and ``pm_stop_ack`` are low at once and
        acquisition becomes inactive. The lanes take both TX FIFO fills as below
        10 % at once, so status packets carry ``hold = 0`` until the core is out of
        reset.
@@ -1139,8 +1145,7 @@ kind at the first edge of its clock at which the reset is in effect.
        buffer count as ``EV_STALE``. Packets in both receive FIFOs are flushed
        (``RX*_FLUSH``). A packet whose reading the reset cut, up to and including
        the edge at which its last word is committed to the TX FIFO, is flushed whole
-       and counted in ``RX*_FLUSH``, and none of its words is sent. A packet that was
-       being dropped for lack of room then also counts in ``PR_FWD_DROP``. If the
+       and counted in ``RX*_FLUSH`` alone, and none of its words is sent. If the
        index is dirty, a sweep of 256 cycles runs first, and lookups and acquisition
        start after it. After a drained stop, lookups start within 40 cycles.
 

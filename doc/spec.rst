@@ -441,6 +441,7 @@ Match and pairs
    "``lookup_enable``", "in", "1", "no ``rxu`` packet is taken at E0 while low; joins are taken regardless"
    "``rxu_end``", "out", "1", "``packet_end`` of ``u_rx_fifo_rxu``, from a flop"
    "``idle``", "out", "1", "no packet in E0 to E4"
+   "``reset_joins``", "out", "2", "joins in E0 to E2 and a join record at E4, for ``RXD_FLUSH`` at a core reset"
    "``cnt_lookup``, ``cnt_match``, ``cnt_multiple``, ``cnt_busy``, ``cnt_returned``, ``cnt_no_event``", "out", "1 each", "counts"
    "``cfg_node``, ``cfg_fov_min``, ``cfg_fov_max``, ``cfg_hops``, ``cfg_window``", "in", "9, 6, 6, 6, 6", ""
 
@@ -482,6 +483,7 @@ pop of any other packet. The lookup makes no age check, as the interface documen
    "``core_time``", "in", "6", ""
    "``holders``", "out", "10", "holder entries not yet joined or timed out"
    "``idle``", "out", "1", "queue empty, no packet in progress"
+   "``reset_closes``, ``reset_joins``", "out", "2, 4", "close records in the walker places and join records in the match places whose outcome is not counted in this cycle, for ``EV_RESET_LOST`` and ``RXD_FLUSH`` at a core reset"
    "``cnt_single``, ``cnt_sender``, ``cnt_joined``, ``cnt_timeout``, ``cnt_drained``, ``cnt_pair``, ``cnt_cdp_sent``, ``cnt_crossed``, ``cnt_duplicate``", "out", "1 each", "outcomes and pair counts"
    "``cfg_node``", "in", "9", ""
 
@@ -492,8 +494,9 @@ its own slot that entered before it, so no time-out or close waits behind a burs
 matches, and the records of one slot are still handled in the order in which they
 entered. A walker record keeps the ``owned`` bit of its slot from its entry, which is
 final by then, and the close of an unowned event is counted in the cycle in which it is
-dispatched. A core reset clears the queue, and the events of close records that wait in
-it are then counted nowhere (see Open items).
+dispatched. A close or join record keeps its place up to the cycle in which its outcome
+is counted. A core reset clears the queue, and the records whose outcome it discards are
+counted from their places, as described for ``cfg_regs``.
 
 The age of a CDP or true pair is taken from ``core_time`` in every cycle until
 ``ring_fwd`` takes its first word, so it follows the time base while the packet waits
@@ -532,7 +535,9 @@ the slot is owned. The handling of each record:
    "``tx_time``", "in", "8", "tx time base, for stamps"
    "``rxd_enable``, ``fwd_enable``, ``draining``", "in", "1 each", "from ``drain_ctrl``"
    "``idle``", "out", "1", "no buffered packet and no packet being written or assembled"
-   "``cnt_co_fwd``, ``cnt_co_fwd_drop``, ``cnt_co_local``, ``cnt_co_local_drop``, ``cnt_pr_fwd``, ``cnt_pr_fwd_drop``", "out", "1 each", ""
+   "``cnt_co_fwd``, ``cnt_co_fwd_drop``, ``cnt_co_local``, ``cnt_co_local_drop``, ``cnt_pr_fwd``", "out", "1 each", ""
+   "``cnt_pr_fwd_drop``", "out", "2", "an ``rxd`` drop and a drop of the pair unit's packet can end and start in one cycle"
+   "``reset_coins``, ``reset_join``", "out", "2, 1", "forwarded coincidence packets taken from ``rxu`` and not committed, and a join waiting for ``match_engine``, for ``RXU_FLUSH`` and ``RXD_FLUSH`` at a core reset"
    "``cfg_node``, ``cfg_hops``", "in", "9, 6", ""
 
 Each FIFO write port writes one word per cycle and a packet on consecutive cycles,
@@ -546,18 +551,20 @@ are published. A CDP with ``dst_node`` equal to ``cfg_node`` is assembled (two p
 two words) and offered as a join. Other CDPs and true pairs are copied one word per cycle,
 or dropped whole when the pair FIFO lacks room. Packets of any other type are popped
 and dropped without a count. While ``fwd_enable`` is low, a forwarded coincidence
-packet is dropped and counted in ``cnt_co_fwd_drop``. The pair unit's packets start only
+packet is dropped and counted in ``cnt_co_fwd_drop``. ``cnt_co_local`` and ``cnt_co_fwd``
+pulse in the cycle after the commit of the packet is taken, and a flop records which of
+the two the packet in the write port is. The pair unit's packets start only
 while ``pair_fill`` is below 205 words, except during a drain, so that its words never
 use the headroom that the flow-control budget keeps for the link.
 
 An ``rxd`` packet leaves the receive FIFO at the edge that ends the ``rxd_end`` cycle. A
 core reset before that edge returns the packet to the FIFO, and the flush after the
 reset drops it whole and counts it in ``RXD_FLUSH``. ``cnt_pr_fwd`` pulses when the
-commit of a copy is taken, so a copy cut by a core reset is counted only by the flush. A
-drop for lack of room is counted in ``cnt_pr_fwd_drop`` when it starts, so a drop cut by a
-core reset is counted there and again in ``RXD_FLUSH``. A join whose packet has left the
-FIFO but that ``match_engine`` has not yet taken is lost at a core reset without a count
-(see Open items).
+commit of a copy is taken, so a copy cut by a core reset is counted only by the flush. In
+the same way ``cnt_pr_fwd_drop`` pulses for an ``rxd`` drop at the edge at which the
+dropped packet leaves the FIFO, so a drop cut by a core reset is counted only by the
+flush. A join leaves the FIFO at the end of its ``rxd_end`` cycle, and ``join_valid`` is
+already high in that cycle, so ``reset_join`` leaves out a join whose ``rxd_end`` is high.
 
 Flow, drain and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,7 +643,8 @@ then high.
    "``scan_en``", "in", "1", "clock gate test enable"
    "``cfg_*``", "out", "", "configuration, listed below"
    "``sweep_start``", "out", "1", "``index_clear`` accepted"
-   "``cnt_*``", "in", "", "count pulses of the core units, among them ``cnt_stale_ibuf`` and ``cnt_stale_history`` (both add to ``EV_STALE``), ``cnt_rxu_flush`` and ``cnt_rxd_flush``; ``est_count`` and ``live_count`` also, added to ``EV_RESET_LOST`` at the first edge at which ``srst_n`` is low"
+   "``cnt_*``", "in", "", "count pulses of the core units, among them ``cnt_stale_ibuf`` and ``cnt_stale_history`` (both add to ``EV_STALE``), ``cnt_rxu_flush`` and ``cnt_rxd_flush``"
+   "``est_count``, ``live_count``, ``reset_*``", "in", "", "work that a core reset discards, counted at the first edge at which ``srst_n`` is low"
    "``sns_cnt_gray``, ``tx_cnt_gray``, ``rxu_cnt_gray``, ``rxd_cnt_gray``", "in", "3 x 8, 10 x 8, 4 x 8, 4 x 8", "remote counts, synchronized and accumulated here"
    "state inputs", "in", "", "the fields of ``STATUS``, ``INFLIGHT``, ``FILLS`` and ``HOLDERS``; ``txd_held`` and ``txu_held`` from ``ring_tx`` are synchronized here"
 
@@ -649,6 +657,28 @@ The low byte of a remote counter always equals the synchronized count. Every cyc
 new count is taken as the low byte, with a carry into bit 8 when it is below the old
 one, which adds the difference modulo 256. A remote domain that counts 256 or more
 while ``clk_core`` is stopped therefore loses a multiple of 256.
+
+A core reset discards work that no counter has yet counted. The units clear it at the
+first edge at which ``srst_n`` is low, and ``cfg_regs`` counts it at that same edge, from
+the state that is being cleared (a flop of ``cfg_regs`` set by ``por_n`` and loaded with
+``srst_n`` low marks the later cycles of the reset, which add nothing). The count pulses
+of the units are still added at that edge, so each item below is one whose outcome is
+not counted in that cycle. Every item is counted exactly once:
+
+.. csv-table::
+   :header: "Discarded at the reset", "From", "Counter"
+   :widths: 52, 24, 24
+
+   "events in the estimator and live in the history", "``est_count``, ``live_count``", "``EV_RESET_LOST``"
+   "close records in the pair unit's walker places", "``reset_closes``", "``EV_RESET_LOST``"
+   "forwarded coincidence packets between E1 and the commit to the coincidence TX FIFO (E1, the forward buffer, the two words in the write port)", "``reset_coins``", "``RXU_FLUSH``"
+   "CDPs addressed here from the end of their ``rxd_end`` cycle to the count of their outcome (waiting join, E0 to E2, record at E4, match places of the pair unit)", "``reset_join``, ``reset_joins``", "``RXD_FLUSH``"
+
+A packet that has not left its receive FIFO when the reset is seen is returned to it and
+counted by the flush after the reset. A join's outcome is ``CDP_NO_EVENT`` at E4, or
+``CDP_DUPLICATE``, ``CDP_CROSSED`` or ``PAIR_FORMED`` in the pair unit, the last when the
+true pair's last word is handed to ``ring_fwd``. At most 3 coincidence packets, 11 CDPs
+and 2 close records can be discarded at once.
 
 Ring domains
 ~~~~~~~~~~~~
@@ -1059,16 +1089,6 @@ are known and not yet closed. Each is also stated where it applies.
   receiver's reset, which clears the hold at once. A neighbour whose link stays locked
   but that sends no status, for example one whose ``clk_tx`` runs while its
   ``rst_tx_n`` is held low, leaves the last hold in force until a status clears it.
-* An undrained core reset loses the events whose close records wait in the pair
-  unit's two walker places without counting them in ``EV_RESET_LOST``.
-* An ``rxd`` packet that ``ring_fwd`` was dropping for lack of room when a core reset
-  cut it is counted in ``PR_FWD_DROP`` and again in ``RXD_FLUSH``.
-* A CDP addressed to this node whose packet has left the ``rxd`` FIFO but whose join
-  ``match_engine`` has not yet taken is lost at a core reset without a count.
-* A coincidence packet that the core has taken from ``rxu`` but not yet committed to
-  the coincidence TX FIFO when ``rst_core_n`` falls is lost without a count, and may
-  already be counted in ``CO_FWD``, which counts when forwarding starts. Counting it
-  at the commit, and the loss in ``RXU_FLUSH``, would close the gap.
 * If ``clk_core`` stops while ``rst_core_n`` stays high, the four threshold levels of
   ``flow_ctrl`` keep their last values. The lanes then go on reporting the hold bits of
   that moment, and a hold stays in force at the neighbour although the TX FIFO drains,
