@@ -1,0 +1,254 @@
+Verification plan
+=================
+
+Manadora-CEP is verified at its top level by one self-checking testbench. The
+testbench drives every port as the sensor front end, the two ring neighbours, the
+register master and the power manager would, and compares everything that the block
+sends and counts with a reference model written from the interface document. The
+sign-off command runs the testbench in Verilator on the RTL, measures its coverage and
+the share of RTL mutants that it catches, and repeats it on the synthesized and final
+netlists. Short scripts of the project cover scan shift, unknown outputs after reset,
+the floorplan and the clock and reset trees.
+
+Testbench
+---------
+
+.. list-table:: Testbench files
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Contents
+   * - ``tb/tb_manadora_cep.sv``
+     - Top module. It contains the block once, as ``dut``, generates the five clocks
+       from the periods and phases that the run sets (a stopped clock finishes its
+       period low), copies the pins to the block's inputs and hands every clock edge
+       and reset change to the bench in the order in which the block sees them.
+   * - ``tb/manadora_pins.sv``
+     - Interface with every port of the block.
+   * - ``tb/manadora_link.sv``
+     - Link models. A source is a neighbour's transmitter. It sends packets, idles and
+       its own status packets, obeys the block's hold after the link latency, and can
+       send a bad CRC, a K character inside a packet, an unknown packet type or a
+       packet cut by the next start. A sink is a neighbour's receiver. It frames and
+       decodes the block's words, checks their CRC, and checks each status packet's
+       fill and hold against the threshold, its stop fields, the status period and the
+       hold that the lane must obey.
+   * - ``tb/manadora_ref.sv``
+     - Reference model. It holds the register map, the packet formats and CRC, the
+       estimator's time, energy and centroid computed from an event's beats, the ages,
+       the bin lookup, roles and joins, the packets that each lane must send and the
+       lower and upper bound of every counter.
+   * - ``tb/manadora_tests.sv``
+     - Bench class. It contains the sensor front end, the register master with its
+       handshake timing checks, the power manager, the traffic scenarios and the runs.
+       A run is chosen with ``+test=NAME``.
+
+Every packet on ``txd`` and ``txu`` is matched against the model when its last word
+arrives, and a packet that the model does not expect fails the run at once. At the
+end of a run, with traffic stopped and every event retired or drained, the bench reads
+every counter and compares it with the model's bounds. It also checks the event
+accounting equation, that ``INFLIGHT``, ``FILLS`` and ``HOLDERS`` are zero, that
+every packet written into each TX FIFO was sent or counted as dropped, and that the
+idle lanes send status packets with a fill of zero every 248 to 256 words. Ports are
+checked as they change: ``sns_ready`` never falls inside an event, ``cfg_ack`` rises
+4 or 5 core edges after ``cfg_req`` rises and falls 3 or 4 edges after it falls, and the transmit
+outputs, ``sns_ready``, ``cfg_ack`` and ``pm_stop_ack`` go low or idle at once when
+their reset is asserted.
+
+Twelve traffic scenarios are drawn with weights that each run sets: a single event,
+sender, sender joined, holder joined, holder timed out, crossed CDPs, a CDP for an
+unowned event, two matches of one event, a duplicate CDP, a near miss outside the
+window, a packet out of the field of view and equal times. Background packets on both
+links use bins that no event uses. A run passes when its last line is ``BENCH PASS``.
+A watchdog ends a run that has not finished after 600 us of simulated time.
+
+Runs
+----
+
+Each run of ``design.json`` starts from ``por_n`` and releases the five domain resets
+at random phases, and every run but ``regs`` then configures the block. The core period
+is 8.333 ns in every run.
+
+.. list-table:: Runs of the testbench
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - The sustained workload: 400 events of all scenarios with random channel skew and
+       background traffic on both links, the live events in the history checked
+       against the retention age every 4 us, and every own coincidence packet sent.
+   * - ``throughput``
+     - Sensor and link clocks faster than the core's, so that input always waits. It
+       measures the event interval at the sensor port (at most 12 core cycles) and the
+       lookup interval (at most one core cycle), and prints both as figures.
+   * - ``clockstops``
+     - 30 stops of 150 to 900 ns, six on each clock, at random phases during the
+       workload. Each domain must be back in service within 64 of its own cycles.
+   * - ``resets``
+     - Each domain reset alone in mid-traffic (the sensor twice, each receiver, the
+       transmitter with a true pair on ``txu``, the core with a register request cut
+       by it), an access in the first cycle after each reset, core resets while
+       forwarded packets are copied from ``rxd`` to ``txu`` and while CDPs and pairs on
+       ``rxu`` are passed over, and ``por_n`` alone followed by every reset value.
+   * - ``review``
+     - Cases of the design review: ``sns_first`` at a wrong beat, pairs seen by one or
+       both nodes, crossings, ties and duplicates, the nearer of two candidates and a
+       replaced bin, ``WINDOW`` above 32, two matches of one event and a CDP racing a
+       coincidence packet, packets of every length back to back, a CDP past the
+       retention age, port waits in the age over all 21 input-buffer slots, events held
+       at the port near ``RETENTION``, an aliased packet one time period late, and
+       expiry at the head of a held lane.
+   * - ``review2``
+     - A sensor reset just before beat 11, a drain while packets are forwarded, a
+       drained core stop with packets queued and no reprogramming after it, the
+       receive counters stepped 24 times (overflow, flush, CRC error, reset drop), the
+       index clear and ``HOPS`` zero.
+   * - ``crc``
+     - CRC errors, framing errors and lane alignment on both receivers, packets of
+       other types passed over without a count, a re-alignment right behind a complete
+       packet, and the alignment taken afresh after a receiver reset.
+   * - ``flow``
+     - Holds from both neighbours, a line-rate stream of pairs into a held ``txu``, a
+       neighbour that ignores the hold, both lanes held, the local and relayed ring
+       stop with its lapse, a receiver reset that clears the hold, and the collection
+       node.
+   * - ``regs``
+     - Reset values after ``por_n``, three rounds of writes and reads of every
+       configuration register, read-only and unmapped addresses and their aliases, a
+       request during a core reset, a request cut by a core reset, a request while
+       ``clk_core`` is stopped, the index clear and ``pm_stop`` with nothing to drain.
+
+The nine runs take about 5 s together in Verilator, after a build of about a minute.
+``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside the
+sign-off command.
+
+Project checks
+--------------
+
+These checks are the project's own, and each has a bad input on which it must fail.
+``make ci`` runs the floorplan check on the placed design and the scan shift and reset
+checks on the routed one, each with its bad inputs. ``make signoff`` runs the clock
+report and the scan shift and reset checks on the final layout. The clock report's bad
+inputs are the target ``clock-report-bad``, which neither of them runs. None of these
+checks was run for this document.
+
+.. list-table:: Project checks
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Check
+     - What it checks
+     - Bad input that must fail
+   * - Scan shift (``make scan-shift``)
+     - A pattern is shifted through each of the eight chains of the final netlist at
+       25 MHz, in a zero-delay simulation with all clocks in phase. Each chain must
+       return it after exactly the number of flops in the chain listing.
+     - Chain 5 made one flop short by swapping two scan inputs.
+   * - Reset known (``make reset-known``, ``reset-known-netlist``)
+     - A four-state simulation of the RTL and of the final netlist in functional mode
+       with quiet ports, 16 cycles of reset and 800 after. No port output may be
+       unknown from the release on.
+     - ``cfg_ack`` without its asynchronous reset, and the beat counter behind
+       ``sns_ready`` without its reset.
+   * - Floorplan (``make check-floorplan``)
+     - On the placed DEF: outline and aspect ratio, utilization of 53 % within 3
+       points, the keep-out and its routing blockages, supply wires and their layers,
+       macro positions, orientations and spacing, pins by edge and layer, routing
+       layers, scan flops on ``scan_en`` and chain ends.
+     - A history macro turned by 90 degrees, and ``sns_data[0]`` moved to the north
+       edge.
+   * - Clock report (``make clock-report``)
+     - At the slow, typical and fast corners with extracted parasitics: insertion delay
+       at most 2.7 ns, skew at most 0.6 ns on ``clk_core`` and 0.5 ns on the others, and
+       a reset release spread of at most 1.5 ns in each domain.
+     - Missing parasitics, and a register moved onto the ``clk_core`` trunk.
+
+Sign-off function checks
+------------------------
+
+The sign-off command's function checks are ``bench`` (every run passes on the RTL with
+the clocks and resets of ``design.json``), ``coverage`` (90 % of lines and of
+branches), ``mutants`` (26 of 30 mutants drawn over all modules and 14 of 20 drawn in
+control logic caught) and ``gatesim`` (every run on the synthesized and final
+netlists). The figures below were measured on commit 9b0b14a, whose RTL and bench are
+those of this document's commit. ``gatesim`` needs the netlists and was not run for
+this document.
+
+.. list-table:: Latest function figures
+   :header-rows: 1
+   :widths: 14 30 30 26
+
+   * - Check
+     - Bar
+     - Result
+     - Run
+   * - bench
+     - every run passes
+     - 9 of 9 runs pass, event interval 12 and packet interval 1 core cycles
+     - ``so-bench1``
+   * - coverage
+     - 90 % of lines and of branches
+     - 99.0 % of lines (1883 of 1902), 97.7 % of branches (793 of 812)
+     - ``so-cov1``
+   * - mutants, all modules
+     - 26 of 30 (85 %)
+     - 26 of 30 (86.7 %)
+     - ``so-mut1``
+   * - mutants, control logic
+     - 14 of 20 (70 %)
+     - 20 of 20 (100 %), one more proved equivalent and redrawn
+     - ``so-mut1``
+
+Most of the lines and branches that no run reaches are the scan-mode arms of the
+reset synchronizers, a drain request withdrawn before the drain ends, and a lookup that
+meets a write to its bin or an index sweep. Mutants that a proof or a rule sets aside are
+redrawn. In ``so-mut1`` 23 mutants of the first draw and 108 of the second were set
+aside by rule, because each changes only an SRAM's pins while it is idle, reads that
+no output uses, the order of words or scan mode.
+
+Surviving mutants
+-----------------
+
+No input sequence that the interface allows tells the four survivors apart from the
+design, so no test can catch them. The bench therefore has no run for them.
+
+.. list-table:: Surviving mutants of the draw over all modules
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - ``ring_tx.sv`` line 596: bit 3 of ``pair_resend_distance`` inverted in the
+       compare with 256 (``pair_repeat``)
+     - The mutant differs only at a distance of 256 or 264 words. The distance from
+       the working head to the end of what has gone out once is at most two packets
+       (12 words). It is set at each packet's first sending or drop and falls to zero
+       as the head passes that packet, and a ``clk_tx`` reset moves the head back only
+       to the committed pointer, which trails it by three edges, within which at most
+       one packet can end. The largest distance seen in the nine runs is 6.
+   * - ``pair_unit.sv`` line 458: bit 8 of ``holders - 1`` stuck at 0
+     - The mutant differs only when a holder leaves while ``HOLDERS`` is 257 or more.
+       Every holder is a live event of the history, and an event retires when its age
+       reaches ``RETENTION``, at most 54 ticks (3.456 us). At one event per 12 core
+       cycles that allows about 35 live events. The retirement walker falls behind only
+       while the pair unit, which makes every holder, is stalled. A long stall means a
+       pair TX FIFO above 80 %, whose local stop ends acquisition, so fewer than 100
+       events can be live. In the nine runs ``HOLDERS`` reached 4 and the live count 31.
+   * - ``est_time.sv`` line 194: bit 3 of the value loaded into ``ev_birth`` inverted
+     - The bit is loaded inverted at the edge that takes ``out_load`` and is inverted
+       again at each later edge. ``ev_valid`` is high after the eleventh of those, so
+       the bit has been inverted 12 times and reads as loaded, and the history reads
+       ``ev_birth`` only with ``ev_valid``. No load falls in between, because the input
+       buffer is read 12 beats per event on consecutive cycles.
+   * - ``sync_bit.sv`` line 12: ``q`` of ``u_tx_fifo_pair.u_read_sync`` never reset
+     - With ``scan_mode`` low, ``por_core_n`` stays low for two core edges after
+       ``por_n`` rises. At the first, ``q`` takes the first stage, which is still
+       reset, and ``read_pointer``, its only load, is reset until the second. With
+       ``scan_mode`` high the mutant shows only after a ``por_n`` pulse that contains
+       no ``clk_core`` edge. Such a pulse is no reset, because every synchronously
+       reset flop keeps its value (on the unchanged RTL a 2 ns pulse in test mode left
+       the pair lane's pointer stages as they were, and the next ``txd`` status
+       reported a fill of 482 in a FIFO of 256 words).
