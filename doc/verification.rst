@@ -228,7 +228,9 @@ design, so no test can catch them. The bench therefore has no run for them.
        (12 words). It is set at each packet's first sending or drop and falls to zero
        as the head passes that packet, and a ``clk_tx`` reset moves the head back only
        to the committed pointer, which trails it by three edges, within which at most
-       one packet can end. The largest distance seen in the nine runs is 6.
+       one packet can end. The largest distance seen in the nine runs is 6, and 12 in
+       a trial that reset ``clk_tx`` during the last word of a true pair followed at
+       once by another.
    * - ``pair_unit.sv`` line 458: bit 8 of ``holders - 1`` stuck at 0
      - The mutant differs only when a holder leaves while ``HOLDERS`` is 257 or more.
        Every holder is a live event of the history, and an event retires when its age
@@ -236,7 +238,10 @@ design, so no test can catch them. The bench therefore has no run for them.
        cycles that allows about 35 live events. The retirement walker falls behind only
        while the pair unit, which makes every holder, is stalled. A long stall means a
        pair TX FIFO above 80 %, whose local stop ends acquisition, so fewer than 100
-       events can be live. In the nine runs ``HOLDERS`` reached 4 and the live count 31.
+       events can be live. In the nine runs ``HOLDERS`` reached 4 and the live count
+       31. A trial that made every event a holder at the core's event rate, with
+       ``HOLD_TIMEOUT`` at 63 so that none timed out, reached 28 holders and 32 live
+       events.
    * - ``est_time.sv`` line 194: bit 3 of the value loaded into ``ev_birth`` inverted
      - The bit is loaded inverted at the edge that takes ``out_load`` and is inverted
        again at each later edge. ``ev_valid`` is high after the eleventh of those, so
@@ -252,3 +257,17 @@ design, so no test can catch them. The bench therefore has no run for them.
        reset flop keeps its value (on the unchanged RTL a 2 ns pulse in test mode left
        the pair lane's pointer stages as they were, and the next ``txd`` status
        reported a fill of 482 in a FIFO of 256 words).
+
+The trials ran on a copy of the RTL with monitors of the resend distance, ``HOLDERS``
+and the live count, outside the repository, and are not runs of the bench.
+
+Known fault
+-----------
+
+The resend trial above also showed that ``TXU_RESENT`` can count one true pair too
+many. When ``rst_tx_n`` falls while the last word of a true pair is on the pins and
+another true pair follows it at once, the lane still starts the second pair at the
+next edge, because its synchronous reset acts only after the reset synchronizer. The
+output flops are already idle, so no word of the second pair goes out, but it is sent
+again after the reset and counted, and ``TXU_RESENT`` reads 2 where the interface
+gives 1. No run of the bench places a reset in that window, and the RTL is frozen.
