@@ -2,7 +2,7 @@ Verification plan
 =================
 
 Manadora-CEP is verified at its top level by one self-checking testbench. The
-testbench drives every port as the sensor front end, the two ring neighbours, the
+testbench drives the ports as the sensor front end, the two ring neighbours, the
 register master and the power manager would, and compares everything that the block
 sends and counts with a reference model written from the interface document. The
 sign-off command runs the testbench in Verilator on the RTL, measures its coverage and
@@ -22,10 +22,10 @@ Testbench
    * - ``tb/tb_manadora_cep.sv``
      - Top module. It contains the block once, as ``dut``, generates the five clocks
        from the periods and phases that the run sets (a stopped clock finishes its
-       period low), copies the pins to the block's inputs and hands every clock edge
+       period low), copies the pins to the block's inputs and hands each clock edge
        and reset change to the bench in the order in which the block sees them.
    * - ``tb/manadora_pins.sv``
-     - Interface with every port of the block.
+     - Interface with all ports of the block.
    * - ``tb/manadora_link.sv``
      - Link models. A source is a neighbour's transmitter. It sends packets, idles and
        its own status packets, obeys the block's hold after the link latency, and can
@@ -38,21 +38,21 @@ Testbench
      - Reference model. It holds the register map, the packet formats and CRC, the
        estimator's time, energy and centroid computed from an event's beats, the ages,
        the bin lookup, roles and joins, the packets that each lane must send and the
-       lower and upper bound of every counter.
+       lower and upper bound of each counter.
    * - ``tb/manadora_tests.sv``
      - Bench class. It contains the sensor front end, the register master with its
        handshake timing checks, the power manager, the traffic scenarios and the runs.
        A run is chosen with ``+test=NAME``.
 
-Every packet on ``txd`` and ``txu`` is matched against the model when its last word
-arrives, and a packet that the model does not expect fails the run at once. At the
-end of a run, with traffic stopped and every event retired or drained, the bench reads
-every counter and compares it with the model's bounds. It also checks the event
-accounting equation, that ``INFLIGHT``, ``FILLS`` and ``HOLDERS`` are zero, that
-every packet written into each TX FIFO was sent or counted as dropped, and that the
-idle lanes send status packets with a fill of zero every 248 to 256 words. Ports are
-checked as they change: ``sns_ready`` never falls inside an event, ``cfg_ack`` rises
-4 or 5 core edges after ``cfg_req`` rises and falls 3 or 4 edges after it falls, and the transmit
+Each packet on ``txd`` and ``txu`` is matched against the model when its last word
+arrives, and a packet that the model does not expect fails the run at once. At the end
+of a run, with traffic stopped and all events retired or drained, the bench reads all
+counters and compares them with the model's bounds. It also checks the event
+accounting equation, that ``INFLIGHT``, ``FILLS`` and ``HOLDERS`` are zero, that each
+packet written into a TX FIFO was sent or counted as dropped, and that the idle lanes
+send status packets with a fill of zero every 248 to 256 words. Ports are checked as
+they change: ``sns_ready`` never falls inside an event, ``cfg_ack`` rises 4 or 5 core
+edges after ``cfg_req`` rises and falls 3 or 4 edges after it falls, and the transmit
 outputs, ``sns_ready``, ``cfg_ack`` and ``pm_stop_ack`` go low or idle at once when
 their reset is asserted.
 
@@ -67,8 +67,8 @@ Runs
 ----
 
 Each run of ``design.json`` starts from ``por_n`` and releases the five domain resets
-at random phases, and every run but ``regs`` then configures the block. The core period
-is 8.333 ns in every run.
+at random phases, and all runs but ``regs`` then configure the block. The core period
+is 8.333 ns in all of them.
 
 .. list-table:: Runs of the testbench
    :header-rows: 1
@@ -79,7 +79,7 @@ is 8.333 ns in every run.
    * - ``workload``
      - The sustained workload: 400 events of all scenarios with random channel skew and
        background traffic on both links, the live events in the history checked
-       against the retention age every 4 us, and every own coincidence packet sent.
+       against the retention age every 4 us, and each own coincidence packet sent.
    * - ``throughput``
      - Sensor and link clocks faster than the core's, so that input always waits. It
        measures the event interval at the sensor port (at most 12 core cycles) and the
@@ -92,7 +92,7 @@ is 8.333 ns in every run.
        transmitter with a true pair on ``txu``, the core with a register request cut
        by it), an access in the first cycle after each reset, core resets while
        forwarded packets are copied from ``rxd`` to ``txu`` and while CDPs and pairs on
-       ``rxu`` are passed over, and ``por_n`` alone followed by every reset value.
+       ``rxu`` are passed over, and ``por_n`` alone followed by all reset values.
    * - ``review``
      - Cases of the design review: ``sns_first`` at a wrong beat, pairs seen by one or
        both nodes, crossings, ties and duplicates, the nearer of two candidates and a
@@ -116,14 +116,14 @@ is 8.333 ns in every run.
        stop with its lapse, a receiver reset that clears the hold, and the collection
        node.
    * - ``regs``
-     - Reset values after ``por_n``, three rounds of writes and reads of every
+     - Reset values after ``por_n``, three rounds of writes and reads of each
        configuration register, read-only and unmapped addresses and their aliases, a
        request during a core reset, a request cut by a core reset, a request while
        ``clk_core`` is stopped, the index clear and ``pm_stop`` with nothing to drain.
 
 The nine runs take about 5 s together in Verilator, after a build of about a minute.
-``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside the
-sign-off command.
+``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside
+the sign-off command.
 
 Project checks
 --------------
@@ -169,13 +169,15 @@ checks was run for this document.
 Sign-off function checks
 ------------------------
 
-The sign-off command's function checks are ``bench`` (every run passes on the RTL with
+The sign-off command's function checks are ``bench`` (all runs pass on the RTL with
 the clocks and resets of ``design.json``), ``coverage`` (90 % of lines and of
 branches), ``mutants`` (26 of 30 mutants drawn over all modules and 14 of 20 drawn in
-control logic caught) and ``gatesim`` (every run on the synthesized and final
-netlists). The figures below were measured on commit 9b0b14a, whose RTL and bench are
-those of this document's commit. ``gatesim`` needs the netlists and was not run for
-this document.
+control logic caught) and ``gatesim`` (all runs on the synthesized and final
+netlists). The bench figures below come from sign-off run ``so-bench1`` on commit
+9b0b14a, and the coverage and mutant figures from runs ``so-cov2`` and ``so-mut2`` on
+commit cf72dca. Both commits have the RTL and bench of this document's commit, and runs
+``so-cov1`` and ``so-mut1`` on 9b0b14a gave the same figures and the same survivors.
+``gatesim`` needs the netlists and was not run for this document.
 
 .. list-table:: Latest function figures
    :header-rows: 1
@@ -186,28 +188,29 @@ this document.
      - Result
      - Run
    * - bench
-     - every run passes
+     - all runs pass
      - 9 of 9 runs pass, event interval 12 and packet interval 1 core cycles
      - ``so-bench1``
    * - coverage
      - 90 % of lines and of branches
      - 99.0 % of lines (1883 of 1902), 97.7 % of branches (793 of 812)
-     - ``so-cov1``
+     - ``so-cov2``
    * - mutants, all modules
      - 26 of 30 (85 %)
      - 26 of 30 (86.7 %)
-     - ``so-mut1``
+     - ``so-mut2``
    * - mutants, control logic
      - 14 of 20 (70 %)
      - 20 of 20 (100 %), one more proved equivalent and redrawn
-     - ``so-mut1``
+     - ``so-mut2``
 
-Most of the lines and branches that no run reaches are the scan-mode arms of the
-reset synchronizers, a drain request withdrawn before the drain ends, and a lookup that
-meets a write to its bin or an index sweep. Mutants that a proof or a rule sets aside are
-redrawn. In ``so-mut1`` 23 mutants of the first draw and 108 of the second were set
-aside by rule, because each changes only an SRAM's pins while it is idle, reads that
-no output uses, the order of words or scan mode.
+Most of the lines and branches that no run reaches are the scan-mode arms of the reset
+synchronizers, a drain request withdrawn before the drain ends, and a lookup that
+meets a write to its bin or an index sweep. Mutants that a proof or a rule sets aside
+are redrawn. In ``so-mut2`` one mutant of each draw was set aside by rule (a scan
+enable term of an SRAM enable, and a bin-index SRAM enabled while idle), and one of the
+control draw was proved equivalent (a term of the match engine's skip of other packet
+types).
 
 Surviving mutants
 -----------------
@@ -236,10 +239,10 @@ design, so no test can catch them. The bench therefore has no run for them.
        Every holder is a live event of the history, and an event retires when its age
        reaches ``RETENTION``, at most 54 ticks (3.456 us). At one event per 12 core
        cycles that allows about 35 live events. The retirement walker falls behind only
-       while the pair unit, which makes every holder, is stalled. A long stall means a
+       while the pair unit, which makes the holders, is stalled. A long stall means a
        pair TX FIFO above 80 %, whose local stop ends acquisition, so fewer than 100
        events can be live. In the nine runs ``HOLDERS`` reached 4 and the live count
-       31. A trial that made every event a holder at the core's event rate, with
+       31. A trial that made each event a holder at the core's event rate, with
        ``HOLD_TIMEOUT`` at 63 so that none timed out, reached 28 holders and 32 live
        events.
    * - ``est_time.sv`` line 194: bit 3 of the value loaded into ``ev_birth`` inverted
@@ -253,9 +256,9 @@ design, so no test can catch them. The bench therefore has no run for them.
        ``por_n`` rises. At the first, ``q`` takes the first stage, which is still
        reset, and ``read_pointer``, its only load, is reset until the second. With
        ``scan_mode`` high the mutant shows only after a ``por_n`` pulse that contains
-       no ``clk_core`` edge. Such a pulse is no reset, because every synchronously
-       reset flop keeps its value (on the unchanged RTL a 2 ns pulse in test mode left
-       the pair lane's pointer stages as they were, and the next ``txd`` status
+       no ``clk_core`` edge. Such a pulse is no reset, because the synchronously
+       reset flops keep their values (on the unchanged RTL a 2 ns pulse in test mode
+       left the pair lane's pointer stages as they were, and the next ``txd`` status
        reported a fill of 482 in a FIFO of 256 words).
 
 The trials ran on a copy of the RTL with monitors of the resend distance, ``HOLDERS``
