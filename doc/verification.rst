@@ -250,7 +250,9 @@ design, so no test can catch them. The bench therefore has no run for them.
        again at each later edge. ``ev_valid`` is high after the eleventh of those, so
        the bit has been inverted 12 times and reads as loaded, and the history reads
        ``ev_birth`` only with ``ev_valid``. No load falls in between, because the input
-       buffer is read 12 beats per event on consecutive cycles.
+       buffer is read 12 beats per event on consecutive cycles. A model-checking proof
+       of ``est_time`` with that spacing assumed confirms it, and the same proof finds
+       the difference when two loads may lie 11 cycles apart.
    * - ``sync_bit.sv`` line 12: ``q`` of ``u_tx_fifo_pair.u_read_sync`` never reset
      - With ``scan_mode`` low, ``por_core_n`` stays low for two core edges after
        ``por_n`` rises. At the first, ``q`` takes the first stage, which is still
@@ -259,10 +261,14 @@ design, so no test can catch them. The bench therefore has no run for them.
        no ``clk_core`` edge. Such a pulse is no reset, because the synchronously
        reset flops keep their values (on the unchanged RTL a 2 ns pulse in test mode
        left the pair lane's pointer stages as they were, and the next ``txd`` status
-       reported a fill of 482 in a FIFO of 256 words).
+       reported a fill of 482 in a FIFO of 256 words). A model-checking proof of the
+       pair FIFO's write side with the core's reset synchronizer, with ``por_n`` free
+       to change between clock edges, shows its outputs unchanged with ``scan_mode``
+       low and finds the difference with ``scan_mode`` high.
 
 The trials ran on a copy of the RTL with monitors of the resend distance, ``HOLDERS``
-and the live count, outside the repository, and are not runs of the bench.
+and the live count, and the proofs on copies of the modules with the mutant beside the
+original. Both were made outside the repository and are not runs of the bench.
 
 Known fault
 -----------
