@@ -129,11 +129,10 @@ Project checks
 --------------
 
 These checks are the project's own, and each has a bad input on which it must fail.
-``make ci`` runs the floorplan check on the placed design and the scan shift and reset
-checks on the routed one, each with its bad inputs. ``make signoff`` runs the clock
-report and the scan shift and reset checks on the final layout. The clock report's bad
-inputs are the target ``clock-report-bad``, which neither of them runs. None of these
-checks was run for this document.
+``make ci`` runs all but the clock report, each with its bad inputs. ``make signoff``
+runs the clock report and the scan shift and reset checks on the final layout. The
+clock report's bad inputs are the target ``clock-report-bad``, which neither of them
+runs. None of these checks was run for this document.
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -228,10 +227,10 @@ design, so no test can catch them. The bench therefore has no run for them.
        compare with 256 (``pair_repeat``)
      - The mutant differs only at a distance of 256 or 264 words. The distance from
        the working head to the end of what has gone out once is at most two packets
-       (12 words). It is set at each packet's first sending or drop and falls to zero
-       as the head passes that packet, and a ``clk_tx`` reset moves the head back only
-       to the committed pointer, which trails it by three edges, within which at most
-       one packet can end. The largest distance seen in the nine runs is 6, and 12 in
+       (12 words). It becomes the packet's length when a packet is first sent or
+       dropped and falls to zero as the head passes it, and a ``clk_tx`` reset moves
+       the head back only to the committed pointer, which trails it by three edges,
+       within which at most one packet can end. The largest distance seen in the nine runs is 6, and 12 in
        a trial that reset ``clk_tx`` during the last word of a true pair followed at
        once by another.
    * - ``pair_unit.sv`` line 458: bit 8 of ``holders - 1`` stuck at 0
