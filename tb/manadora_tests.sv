@@ -60,6 +60,11 @@ package manadora_tests;
     function void on_core_edge();
       edges[D_CORE]++;
       core_edge_at = $realtime;
+      edge_at[D_CORE] = $realtime;
+      if (core_watch_ready && vif.rst_core_n && vif.sns_ready === 1'b1) begin
+        core_ready_edge = edges[D_CORE];
+        core_watch_ready = 0;
+      end
     endfunction
 
     function void set_reset(int domain, logic value);
@@ -129,7 +134,12 @@ package manadora_tests;
     task on_sns_edge();
       bit transfer;
       edges[D_SNS]++;
+      edge_at[D_SNS] = $realtime;
       transfer = vif.sns_valid && vif.sns_ready;
+      if (sns_watch_ready && vif.rst_sns_n && vif.sns_ready === 1'b1) begin
+        sns_ready_edge = edges[D_SNS];
+        sns_watch_ready = 0;
+      end
       if (absent(sns_current) && !sns_orphans)
         sns_starved++;
 
@@ -241,6 +251,10 @@ package manadora_tests;
       logic [31:0] data;
       logic [3:0]  k;
       edges[D_RXU]++;
+      edge_at[D_RXU] = $realtime;
+      sample_rx(0, vif.rxu_data, vif.rxu_k);
+      if (suspend_rxu && resume_armed[0] && vif.rst_rxu_n)
+        resume_link(0);
       if (suspend_rxu || absent(source_rxu)) begin
         vif.rxu_data <= IDLE_WORD;
         vif.rxu_k <= 4'b1111;
@@ -274,6 +288,10 @@ package manadora_tests;
       logic [31:0] data;
       logic [3:0]  k;
       edges[D_RXD]++;
+      edge_at[D_RXD] = $realtime;
+      sample_rx(1, vif.rxd_data, vif.rxd_k);
+      if (suspend_rxd && resume_armed[1] && vif.rst_rxd_n)
+        resume_link(1);
       if (suspend_rxd || absent(source_rxd)) begin
         vif.rxd_data <= IDLE_WORD;
         vif.rxd_k <= 4'b1111;
@@ -340,6 +358,7 @@ package manadora_tests;
 
     task on_tx_edge();
       edges[D_TX]++;
+      edge_at[D_TX] = $realtime;
       if (present(sink_txd) && vif.por_n) begin
         sink_txd.push(vif.txd_data, vif.txd_k, $realtime);
         sink_txu.push(vif.txu_data, vif.txu_k, $realtime);
@@ -361,6 +380,8 @@ package manadora_tests;
             $display("[%0t] txd %s", $time, p.text());
           if (pass_watch && p.kind == PK_COIN)
             pass_seen.push_back(p);
+          if (p.kind != PK_STATUS)
+            probe_seen(p);
           e = model.txd_seen(p, at, start - period[D_TX]);
           if (present(e))
             scenario_start(e);
@@ -379,6 +400,8 @@ package manadora_tests;
             $display("[%0t] txu %s", $time, p.text());
           if (copy_watch && p.kind != PK_STATUS)
             copy_seen.push_back(p);
+          if (p.kind != PK_STATUS)
+            probe_seen(p);
           model.txu_seen(p, at, start - period[D_TX]);
         end
       end
@@ -870,7 +893,7 @@ package manadora_tests;
         SC_OUT_OF_VIEW: begin
           p = partner_packet(e, random_offset($urandom_range(1, 0)), distance);
           p.hops = 6'(model.hops - model.fov_max);
-          if (p.hops == 0)
+          if (p.hops == 0 || last_hop_free)
             p.hops = 6'(model.hops + 1);
           send_rxu_later(p, random_ns(20.0, 200.0));
         end
@@ -1754,6 +1777,625 @@ package manadora_tests;
       reconcile("clockstops");
       show_scenarios();
     endtask
+
+    // stop-and-restart run
+    int      run_seed = -1;
+    int      stops_wanted = 30;
+    bit      last_hop_free = 0;
+    realtime edge_at[5];
+
+    // packet starts sampled at each receive port (0 rxu, 1 rxd), and the packet on its pins
+    longint     rx_starts[2];
+    longint     rx_status_starts[2];
+    int         rx_bytes[2];
+    int         rx_length[2];
+    logic [7:0] rx_kind[2];
+    bit         resume_armed[2];
+
+    bit     sns_watch_ready = 0;
+    longint sns_ready_edge = -1;
+    bit     core_watch_ready = 0;
+    longint core_ready_edge = -1;
+
+    typedef struct {
+      int      domain;
+      bit      condition;
+      realtime at;
+      real     phase;
+      real     absent_ns;
+      string   position;
+      longint  back;
+      bit      probe;
+      bit      probe_seen;
+    } stop_record_t;
+
+    stop_record_t stop_log[$];
+    link_packet   probe_expected[$];
+    int           probe_stop[$];
+
+    // bytes are taken at the edge that samples them, so the count follows the receiver
+    function void sample_rx(int lane, logic [31:0] data, logic [3:0] k);
+      for (int b = 3; b >= 0; b--) begin
+        logic [7:0] value;
+        value = data[8 * b +: 8];
+        if (k[b] && packet_length(value) != 0) begin
+          if (value == K_STATUS)
+            rx_status_starts[lane]++;
+          else
+            rx_starts[lane]++;
+          rx_kind[lane] = value;
+          rx_length[lane] = 4 * packet_length(value);
+          rx_bytes[lane] = 1;
+        end else if (k[b]) begin
+          rx_bytes[lane] = 0;
+        end else if (rx_bytes[lane] > 0) begin
+          rx_bytes[lane]++;
+          if (rx_bytes[lane] == rx_length[lane])
+            rx_bytes[lane] = 0;
+        end
+      end
+    endfunction
+
+    function string k_name(logic [7:0] value);
+      case (value)
+        K_COIN:   return "coincidence packet";
+        K_CDP:    return "CDP";
+        K_PAIR:   return "true pair";
+        K_STATUS: return "status packet";
+        default:  return "packet";
+      endcase
+    endfunction
+
+    // first edge with the reset pin high: the probe's start K goes out now and is sampled at
+    // the second edge, the first that the receiver may take
+    function void resume_link(int lane);
+      link_source source;
+      link_packet p;
+      link_packet forwarded;
+      source = lane == 0 ? source_rxu : source_rxd;
+      resume_armed[lane] = 0;
+      source.rotate($urandom_range(3, 0));
+      if (lane == 0) begin
+        p = coin_packet($urandom_range(400, 10), model.hops, 2, background_time());
+        if (int'(p.node) == model.node)
+          p.node = p.node + 1;
+        lossy_rxu = 0;
+        suspend_rxu = 0;
+      end else begin
+        p = pair_packet(3);
+        lossy_rxd = 0;
+        suspend_rxd = 0;
+      end
+      source.queue.push_front(p);
+      source.not_before.push_front(0);
+      source.fault.push_front(F_NONE);
+      forwarded = p.copy();
+      if (lane == 0)
+        forwarded.hops = p.hops - 1;
+      probe_expected.push_back(forwarded);
+      probe_stop.push_back(stop_log.size() - 1);
+      stop_log[stop_log.size() - 1].probe = 1;
+    endfunction
+
+    function void probe_seen(link_packet p);
+      foreach (probe_expected[i]) begin
+        if (probe_expected[i].same_content(p)) begin
+          stop_log[probe_stop[i]].probe_seen = 1;
+          probe_expected.delete(i);
+          probe_stop.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    // the traffic condition that a stop waits for, and where in the traffic it falls
+    function bit stop_condition(int domain, output string position);
+      int lane;
+      case (domain)
+        D_SNS: begin
+          if (present(sns_current) && sns_current.state == EV_SENDING && sns_beat > 0) begin
+            position = $sformatf("beat %0d of 12 taken, event %0d", sns_beat, sns_current.id);
+            return 1;
+          end
+          position = $sformatf("between events, %0d offered", sns_offered);
+          return 0;
+        end
+        D_RXU, D_RXD: begin
+          lane = domain == D_RXU ? 0 : 1;
+          if (rx_bytes[lane] > 0 && rx_kind[lane] != K_STATUS) begin
+            position = $sformatf("byte %0d of %0d of a %s", rx_bytes[lane], rx_length[lane],
+                                 k_name(rx_kind[lane]));
+            return 1;
+          end
+          position = rx_bytes[lane] > 0 ? "inside a status packet" : "between packets";
+          return 0;
+        end
+        default: return 1;
+      endcase
+    endfunction
+
+    // the reset falls at a random point of a cycle at which the condition holds
+    task reset_at_phase(int domain, bit condition, int index);
+      int    tries;
+      string position;
+      tries = 0;
+      forever begin
+        wait_edges(domain, 1);
+        #(random_ns(0.2, period[domain] - 0.2));
+        if (stop_condition(domain, position) || !condition)
+          break;
+        tries++;
+        if (tries > 5000) begin
+          fail($sformatf("stop %0d: no cycle of clk_%s met its condition", index + 1, domain_name(domain)));
+          break;
+        end
+      end
+      stop_log[index].phase = $realtime - edge_at[domain];
+      stop_log[index].at = $realtime;
+      if (domain == D_SNS || domain == D_RXU || domain == D_RXD)
+        stop_log[index].position = position;
+      set_reset(domain, 0);
+    endtask
+
+    // clock held low for stopped_ns, back at a random phase, reset released 4 to 8 cycles later
+    // called at a rising edge, which is the last before the stop
+    task clock_absent(int domain, real stopped_ns, int index);
+      realtime last_edge;
+      running[domain] = 0;
+      last_edge = $realtime;
+      #(stopped_ns);
+      phase[domain] = random_ns(0.1, period[domain]);
+      running[domain] = 1;
+      wait_edges(domain, 1);
+      stop_log[index].absent_ns = $realtime - last_edge;
+      wait_edges(domain, 3 + $urandom_range(4, 0));
+      #(random_ns(0.2, period[domain] - 0.2));
+    endtask
+
+    task stop_and_restart(int domain, bit condition, real stopped_ns);
+      stop_record_t r;
+      int           index;
+      realtime      acknowledged;
+      longint       starts_before[2];
+      longint       start_edge;
+      longint       ack_edge;
+      bit           lower_first;
+      logic [31:0]  fills;
+      int           lane;
+      link_source   source;
+      r.domain = domain;
+      r.condition = condition;
+      r.position = "";
+      r.back = -1;
+      r.probe = 0;
+      r.probe_seen = 0;
+      index = stop_log.size();
+      stop_log.push_back(r);
+      case (domain)
+        D_CORE: begin
+          lossy_rxu = 1;
+          lossy_rxd = 1;
+          #(300.0);
+          drain(20000.0, acknowledged);
+          #(random_ns(0.0, 200.0));
+          for (int i = 0; i < 3; i++) begin
+            link_packet p;
+            p = coin_packet($urandom_range(511, 10), $urandom_range(model.hops, 2), $urandom_range(10, 0),
+                            background_time());
+            if (int'(p.node) == model.node)
+              p.node = p.node + 1;
+            source_rxu.send(p, 0);
+            source_rxd.send(pair_packet($urandom_range(20, 0)), 0);
+          end
+          starts_before = rx_starts;
+          reset_at_phase(D_CORE, 0, index);
+          model.maybe(C_RXU_FLUSH, 100);
+          model.maybe(C_RXD_FLUSH, 100);
+          model.maybe(C_RXU_OVERFLOW, 1000);
+          model.maybe(C_RXD_OVERFLOW, 1000);
+          wait_edges(D_CORE, 3 + $urandom_range(2, 0));
+          clock_absent(D_CORE, stopped_ns, index);
+          lower_first = $urandom_range(1, 0);
+          if (lower_first)
+            vif.pm_stop_req = 0;
+          core_ready_edge = -1;
+          core_watch_ready = lower_first;
+          release_reset(D_CORE);
+          stop_log[index].position = $sformatf("drained, %0d rxu and %0d rxd packets arrived in reset",
+                                               rx_starts[0] - starts_before[0], rx_starts[1] - starts_before[1]);
+          start_edge = core_release_edge;
+          ack_edge = -1;
+          fork
+            begin
+              logic [31:0] value;
+              reg_read(R_NODE, value);
+              ack_edge = cfg_access_edge + 1;
+              if (value != 32'(model.node))
+                fail($sformatf("NODE read 0x%08h in the first cycle after a core stop", value));
+            end
+          join_none
+          if (!lower_first) begin
+            longint wait_start;
+            wait_start = edges[D_CORE];
+            while (!(vif.pm_stop_ack === 1'b1 || edges[D_CORE] - wait_start > 400)) #(2.0);
+            if (vif.pm_stop_ack !== 1'b1)
+              fail("pm_stop_ack not raised after a restart with pm_stop_req high");
+            wait_edges(D_CORE, 1);
+            #(random_ns(0.2, period[D_CORE] - 0.2));
+            start_edge = edges[D_CORE];
+            core_ready_edge = -1;
+            core_watch_ready = 1;
+            resume();
+          end else begin
+            #1;
+            if (vif.pm_stop_ack !== 1'b0)
+              fail("pm_stop_ack high after a restart with pm_stop_req low");
+          end
+          while ((ack_edge < 0 || core_ready_edge < 0) && edges[D_CORE] - start_edge <= 400)
+            #(1.0);
+          if (ack_edge < 0 || core_ready_edge < 0)
+            fail($sformatf("stop %0d: core not back in service within 400 cycles", index + 1));
+          else
+            stop_log[index].back = (ack_edge - core_release_edge > core_ready_edge - start_edge)
+                                   ? ack_edge - core_release_edge : core_ready_edge - start_edge;
+          #(150.0);
+          lossy_rxu = 0;
+          lossy_rxd = 0;
+        end
+        D_SNS: begin
+          reset_at_phase(D_SNS, condition, index);
+          wait_edges(D_SNS, 3 + $urandom_range(2, 0));
+          clock_absent(D_SNS, stopped_ns, index);
+          sns_ready_edge = -1;
+          sns_watch_ready = 1;
+          release_reset(D_SNS);
+          while (sns_ready_edge < 0 && edges[D_SNS] - sns_release_edge <= 400)
+            #(1.0);
+          if (sns_ready_edge < 0)
+            fail($sformatf("stop %0d: sns_ready not high within 400 cycles", index + 1));
+          else
+            stop_log[index].back = sns_ready_edge - sns_release_edge;
+        end
+        D_RXU, D_RXD: begin
+          // status packets pause around the stop, because a status packet that the reset
+          // drops is counted but one that is taken is not
+          lane = domain == D_RXU ? 0 : 1;
+          source = lane == 0 ? source_rxu : source_rxd;
+          source.status_enable = 0;
+          if (lane == 0)
+            lossy_rxu = 1;
+          else
+            lossy_rxd = 1;
+          wait_edges(domain, 24);
+          model.maybe(lane == 0 ? C_RXU_RESET_DROP : C_RXD_RESET_DROP, 6);
+          reset_at_phase(domain, condition, index);
+          if (lane == 0)
+            sink_txu.hold_on = 0;
+          else
+            sink_txd.hold_on = 0;
+          wait_edges(domain, 3 + $urandom_range(2, 0));
+          source.cut();
+          if (lane == 0)
+            suspend_rxu = 1;
+          else
+            suspend_rxd = 1;
+          clock_absent(domain, stopped_ns, index);
+          resume_armed[lane] = 1;
+          release_reset(domain);
+          while (resume_armed[lane])
+            #(1.0);
+          stop_log[index].back = 2;
+          wait_edges(domain, 24);
+          source.status_enable = 1;
+        end
+        default: begin
+          if (condition) begin
+            // both neighbours report a hold, so that words wait in both TX FIFOs
+            source_rxd.status_hold = 1;
+            source_rxd.status_request = 1;
+            source_rxu.status_hold = 1;
+            source_rxu.status_request = 1;
+            #(600.0);
+            for (int i = 0; i < 200; i++) begin
+              reg_read(S_FILLS, fills);
+              if (fills[9:0] != 0 && fills[24:16] != 0)
+                break;
+              #(random_ns(50.0, 150.0));
+            end
+            if (fills[9:0] == 0 || fills[24:16] == 0)
+              fail($sformatf("stop %0d: FILLS 0x%08h, no words in both TX FIFOs under hold", index + 1, fills));
+          end else begin
+            reg_read(S_FILLS, fills);
+          end
+          stop_log[index].position = $sformatf("FILLS read %0d txd and %0d txu words", fills[9:0], fills[24:16]);
+          tx_disturb();
+          reset_at_phase(D_TX, 0, index);
+          if (condition) begin
+            source_rxd.status_hold = 0;
+            source_rxd.status_request = 1;
+            source_rxu.status_hold = 0;
+            source_rxu.status_request = 1;
+          end
+          wait_edges(D_TX, 3 + $urandom_range(2, 0));
+          clock_absent(D_TX, stopped_ns, index);
+          release_reset(D_TX);
+          wait_edges(D_TX, 1);
+          while ((sink_txd.release_to_first < 0 || sink_txu.release_to_first < 0)
+                 && sink_txd.cycles - sink_txd.reset_release_cycle <= 400)
+            wait_edges(D_TX, 1);
+          if (sink_txd.release_to_first < 0 || sink_txu.release_to_first < 0)
+            fail($sformatf("stop %0d: no packet on a lane within 400 clk_tx cycles", index + 1));
+          else
+            stop_log[index].back = sink_txd.release_to_first > sink_txu.release_to_first
+                                   ? sink_txd.release_to_first : sink_txu.release_to_first;
+        end
+      endcase
+    endtask
+
+    function string pad(string text, int width, bit right = 0);
+      string result;
+      result = text;
+      while (result.len() < width)
+        result = right ? {" ", result} : {result, " "};
+      return result;
+    endfunction
+
+    function string rule(int widths[$]);
+      string line;
+      line = "";
+      foreach (widths[i]) begin
+        string part;
+        part = "";
+        for (int j = 0; j < widths[i]; j++)
+          part = {part, "="};
+        line = i == 0 ? part : {line, "  ", part};
+      end
+      return line;
+    endfunction
+
+    // align holds one letter a column, l or r
+    function string row(string cells[$], int widths[$], string align);
+      string line;
+      line = "";
+      foreach (cells[i]) begin
+        string entry;
+        entry = pad(cells[i], widths[i], align[i] == "r");
+        line = i == 0 ? entry : {line, "  ", entry};
+      end
+      while (line.len() > 0 && line[line.len() - 1] == " ")
+        line = line.substr(0, line.len() - 2);
+      return line;
+    endfunction
+
+    function string model_range(int address);
+      if (!model.low.exists(address))
+        return "-";
+      if (model.low_of(address) == model.high_of(address))
+        return $sformatf("%0d", model.low_of(address));
+      return $sformatf("%0d to %0d", model.low_of(address), model.high_of(address));
+    endfunction
+
+    // one line of the accounting: what went in against where the counters put it
+    longint unaccounted_total = 0;
+
+    function string balance(string name, longint in_count, longint out_count, longint allowed_low,
+                            longint allowed_high, int widths[$]);
+      longint residual;
+      longint missing;
+      residual = in_count - out_count;
+      missing = 0;
+      if (residual < allowed_low)
+        missing = allowed_low - residual;
+      if (residual > allowed_high)
+        missing = residual - allowed_high;
+      unaccounted_total += missing;
+      return row('{name, $sformatf("%0d", in_count), $sformatf("%0d", out_count), $sformatf("%0d", missing)},
+                 widths, "lrrr");
+    endfunction
+
+    task stops_report();
+      int     widths[$];
+      int     clock_stops[5];
+      int     clock_conditions[5];
+      longint worst[5];
+      longint certain[O_COUNT];
+      longint possible[O_COUNT];
+      int     unknown;
+      longint outcomes;
+      longint inflight;
+      longint pair_rxd;
+      longint pair_txu;
+      string  line;
+
+      foreach (stop_log[i])
+        if (stop_log[i].probe && !stop_log[i].probe_seen)
+          fail($sformatf("stop %0d: the probe sent at the second clk_%s edge after the release was not forwarded",
+                         i + 1, domain_name(stop_log[i].domain)));
+
+      $display("");
+      $display("Stop-and-restart report, seed %0d, %0d stops, core period %0.3f ns", run_seed, stop_log.size(),
+               period[D_CORE]);
+      $display("");
+      widths = '{4, 5, 12, 8, 10, 58, 4};
+      $display(rule(widths));
+      $display(row('{"Stop", "Clock", "Reset (ns)", "Phase", "Absent", "Position in traffic", "Back"}, widths, "rlrrrlr"));
+      $display(rule(widths));
+      for (int d = 0; d < 5; d++) begin
+        clock_stops[d] = 0;
+        clock_conditions[d] = 0;
+        worst[d] = -1;
+      end
+      foreach (stop_log[i]) begin
+        stop_record_t r;
+        r = stop_log[i];
+        clock_stops[r.domain]++;
+        if (r.condition)
+          clock_conditions[r.domain]++;
+        if (r.back < 0 || r.probe && !r.probe_seen)
+          worst[r.domain] = 1 << 30;
+        else if (r.back > worst[r.domain])
+          worst[r.domain] = r.back;
+        $display(row('{$sformatf("%0d", i + 1), domain_name(r.domain), $sformatf("%0.2f", r.at),
+                       $sformatf("%0.2f", r.phase), $sformatf("%0.1f", r.absent_ns),
+                       {r.condition && r.domain != D_CORE ? "* " : "  ", r.position},
+                       r.back < 0 || r.probe && !r.probe_seen ? "none" : $sformatf("%0d", r.back)},
+                     widths, "rlrrrlr"));
+      end
+      $display(rule(widths));
+      $display("");
+
+      widths = '{5, 5, 15, 28, 6, 6};
+      $display(rule(widths));
+      $display(row('{"Clock", "Stops", "With condition", "Worst back in service", "Limit", "Result"}, widths, "lrrrrl"));
+      $display(rule(widths));
+      for (int d = 0; d < 5; d++) begin
+        bit pass;
+        pass = clock_stops[d] > 0 && worst[d] >= 0 && worst[d] <= 64;
+        if (!pass)
+          fail($sformatf("clk_%s: worst back in service %0d cycles, %0d stops", domain_name(d), worst[d],
+                         clock_stops[d]));
+        $display(row('{domain_name(d), $sformatf("%0d", clock_stops[d]), $sformatf("%0d", clock_conditions[d]),
+                       worst[d] >= (1 << 30) ? "none" : $sformatf("%0d", worst[d]), "64", pass ? "pass" : "FAIL"},
+                     widths, "lrrrrl"));
+      end
+      $display(rule(widths));
+      $display("");
+
+      // events, as counted by the registers, the bench and the model
+      model.outcome_bounds(certain, possible, unknown);
+      widths = '{34, 14, 10, 8, 12};
+      $display(rule(widths));
+      $display(row('{"Events", "Register", "Counter", "Bench", "Model"}, widths, "llrrr"));
+      $display(rule(widths));
+      $display(row('{"offered at the sensor port", "", "", $sformatf("%0d", sns_offered), ""}, widths, "llrrr"));
+      $display(row('{"accepted", "EV_ACCEPTED", $sformatf("%0d", c(C_EV_ACCEPTED)), $sformatf("%0d", sns_accepted),
+                     model_range(C_EV_ACCEPTED)}, widths, "llrrr"));
+      $display(row('{"dropped, cut by a sensor reset", "EV_CUT", $sformatf("%0d", c(C_EV_CUT)), $sformatf("%0d", sns_cut),
+                     model_range(C_EV_CUT)}, widths, "llrrr"));
+      $display(row('{"dropped, framing", "EV_FRAMING", $sformatf("%0d", c(C_EV_FRAMING)), "", model_range(C_EV_FRAMING)},
+                   widths, "llrrr"));
+      $display(row('{"published, written to txd", "CO_LOCAL_SENT", $sformatf("%0d", c(P_CO_LOCAL_SENT)), "", ""},
+                   widths, "llrrr"));
+      $display(row('{"published, sent on txd", "", "", $sformatf("%0d", model.seen_own_coin), ""}, widths, "llrrr"));
+      $display(row('{"dropped before publishing", "CO_LOCAL_DROP", $sformatf("%0d", c(C_CO_LOCAL_DROP)), "",
+                     model_range(C_CO_LOCAL_DROP)}, widths, "llrrr"));
+      $display(row('{"paired, true pairs built", "PAIR_FORMED", $sformatf("%0d", c(C_PAIR_FORMED)),
+                     $sformatf("%0d", model.seen_own_pair), model_range(C_PAIR_FORMED)}, widths, "llrrr"));
+      for (int o = 0; o < O_COUNT; o++)
+        $display(row('{o == O_JOINED ? "paired, outcome joined" : o == O_SENDER ? "paired, outcome sender"
+                       : o == O_STALE || o == O_RESET_LOST ? {"dropped, outcome ", reg_name(outcome_counter(o))}
+                       : {"outcome ", reg_name(outcome_counter(o))},
+                       reg_name(outcome_counter(o)), $sformatf("%0d", c(outcome_counter(o))), "",
+                       $sformatf("%0d to %0d", certain[o], certain[o] + possible[o])}, widths, "llrrr"));
+      inflight = c(S_INFLIGHT);
+      inflight = (inflight & 'h1F) + ((inflight >> 8) & 'h7) + ((inflight >> 16) & 'h3FF);
+      $display(row('{"in flight at the end", "INFLIGHT", $sformatf("%0d", inflight), "", "0"}, widths, "llrrr"));
+      $display(rule(widths));
+      $display("");
+
+      widths = '{34, 14, 10, 8, 12};
+      $display(rule(widths));
+      $display(row('{"Packets", "Register", "Counter", "Bench", "Model"}, widths, "llrrr"));
+      $display(rule(widths));
+      $display(row('{"rxu packet starts taken", "", "", $sformatf("%0d", rx_starts[0]), ""}, widths, "llrrr"));
+      $display(row('{"rxd packet starts taken", "", "", $sformatf("%0d", rx_starts[1]), ""}, widths, "llrrr"));
+      $display(row('{"forwarded, coincidence", "CO_FWD", $sformatf("%0d", c(P_CO_FWD)), "",
+                     model_range(P_CO_FWD)}, widths, "llrrr"));
+      $display(row('{"forwarded, sent on txd", "", "", $sformatf("%0d", model.seen_fwd_coin), ""}, widths, "llrrr"));
+      $display(row('{"forwarded, CDPs and true pairs", "PR_FWD", $sformatf("%0d", c(P_PR_FWD)), "",
+                     model_range(P_PR_FWD)}, widths, "llrrr"));
+      $display(row('{"forwarded, sent on txu", "", "", $sformatf("%0d", model.seen_fwd_pair), ""}, widths, "llrrr"));
+      $display(row('{"own CDPs built", "CDP_SENT", $sformatf("%0d", c(P_CDP_SENT)), "",
+                     model_range(P_CDP_SENT)}, widths, "llrrr"));
+      $display(row('{"own CDPs and pairs sent on txu", "", "",
+                     $sformatf("%0d", model.seen_own_cdp + model.seen_own_pair), ""}, widths, "llrrr"));
+      for (int a = C_CDP_NO_EVENT; a <= C_RXD_RESET_DROP; a += 4)
+        $display(row('{a == C_CO_RETURNED ? "ended, back at its source" : "dropped", reg_name(a),
+                       $sformatf("%0d", c(a)), "", model_range(a)}, widths, "llrrr"));
+      $display(row('{"ended, crossing rule", "CDP_CROSSED", $sformatf("%0d", c(P_CDP_CROSSED)), "",
+                     model_range(P_CDP_CROSSED)}, widths, "llrrr"));
+      $display(rule(widths));
+      $display("");
+
+      // every item in against the counters that take it
+      outcomes = 0;
+      for (int o = 0; o < O_COUNT; o++)
+        outcomes += c(outcome_counter(o));
+      pair_rxd = rx_starts[1] - (c(C_RXD_RESET_DROP) + c(C_RXD_OVERFLOW) + c(C_RXD_CRC_ERR) + c(C_RXD_FRAME_ERR)
+                                 + c(C_RXD_FLUSH) + c(P_PR_FWD) + c(C_CDP_NO_EVENT) + c(C_CDP_DUPLICATE)
+                                 + c(P_CDP_CROSSED) + c(C_PAIR_FORMED));
+      pair_txu = c(P_CDP_SENT) + c(C_PAIR_FORMED) + c(P_PR_FWD)
+                 - (model.seen_own_cdp + model.seen_own_pair + model.seen_fwd_pair + c(C_TXU_EXPIRED)
+                    + c(C_TXU_RESET_DROP));
+      unaccounted_total = 0;
+      widths = '{52, 8, 8, 11};
+      $display(rule(widths));
+      $display(row('{"Balance", "In", "Out", "Unaccounted"}, widths, "lrrr"));
+      $display(rule(widths));
+      $display(balance("events offered: cut, framing, outcomes, in flight", sns_offered,
+                       c(C_EV_CUT) + c(C_EV_FRAMING) + outcomes + inflight, 0, 0, widths));
+      $display(balance("events accepted: bench against EV_ACCEPTED", sns_accepted, c(C_EV_ACCEPTED), 0, 0, widths));
+      $display(balance("events cut: bench against EV_CUT", sns_cut, c(C_EV_CUT), 0, 0, widths));
+      $display(balance("events accepted: published or dropped", c(C_EV_ACCEPTED),
+                       c(P_CO_LOCAL_SENT) + c(C_CO_LOCAL_DROP), 0, 0, widths));
+      $display(balance("rxu starts: receiver drops, flushed, read", rx_starts[0],
+                       c(C_RXU_RESET_DROP) + c(C_RXU_OVERFLOW) + c(C_RXU_CRC_ERR) + c(C_RXU_FRAME_ERR)
+                       + c(C_RXU_FLUSH) + c(C_CO_RETURNED) + c(P_CO_FWD) + c(C_CO_FWD_DROP), 0, 0, widths));
+      $display(balance("txd written: sent, expired, reset drops", c(P_CO_LOCAL_SENT) + c(P_CO_FWD),
+                       model.seen_own_coin + model.seen_fwd_coin + c(C_TXD_EXPIRED) + c(C_TXD_RESET_DROP),
+                       0, 0, widths));
+      // PR_FWD_DROP holds forwarded packets (short on rxd) and a drain's own ones (over on txu)
+      $display(balance("rxd starts: receiver drops, flushed, read", rx_starts[1], rx_starts[1] - pair_rxd, 0,
+                       c(C_PR_FWD_DROP), widths));
+      $display(balance("txu written: sent, expired, reset drops", c(P_CDP_SENT) + c(C_PAIR_FORMED) + c(P_PR_FWD),
+                       c(P_CDP_SENT) + c(C_PAIR_FORMED) + c(P_PR_FWD) - pair_txu, 0, c(C_PR_FWD_DROP), widths));
+      $display(balance("PR_FWD_DROP: rxd and txu shares", pair_rxd + pair_txu, c(C_PR_FWD_DROP), 0, 0, widths));
+      $display(rule(widths));
+      $display("unaccounted for: %0d", unaccounted_total);
+      if (unaccounted_total != 0)
+        fail($sformatf("%0d items unaccounted for after the stops", unaccounted_total));
+    endtask
+
+    // stops spread over the five clocks at random phases during the workload's traffic
+    task test_stops();
+      node_config_t cfg;
+      int order[$];
+      bit stopped_before[5];
+      if (stops_wanted < 5)
+        fail($sformatf("+stops=%0d leaves a clock without a stop", stops_wanted));
+      last_hop_free = 1;
+      cfg = default_config();
+      bring_up(cfg, 1);
+      set_weights(30, 12, 6, 12, 8, 4, 8, 6, 3, 4, 4, 3);
+      sns_gap_percent = 5;
+      acquisition(1);
+      start_traffic(1, 1);
+      for (int i = 0; i < stops_wanted; i++)
+        order.push_back(i % 5);
+      order.shuffle();
+      stopped_before = '{0, 0, 0, 0, 0};
+      #(2000.0);
+      foreach (order[i]) begin
+        bit condition;
+        condition = !stopped_before[order[i]] || order[i] == D_CORE || $urandom_range(1, 0) == 1;
+        stopped_before[order[i]] = 1;
+        stop_and_restart(order[i], condition, random_ns(150.0, 900.0));
+        #(random_ns(300.0, 700.0));
+        check_live("stops");
+      end
+      #(1000.0);
+      settle(1);
+      open_counters();
+      free_counter(C_EV_CUT, sns_cut, sns_cut);
+      free_counter(P_TXU_RESENT, 0, stops_wanted);
+      free_counter(P_TXD_HOLD_TICKS, 0, 1 << 30);
+      free_counter(P_TXU_HOLD_TICKS, 0, 1 << 30);
+      free_counter(C_CO_LOCAL_DROP, 0, 0);
+      reconcile("stops");
+      stops_report();
+      show_scenarios();
+    endtask
+
     // one receiver reset in mid-traffic, then a packet start in the first cycle after it ends
     task rx_reset_alone(int domain);
       link_source source;
@@ -4092,7 +4734,14 @@ package manadora_tests;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("period_ns=%f", period_core));
       if ($value$plusargs("seed=%d", seed))
-        void'($urandom(seed));
+        run_seed = seed;
+      else if (test_name == "stops")
+        run_seed = 1;
+      if (run_seed >= 0)
+        void'($urandom(run_seed));
+      void'($value$plusargs("stops=%d", stops_wanted));
+      if (test_name == "stops")
+        watchdog_ns = 200000.0 + 20000.0 * stops_wanted;
       fork
         watchdog();
         time_loop();
@@ -4125,6 +4774,7 @@ package manadora_tests;
         "workload":   test_workload();
         "throughput": test_throughput();
         "clockstops": test_clockstops();
+        "stops":      test_stops();
         "resets":     test_resets();
         "review":     test_review();
         "review2":    test_review2();
