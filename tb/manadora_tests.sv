@@ -419,13 +419,16 @@ package manadora_tests;
       join_none
     endtask
 
+    // time from a reset's fall to its forced outputs, which a run with annotated delays raises
+    real settle_ns = 0.2;
+
     // asynchronous forcing of the transmit outputs
     task on_tx_reset_fall();
       if (present(sink_txd)) begin
         sink_txd.reset_begin();
         sink_txu.reset_begin();
       end
-      #0.2;
+      #(settle_ns);
       if (powered && (vif.txd_data !== IDLE_WORD || vif.txd_k !== 4'b1111 || vif.txu_data !== IDLE_WORD
                     || vif.txu_k !== 4'b1111))
         fail("transmit outputs not idle at once when rst_tx_n falls");
@@ -439,13 +442,13 @@ package manadora_tests;
     endtask
 
     task on_sns_reset_fall();
-      #0.2;
+      #(settle_ns);
       if (powered && vif.sns_ready !== 1'b0)
         fail("sns_ready not low at once when rst_sns_n falls");
     endtask
 
     task on_core_reset_fall();
-      #0.2;
+      #(settle_ns);
       if (powered && (vif.cfg_ack !== 1'b0 || vif.pm_stop_ack !== 1'b0))
         fail("cfg_ack or pm_stop_ack not low at once when rst_core_n falls");
     endtask
@@ -565,6 +568,7 @@ package manadora_tests;
       clocks_started = 1;
       #(random_ns(150.0, 250.0));
       vif.por_n = 1;
+      $display("[%0t] por_n released", $time);
       for (int d = 0; d < 5; d++) begin
         fork
           automatic int domain = d;
@@ -1975,9 +1979,14 @@ package manadora_tests;
         D_CORE: begin
           lossy_rxu = 1;
           lossy_rxd = 1;
-          #(300.0);
-          drain(20000.0, acknowledged);
-          #(random_ns(0.0, 200.0));
+          if (condition) begin
+            #(300.0);
+            drain(20000.0, acknowledged);
+            #(random_ns(0.0, 200.0));
+          end else begin
+            model.stale_possible = 1;
+            #(random_ns(0.0, 300.0));
+          end
           for (int i = 0; i < 3; i++) begin
             link_packet p;
             p = coin_packet($urandom_range(511, 10), $urandom_range(model.hops, 2), $urandom_range(10, 0),
@@ -1989,20 +1998,25 @@ package manadora_tests;
           end
           starts_before = rx_starts;
           reset_at_phase(D_CORE, 0, index);
+          if (!condition) begin
+            model.core_reset($realtime);
+            uncounted_allowance += 2;
+          end
           model.maybe(C_RXU_FLUSH, 100);
           model.maybe(C_RXD_FLUSH, 100);
           model.maybe(C_RXU_OVERFLOW, 1000);
           model.maybe(C_RXD_OVERFLOW, 1000);
           wait_edges(D_CORE, 3 + $urandom_range(2, 0));
           clock_absent(D_CORE, stopped_ns, index);
-          lower_first = $urandom_range(1, 0);
+          lower_first = !condition || $urandom_range(1, 0) == 1;
           if (lower_first)
             vif.pm_stop_req = 0;
           core_ready_edge = -1;
           core_watch_ready = lower_first;
           release_reset(D_CORE);
-          stop_log[index].position = $sformatf("drained, %0d rxu and %0d rxd packets arrived in reset",
-                                               rx_starts[0] - starts_before[0], rx_starts[1] - starts_before[1]);
+          stop_log[index].position = $sformatf("%s, %0d rxu and %0d rxd packets arrived in reset",
+                                               condition ? "drained" : "undrained", rx_starts[0] - starts_before[0],
+                                               rx_starts[1] - starts_before[1]);
           start_edge = core_release_edge;
           ack_edge = -1;
           fork
@@ -2031,13 +2045,18 @@ package manadora_tests;
             if (vif.pm_stop_ack !== 1'b0)
               fail("pm_stop_ack high after a restart with pm_stop_req low");
           end
-          while ((ack_edge < 0 || core_ready_edge < 0) && edges[D_CORE] - start_edge <= 400)
+          while ((ack_edge < 0 || core_ready_edge < 0) && edges[D_CORE] - start_edge <= 800)
             #(1.0);
           if (ack_edge < 0 || core_ready_edge < 0)
-            fail($sformatf("stop %0d: core not back in service within 400 cycles", index + 1));
+            fail($sformatf("stop %0d: core not back in service within 800 cycles", index + 1));
           else
             stop_log[index].back = (ack_edge - core_release_edge > core_ready_edge - start_edge)
                                    ? ack_edge - core_release_edge : core_ready_edge - start_edge;
+          if (!condition) begin
+            wait_status(4, 0, 256 * period[D_CORE] + 2000.0, "sweep after an undrained core stop");
+            wait_status(0, 1, 2000.0, "acquisition after an undrained core stop");
+            model.stale_possible = 0;
+          end
           #(150.0);
           lossy_rxu = 0;
           lossy_rxd = 0;
@@ -2198,6 +2217,7 @@ package manadora_tests;
       int     clock_stops[5];
       int     clock_conditions[5];
       longint worst[5];
+      longint undrained_worst;
       longint certain[O_COUNT];
       longint possible[O_COUNT];
       int     unknown;
@@ -2205,6 +2225,9 @@ package manadora_tests;
       longint inflight;
       longint pair_rxd;
       longint pair_txu;
+      longint flagged;
+      longint shares;
+      int     undrained_stops;
       string  line;
 
       foreach (stop_log[i])
@@ -2225,16 +2248,23 @@ package manadora_tests;
         clock_conditions[d] = 0;
         worst[d] = -1;
       end
+      undrained_worst = -1;
       foreach (stop_log[i]) begin
         stop_record_t r;
         r = stop_log[i];
         clock_stops[r.domain]++;
         if (r.condition)
           clock_conditions[r.domain]++;
-        if (r.back < 0 || r.probe && !r.probe_seen)
+        if (r.domain == D_CORE && !r.condition) begin
+          if (r.back < 0)
+            undrained_worst = 1 << 30;
+          else if (r.back > undrained_worst)
+            undrained_worst = r.back;
+        end else if (r.back < 0 || r.probe && !r.probe_seen) begin
           worst[r.domain] = 1 << 30;
-        else if (r.back > worst[r.domain])
+        end else if (r.back > worst[r.domain]) begin
           worst[r.domain] = r.back;
+        end
         $display(row('{$sformatf("%0d", i + 1), domain_name(r.domain), $sformatf("%0.2f", r.at),
                        $sformatf("%0.2f", r.phase), $sformatf("%0.1f", r.absent_ns),
                        {r.condition && r.domain != D_CORE ? "* " : "  ", r.position},
@@ -2250,12 +2280,20 @@ package manadora_tests;
       $display(rule(widths));
       for (int d = 0; d < 5; d++) begin
         bit pass;
-        pass = clock_stops[d] > 0 && worst[d] >= 0 && worst[d] <= 64;
+        pass = (d == D_CORE ? clock_conditions[d] : clock_stops[d]) > 0 && worst[d] >= 0 && worst[d] <= 64;
         if (!pass)
           fail($sformatf("clk_%s: worst back in service %0d cycles, %0d stops", domain_name(d), worst[d],
                          clock_stops[d]));
         $display(row('{domain_name(d), $sformatf("%0d", clock_stops[d]), $sformatf("%0d", clock_conditions[d]),
                        worst[d] >= (1 << 30) ? "none" : $sformatf("%0d", worst[d]), "64", pass ? "pass" : "FAIL"},
+                     widths, "lrrrrl"));
+      end
+      // an undrained core reset sweeps the index first, which the 64 cycles do not cover
+      if (undrained_worst >= 0) begin
+        if (undrained_worst >= (1 << 30))
+          fail("an undrained core stop did not come back into service");
+        $display(row('{"core", $sformatf("%0d", clock_stops[D_CORE] - clock_conditions[D_CORE]), "undrained",
+                       undrained_worst >= (1 << 30) ? "none" : $sformatf("%0d", undrained_worst), "-", "-"},
                      widths, "lrrrrl"));
       end
       $display(rule(widths));
@@ -2336,8 +2374,15 @@ package manadora_tests;
                        c(C_EV_CUT) + c(C_EV_FRAMING) + outcomes + inflight, 0, 0, widths));
       $display(balance("events accepted: bench against EV_ACCEPTED", sns_accepted, c(C_EV_ACCEPTED), 0, 0, widths));
       $display(balance("events cut: bench against EV_CUT", sns_cut, c(C_EV_CUT), 0, 0, widths));
+      // an undrained core reset discards events before they are published, in EV_RESET_LOST
+      // (estimator) and EV_STALE (input buffer), which also count other events
+      undrained_stops = 0;
+      foreach (stop_log[i])
+        if (stop_log[i].domain == D_CORE && !stop_log[i].condition)
+          undrained_stops++;
       $display(balance("events accepted: published or dropped", c(C_EV_ACCEPTED),
-                       c(P_CO_LOCAL_SENT) + c(C_CO_LOCAL_DROP), 0, 0, widths));
+                       c(P_CO_LOCAL_SENT) + c(C_CO_LOCAL_DROP), 0,
+                       undrained_stops > 0 ? c(C_EV_RESET_LOST) + c(C_EV_STALE) : 0, widths));
       $display(balance("rxu starts: receiver drops, flushed, read", rx_starts[0],
                        c(C_RXU_RESET_DROP) + c(C_RXU_OVERFLOW) + c(C_RXU_CRC_ERR) + c(C_RXU_FRAME_ERR)
                        + c(C_RXU_FLUSH) + c(C_CO_RETURNED) + c(P_CO_FWD) + c(C_CO_FWD_DROP), 0, 0, widths));
@@ -2345,11 +2390,18 @@ package manadora_tests;
                        model.seen_own_coin + model.seen_fwd_coin + c(C_TXD_EXPIRED) + c(C_TXD_RESET_DROP),
                        0, 0, widths));
       // PR_FWD_DROP holds forwarded packets (short on rxd) and a drain's own ones (over on txu)
+      flagged = unaccounted_total;
       $display(balance("rxd starts: receiver drops, flushed, read", rx_starts[1], rx_starts[1] - pair_rxd, 0,
                        c(C_PR_FWD_DROP), widths));
       $display(balance("txu written: sent, expired, reset drops", c(P_CDP_SENT) + c(C_PAIR_FORMED) + c(P_PR_FWD),
                        c(P_CDP_SENT) + c(C_PAIR_FORMED) + c(P_PR_FWD) - pair_txu, 0, c(C_PR_FWD_DROP), widths));
-      $display(balance("PR_FWD_DROP: rxd and txu shares", pair_rxd + pair_txu, c(C_PR_FWD_DROP), 0, 0, widths));
+      // the two shares together are exact; what the two lines above found is not counted again
+      shares = pair_rxd + pair_txu - c(C_PR_FWD_DROP);
+      shares = shares < 0 ? -shares : shares;
+      shares = shares > unaccounted_total - flagged ? shares - (unaccounted_total - flagged) : 0;
+      unaccounted_total += shares;
+      $display(row('{"PR_FWD_DROP: rxd and txu shares", $sformatf("%0d", pair_rxd + pair_txu),
+                     $sformatf("%0d", c(C_PR_FWD_DROP)), $sformatf("%0d", shares)}, widths, "lrrr"));
       $display(rule(widths));
       $display("unaccounted for: %0d", unaccounted_total);
       if (unaccounted_total != 0)
@@ -2361,6 +2413,11 @@ package manadora_tests;
       node_config_t cfg;
       int order[$];
       bit stopped_before[5];
+      bit undrained;
+      int core_stops;
+      // with +undrained every second core stop goes without a drain, and is reported apart
+      undrained = $test$plusargs("undrained");
+      core_stops = 0;
       if (stops_wanted < 5)
         fail($sformatf("+stops=%0d leaves a clock without a stop", stops_wanted));
       last_hop_free = 1;
@@ -2377,7 +2434,12 @@ package manadora_tests;
       #(2000.0);
       foreach (order[i]) begin
         bit condition;
-        condition = !stopped_before[order[i]] || order[i] == D_CORE || $urandom_range(1, 0) == 1;
+        if (order[i] == D_CORE) begin
+          condition = !(undrained && core_stops % 2 == 1);
+          core_stops++;
+        end else begin
+          condition = !stopped_before[order[i]] || $urandom_range(1, 0) == 1;
+        end
         stopped_before[order[i]] = 1;
         stop_and_restart(order[i], condition, random_ns(150.0, 900.0));
         #(random_ns(300.0, 700.0));
@@ -4740,6 +4802,7 @@ package manadora_tests;
       if (run_seed >= 0)
         void'($urandom(run_seed));
       void'($value$plusargs("stops=%d", stops_wanted));
+      void'($value$plusargs("settle_ns=%f", settle_ns));
       if (test_name == "stops")
         watchdog_ns = 200000.0 + 20000.0 * stops_wanted;
       fork
