@@ -16,3 +16,7 @@ run_layout = $(LAYOUT) -exit -no_splash -threads $(NUM_CORES) -log $(1).log $(2)
 
 # equivalence with the RTL: $(call check_equivalence,NETLIST,STAGES,FOLDER[,scan])
 check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4)
+
+# the SDF writer leaves out the reset and constant arcs, which the timer does not use,
+# unless asked; the stop-and-restart run needs the reset-to-output delays
+export SDF_ARGS := -compute_unused_arcs
