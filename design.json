@@ -105,6 +105,7 @@
       "+test=workload",
       "+test=throughput",
       "+test=clockstops",
+      "+test=stops",
       "+test=resets",
       "+test=review",
       "+test=review2",

@@ -1151,6 +1151,38 @@ looks up or inserts anything. An undrained core reset therefore returns to servi
 after 256 cycles plus the release, which is longer than the 64 cycles that apply to a
 clock stop. A clock stop of the core always follows a drain and needs no sweep.
 
+Back in service
+~~~~~~~~~~~~~~~
+
+After a clock stop each domain is back in service within 64 cycles of its own clock.
+The time is counted in rising edges of that clock. The first edge after the reset pin
+rises is edge 1, and the count ends at the first edge at which the domain's port takes
+a transfer, or would take one that is offered. For the core the count starts at the
+later of the rise of ``rst_core_n`` and the fall of ``pm_stop_req``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 18
+
+   * - Clock
+     - Back in service at
+     - Edge
+   * - ``clk_sns``
+     - The first edge at which ``sns_ready`` is high, so that a beat offered then
+       transfers, given active acquisition and a free slot.
+     - 4
+   * - ``clk_rxu``, ``clk_rxd``
+     - The edge that samples the start K of a packet which the receiver then takes.
+     - 2
+   * - ``clk_tx``
+     - The edge at which the neighbour takes the first word of the status packet, on
+       the later of the two lanes.
+     - 4
+   * - ``clk_core``
+     - The later of the edge at which ``cfg_ack`` rises for a request made in the
+       first cycle of the count, and the first edge at which ``sns_ready`` is high.
+     - at most 64
+
 Drain and core stop
 -------------------
 

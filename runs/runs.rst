@@ -120,3 +120,12 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.084 mm2, 54.2 %
+   * - stops_rtl
+     - c22b076
+     - stop-and-restart run, RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

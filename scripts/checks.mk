@@ -7,11 +7,12 @@ SCAN_CHAINS   := build/flow/place/chains.txt
 # port outputs must be known from this many cycles of their own clock after the resets end
 KNOWN_AFTER := 0
 
-.PHONY: checks checks-bad scan-shift scan-shift-bad reset-known reset-known-netlist reset-known-bad
+.PHONY: checks checks-bad scan-shift scan-shift-bad reset-known reset-known-netlist reset-known-bad \
+        stops stops-netlist stops-bad stops-undrained
 
-checks: scan-shift reset-known reset-known-netlist
+checks: scan-shift reset-known reset-known-netlist stops stops-netlist
 
-checks-bad: scan-shift-bad reset-known-bad
+checks-bad: scan-shift-bad reset-known-bad stops-bad
 
 # every chain of the final netlist, shifted at 25 MHz
 scan-shift:
@@ -52,3 +53,51 @@ reset-known-bad:
 	! tools/reset_known.sh $(CHECK_DIR)/reset_known_bad/sync $(CHECK_THREADS) $(KNOWN_AFTER) \
 		$(patsubst rtl/%,$(CHECK_DIR)/reset_known_bad/sync/rtl/%,$(CHECK_RTL)) > $(CHECK_DIR)/reset_known_bad/sync.log 2>&1
 	grep -m 1 '^FAIL: sns_ready is x at .* after release' $(CHECK_DIR)/reset_known_bad/sync.log
+
+# stop-and-restart run: 30 stops over the five clocks under the workload's traffic, each
+# run's report in its report.log
+STOPS_SEED  ?= 1
+STOPS_COUNT ?= 30
+STOPS_RTL   := $(CHECK_DIR)/stops_rtl
+STOPS_ZERO  := $(CHECK_DIR)/stops_netlist
+STOPS_SLOW  := $(CHECK_DIR)/stops_netlist_slow
+
+stops:
+	mkdir -p $(STOPS_RTL)
+	tools/stops.sh $(STOPS_RTL) 1 $(STOPS_SEED) $(STOPS_COUNT) $(CHECK_RTL) > $(STOPS_RTL)/report.log 2>&1 \
+		|| { cat $(STOPS_RTL)/report.log; exit 1; }
+	cat $(STOPS_RTL)/report.log
+
+# the final netlist at zero delay, then with the slow corner's delays from the routed layout
+stops-netlist: NUM_CORES = $(CHECK_THREADS)
+stops-netlist: $(call view,_model.sdc)
+	mkdir -p $(STOPS_ZERO) $(STOPS_SLOW)
+	tools/stops.sh $(STOPS_ZERO) $(CHECK_THREADS) $(STOPS_SEED) $(STOPS_COUNT) $(FINAL_NETLIST) > $(STOPS_ZERO)/report.log 2>&1 \
+		|| { cat $(STOPS_ZERO)/report.log; exit 1; }
+	cat $(STOPS_ZERO)/report.log
+	SDF_LIB_FILES="$(SLOW_LIB_FILES)" SDF_SDC=$(call view,_model.sdc) SDF_FILE=$(STOPS_SLOW)/$(DESIGN_NAME)_slow.sdf \
+		SDF_ARRIVALS=$(STOPS_SLOW)/arrivals.txt $(call run_layout,$(STOPS_SLOW)/sdf,flow/sdf.tcl) > /dev/null \
+		|| { tail $(STOPS_SLOW)/sdf.log; exit 1; }
+	tools/stops.sh -d $(STOPS_SLOW)/$(DESIGN_NAME)_slow.sdf -a $(STOPS_SLOW)/arrivals.txt $(STOPS_SLOW) $(CHECK_THREADS) \
+		$(STOPS_SEED) $(STOPS_COUNT) $(FINAL_NETLIST) > $(STOPS_SLOW)/report.log 2>&1 || { cat $(STOPS_SLOW)/report.log; exit 1; }
+	cat $(STOPS_SLOW)/report.log
+
+# every second core stop without a drain, which the stop target leaves out: the core then
+# loses a few items without a count (specification, open items), and this run lists them
+stops-undrained:
+	mkdir -p $(CHECK_DIR)/stops_undrained
+	tools/stops.sh -u $(CHECK_DIR)/stops_undrained 1 $(STOPS_SEED) $(STOPS_COUNT) $(CHECK_RTL) \
+		> $(CHECK_DIR)/stops_undrained/report.log 2>&1 || { cat $(CHECK_DIR)/stops_undrained/report.log; exit 1; }
+	cat $(CHECK_DIR)/stops_undrained/report.log
+
+# the run must fail on an RTL copy whose receivers do not count the packet that a reset cuts
+stops-bad:
+	rm -rf $(CHECK_DIR)/stops_bad
+	mkdir -p $(CHECK_DIR)/stops_bad/rtl
+	cp $(CHECK_RTL) $(CHECK_DIR)/stops_bad/rtl
+	sed -i 's/reset_events = {1.b0, in_packet} + /reset_events = /' $(CHECK_DIR)/stops_bad/rtl/ring_rx.sv
+	! cmp -s rtl/ring_rx.sv $(CHECK_DIR)/stops_bad/rtl/ring_rx.sv
+	! tools/stops.sh $(CHECK_DIR)/stops_bad 1 $(STOPS_SEED) $(STOPS_COUNT) \
+		$(patsubst rtl/%,$(CHECK_DIR)/stops_bad/rtl/%,$(CHECK_RTL)) > $(CHECK_DIR)/stops_bad/report.log 2>&1
+	grep -E '^rx[ud] starts: receiver drops, flushed, read +[0-9]+ +[0-9]+ +[1-9][0-9]*$$' $(CHECK_DIR)/stops_bad/report.log
+	grep -E '^unaccounted for: [1-9]' $(CHECK_DIR)/stops_bad/report.log
