@@ -240,6 +240,8 @@ package manadora_link;
     int             reset_release_cycle;
     int             release_to_first;
     bit             in_reset;
+    realtime        reset_at;
+    real            reset_settle;
     int             cut_packets;
     link_packet     cut_list[$];
     logic [31:0]    cut_words[$];
@@ -278,6 +280,8 @@ package manadora_link;
       reset_release_cycle = 0;
       release_to_first = -1;
       in_reset = 0;
+      reset_at = 0;
+      reset_settle = 0.0;
       cut_packets = 0;
       data_starts = 0;
       status_count = 0;
@@ -328,6 +332,7 @@ package manadora_link;
       words.delete();
       in_packet = 0;
       in_reset = 1;
+      reset_at = $realtime;
       status_due_by = -1;
     endfunction
 
@@ -378,8 +383,9 @@ package manadora_link;
                              name, STATUS_SKEW));
         status_due_by = -1;
       end
+      // a word taken before the reset's path to the pins has passed is not judged
       if (in_reset) begin
-        if (data != IDLE_WORD || k != 4'b1111)
+        if ((data != IDLE_WORD || k != 4'b1111) && now - reset_at >= reset_settle)
           model.fail($sformatf("%s: word 0x%08h k %b while clk_tx is in reset", name, data, k));
         return;
       end

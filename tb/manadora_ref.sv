@@ -961,9 +961,12 @@ package manadora_ref;
       e.own_seen = 1;
       e.own_seen_at = now;
       e.own_age = p.age;
+      // an event that a drain or reset closed before its packet came out has had its bin
+      // cleared in the block already, so it does not enter the table
       if (!e.inserted) begin
         e.inserted = 1;
-        bin_insert(e);
+        if (!e.closed)
+          bin_insert(e);
       end
       seen_own_coin++;
       note($sformatf("txd own %s for %s", p.text(), e.text()));

@@ -422,6 +422,18 @@ package manadora_tests;
     // time from a reset's fall to its forced outputs, which a run with annotated delays raises
     real settle_ns = 0.2;
 
+    // a run with annotated delays keeps the bench's asynchronous inputs (resets, register
+    // requests) this far from its clock edges, because within the clock's insertion delay of
+    // an edge the cycle in which the block takes such an input moves by one
+    real edge_margin = 0.0;
+
+    // a random point of a cycle of the domain's clock, at least low from either edge
+    function real cycle_point(int domain, real low);
+      real margin;
+      margin = edge_margin > low ? edge_margin : low;
+      return random_ns(margin, period[domain] - margin);
+    endfunction
+
     // asynchronous forcing of the transmit outputs
     task on_tx_reset_fall();
       if (present(sink_txd)) begin
@@ -491,7 +503,7 @@ package manadora_tests;
         if (cfg_fixed_phase > 0.0)
           #(cfg_fixed_phase);
         else
-          #(random_ns(0.5, period[D_CORE] - 0.5));
+          #(cycle_point(D_CORE, 0.5));
       end
       vif.cfg_addr = 16'(address);
       vif.cfg_we = write;
@@ -574,7 +586,7 @@ package manadora_tests;
           automatic int domain = d;
           begin
             wait_edges(domain, 4 + $urandom_range(4, 0));
-            #(random_ns(0.2, period[domain] - 0.2));
+            #(cycle_point(domain, 0.2));
             release_reset(domain);
           end
         join_none
@@ -1925,7 +1937,7 @@ package manadora_tests;
       tries = 0;
       forever begin
         wait_edges(domain, 1);
-        #(random_ns(0.2, period[domain] - 0.2));
+        #(cycle_point(domain, 0.2));
         if (stop_condition(domain, position) || !condition)
           break;
         tries++;
@@ -1953,7 +1965,7 @@ package manadora_tests;
       wait_edges(domain, 1);
       stop_log[index].absent_ns = $realtime - last_edge;
       wait_edges(domain, 3 + $urandom_range(4, 0));
-      #(random_ns(0.2, period[domain] - 0.2));
+      #(cycle_point(domain, 0.2));
     endtask
 
     task stop_and_restart(int domain, bit condition, real stopped_ns);
@@ -2035,7 +2047,7 @@ package manadora_tests;
             if (vif.pm_stop_ack !== 1'b1)
               fail("pm_stop_ack not raised after a restart with pm_stop_req high");
             wait_edges(D_CORE, 1);
-            #(random_ns(0.2, period[D_CORE] - 0.2));
+            #(cycle_point(D_CORE, 0.2));
             start_edge = edges[D_CORE];
             core_ready_edge = -1;
             core_watch_ready = 1;
@@ -4803,6 +4815,7 @@ package manadora_tests;
         void'($urandom(run_seed));
       void'($value$plusargs("stops=%d", stops_wanted));
       void'($value$plusargs("settle_ns=%f", settle_ns));
+      void'($value$plusargs("edge_margin_ns=%f", edge_margin));
       if (test_name == "stops")
         watchdog_ns = 200000.0 + 20000.0 * stops_wanted;
       fork
@@ -4818,6 +4831,10 @@ package manadora_tests;
       sink_txu = new("txu", 1, model);
       sink_txd.other_lane = sink_txu;
       sink_txu.other_lane = sink_txd;
+      if (settle_ns > 0.2) begin
+        sink_txd.reset_settle = settle_ns;
+        sink_txu.reset_settle = settle_ns;
+      end
       period[D_CORE] = period_core;
       period[D_SNS] = 10.0;
       period[D_RXU] = 12.8;

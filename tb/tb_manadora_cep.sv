@@ -28,57 +28,41 @@ module tb_manadora_cep;
   logic        scan_mode;
   logic [7:0]  scan_in;
 
-  // a run with annotated delays moves the inputs of each domain to its clock's mean arrival
-  // inside the block, where the port budgets are counted from, as the chip's balanced
-  // clocks would
-  real delay_core = 0.0;
+  // a run with annotated delays moves the synchronous inputs of each domain to its clock's
+  // mean arrival inside the block, where their port budgets are counted from, as the chip's
+  // balanced clocks would; resets, register port and pm_stop_req are asynchronous
   real delay_sns = 0.0;
   real delay_rxu = 0.0;
   real delay_rxd = 0.0;
-  real delay_tx = 0.0;
 
   initial begin
-    void'($value$plusargs("delay_core_ns=%f", delay_core));
     void'($value$plusargs("delay_sns_ns=%f", delay_sns));
     void'($value$plusargs("delay_rxu_ns=%f", delay_rxu));
     void'($value$plusargs("delay_rxd_ns=%f", delay_rxd));
-    void'($value$plusargs("delay_tx_ns=%f", delay_tx));
   end
 
   always @(pins.por_n)
-    if (delay_core > 0.0)
-      por_n <= #(delay_core) pins.por_n;
-    else if (por_n !== pins.por_n)
+    if (por_n !== pins.por_n)
       por_n = pins.por_n;
 
   always @(pins.rst_core_n)
-    if (delay_core > 0.0)
-      rst_core_n <= #(delay_core) pins.rst_core_n;
-    else if (rst_core_n !== pins.rst_core_n)
+    if (rst_core_n !== pins.rst_core_n)
       rst_core_n = pins.rst_core_n;
 
   always @(pins.rst_sns_n)
-    if (delay_sns > 0.0)
-      rst_sns_n <= #(delay_sns) pins.rst_sns_n;
-    else if (rst_sns_n !== pins.rst_sns_n)
+    if (rst_sns_n !== pins.rst_sns_n)
       rst_sns_n = pins.rst_sns_n;
 
   always @(pins.rst_rxu_n)
-    if (delay_rxu > 0.0)
-      rst_rxu_n <= #(delay_rxu) pins.rst_rxu_n;
-    else if (rst_rxu_n !== pins.rst_rxu_n)
+    if (rst_rxu_n !== pins.rst_rxu_n)
       rst_rxu_n = pins.rst_rxu_n;
 
   always @(pins.rst_rxd_n)
-    if (delay_rxd > 0.0)
-      rst_rxd_n <= #(delay_rxd) pins.rst_rxd_n;
-    else if (rst_rxd_n !== pins.rst_rxd_n)
+    if (rst_rxd_n !== pins.rst_rxd_n)
       rst_rxd_n = pins.rst_rxd_n;
 
   always @(pins.rst_tx_n)
-    if (delay_tx > 0.0)
-      rst_tx_n <= #(delay_tx) pins.rst_tx_n;
-    else if (rst_tx_n !== pins.rst_tx_n)
+    if (rst_tx_n !== pins.rst_tx_n)
       rst_tx_n = pins.rst_tx_n;
 
   always @(pins.sns_data)
@@ -124,51 +108,35 @@ module tb_manadora_cep;
       rxd_k = pins.rxd_k;
 
   always @(pins.cfg_req)
-    if (delay_core > 0.0)
-      cfg_req <= #(delay_core) pins.cfg_req;
-    else if (cfg_req !== pins.cfg_req)
+    if (cfg_req !== pins.cfg_req)
       cfg_req = pins.cfg_req;
 
   always @(pins.cfg_we)
-    if (delay_core > 0.0)
-      cfg_we <= #(delay_core) pins.cfg_we;
-    else if (cfg_we !== pins.cfg_we)
+    if (cfg_we !== pins.cfg_we)
       cfg_we = pins.cfg_we;
 
   always @(pins.cfg_addr)
-    if (delay_core > 0.0)
-      cfg_addr <= #(delay_core) pins.cfg_addr;
-    else if (cfg_addr !== pins.cfg_addr)
+    if (cfg_addr !== pins.cfg_addr)
       cfg_addr = pins.cfg_addr;
 
   always @(pins.cfg_wdata)
-    if (delay_core > 0.0)
-      cfg_wdata <= #(delay_core) pins.cfg_wdata;
-    else if (cfg_wdata !== pins.cfg_wdata)
+    if (cfg_wdata !== pins.cfg_wdata)
       cfg_wdata = pins.cfg_wdata;
 
   always @(pins.pm_stop_req)
-    if (delay_core > 0.0)
-      pm_stop_req <= #(delay_core) pins.pm_stop_req;
-    else if (pm_stop_req !== pins.pm_stop_req)
+    if (pm_stop_req !== pins.pm_stop_req)
       pm_stop_req = pins.pm_stop_req;
 
   always @(pins.scan_en)
-    if (delay_core > 0.0)
-      scan_en <= #(delay_core) pins.scan_en;
-    else if (scan_en !== pins.scan_en)
+    if (scan_en !== pins.scan_en)
       scan_en = pins.scan_en;
 
   always @(pins.scan_mode)
-    if (delay_core > 0.0)
-      scan_mode <= #(delay_core) pins.scan_mode;
-    else if (scan_mode !== pins.scan_mode)
+    if (scan_mode !== pins.scan_mode)
       scan_mode = pins.scan_mode;
 
   always @(pins.scan_in)
-    if (delay_core > 0.0)
-      scan_in <= #(delay_core) pins.scan_in;
-    else if (scan_in !== pins.scan_in)
+    if (scan_in !== pins.scan_in)
       scan_in = pins.scan_in;
 
 
