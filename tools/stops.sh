@@ -42,7 +42,10 @@ printf '%s\n' "$@" >> "$work/files.f"
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> "$work/files.f"
 period=$(python3 -c 'import json; print("%g" % json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-# zero delay without SDF; with it, the reset of a domain is given 3 ns to reach the ports
+# zero delay without SDF. With it, the synchronous inputs move to their clock's mean arrival,
+# the forced outputs are judged once the longest reset path to them has passed, and resets
+# and register requests keep 1 ns more than the latest mean arrival from the clock edges,
+# because within the clock's insertion delay of an edge the cycle that takes them moves.
 if [ -z "$sdf" ]; then
     timing="-nospecify"
 else
@@ -53,10 +56,15 @@ else
     sed '/^ *(\(SETUP\|HOLD\) (\(posedge\|negedge\) SCD) /d' "$sdf" > "$work/functional.sdf"
     checks=$(grep -c '(\(SETUP\|HOLD\) (\(posedge\|negedge\) SCD) ' "$sdf" || true)
     echo "scan data checks taken out of the SDF: $checks"
-    timing="-sdf max:tb_manadora_cep.dut=$work/functional.sdf -tchk_report $work/violations.tsv +settle_ns=3.0"
-    for clock in core sns rxu rxd tx; do
-        arrival=$(awk -v name="clk_$clock" '$1 == name && NF == 2 { print $2 }' "$arrivals")
-        [ -n "$arrival" ] || { echo "no arrival of clk_$clock in $arrivals" >&2; exit 1; }
+    reset_path=$(awk '$1 == "reset_to_output" && NF == 2 { print $2 }' "$arrivals")
+    [ -n "$reset_path" ] || { echo "no reset_to_output in $arrivals" >&2; exit 1; }
+    settle=$(awk -v path="$reset_path" 'BEGIN { printf "%.3f", path + 0.2 }')
+    [ "$(grep -c '^clk_[a-z]* [0-9.]*$' "$arrivals")" -eq 5 ] || { echo "not five clock arrivals in $arrivals" >&2; exit 1; }
+    margin=$(awk '/^clk_/ && $2 > latest { latest = $2 } END { printf "%.3f", latest + 1.0 }' "$arrivals")
+    timing="-sdf max:tb_manadora_cep.dut=$work/functional.sdf -tchk_report $work/violations.tsv"
+    timing="$timing +settle_ns=$settle +edge_margin_ns=$margin"
+    for clock in sns rxu rxd; do
+        arrival=$(awk -v name="clk_$clock" '$1 == name { print $2 }' "$arrivals")
         timing="$timing +delay_${clock}_ns=$arrival"
     done
 fi
@@ -65,6 +73,7 @@ commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 [ -z "$(git status --porcelain -- rtl tb 2>/dev/null)" ] || commit="$commit with changes to rtl or tb"
 echo "stop-and-restart run on $*"
 echo "commit $commit, seed $seed, $stops stops, ${sdf:-zero delay}${undrained:+, undrained core stops}"
+[ -z "$sdf" ] || echo "outputs judged $settle ns after a reset falls, resets and requests $margin ns from edges"
 
 start=$(date +%s)
 status=0
@@ -88,7 +97,8 @@ if [ -n "$sdf" ]; then
 fi
 
 # after por_n, timing checks may fail only where a signal is asynchronous by design: the first
-# stage of a synchronizer, and the register port's flops, which sample cfg_we, cfg_addr and
+# stage of a synchronizer, the reset synchronizers, which take por_n and the domain resets
+# straight from the pins, and the register port's flops, which sample cfg_we, cfg_addr and
 # cfg_wdata every cycle and are read only after cfg_req has passed its synchronizer
 late=0
 if [ -n "$sdf" ]; then
@@ -98,11 +108,12 @@ if [ -n "$sdf" ]; then
         NR == 1 { next }
         $1 < released { early++; next }
         $2 ~ /\.first_stage(\[[0-9]+\])?\$/ { crossing++; next }
+        $2 ~ /\.u_rst_(core|sns|rxu|rxd|tx)\./ { resets++; next }
         $2 ~ /\.u_cfg_regs\.(we_q|addr_q\[[0-9]+\]|wdata_q\[[0-9]+\])\$/ { port++; next }
         { late++; if (late <= 10) print "timing check: " $0 }
         END {
             printf "timing checks: %d before por_n rose, %d at synchronizer first stages, ", early, crossing
-            printf "%d at register port flops, %d elsewhere\n", port, late
+            printf "%d at reset synchronizers, %d at register port flops, %d elsewhere\n", resets, port, late
         }
     ' "$work/violations.tsv" | tee "$work/violations.txt"
     late=$(sed -n 's/.*, \([0-9]*\) elsewhere$/\1/p' "$work/violations.txt")
