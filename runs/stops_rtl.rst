@@ -3,7 +3,7 @@ Stop-and-restart run on the RTL
 
 The bench's run ``+test=stops`` stops each of the five clocks six times during the
 sustained workload's traffic, with the domain's reset held while its clock is absent,
-and restarts it at a random phase. It ran on the RTL of commit ec2a6f3 (RTL unchanged
+and restarts it at a random phase. It ran on the RTL of commit b8cc648 (RTL unchanged
 since the freeze at c22b076) with seed 1 and 30 stops (``make stops``). Every stop
 falls at a random point of its clock's cycle. The first stop of each clock, and half
 of the others, wait for that clock's case: a receive clock loses lock in mid-packet,
@@ -175,12 +175,24 @@ Not run, or open:
   was dropped for lack of room (``PR_FWD_DROP`` 0).
 * The gate-level runs (``make stops-netlist``) were run on a layout built from this
   commit in a work folder with two layout threads, not on the final layout of record,
-  and get their own record on that layout. There the same seed passed at zero delay
-  (4 to 8 seconds) and with the slow corner's SDF delays from the routed layout (42
-  to 57 seconds on three threads), with the same times back in service and nothing
-  unaccounted for. With delays, timing checks failed only at synchronizer first
-  stages (102) and at the register port's flops (3), which sample the port's bus
-  every cycle. The fast corner's delays were not run.
+  and get their own record on that layout. There seed 1 passed at zero delay (4
+  seconds) and with the slow corner's SDF delays from the routed layout (about 50
+  seconds on three threads), with the same times back in service and nothing
+  unaccounted for. Seeds 2 to 4 passed at zero delay and seeds 2 to 5 with delays.
+  With delays, timing checks failed only at synchronizer first stages (83) and once
+  at a reset synchronizer, as ``por_n`` rose. The fast corner's delays were not run.
+* With delays, the transmit outputs go idle up to 3.3 ns after ``rst_tx_n`` falls
+  (reset synchronizer, reset tree, the output flop's clear and the output buffer, at
+  the slow corner), ``sns_ready`` 2.3 ns after ``rst_sns_n`` and ``cfg_ack`` 2.9 ns
+  after ``rst_core_n``. The interface says only "at once", and the run judges these
+  outputs 3.5 ns after the reset falls. It also keeps the resets and register
+  requests it drives 2.4 ns from the clock edges, because within the clock's
+  insertion delay of an edge the cycle that takes them moves by one, and the bench
+  counts cycles at the pins.
+* The first runs with delays exposed a fault of the reference model: an event that a
+  drain closed before its own packet left the TX FIFO was still entered into the
+  model's bin table, so a later event in that bin looked like a certain
+  ``BIN_REPLACED``. The model now leaves such an event out.
 * The sign-off bench check ran the new run with the others (17 of 17 items, 8.2
   seconds of simulation in all), and its gate-level check ran it on the synthesized
   and the routed netlist of the same layout from four starts each (20 of 20 items).
