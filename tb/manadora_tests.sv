@@ -2251,9 +2251,10 @@ package manadora_tests;
       $display("Stop-and-restart report, seed %0d, %0d stops, core period %0.3f ns", run_seed, stop_log.size(),
                period[D_CORE]);
       $display("");
-      widths = '{4, 5, 12, 8, 10, 58, 4};
+      widths = '{4, 5, 12, 8, 10, 4, 52, 4};
       $display(rule(widths));
-      $display(row('{"Stop", "Clock", "Reset (ns)", "Phase", "Absent", "Position in traffic", "Back"}, widths, "rlrrrlr"));
+      $display(row('{"Stop", "Clock", "Reset (ns)", "Phase", "Absent", "Case", "Position in traffic", "Back"}, widths,
+                   "rlrrrllr"));
       $display(rule(widths));
       for (int d = 0; d < 5; d++) begin
         clock_stops[d] = 0;
@@ -2279,16 +2280,16 @@ package manadora_tests;
         end
         $display(row('{$sformatf("%0d", i + 1), domain_name(r.domain), $sformatf("%0.2f", r.at),
                        $sformatf("%0.2f", r.phase), $sformatf("%0.1f", r.absent_ns),
-                       {r.condition && r.domain != D_CORE ? "* " : "  ", r.position},
+                       r.condition ? "yes" : "no", r.position,
                        r.back < 0 || r.probe && !r.probe_seen ? "none" : $sformatf("%0d", r.back)},
-                     widths, "rlrrrlr"));
+                     widths, "rlrrrllr"));
       end
       $display(rule(widths));
       $display("");
 
       widths = '{5, 5, 15, 28, 6, 6};
       $display(rule(widths));
-      $display(row('{"Clock", "Stops", "With condition", "Worst back in service", "Limit", "Result"}, widths, "lrrrrl"));
+      $display(row('{"Clock", "Stops", "With its case", "Worst back in service", "Limit", "Result"}, widths, "lrrrrl"));
       $display(rule(widths));
       for (int d = 0; d < 5; d++) begin
         bit pass;
