@@ -3,7 +3,7 @@ Stop-and-restart run on the RTL
 
 The bench's run ``+test=stops`` stops each of the five clocks six times during the
 sustained workload's traffic, with the domain's reset held while its clock is absent,
-and restarts it at a random phase. It ran on the RTL of commit b8cc648 (RTL unchanged
+and restarts it at a random phase. It ran on the RTL of commit 036bc46 (RTL unchanged
 since the freeze at c22b076) with seed 1 and 30 stops (``make stops``). Every stop
 falls at a random point of its clock's cycle. The first stop of each clock, and half
 of the others, wait for that clock's case: a receive clock loses lock in mid-packet,
@@ -21,45 +21,46 @@ start is sampled at that edge and which comes out forwarded.
 In the first table, the reset time is when the reset pin fell, the phase is how far
 into its clock's cycle (ns), the absence runs from the last rising edge before the
 stop to the first after it (ns), and the time back in service is in the clock's own
-cycles. A star marks a stop that waited for its clock's case.
+cycles. The case column tells whether the stop waited for its clock's case (for the
+core, a drain).
 
-====  =====  ============  ========  ==========  ==========================================================  ====
-Stop  Clock    Reset (ns)     Phase      Absent  Position in traffic                                         Back
-====  =====  ============  ========  ==========  ==========================================================  ====
-   1  tx          5170.39      0.95       433.7  * FILLS read 18 txd and 26 txu words                           4
-   2  rxd         7320.42      2.38       741.1  * byte 4 of 16 of a CDP                                        2
-   3  core       10992.81      4.25       487.4    drained, 6 rxu and 4 rxd packets arrived in reset            7
-   4  rxd        12851.81      5.50       223.2    between packets                                              2
-   5  rxd        14525.12      9.22       397.6  * byte 3 of 16 of a CDP                                        2
-   6  rxu        16425.63      9.23       765.8  * byte 4 of 8 of a coincidence packet                          2
-   7  tx         18093.74     10.63       894.4    FILLS read 10 txd and 18 txu words                           4
-   8  rxd        20131.64      8.51       392.2  * byte 2 of 16 of a CDP                                        2
-   9  sns        21580.98      1.77       570.7  * beat 8 of 12 taken, event 132                                4
-  10  sns        22755.54      5.63       427.2  * beat 11 of 12 taken, event 136                               4
-  11  rxd        24332.31      2.55       429.2    between packets                                              2
-  12  core       27792.61      3.58       584.5    drained, 6 rxu and 5 rxd packets arrived in reset            7
-  13  tx         29667.26      1.73       597.9    FILLS read 6 txd and 4 txu words                             4
-  14  rxu        31166.69      6.85       561.0    between packets                                              2
-  15  tx         32805.63      7.81       753.1    FILLS read 10 txd and 10 txu words                           4
-  16  sns        34143.21      6.11       702.5    beat 2 of 12 taken, event 202                                4
-  17  core       37237.86      7.26       220.6    drained, 4 rxu and 4 rxd packets arrived in reset           14
-  18  tx         39005.85      2.10       902.0  * FILLS read 16 txd and 6 txu words                            4
-  19  sns        40834.78      5.18       311.0  * beat 11 of 12 taken, event 236                               4
-  20  core       43630.05      7.25       719.8    drained, 5 rxu and 4 rxd packets arrived in reset           15
-  21  rxu        45564.36      6.76       487.3    byte 2 of 8 of a coincidence packet                          2
-  22  rxu        47402.03      0.29       575.7  * byte 2 of 8 of a coincidence packet                          2
-  23  sns        49144.50      3.93       275.3    beat 1 of 12 taken, event 282                                4
-  24  core       51834.29      2.35       485.8    drained, 5 rxu and 3 rxd packets arrived in reset            8
-  25  tx         53521.93      9.79       484.4    FILLS read 4 txd and 4 txu words                             4
-  26  rxu        55171.87      0.82       886.1    byte 6 of 8 of a coincidence packet                          2
-  27  rxu        57305.20      6.49       269.9    between packets                                              2
-  28  rxd        59497.31     11.97       719.3  * byte 2 of 16 of a CDP                                        2
-  29  core       63167.85      8.12       577.3    drained, 6 rxu and 4 rxd packets arrived in reset            8
-  30  sns        64772.98      7.11       800.7    beat 6 of 12 taken, event 368                                4
-====  =====  ============  ========  ==========  ==========================================================  ====
+====  =====  ============  ========  ==========  ====  ====================================================  ====
+Stop  Clock    Reset (ns)     Phase      Absent  Case  Position in traffic                                   Back
+====  =====  ============  ========  ==========  ====  ====================================================  ====
+   1  tx          5170.39      0.95       433.7  yes   FILLS read 18 txd and 26 txu words                       4
+   2  rxd         7320.42      2.38       741.1  yes   byte 4 of 16 of a CDP                                    2
+   3  core       10992.81      4.25       487.4  yes   drained, 6 rxu and 4 rxd packets arrived in reset        7
+   4  rxd        12851.81      5.50       223.2  no    between packets                                          2
+   5  rxd        14525.12      9.22       397.6  yes   byte 3 of 16 of a CDP                                    2
+   6  rxu        16425.63      9.23       765.8  yes   byte 4 of 8 of a coincidence packet                      2
+   7  tx         18093.74     10.63       894.4  no    FILLS read 10 txd and 18 txu words                       4
+   8  rxd        20131.64      8.51       392.2  yes   byte 2 of 16 of a CDP                                    2
+   9  sns        21580.98      1.77       570.7  yes   beat 8 of 12 taken, event 132                            4
+  10  sns        22755.54      5.63       427.2  yes   beat 11 of 12 taken, event 136                           4
+  11  rxd        24332.31      2.55       429.2  no    between packets                                          2
+  12  core       27792.61      3.58       584.5  yes   drained, 6 rxu and 5 rxd packets arrived in reset        7
+  13  tx         29667.26      1.73       597.9  no    FILLS read 6 txd and 4 txu words                         4
+  14  rxu        31166.69      6.85       561.0  no    between packets                                          2
+  15  tx         32805.63      7.81       753.1  no    FILLS read 10 txd and 10 txu words                       4
+  16  sns        34143.21      6.11       702.5  no    beat 2 of 12 taken, event 202                            4
+  17  core       37237.86      7.26       220.6  yes   drained, 4 rxu and 4 rxd packets arrived in reset       14
+  18  tx         39005.85      2.10       902.0  yes   FILLS read 16 txd and 6 txu words                        4
+  19  sns        40834.78      5.18       311.0  yes   beat 11 of 12 taken, event 236                           4
+  20  core       43630.05      7.25       719.8  yes   drained, 5 rxu and 4 rxd packets arrived in reset       15
+  21  rxu        45564.36      6.76       487.3  no    byte 2 of 8 of a coincidence packet                      2
+  22  rxu        47402.03      0.29       575.7  yes   byte 2 of 8 of a coincidence packet                      2
+  23  sns        49144.50      3.93       275.3  no    beat 1 of 12 taken, event 282                            4
+  24  core       51834.29      2.35       485.8  yes   drained, 5 rxu and 3 rxd packets arrived in reset        8
+  25  tx         53521.93      9.79       484.4  no    FILLS read 4 txd and 4 txu words                         4
+  26  rxu        55171.87      0.82       886.1  no    byte 6 of 8 of a coincidence packet                      2
+  27  rxu        57305.20      6.49       269.9  no    between packets                                          2
+  28  rxd        59497.31     11.97       719.3  yes   byte 2 of 16 of a CDP                                    2
+  29  core       63167.85      8.12       577.3  yes   drained, 6 rxu and 4 rxd packets arrived in reset        8
+  30  sns        64772.98      7.11       800.7  no    beat 6 of 12 taken, event 368                            4
+====  =====  ============  ========  ==========  ====  ====================================================  ====
 
 =====  =====  ===============  ============================  ======  ======
-Clock  Stops   With condition         Worst back in service   Limit  Result
+Clock  Stops    With its case         Worst back in service   Limit  Result
 =====  =====  ===============  ============================  ======  ======
 core       6                6                            15      64  pass
 sns        6                3                             4      64  pass
