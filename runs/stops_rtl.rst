@@ -162,7 +162,7 @@ Not run, or open:
   6 leave one to two items each.
 
   ==== ====== ========= ========= ========= =====
-  Seed Events rxu links txd FIFO  rxd links Total
+  Seed Events rxu link  txd FIFO  rxd link  Total
   ==== ====== ========= ========= ========= =====
   1    1      0         1         1         3
   2    0      0         2         0         2
