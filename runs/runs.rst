@@ -138,3 +138,12 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 53.1 %
+   * - stops_rtl
+     - c22b076
+     - stop-and-restart run, RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

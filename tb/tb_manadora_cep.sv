@@ -28,6 +28,19 @@ module tb_manadora_cep;
   logic        scan_mode;
   logic [7:0]  scan_in;
 
+  // a run with annotated delays moves the synchronous inputs of each domain to its clock's
+  // mean arrival inside the block, where their port budgets are counted from, as the chip's
+  // balanced clocks would; resets, register port and pm_stop_req are asynchronous
+  real delay_sns = 0.0;
+  real delay_rxu = 0.0;
+  real delay_rxd = 0.0;
+
+  initial begin
+    void'($value$plusargs("delay_sns_ns=%f", delay_sns));
+    void'($value$plusargs("delay_rxu_ns=%f", delay_rxu));
+    void'($value$plusargs("delay_rxd_ns=%f", delay_rxd));
+  end
+
   always @(pins.por_n)
     if (por_n !== pins.por_n)
       por_n = pins.por_n;
@@ -53,31 +66,45 @@ module tb_manadora_cep;
       rst_tx_n = pins.rst_tx_n;
 
   always @(pins.sns_data)
-    if (sns_data !== pins.sns_data)
+    if (delay_sns > 0.0)
+      sns_data <= #(delay_sns) pins.sns_data;
+    else if (sns_data !== pins.sns_data)
       sns_data = pins.sns_data;
 
   always @(pins.sns_valid)
-    if (sns_valid !== pins.sns_valid)
+    if (delay_sns > 0.0)
+      sns_valid <= #(delay_sns) pins.sns_valid;
+    else if (sns_valid !== pins.sns_valid)
       sns_valid = pins.sns_valid;
 
   always @(pins.sns_first)
-    if (sns_first !== pins.sns_first)
+    if (delay_sns > 0.0)
+      sns_first <= #(delay_sns) pins.sns_first;
+    else if (sns_first !== pins.sns_first)
       sns_first = pins.sns_first;
 
   always @(pins.rxu_data)
-    if (rxu_data !== pins.rxu_data)
+    if (delay_rxu > 0.0)
+      rxu_data <= #(delay_rxu) pins.rxu_data;
+    else if (rxu_data !== pins.rxu_data)
       rxu_data = pins.rxu_data;
 
   always @(pins.rxu_k)
-    if (rxu_k !== pins.rxu_k)
+    if (delay_rxu > 0.0)
+      rxu_k <= #(delay_rxu) pins.rxu_k;
+    else if (rxu_k !== pins.rxu_k)
       rxu_k = pins.rxu_k;
 
   always @(pins.rxd_data)
-    if (rxd_data !== pins.rxd_data)
+    if (delay_rxd > 0.0)
+      rxd_data <= #(delay_rxd) pins.rxd_data;
+    else if (rxd_data !== pins.rxd_data)
       rxd_data = pins.rxd_data;
 
   always @(pins.rxd_k)
-    if (rxd_k !== pins.rxd_k)
+    if (delay_rxd > 0.0)
+      rxd_k <= #(delay_rxd) pins.rxd_k;
+    else if (rxd_k !== pins.rxd_k)
       rxd_k = pins.rxd_k;
 
   always @(pins.cfg_req)

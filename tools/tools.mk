@@ -19,3 +19,7 @@ check_equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4)
 
 # a proof that ended on a difference, as against one that could not run: $(call equivalence_differs,LOG)
 equivalence_differs = grep 'Verdict: NOT-EQUIVALENT' $(1)
+
+# the SDF writer leaves out the reset and constant arcs, which the timer does not use,
+# unless asked; the stop-and-restart run needs the reset-to-output delays
+export SDF_ARGS := -compute_unused_arcs
