@@ -2006,10 +2006,8 @@ package manadora_tests;
           end
           starts_before = rx_starts;
           reset_at_phase(D_CORE, 0, index);
-          if (!condition) begin
+          if (!condition)
             model.core_reset($realtime);
-            uncounted_allowance += 2;
-          end
           model.maybe(C_RXU_FLUSH, 100);
           model.maybe(C_RXD_FLUSH, 100);
           model.maybe(C_RXU_OVERFLOW, 1000);
