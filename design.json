@@ -109,6 +109,7 @@
       "+test=resets",
       "+test=review",
       "+test=review2",
+      "+test=review3",
       "+test=crc",
       "+test=flow",
       "+test=regs"

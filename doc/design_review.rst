@@ -227,3 +227,16 @@ lower case, and two further cases are named by what they do.
      - ``test=resets`` case ``core_reset_losses``: core resets one edge apart
        across a forward, a burst of joins and a run of drops, and one with
        the walker places full, each balanced exactly.
+   * - F2
+     - The downstream neighbour reports ``hold = 1`` and then holds its
+       ``rst_tx_n`` low while its ``clk_tx`` runs. Its link stays locked and
+       carries idles only, so no status clears the hold, the ``txd`` lane is
+       held for ever, and the ring model's case 2 occurs although the model
+       lets the hold lapse (Protocol models, D4).
+     - serious
+     - Each receiver counts 64 ns ticks since its last good status and clears
+       the hold after ``HOLD_LAPSE`` ticks, 205 (four status periods of 256
+       words) out of reset. A new register at 0x0028 holds the period.
+     - ``test=review3`` f2: the hold lapses at 205 ticks and not before, a
+       status two ticks before the lapse renews it, and a written value of 60
+       acts on the ``txu`` lane.

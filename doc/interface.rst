@@ -360,6 +360,12 @@ Configuration
      - 3:0
      - 1
      - Age units added to every packet sent, for the link and the neighbour's receiver.
+   * - 0x0028
+     - ``HOLD_LAPSE``
+     - 7:0
+     - 205
+     - 64 ns ticks without a good status from a neighbour after which the hold taken
+       from it lapses (see Hold rules).
    * - 0x0040 + 4 *i*
      - ``SKEW[i]``
      - 15:0
@@ -372,8 +378,8 @@ value that acts is limited.
 ``HOLD_TIMEOUT`` must be smaller than ``RETENTION`` less the largest time that a CDP
 takes round the ring, so that a time-out CDP finds the other event still live.
 ``NODE``, ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` are
-also used in ``clk_tx`` as static values. They must be written only while acquisition
-is inactive and both lanes are idle. Other registers may be written at any time (see
+also used in ``clk_tx`` as static values, and ``HOLD_LAPSE`` in both receivers. They
+must be written only while acquisition is inactive and both lanes are idle. Other registers may be written at any time (see
 Contention).
 
 Event accounting
@@ -875,8 +881,14 @@ The ``txd`` lane holds data packets while the last good status received on ``rxd
 ``rxu`` had ``hold = 1``, except at the collection node. The flag is cleared at once,
 without a clock, when the reset of the receiver that supplies it is asserted. A
 neighbour that is removed therefore holds nothing, because its lane loses lock and the
-chip holds that receiver's reset low. A hold does not lapse by time: while the receiver
-runs and no status arrives, the last hold stays in force. A held lane still sends status
+chip holds that receiver's reset low. A hold also lapses when no good status has
+arrived from that neighbour for ``HOLD_LAPSE`` ticks of 64 ns. It falls between
+``HOLD_LAPSE - 1`` and ``HOLD_LAPSE`` ticks after the last good status, and every good
+status starts the time again. The reset value of 205 ticks (13.12 us) is four periods of
+256 words, as for the relayed stop, so a neighbour whose link stays locked but that
+sends no status, such as one whose transmitter is held in reset, cannot hold a lane for
+ever. ``HOLD_LAPSE`` must be larger than 52, because a running neighbour's status packets
+start up to 256 words (51.2 ticks) apart. A held lane still sends status
 packets and idles and still drops expired packets from its head. The hold takes effect
 at a packet boundary and never cuts a packet.
 

@@ -169,7 +169,9 @@ specification takes them over.
      - Pair seen by the sender only.
    * - D4
      - The hold of a lane is soft state like a stop. It lapses when no status
-       packet has arrived from that neighbour for four status periods.
+       packet has arrived from that neighbour for four status periods. The
+       design builds the lapse in each receiver, with the period in the
+       register ``HOLD_LAPSE``.
      - Case 2. A removed neighbour otherwise holds a pair lane for ever, and
        the ring stays stopped.
    * - D5

@@ -63,7 +63,7 @@ uses ``srst_n``, so surviving state changes only at clean edges.
    "Status and stop mailboxes", "rxu, core; core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
    "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``"
    "Remote counters", "sns, rx, tx to core", "8-bit Gray counts"
-   "Static configuration", "core, tx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
+   "Static configuration", "core, tx; core, rx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
    "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
 
 Memories
@@ -651,7 +651,7 @@ then high.
 Configuration outputs: ``cfg_acq_enable``, ``cfg_collection``, ``cfg_node[8:0]``,
 ``cfg_fov_min[5:0]``, ``cfg_fov_max[5:0]``, ``cfg_hops[5:0]``, ``cfg_window[5:0]``,
 ``cfg_match_limit[5:0]``, ``cfg_retention[5:0]``, ``cfg_hold_timeout[5:0]``,
-``cfg_link_allow[3:0]``, ``cfg_skew[15:0][15:0]``. Window, match limit and retention
+``cfg_link_allow[3:0]``, ``cfg_hold_lapse[7:0]``, ``cfg_skew[15:0][15:0]``. Window, match limit and retention
 are stored and read back as written, and leave ``cfg_regs`` limited to 32, 54 and 54.
 The low byte of a remote counter always equals the synchronized count. Every cycle the
 new count is taken as the low byte, with a carry into bit 8 when it is below the old
@@ -694,11 +694,12 @@ Ring domains
    "``fifo_words``", "out", "32 x 32", "storage flops, aligned link words of whole packets, K character in the top byte of the first word, CRC kept"
    "``wr_gray``", "out", "5", "published write pointer in pairs of words, stepped toward the committed pointer, which moves only past packets with a good CRC"
    "``rd_gray``", "in", "5", "start of the packet being read in the core, in pairs of words, from ``rx_fifo_read``"
-   "``hold``", "out", "1", "``hold`` of the last good status; cleared at once by ``arst_n``"
+   "``hold``", "out", "1", "``hold`` of the last good status, cleared when it lapses; cleared at once by ``arst_n``"
    "``mb_req``", "out", "1", "toggles once for every good status received; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
    "``mb_ack``", "in", "1", "from ``flow_ctrl``"
    "``cnt_gray``", "out", "4 x 8", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
+   "``cfg_hold_lapse``", "in", "8", "static"
 
 A data packet is taken at its start word only when the FIFO has room for its whole
 length, counted against the synchronized read pointer in words (twice the pairs). Its
@@ -712,9 +713,15 @@ rest into the following cycles.
 
 The hold is cleared asynchronously by ``arst_n``. A neighbour that is removed therefore
 holds nothing, because its lane loses lock, the recovered clock stops and the chip
-holds ``rst_rx*_n`` low, and the hold falls at once although no clock runs. A hold is
-not lapsed by time. While the receiver runs and no status arrives, the last hold stays in
-force (see Open items).
+holds ``rst_rx*_n`` low, and the hold falls at once although no clock runs. A neighbour
+whose link stays locked but that sends no status, for example one whose ``clk_tx`` runs
+while its ``rst_tx_n`` is held low, is covered by the lapse. The receiver divides its
+clock by 5 into 64 ns ticks and counts the ticks since the last good status, holding the
+count once it reaches ``cfg_hold_lapse``. While the count equals or exceeds
+``cfg_hold_lapse``, the hold is cleared. Every good status restarts the count, so the
+hold falls between ``cfg_hold_lapse - 1`` and ``cfg_hold_lapse`` ticks after the last
+one. The tick divider and the count take 11 flops per receiver and are cleared by
+``srst_n``.
 
 ``ring_tx`` (``clk_tx``):
 
@@ -776,7 +783,7 @@ Internal buses
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "8-bit Gray counts", "one step per source cycle at most"
-   "Static configuration", "``cfg_regs`` to ``ring_tx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
+   "Static configuration", "``cfg_regs`` to ``ring_tx`` and both ``ring_rx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow`` to ``ring_tx``, ``cfg_hold_lapse`` to ``ring_rx``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
 
 TX FIFO words. The coincidence FIFO holds ``W0 = {stamp[7:0], node[8:0],
@@ -1088,12 +1095,6 @@ Open items
 These gaps of the design as built, against the protocol models or the requirements,
 are known and not yet closed. Each is also stated where it applies.
 
-* A hold does not lapse by time. The ring model lets a lane's hold lapse after four
-  status periods without a status from that neighbour (Protocol models, section
-  Decisions, D4), and this lapse is not built. A removed neighbour is covered by the
-  receiver's reset, which clears the hold at once. A neighbour whose link stays locked
-  but that sends no status, for example one whose ``clk_tx`` runs while its
-  ``rst_tx_n`` is held low, leaves the last hold in force until a status clears it.
 * If ``clk_core`` stops while ``rst_core_n`` stays high, the four threshold levels of
   ``flow_ctrl`` keep their last values. The lanes then go on reporting the hold bits of
   that moment, and a hold stays in force at the neighbour although the TX FIFO drains,

@@ -23,6 +23,7 @@ module cfg_regs (
     output logic [5:0]       cfg_retention,
     output logic [5:0]       cfg_hold_timeout,
     output logic [3:0]       cfg_link_allow,
+    output logic [7:0]       cfg_hold_lapse,
     output logic [15:0][15:0] cfg_skew,
     output logic             sweep_start,
     input  logic             cnt_single,
@@ -174,6 +175,7 @@ module cfg_regs (
             retention        <= 6'd54;
             cfg_hold_timeout <= 6'd24;
             cfg_link_allow   <= 4'd1;
+            cfg_hold_lapse   <= 8'd205;
             cfg_skew         <= '0;
         end else if (mapped) begin
             case (word)
@@ -192,6 +194,7 @@ module cfg_regs (
                 7'd7: retention <= wdata_q[5:0];
                 7'd8: cfg_hold_timeout <= wdata_q[5:0];
                 7'd9: cfg_link_allow <= wdata_q[3:0];
+                7'd10: cfg_hold_lapse <= wdata_q[7:0];
                 default: begin
                     if (word[6:4] == 3'b001) begin
                         cfg_skew[word[3:0]] <= wdata_q[15:0];
@@ -410,6 +413,7 @@ module cfg_regs (
                     4'd7: read_value = {26'd0, retention};
                     4'd8: read_value = {26'd0, cfg_hold_timeout};
                     4'd9: read_value = {28'd0, cfg_link_allow};
+                    4'd10: read_value = {24'd0, cfg_hold_lapse};
                     default: read_value = 32'd0;
                 endcase
             end

@@ -127,6 +127,7 @@ module manadora_cep #(
     logic [5:0]       cfg_retention;
     logic [5:0]       cfg_hold_timeout;
     logic [3:0]       cfg_link_allow;
+    logic [7:0]       cfg_hold_lapse;
     logic [15:0][15:0] cfg_skew;
     logic             sweep_start;
 
@@ -912,6 +913,7 @@ module manadora_cep #(
         .cfg_retention     (cfg_retention),
         .cfg_hold_timeout  (cfg_hold_timeout),
         .cfg_link_allow    (cfg_link_allow),
+        .cfg_hold_lapse    (cfg_hold_lapse),
         .cfg_skew          (cfg_skew),
         .sweep_start       (sweep_start),
         .cnt_single        (cnt_single),
@@ -988,7 +990,8 @@ module manadora_cep #(
         .mb_stop_node (mb_stop_node),
         .mb_stop_hops (mb_stop_hops),
         .mb_ack       (mb_ack),
-        .cnt_gray     (rxu_cnt_gray)
+        .cnt_gray     (rxu_cnt_gray),
+        .cfg_hold_lapse (cfg_hold_lapse)
     );
 
     ring_rx #(
@@ -1010,7 +1013,8 @@ module manadora_cep #(
         .mb_stop_node (),
         .mb_stop_hops (),
         .mb_ack       (1'b0),
-        .cnt_gray     (rxd_cnt_gray)
+        .cnt_gray     (rxd_cnt_gray),
+        .cfg_hold_lapse (cfg_hold_lapse)
     );
 
     rx_fifo_read #(

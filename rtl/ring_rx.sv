@@ -17,7 +17,8 @@ module ring_rx #(
     output logic [8:0]       mb_stop_node,
     output logic [5:0]       mb_stop_hops,
     input  logic             mb_ack,
-    output logic [3:0][7:0]  cnt_gray
+    output logic [3:0][7:0]  cnt_gray,
+    input  logic [7:0]       cfg_hold_lapse
 );
 
     localparam logic [7:0] COMMA = 8'hBC;
@@ -316,8 +317,35 @@ module ring_rx #(
         end
     end
 
+    // ticks of 64 ns since the last good status, held once the lapse is reached
+    logic [2:0] lapse_prescale;
+    logic       lapse_tick;
+    logic [7:0] silent_ticks;
+    logic       lapsed;
+
+    assign lapse_tick = (lapse_prescale == 3'd4);
+    assign lapsed = (silent_ticks >= cfg_hold_lapse);
+
+    always_ff @(posedge clk) begin
+        if (!srst_n || lapse_tick) begin
+            lapse_prescale <= '0;
+        end else begin
+            lapse_prescale <= lapse_prescale + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!srst_n || status_good) begin
+            silent_ticks <= '0;
+        end else if (lapse_tick && !lapsed) begin
+            silent_ticks <= silent_ticks + 1'b1;
+        end
+    end
+
     // the hold feeds only a synchronizer in clk_tx, so it clears at once when the
-    // lane loses lock and its clock stops, and a removed neighbour holds nothing
+    // lane loses lock and its clock stops, and a removed neighbour holds nothing.
+    // A neighbour whose link stays locked but that sends no status is covered by
+    // the lapse.
     always_ff @(posedge clk or negedge arst_n) begin
         if (!arst_n) begin
             hold <= 1'b0;
@@ -325,6 +353,8 @@ module ring_rx #(
             hold <= 1'b0;
         end else if (status_good) begin
             hold <= status_hold;
+        end else if (lapsed) begin
+            hold <= 1'b0;
         end
     end
 

@@ -200,3 +200,9 @@ scheme = "static"
 from = ["u_cfg_regs.cfg_collection", "u_cfg_regs.match_limit", "u_cfg_regs.retention", "u_cfg_regs.cfg_link_allow"]
 to = ["u_ring_tx.*", "u_pair_fifo.u_macro.B_MEN"]
 reason = "CTRL.collection, MATCH_LIMIT, RETENTION and LINK_ALLOW are used in clk_tx without synchronization. The interface allows them to be written only while acquisition is inactive and both lanes are idle, so they do not change while the lanes use them."
+
+[[crossing]]
+scheme = "static"
+from = ["u_cfg_regs.cfg_hold_lapse"]
+to = ["u_ring_rxu.*", "u_ring_rxd.*"]
+reason = "HOLD_LAPSE is compared with the ticks since the last status in both receive domains without synchronization. The interface allows it to be written only while acquisition is inactive and both lanes are idle."

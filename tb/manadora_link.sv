@@ -256,6 +256,10 @@ package manadora_link;
     real            hold_grace;
     int             hold_violations;
 
+    // a hold lapses this long after the last good status of the neighbour
+    realtime        status_at;
+    real            hold_lapse_ns;
+
     // status fields against the core's count of the FIFO that this lane reports
     int             fill_trail;
     int             hold_rise;
@@ -294,6 +298,8 @@ package manadora_link;
       hold_since = 0;
       hold_grace = 160.0;
       hold_violations = 0;
+      status_at = 0;
+      hold_lapse_ns = 204 * 64.0;
       hold_known = 0;
       hold_sent = 0;
       status_due_by = -1;
@@ -423,7 +429,7 @@ package manadora_link;
             model.fail($sformatf("%s: first packet after a clk_tx reset is not a status packet", name));
           expect_status_first = 0;
           data_starts++;
-          if (hold_on && now > hold_since + hold_grace) begin
+          if (hold_on && now > hold_since + hold_grace && now < status_at + hold_lapse_ns) begin
             hold_violations++;
             model.fail($sformatf("%s: data packet started %0.1f ns after a hold", name,
                                  now - hold_since));

@@ -19,6 +19,7 @@ package manadora_ref;
   localparam int R_RETENTION    = 'h01C;
   localparam int R_HOLD_TIMEOUT = 'h020;
   localparam int R_LINK_ALLOW   = 'h024;
+  localparam int R_HOLD_LAPSE   = 'h028;
   localparam int R_SKEW         = 'h040;
 
   // event accounting
@@ -117,6 +118,7 @@ package manadora_ref;
       R_RETENTION:      return "RETENTION";
       R_HOLD_TIMEOUT:   return "HOLD_TIMEOUT";
       R_LINK_ALLOW:     return "LINK_ALLOW";
+      R_HOLD_LAPSE:     return "HOLD_LAPSE";
       C_EV_ACCEPTED:    return "EV_ACCEPTED";
       C_EV_CUT:         return "EV_CUT";
       C_EV_FRAMING:     return "EV_FRAMING";

@@ -326,17 +326,20 @@ package manadora_tests;
     function void rxd_status_delivered(link_packet p, realtime at);
       if (!vif.rst_rxd_n)
         return;
-      if (p.hold && !sink_txd.hold_on)
+      if (p.hold && !(sink_txd.hold_on && at < sink_txd.status_at + sink_txd.hold_lapse_ns))
         sink_txd.hold_since = at;
       sink_txd.hold_on = p.hold;
+      sink_txd.status_at = at;
     endfunction
 
     function void rxu_status_delivered(link_packet p, realtime at);
       if (!vif.rst_rxu_n)
         return;
-      if (p.hold && !sink_txu.hold_on && !model.collection)
+      if (p.hold && !(sink_txu.hold_on && at < sink_txu.status_at + sink_txu.hold_lapse_ns)
+          && !model.collection)
         sink_txu.hold_since = at;
       sink_txu.hold_on = p.hold && !model.collection;
+      sink_txu.status_at = at;
     endfunction
 
     // rxd packets delivered and txu packets seen, while a directed case watches the forwarding
@@ -3473,6 +3476,7 @@ package manadora_tests;
       defaults[R_RETENTION] = 54;
       defaults[R_HOLD_TIMEOUT] = 24;
       defaults[R_LINK_ALLOW] = 1;
+      defaults[R_HOLD_LAPSE] = 205;
       for (int i = 0; i < 16; i++)
         defaults[R_SKEW + 4 * i] = 0;
       foreach (defaults[address]) begin
@@ -4251,6 +4255,110 @@ package manadora_tests;
       show_scenarios();
     endtask
 
+    // f2: a hold lapses when the neighbour's link stays locked but carries no status, and a
+    // status that arrives just before the lapse renews the hold
+    task review3_f2();
+      logic [31:0] value;
+      realtime     first;
+      realtime     second;
+      realtime     fell;
+      real         lapse_ns;
+      real         txd_ns;
+      real         txu_ns;
+      $display("[%0t] review f2", $time);
+      reg_read(R_HOLD_LAPSE, value);
+      if (value != 205)
+        fail($sformatf("f2: HOLD_LAPSE reads %0d, reset value 205", value));
+      lapse_ns = 205 * 64.0;
+
+      // lapse at the reset value
+      source_rxd.status_hold = 1;
+      source_rxd.status_request = 1;
+      wait_status(7, 1, 2000.0, "f2: txd hold");
+      source_rxd.status_enable = 0;
+      first = sink_txd.status_at;
+      #(first + lapse_ns - 64.0 - 400.0 - $realtime);
+      reg_read(S_STATUS, value);
+      if (!value[7])
+        fail($sformatf("f2: txd hold gone %0.0f ns after the last status", $realtime - first));
+      wait_status(7, 0, 2000.0, "f2: txd hold lapse");
+      fell = $realtime;
+      if (fell > first + lapse_ns + 700.0)
+        fail($sformatf("f2: txd hold lapsed %0.0f ns after the last status", fell - first));
+      txd_ns = fell - first;
+
+      // a status two ticks before the lapse renews the hold
+      source_rxd.status_enable = 1;
+      source_rxd.status_request = 1;
+      wait_status(7, 1, 2000.0, "f2: txd hold again");
+      source_rxd.status_enable = 0;
+      first = sink_txd.status_at;
+      #(first + lapse_ns - 3 * 64.0 - $realtime);
+      source_rxd.status_enable = 1;
+      source_rxd.status_request = 1;
+      while (sink_txd.status_at == first)
+        #(1.0);
+      source_rxd.status_enable = 0;
+      second = sink_txd.status_at;
+      if (second > first + lapse_ns - 64.0)
+        fail($sformatf("f2: renewing status arrived %0.0f ns after the first", second - first));
+      #(first + lapse_ns + 800.0 - $realtime);
+      reg_read(S_STATUS, value);
+      if (!value[7])
+        fail($sformatf("f2: txd hold lapsed although a status came %0.0f ns before the lapse",
+                       first + lapse_ns - second));
+      #(second + lapse_ns - 64.0 - 400.0 - $realtime);
+      reg_read(S_STATUS, value);
+      if (!value[7])
+        fail($sformatf("f2: renewed txd hold gone %0.0f ns after its status", $realtime - second));
+      wait_status(7, 0, 2000.0, "f2: renewed txd hold lapse");
+      txd_ns += $realtime - first;
+      source_rxd.status_hold = 0;
+      source_rxd.status_enable = 1;
+      source_rxd.status_request = 1;
+
+      // a shorter lapse on txu, written while the lanes idle
+      reg_write(R_HOLD_LAPSE, 60);
+      sink_txu.hold_lapse_ns = 59 * 64.0;
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      wait_status(8, 1, 2000.0, "f2: txu hold");
+      source_rxu.status_enable = 0;
+      first = sink_txu.status_at;
+      #(first + 59 * 64.0 - 400.0 - $realtime);
+      reg_read(S_STATUS, value);
+      if (!value[8])
+        fail($sformatf("f2: txu hold gone %0.0f ns after the last status", $realtime - first));
+      wait_status(8, 0, 2000.0, "f2: txu hold lapse");
+      if ($realtime > first + 60 * 64.0 + 700.0)
+        fail($sformatf("f2: txu hold lapsed %0.0f ns after the last status", $realtime - first));
+      txu_ns = $realtime - first;
+      source_rxu.status_hold = 0;
+      source_rxu.status_enable = 1;
+      source_rxu.status_request = 1;
+      #(1000.0);
+      reg_write(R_HOLD_LAPSE, 205);
+      sink_txu.hold_lapse_ns = 204 * 64.0;
+      review3_txd_ticks += longint'(txd_ns / 64.0);
+      review3_txu_ticks += longint'(txu_ns / 64.0);
+    endtask
+
+    longint review3_txd_ticks = 0;
+    longint review3_txu_ticks = 0;
+
+    task test_review3();
+      node_config_t cfg;
+      cfg = default_config();
+      bring_up(cfg, 1);
+      #(1000.0);
+      review3_f2();
+      #(1000.0);
+      open_counters();
+      free_counter(P_TXD_HOLD_TICKS, review3_txd_ticks - 40, review3_txd_ticks + 40);
+      free_counter(P_TXU_HOLD_TICKS, review3_txu_ticks - 40, review3_txu_ticks + 40);
+      reconcile("review3");
+    endtask
+
     // re-alignment right behind a complete packet
     //
     // the Receiving section of the Manadora-CEP interface says that "A packet-start K that
@@ -4884,8 +4992,8 @@ package manadora_tests;
 
       // write and read back every configuration register
       addresses = '{R_NODE, R_FOV, R_HOPS, R_WINDOW, R_MATCH_LIMIT, R_RETENTION, R_HOLD_TIMEOUT,
-                    R_LINK_ALLOW};
-      masks = '{'h1FF, 'h3F3F, 'h3F, 'h3F, 'h3F, 'h3F, 'h3F, 'hF};
+                    R_LINK_ALLOW, R_HOLD_LAPSE};
+      masks = '{'h1FF, 'h3F3F, 'h3F, 'h3F, 'h3F, 'h3F, 'h3F, 'hF, 'hFF};
       for (int i = 0; i < 16; i++) begin
         addresses.push_back(R_SKEW + 4 * i);
         masks.push_back('hFFFF);
@@ -4927,7 +5035,7 @@ package manadora_tests;
       end
 
       // unmapped addresses read zero and ignore writes
-      unmapped = '{'h0028, 'h002C, 'h0030, 'h003C, 'h0080, 'h00FC, 'h01D0, 'h01FC, 'h0200, 'h1000,
+      unmapped = '{'h002C, 'h0030, 'h003C, 'h0080, 'h00FC, 'h01D0, 'h01FC, 'h0200, 'h1000,
                    'h8000, 'hFFFC};
       reg_write(R_NODE, 32'h0AA);
       foreach (unmapped[i]) begin
@@ -5120,6 +5228,7 @@ package manadora_tests;
         "resets":     test_resets();
         "review":     test_review();
         "review2":    test_review2();
+        "review3":    test_review3();
         "crc":        test_crc();
         "flow":       test_flow();
         "regs":       test_regs();
