@@ -240,3 +240,15 @@ lower case, and two further cases are named by what they do.
      - ``test=review3`` f2: the hold lapses at 205 ticks and not before, a
        status two ticks before the lapse renews it, and a written value of 60
        acts on the ``txu`` lane.
+   * - F4
+     - A true pair and a CDP for another node wait behind a ``txu`` hold for
+       134 ticks (8.6 us). The pair lane's 7-bit stamp gives a residence of 6
+       ticks, so the CDP is sent with an age of 9 instead of being dropped, and
+       can join an unrelated event one 4.096 us period later.
+     - serious
+     - The lane marks its write pointer at the start of every 64-tick period.
+       A packet ahead of the older mark, or ahead of the recent mark with a
+       residence below the ticks of the current period, has waited 64 ticks
+       or more, and its age saturates at 63.
+     - ``test=review3`` f4: after 134 and 168 ticks behind a hold the pair
+       leaves with age 63 and the CDP is counted once in ``TXU_EXPIRED``.

@@ -948,9 +948,9 @@ measured in the core from the moment the core sees it published, and its time in
 core. A CDP or true pair built by this node follows the core time base until its first
 word is written into the pair TX FIFO. A packet's age grows at each lane by its
 residence in the TX FIFO and by ``LINK_ALLOW``. The lane measures the residence in 64 ns
-ticks modulo 256 on ``txd`` and modulo 128 on ``txu``, and a residence of 64 ticks or
-more gives age 63. A CDP that waits 128 ticks (8.19 us) or more in the pair TX FIFO is
-therefore sent with too small an age. A packet's wait in a receive FIFO is not counted,
+ticks, and a residence of 64 ticks or more gives age 63, however long the packet
+waited. A CDP that has waited that long in the pair TX FIFO, for example behind true
+pairs on a held lane, is therefore dropped and counted in ``TXU_EXPIRED``. A packet's wait in a receive FIFO is not counted,
 because the core reads the receive FIFOs faster than the links fill them. Waits that
 cannot be measured are handled by discarding: events in the input buffer when the core
 leaves reset count as ``EV_STALE``, packets in the receive FIFOs when the core restarts

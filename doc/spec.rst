@@ -794,10 +794,23 @@ ignored. ``stamp`` is ``tx_time`` when the first word is written. The lane puts 
 character in place of the top byte, adds ``(tx_time - stamp)`` (modulo 256 on the
 coincidence lane and 128 on the pair lane) and ``cfg_link_allow`` to the age,
 saturating at 63, and writes the CRC. A residence of 64 ticks (4.1 us) or more gives
-age 63. On the pair lane a residence of 128 ticks (8.19 us) wraps to zero, so a CDP
-that waits that long, for example behind true pairs on a held lane, is sent with too
-small an age instead of being dropped (see Open items). A held coincidence lane drops
-expired packets from its head, so its packets never wait 256 ticks.
+age 63. A held coincidence lane drops expired packets from its head, so its packets
+never wait 256 ticks.
+
+On the pair lane the 7-bit stamp gives the residence only modulo 128 ticks, and a CDP
+can wait longer than that behind true pairs on a held lane. The lane therefore records
+its synchronized write pointer at the start of every period of 64 ticks (``tx_time``
+bits 5:0 zero) in a recent mark, and moves the previous recent mark to an older mark.
+A packet that lies ahead of the older mark was published before the start of the
+previous period, so it has waited at least 64 ticks. A packet ahead of the recent mark
+but not of the older one was stamped before the start of the current period and after
+the start of the previous one, less the few core and ``clk_tx`` cycles from its stamp to
+its publication. Its residence modulo 128 is therefore exact unless it is below the
+ticks since the current period began, in which case it has waited 128 ticks or more.
+The lane takes both cases as a residence of 64 or more, so the age saturates at 63 and
+such a CDP is dropped and counted in ``TXU_EXPIRED``. A mark that the head passes
+follows the head, so the 9-bit pointer compare never aliases. The two marks take
+18 flops, reset by ``por_n``.
 
 Match pipeline
 --------------
@@ -1099,7 +1112,5 @@ are known and not yet closed. Each is also stated where it applies.
   ``flow_ctrl`` keep their last values. The lanes then go on reporting the hold bits of
   that moment, and a hold stays in force at the neighbour although the TX FIFO drains,
   until the core reset clears the levels.
-* The pair lane takes a packet's residence modulo 8.19 us, so a CDP that waits that
-  long in the pair FIFO is sent with too small an age.
 * A counter of another domain that counts 256 or more while ``clk_core`` is stopped
   loses a multiple of 256.

@@ -108,6 +108,21 @@ module ring_tx (
         return (sum > 8'd63) ? 6'd63 : sum[5:0];
     endfunction
 
+    // a mark lies beyond a FIFO position by at most the FIFO depth
+    function automatic logic ahead(input logic [8:0] mark, input logic [8:0] position);
+        logic [8:0] distance;
+        distance = mark - position;
+        return (distance != 9'd0) && (distance <= 9'd256);
+    endfunction
+
+    function automatic logic [7:0] saturated_residence(input logic [6:0] waited, input logic [8:0] position,
+                                                       input logic [8:0] recent, input logic [8:0] older,
+                                                       input logic [5:0] phase);
+        logic wrapped;
+        wrapped = ahead(older, position) || (ahead(recent, position) && (waited < {1'b0, phase}));
+        return wrapped ? 8'd128 : {1'b0, waited};
+    endfunction
+
     // tx time base, one tick every 5 cycles
     logic [2:0] prescale;
     logic       tick;
@@ -516,6 +531,15 @@ module ring_tx (
     logic [6:0]       pair_behind_waited;
     logic [5:0]       pair_head_age;
     logic [5:0]       pair_behind_age;
+    logic [7:0]       pair_head_residence;
+    logic [7:0]       pair_behind_residence;
+    logic             period_start;
+    logic [5:0]       period_phase;
+    logic [8:0]       pair_recent_mark;
+    logic [8:0]       pair_older_mark;
+    logic [8:0]       pair_recent_next;
+    logic [8:0]       pair_older_next;
+    logic [8:0]       pair_behind_position;
     logic             pair_next_type;
     logic [5:0]       pair_next_age;
     logic             pair_checked;
@@ -570,10 +594,35 @@ module ring_tx (
     assign pair_behind_field = pair_queue[pair_behind][5:0];
     assign pair_head_waited = tx_time_next[6:0] - pair_entry[30:24];
     assign pair_behind_waited = tx_time_next[6:0] - pair_behind_stamp;
-    assign pair_head_age = built_age(pair_entry[5:0], {1'b0, pair_head_waited}, cfg_link_allow);
-    assign pair_behind_age = built_age(pair_behind_field, {1'b0, pair_behind_waited}, cfg_link_allow);
+    assign pair_head_age = built_age(pair_entry[5:0], pair_head_residence, cfg_link_allow);
+    assign pair_behind_age = built_age(pair_behind_field, pair_behind_residence, cfg_link_allow);
     assign pair_next_age = txu_last ? pair_behind_age : pair_head_age;
     assign pair_next_type = txu_last ? pair_behind_type : pair_entry[31];
+
+    // the stamp gives the residence modulo 128 ticks, so the write pointer is marked
+    // at the start of every 64-tick period. A packet ahead of the older mark has waited
+    // 64 ticks or more, and one between the marks whose stamp lies in the current period
+    // has waited 128 or more. Both saturate, so a CDP held that long expires.
+    assign period_start = tick && (tx_time_next[5:0] == 6'd0);
+    assign period_phase = tx_time_next[5:0];
+    assign pair_recent_next = period_start ? pair_written : pair_recent_mark;
+    assign pair_older_next = period_start ? pair_recent_mark : pair_older_mark;
+    assign pair_behind_position = pair_head + (txu_long ? 9'd6 : 9'd4);
+    assign pair_head_residence = saturated_residence(pair_head_waited, pair_head, pair_recent_next,
+                                                     pair_older_next, period_phase);
+    assign pair_behind_residence = saturated_residence(pair_behind_waited, pair_behind_position,
+                                                       pair_recent_next, pair_older_next, period_phase);
+
+    // a mark that the head has passed follows the head, so it never aliases
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            pair_recent_mark <= '0;
+            pair_older_mark <= '0;
+        end else begin
+            pair_recent_mark <= ahead(pair_recent_next, pair_head) ? pair_recent_next : pair_head;
+            pair_older_mark <= ahead(pair_older_next, pair_head) ? pair_older_next : pair_head;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!srst_n || pair_drop) begin

@@ -1436,6 +1436,7 @@ package manadora_ref;
 
     // a packet seen on txu
     function void txu_seen(link_packet p, realtime now, realtime sent_at);
+      int resided;
       if (p.kind == PK_STATUS) begin
         return;
       end
@@ -1486,6 +1487,16 @@ package manadora_ref;
           seen_fwd_pair++;
           if (int'(p.age) < x.age_low && x.age_low <= 63)
             fail($sformatf("txu: forwarded %s has age below %0d", p.text(), x.age_low));
+          // the residence in the pair FIFO adds to the age. The margin covers the way from rxd
+          // to the FIFO write, a wait in the rxd FIFO during a sweep or behind a join, and the
+          // rounding of both stamps
+          resided = int'((sent_at - x.created_at) / 64.0) - 50;
+          if (resided > 0 && x.age_low + resided <= 63 && int'(p.age) < x.age_low + resided)
+            fail($sformatf("txu: forwarded %s has age below %0d after %0.0f ns", p.text(),
+                           x.age_low + resided, sent_at - x.created_at));
+          if (resided > 0 && p.kind == PK_CDP && x.age_low + resided > effective_retention())
+            fail($sformatf("txu: forwarded %s sent %0.0f ns after it arrived, past RETENTION",
+                           p.text(), sent_at - x.created_at));
           return;
         end
       end

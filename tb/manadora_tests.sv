@@ -4255,6 +4255,9 @@ package manadora_tests;
       show_scenarios();
     endtask
 
+    longint review3_txd_ticks = 0;
+    longint review3_txu_ticks = 0;
+
     // f2: a hold lapses when the neighbour's link stays locked but carries no status, and a
     // status that arrives just before the lapse renews the hold
     task review3_f2();
@@ -4343,8 +4346,59 @@ package manadora_tests;
       review3_txu_ticks += longint'(txu_ns / 64.0);
     endtask
 
-    longint review3_txd_ticks = 0;
-    longint review3_txu_ticks = 0;
+    // f4: a true pair and a CDP wait behind a txu hold for just over 128 ticks, the period of
+    // the pair lane's stamp. Both residences saturate, so the pair leaves with age 63 and the
+    // CDP expires and is counted.
+    task review3_f4();
+      longint    expired_before;
+      longint    expired_after;
+      link_packet cdp;
+      link_packet pair;
+      realtime   arrived;
+      realtime   held_at;
+      int        offsets[2] = '{6, 40};
+      $display("[%0t] review f4", $time);
+      model.pair_expire_possible = 1;
+      foreach (offsets[trial]) begin
+        source_rxu.status_hold = 1;
+        source_rxu.status_request = 1;
+        wait_status(8, 1, 2000.0, "f4: txu hold");
+        held_at = $realtime;
+        read_value(C_TXU_EXPIRED, expired_before);
+        copy_watch = 1;
+        copy_sent.delete();
+        copy_sent_at.delete();
+        copy_seen.delete();
+        pair = pair_packet(3);
+        cdp = forward_cdp();
+        cdp.age = 2;
+        source_rxd.send(pair, 0);
+        source_rxd.send(cdp, 0);
+        while (copy_sent.size() < 2)
+          #(1.0);
+        arrived = copy_sent_at[1];
+
+        // the CDP reaches the head about 3 ticks after the release, behind the pair
+        #(arrived + (125 + offsets[trial]) * 64.0 - $realtime);
+        source_rxu.status_hold = 0;
+        source_rxu.status_request = 1;
+        wait_status(8, 0, 2000.0, "f4: txu release");
+        review3_txu_ticks += longint'(($realtime - held_at) / 64.0);
+        #(1500.0);
+        read_value(C_TXU_EXPIRED, expired_after);
+        if (expired_after - expired_before != 1)
+          fail($sformatf("f4: %0d CDPs expired after %0d ticks behind a hold, 1 expected",
+                         expired_after - expired_before, 128 + offsets[trial]));
+        if (copy_seen.size() != 1 || copy_seen[0].kind != PK_PAIR)
+          fail($sformatf("f4: %0d packets sent after %0d ticks behind a hold, only the pair expected",
+                         copy_seen.size(), 128 + offsets[trial]));
+        else if (copy_seen[0].age != 63)
+          fail($sformatf("f4: pair sent with age %0d after %0d ticks behind a hold", copy_seen[0].age,
+                         128 + offsets[trial]));
+        copy_watch = 0;
+      end
+      model.pair_expire_possible = 0;
+    endtask
 
     task test_review3();
       node_config_t cfg;
@@ -4352,6 +4406,8 @@ package manadora_tests;
       bring_up(cfg, 1);
       #(1000.0);
       review3_f2();
+      #(1000.0);
+      review3_f4();
       #(1000.0);
       open_counters();
       free_counter(P_TXD_HOLD_TICKS, review3_txd_ticks - 40, review3_txd_ticks + 40);
