@@ -240,6 +240,18 @@ lower case, and two further cases are named by what they do.
      - ``test=review3`` f2: the hold lapses at 205 ticks and not before, a
        status two ticks before the lapse renews it, and a written value of 60
        acts on the ``txu`` lane.
+   * - F3
+     - A drained core stop is taken with the pair TX FIFO above 80 % and
+       ``rst_core_n`` left high. The ``txu`` hold is then released and the
+       FIFO drains during the stop, but the core's threshold levels keep
+       their values, so every ``txd`` status goes on reporting ``hold = 1``
+       and the downstream neighbour holds its pair lane for the whole stop.
+     - serious
+     - Each lane registers whether its own count of a TX FIFO is at or below
+       10 % and then reports that FIFO as low and not high, whatever the
+       core's levels say. A change starts a status as a level crossing does.
+     - ``test=review3`` f3: the ``txd`` status carries ``hold = 0`` with a
+       fill at or below 25 words during the stop.
    * - F4
      - A true pair and a CDP for another node wait behind a ``txu`` hold for
        134 ticks (8.6 us). The pair lane's 7-bit stamp gives a residence of 6

@@ -856,7 +856,8 @@ above 80 % of its FIFO, which is 410 of 512 words for the coincidence FIFO and 2
 256 for the pair FIFO. The thresholds are judged on the core's count of the fill
 (words committed by the core less words whose sending the core has seen), which is
 never below the true fill, and ``fill`` is the lane's own count, which may trail it by
-a few words.
+a few words. A lane also takes a FIFO whose ``fill`` is at or below 10 % as below 80 %,
+which matters only while ``clk_core`` is stopped.
 
 A lane sends a status packet:
 
@@ -1222,9 +1223,12 @@ the block drains and then holds ``pm_stop_ack`` high. The drain proceeds as foll
 
 Packets already in the TX FIFOs stay there and are sent by ``clk_tx`` during the stop.
 The power manager may gate ``clk_core`` and assert ``rst_core_n`` at any time after
-``pm_stop_ack`` rises. While the clock is stopped and ``rst_core_n`` is still high, the
-status packets report the fill levels of the moment the clock stopped, so a hold that
-was reported then stays in force at the neighbour. When ``pm_stop_req`` falls,
+``pm_stop_ack`` rises. While the clock is stopped, each lane takes a TX FIFO whose fill
+it counts at or below 10 % (51 words of the coincidence FIFO, 25 of the pair FIFO) as
+below 80 %, so a hold reported when the clock stopped is released with a status packet
+once the FIFO drains, or at once when ``rst_core_n`` is asserted. The stop fields keep
+the values of the moment the clock stopped until the core runs again, so a local stop
+in force then stays in force at the other nodes. When ``pm_stop_req`` falls,
 ``pm_stop_ack`` falls within 4 core cycles, packets in the receive FIFOs are flushed and
 counted, and the block resumes. If ``pm_stop_req`` falls before ``pm_stop_ack`` rises,
 the drain stops where it is and the block resumes, flushing the receive FIFOs first if

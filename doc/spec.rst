@@ -593,7 +593,8 @@ Flow, drain and registers
 The threshold levels feed only the synchronizers in ``ring_tx``, so ``arst_n`` clears
 them at once. During a core reset the lanes therefore see both FIFOs below 10 % and
 report no hold. While ``clk_core`` is stopped and ``rst_core_n`` is still high, the
-levels keep their last values (see Open items).
+levels keep their last values, and ``ring_tx`` releases the hold by its own count (see
+``ring_tx``).
 
 ``drain_ctrl`` (core):
 
@@ -737,7 +738,7 @@ one. The tick divider and the count take 11 flops per receiver and are cleared b
    "``hold_rxu``, ``hold_rxd``", "in", "1, 1", "from ``ring_rx``, synchronized here; ``txu`` obeys ``hold_rxu`` unless ``cfg_collection``, ``txd`` obeys ``hold_rxd``"
    "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "in", "1, 1, 9, 6", "stop mailbox"
    "``stop_ack``", "out", "1", ""
-   "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit``; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
+   "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit`` and combined with the lane's own counts; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
    "``tx_time_gray``", "out", "8", "tx time base"
    "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
    "``cnt_gray``", "out", "10 x 8", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``"
@@ -759,9 +760,17 @@ word had gone out before the reset. ``TX*_STATUS`` counts at the first word of a
 status packet, and ``TX*_HOLD_TICKS`` counts the ticks of the tx time base with that
 lane's hold in force.
 
-A change of any of the four synchronized threshold levels starts a status on each lane
-at its next packet boundary, without waiting a cycle for the due flag, to keep within
-the flow-control budget. A change of the stop fields makes a status due on both lanes.
+The core's threshold levels keep their values while ``clk_core`` is stopped, so
+``ring_tx`` also registers whether its own count of each FIFO (the ``fill`` field below)
+is at or below 10 %, that is 51 words of the coincidence FIFO and 25 of the pair FIFO.
+Such a FIFO is taken as low and not high, whatever the synchronized core levels say, so
+a hold in force at a core stop is released once the FIFO drains, however long the stop.
+The lane's count never exceeds the core's by more than the words on the two pointer
+crossings, so while the core runs a core level above 80 % never meets a lane count at
+or below 10 %, and only a low level may change a few cycles earlier. The two flags take
+2 flops. A change of any of the four threshold levels so combined starts a status on
+each lane at its next packet boundary, without waiting a cycle for the due flag, to
+keep within the flow-control budget. A change of the stop fields makes a status due on both lanes.
 The lanes take new stop fields from the mailbox only while neither of them is sending a
 status packet, so both words of a status packet carry one set.
 The ``fill`` fields are the lane's own counts, taken from the synchronized write
@@ -1108,9 +1117,10 @@ Open items
 These gaps of the design as built, against the protocol models or the requirements,
 are known and not yet closed. Each is also stated where it applies.
 
-* If ``clk_core`` stops while ``rst_core_n`` stays high, the four threshold levels of
-  ``flow_ctrl`` keep their last values. The lanes then go on reporting the hold bits of
-  that moment, and a hold stays in force at the neighbour although the TX FIFO drains,
-  until the core reset clears the levels.
+* The stop fields that the lanes send come from the core and keep their values while
+  ``clk_core`` is stopped, with or without ``rst_core_n``. A core stop taken while the
+  local stop is in force (a TX FIFO above 80 % at the drain) therefore keeps sending
+  ``stop = 1`` with this node's number, and the ring stays stopped until the core runs
+  again, although the TX FIFOs drain.
 * A counter of another domain that counts 256 or more while ``clk_core`` is stopped
   loses a multiple of 256.

@@ -213,9 +213,12 @@ module ring_tx (
     // thresholds, judged by the core on its own fills, which never trail the
     // writes as the fills above do. A change starts a status at once at a packet
     // boundary, without waiting for the due flag, to keep within the link budget.
+    logic [3:0] core_level;
     logic [3:0] level;
     logic [3:0] level_last;
     logic       level_change;
+    logic       coin_lane_low;
+    logic       pair_lane_low;
 
     sync_bit #(
         .WIDTH (4)
@@ -223,8 +226,22 @@ module ring_tx (
         .clk   (clk),
         .rst_n (por_n),
         .d     ({pair_low, pair_high, coin_low, coin_high}),
-        .q     (level)
+        .q     (core_level)
     );
+
+    // the core's levels stay as they were while clk_core is stopped, so a FIFO that
+    // the lane's own count shows at or below 10 % is low and holds nothing. The
+    // lane's count never exceeds the core's, so the hold bits are unchanged while
+    // the core runs.
+    always_ff @(posedge clk) begin
+        coin_lane_low <= (coin_fill <= 10'd51);
+        pair_lane_low <= (pair_fill <= 9'd25);
+    end
+
+    assign level[0] = core_level[0] && !coin_lane_low;
+    assign level[1] = core_level[1] || coin_lane_low;
+    assign level[2] = core_level[2] && !pair_lane_low;
+    assign level[3] = core_level[3] || pair_lane_low;
 
     always_ff @(posedge clk) begin
         level_last <= level;

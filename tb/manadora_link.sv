@@ -260,6 +260,9 @@ package manadora_link;
     realtime        status_at;
     real            hold_lapse_ns;
 
+    // clk_core stopped with rst_core_n high: the core's levels keep their values
+    bit             levels_frozen;
+
     // status fields against the core's count of the FIFO that this lane reports
     int             fill_trail;
     int             hold_rise;
@@ -300,6 +303,7 @@ package manadora_link;
       hold_violations = 0;
       status_at = 0;
       hold_lapse_ns = 204 * 64.0;
+      levels_frozen = 0;
       hold_known = 0;
       hold_sent = 0;
       status_due_by = -1;
@@ -359,11 +363,19 @@ package manadora_link;
     function void check_status(link_packet p);
       int capacity;
       int threshold;
+      int low;
       capacity = pair_lane ? 512 : 256;
       threshold = pair_lane ? 410 : 205;
+      low = pair_lane ? 51 : 25;
       if (int'(p.fill) > capacity)
         model.fail($sformatf("%s: status fill %0d above the FIFO size", name, p.fill));
-      if (p.hold && int'(p.fill) < threshold - fill_trail - hold_fall)
+
+      // with the core's levels frozen the lane's own count releases the hold at 10 %, one
+      // cycle after the count, in which a commit can take up to a packet
+      if (levels_frozen && p.hold && int'(p.fill) < low - 6)
+        model.fail($sformatf("%s: status hold 1 with fill %0d while clk_core is stopped, below %0d",
+                             name, p.fill, low));
+      if (p.hold && !levels_frozen && int'(p.fill) < threshold - fill_trail - hold_fall)
         model.fail($sformatf("%s: status hold 1 with fill %0d, more than %0d words below %0d", name,
                              p.fill, fill_trail + hold_fall, threshold));
       if (!p.hold && int'(p.fill) >= threshold + hold_rise && !core_resetting)

@@ -4257,6 +4257,7 @@ package manadora_tests;
 
     longint review3_txd_ticks = 0;
     longint review3_txu_ticks = 0;
+    longint review3_stop_ticks = 0;
 
     // f2: a hold lapses when the neighbour's link stays locked but carries no status, and a
     // status that arrives just before the lapse renews the hold
@@ -4400,6 +4401,64 @@ package manadora_tests;
       model.pair_expire_possible = 0;
     endtask
 
+    // f3: a drained core stop taken with the pair FIFO above 80 % and txu held. The hold is
+    // then released, txu drains during the stop, and the txd status must carry the resume
+    // once the pair FIFO is at or below 10 %.
+    task review3_f3();
+      logic [31:0] value;
+      realtime     acknowledged;
+      realtime     limit;
+      realtime     held_at;
+      $display("[%0t] review f3", $time);
+      hold_pair_lane();
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      wait_status(8, 1, 2000.0, "f3: txu hold");
+      held_at = $realtime;
+      stream_pairs(40, 0);
+      while (!(source_rxd.idle()))
+        #(2.0);
+      #(1000.0);
+      reg_read(S_FILLS, value);
+      if (value[24:16] < 205)
+        fail($sformatf("f3: pair FIFO at %0d words, 205 or more expected", value[24:16]));
+      if (absent(last_txd_status) || !last_txd_status.hold)
+        fail("f3: no txd status with hold above 80 %");
+
+      // drained stop, clk_core stopped with rst_core_n high
+      drain(20000.0, acknowledged);
+      wait_edges(D_CORE, 3);
+      running[D_CORE] = 0;
+      sink_txd.levels_frozen = 1;
+      sink_txu.levels_frozen = 1;
+      #(500.0);
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+      review3_txu_ticks += longint'(($realtime - held_at) / 64.0);
+      limit = $realtime + 8000.0;
+      while (last_txd_status.hold && $realtime < limit)
+        #(10.0);
+      if (last_txd_status.hold)
+        fail($sformatf("f3: txd status holds 8 us into a core stop, fill %0d",
+                       last_txd_status.fill));
+      else if (last_txd_status.fill > 25)
+        fail($sformatf("f3: txd status resumes with fill %0d, above 10 %%", last_txd_status.fill));
+      $display("[%0t] f3: txd status %s during the stop", $time, last_txd_status.text());
+      #(1000.0);
+
+      // restart
+      running[D_CORE] = 1;
+      wait_edges(D_CORE, 5);
+      resume();
+      #(1000.0);
+      sink_txd.levels_frozen = 0;
+      sink_txu.levels_frozen = 0;
+      wait_fills_empty(5000.0, "f3: after the restart");
+      wait_status(1, 0, 3000.0, "f3: local stop after the restart");
+      review3_stop_ticks += longint'(($realtime - held_at) / 64.0);
+      model.pair_expire_possible = 0;
+    endtask
+
     task test_review3();
       node_config_t cfg;
       cfg = default_config();
@@ -4407,11 +4466,14 @@ package manadora_tests;
       #(1000.0);
       review3_f2();
       #(1000.0);
+      review3_f3();
+      #(1000.0);
       review3_f4();
       #(1000.0);
       open_counters();
       free_counter(P_TXD_HOLD_TICKS, review3_txd_ticks - 40, review3_txd_ticks + 40);
       free_counter(P_TXU_HOLD_TICKS, review3_txu_ticks - 40, review3_txu_ticks + 40);
+      free_counter(P_STOP_TICKS, review3_stop_ticks > 0 ? 1 : 0, review3_stop_ticks);
       reconcile("review3");
     endtask
 
