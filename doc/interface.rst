@@ -605,15 +605,16 @@ Performance
      - 64 ns ticks of the core time base with a local or relayed stop in force,
        whether or not ``CTRL.acq_enable`` is set.
 
-A counter of another domain is kept there as an 8-bit Gray count and accumulated into
-its 32-bit register in ``clk_core``, so its register trails the event by at most 4
-core cycles and holds while that domain's clock is stopped. Such a count steps at most
-once per cycle of its clock, and an event that adds more in one cycle (a receiver reset
-that drops several packets) is counted over the following cycles. While ``clk_core`` is
-stopped the other domains go on counting, and the register catches up when the clock
-returns, but only modulo 256. A domain that counts 256 or more in that time loses a
-multiple of 256, which ``TX*_HOLD_TICKS`` can do after 16.4 us of hold and
-``TX*_STATUS`` after about 0.8 ms on an idle lane.
+A counter of another domain is kept there as a Gray count of 8 to 13 bits and
+accumulated into its 32-bit register in ``clk_core``, so its register trails the event
+by at most 4 core cycles and holds while that domain's clock is stopped. Such a count
+steps at most once per cycle of its clock, and an event that adds more in one cycle (a
+receiver reset that drops several packets) is counted over the following cycles. While
+``clk_core`` is stopped the other domains go on counting, and the register catches up
+when the clock returns. No count is lost over a core stop of up to 104.7 us. A longer
+stop can lose a multiple of 8,192 in a receive counter (which steps at most once per
+12.8 ns), of 4,096 in ``TX*_STATUS`` and of 2,048 in ``TX*_HOLD_TICKS`` and
+``TXU_RESENT``. The other counters cannot lose counts in a core stop.
 
 State
 ~~~~~

@@ -62,7 +62,7 @@ uses ``srst_n``, so surviving state changes only at clean edges.
    "tx time base", "tx, core", "8-bit Gray, one step per tick"
    "Status and stop mailboxes", "rxu, core; core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
    "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``"
-   "Remote counters", "sns, rx, tx to core", "8-bit Gray counts"
+   "Remote counters", "sns, rx, tx to core", "Gray counts of 8 to 13 bits"
    "Static configuration", "core, tx; core, rx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
    "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
 
@@ -646,18 +646,42 @@ then high.
    "``sweep_start``", "out", "1", "``index_clear`` accepted"
    "``cnt_*``", "in", "", "count pulses of the core units, among them ``cnt_stale_ibuf`` and ``cnt_stale_history`` (both add to ``EV_STALE``), ``cnt_rxu_flush`` and ``cnt_rxd_flush``"
    "``est_count``, ``live_count``, ``reset_*``", "in", "", "work that a core reset discards, counted at the first edge at which ``srst_n`` is low"
-   "``sns_cnt_gray``, ``tx_cnt_gray``, ``rxu_cnt_gray``, ``rxd_cnt_gray``", "in", "3 x 8, 10 x 8, 4 x 8, 4 x 8", "remote counts, synchronized and accumulated here"
+   "``sns_cnt_gray``, ``tx_cnt_gray``, ``rxu_cnt_gray``, ``rxd_cnt_gray``", "in", "3 x 8, 99, 4 x 13, 4 x 13", "remote counts, synchronized and accumulated here"
    "state inputs", "in", "", "the fields of ``STATUS``, ``INFLIGHT``, ``FILLS`` and ``HOLDERS``; ``txd_held`` and ``txu_held`` from ``ring_tx`` are synchronized here"
 
 Configuration outputs: ``cfg_acq_enable``, ``cfg_collection``, ``cfg_node[8:0]``,
 ``cfg_fov_min[5:0]``, ``cfg_fov_max[5:0]``, ``cfg_hops[5:0]``, ``cfg_window[5:0]``,
 ``cfg_match_limit[5:0]``, ``cfg_retention[5:0]``, ``cfg_hold_timeout[5:0]``,
-``cfg_link_allow[3:0]``, ``cfg_hold_lapse[7:0]``, ``cfg_skew[15:0][15:0]``. Window, match limit and retention
-are stored and read back as written, and leave ``cfg_regs`` limited to 32, 54 and 54.
-The low byte of a remote counter always equals the synchronized count. Every cycle the
-new count is taken as the low byte, with a carry into bit 8 when it is below the old
-one, which adds the difference modulo 256. A remote domain that counts 256 or more
-while ``clk_core`` is stopped therefore loses a multiple of 256.
+``cfg_link_allow[3:0]``, ``cfg_hold_lapse[7:0]``, ``cfg_skew[15:0][15:0]``.
+Window, match limit and retention are stored and read back as written, and leave ``cfg_regs`` limited to 32, 54 and 54.
+The low W bits of a remote counter always equal the synchronized W-bit count. Every
+cycle the new count is taken as the low bits, with a carry into bit W when it is below
+the old one, which adds the difference modulo 2^W. While ``clk_core`` runs, a count
+steps at most once per cycle of its slower clock and is sampled every core cycle, so
+nothing is lost. While ``clk_core`` is stopped the other domains go on counting, and a
+count that steps 2^W times or more between two core edges loses a multiple of 2^W.
+Each width W is therefore chosen for the longest core stop that keeps every count,
+8,191 cycles of a link clock (104.8 us) less the few cycles of the synchronizers,
+104.7 us in all. A core stop always follows a drain, so the widths follow from what each
+domain can count in a drained stop:
+
+.. csv-table::
+   :header: "Counts", "W", "Fastest stepping in a drained core stop", "Steps in 104.7 us"
+   :widths: 34, 6, 44, 16
+
+   "``EV_ACCEPTED``, ``EV_CUT``, ``EV_FRAMING``", "8", "none, because acquisition is inactive and no event is in progress", "0"
+   "``RX*_CRC_ERR``, ``RX*_FRAME_ERR``, ``RX*_OVERFLOW``, ``RX*_RESET_DROP``", "13", "once per cycle, on a faulty link, a full receive FIFO or a receiver held in reset", "8,180"
+   "``TXD_EXPIRED``, ``TXD_RESET_DROP``", "9", "together at most once per packet of the coincidence FIFO (256 of 2 words), which the stopped core does not refill", "256"
+   "``TXU_EXPIRED``, ``TXU_RESET_DROP``", "8", "together at most once per CDP in the pair FIFO (64 of 4 words)", "64"
+   "``TXD_STATUS``, ``TXU_STATUS``", "12", "once per 2 cycles, the length of a status packet, when ``rst_tx_n`` pulses", "4,090"
+   "``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``", "11", "once per 64 ns tick", "1,636"
+   "``TXU_RESENT``", "11", "once per 6 cycles, the length of a true pair", "1,363"
+   "``TXD_RESENT``", "8", "never", "0"
+
+The widths add 177 flops to those of 8-bit counts: 5 bits in each of the eight receive
+counts and 19 bits in the transmit counts, each in its own domain and in the two
+synchronizer stages of ``cfg_regs``. The transmit counts are packed from bit 0 of
+``cnt_gray`` in the order of the list under ``ring_tx``, each in its own width.
 
 A core reset discards work that no counter has yet counted. The units clear it at the
 first edge at which ``srst_n`` is low, and ``cfg_regs`` counts it at that same edge, from
@@ -699,7 +723,7 @@ Ring domains
    "``mb_req``", "out", "1", "toggles once for every good status received; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
    "``mb_ack``", "in", "1", "from ``flow_ctrl``"
-   "``cnt_gray``", "out", "4 x 8", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
+   "``cnt_gray``", "out", "4 x 13", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
    "``cfg_hold_lapse``", "in", "8", "static"
 
 A data packet is taken at its start word only when the FIFO has room for its whole
@@ -741,7 +765,7 @@ one. The tick divider and the count take 11 flops per receiver and are cleared b
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit`` and combined with the lane's own counts; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
    "``tx_time_gray``", "out", "8", "tx time base"
    "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
-   "``cnt_gray``", "out", "10 x 8", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``"
+   "``cnt_gray``", "out", "99", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``, of 9, 8, 9, 8, 12, 12, 11, 11, 8 and 11 bits, packed in that order from bit 0"
    "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "in", "1, 6, 6, 4", "static"
 
 Each lane chooses its next packet during the last word of the current one, so a due
@@ -791,7 +815,7 @@ Internal buses
    "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request"
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
-   "Remote counts", "each domain to ``cfg_regs``", "8-bit Gray counts", "one step per source cycle at most"
+   "Remote counts", "each domain to ``cfg_regs``", "Gray counts of 8 to 13 bits", "one step per source cycle at most"
    "Static configuration", "``cfg_regs`` to ``ring_tx`` and both ``ring_rx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow`` to ``ring_tx``, ``cfg_hold_lapse`` to ``ring_rx``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
 
@@ -1122,5 +1146,3 @@ are known and not yet closed. Each is also stated where it applies.
   local stop is in force (a TX FIFO above 80 % at the drain) therefore keeps sending
   ``stop = 1`` with this node's number, and the ring stays stopped until the core runs
   again, although the TX FIFOs drain.
-* A counter of another domain that counts 256 or more while ``clk_core`` is stopped
-  loses a multiple of 256.

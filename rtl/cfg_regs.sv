@@ -54,9 +54,9 @@ module cfg_regs (
     input  logic             cnt_pr_fwd,
     input  logic             cnt_stop_ticks,
     input  logic [2:0][7:0]  sns_cnt_gray,
-    input  logic [9:0][7:0]  tx_cnt_gray,
-    input  logic [3:0][7:0]  rxu_cnt_gray,
-    input  logic [3:0][7:0]  rxd_cnt_gray,
+    input  logic [98:0]      tx_cnt_gray,
+    input  logic [3:0][12:0] rxu_cnt_gray,
+    input  logic [3:0][12:0] rxd_cnt_gray,
     input  logic             acq_active,
     input  logic             local_stop,
     input  logic             ring_stop,
@@ -90,6 +90,17 @@ module cfg_regs (
         24, 25, 26, 27,
         28, 29, 30, 31,
         41, 42, 43, 44, 45, 46
+    };
+
+    // tx counts packed from bit 0, and the width of each remote count
+    localparam int TX_BASE [10] = '{0, 9, 17, 26, 34, 46, 58, 69, 80, 88};
+
+    localparam int REMOTE_BITS [REMOTES] = '{
+        8, 8, 8,
+        9, 8, 9, 8,
+        13, 13, 13, 13,
+        13, 13, 13, 13,
+        12, 12, 11, 11, 8, 11
     };
 
     // port registers
@@ -223,11 +234,11 @@ module cfg_regs (
     end
 
     // remote counts
-    logic [2:0][7:0] sns_gray_sync;
-    logic [9:0][7:0] tx_gray_sync;
-    logic [3:0][7:0] rxu_gray_sync;
-    logic [3:0][7:0] rxd_gray_sync;
-    logic [7:0]      remote_gray [REMOTES];
+    logic [2:0][7:0]  sns_gray_sync;
+    logic [98:0]      tx_gray_sync;
+    logic [3:0][12:0] rxu_gray_sync;
+    logic [3:0][12:0] rxd_gray_sync;
+    logic [12:0]      remote_gray [REMOTES];
 
     sync_bit #(.WIDTH(24)) u_sns_cnt_sync (
         .clk   (clk),
@@ -236,21 +247,21 @@ module cfg_regs (
         .q     (sns_gray_sync)
     );
 
-    sync_bit #(.WIDTH(80)) u_tx_cnt_sync (
+    sync_bit #(.WIDTH(99)) u_tx_cnt_sync (
         .clk   (clk),
         .rst_n (por_n),
         .d     (tx_cnt_gray),
         .q     (tx_gray_sync)
     );
 
-    sync_bit #(.WIDTH(32)) u_rxu_cnt_sync (
+    sync_bit #(.WIDTH(52)) u_rxu_cnt_sync (
         .clk   (clk),
         .rst_n (por_n),
         .d     (rxu_cnt_gray),
         .q     (rxu_gray_sync)
     );
 
-    sync_bit #(.WIDTH(32)) u_rxd_cnt_sync (
+    sync_bit #(.WIDTH(52)) u_rxd_cnt_sync (
         .clk   (clk),
         .rst_n (por_n),
         .d     (rxd_cnt_gray),
@@ -259,15 +270,15 @@ module cfg_regs (
 
     always_comb begin
         for (int i = 0; i < 3; i++) begin
-            remote_gray[i] = sns_gray_sync[i];
+            remote_gray[i] = {5'd0, sns_gray_sync[i]};
         end
         for (int i = 0; i < 4; i++) begin
-            remote_gray[3 + i]  = tx_gray_sync[i];
+            remote_gray[3 + i]  = 13'(tx_gray_sync >> TX_BASE[i]) & 13'((1 << REMOTE_BITS[3 + i]) - 1);
             remote_gray[7 + i]  = rxu_gray_sync[i];
             remote_gray[11 + i] = rxd_gray_sync[i];
         end
         for (int i = 0; i < 6; i++) begin
-            remote_gray[15 + i] = tx_gray_sync[4 + i];
+            remote_gray[15 + i] = 13'(tx_gray_sync >> TX_BASE[4 + i]) & 13'((1 << REMOTE_BITS[15 + i]) - 1);
         end
     end
 
@@ -331,24 +342,31 @@ module cfg_regs (
     logic [31:0] counter      [COUNTERS];
     logic [31:0] counter_next [COUNTERS];
 
-    function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
-        logic [7:0] binary;
-        for (int i = 0; i < 8; i++) begin
+    function automatic logic [12:0] gray_to_binary(input logic [12:0] gray);
+        logic [12:0] binary;
+        for (int i = 0; i < 13; i++) begin
             binary[i] = ^(gray >> i);
         end
         return binary;
     endfunction
 
-    // the low byte of a remote counter always equals the remote count, so the
-    // difference is added by taking the new byte and carrying on a wrap
+    // the low bits of a remote counter always equal the remote count, so the
+    // difference is added by taking the new count and carrying on a wrap
     always_comb begin
-        logic [7:0] binary;
+        logic [31:0] binary;
+        logic [31:0] mask;
+        logic [31:0] kept;
         for (int i = 0; i < COUNTERS; i++) begin
             counter_next[i] = counter[i] + {21'd0, increment[i]};
         end
         for (int r = 0; r < REMOTES; r++) begin
-            binary = gray_to_binary(remote_gray[r]);
-            counter_next[REMOTE_SLOT[r]] = {counter[REMOTE_SLOT[r]][31:8] + {23'd0, binary < counter[REMOTE_SLOT[r]][7:0]}, binary};
+            mask = 32'((64'd1 << REMOTE_BITS[r]) - 64'd1);
+            binary = {19'd0, gray_to_binary(remote_gray[r])} & mask;
+            kept = counter[REMOTE_SLOT[r]] & ~mask;
+            if (binary < (counter[REMOTE_SLOT[r]] & mask)) begin
+                kept = kept + mask + 32'd1;
+            end
+            counter_next[REMOTE_SLOT[r]] = kept | binary;
         end
     end
 

@@ -295,8 +295,8 @@ module manadora_cep #(
     logic              rxd_flushing;
     logic              hold_rxu;
     logic              hold_rxd;
-    logic [3:0][7:0]   rxu_cnt_gray;
-    logic [3:0][7:0]   rxd_cnt_gray;
+    logic [3:0][12:0]  rxu_cnt_gray;
+    logic [3:0][12:0]  rxd_cnt_gray;
 
     assign rxu_avail = 7'(rxu_avail_words);
     assign rxd_avail = 7'(rxd_avail_words);
@@ -346,7 +346,7 @@ module manadora_cep #(
     logic [5:0]      stop_hops;
     logic            txd_held;
     logic            txu_held;
-    logic [9:0][7:0] tx_cnt_gray;
+    logic [98:0]     tx_cnt_gray;
 
     // flow and drain
     logic       local_stop;

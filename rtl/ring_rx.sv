@@ -17,7 +17,7 @@ module ring_rx #(
     output logic [8:0]       mb_stop_node,
     output logic [5:0]       mb_stop_hops,
     input  logic             mb_ack,
-    output logic [3:0][7:0]  cnt_gray,
+    output logic [3:0][12:0] cnt_gray,
     input  logic [7:0]       cfg_hold_lapse
 );
 
@@ -51,10 +51,10 @@ module ring_rx #(
         return binary;
     endfunction
 
-    function automatic logic [7:0] gray_increment(input logic [7:0] gray);
-        logic [7:0] binary;
-        binary[7] = gray[7];
-        for (int i = 6; i >= 0; i--) begin
+    function automatic logic [12:0] gray_increment(input logic [12:0] gray);
+        logic [12:0] binary;
+        binary[12] = gray[12];
+        for (int i = 11; i >= 0; i--) begin
             binary[i] = binary[i + 1] ^ gray[i];
         end
         binary = binary + 1'b1;

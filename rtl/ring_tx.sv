@@ -31,7 +31,7 @@ module ring_tx (
     output logic [7:0]      tx_time_gray,
     output logic            txd_held,
     output logic            txu_held,
-    output logic [9:0][7:0] cnt_gray,
+    output logic [98:0]     cnt_gray,
     input  logic            cfg_collection,
     input  logic [5:0]      cfg_match_limit,
     input  logic [5:0]      cfg_retention,
@@ -70,13 +70,14 @@ module ring_tx (
         return value;
     endfunction
 
-    function automatic logic [7:0] gray_increment(input logic [7:0] gray);
-        logic [7:0] binary;
-        binary[7] = gray[7];
-        for (int i = 6; i >= 0; i--) begin
+    // a count of the given width, its upper bits held at zero
+    function automatic logic [12:0] count_increment(input logic [12:0] gray, input int bits);
+        logic [12:0] binary;
+        binary[12] = gray[12];
+        for (int i = 11; i >= 0; i--) begin
             binary[i] = binary[i + 1] ^ gray[i];
         end
-        binary = binary + 1'b1;
+        binary = (binary + 1'b1) & 13'((1 << bits) - 1);
         return binary ^ (binary >> 1);
     endfunction
 
@@ -853,7 +854,12 @@ module ring_tx (
     // status packets hold the stop fields still
     assign stop_busy = txd_status_start || txd_status_second || txu_status_start || txu_status_second;
 
-    // counts
+    // counts, each as wide as it can step during the longest core stop of the
+    // specification, packed from bit 0 in count order. The expiry and reset drops
+    // of one stop are bounded by the packets in the FIFO.
+    localparam int COUNT_BITS [10] = '{9, 8, 9, 8, 12, 12, 11, 11, 8, 11};
+    localparam int COUNT_BASE [10] = '{0, 9, 17, 26, 34, 46, 58, 69, 80, 88};
+
     logic [9:0] count_event;
 
     assign count_event[0] = srst_n && coin_event2[0];
@@ -867,15 +873,26 @@ module ring_tx (
     assign count_event[8] = 1'b0;
     assign count_event[9] = srst_n && pair_event2[2];
 
+    logic [98:0] count_next;
+
+    always_comb begin
+        logic [12:0] field;
+        logic [98:0] mask;
+        count_next = cnt_gray;
+        for (int c = 0; c < 10; c++) begin
+            mask = 99'((1 << COUNT_BITS[c]) - 1) << COUNT_BASE[c];
+            field = 13'((cnt_gray & mask) >> COUNT_BASE[c]);
+            if (count_event[c]) begin
+                count_next = (count_next & ~mask) | (99'(count_increment(field, COUNT_BITS[c])) << COUNT_BASE[c]);
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             cnt_gray <= '0;
         end else begin
-            for (int c = 0; c < 10; c++) begin
-                if (count_event[c]) begin
-                    cnt_gray[c] <= gray_increment(cnt_gray[c]);
-                end
-            end
+            cnt_gray <= count_next;
         end
     end
 

@@ -246,6 +246,7 @@ package manadora_tests;
     bit     lossy_rxd = 0;
     bit     suspend_rxu = 0;
     bit     suspend_rxd = 0;
+    bit     flood_rxu = 0;
 
     task on_rxu_edge();
       logic [31:0] data;
@@ -258,6 +259,9 @@ package manadora_tests;
       if (suspend_rxu || absent(source_rxu)) begin
         vif.rxu_data <= IDLE_WORD;
         vif.rxu_k <= 4'b1111;
+      end else if (flood_rxu) begin
+        vif.rxu_data <= {K_COIN, 24'h0};
+        vif.rxu_k <= 4'b1000;
       end else begin
         source_rxu.next_word($realtime, data, k);
         vif.rxu_data <= data;
@@ -4459,6 +4463,74 @@ package manadora_tests;
       model.pair_expire_possible = 0;
     endtask
 
+    // f5: a drained core stop at the bound, 8,191 steps of the fastest remote count. The rxu
+    // receiver is held in reset with a packet start on every word, so RXU_RESET_DROP steps
+    // once per cycle, and the downstream neighbour holds txd, so TXD_HOLD_TICKS passes 256.
+    task review3_f5();
+      longint    drops_before;
+      longint    drops_after;
+      longint    ticks_before;
+      longint    ticks_after;
+      realtime   acknowledged;
+      realtime   held_at;
+      int        fed;
+      $display("[%0t] review f5", $time);
+      read_value(C_RXU_RESET_DROP, drops_before);
+      read_value(P_TXD_HOLD_TICKS, ticks_before);
+      source_rxd.status_hold = 1;
+      source_rxd.status_request = 1;
+      wait_status(7, 1, 2000.0, "f5: txd hold");
+      held_at = $realtime;
+      drain(20000.0, acknowledged);
+      wait_edges(D_CORE, 3);
+      running[D_CORE] = 0;
+
+      // the receiver in reset, a start K on every word
+      source_rxu.status_enable = 0;
+      source_rxu.paused = 1;
+      while (source_rxu.on_wire.size() > 0)
+        wait_edges(D_RXU, 1);
+      wait_edges(D_RXU, 2);
+      set_reset(D_RXU, 0);
+      sink_txu.hold_on = 0;
+      wait_edges(D_RXU, 3);
+      fed = 0;
+      flood_rxu = 1;
+      while (fed < 8188) begin
+        wait_edges(D_RXU, 1);
+        fed++;
+      end
+      flood_rxu = 0;
+      wait_edges(D_RXU, 4);
+      #(random_ns(0.2, period[D_RXU] - 0.2));
+      release_reset(D_RXU);
+      wait_edges(D_RXU, 4);
+      source_rxu.stream.delete();
+      source_rxu.paused = 0;
+      source_rxu.status_enable = 1;
+      source_rxu.status_request = 1;
+
+      // restart
+      running[D_CORE] = 1;
+      wait_edges(D_CORE, 5);
+      resume();
+      source_rxd.status_hold = 0;
+      source_rxd.status_request = 1;
+      wait_status(7, 0, 2000.0, "f5: txd release");
+      review3_txd_ticks += longint'(($realtime - held_at) / 64.0);
+      #(1000.0);
+      read_value(C_RXU_RESET_DROP, drops_after);
+      read_value(P_TXD_HOLD_TICKS, ticks_after);
+      if (drops_after - drops_before < fed || drops_after - drops_before > fed + 3)
+        fail($sformatf("f5: RXU_RESET_DROP rose by %0d over a core stop, %0d starts were fed",
+                       drops_after - drops_before, fed));
+      if (ticks_after - ticks_before < longint'(($realtime - held_at) / 64.0) - 40)
+        fail($sformatf("f5: TXD_HOLD_TICKS rose by %0d over %0.0f ns of hold", ticks_after - ticks_before,
+                       $realtime - held_at));
+      model.count(C_RXU_RESET_DROP, fed);
+      model.maybe(C_RXU_RESET_DROP, 3);
+    endtask
+
     task test_review3();
       node_config_t cfg;
       cfg = default_config();
@@ -4469,6 +4541,8 @@ package manadora_tests;
       review3_f3();
       #(1000.0);
       review3_f4();
+      #(1000.0);
+      review3_f5();
       #(1000.0);
       open_counters();
       free_counter(P_TXD_HOLD_TICKS, review3_txd_ticks - 40, review3_txd_ticks + 40);
