@@ -379,8 +379,8 @@ value that acts is limited.
 takes round the ring, so that a time-out CDP finds the other event still live.
 ``NODE``, ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` are
 also used in ``clk_tx`` as static values, and ``HOLD_LAPSE`` in both receivers. They
-must be written only while acquisition is inactive and both lanes are idle. Other registers may be written at any time (see
-Contention).
+must be written only while acquisition is inactive and both lanes are idle. Other
+registers may be written at any time (see Contention).
 
 Event accounting
 ~~~~~~~~~~~~~~~~
@@ -949,15 +949,15 @@ from the first offer of beat 0 to the transfer of beat 11, its wait in the input
 measured in the core from the moment the core sees it published, and its time in the
 core. A CDP or true pair built by this node follows the core time base until its first
 word is written into the pair TX FIFO. A packet's age grows at each lane by its
-residence in the TX FIFO and by ``LINK_ALLOW``. The lane measures the residence in 64 ns
-ticks, and a residence of 64 ticks or more gives age 63, however long the packet
+residence in the TX FIFO and by ``LINK_ALLOW``. The lane measures the residence in
+64 ns ticks, and a residence of 64 ticks or more gives age 63, however long the packet
 waited. A CDP that has waited that long in the pair TX FIFO, for example behind true
-pairs on a held lane, is therefore dropped and counted in ``TXU_EXPIRED``. A packet's wait in a receive FIFO is not counted,
-because the core reads the receive FIFOs faster than the links fill them. Waits that
-cannot be measured are handled by discarding: events in the input buffer when the core
-leaves reset count as ``EV_STALE``, packets in the receive FIFOs when the core restarts
-or resumes are flushed, and coincidence packets and CDPs in the TX FIFOs when a
-``clk_tx`` reset ends are dropped.
+pairs on a held lane, is therefore dropped and counted in ``TXU_EXPIRED``. A packet's
+wait in a receive FIFO is not counted, because the core reads the receive FIFOs faster
+than the links fill them. Waits that cannot be measured are handled by discarding:
+events in the input buffer when the core leaves reset count as ``EV_STALE``, packets in
+the receive FIFOs when the core restarts or resumes are flushed, and coincidence
+packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped.
 
 ``MATCH_LIMIT`` and ``RETENTION`` are at most 54 units (3.456 us), so two times that
 are compared are never more than 3.5 us apart and the 16-bit time never aliases.

@@ -653,7 +653,8 @@ Configuration outputs: ``cfg_acq_enable``, ``cfg_collection``, ``cfg_node[8:0]``
 ``cfg_fov_min[5:0]``, ``cfg_fov_max[5:0]``, ``cfg_hops[5:0]``, ``cfg_window[5:0]``,
 ``cfg_match_limit[5:0]``, ``cfg_retention[5:0]``, ``cfg_hold_timeout[5:0]``,
 ``cfg_link_allow[3:0]``, ``cfg_hold_lapse[7:0]``, ``cfg_skew[15:0][15:0]``.
-Window, match limit and retention are stored and read back as written, and leave ``cfg_regs`` limited to 32, 54 and 54.
+Window, match limit and retention are stored and read back as written, and leave
+``cfg_regs`` limited to 32, 54 and 54.
 The low W bits of a remote counter always equal the synchronized W-bit count. Every
 cycle the new count is taken as the low bits, with a carry into bit W when it is below
 the old one, which adds the difference modulo 2^W. While ``clk_core`` runs, a count
@@ -794,7 +795,8 @@ crossings, so while the core runs a core level above 80 % never meets a lane cou
 or below 10 %, and only a low level may change a few cycles earlier. The two flags take
 2 flops. A change of any of the four threshold levels so combined starts a status on
 each lane at its next packet boundary, without waiting a cycle for the due flag, to
-keep within the flow-control budget. A change of the stop fields makes a status due on both lanes.
+keep within the flow-control budget. A change of the stop fields makes a status due on
+both lanes.
 The lanes take new stop fields from the mailbox only while neither of them is sending a
 status packet, so both words of a status packet carry one set.
 The ``fill`` fields are the lane's own counts, taken from the synchronized write
