@@ -265,15 +265,16 @@ lower case, and two further cases are named by what they do.
      - ``test=review3`` f4: after 134 and 168 ticks behind a hold the pair
        leaves with age 63 and the CDP is counted once in ``TXU_EXPIRED``.
    * - F5
-     - A drained core stop of 105 us while the ``rxu`` receiver is held in
+     - A drained core stop of 53 us while the ``rxu`` receiver is held in
        reset with a packet start on every word and the downstream neighbour
-       holds ``txd``. ``RXU_RESET_DROP`` steps 8,188 times and
-       ``TXD_HOLD_TICKS`` about 1,640 times, and their 8-bit Gray counts give
+       holds ``txd``. ``RXU_RESET_DROP`` steps 4,090 times and
+       ``TXD_HOLD_TICKS`` about 830 times, and their 8-bit Gray counts give
        the core only the steps modulo 256.
      - serious
-     - Each remote count is as wide as it can step in a drained core stop of
-       104.7 us: 13 bits for the receive counts, 12 for the status counts,
-       11 for the hold ticks and resends, 9 for the coincidence lane's drops.
-       The bound is stated in the specification and the interface.
+     - Each remote count is wide enough that it moves by less than half its
+       range in a drained core stop of 52.3 us: 13 bits for the receive
+       counts, 12 for the status counts, 11 for the hold ticks and resends,
+       10 for the coincidence lane's drops. The carry is taken from the top
+       bit. The bound is stated in the specification and the interface.
      - ``test=review3`` f5: the stop at the bound, with ``RXU_RESET_DROP``
        and ``TXD_HOLD_TICKS`` exact after the restart.

@@ -646,7 +646,7 @@ then high.
    "``sweep_start``", "out", "1", "``index_clear`` accepted"
    "``cnt_*``", "in", "", "count pulses of the core units, among them ``cnt_stale_ibuf`` and ``cnt_stale_history`` (both add to ``EV_STALE``), ``cnt_rxu_flush`` and ``cnt_rxd_flush``"
    "``est_count``, ``live_count``, ``reset_*``", "in", "", "work that a core reset discards, counted at the first edge at which ``srst_n`` is low"
-   "``sns_cnt_gray``, ``tx_cnt_gray``, ``rxu_cnt_gray``, ``rxd_cnt_gray``", "in", "3 x 8, 99, 4 x 13, 4 x 13", "remote counts, synchronized and accumulated here"
+   "``sns_cnt_gray``, ``tx_cnt_gray``, ``rxu_cnt_gray``, ``rxd_cnt_gray``", "in", "3 x 8, 101, 4 x 13, 4 x 13", "remote counts, synchronized and accumulated here"
    "state inputs", "in", "", "the fields of ``STATUS``, ``INFLIGHT``, ``FILLS`` and ``HOLDERS``; ``txd_held`` and ``txu_held`` from ``ring_tx`` are synchronized here"
 
 Configuration outputs: ``cfg_acq_enable``, ``cfg_collection``, ``cfg_node[8:0]``,
@@ -656,33 +656,37 @@ Configuration outputs: ``cfg_acq_enable``, ``cfg_collection``, ``cfg_node[8:0]``
 Window, match limit and retention are stored and read back as written, and leave
 ``cfg_regs`` limited to 32, 54 and 54.
 The low W bits of a remote counter always equal the synchronized W-bit count. Every
-cycle the new count is taken as the low bits, with a carry into bit W when it is below
-the old one, which adds the difference modulo 2^W. While ``clk_core`` runs, a count
-steps at most once per cycle of its slower clock and is sampled every core cycle, so
-nothing is lost. While ``clk_core`` is stopped the other domains go on counting, and a
-count that steps 2^W times or more between two core edges loses a multiple of 2^W.
-Each width W is therefore chosen for the longest core stop that keeps every count,
-8,191 cycles of a link clock (104.8 us) less the few cycles of the synchronizers,
-104.7 us in all. A core stop always follows a drain, so the widths follow from what each
-domain can count in a drained stop:
+cycle the new count is taken as the low bits, with a carry into bit W when its top bit
+(the same in Gray code and in binary) falls. This adds the difference modulo 2^W as
+long as the count moves by less than 2^(W-1) between two core edges, and it keeps the
+carry off the Gray decoding, which would otherwise lie in series with the 32-bit
+increment. While ``clk_core`` runs, a count steps at most once per cycle of its slower
+clock and is sampled every core cycle, so nothing is lost. While ``clk_core`` is
+stopped the other domains go on counting, and a count that moves by 2^(W-1) or more in
+the stop can lose a multiple of 2^W. Each width W is therefore chosen for the longest
+core stop that keeps every count, 4,095 cycles of a link clock (52.4 us) less the few
+cycles of the synchronizers, 52.3 us in all. A core stop always follows a drain, so the
+widths follow from what each domain can count in a drained stop:
 
 .. csv-table::
-   :header: "Counts", "W", "Fastest stepping in a drained core stop", "Steps in 104.7 us"
+   :header: "Counts", "W", "Fastest stepping in a drained core stop", "Steps in 52.3 us"
    :widths: 34, 6, 44, 16
 
    "``EV_ACCEPTED``, ``EV_CUT``, ``EV_FRAMING``", "8", "none, because acquisition is inactive and no event is in progress", "0"
-   "``RX*_CRC_ERR``, ``RX*_FRAME_ERR``, ``RX*_OVERFLOW``, ``RX*_RESET_DROP``", "13", "once per cycle, on a faulty link, a full receive FIFO or a receiver held in reset", "8,180"
-   "``TXD_EXPIRED``, ``TXD_RESET_DROP``", "9", "together at most once per packet of the coincidence FIFO (256 of 2 words), which the stopped core does not refill", "256"
+   "``RX*_CRC_ERR``, ``RX*_FRAME_ERR``, ``RX*_OVERFLOW``, ``RX*_RESET_DROP``", "13", "once per cycle, on a faulty link, a full receive FIFO or a receiver held in reset", "4,086"
+   "``TXD_EXPIRED``, ``TXD_RESET_DROP``", "10", "together at most once per packet of the coincidence FIFO (256 of 2 words), which the stopped core does not refill", "256"
    "``TXU_EXPIRED``, ``TXU_RESET_DROP``", "8", "together at most once per CDP in the pair FIFO (64 of 4 words)", "64"
-   "``TXD_STATUS``, ``TXU_STATUS``", "12", "once per 2 cycles, the length of a status packet, when ``rst_tx_n`` pulses", "4,090"
-   "``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``", "11", "once per 64 ns tick", "1,636"
-   "``TXU_RESENT``", "11", "once per 6 cycles, the length of a true pair", "1,363"
+   "``TXD_STATUS``, ``TXU_STATUS``", "12", "once per 2 cycles, the length of a status packet, when ``rst_tx_n`` pulses", "2,043"
+   "``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``", "11", "once per 64 ns tick", "817"
+   "``TXU_RESENT``", "11", "once per 6 cycles, the length of a true pair", "681"
    "``TXD_RESENT``", "8", "never", "0"
 
-The widths add 177 flops to those of 8-bit counts: 5 bits in each of the eight receive
-counts and 19 bits in the transmit counts, each in its own domain and in the two
-synchronizer stages of ``cfg_regs``. The transmit counts are packed from bit 0 of
-``cnt_gray`` in the order of the list under ``ring_tx``, each in its own width.
+The widths add 183 flops to those of 8-bit counts: 5 bits in each of the eight receive
+counts and 21 bits in the transmit counts, each in its own domain and in the two
+synchronizer stages of ``cfg_regs``. Each further doubling of the stop costs 39 flops
+(one bit more in the receive, status, hold and resend counts). The transmit counts are
+packed from bit 0 of ``cnt_gray`` in the order of the list under ``ring_tx``, each in
+its own width.
 
 A core reset discards work that no counter has yet counted. The units clear it at the
 first edge at which ``srst_n`` is low, and ``cfg_regs`` counts it at that same edge, from
@@ -766,7 +770,7 @@ one. The tick divider and the count take 11 flops per receiver and are cleared b
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit`` and combined with the lane's own counts; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
    "``tx_time_gray``", "out", "8", "tx time base"
    "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
-   "``cnt_gray``", "out", "99", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``, of 9, 8, 9, 8, 12, 12, 11, 11, 8 and 11 bits, packed in that order from bit 0"
+   "``cnt_gray``", "out", "101", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``, of 10, 8, 10, 8, 12, 12, 11, 11, 8 and 11 bits, packed in that order from bit 0"
    "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "in", "1, 6, 6, 4", "static"
 
 Each lane chooses its next packet during the last word of the current one, so a due

@@ -54,7 +54,7 @@ module cfg_regs (
     input  logic             cnt_pr_fwd,
     input  logic             cnt_stop_ticks,
     input  logic [2:0][7:0]  sns_cnt_gray,
-    input  logic [98:0]      tx_cnt_gray,
+    input  logic [100:0]     tx_cnt_gray,
     input  logic [3:0][12:0] rxu_cnt_gray,
     input  logic [3:0][12:0] rxd_cnt_gray,
     input  logic             acq_active,
@@ -93,11 +93,11 @@ module cfg_regs (
     };
 
     // tx counts packed from bit 0, and the width of each remote count
-    localparam int TX_BASE [10] = '{0, 9, 17, 26, 34, 46, 58, 69, 80, 88};
+    localparam int TX_BASE [10] = '{0, 10, 18, 28, 36, 48, 60, 71, 82, 90};
 
     localparam int REMOTE_BITS [REMOTES] = '{
         8, 8, 8,
-        9, 8, 9, 8,
+        10, 8, 10, 8,
         13, 13, 13, 13,
         13, 13, 13, 13,
         12, 12, 11, 11, 8, 11
@@ -235,7 +235,7 @@ module cfg_regs (
 
     // remote counts
     logic [2:0][7:0]  sns_gray_sync;
-    logic [98:0]      tx_gray_sync;
+    logic [100:0]     tx_gray_sync;
     logic [3:0][12:0] rxu_gray_sync;
     logic [3:0][12:0] rxd_gray_sync;
     logic [12:0]      remote_gray [REMOTES];
@@ -247,7 +247,7 @@ module cfg_regs (
         .q     (sns_gray_sync)
     );
 
-    sync_bit #(.WIDTH(99)) u_tx_cnt_sync (
+    sync_bit #(.WIDTH(101)) u_tx_cnt_sync (
         .clk   (clk),
         .rst_n (por_n),
         .d     (tx_cnt_gray),
@@ -351,11 +351,14 @@ module cfg_regs (
     endfunction
 
     // the low bits of a remote counter always equal the remote count, so the
-    // difference is added by taking the new count and carrying on a wrap
+    // difference is added by taking the new count and carrying on a wrap. A count
+    // moves by less than half its range between two core edges, so it has wrapped
+    // exactly when its top bit, the same in Gray and binary, falls.
     always_comb begin
         logic [31:0] binary;
         logic [31:0] mask;
         logic [31:0] kept;
+        logic [31:0] carried;
         for (int i = 0; i < COUNTERS; i++) begin
             counter_next[i] = counter[i] + {21'd0, increment[i]};
         end
@@ -363,10 +366,12 @@ module cfg_regs (
             mask = 32'((64'd1 << REMOTE_BITS[r]) - 64'd1);
             binary = {19'd0, gray_to_binary(remote_gray[r])} & mask;
             kept = counter[REMOTE_SLOT[r]] & ~mask;
-            if (binary < (counter[REMOTE_SLOT[r]] & mask)) begin
-                kept = kept + mask + 32'd1;
+            carried = kept + mask + 32'd1;
+            if (counter[REMOTE_SLOT[r]][REMOTE_BITS[r] - 1] && !remote_gray[r][REMOTE_BITS[r] - 1]) begin
+                counter_next[REMOTE_SLOT[r]] = carried | binary;
+            end else begin
+                counter_next[REMOTE_SLOT[r]] = kept | binary;
             end
-            counter_next[REMOTE_SLOT[r]] = kept | binary;
         end
     end
 

@@ -346,7 +346,7 @@ module manadora_cep #(
     logic [5:0]      stop_hops;
     logic            txd_held;
     logic            txu_held;
-    logic [98:0]     tx_cnt_gray;
+    logic [100:0]    tx_cnt_gray;
 
     // flow and drain
     logic       local_stop;

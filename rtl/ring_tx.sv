@@ -31,7 +31,7 @@ module ring_tx (
     output logic [7:0]      tx_time_gray,
     output logic            txd_held,
     output logic            txu_held,
-    output logic [98:0]     cnt_gray,
+    output logic [100:0]    cnt_gray,
     input  logic            cfg_collection,
     input  logic [5:0]      cfg_match_limit,
     input  logic [5:0]      cfg_retention,
@@ -857,8 +857,8 @@ module ring_tx (
     // counts, each as wide as it can step during the longest core stop of the
     // specification, packed from bit 0 in count order. The expiry and reset drops
     // of one stop are bounded by the packets in the FIFO.
-    localparam int COUNT_BITS [10] = '{9, 8, 9, 8, 12, 12, 11, 11, 8, 11};
-    localparam int COUNT_BASE [10] = '{0, 9, 17, 26, 34, 46, 58, 69, 80, 88};
+    localparam int COUNT_BITS [10] = '{10, 8, 10, 8, 12, 12, 11, 11, 8, 11};
+    localparam int COUNT_BASE [10] = '{0, 10, 18, 28, 36, 48, 60, 71, 82, 90};
 
     logic [9:0] count_event;
 
@@ -873,17 +873,17 @@ module ring_tx (
     assign count_event[8] = 1'b0;
     assign count_event[9] = srst_n && pair_event2[2];
 
-    logic [98:0] count_next;
+    logic [100:0] count_next;
 
     always_comb begin
         logic [12:0] field;
-        logic [98:0] mask;
+        logic [100:0] mask;
         count_next = cnt_gray;
         for (int c = 0; c < 10; c++) begin
-            mask = 99'((1 << COUNT_BITS[c]) - 1) << COUNT_BASE[c];
+            mask = 101'((1 << COUNT_BITS[c]) - 1) << COUNT_BASE[c];
             field = 13'((cnt_gray & mask) >> COUNT_BASE[c]);
             if (count_event[c]) begin
-                count_next = (count_next & ~mask) | (99'(count_increment(field, COUNT_BITS[c])) << COUNT_BASE[c]);
+                count_next = (count_next & ~mask) | (101'(count_increment(field, COUNT_BITS[c])) << COUNT_BASE[c]);
             end
         end
     end

@@ -192,7 +192,7 @@ reason = "sensor quiet level for the drain, forced high at once by the sensor re
 scheme = "synchroniser"
 from = ["u_sns_if.cnt_gray", "u_ring_rxu.cnt_gray", "u_ring_rxd.cnt_gray", "u_ring_tx.cnt_gray"]
 to = ["u_cfg_regs.u_sns_cnt_sync.first_stage", "u_cfg_regs.u_rxu_cnt_sync.first_stage", "u_cfg_regs.u_rxd_cnt_sync.first_stage", "u_cfg_regs.u_tx_cnt_sync.first_stage"]
-reason = "Gray counts of the sensor (8 bits each), receive (13 bits each) and transmit domains (8 to 12 bits each, packed), each stepping at most once per source cycle and accumulated in cfg_regs"
+reason = "Gray counts of the sensor (8 bits each), receive (13 bits each) and transmit domains (8 to 12 bits each, packed), each stepping at most once per source cycle and accumulated in cfg_regs, which takes a wrap from the falling top bit"
 
 # static configuration
 [[crossing]]

@@ -4463,9 +4463,10 @@ package manadora_tests;
       model.pair_expire_possible = 0;
     endtask
 
-    // f5: a drained core stop at the bound, 8,191 steps of the fastest remote count. The rxu
+    // f5: a drained core stop at the bound, 4,095 steps of the fastest remote count. The rxu
     // receiver is held in reset with a packet start on every word, so RXU_RESET_DROP steps
-    // once per cycle, and the downstream neighbour holds txd, so TXD_HOLD_TICKS passes 256.
+    // once per cycle, 6,100 times before the stop and 4,090 times in it, across the wrap of
+    // its 13-bit count. The downstream neighbour holds txd, so TXD_HOLD_TICKS passes 256.
     task review3_f5();
       longint    drops_before;
       longint    drops_after;
@@ -4477,15 +4478,8 @@ package manadora_tests;
       $display("[%0t] review f5", $time);
       read_value(C_RXU_RESET_DROP, drops_before);
       read_value(P_TXD_HOLD_TICKS, ticks_before);
-      source_rxd.status_hold = 1;
-      source_rxd.status_request = 1;
-      wait_status(7, 1, 2000.0, "f5: txd hold");
-      held_at = $realtime;
-      drain(20000.0, acknowledged);
-      wait_edges(D_CORE, 3);
-      running[D_CORE] = 0;
 
-      // the receiver in reset, a start K on every word
+      // the receiver in reset, a start K on every word, first with the core running
       source_rxu.status_enable = 0;
       source_rxu.paused = 1;
       while (source_rxu.on_wire.size() > 0)
@@ -4496,7 +4490,22 @@ package manadora_tests;
       wait_edges(D_RXU, 3);
       fed = 0;
       flood_rxu = 1;
-      while (fed < 8188) begin
+      while (fed < 6100) begin
+        wait_edges(D_RXU, 1);
+        fed++;
+      end
+      flood_rxu = 0;
+
+      // then in a drained stop with txd held
+      source_rxd.status_hold = 1;
+      source_rxd.status_request = 1;
+      wait_status(7, 1, 2000.0, "f5: txd hold");
+      held_at = $realtime;
+      drain(20000.0, acknowledged);
+      wait_edges(D_CORE, 3);
+      running[D_CORE] = 0;
+      flood_rxu = 1;
+      while (fed < 6100 + 4090) begin
         wait_edges(D_RXU, 1);
         fed++;
       end
@@ -4521,14 +4530,15 @@ package manadora_tests;
       #(1000.0);
       read_value(C_RXU_RESET_DROP, drops_after);
       read_value(P_TXD_HOLD_TICKS, ticks_after);
-      if (drops_after - drops_before < fed || drops_after - drops_before > fed + 3)
+      // the flood may start and end a word off the bench's count of edges
+      if (drops_after - drops_before < fed - 2 || drops_after - drops_before > fed + 3)
         fail($sformatf("f5: RXU_RESET_DROP rose by %0d over a core stop, %0d starts were fed",
                        drops_after - drops_before, fed));
       if (ticks_after - ticks_before < longint'(($realtime - held_at) / 64.0) - 40)
         fail($sformatf("f5: TXD_HOLD_TICKS rose by %0d over %0.0f ns of hold", ticks_after - ticks_before,
                        $realtime - held_at));
-      model.count(C_RXU_RESET_DROP, fed);
-      model.maybe(C_RXU_RESET_DROP, 3);
+      model.count(C_RXU_RESET_DROP, fed - 2);
+      model.maybe(C_RXU_RESET_DROP, 5);
     endtask
 
     task test_review3();
