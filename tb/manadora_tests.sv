@@ -4541,6 +4541,42 @@ package manadora_tests;
       model.maybe(C_RXU_RESET_DROP, 5);
     endtask
 
+    // the rxd FIFO flushed alone at a resume: five true pairs wait in it through a drain while
+    // rxu stays empty, and the resume flushes all five and forwards none
+    task rxd_flush_alone();
+      longint  flushed_before;
+      longint  flushed_after;
+      longint  forwarded_before;
+      longint  forwarded_after;
+      realtime acknowledged;
+      $display("[%0t] rxd flushed alone", $time);
+      read_value(C_RXD_FLUSH, flushed_before);
+      read_value(P_PR_FWD, forwarded_before);
+      drain(20000.0, acknowledged);
+      copy_seen.delete();
+      copy_watch = 1;
+      for (int i = 0; i < 5; i++) begin
+        link_packet p;
+        p = pair_packet(2);
+        p.serial = -1;
+        source_rxd.send(p, 0);
+      end
+      while (!(source_rxd.idle()))
+        #(2.0);
+      #(300.0);
+      resume();
+      #(2000.0);
+      copy_watch = 0;
+      read_value(C_RXD_FLUSH, flushed_after);
+      read_value(P_PR_FWD, forwarded_after);
+      if (flushed_after - flushed_before != 5)
+        fail($sformatf("rxd flushed alone: %0d packets flushed, 5 waited", flushed_after - flushed_before));
+      if (forwarded_after != forwarded_before || copy_seen.size() != 0)
+        fail($sformatf("rxd flushed alone: %0d forwarded and %0d sent on txu, none expected",
+                       forwarded_after - forwarded_before, copy_seen.size()));
+      model.count(C_RXD_FLUSH, 5);
+    endtask
+
     task test_review3();
       node_config_t cfg;
       cfg = default_config();
@@ -4553,6 +4589,8 @@ package manadora_tests;
       review3_f4();
       #(1000.0);
       review3_f5();
+      #(1000.0);
+      rxd_flush_alone();
       #(1000.0);
       open_counters();
       free_counter(P_TXD_HOLD_TICKS, review3_txd_ticks - 40, review3_txd_ticks + 40);
