@@ -239,7 +239,7 @@ lower case, and two further cases are named by what they do.
        words) out of reset. A new register at 0x0028 holds the period.
      - ``test=review3`` f2: the hold lapses at 205 ticks and not before, a
        status two ticks before the lapse renews it, and a written value of 60
-       acts on the ``txu`` lane.
+       acts on the ``txu`` lane, which then sends the true pair that waited.
    * - F3
      - A drained core stop is taken with the pair TX FIFO above 80 % and
        ``rst_core_n`` left high. The ``txu`` hold is then released and the

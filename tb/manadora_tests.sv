@@ -4325,7 +4325,7 @@ package manadora_tests;
       source_rxd.status_enable = 1;
       source_rxd.status_request = 1;
 
-      // a shorter lapse on txu, written while the lanes idle
+      // a shorter lapse on txu, written while the lanes idle, with a true pair waiting
       reg_write(R_HOLD_LAPSE, 60);
       sink_txu.hold_lapse_ns = 59 * 64.0;
       source_rxu.status_hold = 1;
@@ -4333,14 +4333,24 @@ package manadora_tests;
       wait_status(8, 1, 2000.0, "f2: txu hold");
       source_rxu.status_enable = 0;
       first = sink_txu.status_at;
+      copy_seen.delete();
+      copy_watch = 1;
+      source_rxd.send(pair_packet(2), 0);
       #(first + 59 * 64.0 - 400.0 - $realtime);
       reg_read(S_STATUS, value);
       if (!value[8])
         fail($sformatf("f2: txu hold gone %0.0f ns after the last status", $realtime - first));
+      if (copy_seen.size() != 0)
+        fail("f2: true pair sent on txu before the hold lapsed");
       wait_status(8, 0, 2000.0, "f2: txu hold lapse");
       if ($realtime > first + 60 * 64.0 + 700.0)
         fail($sformatf("f2: txu hold lapsed %0.0f ns after the last status", $realtime - first));
       txu_ns = $realtime - first;
+      #(500.0);
+      if (copy_seen.size() != 1)
+        fail($sformatf("f2: %0d packets sent on txu after the hold lapsed, the waiting pair expected",
+                       copy_seen.size()));
+      copy_watch = 0;
       source_rxu.status_hold = 0;
       source_rxu.status_enable = 1;
       source_rxu.status_request = 1;
