@@ -219,10 +219,10 @@ rules:
   glitch-free on the loss-of-lock indication, at the same time as its reset is
   asserted.
 - ``rst_rxu_n`` and ``rst_rxd_n`` are asserted when their lane loses lock. The
-  receiver's reset clears at once the hold that the neighbour last reported, and
-  nothing else releases a hold when a neighbour is removed, because the block
-  lets no hold lapse by time. A neighbour whose link stays locked while its
-  ``rst_tx_n`` is held low sends no status, so its last hold stays in force.
+  receiver's reset clears at once the hold that the neighbour last reported. A
+  neighbour whose link stays locked while its ``rst_tx_n`` is held low sends no
+  status, and its last hold lapses after ``HOLD_LAPSE`` ticks (13.12 us out of
+  reset).
 
 A domain in reset accepts nothing at its port: ``sns_ready``, ``cfg_ack`` and
 ``pm_stop_ack`` stay low and the transmit outputs send idles. A SerDes cannot
@@ -255,24 +255,25 @@ The power manager may also lower ``pm_stop_req`` before ``pm_stop_ack`` rises.
 The drain then stops where it is and the block resumes.
 
 During the stop ``clk_tx`` goes on sending what is in the TX FIFOs, and the
-receivers go on filling their FIFOs. Until ``rst_core_n`` is asserted, the
-status packets report the fill levels of the moment the clock stopped, so a
-hold reported then stays in force at the neighbour although the TX FIFO
-drains. The core reset clears the levels, which is a further reason to assert
-it no later than the gating. Coincidence packets that are in the ``rxu`` FIFO
+receivers go on filling their FIFOs. A hold reported when the clock stopped
+is released once the TX FIFO has drained to 10 %, or at once when the core
+reset is asserted. The stop fields of the status packets keep their values
+until the core runs again, so a stop taken with a TX FIFO above 80 % holds
+acquisition in the whole ring for the length of the stop. Coincidence packets that are in the ``rxu`` FIFO
 when the core leaves reset are dropped and counted, because their waiting time
 is not known. A core reset without a drain is also allowed, but
 the core then sweeps its bin index for 256 cycles before it matches anything,
-and up to two events whose outcome was about to be counted are lost without a
-count, as is a CDP for this node that was read but not yet joined. A packet
-whose reading the reset cuts is flushed whole and counted, and none of its
-words is sent.
+and the work that the reset discards is counted where it is lost (interface,
+Resets). A packet whose reading the reset cuts is flushed whole and counted, and
+none of its words is sent.
 
 The counters of the other domains go on counting during the stop and are
-brought up to date when the core restarts, but only modulo 256. A stop long
-enough for one of them to count 256 or more (about 0.8 ms for the status
-counters of an idle lane, 16.4 us for a held lane's hold ticks) loses a
-multiple of 256 in that counter, so software reads them before a long stop.
+brought up to date when the core restarts. Every count is kept over a stop of
+up to 52.3 us. For a longer stop the power manager can run ``clk_core`` for
+at least 4 cycles every 52.3 us, with ``pm_stop_req`` still high, which brings
+the counters up to date, or software reads the counters before the stop and
+accepts that the receive, status, hold and resend counts can then be short by
+a multiple of their range.
 
 Register port
 -------------
