@@ -3282,9 +3282,11 @@ package manadora_tests;
 
       // a pair FIFO held above 80 %: the first of three senders waits with its CDP, and the
       // closes of the first two wait in the walker places
+      // the upstream neighbour's status renews the hold within HOLD_LAPSE
       held_at = $realtime;
       source_rxu.status_hold = 1;
       source_rxu.status_request = 1;
+      source_rxu.status_interval = saved_interval[0];
       hold_pair_lane();
       #(500.0);
       stream_pairs(33, 1);
