@@ -112,7 +112,8 @@
       "+test=review3",
       "+test=crc",
       "+test=flow",
-      "+test=regs"
+      "+test=regs",
+      "+test=txreset"
     ]
   },
   "spec": "doc/spec.rst",

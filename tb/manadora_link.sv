@@ -245,6 +245,13 @@ package manadora_link;
     int             cut_packets;
     link_packet     cut_list[$];
     logic [31:0]    cut_words[$];
+
+    // a true pair cut by a clk_tx reset is the next data packet after it and is counted in
+    // TXU_RESENT when it comes out whole
+    bit             resend_pending;
+    logic [31:0]    resend_words[$];
+    int             resent_pairs;
+
     int             data_starts;
     int             status_count;
     int             status_gap;
@@ -293,6 +300,8 @@ package manadora_link;
       reset_at = 0;
       reset_settle = 0.0;
       cut_packets = 0;
+      resend_pending = 0;
+      resent_pairs = 0;
       data_starts = 0;
       status_count = 0;
       status_gap = 0;
@@ -342,6 +351,10 @@ package manadora_link;
         if (words.size() > 0)
           void'(p.decode(words));
         cut_list.push_back(p);
+        if (words[0][31:24] == K_PAIR && !resend_pending) begin
+          resend_pending = 1;
+          resend_words = words;
+        end
       end
       words.delete();
       in_packet = 0;
@@ -469,6 +482,13 @@ package manadora_link;
           status_count++;
           check_status(p);
           last_status = p;
+        end else if (resend_pending) begin
+          // the first word carries the age of the new sending and the last its CRC
+          for (int i = 1; i < resend_words.size() && i < 5; i++)
+            if (words[i] != resend_words[i])
+              model.fail($sformatf("%s: %s is not the true pair cut by the clk_tx reset", name, p.text()));
+          resend_pending = 0;
+          resent_pairs++;
         end
         received.push_back(p);
         received_at.push_back(now);

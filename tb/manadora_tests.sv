@@ -1791,7 +1791,7 @@ package manadora_tests;
       settle(1);
       open_counters();
       free_counter(C_EV_CUT, sns_cut, sns_cut);
-      free_counter(P_TXU_RESENT, 0, 6);
+      free_counter(P_TXU_RESENT, sink_txu.resent_pairs, sink_txu.resent_pairs);
       free_counter(C_CO_LOCAL_DROP, 0, 0);
       reconcile("clockstops");
       show_scenarios();
@@ -2579,6 +2579,93 @@ package manadora_tests;
       source_rxd.status_hold = 0;
       source_rxd.status_request = 1;
       free_counter(P_TXU_RESENT, 1, 1);
+    endtask
+
+    // clk_tx reset while word WORD (1 to 6) of a true pair is on the txu pins, the pair coming
+    // right behind another for the first word and with another right behind it for the last.
+    // The pairs are queued behind a hold from the rxu neighbour and sent back to back.
+    task tx_reset_in_pair(int word);
+      int pairs;
+      int position;
+      int previous;
+      int waited;
+      bit placed;
+      pairs = 6;
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      #(1000.0);
+      for (int i = 0; i < pairs; i++)
+        source_rxd.send(pair_packet($urandom_range(10, 0)), 0);
+      #(2000.0);
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+
+      // word position of the pins after each edge, 0 outside a true pair
+      position = 0;
+      waited = 0;
+      placed = 0;
+      while (!placed && waited < 20000) begin
+        wait_edges(D_TX, 1);
+        #0.1;
+        waited++;
+        previous = position;
+        if (vif.txu_k == 4'b1000 && vif.txu_data[31:24] == K_PAIR)
+          position = 1;
+        else if (position > 0 && position < 6 && vif.txu_k == 4'b0000)
+          position++;
+        else
+          position = 0;
+        // a status packet due within the next pair would come between the two
+        if (position == word && sink_txu.cycles - sink_txu.last_status_cycle < 230
+            && (word != 1 || previous == 6))
+          placed = 1;
+      end
+      if (!placed) begin
+        fail($sformatf("no word %0d of a true pair on txu for the clk_tx reset", word));
+        return;
+      end
+      $display("[%0t] clk_tx reset with word %0d of a true pair on txu", $time, word);
+      #(random_ns(0.1, period[D_TX] - 0.3));
+      tx_disturb();
+      set_reset(D_TX, 0);
+      wait_edges(D_TX, 4 + $urandom_range(4, 0));
+      #(random_ns(0.2, period[D_TX] - 0.2));
+      release_reset(D_TX);
+      expect_status_after_tx_reset(64);
+      #(3000.0);
+    endtask
+
+    // TXU_RESENT counts a true pair of which a word had gone out whole before the reset, the
+    // pair cut in its last word, and neither the pair behind it, which the lane may already
+    // have begun, nor a pair of which only the first word was on the pins
+    task resent_after(string what, int expected);
+      logic [31:0] value;
+      reg_read(P_TXU_RESENT, value);
+      $display("[%0t] after %s: TXU_RESENT %0d, %0d cut true pairs sent again", $time, what, value,
+               sink_txu.resent_pairs);
+      if (value != expected || sink_txu.resent_pairs != expected)
+        fail($sformatf("after %s: TXU_RESENT %0d and %0d cut true pairs sent again, expected %0d", what,
+                       value, sink_txu.resent_pairs, expected));
+    endtask
+
+    task test_txreset();
+      node_config_t cfg;
+      cfg = default_config();
+      bring_up(cfg, 0);
+      tx_reset_in_pair(6);
+      resent_after("a reset in the last word of a true pair", 1);
+      tx_reset_in_pair(1);
+      resent_after("a reset in the first word of a true pair", 1);
+      settle(1);
+      open_counters();
+      free_counter(P_TXU_RESENT, 1, 1);
+      free_counter(C_TXU_RESET_DROP, 0, 0);
+      free_counter(C_TXD_RESET_DROP, 0, 0);
+      free_counter(P_TXU_HOLD_TICKS, 2 * 2500 / 64, 2 * 3000 / 64 + 8);
+      reconcile("txreset");
+      if (model.seen_fwd_pair != 12 || model.missing_fwd_pair != 0)
+        fail($sformatf("txreset: %0d of 12 true pairs forwarded whole on txu, %0d missing",
+                       model.seen_fwd_pair, model.missing_fwd_pair));
     endtask
 
     // an undrained core reset in the middle of reading, with a request cut by it
@@ -3456,6 +3543,8 @@ package manadora_tests;
       #(random_ns(0.1, 5.0));
       sink_txd.reset_begin();
       sink_txu.reset_begin();
+      // a power-on reset empties the FIFOs, so a cut pair is not sent again
+      sink_txu.resend_pending = 0;
       vif.por_n = 0;
       #0.2;
       if (vif.sns_ready !== 1'b0 || vif.cfg_ack !== 1'b0 || vif.pm_stop_ack !== 1'b0 || vif.txd_data !== IDLE_WORD
@@ -5484,6 +5573,7 @@ package manadora_tests;
         "crc":        test_crc();
         "flow":       test_flow();
         "regs":       test_regs();
+        "txreset":    test_txreset();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       if (model.errors == 0)
