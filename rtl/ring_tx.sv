@@ -842,12 +842,20 @@ module ring_tx (
         end
     end
 
-    // end of what has gone out once, to recognize a packet sent again
+    // end of what has gone out once, to recognize a packet sent again. A sent packet is
+    // taken three edges after its start, because only then does srst_n show that no reset
+    // was asserted before its first word had been on the pins for a whole cycle.
+    logic pair_first_out;
+
+    assign pair_first_out = srst_n && (txu_left == (txu_long ? 3'd3 : 3'd1));
+
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             pair_resend_end <= '0;
-        end else if ((pair_send || pair_drop) && !pair_repeat) begin
+        end else if (pair_drop && !pair_repeat) begin
             pair_resend_end <= pair_head + pair_length;
+        end else if (pair_first_out && !pair_repeat) begin
+            pair_resend_end <= pair_head + (txu_long ? 9'd6 : 9'd4);
         end
     end
 
