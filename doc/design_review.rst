@@ -278,3 +278,21 @@ lower case, and two further cases are named by what they do.
        bit. The bound is stated in the specification and the interface.
      - ``test=review3`` f5: the stop at the bound, with ``RXU_RESET_DROP``
        and ``TXD_HOLD_TICKS`` exact after the restart.
+   * - F6
+     - ``rst_tx_n`` falls while the last word of a true pair is on the ``txu``
+       pins and another true pair follows at once. The lane starts the second
+       pair at the next edge, before its synchronized reset acts, and takes it
+       as gone out although the outputs are already idle. After the reset both
+       pairs count as sent again, and ``TXU_RESENT`` reads 2 where one pair
+       was cut. A pair whose first word is on the pins when the reset falls is
+       counted in the same way.
+     - minor
+     - The pair lane takes a packet as gone out three edges after its start,
+       and only while its synchronized reset is high, that is once no reset
+       was asserted before the first word had been on the pins for a whole
+       cycle. No register is added.
+     - ``test=txreset``: a reset in the last word of a true pair with another
+       behind it and one in the first word of a pair behind another, each
+       leaving ``TXU_RESENT`` at 1 and every pair sent whole once.
+       ``test=clockstops`` takes ``TXU_RESENT`` as the number of cut true
+       pairs that the ``txu`` sink saw sent again.

@@ -598,7 +598,8 @@ Performance
      - ``TXU_RESENT``
      - tx
      - True pairs sent again whole after a ``clk_tx`` reset whose first word had
-       gone out before the reset.
+       gone out before the reset. A word has gone out only if it was on the pins
+       for its whole ``clk_tx`` cycle before the reset was asserted.
    * - 0x01BC
      - ``STOP_TICKS``
      - core

@@ -789,6 +789,13 @@ word had gone out before the reset. ``TX*_STATUS`` counts at the first word of a
 status packet, and ``TX*_HOLD_TICKS`` counts the ticks of the tx time base with that
 lane's hold in force.
 
+To recognize a true pair sent again, the pair lane keeps the end of what has gone out
+once. It moves that end past a sent packet at the third edge after the packet's start,
+and only while ``srst_n`` is high, because a reset asserted before the first word has
+been on the pins for a whole cycle reaches ``srst_n`` only then. A packet that the lane
+began in the cycles before its reset took effect is therefore not counted unless its
+first word went out.
+
 The core's threshold levels keep their values while ``clk_core`` is stopped, so
 ``ring_tx`` also registers whether its own count of each FIFO (the ``fill`` field below)
 is at or below 10 %, that is 51 words of the coincidence FIFO and 25 of the pair FIFO.

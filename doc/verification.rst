@@ -33,7 +33,9 @@ Testbench
        packet cut by the next start. A sink is a neighbour's receiver. It frames and
        decodes the block's words, checks their CRC, and checks each status packet's
        fill and hold against the threshold, its stop fields, the status period and the
-       hold that the lane must obey.
+       hold that the lane must obey. The ``txu`` sink also notes a true pair cut by a
+       ``clk_tx`` reset, checks that the next data packet is that pair sent again, and
+       counts it.
    * - ``tb/manadora_ref.sv``
      - Reference model. It holds the register map, the packet formats and CRC, the
        estimator's time, energy and centroid computed from an event's beats, the ages,
@@ -87,6 +89,8 @@ is 8.333 ns in all of them.
    * - ``clockstops``
      - 30 stops of 150 to 900 ns, six on each clock, at random phases during the
        workload. Each domain must be back in service within 64 of its own cycles.
+       ``TXU_RESENT`` must equal the cut true pairs that the ``txu`` sink saw sent
+       again.
    * - ``resets``
      - Each domain reset alone in mid-traffic (the sensor twice, each receiver, the
        transmitter with a true pair on ``txu``, the core with a register request cut
@@ -120,8 +124,14 @@ is 8.333 ns in all of them.
        configuration register, read-only and unmapped addresses and their aliases, a
        request during a core reset, a request cut by a core reset, a request while
        ``clk_core`` is stopped, the index clear and ``pm_stop`` with nothing to drain.
+   * - ``txreset``
+     - Two ``clk_tx`` resets while true pairs go out back to back on ``txu``, one with
+       the last word of a pair on the pins and another pair behind it, one with the
+       first word of a pair on the pins right behind another. After each,
+       ``TXU_RESENT`` and the sink's count of cut pairs sent again must be 1, and every
+       pair must come out whole once with no reset drops.
 
-The nine runs take about 5 s together in Verilator, after a build of about a minute.
+The ten runs take about 6 s together in Verilator, after a build of about a minute.
 ``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside
 the sign-off command.
 
@@ -172,11 +182,12 @@ The sign-off command's function checks are ``bench`` (all runs pass on the RTL w
 the clocks and resets of ``design.json``), ``coverage`` (90 % of lines and of
 branches), ``mutants`` (26 of 30 mutants drawn over all modules and 14 of 20 drawn in
 control logic caught) and ``gatesim`` (all runs on the synthesized and final
-netlists). The bench figures below come from sign-off run ``so-bench1`` on commit
-9b0b14a, and the coverage and mutant figures from runs ``so-cov2`` and ``so-mut2`` on
-commit cf72dca. Both commits have the RTL and bench of this document's commit, and runs
-``so-cov1`` and ``so-mut1`` on 9b0b14a gave the same figures and the same survivors.
-``gatesim`` needs the netlists and was not run for this document.
+netlists). The bench and mutant figures below come from sign-off runs
+``so-bench-txreset`` and ``so-mut-txreset`` on commit c37c72e, which has the RTL and
+bench of this document's commit. The coverage figures come from run ``so-cov2`` on
+commit cf72dca, before the ``txreset`` run and the change of design review row F6, and
+coverage was not run again. ``gatesim`` needs the netlists and was not run for this
+document.
 
 .. list-table:: Latest function figures
    :header-rows: 1
@@ -188,8 +199,8 @@ commit cf72dca. Both commits have the RTL and bench of this document's commit, a
      - Run
    * - bench
      - all runs pass
-     - 9 of 9 runs pass, event interval 12 and packet interval 1 core cycles
-     - ``so-bench1``
+     - 10 of 10 runs pass, event interval 12 and packet interval 1 core cycles
+     - ``so-bench-txreset``
    * - coverage
      - 90 % of lines and of branches
      - 99.0 % of lines (1883 of 1902), 97.7 % of branches (793 of 812)
@@ -197,19 +208,19 @@ commit cf72dca. Both commits have the RTL and bench of this document's commit, a
    * - mutants, all modules
      - 26 of 30 (85 %)
      - 26 of 30 (86.7 %)
-     - ``so-mut2``
+     - ``so-mut-txreset``
    * - mutants, control logic
      - 14 of 20 (70 %)
      - 20 of 20 (100 %), one more proved equivalent and redrawn
-     - ``so-mut2``
+     - ``so-mut-txreset``
 
 Most of the lines and branches that no run reaches are the scan-mode arms of the reset
 synchronizers, a drain request withdrawn before the drain ends, and a lookup that
 meets a write to its bin or an index sweep. Mutants that a proof or a rule sets aside
-are redrawn. In ``so-mut2`` one mutant of each draw was set aside by rule (a scan
-enable term of an SRAM enable, and a bin-index SRAM enabled while idle), and one of the
-control draw was proved equivalent (a term of the match engine's skip of other packet
-types).
+are redrawn. In ``so-mut-txreset``, as in ``so-mut2``, one mutant of each draw was set
+aside by rule (a scan enable term of an SRAM enable, and a bin-index SRAM enabled
+while idle), and one of the control draw was proved equivalent (a term of the match
+engine's skip of other packet types).
 
 Surviving mutants
 -----------------
@@ -226,14 +237,16 @@ design, so no test can catch them. The bench therefore has no run for them.
    * - ``ring_tx.sv`` line 596: bit 3 of ``pair_resend_distance`` inverted in the
        compare with 256 (``pair_repeat``)
      - The mutant differs only at a distance of 256 or 264 words. The distance from
-       the working head to the end of what has gone out once is at most two packets
-       (12 words). It becomes the packet's length when a packet is first sent or
-       dropped and falls to zero as the head passes it, and a ``clk_tx`` reset moves
-       the head back only to the committed pointer, which trails it by three edges,
-       within which at most one packet can end. The largest distance seen in the nine runs is 6, and 12 in
-       a trial that reset ``clk_tx`` during the last word of a true pair followed at
-       once by another.
-   * - ``pair_unit.sv`` line 458: bit 8 of ``holders - 1`` stuck at 0
+       the working head to the end of what has gone out once is at most one packet
+       (6 words). It becomes the packet's length three edges after a packet is first
+       sent, or when one is dropped, and falls to zero as the head passes it. A
+       ``clk_tx`` reset moves the head back only to the committed pointer, which
+       trails it by three edges. The end moves past a packet only if the reset came
+       after the packet's first word had gone out, and then the packet before it has
+       been committed. The largest distance seen in the ten runs is 6. Before the
+       change of design review row F6 it was 12 in a trial that reset ``clk_tx``
+       during the last word of a true pair followed at once by another.
+   * - ``pair_unit.sv`` line 460: bit 8 of ``holders - 1`` stuck at 0
      - The mutant differs only when a holder leaves while ``HOLDERS`` is 257 or more.
        Every holder is a live event of the history, and an event retires when its age
        reaches ``RETENTION``, at most 54 ticks (3.456 us). At one event per 12 core
@@ -269,13 +282,17 @@ The trials ran on a copy of the RTL with monitors of the resend distance, ``HOLD
 and the live count, and the proofs on copies of the modules with the mutant beside the
 original. Both were made outside the repository and are not runs of the bench.
 
-Known fault
+Fixed fault
 -----------
 
-The resend trial above also showed that ``TXU_RESENT`` can count one true pair too
-many. When ``rst_tx_n`` falls while the last word of a true pair is on the pins and
-another true pair follows it at once, the lane still starts the second pair at the
-next edge, because its synchronous reset acts only after the reset synchronizer. The
-output flops are already idle, so no word of the second pair goes out, but it is sent
-again after the reset and counted, and ``TXU_RESENT`` reads 2 where the interface
-gives 1. No run of the bench places a reset in that window, and the RTL is frozen.
+The resend trial above also showed that ``TXU_RESENT`` counted one true pair too many
+(design review, row F6). When ``rst_tx_n`` fell while the last word of a true pair was
+on the pins and another true pair followed it at once, the lane still started the
+second pair at the next edge, because its synchronous reset acts only after the reset
+synchronizer. No word of that pair went out, but the lane took it as gone out, and after
+the reset it was sent again and counted, so ``TXU_RESENT`` read 2 where the interface
+gives 1. A pair whose first word was on the pins when the reset fell was counted in the
+same way. The pair lane now takes a packet as gone out three edges after its start and
+only while its synchronized reset is high. Run ``txreset`` places a reset in each of
+the two windows. On the RTL of commit c22b076 it fails with ``TXU_RESENT`` at 2 after
+the first reset and 3 after the second, and with the change it passes.
