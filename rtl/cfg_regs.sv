@@ -44,6 +44,7 @@ module cfg_regs (
     input  logic             cnt_rxu_flush,
     input  logic             cnt_rxd_flush,
     input  logic             cnt_lookup,
+    input  logic [1:0]       cnt_fwd_lookup,
     input  logic             cnt_match,
     input  logic             cnt_busy,
     input  logic             cnt_cdp_sent,
@@ -72,7 +73,7 @@ module cfg_regs (
     input  logic [9:0]       live_count,
     input  logic [1:0]       reset_closes,
     input  logic [1:0]       reset_coins,
-    input  logic             reset_join_fwd,
+    input  logic [1:0]       reset_join_fwd,
     input  logic [1:0]       reset_joins_match,
     input  logic [3:0]       reset_joins_pair,
     input  logic [9:0]       coin_fill,
@@ -303,7 +304,7 @@ module cfg_regs (
     assign reset_first = !srst_n && !in_reset;
     assign reset_lost  = reset_first ? {8'd0, est_count} + {1'b0, live_count} + {9'd0, reset_closes} : 11'd0;
     assign reset_rxu   = reset_first ? reset_coins : 2'd0;
-    assign reset_rxd   = reset_first ? {4'd0, reset_join_fwd} + {3'd0, reset_joins_match} + {1'b0, reset_joins_pair} : 5'd0;
+    assign reset_rxd   = reset_first ? {3'd0, reset_join_fwd} + {3'd0, reset_joins_match} + {1'b0, reset_joins_pair} : 5'd0;
 
     always_comb begin
         for (int i = 0; i < COUNTERS; i++) begin
@@ -326,7 +327,7 @@ module cfg_regs (
         increment[17] = {9'd0, cnt_pr_fwd_drop};
         increment[18] = {10'd0, cnt_rxu_flush} + {9'd0, reset_rxu};
         increment[19] = {10'd0, cnt_rxd_flush} + {6'd0, reset_rxd};
-        increment[32] = {10'd0, cnt_lookup};
+        increment[32] = {10'd0, cnt_lookup} + {9'd0, cnt_fwd_lookup};
         increment[33] = {10'd0, cnt_match};
         increment[34] = {10'd0, cnt_busy};
         increment[35] = {10'd0, cnt_cdp_sent};

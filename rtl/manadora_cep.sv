@@ -264,6 +264,7 @@ module manadora_cep #(
     logic        join_ready;
     logic [78:0] join_cdp;
     logic        fwd_valid;
+    logic        fwd_look;
     logic [31:0] fwd_w0;
     logic [31:0] fwd_w1;
     logic        pkt_valid;
@@ -387,6 +388,7 @@ module manadora_cep #(
     logic cnt_rxu_flush;
     logic cnt_rxd_flush;
     logic cnt_lookup;
+    logic [1:0] cnt_fwd_lookup;
     logic cnt_match;
     logic cnt_busy;
     logic cnt_cdp_sent;
@@ -400,7 +402,7 @@ module manadora_cep #(
     // discarded by a core reset
     logic [1:0] reset_closes;
     logic [1:0] reset_coins;
-    logic       reset_join_fwd;
+    logic [1:0] reset_join_fwd;
     logic [1:0] reset_joins_match;
     logic [3:0] reset_joins_pair;
 
@@ -698,6 +700,7 @@ module manadora_cep #(
         .mrec_cdp          (mrec_cdp),
         .mrec_free         (mrec_free),
         .fwd_valid         (fwd_valid),
+        .fwd_look          (fwd_look),
         .fwd_w0            (fwd_w0),
         .fwd_w1            (fwd_w1),
         .lookup_enable     (lookup_enable),
@@ -758,8 +761,6 @@ module manadora_cep #(
         .cnt_joined        (cnt_joined),
         .cnt_timeout       (cnt_timeout),
         .cnt_drained       (cnt_drained),
-        .cnt_pair          (cnt_pair),
-        .cnt_cdp_sent      (cnt_cdp_sent),
         .cnt_crossed       (cnt_crossed),
         .cnt_duplicate     (cnt_duplicate),
         .cfg_node          (cfg_node)
@@ -784,6 +785,7 @@ module manadora_cep #(
         .loc_time          (loc_time),
         .loc_age           (loc_age),
         .fwd_valid         (fwd_valid),
+        .fwd_look          (fwd_look),
         .fwd_w0            (fwd_w0),
         .fwd_w1            (fwd_w1),
         .rxd_word0         (rxd_word0),
@@ -818,6 +820,9 @@ module manadora_cep #(
         .cnt_co_local_drop (cnt_co_local_drop),
         .cnt_pr_fwd        (cnt_pr_fwd),
         .cnt_pr_fwd_drop   (cnt_pr_fwd_drop),
+        .cnt_cdp_sent      (cnt_cdp_sent),
+        .cnt_pair          (cnt_pair),
+        .cnt_lookup        (cnt_fwd_lookup),
         .reset_coins       (reset_coins),
         .reset_join        (reset_join_fwd),
         .cfg_node          (cfg_node),
@@ -934,6 +939,7 @@ module manadora_cep #(
         .cnt_rxu_flush     (cnt_rxu_flush),
         .cnt_rxd_flush     (cnt_rxd_flush),
         .cnt_lookup        (cnt_lookup),
+        .cnt_fwd_lookup    (cnt_fwd_lookup),
         .cnt_match         (cnt_match),
         .cnt_busy          (cnt_busy),
         .cnt_cdp_sent      (cnt_cdp_sent),

@@ -37,6 +37,7 @@ module match_engine (
     input  logic [2:0]   mrec_free,
 
     output logic         fwd_valid,
+    output logic         fwd_look,
     output logic [31:0]  fwd_w0,
     output logic [31:0]  fwd_w1,
 
@@ -88,6 +89,7 @@ module match_engine (
     logic        e2_valid;
     logic        e2_join;
     logic        e2_look;
+    logic        e2_forward;
     logic        e2_low_even;
     logic [7:0]  e2_even_base;
     logic [7:0]  e2_odd_base;
@@ -230,6 +232,7 @@ module match_engine (
     end
 
     assign fwd_valid = e1_forward;
+    assign fwd_look = e1_look;
     assign fwd_w0 = {TYPE_COINCIDENCE, e1_node, e1_hops, e1_age, 3'b000};
     assign fwd_w1 = {e1_time, 16'd0};
     assign cnt_returned = e1_returned;
@@ -247,10 +250,12 @@ module match_engine (
             e2_valid <= 1'b0;
             e2_join <= 1'b0;
             e2_look <= 1'b0;
+            e2_forward <= 1'b0;
         end else begin
             e2_valid <= e1_valid;
             e2_join <= e1_join;
             e2_look <= e1_look;
+            e2_forward <= e1_forward;
         end
     end
 
@@ -330,7 +335,8 @@ module match_engine (
             e3_valid <= e2_valid;
             e3_record <= record;
             e3_tag <= tag;
-            e3_lookup <= e2_look && !e2_join;
+            // the lookup of a forwarded packet is counted with its forwarding outcome
+            e3_lookup <= e2_look && !e2_join && !e2_forward;
             e3_match <= !e2_join && first && room;
             e3_multiple <= !e2_join && found && pick_owned;
             e3_busy <= !e2_join && first && !room;

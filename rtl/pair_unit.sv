@@ -58,8 +58,6 @@ module pair_unit (
     output logic         cnt_joined,
     output logic         cnt_timeout,
     output logic         cnt_drained,
-    output logic         cnt_pair,
-    output logic         cnt_cdp_sent,
     output logic         cnt_crossed,
     output logic         cnt_duplicate,
 
@@ -472,15 +470,15 @@ module pair_unit (
     assign cnt_sender = close_owned && pend_role == ROLE_SENDER;
     assign cnt_joined = close_owned && (pend_role == ROLE_NONE || pend_role == ROLE_HOLDER) && pend_joined;
     assign cnt_timeout = (close_owned && pend_role == ROLE_TIMED_OUT) || (close_holding && !head_flag);
-    assign cnt_pair = packet_done && send_pair;
-    assign cnt_cdp_sent = packet_done && !send_pair;
     assign cnt_crossed = state == ST_JOIN && !join_duplicate && !join_takes;
     assign cnt_duplicate = state == ST_JOIN && join_duplicate;
 
     assign idle = count == 4'd0 && walker_count == 2'd0 && state == ST_IDLE;
 
     // records that a core reset discards before their outcome is counted: closes in the walker
-    // places and joins in the match places, less the one that counts in this cycle
+    // places and joins in the match places, less the one that counts in this cycle. The true
+    // pair of a join counts at its commit in ring_fwd, so a join handing over its last word
+    // is still held here.
     logic [1:0]  walker_held;
     logic [7:0]  join_held;
 
@@ -491,7 +489,7 @@ module pair_unit (
         end
         reset_joins = 4'd0;
         for (int i = 0; i < DEPTH; i++) begin
-            join_held[i] = match_valid[i] && !dequeue_mask[i] && match_kind[i] == KIND_JOIN[1:0];
+            join_held[i] = match_valid[i] && !(dequeue_mask[i] && !packet_done) && match_kind[i] == KIND_JOIN[1:0];
             reset_joins = reset_joins + {3'd0, join_held[i]};
         end
     end

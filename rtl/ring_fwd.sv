@@ -8,6 +8,7 @@ module ring_fwd (
     input  logic [15:0] loc_time,
     input  logic [5:0]  loc_age,
     input  logic        fwd_valid,
+    input  logic        fwd_look,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0] fwd_w0,
     input  logic [31:0] fwd_w1,
@@ -44,8 +45,11 @@ module ring_fwd (
     output logic        cnt_co_local_drop,
     output logic        cnt_pr_fwd,
     output logic [1:0]  cnt_pr_fwd_drop,
+    output logic        cnt_cdp_sent,
+    output logic        cnt_pair,
+    output logic [1:0]  cnt_lookup,
     output logic [1:0]  reset_coins,
-    output logic        reset_join,
+    output logic [1:0]  reset_join,
     input  logic [8:0]  cfg_node,
     input  logic [5:0]  cfg_hops
 );
@@ -58,10 +62,12 @@ module ring_fwd (
     logic [15:0] own_time;
     logic [5:0]  own_age;
     logic        fwd_full;
+    logic        fwd_looked;
     logic [20:0] fwd_head;
     logic [15:0] fwd_time;
     logic        coin_second;
     logic        coin_forwarded;
+    logic        coin_looked;
     logic [15:0] second_time;
     logic        coin_fits;
     logic        own_take;
@@ -82,10 +88,12 @@ module ring_fwd (
             own_time          <= 16'd0;
             own_age           <= 6'd0;
             fwd_full          <= 1'b0;
+            fwd_looked        <= 1'b0;
             fwd_head          <= 21'd0;
             fwd_time          <= 16'd0;
             coin_second       <= 1'b0;
             coin_forwarded    <= 1'b0;
+            coin_looked       <= 1'b0;
             second_time       <= 16'd0;
             coin_wr_valid     <= 1'b0;
             coin_wr_word      <= 32'd0;
@@ -94,11 +102,14 @@ module ring_fwd (
             cnt_co_local_drop <= 1'b0;
             cnt_co_fwd        <= 1'b0;
             cnt_co_fwd_drop   <= 1'b0;
+            cnt_lookup        <= 2'd0;
         end else begin
             cnt_co_local      <= coin_wr_commit & ~coin_forwarded;
             cnt_co_local_drop <= own_take & ~coin_fits;
             cnt_co_fwd        <= coin_wr_commit & coin_forwarded;
             cnt_co_fwd_drop   <= (fwd_take & ~fwd_write) | (fwd_valid & ~fwd_load);
+            cnt_lookup        <= {1'b0, coin_wr_commit & coin_forwarded & coin_looked}
+                               + {1'b0, (fwd_take & ~fwd_write & fwd_looked) | (fwd_valid & ~fwd_load & fwd_look)};
 
             if (own_take) begin
                 own_full <= 1'b0;
@@ -114,6 +125,7 @@ module ring_fwd (
             end
             if (fwd_load) begin
                 fwd_full <= 1'b1;
+                fwd_looked <= fwd_look;
                 fwd_head <= fwd_w0[23:3];
                 fwd_time <= fwd_w1[31:16];
             end
@@ -137,6 +149,7 @@ module ring_fwd (
                 second_time   <= fwd_time;
                 coin_second   <= 1'b1;
                 coin_forwarded <= 1'b1;
+                coin_looked <= fwd_looked;
             end
         end
     end
@@ -157,6 +170,8 @@ module ring_fwd (
     logic       copy_end;
     logic       drop_end;
     logic       join_end;
+    logic       pkt_pair;
+    logic       own_commit;
 
     assign head_type    = rxd_word0[31:24];
     assign head_cdp     = head_type == TYPE_CDP;
@@ -242,6 +257,9 @@ module ring_fwd (
             copy_end        <= 1'b0;
             drop_end        <= 1'b0;
             join_end        <= 1'b0;
+            pkt_pair        <= 1'b0;
+            cnt_cdp_sent    <= 1'b0;
+            cnt_pair        <= 1'b0;
             dispatch        <= D_IDLE;
             dispatch_left   <= 3'd0;
             join_valid      <= 1'b0;
@@ -260,7 +278,9 @@ module ring_fwd (
             drop_end        <= (dispatch == D_DROP) && (dispatch_left == 3'd1);
             join_end        <= dispatch == D_JOIN;
             cnt_pr_fwd      <= copy_end;
-            cnt_pr_fwd_drop <= {1'b0, drop_end} + {1'b0, pkt_drop_start};
+            cnt_pr_fwd_drop <= {1'b0, drop_end} + {1'b0, pkt_take & pkt_last & pkt_active & pkt_dropping};
+            cnt_cdp_sent    <= own_commit & ~pkt_pair;
+            cnt_pair        <= own_commit & pkt_pair;
             rxd_waiting     <= head_ready & head_forward & ~rxd_port;
 
             if (join_valid && join_ready) begin
@@ -320,6 +340,7 @@ module ring_fwd (
             if (pkt_start || pkt_drop_start) begin
                 pkt_active   <= 1'b1;
                 pkt_dropping <= pkt_drop_start;
+                pkt_pair     <= pkt_word[31];
             end
             if (pkt_take && pkt_last) begin
                 pkt_active <= 1'b0;
@@ -332,8 +353,12 @@ module ring_fwd (
         end
     end
 
-    // a join whose packet ends in this cycle is still in the receive FIFO and is flushed there
-    assign reset_join = join_valid & ~join_end;
+    // the pair unit's packets count at their commit, and a drop of one when its last word is taken
+    assign own_commit = pair_wr_valid & pair_wr_commit & ~copy_end;
+
+    // a join whose packet ends in this cycle is still in the receive FIFO and is flushed there,
+    // and a true pair in the write port is a join whose outcome is not yet counted
+    assign reset_join = {1'b0, join_valid & ~join_end} + {1'b0, own_commit & pkt_pair};
 
     assign idle = ~own_full & ~fwd_full & ~coin_second & ~coin_wr_valid & (dispatch == D_IDLE)
                 & ~join_valid & ~pkt_active & ~pair_wr_valid;

@@ -1181,10 +1181,10 @@ package manadora_tests;
       left = c(P_CDP_SENT) + c(C_PAIR_FORMED) + c(P_PR_FWD);
       right = model.seen_own_cdp + model.seen_own_pair + model.seen_fwd_pair + c(C_TXU_EXPIRED)
               + c(C_TXU_RESET_DROP);
-      if (left < right || left - right > c(C_PR_FWD_DROP))
-        fail($sformatf("%s: pair FIFO packets built or forwarded %0d, sent %0d, expired %0d, reset drops %0d, drops %0d",
+      if (left != right)
+        fail($sformatf("%s: pair FIFO written %0d, sent %0d, expired %0d, reset drops %0d",
                        tag, left, model.seen_own_cdp + model.seen_own_pair + model.seen_fwd_pair,
-                       c(C_TXU_EXPIRED), c(C_TXU_RESET_DROP), c(C_PR_FWD_DROP)));
+                       c(C_TXU_EXPIRED), c(C_TXU_RESET_DROP)));
       // a status packet in flight at the read may be counted on either side of it
       if (c(P_TXD_STATUS) + 1 < txd_status_at_read
           || c(P_TXD_STATUS) > txd_status_at_read + 1 + sink_txd.cut_packets)
@@ -3089,11 +3089,11 @@ package manadora_tests;
                        flushed_now - flushed));
       end
       // a coincidence packet taken from rxu but not committed to the TX FIFO counts in RXU_FLUSH
-      // and not in CO_FWD, which counts at the commit
+      // and neither in CO_FWD nor in LOOKUPS, which count a forwarded packet at the commit
       if (moved_mid - moved != pass_seen.size() - 4)
         fail($sformatf("core reset %0d edges into a pass: CO_FWD rose by %0d, %0d packets forwarded on txd",
                        offset, moved_mid - moved, pass_seen.size() - 4));
-      if (lookups_mid - lookups < pass_seen.size() - 4 || lookups_mid - lookups > pass_seen.size() - 4 + (missing > 0))
+      if (lookups_mid - lookups != pass_seen.size() - 4)
         fail($sformatf("core reset %0d edges into a pass: LOOKUPS rose by %0d, %0d packets forwarded on txd",
                        offset, lookups_mid - lookups, pass_seen.size() - 4));
       if (flushed_now > flushed)
@@ -3325,6 +3325,22 @@ package manadora_tests;
         fail($sformatf("%s: EV_ACCEPTED %0d, outcomes and INFLIGHT %0d", tag, accepted, closed));
     endtask
 
+    // events retired from the history whose outcome is not yet counted, read while the block is
+    // still, and live ones
+    task events_waiting(output longint waiting, output longint live);
+      longint accepted;
+      longint value;
+      read_value(C_EV_ACCEPTED, accepted);
+      waiting = accepted;
+      for (int address = C_EV_SINGLE; address <= C_EV_RESET_LOST; address += 4) begin
+        read_value(address, value);
+        waiting -= value;
+      end
+      read_value(S_INFLIGHT, value);
+      live = (value & 'h1F) + ((value >> 8) & 'h7) + ((value >> 16) & 'h3FF);
+      waiting -= live;
+    endtask
+
     longint loss_hold_ns = 0;
 
     task core_reset_losses();
@@ -3333,6 +3349,8 @@ package manadora_tests;
       sensor_event senders[$];
       longint      lost_before;
       longint      lost_after;
+      longint      waiting;
+      longint      live;
       int          span;
       int          saved_interval[2];
       $display("[%0t] core resets across the losses of work taken from a receive FIFO", $time);
@@ -3402,11 +3420,18 @@ package manadora_tests;
       end
       while (model.age_of(senders[2], $realtime) < real'(model.effective_retention() + model.age_margin + 2))
         #(50.0);
+      // the pair unit is stuck on the first sender's CDP, so two retired events without an
+      // outcome are the two closes in the walker places
+      events_waiting(waiting, live);
+      if (waiting != 2)
+        fail($sformatf("core reset with the walker places full: %0d retired events wait for their outcome, %0d live, expected 2 closes in the walker places",
+                       waiting, live));
       read_value(C_EV_RESET_LOST, lost_before);
       loss_reset(0, 1, "sweep after a core reset with full walker places");
       read_value(C_EV_RESET_LOST, lost_after);
       loss_events("core reset with the walker places full");
-      $display("[%0t] core reset with the walker places full", $time);
+      $display("[%0t] core reset with the walker places full: %0d closes waiting, %0d live events", $time,
+               waiting, live);
       if (lost_after - lost_before != 3)
         fail($sformatf("core reset with the walker places full: EV_RESET_LOST rose by %0d for 3 live events",
                        lost_after - lost_before));
@@ -3438,6 +3463,154 @@ package manadora_tests;
       source_rxu.status_interval = saved_interval[0];
       source_rxd.status_interval = saved_interval[1];
       loss_events("core resets across the losses");
+    endtask
+
+    // Resets, rst_core_n: the own coincidence packet, CDP and true pair count at their commit to
+    // their TX FIFO (CO_LOCAL_SENT, CDP_SENT, PAIR_FORMED). A core reset before that loses the
+    // packet uncounted, its event counts in EV_RESET_LOST, or in EV_STALE from the input buffer,
+    // and the CDP addressed here that a lost true pair joined counts in RXD_FLUSH. Each sweep
+    // places resets one core edge apart across the way of one kind of own packet.
+    localparam int OWN_COIN = 0;
+    localparam int OWN_CDP  = 1;
+    localparam int OWN_PAIR = 2;
+
+    task own_trial(int kind, int offset, inout int lost, inout int sent);
+      sensor_event e;
+      link_packet  partner;
+      longint      rise[int];
+      longint      accepted;
+      int          seen_coin;
+      int          seen_cdp;
+      int          seen_pair;
+      int          outcomes;
+      string       what;
+      what = kind == OWN_COIN ? "an own coincidence packet" : (kind == OWN_CDP ? "an own CDP" : "an own true pair");
+      seen_coin = model.seen_own_coin;
+      seen_cdp = model.seen_own_cdp;
+      seen_pair = model.seen_own_pair;
+      accepted = sns_accepted;
+      e = make_event(SC_SINGLE);
+      sns_queue.push_back(e);
+      while (sns_accepted == accepted)
+        #(0.5);
+      if (kind != OWN_COIN) begin
+        while (model.seen_own_coin == seen_coin)
+          #(10.0);
+        model.mark_uncertain(e);
+        e.outcome_mask |= 1 << O_RESET_LOST;
+        partner = partner_packet(e, random_offset(kind == OWN_CDP), partner_distance());
+        pass_sent.delete();
+        source_rxu.send(partner, 0);
+        while (pass_sent.size() == 0)
+          #(0.5);
+      end
+      if (kind == OWN_PAIR) begin
+        #(300.0);
+        copy_sent.delete();
+        source_rxd.send(cdp_packet(model.node, e.time_value, partner.node, partner.time_value, 1), 0);
+        while (copy_sent.size() == 0)
+          #(0.5);
+      end
+      loss_reset(offset, 1, {"sweep after a core reset on the way of ", what});
+      while (!(source_rxu.idle() && source_rxd.idle()))
+        #(10.0);
+      #(1000.0);
+      loss_rise(rise);
+
+      if (rise[C_EV_ACCEPTED] != 1 || rise[C_EV_RESET_LOST] + rise[C_EV_STALE] != 1)
+        fail($sformatf("core reset %0d edges on the way of %s: EV_ACCEPTED rose by %0d, EV_RESET_LOST by %0d, EV_STALE by %0d",
+                       offset, what, rise[C_EV_ACCEPTED], rise[C_EV_RESET_LOST], rise[C_EV_STALE]));
+      outcomes = 0;
+      for (int address = C_EV_SINGLE; address <= C_EV_RESET_LOST; address += 4)
+        outcomes += int'(rise[address]);
+      if (outcomes != 1)
+        fail($sformatf("core reset %0d edges on the way of %s: outcomes rose by %0d for one event", offset, what,
+                       outcomes));
+      if (rise[P_CO_LOCAL_SENT] != model.seen_own_coin - seen_coin)
+        fail($sformatf("core reset %0d edges on the way of %s: CO_LOCAL_SENT rose by %0d, %0d own packets on txd",
+                       offset, what, rise[P_CO_LOCAL_SENT], model.seen_own_coin - seen_coin));
+      if (rise[P_CDP_SENT] != model.seen_own_cdp - seen_cdp)
+        fail($sformatf("core reset %0d edges on the way of %s: CDP_SENT rose by %0d, %0d own CDPs on txu",
+                       offset, what, rise[P_CDP_SENT], model.seen_own_cdp - seen_cdp));
+      if (rise[C_PAIR_FORMED] != model.seen_own_pair - seen_pair)
+        fail($sformatf("core reset %0d edges on the way of %s: PAIR_FORMED rose by %0d, %0d own true pairs on txu",
+                       offset, what, rise[C_PAIR_FORMED], model.seen_own_pair - seen_pair));
+      if (kind == OWN_PAIR && rise[C_CDP_NO_EVENT] + rise[C_CDP_DUPLICATE] + rise[P_CDP_CROSSED] + rise[C_PAIR_FORMED]
+                              + rise[C_RXD_FLUSH] + rise[C_RXD_OVERFLOW] != 1)
+        fail($sformatf("core reset %0d edges on the way of %s: one CDP offered, CDP_NO_EVENT %0d + CDP_DUPLICATE %0d + CDP_CROSSED %0d + PAIR_FORMED %0d + RXD_FLUSH %0d + RXD_OVERFLOW %0d",
+                       offset, what, rise[C_CDP_NO_EVENT], rise[C_CDP_DUPLICATE], rise[P_CDP_CROSSED],
+                       rise[C_PAIR_FORMED], rise[C_RXD_FLUSH], rise[C_RXD_OVERFLOW]));
+      case (kind)
+        OWN_COIN: begin
+          sent += model.seen_own_coin - seen_coin;
+          if (model.seen_own_coin == seen_coin && rise[C_EV_RESET_LOST] == 1)
+            lost++;
+        end
+        OWN_CDP: begin
+          sent += model.seen_own_cdp - seen_cdp;
+          if (model.seen_own_cdp == seen_cdp && rise[P_MATCHES] == 1)
+            lost++;
+        end
+        default: begin
+          sent += model.seen_own_pair - seen_pair;
+          if (model.seen_own_pair == seen_pair && rise[C_RXD_FLUSH] == 1)
+            lost++;
+        end
+      endcase
+      model.count(C_RXD_FLUSH, int'(rise[C_RXD_FLUSH]));
+      model.count(C_RXU_FLUSH, int'(rise[C_RXU_FLUSH]));
+    endtask
+
+    task core_reset_own_packets();
+      realtime acknowledged;
+      int      lost;
+      int      sent;
+      int      saved_interval[2];
+      int      first[3];
+      int      span[3];
+      string   names[3];
+      $display("[%0t] core resets on the way of own packets to their TX FIFO", $time);
+      stop_traffic();
+      acquisition(0);
+      drain(20000.0, acknowledged);
+      resume();
+      saved_interval[0] = source_rxu.status_interval;
+      saved_interval[1] = source_rxd.status_interval;
+      source_rxu.status_interval = 1 << 20;
+      source_rxd.status_interval = 1 << 20;
+      lossy_rxu = 1;
+      lossy_rxd = 1;
+      pass_watch = 1;
+      copy_watch = 1;
+      acquisition(1);
+      loss_mark('{C_EV_ACCEPTED, C_EV_SINGLE, C_EV_SENDER, C_EV_JOINED, C_EV_TIMEOUT, C_EV_DRAINED, C_EV_STALE,
+                  C_EV_RESET_LOST, P_CO_LOCAL_SENT, P_CDP_SENT, C_PAIR_FORMED, P_MATCHES, C_CDP_NO_EVENT,
+                  C_CDP_DUPLICATE, P_CDP_CROSSED, C_RXD_FLUSH, C_RXD_OVERFLOW, C_RXU_FLUSH},
+                '{C_CO_LOCAL_DROP, C_PR_FWD_DROP, C_TXD_EXPIRED, C_TXU_EXPIRED, C_RXU_OVERFLOW});
+      // edges after the event's last beat, the partner's delivery on rxu and the CDP's on rxd
+      first = '{36, 8, 12};
+      span = '{16, 20, 24};
+      names = '{"coincidence packets", "CDPs", "true pairs"};
+      for (int kind = OWN_COIN; kind <= OWN_PAIR; kind++) begin
+        lost = 0;
+        sent = 0;
+        for (int offset = first[kind]; offset < first[kind] + span[kind]; offset++)
+          own_trial(kind, offset, lost, sent);
+        $display("[%0t] %0d core resets on the way of own %s: %0d sent, %0d lost and counted through their event or CDP",
+                 $time, span[kind], names[kind], sent, lost);
+        if (lost == 0 || sent == 0)
+          fail($sformatf("core resets on the way of own %s: %0d sent, %0d lost, the sweep misses the commit",
+                         names[kind], sent, lost));
+      end
+      loss_quiet_check("core resets on the way of own packets");
+      acquisition(0);
+      pass_watch = 0;
+      copy_watch = 0;
+      lossy_rxu = 0;
+      lossy_rxd = 0;
+      source_rxu.status_interval = saved_interval[0];
+      source_rxd.status_interval = saved_interval[1];
+      loss_events("core resets on the way of own packets");
     endtask
 
     // the accounting equation at a drained point in the middle of a run
@@ -3522,6 +3695,7 @@ package manadora_tests;
       core_reset_in_copy();
       core_reset_in_pass();
       core_reset_losses();
+      core_reset_own_packets();
       settle(1);
       open_counters();
       free_counter(C_EV_CUT, sns_cut, sns_cut);
@@ -5528,7 +5702,7 @@ package manadora_tests;
       if (test_name == "stops")
         watchdog_ns = 200000.0 + 20000.0 * stops_wanted;
       if (test_name == "resets")
-        watchdog_ns = 1200000.0;
+        watchdog_ns = 1800000.0;
       fork
         watchdog();
         time_loop();
