@@ -6,6 +6,7 @@ other input. Concrete cases were worked through it step by step, its budgets
 were recomputed, and only faults that could be shown with a failing case were
 kept. Rows R1 to R9 are those faults. A second review of the corrected plan
 found the faults in rows S1 to S6. The plan has been corrected for every row.
+Rows F1 to F5 are faults of the design found after RTL freeze.
 
 The last column is the plan of tests. It names the testbench run
 (``test=NAME``) or project script that is to show each fix. The case names
@@ -224,9 +225,18 @@ lower case, and two further cases are named by what they do.
        reset the closes in the walker places are added to ``EV_RESET_LOST``,
        the forwarded coincidence packets not committed to ``RXU_FLUSH`` and
        the CDPs addressed here whose outcome is not counted to ``RXD_FLUSH``.
+       ``CDP_SENT`` and ``PAIR_FORMED`` also count at the commit, a true pair
+       in the write port at the reset adds to ``RXD_FLUSH``, and an own drain
+       drop counts only in ``PR_FWD_DROP``, so the pair FIFO balances without
+       a margin. The lookup of a forwarded packet counts with its copy.
      - ``test=resets`` case ``core_reset_losses``: core resets one edge apart
        across a forward, a burst of joins and a run of drops, and one with
-       the walker places full, each balanced exactly.
+       the walker places full, each balanced exactly. The walker case reads
+       the two waiting closes from the counters before the reset. Case
+       ``core_reset_own_packets``: core resets one edge apart across the way
+       of an own coincidence packet, CDP and true pair, each balanced against
+       the lanes exactly. The pass case expects ``LOOKUPS`` exactly, and the
+       pair FIFO balance of every run has no margin.
    * - F2
      - The downstream neighbour reports ``hold = 1`` and then holds its
        ``rst_tx_n`` low while its ``clk_tx`` runs. Its link stays locked and

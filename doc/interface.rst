@@ -442,7 +442,8 @@ Event accounting
    * - 0x012C
      - ``PAIR_FORMED``
      - core
-     - True-pair packets built by this node.
+     - True-pair packets built by this node, counted when the packet is committed to
+       the pair TX FIFO.
 
 Packet drops
 ~~~~~~~~~~~~
@@ -479,7 +480,8 @@ Packet drops
      - ``PR_FWD_DROP``
      - core
      - CDPs and true pairs not written for lack of room: forwarded ones, counted when the
-       packet has left the ``rxd`` receive FIFO, and during a drain also this node's own.
+       packet has left the ``rxd`` receive FIFO, and during a drain also this node's own,
+       counted when their last word is dropped.
    * - 0x0148
      - ``RXU_FLUSH``
      - core
@@ -491,7 +493,7 @@ Packet drops
      - core
      - Packets flushed from the ``rxd`` receive FIFO at a core restart or resume, and
        CDPs addressed here taken from it that a core reset discarded before their
-       outcome was counted.
+       outcome was counted, a true pair not yet committed included.
    * - 0x0150
      - ``TXD_EXPIRED``
      - tx
@@ -543,7 +545,8 @@ Performance
    * - 0x0180
      - ``LOOKUPS``
      - core
-     - Coincidence packets looked up.
+     - Coincidence packets looked up. The lookup of a packet that is also forwarded is
+       counted with ``CO_FWD`` or ``CO_FWD_DROP`` for that packet.
    * - 0x0184
      - ``MATCHES``
      - core
@@ -556,7 +559,8 @@ Performance
    * - 0x018C
      - ``CDP_SENT``
      - core
-     - CDPs built by this node (sender and time-out).
+     - CDPs built by this node (sender and time-out), counted when the packet is
+       committed to the pair TX FIFO.
    * - 0x0190
      - ``CDP_CROSSED``
      - core
@@ -1148,9 +1152,12 @@ kind at the first edge of its clock at which the reset is in effect.
      - Events in the estimator, live in the history or retired with their outcome not
        yet counted (``EV_RESET_LOST``), lookups, the pair unit and every packet not yet
        committed to a TX FIFO. A forwarded coincidence packet that had been taken from
-       ``rxu`` and not yet committed counts in ``RXU_FLUSH``, and a CDP addressed to
-       this node that had been taken from ``rxd`` and whose outcome was not yet
-       counted counts in ``RXD_FLUSH``. ``cfg_ack`` and ``pm_stop_ack`` are low at once and
+       ``rxu`` and not yet committed counts in ``RXU_FLUSH``, and its lookup is not
+       counted. A CDP addressed to this node that had been taken from ``rxd`` and whose
+       outcome was not yet counted counts in ``RXD_FLUSH``, and so does one whose true
+       pair was not yet committed. An own coincidence packet or CDP not yet committed
+       counts in no packet counter, and its event, live in the history, counts in
+       ``EV_RESET_LOST``. ``cfg_ack`` and ``pm_stop_ack`` are low at once and
        acquisition becomes inactive. The lanes take both TX FIFO fills as below
        10 % at once, so status packets carry ``hold = 0`` until the core is out of
        reset.

@@ -438,11 +438,13 @@ Match and pairs
    "``mrec_*``", "out", "", "match records to ``pair_unit``"
    "``mrec_free``", "in", "3", "free match places of the pair queue, registered, at most 7"
    "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "out", "1, 32, 32", "pulse at E1: packet to forward, ``hops_left`` already less one"
+   "``fwd_look``", "out", "1", "with ``fwd_valid``: the packet is also looked up, so ``ring_fwd`` counts the lookup"
    "``lookup_enable``", "in", "1", "no ``rxu`` packet is taken at E0 while low; joins are taken regardless"
    "``rxu_end``", "out", "1", "``packet_end`` of ``u_rx_fifo_rxu``, from a flop"
    "``idle``", "out", "1", "no packet in E0 to E4"
    "``reset_joins``", "out", "2", "joins in E0 to E2 and a join record at E4, for ``RXD_FLUSH`` at a core reset"
-   "``cnt_lookup``, ``cnt_match``, ``cnt_multiple``, ``cnt_busy``, ``cnt_returned``, ``cnt_no_event``", "out", "1 each", "counts"
+   "``cnt_lookup``", "out", "1", "at E4, for a packet that is looked up and not forwarded"
+   "``cnt_match``, ``cnt_multiple``, ``cnt_busy``, ``cnt_returned``, ``cnt_no_event``", "out", "1 each", "counts"
    "``cfg_node``, ``cfg_fov_min``, ``cfg_fov_max``, ``cfg_hops``, ``cfg_window``", "in", "9, 6, 6, 6, 6", ""
 
 A join always places a record at E4 when it finds its event, so it is taken only when
@@ -458,6 +460,9 @@ A join compares for equal times (window 0). Packets on ``rxu`` of other types th
 coincidence are popped whole, two words per cycle by their length, without a count.
 ``rxu_end`` is high in the cycle after the pop of a coincidence packet and after the last
 pop of any other packet. The lookup makes no age check, as the interface document states.
+The lookup of a packet that is also forwarded is counted by ``ring_fwd`` with the
+outcome of the forward, so a core reset that discards the forwarded copy leaves its
+lookup uncounted as well.
 
 ``pair_unit`` (core):
 
@@ -484,7 +489,7 @@ pop of any other packet. The lookup makes no age check, as the interface documen
    "``holders``", "out", "10", "holder entries not yet joined or timed out"
    "``idle``", "out", "1", "queue empty, no packet in progress"
    "``reset_closes``, ``reset_joins``", "out", "2, 4", "close records in the walker places and join records in the match places whose outcome is not counted in this cycle, for ``EV_RESET_LOST`` and ``RXD_FLUSH`` at a core reset"
-   "``cnt_single``, ``cnt_sender``, ``cnt_joined``, ``cnt_timeout``, ``cnt_drained``, ``cnt_pair``, ``cnt_cdp_sent``, ``cnt_crossed``, ``cnt_duplicate``", "out", "1 each", "outcomes and pair counts"
+   "``cnt_single``, ``cnt_sender``, ``cnt_joined``, ``cnt_timeout``, ``cnt_drained``, ``cnt_crossed``, ``cnt_duplicate``", "out", "1 each", "outcomes and pair counts"
    "``cfg_node``", "in", "9", ""
 
 The queue has 8 places for match records and 2 for walker records, and ``mrec_free``
@@ -495,8 +500,10 @@ matches, and the records of one slot are still handled in the order in which the
 entered. A walker record keeps the ``owned`` bit of its slot from its entry, which is
 final by then, and the close of an unowned event is counted in the cycle in which it is
 dispatched. A close or join record keeps its place up to the cycle in which its outcome
-is counted. A core reset clears the queue, and the records whose outcome it discards are
-counted from their places, as described for ``cfg_regs``.
+is counted. A join record that hands the last word of its true pair to ``ring_fwd`` is
+still held in that cycle, because ``PAIR_FORMED`` counts at the commit. A core reset
+clears the queue, and the records whose outcome it discards are counted from their
+places, as described for ``cfg_regs``.
 
 The age of a CDP or true pair is taken from ``core_time`` in every cycle until
 ``ring_fwd`` takes its first word, so it follows the time base while the packet waits
@@ -510,9 +517,9 @@ the slot is owned. The handling of each record:
    :header: "Record", "Action"
    :widths: 20, 80
 
-   "sender", "write role sender; read the history word; send the CDP; ``cnt_cdp_sent``"
+   "sender", "write role sender; read the history word; send the CDP"
    "holder", "write role holder and partner; ``holders`` plus one"
-   "join, claimed", "write role none, joined; read the history word; send the true pair; ``cnt_pair``"
+   "join, claimed", "write role none, joined; read the history word; send the true pair"
    "join, not claimed", "read the pending word and the history word and apply the table of Joining a CDP: an already joined event counts ``cnt_duplicate``; with role none the CDP joins; with a role it joins only when its ``src_node`` and ``src_time`` equal the pending word's partner fields (one compare), and for a sender or timed-out event only when its own event is the earlier; otherwise ``cnt_crossed``. On a join set ``joined``, send the true pair, and if holder ``holders`` less one"
    "time-out", "if owned: read the pending word; if holder and not joined, send the CDP, write role timed out, ``holders`` less one"
    "close", "if owned at entry, read the pending word, count the outcome of the interface document's table (``wrec_drain`` selects drain), and for a holder not joined lower ``holders``; if not owned, count single or drained in 1 cycle"
@@ -525,6 +532,7 @@ the slot is owned. The handling of each record:
 
    "``loc_valid``, ``loc_time``, ``loc_age``", "in", "1, 16, 6", "own coincidence packet, held in a one-packet buffer, which is enough because own events come at least 12 cycles apart and the buffer empties within 2 cycles"
    "``fwd_valid``, ``fwd_w0``, ``fwd_w1``", "in", "1, 32, 32", "forwarded coincidence packet, held in a one-packet buffer"
+   "``fwd_look``", "in", "1", "the forwarded packet is also looked up"
    "``rxd_word0``, ``rxd_word1``, ``rxd_avail``, ``rxd_pop``", "", "", "read interface of ``u_rx_fifo_rxd``"
    "``rxd_end``", "out", "1", "``packet_end`` of ``u_rx_fifo_rxd``, from a flop, high in the cycle after the last pop of a packet, which for a copy is the cycle in which its commit is taken"
    "``join_valid``, ``join_ready``, ``join_cdp``", "out, in, out", "1, 1, 79", "CDP addressed here, to ``match_engine``"
@@ -536,8 +544,10 @@ the slot is owned. The handling of each record:
    "``rxd_enable``, ``fwd_enable``, ``draining``", "in", "1 each", "from ``drain_ctrl``"
    "``idle``", "out", "1", "no buffered packet and no packet being written or assembled"
    "``cnt_co_fwd``, ``cnt_co_fwd_drop``, ``cnt_co_local``, ``cnt_co_local_drop``, ``cnt_pr_fwd``", "out", "1 each", ""
-   "``cnt_pr_fwd_drop``", "out", "2", "an ``rxd`` drop and a drop of the pair unit's packet can end and start in one cycle"
-   "``reset_coins``, ``reset_join``", "out", "2, 1", "forwarded coincidence packets taken from ``rxu`` and not committed, and a join waiting for ``match_engine``, for ``RXU_FLUSH`` and ``RXD_FLUSH`` at a core reset"
+   "``cnt_pr_fwd_drop``", "out", "2", "an ``rxd`` drop and a drop of the pair unit's packet can end in one cycle"
+   "``cnt_cdp_sent``, ``cnt_pair``", "out", "1 each", "the pair unit's CDP or true pair committed"
+   "``cnt_lookup``", "out", "2", "lookups of forwarded packets, counted with the commit or drop of the copy, two of which can end in one cycle"
+   "``reset_coins``, ``reset_join``", "out", "2, 2", "forwarded coincidence packets taken from ``rxu`` and not committed, and a join waiting for ``match_engine`` and the pair unit's true pair in the write port, for ``RXU_FLUSH`` and ``RXD_FLUSH`` at a core reset"
    "``cfg_node``, ``cfg_hops``", "in", "9, 6", ""
 
 Each FIFO write port writes one word per cycle and a packet on consecutive cycles,
@@ -553,9 +563,15 @@ or dropped whole when the pair FIFO lacks room. Packets of any other type are po
 and dropped without a count. While ``fwd_enable`` is low, a forwarded coincidence
 packet is dropped and counted in ``cnt_co_fwd_drop``. ``cnt_co_local`` and ``cnt_co_fwd``
 pulse in the cycle after the commit of the packet is taken, and a flop records which of
-the two the packet in the write port is. The pair unit's packets start only
+the two the packet in the write port is. A second flop records whether a forwarded packet
+is also looked up, and ``cnt_lookup`` pulses with its ``cnt_co_fwd`` or ``cnt_co_fwd_drop``.
+``cnt_cdp_sent`` and ``cnt_pair`` likewise pulse in the cycle after the commit of the pair
+unit's packet is taken, with its kind kept in a flop from its first word. A commit on the
+pair FIFO port that is not a copy's is the pair unit's. The pair unit's packets start only
 while ``pair_fill`` is below 205 words, except during a drain, so that its words never
-use the headroom that the flow-control budget keeps for the link.
+use the headroom that the flow-control budget keeps for the link. Such a packet dropped
+for lack of room during a drain counts in ``cnt_pr_fwd_drop`` when its last word is
+taken, and never in ``cnt_cdp_sent`` or ``cnt_pair``.
 
 An ``rxd`` packet leaves the receive FIFO at the edge that ends the ``rxd_end`` cycle. A
 core reset before that edge returns the packet to the FIFO, and the flush after the
@@ -702,13 +718,23 @@ not counted in that cycle. Every item is counted exactly once:
    "events in the estimator and live in the history", "``est_count``, ``live_count``", "``EV_RESET_LOST``"
    "close records in the pair unit's walker places", "``reset_closes``", "``EV_RESET_LOST``"
    "forwarded coincidence packets between E1 and the commit to the coincidence TX FIFO (E1, the forward buffer, the two words in the write port)", "``reset_coins``", "``RXU_FLUSH``"
-   "CDPs addressed here from the end of their ``rxd_end`` cycle to the count of their outcome (waiting join, E0 to E2, record at E4, match places of the pair unit)", "``reset_join``, ``reset_joins``", "``RXD_FLUSH``"
+   "CDPs addressed here from the end of their ``rxd_end`` cycle to the count of their outcome (waiting join, E0 to E2, record at E4, match places of the pair unit, true pair in the pair FIFO's write port)", "``reset_join``, ``reset_joins``", "``RXD_FLUSH``"
 
 A packet that has not left its receive FIFO when the reset is seen is returned to it and
-counted by the flush after the reset. A join's outcome is ``CDP_NO_EVENT`` at E4, or
-``CDP_DUPLICATE``, ``CDP_CROSSED`` or ``PAIR_FORMED`` in the pair unit, the last when the
-true pair's last word is handed to ``ring_fwd``. At most 3 coincidence packets, 11 CDPs
-and 2 close records can be discarded at once.
+counted by the flush after the reset. A join's outcome is ``CDP_NO_EVENT`` at E4,
+``CDP_DUPLICATE`` or ``CDP_CROSSED`` in the pair unit, or ``PAIR_FORMED`` when
+``ring_fwd`` commits the true pair. A true pair dropped in a drain counts in
+``PR_FWD_DROP`` instead. At most 3 coincidence packets, 12 CDPs and 2 close records can
+be discarded at once.
+
+Own coincidence packets and the pair unit's CDPs count only at their commit, so one
+that a core reset discards before its commit counts as no packet, and its event is
+counted instead. An own coincidence packet is issued by the history at the insertion of its
+event, and a sender's or time-out CDP is sent long before its event closes, so the
+event is live in the history at the reset and counts in ``EV_RESET_LOST``. The lookup of
+a forwarded packet counts with its copy, so a reset that discards the copy leaves the
+lookup uncounted. The lookup of a packet that is not forwarded counts at E4, also when
+the reset falls in that cycle.
 
 Ring domains
 ~~~~~~~~~~~~
