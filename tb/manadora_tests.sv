@@ -3588,8 +3588,8 @@ package manadora_tests;
                   C_CDP_DUPLICATE, P_CDP_CROSSED, C_RXD_FLUSH, C_RXD_OVERFLOW, C_RXU_FLUSH},
                 '{C_CO_LOCAL_DROP, C_PR_FWD_DROP, C_TXD_EXPIRED, C_TXU_EXPIRED, C_RXU_OVERFLOW});
       // edges after the event's last beat, the partner's delivery on rxu and the CDP's on rxd
-      first = '{36, 8, 12};
-      span = '{16, 20, 24};
+      first = '{38, 10, 16};
+      span = '{12, 14, 16};
       names = '{"coincidence packets", "CDPs", "true pairs"};
       for (int kind = OWN_COIN; kind <= OWN_PAIR; kind++) begin
         lost = 0;
