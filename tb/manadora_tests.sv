@@ -3474,6 +3474,14 @@ package manadora_tests;
     localparam int OWN_CDP  = 1;
     localparam int OWN_PAIR = 2;
 
+    // an edge of a link clock that follows a core edge by 0.2 to 1.5 ns, so that a packet sent
+    // from there reaches the core after the same number of core edges in every trial
+    task align_to_core(int domain);
+      do
+        wait_edges(domain, 1);
+      while ($realtime - core_edge_at < 0.2 || $realtime - core_edge_at > 1.5);
+    endtask
+
     task own_trial(int kind, int offset, inout int lost, inout int sent);
       sensor_event e;
       link_packet  partner;
@@ -3500,6 +3508,7 @@ package manadora_tests;
         e.outcome_mask |= 1 << O_RESET_LOST;
         partner = partner_packet(e, random_offset(kind == OWN_CDP), partner_distance());
         pass_sent.delete();
+        align_to_core(D_RXU);
         source_rxu.send(partner, 0);
         while (pass_sent.size() == 0)
           #(0.5);
@@ -3507,6 +3516,7 @@ package manadora_tests;
       if (kind == OWN_PAIR) begin
         #(300.0);
         copy_sent.delete();
+        align_to_core(D_RXD);
         source_rxd.send(cdp_packet(model.node, e.time_value, partner.node, partner.time_value, 1), 0);
         while (copy_sent.size() == 0)
           #(0.5);
