@@ -6,7 +6,7 @@ other input. Concrete cases were worked through it step by step, its budgets
 were recomputed, and only faults that could be shown with a failing case were
 kept. Rows R1 to R9 are those faults. A second review of the corrected plan
 found the faults in rows S1 to S6. The plan has been corrected for every row.
-Rows F1 to F5 are faults of the design found after RTL freeze.
+Rows F1 to F6 are faults of the design found after RTL freeze.
 
 The last column is the plan of tests. It names the testbench run
 (``test=NAME``) or project script that is to show each fix. The case names
