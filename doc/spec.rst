@@ -1059,13 +1059,18 @@ it takes the outline derived in the next section as fixed figures:
 * macros: 0.9166 mm2 (table under Memories);
 * keep-out inside the core: 250 by 250 um, 0.0625 mm2;
 * core: (1.084 + 0.9166) / 0.53 + 0.0625 = 3.837 mm2;
-* core 2,190.24 by 1,753.92 um (4,563 sites by 464 rows, 3.842 mm2), and die 2,210.4 by
-  1,776.6 um (3.927 mm2, 1.244 to 1) with margins of 21 sites and 3 rows.
+* core 2,190.24 by 1,753.92 um (4,563 sites by 464 rows, 3.842 mm2) after rounding,
+  and die 2,210.4 by 1,776.6 um (3.927 mm2) with margins of 21 sites and 3 rows.
 
-At 53 % this core holds 1.086 mm2 of standard cells. The floorplan check holds the
-routed layout within half a point of 53 %, which is 1.067 to 1.105 mm2, and the placed
-one between 51 and 53.5 %, since the clock tree and hold buffers add about a point.
-Sign-off counts the keep-out as core and reads about 1 % lower.
+The RTL changes after freeze (Design review, rows F1 to F6) added about 240 flops and
+2 % of routed cell area, and on that core the routed layout filled 53.6 % (run r12).
+The core therefore takes 15 sites and one row more, 2,197.44 by 1,757.70 um (4,578 sites
+by 465 rows, 3.862 mm2), and the die is 2,217.6 by 1,780.4 um (3.948 mm2, 1.246 to 1),
+within the die area of 3.905 to 3.950 mm2 that the specification's limits allow. At
+53 % this core holds 1.097 mm2 of standard cells. The floorplan check holds the routed
+layout within half a point of 53 %, and the placed one between 51 and 53.5 %, since
+the clock tree and hold buffers add about a point. Sign-off counts the keep-out as
+core and reads about 1 % lower.
 
 RTL freeze
 ~~~~~~~~~~
