@@ -1096,8 +1096,8 @@ From run r11 on, the layout takes this outline (Size and outline).
 Floorplan
 ---------
 
-Coordinates are in um from the die's south-west corner, for the die of 2,210.4 by
-1,776.6 um derived above. Macros sit on the periphery with their pin edge toward the
+Coordinates are in um from the die's south-west corner, for the die of 2,217.6 by
+1,780.4 um derived above. Macros sit on the periphery with their pin edge toward the
 logic, in R0 or MX only (no rotation, for the bit-cell poly direction), with a 20 um
 halo and at least 40 um of channel where pins face. The scripts find every macro by its
 instance name and compute these places from the die size.
@@ -1106,40 +1106,40 @@ instance name and compute these places from the die size.
    :header: "Instance", "Lower-left", "Orientation", "Reason"
    :widths: 20, 16, 16, 48
 
-   "``u_ibuf0``", "(302.4, 11.3)", "MX, pins north", "south edge; sensor write and core read capture share the 200 um band above"
-   "``u_ibuf1``", "(1,205.3, 11.3)", "MX, pins north", "south edge; the 200 um gap between the two holds the sensor pins"
+   "``u_ibuf0``", "(306.2, 11.3)", "MX, pins north", "south edge; sensor write and core read capture share the 200 um band above"
+   "``u_ibuf1``", "(1,209.1, 11.3)", "MX, pins north", "south edge; the 200 um gap between the two holds the sensor pins"
    "``u_pair_fifo``", "(10.1, 351.5)", "MX, pins north", "west, lower half, above the capture band, beside the ``txu`` pins"
-   "``u_coin_fifo``", "(1,514.4, 351.5)", "MX, pins north", "east, lower half, above the capture band, beside the ``txd`` pins"
-   "``u_bin_even``", "(10.1, 1,156.7)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
-   "``u_bin_odd``", "(453.1, 1,156.7)", "MX, pins north", "beside the even bank, two halos apart"
-   "``u_history_ram``", "(10.1, 1,572.5)", "R0, pins south", "north-west corner, facing the banks across a 200 um match-engine channel"
-   "``u_pending_ram``", "(1,415.5, 1,304.1)", "R0, pins south", "east, one halo below the keep-out, CDPs enter from the east"
+   "``u_coin_fifo``", "(1,521.6, 351.5)", "MX, pins north", "east, lower half, above the capture band, beside the ``txd`` pins"
+   "``u_bin_even``", "(10.1, 1,160.5)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
+   "``u_bin_odd``", "(453.1, 1,160.5)", "MX, pins north", "beside the even bank, two halos apart"
+   "``u_history_ram``", "(10.1, 1,576.3)", "R0, pins south", "north-west corner, facing the banks across a 200 um match-engine channel"
+   "``u_pending_ram``", "(1,422.7, 1,307.9)", "R0, pins south", "east, one halo below the keep-out, CDPs enter from the east"
 
-The keep-out covers the north-east 250 by 250 um of the core, x 1,950.3 to 2,200.3 and
-y 1,515.3 to 1,765.3, and its obstructions run on to the die edge at x 2,210.4 and
-y 1,776.6. It holds no cell, signal wire or block grid. The units are not fenced, and
-the placer puts them by their connections. In the layout of run r11b the receivers
+The keep-out covers the north-east 250 by 250 um of the core, x 1,957.5 to 2,207.5 and
+y 1,519.0 to 1,769.0, and its obstructions run on to the die edge at x 2,217.6 and
+y 1,780.4. It holds no cell, signal wire or block grid. The units are not fenced, and
+the placer puts them by their connections. In the layout of run r13 the receivers
 sit near their pins, ``sns_if`` between and above the input buffers, the estimator
 above them and along the west edge, the match engine between the bin banks and the
 history, the register block east of centre with its 48 counters, and ``ring_tx``
 between its two FIFOs (the picture in the README shows each unit).
 
 .. csv-table::
-   :header: "Edge", "Pins", "Region", "Placed in run r11b", "Layer"
+   :header: "Edge", "Pins", "Region", "Placed in run r13", "Layer"
    :widths: 10, 34, 20, 20, 16
 
-   "South", "``sns_*`` (67)", "x 1,025 to 1,185", "x 1,026 to 1,185", "Metal2"
-   "West", "``txu_*`` (36)", "y 505 to 820", "y 550 to 579", "Metal3"
-   "West", "``rxu_*`` (36)", "y 820 to 1,134", "y 928 to 973", "Metal3"
-   "East", "``txd_*`` (36)", "y 588 to 936", "y 588 to 618", "Metal3"
-   "East", "``rxd_*`` (36)", "y 936 to 1,284", "y 1,216 to 1,257", "Metal3"
-   "North", "``scan_*`` and ``pm_*`` (20)", "x 815 to 1,065", "x 816 to 1,065", "Metal2"
-   "North", "clocks (5)", "x 1,065 to 1,145", "x 1,066 to 1,145", "Metal2"
-   "North", "``por_n`` and resets (6)", "x 1,145 to 1,205", "x 1,181 to 1,204", "Metal2"
-   "North", "``cfg_*`` (83)", "x 1,205 to 1,930", "x 1,205 to 1,930", "Metal2"
+   "South", "``sns_*`` (67)", "x 1,029 to 1,189", "x 1,030 to 1,188", "Metal2"
+   "West", "``txu_*`` (36)", "y 505 to 822", "y 561 to 607", "Metal3"
+   "West", "``rxu_*`` (36)", "y 822 to 1,138", "y 898 to 961", "Metal3"
+   "East", "``txd_*`` (36)", "y 588 to 938", "y 595 to 648", "Metal3"
+   "East", "``rxd_*`` (36)", "y 938 to 1,288", "y 1,008 to 1,056", "Metal3"
+   "North", "``scan_*`` and ``pm_*`` (20)", "x 815 to 1,069", "x 816 to 1,068", "Metal2"
+   "North", "clocks (5)", "x 1,069 to 1,149", "x 1,069 to 1,149", "Metal2"
+   "North", "``por_n`` and resets (6)", "x 1,149 to 1,209", "x 1,150 to 1,154", "Metal2"
+   "North", "``cfg_*`` (83)", "x 1,209 to 1,937", "x 1,209 to 1,937", "Metal2"
 
 The pin placer puts each group at the part of its region nearest the logic that it
-serves, at the minimum pitch. The clock pins sit together at x 1,066 to 1,145 on the
+serves, at the minimum pitch. The clock pins sit together at x 1,069 to 1,149 on the
 north edge, north of centre and west of the keep-out. The core trunk runs from there to the centroid of the core
 flops, which the input buffers and the keep-out push south and west of the die centre.
 

@@ -10,7 +10,7 @@ KNOWN_AFTER := 0
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-known reset-known-netlist reset-known-bad \
         stops stops-netlist stops-bad stops-undrained
 
-checks: scan-shift reset-known reset-known-netlist stops stops-netlist
+checks: scan-shift reset-known reset-known-netlist stops stops-undrained stops-netlist
 
 checks-bad: scan-shift-bad reset-known-bad stops-bad
 
@@ -82,8 +82,8 @@ stops-netlist: $(call view,_model.sdc)
 		$(STOPS_SEED) $(STOPS_COUNT) $(FINAL_NETLIST) > $(STOPS_SLOW)/report.log 2>&1 || { cat $(STOPS_SLOW)/report.log; exit 1; }
 	cat $(STOPS_SLOW)/report.log
 
-# every second core stop without a drain, which the stop target leaves out: the core then
-# loses a few items without a count (specification, open items), and this run lists them
+# every second core stop without a drain, which the stop target leaves out; the work that
+# such a reset discards is counted where it is lost, so the balance is exact here too
 stops-undrained:
 	mkdir -p $(CHECK_DIR)/stops_undrained
 	tools/stops.sh -u $(CHECK_DIR)/stops_undrained 1 $(STOPS_SEED) $(STOPS_COUNT) $(CHECK_RTL) \
