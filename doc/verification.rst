@@ -8,7 +8,8 @@ sends and counts with a reference model written from the interface document. The
 sign-off command runs the testbench in Verilator on the RTL, measures its coverage and
 the share of RTL mutants that it catches, and repeats it on the synthesized and final
 netlists. Short scripts of the project cover scan shift, unknown outputs after reset,
-the floorplan and the clock and reset trees.
+the stop-and-restart test on the RTL and the final netlist, equivalence, the floorplan
+of the placed and routed layouts, the clock and reset trees and the hand-off views.
 
 Testbench
 ---------
@@ -63,7 +64,8 @@ sender, sender joined, holder joined, holder timed out, crossed CDPs, a CDP for 
 unowned event, two matches of one event, a duplicate CDP, a near miss outside the
 window, a packet out of the field of view and equal times. Background packets on both
 links use bins that no event uses. A run passes when its last line is ``BENCH PASS``.
-A watchdog ends a run that has not finished after 600 us of simulated time.
+A watchdog ends a run that has not finished after 600 us of simulated time (1.8 ms for
+``resets``, and 200 us plus 20 us per stop for ``stops``).
 
 Runs
 ----
@@ -91,12 +93,29 @@ is 8.333 ns in all of them.
        workload. Each domain must be back in service within 64 of its own cycles.
        ``TXU_RESENT`` must equal the cut true pairs that the ``txu`` sink saw sent
        again.
+   * - ``stops``
+     - The stop-and-restart test: 30 stops of 150 to 900 ns, six on each clock, at
+       random phases during the workload's traffic, with seed 1 unless ``+seed=N`` is
+       given (``+stops=N`` sets the count). Each domain's reset is held while its clock
+       is absent. The first stop of each clock and about half the others wait for that
+       clock's case: a receive clock stops in mid-packet, ``clk_tx`` with words in both
+       TX FIFOs, ``clk_sns`` in mid-event and ``clk_core`` after a drain, with three
+       packets per link arriving during its reset. Every event and packet must balance
+       exactly between the counters, the bench's own counts at the ports and the
+       model, and each domain must be back in service within 64 of its own cycles. The
+       run prints each stop and the balance as tables. With ``+undrained`` every second
+       core stop is taken without a drain.
    * - ``resets``
      - Each domain reset alone in mid-traffic (the sensor twice, each receiver, the
        transmitter with a true pair on ``txu``, the core with a register request cut
        by it), an access in the first cycle after each reset, core resets while
        forwarded packets are copied from ``rxd`` to ``txu`` and while CDPs and pairs on
-       ``rxu`` are passed over, and ``por_n`` alone followed by all reset values.
+       ``rxu`` are passed over, and ``por_n`` alone followed by all reset values. Case
+       ``core_reset_losses`` places core resets one edge apart across a forward, a
+       burst of joins and a run of drops, and one with the walker places full.
+       Case ``core_reset_own_packets`` places them one edge apart across the way of an
+       own coincidence packet, CDP and true pair to its TX FIFO. Each of these resets
+       is balanced exactly against the counters and the lanes.
    * - ``review``
      - Cases of the design review: ``sns_first`` at a wrong beat, pairs seen by one or
        both nodes, crossings, ties and duplicates, the nearer of two candidates and a
@@ -110,6 +129,19 @@ is 8.333 ns in all of them.
        drained core stop with packets queued and no reprogramming after it, the
        receive counters stepped 24 times (overflow, flush, CRC error, reset drop), the
        index clear and ``HOPS`` zero.
+   * - ``review3``
+     - Cases f2 to f5 of design review rows F2 to F5. In f2 a hold lapses at 205 ticks
+       without a status and not before, a status two ticks before the lapse renews it,
+       and a ``HOLD_LAPSE`` of 60 acts on ``txu``, which then sends the waiting true
+       pair. In f3 a drained core stop is taken with the pair FIFO above 80 % and
+       ``txu`` held, and once the hold is released the ``txd`` status must carry
+       ``hold = 0`` with a fill of at most 25 words during the stop. In f4 a true pair
+       and a CDP wait behind a ``txu`` hold for about 134 and 168 ticks, and the pair
+       must leave with age 63 and the CDP count once in ``TXU_EXPIRED``. In f5 a
+       drained core stop at the 52.3 us bound, with the ``rxu`` receiver held in reset
+       under a packet start on every word and ``txd`` held, must leave
+       ``RXU_RESET_DROP`` and ``TXD_HOLD_TICKS`` exact. A last case flushes five true
+       pairs from the ``rxd`` FIFO alone at a resume.
    * - ``crc``
      - CRC errors, framing errors and lane alignment on both receivers, packets of
        other types passed over without a count, a re-alignment right behind a complete
@@ -131,7 +163,8 @@ is 8.333 ns in all of them.
        ``TXU_RESENT`` and the sink's count of cut pairs sent again must be 1, and every
        pair must come out whole once with no reset drops.
 
-The ten runs take about 6 s together in Verilator, after a build of about a minute.
+In sign-off run r13 the twelve runs took 9.0 s of processor time together in
+Verilator, 4.0 s of it in ``resets``, after a build of the bench.
 ``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside
 the sign-off command.
 
@@ -139,10 +172,18 @@ Project checks
 --------------
 
 These checks are the project's own, and each has a bad input on which it must fail.
-``make ci`` runs all but the clock report, each with its bad inputs. ``make signoff``
-runs the clock report and the scan shift and reset checks on the final layout. The
-clock report's bad inputs are the target ``clock-report-bad``, which neither of them
-runs. None of these checks was run for this document.
+``make ci`` runs the floorplan checks of the placed and routed layouts, the
+equivalence checks, and the scan shift, reset and stop checks, each with its bad
+inputs. ``make signoff`` runs the clock report with its bad inputs, the routed
+floorplan check, the hand-off views check and the scan shift, reset and stop checks,
+before the sign-off command. The bad inputs of the hand-off views check are the target
+``check-views-bad``, which neither of them runs.
+
+In run r13 (commit b7bcc39) the checks that ``make signoff`` runs passed, and the
+clock report failed on both of its bad inputs as it must. The stop run with
+undrained core stops joined them after r13 and passed in run r14 (commit 3baa498).
+The placed floorplan check, the equivalence checks and the bad inputs that only
+``make ci`` runs were not run for r13.
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -162,18 +203,49 @@ runs. None of these checks was run for this document.
        unknown from the release on.
      - ``cfg_ack`` without its asynchronous reset, and the beat counter behind
        ``sns_ready`` without its reset.
-   * - Floorplan (``make check-floorplan``)
-     - On the placed DEF: outline and aspect ratio, utilization of 53 % within 3
-       points, the keep-out and its routing blockages, supply wires and their layers,
-       macro positions, orientations and spacing, pins by edge and layer, routing
-       layers, scan flops on ``scan_en`` and chain ends.
+   * - Stop and restart (``make stops``, ``stops-undrained``, ``stops-netlist``)
+     - Run ``stops`` in the four-state simulator with seed 1 and 30 stops, on the RTL,
+       on the RTL with every second core stop undrained, and on the final netlist at
+       zero delay and with the slow corner's delays in an SDF file written from the
+       routed layout. Nothing may be left unaccounted for, and each domain must be
+       back in service within 64 of its own cycles after a drained stop.
+     - Receivers that do not count the packet cut by their reset
+       (``stops-bad``), which must leave ``rxu`` or ``rxd`` starts unaccounted for.
+   * - Equivalence (``make equivalence``, ``equivalence-place``)
+     - The synthesized netlist, and the placed netlist with its scan chains in
+       functional mode, are proved equal to the RTL. A proof that ends without an
+       answer fails.
+     - The AND gate in front of the ``cfg_ack`` register made an OR, which must be
+       found to differ, and a proof limited to 2 s, which must end without an answer
+       and fail (``equivalence-bad``).
+   * - Floorplan (``make check-floorplan``, ``check-floorplan-final``)
+     - On the placed and on the routed DEF: outline and aspect ratio, utilization
+       (cells and macros over the core less the keep-out) of 51 to 53.5 % when placed
+       and 52.5 to 53.5 % when routed, the keep-out and its routing blockages, supply
+       wires and their layers, macro positions, orientations and spacing, pins by edge
+       and layer, routing layers, scan flops on ``scan_en`` and chain ends. On the
+       routed DEF no signal wiring may reach into the keep-out.
      - A history macro turned by 90 degrees, and ``sns_data[0]`` moved to the north
-       edge.
+       edge (``check-floorplan-bad``). A ``clk_core`` wire run into the keep-out, and
+       the placed DEF checked as routed (``check-floorplan-final-bad``).
    * - Clock report (``make clock-report``)
      - At the slow, typical and fast corners with extracted parasitics: insertion delay
        at most 2.7 ns, skew at most 0.6 ns on ``clk_core`` and 0.5 ns on the others, and
        a reset release spread of at most 1.5 ns in each domain.
-     - Missing parasitics, and a register moved onto the ``clk_core`` trunk.
+     - Missing parasitics, and a register moved onto the ``clk_core`` trunk
+       (``clock-report-bad``).
+   * - Hand-off views (``make check-views``)
+     - The LEF with its outline, signal pins by edge and layer, supply stripes on
+       TopMetal1, and the keep-out obstructed on every layer up to TopMetal1. The
+       Liberty view of each corner with its voltage and temperature, the LEF's pins,
+       clock insertion, every port's arcs against its clock and budget, and each corner
+       faster than the one before. The constraints of both modes on the netlist view
+       and the kit's cells, with every query finding its objects. The netlist view
+       proved equal to the RTL.
+     - A pin moved to another edge, the keep-out open on Metal3, a hold arc removed, an
+       output arc slowed past its budget, a fast view with the slow delays, constraints
+       that source a missing file or name a missing pin, and a netlist with two outputs
+       traded (``check-views-bad``).
 
 Sign-off function checks
 ------------------------
@@ -182,45 +254,43 @@ The sign-off command's function checks are ``bench`` (all runs pass on the RTL w
 the clocks and resets of ``design.json``), ``coverage`` (90 % of lines and of
 branches), ``mutants`` (26 of 30 mutants drawn over all modules and 14 of 20 drawn in
 control logic caught) and ``gatesim`` (all runs on the synthesized and final
-netlists). The bench and mutant figures below come from sign-off runs
-``so-bench-txreset`` and ``so-mut-txreset`` on commit c37c72e, which has the RTL and
-bench of this document's commit. The coverage figures come from run ``so-cov2`` on
-commit cf72dca, before the ``txreset`` run and the change of design review row F6, and
-coverage was not run again. ``gatesim`` needs the netlists and was not run for this
-document.
+netlists). The figures below come from sign-off run r13 on commit b7bcc39, which has
+the RTL and bench of this document's commit. They are taken from the run's log and
+its run and mutant listings, because its ``report.json`` had not been written when
+this document was updated. The coverage percentages were therefore not read, and only
+the pass of both bars is given.
 
-.. list-table:: Latest function figures
+.. list-table:: Latest function figures (sign-off run r13)
    :header-rows: 1
-   :widths: 14 30 30 26
+   :widths: 14 30 56
 
    * - Check
      - Bar
      - Result
-     - Run
    * - bench
      - all runs pass
-     - 10 of 10 runs pass, event interval 12 and packet interval 1 core cycles
-     - ``so-bench-txreset``
+     - 12 of 12 runs pass (19 of 19 items), event interval 12 and packet interval 1
+       core cycles
    * - coverage
      - 90 % of lines and of branches
-     - 99.0 % of lines (1883 of 1902), 97.7 % of branches (793 of 812)
-     - ``so-cov2``
+     - pass, 3 of 3 items
    * - mutants, all modules
      - 26 of 30 (85 %)
      - 26 of 30 (86.7 %)
-     - ``so-mut-txreset``
    * - mutants, control logic
      - 14 of 20 (70 %)
      - 20 of 20 (100 %), one more proved equivalent and redrawn
-     - ``so-mut-txreset``
+   * - gatesim
+     - all runs on both netlists
+     - 24 of 24 items pass, the twelve runs on the synthesized and on the final
+       netlist
 
-Most of the lines and branches that no run reaches are the scan-mode arms of the reset
+Most of the branches that no run reaches are the scan-mode arms of the reset
 synchronizers, a drain request withdrawn before the drain ends, and a lookup that
 meets a write to its bin or an index sweep. Mutants that a proof or a rule sets aside
-are redrawn. In ``so-mut-txreset``, as in ``so-mut2``, one mutant of each draw was set
-aside by rule (a scan enable term of an SRAM enable, and a bin-index SRAM enabled
-while idle), and one of the control draw was proved equivalent (a term of the match
-engine's skip of other packet types).
+are redrawn. In r13 one mutant of each draw was set aside by rule (a scan enable term
+of an SRAM enable, and a bin-index SRAM enabled while idle), and one of the control
+draw was proved equivalent (a term of the match engine's skip of other packet types).
 
 Surviving mutants
 -----------------
@@ -234,7 +304,7 @@ design, so no test can catch them. The bench therefore has no run for them.
 
    * - Mutant
      - Reason
-   * - ``ring_tx.sv`` line 596: bit 3 of ``pair_resend_distance`` inverted in the
+   * - ``ring_tx.sv`` line 663: bit 3 of ``pair_resend_distance`` inverted in the
        compare with 256 (``pair_repeat``)
      - The mutant differs only at a distance of 256 or 264 words. The distance from
        the working head to the end of what has gone out once is at most one packet
@@ -243,20 +313,20 @@ design, so no test can catch them. The bench therefore has no run for them.
        ``clk_tx`` reset moves the head back only to the committed pointer, which
        trails it by three edges. The end moves past a packet only if the reset came
        after the packet's first word had gone out, and then the packet before it has
-       been committed. The largest distance seen in the ten runs is 6. Before the
-       change of design review row F6 it was 12 in a trial that reset ``clk_tx``
-       during the last word of a true pair followed at once by another.
-   * - ``pair_unit.sv`` line 460: bit 8 of ``holders - 1`` stuck at 0
+       been committed. In a trial over ten of the runs the largest distance was 6.
+       Before the change of design review row F6 it was 12 in a trial that reset
+       ``clk_tx`` during the last word of a true pair followed at once by another.
+   * - ``pair_unit.sv`` line 458: bit 8 of ``holders - 1`` stuck at 0
      - The mutant differs only when a holder leaves while ``HOLDERS`` is 257 or more.
        Every holder is a live event of the history, and an event retires when its age
        reaches ``RETENTION``, at most 54 ticks (3.456 us). At one event per 12 core
        cycles that allows about 35 live events. The retirement walker falls behind only
        while the pair unit, which makes the holders, is stalled. A long stall means a
        pair TX FIFO above 80 %, whose local stop ends acquisition, so fewer than 100
-       events can be live. In the nine runs ``HOLDERS`` reached 4 and the live count
-       31. A trial that made each event a holder at the core's event rate, with
-       ``HOLD_TIMEOUT`` at 63 so that none timed out, reached 28 holders and 32 live
-       events.
+       events can be live. In a trial over nine of the runs ``HOLDERS`` reached 4 and
+       the live count 31. A trial that made each event a holder at the core's event
+       rate, with ``HOLD_TIMEOUT`` at 63 so that none timed out, reached 28 holders
+       and 32 live events.
    * - ``est_time.sv`` line 194: bit 3 of the value loaded into ``ev_birth`` inverted
      - The bit is loaded inverted at the edge that takes ``out_load`` and is inverted
        again at each later edge. ``ev_valid`` is high after the eleventh of those, so
