@@ -21,7 +21,7 @@ ci:
 	scripts/ci.sh
 
 # every level from a clean checkout to GDS, then the sign-off run and the project's own checks
-signoff: final gds clock-report clock-report-bad check-floorplan-final check-views checks
+signoff: final gds clock-report clock-report-bad check-floorplan-final check-views check-views-bad checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 signoff-record: final gds
