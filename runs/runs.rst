@@ -138,7 +138,7 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 53.1 %
-   * - stops_rtl
+   * - stops_rtl (before the changes after freeze)
      - c22b076
      - stop-and-restart run, RTL
      - -
@@ -147,3 +147,39 @@ utilization of cells and macros over the core less the keep-out.
      - -
      - -
      - -
+   * - r12_changes_after_freeze (r12a, F1 first part)
+     - 0668d15
+     - sign-off (all but record)
+     - +0.282 (shift)
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 1.093 mm2, 53.2 %
+   * - r12_changes_after_freeze (r12b, F1 to F6)
+     - e4fa37f
+     - final (flow)
+     - +1.283 (flow)
+     - 0
+     - +0.074 (flow)
+     - 0
+     - 0
+     - 1.110 mm2, 53.6 % (fails)
+   * - r12_changes_after_freeze (r12c, widened core)
+     - e4fa37f
+     - final (flow)
+     - +1.284 (flow)
+     - 0
+     - +0.081 (flow)
+     - 0
+     - 0
+     - 1.112 mm2, 53.4 %
+   * - r13_signoff
+     - b7bcc39
+     - sign-off pass
+     - +0.514 (shift), +1.133 (func)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.110 mm2, 53.3 %
