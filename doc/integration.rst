@@ -5,10 +5,9 @@ Manadora-CEP (module ``manadora_cep``) is delivered as one flat hard block in
 IHP SG13G2. It runs on five asynchronous clocks, contains eight SRAM macros and
 has one supply pair, ``VDD`` and ``VSS``. The outline is a rectangle of 1.25 to
 1, with a 250 by 250 um keep-out at its north-east corner for the chip's
-temperature and process monitor. The layout of run r10 is 2,186.4 by 1,753.9 um
-(a core of 2,166.2 by 1,731.2 um). The outline frozen with the RTL gives a core of
-about 2,190 by 1,752 um, which the next layout takes, so the final outline and pin
-positions are those of the LEF view. The behaviour at the ports and registers is
+temperature and process monitor. The die is 2,217.6 by 1,780.4 um (a core of
+2,197.4 by 1,757.7 um), the outline derived at RTL freeze and widened for the
+changes after it (specification, Size and outline). The behaviour at the ports and registers is
 given in the interface specification.
 
 Every functional input goes straight into a flop and every functional output
@@ -73,16 +72,16 @@ The chip must run TopMetal2 straps east to west over the block, in ``VDD`` and
 75 um of the north and south core edges. Each strap connects to every TopMetal1
 stripe of its net that it crosses. Sign-off feeds the block's grid at those
 crossings, and the static drop limit of 3 % per rail is measured from them at
-the typical corner with the activity of the sustained workload. Run r10 fed the
-analysis at the crossings of 12 strap pairs 143.4 um apart, 330 on ``VDD`` and
-342 on ``VSS``, and read a drop of 0.07 % (0.85 mV). The drop from the
+the typical corner with the activity of the sustained workload. Run r13 fed the
+analysis at the crossings of 12 strap pairs 145.8 um apart, 342 on ``VDD`` and
+342 on ``VSS``, and read a drop of 0.064 % (0.77 mV) on each rail. The drop from the
 chip's pads to the straps adds to it and belongs to the chip's own budget.
 
 Keep-out
 --------
 
-The keep-out is the north-east 250 by 250 um of the core, x 1,926.3 to 2,176.3
-and y 1,492.6 to 1,742.6 in the layout of run r10, and it continues to the die's
+The keep-out is the north-east 250 by 250 um of the core, x 1,957.5 to 2,207.5
+and y 1,519.0 to 1,769.0, and it continues to the die's
 north and east edges. The chip places its temperature and process monitor there,
 so that the monitor tracks the heat of the SPAD array, and wires it from the
 north or east. The keep-out holds no cell, signal wire or grid of the block.
@@ -140,26 +139,39 @@ The Liberty view of each corner gives the earliest and latest arrival of every
 clock at its registers (the minimum and maximum clock tree path of the clock
 pin), and ``make clock-report`` measures both at every corner from the routed
 layout. The chip balances the front end and the SerDes to the mean arrival,
-which lies between the two. The figures of run r10 at the slow corner are these:
+which lies between the two. Run r13 measured these on the routed layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 26 26 26
 
-   * - Clock
-     - Latest arrival (r10)
-     - Skew (r10)
+   * - Latest arrival (skew)
+     - Slow, 1.08 V, 125 C
+     - Typical, 1.2 V, 25 C
+     - Fast, 1.32 V, -40 C
    * - ``clk_core``
-     - 1.68 ns
-     - 0.12 ns
-   * - ``clk_sns``, ``clk_rxu``, ``clk_rxd``, ``clk_tx``
-     - 1.09 ns at most
-     - 0.06 ns at most
+     - 1.791 ns (0.189)
+     - 1.174 ns (0.155)
+     - 0.818 ns (0.132)
+   * - ``clk_sns``
+     - 1.043 ns (0.039)
+     - 0.701 ns (0.036)
+     - 0.498 ns (0.034)
+   * - ``clk_rxu``
+     - 0.906 ns (0.032)
+     - 0.598 ns (0.025)
+     - 0.420 ns (0.023)
+   * - ``clk_rxd``
+     - 0.934 ns (0.021)
+     - 0.623 ns (0.018)
+     - 0.443 ns (0.018)
+   * - ``clk_tx``
+     - 1.113 ns (0.076)
+     - 0.751 ns (0.061)
+     - 0.536 ns (0.049)
 
-The typical and fast corners give shorter delays, and the chip must balance to
-each corner's own figure rather than scale the slow one. Run r10 recorded the
-slow corner only, so the figures of the other corners are taken from the Liberty
-views of the same layout.
+The chip must balance to each corner's own figure rather than scale the slow one.
+The earliest arrival is the latest less the skew.
 
 .. list-table::
    :header-rows: 1
@@ -395,12 +407,14 @@ Scan and test mode
 The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, and no
 chain crosses a clock domain. Chains 0 to 3 run on ``clk_core``, and chains 4
 to 7 on ``clk_sns``, ``clk_rxu``, ``clk_rxd`` and ``clk_tx`` in that order.
-The longest chain holds 1,644 flops in run r10, so one load takes about 66 us.
+The longest chain holds 1,679 flops in run r13, so one load takes about 67 us.
 The tester drives all five clock pins at 25 MHz in shift and may pulse them
 together. ``scan_en`` selects shift and also enables every clock gate.
 ``scan_mode`` is held high throughout test and bypasses the reset
 synchronizers, so ``por_n`` and the domain resets reach their flops directly
-and must be held high during shift. In functional operation ``scan_en`` and
+and must be held high during shift. Since the logic resets synchronously, a
+``por_n`` pulse in test mode must span at least one edge of every clock, or the
+synchronously reset flops keep their state. In functional operation ``scan_en`` and
 ``scan_mode`` are tied low. The shift SDC gives the port timing of
 ``scan_in`` and ``scan_out``.
 
