@@ -3,9 +3,9 @@ Stop-and-restart runs on the release RTL and netlist
 
 The stop-and-restart test of the requirements (Targets, Stop and restart) ran with
 seed 1 and 30 stops, six of each clock, on the RTL and on the final routed netlist of
-the release layout (run r14, commit 3baa498), in a clean clone with an empty build
-folder (``make stops``, ``make stops-undrained`` and ``make stops-netlist``, which
-``make checks`` runs). The bench's run ``+test=stops`` stops each clock at a random
+the layout that runs r13 and r14 share, at commit 3baa498, in the clean clone with an
+empty build folder that run r14 used (``make stops``, ``make stops-undrained`` and
+``make stops-netlist``, which ``make checks`` runs). The bench's run ``+test=stops`` stops each clock at a random
 phase during the sustained workload, holds the domain's reset while its clock is
 absent and restarts it. The first stop of each clock, and about half the others, wait
 for that clock's case: a receive clock loses lock in mid-packet, ``clk_tx`` stops
