@@ -31,7 +31,9 @@ check-view-netlist: $(call view,.v) $(SYNTH_NETLIST)
 # keep-out left open on one layer, an arc removed, an arc slowed, a fast view with
 # the slow delays (as a session with several corners loaded writes it), constraints
 # that source a missing file or name a missing pin, and a netlist with two outputs
-# traded
+# traded. The two outputs differ in the idle word that the lane sends from reset on
+# (0xBCBCBCBC), so the difference shows without traffic; outputs that are equal while
+# idle left the proof without an answer on the release layout
 VIEW_BAD_PIN  := sns_data[0]
 VIEW_BAD_HOLD := rxu_data[5]
 
@@ -64,6 +66,6 @@ check-views-bad: $(VIEW_FILES)
 	{ cat $(call view,_func.sdc); echo 'set_false_path -hold -to [get_pins {u_sns_if.missing/D}]'; } > $(VIEW_CHECK_DIR)/missing.sdc
 	! $(call check_sdc,$(VIEW_CHECK_DIR)/missing.sdc,$(VIEW_CHECK_DIR)/missing.log)
 	grep -F 'FAIL: get_pins u_sns_if.missing/D finds nothing' $(VIEW_CHECK_DIR)/missing.log
-	scripts/break_view.py netlist-swap $(call view,.v) $(VIEW_CHECK_DIR)/traded.v 'txu_data[0]' 'txu_data[1]'
+	scripts/break_view.py netlist-swap $(call view,.v) $(VIEW_CHECK_DIR)/traded.v 'txu_data[1]' 'txu_data[2]'
 	! $(call check_equivalence,$(VIEW_CHECK_DIR)/traded.v,$(SYNTH_DIR)/stages,$(VIEW_CHECK_DIR)/equivalence,scan) > $(VIEW_CHECK_DIR)/traded.log 2>&1
 	$(call equivalence_differs,$(VIEW_CHECK_DIR)/traded.log)
