@@ -1091,7 +1091,11 @@ layout and the outline they give by the derivation above are these:
    "Core, (1.084 + 0.917) / 0.53 + 0.0625", "3.838 mm2"
    "Core at 1.25 to 1", "about 2,190 by 1,752 um"
 
-From run r11 on, the layout takes this outline (Size and outline).
+From run r11 on, the layout takes this outline (Size and outline). The faults found
+after freeze, rows F1 to F6 of the design review, changed the RTL with a failing test
+each. At release 1.0 (run r13) synthesis gives 49,330 cells with 10,314 registers, and
+the routed layout 59,626 cells with 1.110 mm2 of standard-cell area, for which the core
+was widened within the specification's die area.
 
 Floorplan
 ---------

@@ -183,3 +183,21 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.110 mm2, 53.3 %
+   * - stops_final
+     - 3baa498
+     - stop-and-restart runs, RTL and routed netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r14_release
+     - 0deaf2d
+     - release (make signoff, --release)
+     - +0.514 (shift), +1.133 (func)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.110 mm2, 53.3 %
