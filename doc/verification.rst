@@ -175,15 +175,15 @@ These checks are the project's own, and each has a bad input on which it must fa
 ``make ci`` runs the floorplan checks of the placed and routed layouts, the
 equivalence checks, and the scan shift, reset and stop checks, each with its bad
 inputs. ``make signoff`` runs the clock report with its bad inputs, the routed
-floorplan check, the hand-off views check and the scan shift, reset and stop checks,
-before the sign-off command. The bad inputs of the hand-off views check are the target
-``check-views-bad``, which neither of them runs.
+floorplan check, the hand-off views check with its bad inputs and the scan shift,
+reset and stop checks, before the sign-off command.
 
-In run r13 (commit b7bcc39) the checks that ``make signoff`` runs passed, and the
-clock report failed on both of its bad inputs as it must. The stop run with
-undrained core stops joined them after r13 and passed in run r14 (commit 3baa498).
-The placed floorplan check, the equivalence checks and the bad inputs that only
-``make ci`` runs were not run for r13.
+In run r13 (commit b7bcc39) the checks that ``make signoff`` then ran passed, and the
+clock report failed on both of its bad inputs as it must. In run r14, ``make signoff``
+at commit 0deaf2d in a clean clone, every one of them passed and every bad input
+failed as it must, the views' bad inputs and the stop run with undrained core stops
+included. The placed floorplan check, the equivalence checks and the bad inputs that
+only ``make ci`` runs passed in the CI run of commit f412e10.
 
 .. list-table:: Project checks
    :header-rows: 1
@@ -244,8 +244,8 @@ The placed floorplan check, the equivalence checks and the bad inputs that only
        proved equal to the RTL.
      - A pin moved to another edge, the keep-out open on Metal3, a hold arc removed, an
        output arc slowed past its budget, a fast view with the slow delays, constraints
-       that source a missing file or name a missing pin, and a netlist with two outputs
-       traded (``check-views-bad``).
+       that source a missing file or name a missing pin, and a netlist with
+       ``txu_data[1]`` and ``txu_data[2]`` traded (``check-views-bad``).
 
 Sign-off function checks
 ------------------------
