@@ -1,5 +1,5 @@
 Stop-and-restart runs on the release RTL and netlist
-===================================================
+====================================================
 
 The stop-and-restart test of the requirements (Targets, Stop and restart) ran with
 seed 1 and 30 stops, six of each clock, on the RTL and on the final routed netlist of
