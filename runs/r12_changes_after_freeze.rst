@@ -37,7 +37,8 @@ Two ways to take the cells back were tried and left. Every SRAM pin that is tied
 low (BIST inputs and unused data bits, 1,318 pins) has a tie cell of its own. One
 tie for each eight neighbouring pins of a macro took 1,134 cells out after placement,
 but the next electrical repair put every one back ("tie cells held too many pins or
-too much wire"), and the area rose by 1,300 um2 with other repairs. Synthesis at high
+too much wire"), and the area rose by 1,300 um2 with other repairs (53.7 %, flow setup
++0.978 ns). Synthesis at high
 effort saved 2,000 um2 of 0.876 mm2 and estimated the core clock 0.4 ns worse. The
 cells are the function's, so the core takes 15 sites and one row more, 2,197.44 by
 1,757.70 um, and the die 3.948 mm2, inside the specification's die area of 3.905 to

@@ -165,6 +165,24 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.110 mm2, 53.6 % (fails)
+   * - r12_changes_after_freeze (tie cells merged on SRAM pins, undone)
+     - e4fa37f
+     - final (flow)
+     - +0.978 (flow)
+     - 0
+     - +0.071 (flow)
+     - 0
+     - 0
+     - 1.111 mm2, 53.7 % (fails)
+   * - r12_changes_after_freeze (synthesis at high effort, not taken)
+     - e4fa37f
+     - synthesis
+     - -1.17 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 0.874 mm2 (2,000 um2 less)
    * - r12_changes_after_freeze (r12c, widened core)
      - e4fa37f
      - final (flow)
@@ -192,6 +210,24 @@ utilization of cells and macros over the core less the keep-out.
      - -
      - -
      - -
+   * - r14_release (first make signoff, c85d505)
+     - c85d505
+     - project checks (views' bad input failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r14_release (signoff run --release)
+     - c85d505
+     - release pass
+     - +0.514 (shift), +1.133 (func)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.110 mm2, 53.3 %
    * - r14_release
      - 0deaf2d
      - release (make signoff, --release)
