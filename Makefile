@@ -2,6 +2,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/manadora_cep.toml
 SIGNOFF_JOBS   ?= 8

@@ -840,6 +840,70 @@ The ``fill`` fields are the lane's own counts, taken from the synchronized write
 pointers and its committed read pointers, so they may trail the core's fills by a few
 words.
 
+Stop fields in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the transmit lanes apply the ring stop rule of the interface document
+themselves, in ``clk_tx``, so a node whose core is stopped or in reset stays transparent
+to it. Release 1.0 takes the stop fields from the core through the stop mailbox, so they
+keep their last values while ``clk_core`` is stopped: a local stop in force at the stop
+is sent for the whole core stop, a relayed stop is sent past its lapse, a stop that
+arrives on ``rxu`` during the core stop is not relayed, and a core reset clears the
+local stop at any fill.
+
+Relayed stops. ``u_ring_rxu`` passes the stop fields of every good status to
+``ring_tx`` through a second mailbox (relay mailbox), built as the status mailbox to
+``flow_ctrl`` with its own request, acknowledge and field registers, all reset by
+``por_n``. ``ring_tx`` keeps the relayed stop (flag, node, hops) and a lapse count of
+its own 64 ns ticks. A good status with ``stop = 1``, ``stop_hops`` above zero and
+``stop_node`` other than the node's number sets or refreshes it and restarts the count,
+one with ``stop = 0`` clears it, and it lapses at the 205th tick without a refresh.
+``srst_n`` of ``clk_tx`` clears it, so after a ``clk_tx`` reset only a new good status
+sets it again. The core keeps its own relayed stop from the status mailbox for
+acquisition, ``STATUS`` and ``STOP_TICKS`` only.
+
+Local stop. The stop mailbox from ``flow_ctrl`` carries the core's local stop and the
+node's number (``stop_hops`` is unused and 0). ``ring_tx`` holds the last local stop
+that it took from the mailbox in one flop reset by ``por_n``. While the core is down,
+that flop is cleared when the lane's own counts of both TX FIFOs are at or below 10 %
+(51 and 25 words), and it is never set, because a stopped or reset core writes nothing
+into the FIFOs and has no holders. When the core runs again, the flop changes only with
+a new mailbox item, so a value that the core held over the stop is never taken again.
+
+Core down. ``flow_ctrl`` toggles a flop (``core_alive``) at every tick of its time base,
+at least every 66.7 ns. ``ring_tx`` synchronizes it and the core's reset level
+(``arst_n`` of ``clk_core``, asserted) with two ``sync_bit`` flops each, and takes the
+core as down while the synchronized reset is asserted or when no toggle has been seen
+for 10 cycles of ``clk_tx`` (128 ns). The flag clears at the first toggle seen. Between
+``pm_stop_ack`` and the gating of ``clk_core`` the core still toggles and sends its
+local stop through the mailbox, as in release 1.0.
+
+Core reset. While ``srst_n`` of ``clk_core`` is low, ``flow_ctrl`` keeps the local stop
+only if either TX FIFO holds more than 10 %, judged from the FIFOs' write and read
+pointers, which ``por_n`` alone resets, instead of clearing it. The holders are lost in
+the reset. After the reset the local stop follows the usual hysteresis, so a fill
+between 10 % and 80 % keeps it in force. ``flow_ctrl`` also ignores the status mailbox
+for the first 32 cycles after each flush of the receive FIFOs (out of a core reset and
+at a resume), acknowledging without taking the fields, so a status held over a stop is
+never applied as a fresh one. The next status, which arrives within 256 link words,
+sets the core's copy again.
+
+Sent fields. Each lane sends, with its local stop flop set, ``stop = 1``, the node's
+number and ``stop_hops = 63``; otherwise, with the relayed stop in force, ``stop = 1``,
+its node and its hops less one; otherwise zeros. The fields sent are registered and
+change only while neither lane is sending a status packet, and every change makes a
+status due on both lanes, as in release 1.0. A stop received on ``rxu`` reaches the
+fields after the relay mailbox (the receiver's registers, two ``clk_tx`` synchronizer
+flops and one capture), within 6 ``clk_tx`` cycles of the end of the status packet; a
+change of the core's local stop after the stop mailbox, within 4 core and 4 ``clk_tx``
+cycles; and a drained FIFO clears the local stop within 2 ``clk_tx`` cycles of the
+lane's count. Stop fields that the rule no longer gives are sent only within these
+crossing latencies.
+
+The change adds about 70 flops and 200 cells in ``ring_rx``, ``ring_tx`` and
+``flow_ctrl`` and no port. It is built as a functional ECO on the routed database of
+release 1.0 (see the integration notes).
+
 Internal buses
 --------------
 
@@ -1189,8 +1253,9 @@ Open items
 These gaps of the design as built, against the protocol models or the requirements,
 are known and not yet closed. Each is also stated where it applies.
 
-* The stop fields that the lanes send come from the core and keep their values while
-  ``clk_core`` is stopped, with or without ``rst_core_n``. A core stop taken while the
-  local stop is in force (a TX FIFO above 80 % at the drain) therefore keeps sending
-  ``stop = 1`` with this node's number, and the ring stays stopped until the core runs
-  again, although the TX FIFOs drain.
+* Release 1.0 only: the stop fields that the lanes send come from the core and keep
+  their values while ``clk_core`` is stopped, with or without ``rst_core_n``. A core stop
+  taken while the local stop is in force (a TX FIFO above 80 % at the drain) therefore
+  keeps sending ``stop = 1`` with this node's number, and the ring stays stopped until
+  the core runs again, although the TX FIFOs drain. Release 1.1 closes this item (Stop
+  fields in release 1.1).
