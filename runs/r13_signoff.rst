@@ -65,5 +65,6 @@ and without slow-corner delays.
 
 The worst setup path of the shift mode runs from ``por_n`` through the bypassed reset
 synchronizers, which ``scan_mode`` selects, into the synchronous reset logic of flops
-across the core. Its budget is the tester's half period, and the longer core lengthens
+across the core. The shift mode's constraints bound every reset input to one core
+period (8.333 ns, a maximum delay with no hold check), and the longer core lengthens
 the path. It is the mode's own timing and was met.
