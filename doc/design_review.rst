@@ -6,7 +6,8 @@ other input. Concrete cases were worked through it step by step, its budgets
 were recomputed, and only faults that could be shown with a failing case were
 kept. Rows R1 to R9 are those faults. A second review of the corrected plan
 found the faults in rows S1 to S6. The plan has been corrected for every row.
-Rows F1 to F6 are faults of the design found after RTL freeze.
+Rows F1 to F6 are faults of the design found after RTL freeze. Rows E1 to E4
+and N1 to N8 belong to release 1.1 (see Release 1.1 below).
 
 The last column is the plan of tests. It names the testbench run
 (``test=NAME``) or project script that is to show each fix. The case names
@@ -306,3 +307,143 @@ lower case, and two further cases are named by what they do.
        leaving ``TXU_RESENT`` at 1 and every pair sent whole once.
        ``test=clockstops`` takes ``TXU_RESENT`` as the number of cut true
        pairs that the ``txu`` sink saw sent again.
+
+Release 1.1
+-----------
+
+Release 1.1 moves the ring stop rule into the transmit lanes, so that a node whose
+core is stopped or in reset stays transparent to it (specification section "Stop
+fields in release 1.1"). It is a change of the architecture, so it had the same
+review. A review of the first form of the plan found rows E1 to E4, and the plan
+was corrected for them. The specification's mechanism was then reviewed by one
+reviewer with no part in it, given the requirements, the changed specification and
+the plan, who worked cases through it at the limits, on errors and at every mode
+change. Rows N1 to N8 are the faults shown, and the mechanism was changed for each
+before the RTL patch was written. Where release 1.0 has the same fault, the row
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - E1
+     - A node holds 150 words in its pair TX FIFO because its upstream neighbour
+       holds ``txu``, with its local stop set at 205. The core is drained, stopped
+       and reset. ``srst_n`` clears the local stop, and 150 words is neither above
+       205 nor at or below 25, so the stop stays clear and 62 nodes downstream
+       resume at 59 %. Also a fault of release 1.0.
+     - serious
+     - While ``srst_n`` is low the core keeps its local stop if either TX FIFO is
+       above 10 %, judged from pointers that ``por_n`` alone resets. The plan's
+       form, loading "either FIFO above 10 %", would also raise a stop that was
+       not in force, so only a stop in force is kept.
+     - ``test=stopfields`` e1, drained and undrained
+   * - E2
+     - The node raises ``pm_stop_ack`` and software reads counters for 30 us with
+       ``clk_core`` running. The upstream neighbour raises a stop at 2 us. With the
+       lanes switched at ``pm_stop_ack``, the stop is never relayed.
+     - serious
+     - The lanes relay stops in every state of the core, and take the core as
+       down only from its time base (a toggle that stops with the clock) or its
+       reset level.
+     - ``test=stopfields`` e2
+   * - E3
+     - The clock is gated with a relayed stop in force; the upstream module is
+       removed and ``rxu`` loses lock; the lanes lapse the stop. At the restart
+       100 us later the core applies the status held in its mailbox as fresh and
+       the stop is sent again for 13.1 us.
+     - moderate
+     - The lanes hold the only relayed stop, so a restart brings back nothing.
+     - ``test=stopfields`` e3
+   * - E4
+     - The core stops with a relayed stop in force, the origin clears it at 1 us,
+       and the node's ``clk_tx`` relocks from 2 us to 42 us. After the relock the
+       lanes send the old relayed stop again for up to 13.1 us.
+     - moderate
+     - A ``clk_tx`` reset loses the lanes' relayed stop (see N1 for what is sent
+       instead).
+     - ``test=stopfields`` e4
+   * - N1
+     - With a relayed stop in force, ``rst_tx_n`` pulses for 10 cycles. With the
+       stop cleared by the reset, the first status carries ``stop = 0``, which
+       clears the stop at every node downstream for up to 3.28 us, until the next
+       status on ``rxu`` sets it again. Release 1.0 keeps the fields over the reset.
+     - moderate
+     - After a ``clk_tx`` reset that lost a relayed stop, the lanes send
+       ``stop = 1``, its node and ``stop_hops = 0``, which no receiver takes as a
+       set, refresh or clear, until they take a status received after the reset,
+       or for at most 205 ticks.
+     - ``test=stopfields`` n1, core running and stopped
+   * - N2
+     - A status with a stop arrives while ``clk_tx`` is stopped for a relock, then
+       ``rxu`` loses lock, and ``clk_tx`` returns 40 us later. The lane takes the
+       pending relay item as a fresh refresh and sends the stop 40 us past its
+       lapse.
+     - moderate
+     - At the first edge after a ``clk_tx`` reset ends, a pending relay item is
+       acknowledged and not applied.
+     - ``test=stopfields`` n2
+   * - N3
+     - The core's own copy of the relayed stop is carried over a clock stop. After
+       a restart without reset, with ``rxu`` lost, acquisition stays off for about
+       13 us, beyond the 64 cycles of the back-in-service target, and ``STATUS``
+       disagrees with the lanes. After a restart with reset the opposite: the copy
+       is clear while the lanes relay a stop in force.
+     - moderate
+     - The lanes' relayed stop is the only one. ``flow_ctrl`` synchronizes the
+       lanes' flag and uses it for acquisition, ``STATUS.ring_stop`` and
+       ``STOP_TICKS``. The core's own lapse count is removed.
+     - ``test=stopfields`` n3, with and without reset
+   * - N4
+     - The local stop is set about 4 core cycles before an undrained core reset.
+       Its mailbox item reaches the lanes after they take the core as down, and a
+       lane that takes no set while the core is down loses it for good, so the
+       node never sends its stop while its pair FIFO is at 80 %.
+     - moderate
+     - The lanes take every stop-mailbox item, sets included. Being down only adds
+       the clear by the lanes' own counts.
+     - ``test=stopfields`` n4, reset at offsets around the set
+   * - N5
+     - The stated crossing latencies were too short: a relayed stop takes about 18
+       ``clk_tx`` cycles through the receiver, the mailbox and a status in
+       progress, and at the clock-gating hand-over a stop that the rule no longer
+       gives can go out up to about 14 cycles late.
+     - minor
+     - The specification states the worst cases counted from the RTL, and the
+       bench checks against them.
+     - ``test=stopfields`` and the stop field check of ``test=stops``
+   * - N6
+     - At the bench's fastest ``clk_tx`` (3.33 ns) a core tick lasts 17 to 20
+       ``clk_tx`` cycles, so a window of 10 cycles takes a running core as down.
+     - minor
+     - The core's alive flop toggles every second core cycle, and the lanes take
+       the core as down after 8 ``clk_tx`` cycles without a change.
+     - ``test=throughput`` with the stop field check
+   * - N7
+     - Two status packets arrive 2 words apart and ``rxu`` loses lock before the
+       acknowledge returns. At the relock 100 us later the waiting status is
+       passed on as new, and the lanes refresh a stop from a 100 us old status.
+       The status mailbox of release 1.0 has the same fault.
+     - minor
+     - ``waiting`` is cleared by the receiver's ``arst_n`` and ``transfer`` is
+       gated by ``srst_n``, in both mailboxes.
+     - ``test=stopfields`` n7
+   * - N8
+     - The interface document still described the stop fields of release 1.0,
+       and the testbench is written from it.
+     - minor
+     - The interface states the rule for a stopped or reset core, the fields after
+       a ``clk_tx`` reset and what release 1.0 does instead.
+     - the bench's stop field check, written from it
+
+The reviewer also worked through and found sound: the local stop kept over a
+core reset only when in force, the lanes' own counts used only while the core is
+down, a restart with reset after the FIFOs drained, a reset ending between the two
+clears, the collection node, ``por_n``, hops of 1, the node's own number, a
+restart in the middle of a status packet, a short ungating between two stops, and
+a drain cancelled before or after ``pm_stop_ack``.

@@ -929,6 +929,35 @@ fields. A good status with ``stop = 0`` clears it. The relayed stop lapses when 
 status that sets or refreshes it has arrived for 205 ticks of 64 ns (13.12 us, four
 periods of 256 words at 12.8 ns), so a removed module cannot leave the ring stopped.
 
+From release 1.1 the transmit lanes apply this rule themselves, so it holds whether
+``clk_core`` runs, is stopped or is in reset:
+
+* A stop received on ``rxu`` is relayed, cleared and lapsed by the rule in every state
+  of the core.
+* While ``clk_core`` is stopped or ``rst_core_n`` is asserted, the local stop stays in
+  force only as long as either TX FIFO holds more than 10 % (51 words of the
+  coincidence FIFO, 25 of the pair FIFO), since the holders are empty after a drain
+  and lost in a reset. It is never raised then, because nothing is written to the TX
+  FIFOs.
+* A core reset keeps a local stop that was in force while either TX FIFO holds more
+  than 10 %, and the usual hysteresis applies once the core is out of reset.
+* A ``clk_tx`` reset loses the relayed stop. If one was in force, the status packets
+  after the reset carry ``stop = 1``, its ``stop_node`` and ``stop_hops = 0`` until the
+  first status received on ``rxu`` after the reset is taken, or for at most 205 ticks.
+  Such fields set, refresh and clear nothing at the receiver, so the downstream nodes
+  keep their own relayed stop and lapse it by their own count. A status received while
+  ``clk_tx`` was stopped or in reset is never taken.
+* A status received on ``rxu`` before a loss of lock is never taken after the lock
+  returns.
+
+Acquisition follows the relayed stop that the lanes hold. The stop fields that a status
+packet carries may trail the rule by the crossing latencies that the specification
+states (section "Stop fields in release 1.1"), and by nothing more.
+
+Release 1.0 takes the stop fields from the core, so they keep their values while
+``clk_core`` is stopped and are not relayed then, and a core reset clears the local
+stop at any fill.
+
 Acquisition
 ~~~~~~~~~~~
 
@@ -1141,8 +1170,9 @@ kind at the first edge of its clock at which the reset is in effect.
        packet-start K from then on sets the alignment and is received.
    * - ``rst_tx_n``
      - The packet being sent, and one whose last word was on the pins when the reset
-       was asserted, stay in the FIFO. Both outputs idle at once.
-     - Both TX FIFOs. Packets committed by the core stay.
+       was asserted, stay in the FIFO. Both outputs idle at once. From release 1.1 the
+       relayed stop is lost (see Ring stop).
+     - Both TX FIFOs. Packets committed by the core stay. The local stop.
      - Idle is sent until the third rising edge, then a status packet on each lane.
        Coincidence packets and CDPs that were in the FIFOs at that edge, as published
        to the lane, are dropped (``TX*_RESET_DROP``), and so is one of which only
@@ -1160,7 +1190,8 @@ kind at the first edge of its clock at which the reset is in effect.
        ``EV_RESET_LOST``. ``cfg_ack`` and ``pm_stop_ack`` are low at once and
        acquisition becomes inactive. The lanes take both TX FIFO fills as below
        10 % at once, so status packets carry ``hold = 0`` until the core is out of
-       reset.
+       reset. From release 1.1 the local stop is kept while either TX FIFO holds more
+       than 10 % (see Ring stop); release 1.0 clears it.
      - Registers and counters, the input buffer, both receive and TX FIFOs, the
        index-dirty flag.
      - A pending register request is served (see Register port). Events in the input
@@ -1235,9 +1266,11 @@ The power manager may gate ``clk_core`` and assert ``rst_core_n`` at any time af
 ``pm_stop_ack`` rises. While the clock is stopped, each lane takes a TX FIFO whose fill
 it counts at or below 10 % (51 words of the coincidence FIFO, 25 of the pair FIFO) as
 below 80 %, so a hold reported when the clock stopped is released with a status packet
-once the FIFO drains, or at once when ``rst_core_n`` is asserted. The stop fields keep
-the values of the moment the clock stopped until the core runs again, so a local stop
-in force then stays in force at the other nodes. When ``pm_stop_req`` falls,
+once the FIFO drains, or at once when ``rst_core_n`` is asserted. The stop fields follow
+the ring stop rule for a stopped core (see Ring stop): a local stop in force at the
+drain is sent until both TX FIFOs are at or below 10 %, and stops from ``rxu`` are
+relayed and lapse. In release 1.0 the stop fields keep the values of the moment the
+clock stopped until the core runs again. When ``pm_stop_req`` falls,
 ``pm_stop_ack`` falls within 4 core cycles, packets in the receive FIFOs are flushed and
 counted, and the block resumes. If ``pm_stop_req`` falls before ``pm_stop_ack`` rises,
 the drain stops where it is and the block resumes, flushing the receive FIFOs first if
