@@ -8,7 +8,7 @@ SCAN_CHAINS   := build/flow/place/chains.txt
 KNOWN_AFTER := 0
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-known reset-known-netlist reset-known-bad \
-        stops stops-netlist stops-bad stops-undrained
+        stops stops-netlist stops-netlist-fast stops-bad stops-undrained
 
 checks: scan-shift reset-known reset-known-netlist stops stops-undrained stops-netlist
 
@@ -61,6 +61,7 @@ STOPS_COUNT ?= 30
 STOPS_RTL   := $(CHECK_DIR)/stops_rtl
 STOPS_ZERO  := $(CHECK_DIR)/stops_netlist
 STOPS_SLOW  := $(CHECK_DIR)/stops_netlist_slow
+STOPS_FAST  := $(CHECK_DIR)/stops_netlist_fast
 
 stops:
 	mkdir -p $(STOPS_RTL)
@@ -81,6 +82,17 @@ stops-netlist: $(call view,_model.sdc)
 	tools/stops.sh -d $(STOPS_SLOW)/$(DESIGN_NAME)_slow.sdf -a $(STOPS_SLOW)/arrivals.txt $(STOPS_SLOW) $(CHECK_THREADS) \
 		$(STOPS_SEED) $(STOPS_COUNT) $(FINAL_NETLIST) > $(STOPS_SLOW)/report.log 2>&1 || { cat $(STOPS_SLOW)/report.log; exit 1; }
 	cat $(STOPS_SLOW)/report.log
+
+# the final netlist with the fast corner's delays, where hold and the reset paths are shortest
+stops-netlist-fast: NUM_CORES = $(CHECK_THREADS)
+stops-netlist-fast: $(call view,_model.sdc)
+	mkdir -p $(STOPS_FAST)
+	SDF_LIB_FILES="$(FAST_LIB_FILES)" SDF_SDC=$(call view,_model.sdc) SDF_FILE=$(STOPS_FAST)/$(DESIGN_NAME)_fast.sdf \
+		SDF_ARRIVALS=$(STOPS_FAST)/arrivals.txt $(call run_layout,$(STOPS_FAST)/sdf,flow/sdf.tcl) > /dev/null \
+		|| { tail $(STOPS_FAST)/sdf.log; exit 1; }
+	tools/stops.sh -d $(STOPS_FAST)/$(DESIGN_NAME)_fast.sdf -a $(STOPS_FAST)/arrivals.txt $(STOPS_FAST) $(CHECK_THREADS) \
+		$(STOPS_SEED) $(STOPS_COUNT) $(FINAL_NETLIST) > $(STOPS_FAST)/report.log 2>&1 || { cat $(STOPS_FAST)/report.log; exit 1; }
+	cat $(STOPS_FAST)/report.log
 
 # every second core stop without a drain, which the stop target leaves out; the work that
 # such a reset discards is counted where it is lost, so the balance is exact here too

@@ -2,10 +2,10 @@ VIEW_CHECK_DIR := $(RESULTS_DIR)/check/views
 VIEW_LIBERTY   := $(foreach corner,$(VIEW_CORNERS),$(call view,_$(corner).lib))
 VIEW_LIMITS    := signoff/$(DESIGN_NAME).limits.toml
 
-.PHONY: check-views check-views-bad check-view-lef check-view-liberty check-view-sdc check-view-netlist
+.PHONY: check-layout-views check-layout-views-bad check-view-lef check-view-liberty check-view-sdc check-view-netlist
 
 # the hand-off views read back as the chip reads them
-check-views: check-view-lef check-view-liberty check-view-sdc check-view-netlist
+check-layout-views: check-view-lef check-view-liberty check-view-sdc check-view-netlist
 
 check-view-lef: $(call view,.lef)
 	CHECK_LEF=$< openroad -no_splash -exit scripts/check_lef.tcl
@@ -37,7 +37,7 @@ check-view-netlist: $(call view,.v) $(SYNTH_NETLIST)
 VIEW_BAD_PIN  := sns_data[0]
 VIEW_BAD_HOLD := rxu_data[5]
 
-check-views-bad: $(VIEW_FILES)
+check-layout-views-bad: $(VIEW_FILES)
 	rm -rf $(VIEW_CHECK_DIR)
 	mkdir -p $(VIEW_CHECK_DIR)
 	scripts/break_view.py lef-pin $(call view,.lef) $(VIEW_CHECK_DIR)/moved.lef '$(VIEW_BAD_PIN)'
