@@ -1,21 +1,34 @@
 #!/bin/sh
 # Runs the testbench of design.json in Poppy, four-state, once per plusargs entry (or only
-# the runs named as arguments, such as "workload"). Exits 1 on any failing or missing run.
+# the runs named as arguments, such as "workload"). With -d another design file, such as
+# eco/design.json, gives the sources and runs, and the logs go to a folder of its own.
+# Exits 1 on any failing or missing run.
 set -eu
 cd "$(dirname "$0")/.."
+
+design=design.json
+work=build/bench_fourstate
+while getopts d: option; do
+    case $option in
+        d) design=$OPTARG ;;
+        *) echo "usage: $0 [-d DESIGN] [RUN...]" >&2; exit 1 ;;
+    esac
+done
+shift $((OPTIND - 1))
+[ -f "$design" ] || { echo "no design file $design" >&2; exit 1; }
+[ "$design" = design.json ] || work="build/bench_fourstate_$(dirname "$design" | tr '/.' '__')"
 
 command -v poppy >/dev/null 2>&1 || { echo "poppy not found" >&2; exit 1; }
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 [ -d "$kit/sg13g2_sram/verilog" ] || { echo "no SRAM models under $kit" >&2; exit 1; }
 
-work=build/bench_fourstate
 mkdir -p "$work"
 
 # file list: SRAM models with their behavioural cores, the cell models, RTL and bench
-python3 - "$work" "$kit" <<'EOF'
+python3 - "$work" "$kit" "$design" <<'EOF'
 import json, sys
 work, kit = sys.argv[1], sys.argv[2]
-design = json.load(open('design.json'))
+design = json.load(open(sys.argv[3]))
 sram = kit + '/sg13g2_sram/verilog/'
 cells = kit + '/sg13g2_stdcell/verilog/'
 lines = ['+define+FUNCTIONAL',
