@@ -113,7 +113,9 @@
       "+test=crc",
       "+test=flow",
       "+test=regs",
-      "+test=txreset"
+      "+test=txreset",
+      "+test=stopfields",
+      "+test=stopfields +collection"
     ]
   },
   "spec": "doc/spec.rst",
