@@ -1,8 +1,8 @@
 diff --git a/tb/manadora_link.sv b/tb/manadora_link.sv
-index 026fe7e..084890f 100644
+index 026fe7e..6df44c2 100644
 --- a/tb/manadora_link.sv
 +++ b/tb/manadora_link.sv
-@@ -497,4 +497,410 @@ package manadora_link;
+@@ -497,4 +497,427 @@ package manadora_link;
      endfunction
    endclass
  
@@ -43,10 +43,8 @@ index 026fe7e..084890f 100644
 +      return local_state != LOCAL_MAY && relayed_state != LOCAL_MAY;
 +    endfunction
 +
-+    // the fields of a certain value, as stop, stop_node and stop_hops
-+    function logic [15:0] fields(int own_node);
-+      if (local_state == LOCAL_MUST)
-+        return {1'b1, 9'(own_node), 6'd63};
++    // the fields that a certain relayed stop gives, as stop, stop_node and stop_hops
++    function logic [15:0] relayed_fields();
 +      if (relayed_state == LOCAL_MUST)
 +        return {1'b1, node, hops - 6'd1};
 +      return 16'h0;
@@ -114,12 +112,14 @@ index 026fe7e..084890f 100644
 +    string         cause;
 +    realtime       changed_at;
 +
-+    // a change of the relayed stop makes a status due on both lanes
++    // a change of the relayed stop makes a status with the new fields due on both lanes
 +    link_sink      lanes[2];
 +    realtime       due_by[$];
 +    realtime       due_from[$];
-+    int            due_base_txd[$];
-+    int            due_base_txu[$];
++    logic [15:0]   due_fields[$];
++    bit            due_local[$];
++    bit            due_txd[$];
++    bit            due_txu[$];
 +    string         due_cause[$];
 +
 +    int            checked;
@@ -211,12 +211,19 @@ index 026fe7e..084890f 100644
 +      previous.expires = $realtime + latency;
 +      earlier.push_back(previous);
 +      changes++;
-+      if (makes_due && previous.certain() && now_value.certain() && !tx_in_reset
-+          && previous.fields(model.node) != now_value.fields(model.node)) begin
++      // a change that came too soon after the last may replace it before it reaches the fields
++      while (makes_due && due_from.size() > 0 && due_from[due_from.size() - 1] + relay_latency() > $realtime)
++        drop_due(due_from.size() - 1);
++      // with the local stop unknown, the due status may carry it instead
++      if (makes_due && previous.relayed_state != LOCAL_MAY && now_value.relayed_state != LOCAL_MAY
++          && now_value.local_state != LOCAL_MUST && !tx_in_reset
++          && previous.relayed_fields() != now_value.relayed_fields()) begin
 +        due_by.push_back($realtime + latency + STATUS_SKEW * tx_ns);
 +        due_from.push_back($realtime);
-+        due_base_txd.push_back(lanes[0].status_count);
-+        due_base_txu.push_back(lanes[1].status_count);
++        due_fields.push_back(now_value.relayed_fields());
++        due_local.push_back(now_value.local_state == LOCAL_MAY);
++        due_txd.push_back(0);
++        due_txu.push_back(0);
 +        due_cause.push_back(why);
 +      end
 +      cause = why;
@@ -268,13 +275,20 @@ index 026fe7e..084890f 100644
 +      changed(previous, relay_latency(), $sformatf("rxu %s at %0.1f ns", p.text(), at), 1);
 +    endfunction
 +
++    function void drop_due(int index);
++      due_by.delete(index);
++      due_from.delete(index);
++      due_fields.delete(index);
++      due_local.delete(index);
++      due_txd.delete(index);
++      due_txu.delete(index);
++      due_cause.delete(index);
++    endfunction
++
 +    // a clk_tx reset brings a status packet first on its own
 +    function void drop_dues();
-+      due_by.delete();
-+      due_from.delete();
-+      due_base_txd.delete();
-+      due_base_txu.delete();
-+      due_cause.delete();
++      while (due_by.size() > 0)
++        drop_due(0);
 +    endfunction
 +
 +    // clk_tx reset: the lanes drop the relayed stop, except one whose status had not yet
@@ -339,18 +353,13 @@ index 026fe7e..084890f 100644
 +        local_state = LOCAL_NONE;
 +        changed(previous, local_latency(), "both fills at or below 10 % with the core down");
 +      end
-+      while (due_by.size() > 0 && now > due_by[0]) begin
-+        if (lanes[0].status_count == due_base_txd[0] && !lanes[0].in_packet)
-+          report($sformatf("no status packet on txd within %0.0f ns of a change of the relayed stop (%s)",
-+                           due_by[0] - due_from[0], due_cause[0]));
-+        if (lanes[1].status_count == due_base_txu[0] && !lanes[1].in_packet)
-+          report($sformatf("no status packet on txu within %0.0f ns of a change of the relayed stop (%s)",
-+                           due_by[0] - due_from[0], due_cause[0]));
-+        void'(due_by.pop_front());
-+        void'(due_from.pop_front());
-+        void'(due_base_txd.pop_front());
-+        void'(due_base_txu.pop_front());
-+        void'(due_cause.pop_front());
++      while (due_by.size() > 0 && now > due_by[0] + tx_ns) begin
++        for (int lane = 0; lane < 2; lane++)
++          if (!(lane == 0 ? due_txd[0] : due_txu[0]))
++            report($sformatf("no %s status with stop %0d stop_node %0d stop_hops %0d within %0.0f ns of a change of the relayed stop (%s)",
++                             lanes[lane].name, due_fields[0][15], due_fields[0][14:6], due_fields[0][5:0],
++                             due_by[0] - due_from[0], due_cause[0]));
++        drop_due(0);
 +      end
 +    endfunction
 +
@@ -384,6 +393,14 @@ index 026fe7e..084890f 100644
 +      foreach (earlier[i])
 +        if (earlier[i].expires >= start && earlier[i].allows(p, model.node))
 +          allowed = 1;
++      foreach (due_by[i])
++        if (start >= due_from[i] && ({p.stop, p.stop_node, p.stop_hops} == due_fields[i]
++                                     || due_local[i] && p.stop && int'(p.stop_node) == model.node)) begin
++          if (lane.pair_lane)
++            due_txu[i] = 1;
++          else
++            due_txd[i] = 1;
++        end
 +      if (!allowed)
 +        report($sformatf("%s status at %0.1f ns carries stop %0d stop_node %0d stop_hops %0d; the rule gives %s since %0.1f ns (%s)",
 +                         lane.name, start, p.stop, p.stop_node, p.stop_hops, now_value.text(), changed_at, cause));
@@ -414,21 +431,20 @@ index 026fe7e..084890f 100644
 +
  endpackage
 diff --git a/tb/manadora_tests.sv b/tb/manadora_tests.sv
-index eee010a..c8d205b 100644
+index eee010a..b16f354 100644
 --- a/tb/manadora_tests.sv
 +++ b/tb/manadora_tests.sv
-@@ -339,6 +339,10 @@ package manadora_tests;
+@@ -339,6 +339,9 @@ package manadora_tests;
      function void rxu_status_delivered(link_packet p, realtime at);
        if (!vif.rst_rxu_n)
          return;
 +      rxu_status_at = at;
-+      rxu_status_last = p;
 +      if (present(stop_rule))
 +        stop_rule.rxu_status(p, at);
        if (p.hold && !(sink_txu.hold_on && at < sink_txu.status_at + sink_txu.hold_lapse_ns)
            && !model.collection)
          sink_txu.hold_since = at;
-@@ -369,6 +373,8 @@ package manadora_tests;
+@@ -369,6 +372,8 @@ package manadora_tests;
        if (present(sink_txd) && vif.por_n) begin
          sink_txd.push(vif.txd_data, vif.txd_k, $realtime);
          sink_txu.push(vif.txu_data, vif.txu_k, $realtime);
@@ -437,7 +453,7 @@ index eee010a..c8d205b 100644
          while (sink_txd.received.size() > 0) begin
            link_packet  p;
            realtime     at;
-@@ -381,6 +387,9 @@ package manadora_tests;
+@@ -381,6 +386,9 @@ package manadora_tests;
              if ($test$plusargs("trace_status") && (absent(last_txd_status) || last_txd_status.hold != p.hold || last_txd_status.stop != p.stop))
                $display("[%0t] txd status %s", $time, p.text());
              last_txd_status = p;
@@ -447,7 +463,7 @@ index eee010a..c8d205b 100644
              neighbour_hold(source_rxd, p.hold, at);
            end
            if (trace_tx)
-@@ -401,6 +410,9 @@ package manadora_tests;
+@@ -401,6 +409,9 @@ package manadora_tests;
            at = sink_txu.received_at.pop_front();
            start = sink_txu.started_at.pop_front();
            if (p.kind == PK_STATUS) begin
@@ -457,7 +473,7 @@ index eee010a..c8d205b 100644
              neighbour_hold(source_rxu, p.hold, at);
            end
            if (trace_tx)
-@@ -446,6 +458,7 @@ package manadora_tests;
+@@ -446,6 +457,7 @@ package manadora_tests;
        if (present(sink_txd)) begin
          sink_txd.reset_begin();
          sink_txu.reset_begin();
@@ -465,7 +481,7 @@ index eee010a..c8d205b 100644
        end
        #(settle_ns);
        if (powered && (vif.txd_data !== IDLE_WORD || vif.txd_k !== 4'b1111 || vif.txu_data !== IDLE_WORD
-@@ -457,6 +470,7 @@ package manadora_tests;
+@@ -457,6 +469,7 @@ package manadora_tests;
        if (present(sink_txd)) begin
          sink_txd.reset_end();
          sink_txu.reset_end();
@@ -473,7 +489,7 @@ index eee010a..c8d205b 100644
        end
      endtask
  
-@@ -1982,6 +1996,7 @@ package manadora_tests;
+@@ -1982,6 +1995,7 @@ package manadora_tests;
        logic [31:0]  fills;
        int           lane;
        link_source   source;
@@ -481,7 +497,7 @@ index eee010a..c8d205b 100644
        r.domain = domain;
        r.condition = condition;
        r.position = "";
-@@ -2020,7 +2035,14 @@ package manadora_tests;
+@@ -2020,7 +2034,14 @@ package manadora_tests;
            model.maybe(C_RXU_OVERFLOW, 1000);
            model.maybe(C_RXD_OVERFLOW, 1000);
            wait_edges(D_CORE, 3 + $urandom_range(2, 0));
@@ -496,7 +512,7 @@ index eee010a..c8d205b 100644
            lower_first = !condition || $urandom_range(1, 0) == 1;
            if (lower_first)
              vif.pm_stop_req = 0;
-@@ -2422,6 +2444,60 @@ package manadora_tests;
+@@ -2422,6 +2443,60 @@ package manadora_tests;
          fail($sformatf("%0d items unaccounted for after the stops", unaccounted_total));
      endtask
  
@@ -557,7 +573,7 @@ index eee010a..c8d205b 100644
      // stops spread over the five clocks at random phases during the workload's traffic
      task test_stops();
        node_config_t cfg;
-@@ -2440,6 +2516,7 @@ package manadora_tests;
+@@ -2440,6 +2515,7 @@ package manadora_tests;
        set_weights(30, 12, 6, 12, 8, 4, 8, 6, 3, 4, 4, 3);
        sns_gap_percent = 5;
        acquisition(1);
@@ -565,7 +581,7 @@ index eee010a..c8d205b 100644
        start_traffic(1, 1);
        for (int i = 0; i < stops_wanted; i++)
          order.push_back(i % 5);
-@@ -2448,6 +2525,7 @@ package manadora_tests;
+@@ -2448,6 +2524,7 @@ package manadora_tests;
        #(2000.0);
        foreach (order[i]) begin
          bit condition;
@@ -573,7 +589,7 @@ index eee010a..c8d205b 100644
          if (order[i] == D_CORE) begin
            condition = !(undrained && core_stops % 2 == 1);
            core_stops++;
-@@ -2455,7 +2533,11 @@ package manadora_tests;
+@@ -2455,7 +2532,11 @@ package manadora_tests;
            condition = !stopped_before[order[i]] || $urandom_range(1, 0) == 1;
          end
          stopped_before[order[i]] = 1;
@@ -585,7 +601,7 @@ index eee010a..c8d205b 100644
          #(random_ns(300.0, 700.0));
          check_live("stops");
        end
-@@ -2467,9 +2549,14 @@ package manadora_tests;
+@@ -2467,9 +2548,14 @@ package manadora_tests;
        free_counter(P_TXD_HOLD_TICKS, 0, 1 << 30);
        free_counter(P_TXU_HOLD_TICKS, 0, 1 << 30);
        free_counter(C_CO_LOCAL_DROP, 0, 0);
@@ -600,7 +616,7 @@ index eee010a..c8d205b 100644
      endtask
  
      // one receiver reset in mid-traffic, then a packet start in the first cycle after it ends
-@@ -5680,10 +5767,568 @@ package manadora_tests;
+@@ -5680,10 +5766,564 @@ package manadora_tests;
        reg_write(R_NODE, 32'h0AA);
      endtask
  
@@ -608,7 +624,6 @@ index eee010a..c8d205b 100644
 +    stop_field_check stop_rule;
 +    link_packet      lane_status[2];
 +    realtime         lane_status_at[2] = '{-1.0, -1.0};
-+    link_packet      rxu_status_last;
 +    realtime         rxu_status_at = -1.0;
 +    int              stop_case = 0;
 +    localparam int   OTHER_NODE = 9;
@@ -618,10 +633,7 @@ index eee010a..c8d205b 100644
 +    task upstream_stop(bit stop, int node_value, int hops, output realtime at);
 +      realtime previous;
 +      realtime limit;
-+      source_rxu.status_stop = stop;
-+      source_rxu.status_stop_node = 9'(node_value);
-+      source_rxu.status_stop_hops = 6'(hops);
-+      source_rxu.status_request = 1;
++      upstream_fields(stop, node_value, hops);
 +      previous = rxu_status_at;
 +      limit = $realtime + 3000.0;
 +      while (rxu_status_at == previous && $realtime < limit)
@@ -1169,7 +1181,7 @@ index eee010a..c8d205b 100644
        model.set_age_tolerance(period[D_SNS], period[D_CORE], period[D_TX]);
      endfunction
  
-@@ -5713,6 +6358,8 @@ package manadora_tests;
+@@ -5713,6 +6353,8 @@ package manadora_tests;
          watchdog_ns = 200000.0 + 20000.0 * stops_wanted;
        if (test_name == "resets")
          watchdog_ns = 1800000.0;
@@ -1178,7 +1190,7 @@ index eee010a..c8d205b 100644
        fork
          watchdog();
          time_loop();
-@@ -5726,6 +6373,7 @@ package manadora_tests;
+@@ -5726,6 +6368,7 @@ package manadora_tests;
        sink_txu = new("txu", 1, model);
        sink_txd.other_lane = sink_txu;
        sink_txu.other_lane = sink_txd;
@@ -1186,7 +1198,7 @@ index eee010a..c8d205b 100644
        if (settle_ns > 0.2) begin
          sink_txd.reset_settle = settle_ns;
          sink_txu.reset_settle = settle_ns;
-@@ -5758,6 +6406,7 @@ package manadora_tests;
+@@ -5758,6 +6401,7 @@ package manadora_tests;
          "flow":       test_flow();
          "regs":       test_regs();
          "txreset":    test_txreset();
