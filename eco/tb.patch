@@ -1,8 +1,8 @@
 diff --git a/tb/manadora_link.sv b/tb/manadora_link.sv
-index 026fe7e..6df44c2 100644
+index 026fe7e..e9d47a6 100644
 --- a/tb/manadora_link.sv
 +++ b/tb/manadora_link.sv
-@@ -497,4 +497,427 @@ package manadora_link;
+@@ -497,4 +497,430 @@ package manadora_link;
      endfunction
    endclass
  
@@ -363,7 +363,8 @@ index 026fe7e..6df44c2 100644
 +      end
 +    endfunction
 +
-+    // a status packet whose first word was taken at start
++    // a status packet whose first word was taken at start; what it reports of the fills counts
++    // before its stop fields are judged
 +    function void check(link_sink lane, link_packet p, realtime start);
 +      stop_value now_value;
 +      stop_value previous;
@@ -388,6 +389,22 @@ index 026fe7e..6df44c2 100644
 +        local_state = LOCAL_MAY;
 +      changed(previous, local_latency(), $sformatf("%s fill %0d at %0.1f ns", lane.name, p.fill, start));
 +
++      // the local stop ends at 10 % of both fills, and the status that reports the fill may
++      // already carry the end, since the lane clears it by the count that the fill shows
++      if (lane.pair_lane)
++        coin_fill = p.fill;
++      else
++        pair_fill = p.fill;
++      if (local_state != LOCAL_NONE && coin_fill <= 51 && pair_fill <= 25) begin
++        previous = value();
++        if (holders_idle || core_down && start >= core_down_at + down_latency())
++          local_state = LOCAL_NONE;
++        else
++          local_state = LOCAL_MAY;
++        changed(previous, local_latency(), $sformatf("%s fill %0d at %0.1f ns, both fills at or below 10 %%",
++                                                   lane.name, p.fill, start));
++      end
++
 +      now_value = value();
 +      allowed = now_value.allows(p, model.node);
 +      foreach (earlier[i])
@@ -407,20 +424,6 @@ index 026fe7e..6df44c2 100644
 +      while (earlier.size() > 0 && earlier[0].expires < start - 2000.0)
 +        void'(earlier.pop_front());
 +
-+      // the local stop ends at 10 % of both fills
-+      if (lane.pair_lane)
-+        coin_fill = p.fill;
-+      else
-+        pair_fill = p.fill;
-+      if (local_state != LOCAL_NONE && coin_fill <= 51 && pair_fill <= 25) begin
-+        previous = value();
-+        if (holders_idle || core_down && start >= core_down_at + down_latency())
-+          local_state = LOCAL_NONE;
-+        else
-+          local_state = LOCAL_MAY;
-+        changed(previous, local_latency(), $sformatf("%s fill %0d at %0.1f ns, both fills at or below 10 %%",
-+                                                   lane.name, p.fill, start));
-+      end
 +    endfunction
 +
 +    function string summary();
@@ -431,7 +434,7 @@ index 026fe7e..6df44c2 100644
 +
  endpackage
 diff --git a/tb/manadora_tests.sv b/tb/manadora_tests.sv
-index eee010a..b16f354 100644
+index eee010a..73f2fe9 100644
 --- a/tb/manadora_tests.sv
 +++ b/tb/manadora_tests.sv
 @@ -339,6 +339,9 @@ package manadora_tests;
@@ -453,27 +456,35 @@ index eee010a..b16f354 100644
          while (sink_txd.received.size() > 0) begin
            link_packet  p;
            realtime     at;
-@@ -381,6 +386,9 @@ package manadora_tests;
+@@ -381,6 +386,13 @@ package manadora_tests;
              if ($test$plusargs("trace_status") && (absent(last_txd_status) || last_txd_status.hold != p.hold || last_txd_status.stop != p.stop))
                $display("[%0t] txd status %s", $time, p.text());
              last_txd_status = p;
 +            lane_status[0] = p;
 +            lane_status_at[0] = start;
++            if (p.fill > 25)
++              low_since[0] = -1.0;
++            else if (low_since[0] < 0)
++              low_since[0] = start;
 +            stop_rule.check(sink_txd, p, start);
              neighbour_hold(source_rxd, p.hold, at);
            end
            if (trace_tx)
-@@ -401,6 +409,9 @@ package manadora_tests;
+@@ -401,6 +413,13 @@ package manadora_tests;
            at = sink_txu.received_at.pop_front();
            start = sink_txu.started_at.pop_front();
            if (p.kind == PK_STATUS) begin
 +            lane_status[1] = p;
 +            lane_status_at[1] = start;
++            if (p.fill > 51)
++              low_since[1] = -1.0;
++            else if (low_since[1] < 0)
++              low_since[1] = start;
 +            stop_rule.check(sink_txu, p, start);
              neighbour_hold(source_rxu, p.hold, at);
            end
            if (trace_tx)
-@@ -446,6 +457,7 @@ package manadora_tests;
+@@ -446,6 +465,7 @@ package manadora_tests;
        if (present(sink_txd)) begin
          sink_txd.reset_begin();
          sink_txu.reset_begin();
@@ -481,7 +492,7 @@ index eee010a..b16f354 100644
        end
        #(settle_ns);
        if (powered && (vif.txd_data !== IDLE_WORD || vif.txd_k !== 4'b1111 || vif.txu_data !== IDLE_WORD
-@@ -457,6 +469,7 @@ package manadora_tests;
+@@ -457,6 +477,7 @@ package manadora_tests;
        if (present(sink_txd)) begin
          sink_txd.reset_end();
          sink_txu.reset_end();
@@ -489,7 +500,7 @@ index eee010a..b16f354 100644
        end
      endtask
  
-@@ -1982,6 +1995,7 @@ package manadora_tests;
+@@ -1982,6 +2003,7 @@ package manadora_tests;
        logic [31:0]  fills;
        int           lane;
        link_source   source;
@@ -497,7 +508,7 @@ index eee010a..b16f354 100644
        r.domain = domain;
        r.condition = condition;
        r.position = "";
-@@ -2020,7 +2034,14 @@ package manadora_tests;
+@@ -2020,7 +2042,14 @@ package manadora_tests;
            model.maybe(C_RXU_OVERFLOW, 1000);
            model.maybe(C_RXD_OVERFLOW, 1000);
            wait_edges(D_CORE, 3 + $urandom_range(2, 0));
@@ -512,7 +523,7 @@ index eee010a..b16f354 100644
            lower_first = !condition || $urandom_range(1, 0) == 1;
            if (lower_first)
              vif.pm_stop_req = 0;
-@@ -2422,6 +2443,60 @@ package manadora_tests;
+@@ -2422,6 +2451,60 @@ package manadora_tests;
          fail($sformatf("%0d items unaccounted for after the stops", unaccounted_total));
      endtask
  
@@ -573,7 +584,7 @@ index eee010a..b16f354 100644
      // stops spread over the five clocks at random phases during the workload's traffic
      task test_stops();
        node_config_t cfg;
-@@ -2440,6 +2515,7 @@ package manadora_tests;
+@@ -2440,6 +2523,7 @@ package manadora_tests;
        set_weights(30, 12, 6, 12, 8, 4, 8, 6, 3, 4, 4, 3);
        sns_gap_percent = 5;
        acquisition(1);
@@ -581,7 +592,7 @@ index eee010a..b16f354 100644
        start_traffic(1, 1);
        for (int i = 0; i < stops_wanted; i++)
          order.push_back(i % 5);
-@@ -2448,6 +2524,7 @@ package manadora_tests;
+@@ -2448,6 +2532,7 @@ package manadora_tests;
        #(2000.0);
        foreach (order[i]) begin
          bit condition;
@@ -589,7 +600,7 @@ index eee010a..b16f354 100644
          if (order[i] == D_CORE) begin
            condition = !(undrained && core_stops % 2 == 1);
            core_stops++;
-@@ -2455,7 +2532,11 @@ package manadora_tests;
+@@ -2455,7 +2540,11 @@ package manadora_tests;
            condition = !stopped_before[order[i]] || $urandom_range(1, 0) == 1;
          end
          stopped_before[order[i]] = 1;
@@ -601,7 +612,7 @@ index eee010a..b16f354 100644
          #(random_ns(300.0, 700.0));
          check_live("stops");
        end
-@@ -2467,9 +2548,14 @@ package manadora_tests;
+@@ -2467,9 +2556,14 @@ package manadora_tests;
        free_counter(P_TXD_HOLD_TICKS, 0, 1 << 30);
        free_counter(P_TXU_HOLD_TICKS, 0, 1 << 30);
        free_counter(C_CO_LOCAL_DROP, 0, 0);
@@ -616,7 +627,7 @@ index eee010a..b16f354 100644
      endtask
  
      // one receiver reset in mid-traffic, then a packet start in the first cycle after it ends
-@@ -5680,10 +5766,564 @@ package manadora_tests;
+@@ -5680,10 +5774,565 @@ package manadora_tests;
        reg_write(R_NODE, 32'h0AA);
      endtask
  
@@ -624,6 +635,7 @@ index eee010a..b16f354 100644
 +    stop_field_check stop_rule;
 +    link_packet      lane_status[2];
 +    realtime         lane_status_at[2] = '{-1.0, -1.0};
++    realtime         low_since[2] = '{-1.0, -1.0};
 +    realtime         rxu_status_at = -1.0;
 +    int              stop_case = 0;
 +    localparam int   OTHER_NODE = 9;
@@ -692,15 +704,15 @@ index eee010a..b16f354 100644
 +      return present(p) && p.stop && int'(p.stop_node) == model.node && p.stop_hops == 63;
 +    endfunction
 +
-+    // the first time at which both lanes have reported their FIFO at or below 10 %
++    // both lanes report their FIFO at or below 10 %; returns the first such report of the
++    // lane that came to it last
 +    task wait_fills_low(real timeout_ns, output realtime low_at);
 +      realtime limit;
 +      limit = $realtime + timeout_ns;
-+      while (!(present(lane_status[0]) && present(lane_status[1]) && lane_status[0].fill <= 25
-+               && lane_status[1].fill <= 51) && $realtime < limit)
++      while ((low_since[0] < 0 || low_since[1] < 0) && $realtime < limit)
 +        #(5.0);
-+      low_at = lane_status_at[0] > lane_status_at[1] ? lane_status_at[0] : lane_status_at[1];
-+      if ($realtime >= limit)
++      low_at = low_since[0] > low_since[1] ? low_since[0] : low_since[1];
++      if (low_since[0] < 0 || low_since[1] < 0)
 +        fail($sformatf("%s: TX FIFOs not reported at or below 10 %% within %0.0f ns", stop_rule.label, timeout_ns));
 +    endtask
 +
@@ -1181,7 +1193,7 @@ index eee010a..b16f354 100644
        model.set_age_tolerance(period[D_SNS], period[D_CORE], period[D_TX]);
      endfunction
  
-@@ -5713,6 +6353,8 @@ package manadora_tests;
+@@ -5713,6 +6362,8 @@ package manadora_tests;
          watchdog_ns = 200000.0 + 20000.0 * stops_wanted;
        if (test_name == "resets")
          watchdog_ns = 1800000.0;
@@ -1190,7 +1202,7 @@ index eee010a..b16f354 100644
        fork
          watchdog();
          time_loop();
-@@ -5726,6 +6368,7 @@ package manadora_tests;
+@@ -5726,6 +6377,7 @@ package manadora_tests;
        sink_txu = new("txu", 1, model);
        sink_txd.other_lane = sink_txu;
        sink_txu.other_lane = sink_txd;
@@ -1198,7 +1210,7 @@ index eee010a..b16f354 100644
        if (settle_ns > 0.2) begin
          sink_txd.reset_settle = settle_ns;
          sink_txu.reset_settle = settle_ns;
-@@ -5758,6 +6401,7 @@ package manadora_tests;
+@@ -5758,6 +6410,7 @@ package manadora_tests;
          "flow":       test_flow();
          "regs":       test_regs();
          "txreset":    test_txreset();
