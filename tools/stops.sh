@@ -39,8 +39,11 @@ rm -f "$work/stops.log" "$work/violations.tsv"
 
 tools/kit_models.sh > "$work/files.f"
 printf '%s\n' "$@" >> "$work/files.f"
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> "$work/files.f"
-period=$(python3 -c 'import json; print("%g" % json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# the bench of the design file that BENCH_DESIGN names, design.json by default
+design=${BENCH_DESIGN:-design.json}
+[ -f "$design" ] || { echo "no design file $design" >&2; exit 1; }
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design" >> "$work/files.f"
+period=$(python3 -c 'import json, sys; print("%g" % json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 # zero delay without SDF. With it, the synchronous inputs move to their clock's mean arrival,
 # the forced outputs are judged once the longest reset path to them has passed, and resets
@@ -70,8 +73,9 @@ else
 fi
 
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-[ -z "$(git status --porcelain -- rtl tb 2>/dev/null)" ] || commit="$commit with changes to rtl or tb"
+[ -z "$(git status --porcelain -- rtl tb eco 2>/dev/null)" ] || commit="$commit with changes to rtl, tb or eco"
 echo "stop-and-restart run on $*"
+echo "bench of $design"
 echo "commit $commit, seed $seed, $stops stops, ${sdf:-zero delay}${undrained:+, undrained core stops}"
 [ -z "$sdf" ] || echo "outputs judged $settle ns after a reset falls, resets and requests $margin ns from edges"
 
