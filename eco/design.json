@@ -110,6 +110,7 @@
       "+test=review",
       "+test=review2",
       "+test=review3",
+      "+test=review11",
       "+test=crc",
       "+test=flow",
       "+test=regs",
