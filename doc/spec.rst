@@ -60,8 +60,8 @@ uses ``srst_n``, so surviving state changes only at clean edges.
    "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
    "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
    "tx time base", "tx, core", "8-bit Gray, one step per tick"
-   "Status and stop mailboxes", "rxu, core; core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
-   "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``"
+   "Status, relay and stop mailboxes", "rxu, core; rxu, tx (release 1.1); core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
+   "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``; from release 1.1 also ``core_alive`` and the core's ``arst_n`` (core, tx) and ``ring_stop`` (tx, core)"
    "Remote counters", "sns, rx, tx to core", "Gray counts of 8 to 13 bits"
    "Static configuration", "core, tx; core, rx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
    "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
@@ -142,7 +142,8 @@ port-facing outputs also ``arst_n``. They come from that domain's ``rst_sync``:
   only (``sns_ready``, ``cfg_ack``, ``pm_stop_ack``, the link outputs) and for the
   few flags that feed only a synchronizer in another domain (``acq_active``,
   ``sns_quiet``, the ``hold`` of each ``ring_rx``, the four threshold levels of
-  ``flow_ctrl``);
+  ``flow_ctrl``), and from release 1.1 for the waiting and loading flags of the two
+  mailboxes of ``u_ring_rxu``;
 * ``srst_n`` (``srst_<d>_n``) is synchronous reset for every other control flop of
   the domain.
 
@@ -253,7 +254,7 @@ FIFO):
    "``wr_word``", "in", "32", "FIFO word (formats under Internal buses)"
    "``wr_commit``", "in", "1", "with the last word of a packet: the committed pointer moves to the working pointer"
    "``room``", "out", "AW+1", "free words counted from the working pointer, registered"
-   "``fill``", "out", "AW+1", "committed words not yet committed as sent by the lane, registered"
+   "``fill``", "out", "AW+1", "committed words not yet committed as sent by the lane, registered; release 1.1: reset by ``por_n`` only, so it is kept through a core reset"
    "``a_en``, ``a_we``, ``a_addr``, ``a_wdata``", "out", "1, 1, AW, 32", "port A of the macro, from flops, so a word reaches the macro one cycle after ``wr_valid``; ``a_we`` is tied high"
    "``wr_gray``", "out", "AW+1", "published committed write pointer, from a ``gray_stepper``"
    "``rd_gray``", "in", "AW+1", "committed read pointer from ``ring_tx``"
@@ -592,16 +593,18 @@ Flow, drain and registers
    :widths: 20, 6, 8, 66
 
    "``core_time``, ``core_tick``", "out", "6, 1", "core time base, reset by ``por_n``"
+   "``core_alive``", "out", "1", "release 1.1: toggles every second cycle, a square wave of 4 cycles, to ``ring_tx``; reset by ``por_n``"
    "``tx_time_gray``", "in", "8", "from ``ring_tx``"
    "``tx_time``", "out", "8", "synchronized binary copy"
-   "``mb_req``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "in", "1, 1, 9, 6", "status mailbox of ``u_ring_rxu``"
+   "``mb_req``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "in", "1, 1, 9, 6", "status mailbox of ``u_ring_rxu``; from release 1.1 for ``ring_stop_node`` only"
    "``mb_ack``", "out", "1", "mailbox acknowledge toggle"
    "``coin_fill``, ``pair_fill``, ``holders``", "in", "10, 9, 10", "local fills"
    "``cfg_acq_enable``, ``drain_req``, ``sweeping``", "in", "1 each", ""
    "``acq_active``", "out", "1", "to ``sns_if``; cleared by ``arst_n``"
-   "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "out", "1, 1, 9, 6", "stop mailbox to ``ring_tx``"
+   "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "out", "1, 1, 9, 6", "stop mailbox to ``ring_tx``; release 1.1: ``stop_flag`` is the local stop, ``stop_node`` is ``cfg_node``, and ``stop_hops`` is removed"
    "``stop_ack``", "in", "1", "from ``ring_tx``"
-   "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``"
+   "``tx_ring_stop``", "in", "1", "release 1.1: ``ring_stop`` of ``ring_tx``, synchronized here"
+   "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``; release 1.1: ``ring_stop`` is the synchronized ``tx_ring_stop``, and ``ring_stop_node`` a read-back from the status mailbox"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "out", "1 each", "registered levels without hysteresis: ``coin_fill >= 410``, ``coin_fill <= 51``, ``pair_fill >= 205``, ``pair_fill <= 25``, to ``ring_tx``; cleared by ``arst_n`` to 0 for the high levels and 1 for the low levels"
    "``cnt_stop_ticks``", "out", "1", "pulse per core tick with a local or relayed stop in force, whether or not acquisition is enabled"
    "``cfg_node``", "in", "9", ""
@@ -754,6 +757,9 @@ Ring domains
    "``mb_req``", "out", "1", "toggles once for every good status received; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
    "``mb_ack``", "in", "1", "from ``flow_ctrl``"
+   "``relay_req``", "out", "1", "release 1.1: relay mailbox to ``ring_tx``, toggles once for every good status received; only with ``STOP_INFO``"
+   "``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "out", "1, 9, 6", "release 1.1: set one cycle before ``relay_req`` toggles, held until ``relay_ack`` equals ``relay_req``"
+   "``relay_ack``", "in", "1", "release 1.1: from ``ring_tx``"
    "``cnt_gray``", "out", "4 x 13", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
    "``cfg_hold_lapse``", "in", "8", "static"
 
@@ -791,8 +797,12 @@ one. The tick divider and the count take 11 flops per receiver and are cleared b
    "``coin_wr_gray``, ``coin_rd_gray``", "in, out", "10, 10", "pointers of the coincidence FIFO"
    "``pair_wr_gray``, ``pair_rd_gray``", "in, out", "9, 9", "pointers of the pair FIFO"
    "``hold_rxu``, ``hold_rxd``", "in", "1, 1", "from ``ring_rx``, synchronized here; ``txu`` obeys ``hold_rxu`` unless ``cfg_collection``, ``txd`` obeys ``hold_rxd``"
-   "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "in", "1, 1, 9, 6", "stop mailbox"
+   "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "in", "1, 1, 9, 6", "stop mailbox; release 1.1: local stop and node number, ``stop_hops`` removed"
    "``stop_ack``", "out", "1", ""
+   "``core_alive``, ``core_arst_n``", "in", "1, 1", "release 1.1: square wave of ``flow_ctrl`` and ``arst_n`` of ``clk_core``, synchronized here by one 2-bit ``sync_bit``"
+   "``relay_req``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "in", "1, 1, 9, 6", "release 1.1: relay mailbox of ``u_ring_rxu``"
+   "``relay_ack``", "out", "1", "release 1.1: relay mailbox acknowledge toggle"
+   "``ring_stop``", "out", "1", "release 1.1: relayed stop in force, a flop reset by ``por_n``, to ``flow_ctrl``"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit`` and combined with the lane's own counts; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
    "``tx_time_gray``", "out", "8", "tx time base"
    "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
@@ -834,8 +844,8 @@ or below 10 %, and only a low level may change a few cycles earlier. The two fla
 each lane at its next packet boundary, without waiting a cycle for the due flag, to
 keep within the flow-control budget. A change of the stop fields makes a status due on
 both lanes.
-The lanes take new stop fields from the mailbox only while neither of them is sending a
-status packet, so both words of a status packet carry one set.
+The stop fields sent change only while neither lane is sending a status packet, so both
+words of a status packet carry one set.
 The ``fill`` fields are the lane's own counts, taken from the synchronized write
 pointers and its committed read pointers, so they may trail the core's fills by a few
 words.
@@ -846,63 +856,131 @@ Stop fields in release 1.1
 From release 1.1 the transmit lanes apply the ring stop rule of the interface document
 themselves, in ``clk_tx``, so a node whose core is stopped or in reset stays transparent
 to it. Release 1.0 takes the stop fields from the core through the stop mailbox, so they
-keep their last values while ``clk_core`` is stopped: a local stop in force at the stop
-is sent for the whole core stop, a relayed stop is sent past its lapse, a stop that
+keep their last values while ``clk_core`` is stopped. A local stop in force at the stop
+is then sent for the whole core stop, a relayed stop is sent past its lapse, a stop that
 arrives on ``rxu`` during the core stop is not relayed, and a core reset clears the
 local stop at any fill.
 
-Relayed stops. ``u_ring_rxu`` passes the stop fields of every good status to
-``ring_tx`` through a second mailbox (relay mailbox), built as the status mailbox to
-``flow_ctrl`` with its own request, acknowledge and field registers, all reset by
-``por_n``. ``ring_tx`` keeps the relayed stop (flag, node, hops) and a lapse count of
-its own 64 ns ticks. A good status with ``stop = 1``, ``stop_hops`` above zero and
-``stop_node`` other than the node's number sets or refreshes it and restarts the count,
-one with ``stop = 0`` clears it, and it lapses at the 205th tick without a refresh.
-``srst_n`` of ``clk_tx`` clears it, so after a ``clk_tx`` reset only a new good status
-sets it again. The core keeps its own relayed stop from the status mailbox for
-acquisition, ``STATUS`` and ``STOP_TICKS`` only.
+Relayed stop. ``u_ring_rxu`` passes the stop fields of every good status to ``ring_tx``
+through the relay mailbox. It is built as the status mailbox to ``flow_ctrl``, with a
+waiting flag, a loading flag, a request, an acknowledge synchronizer and field registers
+of its own. Both mailboxes take their fields from one waiting register, which the newest
+status replaces. In both, the waiting and loading flags are cleared at once by the
+receiver's ``arst_n`` and no item is transferred while ``srst_n`` is low, so a status
+received before a loss of lock is never delivered after the relock. These flags feed
+surviving flops, against the rule for ``arst_n``. A transfer that the reset cuts can
+leave the field registers partly loaded, but no request toggles after it, and the next
+transfer loads every field one cycle before its toggle. ``ring_tx`` keeps
+the relayed stop (``ring_stop``, ``ring_stop_node``, ``ring_stop_hops``) and a lapse
+count of its own 64 ns ticks (``ring_stop_lapse``), all reset by ``por_n`` only. A relay
+item with ``stop = 1``, ``stop_hops`` above zero and ``stop_node`` other than the node's
+number sets or refreshes the stop and restarts the count. An item with ``stop = 0``
+clears it, and any other item leaves it as it is. The stop lapses at the 205th tick
+without a refresh. The node's number is the one that the core last sent through the
+stop mailbox (``local_node``).
 
-Local stop. The stop mailbox from ``flow_ctrl`` carries the core's local stop and the
-node's number (``stop_hops`` is unused and 0). ``ring_tx`` holds the last local stop
-that it took from the mailbox in one flop reset by ``por_n``. While the core is down,
-that flop is cleared when the lane's own counts of both TX FIFOs are at or below 10 %
-(51 and 25 words), and it is never set, because a stopped or reset core writes nothing
-into the FIFOs and has no holders. When the core runs again, the flop changes only with
-a new mailbox item, so a value that the core held over the stop is never taken again.
+Reset of ``clk_tx``. The lanes do not see the refreshes that arrive during a reset of
+``clk_tx``. While ``srst_n`` is low they therefore keep a relayed stop in force, set its
+hops to 1 and let the lapse count run on. Such a stop is sent with ``stop_hops = 0``,
+which no receiver takes as a set, a refresh or a clear, so the nodes downstream keep the
+stop and retire it by their own lapse. It ends with the first relay item that sets,
+refreshes or clears it, or with the lapse, at most 205 ticks after the last refresh.
+A relay item that is pending when the reset ends may have waited through a clock stop
+of any length. Relay items are therefore acknowledged without being applied while
+``srst_n`` is low and at the first edge after it rises, and a status received during
+the reset is not relayed. Because ``srst_n`` is a synchronized copy of the reset, this
+holds when ``rst_tx_n`` falls at least two edges before ``clk_tx`` stops. If the reset
+falls after the clock has stopped, an item pending over the stop can be applied at the
+first edge after the clock returns. It is then sent with ``stop_hops = 0`` as above, and
+it acts only on this node's acquisition, for at most 205 ticks.
 
-Core down. ``flow_ctrl`` toggles a flop (``core_alive``) at every tick of its time base,
-at least every 66.7 ns. ``ring_tx`` synchronizes it and the core's reset level
-(``arst_n`` of ``clk_core``, asserted) with two ``sync_bit`` flops each, and takes the
-core as down while the synchronized reset is asserted or when no toggle has been seen
-for 10 cycles of ``clk_tx`` (128 ns). The flag clears at the first toggle seen. Between
-``pm_stop_ack`` and the gating of ``clk_core`` the core still toggles and sends its
-local stop through the mailbox, as in release 1.0.
+Local stop. The stop mailbox carries the core's local stop (``stop_flag``) and the
+node's number (``stop_node``), and ``stop_hops`` is removed. ``flow_ctrl`` sends an item
+when either changes. ``ring_tx`` takes every item at once, sets included, whatever the
+state of the core, into ``local_stop`` and ``local_node``, which are reset by ``por_n``
+only. While the core is down, ``local_stop`` is also cleared when the lane's own counts
+of both TX FIFOs are at or below 10 % (``coin_lane_low`` and ``pair_lane_low``, 51 and
+25 words), because a core that is down writes nothing into the FIFOs and its holders
+are empty after a drain and lost in a reset. After drain step 5 a core can only clear
+its local stop, and ``flow_ctrl`` sends an item only for a change, so a stop that the
+lanes cleared in a core stop is not sent again when the core runs.
 
-Core reset. While ``srst_n`` of ``clk_core`` is low, ``flow_ctrl`` keeps the local stop
-only if either TX FIFO holds more than 10 %, judged from the FIFOs' write and read
-pointers, which ``por_n`` alone resets, instead of clearing it. The holders are lost in
-the reset. After the reset the local stop follows the usual hysteresis, so a fill
-between 10 % and 80 % keeps it in force. ``flow_ctrl`` also ignores the status mailbox
-for the first 32 cycles after each flush of the receive FIFOs (out of a core reset and
-at a resume), acknowledging without taking the fields, so a status held over a stop is
-never applied as a fresh one. The next status, which arrives within 256 link words,
-sets the core's copy again.
+Core down. ``flow_ctrl`` toggles ``core_alive`` at every second core cycle, a square
+wave of 4 cycles. ``ring_tx`` synchronizes ``core_alive`` and ``arst_n`` of
+``clk_core`` with one 2-bit ``sync_bit``. It takes the core as down while the
+synchronized reset is low, or once 8 edges in a row have seen no change of the
+synchronized ``core_alive`` (``alive_quiet``), and as running again from the edge after
+the next change. A level of ``core_alive`` lasts 2 core cycles. Every level is
+therefore sampled while ``clk_tx`` runs faster than half the frequency of ``clk_core``,
+and the changes are then seen at most ceil(2 f_tx / f_core) + 1 edges apart, which stays
+within 8 up to f_tx = 3.5 f_core. The detection holds for ``clk_tx`` from 0.55 to 3.5
+times the frequency of ``clk_core``, where 0.55 leaves the synchronizer 1.5 ns of margin
+at 120 MHz. At the nominal clocks (0.65) the changes are seen at most 3 edges apart, and
+at the ``clk_tx`` of the throughput run (2.5) at most 6. Between ``pm_stop_ack`` and
+the gating of ``clk_core`` the core is running, and the node behaves as in release 1.0.
 
-Sent fields. Each lane sends, with its local stop flop set, ``stop = 1``, the node's
-number and ``stop_hops = 63``; otherwise, with the relayed stop in force, ``stop = 1``,
-its node and its hops less one; otherwise zeros. The fields sent are registered and
-change only while neither lane is sending a status packet, and every change makes a
-status due on both lanes, as in release 1.0. A stop received on ``rxu`` reaches the
-fields after the relay mailbox (the receiver's registers, two ``clk_tx`` synchronizer
-flops and one capture), within 6 ``clk_tx`` cycles of the end of the status packet; a
-change of the core's local stop after the stop mailbox, within 4 core and 4 ``clk_tx``
-cycles; and a drained FIFO clears the local stop within 2 ``clk_tx`` cycles of the
-lane's count. Stop fields that the rule no longer gives are sent only within these
-crossing latencies.
+Core reset. While ``srst_n`` of ``clk_core`` is low, ``flow_ctrl`` never sets its local
+stop and keeps it only while either TX FIFO holds more than 10 % (``coin_fill`` above 51
+or ``pair_fill`` above 25), so a stop that rested on the holders alone ends in the
+reset. From release 1.1 the ``fill`` register of ``tx_fifo_write`` is reset by
+``por_n`` only. It is the committed write pointer less the synchronized read pointer,
+both reset by ``por_n`` alone, so it stays exact through a core reset and in the cycles
+after it. The local stop is reset by ``por_n``. After the reset it follows the usual
+hysteresis, so a fill between 10 % and 80 % keeps it in force.
 
-The change adds about 70 flops and 200 cells in ``ring_rx``, ``ring_tx`` and
-``flow_ctrl`` and no port. It is built as a functional ECO on the routed database of
-release 1.0 (see the integration notes).
+Relayed stop in the core. ``ring_tx`` drives ``ring_stop`` to ``flow_ctrl`` as a
+registered level, which ``flow_ctrl`` synchronizes (``u_ring_stop_sync``) and uses for
+acquisition, ``STATUS.ring_stop`` and ``STOP_TICKS``. The core keeps no copy or lapse of
+its own, so after any restart its view is that of the lanes within 3 core cycles. The
+status mailbox is kept for ``STATUS.stop_node`` alone, which is a read-back.
+``ring_stop_node`` takes the node of every status that sets or refreshes a relayed
+stop, and is cleared by a status with ``stop = 0`` and by ``srst_n``. It does not lapse
+and is not updated while ``clk_core`` is stopped, so it is valid only while
+``STATUS.ring_stop`` reads 1. After a lapse it keeps the node, and after a core reset it
+reads 0 until the next status arrives on ``rxu``, within 256 link words, while
+``STATUS.ring_stop`` may already read 1.
+
+Sent fields. Each lane sends the stop fields of the first case that applies:
+
+* ``local_stop`` set: ``stop = 1``, ``local_node`` and ``stop_hops = 63``;
+* ``ring_stop`` set: ``stop = 1``, ``ring_stop_node`` and ``ring_stop_hops`` less one;
+* otherwise zeros.
+
+The sent fields (``sent_stop``, ``sent_stop_node``, ``sent_stop_hops``) take these values
+at every edge at which neither lane is sending a status packet, and every change makes a
+status due on both lanes, as in release 1.0. Stop fields that the rule no longer gives
+are sent only within the crossing latencies below. Each is counted in the RTL to the
+edge that drives the first word of a status packet with the new fields onto a lane's
+pins, with both ``clk_rxu`` and ``clk_tx`` at 12.8 ns.
+
+.. csv-table::
+   :header: "Change", "Counted from", "Cycles"
+   :widths: 34, 46, 20
+
+   "Relayed stop", "the ``clk_rxu`` edge that samples the last word of the status into the pin register", "4 ``clk_rxu`` and 5 ``clk_tx``"
+   "Local stop, core running", "the core edge at which ``local_stop`` of ``flow_ctrl`` changes", "2 core and 5 ``clk_tx``"
+   "Local stop, core reset", "the fall of ``rst_core_n``, both FIFO counts at or below 10 %", "5 ``clk_tx``"
+   "Local stop, ``clk_core`` gated", "the last core edge, both FIFO counts at or below 10 %", "14 ``clk_tx``"
+   "Local stop, core down", "the ``clk_tx`` edge at which the lane commits the read that brings its count to 10 %", "5 ``clk_tx``"
+   "Relayed stop into the core", "the change of ``ring_stop`` in ``ring_tx``", "3 core to ``STATUS``, 4 to ``acq_active``"
+
+Each figure grows by the waits that apply: up to 3 ``clk_tx`` cycles while a status
+packet is in progress on either lane, the rest of the packet in progress on the lane
+(up to 1 cycle on ``txd`` and 5 on ``txu``), and for a relay item that arrives before
+the previous one has been acknowledged, such as a status right after another, up to
+5 cycles more. The worst relayed stop therefore takes 18 cycles on ``txd`` and 22 on
+``txu``, and the worst hand-over at the gating of ``clk_core`` 18 and 22.
+
+The change adds 50 flops and no port. ``ring_rx`` gains 21 (the relay mailbox),
+``ring_tx`` 46 (the relayed stop and its lapse, the local stop and node, the core-down
+detection, the relay request synchronizer and acknowledge), and ``flow_ctrl`` loses 17
+(its relayed stop, lapse count and ``stop_hops`` go, and ``core_alive``, its divider and
+the ``ring_stop`` synchronizer come). Synthesis with the release settings gives 49,433
+cells with 10,364 registers, against 49,338 and 10,314 for release 1.0. Its worst slack
+before layout is -0.72 ns against -0.75 ns, and its total negative slack -26.3 ns
+against -17.0 ns, all in ``clk_core`` paths of the register block and the dividers
+that the change does not touch. It is built as a functional ECO on the routed database
+of release 1.0 (see the integration notes).
 
 Internal buses
 --------------
@@ -915,12 +993,15 @@ Internal buses
    "Receive FIFO read", "``rx_fifo_read`` to its consumer", "``word0``, ``word1``, ``avail[6:0]``, ``pop[1:0]``, ``packet_end``", "``avail`` zero-extended from 6 bits; the consumer tracks packet boundaries from the type byte of ``word0`` and pulses ``packet_end`` from a flop in the cycle after the last pop of each packet"
    "TX FIFO write", "``ring_fwd`` to ``tx_fifo_write``", "``wr_valid``, ``wr_word[31:0]``, ``wr_commit``, ``room``", "one word per cycle, commit with the last word"
    "Status mailbox", "``ring_rx`` (``rxu``) to ``flow_ctrl``", "``mb_req``, ``mb_ack``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "toggle handshake, fields stable while ``mb_req`` differs from ``mb_ack``"
-   "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request"
+   "Relay mailbox (release 1.1)", "``ring_rx`` (``rxu``) to ``ring_tx``", "``relay_req``, ``relay_ack``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "toggle handshake as above"
+   "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request; release 1.1: local stop and node number, without ``stop_hops``"
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "Gray counts of 8 to 13 bits", "one step per source cycle at most"
    "Static configuration", "``cfg_regs`` to ``ring_tx`` and both ``ring_rx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow`` to ``ring_tx``, ``cfg_hold_lapse`` to ``ring_rx``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
+   "Core down (release 1.1)", "``flow_ctrl`` and ``u_rst_core`` to ``ring_tx``", "``core_alive``, ``arst_n`` of ``clk_core``", "square wave and reset level, synchronized in ``ring_tx``"
+   "Relayed stop (release 1.1)", "``ring_tx`` to ``flow_ctrl``", "``ring_stop``", "level from a flop, synchronized in ``flow_ctrl``"
 
 TX FIFO words. The coincidence FIFO holds ``W0 = {stamp[7:0], node[8:0],
 hops_left[5:0], age[5:0], 3'b0}`` and ``W1 = {time[15:0], 16'b0}``. The pair FIFO holds
