@@ -919,10 +919,12 @@ at 120 MHz. At the nominal clocks (0.65) the changes are seen at most 3 edges ap
 at the ``clk_tx`` of the throughput run (2.5) at most 6. Between ``pm_stop_ack`` and
 the gating of ``clk_core`` the core is running, and the node behaves as in release 1.0.
 
-Core reset. While ``srst_n`` of ``clk_core`` is low, ``flow_ctrl`` never sets its local
-stop and keeps it only while either TX FIFO holds more than 10 % (``coin_fill`` above 51
-or ``pair_fill`` above 25), so a stop that rested on the holders alone ends in the
-reset. From release 1.1 the ``fill`` register of ``tx_fifo_write`` is reset by
+Core reset. While ``srst_n`` of ``clk_core`` is low, the holders are lost, and
+``flow_ctrl`` applies the thresholds of its local stop to the two TX FIFOs alone. It
+keeps the stop while either holds more than 10 % (``coin_fill`` above 51 or
+``pair_fill`` above 25), so a stop that rested on the holders alone ends in the reset,
+and it raises the stop for a FIFO at 80 %, which a commit in the last cycles before
+``srst_n`` falls can bring. From release 1.1 the ``fill`` register of ``tx_fifo_write`` is reset by
 ``por_n`` only. It is the committed write pointer less the synchronized read pointer,
 both reset by ``por_n`` alone, so it stays exact through a core reset and in the cycles
 after it. The local stop is reset by ``por_n``. After the reset it follows the usual
@@ -975,12 +977,13 @@ The change adds 50 flops and no port. ``ring_rx`` gains 21 (the relay mailbox),
 ``ring_tx`` 46 (the relayed stop and its lapse, the local stop and node, the core-down
 detection, the relay request synchronizer and acknowledge), and ``flow_ctrl`` loses 17
 (its relayed stop, lapse count and ``stop_hops`` go, and ``core_alive``, its divider and
-the ``ring_stop`` synchronizer come). Synthesis with the release settings gives 49,433
+the ``ring_stop`` synchronizer come). Synthesis with the release settings gives 49,481
 cells with 10,364 registers, against 49,338 and 10,314 for release 1.0. Its worst slack
-before layout is -0.72 ns against -0.75 ns, and its total negative slack -26.3 ns
-against -17.0 ns, all in ``clk_core`` paths of the register block and the dividers
-that the change does not touch. It is built as a functional ECO on the routed database
-of release 1.0 (see the integration notes).
+before layout is -0.98 ns against -0.75 ns, and its total negative slack -43.2 ns
+against -17.0 ns. Each of the 20 worst paths runs in ``clk_core`` among units that the
+change does not touch, and ends at a counter of the register block or in the time
+estimator. The change is built as a functional ECO on the routed database of release
+1.0 (see the integration notes).
 
 Internal buses
 --------------

@@ -1,5 +1,5 @@
 diff --git a/rtl/flow_ctrl.sv b/rtl/flow_ctrl.sv
-index 4ed8259..f554d8a 100644
+index 4ed8259..cec267c 100644
 --- a/rtl/flow_ctrl.sv
 +++ b/rtl/flow_ctrl.sv
 @@ -5,6 +5,7 @@ module flow_ctrl (
@@ -42,7 +42,7 @@ index 4ed8259..f554d8a 100644
      // tx time base
      logic [7:0] tx_gray_sync;
      logic [7:0] tx_binary;
-@@ -103,45 +119,42 @@ module flow_ctrl (
+@@ -103,45 +119,46 @@ module flow_ctrl (
          end
      end
  
@@ -83,30 +83,35 @@ index 4ed8259..f554d8a 100644
      end
  
      // local stop at 80 %, cleared below 10 %
++    logic fifos_high;
++    logic fifos_low;
      logic fill_high;
      logic fill_low;
-+    logic fifos_low;
  
-     assign fill_high = (coin_fill >= 10'd410) | (pair_fill >= 9'd205) | (holders >= 10'd410);
+-    assign fill_high = (coin_fill >= 10'd410) | (pair_fill >= 9'd205) | (holders >= 10'd410);
 -    assign fill_low  = (coin_fill <= 10'd51) & (pair_fill <= 9'd25) & (holders <= 10'd51);
-+    assign fifos_low = (coin_fill <= 10'd51) & (pair_fill <= 9'd25);
-+    assign fill_low  = fifos_low & (holders <= 10'd51);
++    assign fifos_high = (coin_fill >= 10'd410) | (pair_fill >= 9'd205);
++    assign fifos_low  = (coin_fill <= 10'd51) & (pair_fill <= 9'd25);
++    assign fill_high  = fifos_high | (holders >= 10'd410);
++    assign fill_low   = fifos_low & (holders <= 10'd51);
  
 -    always_ff @(posedge clk) begin
 -        if (!srst_n) begin
-+    // a reset keeps the stop while either TX FIFO is above 10 %, by fills that
-+    // only por_n clears, and drops what rested on the holders
++    // a reset loses the holders, so the stop then follows the TX FIFOs alone, by
++    // fills that only por_n clears
 +    always_ff @(posedge clk or negedge por_n) begin
 +        if (!por_n) begin
              local_stop <= 1'b0;
 +        end else if (!srst_n) begin
-+            if (fifos_low) begin
++            if (fifos_high) begin
++                local_stop <= 1'b1;
++            end else if (fifos_low) begin
 +                local_stop <= 1'b0;
 +            end
          end else if (fill_high) begin
              local_stop <= 1'b1;
          end else if (fill_low) begin
-@@ -166,27 +179,7 @@ module flow_ctrl (
+@@ -166,27 +183,7 @@ module flow_ctrl (
          end
      end
  
@@ -135,7 +140,7 @@ index 4ed8259..f554d8a 100644
      logic stop_ack_sync;
      logic stop_load;
      logic stop_idle;
-@@ -200,22 +193,20 @@ module flow_ctrl (
+@@ -200,22 +197,20 @@ module flow_ctrl (
      );
  
      assign stop_idle    = (stop_ack_sync == stop_req) & ~stop_load;
