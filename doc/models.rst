@@ -1,18 +1,22 @@
 Protocol models
 ===============
 
-Two Murphi models check the ring protocol and the match pipeline before
+Three Murphi models check the ring protocol and the match pipeline before
 their RTL is written. The first, ``model/ring.m``, follows the messages
-between three nodes of a ring. The second, ``model/match_pipe.m``, follows
-the lookup pipeline, the bin index, the event history and the match-state
-array edge by edge. Both are kept at the smallest size at which requests
-collide, and both are explored exhaustively. ``make model`` generates each
-verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on four
-threads. The target fails on any counterexample, on a verifier error, and
-when a model gives no result within five minutes.
+between three nodes of a ring in release 1.0. The second,
+``model/match_pipe.m``, follows the lookup pipeline, the bin index, the event
+history and the match-state array edge by edge. The third,
+``model/ring_stop.m``, follows the stop fields of release 1.1 at a node whose
+core stops and restarts. All are kept at the smallest size at which requests
+collide, and all are explored exhaustively. ``make model`` generates each
+verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on
+``MODEL_THREADS`` threads (four unless set). The target fails on any
+counterexample, on a verifier error, and when a model gives no result within
+five minutes. The models run in the order above, and the first failure ends
+the target.
 
-In the ring model a message that a node does not expect in its state is an
-error. In both models a field that carries no information is left undefined,
+In the ring models a message that a node does not expect in its state is an
+error. In all models a field that carries no information is left undefined,
 so that idle entries do not multiply the states and any read of stale data is
 reported as a read of an undefined value.
 
@@ -137,6 +141,192 @@ The model leaves out the fine-time compare (when both bins hold an entry the
 even one is taken), pair reads of the history, the sweep after reset, the
 drain, forwarding and the counters.
 
+Ring stop model
+---------------
+
+The model follows one node (S) whose core drains, has its clock gated and
+restarted, and is reset with or without a drain, while its ``clk_tx`` may be
+reset and its ``rxu`` may lose lock at any point. Its upstream neighbour (U)
+is free: at any time while the link is locked it sends a good status with one
+of five sets of stop fields. Its downstream neighbour only receives the
+status packets of S, so it is not modelled. Beside the design, the model keeps
+the ring stop rule of the interface document (Ring stop) applied without
+delay to the same fills and statuses. This reference is what the status
+packets of S are checked against.
+
+The model contains the mechanism of the specification (Stop fields in release
+1.1):
+
+* the relay mailbox from ``u_ring_rxu`` to ``ring_tx``, with one item in
+  flight and one waiting, a newer status replacing the waiting one, and all
+  its registers kept over a reset of either side;
+* the relayed stop in ``clk_tx``, set or refreshed by a status with
+  ``stop = 1``, hops above zero and another node's number, cleared by
+  ``stop = 0`` and by a ``clk_tx`` reset, and lapsing without a refresh;
+* the local-stop flop of the lanes, which takes each item of the stop
+  mailbox, and which, while the lanes see the core down, is only cleared when
+  both TX FIFOs are at or below 10 %;
+* the core-down flag as a flag set some time after the clock stops or the
+  reset is asserted, and cleared some time after the core runs again;
+* the local stop of the core with its hysteresis over both TX FIFOs and the
+  holders, kept over a core reset only while a TX FIFO is above 10 %;
+* the stop mailbox, to which the core sends every change of its local stop;
+* the relayed stop of the core from the status mailbox (in flight and
+  waiting, as the relay mailbox), the ignore window after each flush of the
+  receive FIFOs, and the sent-field register of the lanes.
+
+Every crossing is a pending transfer that a rule completes later, so the
+checks apply once no transfer is under way. The transfers are the two
+mailboxes, the core's view of a falling fill, the core-down flag, the lanes'
+own clear and the sent-field register.
+
+.. list-table:: Ring stop model sizes
+   :header-rows: 1
+
+   * - Quantity
+     - Model
+     - Design
+   * - Nodes
+     - S and its upstream neighbour, which sends any status
+     - several hundred modules
+   * - Fills (coincidence FIFO, pair FIFO, holders)
+     - three levels each: at or below 10 %, between, at or above 80 %
+     - 512, 256 and 512 entries
+   * - Stop fields from U
+     - ``stop = 0``; U with full hops; another node with one hop and with none;
+       S's own number
+     - any node, 0 to 63 hops
+   * - Own stop hops
+     - 2
+     - 63
+   * - Relayed stop lapse
+     - 2 ticks
+     - 205 ticks of 64 ns
+
+The checks are:
+
+* a status packet that carries S's own number is sent only while the rule
+  has the local stop in force;
+* a status packet that carries a relayed stop is sent only while the rule
+  has exactly that relayed stop in force and no local stop;
+* while the rule has the local stop in force and a TX FIFO is above 10 %,
+  every status packet carries it;
+* the relayed stop of the lanes is in force only while the rule's is, so it
+  ends by lapse or clear once U stops sending it;
+* while the core is in service and not drained, its relayed stop is in force
+  only while the rule's is;
+* from every state the transfers can complete and every relayed stop can
+  end, and no state is without a move.
+
+The model leaves out the data packets and holds, which appear only as fills
+that rise while the core is in service and fall while ``clk_tx`` runs. It
+leaves out the core's threshold levels and the lanes' hold release, the ring
+beyond U, the status periods (U sends when it likes, so a status can be
+missing for a whole lapse), words, CRC errors and the counters. Time is
+counted in ticks only, and every crossing of a running clock completes within
+the tick in which it starts, so the crossing latencies of the specification
+are not measured. The difference between the core's and the lanes' counts of
+one FIFO is not modelled.
+
+Decisions of the model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The specification leaves the following open, and the model takes them as
+listed. The timing assumptions rest on the figures of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - No.
+     - Rule
+     - Reason
+   * - A1
+     - The stop mailbox's request, acknowledge and fields are reset by
+       ``por_n`` only, and the core sends changes through it whenever its
+       clock runs, reset or not.
+     - A request flop cleared by the core reset makes an item that no one
+       sent.
+   * - A2
+     - A ``clk_tx`` reset clears the core-down flag, which is found again
+       after the reset.
+     - Its synchronizers are in ``clk_tx``.
+   * - A3
+     - The core's relayed stop is cleared while ``srst_n`` of ``clk_core`` is
+       low, as in release 1.0.
+     - As built.
+   * - A4
+     - Any stop item sent before the clock is gated reaches the lanes before
+       they see the core down. A reset can be seen before such an item.
+     - 4 core and 4 ``clk_tx`` cycles against 10 cycles without a toggle,
+       and 2 for the reset level.
+   * - A5
+     - The core has sent its last change of the local stop before a fill rises
+       again or the drain ends, and the holders do not reach 80 % before the
+       lanes have seen the core come back.
+     - A fill needs hundreds of words between its thresholds, and a drain
+       takes at least 8 cycles.
+
+Faults of the specified mechanism
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mechanism as specified the model reports F1 or F2 below, whichever
+the threads reach first. On one thread it reports F1 after 5 rules. Four
+constants in the model each make one change to the mechanism, and with all
+four set the model reports no error. Each constant alone, left out of the
+four, gives its own fault back, so every change is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Fault
+     - Change that closes it (constant)
+   * - F1
+     - A status that the rule ignores (hops 0 or the node's own number)
+       replaces a waiting ``stop = 0`` in the relay mailbox, so the lanes
+       keep a relayed stop that the rule has cleared until it lapses. The
+       status mailbox to the core loses the clear in the same way, which is
+       also true of release 1.0.
+     - The receiver passes to both mailboxes only a status that sets,
+       refreshes or clears the relayed stop
+       (``QUEUE_ONLY_EFFECTIVE_STATUS``).
+   * - F2
+     - The core raises its local stop and sends the item, and a core reset
+       follows at once. The lanes see the reset level before the item and,
+       because the core is down, do not take the set. The core keeps its
+       local stop over the reset and sends no new item, so the lanes send
+       ``stop = 0`` while a TX FIFO is above 80 %, until the core clears its
+       local stop.
+     - The lanes take every item of the stop mailbox, also while the core is
+       down. A set can only come from a decision made before the core went
+       down (``TAKE_SET_WHILE_DOWN``).
+   * - F3
+     - A status that sets a relayed stop is still in the relay mailbox when
+       ``clk_tx`` is reset. ``rxu`` then loses lock, and the reset outlasts
+       the lapse. After the reset the lanes take the item as fresh and send
+       the stop for a whole lapse.
+     - ``ring_tx`` acknowledges the relay items held over its reset without
+       taking their fields (``DISCARD_RELAY_AFTER_TX_RESET``).
+   * - F4
+     - The core's relayed stop outlives the rule's after a drain: a
+       ``stop = 0`` that arrives in the ignore window is dropped, an item
+       held over a clock stop is taken if the clock runs again before the
+       resume, and the copy's lapse count stands still while the clock is
+       stopped. Acquisition, ``STATUS`` and ``STOP_TICKS`` then show a stop
+       that has ended, up to a whole lapse if U has gone. The status packets
+       are not affected.
+     - The core clears its relayed stop at each flush of the receive FIFOs
+       (``CLEAR_CORE_COPY_AT_FLUSH``).
+
+With ``RELEASE_1_0`` set, the lanes send the stop fields that the core puts
+in the stop mailbox, and a core reset clears the local stop, as in release
+1.0. The model then reports a local stop lost at a core reset while a TX
+FIFO is between 10 % and 80 %. With core resets taken out
+and F1 and F4 closed, it reports the core stop of release 1.0: the lanes go
+on sending the local stop after the FIFOs have drained.
+
 Decisions
 ---------
 
@@ -227,18 +417,32 @@ Results
    * - Model
      - States
      - Rules fired
-     - Time on 4 threads
+     - Time on 3 threads
      - Result
    * - ``ring.m``
      - 4,890,265
      - 20,387,765
-     - 133 s
+     - 188 s
      - no error
    * - ``match_pipe.m``
      - 85,104
      - 448,272
-     - under 1 s
+     - 1 s
      - no error
+   * - ``ring_stop.m`` as specified
+     - 4,016 when stopped
+     - 11,185
+     - under 1 s
+     - F1 or F2
+   * - ``ring_stop.m`` with the four changes
+     - 5,902,000
+     - 66,242,984
+     - 142 s
+     - no error
+
+``make model MODEL_THREADS=3`` runs the first three rows and fails on the
+counterexample of ``ring_stop.m``. The last row was run with the four
+constants set in a copy of the model.
 
 With the plan's crossing-CDP rule in place of D1 and D2, the ring model
 reports case 1. Without the lapse of D4 it reports case 2 as a violated
@@ -270,3 +474,30 @@ Cases for the testbench
    three cycles between them.
 5. A packet whose E1 edge is the edge on which port B inserts into, or
    clears, one of its two bins. The lookup must see the new word.
+6. (F1) S has no stop in force. U sends three status packets back to back on
+   ``rxu``, each two words: ``stop = 1`` with U's number and 63 hops, then
+   ``stop = 0``, then ``stop = 1`` with a third node's number and 0 hops.
+   The second and third arrive before the relay mailbox has acknowledged the
+   first. U then goes on sending the third set of fields. S's status packets
+   must carry ``stop = 0`` from 6 ``clk_tx`` cycles after the end of the
+   third status on, and its ``STATUS`` must show no relayed stop. Repeat
+   with S's own number in place of the third node's.
+7. (F2) S's pair TX FIFO is held by U and reaches 205 words, so the core
+   raises its local stop. ``rst_core_n`` is asserted with the clock running
+   1, 2 and 3 core cycles after the word that reached 205, and released
+   10 us later, with U still holding. Every status packet of S from 4 core
+   and 4 ``clk_tx`` cycles after that word, during the reset and after it,
+   must carry ``stop = 1``, S's number and 63 hops, until the FIFO is at or
+   below 25 words.
+8. (F3) U sends ``stop = 1`` with its own number, and ``rst_tx_n`` of S is
+   asserted within 3 ``clk_tx`` cycles of the end of that status. U is
+   removed 1 us later, so ``rxu`` of S loses lock, and ``rst_tx_n`` is
+   released after 40 us. No status packet of S may carry U's stop after the
+   reset.
+9. (F4) U's stop is relayed by S. S drains, and U sends ``stop = 0`` less
+   than 32 core cycles before ``pm_stop_req`` falls, and is removed 1 us
+   later. S's ``STATUS`` must show no relayed stop and acquisition must be
+   active within 64 core cycles of the resume. Repeat with the clock of S
+   gated over the lapse and restarted without reset, with U removed before
+   the gating, and with the clock restarted while ``pm_stop_req`` is still
+   high.

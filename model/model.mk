@@ -1,5 +1,5 @@
 MODEL_DIR := build/model
-MODEL_NAMES := ring match_pipe
+MODEL_NAMES := ring match_pipe ring_stop
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 RUMUR ?= rumur
