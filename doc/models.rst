@@ -10,7 +10,7 @@ history and the match-state array edge by edge. The third,
 core stops and restarts. All are kept at the smallest size at which requests
 collide, and all are explored exhaustively. ``make model`` generates each
 verifier with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on
-``MODEL_THREADS`` threads (four unless set). The target fails on any
+``MODEL_THREADS`` threads (three unless set). The target fails on any
 counterexample, on a verifier error, and when a model gives no result within
 five minutes. The models run in the order above, and the first failure ends
 the target.
@@ -154,31 +154,39 @@ the ring stop rule of the interface document (Ring stop) applied without
 delay to the same fills and statuses. This reference is what the status
 packets of S are checked against.
 
-The model contains the mechanism of the specification (Stop fields in release
-1.1):
+The model contains the mechanism as built (specification, Stop fields in
+release 1.1):
 
 * the relay mailbox from ``u_ring_rxu`` to ``ring_tx``, with one item in
-  flight and one waiting, a newer status replacing the waiting one, and all
-  its registers kept over a reset of either side;
+  flight and one waiting, a newer status replacing the waiting one, and only
+  statuses that set, refresh or clear the relayed stop passed to it;
+* the loss of lock of ``rxu``, which drops a waiting status at once and keeps
+  an item already in flight;
 * the relayed stop in ``clk_tx``, set or refreshed by a status with
   ``stop = 1``, hops above zero and another node's number, cleared by
-  ``stop = 0`` and by a ``clk_tx`` reset, and lapsing without a refresh;
-* the local-stop flop of the lanes, which takes each item of the stop
-  mailbox, and which, while the lanes see the core down, is only cleared when
+  ``stop = 0`` and lapsing without a refresh;
+* the ``clk_tx`` reset, which keeps a relayed stop in force with one hop, so
+  that it is sent with hops 0, and after which the relay items pending at its
+  end are acknowledged without being applied;
+* the local-stop flop of the lanes, which takes every item of the stop
+  mailbox, and which, while the lanes see the core down, is also cleared when
   both TX FIFOs are at or below 10 %;
 * the core-down flag as a flag set some time after the clock stops or the
-  reset is asserted, and cleared some time after the core runs again;
+  reset is asserted, cleared some time after the core runs again, and kept
+  over a ``clk_tx`` reset;
 * the local stop of the core with its hysteresis over both TX FIFOs and the
-  holders, kept over a core reset only while a TX FIFO is above 10 %;
+  holders, which during a core reset is kept while a TX FIFO is above 10 % and
+  raised by a TX FIFO at 80 %;
 * the stop mailbox, to which the core sends every change of its local stop;
-* the relayed stop of the core from the status mailbox (in flight and
-  waiting, as the relay mailbox), the ignore window after each flush of the
-  receive FIFOs, and the sent-field register of the lanes.
+* the synchronizer through which the core takes the lanes' relayed stop for
+  acquisition, ``STATUS.ring_stop`` and ``STOP_TICKS``, which follows the
+  lanes whenever ``clk_core`` runs, in reset too;
+* the sent-field register of the lanes.
 
 Every crossing is a pending transfer that a rule completes later, so the
 checks apply once no transfer is under way. The transfers are the two
-mailboxes, the core's view of a falling fill, the core-down flag, the lanes'
-own clear and the sent-field register.
+mailboxes, the core's view of a fill, the core-down flag, the lanes' own
+clear, the relayed stop into the core and the sent-field register.
 
 .. list-table:: Ring stop model sizes
    :header-rows: 1
@@ -207,14 +215,20 @@ The checks are:
 
 * a status packet that carries S's own number is sent only while the rule
   has the local stop in force;
-* a status packet that carries a relayed stop is sent only while the rule
-  has exactly that relayed stop in force and no local stop;
 * while the rule has the local stop in force and a TX FIFO is above 10 %,
   every status packet carries it;
-* the relayed stop of the lanes is in force only while the rule's is, so it
-  ends by lapse or clear once U stops sending it;
-* while the core is in service and not drained, its relayed stop is in force
-  only while the rule's is;
+* a status packet that carries a relayed stop with hops above zero is sent
+  only while the rule has exactly that relayed stop in force and no local
+  stop;
+* a status packet with ``stop = 1`` and hops 0 is sent only while the rule
+  has that node's stop with one hop, which includes the state after a
+  ``clk_tx`` reset, or while the lanes are still in that state after the
+  rule's lapse. A receiver takes such fields as no stop;
+* ``stop = 0`` is sent only while the rule has no stop in force;
+* the relayed stop of the lanes, outside the state after a ``clk_tx`` reset,
+  is in force only while the rule's is, so it ends once U stops sending it;
+* while the core is in service and not drained, its relayed stop agrees with
+  that of the lanes;
 * from every state the transfers can complete and every relayed stop can
   end, and no state is without a move.
 
@@ -222,17 +236,19 @@ The model leaves out the data packets and holds, which appear only as fills
 that rise while the core is in service and fall while ``clk_tx`` runs. It
 leaves out the core's threshold levels and the lanes' hold release, the ring
 beyond U, the status periods (U sends when it likes, so a status can be
-missing for a whole lapse), words, CRC errors and the counters. Time is
-counted in ticks only, and every crossing of a running clock completes within
-the tick in which it starts, so the crossing latencies of the specification
-are not measured. The difference between the core's and the lanes' counts of
-one FIFO is not modelled.
+missing for a whole lapse), words, CRC errors and the counters. The status
+mailbox to the core is left out, because it now feeds only
+``STATUS.stop_node``, a read-back. Time is counted in ticks only, and every
+crossing of a running clock completes within the tick in which it starts, so
+the crossing latencies of the specification are not measured. The difference
+between the core's and the lanes' counts of one FIFO is not modelled.
 
 Decisions of the model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The specification leaves the following open, and the model takes them as
-listed. The timing assumptions rest on the figures of the specification.
+The specification leaves the following open, or states it at a finer grain
+than the model, and the model takes them as listed. The timing assumptions
+rest on the figures of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -248,84 +264,127 @@ listed. The timing assumptions rest on the figures of the specification.
      - A request flop cleared by the core reset makes an item that no one
        sent.
    * - A2
-     - A ``clk_tx`` reset clears the core-down flag, which is found again
-       after the reset.
-     - Its synchronizers are in ``clk_tx``.
+     - The core-down flag and the lanes' local stop are kept over a
+       ``clk_tx`` reset and do not change during it.
+     - Both are reset by ``por_n`` only. A change during the reset shows
+       only after it.
    * - A3
-     - The core's relayed stop is cleared while ``srst_n`` of ``clk_core`` is
-       low, as in release 1.0.
-     - As built.
+     - The synchronized relayed stop in the core keeps its value while
+       ``clk_core`` is stopped and follows the lanes whenever it runs.
+     - Its flops are reset by ``por_n`` only.
    * - A4
      - Any stop item sent before the clock is gated reaches the lanes before
        they see the core down. A reset can be seen before such an item.
-     - 4 core and 4 ``clk_tx`` cycles against 10 cycles without a toggle,
-       and 2 for the reset level.
+     - A few cycles of each clock against 8 ``clk_tx`` cycles without a
+       change of ``core_alive``, whose levels last 2 core cycles, and 2 for
+       the reset level.
    * - A5
      - The core has sent its last change of the local stop before a fill rises
        again or the drain ends, and the holders do not reach 80 % before the
-       lanes have seen the core come back.
+       lanes have seen the core come back. The local stop follows the
+       holders in the same step and a TX FIFO commit one step later, and a
+       fall of a fill reaches the core after its last rise.
      - A fill needs hundreds of words between its thresholds, and a drain
-       takes at least 8 cycles.
+       takes at least 8 cycles. The FIFO fill is registered once more than
+       the holders' count.
+   * - A6
+     - The discard after a ``clk_tx`` reset is taken as a rule: no status
+       received while ``clk_tx`` is stopped or in reset is applied, and the
+       items pending in the relay mailbox when the reset ends are discarded.
+       The lanes' lapse count may run or stand still during the reset.
+     - The window that the specification counts from the RTL covers the
+       item in flight and the waiting one. ``clk_tx`` may be stopped or
+       running while the reset is asserted.
+   * - A7
+     - The reference loses a status that a ``clk_tx`` reset or a loss of lock
+       catches in the relay mailbox, as the design does. A status whose item
+       is already in flight at a loss of lock is kept.
+     - The specification discards such items, because the clock stop that
+       follows can be of any length (review rows N2 and N7).
 
-Faults of the specified mechanism
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Faults found on the way
+~~~~~~~~~~~~~~~~~~~~~~~
 
-With the mechanism as specified the model reports F1 or F2 below, whichever
-the threads reach first. On one thread it reports F1 after 5 rules. Four
-constants in the model each make one change to the mechanism, and with all
-four set the model reports no error. Each constant alone, left out of the
-four, gives its own fault back, so every change is needed.
+Each change that the mechanism received has a constant in the model, true
+for the mechanism as built. Set false, each constant alone gives its fault
+back, and each fault is covered by a testbench case of the run
+``review11``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 45 50
+   :widths: 5 42 33 20
 
    * - No.
      - Fault
      - Change that closes it (constant)
+     - Testbench case
    * - F1
      - A status that the rule ignores (hops 0 or the node's own number)
-       replaces a waiting ``stop = 0`` in the relay mailbox, so the lanes
-       keep a relayed stop that the rule has cleared until it lapses. The
-       status mailbox to the core loses the clear in the same way, which is
-       also true of release 1.0.
+       replaces a waiting one in the relay mailbox, so the lanes miss a set
+       or a clear that the rule has taken. The status mailbox to the core
+       loses it in the same way, which is also true of release 1.0.
      - The receiver passes to both mailboxes only a status that sets,
-       refreshes or clears the relayed stop
-       (``QUEUE_ONLY_EFFECTIVE_STATUS``).
+       refreshes or clears (``QUEUE_ONLY_EFFECTIVE_STATUS``).
+     - m1
    * - F2
      - The core raises its local stop and sends the item, and a core reset
        follows at once. The lanes see the reset level before the item and,
        because the core is down, do not take the set. The core keeps its
        local stop over the reset and sends no new item, so the lanes send
-       ``stop = 0`` while a TX FIFO is above 80 %, until the core clears its
-       local stop.
+       ``stop = 0`` while a TX FIFO is above 80 %.
      - The lanes take every item of the stop mailbox, also while the core is
-       down. A set can only come from a decision made before the core went
        down (``TAKE_SET_WHILE_DOWN``).
+     - m2
    * - F3
      - A status that sets a relayed stop is still in the relay mailbox when
-       ``clk_tx`` is reset. ``rxu`` then loses lock, and the reset outlasts
-       the lapse. After the reset the lanes take the item as fresh and send
-       the stop for a whole lapse.
-     - ``ring_tx`` acknowledges the relay items held over its reset without
-       taking their fields (``DISCARD_RELAY_AFTER_TX_RESET``).
+       ``clk_tx`` is reset. After the reset the lanes take the item as fresh
+       and send the stop for a whole lapse, which can follow a loss of lock
+       of any length.
+     - The lanes acknowledge the relay items pending at the end of the reset
+       without applying them (``DISCARD_RELAY_AFTER_TX_RESET``).
+     - m3
    * - F4
-     - The core's relayed stop outlives the rule's after a drain: a
-       ``stop = 0`` that arrives in the ignore window is dropped, an item
-       held over a clock stop is taken if the clock runs again before the
-       resume, and the copy's lapse count stands still while the clock is
-       stopped. Acquisition, ``STATUS`` and ``STOP_TICKS`` then show a stop
-       that has ended, up to a whole lapse if U has gone. The status packets
-       are not affected.
-     - The core clears its relayed stop at each flush of the receive FIFOs
-       (``CLEAR_CORE_COPY_AT_FLUSH``).
+     - The core's own copy of the relayed stop, fed by the status mailbox and
+       lapsed by its own count, disagrees with the lanes' stop. The shortest
+       case is a ``clk_tx`` reset that discards a relay item which the core
+       has taken. The first form of the model found it after a drain, whose
+       ignore window drops a ``stop = 0``, and over a clock stop, during
+       which the copy's count stands still. Acquisition, ``STATUS`` and
+       ``STOP_TICKS`` then show a stop that has ended, or miss one that is in
+       force. Clearing the copy at each flush of the receive FIFOs, the first
+       fix, closes the drain and clock-stop cases but not the first one.
+     - The core synchronizes the lanes' relayed stop and keeps no copy
+       (``CORE_FOLLOWS_LANES``).
+     - m4
+   * - M5
+     - With only the item in flight discarded after a ``clk_tx`` reset, the
+       waiting status, received before or during the reset, is transferred
+       next and applied.
+     - The discard covers the waiting item too
+       (``DISCARD_WAITING_RELAY_AFTER_TX_RESET``).
+     - m5
+   * - N1
+     - A ``clk_tx`` reset that clears the relayed stop makes the lanes send
+       ``stop = 0``, which clears the stop at the nodes downstream while the
+       rule keeps it.
+     - The reset keeps the stop with one hop, sent with hops 0
+       (``SEND_HOPS_ZERO_AFTER_TX_RESET``).
+     - n1
 
 With ``RELEASE_1_0`` set, the lanes send the stop fields that the core puts
-in the stop mailbox, and a core reset clears the local stop, as in release
-1.0. The model then reports a local stop lost at a core reset while a TX
-FIFO is between 10 % and 80 %. With core resets taken out
-and F1 and F4 closed, it reports the core stop of release 1.0: the lanes go
-on sending the local stop after the FIFOs have drained.
+in the stop mailbox, and the core keeps its own relayed stop. The model then
+reports a stop received during a core reset that is not relayed, as the
+specification states for release 1.0.
+
+With ``RULE_LOSES_STATUS_IN_MAILBOX`` false the reference takes every status
+at receipt, as a literal reading of the interface document does, and the
+mechanism as built fails it in two ways. A status with U's stop arrives and
+``clk_tx`` is reset before the lanes take it, and after the reset S sends
+``stop = 0`` where that reading gives U's node with hops 0. A ``stop = 0``
+waits behind a set in flight when ``rxu`` loses lock, and S goes on sending
+U's stop until it lapses. The interface document allows a status packet to
+trail the rule by the crossing latencies only, and neither case is stated
+there.
 
 Decisions
 ---------
@@ -422,27 +481,57 @@ Results
    * - ``ring.m``
      - 4,890,265
      - 20,387,765
-     - 188 s
+     - 163 s
      - no error
    * - ``match_pipe.m``
      - 85,104
      - 448,272
      - 1 s
      - no error
-   * - ``ring_stop.m`` as specified
-     - 4,016 when stopped
-     - 11,185
-     - under 1 s
-     - F1 or F2
-   * - ``ring_stop.m`` with the four changes
-     - 5,902,000
-     - 66,242,984
-     - 142 s
+   * - ``ring_stop.m``, mechanism as built
+     - 2,864,160
+     - 33,759,530
+     - 74 s
      - no error
 
-``make model MODEL_THREADS=3`` runs the first three rows and fails on the
-counterexample of ``ring_stop.m``. The last row was run with the four
-constants set in a copy of the model.
+``make model MODEL_THREADS=3`` runs the three rows and passes, in 4 min
+32 s with compilation. Each constant of the ring stop model set to its other
+value was run in a copy of the model on 3 threads. Every run stops within a
+second, after a few thousand states, with the check listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant changed
+     - Check that fails
+     - States when stopped
+   * - ``QUEUE_ONLY_EFFECTIVE_STATUS`` false (F1)
+     - ``stop = 0`` is sent only without a stop in force
+     - 6,293
+   * - ``TAKE_SET_WHILE_DOWN`` false (F2)
+     - a local stop in force is sent while a TX FIFO is above 10 %
+     - 3,571
+   * - ``DISCARD_RELAY_AFTER_TX_RESET`` false (F3)
+     - the lanes' relayed stop ends with the rule's
+     - 1,821
+   * - ``CORE_FOLLOWS_LANES`` false (F4)
+     - the core's relayed stop agrees with the lanes'
+     - 3,363
+   * - ``DISCARD_WAITING_RELAY_AFTER_TX_RESET`` false (M5)
+     - the lanes' relayed stop ends with the rule's
+     - 359
+   * - ``SEND_HOPS_ZERO_AFTER_TX_RESET`` false (N1)
+     - ``stop = 0`` is sent only without a stop in force
+     - 1,972
+   * - ``RELEASE_1_0`` true
+     - ``stop = 0`` is sent only without a stop in force
+     - 60
+   * - ``RULE_LOSES_STATUS_IN_MAILBOX`` false
+     - ``stop = 0`` is sent only without a stop in force
+     - 386
+
+The states of a failing run depend on the order in which the threads reach
+them.
 
 With the plan's crossing-CDP rule in place of D1 and D2, the ring model
 reports case 1. Without the lapse of D4 it reports case 2 as a violated
@@ -474,30 +563,39 @@ Cases for the testbench
    three cycles between them.
 5. A packet whose E1 edge is the edge on which port B inserts into, or
    clears, one of its two bins. The lookup must see the new word.
-6. (F1) S has no stop in force. U sends three status packets back to back on
+6. (F1, ``review11`` m1) S has no stop in force. U sends three status packets back to back on
    ``rxu``, each two words: ``stop = 1`` with U's number and 63 hops, then
    ``stop = 0``, then ``stop = 1`` with a third node's number and 0 hops.
    The second and third arrive before the relay mailbox has acknowledged the
    first. U then goes on sending the third set of fields. S's status packets
-   must carry ``stop = 0`` from 6 ``clk_tx`` cycles after the end of the
-   third status on, and its ``STATUS`` must show no relayed stop. Repeat
+   must carry ``stop = 0`` from the relayed-stop latency of the specification
+   after the end of the third status on, and its ``STATUS`` must show no
+   relayed stop. Repeat
    with S's own number in place of the third node's.
-7. (F2) S's pair TX FIFO is held by U and reaches 205 words, so the core
+7. (F2, ``review11`` m2) S's pair TX FIFO is held by U and reaches 205 words, so the core
    raises its local stop. ``rst_core_n`` is asserted with the clock running
    1, 2 and 3 core cycles after the word that reached 205, and released
-   10 us later, with U still holding. Every status packet of S from 4 core
-   and 4 ``clk_tx`` cycles after that word, during the reset and after it,
+   10 us later, with U still holding. Every status packet of S from the
+   local-stop latency of the specification after that word, during the
+   reset and after it,
    must carry ``stop = 1``, S's number and 63 hops, until the FIFO is at or
    below 25 words.
-8. (F3) U sends ``stop = 1`` with its own number, and ``rst_tx_n`` of S is
+8. (F3, ``review11`` m3) U sends ``stop = 1`` with its own number, and ``rst_tx_n`` of S is
    asserted within 3 ``clk_tx`` cycles of the end of that status. U is
    removed 1 us later, so ``rxu`` of S loses lock, and ``rst_tx_n`` is
-   released after 40 us. No status packet of S may carry U's stop after the
-   reset.
-9. (F4) U's stop is relayed by S. S drains, and U sends ``stop = 0`` less
+   released after 40 us. No status packet of S may carry U's stop with hops
+   above zero after the reset.
+9. (F4, ``review11`` m4) U's stop is relayed by S. S drains, and U sends ``stop = 0`` less
    than 32 core cycles before ``pm_stop_req`` falls, and is removed 1 us
    later. S's ``STATUS`` must show no relayed stop and acquisition must be
    active within 64 core cycles of the resume. Repeat with the clock of S
    gated over the lapse and restarted without reset, with U removed before
    the gating, and with the clock restarted while ``pm_stop_req`` is still
    high.
+10. (M5, ``review11`` m5) U's stop is relayed by S. U sends a status with
+    its stop just before ``clk_tx`` of S stops for a relock with
+    ``rst_tx_n`` asserted, so that its relay item is unacknowledged when the
+    clock stops. A second status with U's stop and other hops arrives while
+    ``clk_tx`` is stopped and waits in the receiver. After the release, S's
+    status packets must carry U's node with hops 0 until a status received
+    after the reset is taken, and never the hops of the waiting status.

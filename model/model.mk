@@ -1,6 +1,6 @@
 MODEL_DIR := build/model
 MODEL_NAMES := ring match_pipe ring_stop
-MODEL_THREADS := 4
+MODEL_THREADS := 3
 MODEL_SECONDS := 300
 RUMUR ?= rumur
 

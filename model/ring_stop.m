@@ -17,11 +17,23 @@ const
   -- true: the lanes send the stop fields that the core puts in the stop mailbox
   RELEASE_1_0: false;
 
-  -- changes to the mechanism, all false for the mechanism as specified
-  TAKE_SET_WHILE_DOWN: false;
-  DISCARD_RELAY_AFTER_TX_RESET: false;
-  CLEAR_CORE_COPY_AT_FLUSH: false;
-  QUEUE_ONLY_EFFECTIVE_STATUS: false;
+  -- the mechanism as built has all of these true, and each false gives its fault back
+  -- F1: the receiver queues only a status that sets, refreshes or clears
+  QUEUE_ONLY_EFFECTIVE_STATUS: true;
+  -- F2: the lanes take a set from the stop mailbox while the core is down
+  TAKE_SET_WHILE_DOWN: true;
+  -- F3: relay items pending over a clk_tx reset are acknowledged, not applied
+  DISCARD_RELAY_AFTER_TX_RESET: true;
+  -- M5: that window also covers the item waiting in the receiver
+  DISCARD_WAITING_RELAY_AFTER_TX_RESET: true;
+  -- F4: the core uses the lanes' relayed stop, false gives it a copy and lapse of its own
+  CORE_FOLLOWS_LANES: true;
+  -- N1: a clk_tx reset keeps a relayed stop with one hop, false clears it
+  SEND_HOPS_ZERO_AFTER_TX_RESET: true;
+
+  -- the rule loses a status that a clk_tx reset or a loss of lock catches in the
+  -- relay mailbox, as the design does; false takes it at receipt whatever follows
+  RULE_LOSES_STATUS_IN_MAILBOX: true;
 
 type
   node_t: 0..2;
@@ -44,28 +56,34 @@ type
     age: age_t;
   end;
 
+  -- stale marks an item that the rule does not take, because a clk_tx reset caught it
   slot_t: record
     full: boolean;
+    stale: boolean;
     status: fields_t;
   end;
 
 var
-  -- fills and the ring stop rule applied without delay
+  -- the ring stop rule applied without delay
   fill: array [fill_t] of level_t;
   rule_local: boolean;
   rule_relay: relay_t;
+  rule_base: relay_t;
 
   -- core
   core_clock: boolean;
   core_reset: boolean;
   drained: boolean;
   core_local: boolean;
+  core_ring_stop: boolean;
+  stop_busy: boolean;
+  stop_item: fields_t;
+
+  -- core copy of the relayed stop, release 1.0 and the first specification only
   core_relay: relay_t;
   ignoring: boolean;
   status_flight: slot_t;
   status_waiting: slot_t;
-  stop_busy: boolean;
-  stop_item: fields_t;
 
   -- receiver and relay mailbox
   rxu_lost: boolean;
@@ -77,6 +95,7 @@ var
   down_seen: boolean;
   lane_local: boolean;
   lane_relay: relay_t;
+  lane_after_reset: boolean;
   lane_taken: fields_t;
   sent: fields_t;
 
@@ -131,6 +150,14 @@ begin
   return !a.stop | (a.node = b.node & a.hops = b.hops);
 end;
 
+function same_relay(a: relay_t; b: relay_t): boolean;
+begin
+  if a.valid != b.valid then
+    return false;
+  end;
+  return !a.valid | (a.node = b.node & a.hops = b.hops & a.age = b.age);
+end;
+
 -- the fields a node sends from its local stop and relayed stop
 function fields_from(local: boolean; r: relay_t): fields_t;
 var s: fields_t;
@@ -179,15 +206,34 @@ begin
   end;
 end;
 
+-- a clk_tx reset keeps a relayed stop with one hop, sent as hops 0
+procedure lose_refreshes(var r: relay_t);
+begin
+  if r.valid then
+    r.hops := 1;
+  end;
+end;
+
 procedure clear_slot(var m: slot_t);
 begin
   m.full := false;
+  undefine m.stale;
   undefine m.status;
+end;
+
+function effective(s: fields_t): boolean;
+begin
+  return !s.stop | (s.hops > 0 & s.node != NODE_S);
 end;
 
 function fifo_above_low(): boolean;
 begin
   return fill[COIN] > LOW | fill[PAIR] > LOW;
+end;
+
+function fifo_high(): boolean;
+begin
+  return fill[COIN] = HIGH | fill[PAIR] = HIGH;
 end;
 
 -- hysteresis over all three fills; holders are empty while the core is down
@@ -205,11 +251,19 @@ begin
   return !core_clock | core_reset;
 end;
 
+function core_copy(): boolean;
+begin
+  return RELEASE_1_0 | !CORE_FOLLOWS_LANES;
+end;
+
 function core_next_local(): boolean;
 begin
   if core_reset then
     if RELEASE_1_0 then
       return false;
+    end;
+    if fifo_high() then
+      return true;
     end;
     return core_local & fifo_above_low();
   end;
@@ -241,20 +295,43 @@ begin
   return fields_from(lane_local, lane_relay);
 end;
 
+function core_sync_pending(): boolean;
+begin
+  if core_copy() | !core_clock then
+    return false;
+  end;
+  return core_ring_stop != lane_relay.valid;
+end;
+
+function core_stop_view(): boolean;
+begin
+  if core_copy() then
+    return core_relay.valid;
+  end;
+  return core_ring_stop;
+end;
+
 -- transfers under way
 function pending(): boolean;
 begin
   return relay_flight.full | relay_waiting.full | stop_busy
     | (core_clock & (core_next_local() != core_local | !same_fields(core_want(), stop_item)))
-    | (RELEASE_1_0 & core_clock & !core_reset & status_flight.full)
+    | (core_copy() & core_clock & !core_reset & status_flight.full)
     | (!RELEASE_1_0 & down_seen != core_down())
     | (!RELEASE_1_0 & down_seen & lane_local & !fifo_above_low())
+    | core_sync_pending()
     | !same_fields(sent, lane_target());
 end;
 
 function core_in_service(): boolean;
 begin
   return core_clock & !core_reset;
+end;
+
+function fresh_in_mailbox(): boolean;
+begin
+  return (relay_flight.full & !relay_flight.stale)
+    | (relay_waiting.full & !relay_waiting.stale);
 end;
 
 startstate
@@ -264,16 +341,23 @@ begin
   end;
   rule_local := false;
   clear_relay(rule_relay);
+  clear_relay(rule_base);
   core_clock := true;
   core_reset := false;
   drained := false;
   core_local := false;
-  clear_relay(core_relay);
-  ignoring := false;
-  clear_slot(status_flight);
-  clear_slot(status_waiting);
+  if core_copy() then
+    undefine core_ring_stop;
+    ignoring := false;
+  else
+    core_ring_stop := false;
+    undefine ignoring;
+  end;
   stop_busy := false;
   stop_item := no_stop();
+  clear_relay(core_relay);
+  clear_slot(status_flight);
+  clear_slot(status_waiting);
   rxu_lost := false;
   clear_slot(relay_flight);
   clear_slot(relay_waiting);
@@ -281,6 +365,7 @@ begin
   down_seen := false;
   lane_local := false;
   clear_relay(lane_relay);
+  lane_after_reset := false;
   if RELEASE_1_0 then
     lane_taken := no_stop();
   else
@@ -290,11 +375,12 @@ begin
 end;
 
 -- fills
--- a rise is the core's own count, so its local stop follows in the same step.
--- a fall reaches the core later, but never before it has seen the last one.
--- a fill needs hundreds of words between thresholds, so the core has sent its
--- last change before the next rise, and the holders cannot reach 80 % before
--- the lanes have seen the first toggle after a restart.
+-- the holders are the core's own count, so its local stop follows them in the
+-- same step. a TX FIFO commit reaches the local stop a cycle later, so a core
+-- reset can come in between. a fall reaches the core later, but never before
+-- it has seen the last one. a fill needs hundreds of words between
+-- thresholds, so the core has sent its last change before the next rise, and
+-- the holders cannot reach 80 % before the lanes have seen the core come back.
 ruleset f: fill_t do
   rule "core raises a fill"
     core_in_service() & !drained & fill[f] < HIGH & core_next_local() = core_local
@@ -303,7 +389,9 @@ ruleset f: fill_t do
   begin
     fill[f] := fill[f] + 1;
     update_rule_local();
-    core_local := core_next_local();
+    if f = HOLDERS then
+      core_local := core_next_local();
+    end;
   end;
 
   rule "holders close"
@@ -317,7 +405,7 @@ ruleset f: fill_t do
 
   rule "lane sends data"
     f != HOLDERS & !tx_reset & fill[f] > LOW
-    & (core_down() | core_next_local() = core_local)
+    & (!core_clock | core_next_local() = core_local)
   ==>
   begin
     fill[f] := fill[f] - 1;
@@ -358,8 +446,8 @@ begin
   stop_busy := false;
 end;
 
--- core down flag in clk_tx
--- a stopped clock is seen 10 cycles after the last toggle, after any stop
+-- core down flag in clk_tx, kept over a clk_tx reset
+-- a stopped clock is seen 8 cycles after the last toggle, after any stop
 -- item sent before the gating. the reset level takes only 2 cycles.
 rule "lanes see the core go down or come back"
   !RELEASE_1_0 & !tx_reset & down_seen != core_down()
@@ -383,37 +471,65 @@ begin
   sent := lane_target();
 end;
 
+-- relayed stop into the core
+rule "core synchronizes the lanes' relayed stop"
+  core_sync_pending()
+==>
+begin
+  core_ring_stop := lane_relay.valid;
+end;
+
 procedure post(var flight: slot_t; var waiting: slot_t; s: fields_t);
 begin
   if flight.full then
     waiting.full := true;
+    waiting.stale := tx_reset;
     waiting.status := s;
   else
     flight.full := true;
+    flight.stale := tx_reset;
     flight.status := s;
   end;
 end;
 
-function effective(s: fields_t): boolean;
-begin
-  return !s.stop | (s.hops > 0 & s.node != NODE_S);
-end;
-
 -- status from U on rxu, into both mailboxes; a newer status replaces a waiting one
+-- the rule takes no status received while clk_tx is stopped or in reset.
+-- rule_base is the rule before the first fresh item in the relay mailbox.
 ruleset kind: status_kind_t do
   rule "status received on rxu"
     !rxu_lost
   ==>
   var s: fields_t;
+      queued: boolean;
   begin
     s := status_of(kind);
-    take_status(rule_relay, s);
-    if !QUEUE_ONLY_EFFECTIVE_STATUS | effective(s) then
-      post(status_flight, status_waiting, s);
+    queued := !QUEUE_ONLY_EFFECTIVE_STATUS | effective(s);
+    if !tx_reset then
+      if queued & !RELEASE_1_0 & !fresh_in_mailbox() then
+        rule_base := rule_relay;
+      end;
+      take_status(rule_relay, s);
+    end;
+    if queued then
+      if core_copy() then
+        post(status_flight, status_waiting, s);
+      end;
       if !RELEASE_1_0 then
         post(relay_flight, relay_waiting, s);
       end;
     end;
+  end;
+end;
+
+procedure pass_relay_item();
+begin
+  if !relay_flight.stale then
+    take_status(rule_base, relay_flight.status);
+  end;
+  relay_flight := relay_waiting;
+  clear_slot(relay_waiting);
+  if !fresh_in_mailbox() then
+    clear_relay(rule_base);
   end;
 end;
 
@@ -422,12 +538,22 @@ rule "lanes take a relay item"
 ==>
 begin
   take_status(lane_relay, relay_flight.status);
-  relay_flight := relay_waiting;
-  clear_slot(relay_waiting);
+  if effective(relay_flight.status) then
+    lane_after_reset := false;
+  end;
+  pass_relay_item();
+end;
+
+-- with clk_tx running in its reset the lanes acknowledge without applying
+rule "lanes acknowledge a relay item in reset"
+  tx_reset & relay_flight.full & DISCARD_RELAY_AFTER_TX_RESET
+==>
+begin
+  pass_relay_item();
 end;
 
 rule "core takes a status item"
-  core_in_service() & status_flight.full
+  core_copy() & core_in_service() & status_flight.full
 ==>
 begin
   if !ignoring then
@@ -438,35 +564,34 @@ begin
 end;
 
 rule "ignore window ends"
-  core_in_service() & ignoring & !status_flight.full
+  core_copy() & core_in_service() & ignoring & !status_flight.full
 ==>
 begin
   ignoring := false;
 end;
 
--- 64 ns tick; every transfer that runs completes within it
-rule "tick"
-  !(relay_flight.full & !tx_reset) & !(status_flight.full & core_in_service())
-==>
-begin
-  age_relay(rule_relay);
-  if !tx_reset then
-    age_relay(lane_relay);
-  end;
-  if core_in_service() then
-    age_relay(core_relay);
+-- 64 ns tick; every transfer of a running clock completes within it.
+-- clk_tx may run or be stopped in its reset, so its lapse count may stand still.
+ruleset tx_counts: boolean do
+  rule "tick"
+    !(relay_flight.full & !tx_reset) & !(core_copy() & status_flight.full & core_in_service())
+    & !core_sync_pending() & (tx_counts | tx_reset)
+  ==>
+  begin
+    age_relay(rule_relay);
+    if tx_counts then
+      age_relay(lane_relay);
+      if !lane_relay.valid then
+        lane_after_reset := false;
+      end;
+    end;
+    if core_copy() & core_in_service() then
+      age_relay(core_relay);
+    end;
   end;
 end;
 
 -- drain, clock gating, resume and core reset
-procedure flush();
-begin
-  ignoring := true;
-  if CLEAR_CORE_COPY_AT_FLUSH then
-    clear_relay(core_relay);
-  end;
-end;
-
 -- the drain takes far longer than the stop mailbox, so the last item is
 -- on its way before pm_stop_ack
 rule "core drains"
@@ -484,7 +609,9 @@ rule "core resumes"
 ==>
 begin
   drained := false;
-  flush();
+  if core_copy() then
+    ignoring := true;
+  end;
 end;
 
 rule "core clock gated"
@@ -517,24 +644,42 @@ rule "core reset released"
 begin
   core_reset := false;
   drained := false;
-  flush();
+  if core_copy() then
+    ignoring := true;
+  end;
 end;
 
 -- clk_tx relock
+-- a status still in the relay mailbox is lost to the rule as well
 rule "clk_tx reset asserted"
   !tx_reset
 ==>
 begin
   tx_reset := true;
-  clear_relay(lane_relay);
-  down_seen := false;
-  sent := no_stop();
+  if fresh_in_mailbox() & RULE_LOSES_STATUS_IN_MAILBOX then
+    rule_relay := rule_base;
+  end;
+  clear_relay(rule_base);
+  lose_refreshes(rule_relay);
+  if relay_flight.full then
+    relay_flight.stale := true;
+  end;
+  if relay_waiting.full then
+    relay_waiting.stale := true;
+  end;
+  if SEND_HOPS_ZERO_AFTER_TX_RESET then
+    lose_refreshes(lane_relay);
+    lane_after_reset := lane_relay.valid;
+  else
+    clear_relay(lane_relay);
+  end;
 end;
 
 -- coincidence packets and CDPs still in the FIFOs are dropped when the reset ends
 ruleset pair_left: level_t do
   rule "clk_tx reset released"
     tx_reset & pair_left <= fill[PAIR]
+    & (!core_clock | core_next_local() = core_local)
   ==>
   begin
     tx_reset := false;
@@ -542,18 +687,37 @@ ruleset pair_left: level_t do
     fill[PAIR] := pair_left;
     update_rule_local();
     if DISCARD_RELAY_AFTER_TX_RESET then
-      clear_slot(relay_flight);
-      clear_slot(relay_waiting);
+      if DISCARD_WAITING_RELAY_AFTER_TX_RESET then
+        clear_slot(relay_flight);
+        clear_slot(relay_waiting);
+      elsif relay_flight.full then
+        pass_relay_item();
+      end;
     end;
   end;
 end;
 
--- rxu loss of lock
+-- rxu loss of lock drops a waiting status in both mailboxes, and the rule
+-- loses it too
 rule "rxu loses lock"
   !rxu_lost
 ==>
 begin
   rxu_lost := true;
+  if relay_waiting.full & !relay_waiting.stale then
+    if RULE_LOSES_STATUS_IN_MAILBOX then
+      rule_relay := rule_base;
+    end;
+    if relay_flight.full & !relay_flight.stale then
+      if RULE_LOSES_STATUS_IN_MAILBOX then
+        take_status(rule_relay, relay_flight.status);
+      end;
+    else
+      clear_relay(rule_base);
+    end;
+  end;
+  clear_slot(relay_waiting);
+  clear_slot(status_waiting);
 end;
 
 rule "rxu locks again"
@@ -568,26 +732,41 @@ end;
 invariant "a sent local stop is in force"
   (!tx_reset & !pending() & sent.stop & sent.node = NODE_S) -> rule_local;
 
-invariant "a sent relayed stop is the one in force"
-  (!tx_reset & !pending() & sent.stop & sent.node != NODE_S)
-  -> (!rule_local & rule_relay.valid & rule_relay.node = sent.node
-      & rule_relay.hops = sent.hops + 1);
-
 invariant "a local stop in force is sent while a TX FIFO is above 10 %"
   (!tx_reset & !pending() & rule_local & fifo_above_low())
   -> (sent.stop & sent.node = NODE_S);
 
+invariant "a sent relayed stop is the one in force"
+  (!tx_reset & !pending() & sent.stop & sent.node != NODE_S & sent.hops > 0)
+  -> (!rule_local & rule_relay.valid & rule_relay.node = sent.node
+      & rule_relay.hops = sent.hops + 1);
+
+-- hops 0 sets, refreshes and clears nothing downstream
+invariant "a sent stop with hops 0 is the rule's or follows a clk_tx reset"
+  (!tx_reset & !pending() & sent.stop & sent.node != NODE_S & sent.hops = 0)
+  -> (!rule_local
+      & ((rule_relay.valid & rule_relay.node = sent.node & rule_relay.hops = 1)
+         | (!rule_relay.valid & lane_after_reset)));
+
+invariant "stop = 0 is sent only without a stop in force"
+  (!tx_reset & !pending() & !sent.stop) -> (!rule_local & !rule_relay.valid);
+
 invariant "the lanes' relayed stop ends with the rule's"
-  (!RELEASE_1_0 & lane_relay.valid & !relay_flight.full & !relay_waiting.full)
+  (!RELEASE_1_0 & lane_relay.valid & !lane_after_reset
+   & !relay_flight.full & !relay_waiting.full)
   -> (rule_relay.valid & rule_relay.node = lane_relay.node
       & rule_relay.hops = lane_relay.hops);
 
-invariant "the core's relayed stop ends with the rule's"
-  (core_in_service() & !drained & !ignoring & !status_flight.full & core_relay.valid)
-  -> (rule_relay.valid & rule_relay.node = core_relay.node);
+invariant "the core's relayed stop agrees with the lanes'"
+  (!RELEASE_1_0 & core_in_service() & !drained & !pending()
+   & !(core_copy() & ignoring))
+  -> (core_stop_view() = lane_relay.valid);
+
+invariant "the rule's base is kept only for a fresh relay item"
+  fresh_in_mailbox() | !rule_base.valid;
 
 liveness "every transfer completes"
   !pending();
 
 liveness "every relayed stop can end"
-  !lane_relay.valid & !core_relay.valid;
+  !lane_relay.valid & !core_stop_view() & !rule_relay.valid;
