@@ -946,9 +946,13 @@ From release 1.1 the transmit lanes apply this rule themselves, so it holds whet
   first status received on ``rxu`` after the reset is taken, or for at most 205 ticks.
   Such fields set, refresh and clear nothing at the receiver, so the downstream nodes
   keep their own relayed stop and lapse it by their own count. A status received while
-  ``clk_tx`` was stopped or in reset is never taken.
+  ``clk_tx`` was stopped or in reset is never taken, and neither is one that the reset
+  catches before the lanes have taken it.
 * A status received on ``rxu`` before a loss of lock is never taken after the lock
-  returns.
+  returns, also one that the lanes had not yet taken when the lock was lost.
+* Only a status that sets, refreshes or clears by the rule is passed on to the lanes
+  and the core, so a later status that the rule ignores (``stop_hops = 0`` or the
+  node's own number) never takes the place of one that is still on its way.
 
 Acquisition follows the relayed stop that the lanes hold. The stop fields that a status
 packet carries may trail the rule by the crossing latencies that the specification
