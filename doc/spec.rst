@@ -754,24 +754,27 @@ Ring domains
    "``wr_gray``", "out", "5", "published write pointer in pairs of words, stepped toward the committed pointer, which moves only past packets with a good CRC"
    "``rd_gray``", "in", "5", "start of the packet being read in the core, in pairs of words, from ``rx_fifo_read``"
    "``hold``", "out", "1", "``hold`` of the last good status, cleared when it lapses; cleared at once by ``arst_n``"
-   "``mb_req``", "out", "1", "toggles once for every good status received; only with ``STOP_INFO``"
+   "``mb_req``", "out", "1", "toggles once for every good status received, from release 1.1 for every one that sets, refreshes or clears a stop; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
    "``mb_ack``", "in", "1", "from ``flow_ctrl``"
-   "``relay_req``", "out", "1", "release 1.1: relay mailbox to ``ring_tx``, toggles once for every good status received; only with ``STOP_INFO``"
+   "``relay_req``", "out", "1", "release 1.1: relay mailbox to ``ring_tx``, toggles once for every good status that sets, refreshes or clears a stop and arrives outside a reset of ``clk_tx``; only with ``STOP_INFO``"
    "``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "out", "1, 9, 6", "release 1.1: set one cycle before ``relay_req`` toggles, held until ``relay_ack`` equals ``relay_req``"
    "``relay_ack``", "in", "1", "release 1.1: from ``ring_tx``"
    "``cnt_gray``", "out", "4 x 13", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
+   "``tx_reset_n``", "in", "1", "release 1.1: the ``rst_tx_n`` pin, synchronized here; tied high on ``rxd``"
    "``cfg_hold_lapse``", "in", "8", "static"
+   "``cfg_node``", "in", "9", "release 1.1: static; tied to zero on ``rxd``"
 
 A data packet is taken at its start word only when the FIFO has room for its whole
 length, counted against the synchronized read pointer in words (twice the pairs). Its
 words are written at a tentative pointer, and the committed pointer moves past the
 packet when its CRC is good. Every good status packet is a new mailbox item, even when
-its fields equal the last. A status received while the mailbox is not yet acknowledged
-waits in one register, and a newer status replaces it. ``mb_req`` and the mailbox fields
-are reset by ``por_n`` only. Each count steps at most once per cycle, and a cycle that
-adds more (a reset cycle, or a start of an unknown type inside a packet) carries the
-rest into the following cycles.
+its fields equal the last. From release 1.1 only one that sets, refreshes or clears a
+stop is (see "Stop fields in release 1.1"). A status received while the mailbox is not
+yet acknowledged waits in one register, and a newer status replaces it. ``mb_req`` and
+the mailbox fields are reset by ``por_n`` only. Each count steps at most once per cycle,
+and a cycle that adds more (a reset cycle, or a start of an unknown type inside a
+packet) carries the rest into the following cycles.
 
 The hold is cleared asynchronously by ``arst_n``. A neighbour that is removed therefore
 holds nothing, because its lane loses lock, the recovered clock stops and the chip
@@ -861,7 +864,7 @@ is then sent for the whole core stop, a relayed stop is sent past its lapse, a s
 arrives on ``rxu`` during the core stop is not relayed, and a core reset clears the
 local stop at any fill.
 
-Relayed stop. ``u_ring_rxu`` passes the stop fields of every good status to ``ring_tx``
+Relayed stop. ``u_ring_rxu`` passes the stop fields of a good status to ``ring_tx``
 through the relay mailbox. It is built as the status mailbox to ``flow_ctrl``, with a
 waiting flag, a loading flag, a request, an acknowledge synchronizer and field registers
 of its own. Both mailboxes take their fields from one waiting register, which the newest
@@ -870,29 +873,56 @@ receiver's ``arst_n`` and no item is transferred while ``srst_n`` is low, so a s
 received before a loss of lock is never delivered after the relock. These flags feed
 surviving flops, against the rule for ``arst_n``. A transfer that the reset cuts can
 leave the field registers partly loaded, but no request toggles after it, and the next
-transfer loads every field one cycle before its toggle. ``ring_tx`` keeps
-the relayed stop (``ring_stop``, ``ring_stop_node``, ``ring_stop_hops``) and a lapse
-count of its own 64 ns ticks (``ring_stop_lapse``), all reset by ``por_n`` only. A relay
-item with ``stop = 1``, ``stop_hops`` above zero and ``stop_node`` other than the node's
-number sets or refreshes the stop and restarts the count. An item with ``stop = 0``
-clears it, and any other item leaves it as it is. The stop lapses at the 205th tick
-without a refresh. The node's number is the one that the core last sent through the
-stop mailbox (``local_node``).
+transfer loads every field one cycle before its toggle.
+
+Only a status that sets, refreshes or clears a stop enters the waiting register, that is
+one with ``stop = 0``, or with ``stop = 1``, ``stop_hops`` above zero and ``stop_node``
+other than ``cfg_node``. A status that the rule ignores would otherwise replace a waiting
+one. If the upstream neighbour sends its own stop, then a clear, then a status that the
+rule ignores, all before the first is acknowledged, the clear would be lost and the stop
+kept until its lapse. The filter serves both mailboxes, so ``STATUS.stop_node`` no longer
+loses a clear in that case either. ``cfg_node`` reaches ``u_ring_rxu`` as static
+configuration, as ``cfg_hold_lapse`` does. The hold flag and the lapse count of the
+receiver still follow every good status.
+
+``ring_tx`` keeps the relayed stop (``ring_stop``, ``ring_stop_node``,
+``ring_stop_hops``) and a lapse count of its own 64 ns ticks (``ring_stop_lapse``), all
+reset by ``por_n`` only. A relay item with ``stop = 1`` sets or refreshes the stop and
+restarts the count, and an item with ``stop = 0`` clears it. The stop lapses at the
+205th tick without a refresh.
 
 Reset of ``clk_tx``. The lanes do not see the refreshes that arrive during a reset of
 ``clk_tx``. While ``srst_n`` is low they therefore keep a relayed stop in force, set its
 hops to 1 and let the lapse count run on. Such a stop is sent with ``stop_hops = 0``,
 which no receiver takes as a set, a refresh or a clear, so the nodes downstream keep the
-stop and retire it by their own lapse. It ends with the first relay item that sets,
-refreshes or clears it, or with the lapse, at most 205 ticks after the last refresh.
-A relay item that is pending when the reset ends may have waited through a clock stop
-of any length. Relay items are therefore acknowledged without being applied while
-``srst_n`` is low and at the first edge after it rises, and a status received during
-the reset is not relayed. Because ``srst_n`` is a synchronized copy of the reset, this
-holds when ``rst_tx_n`` falls at least two edges before ``clk_tx`` stops. If the reset
-falls after the clock has stopped, an item pending over the stop can be applied at the
-first edge after the clock returns. It is then sent with ``stop_hops = 0`` as above, and
-it acts only on this node's acquisition, for at most 205 ticks.
+stop and retire it by their own lapse. It ends with the first relay item taken after
+the reset, or with the lapse, at most 205 ticks after the last refresh.
+
+No status received while ``clk_tx`` is stopped or in reset is applied. ``u_ring_rxu``
+synchronizes the ``rst_tx_n`` pin (``u_tx_reset_sync``). While the synchronized pin is
+low, the relay mailbox transfers nothing, and a status that arrives in the waiting
+register is cleared at the next edge. Clearing it one edge late keeps a status that
+arrives just after the release, which the synchronizer shows up to two edges late. A
+status whose last word is sampled into the pin register after ``rst_tx_n`` has risen is
+therefore relayed, and one sampled before is not. The exception is a status aligned to
+the top byte of the pin word, whose last word reaches the waiting register one edge
+later. It is relayed if it was sampled in the last ``clk_rxu`` cycle before the release.
+
+A relay item that was transferred before the receiver saw the reset is still pending,
+and it may have waited through a clock stop of any length. ``ring_tx`` acknowledges it
+without applying it. A flop (``relay_open``) blocks every item up to the first edge
+after the reset ends, and ``arst_n`` clears it at once, also when ``rst_tx_n`` falls
+after the clock has stopped. The pending item toggles at most 4 ``clk_rxu`` cycles after
+the fall of ``rst_tx_n``, counting the synchronizer, the transfer and the toggle, and the
+lane acknowledges it 3 ``clk_tx`` cycles after the toggle. It is therefore refused when
+the reset lasts at least 4 ``clk_rxu`` and 1 ``clk_tx`` cycles with the clock running,
+and after any clock stop, because the chip holds ``rst_tx_n`` low for at least 4 cycles
+after the clock returns. After a shorter reset, a status received in the 4 ``clk_rxu``
+cycles before it can be applied after it. Every status received after the release
+reaches ``ring_tx`` after ``relay_open`` is set, because the receiver takes at least 3
+``clk_rxu`` cycles to toggle the request. This holds while ``clk_tx`` runs at most 3
+times as fast as ``clk_rxu``, which includes the nominal clocks and those of the
+throughput run.
 
 Local stop. The stop mailbox carries the core's local stop (``stop_flag``) and the
 node's number (``stop_node``), and ``stop_hops`` is removed. ``flow_ctrl`` sends an item
@@ -973,17 +1003,19 @@ the previous one has been acknowledged, such as a status right after another, up
 5 cycles more. The worst relayed stop therefore takes 18 cycles on ``txd`` and 22 on
 ``txu``, and the worst hand-over at the gating of ``clk_core`` 18 and 22.
 
-The change adds 50 flops and no port. ``ring_rx`` gains 21 (the relay mailbox),
-``ring_tx`` 46 (the relayed stop and its lapse, the local stop and node, the core-down
-detection, the relay request synchronizer and acknowledge), and ``flow_ctrl`` loses 17
-(its relayed stop, lapse count and ``stop_hops`` go, and ``core_alive``, its divider and
-the ``ring_stop`` synchronizer come). Synthesis with the release settings gives 49,481
-cells with 10,364 registers, against 49,338 and 10,314 for release 1.0. Its worst slack
-before layout is -0.98 ns against -0.75 ns, and its total negative slack -43.2 ns
-against -17.0 ns. Each of the 20 worst paths runs in ``clk_core`` among units that the
-change does not touch, and ends at a counter of the register block or in the time
-estimator. The change is built as a functional ECO on the routed database of release
-1.0 (see the integration notes).
+The change adds 53 flops and no port. ``ring_rx`` gains 23 (the relay mailbox and the
+synchronizer of ``rst_tx_n``), ``ring_tx`` 47 (the relayed stop and its lapse,
+``relay_open``, the local stop and node, the core-down detection, the relay request
+synchronizer and acknowledge), and ``flow_ctrl`` loses 17 (its relayed stop, lapse count
+and ``stop_hops`` go, and ``core_alive``, its divider and the ``ring_stop`` synchronizer
+come). Synthesis with the release settings gives 49,622 cells with 10,367 registers,
+against 49,338 and 10,314 for release 1.0. Its worst slack before layout is -0.52 ns
+against -0.75 ns, and its total negative slack -10.5 ns against -17.0 ns. Each of the 20
+worst paths runs in ``clk_core`` among units that the change does not touch, and ends at
+a counter of the register block or in the time estimator. A fresh synthesis moves the
+cell count and the slack by more than the change itself, so only the register count
+measures the change. The change is built as a functional ECO on the routed database of
+release 1.0 (see the integration notes).
 
 Internal buses
 --------------
@@ -1001,10 +1033,11 @@ Internal buses
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "Gray counts of 8 to 13 bits", "one step per source cycle at most"
-   "Static configuration", "``cfg_regs`` to ``ring_tx`` and both ``ring_rx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow`` to ``ring_tx``, ``cfg_hold_lapse`` to ``ring_rx``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
+   "Static configuration", "``cfg_regs`` to ``ring_tx`` and both ``ring_rx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow`` to ``ring_tx``, ``cfg_hold_lapse`` to ``ring_rx``, from release 1.1 ``cfg_node`` to ``u_ring_rxu``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
    "Core down (release 1.1)", "``flow_ctrl`` and ``u_rst_core`` to ``ring_tx``", "``core_alive``, ``arst_n`` of ``clk_core``", "square wave and reset level, synchronized in ``ring_tx``"
    "Relayed stop (release 1.1)", "``ring_tx`` to ``flow_ctrl``", "``ring_stop``", "level from a flop, synchronized in ``flow_ctrl``"
+   "Lanes' reset (release 1.1)", "``rst_tx_n`` pin to ``u_ring_rxu``", "``tx_reset_n``", "level, synchronized in ``ring_rx``"
 
 TX FIFO words. The coincidence FIFO holds ``W0 = {stamp[7:0], node[8:0],
 hops_left[5:0], age[5:0], 3'b0}`` and ``W1 = {time[15:0], 16'b0}``. The pair FIFO holds

@@ -167,7 +167,7 @@ index 4ed8259..cec267c 100644
              if (stop_load) begin
                  stop_req <= ~stop_req;
 diff --git a/rtl/manadora_cep.sv b/rtl/manadora_cep.sv
-index 3e1f6f3..19763ef 100644
+index 3e1f6f3..3a5dd77 100644
 --- a/rtl/manadora_cep.sv
 +++ b/rtl/manadora_cep.sv
 @@ -309,6 +309,13 @@ module manadora_cep #(
@@ -212,7 +212,7 @@ index 3e1f6f3..19763ef 100644
          .local_stop     (local_stop),
          .ring_stop      (ring_stop),
          .ring_stop_node (ring_stop_node),
-@@ -996,6 +1005,11 @@ module manadora_cep #(
+@@ -996,8 +1005,15 @@ module manadora_cep #(
          .mb_stop_node (mb_stop_node),
          .mb_stop_hops (mb_stop_hops),
          .mb_ack       (mb_ack),
@@ -222,9 +222,14 @@ index 3e1f6f3..19763ef 100644
 +        .relay_stop_hops (relay_stop_hops),
 +        .relay_ack    (relay_ack),
          .cnt_gray     (rxu_cnt_gray),
-         .cfg_hold_lapse (cfg_hold_lapse)
+-        .cfg_hold_lapse (cfg_hold_lapse)
++        .tx_reset_n   (rst_tx_n),
++        .cfg_hold_lapse (cfg_hold_lapse),
++        .cfg_node     (cfg_node)
      );
-@@ -1019,6 +1033,11 @@ module manadora_cep #(
+ 
+     ring_rx #(
+@@ -1019,8 +1035,15 @@ module manadora_cep #(
          .mb_stop_node (),
          .mb_stop_hops (),
          .mb_ack       (1'b0),
@@ -234,9 +239,14 @@ index 3e1f6f3..19763ef 100644
 +        .relay_stop_hops (),
 +        .relay_ack    (1'b0),
          .cnt_gray     (rxd_cnt_gray),
-         .cfg_hold_lapse (cfg_hold_lapse)
+-        .cfg_hold_lapse (cfg_hold_lapse)
++        .tx_reset_n   (1'b1),
++        .cfg_hold_lapse (cfg_hold_lapse),
++        .cfg_node     (9'd0)
      );
-@@ -1157,8 +1176,15 @@ module manadora_cep #(
+ 
+     rx_fifo_read #(
+@@ -1157,8 +1180,15 @@ module manadora_cep #(
          .stop_req        (stop_req),
          .stop_flag       (stop_flag),
          .stop_node       (stop_node),
@@ -254,10 +264,10 @@ index 3e1f6f3..19763ef 100644
          .coin_low        (coin_low),
          .pair_high       (pair_high),
 diff --git a/rtl/ring_rx.sv b/rtl/ring_rx.sv
-index 5444bf0..c93f38a 100644
+index 5444bf0..e42aee3 100644
 --- a/rtl/ring_rx.sv
 +++ b/rtl/ring_rx.sv
-@@ -17,6 +17,11 @@ module ring_rx #(
+@@ -17,8 +17,15 @@ module ring_rx #(
      output logic [8:0]       mb_stop_node,
      output logic [5:0]       mb_stop_hops,
      input  logic             mb_ack,
@@ -267,19 +277,30 @@ index 5444bf0..c93f38a 100644
 +    output logic [5:0]       relay_stop_hops,
 +    input  logic             relay_ack,
      output logic [3:0][12:0] cnt_gray,
-     input  logic [7:0]       cfg_hold_lapse
+-    input  logic [7:0]       cfg_hold_lapse
++    input  logic             tx_reset_n,
++    input  logic [7:0]       cfg_hold_lapse,
++    input  logic [8:0]       cfg_node
  );
-@@ -358,7 +363,8 @@ module ring_rx #(
+ 
+     localparam logic [7:0] COMMA = 8'hBC;
+@@ -358,9 +365,14 @@ module ring_rx #(
          end
      end
  
 -    // status mailbox
 +    // status mailbox to the core and relay mailbox to the lanes, both fed from
-+    // one register that the newest status replaces
++    // one register that the newest status replaces. Only a status that sets,
++    // refreshes or clears a stop enters it, so that one the rule ignores never
++    // replaces a waiting clear.
      generate
          if (STOP_INFO) begin : g_mailbox
++            logic       status_counts;
++            logic       tx_reset_sync_n;
              logic       ack_sync;
-@@ -368,6 +374,10 @@ module ring_rx #(
+             logic       waiting;
+             logic       waiting_stop;
+@@ -368,6 +380,10 @@ module ring_rx #(
              logic [5:0] waiting_hops;
              logic       loading;
              logic       transfer;
@@ -290,7 +311,7 @@ index 5444bf0..c93f38a 100644
  
              sync_bit #(
                  .WIDTH (1)
-@@ -378,15 +388,39 @@ module ring_rx #(
+@@ -378,20 +394,59 @@ module ring_rx #(
                  .q     (ack_sync)
              );
  
@@ -310,8 +331,20 @@ index 5444bf0..c93f38a 100644
 -                end else if (status_good) begin
 -                    waiting <= 1'b1;
 -                end else if (transfer) begin
++            // the lanes' reset pin, so that no status received while they are
++            // in reset is relayed
++            sync_bit #(
++                .WIDTH (1)
++            ) u_tx_reset_sync (
++                .clk   (clk),
++                .rst_n (por_n),
++                .d     (tx_reset_n),
++                .q     (tx_reset_sync_n)
++            );
++
++            assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != cfg_node)));
 +            assign transfer = srst_n && waiting && !loading && (ack_sync == mb_req);
-+            assign relay_transfer = srst_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
++            assign relay_transfer = srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
 +
 +            // a waiting or loading status is dropped at once when the lane loses
 +            // lock, so that the relock never delivers a status from before it
@@ -322,14 +355,17 @@ index 5444bf0..c93f38a 100644
 +                    relay_waiting <= 1'b0;
 +                    relay_loading <= 1'b0;
 +                end else begin
-+                    if (status_good) begin
++                    if (status_counts) begin
 +                        waiting <= 1'b1;
 +                    end else if (transfer) begin
 +                        waiting <= 1'b0;
 +                    end
-+                    if (status_good) begin
++                    // a status that arrives in the lanes' reset is cleared at the
++                    // next edge rather than refused, so that one just after the
++                    // release, which the synchronizer shows late, is kept
++                    if (status_counts) begin
 +                        relay_waiting <= 1'b1;
-+                    end else if (relay_transfer) begin
++                    end else if (relay_transfer || !tx_reset_sync_n) begin
 +                        relay_waiting <= 1'b0;
 +                    end
 +                    loading <= transfer;
@@ -337,7 +373,13 @@ index 5444bf0..c93f38a 100644
                  end
              end
  
-@@ -401,13 +435,11 @@ module ring_rx #(
+             always_ff @(posedge clk) begin
+-                if (status_good) begin
++                if (status_counts) begin
+                     waiting_stop <= status_stop;
+                     waiting_node <= status_node;
+                     waiting_hops <= word[31:26];
+@@ -401,13 +456,11 @@ module ring_rx #(
              // fields settle one cycle ahead of the toggle
              always_ff @(posedge clk or negedge por_n) begin
                  if (!por_n) begin
@@ -351,7 +393,7 @@ index 5444bf0..c93f38a 100644
                      if (loading) begin
                          mb_req <= !mb_req;
                      end
-@@ -418,11 +450,33 @@ module ring_rx #(
+@@ -418,11 +471,33 @@ module ring_rx #(
                      end
                  end
              end
@@ -386,7 +428,7 @@ index 5444bf0..c93f38a 100644
      endgenerate
  
 diff --git a/rtl/ring_tx.sv b/rtl/ring_tx.sv
-index 8ea1b8b..ba3ad76 100644
+index 8ea1b8b..c8967f5 100644
 --- a/rtl/ring_tx.sv
 +++ b/rtl/ring_tx.sv
 @@ -22,8 +22,15 @@ module ring_tx (
@@ -485,17 +527,18 @@ index 8ea1b8b..ba3ad76 100644
          end
      end
  
-@@ -291,6 +329,105 @@ module ring_tx (
+@@ -291,6 +329,113 @@ module ring_tx (
          was_reset <= !srst_n;
      end
  
 +    // relayed stop from the rxu status packets, lapsing at the 205th tick
-+    // without a refresh. An item left pending over a reset may be old, so it is
-+    // acknowledged and not applied.
++    // without a refresh. An item still pending when a reset ends may have waited
++    // through a clock stop, so it is acknowledged and not applied, and arst_n
++    // clears relay_open because the reset can fall after the clock has stopped.
 +    logic       relay_req_sync;
 +    logic       relay_new;
++    logic       relay_open;
 +    logic       relay_take;
-+    logic       relay_sets;
 +    logic [8:0] ring_stop_node;
 +    logic [5:0] ring_stop_hops;
 +    logic [7:0] ring_stop_lapse;
@@ -509,9 +552,16 @@ index 8ea1b8b..ba3ad76 100644
 +        .q     (relay_req_sync)
 +    );
 +
++    always_ff @(posedge clk or negedge arst_n) begin
++        if (!arst_n) begin
++            relay_open <= 1'b0;
++        end else begin
++            relay_open <= 1'b1;
++        end
++    end
++
 +    assign relay_new = (relay_req_sync != relay_ack);
-+    assign relay_take = relay_new && srst_n && !was_reset;
-+    assign relay_sets = relay_stop && (relay_stop_hops != 6'd0) && (relay_stop_node != local_node);
++    assign relay_take = relay_new && relay_open;
 +
 +    always_ff @(posedge clk or negedge por_n) begin
 +        if (!por_n) begin
@@ -530,12 +580,12 @@ index 8ea1b8b..ba3ad76 100644
 +            ring_stop_hops <= '0;
 +            ring_stop_lapse <= '0;
 +        end else begin
-+            if (relay_take && relay_sets) begin
++            if (relay_take && relay_stop) begin
 +                ring_stop <= 1'b1;
 +                ring_stop_node <= relay_stop_node;
 +                ring_stop_hops <= relay_stop_hops;
 +                ring_stop_lapse <= '0;
-+            end else if (relay_take && !relay_stop) begin
++            end else if (relay_take) begin
 +                ring_stop <= 1'b0;
 +            end else if (ring_stop && tick) begin
 +                if (ring_stop_lapse == 8'd204) begin
@@ -591,7 +641,7 @@ index 8ea1b8b..ba3ad76 100644
      // coincidence lane, txd
      logic [9:0]       coin_read_pointer;
      logic             coin_issued;
-@@ -436,7 +573,7 @@ module ring_tx (
+@@ -436,7 +581,7 @@ module ring_tx (
              txd_status_second <= txd_status_start;
              if (txd_status_start) begin
                  txd_status_due <= 1'b0;
@@ -600,7 +650,7 @@ index 8ea1b8b..ba3ad76 100644
                  txd_status_due <= 1'b1;
              end
              if (txd_status_start) begin
-@@ -737,7 +874,7 @@ module ring_tx (
+@@ -737,7 +882,7 @@ module ring_tx (
              txu_status_second <= txu_status_start;
              if (txu_status_start) begin
                  txu_status_due <= 1'b0;
