@@ -6,7 +6,7 @@ other input. Concrete cases were worked through it step by step, its budgets
 were recomputed, and only faults that could be shown with a failing case were
 kept. Rows R1 to R9 are those faults. A second review of the corrected plan
 found the faults in rows S1 to S6. The plan has been corrected for every row.
-Rows F1 to F6 are faults of the design found after RTL freeze. Rows E1 to E4
+Rows F1 to F7 are faults of the design found after RTL freeze. Rows E1 to E4
 and N1 to N8 belong to release 1.1 (see Release 1.1 below).
 
 The last column is the plan of tests. It names the testbench run
@@ -307,6 +307,17 @@ lower case, and two further cases are named by what they do.
        leaving ``TXU_RESENT`` at 1 and every pair sent whole once.
        ``test=clockstops`` takes ``TXU_RESENT`` as the number of cut true
        pairs that the ``txu`` sink saw sent again.
+   * - F7
+     - ``rst_tx_n`` falls one edge before, or up to two edges after, the start of a
+       periodic status packet. ``arst_n`` idles the pins at once while ``srst_n``
+       falls only at the second edge, and the count is made at the start, so
+       ``TXU_STATUS`` steps for a status whose first word never reaches the
+       neighbour. The stop-and-restart run with the fast corner's delays, seed 1,
+       sees two such counts on ``txu`` (31 counted, 29 seen).
+     - minor
+     - From release 1.1 the count is made at the third edge after the start and
+       only while ``srst_n`` is high, as for a true pair that has gone out.
+     - the stop-and-restart runs on the netlist with both corners' delays
 
 Release 1.1
 -----------

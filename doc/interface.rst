@@ -587,7 +587,9 @@ Performance
    * - 0x01A4, 0x01A8
      - ``TXD_STATUS``, ``TXU_STATUS``
      - tx
-     - Status packets sent per lane, counted at their first word.
+     - Status packets sent per lane, each counted once its first word has been on the
+       pins for its whole ``clk_tx`` cycle before any reset (release 1.0 counts one that
+       a reset cuts before that).
    * - 0x01AC, 0x01B0
      - ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``
      - tx

@@ -824,9 +824,12 @@ committed one. At the first edge after the reset ends each lane records the
 synchronized write pointer as its mark. Every packet below the mark, including one
 that straddles it, is handled by the reset rules of the interface document, so
 ``TXD_RESENT`` stays 0 and ``TXU_RESENT`` counts true pairs sent again whose first
-word had gone out before the reset. ``TX*_STATUS`` counts at the first word of a
-status packet, and ``TX*_HOLD_TICKS`` counts the ticks of the tx time base with that
-lane's hold in force.
+word had gone out before the reset. ``TX*_STATUS`` counts a status packet at the third
+edge after its start, and only while ``srst_n`` is high, as the pair lane takes a true
+pair as gone out (release 1.1; release 1.0 counts at the start, so a status that a reset
+cuts before its first word has been on the pins for a whole cycle is counted although
+no neighbour sees it). ``TX*_HOLD_TICKS`` counts the ticks of the tx time base with
+that lane's hold in force.
 
 To recognize a true pair sent again, the pair lane keeps the end of what has gone out
 once. It moves that end past a sent packet at the third edge after the packet's start,

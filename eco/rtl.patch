@@ -428,7 +428,7 @@ index 5444bf0..e42aee3 100644
      endgenerate
  
 diff --git a/rtl/ring_tx.sv b/rtl/ring_tx.sv
-index 8ea1b8b..c8967f5 100644
+index 8ea1b8b..0a83abe 100644
 --- a/rtl/ring_tx.sv
 +++ b/rtl/ring_tx.sv
 @@ -22,8 +22,15 @@ module ring_tx (
@@ -659,6 +659,33 @@ index 8ea1b8b..c8967f5 100644
                  txu_status_due <= 1'b1;
              end
              if (txu_status_start) begin
+@@ -859,6 +1004,15 @@ module ring_tx (
+         end
+     end
+ 
++    // a status counts as sent three edges after its start, as a true pair does above
++    logic [1:0] txd_status_out;
++    logic [1:0] txu_status_out;
++
++    always_ff @(posedge clk) begin
++        txd_status_out <= {txd_status_out[0], txd_status_second};
++        txu_status_out <= {txu_status_out[0], txu_status_second};
++    end
++
+     // status packets hold the stop fields still
+     assign stop_busy = txd_status_start || txd_status_second || txu_status_start || txu_status_second;
+ 
+@@ -874,8 +1028,8 @@ module ring_tx (
+     assign count_event[1] = srst_n && pair_event2[0];
+     assign count_event[2] = srst_n && coin_event2[1];
+     assign count_event[3] = srst_n && pair_event2[1];
+-    assign count_event[4] = txd_status_start;
+-    assign count_event[5] = txu_status_start;
++    assign count_event[4] = srst_n && txd_status_out[1];
++    assign count_event[5] = srst_n && txu_status_out[1];
+     assign count_event[6] = tick && txd_held;
+     assign count_event[7] = tick && txu_held;
+     assign count_event[8] = 1'b0;
 diff --git a/rtl/tx_fifo_write.sv b/rtl/tx_fifo_write.sv
 index 61d0afb..07a9408 100644
 --- a/rtl/tx_fifo_write.sv
