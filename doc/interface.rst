@@ -949,7 +949,9 @@ From release 1.1 the transmit lanes apply this rule themselves, so it holds whet
   Such fields set, refresh and clear nothing at the receiver, so the downstream nodes
   keep their own relayed stop and lapse it by their own count. A status received while
   ``clk_tx`` was stopped or in reset is never taken, and neither is one that the reset
-  catches before the lanes have taken it.
+  catches before the lanes have taken it. This needs ``rst_tx_n`` low for at least 4
+  ``clk_rxu`` and 1 ``clk_tx`` cycles with ``clk_tx`` running (about 64 ns); after a
+  shorter reset a status received in the 4 ``clk_rxu`` cycles before it may be taken.
 * A status received on ``rxu`` before a loss of lock is never taken after the lock
   returns, also one that the lanes had not yet taken when the lock was lost.
 * Only a status that sets, refreshes or clears by the rule is passed on to the lanes
