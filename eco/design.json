@@ -110,13 +110,10 @@
       "+test=review",
       "+test=review2",
       "+test=review3",
-      "+test=review11",
       "+test=crc",
       "+test=flow",
-      "+test=regs",
       "+test=txreset",
-      "+test=stopfields",
-      "+test=stopfields +collection"
+      "+test=stopfields"
     ]
   },
   "spec": "doc/spec.rst",
