@@ -353,7 +353,8 @@ says so.
        above 10 %, judged from pointers that ``por_n`` alone resets. The plan's
        form, loading "either FIFO above 10 %", would also raise a stop that was
        not in force, so only a stop in force is kept.
-     - ``test=stopfields`` e1, drained and undrained
+     - ``test=stopfields`` case 4, drained and undrained, at a normal and at the
+       collection node
    * - E2
      - The node raises ``pm_stop_ack`` and software reads counters for 30 us with
        ``clk_core`` running. The upstream neighbour raises a stop at 2 us. With the
@@ -362,7 +363,7 @@ says so.
      - The lanes relay stops in every state of the core, and take the core as
        down only from its time base (a toggle that stops with the clock) or its
        reset level.
-     - ``test=stopfields`` e2
+     - ``test=stopfields`` case 3
    * - E3
      - The clock is gated with a relayed stop in force; the upstream module is
        removed and ``rxu`` loses lock; the lanes lapse the stop. At the restart
@@ -370,7 +371,7 @@ says so.
        the stop is sent again for 13.1 us.
      - moderate
      - The lanes hold the only relayed stop, so a restart brings back nothing.
-     - ``test=stopfields`` e3
+     - ``test=stopfields`` case 5
    * - E4
      - The core stops with a relayed stop in force, the origin clears it at 1 us,
        and the node's ``clk_tx`` relocks from 2 us to 42 us. After the relock the
@@ -378,7 +379,7 @@ says so.
      - moderate
      - A ``clk_tx`` reset loses the lanes' relayed stop (see N1 for what is sent
        instead).
-     - ``test=stopfields`` e4
+     - ``test=stopfields`` case 6
    * - N1
      - With a relayed stop in force, ``rst_tx_n`` pulses for 10 cycles. With the
        stop cleared by the reset, the first status carries ``stop = 0``, which
@@ -398,7 +399,7 @@ says so.
      - moderate
      - At the first edge after a ``clk_tx`` reset ends, a pending relay item is
        acknowledged and not applied.
-     - ``test=stopfields`` n2
+     - ``test=stopfields`` n2, and m3 and m5 for a status caught by the reset
    * - N3
      - The core's own copy of the relayed stop is carried over a clock stop. After
        a restart without reset, with ``rxu`` lost, acquisition stays off for about
@@ -409,7 +410,7 @@ says so.
      - The lanes' relayed stop is the only one. ``flow_ctrl`` synchronizes the
        lanes' flag and uses it for acquisition, ``STATUS.ring_stop`` and
        ``STOP_TICKS``. The core's own lapse count is removed.
-     - ``test=stopfields`` n3, with and without reset
+     - ``test=stopfields`` n3, with and without reset, and m4
    * - N4
      - The local stop is set about 4 core cycles before an undrained core reset.
        Its mailbox item reaches the lanes after they take the core as down, and a
@@ -418,7 +419,7 @@ says so.
      - moderate
      - The lanes take every stop-mailbox item, sets included. Being down only adds
        the clear by the lanes' own counts.
-     - ``test=stopfields`` n4, reset at offsets around the set
+     - ``test=stopfields`` n4, reset at offsets around the set, and m2
    * - N5
      - The stated crossing latencies were too short: a relayed stop takes about 18
        ``clk_tx`` cycles through the receiver, the mailbox and a status in
@@ -434,7 +435,8 @@ says so.
      - minor
      - The core's alive flop toggles every second core cycle, and the lanes take
        the core as down after 8 ``clk_tx`` cycles without a change.
-     - ``test=throughput`` with the stop field check
+     - ``test=stopfields`` n6 (``clk_tx`` at 0.4 core periods); alone it shows
+       the fault only together with N4's
    * - N7
      - Two status packets arrive 2 words apart and ``rxu`` loses lock before the
        acknowledge returns. At the relock 100 us later the waiting status is
@@ -451,6 +453,14 @@ says so.
      - The interface states the rule for a stopped or reset core, the fields after
        a ``clk_tx`` reset and what release 1.0 does instead.
      - the bench's stop field check, written from it
+
+The protocol model of the ring stop found four further faults of the mechanism
+(a clear lost behind a status that the rule ignores, a set refused while the core is
+down, a relay item held over a ``clk_tx`` reset, and the core's copy of the relayed
+stop outliving the rule's). The models document lists them with their cases m1 to m4
+of ``test=stopfields``, and case m5 covers a status received while ``clk_tx`` was
+stopped, which the bench found. Each was fixed before the patch was built into the
+layout.
 
 The reviewer also worked through and found sound: the local stop kept over a
 core reset only when in force, the lanes' own counts used only while the core is
