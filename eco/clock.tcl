@@ -84,25 +84,27 @@ while {[gets $patch line] >= 0} {
     lassign [centre $inst] x y
     set best ""
     set best_distance 0
-    set kind $candidates
-    if {[info exists extra_leaves($kind)]} {
-        lappend candidates {*}$extra_leaves($kind)
+    set tree_key $candidates
+    if {[info exists extra_leaves($tree_key)]} {
+        lappend candidates {*}$extra_leaves($tree_key)
     }
     foreach net_name $candidates {
-        set net [net $net_name]
-        if {[sink_count $net] >= $fanout_limit} {
+        if {![info exists sinks($net_name)]} {
+            set sinks($net_name) [lmap iterm [[net $net_name] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                concat [centre [$iterm getInst]] [list [$iterm getInst]]
+            }]
+        }
+        if {[llength $sinks($net_name)] >= $fanout_limit} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            lassign [centre [$iterm getInst]] sink_x sink_y
+        foreach sink $sinks($net_name) {
+            lassign $sink sink_x sink_y sink_inst
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $net
+                set best [net $net_name]
                 set best_distance $distance
-                set neighbour [$iterm getInst]
+                set neighbour $sink_inst
             }
         }
     }
@@ -129,12 +131,13 @@ while {[gets $patch line] >= 0} {
         $copy setPlacementStatus PLACED
         $best setDoNotTouch [[lindex $leaf 0] isDoNotTouch]
         $copy setDoNotTouch [$buffer isDoNotTouch]
-        lappend extra_leaves($kind) [$best getName]
+        lappend extra_leaves($tree_key) [$best getName]
         lappend leaves_added $copy
         set best_distance [lindex $leaf 1]
         set neighbour $copy
     }
     attach [pin $inst $pin_name] $best
+    lappend sinks([$best getName]) [concat [list $x $y] [list $inst]]
     puts $listing [format "%s/%s %s %.1f um from %s" $name $pin_name [$best getName] [expr {double($best_distance) / $units}] [$neighbour getName]]
 }
 close $patch

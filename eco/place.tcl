@@ -62,9 +62,55 @@ proc neighbours {inst} {
     }
     return $points
 }
-for {set round 0} {$round < 20} {incr round} {
+# a new register is also drawn to the nearest register on its clock and reset
+# trees, four times as hard as to a net, so that its leaves stay short
+set hookups [dict create]
+set patch [open $results/cones/patch.txt]
+while {[gets $patch line] >= 0} {
+    if {[lindex $line 0] eq "hookup"} {
+        dict lappend hookups [instance [lindex $line 1]] [lindex $line 3]
+    }
+}
+close $patch
+set anchors [dict create]
+proc nearest_sink {nets point} {
+    lassign $point x y
+    set best ""
+    foreach name $nets {
+        foreach iterm [[net $name] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set box [[$iterm getInst] getBBox]
+            set sink [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $sink
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+for {set round 0} {$round < 30} {incr round} {
+    if {$round == 10} {
+        dict for {inst nets_list} $hookups {
+            if {[dict exists $location $inst] && [llength [dict get $location $inst]]} {
+                foreach nets $nets_list {
+                    set sink [nearest_sink $nets [dict get $location $inst]]
+                    if {$sink ne ""} {
+                        dict lappend anchors $inst {*}[lrepeat 4 $sink]
+                    }
+                }
+            }
+        }
+    }
     foreach inst $added {
         set points [neighbours $inst]
+        if {[dict exists $anchors $inst]} {
+            lappend points {*}[dict get $anchors $inst]
+        }
         if {[llength $points]} {
             dict set location $inst [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
                                           [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]

@@ -55,11 +55,13 @@ proc touched_paths {file} {
     puts $output "corner\tcheck\tworst_slack_ns\tfailing_endpoints"
     foreach corner {slow fast} {
         foreach {check side} {setup max hold min} {
-            set worst [find_timing_paths -through $pins -path_delay $side -corner $corner -group_path_count 1]
+            set slacks [lmap path [find_timing_paths -through $pins -path_delay $side -corner $corner -group_path_count 1] {
+                get_property $path slack
+            }]
             set failing [find_timing_paths -through $pins -path_delay $side -corner $corner -group_path_count 10000 \
                 -endpoint_path_count 1 -slack_max 0.0]
             puts $output [format "%s\t%s\t%s\t%d" $corner $check \
-                [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "-"}] [llength $failing]]
+                [expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "-"}] [llength $failing]]
         }
     }
     close $output
