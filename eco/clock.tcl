@@ -145,17 +145,9 @@ close $listing
 
 # new leaves on legal sites, the release's cells locked
 if {[llength $leaves_added]} {
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst isPlaced] && ![new_cell $inst]} {
-            lappend held $inst [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
+    set held [lock_release]
     detailed_placement
-    foreach {inst status} $held {
-        $inst setPlacementStatus $status
-    }
+    unlock_release $held
 }
 puts "clock hookups: [llength $leaves_added] leaf buffers added"
 

@@ -116,3 +116,28 @@ proc touched_nets {} {
     }
     return [lsort -unique $names]
 }
+
+# the release's cells stay where they are: locked around every step that can move
+# cells, and an error if one moved all the same
+proc lock_release {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isPlaced] && ![new_cell $inst]} {
+            lappend held $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    return $held
+}
+proc unlock_release {held} {
+    set moved {}
+    foreach {inst status place orient} $held {
+        $inst setPlacementStatus $status
+        if {[$inst getLocation] ne $place || [$inst getOrient] ne $orient} {
+            lappend moved [$inst getName]
+        }
+    }
+    if {[llength $moved]} {
+        error "[llength $moved] release cells moved, such as [lrange $moved 0 4]"
+    }
+}

@@ -50,7 +50,9 @@ RELEASE_FINAL   := $(RELEASE_DIR)/final/$(DESIGN_NAME)
 eco_stage = $(ECO_DIR)/$(1)/$(DESIGN_NAME)
 ECO_ENV   = RELEASE_DIR=$(RELEASE_DIR) ECO_DIR=$(ECO_DIR)
 CELL_LIBERTY := $(firstword $(SLOW_LIB_FILES))
-ECO_SHARE    ?= 1
+
+# release nets that a new cone takes once z3 has proved them equal; 0 copies every gate
+ECO_SHARE ?= 1
 
 # a stage that fails leaves no database behind for the next one to take
 define eco_layout_stage
@@ -158,3 +160,15 @@ $(call eco_stage,final).gds: $(call eco_stage,final).odb flow/stream_gds.py $(CE
 eco-equivalence: VERILOG_FILES = $(ECO_RTL)
 eco-equivalence: $(call eco_stage,final).odb
 	$(call check_equivalence,$(call eco_stage,final).v,$(ECO_SYNTH)/stages,$(ECO_DIR)/equivalence,scan)
+
+.PHONY: eco-clock-report eco-scan-shift
+
+# the release's clock report on the ECO's layout; its timing views are made anew
+# from the ECO's final stage, since the report's rules take that stage as done
+eco-clock-report: $(call eco_stage,final).odb
+	rm -rf $(ECO_DIR)/views
+	$(MAKE) RESULTS_DIR=$(ECO_DIR) -o $(call eco_stage,final).odb clock-report
+
+# the release's shift simulation through the ECO's chains
+eco-scan-shift: $(call eco_stage,final).odb
+	$(MAKE) scan-shift FINAL_NETLIST=$(call eco_stage,final).v SCAN_CHAINS=$(ECO_CHAINS) CHECK_DIR=$(ECO_DIR)/checks

@@ -129,28 +129,10 @@ foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 
-# legal places for the new cells alone: the release's cells are locked around the
-# legalizer and get their own status back after it
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $location $inst] || ![$inst isPlaced]} {
-        continue
-    }
-    lappend held $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]
-    $inst setPlacementStatus LOCKED
-}
+# legal places for the new cells alone
+set held [lock_release]
 detailed_placement
-set moved 0
-foreach {inst status place orient} $held {
-    $inst setPlacementStatus $status
-    if {[$inst getLocation] ne $place || [$inst getOrient] ne $orient} {
-        incr moved
-        puts "moved: [$inst getName]"
-    }
-}
-if {$moved} {
-    error "$moved release cells moved"
-}
+unlock_release $held
 check_placement -verbose -report_file_name $reports/placement.rpt
 
 # inputs that read a tree (a reset or its complement) take the nearest leaf with room

@@ -72,21 +72,14 @@ constraints_as_written
 touched_paths $reports/touched_before.tsv
 repair_margins
 
+# the repair may move cells as well: the release's are locked from here on
+set places [lock_release]
 repair_design -slew_margin 10
 repair_timing -setup_margin 0.05 -hold_margin 0.03
 
-# legal places for the repair's cells, the release's cells locked
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![new_cell $inst] && [dict exists $before [$inst getName]]} {
-        lappend statuses $inst [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-    }
-}
+# legal places for the repair's cells
 detailed_placement
-foreach {inst status} $statuses {
-    $inst setPlacementStatus $status
-}
+unlock_release $places
 foreach object $held {
     $object setDoNotTouch 0
 }

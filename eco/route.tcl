@@ -61,7 +61,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
+set places [lock_release]
 repair_antennas sg13g2_antennanp -ratio_margin 30
+unlock_release $places
 set diodes {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -70,17 +72,9 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $diodes]} {
-    set statuses {}
-    foreach inst [$block getInsts] {
-        if {[$inst isPlaced] && ![new_cell $inst]} {
-            lappend statuses $inst [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
+    set held [lock_release]
     detailed_placement
-    foreach {inst status} $statuses {
-        $inst setPlacementStatus $status
-    }
+    unlock_release $held
     reroute [lsort -unique [lmap inst $diodes { [[$inst findITerm A] getNet] getName }]]
 }
 puts "eco routing: [llength $diodes] antenna diodes"
