@@ -27,9 +27,10 @@ Unit                   Flops  Registers
 A root is a register's data, reset or clock pin, an output port or an SRAM pin. Roots
 are compared by simulation over 8,192 vectors, with leaves named by register, port
 and SRAM pin, and z3 then proves every root that simulation leaves unchanged in the
-touched units (16,512), every net of the layout that a new cone shares (1,050 nets
-with a proved equal, from 5,351 candidate pairs) and every clock and reset net that a
-new register is joined to. 133 roots changed. 501 gates are copied with the prefix
+touched units (16,512). A new cone takes a net of the layout in place of a gate only
+once z3 has proved the two equal (5,351 pairs asked, 168 nets and 47 tree inputs
+taken), and a new register joins only clock and reset nets proved equal to its own.
+133 roots changed. 501 gates are copied with the prefix
 ``eco_``, and 392 release cells are removed (362 gates, 21 registers, 7 tie cells and
 2 buffers), listed in ``build/eco/cones/removed.txt``.
 
@@ -111,24 +112,26 @@ pins, and the router moved 351 neighbours. 612 nets are new, and 392 went with t
 removed cells. The fill cells are placed anew after routing, as in the release, and
 differ only around the new cells.
 
-===================  ========  =====================================
-Step                 Time (s)  Work
-===================  ========  =====================================
-``eco-synth``        23        synthesis of the patched RTL
-``eco-cones``        146       comparison, proofs, patch, sweep
-``eco-place``        5         placement of 572 cells
-``eco-clock``        107       trees (most of it the proof of roots)
-``eco-scan``         6         chains
-``eco-repair``       22        repair at both corners
-``eco-route``        18        global and detailed routes, antennas
-``eco-final``        90        fill, checks, SPEF, proof of roots
-``eco-gds``          18        GDS merge
-``eco-equivalence``  28        equivalence with the patched RTL
-===================  ========  =====================================
+======================  ========  =====================================
+Step                    Time (s)  Work
+======================  ========  =====================================
+``eco-synth``           23        synthesis of the patched RTL
+``eco-cones``           146       comparison, proofs, patch, sweep
+``eco-place``           5         placement of 572 cells
+``eco-clock``           107       trees (most of it the proof of roots)
+``eco-scan``            6         chains
+``eco-repair``          22        repair at both corners
+``eco-route``           18        global and detailed routes, antennas
+``eco-final``           90        fill, checks, SPEF, proof of roots
+``eco-gds``             18        GDS merge
+``eco-equivalence``     28        equivalence with the patched RTL
+``eco-clock-report``    232       timing views, clock report
+``eco-scan-shift``      8         shift through the eight chains
+======================  ========  =====================================
 
 The clock report (``make eco-clock-report``, timing views made anew from the ECO's
-layout) passes at every corner. The release's figures are run r13's, of which the
-README gives the worst of the clocks other than ``clk_core`` and of the domains.
+layout) passes at every corner. For release 1.0 the README gives run r13's figures,
+for the clocks other than ``clk_core`` and for the domains only as the worst of them.
 
 ==============================  ============  ============
 Slow corner (ns)                Release 1.0   ECO (r15)
