@@ -22,17 +22,28 @@ eco_make = $(MAKE) --no-print-directory RESULTS_DIR=build/eco VERILOG_FILES="$(E
 	-o $(ECO_FINAL).odb -o $(ECO_FINAL).gds -o build/eco/synth/$(DESIGN_NAME).v
 
 .PHONY: all ci function eco-function signoff signoff-record signoff-release signoff-release-record \
-        release-layout check-views check-views-bad eco-checks
+        release-layout check-views check-views-bad eco-checks eco-views-source
+
+# the rules above take the ECO's layout as built, so views made from another ECO layout
+# are removed first, judged by the content of the layout and its extraction
+eco-views-source: eco-gds
+	@mkdir -p build/eco/views
+	@sha256sum $(ECO_FINAL).odb $(ECO_FINAL).spef > build/eco/views/source.sha256.new
+	@if cmp -s build/eco/views/source.sha256.new build/eco/views/source.sha256; then \
+		rm build/eco/views/source.sha256.new; \
+	else \
+		rm -rf build/eco/views/* && sha256sum $(ECO_FINAL).odb $(ECO_FINAL).spef > build/eco/views/source.sha256; \
+	fi
 
 # the hand-off views of release 1.1 (GDS, LEF, Liberty and SPEF per corner, netlist, SDC
 # per mode) from the ECO database, and the pictures
-all: eco-gds eco-src
+all: eco-views-source eco-src
 	$(eco_make) views picture-final
 
-check-views: eco-gds eco-src
+check-views: eco-views-source eco-src
 	$(eco_make) check-layout-views
 
-check-views-bad: eco-gds eco-src
+check-views-bad: eco-views-source eco-src
 	$(eco_make) check-layout-views-bad
 
 function:
@@ -50,7 +61,7 @@ release-layout: final gds
 	sha256sum --check eco/release.sha256
 
 # the project's checks on the ECO layout
-eco-checks: eco-gds eco-src
+eco-checks: eco-views-source eco-src eco-equivalence
 	$(eco_make) clock-report clock-report-bad check-floorplan-final check-layout-views check-layout-views-bad \
 		checks stops-netlist-fast
 
