@@ -269,9 +269,12 @@ The drain then stops where it is and the block resumes.
 During the stop ``clk_tx`` goes on sending what is in the TX FIFOs, and the
 receivers go on filling their FIFOs. A hold reported when the clock stopped
 is released once the TX FIFO has drained to 10 %, or at once when the core
-reset is asserted. The stop fields of the status packets keep their values
-until the core runs again, so a stop taken with a TX FIFO above 80 % holds
-acquisition in the whole ring for the length of the stop. Coincidence packets that are in the ``rxu`` FIFO
+reset is asserted. From release 1.1 the node stays transparent to the ring stop
+while its core is stopped or in reset: stops from ``rxu`` are relayed and lapse,
+and a stop taken with a TX FIFO above 80 % is sent only until both TX FIFOs have
+drained to 10 %. In release 1.0 the stop fields keep their values until the core
+runs again, so such a stop holds acquisition in the whole ring for the length of
+the core stop. Coincidence packets that are in the ``rxu`` FIFO
 when the core leaves reset are dropped and counted, because their waiting time
 is not known. A core reset without a drain is also allowed, but
 the core then sweeps its bin index for 256 cycles before it matches anything,
