@@ -53,6 +53,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, so the RTL ties scan_out low"
 
+# the ECO's own targets, fixed from the patched synthesis before the ECO's layout was
+# built. Against the release synthesis the patch changes 173 register, port and SRAM
+# pin cones, which the patched synthesis builds from 635 gates and 78 new registers
+# (713 cells). The layout may add 20 % to that for repair buffers, tree leaf buffers
+# and tie cells. Each added cell's output net is new and its inputs join release nets,
+# and the router moves neighbours around them: run r15, on an earlier form of the patch,
+# rerouted 2.9 nets for each cell added, so 3.6 for each of the 713 are allowed
+[[goal]]
+figure = "cells_added"
+max = 860
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # the start is the routed layout of release 1.0, which make rebuilds byte for byte from
 # the release scripts: the ECO keeps its ports, pin shapes and order, outline and
 # every placed cell; the clock trees gain only the new flops' leaves
