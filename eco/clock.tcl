@@ -46,21 +46,6 @@ proc output_pin {inst} {
         }
     }
 }
-proc nearest_leaf {candidates x y} {
-    set best ""
-    foreach net_name $candidates {
-        foreach iterm [[net $net_name] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lassign [centre [$iterm getInst]] sink_x sink_y
-                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-                if {$best eq "" || $distance < [lindex $best 1]} {
-                    set best [list [net $net_name] $distance]
-                }
-            }
-        }
-    }
-    return $best
-}
 proc fresh_name {stem} {
     set name $stem
     set index 0
@@ -71,7 +56,11 @@ proc fresh_name {stem} {
 }
 
 # each new or changed register joins the leaf of its clock or reset tree that
-# drives the nearest existing register on that tree, while the leaf has room
+# drives the nearest existing register on that tree, while the leaf has room.
+# A reset leaf with room must also be within 100 um of the nearest reset leaf
+# of all. Clock pins are not held to that, because new clock leaves raised the
+# skew of clk_tx more than the longer joins did.
+set join_margin [expr {100 * $units}]
 set listing [open $reports/hookups.txt w]
 set leaves_added {}
 set patch [open $results/cones/patch.txt]
@@ -84,6 +73,8 @@ while {[gets $patch line] >= 0} {
     lassign [centre $inst] x y
     set best ""
     set best_distance 0
+    set nearest ""
+    set nearest_distance 0
     set tree_key $candidates
     if {[info exists extra_leaves($tree_key)]} {
         lappend candidates {*}$extra_leaves($tree_key)
@@ -95,46 +86,54 @@ while {[gets $patch line] >= 0} {
                 concat [centre [$iterm getInst]] [list [$iterm getInst]]
             }]
         }
-        if {[llength $sinks($net_name)] >= $fanout_limit} {
-            continue
-        }
+        set room [expr {[llength $sinks($net_name)] < $fanout_limit}]
         foreach sink $sinks($net_name) {
             lassign $sink sink_x sink_y sink_inst
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest [net $net_name]
+                set nearest_distance $distance
+            }
+            if {$room && ($best eq "" || $distance < $best_distance)} {
                 set best [net $net_name]
                 set best_distance $distance
                 set neighbour $sink_inst
             }
         }
     }
-    # every leaf full: a new leaf beside the nearest one, from the first net above
-    # it with room, so that the new branch is about as deep as its neighbours
-    if {$best eq ""} {
-        set leaf [nearest_leaf $candidates $x $y]
-        set buffer [driver [lindex $leaf 0]]
+
+    # every leaf full, or the ones with room far: a new leaf beside the nearest
+    # one, from the first net above it with room, so that the new branch is about
+    # as deep as its neighbours. A long leaf wire would widen the skew or the
+    # reset release spread.
+    set buffer [expr {$nearest eq "" ? "" : [driver $nearest]}]
+    if {$buffer ne "" && [string match sg13g2_buf_* [[$buffer getMaster] getName]] &&
+        ($best eq "" || $pin_name eq "RESET_B" && $best_distance > $nearest_distance + $join_margin)} {
         set parent [[pin $buffer [input_pin $buffer]] getNet]
         while {[sink_count $parent] >= $fanout_limit} {
             set above [driver $parent]
             if {$above eq "" || ![string match sg13g2_buf_* [[$above getMaster] getName]]} {
-                error "no net with room on the tree of [[lindex $leaf 0] getName] for $name/$pin_name"
+                error "no net with room on the tree of [$nearest getName] for $name/$pin_name"
             }
             set parent [[pin $above [input_pin $above]] getNet]
         }
         set leaf_name [fresh_name "eco_[regsub {^eco_} [$buffer getName] {}]"]
         set best [odb::dbNet_create $block ${leaf_name}_net]
-        $best setSigType [[lindex $leaf 0] getSigType]
+        $best setSigType [$nearest getSigType]
         set copy [odb::dbInst_create $block [$buffer getMaster] $leaf_name]
         attach [pin $copy [input_pin $copy]] $parent
         [pin $copy [output_pin $copy]] connect $best
         $copy setLocation {*}[$inst getLocation]
         $copy setPlacementStatus PLACED
-        $best setDoNotTouch [[lindex $leaf 0] isDoNotTouch]
+        $best setDoNotTouch [$nearest isDoNotTouch]
         $copy setDoNotTouch [$buffer isDoNotTouch]
         lappend extra_leaves($tree_key) [$best getName]
         lappend leaves_added $copy
-        set best_distance [lindex $leaf 1]
+        set best_distance $nearest_distance
         set neighbour $copy
+    }
+    if {$best eq ""} {
+        error "no leaf with room on the tree of [$nearest getName] for $name/$pin_name"
     }
     attach [pin $inst $pin_name] $best
     lappend sinks([$best getName]) [concat [list $x $y] [list $inst]]

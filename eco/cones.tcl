@@ -149,11 +149,11 @@ while {[llength $work]} {
 }
 
 # nets that the patch left with no pins, and no load left without a driver
-set emptied 0
+set emptied {}
 foreach net [lsort -unique $swept_nets] {
     if {![catch {$net getName}] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        lappend emptied [$net getName]
         odb::dbNet_destroy $net
-        incr emptied
     }
 }
 foreach net [$block getNets] {
@@ -174,7 +174,12 @@ foreach name [lsort $removed] {
     puts $listing $name
 }
 close $listing
-puts "cones: [llength $added] cells added, [llength $removed] release cells removed, $emptied empty nets deleted"
+set listing [open $reports/deleted_nets.txt w]
+foreach name [lsort $emptied] {
+    puts $listing $name
+}
+close $listing
+puts "cones: [llength $added] cells added, [llength $removed] release cells removed, [llength $emptied] empty nets deleted"
 
 write_touched $reports/touched.txt
 write_db $results/cones/$design.odb

@@ -143,6 +143,9 @@ proc sink_count {net} {
     }
     return $count
 }
+set listing [open $results/cones/deleted_nets.txt]
+set deleted [lsort [split [string trim [read $listing]] \n]]
+close $listing
 set rewired 0
 set patch [open $results/cones/patch.txt]
 while {[gets $patch line] >= 0} {
@@ -154,6 +157,10 @@ while {[gets $patch line] >= 0} {
     set box [[$iterm getInst] getBBox]
     set best ""
     foreach leaf $leaves {
+        # a proved equal whose loads all went dead left with them
+        if {[lsearch -sorted $deleted [odb_name $leaf]] >= 0} {
+            continue
+        }
         set net [net $leaf]
         if {$net ne [$iterm getNet] && [sink_count $net] >= 8} {
             continue

@@ -238,11 +238,11 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 1.110 mm2, 53.3 %
    * - r15_eco_stop_fields
-     - 2e3538a and the release 1.1 patch
+     - 2e3538a and the release 1.1 patch (sha256 11f1b63b)
      - ECO to GDS, project checks in part
-     - +1.393 (func, flow)
+     - +1.322 (func, flow)
      - 0
-     - +0.079 (flow)
+     - +0.078 (flow)
      - -
      - 0
      - 1.115 mm2, 53.5 %
