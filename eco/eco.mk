@@ -172,3 +172,11 @@ eco-clock-report: $(call eco_stage,final).odb
 # the release's shift simulation through the ECO's chains
 eco-scan-shift: $(call eco_stage,final).odb
 	$(MAKE) scan-shift FINAL_NETLIST=$(call eco_stage,final).v SCAN_CHAINS=$(ECO_CHAINS) CHECK_DIR=$(ECO_DIR)/checks
+
+# the [frozen] table of the ECO's sign-off configuration, written again from the cells
+# that the cone step removed; the committed copy must equal it
+.PHONY: eco-frozen-table
+
+eco-frozen-table: $(call eco_stage,cones).odb
+	python3 eco/frozen_except.py $(ECO_DIR)/cones/removed.txt $(ECO_DIR)/frozen_eco.toml
+	cmp $(ECO_DIR)/frozen_eco.toml signoff/frozen_eco.toml || { echo "signoff/frozen_eco.toml differs from the ECO's removed cells: copy $(ECO_DIR)/frozen_eco.toml"; exit 1; }

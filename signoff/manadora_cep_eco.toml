@@ -1,5 +1,5 @@
 # release 1.1: the stop-field change as a functional ECO on the routed database of release 1.0
-include = ["signoff/manadora_cep.limits.toml", "signoff/crossings_eco.toml", "signoff/power.toml"]
+include = ["signoff/manadora_cep.limits.toml", "signoff/crossings_eco.toml", "signoff/power.toml", "signoff/frozen_eco.toml"]
 design = "eco/design.json"
 
 [files]
@@ -75,12 +75,3 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
-
-# the start is the routed layout of release 1.0, which make rebuilds byte for byte from
-# the release scripts: the ECO keeps its ports, pin shapes and order, outline and
-# every placed cell; the clock trees gain only the new flops' leaves
-[frozen]
-start = "build/flow/final/manadora_cep.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "none yet"
