@@ -18,6 +18,36 @@ next edge must know whether the coming edge transfers beat 0 or beat 11, so
 that ready never falls inside an event. Their budget is the same 4.5 ns of the
 10 ns period as for the other sensor inputs.
 
+Release 1.1
+-----------
+
+Release 1.1 changes behaviour only. Its pins, pin order, outline, power grid, LEF
+view and floorplan are those of release 1.0, every release cell keeps its place, and
+the port timing moves by a few picoseconds (Delivered views). It is a functional ECO
+on the routed layout of release 1.0 (run r15), which adds 778 cells and 78 registers
+and removes 501 cells that the change left without loads. What changes for the chip:
+
+* While ``clk_core`` is stopped or ``rst_core_n`` is asserted, the status packets
+  follow the ring stop rule (Core stop). Stops from ``rxu`` are relayed and lapse, and
+  a local stop taken with a TX FIFO above 80 % is sent only until both TX FIFOs have
+  drained to 10 %. Release 1.0 sends the stop fields of the moment the clock stopped.
+* A core reset keeps the local stop while either TX FIFO holds more than 10 %.
+  Release 1.0 clears it.
+* A ``clk_tx`` reset loses the relayed stop. If one was in force, the status packets
+  after the reset carry ``stop = 1`` with ``stop_hops = 0`` until the next status from
+  ``rxu`` is taken, which leaves the downstream nodes' own stop as it is. For this,
+  ``rst_tx_n`` must be low for at least 4 ``clk_rxu`` and 1 ``clk_tx`` cycles with
+  ``clk_tx`` running (about 64 ns). ``NODE`` is now also read in ``clk_rxu``, under
+  the rule that already applies to it (written only while acquisition is inactive and
+  both lanes are idle).
+* ``STATUS.ring_stop``, acquisition and ``STOP_TICKS`` follow the relayed stop that the
+  lanes hold. ``TXD_STATUS`` and ``TXU_STATUS`` count a status packet once its first
+  word has gone out, so a ``clk_tx`` reset no longer counts one that no neighbour saw.
+
+The interface specification gives each rule (Ring stop, Resets, the counters), and
+the specification gives the mechanism and its crossing latencies (Stop fields in
+release 1.1).
+
 Pins
 ----
 
