@@ -168,6 +168,61 @@ in ``resets``, after a build of the bench.
 ``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside
 the sign-off command.
 
+Runs of release 1.1
+-------------------
+
+Release 1.1 has its own testbench, the patch ``eco/tb.patch`` applied to a copy of the
+release's, and its own design file, ``eco/design.json``, with twelve runs. The release's
+runs keep their cases, with three changes. ``regs`` runs inside ``txreset``, after the
+``clk_tx`` reset cases and a new power-on, because the sign-off command allows twelve
+runs. ``stopfields`` is new. The stop-field check below judges the status packets of
+``stops``.
+
+.. list-table:: Runs added in release 1.1
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it covers
+   * - ``stopfields``
+     - Cases 1 to 8 at a normal node, then at the collection node, each after a new
+       power-on: a drained stop with the local stop in force, cleared once both TX
+       FIFOs are at or below 10 % (1, and 1c with a ``clk_tx`` relock over the clock
+       stop), a stop raised upstream during the core stop, relayed, cleared and lapsed
+       (2), a stop raised between ``pm_stop_ack`` and the clock stop (3, row E2), a core
+       reset, drained and undrained, with a TX FIFO at 120 words (4, E1), a restart
+       without reset after a retired relayed stop (5, E3), a ``clk_tx`` reset during the
+       stop with a relayed stop in force, with the origin cleared, silent, and cleared
+       during the relock (6, E4), an ``rxu`` loss of lock during the stop (7), and stops
+       with the node's own number or no hops, never relayed (8). Then the cases of the
+       review rows N1 to N7 (n1 to n7) and of the ring stop model's faults and the
+       bench's own finding (m1 to m5).
+   * - ``txreset``
+     - The release's ``txreset`` cases, then the release's ``regs`` cases after a new
+       power-on.
+
+The stop-field check (``tb/manadora_link.sv``) follows every status packet that the
+node sends on ``txd`` and ``txu`` and compares its stop fields with the ring stop rule
+of the interface document. The relayed stop follows the good statuses that the bench
+delivers on ``rxu``, with the lapse counted in ``clk_tx`` edges and standing still while
+``clk_tx`` is stopped, and the state after a ``clk_tx`` reset (the stop sent with
+``stop_hops = 0`` until a status received after the reset). The local stop follows the
+fills that the status packets report. A value that the rule has just left is accepted
+only within the specification's crossing latency. In ``stops`` every second core stop
+gets a stop to relay while the core is down, and stops of the other clocks get a
+relayed stop, a stop with the node's own number or one with no hops. The check cannot
+judge the local stop while events are in the history, since the holders are not seen
+at the ports, and it then requires the stop only from a reported fill of 80 % until
+both reported fills are at or below 10 %. In ``stopfields`` no events are sent and the
+local stop is judged exactly. No seed of ``stops`` raised a local stop.
+
+Each stop-field case fails on the RTL of release 1.0, except n2, n6 and m3, which test
+faults that release 1.0 does not have and fail instead on copies of the patched RTL with
+their fix undone (n6 only together with N4's). Case 3 passes its relay step on release
+1.0 and fails on its later clear during the clock stop. These failing runs
+were made on scratch copies outside the repository and are not repeated by a make
+target.
+
 Project checks
 --------------
 
