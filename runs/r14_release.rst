@@ -21,7 +21,7 @@ copied unchanged.
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits lie beside the clone, so nothing was compared (the line reworded)
    PASS  design       14 of 14 items passed
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
@@ -73,7 +73,7 @@ the kit's extra DRC rules, 101 minutes for the whole of ``make signoff``:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked limits lie beside the clone, so nothing was compared (the line reworded)
    PASS  bench        19 of 19 items passed
    PASS  slack        39 of 39 items passed
    PASS  gatesim      24 of 24 items passed
