@@ -21,11 +21,22 @@ that ready never falls inside an event. Their budget is the same 4.5 ns of the
 Release 1.1
 -----------
 
-Release 1.1 changes behaviour only. Its pins, pin order, outline, power grid, LEF
-view and floorplan are those of release 1.0, every release cell keeps its place, and
-the port timing moves by a few picoseconds (Delivered views). It is a functional ECO
-on the routed layout of release 1.0 (run r15), which adds 778 cells and 78 registers
-and removes 501 cells that the change left without loads. What changes for the chip:
+Release 1.1 changes behaviour, and the timing views a little. Its pins, pin shapes
+and order, outline, power grid, obstructions and floorplan are those of release 1.0,
+and every release cell keeps its place. It is a functional ECO on the routed layout of
+release 1.0 (run r15), which adds 778 cells with 78 registers and removes 501 cells that
+the change left without loads; the router rerouted 2,203 nets around them. Against the
+views of release 1.0 (runs r14 and r16, read by ``make check-views``):
+
+* LEF: the same pins and shapes. The antenna figures of 25 input pins changed
+  (``sns_data`` bits, ``cfg_addr[6]``, ``cfg_wdata[7]``, ``scan_in[2]`` and
+  ``scan_in[6]``), whose nets the router moved.
+* Liberty: the ``clk_tx`` insertion delay reaches 1.201 ns at the slow corner (1.008 in
+  release 1.0), so the earliest ``txd`` and ``txu`` output margin falls from 0.602 to
+  0.508 ns (slow) and from 0.233 to 0.199 ns (fast). Every other port margin moves by
+  0.025 ns or less, and ``clk_rxu`` insertion reaches 0.910 ns (0.867).
+
+What changes in behaviour:
 
 * While ``clk_core`` is stopped or ``rst_core_n`` is asserted, the status packets
   follow the ring stop rule (Core stop). Stops from ``rxu`` are relayed and lapse, and
@@ -532,7 +543,8 @@ Delivered views
      - clocks, port budgets and exceptions
      - ``func``, ``shift``
 
-The Makefile builds every view from the final routed database. The timing views
+``make all`` builds every view of release 1.1 from the ECO's routed database in
+``build/eco/final``. The timing views
 are written one corner to a session of the router, because with several corners
 loaded the fast view takes the slow corner's clock-to-output delays and hides hold
 misses at the next level. The kit's extraction rules hold one process model, so
