@@ -1006,18 +1006,18 @@ the previous one has been acknowledged, such as a status right after another, up
 5 cycles more. The worst relayed stop therefore takes 18 cycles on ``txd`` and 22 on
 ``txu``, and the worst hand-over at the gating of ``clk_core`` 18 and 22.
 
-The change adds 53 flops and no port. ``ring_rx`` gains 23 (the relay mailbox and the
-synchronizer of ``rst_tx_n``), ``ring_tx`` 47 (the relayed stop and its lapse,
+The change adds 57 flops and no port. ``ring_rx`` gains 23 (the relay mailbox and the
+synchronizer of ``rst_tx_n``), ``ring_tx`` 51 (the relayed stop and its lapse,
 ``relay_open``, the local stop and node, the core-down detection, the relay request
-synchronizer and acknowledge), and ``flow_ctrl`` loses 17 (its relayed stop, lapse count
-and ``stop_hops`` go, and ``core_alive``, its divider and the ``ring_stop`` synchronizer
-come). Synthesis with the release settings gives 49,622 cells with 10,367 registers,
-against 49,338 and 10,314 for release 1.0. Its worst slack before layout is -0.52 ns
-against -0.75 ns, and its total negative slack -10.5 ns against -17.0 ns. Each of the 20
-worst paths runs in ``clk_core`` among units that the change does not touch, and ends at
-a counter of the register block or in the time estimator. A fresh synthesis moves the
-cell count and the slack by more than the change itself, so only the register count
-measures the change. The change is built as a functional ECO on the routed database of
+synchronizer and acknowledge, and the two status count delays of row F7), and
+``flow_ctrl`` loses 17 (its relayed stop, lapse count and ``stop_hops`` go, and
+``core_alive``, its divider and the ``ring_stop`` synchronizer come). Synthesis with the
+release settings gives 49,467 cells with 10,371 registers, against 49,338 and 10,314
+for release 1.0. Its worst slack before layout is -0.68 ns against -0.75 ns, and its
+total negative slack -12.9 ns against -17.0 ns. Its worst paths end at counters of the
+register block that the change does not touch and in the time estimator. A fresh synthesis moves the cell count and
+the slack by more than the change itself, so only the register count measures the
+change. The change is built as a functional ECO on the routed database of
 release 1.0 (see the integration notes).
 
 Internal buses
