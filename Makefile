@@ -61,7 +61,7 @@ release-layout: final gds
 	sha256sum --check eco/release.sha256
 
 # the project's checks on the ECO layout
-eco-checks: eco-views-source eco-src eco-equivalence eco-frozen-table
+eco-checks: eco-views-source eco-src eco-equivalence eco-frozen-table eco-cone-check-bad
 	$(eco_make) clock-report clock-report-bad check-floorplan-final check-layout-views check-layout-views-bad \
 		checks stops-netlist-fast
 

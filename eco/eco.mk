@@ -180,3 +180,17 @@ eco-scan-shift: $(call eco_stage,final).odb
 eco-frozen-table: $(call eco_stage,cones).odb
 	python3 eco/frozen_except.py $(ECO_DIR)/cones/removed.txt $(ECO_DIR)/frozen_eco.toml
 	cmp $(ECO_DIR)/frozen_eco.toml signoff/frozen_eco.toml || { echo "signoff/frozen_eco.toml differs from the ECO's removed cells: copy $(ECO_DIR)/frozen_eco.toml"; exit 1; }
+
+# the cone check must fail on the ECO's netlist with the first NAND gate that the ECO
+# added made an AND gate
+.PHONY: eco-cone-check-bad
+
+eco-cone-check-bad: $(call eco_stage,final).odb
+	mkdir -p $(ECO_DIR)/check_bad
+	awk '!done && /^ *sg13g2_nand2_1 eco_/ { sub(/sg13g2_nand2_1/, "sg13g2_and2_1"); done = 1 } { print }' \
+		$(call eco_stage,final).v > $(ECO_DIR)/check_bad/$(DESIGN_NAME).v
+	! cmp -s $(call eco_stage,final).v $(ECO_DIR)/check_bad/$(DESIGN_NAME).v
+	! python3 eco/cones.py --check --liberty $(CELL_LIBERTY) --lef $(ADDITIONAL_LEFS) --patched $(ECO_NETLIST) \
+		--layout $(ECO_DIR)/check_bad/$(DESIGN_NAME).v --report $(ECO_DIR)/check_bad/cone_check.rpt \
+		> $(ECO_DIR)/check_bad/cone_check.log 2>&1
+	grep -E '^roots compared [0-9]+, differ [1-9]' $(ECO_DIR)/check_bad/cone_check.log
