@@ -240,6 +240,17 @@ failed as it must, the views' bad inputs and the stop run with undrained core st
 included. The placed floorplan check, the equivalence checks and the bad inputs that
 only ``make ci`` runs passed in the CI run of commit f412e10.
 
+For release 1.1, ``make eco-checks`` runs the same checks on the ECO layout, with its
+netlist and chains, the patched RTL and the 1.1 testbench, adds the stop-and-restart run
+with the fast corner's delays (``stops-netlist-fast``), and checks the ECO itself: its
+netlist is proved equal to the patched RTL, every register, port and SRAM pin cone of
+each ECO stage's netlist is proved equal to the patched synthesis by z3
+(``eco/cones.py``, which fails on the ECO's netlist with one added NAND gate made an
+AND, ``make eco-cone-check-bad``), and the frozen table of the sign-off configuration
+must equal the one written from the cells that the ECO removed. Run r16 ran them all in
+a clean clone, the cone check's bad input aside, which ran separately on the same
+layout.
+
 .. list-table:: Project checks
    :header-rows: 1
    :widths: 18 52 30
