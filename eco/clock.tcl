@@ -56,10 +56,10 @@ proc fresh_name {stem} {
 }
 
 # each new or changed register joins the leaf of its clock or reset tree that
-# drives the nearest existing register on that tree, while the leaf has room.
-# A reset leaf with room must also be within 100 um of the nearest reset leaf
-# of all. Clock pins are not held to that, because new clock leaves raised the
-# skew of clk_tx more than the longer joins did.
+# drives the nearest existing register on that tree, while the leaf has room
+# and lies within 100 um of the nearest leaf of all. A clock leaf that took
+# registers from as far as 800 um apart gave 153 ps of clock slew at the
+# typical corner, over the 150 ps that sign-off allows.
 set join_margin [expr {100 * $units}]
 set listing [open $reports/hookups.txt w]
 set leaves_added {}
@@ -108,7 +108,7 @@ while {[gets $patch line] >= 0} {
     # reset release spread.
     set buffer [expr {$nearest eq "" ? "" : [driver $nearest]}]
     if {$buffer ne "" && [string match sg13g2_buf_* [[$buffer getMaster] getName]] &&
-        ($best eq "" || $pin_name eq "RESET_B" && $best_distance > $nearest_distance + $join_margin)} {
+        ($best eq "" || $best_distance > $nearest_distance + $join_margin)} {
         set parent [[pin $buffer [input_pin $buffer]] getNet]
         while {[sink_count $parent] >= $fanout_limit} {
             set above [driver $parent]
