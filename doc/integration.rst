@@ -24,17 +24,18 @@ Release 1.1
 Release 1.1 changes behaviour, and the timing views a little. Its pins, pin shapes
 and order, outline, power grid, obstructions and floorplan are those of release 1.0,
 and every release cell keeps its place. It is a functional ECO on the routed layout of
-release 1.0 (run r15), which adds 778 cells with 78 registers and removes 501 cells that
-the change left without loads; the router rerouted 2,203 nets around them. Against the
-views of release 1.0 (runs r14 and r16, read by ``make check-views``):
+release 1.0 (runs r15 and r17), which adds 781 cells with 78 registers and removes 501
+cells that the change left without loads; the router rerouted 2,208 nets around them.
+Against the views of release 1.0 (runs r14 and r17, read by ``make check-views``):
 
 * LEF: the same pins and shapes. The antenna figures of 25 input pins changed
   (``sns_data`` bits, ``cfg_addr[6]``, ``cfg_wdata[7]``, ``scan_in[2]`` and
   ``scan_in[6]``), whose nets the router moved.
-* Liberty: the ``clk_tx`` insertion delay reaches 1.201 ns at the slow corner (1.008 in
-  release 1.0), so the earliest ``txd`` and ``txu`` output margin falls from 0.602 to
-  0.508 ns (slow) and from 0.233 to 0.199 ns (fast). Every other port margin moves by
-  0.025 ns or less, and ``clk_rxu`` insertion reaches 0.910 ns (0.867).
+* Liberty: the ``clk_tx`` insertion delay spans 0.666 to 1.071 ns at the slow corner
+  (0.796 to 1.008 in release 1.0), so the latest ``txd`` and ``txu`` output margin falls
+  by 0.07 ns (``txd_data[13]`` 4.657 ns at the slow corner, 4.727 before) and the
+  earliest rises by as much (0.673 ns, 0.602 before). Every other port margin moves by
+  0.022 ns or less, and ``clk_rxu`` insertion reaches 0.912 ns (0.867).
 
 What changes in behaviour:
 

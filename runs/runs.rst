@@ -247,7 +247,7 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 1.115 mm2, 53.5 %
    * - stops_eco
-     - b27d53e
+     - a898f15
      - stop-and-restart runs of release 1.1, RTL and routed netlist at both corners
      - -
      - -

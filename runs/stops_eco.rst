@@ -4,11 +4,13 @@ Stop-and-restart runs of release 1.1
 The stop-and-restart test of the requirements (Targets, Stop and restart) ran with
 seed 1 and 30 stops, six of each clock, on the RTL of release 1.1 (the release's RTL
 with ``eco/rtl.patch``), on its RTL with every second core stop undrained, and on the
-routed netlist of the ECO layout (DEF sha256 ed20f7c9, run r15) at zero delay and with
-the slow and the fast corner's delays in SDF files written from that layout. The runs
-are ``make eco-checks`` (the release's ``checks`` and ``stops-netlist-fast`` targets on
-the ECO's netlist, patched RTL and testbench), at commit b27d53e, and ``make signoff``
-runs them again (run r16). The fast corner was not run for release 1.0.
+routed netlist of the ECO layout (DEF sha256 5c291bc9) at zero delay and with the slow
+and the fast corner's delays in SDF files written from that layout. They are the runs
+of ``make eco-checks`` (the release's ``checks`` and ``stops-netlist-fast`` targets on
+the ECO's netlist, patched RTL and testbench) inside ``make signoff`` of run r17, in a
+clean clone at commit a898f15. The same runs passed on the ECO layout before the clock
+fix of run r16 (DEF ed20f7c9, at commit b27d53e). The fast corner was not run for
+release 1.0.
 
 The bench is that of release 1.1 (``eco/design.json``). Besides the balance of every
 event and packet and the time back in service, its stop-field check judges the stop
@@ -43,24 +45,24 @@ run with the fast corner's delays follows the table, pasted unchanged.
      - 0
      - 16, 4, 2, 2, 4
      - 98 (24 relayed)
-     - 3 s
+     - 5 s
    * - Routed netlist
      - slow corner SDF
      - 0
      - 18, 4, 2, 2, 4
      - 84 (16 relayed)
-     - 42 s
+     - 41 s
    * - Routed netlist
      - fast corner SDF
      - 0
      - 18, 4, 2, 2, 4
      - 88 (26 relayed)
-     - 42 s
+     - 37 s
 
 With the SDF delays, the inputs of each domain move to that clock's mean arrival in
 the layout, the outputs that a reset forces are judged once its longest path has
 passed, and resets and register requests keep 1 ns more than the latest arrival from
-the clock edges (2.458 ns at the slow corner, 1.641 ns at the fast one). Timing checks
+the clock edges (2.459 ns at the slow corner, 1.641 ns at the fast one). Timing checks
 fired only before ``por_n`` rose and at synchronizer first stages, none at the reset
 synchronizers, the register port flops or elsewhere.
 
@@ -72,7 +74,7 @@ review row F7), and the run above passes.
 Not run: other seeds on the netlists, and the typical corner. No seed of the run
 raised a local stop, which ``test=stopfields`` covers.
 
-Report of the routed netlist with the fast corner's delays:
+Report of the routed netlist with the fast corner's delays (run r17):
 
 .. code-block:: text
 
