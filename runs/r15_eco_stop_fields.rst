@@ -204,6 +204,15 @@ The routed floorplan check passes at 53.48 % (cells 1,115,466 um2 and macros
 53.5 %). About 800 um2 of cells remain before it fails, so a larger change would
 need cells taken out elsewhere.
 
+After run r15
+-------------
+
+Sign-off run r16 found one new ``clk_tx`` leaf of this layout with 153 ps of clock slew
+at the typical corner, because clock pins were not held to the 100 um rule above. The
+clock step now holds them to it, which adds three leaf buffers (781 cells added in
+all) and gives the ECO layout of run r17 (DEF sha256 5c291bc9). Its figures are in
+``runs/r16_eco_signoff.rst``.
+
 Not run
 -------
 
