@@ -355,6 +355,14 @@ are redrawn. In r13 one mutant of each draw was set aside by rule (a scan enable
 of an SRAM enable, and a bin-index SRAM enabled while idle), and one of the control
 draw was proved equivalent (a term of the match engine's skip of other packet types).
 
+For release 1.1 the same checks run on the patched RTL and the 1.1 testbench in the
+configuration ``signoff/manadora_cep_eco.toml``. In sign-off run r17 (commit a898f15)
+the twelve runs passed (19 of 19 items), on the synthesized and final netlists too
+(24 of 24), with 99.1 % of lines (2041 of 2060) and 97.8 % of branches (861 of 880),
+26 of 30 mutants of all modules and 20 of 20 of control logic caught. The four
+survivors of all modules are the release's, described below, and the mutants that
+a rule set aside are redrawn as for release 1.0.
+
 Surviving mutants
 -----------------
 
