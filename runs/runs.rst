@@ -255,3 +255,21 @@ utilization of cells and macros over the core less the keep-out.
      - -
      - -
      - -
+   * - r16_eco_signoff (r16)
+     - 052708a
+     - sign-off of release 1.1, failed on the clock slew of one new leaf
+     - +0.489 (shift), +1.162 (func)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.115 mm2, 53.5 %
+   * - r16_eco_signoff (r17)
+     - a898f15
+     - sign-off pass of release 1.1
+     - +0.503 (shift), +1.161 (func)
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1.116 mm2, 53.5 %
