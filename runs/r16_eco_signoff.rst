@@ -104,7 +104,7 @@ Wire length (m)                 3.62          3.69          3.69
 Power, typical (mW)             77.1          77.4          77.4
 IR drop                         0.064 %       0.064 %       0.064 %
 DRC, LVS                        clean         clean         clean
-Coverage, lines, branches (%)  99.0, 97.7    99.1, 97.8    99.1, 97.8
+Coverage, lines, branches (%)   99.0, 97.7    99.1, 97.8    99.1, 97.8
 Mutants, all and control        26/30, 20/20  26/30, 20/20  26/30, 20/20
 ==============================  ============  ============  ============
 
