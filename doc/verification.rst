@@ -247,9 +247,8 @@ netlist is proved equal to the patched RTL, every register, port and SRAM pin co
 each ECO stage's netlist is proved equal to the patched synthesis by z3
 (``eco/cones.py``, which fails on the ECO's netlist with one added NAND gate made an
 AND, ``make eco-cone-check-bad``), and the frozen table of the sign-off configuration
-must equal the one written from the cells that the ECO removed. Run r16 ran them all in
-a clean clone, the cone check's bad input aside, which ran separately on the same
-layout.
+must equal the one written from the cells that the ECO removed. Run r17 ran them all in
+a clean clone at commit a898f15, the cone check's bad input included.
 
 .. list-table:: Project checks
    :header-rows: 1
