@@ -246,6 +246,16 @@ utilization of cells and macros over the core less the keep-out.
      - -
      - 0
      - 1.115 mm2, 53.5 %
+   * - stops_eco (release netlist, fast corner)
+     - 0deaf2d
+     - stop-and-restart run with fast-corner delays on the release netlist: failed,
+       TXU_STATUS 31 against 29 status packets seen (row F7)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - stops_eco
      - a898f15
      - stop-and-restart runs of release 1.1, RTL and routed netlist at both corners
