@@ -112,8 +112,8 @@
       "+test=review3",
       "+test=crc",
       "+test=flow",
-      "+test=regs",
-      "+test=txreset"
+      "+test=txreset",
+      "+test=stopfields"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,6 +5,7 @@ module flow_ctrl (
     input  logic       arst_n,
     output logic [5:0] core_time,
     output logic       core_tick,
+    output logic       core_alive,
     input  logic [7:0] tx_time_gray,
     output logic [7:0] tx_time,
     input  logic       mb_req,
@@ -22,8 +23,8 @@ module flow_ctrl (
     output logic       stop_req,
     output logic       stop_flag,
     output logic [8:0] stop_node,
-    output logic [5:0] stop_hops,
     input  logic       stop_ack,
+    input  logic       tx_ring_stop,
     output logic       local_stop,
     output logic       ring_stop,
     output logic [8:0] ring_stop_node,
@@ -52,6 +53,21 @@ module flow_ctrl (
             phase     <= phase_wrap ? phase_sum - 8'd192 : phase_sum;
             core_time <= core_time + {5'd0, phase_wrap};
             core_tick <= phase_wrap;
+        end
+    end
+
+    // a square wave of four cycles, which the lanes watch to see the clock stop
+    logic alive_half;
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            alive_half <= 1'b0;
+            core_alive <= 1'b0;
+        end else begin
+            alive_half <= !alive_half;
+            if (alive_half) begin
+                core_alive <= !core_alive;
+            end
         end
     end
 
@@ -103,45 +119,46 @@ module flow_ctrl (
         end
     end
 
-    // relayed stop, lapses after 205 ticks without a refresh
-    logic [5:0] ring_stop_hops;
-    logic [7:0] lapse;
+    // relayed stop from the lanes, and its node for STATUS only
+    sync_bit u_ring_stop_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (tx_ring_stop),
+        .q     (ring_stop)
+    );
 
     always_ff @(posedge clk) begin
         if (!srst_n) begin
-            ring_stop      <= 1'b0;
             ring_stop_node <= 9'd0;
-            ring_stop_hops <= 6'd0;
-            lapse          <= 8'd0;
         end else if (mb_new && mb_sets) begin
-            ring_stop      <= 1'b1;
             ring_stop_node <= mb_stop_node;
-            ring_stop_hops <= mb_stop_hops;
-            lapse          <= 8'd0;
         end else if (mb_new && !mb_stop) begin
-            ring_stop      <= 1'b0;
             ring_stop_node <= 9'd0;
-            ring_stop_hops <= 6'd0;
-        end else if (ring_stop && core_tick) begin
-            if (lapse == 8'd204) begin
-                ring_stop      <= 1'b0;
-                ring_stop_node <= 9'd0;
-                ring_stop_hops <= 6'd0;
-            end
-            lapse <= lapse + 8'd1;
         end
     end
 
     // local stop at 80 %, cleared below 10 %
+    logic fifos_high;
+    logic fifos_low;
     logic fill_high;
     logic fill_low;
 
-    assign fill_high = (coin_fill >= 10'd410) | (pair_fill >= 9'd205) | (holders >= 10'd410);
-    assign fill_low  = (coin_fill <= 10'd51) & (pair_fill <= 9'd25) & (holders <= 10'd51);
+    assign fifos_high = (coin_fill >= 10'd410) | (pair_fill >= 9'd205);
+    assign fifos_low  = (coin_fill <= 10'd51) & (pair_fill <= 9'd25);
+    assign fill_high  = fifos_high | (holders >= 10'd410);
+    assign fill_low   = fifos_low & (holders <= 10'd51);
 
-    always_ff @(posedge clk) begin
-        if (!srst_n) begin
+    // a reset loses the holders, so the stop then follows the TX FIFOs alone, by
+    // fills that only por_n clears
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
             local_stop <= 1'b0;
+        end else if (!srst_n) begin
+            if (fifos_high) begin
+                local_stop <= 1'b1;
+            end else if (fifos_low) begin
+                local_stop <= 1'b0;
+            end
         end else if (fill_high) begin
             local_stop <= 1'b1;
         end else if (fill_low) begin
@@ -166,27 +183,7 @@ module flow_ctrl (
         end
     end
 
-    // stop fields for the status packets
-    logic       want_flag;
-    logic [8:0] want_node;
-    logic [5:0] want_hops;
-
-    always_comb begin
-        want_flag = 1'b0;
-        want_node = 9'd0;
-        want_hops = 6'd0;
-        if (local_stop) begin
-            want_flag = 1'b1;
-            want_node = cfg_node;
-            want_hops = 6'd63;
-        end else if (ring_stop) begin
-            want_flag = 1'b1;
-            want_node = ring_stop_node;
-            want_hops = ring_stop_hops - 6'd1;
-        end
-    end
-
-    // stop mailbox to the transmit lanes
+    // local stop and node number to the transmit lanes
     logic stop_ack_sync;
     logic stop_load;
     logic stop_idle;
@@ -200,22 +197,20 @@ module flow_ctrl (
     );
 
     assign stop_idle    = (stop_ack_sync == stop_req) & ~stop_load;
-    assign stop_changed = {want_flag, want_node, want_hops} != {stop_flag, stop_node, stop_hops};
+    assign stop_changed = {local_stop, cfg_node} != {stop_flag, stop_node};
 
     // fields settle one cycle before the request toggles
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             stop_flag <= 1'b0;
             stop_node <= 9'd0;
-            stop_hops <= 6'd0;
             stop_load <= 1'b0;
             stop_req  <= 1'b0;
         end else begin
             stop_load <= stop_idle & stop_changed;
             if (stop_idle && stop_changed) begin
-                stop_flag <= want_flag;
-                stop_node <= want_node;
-                stop_hops <= want_hops;
+                stop_flag <= local_stop;
+                stop_node <= cfg_node;
             end
             if (stop_load) begin
                 stop_req <= ~stop_req;

@@ -309,6 +309,13 @@ module manadora_cep #(
     logic [8:0] mb_stop_node;
     logic [5:0] mb_stop_hops;
 
+    // relay mailbox
+    logic       relay_req;
+    logic       relay_ack;
+    logic       relay_stop;
+    logic [8:0] relay_stop_node;
+    logic [5:0] relay_stop_hops;
+
     // TX FIFOs
     logic        coin_wr_valid;
     logic [31:0] coin_wr_word;
@@ -344,7 +351,8 @@ module manadora_cep #(
     logic            stop_ack;
     logic            stop_flag;
     logic [8:0]      stop_node;
-    logic [5:0]      stop_hops;
+    logic            core_alive;
+    logic            tx_ring_stop;
     logic            txd_held;
     logic            txu_held;
     logic [100:0]    tx_cnt_gray;
@@ -837,6 +845,7 @@ module manadora_cep #(
         .arst_n         (arst_core_n),
         .core_time      (core_time),
         .core_tick      (),
+        .core_alive     (core_alive),
         .tx_time_gray   (tx_time_gray),
         .tx_time        (tx_time),
         .mb_req         (mb_req),
@@ -854,8 +863,8 @@ module manadora_cep #(
         .stop_req       (stop_req),
         .stop_flag      (stop_flag),
         .stop_node      (stop_node),
-        .stop_hops      (stop_hops),
         .stop_ack       (stop_ack),
+        .tx_ring_stop   (tx_ring_stop),
         .local_stop     (local_stop),
         .ring_stop      (ring_stop),
         .ring_stop_node (ring_stop_node),
@@ -996,8 +1005,15 @@ module manadora_cep #(
         .mb_stop_node (mb_stop_node),
         .mb_stop_hops (mb_stop_hops),
         .mb_ack       (mb_ack),
+        .relay_req    (relay_req),
+        .relay_stop   (relay_stop),
+        .relay_stop_node (relay_stop_node),
+        .relay_stop_hops (relay_stop_hops),
+        .relay_ack    (relay_ack),
         .cnt_gray     (rxu_cnt_gray),
-        .cfg_hold_lapse (cfg_hold_lapse)
+        .tx_reset_n   (rst_tx_n),
+        .cfg_hold_lapse (cfg_hold_lapse),
+        .cfg_node     (cfg_node)
     );
 
     ring_rx #(
@@ -1019,8 +1035,15 @@ module manadora_cep #(
         .mb_stop_node (),
         .mb_stop_hops (),
         .mb_ack       (1'b0),
+        .relay_req    (),
+        .relay_stop   (),
+        .relay_stop_node (),
+        .relay_stop_hops (),
+        .relay_ack    (1'b0),
         .cnt_gray     (rxd_cnt_gray),
-        .cfg_hold_lapse (cfg_hold_lapse)
+        .tx_reset_n   (1'b1),
+        .cfg_hold_lapse (cfg_hold_lapse),
+        .cfg_node     (9'd0)
     );
 
     rx_fifo_read #(
@@ -1157,8 +1180,15 @@ module manadora_cep #(
         .stop_req        (stop_req),
         .stop_flag       (stop_flag),
         .stop_node       (stop_node),
-        .stop_hops       (stop_hops),
         .stop_ack        (stop_ack),
+        .core_alive      (core_alive),
+        .core_arst_n     (arst_core_n),
+        .relay_req       (relay_req),
+        .relay_stop      (relay_stop),
+        .relay_stop_node (relay_stop_node),
+        .relay_stop_hops (relay_stop_hops),
+        .relay_ack       (relay_ack),
+        .ring_stop       (tx_ring_stop),
         .coin_high       (coin_high),
         .coin_low        (coin_low),
         .pair_high       (pair_high),

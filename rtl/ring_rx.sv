@@ -17,8 +17,15 @@ module ring_rx #(
     output logic [8:0]       mb_stop_node,
     output logic [5:0]       mb_stop_hops,
     input  logic             mb_ack,
+    output logic             relay_req,
+    output logic             relay_stop,
+    output logic [8:0]       relay_stop_node,
+    output logic [5:0]       relay_stop_hops,
+    input  logic             relay_ack,
     output logic [3:0][12:0] cnt_gray,
-    input  logic [7:0]       cfg_hold_lapse
+    input  logic             tx_reset_n,
+    input  logic [7:0]       cfg_hold_lapse,
+    input  logic [8:0]       cfg_node
 );
 
     localparam logic [7:0] COMMA = 8'hBC;
@@ -358,9 +365,14 @@ module ring_rx #(
         end
     end
 
-    // status mailbox
+    // status mailbox to the core and relay mailbox to the lanes, both fed from
+    // one register that the newest status replaces. Only a status that sets,
+    // refreshes or clears a stop enters it, so that one the rule ignores never
+    // replaces a waiting clear.
     generate
         if (STOP_INFO) begin : g_mailbox
+            logic       status_counts;
+            logic       tx_reset_sync_n;
             logic       ack_sync;
             logic       waiting;
             logic       waiting_stop;
@@ -368,6 +380,10 @@ module ring_rx #(
             logic [5:0] waiting_hops;
             logic       loading;
             logic       transfer;
+            logic       relay_ack_sync;
+            logic       relay_waiting;
+            logic       relay_loading;
+            logic       relay_transfer;
 
             sync_bit #(
                 .WIDTH (1)
@@ -378,20 +394,59 @@ module ring_rx #(
                 .q     (ack_sync)
             );
 
-            assign transfer = waiting && !loading && (ack_sync == mb_req);
+            sync_bit #(
+                .WIDTH (1)
+            ) u_relay_ack_sync (
+                .clk   (clk),
+                .rst_n (por_n),
+                .d     (relay_ack),
+                .q     (relay_ack_sync)
+            );
 
-            always_ff @(posedge clk) begin
-                if (!srst_n) begin
+            // the lanes' reset pin, so that no status received while they are
+            // in reset is relayed
+            sync_bit #(
+                .WIDTH (1)
+            ) u_tx_reset_sync (
+                .clk   (clk),
+                .rst_n (por_n),
+                .d     (tx_reset_n),
+                .q     (tx_reset_sync_n)
+            );
+
+            assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != cfg_node)));
+            assign transfer = srst_n && waiting && !loading && (ack_sync == mb_req);
+            assign relay_transfer = srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
+
+            // a waiting or loading status is dropped at once when the lane loses
+            // lock, so that the relock never delivers a status from before it
+            always_ff @(posedge clk or negedge arst_n) begin
+                if (!arst_n) begin
                     waiting <= 1'b0;
-                end else if (status_good) begin
-                    waiting <= 1'b1;
-                end else if (transfer) begin
-                    waiting <= 1'b0;
+                    loading <= 1'b0;
+                    relay_waiting <= 1'b0;
+                    relay_loading <= 1'b0;
+                end else begin
+                    if (status_counts) begin
+                        waiting <= 1'b1;
+                    end else if (transfer) begin
+                        waiting <= 1'b0;
+                    end
+                    // a status that arrives in the lanes' reset is cleared at the
+                    // next edge rather than refused, so that one just after the
+                    // release, which the synchronizer shows late, is kept
+                    if (status_counts) begin
+                        relay_waiting <= 1'b1;
+                    end else if (relay_transfer || !tx_reset_sync_n) begin
+                        relay_waiting <= 1'b0;
+                    end
+                    loading <= transfer;
+                    relay_loading <= relay_transfer;
                 end
             end
 
             always_ff @(posedge clk) begin
-                if (status_good) begin
+                if (status_counts) begin
                     waiting_stop <= status_stop;
                     waiting_node <= status_node;
                     waiting_hops <= word[31:26];
@@ -401,13 +456,11 @@ module ring_rx #(
             // fields settle one cycle ahead of the toggle
             always_ff @(posedge clk or negedge por_n) begin
                 if (!por_n) begin
-                    loading <= 1'b0;
                     mb_req <= 1'b0;
                     mb_stop <= 1'b0;
                     mb_stop_node <= '0;
                     mb_stop_hops <= '0;
                 end else begin
-                    loading <= transfer;
                     if (loading) begin
                         mb_req <= !mb_req;
                     end
@@ -418,11 +471,33 @@ module ring_rx #(
                     end
                 end
             end
+
+            always_ff @(posedge clk or negedge por_n) begin
+                if (!por_n) begin
+                    relay_req <= 1'b0;
+                    relay_stop <= 1'b0;
+                    relay_stop_node <= '0;
+                    relay_stop_hops <= '0;
+                end else begin
+                    if (relay_loading) begin
+                        relay_req <= !relay_req;
+                    end
+                    if (relay_transfer) begin
+                        relay_stop <= waiting_stop;
+                        relay_stop_node <= waiting_node;
+                        relay_stop_hops <= waiting_hops;
+                    end
+                end
+            end
         end else begin : g_no_mailbox
             assign mb_req = 1'b0;
             assign mb_stop = 1'b0;
             assign mb_stop_node = '0;
             assign mb_stop_hops = '0;
+            assign relay_req = 1'b0;
+            assign relay_stop = 1'b0;
+            assign relay_stop_node = '0;
+            assign relay_stop_hops = '0;
         end
     endgenerate
 

@@ -22,8 +22,15 @@ module ring_tx (
     input  logic            stop_req,
     input  logic            stop_flag,
     input  logic [8:0]      stop_node,
-    input  logic [5:0]      stop_hops,
     output logic            stop_ack,
+    input  logic            core_alive,
+    input  logic            core_arst_n,
+    input  logic            relay_req,
+    input  logic            relay_stop,
+    input  logic [8:0]      relay_stop_node,
+    input  logic [5:0]      relay_stop_hops,
+    output logic            relay_ack,
+    output logic            ring_stop,
     input  logic            coin_high,
     input  logic            coin_low,
     input  logic            pair_high,
@@ -250,13 +257,45 @@ module ring_tx (
 
     assign level_change = (level != level_last);
 
-    // stop mailbox
+    // the core is down while in reset, or after 8 cycles in which its square
+    // wave did not change
+    logic       alive_sync;
+    logic       core_arst_sync_n;
+    logic       alive_last;
+    logic [3:0] alive_quiet;
+    logic       core_down;
+
+    sync_bit #(
+        .WIDTH (2)
+    ) u_core_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     ({core_alive, core_arst_n}),
+        .q     ({alive_sync, core_arst_sync_n})
+    );
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            alive_last <= 1'b0;
+            alive_quiet <= '0;
+        end else begin
+            alive_last <= alive_sync;
+            if (alive_sync != alive_last) begin
+                alive_quiet <= '0;
+            end else if (!alive_quiet[3]) begin
+                alive_quiet <= alive_quiet + 1'b1;
+            end
+        end
+    end
+
+    assign core_down = alive_quiet[3] || !core_arst_sync_n;
+
+    // local stop and node number from the core. A core that is down writes
+    // nothing and holds nothing, so its stop ends when both FIFOs drain.
     logic       stop_req_sync;
     logic       stop_capture;
-    logic       stop_busy;
-    logic       sent_stop;
-    logic [8:0] sent_stop_node;
-    logic [5:0] sent_stop_hops;
+    logic       local_stop;
+    logic [8:0] local_node;
 
     sync_bit #(
         .WIDTH (1)
@@ -267,20 +306,19 @@ module ring_tx (
         .q     (stop_req_sync)
     );
 
-    // the stop fields change only between status packets
-    assign stop_capture = (stop_req_sync != stop_ack) && !stop_busy;
+    assign stop_capture = (stop_req_sync != stop_ack);
 
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             stop_ack <= 1'b0;
-            sent_stop <= 1'b0;
-            sent_stop_node <= '0;
-            sent_stop_hops <= '0;
+            local_stop <= 1'b0;
+            local_node <= '0;
         end else if (stop_capture) begin
             stop_ack <= stop_req_sync;
-            sent_stop <= stop_flag;
-            sent_stop_node <= stop_node;
-            sent_stop_hops <= stop_hops;
+            local_stop <= stop_flag;
+            local_node <= stop_node;
+        end else if (core_down && coin_lane_low && pair_lane_low) begin
+            local_stop <= 1'b0;
         end
     end
 
@@ -289,6 +327,113 @@ module ring_tx (
 
     always_ff @(posedge clk) begin
         was_reset <= !srst_n;
+    end
+
+    // relayed stop from the rxu status packets, lapsing at the 205th tick
+    // without a refresh. An item still pending when a reset ends may have waited
+    // through a clock stop, so it is acknowledged and not applied, and arst_n
+    // clears relay_open because the reset can fall after the clock has stopped.
+    logic       relay_req_sync;
+    logic       relay_new;
+    logic       relay_open;
+    logic       relay_take;
+    logic [8:0] ring_stop_node;
+    logic [5:0] ring_stop_hops;
+    logic [7:0] ring_stop_lapse;
+
+    sync_bit #(
+        .WIDTH (1)
+    ) u_relay_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (relay_req),
+        .q     (relay_req_sync)
+    );
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            relay_open <= 1'b0;
+        end else begin
+            relay_open <= 1'b1;
+        end
+    end
+
+    assign relay_new = (relay_req_sync != relay_ack);
+    assign relay_take = relay_new && relay_open;
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            relay_ack <= 1'b0;
+        end else if (relay_new) begin
+            relay_ack <= relay_req_sync;
+        end
+    end
+
+    // A reset loses the refreshes, so a stop in force is kept with 1 hop, which
+    // is sent as 0 and neither sets, refreshes nor clears a stop downstream.
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            ring_stop <= 1'b0;
+            ring_stop_node <= '0;
+            ring_stop_hops <= '0;
+            ring_stop_lapse <= '0;
+        end else begin
+            if (relay_take && relay_stop) begin
+                ring_stop <= 1'b1;
+                ring_stop_node <= relay_stop_node;
+                ring_stop_hops <= relay_stop_hops;
+                ring_stop_lapse <= '0;
+            end else if (relay_take) begin
+                ring_stop <= 1'b0;
+            end else if (ring_stop && tick) begin
+                if (ring_stop_lapse == 8'd204) begin
+                    ring_stop <= 1'b0;
+                end
+                ring_stop_lapse <= ring_stop_lapse + 1'b1;
+            end
+            if (!srst_n) begin
+                ring_stop_hops <= 6'd1;
+            end
+        end
+    end
+
+    // stop fields sent, changed only between status packets
+    logic       stop_busy;
+    logic       want_stop;
+    logic [8:0] want_node;
+    logic [5:0] want_hops;
+    logic       stop_update;
+    logic       sent_stop;
+    logic [8:0] sent_stop_node;
+    logic [5:0] sent_stop_hops;
+
+    always_comb begin
+        want_stop = 1'b0;
+        want_node = '0;
+        want_hops = '0;
+        if (local_stop) begin
+            want_stop = 1'b1;
+            want_node = local_node;
+            want_hops = 6'd63;
+        end else if (ring_stop) begin
+            want_stop = 1'b1;
+            want_node = ring_stop_node;
+            want_hops = ring_stop_hops - 1'b1;
+        end
+    end
+
+    assign stop_update = !stop_busy && ({want_stop, want_node, want_hops} != {sent_stop, sent_stop_node, sent_stop_hops});
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            sent_stop <= 1'b0;
+            sent_stop_node <= '0;
+            sent_stop_hops <= '0;
+        end else if (stop_update) begin
+            sent_stop <= want_stop;
+            sent_stop_node <= want_node;
+            sent_stop_hops <= want_hops;
+        end
     end
 
     // coincidence lane, txd
@@ -436,7 +581,7 @@ module ring_tx (
             txd_status_second <= txd_status_start;
             if (txd_status_start) begin
                 txd_status_due <= 1'b0;
-            end else if (stop_capture || level_change) begin
+            end else if (stop_update || level_change) begin
                 txd_status_due <= 1'b1;
             end
             if (txd_status_start) begin
@@ -737,7 +882,7 @@ module ring_tx (
             txu_status_second <= txu_status_start;
             if (txu_status_start) begin
                 txu_status_due <= 1'b0;
-            end else if (stop_capture || level_change) begin
+            end else if (stop_update || level_change) begin
                 txu_status_due <= 1'b1;
             end
             if (txu_status_start) begin
@@ -859,6 +1004,15 @@ module ring_tx (
         end
     end
 
+    // a status counts as sent three edges after its start, as a true pair does above
+    logic [1:0] txd_status_out;
+    logic [1:0] txu_status_out;
+
+    always_ff @(posedge clk) begin
+        txd_status_out <= {txd_status_out[0], txd_status_second};
+        txu_status_out <= {txu_status_out[0], txu_status_second};
+    end
+
     // status packets hold the stop fields still
     assign stop_busy = txd_status_start || txd_status_second || txu_status_start || txu_status_second;
 
@@ -874,8 +1028,8 @@ module ring_tx (
     assign count_event[1] = srst_n && pair_event2[0];
     assign count_event[2] = srst_n && coin_event2[1];
     assign count_event[3] = srst_n && pair_event2[1];
-    assign count_event[4] = txd_status_start;
-    assign count_event[5] = txu_status_start;
+    assign count_event[4] = srst_n && txd_status_out[1];
+    assign count_event[5] = srst_n && txu_status_out[1];
     assign count_event[6] = tick && txd_held;
     assign count_event[7] = tick && txu_held;
     assign count_event[8] = 1'b0;

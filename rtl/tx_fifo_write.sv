@@ -88,13 +88,20 @@ module tx_fifo_write #(
 
     assign a_we = 1'b1;
 
-    // room and fill
+    // room and fill. The fill survives a core reset, which keeps the local stop
+    // by it.
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             room <= '0;
-            fill <= '0;
         end else begin
             room <= DEPTH - (work_next - read_pointer);
+        end
+    end
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            fill <= '0;
+        end else begin
             fill <= commit_pointer - read_pointer;
         end
     end

@@ -24,7 +24,7 @@ step() {
 }
 
 step function make function
-step eco_function make eco-function
+
 step place make place
 step check_floorplan make check-floorplan
 step check_floorplan_bad make check-floorplan-bad

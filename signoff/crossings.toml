@@ -1,3 +1,5 @@
+# crossings of the RTL: those of release 1.0 with the relay mailbox, the lanes' reset
+# level and the core state for the lanes that release 1.1 added
 # register data above bit 15 is reserved: no register has more than 16 bits
 [[allow]]
 what = "unread_input"
@@ -134,8 +136,8 @@ reason = "status mailbox acknowledge, a toggle level"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_rxu.mb_stop", "u_ring_rxu.mb_stop_node", "u_ring_rxu.mb_stop_hops"]
-to = ["u_flow_ctrl.ring_stop", "u_flow_ctrl.ring_stop_node", "u_flow_ctrl.ring_stop_hops", "u_flow_ctrl.lapse"]
-reason = "the mailbox fields settle one cycle before mb_req toggles and are held until mb_ack equals mb_req. flow_ctrl takes them only in the cycle in which the synchronized mb_req differs from mb_ack."
+to = ["u_flow_ctrl.ring_stop_node"]
+reason = "the mailbox fields settle one cycle before mb_req toggles and are held until mb_ack equals mb_req. flow_ctrl takes them only in the cycle in which the synchronized mb_req differs from mb_ack. From release 1.1 they feed only the node that STATUS reads back."
 
 # stop mailbox
 [[crossing]]
@@ -152,9 +154,48 @@ reason = "stop mailbox acknowledge, a toggle level"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_flow_ctrl.stop_flag", "u_flow_ctrl.stop_node", "u_flow_ctrl.stop_hops"]
-to = ["u_ring_tx.sent_stop", "u_ring_tx.sent_stop_node", "u_ring_tx.sent_stop_hops"]
-reason = "the stop fields settle one cycle before stop_req toggles and change again only after the synchronized stop_ack equals stop_req. ring_tx takes them only while the synchronized stop_req differs from stop_ack."
+from = ["u_flow_ctrl.stop_flag", "u_flow_ctrl.stop_node"]
+to = ["u_ring_tx.local_stop", "u_ring_tx.local_node"]
+reason = "the local stop and the node number settle one cycle before stop_req toggles and change again only after the synchronized stop_ack equals stop_req. ring_tx takes them only while the synchronized stop_req differs from stop_ack."
+
+# relay mailbox (release 1.1)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_rxu.relay_req"]
+to = ["u_ring_tx.u_relay_sync.first_stage"]
+reason = "relay mailbox request, a toggle level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_tx.relay_ack"]
+to = ["u_ring_rxu.g_mailbox.u_relay_ack_sync.first_stage"]
+reason = "relay mailbox acknowledge, a toggle level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_rxu.relay_stop", "u_ring_rxu.relay_stop_node", "u_ring_rxu.relay_stop_hops"]
+to = ["u_ring_tx.ring_stop", "u_ring_tx.ring_stop_node", "u_ring_tx.ring_stop_hops", "u_ring_tx.ring_stop_lapse"]
+reason = "the relay fields settle one cycle before relay_req toggles and are held until relay_ack equals relay_req. ring_tx takes them only in the cycle in which the synchronized relay_req differs from relay_ack."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_tx_n"]
+to = ["u_ring_rxu.g_mailbox.u_tx_reset_sync.first_stage"]
+reason = "the lanes' reset pin as a level: while the synchronized copy is low the receiver passes no status to the lanes and drops a waiting one, so that no status received while clk_tx is stopped or in reset is relayed"
+
+# core state for the lanes (release 1.1)
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_flow_ctrl.core_alive", "u_rst_core.rst_second"]
+to = ["u_ring_tx.u_core_sync.first_stage"]
+reason = "two independent levels: the core's square wave, which stops with clk_core, and the core's reset, asserted at once by rst_core_n. The lanes take the core as down while the synchronized reset is low or the square wave has not changed for 8 cycles. scan_mode is held low in this mode, so the reset comes from the synchronizer's last flop."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_tx.ring_stop"]
+to = ["u_flow_ctrl.u_ring_stop_sync.first_stage"]
+reason = "the lanes' relayed stop, a level from a flop, which the core uses for acquisition, STATUS and STOP_TICKS"
 
 # hold flags and levels
 [[crossing]]
@@ -206,3 +247,9 @@ scheme = "static"
 from = ["u_cfg_regs.cfg_hold_lapse"]
 to = ["u_ring_rxu.*", "u_ring_rxd.*"]
 reason = "HOLD_LAPSE is compared with the ticks since the last status in both receive domains without synchronization. The interface allows it to be written only while acquisition is inactive and both lanes are idle."
+
+[[crossing]]
+scheme = "static"
+from = ["u_cfg_regs.cfg_node"]
+to = ["u_ring_rxu.*"]
+reason = "NODE is compared with the stop node of each good status in clk_rxu without synchronization (release 1.1). The interface allows it to be written only while acquisition is inactive and both lanes are idle."

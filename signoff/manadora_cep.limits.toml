@@ -130,14 +130,9 @@ max = 12.0
 figure = "bench_packet_interval_cycles"
 max = 1.0
 
-# outline at RTL freeze: 53 % of the core less the keep-out, from 1.084 mm2 of routed
-# cells and 0.917 mm2 of macros, gives a core of about 2,190 by 1,752 um and a die of
-# about 3.927 mm2; the bounds hold utilization within about 0.3 points of 53 %
-[[goal]]
-figure = "die_area_um2"
-min = 3905000
-max = 3950000
-
+# outline: a rectangle of 1.25:1 whose core, less the keep-out, is 53 % used. Each
+# revision derives its die from its own cells, and its die area joins these limits
+# when its RTL is frozen; until then the project's floorplan check holds the utilization
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"

@@ -497,4 +497,566 @@ package manadora_link;
     endfunction
   endclass
 
+  // what the ring stop rule lets a status packet carry: the local stop may be unknown
+  // (LOCAL_MAY) while the core runs, since it also counts holders that the bench does not see,
+  // and the relayed stop may give more than one set of fields where a status on its way at a
+  // clk_tx reset may or may not have been taken
+  localparam int LOCAL_NONE = 0;
+  localparam int LOCAL_MAY  = 1;
+  localparam int LOCAL_MUST = 2;
+
+  class stop_value extends bench_object;
+    int          local_state;
+    logic [15:0] relayed[$];
+    realtime     expires;
+    string       cause;
+
+    function stop_value copy();
+      stop_value other;
+      other = new();
+      other.local_state = local_state;
+      other.relayed = relayed;
+      other.expires = expires;
+      other.cause = cause;
+      return other;
+    endfunction
+
+    // relayed fields as {stop, stop_node, stop_hops}, zero for none
+    function void add(logic [15:0] fields);
+      foreach (relayed[i])
+        if (relayed[i] == fields)
+          return;
+      relayed.push_back(fields);
+      relayed.sort();
+    endfunction
+
+    // after a clk_tx reset a relayed stop is sent with hops 0
+    function void lose();
+      logic [15:0] kept[$];
+      kept = relayed;
+      relayed.delete();
+      foreach (kept[i])
+        add(kept[i][15] ? {kept[i][15:6], 6'd0} : kept[i]);
+    endfunction
+
+    function bit same(stop_value other);
+      return local_state == other.local_state && relayed == other.relayed;
+    endfunction
+
+    // one value only, so that a change of it must reach the status packets
+    function bit certain();
+      return local_state != LOCAL_MAY && relayed.size() == 1;
+    endfunction
+
+    function logic [15:0] relayed_fields();
+      return relayed[0];
+    endfunction
+
+    function bit allows(link_packet p, int own_node);
+      bit local_form;
+      local_form = p.stop && int'(p.stop_node) == own_node && p.stop_hops == 63;
+      if (local_form)
+        return local_state != LOCAL_NONE;
+      if (local_state == LOCAL_MUST)
+        return 0;
+      foreach (relayed[i])
+        if ({p.stop, p.stop_node, p.stop_hops} == relayed[i])
+          return 1;
+      return 0;
+    endfunction
+
+    function string text();
+      string local_text;
+      string relayed_text;
+      local_text = local_state == LOCAL_MUST ? "local stop" : local_state == LOCAL_MAY ? "local stop or not" : "no local stop";
+      relayed_text = "";
+      foreach (relayed[i])
+        relayed_text = {relayed_text, i == 0 ? "" : " or ",
+                        relayed[i][15] ? $sformatf("relayed stop node %0d hops %0d", relayed[i][14:6], relayed[i][5:0])
+                                       : "no relayed stop"};
+      return {local_text, ", ", relayed_text};
+    endfunction
+  endclass
+
+  // one relayed stop that the lanes may hold: its node, the hops received (1 after a clk_tx
+  // reset, so that 0 is sent), and the range of clk_tx edges in which its last refresh was
+  // delivered, from which the lapse is counted
+  class relayed_stop extends bench_object;
+    logic [8:0] node;
+    logic [5:0] hops;
+    longint     refreshed_first;
+    longint     refreshed_last;
+
+    function relayed_stop copy();
+      relayed_stop other;
+      other = new();
+      other.node = node;
+      other.hops = hops;
+      other.refreshed_first = refreshed_first;
+      other.refreshed_last = refreshed_last;
+      return other;
+    endfunction
+
+    function logic [15:0] fields();
+      return {1'b1, node, hops - 6'd1};
+    endfunction
+  endclass
+
+  // the relayed stops that the lanes may hold, and whether they may hold none
+  class relayed_set extends bench_object;
+    bit          may_none;
+    relayed_stop stops[$];
+
+    function new();
+      may_none = 1;
+    endfunction
+
+    function relayed_set copy();
+      relayed_set other;
+      other = new();
+      other.may_none = may_none;
+      foreach (stops[i])
+        other.stops.push_back(stops[i].copy());
+      return other;
+    endfunction
+
+    // add one possibility, a refresh of the same fields widening the range of its refresh
+    function void admit(relayed_stop r);
+      foreach (stops[i])
+        if (stops[i].node == r.node && stops[i].hops == r.hops) begin
+          if (r.refreshed_first < stops[i].refreshed_first)
+            stops[i].refreshed_first = r.refreshed_first;
+          if (r.refreshed_last > stops[i].refreshed_last)
+            stops[i].refreshed_last = r.refreshed_last;
+          return;
+        end
+      stops.push_back(r.copy());
+    endfunction
+
+    function void merge(relayed_set other);
+      may_none = may_none || other.may_none;
+      foreach (other.stops[i])
+        admit(other.stops[i]);
+    endfunction
+
+    function void lose();
+      relayed_stop kept[$];
+      kept = stops;
+      stops.delete();
+      foreach (kept[i]) begin
+        kept[i].hops = 1;
+        admit(kept[i]);
+      end
+    endfunction
+  endclass
+
+  // the stop fields of every status packet on txd and txu against the ring stop rule. The
+  // relayed stop follows the good status packets that the bench delivers on rxu and lapses by
+  // clk_tx edges, because the lanes' time base stands still while clk_tx is stopped. A clk_tx
+  // reset keeps a relayed stop in force with hops 0, and a status delivered in the reset is
+  // not taken. The local stop is known only from the fills that the lanes report: a fill at
+  // 80 % puts it in force, and it ends once both reported fills are at or below 10 % while
+  // the core is down, or while it runs with no events (holders_idle). A value that the rule
+  // has left stays acceptable for the crossing latency of its change.
+  class stop_field_check extends bench_object;
+    manadora_model model;
+    bit            enabled;
+    bit            holders_idle;
+    string         label;
+    real           tx_ns;
+    real           rx_ns;
+    real           core_ns;
+
+    // the lapse starts at the 205th tick of 5 clk_tx cycles after the refresh
+    localparam longint LAPSE_EDGES = 204 * 5;
+
+    relayed_set    relay;
+    realtime       refreshed_at;
+    longint        tx_edges;
+
+    // the relayed stops before each recent status, which a clk_tx reset may cut off before it
+    // is taken, and the statuses delivered in a clk_tx reset
+    relayed_set    prior[$];
+    realtime       prior_at[$];
+    link_packet    in_reset[$];
+    realtime       in_reset_at[$];
+
+    int            local_state;
+    bit            core_down;
+    realtime       core_down_at;
+    bit            tx_in_reset;
+    realtime       tx_reset_at;
+
+    // the coincidence fill from the txu status and the pair fill from the txd status
+    int            coin_fill;
+    int            pair_fill;
+    int            coin_margin;
+    int            pair_margin;
+
+    stop_value     earlier[$];
+    string         cause;
+    realtime       changed_at;
+
+    // a change of the relayed stop makes a status with the new fields due on both lanes
+    link_sink      lanes[2];
+    realtime       due_by[$];
+    realtime       due_from[$];
+    logic [15:0]   due_fields[$];
+    bit            due_local[$];
+    bit            due_txd[$];
+    bit            due_txu[$];
+    string         due_cause[$];
+
+    int            checked;
+    int            relayed_sent;
+    int            local_sent;
+    int            changes;
+    int            messages;
+
+    function new(manadora_model model_value, link_sink txd, link_sink txu);
+      model = model_value;
+      lanes[0] = txd;
+      lanes[1] = txu;
+      enabled = 0;
+      holders_idle = 0;
+      label = "stop fields";
+      relay = new();
+      refreshed_at = 0;
+      tx_edges = 0;
+      local_state = LOCAL_MAY;
+      core_down = 0;
+      core_down_at = 0;
+      tx_in_reset = 0;
+      tx_reset_at = 0;
+      coin_fill = 0;
+      pair_fill = 0;
+      coin_margin = 0;
+      pair_margin = 0;
+      cause = "start";
+      changed_at = 0;
+      checked = 0;
+      relayed_sent = 0;
+      local_sent = 0;
+      changes = 0;
+      messages = 0;
+      set_timing(8.333, 12.8, 12.8);
+    endfunction
+
+    // a fill within the words on the pointer crossings of 80 % may already have raised the stop
+    function void set_timing(real core_value, real rx_value, real tx_value);
+      core_ns = core_value;
+      rx_ns = rx_value;
+      tx_ns = tx_value;
+      coin_margin = lanes[1].fill_trail + lanes[1].hold_fall;
+      pair_margin = lanes[0].fill_trail + lanes[0].hold_fall;
+    endfunction
+
+    // from the end of a status on rxu: its last word sampled, 6 clk_tx cycles to the fields, up
+    // to two status packets of the lanes that keep the fields still, and the output flop and
+    // the neighbour's sampling of the first word
+    function real relay_latency();
+      return rx_ns + (6 + 4 + 2) * tx_ns;
+    endfunction
+
+    // a change of the core's local stop: registered fill and level, the stop mailbox (4 core and
+    // 4 clk_tx cycles), and the same wait for the status packet
+    function real local_latency();
+      return 6 * core_ns + (4 + 4 + 2) * tx_ns;
+    endfunction
+
+    // the lanes take the core as down after 10 clk_tx cycles without a toggle, which comes at
+    // every 64 ns tick, or two cycles after its reset; an item already in the stop mailbox
+    // may still land
+    function real down_latency();
+      return 2 * 66.7 + (10 + 3) * tx_ns + local_latency();
+    endfunction
+
+    function stop_value value();
+      stop_value v;
+      v = new();
+      v.local_state = local_state;
+      if (relay.may_none)
+        v.add(16'h0);
+      foreach (relay.stops[i])
+        v.add(relay.stops[i].fields());
+      v.expires = 0;
+      v.cause = cause;
+      return v;
+    endfunction
+
+    // a status whose last word comes in the last cycles of a clk_tx reset reaches the lanes
+    // after it, through the receiver's 5 rxu cycles and the lanes' 2 cycles of release
+    function real take_window();
+      return 5 * rx_ns + 2 * tx_ns;
+    endfunction
+
+    function bit sets(link_packet p);
+      return p.stop && p.stop_hops != 0 && int'(p.stop_node) != model.node;
+    endfunction
+
+    // the relayed stop after a status is taken
+    function relayed_set applied(relayed_set from, link_packet p);
+      relayed_set  result;
+      relayed_stop r;
+      if (sets(p)) begin
+        result = new();
+        result.may_none = 0;
+        r = new();
+        r.node = p.stop_node;
+        r.hops = p.stop_hops;
+        r.refreshed_first = tx_edges;
+        r.refreshed_last = tx_edges;
+        result.stops.push_back(r);
+      end else if (!p.stop) begin
+        result = new();
+      end else begin
+        result = from.copy();
+      end
+      return result;
+    endfunction
+
+    // the value before a change stays acceptable expires the change has had its latency
+    function void changed(stop_value previous, real latency, string why, bit makes_due = 0);
+      stop_value now_value;
+      now_value = value();
+      if (previous.same(now_value))
+        return;
+      previous.expires = $realtime + latency;
+      earlier.push_back(previous);
+      changes++;
+      // a change that came too soon after the last may replace it before it reaches the fields
+      while (makes_due && due_from.size() > 0 && due_from[due_from.size() - 1] + relay_latency() > $realtime)
+        drop_due(due_from.size() - 1);
+      // with the local stop unknown, the due status may carry it instead
+      if (makes_due && previous.relayed.size() == 1 && now_value.relayed.size() == 1
+          && now_value.local_state != LOCAL_MUST && !tx_in_reset
+          && previous.relayed_fields() != now_value.relayed_fields()) begin
+        due_by.push_back($realtime + latency + STATUS_SKEW * tx_ns);
+        due_from.push_back($realtime);
+        due_fields.push_back(now_value.relayed_fields());
+        due_local.push_back(now_value.local_state == LOCAL_MAY);
+        due_txd.push_back(0);
+        due_txu.push_back(0);
+        due_cause.push_back(why);
+      end
+      cause = why;
+      changed_at = $realtime;
+      model.note($sformatf("stop rule: %s after %s", now_value.text(), why));
+    endfunction
+
+    function void start(bit idle);
+      stop_value previous;
+      previous = value();
+      enabled = 1;
+      holders_idle = idle;
+      local_state = idle ? LOCAL_NONE : LOCAL_MAY;
+      changed(previous, 0.0, "start of the check");
+    endfunction
+
+    function void set_label(string text);
+      label = text;
+      messages = 0;
+    endfunction
+
+    function void report(string message);
+      messages++;
+      if (messages <= 12)
+        model.fail({label, ": ", message});
+      else
+        model.errors++;
+    endfunction
+
+    // a good status delivered on rxu while the receiver is out of reset
+    function void rxu_status(link_packet p, realtime at);
+      stop_value previous;
+      if (tx_in_reset) begin
+        in_reset.push_back(p);
+        in_reset_at.push_back(at);
+        return;
+      end
+      previous = value();
+      while (prior.size() > 0 && prior_at[0] < at - relay_latency()) begin
+        void'(prior.pop_front());
+        void'(prior_at.pop_front());
+      end
+      prior.push_back(relay.copy());
+      prior_at.push_back(at);
+      relay = applied(relay, p);
+      if (sets(p))
+        refreshed_at = at;
+      changed(previous, relay_latency(), $sformatf("rxu %s at %0.1f ns", p.text(), at), 1);
+    endfunction
+
+    function void drop_due(int index);
+      due_by.delete(index);
+      due_from.delete(index);
+      due_fields.delete(index);
+      due_local.delete(index);
+      due_txd.delete(index);
+      due_txu.delete(index);
+      due_cause.delete(index);
+    endfunction
+
+    // a clk_tx reset brings a status packet first on its own
+    function void drop_dues();
+      while (due_by.size() > 0)
+        drop_due(0);
+    endfunction
+
+    // clk_tx reset: a relayed stop in force is kept with hops 0. A status delivered within the
+    // relay latency before the reset may not have reached the lanes, so the relayed stop
+    // before it stays possible.
+    function void tx_reset(realtime at);
+      stop_value previous;
+      previous = value();
+      previous.lose();
+      tx_in_reset = 1;
+      tx_reset_at = at;
+      drop_dues();
+      foreach (prior[i])
+        if (prior_at[i] > at - relay_latency())
+          relay.merge(prior[i]);
+      prior.delete();
+      prior_at.delete();
+      in_reset.delete();
+      in_reset_at.delete();
+      relay.lose();
+      foreach (earlier[i])
+        if (earlier[i].expires >= at)
+          earlier[i].lose();
+      changed(previous, 0.0, $sformatf("clk_tx reset at %0.1f ns", at));
+    endfunction
+
+    // a status delivered in the last cycles of the reset may be taken after it, and every value
+    // of the reset may still be sent after it
+    function void tx_reset_end(realtime at);
+      stop_value previous;
+      real       extended;
+      previous = value();
+      tx_in_reset = 0;
+      foreach (in_reset[i])
+        if (in_reset_at[i] > at - take_window())
+          relay.merge(applied(relay, in_reset[i]));
+      in_reset.delete();
+      in_reset_at.delete();
+      changed(previous, 0.0, $sformatf("rxu status at the end of the clk_tx reset at %0.1f ns", at));
+      extended = at + 3 * tx_ns + relay_latency();
+      foreach (earlier[i])
+        if (earlier[i].expires >= tx_reset_at && earlier[i].expires < extended)
+          earlier[i].expires = extended;
+    endfunction
+
+    function void core_state(bit down, realtime at);
+      stop_value previous;
+      if (down == core_down)
+        return;
+      previous = value();
+      core_down = down;
+      core_down_at = at;
+      if (!down && !holders_idle && local_state == LOCAL_NONE)
+        local_state = LOCAL_MAY;
+      changed(previous, 0.0, down ? "core down" : "core up");
+    endfunction
+
+    // lapse of the relayed stop at the 205th tick of the lanes without a refresh, and the end
+    // of a local stop that the lanes must clear by their own counts
+    function void tick(realtime now);
+      stop_value previous;
+      tx_edges++;
+      if (!enabled)
+        return;
+      previous = value();
+      for (int i = relay.stops.size() - 1; i >= 0; i--)
+        if (tx_edges >= relay.stops[i].refreshed_last + LAPSE_EDGES) begin
+          relay.stops.delete(i);
+          relay.may_none = 1;
+        end else if (tx_edges >= relay.stops[i].refreshed_first + LAPSE_EDGES) begin
+          relay.may_none = 1;
+        end
+      changed(previous, 5 * tx_ns + relay_latency(), $sformatf("lapse of the relayed stop refreshed at %0.1f ns", refreshed_at), 1);
+      if (local_state == LOCAL_MAY && core_down && now >= core_down_at + down_latency()
+          && coin_fill <= 51 && pair_fill <= 25) begin
+        previous = value();
+        local_state = LOCAL_NONE;
+        changed(previous, local_latency(), "both fills at or below 10 % with the core down");
+      end
+      while (due_by.size() > 0 && now > due_by[0] + tx_ns) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (!(lane == 0 ? due_txd[0] : due_txu[0]))
+            report($sformatf("no %s status with stop %0d stop_node %0d stop_hops %0d within %0.0f ns of a change of the relayed stop (%s)",
+                             lanes[lane].name, due_fields[0][15], due_fields[0][14:6], due_fields[0][5:0],
+                             due_by[0] - due_from[0], due_cause[0]));
+        drop_due(0);
+      end
+    endfunction
+
+    // a status packet whose first word was taken at start; what it reports of the fills counts
+    // before its stop fields are judged
+    function void check(link_sink lane, link_packet p, realtime start);
+      stop_value now_value;
+      stop_value previous;
+      bit        allowed;
+      int        high;
+      int        margin;
+      if (!enabled)
+        return;
+      checked++;
+      if (p.stop && int'(p.stop_node) == model.node)
+        local_sent++;
+      else if (p.stop)
+        relayed_sent++;
+
+      // a fill near 80 % may have raised the local stop before this packet was built
+      high = lane.pair_lane ? 410 : 205;
+      margin = lane.pair_lane ? coin_margin : pair_margin;
+      previous = value();
+      if (int'(p.fill) >= high)
+        local_state = LOCAL_MUST;
+      else if (int'(p.fill) >= high - margin && local_state == LOCAL_NONE)
+        local_state = LOCAL_MAY;
+      changed(previous, local_latency(), $sformatf("%s fill %0d at %0.1f ns", lane.name, p.fill, start));
+
+      // the local stop ends at 10 % of both fills, and the status that reports the fill may
+      // already carry the end, since the lane clears it by the count that the fill shows
+      if (lane.pair_lane)
+        coin_fill = p.fill;
+      else
+        pair_fill = p.fill;
+      if (local_state != LOCAL_NONE && coin_fill <= 51 && pair_fill <= 25) begin
+        previous = value();
+        if (holders_idle || core_down && start >= core_down_at + down_latency())
+          local_state = LOCAL_NONE;
+        else
+          local_state = LOCAL_MAY;
+        changed(previous, local_latency(), $sformatf("%s fill %0d at %0.1f ns, both fills at or below 10 %%",
+                                                   lane.name, p.fill, start));
+      end
+
+      now_value = value();
+      allowed = now_value.allows(p, model.node);
+      foreach (earlier[i])
+        if (earlier[i].expires >= start && earlier[i].allows(p, model.node))
+          allowed = 1;
+      foreach (due_by[i])
+        if (start >= due_from[i] && ({p.stop, p.stop_node, p.stop_hops} == due_fields[i]
+                                     || due_local[i] && p.stop && int'(p.stop_node) == model.node)) begin
+          if (lane.pair_lane)
+            due_txu[i] = 1;
+          else
+            due_txd[i] = 1;
+        end
+      if (!allowed)
+        report($sformatf("%s status at %0.1f ns carries stop %0d stop_node %0d stop_hops %0d; the rule gives %s since %0.1f ns (%s)",
+                         lane.name, start, p.stop, p.stop_node, p.stop_hops, now_value.text(), changed_at, cause));
+      while (earlier.size() > 0 && earlier[0].expires < start - 2000.0)
+        void'(earlier.pop_front());
+
+    endfunction
+
+    function string summary();
+      return $sformatf("%0d status packets checked, %0d with a relayed stop, %0d with the local stop, %0d changes of the rule",
+                       checked, relayed_sent, local_sent, changes);
+    endfunction
+  endclass
+
 endpackage

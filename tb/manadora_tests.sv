@@ -339,6 +339,9 @@ package manadora_tests;
     function void rxu_status_delivered(link_packet p, realtime at);
       if (!vif.rst_rxu_n)
         return;
+      rxu_status_at = at;
+      if (present(stop_rule))
+        stop_rule.rxu_status(p, at);
       if (p.hold && !(sink_txu.hold_on && at < sink_txu.status_at + sink_txu.hold_lapse_ns)
           && !model.collection)
         sink_txu.hold_since = at;
@@ -369,6 +372,8 @@ package manadora_tests;
       if (present(sink_txd) && vif.por_n) begin
         sink_txd.push(vif.txd_data, vif.txd_k, $realtime);
         sink_txu.push(vif.txu_data, vif.txu_k, $realtime);
+        stop_rule.core_state(!running[D_CORE] || vif.rst_core_n !== 1'b1, $realtime);
+        stop_rule.tick($realtime);
         while (sink_txd.received.size() > 0) begin
           link_packet  p;
           realtime     at;
@@ -381,6 +386,13 @@ package manadora_tests;
             if ($test$plusargs("trace_status") && (absent(last_txd_status) || last_txd_status.hold != p.hold || last_txd_status.stop != p.stop))
               $display("[%0t] txd status %s", $time, p.text());
             last_txd_status = p;
+            lane_status[0] = p;
+            lane_status_at[0] = start;
+            if (p.fill > 25)
+              low_since[0] = -1.0;
+            else if (low_since[0] < 0)
+              low_since[0] = start;
+            stop_rule.check(sink_txd, p, start);
             neighbour_hold(source_rxd, p.hold, at);
           end
           if (trace_tx)
@@ -401,6 +413,13 @@ package manadora_tests;
           at = sink_txu.received_at.pop_front();
           start = sink_txu.started_at.pop_front();
           if (p.kind == PK_STATUS) begin
+            lane_status[1] = p;
+            lane_status_at[1] = start;
+            if (p.fill > 51)
+              low_since[1] = -1.0;
+            else if (low_since[1] < 0)
+              low_since[1] = start;
+            stop_rule.check(sink_txu, p, start);
             neighbour_hold(source_rxu, p.hold, at);
           end
           if (trace_tx)
@@ -446,6 +465,7 @@ package manadora_tests;
       if (present(sink_txd)) begin
         sink_txd.reset_begin();
         sink_txu.reset_begin();
+        stop_rule.tx_reset($realtime);
       end
       #(settle_ns);
       if (powered && (vif.txd_data !== IDLE_WORD || vif.txd_k !== 4'b1111 || vif.txu_data !== IDLE_WORD
@@ -457,6 +477,7 @@ package manadora_tests;
       if (present(sink_txd)) begin
         sink_txd.reset_end();
         sink_txu.reset_end();
+        stop_rule.tx_reset_end($realtime);
       end
     endtask
 
@@ -1982,6 +2003,7 @@ package manadora_tests;
       logic [31:0]  fills;
       int           lane;
       link_source   source;
+      int           kind;
       r.domain = domain;
       r.condition = condition;
       r.position = "";
@@ -2020,7 +2042,14 @@ package manadora_tests;
           model.maybe(C_RXU_OVERFLOW, 1000);
           model.maybe(C_RXD_OVERFLOW, 1000);
           wait_edges(D_CORE, 3 + $urandom_range(2, 0));
+          // every second core stop takes a stop to relay while the core is down
+          kind = 0;
+          if (stop_rule.enabled) begin
+            inject_begin(kind, core_injections % 2 == 0);
+            core_injections++;
+          end
           clock_absent(D_CORE, stopped_ns, index);
+          inject_end(kind);
           lower_first = !condition || $urandom_range(1, 0) == 1;
           if (lower_first)
             vif.pm_stop_req = 0;
@@ -2422,6 +2451,60 @@ package manadora_tests;
         fail($sformatf("%0d items unaccounted for after the stops", unaccounted_total));
     endtask
 
+    // upstream stop fields around a stop: a stop to relay, one from this node's own number or
+    // with no hops left, which is never relayed, or none. The acquisition stops under a
+    // relayed stop, so none is left in force where a stop measures sns_ready.
+    int      injected[4] = '{0, 0, 0, 0};
+    int      core_injections = 0;
+    real     injected_ns = 0.0;
+    realtime injected_at = 0;
+
+    task inject_begin(output int kind, input bit relayed = 0);
+      int other;
+      kind = relayed ? 1 : $urandom_range(3, 0);
+      injected[kind]++;
+      other = $urandom_range(511, 0);
+      if (other == model.node)
+        other = (other + 1) % 512;
+      case (kind)
+        1: upstream_fields(1, other, $urandom_range(63, 1));
+        2: upstream_fields(1, model.node, $urandom_range(63, 1));
+        3: upstream_fields(1, other, 0);
+        default: ;
+      endcase
+      injected_at = $realtime;
+      if (kind != 0)
+        wait_upstream(injected_at);
+    endtask
+
+    task wait_upstream(realtime requested);
+      realtime limit;
+      limit = $realtime + 3000.0;
+      while (rxu_status_at < requested && $realtime < limit)
+        #(2.0);
+      if (rxu_status_at < requested)
+        fail("stops: an upstream status with injected stop fields was not delivered within 3000 ns");
+    endtask
+
+    // the clear, delivered before the caller goes on
+    task inject_end(int kind);
+      realtime requested;
+      if (kind == 0)
+        return;
+      upstream_fields(0, 0, 0);
+      requested = $realtime;
+      wait_upstream(requested);
+      if (kind == 1)
+        injected_ns += $realtime - injected_at;
+    endtask
+
+    function void upstream_fields(bit stop, int node_value, int hops);
+      source_rxu.status_stop = stop;
+      source_rxu.status_stop_node = 9'(node_value);
+      source_rxu.status_stop_hops = 6'(hops);
+      source_rxu.status_request = 1;
+    endfunction
+
     // stops spread over the five clocks at random phases during the workload's traffic
     task test_stops();
       node_config_t cfg;
@@ -2440,6 +2523,7 @@ package manadora_tests;
       set_weights(30, 12, 6, 12, 8, 4, 8, 6, 3, 4, 4, 3);
       sns_gap_percent = 5;
       acquisition(1);
+      stop_rule.start(0);
       start_traffic(1, 1);
       for (int i = 0; i < stops_wanted; i++)
         order.push_back(i % 5);
@@ -2448,6 +2532,7 @@ package manadora_tests;
       #(2000.0);
       foreach (order[i]) begin
         bit condition;
+        int kind;
         if (order[i] == D_CORE) begin
           condition = !(undrained && core_stops % 2 == 1);
           core_stops++;
@@ -2455,7 +2540,11 @@ package manadora_tests;
           condition = !stopped_before[order[i]] || $urandom_range(1, 0) == 1;
         end
         stopped_before[order[i]] = 1;
+        kind = 0;
+        if (order[i] != D_CORE && order[i] != D_SNS)
+          inject_begin(kind);
         stop_and_restart(order[i], condition, random_ns(150.0, 900.0));
+        inject_end(kind);
         #(random_ns(300.0, 700.0));
         check_live("stops");
       end
@@ -2467,9 +2556,14 @@ package manadora_tests;
       free_counter(P_TXD_HOLD_TICKS, 0, 1 << 30);
       free_counter(P_TXU_HOLD_TICKS, 0, 1 << 30);
       free_counter(C_CO_LOCAL_DROP, 0, 0);
+      free_counter(P_STOP_TICKS, 0, longint'(injected_ns / 64.0) + 20 * injected[1]);
       reconcile("stops");
       stops_report();
       show_scenarios();
+      $display("stop fields: %s; upstream stops injected: %0d relayed, %0d own number, %0d no hops left",
+               stop_rule.summary(), injected[1], injected[2], injected[3]);
+      if (stop_rule.relayed_sent == 0)
+        fail("stops: no status packet carried a relayed stop, so the stop-field check judged none");
     endtask
 
     // one receiver reset in mid-traffic, then a packet start in the first cycle after it ends
@@ -4884,6 +4978,1017 @@ package manadora_tests;
       reconcile("review3");
     endtask
 
+    // review11: the stop fields of release 1.1 at the ports
+
+    // {stop, stop_node, stop_hops} of every status packet sent, by lane and start
+    typedef struct {
+      int      lane;
+      realtime at;
+      int      fields;
+      int      fill;
+      bit      hold;
+    } sent_status_t;
+
+    sent_status_t sent_status[$];
+    string        review11_case = "";
+
+    // crossing latencies: a relayed stop through the receiver, the relay mailbox and a status in
+    // progress (18 clk_tx cycles), and a change of the local stop through the stop mailbox (4 core
+    // and 4 clk_tx cycles) with a status packet in progress and the next one's first word
+    localparam int RELAY_CYCLES = 18;
+    localparam int DOWNSTREAM_NODE = 6;
+
+    function real relay_ns();
+      return RELAY_CYCLES * period[D_TX];
+    endfunction
+
+    function real local_ns();
+      return 4.0 * period[D_CORE] + 8.0 * period[D_TX];
+    endfunction
+
+    function int stop_fields(bit stop, int node, int hops);
+      return int'({stop, 9'(node), 6'(hops)});
+    endfunction
+
+    function int fields_of(link_packet p);
+      return stop_fields(p.stop, p.stop_node, p.stop_hops);
+    endfunction
+
+    function string fields_text(int value);
+      logic [15:0] f;
+      f = 16'(value);
+      return $sformatf("stop %0d stop_node %0d stop_hops %0d", f[15], f[14:6], f[5:0]);
+    endfunction
+
+    task record_status();
+      int counted[2];
+      counted[0] = sink_txd.status_count;
+      counted[1] = sink_txu.status_count;
+      forever begin
+        @(posedge vif.clk_tx);
+        #0.1;
+        for (int lane = 0; lane < 2; lane++) begin
+          link_sink     sink;
+          sent_status_t s;
+          sink = lane == 0 ? sink_txd : sink_txu;
+          if (sink.status_count == counted[lane])
+            continue;
+          counted[lane] = sink.status_count;
+          s.lane = lane;
+          s.at = sink.packet_start;
+          s.fields = fields_of(sink.last_status);
+          s.fill = sink.last_status.fill;
+          s.hold = sink.last_status.hold;
+          sent_status.push_back(s);
+        end
+      end
+    endtask
+
+    // every status packet on the lanes of the mask (1 txd, 2 txu) that starts in [begin_at, end_at)
+    // carries one of the allowed fields; returns the number judged on txd
+    function int expect_fields(string tag, int lanes, realtime begin_at, realtime end_at, int allowed[$]);
+      int    judged;
+      bit    reported;
+      string wanted;
+      judged = 0;
+      reported = 0;
+      wanted = "";
+      foreach (allowed[i])
+        wanted = {wanted, i == 0 ? "" : " or ", fields_text(allowed[i])};
+      foreach (sent_status[i]) begin
+        sent_status_t s;
+        bit           good;
+        s = sent_status[i];
+        if (!lanes[s.lane] || s.at < begin_at || s.at >= end_at)
+          continue;
+        if (s.lane == 0)
+          judged++;
+        good = 0;
+        foreach (allowed[j])
+          if (s.fields == allowed[j])
+            good = 1;
+        if (!good && !reported) begin
+          fail($sformatf("%s: %s status %0.0f ns into [%0.0f, %0.0f] carries %s, expected %s", tag,
+                         s.lane == 0 ? "txd" : "txu", s.at - begin_at, begin_at, end_at, fields_text(s.fields),
+                         wanted));
+          reported = 1;
+        end
+      end
+      return judged;
+    endfunction
+
+    function void expect_judged(string tag, int judged, string window);
+      if (judged == 0)
+        fail($sformatf("%s: no txd status packet %s", tag, window));
+    endfunction
+
+    // a downstream node that applies the ring stop rule to the txd status packets in [begin_at,
+    // end_at) keeps the stop from its first set until held_until, when the rule may end it
+    function void downstream_keeps(string tag, realtime begin_at, realtime end_at, realtime held_until);
+      bit      held;
+      realtime refreshed;
+      held = 0;
+      refreshed = 0;
+      foreach (sent_status[i]) begin
+        sent_status_t s;
+        logic [15:0]  f;
+        s = sent_status[i];
+        if (s.lane != 0 || s.at < begin_at || s.at >= end_at)
+          continue;
+        f = 16'(s.fields);
+        if (held && s.at >= refreshed + 205 * 64.0 && refreshed + 205 * 64.0 < held_until) begin
+          fail($sformatf("%s: the downstream node lapses the stop %0.0f ns after its last refresh",
+                         tag, s.at - refreshed));
+          return;
+        end
+        if (f[15] && f[5:0] != 0 && int'(f[14:6]) != DOWNSTREAM_NODE) begin
+          held = 1;
+          refreshed = s.at;
+        end else if (!f[15]) begin
+          if (held && s.at < held_until) begin
+            fail($sformatf("%s: txd status at %0.0f ns clears the stop at the downstream node", tag, s.at));
+            return;
+          end
+          held = 0;
+        end
+      end
+      if (!held)
+        fail($sformatf("%s: the downstream node never took the stop", tag));
+      else if (refreshed + 205 * 64.0 < (end_at < held_until ? end_at : held_until))
+        fail($sformatf("%s: the downstream node lapses the stop, last refreshed at %0.0f ns", tag,
+                       refreshed));
+    endfunction
+
+    task await_fields(int value, real timeout_ns, string what);
+      realtime limit;
+      limit = $realtime + timeout_ns;
+      while (!(present(sink_txd.last_status) && fields_of(sink_txd.last_status) == value)
+             && $realtime < limit)
+        #(10.0);
+      if (absent(sink_txd.last_status) || fields_of(sink_txd.last_status) != value)
+        fail($sformatf("%s: txd status carries no %s within %0.0f ns", what, fields_text(value),
+                       timeout_ns));
+    endtask
+
+    // the next good status from upstream, with the time it was delivered
+    task upstream_status(real timeout_ns, output realtime delivered);
+      realtime previous;
+      realtime limit;
+      previous = sink_txu.status_at;
+      limit = $realtime + timeout_ns;
+      source_rxu.status_request = 1;
+      while (sink_txu.status_at == previous && $realtime < limit)
+        #(1.0);
+      if (sink_txu.status_at == previous)
+        fail($sformatf("no status delivered on rxu within %0.0f ns", timeout_ns));
+      delivered = sink_txu.status_at;
+    endtask
+
+    // rst_tx_n low for 10 cycles, or clk_tx stopped for stopped_ns with its reset
+    task tx_reset(real stopped_ns);
+      tx_disturb();
+      #(cycle_point(D_TX, 0.2));
+      set_reset(D_TX, 0);
+      if (stopped_ns > 0.0) begin
+        wait_edges(D_TX, 3);
+        running[D_TX] = 0;
+        #(stopped_ns);
+        phase[D_TX] = random_ns(0.1, period[D_TX]);
+        running[D_TX] = 1;
+        wait_edges(D_TX, 4 + $urandom_range(4, 0));
+      end else begin
+        wait_edges(D_TX, 10);
+      end
+      #(cycle_point(D_TX, 0.2));
+      release_reset(D_TX);
+    endtask
+
+    // the upstream link loses lock after the edge just taken: its clock stops, then the chip
+    // holds the receiver's reset low
+    task rxu_lose();
+      running[D_RXU] = 0;
+      source_rxu.cut();
+      suspend_rxu = 1;
+      #(2.0 * period[D_RXU]);
+      rx_disturb(D_RXU);
+      set_reset(D_RXU, 0);
+      sink_txu.hold_on = 0;
+    endtask
+
+    task rxu_relock();
+      phase[D_RXU] = random_ns(0.1, period[D_RXU]);
+      running[D_RXU] = 1;
+      wait_edges(D_RXU, 4 + $urandom_range(4, 0));
+      #(cycle_point(D_RXU, 0.2));
+      release_reset(D_RXU);
+      wait_edges(D_RXU, 3);
+      @(negedge vif.clk_rxu);
+      source_rxu.rotate($urandom_range(3, 0));
+      suspend_rxu = 0;
+    endtask
+
+    // drained core stop with rst_core_n high, and the restart without reset
+    task core_gate();
+      realtime acknowledged;
+      drain(20000.0, acknowledged);
+      wait_edges(D_CORE, 3);
+      running[D_CORE] = 0;
+      sink_txd.levels_frozen = 1;
+      sink_txu.levels_frozen = 1;
+    endtask
+
+    task core_ungate();
+      phase[D_CORE] = random_ns(0.1, period[D_CORE]);
+      running[D_CORE] = 1;
+      wait_edges(D_CORE, 5);
+      resume();
+      #(500.0);
+      sink_txd.levels_frozen = 0;
+      sink_txu.levels_frozen = 0;
+    endtask
+
+    // n1: a clk_tx reset with a relayed stop in force, from upstream's refresh until the first
+    // status after the reset is taken, with the core running or stopped
+    task n1_trial(string tag, real stopped_ns);
+      realtime released;
+      realtime delivered;
+      int      relayed;
+      int      lost;
+      relayed = stop_fields(1, 9, 61);
+      lost = stop_fields(1, 9, 0);
+      $display("[%0t] %s", $time, tag);
+      source_rxu.status_enable = 0;
+      #(400.0);
+      tx_reset(stopped_ns);
+      released = $realtime;
+      #(stopped_ns > 0.0 ? 1500.0 : 3500.0);
+      source_rxu.status_enable = 1;
+      upstream_status(3000.0, delivered);
+      #(3500.0);
+      expect_judged(tag, expect_fields(tag, 3, released, delivered, '{lost}),
+                    "before the first status after the reset");
+      void'(expect_fields(tag, 3, delivered, delivered + relay_ns(), '{lost, relayed}));
+      expect_judged(tag, expect_fields(tag, 3, delivered + relay_ns(), $realtime, '{relayed}),
+                    "after the first status after the reset");
+    endtask
+
+    task review11_n1();
+      realtime start;
+      realtime released;
+      realtime refreshed;
+      realtime lapse;
+      int      relayed;
+      int      lost;
+      relayed = stop_fields(1, 9, 61);
+      lost = stop_fields(1, 9, 0);
+      $display("[%0t] review11 n1", $time);
+      upstream_fields(1, 9, 62);
+      await_fields(relayed, 3000.0, "n1");
+      start = $realtime;
+      n1_trial("n1, core running, rst_tx_n pulse", 0.0);
+      n1_trial("n1, core running, clk_tx stop", 5000.0);
+      core_gate();
+      n1_trial("n1, core stopped, rst_tx_n pulse", 0.0);
+      n1_trial("n1, core stopped, clk_tx stop", 5000.0);
+      downstream_keeps("n1", start, $realtime, $realtime);
+      core_ungate();
+
+      // no status after the reset: the lost stop is sent until the rule lapses it, and for at
+      // most 205 ticks
+      $display("[%0t] n1, no status after the reset", $time);
+      source_rxu.status_enable = 0;
+      #(400.0);
+      refreshed = sink_txu.status_at;
+      tx_reset(0.0);
+      released = $realtime;
+      lapse = released + 205 * 64.0 + relay_ns();
+      #(lapse + 4000.0 - $realtime);
+      expect_judged("n1 lapse", expect_fields("n1 lapse", 3, released, refreshed + 204 * 64.0, '{lost}),
+                    "before the lapse");
+      void'(expect_fields("n1 lapse", 3, refreshed + 204 * 64.0, lapse, '{lost, 0}));
+      expect_judged("n1 lapse", expect_fields("n1 lapse", 3, lapse, $realtime, '{0}),
+                    "205 ticks after the reset");
+      source_rxu.status_enable = 1;
+      source_rxu.status_request = 1;
+      await_fields(relayed, 3000.0, "n1 after the lapse");
+
+      // no relayed stop at the reset
+      $display("[%0t] n1, no stop at the reset", $time);
+      upstream_fields(0, 0, 0);
+      await_fields(0, 3000.0, "n1 clear");
+      tx_reset(0.0);
+      released = $realtime;
+      #(3500.0);
+      expect_judged("n1 no stop", expect_fields("n1 no stop", 3, released, $realtime, '{0}),
+                    "after the reset");
+    endtask
+
+    // n2: a status arrives while clk_tx is stopped, then rxu loses lock, and clk_tx returns
+    // 40 us later, long past the lapse. After the relock the lanes may send the lost stop
+    // with hops 0 for up to 205 ticks, and never a stop that sets or refreshes.
+    task review11_n2();
+      realtime stopped;
+      realtime delivered;
+      realtime released;
+      realtime lapse;
+      $display("[%0t] review11 n2", $time);
+      upstream_fields(1, 9, 62);
+      await_fields(stop_fields(1, 9, 61), 3000.0, "n2");
+      source_rxu.status_enable = 0;
+      #(400.0);
+      tx_disturb();
+      #(cycle_point(D_TX, 0.2));
+      set_reset(D_TX, 0);
+      wait_edges(D_TX, 3);
+      running[D_TX] = 0;
+      stopped = $realtime;
+      #(500.0);
+      source_rxu.status_enable = 1;
+      upstream_status(3000.0, delivered);
+      source_rxu.status_enable = 0;
+      #(500.0);
+      @(posedge vif.clk_rxu);
+      rxu_lose();
+      #(stopped + 40000.0 - $realtime);
+      phase[D_TX] = random_ns(0.1, period[D_TX]);
+      running[D_TX] = 1;
+      wait_edges(D_TX, 4 + $urandom_range(4, 0));
+      #(cycle_point(D_TX, 0.2));
+      release_reset(D_TX);
+      released = $realtime;
+      lapse = released + 205 * 64.0 + relay_ns();
+      #(lapse + 4000.0 - $realtime);
+      void'(expect_fields("n2", 3, released, lapse, '{stop_fields(1, 9, 0), 0}));
+      expect_judged("n2", expect_fields("n2", 3, lapse, $realtime, '{0}), "205 ticks after the relock");
+      upstream_fields(0, 0, 0);
+      source_rxu.status_enable = 1;
+      rxu_relock();
+      #(2000.0);
+    endtask
+
+    // n3: the core's view of the relayed stop after a restart. Without reset, the stop retired
+    // during the stop with rxu lost; with reset, the lanes still relay a stop in force.
+    task n3_without_reset(bit lower_first);
+      string       tag;
+      realtime     delivered;
+      logic [31:0] status;
+      logic [31:0] ticks_before;
+      logic [31:0] ticks_after;
+      tag = lower_first ? "n3, pm_stop_req low before the clock" : "n3, pm_stop_req low after the clock";
+      $display("[%0t] %s", $time, tag);
+      upstream_fields(1, 9, 62);
+      await_fields(stop_fields(1, 9, 61), 3000.0, tag);
+      wait_status(2, 1, 3000.0, tag);
+      core_gate();
+
+      // a refresh waits for the stopped core, then rxu loses lock and the stop lapses
+      #(200.0);
+      upstream_status(3000.0, delivered);
+      source_rxu.status_enable = 0;
+      #(800.0);
+      @(posedge vif.clk_rxu);
+      rxu_lose();
+      #(delivered + 205 * 64.0 + relay_ns() + 1500.0 - $realtime);
+      if (fields_of(sink_txd.last_status) != 0)
+        fail($sformatf("%s: txd status carries %s %0.0f ns after the last refresh, during the core stop",
+                       tag, fields_text(fields_of(sink_txd.last_status)), $realtime - delivered));
+
+      // restart without reset
+      if (lower_first) begin
+        vif.pm_stop_req = 0;
+        #(1000.0);
+      end
+      phase[D_CORE] = random_ns(0.1, period[D_CORE]);
+      running[D_CORE] = 1;
+      if (!lower_first) begin
+        wait_edges(D_CORE, 5 + $urandom_range(20, 0));
+        #(cycle_point(D_CORE, 0.5));
+        vif.pm_stop_req = 0;
+      end
+      expect_ready_within(D_CORE, 64, {tag, ": sns_ready"});
+      sink_txd.levels_frozen = 0;
+      sink_txu.levels_frozen = 0;
+      reg_read(S_STATUS, status);
+      if (status[2] || !status[0])
+        fail($sformatf("%s: STATUS 0x%08h after the restart, ring_stop 0 and acq_active 1 expected", tag,
+                       status));
+      reg_read(P_STOP_TICKS, ticks_before);
+      #(3000.0);
+      reg_read(P_STOP_TICKS, ticks_after);
+      if (ticks_after != ticks_before)
+        fail($sformatf("%s: STOP_TICKS moved by %0d after the restart with no stop in force", tag,
+                       ticks_after - ticks_before));
+      if (vif.sns_ready !== 1'b1)
+        fail($sformatf("%s: sns_ready low 3 us after the restart", tag));
+      upstream_fields(0, 0, 0);
+      source_rxu.status_enable = 1;
+      rxu_relock();
+      #(1000.0);
+    endtask
+
+    task n3_with_reset();
+      string       tag;
+      logic [31:0] status;
+      realtime     limit;
+      realtime     released;
+      realtime     previous;
+      tag = "n3, restart with reset";
+      $display("[%0t] %s", $time, tag);
+      upstream_fields(1, 9, 62);
+      await_fields(stop_fields(1, 9, 61), 3000.0, tag);
+      core_gate();
+      set_reset(D_CORE, 0);
+      #(3000.0);
+      phase[D_CORE] = random_ns(0.1, period[D_CORE]);
+      running[D_CORE] = 1;
+      wait_edges(D_CORE, 5);
+      vif.pm_stop_req = 0;
+
+      // the reset ends a little after a status from upstream, which the core cannot take, so
+      // that the next comes as late as it can
+      previous = sink_txu.status_at;
+      while (sink_txu.status_at == previous)
+        #(1.0);
+      #(random_ns(300.0, 500.0));
+      release_reset(D_CORE);
+      released = $realtime;
+      sink_txd.levels_frozen = 0;
+      sink_txu.levels_frozen = 0;
+      limit = released + 7000.0;
+      while ($realtime < limit && vif.sns_ready !== 1'b1)
+        #(1.0);
+      if (vif.sns_ready === 1'b1)
+        fail($sformatf("%s: sns_ready high %0.0f ns after the restart, with a relayed stop in force", tag,
+                       $realtime - released));
+      reg_read(S_STATUS, status);
+      if (status[0] || !status[2] || status[24:16] != 9)
+        fail($sformatf("%s: STATUS 0x%08h, ring_stop 1 from node 9 and acq_active 0 expected", tag, status));
+      upstream_fields(0, 0, 0);
+      wait_status(0, 1, 5000.0, {tag, ": acquisition after the clear"});
+    endtask
+
+    task review11_n3();
+      $display("[%0t] review11 n3", $time);
+      acquisition(1);
+      n3_without_reset(1);
+      n3_without_reset(0);
+      n3_with_reset();
+      acquisition(0);
+    endtask
+
+    // n4: the local stop set within a few core cycles of an undrained core reset. The pair FIFO
+    // is filled to 204 words against a held txu, and the reset falls at an offset from the
+    // commit of the next true pair, which brings it to 210. The commit is not seen at the
+    // ports, so it is placed by the first hold status of a trial without reset, which starts
+    // about 2 core and 4 clk_tx cycles after the commit.
+    real n4_commit_ns = -1.0;
+    int  n4_reached = 0;
+    int  n4_cut = 0;
+
+    task n4_trial(real offset_ns, bit calibrate, real held_ns = 0.0);
+      string       tag;
+      logic [31:0] fills;
+      realtime     delivered;
+      realtime     reset_at;
+      realtime     released;
+      realtime     low_at;
+      realtime     begin_at;
+      realtime     limit;
+      bit          reached;
+      int          index;
+      tag = calibrate ? "n4 calibration"
+            : held_ns > 0.0 ? $sformatf("m2, reset %0.0f ns after the commit, held %0.0f ns", offset_ns, held_ns)
+            : $sformatf("n4, reset %0.0f ns from the commit", offset_ns);
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      wait_status(8, 1, 3000.0, {tag, ": txu hold"});
+      for (int i = 0; i < 34; i++)
+        source_rxd.send(pair_packet(2), 0);
+      while (!(source_rxd.idle()))
+        #(2.0);
+      #(600.0);
+      reg_read(S_FILLS, fills);
+      if (fills[24:16] != 204)
+        fail($sformatf("%s: pair FIFO at %0d words before the last pair, 204 expected", tag, fills[24:16]));
+
+      // the pair that reaches 205, and the reset
+      copy_sent.delete();
+      copy_sent_at.delete();
+      copy_watch = 1;
+      lossy_rxd = !calibrate;
+      index = sent_status.size();
+      source_rxd.send(pair_packet(2), 0);
+      while (copy_sent.size() == 0)
+        #(1.0);
+      delivered = copy_sent_at[0];
+      copy_watch = 0;
+      lossy_rxd = 0;
+      if (calibrate) begin
+        #(1000.0);
+        for (int i = index; i < sent_status.size(); i++)
+          if (sent_status[i].lane == 0 && sent_status[i].hold) begin
+            n4_commit_ns = sent_status[i].at - delivered - 2.0 * period[D_CORE] - 4.0 * period[D_TX];
+            break;
+          end
+        $display("[%0t] %s: commit about %0.1f ns after the last word on rxd", $time, tag, n4_commit_ns);
+        if (n4_commit_ns < 0.0) begin
+          fail("n4 calibration: no txd status with hold after the pair FIFO reached 205 words");
+          n4_commit_ns = 150.0;
+        end
+        reached = 1;
+        released = delivered;
+      end else begin
+        reset_at = delivered + n4_commit_ns + offset_ns;
+        #(reset_at - $realtime);
+        sink_txd.core_resetting = 1;
+        sink_txu.core_resetting = 1;
+        set_reset(D_CORE, 0);
+        model.core_reset($realtime);
+        model.maybe(C_RXD_FLUSH, 1);
+        if (held_ns > 0.0)
+          #(held_ns);
+        else
+          wait_edges(D_CORE, 8 + $urandom_range(8, 0));
+        #(cycle_point(D_CORE, 0.5));
+        release_reset(D_CORE);
+        released = $realtime;
+        reg_read(S_FILLS, fills);
+        reached = fills[24:16] >= 205;
+        if (held_ns > 0.0 && !reached)
+          fail($sformatf("%s: pair FIFO at %0d words after the reset, the reset cut the commit", tag, fills[24:16]));
+        else if (reached)
+          n4_reached++;
+        else
+          n4_cut++;
+        #(1000.0);
+        sink_txd.core_resetting = 0;
+        sink_txu.core_resetting = 0;
+      end
+
+      // txu released 2 us after the reset, and the pair FIFO drains to 10 %
+      #(released + 2000.0 - $realtime);
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+      limit = $realtime + 6000.0;
+      low_at = 0;
+      while (low_at == 0 && $realtime < limit) begin
+        #(10.0);
+        for (int i = sent_status.size() - 1; i >= index && low_at == 0; i--)
+          if (sent_status[i].lane == 0 && sent_status[i].fill <= 25)
+            low_at = sent_status[i].at;
+      end
+      if (low_at == 0) begin
+        fail($sformatf("%s: no txd status with the pair FIFO at 10 %% after txu was released", tag));
+        low_at = $realtime;
+      end
+
+      // from the latency after the reset (or after the commit, with the reset well behind it)
+      // the local stop is in every status until the lane's count reaches 25 words
+      if (reached) begin
+        begin_at = released + 2.0 * period[D_CORE] + local_ns();
+        if (calibrate || held_ns > 0.0 || offset_ns >= 3.0 * period[D_CORE])
+          begin_at = delivered + n4_commit_ns + 1.5 * period[D_CORE] + local_ns();
+        expect_judged(tag, expect_fields(tag, 3, begin_at, low_at, '{stop_fields(1, model.node, 63)}),
+                      "with the pair FIFO above 10 %");
+      end else begin
+        expect_judged(tag, expect_fields(tag, 3, released + 2.0 * period[D_CORE] + local_ns(), low_at, '{0}),
+                      "with the pair FIFO at 204 words");
+      end
+      wait_fills_empty(6000.0, {tag, ": drain"});
+      await_fields(0, 3000.0, {tag, ": clear"});
+      wait_status(4, 0, 256 * period[D_CORE] + 2000.0, {tag, ": sweep"});
+    endtask
+
+    task review11_n4();
+      real step;
+      $display("[%0t] review11 n4", $time);
+      n4_trial(0.0, 1);
+      step = 1.0;
+      for (real offset = -3.0 * period[D_CORE]; offset <= 5.0 * period[D_CORE]; offset += step)
+        n4_trial(offset, 0);
+      $display("[%0t] n4: %0d resets after the commit reached 205 words, %0d cut it", $time, n4_reached, n4_cut);
+      if (n4_reached == 0 || n4_cut == 0)
+        fail($sformatf("n4: %0d resets after the commit and %0d before it, the offsets miss the commit",
+                       n4_reached, n4_cut));
+    endtask
+
+    // n6: the local stop from a held pair FIFO with clk_tx at 0.4 core periods. It must reach
+    // the status packets after the hold and stay in them while the core runs, until the lane's
+    // count of the pair FIFO is at 10 %.
+    task review11_n6();
+      realtime hold_at;
+      realtime low_at;
+      realtime limit;
+      int      index;
+      string   tag;
+      $display("[%0t] review11 n6", $time);
+      period[D_TX] = period[D_CORE] * 0.4;
+      clock_timing();
+      for (int raise = 0; raise < 4; raise++) begin
+        tag = $sformatf("n6, raise %0d", raise + 1);
+        source_rxu.status_hold = 1;
+        source_rxu.status_request = 1;
+        wait_status(8, 1, 3000.0, {tag, ": txu hold"});
+        #(random_ns(0.0, 200.0));
+        index = sent_status.size();
+        for (int i = 0; i < 36; i++)
+          source_rxd.send(pair_packet(2), 0);
+        while (!(source_rxd.idle()))
+          #(2.0);
+        #(raise == 0 ? 10000.0 : random_ns(1000.0, 2000.0));
+        hold_at = 0;
+        for (int i = index; i < sent_status.size() && hold_at == 0; i++)
+          if (sent_status[i].lane == 0 && sent_status[i].hold)
+            hold_at = sent_status[i].at;
+        if (hold_at == 0) begin
+          fail($sformatf("%s: no txd status with hold after the pair FIFO reached 205 words", tag));
+          hold_at = $realtime;
+        end
+        index = sent_status.size();
+        source_rxu.status_hold = 0;
+        source_rxu.status_request = 1;
+        limit = $realtime + 6000.0;
+        low_at = 0;
+        while (low_at == 0 && $realtime < limit) begin
+          #(10.0);
+          for (int i = index; i < sent_status.size() && low_at == 0; i++)
+            if (sent_status[i].lane == 0 && sent_status[i].fill <= 25)
+              low_at = sent_status[i].at;
+        end
+        if (low_at == 0)
+          low_at = $realtime;
+        expect_judged(tag, expect_fields(tag, 3, hold_at + local_ns(), low_at,
+                                         '{stop_fields(1, model.node, 63)}), "above 10 %");
+        wait_fills_empty(6000.0, {tag, ": drain"});
+        await_fields(0, 3000.0, {tag, ": clear"});
+      end
+      period[D_TX] = 12.8;
+      clock_timing();
+    endtask
+
+    // n7: two status packets 2 words apart, then the rxu clock stops within 5 cycles of the
+    // second one and returns with its reset 100 us later. The stop they carried has lapsed by
+    // then, and nothing from before the loss of lock may set it again.
+    task review11_n7();
+      link_packet  first;
+      link_packet  second;
+      realtime     delivered;
+      realtime     released;
+      realtime     lapse;
+      logic [31:0] status;
+      string       tag;
+      $display("[%0t] review11 n7", $time);
+      for (int cycles = 0; cycles <= 5; cycles++) begin
+        tag = $sformatf("n7, rxu stopped %0d cycles after the second status", cycles);
+        upstream_fields(1, 9, 62);
+        source_rxu.status_enable = 1;
+        await_fields(stop_fields(1, 9, 61), 3000.0, tag);
+        source_rxu.status_enable = 0;
+        #(500.0);
+        while (!(source_rxu.idle()))
+          wait_edges(D_RXU, 1);
+        @(negedge vif.clk_rxu);
+        first = source_rxu.status_packet();
+        second = source_rxu.status_packet();
+        source_rxu.push_packet(first, F_NONE);
+        source_rxu.push_idle();
+        source_rxu.push_idle();
+        source_rxu.push_packet(second, F_NONE);
+        while (source_rxu.on_wire.size() > 0)
+          wait_edges(D_RXU, 1);
+        delivered = $realtime;
+        wait_edges(D_RXU, 1 + cycles);
+        rxu_lose();
+        #(delivered + 100000.0 - $realtime);
+        phase[D_RXU] = random_ns(0.1, period[D_RXU]);
+        running[D_RXU] = 1;
+        wait_edges(D_RXU, 4 + $urandom_range(4, 0));
+        #(cycle_point(D_RXU, 0.2));
+        release_reset(D_RXU);
+        released = $realtime;
+        #(1500.0);
+        reg_read(S_STATUS, status);
+        if (status[2])
+          fail($sformatf("%s: STATUS 0x%08h after the relock, ring_stop from node %0d", tag, status,
+                         status[24:16]));
+        #(released + 4000.0 - $realtime);
+        lapse = delivered + 205 * 64.0 + relay_ns();
+        expect_judged(tag, expect_fields(tag, 3, lapse, $realtime, '{0}), "after the lapse");
+        upstream_fields(0, 0, 0);
+        source_rxu.status_enable = 1;
+        wait_edges(D_RXU, 3);
+        @(negedge vif.clk_rxu);
+        source_rxu.rotate($urandom_range(3, 0));
+        suspend_rxu = 0;
+        await_fields(0, 3000.0, tag);
+      end
+    endtask
+
+    // the worst relayed stop of the specification's crossing table, from the last word of the
+    // status on the rxu pins to the first word of a status on txu at the neighbour: the pin
+    // register, 4 clk_rxu cycles in the receiver, and 22 clk_tx cycles with the waits and the
+    // neighbour's sampling
+    function real relay_worst_ns();
+      return 5.0 * period[D_RXU] + 23.0 * period[D_TX];
+    endfunction
+
+    // m1: three status packets back to back on rxu, the second and third before the relay
+    // mailbox acknowledges the first: U's stop, stop = 0, then fields that the rule ignores.
+    // The clear must not be lost behind the third, which U then goes on sending.
+    task m1_trial(string tag, int third_node, int third_hops);
+      link_packet  first;
+      link_packet  second;
+      link_packet  third;
+      realtime     delivered;
+      logic [31:0] status;
+      $display("[%0t] %s", $time, tag);
+      upstream_fields(0, 0, 0);
+      source_rxu.status_enable = 1;
+      await_fields(0, 3000.0, tag);
+      source_rxu.status_enable = 0;
+      #(500.0);
+      while (!(source_rxu.idle()))
+        wait_edges(D_RXU, 1);
+      @(negedge vif.clk_rxu);
+      upstream_fields(1, 9, 63);
+      first = source_rxu.status_packet();
+      upstream_fields(0, 0, 0);
+      second = source_rxu.status_packet();
+      upstream_fields(1, third_node, third_hops);
+      third = source_rxu.status_packet();
+      source_rxu.status_request = 0;
+      source_rxu.push_packet(first, F_NONE);
+      source_rxu.push_packet(second, F_NONE);
+      source_rxu.push_packet(third, F_NONE);
+      while (source_rxu.on_wire.size() > 0)
+        wait_edges(D_RXU, 1);
+      delivered = $realtime;
+      source_rxu.status_enable = 1;
+      #(8000.0);
+      expect_judged(tag, expect_fields(tag, 3, delivered + relay_worst_ns(), $realtime, '{0}),
+                    "after the third status");
+      reg_read(S_STATUS, status);
+      if (status[2])
+        fail($sformatf("%s: STATUS 0x%08h 8 us after the clear, ring_stop from node %0d", tag, status,
+                       status[24:16]));
+      upstream_fields(0, 0, 0);
+    endtask
+
+    task review11_m1();
+      $display("[%0t] review11 m1", $time);
+      m1_trial("m1, third status from another node with 0 hops", 21, 0);
+      m1_trial("m1, third status with the own number and 0 hops", model.node, 0);
+      m1_trial("m1, third status with the own number and 40 hops", model.node, 40);
+    endtask
+
+    // m2: the local stop raised by the pair FIFO at 205 words, and rst_core_n asserted 1, 2 and
+    // 3 core cycles after the commit and held for 10 us while U holds txu. The local stop must
+    // be in every status from its latency after the commit, during the reset and after it.
+    task review11_m2();
+      $display("[%0t] review11 m2", $time);
+      if (n4_commit_ns < 0.0)
+        n4_trial(0.0, 1);
+      for (int cycles = 1; cycles <= 3; cycles++)
+        n4_trial(cycles * period[D_CORE], 0, 10000.0);
+    endtask
+
+    // m3: U's stop set by a status that ends 0 to 3 clk_tx cycles before rst_tx_n falls, U
+    // removed 1 us later, and rst_tx_n released 40 us after it fell with clk_tx running. The
+    // lanes' time base runs in the reset, so the stop has lapsed by the release, taken or not.
+    task review11_m3();
+      realtime delivered;
+      realtime released;
+      string   tag;
+      $display("[%0t] review11 m3", $time);
+      for (int cycles = 0; cycles <= 3; cycles++) begin
+        tag = $sformatf("m3, rst_tx_n %0d clk_tx cycles after the status", cycles);
+        $display("[%0t] %s", $time, tag);
+        upstream_fields(0, 0, 0);
+        source_rxu.status_enable = 1;
+        await_fields(0, 3000.0, tag);
+        source_rxu.status_enable = 0;
+        #(500.0);
+        while (!(source_rxu.idle()))
+          wait_edges(D_RXU, 1);
+        upstream_fields(1, 9, 63);
+        source_rxu.status_enable = 1;
+        while (source_rxu.on_wire.size() == 0)
+          #(1.0);
+        while (source_rxu.on_wire.size() > 0)
+          wait_edges(D_RXU, 1);
+        delivered = $realtime;
+        source_rxu.status_enable = 0;
+        tx_disturb();
+        wait_edges(D_TX, cycles);
+        #(cycle_point(D_TX, 0.2));
+        set_reset(D_TX, 0);
+        #(delivered + 1000.0 - $realtime);
+        @(posedge vif.clk_rxu);
+        rxu_lose();
+        #(delivered + 40000.0 - $realtime);
+        #(cycle_point(D_TX, 0.2));
+        release_reset(D_TX);
+        released = $realtime;
+        #(4000.0);
+        expect_judged(tag, expect_fields(tag, 3, released, $realtime, '{0}), "after the reset");
+        upstream_fields(0, 0, 0);
+        source_rxu.status_enable = 1;
+        rxu_relock();
+        await_fields(0, 3000.0, tag);
+      end
+    endtask
+
+    // m4: after a drain, U's stop = 0 arrives 1 to 31 core cycles before pm_stop_req falls and
+    // U is removed 1 us later. Then the clock is gated over the lapse with U removed before the
+    // gating, and restarted without reset while pm_stop_req is still high. Each time STATUS
+    // must show no relayed stop and sns_ready must rise within 64 core cycles of the resume.
+    task m4_resume_check(string tag);
+      logic [31:0] status;
+      expect_ready_within(D_CORE, 64, {tag, ": sns_ready"});
+      reg_read(S_STATUS, status);
+      if (status[2] || !status[0])
+        fail($sformatf("%s: STATUS 0x%08h after the resume, ring_stop 0 and acq_active 1 expected", tag, status));
+    endtask
+
+    task review11_m4();
+      realtime     acknowledged;
+      realtime     delivered;
+      string       tag;
+      int          cycles_list[$] = '{1, 8, 20, 31};
+      $display("[%0t] review11 m4", $time);
+      acquisition(1);
+      foreach (cycles_list[i]) begin
+        tag = $sformatf("m4, stop = 0 %0d core cycles before the resume", cycles_list[i]);
+        $display("[%0t] %s", $time, tag);
+        upstream_fields(1, 9, 62);
+        source_rxu.status_enable = 1;
+        await_fields(stop_fields(1, 9, 61), 3000.0, tag);
+        wait_status(2, 1, 3000.0, tag);
+        drain(20000.0, acknowledged);
+        #(1000.0);
+        upstream_fields(0, 0, 0);
+        upstream_status(3000.0, delivered);
+        wait_edges(D_CORE, cycles_list[i] - 1);
+        #(cycle_point(D_CORE, 0.5));
+        vif.pm_stop_req = 0;
+        m4_resume_check(tag);
+        #(delivered + 1000.0 - $realtime);
+        source_rxu.status_enable = 0;
+        @(posedge vif.clk_rxu);
+        rxu_lose();
+        #(2000.0);
+        m4_resume_check({tag, ", after U was removed"});
+        source_rxu.status_enable = 1;
+        rxu_relock();
+        #(1000.0);
+      end
+
+      tag = "m4, clock gated over the lapse with U removed before the gating";
+      $display("[%0t] %s", $time, tag);
+      upstream_fields(1, 9, 62);
+      await_fields(stop_fields(1, 9, 61), 3000.0, tag);
+      wait_status(2, 1, 3000.0, tag);
+      drain(20000.0, acknowledged);
+      upstream_status(3000.0, delivered);
+      source_rxu.status_enable = 0;
+      #(500.0);
+      @(posedge vif.clk_rxu);
+      rxu_lose();
+      #(500.0);
+      wait_edges(D_CORE, 3);
+      running[D_CORE] = 0;
+      sink_txd.levels_frozen = 1;
+      sink_txu.levels_frozen = 1;
+      #(delivered + 205 * 64.0 + relay_ns() + 1500.0 - $realtime);
+      phase[D_CORE] = random_ns(0.1, period[D_CORE]);
+      running[D_CORE] = 1;
+      wait_edges(D_CORE, 5 + $urandom_range(20, 0));
+      #(cycle_point(D_CORE, 0.5));
+      vif.pm_stop_req = 0;
+      m4_resume_check(tag);
+      sink_txd.levels_frozen = 0;
+      sink_txu.levels_frozen = 0;
+      upstream_fields(0, 0, 0);
+      source_rxu.status_enable = 1;
+      rxu_relock();
+      #(1000.0);
+      acquisition(0);
+    endtask
+
+    // m5: U's stop in force, refreshed by a status that ends 0 to 3 clk_tx cycles before rst_tx_n
+    // falls, so that its relay item is still unacknowledged when clk_tx stops, and another
+    // status from U while clk_tx is stopped. Neither is taken after the release: the lanes send
+    // U's stop with hops 0 until the first status after the reset is taken. rst_tx_n rises 4
+    // clk_tx cycles after the clock returns, the least that the chip gives, because a later
+    // release lets the item of the second status reach the lanes while they are still in reset.
+    task review11_m5();
+      realtime stopped;
+      realtime delivered;
+      realtime released;
+      int      relayed;
+      int      lost;
+      string   tag;
+      relayed = stop_fields(1, 9, 19);
+      lost = stop_fields(1, 9, 0);
+      $display("[%0t] review11 m5", $time);
+      for (int cycles = 0; cycles <= 3; cycles++) begin
+        tag = $sformatf("m5, rst_tx_n %0d clk_tx cycles after the status, a status in the clk_tx stop", cycles);
+        $display("[%0t] %s", $time, tag);
+        upstream_fields(1, 9, 20);
+        source_rxu.status_enable = 1;
+        await_fields(relayed, 3000.0, tag);
+        source_rxu.status_enable = 0;
+        #(500.0);
+        while (!(source_rxu.idle()))
+          wait_edges(D_RXU, 1);
+
+        // the refresh right before the reset
+        source_rxu.status_request = 1;
+        source_rxu.status_enable = 1;
+        while (source_rxu.on_wire.size() == 0)
+          #(1.0);
+        while (source_rxu.on_wire.size() > 0)
+          wait_edges(D_RXU, 1);
+        source_rxu.status_enable = 0;
+        tx_disturb();
+        wait_edges(D_TX, cycles);
+        #(cycle_point(D_TX, 0.2));
+        set_reset(D_TX, 0);
+        wait_edges(D_TX, 3);
+        running[D_TX] = 0;
+        stopped = $realtime;
+
+        // a status while clk_tx is stopped
+        #(1000.0);
+        source_rxu.status_enable = 1;
+        upstream_status(3000.0, delivered);
+        source_rxu.status_enable = 0;
+        if ($realtime < stopped + 3000.0)
+          #(stopped + 3000.0 - $realtime);
+        phase[D_TX] = random_ns(0.1, period[D_TX]);
+        running[D_TX] = 1;
+        wait_edges(D_TX, 4);
+        #(cycle_point(D_TX, 0.2));
+        release_reset(D_TX);
+        released = $realtime;
+
+        // U silent, then its first status after the reset
+        #(1500.0);
+        source_rxu.status_enable = 1;
+        upstream_status(3000.0, delivered);
+        #(3500.0);
+        expect_judged(tag, expect_fields(tag, 3, released, delivered, '{lost}),
+                      "before the first status after the reset");
+        void'(expect_fields(tag, 3, delivered, delivered + relay_ns(), '{lost, relayed}));
+        expect_judged(tag, expect_fields(tag, 3, delivered + relay_ns(), $realtime, '{relayed}),
+                      "after the first status after the reset");
+      end
+      upstream_fields(0, 0, 0);
+      await_fields(0, 3000.0, "m5 clear");
+    endtask
+
+    task test_review11();
+      node_config_t cfg;
+      cfg = default_config();
+      bring_up(cfg, 0);
+      fork
+        record_status();
+      join_none
+      #(1000.0);
+      if (review11_case == "" || review11_case == "n1")
+        review11_n1();
+      if (review11_case == "" || review11_case == "n2")
+        review11_n2();
+      if (review11_case == "" || review11_case == "n3")
+        review11_n3();
+      if (review11_case == "" || review11_case == "n4")
+        review11_n4();
+      if (review11_case == "" || review11_case == "n7")
+        review11_n7();
+      if (review11_case == "" || review11_case == "n6")
+        review11_n6();
+      if (review11_case == "" || review11_case == "m1")
+        review11_m1();
+      if (review11_case == "" || review11_case == "m2")
+        review11_m2();
+      if (review11_case == "" || review11_case == "m3")
+        review11_m3();
+      if (review11_case == "" || review11_case == "m4")
+        review11_m4();
+      if (review11_case == "" || review11_case == "m5")
+        review11_m5();
+      upstream_fields(0, 0, 0);
+      settle(1);
+      open_counters();
+      free_counter(P_STOP_TICKS, 0, longint'(($realtime - part_start) / 64.0));
+      // the lanes' ticks run 3.84 times as fast while n6 drives clk_tx at 3.33 ns
+      free_counter(P_TXU_HOLD_TICKS, 0, longint'(4.0 * ($realtime - part_start) / 64.0));
+      free_counter(C_TXD_RESET_DROP, 0, 0);
+      free_counter(C_TXU_RESET_DROP, 0, 0);
+      free_counter(P_TXU_RESENT, 0, 0);
+      reconcile("review11");
+    endtask
+
     // re-alignment right behind a complete packet
     //
     // the Receiving section of the Manadora-CEP interface says that "A packet-start K that
@@ -5680,20 +6785,700 @@ package manadora_tests;
       reg_write(R_NODE, 32'h0AA);
     endtask
 
+    // stop fields of release 1.1: status packets while the core is stopped or in reset
+    stop_field_check stop_rule;
+    link_packet      lane_status[2];
+    realtime         lane_status_at[2] = '{-1.0, -1.0};
+    realtime         low_since[2] = '{-1.0, -1.0};
+    realtime         rxu_status_at = -1.0;
+    int              stop_case = 0;
+    localparam int   OTHER_NODE = 9;
+
+    // upstream stop fields, sent at the neighbour's next packet boundary; returns once the
+    // status packet has been delivered
+    task upstream_stop(bit stop, int node_value, int hops, output realtime at);
+      realtime previous;
+      realtime limit;
+      upstream_fields(stop, node_value, hops);
+      previous = rxu_status_at;
+      limit = $realtime + 3000.0;
+      while (rxu_status_at == previous && $realtime < limit)
+        #(2.0);
+      if (rxu_status_at == previous)
+        fail($sformatf("%s: no status delivered on rxu within 3000 ns", stop_rule.label));
+      at = rxu_status_at;
+    endtask
+
+    // a status packet with these stop fields starts on each lane between from and by
+    task expect_sent(string what, bit stop, int node_value, int hops, realtime from, realtime by);
+      bit      found[2];
+      realtime limit;
+      found = '{0, 0};
+      limit = by > $realtime ? by : $realtime;
+      forever begin
+        for (int lane = 0; lane < 2; lane++)
+          if (!found[lane] && lane_status_at[lane] >= from && lane_status_at[lane] <= by
+              && lane_status[lane].stop == stop && int'(lane_status[lane].stop_node) == node_value
+              && int'(lane_status[lane].stop_hops) == hops)
+            found[lane] = 1;
+        if (found[0] && found[1] || $realtime > limit + 30.0)
+          break;
+        #(5.0);
+      end
+      for (int lane = 0; lane < 2; lane++)
+        if (!found[lane])
+          fail($sformatf("%s: %s: no %s status with stop %0d stop_node %0d stop_hops %0d from %0.1f to %0.1f ns, last %s at %0.1f ns",
+                         stop_rule.label, what, lane == 0 ? "txd" : "txu", stop, node_value, hops, from, by,
+                         absent(lane_status[lane]) ? "none" : lane_status[lane].text(), lane_status_at[lane]));
+    endtask
+
+    // the latest start of a status packet that a change at the given time makes due
+    function realtime relay_by(realtime at);
+      return at + stop_rule.relay_latency() + STATUS_SKEW * period[D_TX];
+    endfunction
+
+    function realtime lapse_by();
+      return relay_by(stop_rule.refreshed_at + 205 * 64.0 + 64.0);
+    endfunction
+
+    function realtime lapse_from();
+      return stop_rule.refreshed_at + 204 * 64.0;
+    endfunction
+
+    function realtime local_by(realtime at);
+      return at + stop_rule.local_latency() + STATUS_SKEW * period[D_TX];
+    endfunction
+
+    // without a change only the period brings a status, at most 256 words after the last
+    function realtime period_by(realtime at);
+      return at + stop_rule.relay_latency() + 260 * period[D_TX];
+    endfunction
+
+    function bit local_form(link_packet p);
+      return present(p) && p.stop && int'(p.stop_node) == model.node && p.stop_hops == 63;
+    endfunction
+
+    // both lanes report their FIFO at or below 10 %; returns the first such report of the
+    // lane that came to it last
+    task wait_fills_low(real timeout_ns, output realtime low_at);
+      realtime limit;
+      limit = $realtime + timeout_ns;
+      while ((low_since[0] < 0 || low_since[1] < 0) && $realtime < limit)
+        #(5.0);
+      low_at = low_since[0] > low_since[1] ? low_since[0] : low_since[1];
+      if (low_since[0] < 0 || low_since[1] < 0)
+        fail($sformatf("%s: TX FIFOs not reported at or below 10 %% within %0.0f ns", stop_rule.label, timeout_ns));
+    endtask
+
+    task core_drain();
+      realtime acknowledged;
+      drain(20000.0, acknowledged);
+    endtask
+
+    // clk_core gated after a drain, with rst_core_n asserted first if asked
+    task core_clock_off(bit with_reset);
+      if (with_reset) begin
+        #(cycle_point(D_CORE, 0.2));
+        sink_txd.core_resetting = 1;
+        sink_txu.core_resetting = 1;
+        set_reset(D_CORE, 0);
+      end
+      wait_edges(D_CORE, 3);
+      running[D_CORE] = 0;
+      sink_txd.levels_frozen = !with_reset;
+      sink_txu.levels_frozen = !with_reset;
+    endtask
+
+    task core_restart(bit with_reset);
+      phase[D_CORE] = random_ns(0.1, period[D_CORE]);
+      running[D_CORE] = 1;
+      wait_edges(D_CORE, 4 + $urandom_range(4, 0));
+      if (with_reset) begin
+        #(cycle_point(D_CORE, 0.2));
+        vif.pm_stop_req = 0;
+        release_reset(D_CORE);
+        while (vif.pm_stop_ack !== 1'b0)
+          #(1.0);
+      end else begin
+        resume();
+      end
+      #(1000.0);
+      sink_txd.levels_frozen = 0;
+      sink_txu.levels_frozen = 0;
+      sink_txd.core_resetting = 0;
+      sink_txu.core_resetting = 0;
+    endtask
+
+    // a core reset with the clock running, long enough for the index sweep
+    task core_reset_undrained();
+      sink_txd.core_resetting = 1;
+      sink_txu.core_resetting = 1;
+      wait_edges(D_CORE, 1);
+      #(cycle_point(D_CORE, 0.2));
+      set_reset(D_CORE, 0);
+      model.core_reset($realtime);
+      wait_edges(D_CORE, 20);
+      #(cycle_point(D_CORE, 0.2));
+      release_reset(D_CORE);
+      wait_edges(D_CORE, 300);
+      sink_txd.core_resetting = 0;
+      sink_txu.core_resetting = 0;
+    endtask
+
+    // clk_tx stops while its PLL relocks, with rst_tx_n held low
+    realtime tx_down_at;
+    realtime tx_up_at;
+
+    task tx_relock_begin();
+      tx_disturb();
+      wait_edges(D_TX, 1);
+      #(cycle_point(D_TX, 0.2));
+      set_reset(D_TX, 0);
+      wait_edges(D_TX, 3);
+      running[D_TX] = 0;
+      tx_down_at = $realtime;
+    endtask
+
+    // the lane counts a packet's residence in ticks of its own time base, which stands still
+    // while clk_tx is absent, so the model's residence leaves out the absence
+    task tx_relock_end(output realtime released);
+      realtime up_at;
+      phase[D_TX] = random_ns(0.1, period[D_TX]);
+      running[D_TX] = 1;
+      wait_edges(D_TX, 1);
+      up_at = $realtime;
+      tx_up_at = up_at;
+      foreach (model.fwd_pair[i])
+        if (model.fwd_pair[i].created_at < tx_down_at)
+          model.fwd_pair[i].created_at += up_at - tx_down_at;
+        else if (model.fwd_pair[i].created_at < up_at)
+          model.fwd_pair[i].created_at = up_at;
+      wait_edges(D_TX, 3 + $urandom_range(4, 0));
+      #(cycle_point(D_TX, 0.2));
+      release_reset(D_TX);
+      released = $realtime;
+      expect_status_after_tx_reset(64);
+    endtask
+
+    // rxu loses lock: its receiver held in reset and its clock stopped
+    task rxu_lost();
+      source_rxu.status_enable = 0;
+      while (source_rxu.on_wire.size() > 0)
+        wait_edges(D_RXU, 1);
+      wait_edges(D_RXU, 2);
+      set_reset(D_RXU, 0);
+      sink_txu.hold_on = 0;
+      wait_edges(D_RXU, 3);
+      running[D_RXU] = 0;
+      source_rxu.cut();
+      suspend_rxu = 1;
+    endtask
+
+    task rxu_back();
+      phase[D_RXU] = random_ns(0.1, period[D_RXU]);
+      running[D_RXU] = 1;
+      wait_edges(D_RXU, 4 + $urandom_range(4, 0));
+      #(cycle_point(D_RXU, 0.2));
+      release_reset(D_RXU);
+      wait_edges(D_RXU, 3);
+      @(negedge vif.clk_rxu);
+      source_rxu.rotate($urandom_range(3, 0));
+      suspend_rxu = 0;
+      source_rxu.status_enable = 1;
+      source_rxu.status_request = 1;
+    endtask
+
+    // the pair FIFO above 80 %: the upstream neighbour holds txu, or at the collection node,
+    // whose txu obeys no hold, clk_tx relocks while true pairs arrive. At the collection node
+    // the lane stays down and the caller ends the relock.
+    task fill_pair_fifo();
+      logic [31:0] value;
+      hold_pair_lane();
+      if (model.collection) begin
+        tx_relock_begin();
+      end else begin
+        source_rxu.status_hold = 1;
+        source_rxu.status_request = 1;
+        wait_status(8, 1, 2000.0, {stop_rule.label, ": txu hold"});
+      end
+      stream_pairs(40, 0);
+      while (!source_rxd.idle())
+        #(2.0);
+      #(1000.0);
+      reg_read(S_FILLS, value);
+      if (value[24:16] < 205)
+        fail($sformatf("%s: pair FIFO at %0d words, 205 or more expected", stop_rule.label, value[24:16]));
+    endtask
+
+    task expect_local_sent(string what, real timeout_ns);
+      realtime limit;
+      limit = $realtime + timeout_ns;
+      while (!(local_form(lane_status[0]) && local_form(lane_status[1])) && $realtime < limit)
+        #(5.0);
+      if (!(local_form(lane_status[0]) && local_form(lane_status[1])))
+        fail($sformatf("%s: %s: no local stop on both lanes within %0.0f ns", stop_rule.label, what, timeout_ns));
+    endtask
+
+    task release_txu_hold();
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+    endtask
+
+    // a case starts with no stop upstream and none sent
+    task stop_case_begin(string name);
+      realtime at;
+      realtime limit;
+      stop_rule.set_label(name);
+      $display("[%0t] %s", $time, name);
+      source_rxu.status_enable = 1;
+      upstream_stop(0, 0, 0, at);
+      limit = $realtime + 30000.0;
+      while ((lane_status_at[0] < at || lane_status_at[1] < at || lane_status[0].stop || lane_status[1].stop)
+             && $realtime < limit)
+        #(20.0);
+      #(500.0);
+    endtask
+
+    // drained stop with the local stop in force, cleared once both TX FIFOs are at or below
+    // 10 % while clk_core is stopped
+    task stop_case_1();
+      realtime low_at;
+      realtime released;
+      stop_case_begin(model.collection ? "case 1 (collection node)" : "case 1");
+      fill_pair_fifo();
+      if (model.collection)
+        tx_relock_end(released);
+      expect_local_sent("pair FIFO above 80 %", 3000.0);
+      core_drain();
+      core_clock_off(0);
+      #(400.0);
+      if (lane_status[0].fill <= 25)
+        fail($sformatf("%s: pair FIFO reported at %0d words when clk_core stopped, above 10 %% needed",
+                       stop_rule.label, lane_status[0].fill));
+      if (!model.collection) begin
+        #(1000.0);
+        release_txu_hold();
+      end
+      wait_fills_low(20000.0, low_at);
+      expect_sent("both TX FIFOs at or below 10 % with clk_core stopped", 0, 0, 0,
+                  low_at, local_by(low_at));
+      #(4000.0);
+      core_restart(0);
+      wait_fills_empty(5000.0, {stop_rule.label, ": after the restart"});
+      wait_status(1, 0, 3000.0, {stop_rule.label, ": local stop after the restart"});
+      model.pair_expire_possible = 0;
+    endtask
+
+    // as case 1, with clk_tx relocking from before the local stop is raised until after
+    // clk_core stops, so that the lanes first see the fill with the core down
+    task stop_case_1c();
+      realtime low_at;
+      realtime released;
+      stop_case_begin(model.collection ? "case 1c (collection node)" : "case 1c");
+      hold_pair_lane();
+      tx_relock_begin();
+      stream_pairs(40, 0);
+      while (!source_rxd.idle())
+        #(2.0);
+      #(1000.0);
+      core_drain();
+      core_clock_off(0);
+      #(1000.0);
+      tx_relock_end(released);
+      expect_sent("first status after the relock, pair FIFO above 80 %", 1, model.node, 63, released,
+                  released + 64 * period[D_TX]);
+      wait_fills_low(20000.0, low_at);
+      expect_sent("both TX FIFOs at or below 10 % with clk_core stopped", 0, 0, 0,
+                  low_at, local_by(low_at));
+      #(2000.0);
+      core_restart(0);
+      wait_fills_empty(5000.0, {stop_rule.label, ": after the restart"});
+      model.pair_expire_possible = 0;
+    endtask
+
+    // a stop raised upstream during the core stop: relayed, lapsed without refresh, and in a
+    // second round cleared by stop = 0
+    task stop_case_2();
+      realtime at;
+      stop_case_begin(model.collection ? "case 2 (collection node)" : "case 2");
+      core_drain();
+      core_clock_off(0);
+      #(1000.0);
+      upstream_stop(1, OTHER_NODE, 20, at);
+      expect_sent("stop raised upstream during the core stop", 1, OTHER_NODE, 19, at, relay_by(at));
+      source_rxu.status_enable = 0;
+      expect_sent("205 ticks after the last refresh", 0, 0, 0, lapse_from(), lapse_by());
+      source_rxu.status_enable = 1;
+      upstream_stop(1, OTHER_NODE, 20, at);
+      expect_sent("stop raised again", 1, OTHER_NODE, 19, at, relay_by(at));
+      #(2000.0);
+      upstream_stop(0, 0, 0, at);
+      expect_sent("stop = 0 from upstream", 0, 0, 0, at, relay_by(at));
+      #(1000.0);
+      core_restart(0);
+    endtask
+
+    // a stop raised upstream between pm_stop_ack and the clock stop
+    task stop_case_3();
+      realtime at;
+      stop_case_begin(model.collection ? "case 3 (collection node)" : "case 3");
+      core_drain();
+      #(1000.0);
+      upstream_stop(1, OTHER_NODE, 20, at);
+      expect_sent("stop raised upstream after pm_stop_ack, clk_core running", 1, OTHER_NODE, 19, at, relay_by(at));
+      #(1500.0);
+      core_clock_off(0);
+      #(2000.0);
+      upstream_stop(0, 0, 0, at);
+      expect_sent("stop = 0 from upstream", 0, 0, 0, at, relay_by(at));
+      #(1000.0);
+      core_restart(0);
+    endtask
+
+    // core resets, undrained and drained, with the pair FIFO between 10 % and 80 %: the local
+    // stop stays in force until the fill is at or below 10 %
+    task stop_case_4();
+      logic [31:0] value;
+      realtime     low_at;
+      realtime     released;
+      realtime     limit;
+      stop_case_begin(model.collection ? "case 4 (collection node)" : "case 4");
+      for (int drained = 0; drained < 2; drained++) begin
+        fill_pair_fifo();
+        if (!model.collection) begin
+          expect_local_sent("pair FIFO above 80 %", 3000.0);
+          release_txu_hold();
+          limit = $realtime + 5000.0;
+          do begin
+            #(100.0);
+            reg_read(S_FILLS, value);
+          end while (value[24:16] > 150 && $realtime < limit);
+          source_rxu.status_hold = 1;
+          source_rxu.status_request = 1;
+          #(1000.0);
+        end else begin
+          // the collection node's txu drains at line rate once clk_tx runs again
+          tx_relock_end(released);
+          expect_local_sent("pair FIFO above 80 %", 1000.0);
+          limit = $realtime + 3000.0;
+          do begin
+            reg_read(S_FILLS, value);
+          end while (value[24:16] > 190 && $realtime < limit);
+        end
+        reg_read(S_FILLS, value);
+        $display("[%0t] %s: %s core reset with the pair FIFO at %0d words", $time, stop_rule.label,
+                 drained ? "drained" : "undrained", value[24:16]);
+        if (value[24:16] <= 25 || value[24:16] >= 205)
+          fail($sformatf("%s: pair FIFO at %0d words at the core reset, 26 to 204 needed", stop_rule.label,
+                         value[24:16]));
+        if (drained) begin
+          core_drain();
+          core_clock_off(1);
+          #(2000.0);
+          core_restart(1);
+        end else begin
+          core_reset_undrained();
+        end
+        if (!model.collection) begin
+          #(2000.0);
+          expect_sent("after the core reset, pair FIFO between 10 % and 80 %", 1, model.node, 63, $realtime,
+                      period_by($realtime));
+          release_txu_hold();
+        end
+        wait_fills_low(20000.0, low_at);
+        expect_sent("both TX FIFOs at or below 10 % after the core reset", 0, 0, 0,
+                    low_at, local_by(low_at));
+        wait_fills_empty(5000.0, {stop_rule.label, ": after the core reset"});
+        wait_status(1, 0, 3000.0, {stop_rule.label, ": local stop after the core reset"});
+        model.pair_expire_possible = 0;
+        #(1000.0);
+      end
+    endtask
+
+    // a relayed stop retired in the core stop (rxu lost) is not sent again at a restart
+    // without reset, and the core's own copy has gone with it
+    task stop_case_5();
+      realtime     at;
+      logic [31:0] status;
+      stop_case_begin(model.collection ? "case 5 (collection node)" : "case 5");
+      upstream_stop(1, OTHER_NODE, 20, at);
+      expect_sent("stop raised upstream", 1, OTHER_NODE, 19, at, relay_by(at));
+      core_drain();
+      core_clock_off(0);
+      #(500.0);
+      rxu_lost();
+      expect_sent("205 ticks after the last refresh, rxu lost", 0, 0, 0, lapse_from(), lapse_by());
+      #(2000.0);
+      core_restart(0);
+      expect_sent("after a restart without reset", 0, 0, 0, $realtime, period_by($realtime));
+      reg_read(S_STATUS, status);
+      if (status[2])
+        fail($sformatf("%s: STATUS 0x%08h after the restart: ring_stop set, although the relayed stop lapsed in the core stop",
+                       stop_rule.label, status));
+      #(15000.0);
+      source_rxu.status_stop = 0;
+      source_rxu.status_stop_node = 0;
+      source_rxu.status_stop_hops = 0;
+      rxu_back();
+      #(1000.0);
+    endtask
+
+    // a clk_tx reset during the core stop with a relayed stop in force. Cleared upstream before
+    // the reset, no stop is sent after it. With the upstream neighbour silent, the lanes send
+    // the stop with hops 0 until the first status after the reset sets it again, or until its
+    // lapse, which the lanes count in their own ticks, without the time that clk_tx was
+    // stopped. A clear delivered during the relock is not taken.
+    task stop_case_6();
+      realtime at;
+      realtime released;
+      realtime lapse_from_lane;
+      string   round_text;
+      stop_case_begin(model.collection ? "case 6 (collection node)" : "case 6");
+      for (int round = 0; round < 3; round++) begin
+        round_text = round == 0 ? "cleared upstream" : round == 1 ? "upstream silent" : "clear during the relock";
+        upstream_stop(1, OTHER_NODE, 20, at);
+        expect_sent("stop raised upstream", 1, OTHER_NODE, 19, at, relay_by(at));
+        core_drain();
+        core_clock_off(0);
+        #(1000.0);
+        if (round == 0) begin
+          upstream_stop(0, 0, 0, at);
+          expect_sent("stop = 0 from upstream", 0, 0, 0, at, relay_by(at));
+        end else begin
+          source_rxu.status_enable = 0;
+        end
+        #(1000.0);
+        tx_relock_begin();
+        if (round == 2) begin
+          #(1000.0);
+          source_rxu.status_enable = 1;
+          upstream_stop(0, 0, 0, at);
+          source_rxu.status_enable = 0;
+          #(3000.0);
+        end else begin
+          #(5000.0);
+        end
+        tx_relock_end(released);
+        if (round == 0) begin
+          expect_sent({"first status after a clk_tx reset, ", round_text}, 0, 0, 0, released,
+                      released + 64 * period[D_TX]);
+        end else begin
+          expect_sent({"first status after a clk_tx reset, ", round_text}, 1, OTHER_NODE, 0, released,
+                      released + 64 * period[D_TX]);
+        end
+        if (round == 1) begin
+          #(2000.0);
+          source_rxu.status_enable = 1;
+          upstream_stop(1, OTHER_NODE, 20, at);
+          expect_sent("first status after the clk_tx reset sets the stop again", 1, OTHER_NODE, 19, at, relay_by(at));
+          upstream_stop(0, 0, 0, at);
+          expect_sent("stop = 0 from upstream", 0, 0, 0, at, relay_by(at));
+        end
+        if (round == 2) begin
+          lapse_from_lane = lapse_from() + (tx_up_at - tx_down_at);
+          expect_sent("205 ticks of clk_tx after the last refresh, the relock left out", 0, 0, 0, lapse_from_lane,
+                      relay_by(lapse_from_lane + 2 * 64.0));
+          source_rxu.status_enable = 1;
+          upstream_stop(1, OTHER_NODE, 20, at);
+          expect_sent("stop raised again after the lapse", 1, OTHER_NODE, 19, at, relay_by(at));
+          upstream_stop(0, 0, 0, at);
+        end
+        core_restart(0);
+        #(1000.0);
+      end
+    endtask
+
+    // rxu loses lock in a core stop with rst_core_n asserted: the relayed stop lapses
+    task stop_case_7();
+      realtime at;
+      stop_case_begin(model.collection ? "case 7 (collection node)" : "case 7");
+      upstream_stop(1, OTHER_NODE, 20, at);
+      expect_sent("stop raised upstream", 1, OTHER_NODE, 19, at, relay_by(at));
+      core_drain();
+      core_clock_off(1);
+      #(500.0);
+      rxu_lost();
+      expect_sent("205 ticks after the last refresh, rxu lost", 0, 0, 0, lapse_from(), lapse_by());
+      source_rxu.status_stop = 0;
+      source_rxu.status_stop_node = 0;
+      source_rxu.status_stop_hops = 0;
+      rxu_back();
+      #(2000.0);
+      core_restart(1);
+      #(1000.0);
+    endtask
+
+    // stops from this node's own number or with no hops left are never relayed, and neither
+    // clear nor refresh a relayed stop, with the core running and stopped
+    task stop_case_8();
+      realtime at;
+      realtime refreshed;
+      stop_case_begin(model.collection ? "case 8 (collection node)" : "case 8");
+      for (int stopped = 0; stopped < 2; stopped++) begin
+        if (stopped) begin
+          core_drain();
+          core_clock_off(0);
+          #(1000.0);
+        end
+        upstream_stop(1, model.node, 20, at);
+        expect_sent("own number", 0, 0, 0, at, period_by(at));
+        upstream_stop(1, OTHER_NODE, 0, at);
+        expect_sent("no hops left", 0, 0, 0, at, period_by(at));
+        upstream_stop(1, OTHER_NODE, 20, refreshed);
+        expect_sent("stop raised upstream", 1, OTHER_NODE, 19, refreshed, relay_by(refreshed));
+        upstream_stop(1, model.node, 20, at);
+        expect_sent("own number over a relayed stop", 1, OTHER_NODE, 19, at, period_by(at));
+        upstream_stop(1, OTHER_NODE, 0, at);
+        expect_sent("205 ticks after the last refresh, no hops left since", 0, 0, 0, lapse_from(), lapse_by());
+        upstream_stop(0, 0, 0, at);
+        if (stopped)
+          core_restart(0);
+      end
+    endtask
+
+    task stop_field_cases(bit collection);
+      node_config_t cfg;
+      cfg = default_config();
+      cfg.collection = collection;
+      bring_up(cfg, 0);
+      #(1000.0);
+      stop_rule.start(1);
+      if (stop_case == 0 || stop_case == 1)
+        stop_case_1();
+      if (stop_case == 0 || stop_case == 11)
+        stop_case_1c();
+      if (stop_case == 0 || stop_case == 2)
+        stop_case_2();
+      if (stop_case == 0 || stop_case == 3)
+        stop_case_3();
+      if (stop_case == 0 || stop_case == 4)
+        stop_case_4();
+      if (stop_case == 0 || stop_case == 5)
+        stop_case_5();
+      if (stop_case == 0 || stop_case == 6)
+        stop_case_6();
+      if (stop_case == 0 || stop_case == 7)
+        stop_case_7();
+      if (stop_case == 0 || stop_case == 8)
+        stop_case_8();
+      stop_rule.set_label("end");
+      wait_fills_empty(20000.0, "stop fields run");
+      $display("stop fields: %s", stop_rule.summary());
+      if (stop_rule.checked == 0)
+        fail("stop fields: no status packet checked");
+    endtask
+
+    // the stop-field cases at a node and at the collection node, then the review11 cases, each
+    // part from por_n. +case selects one case (1 to 8, 1c or 11, n1 to n7, m1 to m5), and
+    // +collection the collection node's stop-field cases alone.
+    task test_stopfields();
+      string selected;
+      string review_names[$] = '{"n1", "n2", "n3", "n4", "n6", "n7", "m1", "m2", "m3", "m4", "m5"};
+      bit    stop_part;
+      bit    review_part;
+      void'($value$plusargs("case=%s", selected));
+      stop_case = selected == "1c" ? 11 : selected.atoi();
+      if (selected != "" && $sformatf("%0d", stop_case) != selected && selected != "1c")
+        stop_case = -1;
+      review11_case = selected;
+      stop_part = selected == "" || stop_case >= 1 && stop_case <= 8 || stop_case == 11;
+      review_part = 0;
+      foreach (review_names[i])
+        if (selected == "" || selected == review_names[i])
+          review_part = 1;
+      if ($test$plusargs("collection"))
+        review_part = 0;
+      if (!stop_part && !review_part) begin
+        fail($sformatf("stopfields: no case %s", selected));
+        return;
+      end
+      if (stop_part && !$test$plusargs("collection")) begin
+        next_part("stop fields", 2000000.0);
+        stop_field_cases(0);
+      end
+      if (stop_part) begin
+        next_part("stop fields at the collection node", 2000000.0);
+        stop_field_cases(1);
+      end
+      if (review_part) begin
+        next_part("review11 cases", 3000000.0);
+        test_review11();
+      end
+    endtask
+
+    // register port after the clk_tx resets of true pairs
+    task test_txreset_regs();
+      next_part("txreset", 600000.0);
+      test_txreset();
+      next_part("registers", 600000.0);
+      test_regs();
+    endtask
+
     // tolerances that follow from the clock periods
     function void clock_timing();
       sink_txd.set_timing(period[D_CORE], period[D_TX]);
       sink_txu.set_timing(period[D_CORE], period[D_TX]);
+      stop_rule.set_timing(period[D_CORE], period[D_RXU], period[D_TX]);
       model.set_age_tolerance(period[D_SNS], period[D_CORE], period[D_TX]);
     endfunction
 
-    real watchdog_ns = 600000.0;
+    real     watchdog_ns = 600000.0;
+    realtime watchdog_at = 600000.0;
+    string   part_name = "";
+    realtime part_start = 0;
+    bit      first_part = 1;
 
+    // the next part may bring the limit forward, so it is read again every 10 us
     task watchdog();
-      #(watchdog_ns);
+      while ($realtime < watchdog_at)
+        #(watchdog_at - $realtime < 10000.0 ? watchdog_at - $realtime : 10000.0);
       $display("BENCH FAIL");
-      $error("watchdog: run %s did not finish in %0.0f ns", test_name, watchdog_ns);
+      $error("watchdog: run %s%s did not finish in %0.0f ns", test_name,
+             part_name == "" ? "" : {", part ", part_name}, watchdog_ns);
       $finish;
+    endtask
+
+    // fresh reference model and link checkers; the errors found so far are kept
+    function void new_checkers();
+      int errors;
+      errors = model == null ? 0 : model.errors;
+      model = new();
+      model.errors = errors;
+      model.verbose = $test$plusargs("verbose");
+      source_rxu = new("rxu");
+      source_rxd = new("rxd");
+      sink_txd = new("txd", 0, model);
+      sink_txu = new("txu", 1, model);
+      sink_txd.other_lane = sink_txu;
+      sink_txu.other_lane = sink_txd;
+      stop_rule = new(model, sink_txd, sink_txu);
+      if (settle_ns > 0.2) begin
+        sink_txd.reset_settle = settle_ns;
+        sink_txu.reset_settle = settle_ns;
+      end
+      clock_timing();
+    endfunction
+
+    // start of one part of a run that holds what were separate runs. After the first part,
+    // por_n and every domain reset are asserted and the model and link checkers are made new,
+    // so that the part powers on and counts from reset as its own run did. Its watchdog
+    // counts from here.
+    task next_part(string name, real budget_ns);
+      if (!first_part) begin
+        $display("[%0t] next part: %s", $time, name);
+        vif.pm_stop_req = 0;
+        powered = 0;
+        vif.por_n = 0;
+        for (int d = 0; d < 5; d++)
+          set_reset(d, 0);
+        part_start = $realtime;
+        #(200.0);
+        new_checkers();
+      end
+      first_part = 0;
+      part_name = name;
+      watchdog_ns = budget_ns;
+      watchdog_at = $realtime + budget_ns;
     endtask
 
     task run();
@@ -5713,29 +7498,22 @@ package manadora_tests;
         watchdog_ns = 200000.0 + 20000.0 * stops_wanted;
       if (test_name == "resets")
         watchdog_ns = 1800000.0;
+      if (test_name == "stopfields")
+        watchdog_ns = 2000000.0;
+      if (test_name == "review11")
+        watchdog_ns = 3000000.0;
+      watchdog_at = watchdog_ns;
       fork
         watchdog();
         time_loop();
       join_none
-      model = new();
-      model.verbose = $test$plusargs("verbose");
       trace_tx = $test$plusargs("trace_tx");
-      source_rxu = new("rxu");
-      source_rxd = new("rxd");
-      sink_txd = new("txd", 0, model);
-      sink_txu = new("txu", 1, model);
-      sink_txd.other_lane = sink_txu;
-      sink_txu.other_lane = sink_txd;
-      if (settle_ns > 0.2) begin
-        sink_txd.reset_settle = settle_ns;
-        sink_txu.reset_settle = settle_ns;
-      end
       period[D_CORE] = period_core;
       period[D_SNS] = 10.0;
       period[D_RXU] = 12.8;
       period[D_RXD] = 12.8;
       period[D_TX] = 12.8;
-      clock_timing();
+      new_checkers();
       for (int d = 0; d < 5; d++)
         phase[d] = random_ns(0.1, period[d]);
       foreach (scenario_weights[i])
@@ -5754,10 +7532,15 @@ package manadora_tests;
         "review":     test_review();
         "review2":    test_review2();
         "review3":    test_review3();
+        "review11":   begin
+                        void'($value$plusargs("case=%s", review11_case));
+                        test_review11();
+                      end
         "crc":        test_crc();
         "flow":       test_flow();
         "regs":       test_regs();
-        "txreset":    test_txreset();
+        "txreset":    test_txreset_regs();
+        "stopfields": test_stopfields();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       if (model.errors == 0)
