@@ -376,13 +376,64 @@ module cfg_regs (
         end
     end
 
-    always_ff @(posedge clk or negedge por_n) begin
-        if (!por_n) begin
-            for (int i = 0; i < COUNTERS; i++) begin
+    // counter loads
+    // the low bits of a remote counter hold the last count it took, and the counter
+    // changes only when the synchronized Gray count differs from their Gray form
+    logic [COUNTERS-1:0] counter_load;
+
+    always_comb begin
+        logic [12:0] present;
+        logic [12:0] gray_mask;
+        counter_load     = '0;
+        counter_load[3]  = cnt_single;
+        counter_load[4]  = cnt_sender;
+        counter_load[5]  = cnt_joined;
+        counter_load[6]  = cnt_timeout;
+        counter_load[7]  = cnt_drained;
+        counter_load[8]  = cnt_stale_ibuf | cnt_stale_history;
+        counter_load[9]  = reset_first;
+        counter_load[10] = cnt_multiple;
+        counter_load[11] = cnt_pair;
+        counter_load[12] = cnt_no_event;
+        counter_load[13] = cnt_duplicate;
+        counter_load[14] = cnt_returned;
+        counter_load[15] = cnt_co_fwd_drop;
+        counter_load[16] = cnt_co_local_drop;
+        counter_load[17] = |cnt_pr_fwd_drop;
+        counter_load[18] = cnt_rxu_flush | reset_first;
+        counter_load[19] = cnt_rxd_flush | reset_first;
+        counter_load[32] = cnt_lookup | (|cnt_fwd_lookup);
+        counter_load[33] = cnt_match;
+        counter_load[34] = cnt_busy;
+        counter_load[35] = cnt_cdp_sent;
+        counter_load[36] = cnt_crossed;
+        counter_load[37] = cnt_replaced;
+        counter_load[38] = cnt_co_local;
+        counter_load[39] = cnt_co_fwd;
+        counter_load[40] = cnt_pr_fwd;
+        counter_load[47] = cnt_stop_ticks;
+        for (int r = 0; r < REMOTES; r++) begin
+            gray_mask = 13'((14'd1 << REMOTE_BITS[r]) - 14'd1);
+            present = counter[REMOTE_SLOT[r]][12:0] & gray_mask;
+            counter_load[REMOTE_SLOT[r]] = (present ^ (present >> 1)) != (remote_gray[r] & gray_mask);
+        end
+    end
+
+    // a gate per counter, also open during power-on reset like the configuration bank's
+    for (genvar i = 0; i < COUNTERS; i++) begin : counter_slot
+        logic counter_clk;
+
+        clock_gate u_counter_gate (
+            .clk     (clk),
+            .en      (counter_load[i] | ~por_n),
+            .test_en (scan_en),
+            .gclk    (counter_clk)
+        );
+
+        always_ff @(posedge counter_clk or negedge por_n) begin
+            if (!por_n) begin
                 counter[i] <= 32'd0;
-            end
-        end else begin
-            for (int i = 0; i < COUNTERS; i++) begin
+            end else begin
                 counter[i] <= counter_next[i];
             end
         end
@@ -444,10 +495,19 @@ module cfg_regs (
         end
     end
 
-    always_ff @(posedge clk or negedge por_n) begin
+    logic rdata_clk;
+
+    clock_gate u_rdata_gate (
+        .clk     (clk),
+        .en      ((access & ~we_q) | ~por_n),
+        .test_en (scan_en),
+        .gclk    (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge por_n) begin
         if (!por_n) begin
             cfg_rdata <= 32'd0;
-        end else if (access && !we_q) begin
+        end else begin
             cfg_rdata <= read_value;
         end
     end
