@@ -6,6 +6,7 @@ module ring_rx #(
     input  logic             por_n,
     input  logic             srst_n,
     input  logic             arst_n,
+    input  logic             scan_en,
     input  logic [31:0]      rx_data,
     input  logic [3:0]       rx_k,
     output logic [(1<<AW)-1:0][31:0] fifo_words,
@@ -251,31 +252,63 @@ module ring_rx #(
             in_packet <= 1'b0;
             in_status <= 1'b0;
             words_left <= '0;
-            crc <= '0;
         end else if (realign) begin
             in_packet <= 1'b0;
         end else if (word_valid && word_start) begin
             in_packet <= start_data || start_status;
             in_status <= type_status;
             words_left <= type_length - 1'b1;
-            crc <= crc_bits24(16'hFFFF, word[23:0]);
         end else if (body_word) begin
             in_packet <= !last_word;
             words_left <= words_left - 1'b1;
-            crc <= crc_next;
         end else if (body_frame_error) begin
             in_packet <= 1'b0;
         end
     end
 
-    // storage, written at the tentative pointer
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < DEPTH; i++) begin
-            if (write_enable && (write_slot == i[AW-1:0])) begin
+    // packet check, held through a realignment
+    logic crc_load;
+    logic crc_clk;
+
+    assign crc_load = !srst_n || (word_valid && word_start) || (body_word && !realign);
+
+    clock_gate u_crc_gate (
+        .clk     (clk),
+        .en      (crc_load),
+        .test_en (scan_en),
+        .gclk    (crc_clk)
+    );
+
+    always_ff @(posedge crc_clk) begin
+        if (!srst_n) begin
+            crc <= '0;
+        end else if (word_valid && word_start) begin
+            crc <= crc_bits24(16'hFFFF, word[23:0]);
+        end else begin
+            crc <= crc_next;
+        end
+    end
+
+    // storage, written at the tentative pointer, a clock gate per word
+    logic [DEPTH-1:0] word_load;
+    logic [DEPTH-1:0] word_clk;
+
+    generate
+        for (genvar i = 0; i < DEPTH; i++) begin : g_word
+            assign word_load[i] = write_enable && (write_slot == AW'(i));
+
+            clock_gate u_word_gate (
+                .clk     (clk),
+                .en      (word_load[i]),
+                .test_en (scan_en),
+                .gclk    (word_clk[i])
+            );
+
+            always_ff @(posedge word_clk[i]) begin
                 fifo_words[i] <= word;
             end
         end
-    end
+    endgenerate
 
     always_ff @(posedge clk) begin
         if (start_data) begin
