@@ -1163,6 +1163,7 @@ module manadora_cep #(
         .por_n           (por_tx_n),
         .srst_n          (srst_tx_n),
         .arst_n          (arst_tx_n),
+        .scan_en         (scan_en),
         .txd_data        (txd_data),
         .txd_k           (txd_k),
         .txu_data        (txu_data),

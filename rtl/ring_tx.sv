@@ -3,6 +3,7 @@ module ring_tx (
     input  logic            por_n,
     input  logic            srst_n,
     input  logic            arst_n,
+    input  logic            scan_en,
     output logic [31:0]     txd_data,
     output logic [3:0]      txd_k,
     output logic [31:0]     txu_data,
@@ -329,6 +330,19 @@ module ring_tx (
         was_reset <= !srst_n;
     end
 
+    // FIFO marks, taken in a reset and in the cycle after it
+    logic mark_load;
+    logic mark_clk;
+
+    assign mark_load = !srst_n || was_reset;
+
+    clock_gate u_mark_gate (
+        .clk     (clk),
+        .en      (mark_load),
+        .test_en (scan_en),
+        .gclk    (mark_clk)
+    );
+
     // relayed stop from the rxu status packets, lapsing at the 205th tick
     // without a refresh. An item still pending when a reset ends may have waited
     // through a clock stop, so it is acknowledged and not applied, and arst_n
@@ -529,7 +543,17 @@ module ring_tx (
     assign coin_en = coin_issue;
     assign coin_addr = coin_read_pointer[8:0];
 
-    always_ff @(posedge clk) begin
+    // read data taken only in the cycle after a read
+    logic coin_capture_clk;
+
+    clock_gate u_coin_capture_gate (
+        .clk     (clk),
+        .en      (coin_issued),
+        .test_en (scan_en),
+        .gclk    (coin_capture_clk)
+    );
+
+    always_ff @(posedge coin_capture_clk) begin
         coin_capture <= coin_rdata[31:3];
     end
 
@@ -560,11 +584,26 @@ module ring_tx (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (coin_captured) begin
-            coin_queue[coin_queue_tail[1:0]] <= coin_capture;
+    // queue words, a clock gate per word
+    logic [3:0] coin_queue_load;
+    logic [3:0] coin_queue_clk;
+
+    generate
+        for (genvar i = 0; i < 4; i++) begin : g_coin_queue
+            assign coin_queue_load[i] = coin_captured && (coin_queue_tail[1:0] == 2'(i));
+
+            clock_gate u_coin_queue_gate (
+                .clk     (clk),
+                .en      (coin_queue_load[i]),
+                .test_en (scan_en),
+                .gclk    (coin_queue_clk[i])
+            );
+
+            always_ff @(posedge coin_queue_clk[i]) begin
+                coin_queue[i] <= coin_capture;
+            end
         end
-    end
+    endgenerate
 
     // framing and status
     assign txd_start_bits = {coin_entry[23:9], coin_age, 3'b000};
@@ -592,10 +631,22 @@ module ring_tx (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic txd_crc_load;
+    logic txd_crc_clk;
+
+    assign txd_crc_load = txd_status_start || coin_send;
+
+    clock_gate u_txd_crc_gate (
+        .clk     (clk),
+        .en      (txd_crc_load),
+        .test_en (scan_en),
+        .gclk    (txd_crc_clk)
+    );
+
+    always_ff @(posedge txd_crc_clk) begin
         if (txd_status_start) begin
             txd_crc <= crc_bits24(16'hFFFF, txd_status_bits);
-        end else if (coin_send) begin
+        end else begin
             txd_crc <= crc_bits24(16'hFFFF, txd_start_bits);
         end
     end
@@ -667,12 +718,18 @@ module ring_tx (
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             coin_drop_old <= 1'b0;
-            coin_mark <= coin_commit;
         end else if (was_reset) begin
             coin_drop_old <= 1'b1;
-            coin_mark <= coin_written;
         end else if (!coin_old) begin
             coin_drop_old <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge mark_clk) begin
+        if (!srst_n) begin
+            coin_mark <= coin_commit;
+        end else begin
+            coin_mark <= coin_written;
         end
     end
 
@@ -824,7 +881,16 @@ module ring_tx (
     assign pair_en = pair_issue;
     assign pair_addr = pair_read_pointer[7:0];
 
-    always_ff @(posedge clk) begin
+    logic pair_capture_clk;
+
+    clock_gate u_pair_capture_gate (
+        .clk     (clk),
+        .en      (pair_issued),
+        .test_en (scan_en),
+        .gclk    (pair_capture_clk)
+    );
+
+    always_ff @(posedge pair_capture_clk) begin
         pair_capture <= pair_rdata;
     end
 
@@ -855,11 +921,25 @@ module ring_tx (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pair_captured) begin
-            pair_queue[pair_queue_tail[1:0]] <= pair_capture;
+    logic [3:0] pair_queue_load;
+    logic [3:0] pair_queue_clk;
+
+    generate
+        for (genvar i = 0; i < 4; i++) begin : g_pair_queue
+            assign pair_queue_load[i] = pair_captured && (pair_queue_tail[1:0] == 2'(i));
+
+            clock_gate u_pair_queue_gate (
+                .clk     (clk),
+                .en      (pair_queue_load[i]),
+                .test_en (scan_en),
+                .gclk    (pair_queue_clk[i])
+            );
+
+            always_ff @(posedge pair_queue_clk[i]) begin
+                pair_queue[i] <= pair_capture;
+            end
         end
-    end
+    endgenerate
 
     // framing and status
     assign txu_start_bits = {pair_entry[23:6], pair_age};
@@ -893,12 +973,24 @@ module ring_tx (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic txu_crc_load;
+    logic txu_crc_clk;
+
+    assign txu_crc_load = txu_status_start || pair_send || txu_busy;
+
+    clock_gate u_txu_crc_gate (
+        .clk     (clk),
+        .en      (txu_crc_load),
+        .test_en (scan_en),
+        .gclk    (txu_crc_clk)
+    );
+
+    always_ff @(posedge txu_crc_clk) begin
         if (txu_status_start) begin
             txu_crc <= crc_bits24(16'hFFFF, txu_status_bits);
         end else if (pair_send) begin
             txu_crc <= crc_bits24(16'hFFFF, txu_start_bits);
-        end else if (txu_busy) begin
+        end else begin
             txu_crc <= crc_bits32(txu_crc, pair_entry);
         end
     end
@@ -978,12 +1070,18 @@ module ring_tx (
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             pair_drop_old <= 1'b0;
-            pair_mark <= pair_commit;
         end else if (was_reset) begin
             pair_drop_old <= 1'b1;
-            pair_mark <= pair_written;
         end else if (!pair_old) begin
             pair_drop_old <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge mark_clk) begin
+        if (!srst_n) begin
+            pair_mark <= pair_commit;
+        end else begin
+            pair_mark <= pair_written;
         end
     end
 
@@ -991,15 +1089,27 @@ module ring_tx (
     // taken three edges after its start, because only then does srst_n show that no reset
     // was asserted before its first word had been on the pins for a whole cycle.
     logic pair_first_out;
+    logic resend_load;
+    logic resend_clk;
 
     assign pair_first_out = srst_n && (txu_left == (txu_long ? 3'd3 : 3'd1));
+    assign resend_load = !por_n || ((pair_drop || pair_first_out) && !pair_repeat);
 
-    always_ff @(posedge clk or negedge por_n) begin
+    // the gate also opens during power-on reset, so that a simulation that starts
+    // with por_n already low still resets the register at a clock edge
+    clock_gate u_resend_gate (
+        .clk     (clk),
+        .en      (resend_load),
+        .test_en (scan_en),
+        .gclk    (resend_clk)
+    );
+
+    always_ff @(posedge resend_clk or negedge por_n) begin
         if (!por_n) begin
             pair_resend_end <= '0;
-        end else if (pair_drop && !pair_repeat) begin
+        end else if (pair_drop) begin
             pair_resend_end <= pair_head + pair_length;
-        end else if (pair_first_out && !pair_repeat) begin
+        end else begin
             pair_resend_end <= pair_head + (txu_long ? 9'd6 : 9'd4);
         end
     end
