@@ -4,6 +4,7 @@ module tx_fifo_write #(
     input  logic          clk,
     input  logic          por_n,
     input  logic          srst_n,
+    input  logic          scan_en,
     input  logic          wr_valid,
     input  logic [31:0]   wr_word,
     input  logic          wr_commit,
@@ -54,13 +55,26 @@ module tx_fifo_write #(
 
 
     // working and committed write pointers
-    assign work_next = wr_valid ? work_pointer + 1'b1 : work_pointer;
+    logic write_load;
+    logic write_clk;
 
-    always_ff @(posedge clk) begin
+    assign work_next = wr_valid ? work_pointer + 1'b1 : work_pointer;
+    assign write_load = wr_valid || !srst_n;
+
+    // the macro takes address and data only with a_en, so they load with the
+    // working pointer and are left as they are between writes
+    clock_gate u_write_gate (
+        .clk     (clk),
+        .en      (write_load),
+        .test_en (scan_en),
+        .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
         if (!srst_n) begin
             work_pointer <= commit_pointer;
         end else begin
-            work_pointer <= work_next;
+            work_pointer <= work_pointer + 1'b1;
         end
     end
 
@@ -81,7 +95,7 @@ module tx_fifo_write #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
         a_addr <= work_pointer[AW-1:0];
         a_wdata <= wr_word;
     end
