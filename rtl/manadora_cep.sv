@@ -789,6 +789,7 @@ module manadora_cep #(
         .clk               (clk_core),
         .por_n             (por_core_n),
         .srst_n            (srst_core_n),
+        .scan_en           (scan_en),
         .loc_valid         (loc_valid),
         .loc_time          (loc_time),
         .loc_age           (loc_age),

@@ -4,6 +4,7 @@ module ring_fwd (
     input  logic        por_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic        srst_n,
+    input  logic        scan_en,
     input  logic        loc_valid,
     input  logic [15:0] loc_time,
     input  logic [5:0]  loc_age,
@@ -85,18 +86,11 @@ module ring_fwd (
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             own_full          <= 1'b0;
-            own_time          <= 16'd0;
-            own_age           <= 6'd0;
             fwd_full          <= 1'b0;
-            fwd_looked        <= 1'b0;
-            fwd_head          <= 21'd0;
-            fwd_time          <= 16'd0;
             coin_second       <= 1'b0;
             coin_forwarded    <= 1'b0;
             coin_looked       <= 1'b0;
-            second_time       <= 16'd0;
             coin_wr_valid     <= 1'b0;
-            coin_wr_word      <= 32'd0;
             coin_wr_commit    <= 1'b0;
             cnt_co_local      <= 1'b0;
             cnt_co_local_drop <= 1'b0;
@@ -116,8 +110,6 @@ module ring_fwd (
             end
             if (loc_valid) begin
                 own_full <= 1'b1;
-                own_time <= loc_time;
-                own_age  <= loc_age;
             end
 
             if (fwd_take) begin
@@ -125,9 +117,6 @@ module ring_fwd (
             end
             if (fwd_load) begin
                 fwd_full <= 1'b1;
-                fwd_looked <= fwd_look;
-                fwd_head <= fwd_w0[23:3];
-                fwd_time <= fwd_w1[31:16];
             end
 
             coin_wr_valid  <= 1'b0;
@@ -135,22 +124,110 @@ module ring_fwd (
             if (coin_second) begin
                 coin_wr_valid  <= 1'b1;
                 coin_wr_commit <= 1'b1;
-                coin_wr_word   <= {second_time, 16'd0};
                 coin_second    <= 1'b0;
             end else if (own_take && coin_fits) begin
                 coin_wr_valid <= 1'b1;
-                coin_wr_word  <= {tx_time, cfg_node, cfg_hops, own_age, 3'd0};
-                second_time   <= own_time;
                 coin_second   <= 1'b1;
                 coin_forwarded <= 1'b0;
             end else if (fwd_write) begin
                 coin_wr_valid <= 1'b1;
-                coin_wr_word  <= {tx_time, fwd_head, 3'd0};
-                second_time   <= fwd_time;
                 coin_second   <= 1'b1;
                 coin_forwarded <= 1'b1;
                 coin_looked <= fwd_looked;
             end
+        end
+    end
+
+    // own coincidence
+    logic own_load;
+    logic own_clk;
+
+    assign own_load = !srst_n || loc_valid;
+
+    clock_gate u_own_gate (
+        .clk     (clk),
+        .en      (own_load),
+        .test_en (scan_en),
+        .gclk    (own_clk)
+    );
+
+    always_ff @(posedge own_clk) begin
+        if (!srst_n) begin
+            own_time <= 16'd0;
+            own_age  <= 6'd0;
+        end else begin
+            own_time <= loc_time;
+            own_age  <= loc_age;
+        end
+    end
+
+    // forwarded coincidence
+    logic fwd_entry_load;
+    logic fwd_entry_clk;
+
+    assign fwd_entry_load = !srst_n || fwd_load;
+
+    clock_gate u_fwd_entry_gate (
+        .clk     (clk),
+        .en      (fwd_entry_load),
+        .test_en (scan_en),
+        .gclk    (fwd_entry_clk)
+    );
+
+    always_ff @(posedge fwd_entry_clk) begin
+        if (!srst_n) begin
+            fwd_looked <= 1'b0;
+            fwd_head   <= 21'd0;
+            fwd_time   <= 16'd0;
+        end else begin
+            fwd_looked <= fwd_look;
+            fwd_head   <= fwd_w0[23:3];
+            fwd_time   <= fwd_w1[31:16];
+        end
+    end
+
+    // coincidence FIFO word and the time of the second word
+    logic coin_word_load;
+    logic coin_word_clk;
+    logic second_load;
+    logic second_clk;
+
+    assign coin_word_load = !srst_n || coin_second || (own_take && coin_fits) || fwd_write;
+    assign second_load = !srst_n || (own_take && coin_fits) || fwd_write;
+
+    clock_gate u_coin_word_gate (
+        .clk     (clk),
+        .en      (coin_word_load),
+        .test_en (scan_en),
+        .gclk    (coin_word_clk)
+    );
+
+    clock_gate u_second_gate (
+        .clk     (clk),
+        .en      (second_load),
+        .test_en (scan_en),
+        .gclk    (second_clk)
+    );
+
+    always_ff @(posedge coin_word_clk) begin
+        if (!srst_n) begin
+            coin_wr_word <= 32'd0;
+        end else if (coin_second) begin
+            coin_wr_word <= {second_time, 16'd0};
+        end else if (own_take) begin
+            coin_wr_word <= {tx_time, cfg_node, cfg_hops, own_age, 3'd0};
+        end else begin
+            coin_wr_word <= {tx_time, fwd_head, 3'd0};
+        end
+    end
+
+    always_ff @(posedge second_clk) begin
+        if (!srst_n) begin
+            second_time <= 16'd0;
+        end else if (own_take) begin
+            second_time <= own_time;
+        end else begin
+            second_time <= fwd_time;
         end
     end
 
@@ -263,11 +340,9 @@ module ring_fwd (
             dispatch        <= D_IDLE;
             dispatch_left   <= 3'd0;
             join_valid      <= 1'b0;
-            join_cdp        <= 79'd0;
             pkt_active      <= 1'b0;
             pkt_dropping    <= 1'b0;
             pair_wr_valid   <= 1'b0;
-            pair_wr_word    <= 32'd0;
             pair_wr_commit  <= 1'b0;
             cnt_pr_fwd      <= 1'b0;
             cnt_pr_fwd_drop <= 2'd0;
@@ -293,14 +368,9 @@ module ring_fwd (
             case (dispatch)
                 D_IDLE: begin
                     if (rxd_join_start) begin
-                        join_cdp[78:63] <= rxd_word1[31:16];
-                        join_cdp[62:54] <= rxd_word0[14:6];
-                        join_cdp[53:38] <= rxd_word1[15:0];
-                        join_cdp[5:0]   <= rxd_word0[5:0];
-                        dispatch        <= D_JOIN;
+                        dispatch      <= D_JOIN;
                     end else if (rxd_copy_start) begin
                         pair_wr_valid <= 1'b1;
-                        pair_wr_word  <= {head_pair, tx_time[6:0], rxd_word0[23:0]};
                         dispatch      <= D_COPY;
                         dispatch_left <= head_words - 3'd1;
                     end else if (rxd_drop_start && head_pair) begin
@@ -312,13 +382,11 @@ module ring_fwd (
                     end
                 end
                 D_JOIN: begin
-                    join_cdp[37:6] <= rxd_word0;
                     join_valid     <= 1'b1;
                     dispatch       <= D_IDLE;
                 end
                 D_COPY: begin
                     pair_wr_valid  <= 1'b1;
-                    pair_wr_word   <= rxd_word0;
                     pair_wr_commit <= dispatch_left == 3'd1;
                     dispatch_left  <= dispatch_left - 3'd1;
                     if (dispatch_left == 3'd1) begin
@@ -348,8 +416,75 @@ module ring_fwd (
             if (pkt_write) begin
                 pair_wr_valid  <= 1'b1;
                 pair_wr_commit <= pkt_last;
-                pair_wr_word   <= pkt_start ? {pkt_word[31], tx_time[6:0], pkt_word[23:0]} : pkt_word;
             end
+        end
+    end
+
+    // joined CDP, its first two words at the start and its last two a cycle later
+    logic join_head_load;
+    logic join_head_clk;
+    logic join_tail_load;
+    logic join_tail_clk;
+
+    assign join_head_load = !srst_n || rxd_join_start;
+    assign join_tail_load = !srst_n || (dispatch == D_JOIN);
+
+    clock_gate u_join_head_gate (
+        .clk     (clk),
+        .en      (join_head_load),
+        .test_en (scan_en),
+        .gclk    (join_head_clk)
+    );
+
+    clock_gate u_join_tail_gate (
+        .clk     (clk),
+        .en      (join_tail_load),
+        .test_en (scan_en),
+        .gclk    (join_tail_clk)
+    );
+
+    always_ff @(posedge join_head_clk) begin
+        if (!srst_n) begin
+            join_cdp[78:38] <= 41'd0;
+            join_cdp[5:0]   <= 6'd0;
+        end else begin
+            join_cdp[78:63] <= rxd_word1[31:16];
+            join_cdp[62:54] <= rxd_word0[14:6];
+            join_cdp[53:38] <= rxd_word1[15:0];
+            join_cdp[5:0]   <= rxd_word0[5:0];
+        end
+    end
+
+    always_ff @(posedge join_tail_clk) begin
+        if (!srst_n) begin
+            join_cdp[37:6] <= 32'd0;
+        end else begin
+            join_cdp[37:6] <= rxd_word0;
+        end
+    end
+
+    // pair FIFO word
+    logic pair_word_load;
+    logic pair_word_clk;
+
+    assign pair_word_load = !srst_n || rxd_copy_start || (dispatch == D_COPY) || pkt_write;
+
+    clock_gate u_pair_word_gate (
+        .clk     (clk),
+        .en      (pair_word_load),
+        .test_en (scan_en),
+        .gclk    (pair_word_clk)
+    );
+
+    always_ff @(posedge pair_word_clk) begin
+        if (!srst_n) begin
+            pair_wr_word <= 32'd0;
+        end else if (pkt_write) begin
+            pair_wr_word <= pkt_start ? {pkt_word[31], tx_time[6:0], pkt_word[23:0]} : pkt_word;
+        end else if (dispatch == D_COPY) begin
+            pair_wr_word <= rxd_word0;
+        end else begin
+            pair_wr_word <= {head_pair, tx_time[6:0], rxd_word0[23:0]};
         end
     end
 
