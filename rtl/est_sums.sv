@@ -6,6 +6,7 @@ module est_sums #(
     input  logic        por_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic        srst_n,
+    input  logic        scan_en,
     input  logic        beat_valid,
     input  logic [3:0]  beat_index,
     input  logic [63:0] beat_data,
@@ -42,11 +43,17 @@ module est_sums #(
             assign operand[position] = beat_data;
         end else begin : held
             logic [63:0] hold;
+            logic        hold_clk;
 
-            always_ff @(posedge clk) begin
-                if (count_beat && (beat_index[1:0] & LAST_POSITION) == 2'(position)) begin
-                    hold <= beat_data;
-                end
+            clock_gate u_hold_gate (
+                .clk     (clk),
+                .en      (count_beat && (beat_index[1:0] & LAST_POSITION) == 2'(position)),
+                .test_en (scan_en),
+                .gclk    (hold_clk)
+            );
+
+            always_ff @(posedge hold_clk) begin
+                hold <= beat_data;
             end
 
             assign operand[position] = hold;
@@ -82,10 +89,21 @@ module est_sums #(
     logic                   sum_last;
     logic [GROUP-1:0][10:0] row_q;
     logic [GROUP-1:0][12:0] column_q;
+    logic                   term_clk;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_term_gate (
+        .clk     (clk),
+        .en      (fire),
+        .test_en (scan_en),
+        .gclk    (term_clk)
+    );
+
+    always_ff @(posedge term_clk) begin
         row_q <= row_sum;
         column_q <= column_sum;
+    end
+
+    always_ff @(posedge clk) begin
         sum_first <= first_group;
         sum_last <= last_group;
     end
@@ -99,6 +117,7 @@ module est_sums #(
     logic [13:0] energy_next;
     logic [15:0] column_next;
     logic [15:0] running_next;
+    logic        accumulate_clk;
 
     always_comb begin
         energy_next = sum_first ? 14'd0 : energy;
@@ -111,12 +130,17 @@ module est_sums #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sum_valid) begin
-            energy <= energy_next;
-            column_moment <= column_next;
-            running <= running_next;
-        end
+    clock_gate u_accumulate_gate (
+        .clk     (clk),
+        .en      (sum_valid),
+        .test_en (scan_en),
+        .gclk    (accumulate_clk)
+    );
+
+    always_ff @(posedge accumulate_clk) begin
+        energy <= energy_next;
+        column_moment <= column_next;
+        running <= running_next;
     end
 
     // divider operands and energy record
@@ -127,18 +151,33 @@ module est_sums #(
     logic [15:0] row_out;
     logic [13:0] energy_out;
     logic [13:0] energy_record;
+    logic        operand_clk;
+    logic        record_clk;
 
     assign row_moment = {energy[12:0], 3'b000} - running;
 
-    always_ff @(posedge clk) begin
-        if (sums_done) begin
-            column_out <= column_moment;
-            row_out <= row_moment;
-            energy_out <= energy;
-        end
-        if (div_valid) begin
-            energy_record <= energy_out;
-        end
+    clock_gate u_operand_gate (
+        .clk     (clk),
+        .en      (sums_done),
+        .test_en (scan_en),
+        .gclk    (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        column_out <= column_moment;
+        row_out <= row_moment;
+        energy_out <= energy;
+    end
+
+    clock_gate u_record_gate (
+        .clk     (clk),
+        .en      (div_valid),
+        .test_en (scan_en),
+        .gclk    (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+        energy_record <= energy_out;
     end
 
     assign div_x_num = {1'b0, column_out, 5'd0};
