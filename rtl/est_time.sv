@@ -4,6 +4,7 @@ module est_time (
     input  logic              por_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic              srst_n,
+    input  logic              scan_en,
     input  logic              beat_valid,
     input  logic [3:0]        beat_index,
     input  logic [63:0]       beat_data,
@@ -44,6 +45,8 @@ module est_time (
     logic [3:0][15:0] corrected_q;
     logic [15:0]      reference;
     logic [6:0]       birth_first;
+    logic             corrected_clk;
+    logic             reference_clk;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
@@ -51,20 +54,49 @@ module est_time (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // only beats 0 to 3 are loaded into the offsets
+    clock_gate u_corrected_gate (
+        .clk     (clk),
+        .en      (beat_valid && beat_index[3:2] == 2'd0),
+        .test_en (scan_en),
+        .gclk    (corrected_clk)
+    );
+
+    always_ff @(posedge corrected_clk) begin
         corrected_q <= corrected;
+    end
+
+    always_ff @(posedge clk) begin
         phase_index <= beat_index;
-        if (beat_valid && beat_index == 4'd0) begin
-            reference <= corrected[0];
-            birth_first <= beat_birth;
-        end
+    end
+
+    clock_gate u_reference_gate (
+        .clk     (clk),
+        .en      (beat_valid && beat_index == 4'd0),
+        .test_en (scan_en),
+        .gclk    (reference_clk)
+    );
+
+    always_ff @(posedge reference_clk) begin
+        reference <= corrected[0];
+        birth_first <= beat_birth;
     end
 
     // offsets from stamp 0 with the sign bit inverted, so that they order as
     // unsigned numbers. the scan shifts two bits out of every offset per cycle.
+    // the offsets and the select state are clocked only by the beats of an
+    // event, so every edge that is not a load is a scan step.
     logic [15:0][15:0] offset;
+    logic              select_clk;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_select_gate (
+        .clk     (clk),
+        .en      (phase_valid),
+        .test_en (scan_en),
+        .gclk    (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
         if (load) begin
             offset[15:4] <= offset[11:0];
             for (int lane = 0; lane < 4; lane++) begin
@@ -140,17 +172,28 @@ module est_time (
     logic [2:0] term_l1;
     logic [2:0] term_l2;
     logic       term_low;
+    logic       term_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
         if (load) begin
             below <= '0;
             equal <= '1;
             need <= 4'd8;
-        end else if (scan) begin
+        end else begin
             below <= below_next;
             equal <= equal_next;
             need <= need_next;
         end
+    end
+
+    clock_gate u_term_gate (
+        .clk     (clk),
+        .en      (scan),
+        .test_en (scan_en),
+        .gclk    (term_clk)
+    );
+
+    always_ff @(posedge term_clk) begin
         term_index <= phase_index;
         term_high <= bit_high ? need_high : 4'd0;
         term_cross <= bit_high ? count_e[3:0] : 4'd0;
@@ -180,21 +223,50 @@ module est_time (
     logic [3:0]  out_count;
     logic [3:0]  valid_count;
     logic        out_load;
+    logic        sum_clk;
+    logic        hold_clk;
+    logic        out_clk;
 
     assign out_load = (out_count == 4'd1);
 
-    always_ff @(posedge clk) begin
+    clock_gate u_sum_gate (
+        .clk     (clk),
+        .en      (term_valid),
+        .test_en (scan_en),
+        .gclk    (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
         sum <= sum_next[16:0];
-        if (term_valid && term_index == 4'd11) begin
-            hold_time <= sum_next[18:3];
-        end
+    end
+
+    clock_gate u_hold_gate (
+        .clk     (clk),
+        .en      (term_valid && term_index == 4'd11),
+        .test_en (scan_en),
+        .gclk    (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        hold_time <= sum_next[18:3];
+    end
+
+    always_ff @(posedge clk) begin
         if (beat_valid && beat_index == 4'd11) begin
             hold_birth <= birth_first;
         end
-        if (out_load) begin
-            ev_time <= hold_time;
-            ev_birth <= hold_birth;
-        end
+    end
+
+    clock_gate u_out_gate (
+        .clk     (clk),
+        .en      (out_load),
+        .test_en (scan_en),
+        .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        ev_time <= hold_time;
+        ev_birth <= hold_birth;
     end
 
     always_ff @(posedge clk) begin

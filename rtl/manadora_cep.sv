@@ -494,6 +494,7 @@ module manadora_cep #(
         .clk        (clk_core),
         .por_n      (por_core_n),
         .srst_n     (srst_core_n),
+        .scan_en    (scan_en),
         .beat_valid (beat_valid),
         .beat_index (beat_index),
         .beat_data  (beat_data),
