@@ -2,6 +2,7 @@ module bin_index (
     input  logic        clk,
     input  logic        por_n,
     input  logic        srst_n,
+    input  logic        scan_en,
 
     output logic        even_a_en,
     output logic        even_a_we,
@@ -228,10 +229,17 @@ module bin_index (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (op_write) begin
-            write_word <= op_word;
-        end
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk     (clk),
+        .en      (op_write),
+        .test_en (scan_en),
+        .gclk    (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        write_word <= op_word;
     end
 
     assign lk_even_word = blank ? 16'd0 : even_bypass ? write_word : even_a_capture;

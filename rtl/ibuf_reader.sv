@@ -2,6 +2,7 @@ module ibuf_reader (
     input  logic             clk,
     input  logic             por_n,
     input  logic             srst_n,
+    input  logic             scan_en,
     input  logic [5:0]       pub_gray,
     output logic [5:0]       read_gray,
     output logic             ibuf_en,
@@ -59,11 +60,20 @@ module ibuf_reader (
     logic [5:0] seen;
     logic [4:0] seen_slot;
     logic [6:0] birth_table [21];
+    logic       birth_clk;
+
+    // one gate serves the whole table, because a word of seven flops is too small for its own
+    clock_gate u_birth_gate (
+        .clk     (clk),
+        .en      (published != seen),
+        .test_en (scan_en),
+        .gclk    (birth_clk)
+    );
 
     // decoded by slot, so that no slot number beyond the table is ever read
-    always_ff @(posedge clk) begin
+    always_ff @(posedge birth_clk) begin
         for (int slot = 0; slot < 21; slot++) begin
-            if (published != seen && seen_slot == 5'(slot)) begin
+            if (seen_slot == 5'(slot)) begin
                 birth_table[slot] <= time_long - {1'b0, slot_wait[slot]};
             end
         end
@@ -179,10 +189,30 @@ module ibuf_reader (
         end
     end
 
-    // read data capture
-    always_ff @(posedge clk) begin
+    // read data capture, clocked only for a beat being read
+    logic stage_clk;
+    logic beat_clk;
+
+    clock_gate u_stage_gate (
+        .clk     (clk),
+        .en      (ibuf_en),
+        .test_en (scan_en),
+        .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
         stage_beat <= read_beat;
         stage_birth <= read_birth;
+    end
+
+    clock_gate u_beat_gate (
+        .clk     (clk),
+        .en      (stage_valid),
+        .test_en (scan_en),
+        .gclk    (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
         beat_index <= stage_beat;
         beat_birth <= stage_birth;
         beat_data <= ibuf_rdata;

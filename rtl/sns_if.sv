@@ -3,6 +3,7 @@ module sns_if (
     input  logic             por_n,
     input  logic             srst_n,
     input  logic             arst_n,
+    input  logic             scan_en,
     input  logic [63:0]      sns_data,
     input  logic             sns_valid,
     input  logic             sns_first,
@@ -177,6 +178,31 @@ module sns_if (
         end
     end
 
+    // port wait of each slot. one gate serves the whole table, because a word of
+    // six flops is too small for its own. the gate also opens during power-on
+    // reset, so that the table is reset at clock edges even where a simulation
+    // starts with por_n already low.
+    logic wait_clk;
+
+    clock_gate u_wait_gate (
+        .clk     (clk),
+        .en      (complete | ~por_n),
+        .test_en (scan_en),
+        .gclk    (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk or negedge por_n) begin
+        if (!por_n) begin
+            slot_wait <= '0;
+        end else begin
+            for (int slot = 0; slot < 21; slot++) begin
+                if (slot_base == 6'(3 * slot)) begin
+                    slot_wait[slot] <= wait_final;
+                end
+            end
+        end
+    end
+
     // published events and counts
     logic [7:0] cut;
     logic [7:0] framed;
@@ -187,7 +213,6 @@ module sns_if (
             time_phase <= 5'd0;
             published_top <= 1'b0;
             slot_base <= 6'd0;
-            slot_wait <= '0;
             accepted <= 8'd0;
             cut <= 8'd0;
             framed <= 8'd0;
@@ -197,11 +222,6 @@ module sns_if (
 
             // slot base is slot x 3, in units of four words
             if (complete) begin
-                for (int slot = 0; slot < 21; slot++) begin
-                    if (slot_base == 6'(3 * slot)) begin
-                        slot_wait[slot] <= wait_final;
-                    end
-                end
                 accepted <= accepted + 8'd1;
                 slot_base <= (slot_base == 6'd60) ? 6'd0 : slot_base + 6'd3;
             end
