@@ -4,6 +4,7 @@ module history (
     input  logic         por_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic         srst_n,
+    input  logic         scan_en,
 
     input  logic         ev_valid,
     input  logic [15:0]  ev_time,
@@ -164,7 +165,16 @@ module history (
     end
 
     // read data capture, nothing between pins and flops
-    always_ff @(posedge clk) begin
+    logic        capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk     (clk),
+        .en      (read_owner != READ_NONE),
+        .test_en (scan_en),
+        .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
         capture <= ram_rdata[63:10];
         capture_high <= ram_rdata[9];
     end
@@ -202,10 +212,17 @@ module history (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (capture_owner == READ_PAIR) begin
-            pair_word <= capture;
-        end
+    logic        pair_word_clk;
+
+    clock_gate u_pair_word_gate (
+        .clk     (clk),
+        .en      (capture_owner == READ_PAIR),
+        .test_en (scan_en),
+        .gclk    (pair_word_clk)
+    );
+
+    always_ff @(posedge pair_word_clk) begin
+        pair_word <= capture;
     end
 
     assign prd_word = prd_ack ? {capture, 10'd0} : {pair_word, 10'd0};
@@ -253,17 +270,40 @@ module history (
     assign closed = live_count == 10'd0;
 
     // the slot is cleared a cycle after its insertion, before its bin can be written
-    always_ff @(posedge clk) begin
-        if (!srst_n) begin
-            owned <= '0;
-        end else begin
-            if (dirty_set) begin
-                owned[insert_slot] <= 1'b0;
-            end
-            if (tag_valid) begin
-                owned[tag_slot] <= 1'b1;
+    for (genvar word = 0; word < 32; word++) begin : owned_word
+        logic        clear_hit;
+        logic        set_hit;
+        logic        owned_load;
+        logic        owned_clk;
+        logic [15:0] bits;
+
+        assign clear_hit = dirty_set && insert_slot[8:4] == 5'(word);
+        assign set_hit = tag_valid && tag_slot[8:4] == 5'(word);
+        assign owned_load = clear_hit || set_hit || !srst_n;
+
+        clock_gate u_owned_gate (
+            .clk     (clk),
+            .en      (owned_load),
+            .test_en (scan_en),
+            .gclk    (owned_clk)
+        );
+
+        always_ff @(posedge owned_clk) begin
+            if (!srst_n) begin
+                bits <= 16'd0;
+            end else begin
+                for (int i = 0; i < 16; i++) begin
+                    if (clear_hit && insert_slot[3:0] == 4'(i)) begin
+                        bits[i] <= 1'b0;
+                    end
+                    if (set_hit && tag_slot[3:0] == 4'(i)) begin
+                        bits[i] <= 1'b1;
+                    end
+                end
             end
         end
+
+        assign owned[16 * word +: 16] = bits;
     end
 
     // own packet, bin insertion request, counts
@@ -285,12 +325,19 @@ module history (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (insert) begin
-            insert_time <= ev_time;
-            insert_slot <= head;
-            loc_age <= event_age[5:0];
-        end
+    logic        insert_clk;
+
+    clock_gate u_insert_gate (
+        .clk     (clk),
+        .en      (insert),
+        .test_en (scan_en),
+        .gclk    (insert_clk)
+    );
+
+    always_ff @(posedge insert_clk) begin
+        insert_time <= ev_time;
+        insert_slot <= head;
+        loc_age <= event_age[5:0];
     end
 
     assign loc_time = insert_time;
@@ -319,11 +366,18 @@ module history (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (capture_owner == READ_RETIRE) begin
-            load_time <= capture[53:38];
-            load_birth <= {capture_high, capture[5:0]};
-        end
+    logic        load_clk;
+
+    clock_gate u_load_gate (
+        .clk     (clk),
+        .en      (capture_owner == READ_RETIRE),
+        .test_en (scan_en),
+        .gclk    (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+        load_time <= capture[53:38];
+        load_birth <= {capture_high, capture[5:0]};
     end
 
     // bin operations, insertion first
@@ -366,11 +420,25 @@ module history (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (clear_accept) begin
-            close_time[close_write] <= load_time;
-            close_birth[close_write] <= load_birth[5:0];
+    for (genvar entry = 0; entry < 2; entry++) begin : close_entry
+        logic        close_clk;
+        logic [15:0] time_value;
+        logic [5:0]  birth;
+
+        clock_gate u_close_gate (
+            .clk     (clk),
+            .en      (clear_accept && close_write == 1'(entry)),
+            .test_en (scan_en),
+            .gclk    (close_clk)
+        );
+
+        always_ff @(posedge close_clk) begin
+            time_value <= load_time;
+            birth <= load_birth[5:0];
         end
+
+        assign close_time[entry] = time_value;
+        assign close_birth[entry] = birth;
     end
 
     // time-out walker, pushed on by the retirement walker
@@ -421,10 +489,17 @@ module history (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (capture_owner == READ_TIMEOUT && timeout_state == TIMEOUT_READ) begin
-            timeout_word <= capture;
-        end
+    logic        timeout_word_clk;
+
+    clock_gate u_timeout_word_gate (
+        .clk     (clk),
+        .en      (capture_owner == READ_TIMEOUT && timeout_state == TIMEOUT_READ),
+        .test_en (scan_en),
+        .gclk    (timeout_word_clk)
+    );
+
+    always_ff @(posedge timeout_word_clk) begin
+        timeout_word <= capture;
     end
 
 endmodule

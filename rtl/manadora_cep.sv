@@ -553,6 +553,7 @@ module manadora_cep #(
         .clk              (clk_core),
         .por_n            (por_core_n),
         .srst_n           (srst_core_n),
+        .scan_en          (scan_en),
         .ev_valid         (ev_valid),
         .ev_time          (ev_time),
         .ev_birth         (ev_birth),
