@@ -739,6 +739,7 @@ module manadora_cep #(
         .clk               (clk_core),
         .por_n             (por_core_n),
         .srst_n            (srst_core_n),
+        .scan_en           (scan_en),
         .mrec_valid        (mrec_valid),
         .mrec_kind         (mrec_kind),
         .mrec_slot         (mrec_slot),

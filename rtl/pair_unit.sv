@@ -4,6 +4,7 @@ module pair_unit (
     input  logic         por_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic         srst_n,
+    input  logic         scan_en,
 
     input  logic         mrec_valid,
     input  logic [1:0]   mrec_kind,
@@ -151,8 +152,6 @@ module pair_unit (
             walker_write <= 1'b0;
             walker_read <= 1'b0;
             walker_count <= 2'd0;
-            walker_after[0] <= 8'd0;
-            walker_after[1] <= 8'd0;
             current_walker <= 1'b0;
         end else begin
             write_index <= write_index + {2'd0, mrec_valid};
@@ -165,13 +164,6 @@ module pair_unit (
             walker_write <= walker_write ^ wrec_taken;
             walker_read <= walker_read ^ walker_dequeue;
             walker_count <= walker_count + {1'b0, wrec_taken} - {1'b0, walker_dequeue};
-            for (int j = 0; j < 2; j++) begin
-                if (wrec_taken && walker_write == 1'(j)) begin
-                    walker_after[j] <= same_slot;
-                end else begin
-                    walker_after[j] <= walker_after[j] & ~dequeue_mask;
-                end
-            end
 
             if (state == ST_IDLE) begin
                 current_walker <= walker_first;
@@ -179,24 +171,93 @@ module pair_unit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (mrec_valid) begin
-            match_kind[write_index] <= mrec_kind;
-            match_claimed[write_index] <= mrec_claimed;
-            match_slot[write_index] <= mrec_slot;
+    // record places, a gate for each
+    for (genvar i = 0; i < DEPTH; i++) begin : match_place
+        logic        match_clk;
+        logic [1:0]  kind;
+        logic        claimed;
+        logic [8:0]  slot;
+        logic [62:0] data;
+
+        clock_gate u_match_gate (
+            .clk     (clk),
+            .en      (insert_mask[i]),
+            .test_en (scan_en),
+            .gclk    (match_clk)
+        );
+
+        always_ff @(posedge match_clk) begin
+            kind <= mrec_kind;
+            claimed <= mrec_claimed;
+            slot <= mrec_slot;
             if (mrec_kind == KIND_JOIN[1:0]) begin
-                match_data[write_index] <= mrec_cdp[62:0];
+                data <= mrec_cdp[62:0];
             end else begin
-                match_data[write_index] <= {mrec_partner_node, mrec_partner_time, 38'd0};
+                data <= {mrec_partner_node, mrec_partner_time, 38'd0};
             end
         end
-        if (wrec_taken) begin
-            walker_close[walker_write] <= wrec_kind;
-            walker_owned[walker_write] <= owned[wrec_slot];
-            walker_drain[walker_write] <= wrec_drain;
-            walker_slot[walker_write] <= wrec_slot;
-            walker_word[walker_write] <= wrec_word[63:10];
+
+        assign match_kind[i] = kind;
+        assign match_claimed[i] = claimed;
+        assign match_slot[i] = slot;
+        assign match_data[i] = data;
+    end
+
+    for (genvar j = 0; j < 2; j++) begin : walker_place
+        logic        walker_load;
+        logic        walker_clk;
+        logic        after_load;
+        logic        after_clk;
+        logic        close;
+        logic        owned_bit;
+        logic        drain;
+        logic [8:0]  slot;
+        logic [53:0] word;
+        logic [7:0]  after;
+
+        assign walker_load = wrec_taken && walker_write == 1'(j);
+
+        clock_gate u_walker_gate (
+            .clk     (clk),
+            .en      (walker_load),
+            .test_en (scan_en),
+            .gclk    (walker_clk)
+        );
+
+        always_ff @(posedge walker_clk) begin
+            close <= wrec_kind;
+            owned_bit <= owned[wrec_slot];
+            drain <= wrec_drain;
+            slot <= wrec_slot;
+            word <= wrec_word[63:10];
         end
+
+        // the mask only clears bits, so it needs the clock only while a bit is set
+        assign after_load = walker_load || after != 8'd0 || !srst_n;
+
+        clock_gate u_after_gate (
+            .clk     (clk),
+            .en      (after_load),
+            .test_en (scan_en),
+            .gclk    (after_clk)
+        );
+
+        always_ff @(posedge after_clk) begin
+            if (!srst_n) begin
+                after <= 8'd0;
+            end else if (walker_load) begin
+                after <= same_slot;
+            end else begin
+                after <= after & ~dequeue_mask;
+            end
+        end
+
+        assign walker_close[j] = close;
+        assign walker_owned[j] = owned_bit;
+        assign walker_drain[j] = drain;
+        assign walker_slot[j] = slot;
+        assign walker_word[j] = word;
+        assign walker_after[j] = after;
     end
 
     // head record, chosen at dispatch and held until it is done
@@ -238,7 +299,22 @@ module pair_unit (
     logic        pend_joined;
     logic [24:0] pend_partner;
 
+    // the macro's output changes only after an access, so the capture is clocked only then
+    logic        pend_access;
+    logic        pend_capture_clk;
+
     always_ff @(posedge clk) begin
+        pend_access <= pend_en;
+    end
+
+    clock_gate u_pend_capture_gate (
+        .clk     (clk),
+        .en      (pend_access),
+        .test_en (scan_en),
+        .gclk    (pend_capture_clk)
+    );
+
+    always_ff @(posedge pend_capture_clk) begin
         pend_capture <= pend_rdata[63:36];
     end
 
