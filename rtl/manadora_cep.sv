@@ -691,6 +691,7 @@ module manadora_cep #(
         .clk               (clk_core),
         .por_n             (por_core_n),
         .srst_n            (srst_core_n),
+        .scan_en           (scan_en),
         .rxu_word0         (rxu_word0),
         .rxu_word1         (rxu_word1),
         .rxu_avail         (rxu_avail),

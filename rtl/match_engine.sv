@@ -4,6 +4,7 @@ module match_engine (
     input  logic         por_n,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic         srst_n,
+    input  logic         scan_en,
 
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0]  rxu_word0,
@@ -172,16 +173,48 @@ module match_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // a join and a coincidence are never taken together
+    logic        join_hold_clk;
+    logic        e0_time_clk;
+    logic        e0_packet_clk;
+
+    clock_gate u_join_hold_gate (
+        .clk     (clk),
+        .en      (take_join),
+        .test_en (scan_en),
+        .gclk    (join_hold_clk)
+    );
+
+    always_ff @(posedge join_hold_clk) begin
+        join_hold <= join_cdp;
+    end
+
+    clock_gate u_e0_time_gate (
+        .clk     (clk),
+        .en      (take_join || take_coincidence),
+        .test_en (scan_en),
+        .gclk    (e0_time_clk)
+    );
+
+    always_ff @(posedge e0_time_clk) begin
         if (take_join) begin
             e0_time <= join_cdp[78:63];
-            join_hold <= join_cdp;
-        end else if (take_coincidence) begin
+        end else begin
             e0_time <= rxu_word1[31:16];
-            e0_node <= rxu_word0[23:15];
-            e0_hops <= rxu_word0[14:9];
-            e0_age <= rxu_word0[8:3];
         end
+    end
+
+    clock_gate u_e0_packet_gate (
+        .clk     (clk),
+        .en      (take_coincidence),
+        .test_en (scan_en),
+        .gclk    (e0_packet_clk)
+    );
+
+    always_ff @(posedge e0_packet_clk) begin
+        e0_node <= rxu_word0[23:15];
+        e0_hops <= rxu_word0[14:9];
+        e0_age <= rxu_word0[8:3];
     end
 
     // self, forwarding and field of view
@@ -222,7 +255,17 @@ module match_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // stage data is read only with its valid, so each stage is clocked only by the valid it takes
+    logic        e1_clk;
+
+    clock_gate u_e1_gate (
+        .clk     (clk),
+        .en      (e0_valid),
+        .test_en (scan_en),
+        .gclk    (e1_clk)
+    );
+
+    always_ff @(posedge e1_clk) begin
         e1_low_odd <= low_odd;
         e1_offset <= {!e0_time[5], e0_time[4:0]};
         e1_time <= e0_time;
@@ -259,7 +302,16 @@ module match_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic        e2_clk;
+
+    clock_gate u_e2_gate (
+        .clk     (clk),
+        .en      (e1_valid),
+        .test_en (scan_en),
+        .gclk    (e2_clk)
+    );
+
+    always_ff @(posedge e2_clk) begin
         e2_low_even <= !e1_low_odd;
         e2_even_base <= e1_low_odd ? high_base : low_base;
         e2_odd_base <= e1_low_odd ? low_base : high_base;
@@ -344,7 +396,16 @@ module match_engine (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic        e3_clk;
+
+    clock_gate u_e3_gate (
+        .clk     (clk),
+        .en      (e2_valid),
+        .test_en (scan_en),
+        .gclk    (e3_clk)
+    );
+
+    always_ff @(posedge e3_clk) begin
         e3_slot <= pick_slot;
         e3_claimed <= !pick_owned;
         e3_time <= e2_time;
