@@ -1,22 +1,51 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 
-# the release's RTL and testbench with the patches of release 1.1 applied
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+# an ECO's inputs have no defaults, because each belongs to one change: the routed
+# layout folder that it starts from (synth/, place/ and final/ of the flow), the
+# patches to rtl/ and tb/, which must hold that layout's sources, the committed
+# [frozen] table to compare with and that table's hand-written groups
+ECO_BASE          ?=
+ECO_PATCH         ?=
+ECO_FROZEN        ?=
+ECO_FROZEN_GROUPS ?=
+
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+
+# the base's layout and netlists, named apart from RESULTS_DIR, which the project's
+# checks take as the ECO's folder
+RELEASE_NETLIST = $(ECO_BASE)/synth/$(DESIGN_NAME).v
+RELEASE_FINAL   = $(ECO_BASE)/final/$(DESIGN_NAME)
+
+.PHONY: eco-inputs
+
+# the base's synthesis stamp holds the sums of the RTL that it was built from, which
+# must be those of rtl/ here, or the patches would describe another change
+eco-inputs:
+	@test -n '$(ECO_BASE)' || { echo "eco: set ECO_BASE to the routed layout folder that the ECO starts from, such as build/releases/2.0/build/flow"; exit 1; }
+	@test -n '$(ECO_PATCH)' || { echo "eco: set ECO_PATCH to the ECO's patches to rtl/ and tb/"; exit 1; }
+	@for file in $(RELEASE_NETLIST) $(RELEASE_FINAL).odb $(RELEASE_FINAL).v $(RELEASE_FINAL).def $(ECO_BASE)/place/chains.txt \
+		$(ECO_BASE)/synth/inputs.sha256 $(ECO_PATCH); do \
+		test -s $$file || { echo "eco: $$file is missing or empty"; exit 1; }; \
+	done
+	@test "$$(grep ' rtl/' $(ECO_BASE)/synth/inputs.sha256 | awk '{ print $$2 }' | LC_ALL=C sort | xargs)" = '$(sort $(wildcard rtl/*.sv))' \
+		|| { echo "eco: rtl/ holds other files than the RTL of $(ECO_BASE)"; exit 1; }
+	@grep ' rtl/' $(ECO_BASE)/synth/inputs.sha256 | sha256sum --check --quiet - \
+		|| { echo "eco: rtl/ differs from the RTL of $(ECO_BASE)"; exit 1; }
 
 .PHONY: eco-src
 
 eco-src: $(ECO_SRC)/applied
 
-$(ECO_SRC)/inputs.sha256: FORCE
-	$(call content_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES),)
+# the base's RTL and testbench with the ECO's patches applied
+$(ECO_SRC)/inputs.sha256: eco-inputs FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCH),)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $@
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do \
+	for patch in $(ECO_PATCH); do \
 		[ -s $$patch ] || continue; \
 		patch -p1 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
@@ -42,13 +71,9 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
 	$(synthesize) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(ECO_SYNTH)/synth.log
 
-# the release's synthesis and routed layout, named apart from RESULTS_DIR, which
-# the project's checks take as the ECO's folder; then the ECO's stages
-RELEASE_DIR     := build/flow
-RELEASE_NETLIST := $(RELEASE_DIR)/synth/$(DESIGN_NAME).v
-RELEASE_FINAL   := $(RELEASE_DIR)/final/$(DESIGN_NAME)
+# the ECO's stages
 eco_stage = $(ECO_DIR)/$(1)/$(DESIGN_NAME)
-ECO_ENV   = RELEASE_DIR=$(RELEASE_DIR) ECO_DIR=$(ECO_DIR)
+ECO_ENV   = RELEASE_DIR=$(ECO_BASE) ECO_DIR=$(ECO_DIR)
 CELL_LIBERTY := $(firstword $(SLOW_LIB_FILES))
 
 # release nets that a new cone takes once z3 has proved them equal; 0 copies every gate
@@ -107,7 +132,7 @@ $(call eco_stage,clock).odb: $(ECO_DIR)/clock/inputs.sha256
 ECO_CHAINS := $(ECO_DIR)/scan/chains.txt
 
 $(ECO_DIR)/scan/inputs.sha256: $(call eco_stage,clock).odb FORCE
-	$(call content_stamp,$(call eco_stage,clock).odb $(RELEASE_DIR)/place/chains.txt eco/scan.tcl eco/common.tcl $(VIEWS),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(call eco_stage,clock).odb $(ECO_BASE)/place/chains.txt eco/scan.tcl eco/common.tcl $(VIEWS),$(LAYOUT_SETTINGS))
 
 $(call eco_stage,scan).odb: $(ECO_DIR)/scan/inputs.sha256
 	$(call eco_layout_stage,scan,eco/scan.tcl)
@@ -175,11 +200,15 @@ eco-scan-shift: $(call eco_stage,final).odb
 
 # the [frozen] table of the ECO's sign-off configuration, written again from the cells
 # that the cone step removed; the committed copy must equal it
-.PHONY: eco-frozen-table
+.PHONY: eco-frozen-input eco-frozen-table
 
-eco-frozen-table: $(call eco_stage,cones).odb
-	python3 eco/frozen_except.py $(ECO_DIR)/cones/removed.txt $(ECO_DIR)/frozen_eco.toml
-	cmp $(ECO_DIR)/frozen_eco.toml signoff/frozen_eco.toml || { echo "signoff/frozen_eco.toml differs from the ECO's removed cells: copy $(ECO_DIR)/frozen_eco.toml"; exit 1; }
+eco-frozen-input:
+	@test -n '$(ECO_FROZEN)' || { echo "eco: set ECO_FROZEN to the committed [frozen] table that the ECO's removed cells are compared with"; exit 1; }
+
+eco-frozen-table: eco-frozen-input $(call eco_stage,cones).odb
+	python3 eco/frozen_except.py $(ECO_DIR)/cones/removed.txt $(RELEASE_FINAL).def $(ECO_DIR)/frozen_eco.toml \
+		$(if $(ECO_FROZEN_GROUPS),--groups $(ECO_FROZEN_GROUPS))
+	cmp $(ECO_DIR)/frozen_eco.toml $(ECO_FROZEN) || { echo "$(ECO_FROZEN) differs from the ECO's removed cells: copy $(ECO_DIR)/frozen_eco.toml"; exit 1; }
 
 # the cone check must fail on the ECO's netlist with the first NAND gate that the ECO
 # added made an AND gate
