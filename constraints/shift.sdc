@@ -94,13 +94,15 @@ set_false_path -hold -from $reset_inputs
 # each crossing carries a Gray pointer that steps once a source cycle, a level through
 # a two-flop synchronizer, or data held still behind one of these, so its delay keeps
 # the functional bound and its hold is not checked. The receivers pass the
-# neighbour's hold flags straight to the transmit lanes
+# neighbour's hold flags straight to the transmit lanes, and the lanes acknowledge
+# the upstream receiver's relay mailbox
 foreach {source destination} {
     clk_sns clk_core  clk_core clk_sns
     clk_rxu clk_core  clk_core clk_rxu
     clk_rxd clk_core  clk_core clk_rxd
     clk_tx  clk_core  clk_core clk_tx
     clk_rxu clk_tx    clk_rxd  clk_tx
+    clk_tx  clk_rxu
 } {
     set_max_delay $period_core -ignore_clock_latency -from [get_clocks $source] -to [get_clocks $destination]
     set_false_path -hold -from [get_clocks $source] -to [get_clocks $destination]
