@@ -3,6 +3,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
+include scripts/power.mk
 include scripts/releases.mk
 
 SIGNOFF_CONFIG := signoff/manadora_cep.toml
