@@ -1164,6 +1164,148 @@ of one word per core cycle are dropped and counted. The run prints
 ``FIGURE event_interval_cycles`` and ``FIGURE packet_interval_cycles`` measured over a
 window in which input is always waiting.
 
+Clock gating
+------------
+
+From release 2.0 the clock of every register group that changes rarely passes a clock
+gate. A group is the set of flops, at least eight, that shares one load condition, and
+its gate is a ``clock_gate`` instance (sg13g2_slgcp_1) named ``u_<group>_gate`` in the
+unit that holds the group, with ``scan_en`` on its test enable. The gate's latch takes
+the enable while the clock is low, so the gated clock has no glitch. Inside a gated
+block the register loads on every gated edge, and the recirculating multiplexer that
+held its value is gone. The enable of a group is the OR of every way the group can
+change: its loads, its synchronous clear, and the reset of its flops, so that a
+synchronous reset and an asynchronous reset both take effect at the next clock edge.
+With ``scan_en`` high every gate is open, so every gated flop shifts.
+
+Pipeline stages that loaded on every cycle in release 1.x (divider stages, estimator
+terms and sums, match-engine stages) are gated by the valid bit of the data that they
+take. Their flops now hold the last valid data instead of taking idle data, which no
+consumer reads, because every reader qualifies them with a valid, a look, a tag or a
+record bit. A register array written a word at a time has a gate for each word, or for
+each group of words where a word is shorter than eight bits.
+
+Gated groups
+~~~~~~~~~~~~
+
+The table lists the gates by unit. Flops are counted in the synthesized netlist, duty is
+the fraction of cycles in which an enable is high on the sustained workload, averaged
+over the unit's gates, and the saving is derived below.
+
+.. csv-table::
+   :header: "Unit", "Clock", "Registers", "Enable terms", "Gates", "Flops", "Duty", "Saving (mW)"
+   :widths: 13, 8, 25, 26, 6, 6, 7, 9
+
+   "``cfg_regs``", "core", "48 counters, read data", "the counter's count inputs, or its synchronized Gray count against its low bits; a read access", "49", "1,568", "0.9 %", "9.70"
+   "``pair_unit``", "core", "match record places, walker places, pending capture", "record written to the place; walker taken; SRAM access in the previous cycle", "13", "776", "0.7 %", "4.38"
+   "``history``", "core", "owner bits by 16 slots, captures, time and word registers", "insert or tag of a slot in the word; read owner; timeout read", "39", "773", "0.8 %", "4.25"
+   "``ring_rx`` (``rxd``)", "``clk_rxd``", "FIFO words, packet check", "write of the word; word start or body word", "33", "1,040", "1.0 %", "3.59"
+   "``ring_rx`` (``rxu``)", "``clk_rxu``", "FIFO words, packet check", "write of the word; word start or body word", "33", "944", "1.1 %", "3.36"
+   "``divider`` (two)", "core", "operands, seven stages, quotient", "valid of the stage's input", "18", "650", "4.5 %", "3.57"
+   "``est_time``", "core", "offsets, corrected counts, terms, sum, reference, hold, output", "phase, beat, term and output valids", "7", "454", "24 %", "1.76"
+   "``ring_tx``", "``clk_tx``", "prefetch queues, read captures, CRCs, marks, resend end", "capture into the queue slot; issue; status or packet start", "14", "365", "10 %", "1.24"
+   "``match_engine``", "core", "join hold, E0 to E3 stage data", "join or coincidence taken; the previous stage's valid", "6", "223", "6 %", "1.21"
+   "``ring_fwd``", "core", "own entry, forward entry, join and pair words, second time", "local or forward load; join start; copy or write", "7", "219", "9 %", "1.12"
+   "``ibuf_reader``", "core", "birth table, staged beat", "birth published; buffer read; stage valid", "3", "233", "38 %", "1.03"
+   "``sns_if``", "``clk_sns``", "slot wait table", "event complete", "1", "126", "5.7 %", "0.63"
+   "``est_sums``", "core", "row and column sums, energy, moments, record", "fire, sum valid, sums done, divider valid", "4", "130", "20 %", "0.63"
+   "``tx_fifo_write`` (two)", "core", "write pointer, SRAM address and data", "write valid", "2", "100", "19 %", "0.53"
+   "``bin_index``", "core", "write word", "write operation", "1", "16", "9 %", "0.08"
+   "Total", "", "", "", "230", "7,617", "", "37.1"
+
+The configuration bank keeps its gate of release 1.0 (321 flops, opened by a register
+write), which the table leaves out. Of 10,388 flops, 7,938 are behind a gate.
+
+Registers that are never gated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Synchronizer flops, Gray counts and pointers and their synchronized copies, and the
+  reset synchronizers, because a crossing must sample on every edge of its clock.
+* The time bases, prescalers and lapse counters, which change on every cycle.
+* The port flops that carry the specification's port budgets (the pin and capture
+  registers of the links and the sensor, the transmit data, the register port's
+  address, data and write flops), so that their clock arrives at the port's mean.
+* The stop mechanism of release 1.1 (mailboxes, relay, local stop, core state for the
+  lanes), whose behaviour at a stopped or reset core must not change.
+* State machines, counters and pointers that load on most cycles, and groups of fewer
+  than eight flops, where a gate costs about as much as it saves.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate stands near its flops and drives them through its own subtree, so its clock pin
+is reached about one buffer level and the gate's own delay before its flops, about
+0.45 ns at the slow corner. That time is taken from the enable path, which must also
+meet the gate's setup and the setup uncertainty:
+
+.. csv-table::
+   :header: "Clock", "Period (ns)", "Uncertainty (ns)", "Gate ahead (ns)", "Enable budget (ns)"
+   :widths: 20, 20, 20, 20, 20
+
+   "``clk_core``", "8.333", "0.25", "0.45", "about 7.1"
+   "``clk_sns``", "10.0", "0.3", "0.45", "about 8.7"
+   "``clk_rxu``, ``clk_rxd``, ``clk_tx``", "12.8", "0.4", "0.45", "about 11.5"
+
+The budgets leave about 0.5 ns for the gate's setup and clock-to-output of the launching
+flop. Every enable comes from flops through a few levels of logic, except the count
+input of the ``CDP_CROSSED`` counter, which passes through the pair unit's age
+comparison (about 25 levels) and arrives 3.2 ns after the clock in synthesis, and the
+enables that start at a domain's synchronized reset, which reach hundreds of flops
+until the reset trees are built.
+
+Divider margin
+~~~~~~~~~~~~~~
+
+The quotient of an event is used once, at the history write. Beat 0 of an event enters
+the estimator in cycle B, ``div_valid`` rises in cycle B+23, the stages take the data
+in turn, and the quotient register loads at the edge that starts cycle B+32, the cycle
+of ``ev_valid``. The history SRAM takes ``ev_x`` and ``ev_y`` at the edge that ends that
+cycle. The quotient is therefore valid in exactly the write cycle, with no spare cycle.
+In release 1.1 the ungated stages gave the quotient 9 cycles before the write and held
+it 2 cycles after it at an event every 12 cycles. The estimator's valid pipeline (23
+cycles) and the divider's depth (9 cycles) must together stay at 32 cycles, so that a
+change of either timing is seen at once.
+
+Power derivation
+~~~~~~~~~~~~~~~~
+
+The saving is derived bottom-up from sign-off's per-instance power of release 1.1 at
+the typical corner on the sustained workload (run r18, 77.4 mW). Each flop's power is
+split into the part of its clock pin, taken with its other pins held at their duty, and
+the rest. The clock trees are split into leaves, which drive a flop or a gate, and the
+trunk. Nearly all flop power is on the clock pin:
+
+.. csv-table::
+   :header: "Part", "Release 1.1 (mW)"
+   :widths: 60, 40
+
+   "Flop clock pins", "40.03"
+   "Flop data", "2.33"
+   "Clock tree leaves", "11.65"
+   "Clock tree trunk", "6.04"
+   "SRAMs", "14.85"
+   "Logic", "2.51"
+   "Total", "77.42"
+
+For each gate the expected saving is the clock-pin power of its flops times the
+fraction of cycles in which its enable is low, the same fraction of the leaf power that
+reached those flops (each leaf net's driver shared over its loads), and for flops that
+loaded on every cycle the same fraction of their data part, less the gate's own power
+(2 uW, as measured on the configuration bank's gate). Flops renamed by the change take
+the mean of their unit. ``make power-derivation`` computes it from the rebuilt release
+1.1 layout, the gate duties of the RTL (``make gate-duty``) and the synthesized
+netlist.
+
+Taken largest first, the counters (9.5 mW), the ``rxd`` and ``rxu`` FIFO words (6.9 mW),
+the pair unit's record places (3.4 mW) and the history owner bits (2.9 mW) bring the
+total to about 54.8 mW, and the two dividers (3.6 mW) to about 51.3 mW, which meets the
+60 mW target with 8.7 mW of margin. The remaining groups add 10.9 mW more.
+The derivation expects the gated design to draw about 40.4 mW: flop clock pins about
+11.4 mW, leaves about 3.4 mW, trunk 6.0 mW, SRAMs 14.9 mW, logic and flop data about
+4.2 mW and the gates 0.4 mW. The trunk and the SRAMs are not changed by gating. The
+leaf part assumes that a closed gate stops every buffer between itself and its flops,
+which holds only with the subtree structure of the clock tree section.
+
 Size and outline
 ----------------
 
