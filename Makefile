@@ -30,7 +30,7 @@ ci:
 
 # the layout from a clean checkout, the project's checks on it, then the whole sign-off run
 signoff: final gds clock-report clock-report-bad check-floorplan-final check-layout-views check-layout-views-bad \
-		checks stops-netlist-fast
+		checks stops-netlist-fast stops-seed2
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 signoff-record: final gds

@@ -8,7 +8,7 @@ SCAN_CHAINS   := build/flow/place/chains.txt
 KNOWN_AFTER := 0
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad reset-known reset-known-netlist reset-known-bad \
-        stops stops-netlist stops-netlist-fast stops-bad stops-undrained
+        stops stops-netlist stops-netlist-fast stops-seed2 stops-bad stops-undrained
 
 checks: scan-shift reset-known reset-known-netlist stops stops-undrained stops-netlist
 
@@ -93,6 +93,10 @@ stops-netlist-fast: $(call view,_model.sdc)
 	tools/stops.sh -d $(STOPS_FAST)/$(DESIGN_NAME)_fast.sdf -a $(STOPS_FAST)/arrivals.txt $(STOPS_FAST) $(CHECK_THREADS) \
 		$(STOPS_SEED) $(STOPS_COUNT) $(FINAL_NETLIST) > $(STOPS_FAST)/report.log 2>&1 || { cat $(STOPS_FAST)/report.log; exit 1; }
 	cat $(STOPS_FAST)/report.log
+
+# the RTL and final netlist runs again with the second seed
+stops-seed2:
+	$(MAKE) --no-print-directory stops stops-netlist stops-netlist-fast STOPS_SEED=2 CHECK_DIR=$(CHECK_DIR)/seed2
 
 # every second core stop without a drain, which the stop target leaves out; the work that
 # such a reset discards is counted where it is lost, so the balance is exact here too

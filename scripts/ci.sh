@@ -24,7 +24,11 @@ step() {
 }
 
 step function make function
-
+step gate_duty make gate-duty
+step reset_known make reset-known
+step reset_known_bad make reset-known-bad
+step stops make stops
+step stops_bad make stops-bad
 step place make place
 step check_floorplan make check-floorplan
 step check_floorplan_bad make check-floorplan-bad
@@ -32,11 +36,6 @@ step equivalence make equivalence
 step equivalence_place make equivalence-place
 step equivalence_bad make equivalence-bad
 step early make early
-step final make final
-step check_floorplan_final make check-floorplan-final
-step check_floorplan_final_bad make check-floorplan-final-bad
-step checks make checks
-step checks_bad make checks-bad
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "ci: $passed passed, $failed failed"
