@@ -189,9 +189,11 @@ module match_engine (
         join_hold <= join_cdp;
     end
 
+    // the entry gates open on every look at a head, because the packet type comes
+    // from the receive FIFO's read multiplexer over clk_rxu storage
     clock_gate u_e0_time_gate (
         .clk     (clk),
-        .en      (take_join || take_coincidence),
+        .en      (take_join || head_ready),
         .test_en (scan_en),
         .gclk    (e0_time_clk)
     );
@@ -206,7 +208,7 @@ module match_engine (
 
     clock_gate u_e0_packet_gate (
         .clk     (clk),
-        .en      (take_coincidence),
+        .en      (head_ready),
         .test_en (scan_en),
         .gclk    (e0_packet_clk)
     );

@@ -242,6 +242,7 @@ module ring_fwd (
     logic       head_here;
     logic       head_forward;
     logic [2:0] head_words;
+    logic       head_look;
     logic       head_ready;
     logic       rxd_last;
     logic       copy_end;
@@ -286,7 +287,8 @@ module ring_fwd (
     logic pkt_write;
 
     // the type is decoded only from a published word, never from empty storage
-    assign head_ready     = rxd_enable & (dispatch == D_IDLE) & (rxd_avail >= 7'd2) & ({4'd0, head_words} <= rxd_avail);
+    assign head_look      = rxd_enable & (dispatch == D_IDLE) & (rxd_avail >= 7'd2);
+    assign head_ready     = head_look & ({4'd0, head_words} <= rxd_avail);
     assign port_free      = (dispatch != D_COPY) & ~pkt_active;
     assign pair_fits_head = {1'b0, pair_room} >= {7'd0, head_words} + {9'd0, pair_wr_valid};
     assign pair_fits_pkt  = {1'b0, pair_room} >= (pkt_word[31] ? 10'd6 : 10'd4) + {9'd0, pair_wr_valid};
@@ -426,7 +428,9 @@ module ring_fwd (
     logic join_tail_load;
     logic join_tail_clk;
 
-    assign join_head_load = !srst_n || rxd_join_start;
+    // the gate enables take no term decoded from the receive FIFO's read multiplexer,
+    // whose words come from clk_rxd, so they open on every look at a head
+    assign join_head_load = !srst_n || (head_look && !join_valid);
     assign join_tail_load = !srst_n || (dispatch == D_JOIN);
 
     clock_gate u_join_head_gate (
@@ -467,7 +471,7 @@ module ring_fwd (
     logic pair_word_load;
     logic pair_word_clk;
 
-    assign pair_word_load = !srst_n || rxd_copy_start || (dispatch == D_COPY) || pkt_write;
+    assign pair_word_load = !srst_n || head_look || (dispatch == D_COPY) || pkt_write;
 
     clock_gate u_pair_word_gate (
         .clk     (clk),
