@@ -289,9 +289,14 @@ module ring_rx #(
         end
     end
 
-    // storage, written at the tentative pointer, a clock gate per word
+    // storage, written at the tentative pointer, a clock gate per word. The word is
+    // held at zero between writes, because a gated flop's open master latch would
+    // otherwise draw power on every change of its data input
     logic [DEPTH-1:0] word_load;
     logic [DEPTH-1:0] word_clk;
+    logic [31:0]      store_word;
+
+    assign store_word = write_enable ? word : 32'd0;
 
     generate
         for (genvar i = 0; i < DEPTH; i++) begin : g_word
@@ -305,7 +310,7 @@ module ring_rx #(
             );
 
             always_ff @(posedge word_clk[i]) begin
-                fifo_words[i] <= word;
+                fifo_words[i] <= store_word;
             end
         end
     endgenerate
