@@ -54,6 +54,29 @@ foreach source $clocks {
     }
 }
 
+# a clock gate's enable takes no term from another clock's flops: a change there
+# while the gate's latch closes would clip the gated clock of the whole group. The
+# configuration bank is exempt, since the interface lets it change only while
+# acquisition is off and both lanes are idle
+set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*"] -filter "lib_pin_name == GATE"]
+set config_clock [get_nets -of_objects [get_pins -quiet u_cfg_regs.u_cfg_gate.u_cell/GCLK]]
+set foreign {}
+foreach source $clocks {
+    foreach path [find_timing_paths -from [get_clocks $source] -to $enables -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 100] {
+        set start [get_cells -of_objects [get_property $path startpoint]]
+        set start_clock [get_nets -quiet -of_objects [get_pins -quiet -of_objects $start -filter "lib_pin_name == CLK"]]
+        if {[get_name [get_property $path endpoint_clock]] eq $source || $start_clock eq $config_clock} {
+            continue
+        }
+        lappend foreign "[get_full_name [get_property $path endpoint]] from [get_full_name $start]"
+    }
+}
+if {[llength $foreign]} {
+    error "[llength $foreign] clock gate enables take another clock's flops, such as [lrange $foreign 0 3]"
+}
+puts "clock gate enables: [llength $enables], none from another clock"
+
 # ports
 buffer_ports -inputs -outputs
 
