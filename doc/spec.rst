@@ -1183,7 +1183,10 @@ terms and sums, match-engine stages) are gated by the valid bit of the data that
 take. Their flops now hold the last valid data instead of taking idle data, which no
 consumer reads, because every reader qualifies them with a valid, a look, a tag or a
 record bit. A register array written a word at a time has a gate for each word, or for
-each group of words where a word is shorter than eight bits.
+each group of words where a word is shorter than eight bits. While a gate is closed
+its flops' master latches are open, so a data input that changes still draws power.
+The receive FIFO words therefore take a store word that is held at zero between
+writes.
 
 Gated groups
 ~~~~~~~~~~~~
@@ -1224,7 +1227,9 @@ Registers that are never gated
 * The time bases, prescalers and lapse counters, which change on every cycle.
 * The port flops that carry the specification's port budgets (the pin and capture
   registers of the links and the sensor, the transmit data, the register port's
-  address, data and write flops), so that their clock arrives at the port's mean.
+  address, write data and write flops), so that their clock arrives at the port's
+  mean. The register read data is gated: its pins are bounded from the handshake
+  without clock latency, so its clock arrival carries no budget.
 * The stop mechanism of release 1.1 (mailboxes, relay, local stop, core state for the
   lanes), whose behaviour at a stopped or reset core must not change.
 * State machines, counters and pointers that load on most cycles, and groups of fewer
@@ -1247,11 +1252,17 @@ meet the gate's setup and the setup uncertainty:
    "``clk_rxu``, ``clk_rxd``, ``clk_tx``", "12.8", "0.4", "0.45", "about 11.5"
 
 The budgets leave about 0.5 ns for the gate's setup and clock-to-output of the launching
-flop. Every enable comes from flops through a few levels of logic, except the count
-input of the ``CDP_CROSSED`` counter, which passes through the pair unit's age
-comparison (about 25 levels) and arrives 3.2 ns after the clock in synthesis, and the
-enables that start at a domain's synchronized reset, which reach hundreds of flops
-until the reset trees are built.
+flop. Every enable comes from flops of its own clock through a few levels of logic,
+except the count input of the ``CDP_CROSSED`` counter, which passes through the pair
+unit's age comparison (about 25 levels) and arrives 3.2 ns after the clock in
+synthesis, and the enables that start at a domain's synchronized reset, which reach
+hundreds of flops until the reset trees are built. No enable takes a term from another
+clock's flops, such as the receive FIFO's read multiplexer, because a change there
+while the gate's latch closes would clip the gated clock of a whole group. The entry
+gates of the match engine and the join and pair word gates of the forwarding unit
+therefore open on every look at a FIFO head, a superset of their loads. The one
+exception is the configuration bank, which changes only while acquisition is off and
+both lanes are idle. The placement step stops on any other such path.
 
 Divider margin
 ~~~~~~~~~~~~~~
