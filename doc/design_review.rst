@@ -6,8 +6,9 @@ other input. Concrete cases were worked through it step by step, its budgets
 were recomputed, and only faults that could be shown with a failing case were
 kept. Rows R1 to R9 are those faults. A second review of the corrected plan
 found the faults in rows S1 to S6. The plan has been corrected for every row.
-Rows F1 to F7 are faults of the design found after RTL freeze. Rows E1 to E4
-and N1 to N8 belong to release 1.1 (see Release 1.1 below).
+Rows F1 to F8 are faults of the design found after RTL freeze. Rows E1 to E4
+and N1 to N8 belong to release 1.1, and rows G1 to G3 and H1 to H4 to release
+2.0 (see the sections below).
 
 The last column is the plan of tests. It names the testbench run
 (``test=NAME``) or project script that is to show each fix. The case names
@@ -318,6 +319,17 @@ lower case, and two further cases are named by what they do.
      - From release 1.1 the count is made at the third edge after the start and
        only while ``srst_n`` is high, as for a true pair that has gone out.
      - the stop-and-restart runs on the netlist with both corners' delays
+   * - F8
+     - Release 1.1 added the relay mailbox acknowledge from ``clk_tx`` to
+       ``clk_rxu`` without a bound in either mode's constraints, so its path was
+       timed as if the two link clocks were related (12.8 ns, with a hold check
+       at a phase that never holds). The placement step's crossing check stops on
+       it when the layout is built from RTL.
+     - minor
+     - The pair is bounded to one core period with no hold check, as every other
+       crossing.
+     - the placement step's crossing check; sign-off's ``exceptions`` and
+       ``crossings`` checks
 
 Release 1.1
 -----------
@@ -468,3 +480,106 @@ down, a restart with reset after the FIFOs drained, a reset ending between the t
 clears, the collection node, ``por_n``, hops of 1, the node's own number, a
 restart in the middle of a status packet, a short ungating between two stops, and
 a drain cancelled before or after ``pm_stop_ack``.
+
+Release 2.0
+-----------
+
+Release 2.0 gates the clocks of most register groups (specification section "Clock
+gating"). A review of the first plan found rows G1 to G3, and the plan was corrected
+for them before the RTL changed. The specification's gating, with the RTL as built,
+was then reviewed by one reviewer with no part in it, given the requirements, the
+changed specification and the plan, who worked through resets, core stops, scan,
+enable timing, crossings, the clock trees and the power derivation. Rows H1 to H4
+are the faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Planned test or run
+   * - G1
+     - The groups listed first (the receive FIFO words and about 2,950 counter,
+       divider and estimator flops) save at most 11 mW of clock-pin power even
+       when idle in every cycle, and the SRAM enables are already asserted only
+       on an access, so the plan's total stays above 59 mW against its 50 mW.
+     - serious
+     - The target is at most 60 mW. The saving is derived bottom-up from the
+       per-instance power of release 1.1 before the RTL changes, with the groups
+       added largest first, stages that load on every cycle included, and no
+       SRAM saving.
+     - the derivation (``make power-derivation``), the power run on the placed
+       netlist with its trees, sign-off's ``power_mw``
+   * - G2
+     - Only the receive FIFO words and about 210 estimator flops lose a
+       multiplexer, so the area falls by about 0.03 mm2, not 0.1 mm2. A die of
+       3.7 mm2 would fall below release 1.x's die-area goal and reach 56.4 %.
+     - moderate
+     - No area recovery is claimed. The outline of release 1.x is kept with its
+       pins if the routed utilization stays within 0.5 points of 53 %, and
+       derived again at release 2.0's freeze otherwise.
+     - the floorplan check at placement and after routing; the die-area goal of
+       release 2.0's configuration
+   * - G3
+     - A gate taken as an ordinary sink of the tree makes its flops late: the
+       configuration bank's gate of run r05 put its registers 0.85 ns late, and a
+       gate at the centre of 32 flops needs a buffer level, about 0.45 ns at the
+       slow corner, which takes the skew to about 0.66 ns on ``clk_core``.
+     - moderate
+     - Each gate's subtree is built first, and the parent tree with each gate's
+       clock pin given that subtree's latency, so that gated and ungated flops
+       arrive together. The insertion budget grows by about 0.45 ns.
+     - the clock report through the gates, with each gate's flops against their
+       clock's mean, at every corner; sign-off's ``clocks`` and ``slack``
+   * - H1
+     - The receive FIFO of ``rxu`` is empty with the core's read pointer at
+       word k when ``u_ring_rxu`` writes word k. The packet type at the read
+       multiplexer changes asynchronously to ``clk_core``, and a hazard in the
+       decode reaches the enables of the match engine's entry gates (and, from
+       ``rxd``, the forwarding unit's join head and pair word gates) as their
+       latches close, which can clip the gated clock of 16 to 47 flops at once.
+     - moderate
+     - The four enables take registered terms only, a look at a FIFO head, a
+       superset of their loads whose registers are read only with their valid.
+       No enable may take another clock's flops, the static configuration bank
+       excepted.
+     - the placement step's check of gate enables (400 such paths into four
+       gates on the RTL before the fix, none after); the bench's twelve runs
+   * - H2
+     - The release 1.1 tree script gives the link and sensor gates no tree of
+       their own, so 2,475 flops hang from an sg13g2_slgcp_1 or from a gate taken
+       as a sink, and it places every ``clk_core`` gate beside the last trunk stage,
+       from where the history and FIFO gates drive flops across the core and arrive
+       late, which its padding never corrects.
+     - moderate
+     - Every gate is moved to its flops' centroid after placement, every gated
+       net is built as a tree first, and the parent trees are built with each
+       gate's latency, for every clock.
+     - the clock report through the gates at every corner; sign-off's
+       ``clocks``
+   * - H3
+     - With its gate closed a flop's master latch is open, so each change at its
+       data input draws internal power. The FIFO words, whose multiplexer held
+       their input still, now see the link's incoming word on all 32 words, about
+       0.8 mW for each receiver, which the derivation left out.
+     - minor
+     - The store word is held at zero between writes, ahead of the 32 words.
+     - sign-off's ``power_mw`` and the power split of the final layout by group
+   * - H4
+     - The specification names the register port's data flops as never gated,
+       while the read data register is gated.
+     - minor
+     - The specification names the read data as gated and gives the reason: its
+       pins are bounded from the handshake without clock latency.
+     - none needed beyond the text
+
+The reviewer also worked through and found sound: every sampled enable against
+every way its group changes (loads, clears, synchronous and asynchronous resets,
+with release 1.1's priorities), the valid-gated stages against their readers, the
+never-gated lists, the scan enable in both modes and the chains through the gates,
+the enable timing before the trees (at least 2.4 ns of setup slack and 0.33 ns of
+hold), the gate model's sampling against ungated flops in simulation, and the gate
+and register counts.
