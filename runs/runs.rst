@@ -283,3 +283,12 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.116 mm2, 53.5 %
+   * - r18_power_baseline
+     - a898f15
+     - release 1.1 rebuilt from its commit, power split, derivation of release 2.0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 77.4 mW, 40.4 mW expected
