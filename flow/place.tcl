@@ -86,6 +86,35 @@ global_placement -timing_driven -density 0.55
 # scan chains by location
 source flow/scan_stitch.tcl
 
+# clock gates at their flops
+# the placer leaves a gate where its enable logic pulls it, often 50 um or more
+# from its flops, so each gate is moved to their centroid and legalized below;
+# its own tree then stays short, and repair buffers the enable if it must
+set block [ord::get_db_block]
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {![llength $xs]} {
+        continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    incr gates_moved
+}
+puts "clock gates: $gates_moved moved to the centroid of their flops"
+
 # tie cells, shared within the fanout limit
 estimate_parasitics -placement
 share_tie_cells sg13g2_tielo/L_LO -max_fanout 8
@@ -104,7 +133,6 @@ global_connect
 check_placement -verbose -report_file_name $reports/placement.rpt
 
 # macros: placed, fixed, inside the core, apart and never rotated
-set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
