@@ -214,6 +214,69 @@ foreach domain {core sns rxu rxd tx} {
 
 set reset_cells $new_cells
 
+# clock gates
+# every gate of every clock with the flops behind it. Buffers that placement put on
+# a gate's output are taken out, so that the gate's own tree is built whole
+proc clock_loads {net cells_name} {
+    upvar 1 $cells_name cells
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] && [driven_net $inst] ne "NULL"} {
+            lappend cells $inst
+            lappend loads {*}[clock_loads [driven_net $inst] cells]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc is_gate {inst} {
+    regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]
+}
+
+# the clock port behind a net, through buffers and gates, and the gates on the way
+proc clock_source {net} {
+    foreach bterm [$net getBTerms] {
+        return [list [$bterm getName] 0]
+    }
+    set driver [root_driver $net]
+    set input [expr {[is_gate $driver] ? "CLK" : "A"}]
+    lassign [clock_source [[$driver findITerm $input] getNet]] port depth
+    list $port [expr {$depth + [is_gate $driver]}]
+}
+
+set gates [lmap inst [$block getInsts] { if {![is_gate $inst]} continue; set inst }]
+set gate_flops {}
+set gate_clock {}
+set gate_depth {}
+foreach gate $gates {
+    set net [driven_net $gate]
+    set cells {}
+    set loads [clock_loads $net cells]
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set inner [lmap inst $cells { driven_net $inst }]
+    foreach inst $cells {
+        odb::dbInst_destroy $inst
+    }
+    foreach spare $inner {
+        odb::dbNet_destroy $spare
+    }
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    $net setSigType CLOCK
+    dict set gate_flops $gate $loads
+    lassign [clock_source [[$gate findITerm CLK] getNet]] port depth
+    dict set gate_clock $gate $port
+    dict set gate_depth $gate $depth
+}
+
 # clk_core trunk
 # buffers from the north clock pin toward the centroid of the core's registers, a
 # stage every 250 um, with the register tree hung from the last of them. The
@@ -222,26 +285,20 @@ set core_net   [[$block findBTerm clk_core] getNet]
 set core_sinks [$core_net getITerms]
 set registers  {}
 set macro_pins {}
-set gates      {}
+set points     {}
 foreach iterm $core_sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         lappend macro_pins $iterm
-    } elseif {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
-        lappend gates $inst
+        continue
+    }
+    lappend registers $iterm
+    if {[is_gate $inst]} {
+        lappend points {*}[lmap load [dict get $gate_flops $inst] { centre [$load getInst] }]
     } else {
-        lappend registers $iterm
+        lappend points [centre $inst]
     }
 }
-set gated {}
-foreach gate $gates {
-    foreach iterm [[driven_net $gate] getITerms] {
-        if {[$iterm isInputSignal]} {
-            dict lappend gated $gate $iterm
-        }
-    }
-}
-set points [lmap iterm [concat $registers {*}[dict values $gated]] { centre [$iterm getInst] }]
 lassign [centroid $points] centre_x centre_y
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -286,27 +343,92 @@ foreach iterm $macro_pins {
 }
 new_cell sg13g2_buf_8 clk_core_macro_buffer [centre [lindex $trunk end]] $branch $macro_net
 
-# clock gates
-# each gate stands beside the last trunk stage, on the same branch as the SRAMs, so
-# that the gate and its own tree together take about as long as the last stage and
-# the register tree
-foreach gate $gates {
-    [$gate findITerm CLK] connect $branch
-    lassign [centre [lindex $trunk end]] x y
-    $gate setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
-}
-
 detailed_placement
 foreach inst $trunk {
     $inst setPlacementStatus FIRM
 }
 
+# latency of a clock pin at a corner, midway between early and late
+proc latency {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 [get_pins $pin] }
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+proc mean_latency {pins corner} {
+    set stride [expr {max(1, [llength $pins] / 200)}]
+    set values {}
+    for {set index 0} {$index < [llength $pins]} {incr index $stride} {
+        lappend values [latency [lindex $pins $index] $corner]
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the flops behind a gate, through its tree and any gates inside it
+proc gated_clock_pins {gate} {
+    set cells {}
+    set pins {}
+    foreach iterm [clock_loads [driven_net $gate] cells] {
+        if {[is_gate [$iterm getInst]]} {
+            lappend pins {*}[gated_clock_pins [$iterm getInst]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [pin_name $iterm]
+        }
+    }
+    return $pins
+}
+
+# gate trees
+# each gate's own tree is built first, the deepest gates first. The parent tree is
+# then built with the latency behind each gate's clock pin counted, which clocks the
+# gate that much earlier than the free flops, so that its flops arrive with them.
+# A gate drives about 35 fF at most within the clock slew limit: one that the
+# builder left driving its flops gets a buffer. Gate trees are built of buffers up
+# to buf_8, because they drive few flops and a buf_16 behind every gate costs power
+set skew_bound [expr {[info exists ::env(CTS_SKEW_ARGS)] ? $::env(CTS_SKEW_ARGS) : {}}]
+set gate_levels {}
+foreach gate $gates {
+    dict lappend gate_levels [dict get $gate_depth $gate] $gate
+}
+foreach depth [lsort -integer -decreasing [dict keys $gate_levels]] {
+    set level_gates [dict get $gate_levels $depth]
+    clock_tree_synthesis -clk_nets [lmap gate $level_gates { [driven_net $gate] getName }] \
+        -sink_clustering_size $fanout_limit {*}$skew_bound \
+        -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+        -root_buf sg13g2_buf_4
+    foreach gate $level_gates {
+        set direct {}
+        foreach iterm [[driven_net $gate] getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+                lappend direct [pin_name $iterm]
+            }
+        }
+        if {[llength $direct]} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $direct] \
+                -buffer_name clock_gate_leaf -net_name clock_gate_leaf
+        }
+    }
+}
+
+set gate_buffers {}
+foreach gate $gates {
+    set cells {}
+    clock_loads [driven_net $gate] cells
+    foreach inst $cells {
+        dict incr gate_buffers [[$inst getMaster] getName]
+    }
+}
+puts "clock gate trees: [llength $gates] gates, buffers $gate_buffers"
+
 # clock trees
-set tree_roots [list $tap $macro_net {*}[lmap gate $gates { driven_net $gate }]]
+set tree_roots [list $tap $macro_net]
 foreach clock {clk_sns clk_rxu clk_rxd clk_tx} {
     lappend tree_roots [[$block findBTerm $clock] getNet]
 }
-set skew_bound [expr {[info exists ::env(CTS_SKEW_ARGS)] ? $::env(CTS_SKEW_ARGS) : {}}]
 clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] \
     -sink_clustering_size $fanout_limit \
     {*}$skew_bound \
@@ -319,7 +441,7 @@ foreach clock {clk_core clk_sns clk_rxu clk_rxd clk_tx} {
     set direct 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]]} {
+        if {[$master isBlock] || [string match sg13g2_sdf* [$master getName]] || [is_gate [$iterm getInst]]} {
             incr direct
         }
     }
@@ -331,41 +453,22 @@ foreach clock {clk_core clk_sns clk_rxu clk_rxd clk_tx} {
     }
 }
 
-# latency of a clock pin at a corner, midway between early and late
-proc latency {iterm corner} {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
-    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "no rising clock arrival at [get_full_name $pin]"
+# flop clock pins of each clock, gated or not, without the SRAMs
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins [get_full_name $pin]
+        }
     }
-    expr {($early + $late) / 2}
-}
-proc mean_latency {iterms corner} {
-    set stride [expr {max(1, [llength $iterms] / 200)}]
-    set values {}
-    for {set index 0} {$index < [llength $iterms]} {incr index $stride} {
-        lappend values [latency [lindex $iterms $index] $corner]
-    }
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    return $pins
 }
 
-# a gated tree that comes out early gets delay ahead of its gate
+# SRAM clocks against the registers, at the slow corner
 estimate_parasitics -placement
-set register_mean [mean_latency $registers slow]
-foreach gate $gates {
-    set step 0
-    while {[mean_latency [dict get $gated $gate] slow] < $register_mean - 0.1 && $step < 8} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "[$gate getName]/CLK"] \
-            -buffer_name clk_core_gate_delay -net_name clk_core_gate_delayed
-        estimate_parasitics -placement
-        incr step
-    }
-    puts [format "clock gate %s: registers %.3f ns, gated registers %.3f ns, %d delay stages" [$gate getName] \
-        $register_mean [mean_latency [dict get $gated $gate] slow] $step]
-}
+set register_mean [mean_latency [register_clock_pins clk_core] slow]
 foreach iterm $macro_pins {
-    puts [format "SRAM clock %s/%s: %.3f ns, registers %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [latency $iterm slow] $register_mean]
+    puts [format "SRAM clock %s: %.3f ns, registers %.3f ns" [pin_name $iterm] [latency [pin_name $iterm] slow] $register_mean]
 }
 
 # the reset trees keep their cells and sizes: repair would shrink buffers on paths
@@ -391,6 +494,51 @@ foreach corner {slow fast} {
     report_clock_skew -corner $corner > $reports/skew_$corner.rpt
 }
 report_cts -out_file $reports/cts.rpt
+
+# clock gates: distance to their flops, own tree, and the mean arrival of their flops
+# against their clock's, at both corners
+set table [open $reports/gates.tsv w]
+puts $table "gate\tclock\tflops\ttree_buffers\tcentroid_distance_um\tgate_to_flops_slow_ns\toffset_slow_ns\toffset_fast_ns"
+set clock_means {}
+foreach corner {slow fast} {
+    foreach clock {clk_core clk_sns clk_rxu clk_rxd clk_tx} {
+        dict set clock_means $corner $clock [mean_latency [register_clock_pins $clock] $corner]
+    }
+}
+set distances {}
+set offsets {}
+foreach gate $gates {
+    set cells {}
+    set pins [gated_clock_pins $gate]
+    clock_loads [driven_net $gate] cells
+    set clock [dict get $gate_clock $gate]
+    lassign [centroid [lmap pin $pins { centre [$block findInst [string range $pin 0 [string last / $pin]-1]] }]] x y
+    lassign [centre $gate] gate_x gate_y
+    set distance [um [expr {hypot($gate_x - $x, $gate_y - $y)}]]
+    set row [list [$gate getName] $clock [llength $pins] [llength $cells] [format %.1f $distance]]
+    set slow_mean [mean_latency $pins slow]
+    lappend row [format %.3f [expr {$slow_mean - [latency "[$gate getName]/CLK" slow]}]]
+    foreach corner {slow fast} {
+        set offset [expr {[mean_latency $pins $corner] - [dict get $clock_means $corner $clock]}]
+        lappend row [format %.3f $offset]
+        dict lappend offsets $corner $offset
+    }
+    lappend distances $distance
+    puts $table [join $row \t]
+}
+close $table
+if {[llength $gates]} {
+    puts [format "clock gates: %d, %.1f um from their flops' centroid on average and %.1f um at most" [llength $gates] \
+        [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
+    foreach corner {slow fast} {
+        puts [format "clock gates at %s: their flops %+.3f to %+.3f ns against their clock's mean" $corner \
+            [tcl::mathfunc::min {*}[dict get $offsets $corner]] [tcl::mathfunc::max {*}[dict get $offsets $corner]]]
+    }
+    set enables [lmap gate $gates { get_pins "[$gate getName]/GATE" }]
+    report_checks -path_delay max -corner slow -to $enables -format full_clock_expanded -digits 3 > $reports/gating_slow.rpt
+    set worst [lindex [find_timing_paths -path_delay max -corner slow -to $enables] 0]
+    puts [format "clock gate enables: worst setup slack %.3f ns at the slow corner" [get_property $worst slack]]
+}
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 3 > $reports/paths_$corner.rpt
