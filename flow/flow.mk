@@ -58,7 +58,7 @@ define layout_stage
 	$(call run_layout,$(call stage,$(1)),$(2)) > /dev/null || { rm -f $@; tail -20 $(call stage,$(1)).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-bad picture picture-final power-sources equivalence equivalence-place equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad flow-ci FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-cts clock-report-bad picture picture-final power-sources equivalence equivalence-place equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(call stage,floorplan).odb
@@ -190,19 +190,31 @@ clock-report: $(call stage,final).odb $(foreach corner,$(VIEW_CORNERS),$(call vi
 		|| { grep 'clock report' $(RESULTS_DIR)/final/clock_report.log; exit 1; }
 	grep -E '^(slow|typ|fast)|clock report' $(RESULTS_DIR)/final/clock_report.log
 
-# the report must fail without parasitics, and on a register clocked from the trunk
+# the same after the clock tree step, on wires estimated from the placement
+clock-report-cts: $(call stage,cts).odb
+	CLOCK_DEF=$(call stage,cts).def CLOCK_REPORT=$(RESULTS_DIR)/cts/clock_report.tsv CLOCK_SPEF=placement \
+		TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+		openroad -no_splash -exit scripts/clock_report.tcl > $(RESULTS_DIR)/cts/clock_report.log 2>&1 \
+		|| { grep -E '^(slow|typ|fast)|clock report' $(RESULTS_DIR)/cts/clock_report.log; exit 1; }
+	grep -E '^(slow|typ|fast)|clock report' $(RESULTS_DIR)/cts/clock_report.log
+
+# the report must fail without parasitics, on a register clocked from the trunk, and
+# on a clock gate whose output is cut
 CHECK_REGISTER := u_cfg_regs.busy$$_DFF_P_
+CHECK_GATE     := u_cfg_regs.u_cfg_gate.u_cell
 clock-report-bad: clock-report
 	mkdir -p $(RESULTS_DIR)/check
 	! CLOCK_DEF=$(call stage,final).def CLOCK_REPORT=$(RESULTS_DIR)/check/clock_missing.tsv $(CLOCK_REPORT_ENV) \
 		CLOCK_SPEF=$(RESULTS_DIR)/check/none_%s.spef openroad -no_splash -exit scripts/clock_report.tcl > $(RESULTS_DIR)/check/clock_missing.log 2>&1
 	grep 'FAIL: cannot read .*none_slow_1p08V_125C.spef' $(RESULTS_DIR)/check/clock_missing.log
 	awk -v pin='( $(CHECK_REGISTER) CLK )' '{ at = index($$0, pin); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)) } \
-		/^ *- clk_core_trunk_1 / { at = index($$0, " + USE"); $$0 = substr($$0, 1, at - 1) " " pin substr($$0, at) } { print }' \
+		/^ *- clk_core_trunk_1 / { at = index($$0, " + USE"); $$0 = substr($$0, 1, at - 1) " " pin substr($$0, at) } \
+		{ at = index($$0, "( $(CHECK_GATE) GCLK )"); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length("( $(CHECK_GATE) GCLK )")) } { print }' \
 		$(call stage,final).def > $(RESULTS_DIR)/check/early_register.def
 	! CLOCK_DEF=$(RESULTS_DIR)/check/early_register.def CLOCK_REPORT=$(RESULTS_DIR)/check/clock_early.tsv $(CLOCK_REPORT_ENV) \
 		openroad -no_splash -exit scripts/clock_report.tcl > $(RESULTS_DIR)/check/clock_early.log 2>&1
 	grep 'FAIL: slow_1p08V_125C clk_core skew' $(RESULTS_DIR)/check/clock_early.log
+	grep 'FAIL: clock gate $(CHECK_GATE) clocks no register' $(RESULTS_DIR)/check/clock_early.log
 
 # the router's database is not readable by openroad, so the picture comes from the DEF
 $(RESULTS_DIR)/picture/inputs.sha256: $(call stage,place).odb FORCE

@@ -13,15 +13,23 @@ set corners {
     fast_1p32V_m40C FAST_LIB_FILES
 }
 
-# CLOCK_SPEF names each corner's parasitics with %s for the corner
+# CLOCK_SPEF names each corner's parasitics with %s for the corner. Before routing
+# it is "placement", and the wires are estimated from the placement
 foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_REPORT SDC_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
 }
+set estimated [expr {$::env(CLOCK_SPEF) eq "placement"}]
 set files [list $::env(CLOCK_DEF) $::env(SDC_FILE) $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+if {$estimated} {
+    lappend files $::env(PLATFORM_DIR)/setRC.tcl
+}
 foreach {corner libraries} $corners {
-    lappend files [format $::env(CLOCK_SPEF) $corner] {*}$::env($libraries)
+    if {!$estimated} {
+        lappend files [format $::env(CLOCK_SPEF) $corner]
+    }
+    lappend files {*}$::env($libraries)
 }
 foreach file $files {
     if {![file readable $file]} {
@@ -45,8 +53,13 @@ read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner [dict keys $corners] {
-    read_spef -corner $corner [format $::env(CLOCK_SPEF) $corner]
+if {$estimated} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner [format $::env(CLOCK_SPEF) $corner]
+    }
 }
 set block [ord::get_db_block]
 
@@ -151,12 +164,65 @@ foreach {domain clock} $domains {
     }
 }
 
+# clock gates: the flop clock pins behind each gate, through its own tree and any
+# gates inside it
+proc is_gate {inst} {
+    regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]
+}
+proc gated_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [is_gate $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[gated_pins [$output getNet]]
+                }
+            }
+        } else {
+            foreach pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"] {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    return $pins
+}
+set register_clock {}
+dict for {clock pins} $registers {
+    foreach pin $pins {
+        dict set register_clock [get_full_name $pin] $clock
+    }
+}
+set gates {}
+set gate_clock {}
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    set pins {}
+    if {$output ne "NULL"} {
+        set pins [lmap pin [gated_pins $output] { if {![dict exists $register_clock $pin]} continue; set pin }]
+    }
+    if {![llength $pins]} {
+        lappend faults "clock gate [$inst getName] clocks no register"
+        continue
+    }
+    dict set gates [$inst getName] $pins
+    dict set gate_clock [$inst getName] [dict get $register_clock [lindex $pins 0]]
+}
+
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "corner\titem\tfigure\tvalue_ns\tlimit_ns\tresult"
-proc record {corner item figure value limit} {
+proc record {corner item figure value limit {quiet 0}} {
     set result [expr {$limit eq "" || $value <= $limit ? "pass" : "FAIL"}]
     puts $::report [join [list $corner $item $figure [format %.3f $value] $limit $result] \t]
-    puts [format "%-16s %-9s %-26s %7.3f ns %8s  %s" $corner $item $figure $value [expr {$limit eq "" ? "" : "<= $limit"}] $result]
+    if {!$quiet} {
+        puts [format "%-16s %-9s %-26s %7.3f ns %8s  %s" $corner $item $figure $value [expr {$limit eq "" ? "" : "<= $limit"}] $result]
+    }
     if {$result ne "pass"} {
         lappend ::faults "$corner $item $figure [format %.3f $value] ns over $limit ns"
     }
@@ -165,17 +231,38 @@ proc record {corner item figure value limit} {
 foreach corner [dict keys $corners] {
     foreach clock {clk_core clk_sns clk_rxu clk_rxd clk_tx} {
         set times {}
+        set arrival {}
         foreach pin [dict get $registers $clock] {
             set found [arrivals $pin $corner]
             if {![dict exists $found [list $clock ^ rise]]} {
                 fail "no rising arrival of $clock at [get_full_name $pin] at $corner"
             }
             lappend times [dict get $found [list $clock ^ rise]]
+            dict set arrival [get_full_name $pin] [lindex $times end]
         }
         set latest   [tcl::mathfunc::max {*}$times]
         set earliest [tcl::mathfunc::min {*}$times]
+        set mean     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         record $corner $clock insertion_delay $latest $insertion_limit
         record $corner $clock skew [expr {$latest - $earliest}] [dict get $skew_limits $clock]
+        record $corner $clock mean_arrival $mean ""
+
+        # each gate's flops, by their mean arrival against the clock's
+        set offsets {}
+        dict for {gate pins} $gates {
+            if {[dict get $gate_clock $gate] ne $clock} {
+                continue
+            }
+            set offset [expr {[tcl::mathop::+ {*}[lmap pin $pins { dict get $arrival $pin }]] / [llength $pins] - $mean}]
+            record $corner $gate gated_mean_offset $offset "" 1
+            lappend offsets $offset
+        }
+        if {[llength $offsets]} {
+            puts $::report [join [list $corner $clock gates [llength $offsets] "" pass] \t]
+            puts [format "%-16s %-9s %-26s %7d" $corner $clock gates [llength $offsets]]
+            record $corner $clock gated_mean_offset_min [tcl::mathfunc::min {*}$offsets] ""
+            record $corner $clock gated_mean_offset_max [tcl::mathfunc::max {*}$offsets] ""
+        }
         if {[dict exists $macros $clock]} {
             set offsets {}
             # a two-port SRAM's other clock pin belongs to the other clock
