@@ -86,10 +86,24 @@ global_placement -timing_driven -density 0.55
 # scan chains by location
 source flow/scan_stitch.tcl
 
+# tie cells, shared within the fanout limit
+estimate_parasitics -placement
+share_tie_cells sg13g2_tielo/L_LO -max_fanout 8
+share_tie_cells sg13g2_tiehi/L_HI -max_fanout 8
+
+# electrical repair; the scan enable is held by case analysis in this mode, yet
+# needs its own buffer tree
+repair_design -case_ports -slew_margin 10
+
+# legal placement
+detailed_placement
+improve_placement
+
 # clock gates at their flops
-# the placer leaves a gate where its enable logic pulls it, often 50 um or more
-# from its flops, so each gate is moved to their centroid and legalized below;
-# its own tree then stays short, and repair buffers the enable if it must
+# placement leaves a gate where its enable logic pulls it, often 50 um or more from
+# its flops, and improve_placement moved gates up to 300 um back toward their
+# enables, so each gate is moved to their centroid after that and legalized below.
+# Its own tree then stays short, and repair buffers the enable if it must
 set block [ord::get_db_block]
 set gates_moved 0
 foreach inst [$block getInsts] {
@@ -115,18 +129,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $gates_moved moved to the centroid of their flops"
 
-# tie cells, shared within the fanout limit
-estimate_parasitics -placement
-share_tie_cells sg13g2_tielo/L_LO -max_fanout 8
-share_tie_cells sg13g2_tiehi/L_HI -max_fanout 8
-
-# electrical repair; the scan enable is held by case analysis in this mode, yet
-# needs its own buffer tree
-repair_design -case_ports -slew_margin 10
-
-# legal placement
-detailed_placement
-improve_placement
+# repair and legal placement with the gates moved
 repair_design -case_ports -slew_margin 10
 detailed_placement
 global_connect
