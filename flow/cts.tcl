@@ -414,15 +414,26 @@ foreach depth [lsort -integer -decreasing [dict keys $gate_levels]] {
     }
 }
 
-set gate_buffers {}
-foreach gate $gates {
-    set cells {}
-    clock_loads [driven_net $gate] cells
-    foreach inst $cells {
-        dict incr gate_buffers [[$inst getMaster] getName]
+proc gate_tree_cells {step} {
+    set count {}
+    foreach gate $::gates {
+        set cells {}
+        clock_loads [driven_net $gate] cells
+        foreach inst $cells {
+            dict incr count [[$inst getMaster] getName]
+        }
     }
+    puts "clock gate trees $step: [llength $::gates] gates, buffers $count"
 }
-puts "clock gate trees: [llength $gates] gates, buffers $gate_buffers"
+gate_tree_cells built
+
+# the parent trees' builder would size every buffer behind a gate up to buf_16, so
+# the gate trees are held while it runs
+set gate_tree_buffers {}
+foreach gate $gates {
+    clock_loads [driven_net $gate] gate_tree_buffers
+}
+set_dont_touch [lmap inst $gate_tree_buffers { $inst getName }]
 
 # clock trees
 set tree_roots [list $tap $macro_net]
@@ -434,6 +445,9 @@ clock_tree_synthesis -clk_nets [lmap net $tree_roots { $net getName }] \
     {*}$skew_bound \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16
+
+unset_dont_touch [lmap inst $gate_tree_buffers { $inst getName }]
+gate_tree_cells "under the parent trees"
 
 # a clock of a few registers may get no tree, which leaves its port driving them
 foreach clock {clk_core clk_sns clk_rxu clk_rxd clk_tx} {
@@ -483,6 +497,7 @@ repair_margins
 estimate_parasitics -placement
 repair_timing -setup_margin 0.05 -hold_margin 0.03
 detailed_placement
+gate_tree_cells repaired
 global_connect
 check_placement -verbose -report_file_name $reports/placement.rpt
 
