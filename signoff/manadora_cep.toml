@@ -51,3 +51,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, so the RTL ties scan_out low"
+
+# release 2.0's own target: the power of the sustained workload at the typical corner at
+# most 60 mW, a cut of at least 22 % from release 1.1's 77.4 mW (run r17), by clock gating
+[[goal]]
+figure = "power_mw"
+max = 60.0
