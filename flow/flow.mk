@@ -190,7 +190,9 @@ clock-report: $(call stage,final).odb $(foreach corner,$(VIEW_CORNERS),$(call vi
 		|| { grep 'clock report' $(RESULTS_DIR)/final/clock_report.log; exit 1; }
 	grep -E '^(slow|typ|fast)|clock report' $(RESULTS_DIR)/final/clock_report.log
 
-# the same after the clock tree step, on wires estimated from the placement
+# the same after the clock tree step, on wires estimated from the placement by the
+# layers' values alone, which put more capacitance on short nets than extraction
+# does: its delays come out high, and it guides the tree rather than signs it off
 clock-report-cts: $(call stage,cts).odb
 	CLOCK_DEF=$(call stage,cts).def CLOCK_REPORT=$(RESULTS_DIR)/cts/clock_report.tsv CLOCK_SPEF=placement \
 		TYP_LIB_FILES="$(TYP_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \

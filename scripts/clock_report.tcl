@@ -21,6 +21,9 @@ foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_REPORT SDC_FILE TECH_LEF SC_LEF ADDITIO
     }
 }
 set estimated [expr {$::env(CLOCK_SPEF) eq "placement"}]
+if {$estimated && ![info exists ::env(PLATFORM_DIR)]} {
+    fail "PLATFORM_DIR is not set"
+}
 set files [list $::env(CLOCK_DEF) $::env(SDC_FILE) $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
 if {$estimated} {
     lappend files $::env(PLATFORM_DIR)/setRC.tcl
