@@ -42,18 +42,17 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 proc macro_width {inst}  { expr {double([[$inst getMaster] getWidth]) / $::units} }
 proc macro_height {inst} { expr {double([[$inst getMaster] getHeight]) / $::units} }
 
-# outline, fixed at RTL freeze: 1.084 mm2 of routed cells and 0.917 mm2 of macros at
-# 53 % of the core less the keep-out, at 1.25 to 1, rounded to whole sites and rows
-# (4,563 by 464). The RTL changes after freeze added 2 % of cells, which took the
-# routed layout to 53.6 %, so the core takes 15 sites and one row more, within the
-# specification's die area
+# outline, fixed at the RTL freeze of release 2.0: 1.074 mm2 of routed cells and
+# 0.917 mm2 of macros at 53 % of the core less the keep-out, at 1.25 to 1, rounded to
+# whole sites and rows (4,550 by 462). Release 1.x's core (4,578 by 465) left the gated
+# design at 52.4 %, outside the half point that would have kept its outline
 set utilization   0.53
 set keepout       250.0
 set site          [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set site_width    [expr {double([$site getWidth]) / $units}]
 set row_height    [expr {double([$site getHeight]) / $units}]
-set core_width    [expr {4578 * $site_width}]
-set core_height   [expr {465 * $row_height}]
+set core_width    [expr {4550 * $site_width}]
+set core_height   [expr {462 * $row_height}]
 set macro_area    [tcl::mathop::+ {*}[lmap inst $macros { expr {[macro_width $inst] * [macro_height $inst]} }]]
 set cell_budget   [expr {$utilization * ($core_width * $core_height - $keepout * $keepout) - $macro_area}]
 set margin_x      [expr {21 * $site_width}]
