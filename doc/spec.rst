@@ -1409,6 +1409,23 @@ layout within half a point of 53 %, and the placed one between 51 and 53.5 %, si
 the clock tree and hold buffers add about a point. Sign-off counts the keep-out as
 core and reads about 1 % lower.
 
+Release 2.0 keeps the rule of 53 % and derives its outline again. On release 1.x's
+core the gated design filled only 52.4 % after routing (1.074 mm2 of standard cells),
+outside the half point within which the outline and its pins would have been kept, so
+the outline is derived from the routed area at release 2.0's RTL freeze, with the same
+aspect, edges, pin order and data flow:
+
+* standard cells: 1.074 mm2 routed, at release 2.0's RTL freeze (commit 6b3a8ea and
+  the FIFO store word of aabfc46);
+* core: (1.074 + 0.9166) / 0.53 + 0.0625 = 3.819 mm2;
+* core 2,184.0 by 1,746.36 um (4,550 sites by 462 rows, 3.814 mm2, 1.251 to 1) after
+  rounding, and die 2,204.16 by 1,769.04 um (3.899 mm2) with the same margins.
+
+At 53 % this core holds 1.072 mm2 of standard cells. The scripts place macros, pins,
+the keep-out and the power grid from the die size, so the floorplan table below moves
+with it, and release 2.0's configuration holds the die area as a goal within about 0.3
+points of utilization.
+
 RTL freeze
 ~~~~~~~~~~
 

@@ -1,9 +1,13 @@
 include = ["signoff/manadora_cep.limits.toml", "signoff/crossings.toml", "signoff/power.toml"]
 design = "design.json"
 
+# the stage whose DEF is judged: final, or cts for a power run before routing
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth/manadora_cep.v"
-def = "build/flow/final/manadora_cep.def"
+def = "build/flow/$layout/manadora_cep.def"
 gds = "build/flow/final/manadora_cep.gds"
 
 [[mode]]
@@ -57,3 +61,11 @@ reason = "scan chains are stitched in the layout, so the RTL ties scan_out low"
 [[goal]]
 figure = "power_mw"
 max = 60.0
+
+# outline at release 2.0's RTL freeze: 53 % of the core less the keep-out, from 1.074 mm2
+# of routed cells and 0.917 mm2 of macros, gives a core of 2,184.0 by 1,746.4 um and a die
+# of 3.899 mm2; the bounds hold utilization within about 0.3 points of 53 %
+[[goal]]
+figure = "die_area_um2"
+min = 3877000
+max = 3921000
