@@ -5,9 +5,9 @@ Manadora-CEP (module ``manadora_cep``) is delivered as one flat hard block in
 IHP SG13G2. It runs on five asynchronous clocks, contains eight SRAM macros and
 has one supply pair, ``VDD`` and ``VSS``. The outline is a rectangle of 1.25 to
 1, with a 250 by 250 um keep-out at its north-east corner for the chip's
-temperature and process monitor. The die is 2,217.6 by 1,780.4 um (a core of
-2,197.4 by 1,757.7 um), the outline derived at RTL freeze and widened for the
-changes after it (specification, Size and outline). The behaviour at the ports and registers is
+temperature and process monitor. The die of release 2.0 is 2,204.16 by 1,769.04 um
+(a core of 2,184.0 by 1,746.36 um), the outline derived at release 2.0's RTL freeze
+(specification, Size and outline). The behaviour at the ports and registers is
 given in the interface specification.
 
 Every functional input goes straight into a flop and every functional output
@@ -17,6 +17,44 @@ also reach the ``sns_ready`` flop through three gates, because the ready for the
 next edge must know whether the coming edge transfers beat 0 or beat 11, so
 that ready never falls inside an event. Their budget is the same 4.5 ns of the
 10 ns period as for the other sensor inputs.
+
+Release 2.0
+-----------
+
+Release 2.0 gates the clocks of 7,938 of the 10,388 registers with 231 clock gates
+(specification, Clock gating), laid out anew from RTL. Its function, pins, port edges,
+clocks, modes and register map are those of release 1.1. For the chip:
+
+* Power on the sustained workload at the typical corner is 41.1 mW, against 77.4 mW for
+  release 1.1 (sign-off's power check, run r20):
+
+  .. csv-table::
+     :header: "Part", "Release 1.1 (mW)", "Release 2.0 (mW)"
+     :widths: 40, 30, 30
+
+     "Flop clock pins", "40.03", "11.50"
+     "Flop data", "2.33", "3.16"
+     "Clock gates", "0.00", "0.43"
+     "Clock tree leaves", "11.65", "5.89"
+     "Clock tree trunk", "6.04", "3.14"
+     "SRAMs", "14.85", "14.85"
+     "Logic", "2.51", "2.12"
+     "Total", "77.42", "41.08"
+
+  Power now follows the event rate more closely than in release 1.x, because a gated
+  register group draws clock power only in the cycles in which it loads. Other
+  workloads than the sustained one were not measured.
+* The outline is smaller: the die is 2,204.16 by 1,769.04 um (3.899 mm2) against
+  2,217.6 by 1,780.4 um. The pins keep their edges, layers and order, and each moves
+  with the edge that holds it, so the chip needs release 2.0's LEF. The keep-out keeps
+  its size at the north-east corner of the core.
+* The clock trees pass through the gates, and the Liberty views give their new
+  insertion delays (table under Clocks and port timing): ``clk_core`` 1.915 ns at the
+  slow corner (1.79 in release 1.1), the link and sensor clocks 1.23 to 1.45 ns (0.93
+  to 1.18). The skew fell to 0.131 ns on ``clk_core`` and at most 0.111 ns on the others,
+  so the port registers' arrivals lie closer to the mean.
+* Scan keeps its eight chains, ``scan_en`` opens every gate, and the chains hold the
+  gated registers, so the tester's patterns change with the new chain order.
 
 Release 1.1
 -----------
@@ -122,8 +160,8 @@ chip's pads to the straps adds to it and belongs to the chip's own budget.
 Keep-out
 --------
 
-The keep-out is the north-east 250 by 250 um of the core, x 1,957.5 to 2,207.5
-and y 1,519.0 to 1,769.0, and it continues to the die's
+The keep-out is the north-east 250 by 250 um of the core, x 1,944.1 to 2,194.1
+and y 1,507.7 to 1,757.7, and it continues to the die's
 north and east edges. The chip places its temperature and process monitor there,
 so that the monitor tracks the heat of the SPAD array, and wires it from the
 north or east. The keep-out holds no cell, signal wire or grid of the block.
@@ -181,7 +219,8 @@ The Liberty view of each corner gives the earliest and latest arrival of every
 clock at its registers (the minimum and maximum clock tree path of the clock
 pin), and ``make clock-report`` measures both at every corner from the routed
 layout. The chip balances the front end and the SerDes to the mean arrival,
-which lies between the two. Run r13 measured these on the routed layout:
+which lies between the two. ``make clock-report`` measured these on the routed
+layout of release 2.0 (run r20):
 
 .. list-table::
    :header-rows: 1
@@ -192,25 +231,25 @@ which lies between the two. Run r13 measured these on the routed layout:
      - Typical, 1.2 V, 25 C
      - Fast, 1.32 V, -40 C
    * - ``clk_core``
-     - 1.791 ns (0.189)
-     - 1.174 ns (0.155)
-     - 0.818 ns (0.132)
+     - 1.915 ns (0.131)
+     - 1.227 ns (0.085)
+     - 0.838 ns (0.066)
    * - ``clk_sns``
-     - 1.043 ns (0.039)
-     - 0.701 ns (0.036)
-     - 0.498 ns (0.034)
+     - 1.230 ns (0.046)
+     - 0.807 ns (0.030)
+     - 0.562 ns (0.025)
    * - ``clk_rxu``
-     - 0.906 ns (0.032)
-     - 0.598 ns (0.025)
-     - 0.420 ns (0.023)
+     - 1.266 ns (0.111)
+     - 0.818 ns (0.072)
+     - 0.560 ns (0.050)
    * - ``clk_rxd``
-     - 0.934 ns (0.021)
-     - 0.623 ns (0.018)
-     - 0.443 ns (0.018)
+     - 1.452 ns (0.080)
+     - 0.949 ns (0.055)
+     - 0.657 ns (0.050)
    * - ``clk_tx``
-     - 1.113 ns (0.076)
-     - 0.751 ns (0.061)
-     - 0.536 ns (0.049)
+     - 1.320 ns (0.068)
+     - 0.887 ns (0.045)
+     - 0.635 ns (0.040)
 
 The chip must balance to each corner's own figure rather than scale the slow one.
 The earliest arrival is the latest less the skew.

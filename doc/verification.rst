@@ -223,6 +223,44 @@ their fix undone (n6 only together with N4's). Case 3 passes its relay step on r
 were made on scratch copies outside the repository and are not repeated by a make
 target.
 
+Release 2.0
+-----------
+
+Release 2.0 changes only the clock structure, so the testbench of release 1.1 is its
+reference and is not changed: its five files are those of the specification's locked
+set, and ``design.json`` holds the twelve runs of release 1.1. The gated RTL passes all
+twelve, with event and packet intervals of 12 and 1 cycles, on the RTL and, in the
+sign-off run, on the synthesized and final netlists. Coverage and mutants are measured
+on the gated RTL as before.
+
+The gating adds these checks to the project's own:
+
+* The placement step stops on a gate enable that takes another clock's flops (the
+  configuration bank excepted, which changes only while acquisition is off and both
+  lanes are idle). It failed on the RTL before review row H1 was fixed, with 400
+  paths into four gates (run r19), and passes since.
+* The clock report measures insertion and skew through the gates and, for each gate,
+  the mean arrival of its flops against its clock's mean at every corner. A gate that
+  clocks no register fails it, and ``clock-report-bad`` cuts the configuration bank's
+  gate from its flops and requires that failure, besides the missing parasitics and
+  the register on the trunk.
+* ``make gate-duty`` runs the sustained workload with a counter bound to every gate
+  and writes each gate's duty. It fails when the workload fails or no gate reports
+  (seen with the bind pointed at a module that does not exist).
+* The stop-and-restart runs take seeds 1 and 2, on the RTL and on the final netlist at
+  zero delay and with the slow and fast corners' delays (``make stops-seed2``).
+
+The review rows of release 2.0 and the cases they raise are exercised as follows. A
+group cleared by a synchronous reset while its gate is closed is exercised by every
+run's resets, since each such group's enable holds ``!srst_n`` (the review found it in
+every enable that it sampled, and not every enable was sampled); the ``resets`` run
+resets each domain alone in mid-traffic, ``clockstops`` and ``stops``
+stop and restart each clock with traffic and with enables in flight, and the scan shift
+check shifts through every gated flop with ``scan_en`` opening the gates. H1 is covered
+by the placement check above, H2 and G3 by the clock report, H3 and G1 by sign-off's
+power check and its split by group (``make power-final``), and G2 by the floorplan check
+and the die-area goal.
+
 Project checks
 --------------
 

@@ -37,3 +37,19 @@ power-derivation: power-baseline gate-duty $(SYNTH_NETLIST)
 power-final:
 	[ -s build/signoff/full/power/instances.tsv ] || { echo "power-final: run make signoff first"; exit 1; }
 	$(call power_split,$(call stage,final).def,build/signoff/full,$(POWER_DIR)/final)
+
+# the placed layout with its clock trees and estimated wires, before routing, with the
+# activity of the whole sign-off run's workload on the final netlist, whose cells it
+# shares but for the hold and antenna cells added later
+.PHONY: power-cts
+
+power-cts: $(call stage,cts).odb
+	[ -s build/signoff/full/activity/activity.tcl ] || { echo "power-cts: run make signoff first"; exit 1; }
+	mkdir -p $(POWER_DIR)/cts
+	SPLIT_DEF=$(call stage,cts).def SPLIT_SPEF=placement SPLIT_ACTIVITY=build/signoff/full/activity/activity.tcl \
+		SPLIT_OUT=$(POWER_DIR)/cts/flops.tsv SPLIT_INSTANCES=$(POWER_DIR)/cts/instances.tsv \
+		openroad -no_splash -exit -threads 1 scripts/power_split.tcl > $(POWER_DIR)/cts/split.log 2>&1 \
+		|| { tail $(POWER_DIR)/cts/split.log; exit 1; }
+	python3 scripts/power_groups.py --instances $(POWER_DIR)/cts/instances.tsv --flops $(POWER_DIR)/cts/flops.tsv \
+		--def $(call stage,cts).def --out $(POWER_DIR)/cts/
+	cat $(POWER_DIR)/cts/kinds.tsv

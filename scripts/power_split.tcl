@@ -8,7 +8,10 @@ foreach name {SPLIT_DEF SPLIT_SPEF SPLIT_ACTIVITY SPLIT_OUT TECH_LEF SC_LEF ADDI
         fail "$name is not set"
     }
 }
-foreach file [list $::env(SPLIT_DEF) $::env(SPLIT_SPEF) $::env(SPLIT_ACTIVITY) $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) {*}$::env(TYP_LIB_FILES)] {
+# SPLIT_SPEF "placement" takes wires estimated from the placement, for a layout
+# before routing
+set estimated [expr {$::env(SPLIT_SPEF) eq "placement"}]
+foreach file [list $::env(SPLIT_DEF) {*}[expr {$estimated ? {} : [list $::env(SPLIT_SPEF)]}] $::env(SPLIT_ACTIVITY) $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) {*}$::env(TYP_LIB_FILES)] {
     if {![file readable $file]} {
         fail "cannot read $file"
     }
@@ -24,7 +27,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
 read_def $::env(SPLIT_DEF)
-read_spef $::env(SPLIT_SPEF)
+if {$estimated} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(SPLIT_SPEF)
+}
 namespace eval ::so {}
 source $::env(SPLIT_ACTIVITY)
 
@@ -33,6 +41,17 @@ if {[llength $flops] == 0} {
     fail "no scan flops in [file tail $::env(SPLIT_DEF)]"
 }
 set scene [sta::cmd_scene]
+
+# every cell, as sign-off's per-instance table, where SPLIT_INSTANCES names a file
+if {[info exists ::env(SPLIT_INSTANCES)]} {
+    set table [open $::env(SPLIT_INSTANCES) w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [get_cells *] {
+        puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] {*}[sta::instance_power $inst $scene]] \t]
+    }
+    close $table
+}
+
 set full {}
 foreach flop $flops {
     dict set full [get_full_name $flop] [sta::instance_power $flop $scene]
