@@ -1317,6 +1317,35 @@ The derivation expects the gated design to draw about 40.4 mW: flop clock pins a
 leaf part assumes that a closed gate stops every buffer between itself and its flops,
 which holds only with the subtree structure of the clock tree section.
 
+The derivation was checked on the layout with its clock trees before routing, with
+wires estimated from the placement and the activity of the sign-off run's workload
+(``make power-cts``), and then by sign-off's power check on the routed layout (run
+r20). Sign-off's power check itself cannot run before routing, since its extraction
+needs routed nets. The figures below replace the derived ones:
+
+.. csv-table::
+   :header: "Part (mW)", "Release 1.1", "Derived", "Before routing", "Routed (r20)"
+   :widths: 28, 18, 18, 18, 18
+
+   "Flop clock pins", "40.03", "11.4", "11.48", "11.50"
+   "Flop data", "2.33", "1.7", "3.18", "3.16"
+   "Clock gates", "0.00", "0.4", "0.43", "0.43"
+   "Clock tree leaves", "11.65", "3.4", "6.42", "5.89"
+   "Clock tree trunk", "6.04", "6.0", "3.52", "3.14"
+   "SRAMs", "14.85", "14.9", "14.84", "14.85"
+   "Logic", "2.51", "2.5", "2.25", "2.12"
+   "Total", "77.42", "40.4", "42.11", "41.08"
+
+The total is within 0.7 mW of the derivation. The parts differ where the derivation's
+assumptions did not hold. The leaves include the gate trees, at least one buffer
+behind every gate, whose buffers toggle in every cycle that their gate is open, and
+the parent trees' leaves, which toggle in every cycle. The trunk fell by half, because the
+parent trees reach 231 gates and 2,450 ungated flops instead of 10,388 flops. The flop
+data part rose by 0.8 mW, the data activity at the inputs of gated flops whose latches
+are open while their gate is closed, of which the receive FIFO words' part was removed
+by the store word. Release 2.0 draws 41.1 mW, 47 % less than release 1.1 and 18.9 mW
+under the 60 mW target.
+
 Size and outline
 ----------------
 
