@@ -1483,8 +1483,8 @@ was widened within the specification's die area.
 Floorplan
 ---------
 
-Coordinates are in um from the die's south-west corner, for the die of 2,217.6 by
-1,780.4 um derived above. Macros sit on the periphery with their pin edge toward the
+Coordinates are in um from the die's south-west corner, for release 2.0's die of
+2,204.16 by 1,769.04 um derived above. Macros sit on the periphery with their pin edge toward the
 logic, in R0 or MX only (no rotation, for the bit-cell poly direction), with a 20 um
 halo and at least 40 um of channel where pins face. The scripts find every macro by its
 instance name and compute these places from the die size.
@@ -1493,18 +1493,18 @@ instance name and compute these places from the die size.
    :header: "Instance", "Lower-left", "Orientation", "Reason"
    :widths: 20, 16, 16, 48
 
-   "``u_ibuf0``", "(306.2, 11.3)", "MX, pins north", "south edge; sensor write and core read capture share the 200 um band above"
-   "``u_ibuf1``", "(1,209.1, 11.3)", "MX, pins north", "south edge; the 200 um gap between the two holds the sensor pins"
+   "``u_ibuf0``", "(299.5, 11.3)", "MX, pins north", "south edge; sensor write and core read capture share the 200 um band above"
+   "``u_ibuf1``", "(1,202.4, 11.3)", "MX, pins north", "south edge; the 200 um gap between the two holds the sensor pins"
    "``u_pair_fifo``", "(10.1, 351.5)", "MX, pins north", "west, lower half, above the capture band, beside the ``txu`` pins"
-   "``u_coin_fifo``", "(1,521.6, 351.5)", "MX, pins north", "east, lower half, above the capture band, beside the ``txd`` pins"
-   "``u_bin_even``", "(10.1, 1,160.5)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
-   "``u_bin_odd``", "(453.1, 1,160.5)", "MX, pins north", "beside the even bank, two halos apart"
-   "``u_history_ram``", "(10.1, 1,576.3)", "R0, pins south", "north-west corner, facing the banks across a 200 um match-engine channel"
-   "``u_pending_ram``", "(1,422.7, 1,307.9)", "R0, pins south", "east, one halo below the keep-out, CDPs enter from the east"
+   "``u_coin_fifo``", "(1,508.2, 351.5)", "MX, pins north", "east, lower half, above the capture band, beside the ``txd`` pins"
+   "``u_bin_even``", "(10.1, 1,149.1)", "MX, pins north", "west, upper half, coincidence packets enter from the west"
+   "``u_bin_odd``", "(453.1, 1,149.1)", "MX, pins north", "beside the even bank, two halos apart"
+   "``u_history_ram``", "(10.1, 1,564.9)", "R0, pins south", "north-west corner, facing the banks across a 200 um match-engine channel"
+   "``u_pending_ram``", "(1,409.3, 1,296.5)", "R0, pins south", "east, one halo below the keep-out, CDPs enter from the east"
 
-The keep-out covers the north-east 250 by 250 um of the core, x 1,957.5 to 2,207.5 and
-y 1,519.0 to 1,769.0, and its obstructions run on to the die edge at x 2,217.6 and
-y 1,780.4. It holds no cell, signal wire or block grid. The units are not fenced, and
+The keep-out covers the north-east 250 by 250 um of the core, x 1,944.1 to 2,194.1 and
+y 1,507.7 to 1,757.7, and its obstructions run on to the die edge at x 2,204.16 and
+y 1,769.04. It holds no cell, signal wire or block grid. The units are not fenced, and
 the placer puts them by their connections. In the layout of run r13 the receivers
 sit near their pins, ``sns_if`` between and above the input buffers, the estimator
 above them and along the west edge, the match engine between the bin banks and the
@@ -1512,23 +1512,43 @@ history, the register block east of centre with its 48 counters, and ``ring_tx``
 between its two FIFOs (the picture in the README shows each unit).
 
 .. csv-table::
-   :header: "Edge", "Pins", "Region", "Placed in run r13", "Layer"
-   :widths: 10, 34, 20, 20, 16
+   :header: "Edge", "Pins", "Placed in run r20", "Layer"
+   :widths: 10, 40, 30, 20
 
-   "South", "``sns_*`` (67)", "x 1,029 to 1,189", "x 1,030 to 1,188", "Metal2"
-   "West", "``txu_*`` (36)", "y 505 to 822", "y 561 to 607", "Metal3"
-   "West", "``rxu_*`` (36)", "y 822 to 1,138", "y 898 to 961", "Metal3"
-   "East", "``txd_*`` (36)", "y 588 to 938", "y 595 to 648", "Metal3"
-   "East", "``rxd_*`` (36)", "y 938 to 1,288", "y 1,008 to 1,056", "Metal3"
-   "North", "``scan_*`` and ``pm_*`` (20)", "x 815 to 1,069", "x 816 to 1,068", "Metal2"
-   "North", "clocks (5)", "x 1,069 to 1,149", "x 1,069 to 1,149", "Metal2"
-   "North", "``por_n`` and resets (6)", "x 1,149 to 1,209", "x 1,150 to 1,154", "Metal2"
-   "North", "``cfg_*`` (83)", "x 1,209 to 1,937", "x 1,209 to 1,937", "Metal2"
+   "South", "``sns_*`` (67)", "x 1,023 to 1,181", "Metal2"
+   "West", "``txu_*`` (36)", "y 506 to 536", "Metal3"
+   "West", "``rxu_*`` (36)", "y 816 to 858", "Metal3"
+   "East", "``txd_*`` (36)", "y 588 to 618", "Metal3"
+   "East", "``rxd_*`` (36)", "y 1,208 to 1,245", "Metal3"
+   "North", "``scan_*`` and ``pm_*`` (20)", "x 816 to 1,061", "Metal2"
+   "North", "clocks (5)", "x 1,062 to 1,142", "Metal2"
+   "North", "``por_n`` and resets (6)", "x 1,143 to 1,154", "Metal2"
+   "North", "``cfg_*`` (83)", "x 1,202 to 1,908", "Metal2"
 
-The pin placer puts each group at the part of its region nearest the logic that it
-serves, at the minimum pitch. The clock pins sit together at x 1,069 to 1,149 on the
+The pin placer puts each group at the part of its edge region nearest the logic that
+it serves, at the minimum pitch. The clock pins sit together at x 1,062 to 1,142 on the
 north edge, north of centre and west of the keep-out. The core trunk runs from there to the centroid of the core
 flops, which the input buffers and the keep-out push south and west of the die centre.
+
+Clock trees
+-----------
+
+``clk_core`` runs from its pin through a trunk of buf_16 stages, one every 250 um, to the
+centroid of the core's registers, where the register tree hangs from the last stage
+and the SRAMs take a shorter branch from the stage before it. The other clocks are
+built from their pins. Each domain's synchronized resets are rebuilt as buffer trees
+of equal depth, so that one edge releases the whole domain.
+
+A clock gate drives its flops through its own tree. After placement each gate is moved
+to the centroid of its flops. The tree step then builds every gate's tree first, with
+at least one buffer behind each gate, and holds it while it builds the parent trees,
+which reach the ungated flops and the gates' clock pins and count each gate's own delay
+at its clock pin. Gated and ungated flops of a domain therefore arrive together: on the
+routed layout of release 2.0 each gate's flops lie within 0.07 ns of their clock's mean
+at every corner. A gate's clock pin is reached the gate's own tree delay before its
+flops, 0.55 ns on average at the slow corner and 1.0 ns for the widest gate
+(``u_tx_fifo_coin.u_write_gate``, 51 flops over about 670 by 300 um), which the enable
+path loses. The worst enable path still has 1.7 ns of setup slack at the slow corner.
 
 Power grid
 ----------
