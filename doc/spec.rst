@@ -1546,9 +1546,9 @@ which reach the ungated flops and the gates' clock pins and count each gate's ow
 at its clock pin. Gated and ungated flops of a domain therefore arrive together: on the
 routed layout of release 2.0 each gate's flops lie within 0.07 ns of their clock's mean
 at every corner. A gate's clock pin is reached the gate's own tree delay before its
-flops, 0.55 ns on average at the slow corner and 1.0 ns for the widest gate
-(``u_tx_fifo_coin.u_write_gate``, 51 flops over about 670 by 300 um), which the enable
-path loses. The worst enable path still has 1.7 ns of setup slack at the slow corner.
+flops, 0.55 ns on average at the slow corner and at most 0.91 ns
+(``u_est_sums.u_operand_gate``), which the enable path loses. After the tree step the
+worst enable path has 6.3 ns of setup slack at the slow corner.
 
 Power grid
 ----------

@@ -88,9 +88,10 @@ release 1.1's (r17):
    "``clk_tx``", "14", "1.320", "0.068", "-0.024 to +0.041", "1.179", "0.426"
 
 Reset release spreads are 0.46 to 0.81 ns at the slow corner (at most 1.5). Gates stand
-4.4 um from their flops' centroid on average and 36 um at most. The widest gate,
-``u_tx_fifo_coin.u_write_gate``, drives 51 flops spread over about 670 by 300 um, and
-its own tree takes about 1.0 ns, which sets ``clk_core``'s insertion.
+4.4 um from their flops' centroid on average and 36 um at most. A gate's own tree takes
+0.55 ns on average at the slow corner and at most 0.91 ns
+(``u_est_sums.u_operand_gate``), and the worst gate enable has 6.3 ns of setup slack
+after the tree step.
 
 Not tried: gate trees of buf_2 and buf_4 only (a trial on a stand-in netlist gave 2,058
-smaller buffers for the same offsets), and splitting the widest gate's group.
+smaller buffers for the same offsets).
