@@ -460,6 +460,42 @@ The trials ran on a copy of the RTL with monitors of the resend distance, ``HOLD
 and the live count, and the proofs on copies of the modules with the mutant beside the
 original. Both were made outside the repository and are not runs of the bench.
 
+The mutant draw of release 2.0 (sign-off's ``mutants`` on the gated RTL, 27 of 30 and
+17 of 20 caught) left six survivors. Three are those of the release above
+(``pair_resend_distance`` bit 3, bit 8 of ``holders - 1``, and ``q`` of
+``u_tx_fifo_pair.u_read_sync`` never reset), with the same reasons. The other three
+are new to the draw, and each stands as its own row with the test that would catch it.
+The testbench is the fixed reference of release 2.0, so these tests are not written.
+
+.. list-table:: Survivors of release 2.0's draw that a test could catch
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Why the bench misses it
+     - Test that would catch it
+   * - ``divider.sv`` line 87: ``valid_q`` of ``u_div_y.stage[6]`` stuck at 1 after its
+       reset
+     - The valid only opens the next stage's clock gate, so the stage loads idle data
+       in every cycle, which no reader takes. The function is unchanged, and only the
+       stage's clock power shows it.
+     - A bound on each gate's duty in ``make gate-duty`` (the divider stages are open
+       in about 4.5 % of cycles on the sustained workload), or an assertion that a
+       stage's valid falls when its input valid has been low for one cycle.
+   * - ``match_engine.sv`` line 393: ``e2_look && !e2_join`` stuck at 0 in
+       ``e3_lookup``
+     - ``LOOKUPS`` then misses the lookups of packets that are not forwarded. The
+       reference model counts a lookup that the ports cannot show as certain as
+       possible only (``count_or_maybe``), so the bench accepts the lower count.
+     - A run whose packets are all in view and from other nodes, so that every lookup
+       is certain, with ``LOOKUPS`` compared exactly.
+   * - ``ring_fwd.sv`` line 104: ``fwd_take`` stuck at 0 in ``cnt_co_fwd_drop``
+     - ``CO_FWD_DROP`` then misses a forwarded packet dropped at the take because the
+       coincidence FIFO has no room, which no run of the bench causes (the workload
+       reads ``CO_FWD_DROP`` = 0).
+     - A run that holds ``txd`` until the coincidence FIFO is full while packets to
+       forward keep arriving on ``rxu``, with ``CO_FWD_DROP`` compared exactly.
+
 Fixed fault
 -----------
 
