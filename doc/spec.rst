@@ -1598,3 +1598,10 @@ are known and not yet closed. Each is also stated where it applies.
   keeps sending ``stop = 1`` with this node's number, and the ring stays stopped until
   the core runs again, although the TX FIFOs drain. Release 1.1 closes this item (Stop
   fields in release 1.1).
+* Release 2.0: the equivalence of the final netlist with the RTL rests on random
+  simulation for 121 of 33,563 compare points (``u_est_sums.column_q`` and others behind
+  valid-gated stages), where the proof did not close.
+* Release 2.0: power was derived and measured on the sustained workload only. A gated
+  group draws clock power only in the cycles in which it loads, so the power at other
+  event rates follows the rate more closely than in release 1.x, but it was not
+  measured.

@@ -1,0 +1,106 @@
+Sign-off of release 2.0
+=======================
+
+Run r20 was the first whole sign-off run of release 2.0, on the working build of the
+layout of run r19 (commit 0239e56), followed by ``signoff run --only ... --record`` for
+the figures of ``runs/signoff.csv``. Run r21 ran ``make signoff`` at commit {R21COMMIT}
+in a clean clone with an empty build folder and an empty HOME, and run r22 ran
+``signoff run --release`` on its layout.
+
+Run r20
+-------
+
+{R20TEXT}
+
+Release 2.0 against release 1.1
+-------------------------------
+
+Release 1.1's figures are those of run r17 (the sign-off run) and r18 (its power split,
+on the layout rebuilt from its commit); release 2.0's are those of run r20 on the layout
+that run r21 rebuilt.
+
+.. csv-table:: Power at the typical corner on the sustained workload, by kind (mW)
+   :header: "Part", "Release 1.1", "Release 2.0"
+   :widths: 50, 25, 25
+
+   "Flop clock pins", "40.03", "11.50"
+   "Flop data", "2.33", "3.16"
+   "Clock gates", "0.00", "0.43"
+   "Clock tree leaves", "11.65", "5.89"
+   "Clock tree trunk", "6.04", "3.14"
+   "SRAMs", "14.85", "14.85"
+   "Logic", "2.51", "2.12"
+   "Total", "77.42", "41.08"
+
+.. csv-table:: Power of flops and gates by unit group (mW)
+   :header: "Unit group", "Release 1.1", "Release 2.0"
+   :widths: 50, 25, 25
+
+   "sensor interface, input-buffer reader", "2.74", "1.55"
+   "estimator time path and sums, dividers", "6.31", "2.20"
+   "match engine, history, bin index", "5.55", "1.34"
+   "pair unit, forwarding, flow control, drain", "5.38", "1.33"
+   "register block and counters", "10.45", "2.72"
+   "two receivers and their FIFO read sides", "7.50", "2.67"
+   "transmit lanes and TX FIFO write sides", "4.33", "3.16"
+   "reset synchronizers", "0.12", "0.12"
+
+The register block keeps 2.6 mW in flops that are never gated: the synchronizers of
+the remote counts (458 flops). The transmit lanes keep their time bases, Gray counts,
+the stop mechanism of release 1.1 and their port flops on the free clock.
+
+.. list-table:: Size, timing and clocks
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - Synthesized cells (macros included)
+     - 49,459
+     - 41,171
+   * - Placed instances
+     - 59,906
+     - 51,063
+   * - Registers
+     - 10,371
+     - 10,388
+   * - Clock gates
+     - 1
+     - 231
+   * - Standard-cell area, routed
+     - 1.116 mm2
+     - 1.076 mm2
+   * - Die
+     - 2,217.6 by 1,780.4 um, 3.948 mm2
+     - 2,204.16 by 1,769.04 um, 3.899 mm2
+   * - Utilization after routing (floorplan check)
+     - 53.5 %
+     - 53.1 %
+   * - Setup slack, slow corner
+     - +0.50 ns (shift), +1.16 ns (functional)
+     - +0.76 ns (shift), +1.18 ns (functional)
+   * - Hold slack, fast corner
+     - +0.056 ns
+     - +0.057 ns
+   * - Insertion delay, slow corner
+     - clk_core 1.79 ns, others 0.93 to 1.18 ns
+     - clk_core 1.92 ns, others 1.23 to 1.45 ns
+   * - Skew, slow corner
+     - clk_core 0.21 ns, others up to 0.43 ns (clk_tx)
+     - clk_core 0.13 ns, others up to 0.11 ns
+   * - Reset release spread, slow corner
+     - up to 0.95 ns
+     - up to 0.81 ns
+
+The enables of the clock gates, timed on the final layout with extracted parasitics in
+both modes (a query of the worst path into every gate's enable pin by clock group):
+
+.. code-block:: text
+
+   func  slow setup  worst slack 2.327 at u_history.close_entry[1].u_close_gate.u_cell/GATE
+   func  fast hold   worst slack 0.255 at u_div_x.u_quotient_gate.u_cell/GATE
+   shift slow setup  worst slack 2.328 at u_history.owned_word[9].u_owned_gate.u_cell/GATE
+   shift fast hold   worst slack 0.255 at u_div_x.u_quotient_gate.u_cell/GATE
+
+{R21TEXT}
