@@ -152,9 +152,10 @@ The chip must run TopMetal2 straps east to west over the block, in ``VDD`` and
 75 um of the north and south core edges. Each strap connects to every TopMetal1
 stripe of its net that it crosses. Sign-off feeds the block's grid at those
 crossings, and the static drop limit of 3 % per rail is measured from them at
-the typical corner with the activity of the sustained workload. Run r13 fed the
-analysis at the crossings of 12 strap pairs 145.8 um apart, 342 on ``VDD`` and
-342 on ``VSS``, and read a drop of 0.064 % (0.77 mV) on each rail. The drop from the
+the typical corner with the activity of the sustained workload. Run r20 fed the
+analysis of release 2.0 at the crossings of 12 strap pairs, 340 on ``VDD`` and 342 on
+``VSS``, and read a drop of 0.050 % (0.60 mV) on ``VDD`` and 0.062 % (0.75 mV) on
+``VSS``. The drop from the
 chip's pads to the straps adds to it and belongs to the chip's own budget.
 
 Keep-out
