@@ -1444,8 +1444,8 @@ outside the half point within which the outline and its pins would have been kep
 the outline is derived from the routed area at release 2.0's RTL freeze, with the same
 aspect, edges, pin order and data flow:
 
-* standard cells: 1.074 mm2 routed, at release 2.0's RTL freeze (commit 6b3a8ea and
-  the FIFO store word of aabfc46);
+* standard cells: 1.074 mm2 routed, at release 2.0's RTL freeze (commit aabfc46, the
+  last change of the RTL);
 * core: (1.074 + 0.9166) / 0.53 + 0.0625 = 3.819 mm2;
 * core 2,184.0 by 1,746.36 um (4,550 sites by 462 rows, 3.814 mm2, 1.251 to 1) after
   rounding, and die 2,204.16 by 1,769.04 um (3.899 mm2) with the same margins.

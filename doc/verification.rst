@@ -171,8 +171,9 @@ the sign-off command.
 Runs of release 1.1
 -------------------
 
-Release 1.1 has its own testbench, the patch ``eco/tb.patch`` applied to a copy of the
-release's, and its own design file, ``eco/design.json``, with twelve runs. The release's
+Release 1.1 had its own testbench, a patch to the release's, and its own design file
+with twelve runs; from release 2.0 they are the testbench in ``tb/`` and
+``design.json``. The release's
 runs keep their cases, with three changes. ``regs`` runs inside ``txreset``, after the
 ``clk_tx`` reset cases and a new power-on, because the sign-off command allows twelve
 runs. ``stopfields`` is new. The stop-field check below judges the status packets of
@@ -265,11 +266,12 @@ Project checks
 --------------
 
 These checks are the project's own, and each has a bad input on which it must fail.
-``make ci`` runs the floorplan checks of the placed and routed layouts, the
-equivalence checks, and the scan shift, reset and stop checks, each with its bad
-inputs. ``make signoff`` runs the clock report with its bad inputs, the routed
+From release 2.0 ``make ci`` runs the floorplan check of the placed layout, the
+equivalence checks, the gate duty and the RTL's reset and stop checks, each with its
+bad inputs. ``make signoff`` runs the clock report with its bad inputs, the routed
 floorplan check, the hand-off views check with its bad inputs and the scan shift,
-reset and stop checks, before the sign-off command.
+reset and stop checks with both seeds, before the sign-off command. Run r21 ran them
+all at commit e0ab08b in a clean clone.
 
 In run r13 (commit b7bcc39) the checks that ``make signoff`` then ran passed, and the
 clock report failed on both of its bad inputs as it must. In run r14, ``make signoff``

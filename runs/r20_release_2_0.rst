@@ -10,7 +10,40 @@ in a clean clone with an empty build folder and an empty HOME, and run r22 ran
 Run r20
 -------
 
-{R20TEXT}
+The whole sign-off run on the working build took 81 minutes beside other runs and ended
+in SIGNOFF PASS (30 passed; ``frozen``, ``rebuilt``, ``levels`` and ``faults`` not
+applicable). Its ``record`` check compared the figures that the ``--record`` run had
+written a few minutes before it ended (``runs/signoff.csv``, row ``manadora_cep``,
+which until then held release 1.0's figures).
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 166 s
+   PASS  crossings    40 of 40 items passed, 238 s
+   PASS  slack        39 of 39 items passed, 345 s
+   PASS  clocks       34 of 34 items passed, 642 s
+   PASS  power        7 of 7 items passed, 1061 s
+   PASS  ir           2 of 2 items passed, 2013 s
+   PASS  mutants      2 of 2 items passed, 3566 s
+   PASS  rtl          7 of 7 items passed, 3645 s
+           note: not a full proof: 121 of 33563 compare points rest on 20000 random cycles
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS manadora_cep: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Figures: ``power_mw`` 41.08, setup +0.755 ns (shift) and +1.184 ns (functional) at the
+slow corner, hold +0.057 ns at the fast corner, clock slew 63 ps at most, port skew
+0.063 ns, static drop 0.062 % (0.75 mV), no DRC marker of 862 rules, LVS clean with the
+SRAMs as black boxes, line and branch coverage 99.0 % and 97.7 %, mutants 27 of 30 and
+17 of 20. The ``rtl`` check rests 121 compare points, behind valid-gated stages of
+``est_sums`` and others, on random simulation where its proof did not close.
+
+The project's checks ran on the same layout: the clock report and its bad inputs, the
+routed floorplan check and its bad input, the views and their bad inputs, scan shift,
+outputs known after reset on the RTL and the netlist, and the stop-and-restart runs
+with seeds 1 and 2 on the RTL, on the RTL with undrained core stops (seed 1), and on the
+final netlist at zero delay and with the slow and fast corners' delays. All passed;
+the worst return to service was 19 core cycles and 4, 2, 2 and 4 cycles of the other
+clocks, and nothing was left unaccounted for.
 
 Release 2.0 against release 1.1
 -------------------------------

@@ -292,3 +292,48 @@ utilization of cells and macros over the core less the keep-out.
      - -
      - -
      - 77.4 mW, 40.4 mW expected
+   * - r19_gated_layout (release 1.x outline)
+     - aabfc46
+     - routed layout of release 2.0 on release 1.x's outline
+     - +1.342 (flow)
+     - 0
+     - -
+     - 0
+     - -
+     - 52.4 %
+   * - r19_gated_layout (derived outline)
+     - aabfc46
+     - routed layout of release 2.0 on its own outline
+     - +1.266 (flow)
+     - 0
+     - +0.079 (flow)
+     - 0
+     - -
+     - 1.076 mm2, 53.1 %
+   * - r20_release_2_0 (r20)
+     - aabfc46
+     - first whole sign-off run of release 2.0 on the working build, with the record
+     - +0.755 (shift), +1.184 (func)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1.076 mm2, 41.08 mW
+   * - r20_release_2_0 (r21)
+     - aabfc46
+     - make signoff at e0ab08b in a clean clone
+     - +0.755 (shift), +1.184 (func)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1.076 mm2, 41.08 mW
+   * - r20_release_2_0 (r22)
+     - aabfc46
+     - signoff run --release on the same layout
+     - +0.755 (shift), +1.184 (func)
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1.076 mm2, 41.08 mW
