@@ -3,7 +3,7 @@ Sign-off of release 2.0
 
 Run r20 was the first whole sign-off run of release 2.0, on the working build of the
 layout of run r19 (commit 0239e56), followed by ``signoff run --only ... --record`` for
-the figures of ``runs/signoff.csv``. Run r21 ran ``make signoff`` at commit {R21COMMIT}
+the figures of ``runs/signoff.csv``. Run r21 ran ``make signoff`` at commit e0ab08b
 in a clean clone with an empty build folder and an empty HOME, and run r22 ran
 ``signoff run --release`` on its layout.
 
@@ -136,4 +136,35 @@ both modes (a query of the worst path into every gate's enable pin by clock grou
    shift slow setup  worst slack 2.328 at u_history.owned_word[9].u_owned_gate.u_cell/GATE
    shift fast hold   worst slack 0.255 at u_div_x.u_quotient_gate.u_cell/GATE
 
-{R21TEXT}
+Run r21
+-------
+
+``make signoff`` at commit e0ab08b in a clean clone, with an empty build folder and an
+empty HOME, took 91 minutes. The flow's final DEF and GDS equal the working build's
+(sha256 939a3200 and 570bb07c), which ``scripts/releases.txt`` now records for release
+2.0. The project's checks passed: the clock report and its bad inputs, the routed
+floorplan check, the views and their bad inputs, scan shift, outputs known after reset
+on the RTL and the netlist, and nine stop-and-restart runs (seeds 1 and 2 on the RTL
+and on the netlist at zero delay and with both corners' delays, and seed 1 with
+undrained core stops), each with nothing unaccounted for. The sign-off run gave the
+figures of run r20 exactly:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4473 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS manadora_cep: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``lock`` has nothing to compare in a clone, and passed in the working checkout.
+
+Run r22
+-------
+
+``signoff run signoff/manadora_cep.toml --release`` in the working checkout, on the same
+layout, took 45 minutes and ended in SIGNOFF PASS (30 passed; ``frozen``, ``rebuilt``,
+``levels`` and ``faults`` not applicable) with the release bars and nothing open.
+
+Not run: the sign-off of release 1.1's own configuration from its commit in this round
+(its layout and power check were rebuilt in run r18), and the stop-and-restart runs at
+the typical corner.
