@@ -165,6 +165,26 @@ Run r22
 layout, took 45 minutes and ended in SIGNOFF PASS (30 passed; ``frozen``, ``rebuilt``,
 ``levels`` and ``faults`` not applicable) with the release bars and nothing open.
 
+Stopped and failed runs
+-----------------------
+
+A first ``make signoff`` in a clean clone at commit 0239e56 was stopped during its
+tree step. ``runs/signoff.csv`` still held release 1.0's figures under
+``manadora_cep`` (77.1 mW, 3.948 mm2), so its ``record`` check would have failed on the
+2 % rule. The ``--record`` run of run r20 renewed them, and run r21 started from the
+commit that holds them.
+
+Before that, sign-off's power check was tried on the tree step's layout
+(``-D layout=cts --only power``) to check the derivation before routing. It stopped:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 240 s
+           error run: extraction found no routed net
+
+So the check before routing is the project's own (``make power-cts``: estimated wires,
+the routed netlist's activity, 42.1 mW), and sign-off's figure is the routed one.
+
 Not run: the sign-off of release 1.1's own configuration from its commit in this round
 (its layout and power check were rebuilt in run r18), and the stop-and-restart runs at
 the typical corner.

@@ -310,6 +310,24 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - -
      - 1.076 mm2, 53.1 %
+   * - r20_release_2_0 (power before routing)
+     - aabfc46
+     - sign-off power check on the tree step's layout: error, no routed net to extract
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r20_release_2_0 (stopped clone)
+     - aabfc46
+     - make signoff at 0239e56, stopped: the recorded figures were release 1.0's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r20_release_2_0 (r20)
      - aabfc46
      - first whole sign-off run of release 2.0 on the working build, with the record
