@@ -130,11 +130,21 @@ max = 12.0
 figure = "bench_packet_interval_cycles"
 max = 1.0
 
-# outline: a rectangle of 1.25:1 whose core, less the keep-out, is 53 % used. Each
-# revision derives its die from its own cells, and its die area joins these limits
-# when its RTL is frozen; until then the project's floorplan check holds the utilization
+# outline: a rectangle of 1.25:1 whose core, less the keep-out, is 53 % used. The die
+# of release 2.x was derived at its RTL freeze, 2,204.16 by 1,769.04 um; the bounds
+# hold utilization within about 0.3 points of 53 %
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.23
 max = 1.27
+
+[[goal]]
+figure = "die_area_um2"
+min = 3877000
+max = 3921000
+
+# power of release 2.x on the sustained workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 60.0

@@ -56,16 +56,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, so the RTL ties scan_out low"
 
-# release 2.0's own target: the power of the sustained workload at the typical corner at
-# most 60 mW, a cut of at least 22 % from release 1.1's 77.4 mW (run r17), by clock gating
-[[goal]]
-figure = "power_mw"
-max = 60.0
-
-# outline at release 2.0's RTL freeze: 53 % of the core less the keep-out, from 1.074 mm2
-# of routed cells and 0.917 mm2 of macros, gives a core of 2,184.0 by 1,746.4 um and a die
-# of 3.899 mm2; the bounds hold utilization within about 0.3 points of 53 %
-[[goal]]
-figure = "die_area_um2"
-min = 3877000
-max = 3921000
+# the power goal (at most 60 mW) and release 2.x's die area (3.877 to 3.921 mm2) are
+# the specification's, in the locked limits
