@@ -25,6 +25,16 @@ set db    [ord::get_db]
 set fanout_limit 8
 set new_cells {}
 
+# spare flops are clock sinks like any other, so their hold on changes is lifted
+# while the trees are built
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_dff_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+
 proc um {value} {
     expr {double($value) / $::units}
 }
@@ -489,6 +499,9 @@ foreach iterm $macro_pins {
 # with slack in hand and so spread the release
 set_dont_touch [lmap net [concat $tree_nets $reset_roots] { $net getName }]
 set_dont_touch [lmap inst $reset_cells { $inst getName }]
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 detailed_placement
 
 source flow/flow_timing.tcl

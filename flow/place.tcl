@@ -80,6 +80,9 @@ puts "clock gate enables: [llength $enables], none from another clock"
 # ports
 buffer_ports -inputs -outputs
 
+# spare cells, fixed ahead of global placement
+source flow/spare_cells.tcl
+
 # global placement
 global_placement -timing_driven -density 0.55
 
@@ -132,6 +135,7 @@ puts "clock gates: $gates_moved moved to the centroid of their flops"
 # repair and legal placement with the gates moved
 repair_design -case_ports -slew_margin 10
 detailed_placement
+source flow/spare_clocks.tcl
 global_connect
 check_placement -verbose -report_file_name $reports/placement.rpt
 

@@ -60,7 +60,7 @@ proc hilbert_index {x y} {
 
 set domain_flops [dict create]
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     lassign [$inst getLocation] x y
