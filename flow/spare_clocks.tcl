@@ -1,7 +1,7 @@
 # spare flop clocks
-# each spare flop joins the clock of most of the sixteen flops nearest to it, on the
-# net that feeds that clock's gates and free flops, so that the tree gives it a leaf
-# of its own domain
+# each spare group joins the clock of most of the sixteen flops nearest to it, on the
+# net that feeds that clock's gates and free flops, so that the tree gives its flops
+# a leaf of their own domain
 set spare_block [ord::get_db_block]
 set spare_flops {}
 set placed_flops {}
@@ -36,24 +36,34 @@ proc spare_domain_net {inst} {
 }
 
 set spare_domains [dict create]
+set spare_members [dict create]
 foreach spare $spare_flops {
     lassign $spare inst x y
+    regexp {^(spare_\d+)_} [$inst getName] -> group
+    dict lappend spare_members $group $spare
+}
+
+# one clock for each group, by the flops nearest to its first flop
+dict for {group members} $spare_members {
+    lassign [lindex $members 0] inst x y
     set nearest [lrange [lsort -integer -index 0 [lmap flop $placed_flops {
         list [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}] [lindex $flop 0]
     }]] 0 15]
     set votes [dict create]
     foreach entry $nearest {
-        set net [spare_domain_net [lindex $entry 1]]
-        dict incr votes [$net getName]
+        dict incr votes [[spare_domain_net [lindex $entry 1]] getName]
     }
-    set domain [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-    set clock_pin [$inst findITerm CLK]
-    $inst setDoNotTouch 0
-    if {[$clock_pin getNet] ne "NULL"} {
-        $clock_pin disconnect
+    set domain [$spare_block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]]
+    foreach member $members {
+        set inst [lindex $member 0]
+        set clock_pin [$inst findITerm CLK]
+        $inst setDoNotTouch 0
+        if {[$clock_pin getNet] ne "NULL"} {
+            $clock_pin disconnect
+        }
+        $clock_pin connect $domain
+        $inst setDoNotTouch 1
     }
-    $clock_pin connect [$spare_block findNet $domain]
-    $inst setDoNotTouch 1
-    dict incr spare_domains [clock_port $clock_pin]
+    dict incr spare_domains [clock_port [[lindex $members 0 0] findITerm CLK]]
 }
-puts "spare flops by clock: $spare_domains"
+puts "spare groups by clock: $spare_domains"
