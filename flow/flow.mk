@@ -104,7 +104,7 @@ $(call stage,pdn).odb: $(RESULTS_DIR)/pdn/inputs.sha256
 	$(call layout_stage,pdn,flow/pdn.tcl)
 
 $(RESULTS_DIR)/place/inputs.sha256: $(call stage,pdn).odb FORCE
-	$(call content_stamp,$(call stage,pdn).odb $(SDC_FILE) flow/place.tcl flow/spare_cells.tcl flow/spare_clocks.tcl flow/scan_stitch.tcl $(PLATFORM_DIR)/setRC.tcl $(VIEWS),$(LAYOUT_SETTINGS))
+	$(call content_stamp,$(call stage,pdn).odb $(SDC_FILE) flow/place.tcl flow/check_clocks.tcl flow/spare_cells.tcl flow/spare_clocks.tcl flow/scan_stitch.tcl $(PLATFORM_DIR)/setRC.tcl $(VIEWS),$(LAYOUT_SETTINGS))
 
 $(call stage,place).odb: $(RESULTS_DIR)/place/inputs.sha256
 	$(call layout_stage,place,flow/place.tcl)

@@ -1,0 +1,66 @@
+# an unconstrained endpoint fails. check_setup also lists the first flops behind
+# asynchronous inputs, which set_max_delay bounds, so a listed pin passes if a
+# bounded path ends there. The scan data pins stay open until the chains are stitched
+proc check_endpoints {} {
+    tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    set unconstrained {}
+    foreach line [split $messages \n] {
+        set pin [string trim $line]
+        if {[string match Warning* $pin] || $pin eq "" || [string match */SCD $pin]} {
+            continue
+        }
+        if {[llength [get_pins -quiet $pin]] && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
+            continue
+        }
+        lappend unconstrained $pin
+    }
+    if {[llength $unconstrained]} {
+        error "[llength $unconstrained] unconstrained or unclocked pins, such as [lrange $unconstrained 0 4]"
+    }
+    puts "endpoints: every one constrained, every register clocked"
+}
+
+# a path between two clocks without its bound would be timed as if they were
+# related, which hides a crossing that the constraints missed
+proc check_crossings {} {
+    set clocks [lmap clock [all_clocks] { get_name $clock }]
+    foreach source $clocks {
+        foreach destination $clocks {
+            if {$source eq $destination} {
+                continue
+            }
+            foreach end [find_timing_paths -from [get_clocks $source] -to [get_clocks $destination] -path_delay max \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+                if {![$end is_path_delay]} {
+                    error "crossing from $source to $destination without a bound, at [get_full_name [get_property $end endpoint]]"
+                }
+            }
+        }
+    }
+    puts "clock crossings: every one bounded"
+}
+
+# a clock gate's enable takes no term from another clock's flops: a change there
+# while the gate's latch closes would clip the gated clock of the whole group. The
+# configuration bank is exempt, since the interface lets it change only while
+# acquisition is off and both lanes are idle
+proc check_gate_enables {} {
+    set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*"] -filter "lib_pin_name == GATE"]
+    set config_clock [get_nets -of_objects [get_pins -quiet u_cfg_regs.u_cfg_gate.u_cell/GCLK]]
+    set foreign {}
+    foreach source [lmap clock [all_clocks] { get_name $clock }] {
+        foreach path [find_timing_paths -from [get_clocks $source] -to $enables -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 100] {
+            set start [get_cells -of_objects [get_property $path startpoint]]
+            set start_clock [get_nets -quiet -of_objects [get_pins -quiet -of_objects $start -filter "lib_pin_name == CLK"]]
+            if {[get_name [get_property $path endpoint_clock]] eq $source || $start_clock eq $config_clock} {
+                continue
+            }
+            lappend foreign "[get_full_name [get_property $path endpoint]] from [get_full_name $start]"
+        }
+    }
+    if {[llength $foreign]} {
+        error "[llength $foreign] clock gate enables take another clock's flops, such as [lrange $foreign 0 3]"
+    }
+    puts "clock gate enables: [llength $enables], none from another clock"
+}
