@@ -1,18 +1,31 @@
-# an unconstrained endpoint fails. check_setup also lists the first flops behind
-# asynchronous inputs, which set_max_delay bounds, so a listed pin passes if a
-# bounded path ends there. The scan data pins stay open until the chains are stitched
-proc check_endpoints {} {
+# an unconstrained endpoint or an unclocked register fails. check_setup also lists
+# the first flops behind asynchronous inputs, which set_max_delay bounds, so a listed
+# pin passes if a bounded path ends there. The scan data pins stay open until the
+# chains are stitched. The spare flops' tied pins are constants, which check_setup
+# does not list, so no pin of theirs is excused
+proc check_endpoints {chains} {
     tee -variable messages {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
     set unconstrained {}
+    set spare_flops {}
     foreach line [split $messages \n] {
         set pin [string trim $line]
-        if {[string match Warning* $pin] || $pin eq "" || [string match */SCD $pin]} {
+        if {[string match Warning* $pin] || $pin eq ""} {
+            continue
+        }
+        if {$chains eq "open" && [string match */SCD $pin]} {
+            continue
+        }
+        if {[regexp {^(spare_\d+_dff_\d+)/CLK$} $pin -> flop]} {
+            lappend spare_flops $flop
             continue
         }
         if {[llength [get_pins -quiet $pin]] && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
             continue
         }
         lappend unconstrained $pin
+    }
+    if {[llength $spare_flops]} {
+        error "[llength $spare_flops] spare flops with a clock pin that reaches no clock, such as [lrange $spare_flops 0 4]"
     }
     if {[llength $unconstrained]} {
         error "[llength $unconstrained] unconstrained or unclocked pins, such as [lrange $unconstrained 0 4]"
@@ -59,6 +72,7 @@ proc check_gate_enables {} {
             lappend foreign "[get_full_name [get_property $path endpoint]] from [get_full_name $start]"
         }
     }
+    set foreign [lsort -unique $foreign]
     if {[llength $foreign]} {
         error "[llength $foreign] clock gate enables take another clock's flops, such as [lrange $foreign 0 3]"
     }

@@ -19,7 +19,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 
 # endpoints, crossings and gate enables, ahead of placement
 source flow/check_clocks.tcl
-check_endpoints
+check_endpoints open
 check_crossings
 check_gate_enables
 
@@ -84,6 +84,9 @@ detailed_placement
 source flow/spare_clocks.tcl
 global_connect
 check_placement -verbose -report_file_name $reports/placement.rpt
+
+# every endpoint again, with the spare flops clocked
+check_endpoints stitched
 
 # macros: placed, fixed, inside the core, apart and never rotated
 set core  [$block getCoreArea]
