@@ -78,3 +78,72 @@ proc check_gate_enables {} {
     }
     puts "clock gate enables: [llength $enables], none from another clock"
 }
+
+proc clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# the centroid of the flops on a gate's output, or nothing for a gate that clocks
+# none. Spare flops take a leaf of their domain above every gate, so that a later
+# change never waits on an enable, and one found behind a gate is an error
+proc gate_centroid {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]]} {
+            error "spare flop [$inst getName] is behind clock gate [$gate getName]"
+        }
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} {
+        return {}
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# every gate at its flops once legal. Legalization left gates at most 17.4 um from
+# their centroid in release 2.1's layout (mean 3.7 um) and 36.0 um in release 2.0's
+# (mean 4.2 um), while before the move 185 of the 231 gates stood more than 50 um away
+# (median 153 um). So 50 um passes both layouts and still catches a gate that missed
+# the move
+proc check_gate_placement {} {
+    set limit 50
+    set units [[ord::get_db_block] getDefUnits]
+    set gates 0
+    set farthest 0.0
+    set far {}
+    foreach gate [clock_gates] {
+        set centroid [gate_centroid $gate]
+        if {![llength $centroid]} {
+            continue
+        }
+        set box [$gate getBBox]
+        set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - [lindex $centroid 0], \
+            ([$box yMin] + [$box yMax]) / 2.0 - [lindex $centroid 1]) / $units}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $limit} {
+            lappend far [format "%s (%.1f um)" [$gate getName] $distance]
+        }
+        incr gates
+    }
+    if {[llength $far]} {
+        error "[llength $far] clock gates stand more than $limit um from the centroid of their flops, such as [join [lrange $far 0 3] ", "]"
+    }
+    puts [format "clock gates: %d within %.0f um of their flops' centroid, the farthest %.1f um" $gates $limit $farthest]
+}

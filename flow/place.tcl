@@ -55,25 +55,13 @@ improve_placement
 # Its own tree then stays short, and repair buffers the enable if it must
 set block [ord::get_db_block]
 set gates_moved 0
-foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set box [[$iterm getInst] getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-    }
-    if {![llength $xs]} {
+foreach inst [clock_gates] {
+    set centroid [gate_centroid $inst]
+    if {![llength $centroid]} {
         continue
     }
     set master [$inst getMaster]
-    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    $inst setLocation [expr {[lindex $centroid 0] - [$master getWidth] / 2}] [expr {[lindex $centroid 1] - [$master getHeight] / 2}]
     incr gates_moved
 }
 puts "clock gates: $gates_moved moved to the centroid of their flops"
@@ -85,7 +73,8 @@ source flow/spare_clocks.tcl
 global_connect
 check_placement -verbose -report_file_name $reports/placement.rpt
 
-# every endpoint again, with the spare flops clocked
+# gates at their flops, and every endpoint again with the spare flops clocked
+check_gate_placement
 check_endpoints stitched
 
 # macros: placed, fixed, inside the core, apart and never rotated
