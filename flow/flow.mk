@@ -58,7 +58,8 @@ define layout_stage
 	$(call run_layout,$(call stage,$(1)),$(2)) > /dev/null || { rm -f $@; tail -20 $(call stage,$(1)).log; exit 1; }
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-cts clock-report-bad picture picture-final power-sources equivalence equivalence-place equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad flow-ci FORCE
+.PHONY: synth floorplan scan pdn place cts grt route final gds views clock-report clock-report-cts clock-report-bad picture picture-final power-sources equivalence equivalence-place equivalence-bad early check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad \
+	check-place-clocks check-place-clocks-bad check-gate-enable-bad check-gate-placement-bad flow-ci FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(call stage,floorplan).odb
@@ -73,7 +74,8 @@ gds: $(call stage,final).gds
 picture: $(call stage,place).png
 picture-final: doc/layout.png
 
-flow-ci: place check-floorplan check-floorplan-bad equivalence equivalence-place equivalence-bad early
+flow-ci: place check-place-clocks check-place-clocks-bad check-gate-enable-bad check-gate-placement-bad \
+	check-floorplan check-floorplan-bad equivalence equivalence-place equivalence-bad early
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -300,6 +302,52 @@ check-floorplan-bad: $(call stage,place).odb
 	grep 'FAIL: .*u_history.* is turned to R90' $(RESULTS_DIR)/check/rotated.log
 	! CHECK_STAGE=placed CHECK_DEF=$(RESULTS_DIR)/check/moved.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/moved.log 2>&1
 	grep 'FAIL: port sns_data\[0\] is on the top edge' $(RESULTS_DIR)/check/moved.log
+
+# the placement step's clock checks, run alone on a database: $(call check_clocks,ODB,STAGE,CHECKS,LOG_STEM)
+CLOCK_CHECK_DIR := $(RESULTS_DIR)/check/clocks
+check_clocks = CHECK_DB=$(1) CHECK_STAGE=$(2) CHECK_CLOCKS='$(3)' $(call run_layout,$(4),scripts/check_place_clocks.tcl) > /dev/null
+
+# a bad copy of a stage's database: $(call break_clocks,ODB,EDIT,COPY)
+break_clocks = mkdir -p $(CLOCK_CHECK_DIR) && BREAK_DB=$(1) BREAK_EDIT='$(2)' BREAK_OUT=$(3) \
+	$(call run_layout,$(basename $(3))_edit,scripts/break_clocks.tcl) > /dev/null
+
+# the same checks on the placed database
+check-place-clocks: $(call stage,place).odb
+	mkdir -p $(CLOCK_CHECK_DIR)
+	$(call check_clocks,$(call stage,place).odb,placed,endpoints crossings enables gates,$(CLOCK_CHECK_DIR)/placed) \
+		|| { grep FAIL $(CLOCK_CHECK_DIR)/placed.log; exit 1; }
+	grep -E '^(endpoints|clock crossings|clock gate enables|clock gates|clock checks):' $(CLOCK_CHECK_DIR)/placed.log
+
+# the endpoint check must fail on a register whose clock is cut before placement, and
+# on a spare flop whose clock is cut after it
+CHECK_SPARE_FLOP := spare_07_dff_0
+check-place-clocks-bad: $(call stage,place).odb
+	$(call break_clocks,$(call stage,pdn).odb,cut-clock $(CHECK_REGISTER),$(CLOCK_CHECK_DIR)/register_cut.odb)
+	! $(call check_clocks,$(CLOCK_CHECK_DIR)/register_cut.odb,pdn,endpoints,$(CLOCK_CHECK_DIR)/register_cut)
+	grep -x 'FAIL: [0-9]* unconstrained or unclocked pins, such as {$(CHECK_REGISTER)/CLK}.*' $(CLOCK_CHECK_DIR)/register_cut.log
+	$(call break_clocks,$(call stage,place).odb,cut-clock $(CHECK_SPARE_FLOP),$(CLOCK_CHECK_DIR)/spare_cut.odb)
+	! $(call check_clocks,$(CLOCK_CHECK_DIR)/spare_cut.odb,placed,endpoints,$(CLOCK_CHECK_DIR)/spare_cut)
+	grep -x 'FAIL: 1 spare flops with a clock pin that reaches no clock, such as $(CHECK_SPARE_FLOP)' $(CLOCK_CHECK_DIR)/spare_cut.log
+
+# the enable check must fail on a core gate whose enable is taken from a sensor flop
+CHECK_ENABLE_GATE := u_history.u_load_gate.u_cell
+CHECK_SENSOR_FLOP := u_sns_if.valid_q$$_DFF_P_
+check-gate-enable-bad: $(call stage,place).odb
+	$(call break_clocks,$(call stage,place).odb,enable-from $(CHECK_ENABLE_GATE) $(CHECK_SENSOR_FLOP),$(CLOCK_CHECK_DIR)/foreign_enable.odb)
+	! $(call check_clocks,$(CLOCK_CHECK_DIR)/foreign_enable.odb,placed,enables,$(CLOCK_CHECK_DIR)/foreign_enable)
+	grep -x 'FAIL: 1 clock gate enables take another clock.s flops, such as {$(CHECK_ENABLE_GATE)/GATE from $(CHECK_SENSOR_FLOP)}' \
+		$(CLOCK_CHECK_DIR)/foreign_enable.log
+
+# the gate placement check must fail on a spare flop clocked from a gate, and on a gate
+# moved 100 um east of where placement left it
+check-gate-placement-bad: $(call stage,place).odb
+	$(call break_clocks,$(call stage,place).odb,behind-gate $(CHECK_SPARE_FLOP) $(CHECK_ENABLE_GATE),$(CLOCK_CHECK_DIR)/spare_gated.odb)
+	! $(call check_clocks,$(CLOCK_CHECK_DIR)/spare_gated.odb,placed,gates,$(CLOCK_CHECK_DIR)/spare_gated)
+	grep -x 'FAIL: spare flop $(CHECK_SPARE_FLOP) is behind clock gate $(CHECK_ENABLE_GATE)' $(CLOCK_CHECK_DIR)/spare_gated.log
+	$(call break_clocks,$(call stage,place).odb,move $(CHECK_ENABLE_GATE) 100 0,$(CLOCK_CHECK_DIR)/gate_moved.odb)
+	! $(call check_clocks,$(CLOCK_CHECK_DIR)/gate_moved.odb,placed,gates,$(CLOCK_CHECK_DIR)/gate_moved)
+	grep -x 'FAIL: 1 clock gates stand more than 50 um from the centroid of their flops, such as $(CHECK_ENABLE_GATE) ([0-9.]* um)' \
+		$(CLOCK_CHECK_DIR)/gate_moved.log
 
 FORCE:
 

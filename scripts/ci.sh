@@ -30,6 +30,10 @@ step reset_known_bad make reset-known-bad
 step stops make stops
 step stops_bad make stops-bad
 step place make place
+step check_place_clocks make check-place-clocks
+step check_place_clocks_bad make check-place-clocks-bad
+step check_gate_enable_bad make check-gate-enable-bad
+step check_gate_placement_bad make check-gate-placement-bad
 step check_floorplan make check-floorplan
 step check_floorplan_bad make check-floorplan-bad
 step equivalence make equivalence
