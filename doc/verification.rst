@@ -323,6 +323,17 @@ a clean clone at commit a898f15, the cone check's bad input included.
      - The AND gate in front of the ``cfg_ack`` register made an OR, which must be
        found to differ, and a proof limited to 2 s, which must end without an answer
        and fail (``equivalence-bad``).
+   * - Placement clocks (``make check-place-clocks``)
+     - The placement step's own checks, run on the placed database: every endpoint
+       constrained and every register clocked, spare flops included, every path between
+       two clocks bounded, no gate enable taken from another clock's flops (the
+       configuration bank excepted), no spare flop behind a gate, and every gate within
+       50 um of the centroid of its flops. The step runs the first three before global
+       placement, and the gate and endpoint checks again at its end.
+     - A register's clock cut before placement and a spare flop's clock cut after it
+       (``check-place-clocks-bad``), a core gate's enable taken from a sensor flop
+       (``check-gate-enable-bad``), and a spare flop put behind a gate and a gate moved
+       100 um from its flops (``check-gate-placement-bad``).
    * - Floorplan (``make check-floorplan``, ``check-floorplan-final``)
      - On the placed and on the routed DEF: outline and aspect ratio, utilization
        (cells and macros over the core less the keep-out) of 51 to 53.5 % when placed
