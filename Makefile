@@ -12,11 +12,18 @@ SIGNOFF_JOBS   ?= 8
 # checks that need only the sources
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci function signoff signoff-record check-views check-views-bad
+.PHONY: all ci function signoff signoff-record check-views check-views-bad spare-table
 
-# the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) and
-# the pictures
-all: views picture-final
+# the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), the
+# pictures and the spare cell table
+all: views picture-final spare-table
+
+spare-table: doc/spare_groups.rst
+
+doc/spare_groups.rst: $(call stage,final).odb scripts/spare_table.tcl
+	SPARE_DEF=$(call stage,final).def SPARE_TABLE=$@ openroad -no_splash -exit scripts/spare_table.tcl \
+		> $(RESULTS_DIR)/final/spare_table.log 2>&1 || { grep 'spare table' $(RESULTS_DIR)/final/spare_table.log; exit 1; }
+	grep 'spare table' $(RESULTS_DIR)/final/spare_table.log
 
 check-views: check-layout-views
 
