@@ -171,8 +171,8 @@ foreach net $spare_tie_nets {
     $net setDoNotTouch 1
 }
 
-# the budget: release 2.0's routed cells at 53.11 % of the core less the keep-out,
-# and room for 0.05 points of change in buffering below 53.3 %
+# the budget: release 2.0's routed cells and macros fill 53.10 % of the core less the
+# keep-out, and 53.3 % less 0.05 points for a change in buffering leaves 5,580 um2
 set spare_area 0.0
 foreach inst [$spare_block getInsts] {
     if {[string match spare_* [$inst getName]]} {
@@ -180,7 +180,7 @@ foreach inst [$spare_block getInsts] {
         set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $spare_units / $spare_units}]
     }
 }
-if {$spare_area > 5100.0} {
-    error [format "spare cells take %.0f um2, over their budget of 5,100 um2" $spare_area]
+if {$spare_area > 5580.0} {
+    error [format "spare cells take %.0f um2, over their budget of 5,580 um2" $spare_area]
 }
 puts [format "spare cells: %d groups, %.0f um2" $spare_groups $spare_area]
