@@ -75,8 +75,10 @@ set keep_y2 [$core yMax]
 
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
 set macros     {}
 set flops      {}
+set spares     {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box    [$inst getBBox]
@@ -93,7 +95,10 @@ foreach inst [$block getInsts] {
     } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
-    if {[regexp {^sg13g2_s?df} [$master getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        lappend spares $inst
+    } elseif {[regexp {^sg13g2_s?df} [$master getName]]} {
         lappend flops $inst
     }
 }
@@ -127,9 +132,10 @@ foreach net [$block getNets] {
     }
 }
 
-# utilization: cells and macros over the core less the keep-out
+# utilization: cells, spare cells included, and macros over the core less the keep-out
 set free_core   [expr {$core_width * $core_height - $keepout * $keepout}]
 set utilization [expr {($cell_area + $macro_area) / $free_core}]
+set utilization_without_spares [expr {($cell_area - $spare_area + $macro_area) / $free_core}]
 lassign $utilization_band below above
 if {$utilization < $utilization_target + $below || $utilization > $utilization_target + $above} {
     fault [format "utilization %.1f %% against %.1f to %.1f %% when %s" [expr {100 * $utilization}] \
@@ -165,6 +171,160 @@ foreach inst $macros {
             fault "[$inst getName] and [$other getName] are less than [expr {2 * $halo}] um apart"
         }
     }
+}
+
+# spare cells: fixed in rows clear of the halos, inputs on their own group's tie
+# cells, outputs open, flops on a clock
+set rows_at [dict create]
+foreach row [$block getRows] {
+    dict lappend rows_at [[$row getBBox] yMin] $row
+}
+proc in_row {inst} {
+    set box [$inst getBBox]
+    if {![dict exists $::rows_at [$box yMin]]} {
+        return 0
+    }
+    foreach row [dict get $::rows_at [$box yMin]] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax] && [$box yMax] <= [$row_box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc drivers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# the group of the spare tie cell that alone drives a net, or nothing
+proc spare_tie {net master} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set found [drivers $net]
+    if {[llength $found] != 1} {
+        return ""
+    }
+    set inst [[lindex $found 0] getInst]
+    if {[[$inst getMaster] getName] ne $master || ![regexp {^(spare_\d+)_} [$inst getName] -> group]} {
+        return ""
+    }
+    return $group
+}
+
+# the clock port behind a net, through the tree's buffers, inverters and gates
+proc clock_source {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[string match clk_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set found [drivers $net]
+        if {[llength $found] != 1} {
+            break
+        }
+        set inst [[lindex $found 0] getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+set halos {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set margin [expr {round($halo * $units)}]
+    lappend halos [list [$inst getName] [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set spare_groups [dict create]
+set spare_flops  0
+set spare_clocks [dict create]
+foreach inst $spares {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(spare_\d+)_} $name -> group]} {
+        fault "$name belongs to no spare group"
+        continue
+    }
+    dict incr spare_groups $group
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        fault "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {![in_row $inst]} {
+        fault "$name is not in a row"
+    }
+    foreach box $halos {
+        if {[overlaps [$inst getBBox] {*}[lrange $box 1 end]]} {
+            fault "$name lies in the halo of [lindex $box 0]"
+            break
+        }
+    }
+    if {[regexp {^sg13g2_s?lgcp_} $master]} {
+        fault "$name is a spare clock gate"
+        continue
+    }
+    set flop [regexp {^sg13g2_s?df} $master]
+    set tie  [regexp {^sg13g2_tie(lo|hi)$} $master]
+    incr spare_flops $flop
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+            if {!$tie} {
+                fault "spare output $name/$pin drives [$net getName]"
+                continue
+            }
+            set loads {}
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} {
+                    lappend loads $other
+                }
+            }
+            if {[llength [drivers $net]] != 1 || [llength [$net getBTerms]]} {
+                fault "spare tie net [$net getName] has another driver or a port"
+            }
+            if {[llength $loads] > 8} {
+                fault "$name drives [llength $loads] pins, over 8"
+            }
+            foreach load $loads {
+                if {![string match ${group}_* [[$load getInst] getName]]} {
+                    fault "$name drives [[$load getInst] getName]/[[$load getMTerm] getName] outside its group"
+                    break
+                }
+            }
+        } elseif {![$iterm isInputSignal]} {
+            continue
+        } elseif {$flop && $pin eq "CLK"} {
+            set clock [expr {$net eq "NULL" ? "" : [clock_source $net]}]
+            if {$clock eq ""} {
+                fault "spare flop $name has no clock on its clock pin"
+            } else {
+                dict incr spare_clocks $clock
+            }
+        } elseif {$flop && $pin eq "RESET_B"} {
+            if {[spare_tie $net sg13g2_tiehi] ne $group} {
+                fault "$name/$pin is not on a tie-high net of $group"
+            }
+        } elseif {[spare_tie $net sg13g2_tielo] ne $group} {
+            fault "$name/$pin is not on a tie-low net of $group"
+        }
+    }
+}
+if {![dict size $spare_groups]} {
+    fault "no spare cells"
 }
 
 # pins by edge
@@ -253,7 +413,8 @@ if {$keepout_wires} {
     fault "$keepout_wires wiring statements reach into the keep-out"
 }
 
-# scan: every flop a scan flop on the scan enable; chains are stitched after placement
+# scan: every flop but the spare ones a scan flop on the scan enable; chains are
+# stitched after placement
 proc source_through_buffers {net} {
     set inversions 0
     while {$net ne "NULL"} {
@@ -317,10 +478,12 @@ if {$stitched == 0 && $chain_ends == 0} {
 }
 
 puts [format "%-20s %.1f x %.1f um (%.3f:1)" core $core_width $core_height $aspect]
-puts [format "%-20s %.1f %% (cells %.0f um2, macros %.0f um2, keep-out left out)" utilization \
-    [expr {100 * $utilization}] $cell_area $macro_area]
+puts [format "%-20s %.2f %% (cells %.0f um2, macros %.0f um2, keep-out left out), %.2f %% without spare cells" \
+    utilization [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $utilization_without_spares}]]
 puts [format "%-20s %d" macros [llength $macros]]
 puts [format "%-20s %d, %s" "scan flops" [llength $flops] $chain_state]
+puts [format "%-20s %d groups, %d cells, %.0f um2, %d flops clocked by %s" "spare cells" [dict size $spare_groups] \
+    [llength $spares] $spare_area $spare_flops [join [lmap {clock count} $spare_clocks { list $clock $count }] ", "]]
 puts [format "%-20s %s to %s, %d nets routed" "signal layers" $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER) $routed_nets]
 
 foreach text $faults {
