@@ -25,10 +25,14 @@ UNITS = [
 TREES = len(UNITS) - 1
 TREE_NAME = re.compile(r"clkbuf_|clk_core_|reset_(core|sns|rxu|rxd|tx)_")
 
+# spare cell groups are drawn as frames of their own, not as part of a unit
+SPARES = "spares"
+SPARE_NAME = re.compile(r"(spare_\d+)_")
+
 # legend columns: heading and units
 LEGEND = [
     ("clk_core", (0, 1, 2)),
-    ("", (3, 4, 5, TREES)),
+    ("", (3, 4, 5, TREES, SPARES)),
     ("other clocks", (6, 7, 8, 9)),
 ]
 
@@ -86,19 +90,25 @@ um = round(1 / dbu)
 
 boxes = {}
 macros = {}
+spares = defaultdict(pya.Box)
 for instance in top.each_inst():
     master = instance.cell.name
     if instance.property(1) is None or SKIPPED_MASTER.fullmatch(master):
         continue
     name = instance.property(1).replace("\\", "")
+    spare = SPARE_NAME.match(name)
     if master.startswith("RM_IHPSG13_"):
         macros[name.split(".")[0]] = instance.bbox()
+    elif spare:
+        spares[spare.group(1)] += instance.bbox()
     else:
         boxes[name] = instance.bbox()
 
 missing = sorted(set(MACROS) - set(macros))
 if missing:
     raise RuntimeError(f"picture: no macro for {', '.join(missing)}")
+if not spares:
+    raise RuntimeError("picture: no spare cells")
 
 keepout = pya.Region()
 port_spans = {}
@@ -188,7 +198,7 @@ TEXT = 30 * um
 GAP = 12 * um
 # the built-in font has capitals only, 0.7 um high at magnification 1
 FONT_HEIGHT = 0.7
-DIE_LAYER, CELL_LAYER, MACRO_LAYER, KEEPOUT_LAYER, TEXT_LAYER = 1, 10, 40, 60, 70
+DIE_LAYER, CELL_LAYER, MACRO_LAYER, KEEPOUT_LAYER, SPARE_LAYER, TEXT_LAYER = 1, 10, 40, 60, 65, 70
 
 
 def draw(number, shapes):
@@ -221,6 +231,11 @@ for instance, box in macros.items():
     labels.insert(words(MACROS.get(instance, instance), box.center().x, box.center().y, "centre"))
 draw(KEEPOUT_LAYER, keepout)
 labels.insert(words("keep-out", keepout.bbox().center().x, keepout.bbox().center().y, "centre"))
+
+# spare groups, each drawn wider than its two rows so that it shows at README size
+SPARE_MARGIN = 8 * um
+for box in spares.values():
+    draw(SPARE_LAYER, box.enlarged(SPARE_MARGIN, SPARE_MARGIN))
 
 # port groups as bars outside the die edge, labelled beyond them
 BAR = 12 * um
@@ -268,6 +283,10 @@ for column, (heading, members) in enumerate(LEGEND):
     legend.insert(words(heading, x, legend_top - TEXT))
     for row, index in enumerate(members):
         y = legend_top - (row + 2) * ROW
+        if index == SPARES:
+            draw(SPARE_LAYER, pya.Box(x, y, x + TEXT, y + TEXT))
+            legend.insert(words(f"spare cells, {len(spares)} groups", x + TEXT * 3 // 2, y))
+            continue
         draw(CELL_LAYER + index, pya.Box(x, y, x + TEXT, y + TEXT))
         legend.insert(words(UNITS[index][0], x + TEXT * 3 // 2, y))
 draw(TEXT_LAYER, legend)
@@ -300,6 +319,7 @@ for index, (_, colour, _) in enumerate(UNITS):
 for index, (_, colour, _) in enumerate(UNITS):
     show(MACRO_LAYER + index, pale(colour), 0x202020, 0, 2)
 show(KEEPOUT_LAYER, 0xC8C8C8, 0x202020, 5, 2)
+show(SPARE_LAYER, 0x000000, 0x000000, 0, 1)
 show(TEXT_LAYER, 0x000000, 0x000000, 0, 0)
 view.max_hier()
 
@@ -308,4 +328,4 @@ width = int(options["width"])
 height = round(width * frame.height() / frame.width())
 view.save_image_with_options(options["out"], width, height, 0, 3, 0, frame.to_dtype(dbu), False)
 print(f"picture: {options['out']}, {width} by {height}, {len(boxes)} cells, "
-      f"{sum(1 for name in boxes if name not in unit)} without a unit")
+      f"{sum(1 for name in boxes if name not in unit)} without a unit, {len(spares)} spare groups")
