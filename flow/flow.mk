@@ -278,7 +278,8 @@ check-floorplan-final: $(call stage,final).odb
 		> $(RESULTS_DIR)/final/check_floorplan.log 2>&1 || { cat $(RESULTS_DIR)/final/check_floorplan.log; exit 1; }
 	cat $(RESULTS_DIR)/final/check_floorplan.log
 
-# on the routed design the check must fail on a wire run into the keep-out
+# on the routed design the check must fail on a wire run into the keep-out, and on
+# the spare cells' faults
 check-floorplan-final-bad: $(call stage,final).odb
 	mkdir -p $(RESULTS_DIR)/check
 	awk '/^DIEAREA/ { x = $$7 - 100000; y = $$8 - 100000 } /^ +- clk_core [(] PIN / { net = 1 } \
@@ -290,8 +291,31 @@ check-floorplan-final-bad: $(call stage,final).odb
 	! CHECK_STAGE=routed CHECK_DEF=$(call stage,place).def openroad -no_splash -exit scripts/check_floorplan.tcl \
 		> $(RESULTS_DIR)/check/placed_as_routed.log 2>&1
 	grep 'FAIL: utilization .* when routed' $(RESULTS_DIR)/check/placed_as_routed.log
+	$(call spare_faults,$(call stage,final).def,$(RESULTS_DIR)/check/spare_routed.def)
+	! CHECK_STAGE=routed CHECK_DEF=$(RESULTS_DIR)/check/spare_routed.def openroad -no_splash -exit scripts/check_floorplan.tcl \
+		> $(RESULTS_DIR)/check/spare_routed.log 2>&1
+	for line in $(SPARE_FAULTS); do grep -x "$$line" $(RESULTS_DIR)/check/spare_routed.log || exit 1; done
 
-# the check must fail on a macro turned by 90 degrees and on a pin moved to another edge
+# spare cells gone wrong: an output on a functional net, a flop's data on the
+# tie-high net and its clock on a tie-low net, a cell in a macro's halo and one left
+# movable: $(call spare_faults,DEF,OUT)
+spare_faults = awk -v output='( spare_03_nand2 Y )' -v data='( spare_04_dff_0 D )' -v clock='( spare_05_dff_1 CLK )' ' \
+	function cut(pin) { at = index($$0, pin); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1) } \
+	NR == FNR { if (/^ +- u_history[^ ]* RM_/) { x = $$7 + 50000; y = $$8 - 11340 } next } \
+	/^NETS / { nets = 1 } { cut(data); cut(clock) } \
+	nets && /^ +- cfg_ack / { sub(/^ +- [^ ]+ /, "&" output " ") } \
+	/^ +- spare_04_tiehi_net / { sub(/^ +- [^ ]+ /, "&" data " ") } \
+	/^ +- spare_05_tielo_2_net / { sub(/^ +- [^ ]+ /, "&" clock " ") } \
+	/^ +- spare_00_inv_0 / { sub(/[(] [0-9]+ [0-9]+ [)]/, "( " x " " y " )") } \
+	/^ +- spare_07_mux2 / { sub(/ FIXED /, " PLACED ") } { print }' $(1) $(1) > $(2)
+SPARE_FAULTS := 'FAIL: spare output spare_03_nand2/Y drives cfg_ack' \
+	'FAIL: spare_04_dff_0/D is not on a tie-low net of spare_04' \
+	'FAIL: spare flop spare_05_dff_1 has no clock on its clock pin' \
+	'FAIL: spare_00_inv_0 lies in the halo of u_history_ram.u_macro' \
+	'FAIL: spare_07_mux2 is PLACED, not fixed'
+
+# the check must fail on a macro turned by 90 degrees, on a pin moved to another edge
+# and on the spare cells' faults
 check-floorplan-bad: $(call stage,place).odb
 	mkdir -p $(RESULTS_DIR)/check
 	sed -E 's/^( +- [^ ]*u_history[^ ]* RM_[^ ]+ \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/\1 W ;/' \
@@ -302,6 +326,9 @@ check-floorplan-bad: $(call stage,place).odb
 	grep 'FAIL: .*u_history.* is turned to R90' $(RESULTS_DIR)/check/rotated.log
 	! CHECK_STAGE=placed CHECK_DEF=$(RESULTS_DIR)/check/moved.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/moved.log 2>&1
 	grep 'FAIL: port sns_data\[0\] is on the top edge' $(RESULTS_DIR)/check/moved.log
+	$(call spare_faults,$(call stage,place).def,$(RESULTS_DIR)/check/spare_placed.def)
+	! CHECK_STAGE=placed CHECK_DEF=$(RESULTS_DIR)/check/spare_placed.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(RESULTS_DIR)/check/spare_placed.log 2>&1
+	for line in $(SPARE_FAULTS); do grep -x "$$line" $(RESULTS_DIR)/check/spare_placed.log || exit 1; done
 
 # the placement step's clock checks, run alone on a database: $(call check_clocks,ODB,STAGE,CHECKS,LOG_STEM)
 CLOCK_CHECK_DIR := $(RESULTS_DIR)/check/clocks
