@@ -202,23 +202,30 @@ clock-report-cts: $(call stage,cts).odb
 		|| { grep -E '^(slow|typ|fast)|clock report' $(RESULTS_DIR)/cts/clock_report.log; exit 1; }
 	grep -E '^(slow|typ|fast)|clock report' $(RESULTS_DIR)/cts/clock_report.log
 
-# the report must fail without parasitics, on a register clocked from the trunk, and
-# on a clock gate whose output is cut
+# the report must fail without parasitics, on a register and a spare flop clocked
+# from the trunk, on a clock gate whose output is cut and on a spare flop whose
+# clock pin is cut
 CHECK_REGISTER := u_cfg_regs.busy$$_DFF_P_
 CHECK_GATE     := u_cfg_regs.u_cfg_gate.u_cell
+CHECK_SPARE_TRUNK := spare_05_dff_0
+CHECK_SPARE_CUT   := spare_05_dff_1
 clock-report-bad: clock-report
 	mkdir -p $(RESULTS_DIR)/check
 	! CLOCK_DEF=$(call stage,final).def CLOCK_REPORT=$(RESULTS_DIR)/check/clock_missing.tsv $(CLOCK_REPORT_ENV) \
 		CLOCK_SPEF=$(RESULTS_DIR)/check/none_%s.spef openroad -no_splash -exit scripts/clock_report.tcl > $(RESULTS_DIR)/check/clock_missing.log 2>&1
 	grep 'FAIL: cannot read .*none_slow_1p08V_125C.spef' $(RESULTS_DIR)/check/clock_missing.log
-	awk -v pin='( $(CHECK_REGISTER) CLK )' '{ at = index($$0, pin); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)) } \
-		/^ *- clk_core_trunk_1 / { at = index($$0, " + USE"); $$0 = substr($$0, 1, at - 1) " " pin substr($$0, at) } \
-		{ at = index($$0, "( $(CHECK_GATE) GCLK )"); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length("( $(CHECK_GATE) GCLK )")) } { print }' \
+	awk -v pin='( $(CHECK_REGISTER) CLK )' -v gate='( $(CHECK_GATE) GCLK )' \
+		-v spare='( $(CHECK_SPARE_TRUNK) CLK )' -v spare_cut='( $(CHECK_SPARE_CUT) CLK )' ' \
+		function cut(text) { at = index($$0, text); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(text)) } \
+		{ cut(pin); cut(gate); cut(spare); cut(spare_cut) } \
+		/^ *- clk_core_trunk_1 / { at = index($$0, " + USE"); $$0 = substr($$0, 1, at - 1) " " pin " " spare substr($$0, at) } { print }' \
 		$(call stage,final).def > $(RESULTS_DIR)/check/early_register.def
 	! CLOCK_DEF=$(RESULTS_DIR)/check/early_register.def CLOCK_REPORT=$(RESULTS_DIR)/check/clock_early.tsv $(CLOCK_REPORT_ENV) \
 		openroad -no_splash -exit scripts/clock_report.tcl > $(RESULTS_DIR)/check/clock_early.log 2>&1
 	grep 'FAIL: slow_1p08V_125C clk_core skew' $(RESULTS_DIR)/check/clock_early.log
 	grep 'FAIL: clock gate $(CHECK_GATE) clocks no register' $(RESULTS_DIR)/check/clock_early.log
+	grep -x 'clock report: FAIL: spare flop $(CHECK_SPARE_TRUNK) is not on a leaf of the clk_core tree' $(RESULTS_DIR)/check/clock_early.log
+	grep -x 'clock report: FAIL: spare flop $(CHECK_SPARE_CUT) has no clock' $(RESULTS_DIR)/check/clock_early.log
 
 # the router's database is not readable by openroad, so the picture comes from the DEF
 $(RESULTS_DIR)/picture/inputs.sha256: $(call stage,place).odb FORCE

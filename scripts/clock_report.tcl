@@ -218,6 +218,63 @@ foreach inst [$block getInsts] {
     dict set gate_clock [$inst getName] [dict get $register_clock [lindex $pins 0]]
 }
 
+# spare flops: each on a leaf of its clock's ungated tree, a net that a buffer of
+# the tree drives and that feeds no further buffer or gate
+proc tree_cell {inst} {
+    regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+proc tree_driver {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || ![tree_cell [lindex $drivers 0]]} {
+        return ""
+    }
+    return [lindex $drivers 0]
+}
+
+# the clock port behind a leaf net through buffers and inverters, or nothing
+proc leaf_source {net} {
+    if {[tree_driver $net] eq ""} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ([tree_cell [$iterm getInst]] || [is_gate [$iterm getInst]])} {
+            return ""
+        }
+    }
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [tree_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin "[$inst getName]/CLK"
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $register_clock $pin]} {
+        lappend faults "spare flop [$inst getName] has no clock"
+    } elseif {$net eq "NULL" || [leaf_source $net] ne [dict get $register_clock $pin]} {
+        lappend faults "spare flop [$inst getName] is not on a leaf of the [dict get $register_clock $pin] tree"
+    } else {
+        dict lappend spares [dict get $register_clock $pin] $pin
+    }
+}
+
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "corner\titem\tfigure\tvalue_ns\tlimit_ns\tresult"
 proc record {corner item figure value limit {quiet 0}} {
@@ -265,6 +322,21 @@ foreach corner [dict keys $corners] {
             puts [format "%-16s %-9s %-26s %7d" $corner $clock gates [llength $offsets]]
             record $corner $clock gated_mean_offset_min [tcl::mathfunc::min {*}$offsets] ""
             record $corner $clock gated_mean_offset_max [tcl::mathfunc::max {*}$offsets] ""
+        }
+
+        # spare flops against the clock's mean. Skew and insertion hold them as they
+        # hold every register
+        if {[dict exists $spares $clock]} {
+            set offsets {}
+            foreach pin [dict get $spares $clock] {
+                set offset [expr {[dict get $arrival $pin] - $mean}]
+                record $corner [lindex [split $pin /] 0] spare_arrival_offset $offset "" 1
+                lappend offsets $offset
+            }
+            puts $::report [join [list $corner $clock spare_flops [llength $offsets] "" pass] \t]
+            puts [format "%-16s %-9s %-26s %7d" $corner $clock spare_flops [llength $offsets]]
+            record $corner $clock spare_arrival_offset_min [tcl::mathfunc::min {*}$offsets] ""
+            record $corner $clock spare_arrival_offset_max [tcl::mathfunc::max {*}$offsets] ""
         }
         if {[dict exists $macros $clock]} {
             set offsets {}
