@@ -1,8 +1,9 @@
 # spare cells
-# groups of two scan flops and ten gates on a regular grid over the rows, clear of
-# macros, halos and the keep-out, placed and fixed ahead of global placement. Each
-# group stands in two rows with its own tie cells. The flops get their clock after
-# placement, from the domain around them
+# groups of two scan flops, ten gates and an antenna diode on a regular grid over the
+# rows, clear of macros, halos and the keep-out, placed and fixed ahead of global
+# placement. Each group stands in two rows with its own tie cells. The flops get their
+# clocks after placement. The diode stays unconnected until a change in metal needs it
+# on a long new net, where the router may add no cell
 set spare_block  [ord::get_db_block]
 set spare_units  [$spare_block getDefUnits]
 set spare_pitch_x 320.0
@@ -31,6 +32,7 @@ set spare_rows {
         {a21oi   sg13g2_a21oi_1 {A1 A2 B1} {}}
         {o21ai   sg13g2_o21ai_1 {A1 A2 B1} {}}
         {tielo_3 sg13g2_tielo {} {}}
+        {diode   sg13g2_antennanp {} {}}
     }
 }
 

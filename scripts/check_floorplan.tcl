@@ -22,11 +22,12 @@ proc overlaps {box x1 y1 x2 y2} {
 }
 
 # targets of the specification. After routing, cells and macros fill 53 % of the
-# core less the keep-out within half a point. A placed design has no clock tree and
-# no hold buffers yet, which add about a point, so it may lie two points below
+# core less the keep-out within half a point, and at most 53.3 % on release 2.x's
+# outline, whose spare cells were sized to that. A placed design has no clock tree
+# and no hold buffers yet, which add about a point, so it may lie two points below
 set utilization_target 0.53
 switch -- $::env(CHECK_STAGE) {
-    routed  { set utilization_band {-0.005 0.005} }
+    routed  { set utilization_band {-0.005 0.003} }
     placed  { set utilization_band {-0.020 0.005} }
     default { error "CHECK_STAGE is $::env(CHECK_STAGE), not placed or routed" }
 }
@@ -307,6 +308,10 @@ foreach inst $spares {
             }
         } elseif {![$iterm isInputSignal]} {
             continue
+        } elseif {[regexp {^sg13g2_antenna} $master]} {
+            if {$net ne "NULL"} {
+                fault "spare diode $name is on [$net getName]"
+            }
         } elseif {$flop && $pin eq "CLK"} {
             set clock [expr {$net eq "NULL" ? "" : [clock_source $net]}]
             if {$clock eq ""} {
