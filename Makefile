@@ -12,7 +12,7 @@ SIGNOFF_JOBS   ?= 8
 # checks that need only the sources
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci function signoff signoff-record check-views check-views-bad spare-table
+.PHONY: all ci function signoff signoff-record check-views check-views-bad spare-table density-report
 
 # the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), the
 # pictures and the spare cell table
@@ -24,6 +24,20 @@ doc/spare_groups.rst: $(call stage,final).odb scripts/spare_table.tcl
 	SPARE_DEF=$(call stage,final).def SPARE_TABLE=$@ openroad -no_splash -exit scripts/spare_table.tcl \
 		> $(RESULTS_DIR)/final/spare_table.log 2>&1 || { grep 'spare table' $(RESULTS_DIR)/final/spare_table.log; exit 1; }
 	grep 'spare table' $(RESULTS_DIR)/final/spare_table.log
+
+# the kit's density deck on the final GDS, for the chip's fill: the block carries none,
+# so the deck's minimum densities are missed by design and the run's verdict is not used
+DENSITY_DIR  := $(RESULTS_DIR)/density
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+density-report: doc/density.rst
+
+doc/density.rst: $(call stage,final).gds scripts/density_table.py
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	cd $(DENSITY_DECK) && $(PYTHON_EXE) run_drc.py --path=$(CURDIR)/$(call stage,final).gds --topcell=$(DESIGN_NAME) \
+		--density_only --density_thr=$(CHECK_THREADS) --run_dir=$(CURDIR)/$(DENSITY_DIR)/run > $(CURDIR)/$(DENSITY_DIR)/density.log 2>&1 || true
+	python3 scripts/density_table.py $(DENSITY_DIR)/run/$(DESIGN_NAME)_$(DESIGN_NAME)_density.lyrdb $(DENSITY_DIR)/density.log $@
 
 check-views: check-layout-views
 
