@@ -254,6 +254,8 @@ package manadora_link;
 
     int             data_starts;
     int             status_count;
+    int             status_starts;
+    int             cut_statuses;
     int             status_gap;
     int             longest_status_gap;
 
@@ -304,6 +306,8 @@ package manadora_link;
       resent_pairs = 0;
       data_starts = 0;
       status_count = 0;
+      status_starts = 0;
+      cut_statuses = 0;
       status_gap = 0;
       longest_status_gap = 0;
       hold_on = 0;
@@ -351,6 +355,9 @@ package manadora_link;
         if (words.size() > 0)
           void'(p.decode(words));
         cut_list.push_back(p);
+        // its first word was on the pins for a whole cycle, so the block counts it as sent
+        if (words[0][31:24] == K_STATUS)
+          cut_statuses++;
         if (words[0][31:24] == K_PAIR && !resend_pending) begin
           resend_pending = 1;
           resend_words = words;
@@ -371,6 +378,26 @@ package manadora_link;
       status_seen = 0;
       hold_known = 0;
       status_due_by = -1;
+    endfunction
+
+    // status packets that TXD_STATUS or TXU_STATUS counts: every whole one, and every one cut by
+    // a reset after its first word
+    function int counted_statuses();
+      return status_count + cut_statuses;
+    endfunction
+
+    // no status packet on its way: the last one started at least 8 words ago, so its count has
+    // crossed into the core, and the period makes the next one due no sooner than 48 words on
+    function bit status_quiet();
+      return status_seen && !in_packet && !in_reset && cycles - last_status_cycle >= 8
+             && cycles - last_status_cycle <= 200;
+    endfunction
+
+    // counts restart with the block's at a power-on reset
+    function void power_on();
+      status_count = 0;
+      status_starts = 0;
+      cut_statuses = 0;
     endfunction
 
     function void check_status(link_packet p);
@@ -446,6 +473,7 @@ package manadora_link;
             longest_status_gap = cycles - last_status_cycle;
           status_gap = status_seen ? cycles - last_status_cycle : 0;
           last_status_cycle = cycles;
+          status_starts++;
           status_seen = 1;
           expect_status_first = 0;
           status_due_by = -1;

@@ -1054,18 +1054,46 @@ package manadora_tests;
     int     txd_status_at_read = 0;
     int     txu_status_at_read = 0;
 
+    // a status counter is read only while no status packet is on its way on its lane, so that
+    // it equals the packets that the lane's sink counted. A status that a hold or stop change
+    // starts during the read is seen by the sink, and the read is then made again.
+    task read_status_counter(int address, output logic [31:0] value, output int counted);
+      link_sink sink;
+      int       starts;
+      sink = address == P_TXD_STATUS ? sink_txd : sink_txu;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        realtime limit;
+        limit = $realtime + 300.0 * period[D_TX];
+        while (running[D_TX] && vif.rst_tx_n === 1'b1 && vif.por_n === 1'b1 && !sink.status_quiet()
+               && $realtime < limit)
+          #(period[D_TX]);
+        if (running[D_TX] && vif.rst_tx_n === 1'b1 && vif.por_n === 1'b1 && !sink.status_quiet()) begin
+          fail($sformatf("%s: no quiet point without a status packet in 300 words", sink.name));
+          break;
+        end
+        starts = sink.status_starts;
+        counted = sink.counted_statuses();
+        reg_read(address, value);
+        if (sink.status_starts == starts && !sink.in_packet)
+          return;
+      end
+      fail($sformatf("%s: a status packet started during each of 4 reads of %s", sink.name,
+                     reg_name(address)));
+    endtask
+
     task read_counters();
       logic [31:0] value;
       counter_list.delete();
       for (int a = 'h100; a <= 'h1CC; a += 4)
         counter_list.push_back(a);
       foreach (counter_list[i]) begin
-        reg_read(counter_list[i], value);
-        counter[counter_list[i]] = value;
         if (counter_list[i] == P_TXD_STATUS)
-          txd_status_at_read = sink_txd.status_count;
-        if (counter_list[i] == P_TXU_STATUS)
-          txu_status_at_read = sink_txu.status_count;
+          read_status_counter(P_TXD_STATUS, value, txd_status_at_read);
+        else if (counter_list[i] == P_TXU_STATUS)
+          read_status_counter(P_TXU_STATUS, value, txu_status_at_read);
+        else
+          reg_read(counter_list[i], value);
+        counter[counter_list[i]] = value;
       end
     endtask
 
@@ -1206,14 +1234,11 @@ package manadora_tests;
         fail($sformatf("%s: pair FIFO written %0d, sent %0d, expired %0d, reset drops %0d",
                        tag, left, model.seen_own_cdp + model.seen_own_pair + model.seen_fwd_pair,
                        c(C_TXU_EXPIRED), c(C_TXU_RESET_DROP)));
-      // a status packet in flight at the read may be counted on either side of it
-      if (c(P_TXD_STATUS) + 1 < txd_status_at_read
-          || c(P_TXD_STATUS) > txd_status_at_read + 1 + sink_txd.cut_packets)
-        fail($sformatf("%s: TXD_STATUS %0d, %0d status packets seen on txd", tag, c(P_TXD_STATUS),
+      if (c(P_TXD_STATUS) != txd_status_at_read)
+        fail($sformatf("%s: TXD_STATUS %0d, %0d status packets sent on txd", tag, c(P_TXD_STATUS),
                        txd_status_at_read));
-      if (c(P_TXU_STATUS) + 1 < txu_status_at_read
-          || c(P_TXU_STATUS) > txu_status_at_read + 1 + sink_txu.cut_packets)
-        fail($sformatf("%s: TXU_STATUS %0d, %0d status packets seen on txu", tag, c(P_TXU_STATUS),
+      if (c(P_TXU_STATUS) != txu_status_at_read)
+        fail($sformatf("%s: TXU_STATUS %0d, %0d status packets sent on txu", tag, c(P_TXU_STATUS),
                        txu_status_at_read));
       if (c(S_HOLDERS) != 0)
         fail($sformatf("%s: HOLDERS %0d at a quiescent point", tag, c(S_HOLDERS)));
@@ -3832,6 +3857,8 @@ package manadora_tests;
       vif.por_n = 1;
       sink_txd.reset_end();
       sink_txu.reset_end();
+      sink_txd.power_on();
+      sink_txu.power_on();
       wait_edges(D_CORE, 4);
       check_reset_values("after por_n");
     endtask
@@ -3859,12 +3886,16 @@ package manadora_tests;
                          defaults[address]));
       end
       for (int address = 'h100; address < 'h1C0; address += 4) begin
-        reg_read(address, value);
         if (address == P_TXD_STATUS || address == P_TXU_STATUS) begin
-          if (value > 8)
-            fail($sformatf("%s: %s is %0d soon after reset", tag, reg_name(address), value));
-        end else if (value != 0) begin
-          fail($sformatf("%s: %s is %0d, reset value 0", tag, reg_name(address), value));
+          int sent;
+          read_status_counter(address, value, sent);
+          if (value != 32'(sent))
+            fail($sformatf("%s: %s is %0d, %0d status packets sent since the reset", tag,
+                           reg_name(address), value, sent));
+        end else begin
+          reg_read(address, value);
+          if (value != 0)
+            fail($sformatf("%s: %s is %0d, reset value 0", tag, reg_name(address), value));
         end
       end
       reg_read(S_STATUS, value);
