@@ -4512,6 +4512,57 @@ package manadora_tests;
         fail($sformatf("%s: %s %0d, expected %0d", what, reg_name(address), value, expected));
     endtask
 
+    // LOOKUPS against the model with every lookup certain: packets from other nodes, none lost,
+    // and FOV opened to the last hop, so that the packets that end here are looked up as well
+    // as those forwarded, whose lookups count with their forwarding
+    task lookups_in_view(node_config_t cfg);
+      longint counted_before;
+      longint counted;
+      longint forwarded_before;
+      longint forwarded;
+      longint low_before;
+      longint high_before;
+      longint expected;
+      int     sent;
+      int     last_hop;
+      quiet_links();
+      reg_write(R_FOV, {18'h0, 6'(cfg.hops), 2'b00, 6'd1});
+      model.fov_min = 1;
+      model.fov_max = cfg.hops;
+      read_value(P_LOOKUPS, counted_before);
+      read_value(P_CO_FWD, forwarded_before);
+      low_before = model.low_of(P_LOOKUPS);
+      high_before = model.high_of(P_LOOKUPS);
+      sent = 0;
+      last_hop = 0;
+      for (int i = 0; i < 32; i++) begin
+        int hops_left;
+        hops_left = 1 + i % cfg.hops;
+        source_rxu.send(coin_packet(200 + i, hops_left, $urandom_range(6, 0), background_time()), 0);
+        sent++;
+        if (hops_left == 1)
+          last_hop++;
+      end
+      while (!source_rxu.idle())
+        #(5.0);
+      #(1000.0);
+      read_value(P_LOOKUPS, counted);
+      read_value(P_CO_FWD, forwarded);
+      expected = model.low_of(P_LOOKUPS) - low_before;
+      if (expected != sent || model.high_of(P_LOOKUPS) - high_before != sent)
+        fail($sformatf("lookups: the model takes %0d to %0d of %0d lookups as certain", expected,
+                       model.high_of(P_LOOKUPS) - high_before, sent));
+      if (counted - counted_before != expected)
+        fail($sformatf("lookups: LOOKUPS rose by %0d, the model counts %0d, %0d of them at the last hop",
+                       counted - counted_before, expected, last_hop));
+      if (forwarded - forwarded_before != sent - last_hop)
+        fail($sformatf("lookups: CO_FWD rose by %0d, %0d packets had hops left", forwarded - forwarded_before,
+                       sent - last_hop));
+      reg_write(R_FOV, {18'h0, 6'(cfg.fov_max), 2'b00, 6'(cfg.fov_min)});
+      model.fov_min = cfg.fov_min;
+      model.fov_max = cfg.fov_max;
+    endtask
+
     task test_review2();
       node_config_t cfg;
       sensor_event  e;
@@ -4641,6 +4692,10 @@ package manadora_tests;
         fail("index_clear did not start a sweep");
       model.bin_table.delete();
       wait_status(4, 0, 256 * period[D_CORE] + 500.0, "index sweep");
+
+      // lookups all certain
+      $display("[%0t] lookups of packets all in view", $time);
+      lookups_in_view(cfg);
 
       // no own packets with HOPS zero
       reg_write(R_HOPS, 0);
