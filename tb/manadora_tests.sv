@@ -6392,6 +6392,80 @@ package manadora_tests;
       end
     endtask
 
+    // forwarded packets into a full coincidence FIFO behind a held txd. The held lane still
+    // drops a packet whose age passes MATCH_LIMIT (at most 54 ticks, 3.456 us), and the FIFO
+    // takes at most one word per core cycle, so at the nominal clocks it never holds more than
+    // about 414 words. The age counts ticks of 5 clk_tx cycles, so clk_tx runs at a third of
+    // its rate here, and rxu at its own rate fills the 512 words in 6.6 us, about 35 ticks.
+    // The FIFO takes 256 packets, and every later one finds no room at its take and counts in
+    // CO_FWD_DROP.
+    longint flow_fwd_drops = 0;
+
+    task forward_into_full_fifo(inout real txd_hold_ns, inout int holds_txd, inout real stop_ns);
+      logic [31:0] fills;
+      longint      dropped_before;
+      longint      dropped;
+      longint      forwarded_before;
+      longint      forwarded;
+      longint      overflows_before;
+      longint      overflows;
+      realtime     mark;
+      int          sent;
+      int          fits;
+      reg_read(S_FILLS, fills);
+      if (fills[9:0] != 0)
+        fail($sformatf("full FIFO: FILLS 0x%08h at the start, the coincidence FIFO must be empty", fills));
+      read_value(C_CO_FWD_DROP, dropped_before);
+      read_value(P_CO_FWD, forwarded_before);
+      read_value(C_RXU_OVERFLOW, overflows_before);
+      tx_disturb_coin();
+      source_rxd.status_hold = 1;
+      source_rxd.status_request = 1;
+      mark = $realtime;
+      wait_status(7, 1, 3000.0, "full FIFO: txd hold");
+      period[D_TX] = 3.0 * 12.8;
+      clock_timing();
+      fits = 512 / 2;
+      sent = fits + 40;
+      for (int i = 0; i < sent; i++)
+        source_rxu.send(coin_packet(300 + i % 100, $urandom_range(model.hops, 2), 0, background_time()), 0);
+      while (!source_rxu.idle())
+        #(2.0);
+      #(300.0);
+      read_value(C_RXU_OVERFLOW, overflows);
+      read_value(P_CO_FWD, forwarded);
+      read_value(C_CO_FWD_DROP, dropped);
+      reg_read(S_FILLS, fills);
+      $display("full FIFO: %0d packets forwarded, %0d dropped, coincidence FIFO at %0d words",
+               forwarded - forwarded_before, dropped - dropped_before, fills[9:0]);
+      if (overflows != overflows_before)
+        fail($sformatf("full FIFO: %0d rxu overflows", overflows - overflows_before));
+      if (forwarded - forwarded_before != fits)
+        fail($sformatf("full FIFO: CO_FWD rose by %0d, the FIFO holds %0d packets", forwarded - forwarded_before,
+                       fits));
+      if (dropped - dropped_before != sent - fits)
+        fail($sformatf("full FIFO: CO_FWD_DROP rose by %0d, %0d of %0d packets found no room",
+                       dropped - dropped_before, sent - fits, sent));
+      flow_fwd_drops += sent - fits;
+
+      period[D_TX] = 12.8;
+      clock_timing();
+      source_rxd.status_hold = 0;
+      source_rxd.status_request = 1;
+      txd_hold_ns += $realtime - mark;
+      holds_txd++;
+      wait_fills_empty(20000.0, "full FIFO: drain");
+
+      // what the full FIFO dropped and what expired in it will not come out
+      foreach (model.fwd_coin[i])
+        if (model.fwd_coin[i].must)
+          model.missing_fwd_coin++;
+      model.fwd_coin.delete();
+      model.expire_possible = 0;
+      wait_status(0, 1, 5000.0, "full FIFO: acquisition after the local stop");
+      stop_ns += $realtime - mark;
+    endtask
+
     // flow control: holds from both neighbours, a line-rate stream into a held lane, ring stops
     task test_flow();
       node_config_t cfg;
@@ -6513,6 +6587,10 @@ package manadora_tests;
       wait_fills_empty(20000.0, "drain after the overrun");
       model.pair_expire_possible = 0;
       wait_status(0, 1, 5000.0, "acquisition after the overrun");
+
+      // forwarded packets dropped at a full coincidence FIFO
+      $display("[%0t] forwarded packets into a full coincidence FIFO", $time);
+      forward_into_full_fifo(txd_hold_ns, holds_txd, stop_ns);
 
       // r4: both lanes held and congested; a drain is acknowledged and both lanes drain
       $display("[%0t] r4: both lanes held", $time);
@@ -6679,6 +6757,7 @@ package manadora_tests;
 
       settle(1);
       open_counters();
+      free_counter(C_CO_FWD_DROP, flow_fwd_drops, flow_fwd_drops + model.fwd_attempt_high / 20 + 2);
       free_counter(P_TXD_HOLD_TICKS, holds_txd, longint'((txd_hold_ns + 1000.0 * holds_txd) / 64.0));
       free_counter(P_TXU_HOLD_TICKS, holds_txu, longint'((txu_hold_ns + 1000.0 * holds_txu) / 64.0));
       free_counter(P_STOP_TICKS, longint'(stop_ns / 64.0 / 4.0), longint'((stop_ns + 40000.0) / 64.0));
