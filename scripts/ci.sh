@@ -29,6 +29,7 @@ step reset_known make reset-known
 step reset_known_bad make reset-known-bad
 step stops make stops
 step stops_bad make stops-bad
+step mutant_cases make mutant-cases
 step place make place
 step check_place_clocks make check-place-clocks
 step check_place_clocks_bad make check-place-clocks-bad
