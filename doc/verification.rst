@@ -50,7 +50,8 @@ Testbench
 Each packet on ``txd`` and ``txu`` is matched against the model when its last word
 arrives, and a packet that the model does not expect fails the run at once. At the end
 of a run, with traffic stopped and all events retired or drained, the bench reads all
-counters and compares them with the model's bounds. It also checks the event
+counters and compares them with the model's bounds, the status counters exactly
+with the status packets seen (see Release 2.1). It also checks the event
 accounting equation, that ``INFLIGHT``, ``FILLS`` and ``HOLDERS`` are zero, that each
 packet written into a TX FIFO was sent or counted as dropped, and that the idle lanes
 send status packets with a fill of zero every 248 to 256 words. Ports are checked as
@@ -128,7 +129,8 @@ is 8.333 ns in all of them.
      - A sensor reset just before beat 11, a drain while packets are forwarded, a
        drained core stop with packets queued and no reprogramming after it, the
        receive counters stepped 24 times (overflow, flush, CRC error, reset drop), the
-       index clear and ``HOPS`` zero.
+       index clear, lookups of packets all in view counted exactly, and ``HOPS``
+       zero.
    * - ``review3``
      - Cases f2 to f5 of design review rows F2 to F5. In f2 a hold lapses at 205 ticks
        without a status and not before, a status two ticks before the lapse renews it,
@@ -148,9 +150,9 @@ is 8.333 ns in all of them.
        packet, and the alignment taken afresh after a receiver reset.
    * - ``flow``
      - Holds from both neighbours, a line-rate stream of pairs into a held ``txu``, a
-       neighbour that ignores the hold, both lanes held, the local and relayed ring
-       stop with its lapse, a receiver reset that clears the hold, and the collection
-       node.
+       neighbour that ignores the hold, forwarded packets into a full coincidence FIFO
+       behind a held ``txd``, both lanes held, the local and relayed ring stop with its
+       lapse, a receiver reset that clears the hold, and the collection node.
    * - ``regs``
      - Reset values after ``por_n``, three rounds of writes and reads of each
        configuration register, read-only and unmapped addresses and their aliases, a
@@ -478,7 +480,9 @@ The mutant draw of release 2.0 (sign-off's ``mutants`` on the gated RTL, 27 of 3
 (``pair_resend_distance`` bit 3, bit 8 of ``holders - 1``, and ``q`` of
 ``u_tx_fifo_pair.u_read_sync`` never reset), with the same reasons. The other three
 are new to the draw, and each stands as its own row with the test that would catch it.
-The testbench is the fixed reference of release 2.0, so these tests are not written.
+The testbench was the fixed reference of release 2.0, so these tests were not written
+for it. Release 2.1 adds the two cases that a port shows, and the divider survivor stays
+argued (see Release 2.1).
 
 .. list-table:: Survivors of release 2.0's draw that a test could catch
    :header-rows: 1
@@ -523,3 +527,140 @@ same way. The pair lane now takes a packet as gone out three edges after its sta
 only while its synchronized reset is high. Run ``txreset`` places a reset in each of
 the two windows. On the RTL of commit c22b076 it fails with ``TXU_RESENT`` at 2 after
 the first reset and 3 after the second, and with the change it passes.
+
+Release 2.1
+-----------
+
+Release 2.1 carries the RTL of release 2.0 unchanged and opens the testbench again. The
+twelve runs of ``design.json`` are kept, because the sign-off command allows no more, so
+the new cases join existing runs. The two survivors of release 2.0's draw that change a
+port now have cases, and the status counters are compared exactly.
+
+.. list-table:: Cases added in release 2.1
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Case
+     - Run
+     - What it checks
+   * - Lookups all in view
+     - ``review2``
+     - After the index clear, ``FOV`` is set to 1 to ``HOPS`` and 32 coincidence
+       packets from other nodes arrive on ``rxu``, a quarter of them at their last hop.
+       No packet is lossy, so the model takes every lookup as certain. ``LOOKUPS`` must
+       rise by the model's count of 32, and ``CO_FWD`` by the 24 packets with hops
+       left. The default ``FOV`` (1 to 3) leaves the last hop out of view, so no
+       run looked up a packet that ends at the node before. The match engine counts
+       that lookup itself, while the lookup of a forwarded packet is counted with its
+       forwarding.
+   * - Full coincidence FIFO
+     - ``flow``
+     - With the coincidence FIFO empty, the downstream neighbour holds ``txd``, and 296
+       coincidence packets to forward arrive on ``rxu`` at the link's rate while the
+       upstream neighbour ignores the hold. The FIFO takes 256 of them (``CO_FWD``),
+       and ``CO_FWD_DROP`` must rise by exactly 40, with no ``rxu`` overflow. The hold
+       is then released, the FIFO drains, mostly by expiry, and acquisition returns
+       after the local stop.
+
+The full FIFO needs ``clk_tx`` at a third of its rate during the case. A held lane
+still drops a packet whose age passes ``MATCH_LIMIT``, at most 54 ticks, and the FIFO is
+written at most one word per core cycle, so at the nominal clocks it holds at most about
+414 of its 512 words and a forwarded packet never finds it full. Ages count ticks of five
+``clk_tx`` cycles, so at a third of the rate a packet may wait 10.4 us, against the 6.6 us
+in which ``rxu`` fills the FIFO.
+
+The bench no longer accepts one status packet more or less per lane between
+``TXD_STATUS`` or ``TXU_STATUS`` and the packets seen. It reads each of these counters
+only at a quiet point of its lane, where the last status packet started at least 8 words
+before, so that its count has reached the register, and the period makes no status due
+for another 48 words, which covers the read. A status that a hold or stop change starts during the read
+is seen by the lane's sink, and the read is then made again, up to four times. The sink
+also counts a status packet that a ``clk_tx`` reset cuts after its first word, since the
+block counts it as sent. Each counter must equal the sink's count at every reconcile,
+and after ``por_n`` in ``resets`` and in the register part of ``txreset``, where it was
+only bounded at 8 before. On a scratch copy of the RTL whose ``TXD_STATUS`` starts at
+one, which the tolerance accepted, ``workload`` now fails.
+
+The divider valid survivor stays argued, with the reason given above. An assertion of
+the property (a stage's valid is low in the cycle after its input valid was low) is
+allowed in the RTL, and the bench would check it there. The sign-off command, however,
+draws its mutants from the RTL as Yosys reads it, with assertions ignored and formal
+cells removed, and runs the bench on that flattened netlist, so such an assertion could
+never catch the mutant. The RTL therefore stays as release 2.0 signed it off.
+
+``make mutant-cases`` runs each of the two other survivors on a copy of the RTL, and CI
+runs it. A target copies the RTL under ``build/checks/mutants``, applies the one-line
+change in ``scripts/mutants`` and checks that one line changed. It then runs the
+run that holds the case in the four-state simulator, on the RTL, where it must pass, and
+on the copy, where it must fail with the message below. A run that cannot start or does
+not finish fails the target.
+
+.. list-table:: Survivors run on copies of the RTL
+   :header-rows: 1
+   :widths: 18 32 10 40
+
+   * - Target
+     - Change
+     - Run
+     - Message that must appear
+   * - ``mutant-lookups``
+     - ``match_engine.sv`` line 393: ``e2_look && !e2_join`` made ``1'b0``
+     - ``review2``
+     - ``lookups: LOOKUPS rose by 24, the model counts 32, 8 of them at the last hop``
+   * - ``mutant-co-fwd-drop``
+     - ``ring_fwd.sv`` line 104: ``fwd_take`` made ``1'b0`` in the drop count
+     - ``flow``
+     - ``full FIFO: CO_FWD_DROP rose by 0, 40 of 296 packets found no room``
+
+Both targets passed at commit b1fe0b1, in about 10 s together. The lookups target failed,
+as it must, with the simulator taken off the path.
+
+The sign-off command's function checks (design, bench, coverage and mutants) ran on
+commit b1fe0b1, whose RTL is that of release 2.0. The draw is the same 50 mutants as
+release 2.0's, since the RTL did not change.
+
+.. list-table:: Function figures of release 2.1
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Check
+     - Bar
+     - Result
+   * - bench
+     - all runs pass
+     - 12 of 12 runs pass (19 of 19 items), event interval 12 and packet interval 1
+       core cycles
+   * - coverage
+     - 90 % of lines and of branches
+     - 99.0 % of lines (2115 of 2136), 97.7 % of branches (851 of 871), the same
+       points as release 2.0
+   * - mutants, all modules
+     - 26 of 30 (85 %)
+     - 27 of 30 (90 %)
+   * - mutants, control logic
+     - 14 of 20 (70 %)
+     - 19 of 20 (95 %), up from 17, with the ``LOOKUPS`` term caught by ``review2``
+       and the ``CO_FWD_DROP`` term by ``flow``
+
+The cases add a few tenths of a second each to ``review2`` and ``flow`` in Verilator.
+Ten of the twelve runs, ``review2`` (1.3 s) and ``flow`` (1.7 s) among them, stay under
+the 5 s per run of ``design.json``. ``resets`` (10.7 s) and ``stopfields`` (37.4 s) were
+above it before release 2.1 and are unchanged, and the twelve runs took 64 s together.
+
+.. list-table:: Survivors of release 2.1's draw
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Reason
+   * - ``ring_tx.sv`` line 865: bit 3 of ``pair_resend_distance`` inverted in the
+       compare with 256 (``pair_repeat``)
+     - No input tells it apart, as given in the table of surviving mutants above.
+   * - ``pair_unit.sv`` line 534: bit 8 of ``holders - 1`` stuck at 0
+     - No input tells it apart, as given in the table of surviving mutants above.
+   * - ``sync_bit.sv`` line 12: ``q`` of ``u_tx_fifo_pair.u_read_sync`` never reset
+     - No input tells it apart, as given in the table of surviving mutants above.
+   * - ``divider.sv`` line 87: ``valid_q`` of ``u_div_y.stage[6]`` stuck at 1 after its
+       reset
+     - It changes only a clock gate's enable, which no port shows, and an RTL
+       assertion cannot catch it in the mutants check (see above).
