@@ -2767,6 +2767,45 @@ package manadora_tests;
                        value, sink_txu.resent_pairs, expected));
     endtask
 
+    // a clk_tx reset in a status packet on txd counts it as sent when its first word was on
+    // the pins for a whole cycle before the reset, and not when the reset comes in that cycle
+    task tx_reset_in_status(bit whole_cycle);
+      logic [31:0] value;
+      int          sent;
+      int          cut;
+      bit          placed;
+      placed = 0;
+      for (int waited = 0; waited < 600 && !placed; waited++) begin
+        wait_edges(D_TX, 1);
+        #0.1;
+        placed = vif.txd_k == 4'b1000 && vif.txd_data[31:24] == K_STATUS;
+      end
+      if (!placed) begin
+        fail("no status packet on txd for the clk_tx reset");
+        return;
+      end
+      if (whole_cycle)
+        wait_edges(D_TX, 1);
+      if (whole_cycle)
+        $display("[%0t] clk_tx reset in a txd status packet, its first word a whole cycle on the pins", $time);
+      else
+        $display("[%0t] clk_tx reset in a txd status packet, in the first cycle of its first word", $time);
+      cut = sink_txd.cut_statuses;
+      #(random_ns(0.2, period[D_TX] - 0.3));
+      tx_disturb();
+      set_reset(D_TX, 0);
+      wait_edges(D_TX, 4 + $urandom_range(4, 0));
+      #(random_ns(0.2, period[D_TX] - 0.2));
+      release_reset(D_TX);
+      expect_status_after_tx_reset(64);
+      if (sink_txd.cut_statuses - cut != int'(whole_cycle))
+        fail($sformatf("txd sink counted %0d cut status packets, expected %0d", sink_txd.cut_statuses - cut,
+                       whole_cycle));
+      read_status_counter(P_TXD_STATUS, value, sent);
+      if (value != 32'(sent))
+        fail($sformatf("TXD_STATUS %0d after a clk_tx reset in a status packet, %0d sent", value, sent));
+    endtask
+
     task test_txreset();
       node_config_t cfg;
       cfg = default_config();
@@ -2775,6 +2814,8 @@ package manadora_tests;
       resent_after("a reset in the last word of a true pair", 1);
       tx_reset_in_pair(1);
       resent_after("a reset in the first word of a true pair", 1);
+      tx_reset_in_status(1);
+      tx_reset_in_status(0);
       settle(1);
       open_counters();
       free_counter(P_TXU_RESENT, 1, 1);
