@@ -163,7 +163,8 @@ is 8.333 ns in all of them.
        the last word of a pair on the pins and another pair behind it, one with the
        first word of a pair on the pins right behind another. After each,
        ``TXU_RESENT`` and the sink's count of cut pairs sent again must be 1, and every
-       pair must come out whole once with no reset drops.
+       pair must come out whole once with no reset drops. Then two ``clk_tx`` resets in
+       a status packet on ``txd`` (see Release 2.1).
 
 In sign-off run r13 the twelve runs took 9.0 s together in Verilator, 4.0 s of it
 in ``resets``, after a build of the bench.
@@ -561,6 +562,10 @@ port now have cases, and the status counters are compared exactly.
        and ``CO_FWD_DROP`` must rise by exactly 40, with no ``rxu`` overflow. The hold
        is then released, the FIFO drains, mostly by expiry, and acquisition returns
        after the local stop.
+   * - Status cut by a reset
+     - ``txreset``
+     - Two ``clk_tx`` resets in a status packet on ``txd``, described below with the
+       status count.
 
 The full FIFO needs ``clk_tx`` at a third of its rate during the case. A held lane
 still drops a packet whose age passes ``MATCH_LIMIT``, at most 54 ticks, and the FIFO is
@@ -573,13 +578,21 @@ The bench no longer accepts one status packet more or less per lane between
 ``TXD_STATUS`` or ``TXU_STATUS`` and the packets seen. It reads each of these counters
 only at a quiet point of its lane, where the last status packet started at least 8 words
 before, so that its count has reached the register, and the period makes no status due
-for another 48 words, which covers the read. A status that a hold or stop change starts during the read
-is seen by the lane's sink, and the read is then made again, up to four times. The sink
-also counts a status packet that a ``clk_tx`` reset cuts after its first word, since the
-block counts it as sent. Each counter must equal the sink's count at every reconcile,
-and after ``por_n`` in ``resets`` and in the register part of ``txreset``, where it was
-only bounded at 8 before. On a scratch copy of the RTL whose ``TXD_STATUS`` starts at
-one, which the tolerance accepted, ``workload`` now fails.
+for another 48 words, which covers the read. A status that a hold or stop change starts
+during the read is seen by the lane's sink, and the read is then made again, up to four
+times. The sink also counts a status packet that a ``clk_tx`` reset cuts after its first
+word has been on the pins for a whole cycle, since the block counts it as sent. Each
+counter must equal the sink's count at every reconcile, and after ``por_n`` in
+``resets`` and in the register part of ``txreset``, where it was only bounded at 8
+before.
+
+A random reset seldom cuts a status packet, which takes 2 of every 248 to 256 words, and
+none did in the runs and seeds tried. ``txreset`` therefore places two ``clk_tx`` resets
+in a status packet on ``txd``, one after its first word has been on the pins for a whole
+cycle and one within that cycle, and ``TXD_STATUS`` must equal the sink's count after
+each. On scratch copies of the RTL, a ``TXD_STATUS`` that starts at one, which the
+tolerance accepted, fails ``workload``, and a status counted without the synchronized
+reset, as release 1.0 counts it, fails ``txreset``.
 
 The divider valid survivor stays argued, with the reason given above. An assertion of
 the property (a stage's valid is low in the cycle after its input valid was low) is
@@ -612,11 +625,11 @@ not finish fails the target.
      - ``flow``
      - ``full FIFO: CO_FWD_DROP rose by 0, 40 of 296 packets found no room``
 
-Both targets passed at commit b1fe0b1, in about 10 s together. The lookups target failed,
+Both targets passed at commit 61430cb, in about 10 s together. The lookups target failed,
 as it must, with the simulator taken off the path.
 
 The sign-off command's function checks (design, bench, coverage and mutants) ran on
-commit b1fe0b1, whose RTL is that of release 2.0. The draw is the same 50 mutants as
+commit 61430cb, whose RTL is that of release 2.0. The draw is the same 50 mutants as
 release 2.0's, since the RTL did not change.
 
 .. list-table:: Function figures of release 2.1
@@ -642,10 +655,11 @@ release 2.0's, since the RTL did not change.
      - 19 of 20 (95 %), up from 17, with the ``LOOKUPS`` term caught by ``review2``
        and the ``CO_FWD_DROP`` term by ``flow``
 
-The cases add a few tenths of a second each to ``review2`` and ``flow`` in Verilator.
-Ten of the twelve runs, ``review2`` (1.3 s) and ``flow`` (1.7 s) among them, stay under
-the 5 s per run of ``design.json``. ``resets`` (10.7 s) and ``stopfields`` (37.4 s) were
-above it before release 2.1 and are unchanged, and the twelve runs took 64 s together.
+The cases add a few tenths of a second each to ``review2``, ``flow`` and ``txreset``
+in Verilator. Ten of the twelve runs, these three among them (1.6 s, 1.0 s and 1.6 s),
+stay under the 5 s per run of ``design.json``. ``resets`` (8.3 s) and ``stopfields``
+(29.1 s) were above it before release 2.1 and are unchanged, and the twelve runs took
+49 s together.
 
 .. list-table:: Survivors of release 2.1's draw
    :header-rows: 1
