@@ -1586,6 +1586,156 @@ synthesis at 8 counts per cycle, the core chains are about 1,500 flops each, the
 shifting never writes a macro, ``scan_en`` gets its own buffer tree, and ``scan_mode``
 bypasses the reset synchronizers.
 
+Spare cells
+-----------
+
+From release 2.1 the layout carries spare cells, so that a later fix can be made in the
+metal layers alone. They are inserted by the layout flow and are not in the RTL. A
+spare group's place and its flops' clock domain follow from the floorplan and the
+placement, which the RTL does not know, and as RTL instances they would need to be
+kept through synthesis and would stand in the testbench's coverage and mutant draw as
+logic with no function. Every spare instance is named ``spare_<group>_<cell>``, with
+groups numbered from 00.
+
+Area budget
+~~~~~~~~~~~
+
+Release 2.0 keeps its outline, so the spare cells must fit within the floorplan's
+utilization band. The routed layout of release 2.0 fills the core less the keep-out
+(3,751,550 um2) to 53.10 %, with 1,075,500 um2 of standard cells and 916,618 um2 of
+macros. The spare cells are held below 53.3 % after routing with 0.05 points to spare
+for the change in buffering between two layouts of the same RTL, which leaves
+5,580 um2 (0.149 points). A group takes 259 um2 with its tie cells and its diode, so
+the budget holds 21 groups, and the regular grid below gives 20 (5,189 um2, 0.138
+points). The placement script fails if the spare cells exceed the budget, and the
+floorplan check fails a routed layout above 53.3 %.
+
+Group
+~~~~~
+
+.. csv-table::
+   :header: "Cell", "Count", "Area (um2)", "Use"
+   :widths: 22, 10, 14, 54
+
+   "sg13g2_sdfrbpq_1", "2", "127.0", "register bit, counter bit, state bit; the same cell as every register"
+   "sg13g2_mux2_1", "1", "18.1", "the enable of a changed register, since no spare clock gate exists"
+   "sg13g2_xor2_1", "2", "29.0", "counter bits, compares"
+   "sg13g2_nand2_1", "1", "7.3", "enable and decode terms"
+   "sg13g2_nor2_1", "1", "7.3", "enable and decode terms"
+   "sg13g2_a21oi_1", "1", "9.1", "and-or terms, set and clear"
+   "sg13g2_o21ai_1", "1", "9.1", "or-and terms"
+   "sg13g2_inv_1", "2", "10.9", "polarity"
+   "sg13g2_tielo", "4", "29.0", "ties the inputs low, eight at most each"
+   "sg13g2_tiehi", "1", "7.3", "ties the flops' reset inactive"
+   "sg13g2_antennanp", "1", "5.4", "antenna diode for a long net of a change in metal"
+   "Group", "17", "259.5", ""
+
+The mix covers each of these small changes within one group:
+
+* one register bit with an enable: a flop and the multiplexer;
+* one enable term added to a gate or a load: NAND2 or NOR2, AOI21 or OAI21 and an
+  inverter;
+* one 2-bit counter with an enable: both flops, both XOR2 (each bit toggles on the
+  enable and on the carry), NAND2 and an inverter for the carry.
+
+Release 1.1's change (the stop fields) added 781 cells to release 1.0's routed layout.
+By type, after 161 inverters and 84 buffers (the clock leaves and repair among them),
+they were 78 scan flops, 108 AOI22, 57 NAND2, 47 XOR2, 39 OAI21, 38 XNOR2, 25 NOR2, 20
+AOI21, 20 NOR2B, 18 NAND3 and 73 other gates of 13 types (``scripts/eco_cell_mix.py``
+on the two layouts). That change needed 39 groups' flops and 703 gates, 3.5 times the
+200 gates of all 20 groups, so it is a change of the base layers, as release 1.1 was.
+For every two flops it took about four inverters, three AOI22, two XOR2 or XNOR2 and
+ten other gates, where a group has two inverters, one MUX2, two XOR2 and five other
+gates. The group's mix is set by the three small changes above rather than by
+release 1.1's change. For changes of release 1.1's kind the gates of the groups near
+the change run out before their flops, and the AOI22, XNOR2 and NAND3 that it used
+most are built from two spare gates each.
+
+Grid and domains
+~~~~~~~~~~~~~~~~
+
+The grid has a pitch of 320 um in both directions, starting half a pitch inside the
+core's south-west corner, with each point moved to the site and row at or below it. A
+group stands at a point where rows run under both of its rows over its whole width
+(34.6 um) and where it stands at least 10 um clear of every macro's 20 um halo and of
+the keep-out. Of the 35 points, 15 fall on macros, halos or the keep-out, which leaves
+20 groups. Each group stands in two abutted rows, the flop, NAND2, NOR2, the
+inverters and the multiplexer in the first and the other flop, the XOR2 and the
+complex gates in the second, with their tie cells and the diode at the ends.
+
+The spare cells are placed and fixed before global placement. After detailed
+placement each spare flop joins the net that feeds its clock's gates and free flops,
+and the tree step gives it a leaf of that clock like any free flop, so that it is
+timed and balanced, and a later change never has to touch a clock net. The first
+flop of each group takes the clock of most of the 16 flops nearest to the group. By
+that rule alone the link and sensor clocks, a third of the flops, would win 5 of the
+20 groups, and ``clk_rxd``'s flops would lie a median 1,090 um from a spare flop of
+their own clock. The second flops therefore go first to the clocks other than
+``clk_core``, up to each clock's share of the 40 spare flops and three at least, each
+to the group that brings the most of that clock's flops within 400 um of one of its
+spare flops. The other second flops follow their group's first. A two-bit counter
+therefore fits in one group only where both flops share a clock.
+
+.. csv-table::
+   :header: "Clock", "Spare flops", "Groups", "Median distance (um)", "90 % within (um)"
+   :widths: 20, 16, 16, 24, 24
+
+   "``clk_core``", "20", "15", "185", "352"
+   "``clk_rxd``", "6", "5", "296", "596"
+   "``clk_rxu``", "5", "5", "214", "377"
+   "``clk_sns``", "5", "3", "422", "722"
+   "``clk_tx``", "4", "4", "352", "736"
+
+The table gives the spare flops by clock on the layout of release 2.1, with the
+Manhattan distance from the clock's flops to the nearest group that holds a spare flop
+of that clock, as the placement step reports it. The grid's coarseness sets these
+distances: 15 of its 35 points fall on macros, so a change far from a group needs
+wires of several hundred um. The integration notes list every group with its place
+and its flops' clocks.
+
+Ties and holds
+~~~~~~~~~~~~~~
+
+Each group has its own tie cells: its flops' data, scan data and scan enable and
+every gate input are tied low, and the flops' resets are tied high. A spare flop
+therefore holds zero from its first clock edge and never changes after it, and its
+data path has no timing. No spare output drives a net, and the diode's pin is left
+open. The spare flops are scan flops outside the chains, since
+a flop in a chain would drive the next one's scan data. A later change that takes a
+spare flop either leaves it unscanned or stitches it into its domain's chain in the
+same metal change. There is no spare clock gate: a changed register takes its enable
+through the multiplexer.
+
+The spare cells and their tie nets are marked ``dont_touch``, so timing repair, buffer
+removal, tie sharing and the hold fix leave them as placed. A change in metal may add
+no cell, so its antenna repair takes the group's diode or a jump to a higher layer. The tree step lifts the mark
+from the spare flops while it connects their clocks. The project's own checks know the
+spare cells by name. The placement step's clock check holds every spare flop to a clock.
+The gate placement fails on a spare flop behind a gate. The floorplan and scan check
+exempts spare flops from the chains but holds every spare cell to its ties, a fixed
+place clear of macros and the keep-out, and no driven net, and it reports utilization
+with and without the spare cells. The clock report lists the spare flops by clock.
+
+A later fix in metal finds the nearest group of the right clock in the integration
+notes' table (or by the names ``spare_NN_*`` in the layout), cuts the inputs that it
+needs off the group's tie nets, and wires them and the outputs to the logic. The ECO
+notes describe the steps.
+
+Sign-off
+~~~~~~~~
+
+Sign-off sees the spare cells only in the layout and the final netlist. ``size``
+judges the synthesized netlist, which has none. ``placement`` counts them in the
+placed cells and areas. ``structure`` finds no unread input, undriven net or constant
+output among them, since their inputs are driven by tie cells and their outputs drive
+no net. ``equiv`` and ``rtl`` compare the final netlist's outputs and registers with
+the synthesized netlist and the RTL; a spare flop feeds no output and no compared
+register, so both prove the design with no setting for them (``equiv`` proved every
+point on the first layout with spare cells). ``constrained`` and ``clocks`` see each
+spare flop's clock pin on a leaf of its clock and its data pins held by the ties, with
+no path to time. ``crossings`` finds no crossing, because a spare flop takes no data
+from any domain. The configuration therefore lists nothing for the spare cells.
+
 Open items
 ----------
 
