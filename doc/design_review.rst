@@ -583,3 +583,132 @@ never-gated lists, the scan enable in both modes and the chains through the gate
 the enable timing before the trees (at least 2.4 ns of setup slack and 0.33 ns of
 hold), the gate model's sampling against ungated flops in simulation, and the gate
 and register counts.
+
+Release 2.1
+-----------
+
+Release 2.1 adds spare cells to release 2.0's layout and tests for the open mutant
+survivors (specification section "Spare cells"). The first plan was reviewed before
+any change and rows T1 to T4 are the faults it showed. The plan as corrected, with the
+specification's spare cell section and the layout built from it, was then reviewed by
+one reviewer with no part in it, given the requirements, the changed specification,
+the plan, the scripts and a routed layout with the spare cells. Rows S1 to S6 are the
+faults shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 7 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - With the kit's density rules on, sign-off runs the density deck over the
+       block. Rule TM2.c asks for at least 25 % TopMetal2 over the whole layout,
+       and the block has none, because TopMetal2 is the chip's, so the run fails
+       by construction. An exemption for windows that take in a macro or the
+       keep-out would not cover a global rule, and would excuse every window of
+       this floorplan.
+     - serious
+     - The block carries no metal fill, and its configuration leaves the density
+       rules off. The integration notes state that density is the chip's and give
+       the rules that the chip's fill must meet.
+     - the integration notes; sign-off's ``drc`` on the layout without fill
+   * - T2
+     - A spare flop with its clock tied stops the placement step's clock check, a
+       spare clock gate with an open output breaks the gate placement, the
+       floorplan check holds every flop to a stitched scan flop on ``scan_en``, and
+       the clock report fails on a gate that clocks no register.
+     - serious
+     - Spare flops take a clock leaf, data low and reset inactive. No spare clock
+       gate. The project's checks learn the spare cells by name and each still
+       fails on its bad input.
+     - ``make check-place-clocks-bad``, ``check-gate-placement-bad``,
+       ``check-floorplan-bad``, ``check-floorplan-final-bad``, ``clock-report-bad``;
+       sign-off's whole run
+   * - T3
+     - Release 2.0 fills 53.1 % of the core less the keep-out. 55 groups of 270 um2
+       (two scan flops, a clock gate, eight gates, five ties) take it to 53.51 %,
+       which fails the routed floorplan check and leaves nothing for the change in
+       buffering between two layouts of the same RTL.
+     - moderate
+     - The spare cells take utilization to at most 53.3 % with 0.05 points to
+       spare, and the group count follows from that budget (20 groups of 259 um2).
+     - the placement step's budget check; the floorplan check at placement and
+       after routing
+   * - T4
+     - The bench has twelve runs, sign-off's most, so two new runs for the
+       ``LOOKUPS`` and ``CO_FWD_DROP`` survivors would make fourteen. The divider
+       valid survivor changes no port, so no run can see it.
+     - moderate
+     - The new cases join existing runs. The divider survivor gets an assertion
+       in the RTL or stays argued.
+     - sign-off's ``bench`` and ``mutants``; the make targets that run each case
+       on its mutant
+   * - S1
+     - On the first layout with spare cells the floorplan check failed on all 40
+       spare flops (not on ``scan_en``), and the clock report had no rule for
+       them, while the specification said both knew the spare cells.
+     - serious
+     - The floorplan check holds spare cells to rules of their own (fixed in rows
+       clear of the halos, inputs on their group's ties, outputs open, a clock on
+       every flop, no clock gate) and keeps the scan rules to the other flops. The
+       clock report lists each spare flop against its clock's mean and fails one
+       that no clock reaches or that sits off its clock's leaves.
+     - ``make check-floorplan``, ``check-floorplan-final`` and ``clock-report``
+       with their bad inputs
+   * - S2
+     - Each group took the clock of most of the flops around it, so the link and
+       sensor clocks won one or two groups each. ``clk_rxd``'s 1,230 flops lay a
+       median 1,104 um from a spare flop of their own clock, ``clk_tx``'s 527 um
+       and ``clk_sns``'s 536 um, and release 1.1's change lay in exactly those
+       units.
+     - moderate
+     - The second flop of each group goes first to the clocks other than
+       ``clk_core``, up to each clock's share of the 40 spare flops and three at
+       least, at the groups that bring the most of its flops within 400 um.
+     - the distances by clock in the placement log (run record r23)
+   * - S3
+     - Nothing held the routed layout to 53.3 %: the floorplan check allowed up
+       to 53.5 %, and the placement script bounds only the spare area. The first
+       layout read 53.26 %.
+     - moderate
+     - The routed floorplan check's upper bound is 53.3 %.
+     - ``make check-floorplan-final-bad`` (a hundred buffers upsized, 53.36 %)
+   * - S4
+     - The specification said the group's mix followed release 1.1's change.
+       That change used about nine gates a flop, where a group has five, and its
+       most used AOI22, XNOR2 and NAND3 are not in a group.
+     - minor
+     - The specification states the mix's reason (one register bit, one enable
+       term, one two-bit counter), the ratio against release 1.1's change and what
+       runs out first.
+     - none needed beyond the text
+   * - S5
+     - The specification said a spare flop holds zero from power-up. With its
+       reset tied high it is unknown until its first clock edge.
+     - minor
+     - The text says from its first clock edge.
+     - none needed beyond the text
+   * - S6
+     - A change in metal alone may add no cell, so the router's antenna repair,
+       which inserts diodes, would break the frozen base layers, and the new nets
+       to a group can run several hundred um.
+     - minor
+     - Each group carries an antenna diode (sg13g2_antennanp, 5.4 um2) with its
+       pin open, and the ECO notes name it with a jump to a higher layer as the
+       repairs that a change in metal may use.
+     - the floorplan check's spare rules (the diode's pin open); not rehearsed
+
+The reviewer also worked through and found sound: the cell counts, areas and widths
+against the LEF, the grid with its 15 dropped points against the macro halos and the
+keep-out, every spare input on its own group's tie net with at most eight loads, no
+spare output on a net, the placement status and ``dont_touch`` of every spare cell and
+tie net, the spare flops' clock arrivals and slews at the slow corner within their
+clocks' ranges, the placement step's clock check on a copy with a spare flop's clock
+cut, the scan stitching that leaves the spare flops out, the tree step's handling of
+their ``dont_touch``, and sign-off's size, structure, equiv, rtl, crossings,
+constrained, slack, clocks, electrical and placement checks passing on the first
+layout with spare cells.
