@@ -18,6 +18,42 @@ next edge must know whether the coming edge transfers beat 0 or beat 11, so
 that ready never falls inside an event. Their budget is the same 4.5 ns of the
 10 ns period as for the other sensor inputs.
 
+Release 2.1
+-----------
+
+Release 2.1 is the tape-out database. Its RTL, function, pins, outline, clocks,
+modes and register map are those of release 2.0, and it is laid out anew from RTL
+with 20 groups of spare cells (specification, Spare cells). For the chip:
+
+* The pins, outline and keep-out are release 2.0's. The clock trees were built again
+  with the spare flops among their sinks, so the insertion delays moved (table under
+  Clocks and port timing). At the slow corner ``clk_core`` arrives at 1.946 ns
+  (1.915 ns in release 2.0), ``clk_sns`` at 1.407 ns (1.230), ``clk_rxu`` at 1.256 ns
+  (1.266), ``clk_rxd`` at 1.069 ns (1.452) and ``clk_tx`` at 1.256 ns (1.320), so the
+  chip balances to release 2.1's Liberty views.
+* Power on the sustained workload at the typical corner is 40.85 mW, against
+  41.08 mW for release 2.0 (sign-off's power check, run r23). The spare cells never
+  switch, and only their flops' clock pins draw power.
+* Spare cells: 20 groups of 17 cells, 340 instances and 5,189 um2 in all, each group
+  two scan flops (sg13g2_sdfrbpq_1), MUX2, two XOR2, NAND2, NOR2, AOI21, OAI21, two
+  inverters, an antenna diode and five tie cells. Every spare instance is named
+  ``spare_<group>_<cell>``. The flops hold zero from their first clock edge, each is
+  clocked from a leaf of its clock (20 on ``clk_core``, 6 on ``clk_rxd``, 5 each on
+  ``clk_rxu`` and ``clk_sns``, 4 on ``clk_tx``), and they are outside the scan chains,
+  so the tester's patterns do not change for them. A change in metal alone can use
+  them as the ECO notes of the repository describe. The table below, generated from
+  the final layout by ``make spare-table``, gives each group's outline and its flops'
+  clocks.
+
+  .. include:: spare_groups.rst
+
+* No metal fill. The block has filler cells in its rows but no metal fill, and its
+  DRC runs without the kit's density rules. Those rules are global rules of the chip:
+  one of them (TM2.c, at least 25 % TopMetal2 over the layout) cannot be met by a
+  block whose TopMetal2 is the chip's, and every 800 um window of the block takes in
+  a macro or the keep-out. The chip's fill must respect the rules listed under Left
+  to the chip.
+
 Release 2.0
 -----------
 
@@ -221,7 +257,7 @@ clock at its registers (the minimum and maximum clock tree path of the clock
 pin), and ``make clock-report`` measures both at every corner from the routed
 layout. The chip balances the front end and the SerDes to the mean arrival,
 which lies between the two. ``make clock-report`` measured these on the routed
-layout of release 2.0 (run r20):
+layout of release 2.1 (run r24):
 
 .. list-table::
    :header-rows: 1
@@ -232,25 +268,25 @@ layout of release 2.0 (run r20):
      - Typical, 1.2 V, 25 C
      - Fast, 1.32 V, -40 C
    * - ``clk_core``
-     - 1.915 ns (0.131)
-     - 1.227 ns (0.085)
-     - 0.838 ns (0.066)
+     - 1.946 ns (0.174)
+     - 1.252 ns (0.115)
+     - 0.857 ns (0.091)
    * - ``clk_sns``
-     - 1.230 ns (0.046)
-     - 0.807 ns (0.030)
-     - 0.562 ns (0.025)
+     - 1.407 ns (0.059)
+     - 0.932 ns (0.042)
+     - 0.652 ns (0.032)
    * - ``clk_rxu``
-     - 1.266 ns (0.111)
-     - 0.818 ns (0.072)
-     - 0.560 ns (0.050)
+     - 1.256 ns (0.080)
+     - 0.814 ns (0.051)
+     - 0.573 ns (0.052)
    * - ``clk_rxd``
-     - 1.452 ns (0.080)
-     - 0.949 ns (0.055)
-     - 0.657 ns (0.050)
+     - 1.069 ns (0.099)
+     - 0.686 ns (0.065)
+     - 0.458 ns (0.044)
    * - ``clk_tx``
-     - 1.320 ns (0.068)
-     - 0.887 ns (0.045)
-     - 0.635 ns (0.040)
+     - 1.256 ns (0.090)
+     - 0.821 ns (0.056)
+     - 0.573 ns (0.044)
 
 The chip must balance to each corner's own figure rather than scale the slow one.
 The earliest arrival is the latest less the skew.
@@ -539,8 +575,19 @@ The block's sign-off covers its own layout, and these checks remain for the
 chip:
 
 - Metal fill and density. The block carries filler cells in its rows but no
-  metal fill, and its DRC ran without the kit's density rules. The chip fills
-  the block's area with its own and checks density over the whole die.
+  metal fill, and its DRC ran without the kit's density rules, which are rules of
+  the whole chip. The chip fills the block's area with its own and checks density
+  over the whole die. The kit's density deck on the block's GDS alone (``make
+  density-report``, release 2.1) gives the rules that the block misses without
+  fill, with the block's own figures, which the chip's fill must make up over the
+  block's area; every other density rule of the deck passes on the block alone.
+  The windows take in the macros, whose own metal counts, and the keep-out, which is
+  the chip's to fill. The block's sign-off extracted no fill, so its timing
+  margins (setup 0.7 ns and hold 0.05 ns at the worst) must cover the fill's added
+  capacitance, which the chip checks with its own extraction.
+
+  .. include:: density.rst
+
 - The SRAM layouts. The block's DRC and LVS treat the eight macros as black
   boxes: their pins are compared, and spacing and shorts to their metal are
   checked, but the layers inside them are not. The chip's DRC must read the
