@@ -16,8 +16,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: all ci function signoff signoff-record check-views check-views-bad spare-table density-report
 
 # the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode), the
-# pictures and the spare cell table
-all: views picture-final spare-table
+# pictures, the spare cell table and the densities for the chip's fill
+all: views picture-final spare-table density-report
 
 spare-table: doc/spare_groups.rst
 
@@ -51,8 +51,9 @@ ci:
 	scripts/ci.sh
 
 # the layout from a clean checkout, the project's checks on it, then the whole sign-off run
-signoff: final gds clock-report clock-report-bad check-floorplan-final check-layout-views check-layout-views-bad \
-		checks stops-netlist-fast stops-seed2
+signoff: final gds clock-report clock-report-bad check-floorplan-final check-floorplan-final-bad \
+		check-place-clocks check-place-clocks-bad check-gate-enable-bad check-gate-placement-bad \
+		check-layout-views check-layout-views-bad checks checks-bad stops-netlist-fast stops-seed2 mutant-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 signoff-record: final gds
