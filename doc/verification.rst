@@ -340,19 +340,28 @@ a clean clone at commit a898f15, the cone check's bad input included.
    * - Floorplan (``make check-floorplan``, ``check-floorplan-final``)
      - On the placed and on the routed DEF: outline and aspect ratio, utilization
        (cells and macros over the core less the keep-out) of 51 to 53.5 % when placed
-       and 52.5 to 53.5 % when routed, the keep-out and its routing blockages, supply
-       wires and their layers, macro positions, orientations and spacing, pins by edge
-       and layer, routing layers, scan flops on ``scan_en`` and chain ends. On the
-       routed DEF no signal wiring may reach into the keep-out.
+       and 52.5 to 53.3 % when routed, with and without the spare cells, the keep-out
+       and its routing blockages, supply wires and their layers, macro positions,
+       orientations and spacing, pins by edge and layer, routing layers, scan flops on
+       ``scan_en`` and chain ends for every flop but the spare ones. Spare cells fixed
+       in rows clear of the macro halos and the keep-out, every input on its own
+       group's tie net (the diode's pin open), no output on a net, a clock on every
+       spare flop, no spare clock gate. On the routed DEF no signal wiring may reach
+       into the keep-out.
      - A history macro turned by 90 degrees, and ``sns_data[0]`` moved to the north
-       edge (``check-floorplan-bad``). A ``clk_core`` wire run into the keep-out, and
-       the placed DEF checked as routed (``check-floorplan-final-bad``).
+       edge (``check-floorplan-bad``). A ``clk_core`` wire run into the keep-out, the
+       placed DEF checked as routed, and a hundred buffers upsized to 53.36 %
+       (``check-floorplan-final-bad``). At both stages a spare output on ``cfg_ack``,
+       a spare flop's data on the tie-high net and another's clock on a tie-low net, a
+       spare cell in a macro's halo and one left movable.
    * - Clock report (``make clock-report``)
      - At the slow, typical and fast corners with extracted parasitics: insertion delay
        at most 2.7 ns, skew at most 0.6 ns on ``clk_core`` and 0.5 ns on the others, and
-       a reset release spread of at most 1.5 ns in each domain.
-     - Missing parasitics, and a register moved onto the ``clk_core`` trunk
-       (``clock-report-bad``).
+       a reset release spread of at most 1.5 ns in each domain. Each gate's flops and
+       each spare flop against their clock's mean, and every spare flop on a leaf of
+       its clock's tree.
+     - Missing parasitics, a register moved onto the ``clk_core`` trunk, a spare flop
+       moved onto the trunk and one with its clock pin cut (``clock-report-bad``).
    * - Hand-off views (``make check-views``)
      - The LEF with its outline, signal pins by edge and layer, supply stripes on
        TopMetal1, and the keep-out obstructed on every layer up to TopMetal1. The
