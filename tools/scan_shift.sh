@@ -40,8 +40,9 @@ awk '
         }
     }' "$chains" > "$work/lengths.txt"
 
-# every scan flop of the netlist must be on a chain
-flops=$(grep -cE '^ *sg13g2_sdf[a-z]+_[0-9]+ ' "$netlist" || true)
+# every scan flop of the netlist must be on a chain, but the spare flops, which hold
+# their scan inputs tied
+flops=$(grep -E '^ *sg13g2_sdf[a-z]+_[0-9]+ ' "$netlist" | grep -cvE '^ *sg13g2_sdf[a-z]+_[0-9]+ +spare_' || true)
 listed=$(awk '/^chain / { total += $4 } END { print total + 0 }' "$chains")
 [ "$flops" -eq "$listed" ] || { echo "$flops scan flops in the netlist, $listed on chains" >&2; exit 1; }
 
