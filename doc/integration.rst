@@ -257,7 +257,7 @@ clock at its registers (the minimum and maximum clock tree path of the clock
 pin), and ``make clock-report`` measures both at every corner from the routed
 layout. The chip balances the front end and the SerDes to the mean arrival,
 which lies between the two. ``make clock-report`` measured these on the routed
-layout of release 2.1 (run r24):
+layout of release 2.1 (run r26):
 
 .. list-table::
    :header-rows: 1

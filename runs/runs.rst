@@ -355,3 +355,57 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.076 mm2, 41.08 mW
+   * - r23_release_2_1 (release 2.0 rebuilt)
+     - aabfc46
+     - make release-layout-2.0: DEF and GDS equal to run r21's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r23_release_2_1 (first spare layout)
+     - aabfc46
+     - routed with 20 spare groups, sign-off logic and timing checks
+     - met (figure not recorded)
+     - 0
+     - met (figure not recorded)
+     - 0
+     - -
+     - 53.26 %
+   * - r23_release_2_1 (second spare layout)
+     - aabfc46
+     - routed with the review's fixes, sign-off subset with the record
+     - +1.276 (shift), +0.979 (func)
+     - 0
+     - +0.051
+     - 0
+     - -
+     - 1.080 mm2, 53.23 %, 40.85 mW
+   * - r23_release_2_1 (r24, r25)
+     - aabfc46
+     - make signoff at 3888c8c and --release, cut off by a machine shutdown
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r23_release_2_1 (r26)
+     - aabfc46
+     - make signoff at 3888c8c in a clean clone: SIGNOFF PASS
+     - +1.276 (shift), +0.979 (func)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1.080 mm2, 53.23 %, 40.85 mW
+   * - r23_release_2_1 (r27)
+     - aabfc46
+     - signoff run --release on the same layout: SIGNOFF PASS
+     - +1.276 (shift), +0.979 (func)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1.080 mm2, 53.23 %, 40.85 mW
