@@ -382,6 +382,16 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - -
      - 1.080 mm2, 53.23 %, 40.85 mW
+   * - r23_release_2_1 (failed clone)
+     - aabfc46
+     - make signoff at 17d7610, failed at scan shift: the spare flops were counted as
+       flops off the chains (fixed in 3888c8c)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r23_release_2_1 (r24, r25)
      - aabfc46
      - make signoff at 3888c8c and --release, cut off by a machine shutdown
