@@ -7635,6 +7635,38 @@ package manadora_tests;
     bit      first_part = 1;
 
     // the next part may bring the limit forward, so it is read again every 10 us
+    // review22: defects seen at the ports of release 2.1
+    string review22_case = "";
+
+    function bit review22_selected(string name);
+      return review22_case == "" || review22_case == name;
+    endfunction
+
+    // each case starts from a settled node and leaves one, with its counts given to the model
+    task review22_cases();
+      // sensor
+
+      // receivers
+
+      // transmit lanes
+
+      // retirement and time-outs
+
+      // receive FIFO reads
+
+    endtask
+
+    task test_review22();
+      node_config_t cfg;
+      cfg = default_config();
+      bring_up(cfg, 1);
+      #(1000.0);
+      review22_cases();
+      settle(1);
+      open_counters();
+      reconcile("review22");
+    endtask
+
     task watchdog();
       while ($realtime < watchdog_at)
         #(watchdog_at - $realtime < 10000.0 ? watchdog_at - $realtime : 10000.0);
@@ -7741,6 +7773,10 @@ package manadora_tests;
         "review11":   begin
                         void'($value$plusargs("case=%s", review11_case));
                         test_review11();
+                      end
+        "review22":   begin
+                        void'($value$plusargs("case=%s", review22_case));
+                        test_review22();
                       end
         "crc":        test_crc();
         "flow":       test_flow();
