@@ -999,7 +999,13 @@ wait in a receive FIFO is not counted, because the core reads the receive FIFOs 
 than the links fill them. Waits that cannot be measured are handled by discarding:
 events in the input buffer when the core leaves reset count as ``EV_STALE``, packets in
 the receive FIFOs when the core restarts or resumes are flushed, and coincidence
-packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped.
+packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped. An event
+whose beat 11 is transferred at the last rising edge of ``clk_sns`` before ``rst_sns_n``
+is asserted is accepted, and its sensor wait is taken as 63. It therefore reaches the
+history at the retention age and ends as ``EV_STALE``. The block writes such an event
+into the input buffer only at the next edge, which a stop of ``clk_sns`` under the reset
+can delay without limit. Every other accepted event reaches the core with its waits
+measured, whatever the sensor clock does after its beat 11.
 
 ``MATCH_LIMIT`` and ``RETENTION`` are at most 54 units (3.456 us), so two times that
 are compared are never more than 3.5 us apart and the 16-bit time never aliases.

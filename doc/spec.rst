@@ -47,13 +47,14 @@ registers, pointers) and is the largest. ``srst_<d>_n`` is an ordinary synchrono
 input and is timed as data, which is how the core's reset reaches its thousands of
 control flops without a release-spread problem. ``scan_mode`` bypasses all three.
 Every flop that a domain reset clears but that feeds a surviving flop or an SRAM pin
-uses ``srst_n``, so surviving state changes only at clean edges.
+uses ``srst_n``, so surviving state changes only at clean edges. The one exception is
+the stale mark of the input buffer (see Sensor domain).
 
 .. csv-table::
    :header: "Crossing", "From, to", "Method"
    :widths: 26, 18, 56
 
-   "Input buffer", "sns, core", "SRAM; published event count, 6-bit Gray, one step per event; slot wait table read only for published slots"
+   "Input buffer", "sns, core", "SRAM; published event count, 6-bit Gray, one step per event at the edge of its beat 11 write; slot wait table and stale marks read only for published slots"
    "Input buffer release", "core, sns", "released event count, 6-bit Gray"
    "Receive FIFOs", "rx, core", "32 x 32 flops; committed write pointer in pairs of words, 5-bit Gray, stepped one pair per cycle; words read only below it"
    "Receive FIFO release", "core, rx", "start of the packet being read, in pairs of words, 5-bit Gray, stepped one pair per core cycle"
@@ -274,9 +275,10 @@ Sensor domain
    "``sns_data``, ``sns_valid``, ``sns_first``", "in", "64, 1, 1", "pins"
    "``sns_ready``", "out", "1", "pin, flop, cleared by ``arst_n``; its next value also depends on ``sns_valid`` and ``sns_first`` at the pins (see Conventions)"
    "``ibuf_en``, ``ibuf_we``, ``ibuf_addr``, ``ibuf_wdata``", "out", "1, 1, 8, 64", "port A of both input-buffer macros; address = slot x 12 + beat"
-   "``pub_gray``", "out", "6", "published event count modulo 64, one step per event"
+   "``pub_gray``", "out", "6", "published event count modulo 64, one step per event, at the edge that writes its beat 11"
    "``read_gray``", "in", "6", "events released by the core, modulo 64"
-   "``slot_wait``", "out", "21 x 6", "per slot, 64 ns ticks of the sensor time base from the first cycle in which beat 0 is offered (``sns_valid`` and ``sns_first`` high at the port flops) to the transfer of beat 11, saturating at 63; written before the slot is published and unchanged until it is released"
+   "``slot_wait``", "out", "21 x 6", "per slot, 64 ns ticks of the sensor time base from the first cycle in which beat 0 is offered (``sns_valid`` and ``sns_first`` high at the port flops) to the transfer of beat 11, saturating at 63; written at the edge that publishes the slot and unchanged until it is released"
+   "``slot_stale``", "out", "21", "per slot, set when the slot was written at the first edge in reset, so that its wait is unknown; written and kept as ``slot_wait``"
    "``acq_active``", "in", "1", "core level, synchronized here"
    "``sns_quiet``", "out", "1", "no event in progress and synchronized ``acq_active`` low; forced high by ``arst_n``"
    "``cnt_gray``", "out", "3 x 8", "Gray counts of ``EV_ACCEPTED``, ``EV_CUT``, ``EV_FRAMING``"
@@ -288,6 +290,15 @@ been transferred it stays high until beat 11 is transferred, whatever acquisitio
 so only a sensor reset cuts an event. At the edge that transfers beat 11 it falls unless
 acquisition is active and a further slot is free. The sensor time base adds 5 per
 ``clk_sns`` cycle modulo 32 and ticks when it wraps (64 ns).
+
+Beat 11 is written from the port flops at the edge after its transfer, and the same
+edge publishes the event, so that no accepted event waits unpublished behind a stopped
+clock. At the first edge in reset that write still takes place for an event whose beat
+11 was transferred before the reset, and the slot is then marked stale, because the
+clock may have stopped between the two edges. The mark is taken from ``reset_seen``, a
+flop that ``arst_n`` sets and every edge clears. A reset asserted within the capture
+window of that edge can leave the mark either way, and both are correct, since the
+clock cannot have stopped before the edge.
 
 Estimator and history
 ~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +312,7 @@ Estimator and history
    "``pub_gray``", "in", "6", "from ``sns_if``"
    "``read_gray``", "out", "6", "released count; an event is released after its beat 11 has been read, or when it is discarded"
    "``ibuf_en``, ``ibuf_addr``, ``ibuf_rdata``", "out, out, in", "1, 8, 64", "port B of both macros"
-   "``slot_wait``", "in", "21 x 6", "from ``sns_if``, read only for published slots"
+   "``slot_wait``, ``slot_stale``", "in", "21 x 6, 21", "from ``sns_if``, read only for published slots"
    "``core_time``", "in", "6", "from ``flow_ctrl``"
    "``beat_valid``", "out", "1", "one beat per cycle, 12 consecutive cycles per event"
    "``beat_index``", "out", "4", "0 to 11"
@@ -316,9 +327,11 @@ The reader extends ``core_time`` by one bit above it, in the same way as ``histo
 so that the extended time wraps every 128 ticks. For every event that it sees newly
 published (all at the same time when several appear in one cycle) it stores the birth
 ``time - slot_wait`` modulo 128 in a table of 21 entries, and sends it as
-``beat_birth``. In the first cycle after a core reset ends it marks every event then
-published as stale, and releases them one per cycle without reading them. It then reads each published event as soon as the previous one is
-finished.
+``beat_birth``. The wait of a slot marked by ``slot_stale`` is taken as 63, so that
+``history`` finds the event stale on insertion. In the first cycle after a core reset
+ends it marks every event then published as stale, and releases them one per cycle
+without reading them. It then reads each published event as soon as the previous one
+is finished.
 
 ``est_time`` (core): inputs ``beat_valid``, ``beat_index``, ``beat_data``,
 ``beat_birth``, ``cfg_skew[16 x 16]``; outputs ``ev_valid``, ``ev_time[15:0]``,

@@ -9,6 +9,7 @@ module ibuf_reader (
     output logic [7:0]       ibuf_addr,
     input  logic [63:0]      ibuf_rdata,
     input  logic [20:0][5:0] slot_wait,
+    input  logic [20:0]      slot_stale,
     input  logic [5:0]       core_time,
     output logic             beat_valid,
     output logic [3:0]       beat_index,
@@ -70,11 +71,13 @@ module ibuf_reader (
         .gclk    (birth_clk)
     );
 
-    // decoded by slot, so that no slot number beyond the table is ever read
+    // decoded by slot, so that no slot number beyond the table is ever read. a
+    // stale slot's port wait counts as 63, above any retention, so that the
+    // history finds the event stale on insertion.
     always_ff @(posedge birth_clk) begin
         for (int slot = 0; slot < 21; slot++) begin
             if (seen_slot == 5'(slot)) begin
-                birth_table[slot] <= time_long - {1'b0, slot_wait[slot]};
+                birth_table[slot] <= time_long - {1'b0, slot_wait[slot] | {6{slot_stale[slot]}}};
             end
         end
     end

@@ -147,6 +147,7 @@ module manadora_cep #(
     logic [5:0]       ibuf_pub_gray;
     logic [5:0]       ibuf_read_gray;
     logic [20:0][5:0] slot_wait;
+    logic [20:0]      slot_stale;
     logic             acq_active;
     logic             sns_quiet;
     logic [2:0][7:0]  sns_cnt_gray;
@@ -432,6 +433,7 @@ module manadora_cep #(
         .pub_gray   (ibuf_pub_gray),
         .read_gray  (ibuf_read_gray),
         .slot_wait  (slot_wait),
+        .slot_stale (slot_stale),
         .acq_active (acq_active),
         .sns_quiet  (sns_quiet),
         .cnt_gray   (sns_cnt_gray)
@@ -481,6 +483,7 @@ module manadora_cep #(
         .ibuf_addr  (ibuf_rd_addr),
         .ibuf_rdata (ibuf_rd_data),
         .slot_wait  (slot_wait),
+        .slot_stale (slot_stale),
         .core_time  (core_time),
         .beat_valid (beat_valid),
         .beat_index (beat_index),

@@ -15,6 +15,7 @@ module sns_if (
     output logic [5:0]       pub_gray,
     input  logic [5:0]       read_gray,
     output logic [20:0][5:0] slot_wait,
+    output logic [20:0]      slot_stale,
     input  logic             acq_active,
     output logic             sns_quiet,
     output logic [2:0][7:0]  cnt_gray
@@ -178,10 +179,28 @@ module sns_if (
         end
     end
 
+    // reset seen since the last edge
+    logic reset_seen;
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= 1'b0;
+        end
+    end
+
     // port wait of each slot. one gate serves the whole table, because a word of
     // six flops is too small for its own. the gate also opens during power-on
     // reset, so that the table is reset at clock edges even where a simulation
     // starts with por_n already low.
+    //
+    // a slot written at the first edge in reset holds an event whose beat 11 was
+    // transferred before the reset, and the clock may have stopped in between, so
+    // the slot is marked stale. the mark is the one flop of surviving state fed by
+    // a flop that the asynchronous reset sets. a reset asserted close to that edge
+    // can leave the mark either way, and either is right, because the clock cannot
+    // have stopped before the edge.
     logic wait_clk;
 
     clock_gate u_wait_gate (
@@ -194,19 +213,24 @@ module sns_if (
     always_ff @(posedge wait_clk or negedge por_n) begin
         if (!por_n) begin
             slot_wait <= '0;
+            slot_stale <= '0;
         end else begin
             for (int slot = 0; slot < 21; slot++) begin
                 if (slot_base == 6'(3 * slot)) begin
                     slot_wait[slot] <= wait_final;
+                    slot_stale[slot] <= reset_seen;
                 end
             end
         end
     end
 
     // published events and counts
+    logic [7:0] accepted_next;
     logic [7:0] cut;
     logic [7:0] framed;
     logic       published_top;
+
+    assign accepted_next = accepted + {7'd0, complete};
 
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
@@ -222,19 +246,21 @@ module sns_if (
 
             // slot base is slot x 3, in units of four words
             if (complete) begin
-                accepted <= accepted + 8'd1;
+                accepted <= accepted_next;
                 slot_base <= (slot_base == 6'd60) ? 6'd0 : slot_base + 6'd3;
             end
 
-            // gray copies follow one cycle after the beat 11 write
-            published_top <= accepted[5];
+            // the event is published at the edge of its beat 11 write, so that no
+            // accepted event waits unpublished behind a stopped clock. the other
+            // gray copies follow their counts one cycle later.
+            published_top <= accepted_next[5];
             if (!srst_n && beat_count != 4'd0) begin
                 cut <= cut + 8'd1;
             end
             if (framing) begin
                 framed <= framed + 8'd1;
             end
-            cnt_gray[0] <= accepted ^ (accepted >> 1);
+            cnt_gray[0] <= accepted_next ^ (accepted_next >> 1);
             cnt_gray[1] <= cut ^ (cut >> 1);
             cnt_gray[2] <= framed ^ (framed >> 1);
         end

@@ -68,7 +68,7 @@ reason = "The requester sets cfg_we, cfg_addr and cfg_wdata before it raises cfg
 scheme = "synchroniser"
 from = ["u_sns_if.cnt_gray[0]", "u_sns_if.cnt_gray[1]", "u_sns_if.cnt_gray[2]", "u_sns_if.cnt_gray[3]", "u_sns_if.cnt_gray[4]", "u_sns_if.published_top"]
 to = ["u_ibuf_reader.u_pub_sync.first_stage"]
-reason = "published event count, a 6-bit Gray code that steps once per event, one cycle after the beat 11 write. Its low five bits are the flops of the EV_ACCEPTED Gray count, which counts the same events."
+reason = "published event count, a 6-bit Gray code that steps once per event, at the edge of the beat 11 write. Its low five bits are the flops of the EV_ACCEPTED Gray count, which counts the same events."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -78,9 +78,9 @@ reason = "released event count, a 6-bit Gray code that steps at most once per co
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sns_if.slot_wait"]
+from = ["u_sns_if.slot_wait", "u_sns_if.slot_stale"]
 to = ["u_ibuf_reader.birth_table"]
-reason = "a slot's port wait is written before its event is published and is unchanged until the core releases the slot. The reader takes it only for a slot that the synchronized published count shows."
+reason = "a slot's port wait and stale mark are written at the edge that publishes its event and are unchanged until the core releases the slot. The reader takes them only for a slot that the synchronized published count shows, two core edges or more after the publication."
 
 # receive fifos
 [[crossing]]
