@@ -687,3 +687,31 @@ stay under the 5 s per run of ``design.json``. ``resets`` (8.3 s) and ``stopfiel
        reset
      - It changes only a clock gate's enable, which no port shows, and an RTL
        assertion cannot catch it in the mutants check (see above).
+
+Release 2.2
+-----------
+
+The ``review22`` run, which is not one of the twelve runs of ``design.json``, brings a
+node up, runs the cases that ``+case=NAME`` selects (all of them by default), drains
+and reconciles every counter with the model. Each case fails on the RTL of release 2.1.
+
+.. list-table:: Cases of the review22 run
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - What it covers
+   * - ``sensor_stop``
+     - Eight sensor stops with acquisition active. ``rst_sns_n`` falls a quarter period
+       after the ``clk_sns`` edge that transfers an event's beat 11, or after the next
+       edge, in turn, and ``clk_sns`` stops at once for 3 us. The reset is released 4 to
+       8 cycles after the clock returns. An event of the first kind must count once in
+       ``EV_ACCEPTED`` and ``EV_STALE`` and send no coincidence packet. One of the second
+       kind must send its packet with its age counted from the first offer of beat 0.
+       ``EV_CUT`` must not move. On release 2.1 both kinds sent their packets about
+       3.5 us after the stop began, with age 9 or 10 where 57 units had passed.
+
+The model applies the same rule in every run. It expects an event whose beat 11 is
+taken at the last ``clk_sns`` edge before ``rst_sns_n`` falls to end as ``EV_STALE``
+without a coincidence packet, and the stop-and-restart balance counts such an event
+among those accepted but never published.

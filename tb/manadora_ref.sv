@@ -575,6 +575,7 @@ package manadora_ref;
     int           own_age;
     realtime      age_origin;
     bit           uncertain;
+    bit           unmeasured;
     int           outcome_mask;
 
     // matching
@@ -615,6 +616,7 @@ package manadora_ref;
       own_age = 0;
       age_origin = 0;
       uncertain = 0;
+      unmeasured = 0;
       outcome_mask = 0;
       owned = 0;
       joined = 0;
@@ -774,6 +776,7 @@ package manadora_ref;
     int          seen_fwd_pair;
     int          missing_fwd_coin;
     int          missing_own_coin;
+    int          unmeasured_count;
     int          missing_fwd_pair;
     longint      fwd_attempt_low;
     longint      fwd_attempt_high;
@@ -813,6 +816,7 @@ package manadora_ref;
       seen_fwd_pair = 0;
       missing_fwd_coin = 0;
       missing_own_coin = 0;
+      unmeasured_count = 0;
       missing_fwd_pair = 0;
       fwd_attempt_low = 0;
       fwd_attempt_high = 0;
@@ -922,6 +926,18 @@ package manadora_ref;
       note($sformatf("accepted %s", e.text()));
     endfunction
 
+    // rst_sns_n asserted before the clk_sns edge that follows the transfer of beat 11. The
+    // event is accepted, but its sensor wait counts as 63, so it is never inserted.
+    function void event_unmeasured(sensor_event e);
+      e.unmeasured = 1;
+      unmeasured_count++;
+      e.own_must = 0;
+      e.outcome_mask |= (1 << O_STALE);
+      e.closed = 1;
+      e.live = 0;
+      note($sformatf("unmeasured %s", e.text()));
+    endfunction
+
     function void bin_insert(sensor_event e);
       int bin;
       bin = int'(e.time_value[15:6]);
@@ -963,6 +979,9 @@ package manadora_ref;
       e.own_seen = 1;
       e.own_seen_at = now;
       e.own_age = p.age;
+      if (e.unmeasured)
+        fail($sformatf("txd: own packet %s of %s, whose beat 11 was transferred at the last clk_sns edge before rst_sns_n fell, so that its sensor wait is unknown and it must count as EV_STALE",
+                       p.text(), e.text()));
       // an event that a drain or reset closed before its packet came out has had its bin
       // cleared in the block already, so it does not enter the table
       if (!e.inserted) begin
@@ -1542,6 +1561,9 @@ package manadora_ref;
           e.live = 0;
           bin_remove(e);
         end
+        // one taken just before a sensor reset may still be in the estimator
+        if (e.state == EV_ACCEPTED && e.unmeasured && now - e.accepted_at < 10000.0)
+          e.outcome_mask |= (1 << O_RESET_LOST);
       end
       live_events.delete();
     endfunction

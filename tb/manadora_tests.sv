@@ -122,6 +122,8 @@ package manadora_tests;
     longint      sns_offered = 0;
     longint      sns_accepted = 0;
     longint      sns_cut = 0;
+    sensor_event sns_last_accepted;
+    longint      sns_accepted_edge = -1;
     longint      sns_release_edge = -1;
     longint      sns_first_transfer_edge = -1;
     bit          sns_check_ready = 1;
@@ -169,6 +171,8 @@ package manadora_tests;
           end
           if (sns_beat == 11) begin
             sns_accepted++;
+            sns_last_accepted = sns_current;
+            sns_accepted_edge = edges[D_SNS];
             model.event_accepted(sns_current, $realtime);
             sns_current = null;
           end else if (sns_beat + 1 == sns_current.truncate_at) begin
@@ -191,8 +195,12 @@ package manadora_tests;
           fail($sformatf("sns_ready low while %s is in progress", sns_truncated.text()));
       end
 
-      // a sensor reset cuts the event in progress
+      // a sensor reset cuts the event in progress, and one whose beat 11 was taken at the
+      // edge before counts as stale
       if (!vif.rst_sns_n || !vif.por_n) begin
+        if (vif.por_n && present(sns_last_accepted) && sns_accepted_edge == edges[D_SNS] - 1)
+          model.event_unmeasured(sns_last_accepted);
+        sns_last_accepted = null;
         if (present(sns_current) && sns_current.state == EV_SENDING) begin
           sns_current.state = EV_CUT;
           sns_cut++;
@@ -2442,14 +2450,15 @@ package manadora_tests;
                        c(C_EV_CUT) + c(C_EV_FRAMING) + outcomes + inflight, 0, 0, widths));
       $display(balance("events accepted: bench against EV_ACCEPTED", sns_accepted, c(C_EV_ACCEPTED), 0, 0, widths));
       $display(balance("events cut: bench against EV_CUT", sns_cut, c(C_EV_CUT), 0, 0, widths));
-      // an undrained core reset discards events before they are published, in EV_RESET_LOST
-      // (estimator) and EV_STALE (input buffer), which also count other events
+      // an event taken just before a sensor reset is never published and counts as EV_STALE.
+      // An undrained core reset discards events before they are published, in EV_RESET_LOST
+      // (estimator) and EV_STALE (input buffer), which also count other events.
       undrained_stops = 0;
       foreach (stop_log[i])
         if (stop_log[i].domain == D_CORE && !stop_log[i].condition)
           undrained_stops++;
       $display(balance("events accepted: published or dropped", c(C_EV_ACCEPTED),
-                       c(P_CO_LOCAL_SENT) + c(C_CO_LOCAL_DROP), 0,
+                       c(P_CO_LOCAL_SENT) + c(C_CO_LOCAL_DROP) + model.unmeasured_count, 0,
                        undrained_stops > 0 ? c(C_EV_RESET_LOST) + c(C_EV_STALE) : 0, widths));
       $display(balance("rxu starts: receiver drops, flushed, read", rx_starts[0],
                        c(C_RXU_RESET_DROP) + c(C_RXU_OVERFLOW) + c(C_RXU_CRC_ERR) + c(C_RXU_FRAME_ERR)
@@ -7642,9 +7651,96 @@ package manadora_tests;
       return review22_case == "" || review22_case == name;
     endfunction
 
+    // rst_sns_n falls a quarter period after the clk_sns edge that transfers an event's beat 11,
+    // or after the next edge, and clk_sns stops at once for 3 us, as for a front-end calibration.
+    // The clock returns and the reset is released 4 to 8 of its cycles later. By the Time and age
+    // section of the Manadora-CEP interface, an event whose beat 11 transfer is followed by the
+    // reset before the next edge counts as EV_STALE, and any other event is read with its true
+    // age, counted from the first offer of its beat 0.
+    task review22_sensor_stop();
+      int          addresses[$];
+      longint      at_start[int];
+      longint      at_end[int];
+      sensor_event e;
+      realtime     limit;
+      real         expected;
+      string       what;
+      int          stale;
+
+      addresses = '{C_EV_ACCEPTED, C_EV_CUT, C_EV_STALE, P_CO_LOCAL_SENT};
+      acquisition(1);
+      for (int trial = 0; trial < 8; trial++) begin
+        int later;
+        later = trial % 2;
+        foreach (addresses[i])
+          read_value(addresses[i], at_start[addresses[i]]);
+
+        // the reset a quarter period after the edge of beat 11 or the next edge
+        e = push_event(SC_SINGLE);
+        do begin
+          @(posedge vif.clk_sns);
+          #(0.1);
+        end while (e.state != EV_ACCEPTED);
+        if (later) begin
+          @(posedge vif.clk_sns);
+          #(0.1);
+        end
+        #(period[D_SNS] / 4.0 - 0.1);
+        set_reset(D_SNS, 0);
+        running[D_SNS] = 0;
+        #(3000.0);
+        phase[D_SNS] = random_ns(0.1, period[D_SNS]);
+        running[D_SNS] = 1;
+        wait_edges(D_SNS, 4 + $urandom_range(4, 0));
+        #(cycle_point(D_SNS, 0.2));
+        release_reset(D_SNS);
+
+        // its own packet or its count
+        limit = $realtime + 3000.0;
+        while (!e.own_seen && $realtime < limit)
+          #(20.0);
+        #(500.0);
+        foreach (addresses[i])
+          read_value(addresses[i], at_end[addresses[i]]);
+        what = $sformatf("sensor stop %0d, rst_sns_n a quarter period after the %s beat 11 of %s",
+                         trial + 1, later ? "edge after that of" : "edge that transferred", e.text());
+        stale = later ? 0 : 1;
+        if (e.own_seen) begin
+          expected = model.age_of(e, e.own_seen_at - 2.0 * period[D_TX]) + model.link_allow;
+          if (expected > 63.0)
+            expected = 63.0;
+          $display("%s: own packet age %0d, expected about %0.1f", what, e.own_age, expected);
+          if (real'(e.own_age) < expected - model.age_below || real'(e.own_age) > expected + model.age_above)
+            fail($sformatf("%s: own packet sent %0.0f ns after its beat 11 was transferred, with age %0d, where %0.1f units passed since the first offer of its beat 0, so the clk_sns stop is missing from its age",
+                           what, e.own_seen_at - e.accepted_at, e.own_age, expected));
+          else if (stale != 0)
+            fail($sformatf("%s: own packet sent, but its sensor wait is unknown, so it must count as EV_STALE", what));
+        end else begin
+          $display("%s: no own packet, EV_STALE rose by %0d", what, at_end[C_EV_STALE] - at_start[C_EV_STALE]);
+          if (stale == 0)
+            fail($sformatf("%s: no own packet", what));
+        end
+        if (at_end[C_EV_ACCEPTED] - at_start[C_EV_ACCEPTED] != 1)
+          fail($sformatf("%s: EV_ACCEPTED rose by %0d, expected 1", what, at_end[C_EV_ACCEPTED] - at_start[C_EV_ACCEPTED]));
+        if (at_end[C_EV_CUT] != at_start[C_EV_CUT])
+          fail($sformatf("%s: EV_CUT rose by %0d, expected 0", what, at_end[C_EV_CUT] - at_start[C_EV_CUT]));
+        if (at_end[C_EV_STALE] - at_start[C_EV_STALE] != stale)
+          fail($sformatf("%s: EV_STALE rose by %0d, expected %0d", what, at_end[C_EV_STALE] - at_start[C_EV_STALE], stale));
+        if (at_end[P_CO_LOCAL_SENT] - at_start[P_CO_LOCAL_SENT] != 1 - stale)
+          fail($sformatf("%s: CO_LOCAL_SENT rose by %0d, expected %0d", what,
+                         at_end[P_CO_LOCAL_SENT] - at_start[P_CO_LOCAL_SENT], 1 - stale));
+      end
+
+      // every event retired
+      acquisition(0);
+      #((model.effective_retention() + model.age_margin + 4) * 64.0 + 1500.0);
+      model.advance($realtime);
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
+      if (review22_selected("sensor_stop")) review22_sensor_stop();
 
       // receivers
 
