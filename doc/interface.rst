@@ -1171,7 +1171,11 @@ kind at the first edge of its clock at which the reset is in effect.
      - The packet being received and the alignment. ``RX*_RESET_DROP`` counts the
        packet in progress, a packet start seen but not yet taken, and every packet
        start that arrives while in reset. The hold flag that the receiver supplies
-       falls at once.
+       falls at once. The receiver takes the reset at the second rising edge after
+       the pin falls, and from that edge it commits no packet. A packet is committed
+       at the first edge after the edge that samples its last word, or at the second
+       when its start K arrived in the top byte lane, so a packet that would be
+       completed from a word sampled in reset is always dropped and counted.
      - Complete packets already in its receive FIFO.
      - The first word that can be received is the one sampled at the second rising
        edge after the reset rises, and earlier words are dropped. The first

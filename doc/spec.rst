@@ -142,10 +142,12 @@ port-facing outputs also ``arst_n``. They come from that domain's ``rst_sync``:
   only (``sns_ready``, ``cfg_ack``, ``pm_stop_ack``, the link outputs) and for the
   few flags that feed only a synchronizer in another domain (``acq_active``,
   ``sns_quiet``, the ``hold`` of each ``ring_rx``, the four threshold levels of
-  ``flow_ctrl``), and from release 1.1 for the waiting and loading flags of the two
-  mailboxes of ``u_ring_rxu``;
+  ``flow_ctrl``), from release 1.1 for the waiting and loading flags of the two
+  mailboxes of ``u_ring_rxu``, and for ``reset_mark_n`` of each ``ring_rx``, which
+  only one flop of its own domain samples;
 * ``srst_n`` (``srst_<d>_n``) is synchronous reset for every other control flop of
-  the domain.
+  the domain, which each ``ring_rx`` brings forward by one edge at its assertion
+  (``rx_srst_n``).
 
 Data flops that are always written before they are read have no reset. These are the
 pin and capture registers, FIFO storage, the transmit prefetch queues and the
@@ -776,6 +778,19 @@ the mailbox fields are reset by ``por_n`` only. Each count steps at most once pe
 and a cycle that adds more (a reset cycle, or a start of an unknown type inside a
 packet) carries the rest into the following cycles.
 
+The receiver resets its packet state one edge ahead of ``srst_n``, with ``rx_srst_n``.
+``reset_mark_n`` is cleared by ``arst_n`` and set at every edge, so it falls with the
+pin, and ``reset_seen_n`` samples it once, so ``rx_srst_n`` falls at the second edge
+after the pin falls. ``reset_seen_n`` is loaded high at the edge at which ``srst_n``
+rises and at the next, before ``reset_mark_n`` has risen, so the release stays at the
+edge of ``srst_n``. The first edge after the pin falls can still commit a packet, but only one
+whose last word was sampled before the reset, because the last aligned word of a packet
+is taken one edge after its last bytes are sampled, or two when the packet-start K came
+in the top byte lane. ``reset_seen_n`` may go metastable when the pin falls next to an
+edge, and it has the following cycle to settle, as a synchronizer's first stage has.
+Every control flop of the receiver, the hold's synchronous clear and the count gating
+use ``rx_srst_n``.
+
 The hold is cleared asynchronously by ``arst_n``. A neighbour that is removed therefore
 holds nothing, because its lane loses lock, the recovered clock stops and the chip
 holds ``rst_rx*_n`` low, and the hold falls at once although no clock runs. A neighbour
@@ -786,7 +801,7 @@ count once it reaches ``cfg_hold_lapse``. While the count equals or exceeds
 ``cfg_hold_lapse``, the hold is cleared. Every good status restarts the count, so the
 hold falls between ``cfg_hold_lapse - 1`` and ``cfg_hold_lapse`` ticks after the last
 one. The tick divider and the count take 11 flops per receiver and are cleared by
-``srst_n``.
+``rx_srst_n``.
 
 ``ring_tx`` (``clk_tx``):
 

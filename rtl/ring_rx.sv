@@ -82,6 +82,36 @@ module ring_rx #(
         last_k <= pin_k;
     end
 
+    // the reset as the receiver uses it, one edge ahead of srst_n, so that no word
+    // sampled in reset completes a packet. reset_mark_n falls with the pin through
+    // arst_n and is sampled once, so the reset takes effect at the second edge after
+    // the pin falls. reset_seen_n is loaded high at the edge at which srst_n rises and
+    // at the next, before reset_mark_n has risen, so that the release keeps its edge.
+    logic reset_mark_n;
+    logic srst_last_n;
+    logic reset_seen_n;
+    logic rx_srst_n;
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            reset_mark_n <= 1'b0;
+        end else begin
+            reset_mark_n <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            srst_last_n <= 1'b0;
+            reset_seen_n <= 1'b1;
+        end else begin
+            srst_last_n <= srst_n;
+            reset_seen_n <= reset_mark_n || !srst_n || !srst_last_n;
+        end
+    end
+
+    assign rx_srst_n = srst_n && reset_seen_n;
+
     // packet starts in the newest word
     logic [3:0] raw_start;
     logic       any_start;
@@ -123,7 +153,7 @@ module ring_rx #(
     end
 
     always_ff @(posedge clk) begin
-        if (!srst_n) begin
+        if (!rx_srst_n) begin
             aligned <= 1'b0;
             lane <= 2'd3;
         end else if (realign) begin
@@ -248,7 +278,7 @@ module ring_rx #(
     assign write_slot = start_data ? commit_pointer[AW-1:0] : work_pointer[AW-1:0];
 
     always_ff @(posedge clk) begin
-        if (!srst_n) begin
+        if (!rx_srst_n) begin
             in_packet <= 1'b0;
             in_status <= 1'b0;
             words_left <= '0;
@@ -270,7 +300,7 @@ module ring_rx #(
     logic crc_load;
     logic crc_clk;
 
-    assign crc_load = !srst_n || (word_valid && word_start) || (body_word && !realign);
+    assign crc_load = !rx_srst_n || (word_valid && word_start) || (body_word && !realign);
 
     clock_gate u_crc_gate (
         .clk     (clk),
@@ -280,7 +310,7 @@ module ring_rx #(
     );
 
     always_ff @(posedge crc_clk) begin
-        if (!srst_n) begin
+        if (!rx_srst_n) begin
             crc <= '0;
         end else if (word_valid && word_start) begin
             crc <= crc_bits24(16'hFFFF, word[23:0]);
@@ -329,7 +359,7 @@ module ring_rx #(
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             commit_pairs <= '0;
-        end else if (srst_n && packet_good && !in_status) begin
+        end else if (rx_srst_n && packet_good && !in_status) begin
             commit_pairs <= work_pointer[AW:1] + 1'b1;
         end
     end
@@ -372,7 +402,7 @@ module ring_rx #(
     assign lapsed = (silent_ticks >= cfg_hold_lapse);
 
     always_ff @(posedge clk) begin
-        if (!srst_n || lapse_tick) begin
+        if (!rx_srst_n || lapse_tick) begin
             lapse_prescale <= '0;
         end else begin
             lapse_prescale <= lapse_prescale + 1'b1;
@@ -380,7 +410,7 @@ module ring_rx #(
     end
 
     always_ff @(posedge clk) begin
-        if (!srst_n || status_good) begin
+        if (!rx_srst_n || status_good) begin
             silent_ticks <= '0;
         end else if (lapse_tick && !lapsed) begin
             silent_ticks <= silent_ticks + 1'b1;
@@ -394,7 +424,7 @@ module ring_rx #(
     always_ff @(posedge clk or negedge arst_n) begin
         if (!arst_n) begin
             hold <= 1'b0;
-        end else if (!srst_n) begin
+        end else if (!rx_srst_n) begin
             hold <= 1'b0;
         end else if (status_good) begin
             hold <= status_hold;
@@ -453,8 +483,8 @@ module ring_rx #(
             );
 
             assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != cfg_node)));
-            assign transfer = srst_n && waiting && !loading && (ack_sync == mb_req);
-            assign relay_transfer = srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
+            assign transfer = rx_srst_n && waiting && !loading && (ack_sync == mb_req);
+            assign relay_transfer = rx_srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
 
             // a waiting or loading status is dropped at once when the lane loses
             // lock, so that the relock never delivers a status from before it
@@ -545,11 +575,11 @@ module ring_rx #(
     logic [1:0] overflow_events;
     logic [1:0] reset_events;
 
-    assign crc_events = {1'b0, srst_n && packet_bad};
-    assign overflow_events = {1'b0, srst_n && start_overflow};
+    assign crc_events = {1'b0, rx_srst_n && packet_bad};
+    assign overflow_events = {1'b0, rx_srst_n && start_overflow};
 
     always_comb begin
-        if (!srst_n) begin
+        if (!rx_srst_n) begin
             frame_events = 2'd0;
         end else if (realign) begin
             frame_events = {1'b0, aligned};
@@ -564,7 +594,7 @@ module ring_rx #(
     // in the pin register but not yet taken
     always_comb begin
         reset_events = 2'd0;
-        if (!srst_n) begin
+        if (!rx_srst_n) begin
             reset_events = {1'b0, in_packet} + {1'b0, aligned && word_start} + {1'b0, any_start};
         end
     end

@@ -7642,11 +7642,146 @@ package manadora_tests;
       return review22_case == "" || review22_case == name;
     endfunction
 
+    // a status packet on an otherwise quiet link, so that the receiver is aligned to the lane
+    // in which the next packet start will lie. Aligning to another lane counts one frame error.
+    task review22_align(link_source source, int domain, int lane);
+      int     frame_address;
+      longint frame_start;
+      longint value;
+      frame_address = domain == D_RXU ? C_RXU_FRAME_ERR : C_RXD_FRAME_ERR;
+      read_value(frame_address, frame_start);
+      @(negedge (domain == D_RXU ? vif.clk_rxu : vif.clk_rxd));
+      source.rotate((source.start_lane() - lane + 4) % 4);
+      source.status_request = 1;
+      wait_edges(domain, 2);
+      while (!source.idle() || source.on_wire.size() != 0 || source.status_request)
+        wait_edges(domain, 1);
+      wait_edges(domain, 4);
+      read_value(frame_address, value);
+      if (value - frame_start > 1)
+        fail($sformatf("%s: %s rose by %0d at a status packet on an idle link", source.name,
+                       reg_name(frame_address), value - frame_start));
+      model.count(frame_address, int'(value - frame_start));
+    endtask
+
+    // quiet a link: status packets only when requested
+    task review22_quiet(link_source source, int domain);
+      source.status_interval = 1 << 30;
+      while (!source.idle() || source.on_wire.size() != 0)
+        wait_edges(domain, 1);
+      wait_edges(domain, 4);
+    endtask
+
+    // Resets: rst_rx*_n "clears the packet being received" and RX*_RESET_DROP counts "the
+    // packet in progress". A packet whose start K lies below the top lane spans one received
+    // word more than its length, and the reset falls three quarters of a period after the edge
+    // that samples its second-to-last received word, so that its last word is sampled in
+    // reset. In the top lane the reset falls after the edge that samples the last word, which
+    // the receiver has not yet taken. The clock runs on, or stops at once for 1 to 5 us as on a
+    // loss of lock. The packet must be neither forwarded nor looked up, and it counts once.
+    task review22_rx_reset_trial(int domain, int lane, bit stop_clock);
+      link_source source;
+      link_packet p;
+      string      what;
+      int         drop_address;
+      int         forward_address;
+      int         first_byte;
+      int         last_word;
+      int         fall_edge;
+      longint     drop_before;
+      longint     forward_before;
+      longint     lookups_before;
+      longint     value;
+      realtime    stop_at;
+      source = domain == D_RXU ? source_rxu : source_rxd;
+      drop_address = domain == D_RXU ? C_RXU_RESET_DROP : C_RXD_RESET_DROP;
+      forward_address = domain == D_RXU ? P_CO_FWD : P_PR_FWD;
+      review22_align(source, domain, lane);
+      read_value(drop_address, drop_before);
+      read_value(forward_address, forward_before);
+      read_value(P_LOOKUPS, lookups_before);
+
+      if (domain == D_RXU) begin
+        p = coin_packet(300 + lane, model.hops, 2, background_time());
+        if (int'(p.node) == model.node)
+          p.node = p.node + 1;
+      end else begin
+        p = pair_packet(2);
+      end
+      p.serial = -1;
+      what = $sformatf("rx reset: %s, %s in lane %0d, clock %s", source.name, kind_name(p), lane,
+                       stop_clock ? "stopped" : "running");
+
+      // the next posedge drives received word 0, which the block samples at the posedge after
+      @(negedge (domain == D_RXU ? vif.clk_rxu : vif.clk_rxd));
+      source.rotate((source.start_lane() - lane + 4) % 4);
+      first_byte = source.stream.size();
+      p.sent_at = $realtime;
+      source.packets_started++;
+      source.push_packet(p, F_NONE);
+      last_word = (first_byte + 4 * p.length() - 1) / 4;
+      fall_edge = lane == 3 ? last_word + 2 : last_word + 1;
+      wait_edges(domain, fall_edge);
+      #(0.75 * period[domain]);
+      set_reset(domain, 0);
+      if (domain == D_RXD)
+        sink_txd.hold_on = 0;
+      else
+        sink_txu.hold_on = 0;
+      if (stop_clock) begin
+        stop_at = $realtime;
+        running[domain] = 0;
+        #(random_ns(1000.0, 5000.0));
+        phase[domain] = random_ns(0.1, period[domain]);
+        running[domain] = 1;
+        wait_edges(domain, 4 + $urandom_range(4, 0));
+      end else begin
+        wait_edges(domain, $urandom_range(200, 4));
+      end
+      #(cycle_point(domain, 0.2));
+      release_reset(domain);
+      wait_edges(domain, 8);
+      #(1500.0);
+
+      read_value(drop_address, value);
+      if (value - drop_before != 1)
+        fail($sformatf("%s: %s rose by %0d, expected 1 for the packet that the reset cut", what,
+                       reg_name(drop_address), value - drop_before));
+      read_value(forward_address, value);
+      if (value != forward_before)
+        fail($sformatf("%s: the packet that the reset cut was forwarded, %s rose by %0d", what,
+                       reg_name(forward_address), value - forward_before));
+      read_value(P_LOOKUPS, value);
+      if (value != lookups_before)
+        fail($sformatf("%s: the packet that the reset cut was looked up, LOOKUPS rose by %0d", what,
+                       value - lookups_before));
+      model.count(drop_address);
+    endtask
+
+    task review22_rx_reset();
+      int interval[2];
+      $display("[%0t] review22 rx_reset", $time);
+      interval[0] = source_rxu.status_interval;
+      interval[1] = source_rxd.status_interval;
+      for (int domain = D_RXU; domain <= D_RXD; domain++) begin
+        link_source source;
+        source = domain == D_RXU ? source_rxu : source_rxd;
+        review22_quiet(source, domain);
+        for (int lane = 0; lane < 4; lane++)
+          for (int stop_clock = 0; stop_clock < 2; stop_clock++)
+            review22_rx_reset_trial(domain, lane, stop_clock);
+        source.status_interval = interval[domain - D_RXU];
+        source.status_request = 1;
+      end
+      #(1000.0);
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
 
       // receivers
+      if (review22_selected("rx_reset")) review22_rx_reset();
 
       // transmit lanes
 
