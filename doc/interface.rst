@@ -616,9 +616,9 @@ A counter of another domain is kept there as a Gray count of 8 to 13 bits and
 accumulated into its 32-bit register in ``clk_core``, so its register trails the event
 by at most 4 core cycles and holds while that domain's clock is stopped. Such a count
 steps at most once per cycle of its clock, and an event that adds more in one cycle (a
-receiver reset that drops several packets) is counted over the following cycles. While
-``clk_core`` is stopped the other domains go on counting, and the register catches up
-when the clock returns. No count is lost over a core stop of up to 52.3 us. A longer
+receiver reset that drops several packets, or a re-alignment that follows errors in the
+same received word) is counted over the following cycles. While ``clk_core`` is stopped
+the other domains go on counting, and the register catches up when the clock returns. No count is lost over a core stop of up to 52.3 us. A longer
 stop can lose a multiple of 8,192 in a receive counter (which steps at most once per
 12.8 ns), of 4,096 in ``TX*_STATUS`` and of 2,048 in ``TX*_HOLD_TICKS`` and
 ``TXU_RESENT``. The other counters cannot lose counts in a core stop.
@@ -813,7 +813,12 @@ its K flag set and a value other than 0xBC. The byte lane in which it appears be
 the top lane: each aligned word is that byte and the bytes below it in the same received
 word, followed by the bytes above it in the next received word. A packet-start K that
 later appears in another lane re-aligns the receiver, drops the packet in progress and
-counts one frame error. The first alignment after a reset counts none.
+counts one frame error. The first alignment after a reset counts none. Every byte
+before the new start K is still judged in the old lane for the errors below, so an error
+in the last word before a re-alignment, or in a word that the new start K cuts short,
+counts besides the re-alignment. The K flag of the new start belongs to the new packet
+and is no error of the word that it cuts. A packet that starts before the new start K is
+dropped by the re-alignment, and its room is not judged.
 
 A packet is written into the receive FIFO only when it is complete and its CRC is good,
 and status packets are taken by the receiver and never written. These are errors,

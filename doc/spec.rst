@@ -775,8 +775,9 @@ its fields equal the last. From release 1.1 only one that sets, refreshes or cle
 stop is (see "Stop fields in release 1.1"). A status received while the mailbox is not
 yet acknowledged waits in one register, and a newer status replaces it. ``mb_req`` and
 the mailbox fields are reset by ``por_n`` only. Each count steps at most once per cycle,
-and a cycle that adds more (a reset cycle, or a start of an unknown type inside a
-packet) carries the rest into the following cycles.
+and a cycle that adds more (a reset cycle, a start of an unknown type inside a packet,
+or a re-alignment after errors) carries the rest into the following cycles, up to 7
+counts of each kind.
 
 The receiver resets its packet state one edge ahead of ``srst_n``, with ``rx_srst_n``.
 ``reset_mark_n`` is cleared by ``arst_n`` and set at every edge, so it falls with the
@@ -790,6 +791,17 @@ in the top byte lane. ``reset_seen_n`` may go metastable when the pin falls next
 edge, and it has the following cycle to settle, as a synchronizer's first stage has.
 Every control flop of the receiver, the hold's synchronous clear and the count gating
 use ``rx_srst_n``.
+
+At a re-alignment the word formed in the old lane is not taken as a packet start, but it
+is judged for errors as in any other cycle and can still end a packet. A new start in a
+higher lane lies inside that word, and its K flag and the bytes after it are masked
+(``cut_mask``). A new start in a lower lane leaves the bytes of the pin register
+between the old lane and the new start (``skip_mask``), which would have opened the old
+lane's next word. They are judged as the top of that word: a start K there counts as a
+start inside a packet when the old word left one open, and as a bad start when its type
+is unknown or another of those bytes carries a K flag, and any other K flag among them
+counts when a packet is open. A re-alignment therefore counts up to 4 frame errors in
+one cycle.
 
 The hold is cleared asynchronously by ``arst_n``. A neighbour that is removed therefore
 holds nothing, because its lane loses lock, the recovered clock stops and the chip

@@ -188,7 +188,8 @@ module ring_rx #(
         endcase
     end
 
-    // a realignment discards the word formed with the old lane unless it ends a packet
+    // a realignment takes no packet start from the word formed with the old lane, but
+    // that word is still judged for errors and may end a packet
     assign word_valid = aligned && !realign;
 
     // delimiting
@@ -252,6 +253,50 @@ module ring_rx #(
     assign used = commit_pointer - read_pointer;
     assign room = (32'(used) + 32'(type_length)) <= DEPTH;
 
+    // errors in the cycle of a realignment. The word of the old lane ends where the new
+    // start begins, so the K flags at and after it belong to the new packet. A new start
+    // in a lower lane skips the bytes between that word and the start, which are judged
+    // as the top of the old lane's next word.
+    logic [3:0] cut_mask;
+    logic [3:0] skip_mask;
+    logic       kept_k;
+    logic       start_bad;
+    logic [1:0] cut_errors;
+    logic       cut_open;
+    logic [7:0] skip_byte;
+    logic       skip_start;
+    logic       skip_known;
+    logic       skip_k;
+    logic       skip_other_k;
+    logic [1:0] skip_errors;
+
+    always_comb begin
+        cut_mask = 4'b0000;
+        skip_mask = 4'b0000;
+        if (realign && aligned) begin
+            for (int p = 0; p < 4; p++) begin
+                if ((start_lane > lane) && (p + 32'(lane) < 32'(start_lane))) begin
+                    cut_mask[p] = 1'b1;
+                end
+                if ((p <= 32'(lane)) && (p > 32'(start_lane))) begin
+                    skip_mask[p] = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign kept_k = (word_k & ~cut_mask) != 4'b0000;
+    assign start_bad = !type_known || ((word_k[2:0] & ~cut_mask[2:0]) != 3'b000);
+    assign cut_errors = word_start ? ({1'b0, in_packet} + {1'b0, start_bad}) : {1'b0, in_packet && kept_k};
+    assign cut_open = word_start ? !start_bad : (in_packet && !kept_k && !last_word);
+
+    assign skip_byte = pin_data[8*lane +: 8];
+    assign skip_start = (raw_start & skip_mask) != 4'b0000;
+    assign skip_known = (skip_byte == 8'h1C) || (skip_byte == 8'h5C) || (skip_byte == 8'h7C) || (skip_byte == 8'h9C);
+    assign skip_k = (pin_k & skip_mask) != 4'b0000;
+    assign skip_other_k = (pin_k & skip_mask & ~(4'b0001 << lane)) != 4'b0000;
+    assign skip_errors = skip_start ? ({1'b0, cut_open} + {1'b0, !skip_known || skip_other_k}) : {1'b0, cut_open && skip_k};
+
     // word handling
     logic start_frame_error;
     logic start_data;
@@ -264,7 +309,7 @@ module ring_rx #(
     logic write_enable;
     logic [AW-1:0] write_slot;
 
-    assign start_frame_error = word_valid && word_start && (!type_known || (word_k[2:0] != 3'b000));
+    assign start_frame_error = word_valid && word_start && start_bad;
     assign start_status = word_valid && word_start && !start_frame_error && type_status;
     assign start_data = word_valid && word_start && !start_frame_error && !type_status && room;
     assign start_overflow = word_valid && word_start && !start_frame_error && !type_status && !room;
@@ -570,38 +615,38 @@ module ring_rx #(
     endgenerate
 
     // drop counts, at most one step a cycle
-    logic [1:0] crc_events;
-    logic [1:0] frame_events;
-    logic [1:0] overflow_events;
-    logic [1:0] reset_events;
+    logic [2:0] crc_events;
+    logic [2:0] frame_events;
+    logic [2:0] overflow_events;
+    logic [2:0] reset_events;
 
-    assign crc_events = {1'b0, rx_srst_n && packet_bad};
-    assign overflow_events = {1'b0, rx_srst_n && start_overflow};
+    assign crc_events = {2'b0, rx_srst_n && packet_bad};
+    assign overflow_events = {2'b0, rx_srst_n && start_overflow};
 
     always_comb begin
         if (!rx_srst_n) begin
-            frame_events = 2'd0;
-        end else if (realign) begin
-            frame_events = {1'b0, aligned};
+            frame_events = 3'd0;
+        end else if (realign && aligned) begin
+            frame_events = 3'd1 + {1'b0, cut_errors} + {1'b0, skip_errors};
         end else if (word_valid && word_start) begin
-            frame_events = {1'b0, in_packet} + {1'b0, start_frame_error};
+            frame_events = {2'b0, in_packet} + {2'b0, start_frame_error};
         end else begin
-            frame_events = {1'b0, body_frame_error};
+            frame_events = {2'b0, body_frame_error};
         end
     end
 
     // in the first reset cycle the aligned word may still hold a start that was seen
     // in the pin register but not yet taken
     always_comb begin
-        reset_events = 2'd0;
+        reset_events = 3'd0;
         if (!rx_srst_n) begin
-            reset_events = {1'b0, in_packet} + {1'b0, aligned && word_start} + {1'b0, any_start};
+            reset_events = {2'b0, in_packet} + {2'b0, aligned && word_start} + {2'b0, any_start};
         end
     end
 
-    logic [3:0][1:0] events;
-    logic [3:0][1:0] owed;
-    logic [3:0][2:0] pending;
+    logic [3:0][2:0] events;
+    logic [3:0][2:0] owed;
+    logic [3:0][3:0] pending;
 
     assign events[0] = crc_events;
     assign events[1] = frame_events;
@@ -621,9 +666,9 @@ module ring_rx #(
             owed <= '0;
         end else begin
             for (int c = 0; c < 4; c++) begin
-                if (pending[c] != 3'd0) begin
+                if (pending[c] != 4'd0) begin
                     cnt_gray[c] <= gray_increment(cnt_gray[c]);
-                    owed[c] <= (pending[c] > 3'd4) ? 2'd3 : 2'(pending[c] - 3'd1);
+                    owed[c] <= (pending[c] > 4'd8) ? 3'd7 : 3'(pending[c] - 4'd1);
                 end
             end
         end

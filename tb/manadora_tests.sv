@@ -7776,12 +7776,151 @@ package manadora_tests;
       #(1000.0);
     endtask
 
+    // Receiving: a K flag inside a packet, a start K that names no known type and a
+    // re-alignment each count one frame error, and a start K inside a packet ends it with one.
+    // Each trial puts one such error just ahead of a good packet whose start K lies in
+    // another lane, a few comma bytes later or cutting the last word short, so that the good
+    // packet re-aligns the receiver: kind 0 is a packet whose last word carries 0xBC with its
+    // K flag in byte 2 (2 errors), kind 1 a lone start word with K 0xFC (2), and kind 2 one to
+    // five words of a packet followed by such a start word (3). The good packet is received.
+    task review22_realign_trial(int domain, int kind, int lane, int place, int words);
+      link_source  source;
+      link_packet  first;
+      link_packet  good;
+      logic [31:0] encoded[$];
+      logic [9:0]  bytes[$];
+      string       what;
+      int          frame_address;
+      int          crc_address;
+      int          forward_address;
+      int          expected;
+      int          gap;
+      int          cut;
+      int          seen_before;
+      int          seen;
+      longint      frame_before;
+      longint      crc_before;
+      longint      forward_before;
+      longint      value;
+      realtime     limit;
+      source = domain == D_RXU ? source_rxu : source_rxd;
+      frame_address = domain == D_RXU ? C_RXU_FRAME_ERR : C_RXD_FRAME_ERR;
+      crc_address = domain == D_RXU ? C_RXU_CRC_ERR : C_RXD_CRC_ERR;
+      forward_address = domain == D_RXU ? P_CO_FWD : P_PR_FWD;
+
+      // places 0 to 2 leave 1 to 3 comma bytes, places 3 to 5 keep 3 to 1 bytes of the last word
+      gap = place < 3 ? place + 1 : 0;
+      cut = place < 3 ? 4 : 6 - place;
+      if (domain == D_RXU) begin
+        first = coin_packet(150 + place, 3, 2, background_time());
+        good = coin_packet(170 + place, 3, 2, background_time());
+      end else begin
+        first = pair_packet(2);
+        good = pair_packet(2);
+      end
+      first.encode(encoded);
+      case (kind)
+        0: begin
+          encoded[encoded.size() - 1][23:16] = K_COMMA;
+          for (int w = 0; w < encoded.size(); w++)
+            for (int b = 3; b >= 0; b--)
+              bytes.push_back({1'b0, (w == 0 && b == 3) || (w == encoded.size() - 1 && b == 2),
+                               encoded[w][8 * b +: 8]});
+          expected = 2;
+        end
+        default: begin
+          for (int w = 0; w < (kind == 2 ? words : 0); w++)
+            for (int b = 3; b >= 0; b--)
+              bytes.push_back({1'b0, w == 0 && b == 3, encoded[w][8 * b +: 8]});
+          bytes.push_back({2'b01, 8'hFC});
+          for (int b = 2; b >= 0; b--)
+            bytes.push_back({2'b00, 8'($urandom)});
+          expected = kind == 2 ? 3 : 2;
+        end
+      endcase
+      for (int b = 0; b < 4 - cut; b++)
+        void'(bytes.pop_back());
+      what = $sformatf("re-alignment errors: %s, %s in lane %0d, then %0s, good %s start K %0s",
+                       source.name, kind == 0 ? {kind_name(first), " with a K flag in its last word"}
+                       : kind == 1 ? "a lone start word with K 0xFC"
+                       : $sformatf("%0d word%s of a %s and a start word with K 0xFC", words,
+                                   words == 1 ? "" : "s", kind_name(first)),
+                       lane, gap > 0 ? $sformatf("%0d comma byte%s", gap, gap == 1 ? "" : "s") : "no comma",
+                       kind_name(good), gap > 0 ? "after them" : $sformatf("after %0d byte%s of the last word",
+                       cut, cut == 1 ? "" : "s"));
+
+      review22_align(source, domain, lane);
+      read_value(frame_address, frame_before);
+      read_value(crc_address, crc_before);
+      read_value(forward_address, forward_before);
+      seen_before = domain == D_RXU ? model.seen_fwd_coin : model.seen_fwd_pair;
+
+      @(negedge (domain == D_RXU ? vif.clk_rxu : vif.clk_rxd));
+      source.rotate((source.start_lane() - lane + 4) % 4);
+      foreach (bytes[i])
+        source.stream.push_back(bytes[i]);
+      source.rotate(gap);
+      good.sent_at = $realtime;
+      source.packets_started++;
+      source.push_packet(good, F_NONE);
+      while (!source.idle() || source.on_wire.size() != 0)
+        wait_edges(domain, 1);
+
+      limit = $realtime + 2000.0;
+      seen = 0;
+      while (seen < 1 && $realtime < limit) begin
+        #(10.0);
+        seen = (domain == D_RXU ? model.seen_fwd_coin : model.seen_fwd_pair) - seen_before;
+      end
+      #(100.0);
+      read_value(frame_address, value);
+      if (value - frame_before != expected)
+        fail($sformatf("%s: %s rose by %0d, expected %0d", what, reg_name(frame_address),
+                       value - frame_before, expected));
+      model.count(frame_address, expected);
+      read_value(crc_address, value);
+      if (value != crc_before)
+        fail($sformatf("%s: %s rose by %0d", what, reg_name(crc_address), value - crc_before));
+      read_value(forward_address, value);
+      if (value - forward_before != 1 || seen != 1)
+        fail($sformatf("%s: the good packet was not received, %s rose by %0d", what,
+                       reg_name(forward_address), value - forward_before));
+    endtask
+
+    task review22_realign_errors();
+      int interval[2];
+      int trial;
+      $display("[%0t] review22 realign_errors", $time);
+      interval[0] = source_rxu.status_interval;
+      interval[1] = source_rxd.status_interval;
+      trial = 0;
+      for (int domain = D_RXU; domain <= D_RXD; domain++) begin
+        link_source source;
+        source = domain == D_RXU ? source_rxu : source_rxd;
+        review22_quiet(source, domain);
+        for (int kind = 0; kind < 3; kind++)
+          for (int lane = 0; lane < 4; lane++)
+            for (int place = 0; place < 6; place++) begin
+              // the K flag of kind 0 lies in byte 2, so the good start may cut only bytes 1 and 0
+              if (kind == 0 && place == 5)
+                continue;
+              trial++;
+              review22_realign_trial(domain, kind, lane, place,
+                                     domain == D_RXU ? 1 : 1 + trial % 5);
+            end
+        source.status_interval = interval[domain - D_RXU];
+        source.status_request = 1;
+      end
+      #(1000.0);
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
 
       // receivers
       if (review22_selected("rx_reset")) review22_rx_reset();
+      if (review22_selected("realign_errors")) review22_realign_errors();
 
       // transmit lanes
 
