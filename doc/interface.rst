@@ -377,10 +377,20 @@ value that acts is limited.
 
 ``HOLD_TIMEOUT`` must be smaller than ``RETENTION`` less the largest time that a CDP
 takes round the ring, so that a time-out CDP finds the other event still live.
-``NODE``, ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` are
-also used in ``clk_tx`` as static values, and ``HOLD_LAPSE`` in both receivers. They
-must be written only while acquisition is inactive and both lanes are idle. Other
-registers may be written at any time (see Contention).
+``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` are also used
+in ``clk_tx`` as static values. They and ``NODE`` must be written only while acquisition
+is inactive and both lanes are idle. Other registers may be written at any time (see
+Contention).
+
+``NODE`` (used by the ``rxu`` receiver for the ring stop) and ``HOLD_LAPSE`` (used by
+both receivers) reach the receivers through a handshake, so a receiver takes each
+written value whole, at an edge of its own clock, also while it receives. A receiver
+uses the new value from the third rising edge of its clock after the core edge that
+follows the write's access edge. A write made while that receiver has not yet taken an
+earlier write of either register is passed on once it has, and is in use at most 3
+core and 6 receiver cycles after its access edge. While a receive clock is stopped the
+value waits, and the receiver takes it at the third edge after the clock returns,
+whether or not its reset is asserted.
 
 Event accounting
 ~~~~~~~~~~~~~~~~
@@ -1342,7 +1352,8 @@ These are the places where two requests can meet on one address or resource.
      - The write takes effect at its access edge. A packet or event in process at that
        edge may use the old value for some fields and the new for others. Which
        packets see which value is free. Writes of the static values used in ``clk_tx``
-       are allowed only as stated under Configuration.
+       are allowed only as stated under Configuration. ``NODE`` and ``HOLD_LAPSE``
+       reach the receivers with the latency given there.
    * - A first match while the pair unit is full
      - The match is not taken (``MATCH_BUSY``), the event stays unowned, and a later
        packet may still own it.

@@ -63,7 +63,8 @@ uses ``srst_n``, so surviving state changes only at clean edges.
    "Status, relay and stop mailboxes", "rxu, core; rxu, tx (release 1.1); core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
    "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``; from release 1.1 also ``core_alive`` and the core's ``arst_n`` (core, tx) and ``ring_stop`` (tx, core)"
    "Remote counters", "sns, rx, tx to core", "Gray counts of 8 to 13 bits"
-   "Static configuration", "core, tx; core, rx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
+   "Static configuration", "core, tx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
+   "Receiver configuration", "core, rx", "``NODE`` and ``HOLD_LAPSE`` held in ``cfg_regs``; toggle request and acknowledge through ``sync_bit``, copies loaded in the receive domain"
    "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
 
 Memories
@@ -669,13 +670,29 @@ then high.
    "``est_count``, ``live_count``, ``reset_*``", "in", "", "work that a core reset discards, counted at the first edge at which ``srst_n`` is low"
    "``sns_cnt_gray``, ``tx_cnt_gray``, ``rxu_cnt_gray``, ``rxd_cnt_gray``", "in", "3 x 8, 101, 4 x 13, 4 x 13", "remote counts, synchronized and accumulated here"
    "state inputs", "in", "", "the fields of ``STATUS``, ``INFLIGHT``, ``FILLS`` and ``HOLDERS``; ``txd_held`` and ``txu_held`` from ``ring_tx`` are synchronized here"
+   "``rxu_config_req``, ``rxd_config_req``", "out", "1, 1", "toggle per load of a receiver's configuration, reset by ``por_n``"
+   "``rxu_config_ack``, ``rxd_config_ack``", "in", "1, 1", "``config_ack`` of each ``ring_rx``, synchronized here (``u_rxu_ack_sync``, ``u_rxd_ack_sync``)"
+   "``rxu_node``, ``rxu_hold_lapse``, ``rxd_hold_lapse``", "out", "9, 8, 8", "``NODE`` and ``HOLD_LAPSE`` held for the receivers, reset by ``por_n`` to 0 and 205"
 
 Configuration outputs: ``cfg_acq_enable``, ``cfg_collection``, ``cfg_node[8:0]``,
 ``cfg_fov_min[5:0]``, ``cfg_fov_max[5:0]``, ``cfg_hops[5:0]``, ``cfg_window[5:0]``,
 ``cfg_match_limit[5:0]``, ``cfg_retention[5:0]``, ``cfg_hold_timeout[5:0]``,
-``cfg_link_allow[3:0]``, ``cfg_hold_lapse[7:0]``, ``cfg_skew[15:0][15:0]``.
+``cfg_link_allow[3:0]``, ``cfg_skew[15:0][15:0]``. ``HOLD_LAPSE`` is used only by the
+receivers and leaves ``cfg_regs`` only as held values.
 Window, match limit and retention are stored and read back as written, and leave
 ``cfg_regs`` limited to 32, 54 and 54.
+
+A write of ``NODE`` or ``HOLD_LAPSE`` sets a pending flag for each receiver. When the
+flag is set and the receiver's synchronized acknowledge equals its request, the next
+edge copies both registers into that receiver's held values, behind a clock gate of its
+own, toggles the request and clears the flag. The held values therefore change only
+while no load is in flight, and a write made while one is in flight is sent when the
+acknowledge returns. The receiver takes the values at its third edge after the toggle,
+and its acknowledge reaches the core's synchronizer output two core edges later, so a
+receiver uses a written value at most 1 core and 3 receiver cycles after the access
+edge when none is in flight, and at most 3 core and 6 receiver cycles after it
+otherwise. Each receiver has its own flag, request and held values, so a receiver whose
+clock is stopped delays only its own values.
 The low W bits of a remote counter always equal the synchronized W-bit count. Every
 cycle the new count is taken as the low bits, with a carry into bit W when its top bit
 (the same in Gray code and in binary) falls. This adds the difference modulo 2^W as
@@ -764,8 +781,10 @@ Ring domains
    "``relay_ack``", "in", "1", "release 1.1: from ``ring_tx``"
    "``cnt_gray``", "out", "4 x 13", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
    "``tx_reset_n``", "in", "1", "release 1.1: the ``rst_tx_n`` pin, synchronized here; tied high on ``rxd``"
-   "``cfg_hold_lapse``", "in", "8", "static"
-   "``cfg_node``", "in", "9", "release 1.1: static; tied to zero on ``rxd``"
+   "``config_req``", "in", "1", "toggle from ``cfg_regs``: load the held configuration, synchronized here"
+   "``config_ack``", "out", "1", "the synchronized ``config_req``, one cycle later, reset by ``por_n``"
+   "``cfg_hold_lapse``", "in", "8", "held value of ``HOLD_LAPSE``, copied into ``hold_lapse`` at a change of the synchronized ``config_req``"
+   "``cfg_node``", "in", "9", "held value of ``NODE``, copied into ``own_node`` in the same way; tied to zero on ``rxd``"
 
 A data packet is taken at its start word only when the FIFO has room for its whole
 length, counted against the synchronized read pointer in words (twice the pairs). Its
@@ -803,17 +822,23 @@ is unknown or another of those bytes carries a K flag, and any other K flag amon
 counts when a packet is open. A re-alignment therefore counts up to 4 frame errors in
 one cycle.
 
+``NODE`` and ``HOLD_LAPSE`` reach the receiver as values held in ``cfg_regs``. The
+receiver synchronizes ``config_req`` with ``u_config_sync`` and, at each change of the
+synchronized request, loads ``hold_lapse`` and, with ``STOP_INFO``, ``own_node`` behind
+the clock gate ``u_config_gate``, and returns the request as ``config_ack``. The
+copies are reset by ``por_n`` to the registers' reset values (205 and 0), and a domain
+reset leaves them and the handshake alone.
+
 The hold is cleared asynchronously by ``arst_n``. A neighbour that is removed therefore
 holds nothing, because its lane loses lock, the recovered clock stops and the chip
 holds ``rst_rx*_n`` low, and the hold falls at once although no clock runs. A neighbour
 whose link stays locked but that sends no status, for example one whose ``clk_tx`` runs
 while its ``rst_tx_n`` is held low, is covered by the lapse. The receiver divides its
 clock by 5 into 64 ns ticks and counts the ticks since the last good status, holding the
-count once it reaches ``cfg_hold_lapse``. While the count equals or exceeds
-``cfg_hold_lapse``, the hold is cleared. Every good status restarts the count, so the
-hold falls between ``cfg_hold_lapse - 1`` and ``cfg_hold_lapse`` ticks after the last
-one. The tick divider and the count take 11 flops per receiver and are cleared by
-``rx_srst_n``.
+count once it reaches ``hold_lapse``. While the count equals or exceeds ``hold_lapse``,
+the hold is cleared. Every good status restarts the count, so the hold falls between
+``hold_lapse - 1`` and ``hold_lapse`` ticks after the last one. The tick divider and the
+count take 11 flops per receiver and are cleared by ``rx_srst_n``.
 
 ``ring_tx`` (``clk_tx``):
 
@@ -911,9 +936,9 @@ other than ``cfg_node``. A status that the rule ignores would otherwise replace 
 one. If the upstream neighbour sends its own stop, then a clear, then a status that the
 rule ignores, all before the first is acknowledged, the clear would be lost and the stop
 kept until its lapse. The filter serves both mailboxes, so ``STATUS.stop_node`` no longer
-loses a clear in that case either. ``cfg_node`` reaches ``u_ring_rxu`` as static
-configuration, as ``cfg_hold_lapse`` does. The hold flag and the lapse count of the
-receiver still follow every good status.
+loses a clear in that case either. ``u_ring_rxu`` compares the stop node with its copy
+of ``NODE``, which it takes through the configuration handshake of ``cfg_regs``. The
+hold flag and the lapse count of the receiver still follow every good status.
 
 ``ring_tx`` keeps the relayed stop (``ring_stop``, ``ring_stop_node``,
 ``ring_stop_hops``) and a lapse count of its own 64 ns ticks (``ring_stop_lapse``), all
@@ -1063,7 +1088,8 @@ Internal buses
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "Gray counts of 8 to 13 bits", "one step per source cycle at most"
-   "Static configuration", "``cfg_regs`` to ``ring_tx`` and both ``ring_rx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow`` to ``ring_tx``, ``cfg_hold_lapse`` to ``ring_rx``, from release 1.1 ``cfg_node`` to ``u_ring_rxu``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
+   "Static configuration", "``cfg_regs`` to ``ring_tx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
+   "Receiver configuration", "``cfg_regs`` to both ``ring_rx``", "``config_req``, ``config_ack``, ``cfg_hold_lapse``, ``cfg_node``", "toggle handshake, held values stable while ``config_req`` differs from the synchronized ``config_ack``"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
    "Core down (release 1.1)", "``flow_ctrl`` and ``u_rst_core`` to ``ring_tx``", "``core_alive``, ``arst_n`` of ``clk_core``", "square wave and reset level, synchronized in ``ring_tx``"
    "Relayed stop (release 1.1)", "``ring_tx`` to ``flow_ctrl``", "``ring_stop``", "level from a flop, synchronized in ``flow_ctrl``"

@@ -23,8 +23,14 @@ module cfg_regs (
     output logic [5:0]       cfg_retention,
     output logic [5:0]       cfg_hold_timeout,
     output logic [3:0]       cfg_link_allow,
-    output logic [7:0]       cfg_hold_lapse,
     output logic [15:0][15:0] cfg_skew,
+    output logic             rxu_config_req,
+    input  logic             rxu_config_ack,
+    output logic [8:0]       rxu_node,
+    output logic [7:0]       rxu_hold_lapse,
+    output logic             rxd_config_req,
+    input  logic             rxd_config_ack,
+    output logic [7:0]       rxd_hold_lapse,
     output logic             sweep_start,
     input  logic             cnt_single,
     input  logic             cnt_sender,
@@ -164,6 +170,7 @@ module cfg_regs (
     logic [5:0] window;
     logic [5:0] match_limit;
     logic [5:0] retention;
+    logic [7:0] cfg_hold_lapse;
 
     // the gate also opens during power-on reset, so that the bank is reset at
     // clock edges even where a simulation starts with por_n already low
@@ -213,6 +220,89 @@ module cfg_regs (
                     end
                 end
             endcase
+        end
+    end
+
+    // NODE and HOLD_LAPSE for the receive domains. Each receiver copies the values held
+    // here at a change of its request and returns the request as its acknowledge. The
+    // held values change only while no copy is in flight, and a write in the meantime is
+    // sent once the acknowledge is back.
+    logic config_write;
+    logic rxu_ack_sync;
+    logic rxu_pending;
+    logic rxu_launch;
+    logic rxu_held_clk;
+    logic rxd_ack_sync;
+    logic rxd_pending;
+    logic rxd_launch;
+    logic rxd_held_clk;
+
+    assign config_write = write_strobe & mapped & ((word == 7'd2) | (word == 7'd10));
+
+    sync_bit u_rxu_ack_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (rxu_config_ack),
+        .q     (rxu_ack_sync)
+    );
+
+    sync_bit u_rxd_ack_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (rxd_config_ack),
+        .q     (rxd_ack_sync)
+    );
+
+    assign rxu_launch = rxu_pending & (rxu_ack_sync == rxu_config_req);
+    assign rxd_launch = rxd_pending & (rxd_ack_sync == rxd_config_req);
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            rxu_pending <= 1'b0;
+            rxu_config_req <= 1'b0;
+            rxd_pending <= 1'b0;
+            rxd_config_req <= 1'b0;
+        end else begin
+            rxu_pending <= config_write | (rxu_pending & ~rxu_launch);
+            rxd_pending <= config_write | (rxd_pending & ~rxd_launch);
+            if (rxu_launch) begin
+                rxu_config_req <= ~rxu_config_req;
+            end
+            if (rxd_launch) begin
+                rxd_config_req <= ~rxd_config_req;
+            end
+        end
+    end
+
+    clock_gate u_rxu_held_gate (
+        .clk     (clk),
+        .en      (rxu_launch | ~por_n),
+        .test_en (scan_en),
+        .gclk    (rxu_held_clk)
+    );
+
+    always_ff @(posedge rxu_held_clk or negedge por_n) begin
+        if (!por_n) begin
+            rxu_node <= 9'd0;
+            rxu_hold_lapse <= 8'd205;
+        end else begin
+            rxu_node <= cfg_node;
+            rxu_hold_lapse <= cfg_hold_lapse;
+        end
+    end
+
+    clock_gate u_rxd_held_gate (
+        .clk     (clk),
+        .en      (rxd_launch | ~por_n),
+        .test_en (scan_en),
+        .gclk    (rxd_held_clk)
+    );
+
+    always_ff @(posedge rxd_held_clk or negedge por_n) begin
+        if (!por_n) begin
+            rxd_hold_lapse <= 8'd205;
+        end else begin
+            rxd_hold_lapse <= cfg_hold_lapse;
         end
     end
 

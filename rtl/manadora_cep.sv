@@ -127,9 +127,17 @@ module manadora_cep #(
     logic [5:0]       cfg_retention;
     logic [5:0]       cfg_hold_timeout;
     logic [3:0]       cfg_link_allow;
-    logic [7:0]       cfg_hold_lapse;
     logic [15:0][15:0] cfg_skew;
     logic             sweep_start;
+
+    // NODE and HOLD_LAPSE for the receivers
+    logic             rxu_config_req;
+    logic             rxu_config_ack;
+    logic [8:0]       rxu_node;
+    logic [7:0]       rxu_hold_lapse;
+    logic             rxd_config_req;
+    logic             rxd_config_ack;
+    logic [7:0]       rxd_hold_lapse;
 
     // time bases
     logic [5:0] core_time;
@@ -938,8 +946,14 @@ module manadora_cep #(
         .cfg_retention     (cfg_retention),
         .cfg_hold_timeout  (cfg_hold_timeout),
         .cfg_link_allow    (cfg_link_allow),
-        .cfg_hold_lapse    (cfg_hold_lapse),
         .cfg_skew          (cfg_skew),
+        .rxu_config_req    (rxu_config_req),
+        .rxu_config_ack    (rxu_config_ack),
+        .rxu_node          (rxu_node),
+        .rxu_hold_lapse    (rxu_hold_lapse),
+        .rxd_config_req    (rxd_config_req),
+        .rxd_config_ack    (rxd_config_ack),
+        .rxd_hold_lapse    (rxd_hold_lapse),
         .sweep_start       (sweep_start),
         .cnt_single        (cnt_single),
         .cnt_sender        (cnt_sender),
@@ -1024,8 +1038,10 @@ module manadora_cep #(
         .relay_ack    (relay_ack),
         .cnt_gray     (rxu_cnt_gray),
         .tx_reset_n   (rst_tx_n),
-        .cfg_hold_lapse (cfg_hold_lapse),
-        .cfg_node     (cfg_node)
+        .config_req   (rxu_config_req),
+        .config_ack   (rxu_config_ack),
+        .cfg_hold_lapse (rxu_hold_lapse),
+        .cfg_node     (rxu_node)
     );
 
     ring_rx #(
@@ -1055,7 +1071,9 @@ module manadora_cep #(
         .relay_ack    (1'b0),
         .cnt_gray     (rxd_cnt_gray),
         .tx_reset_n   (1'b1),
-        .cfg_hold_lapse (cfg_hold_lapse),
+        .config_req   (rxd_config_req),
+        .config_ack   (rxd_config_ack),
+        .cfg_hold_lapse (rxd_hold_lapse),
         .cfg_node     (9'd0)
     );
 

@@ -25,6 +25,8 @@ module ring_rx #(
     input  logic             relay_ack,
     output logic [3:0][12:0] cnt_gray,
     input  logic             tx_reset_n,
+    input  logic             config_req,
+    output logic             config_ack,
     input  logic [7:0]       cfg_hold_lapse,
     input  logic [8:0]       cfg_node
 );
@@ -437,6 +439,48 @@ module ring_rx #(
         end
     end
 
+    // configuration copies, loaded from the core's held values at a change of its
+    // request and acknowledged by returning the request
+    logic       config_req_sync;
+    logic       config_load;
+    logic       config_clk;
+    logic [7:0] hold_lapse;
+
+    sync_bit #(
+        .WIDTH (1)
+    ) u_config_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (config_req),
+        .q     (config_req_sync)
+    );
+
+    assign config_load = config_req_sync != config_ack;
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            config_ack <= 1'b0;
+        end else begin
+            config_ack <= config_req_sync;
+        end
+    end
+
+    // open during power-on reset as well, as the configuration bank's gate is
+    clock_gate u_config_gate (
+        .clk     (clk),
+        .en      (config_load || !por_n),
+        .test_en (scan_en),
+        .gclk    (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge por_n) begin
+        if (!por_n) begin
+            hold_lapse <= 8'd205;
+        end else begin
+            hold_lapse <= cfg_hold_lapse;
+        end
+    end
+
     // ticks of 64 ns since the last good status, held once the lapse is reached
     logic [2:0] lapse_prescale;
     logic       lapse_tick;
@@ -444,7 +488,7 @@ module ring_rx #(
     logic       lapsed;
 
     assign lapse_tick = (lapse_prescale == 3'd4);
-    assign lapsed = (silent_ticks >= cfg_hold_lapse);
+    assign lapsed = (silent_ticks >= hold_lapse);
 
     always_ff @(posedge clk) begin
         if (!rx_srst_n || lapse_tick) begin
@@ -497,6 +541,15 @@ module ring_rx #(
             logic       relay_waiting;
             logic       relay_loading;
             logic       relay_transfer;
+            logic [8:0] own_node;
+
+            always_ff @(posedge config_clk or negedge por_n) begin
+                if (!por_n) begin
+                    own_node <= 9'd0;
+                end else begin
+                    own_node <= cfg_node;
+                end
+            end
 
             sync_bit #(
                 .WIDTH (1)
@@ -527,7 +580,7 @@ module ring_rx #(
                 .q     (tx_reset_sync_n)
             );
 
-            assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != cfg_node)));
+            assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != own_node)));
             assign transfer = rx_srst_n && waiting && !loading && (ack_sync == mb_req);
             assign relay_transfer = rx_srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
 

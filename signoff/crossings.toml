@@ -242,14 +242,21 @@ from = ["u_cfg_regs.cfg_collection", "u_cfg_regs.match_limit", "u_cfg_regs.reten
 to = ["u_ring_tx.*", "u_pair_fifo.u_macro.B_MEN"]
 reason = "CTRL.collection, MATCH_LIMIT, RETENTION and LINK_ALLOW are used in clk_tx without synchronization. The interface allows them to be written only while acquisition is inactive and both lanes are idle, so they do not change while the lanes use them."
 
+# receiver configuration
 [[crossing]]
-scheme = "static"
-from = ["u_cfg_regs.cfg_hold_lapse"]
-to = ["u_ring_rxu.*", "u_ring_rxd.*"]
-reason = "HOLD_LAPSE is compared with the ticks since the last status in both receive domains without synchronization. The interface allows it to be written only while acquisition is inactive and both lanes are idle."
+scheme = "synchroniser"
+from = ["u_cfg_regs.rxu_config_req", "u_cfg_regs.rxd_config_req"]
+to = ["u_ring_rxu.u_config_sync.first_stage", "u_ring_rxd.u_config_sync.first_stage"]
+reason = "configuration load request of each receiver, a toggle level"
 
 [[crossing]]
-scheme = "static"
-from = ["u_cfg_regs.cfg_node"]
-to = ["u_ring_rxu.*"]
-reason = "NODE is compared with the stop node of each good status in clk_rxu without synchronization (release 1.1). The interface allows it to be written only while acquisition is inactive and both lanes are idle."
+scheme = "synchroniser"
+from = ["u_ring_rxu.config_ack", "u_ring_rxd.config_ack"]
+to = ["u_cfg_regs.u_rxu_ack_sync.first_stage", "u_cfg_regs.u_rxd_ack_sync.first_stage"]
+reason = "configuration load acknowledge of each receiver, a toggle level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.rxu_node", "u_cfg_regs.rxu_hold_lapse", "u_cfg_regs.rxd_hold_lapse"]
+to = ["u_ring_rxu.g_mailbox.own_node", "u_ring_rxu.hold_lapse", "u_ring_rxd.hold_lapse"]
+reason = "NODE and HOLD_LAPSE are held for each receiver at the edge at which its request toggles, and change again only after the synchronized acknowledge equals the request. The receiver copies them behind u_config_gate, whose enable is high only in the cycle in which its synchronized request differs from its acknowledge, two or more of its edges after the toggle."

@@ -7914,6 +7914,174 @@ package manadora_tests;
       #(1000.0);
     endtask
 
+    // ticks with a hold or a relayed stop in force, which the run's counters leave at zero
+    longint review22_ticks[int];
+
+    // the last status sent on txd carries these stop fields
+    function void review22_expect_sent(string what, bit stop, int node_value, int hops);
+      if (absent(lane_status[0])) begin
+        fail($sformatf("%s: no status packet seen on txd", what));
+      end else if (lane_status[0].stop != stop || int'(lane_status[0].stop_node) != node_value
+                   || int'(lane_status[0].stop_hops) != hops) begin
+        fail($sformatf("%s: txd status carries %s, expected stop %0d node %0d hops %0d", what,
+                       lane_status[0].text(), stop, node_value, hops));
+      end
+    endfunction
+
+    // Configuration: NODE and HOLD_LAPSE may be written while the receivers take status
+    // packets, and each receiver takes a written value whole. Both neighbours send status
+    // with hold = 1 every 78 words, and the upstream one sets and clears a relayed stop from
+    // node 0x0FF in turn. NODE is written between 0x0F0 and 0x10F and HOLD_LAPSE between 128
+    // and 127, values that differ in every bit, so that a value taken partly old and partly
+    // new can equal 0x0FF or lie below the ticks since the last status. A torn NODE would
+    // drop a set or clear, or carry one status's stop with another's fields, and a torn
+    // HOLD_LAPSE would let a hold lapse early, so the holds must stay in force, a true pair
+    // must wait on txu, and the relayed stop must follow every status. Then the receivers
+    // must use the new values: a stop from NODE is not relayed, and a hold lapses once
+    // HOLD_LAPSE is written below its silent ticks.
+    task review22_config_writes();
+      logic [8:0]  node_a;
+      logic [8:0]  node_b;
+      logic [8:0]  stopper;
+      logic [31:0] status;
+      link_packet  p;
+      string       what;
+      int          interval[2];
+      longint      base[int];
+      longint      value;
+      realtime     last_status;
+      realtime     written;
+      int          addresses[$];
+      $display("[%0t] review22 config_writes", $time);
+      node_a = 9'h0F0;
+      node_b = 9'h10F;
+      stopper = 9'h0FF;
+      addresses = '{P_STOP_TICKS, P_TXD_HOLD_TICKS, P_TXU_HOLD_TICKS};
+      foreach (addresses[i])
+        read_value(addresses[i], base[addresses[i]]);
+      interval[0] = source_rxu.status_interval;
+      interval[1] = source_rxd.status_interval;
+
+      // holds in force on both lanes, a true pair waiting behind the txu hold
+      reg_write(R_HOLD_LAPSE, 128);
+      sink_txd.hold_lapse_ns = 126 * 64.0;
+      sink_txu.hold_lapse_ns = 126 * 64.0;
+      source_rxu.status_interval = 78;
+      source_rxd.status_interval = 78;
+      source_rxu.status_hold = 1;
+      source_rxd.status_hold = 1;
+      source_rxu.status_request = 1;
+      source_rxd.status_request = 1;
+      wait_status(7, 1, 3000.0, "config writes: txd hold");
+      wait_status(8, 1, 3000.0, "config writes: txu hold");
+      copy_seen.delete();
+      copy_watch = 1;
+      p = pair_packet(2);
+      source_rxd.send(p, 0);
+
+      // writes while status packets arrive
+      for (int i = 0; i < 24; i++) begin
+        bit stop;
+        stop = i % 2 == 0;
+        source_rxu.status_stop = stop;
+        source_rxu.status_stop_node = stop ? stopper : 9'd0;
+        source_rxu.status_stop_hops = stop ? 6'd40 : 6'd0;
+        source_rxu.status_request = 1;
+        #(random_ns(0.0, 600.0));
+        reg_write(R_NODE, 32'(i % 4 < 2 ? node_a : node_b));
+        #(random_ns(0.0, 400.0));
+        reg_write(R_HOLD_LAPSE, i % 2 == 0 ? 127 : 128);
+        #(1500.0);
+        what = $sformatf("config writes: write %0d of NODE and HOLD_LAPSE", i + 1);
+        reg_read(S_STATUS, status);
+        if (!status[7] || !status[8])
+          fail($sformatf("%s: hold lapsed with a status every 78 words and HOLD_LAPSE 127 or 128 (STATUS 0x%08h)",
+                         what, status));
+        if (status[2] != stop)
+          fail($sformatf("%s: relayed stop %0d in STATUS, the last status from upstream has stop %0d",
+                         what, status[2], stop));
+        review22_expect_sent(what, stop, stop ? int'(stopper) : 0, stop ? 39 : 0);
+        if (copy_seen.size() != 0)
+          fail($sformatf("%s: true pair sent on txu while its hold was in force", what));
+      end
+
+      // a stop from the node's own number is not relayed
+      source_rxu.status_stop = 0;
+      source_rxu.status_stop_node = 0;
+      source_rxu.status_stop_hops = 0;
+      source_rxu.status_request = 1;
+      #(1500.0);
+      reg_write(R_NODE, 32'(stopper));
+      #(300.0);
+      source_rxu.status_stop = 1;
+      source_rxu.status_stop_node = stopper;
+      source_rxu.status_stop_hops = 40;
+      source_rxu.status_request = 1;
+      #(1500.0);
+      reg_read(S_STATUS, status);
+      if (status[2])
+        fail("config writes: a stop from this node's own number was relayed 300 ns after NODE was written");
+      review22_expect_sent("config writes: NODE 0x0FF", 0, 0, 0);
+      reg_write(R_NODE, 32'(node_a));
+      #(300.0);
+      source_rxu.status_request = 1;
+      #(1500.0);
+      reg_read(S_STATUS, status);
+      if (!status[2])
+        fail("config writes: a stop from another node was not relayed 300 ns after NODE was written");
+      review22_expect_sent("config writes: NODE 0x0F0", 1, int'(stopper), 39);
+
+      // a hold lapses once HOLD_LAPSE is written below the ticks since the last status
+      last_status = sink_txd.status_at;
+      while (sink_txd.status_at == last_status)
+        #(5.0);
+      source_rxd.status_enable = 0;
+      last_status = sink_txd.status_at;
+      #(last_status + 70 * 64.0 - $realtime);
+      reg_read(S_STATUS, status);
+      if (!status[7])
+        fail($sformatf("config writes: txd hold gone %0.0f ns after the last status with HOLD_LAPSE 128",
+                       $realtime - last_status));
+      reg_write(R_HOLD_LAPSE, 60);
+      written = $realtime;
+      #(5 * period[D_CORE] + 4 * period[D_RXD] + 3 * period[D_TX]);
+      reg_read(S_STATUS, status);
+      if (status[7])
+        fail($sformatf("config writes: txd hold still in force %0.0f ns after HOLD_LAPSE was written 60, %0.0f ticks after the last status",
+                       $realtime - written, ($realtime - last_status) / 64.0));
+      source_rxd.status_enable = 1;
+
+      // back to the configuration of the run
+      reg_write(R_HOLD_LAPSE, 205);
+      reg_write(R_NODE, 32'(model.node));
+      sink_txd.hold_lapse_ns = 204 * 64.0;
+      sink_txu.hold_lapse_ns = 204 * 64.0;
+      source_rxu.status_stop = 0;
+      source_rxu.status_stop_node = 0;
+      source_rxu.status_stop_hops = 0;
+      source_rxu.status_hold = 0;
+      source_rxd.status_hold = 0;
+      source_rxu.status_request = 1;
+      source_rxd.status_request = 1;
+      wait_status(7, 0, 3000.0, "config writes: txd hold release");
+      wait_status(8, 0, 3000.0, "config writes: txu hold release");
+      wait_status(2, 0, 3000.0, "config writes: relayed stop clear");
+      #(2000.0);
+      if (copy_seen.size() != 1)
+        fail($sformatf("config writes: %0d packets sent on txu after the hold, the waiting true pair expected",
+                       copy_seen.size()));
+      copy_watch = 0;
+      source_rxu.status_interval = interval[0];
+      source_rxd.status_interval = interval[1];
+      #(500.0);
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        if (!review22_ticks.exists(addresses[i]))
+          review22_ticks[addresses[i]] = 0;
+        review22_ticks[addresses[i]] += value - base[addresses[i]];
+      end
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -7921,6 +8089,7 @@ package manadora_tests;
       // receivers
       if (review22_selected("rx_reset")) review22_rx_reset();
       if (review22_selected("realign_errors")) review22_realign_errors();
+      if (review22_selected("config_writes")) review22_config_writes();
 
       // transmit lanes
 
@@ -7938,6 +8107,8 @@ package manadora_tests;
       review22_cases();
       settle(1);
       open_counters();
+      foreach (review22_ticks[address])
+        free_counter(address, review22_ticks[address], review22_ticks[address]);
       reconcile("review22");
     endtask
 
