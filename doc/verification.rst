@@ -687,3 +687,45 @@ stay under the 5 s per run of ``design.json``. ``resets`` (8.3 s) and ``stopfiel
        reset
      - It changes only a clock gate's enable, which no port shows, and an RTL
        assertion cannot catch it in the mutants check (see above).
+
+Release 2.2
+-----------
+
+The cases of release 2.2 are gathered in the run ``review22``, which is not one of the
+twelve runs of ``design.json``. It brings a node up, runs the cases that ``+case=NAME``
+selects (all of them without it), drains the node and reconciles every counter with the
+model. Each case starts from a settled node and leaves one.
+
+.. list-table:: Receiver cases of run ``review22``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - What it checks
+   * - ``rx_reset``
+     - On each receiver, a coincidence packet (``rxu``) or true pair (``rxd``) with its
+       start K in each byte lane. The receiver's reset falls three quarters of a period
+       after the edge that samples the packet's second-to-last received word, or in the
+       top lane its last word, with the clock running on for 4 to 200 cycles or stopped
+       at once for 1 to 5 us. ``RX*_RESET_DROP`` must rise by exactly 1, and the packet
+       must be neither forwarded nor looked up.
+   * - ``realign_errors``
+     - On each receiver and in each byte lane, a packet whose last word carries 0xBC
+       with its K flag in byte 2, a lone start word with K 0xFC, or one to five words
+       of a packet and a start word with K 0xFC, followed by a good packet whose start K
+       lies one to three comma bytes later or cuts the last word short. ``RX*_FRAME_ERR``
+       must rise by exactly 2, 2 and 3, ``RX*_CRC_ERR`` not at all, and the good packet
+       must be forwarded.
+   * - ``config_writes``
+     - ``NODE`` and ``HOLD_LAPSE`` written 24 times each between values that differ in
+       every bit while both neighbours send status with ``hold = 1`` every 78 words and
+       the upstream one sets and clears a relayed stop. Both holds must stay in force,
+       a true pair must wait on ``txu``, and ``STATUS`` and the ``txd`` status must
+       follow every set and clear. A stop from a ``NODE`` just written is not relayed,
+       and a hold lapses within the stated latency of a ``HOLD_LAPSE`` written below
+       its silent ticks.
+
+The simulation has no metastability, so a value taken partly old and partly new, which
+``config_writes`` would show at the ports, cannot arise in it, and the case passes on the
+RTL of release 2.1 as well. The crossing itself is checked by the sign-off crossing check
+on the synthesized netlist.
