@@ -628,10 +628,11 @@ by at most 4 core cycles and holds while that domain's clock is stopped. Such a 
 steps at most once per cycle of its clock, and an event that adds more in one cycle (a
 receiver reset that drops several packets, or a re-alignment that follows errors in the
 same received word) is counted over the following cycles. While ``clk_core`` is stopped
-the other domains go on counting, and the register catches up when the clock returns. No count is lost over a core stop of up to 52.3 us. A longer
-stop can lose a multiple of 8,192 in a receive counter (which steps at most once per
-12.8 ns), of 4,096 in ``TX*_STATUS`` and of 2,048 in ``TX*_HOLD_TICKS`` and
-``TXU_RESENT``. The other counters cannot lose counts in a core stop.
+the other domains go on counting, and the register catches up when the clock returns.
+No count is lost over a core stop of up to 52.3 us. A longer stop can lose a multiple
+of 8,192 in a receive counter (which steps at most once per 12.8 ns), of 4,096 in
+``TX*_STATUS`` and of 2,048 in ``TX*_HOLD_TICKS`` and ``TXU_RESENT``. The other
+counters cannot lose counts in a core stop.
 
 State
 ~~~~~

@@ -693,6 +693,7 @@ receiver uses a written value at most 1 core and 3 receiver cycles after the acc
 edge when none is in flight, and at most 3 core and 6 receiver cycles after it
 otherwise. Each receiver has its own flag, request and held values, so a receiver whose
 clock is stopped delays only its own values.
+
 The low W bits of a remote counter always equal the synchronized W-bit count. Every
 cycle the new count is taken as the low bits, with a carry into bit W when its top bit
 (the same in Gray code and in binary) falls. This adds the difference modulo 2^W as
@@ -803,10 +804,10 @@ The receiver resets its packet state one edge ahead of ``srst_n``, with ``rx_srs
 pin, and ``reset_seen_n`` samples it once, so ``rx_srst_n`` falls at the second edge
 after the pin falls. ``reset_seen_n`` is loaded high at the edge at which ``srst_n``
 rises and at the next, before ``reset_mark_n`` has risen, so the release stays at the
-edge of ``srst_n``. The first edge after the pin falls can still commit a packet, but only one
-whose last word was sampled before the reset, because the last aligned word of a packet
-is taken one edge after its last bytes are sampled, or two when the packet-start K came
-in the top byte lane. ``reset_seen_n`` may go metastable when the pin falls next to an
+edge of ``srst_n``. The first edge after the pin falls can still commit a packet, but
+only one whose last word was sampled before the reset, because the last aligned word of
+a packet is taken one edge after its last bytes are sampled, or two when the
+packet-start K came in the top byte lane. ``reset_seen_n`` may go metastable when the pin falls next to an
 edge, and it has the following cycle to settle, as a synchronizer's first stage has.
 Every control flop of the receiver, the hold's synchronous clear and the count gating
 use ``rx_srst_n``.
