@@ -377,10 +377,20 @@ value that acts is limited.
 
 ``HOLD_TIMEOUT`` must be smaller than ``RETENTION`` less the largest time that a CDP
 takes round the ring, so that a time-out CDP finds the other event still live.
-``NODE``, ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` are
-also used in ``clk_tx`` as static values, and ``HOLD_LAPSE`` in both receivers. They
-must be written only while acquisition is inactive and both lanes are idle. Other
-registers may be written at any time (see Contention).
+``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` are also used
+in ``clk_tx`` as static values. They and ``NODE`` must be written only while acquisition
+is inactive and both lanes are idle. Other registers may be written at any time (see
+Contention).
+
+``NODE`` (used by the ``rxu`` receiver for the ring stop) and ``HOLD_LAPSE`` (used by
+both receivers) reach the receivers through a handshake, so a receiver takes each
+written value whole, at an edge of its own clock, also while it receives. A receiver
+uses the new value from the third rising edge of its clock after the core edge that
+follows the write's access edge. A write made while that receiver has not yet taken an
+earlier write of either register is passed on once it has, and is in use at most 3
+core and 6 receiver cycles after its access edge. While a receive clock is stopped the
+value waits, and the receiver takes it at the third edge after the clock returns,
+whether or not its reset is asserted.
 
 Event accounting
 ~~~~~~~~~~~~~~~~
@@ -616,12 +626,13 @@ A counter of another domain is kept there as a Gray count of 8 to 13 bits and
 accumulated into its 32-bit register in ``clk_core``, so its register trails the event
 by at most 4 core cycles and holds while that domain's clock is stopped. Such a count
 steps at most once per cycle of its clock, and an event that adds more in one cycle (a
-receiver reset that drops several packets) is counted over the following cycles. While
-``clk_core`` is stopped the other domains go on counting, and the register catches up
-when the clock returns. No count is lost over a core stop of up to 52.3 us. A longer
-stop can lose a multiple of 8,192 in a receive counter (which steps at most once per
-12.8 ns), of 4,096 in ``TX*_STATUS`` and of 2,048 in ``TX*_HOLD_TICKS`` and
-``TXU_RESENT``. The other counters cannot lose counts in a core stop.
+receiver reset that drops several packets, or a re-alignment that follows errors in the
+same received word) is counted over the following cycles. While ``clk_core`` is stopped
+the other domains go on counting, and the register catches up when the clock returns.
+No count is lost over a core stop of up to 52.3 us. A longer stop can lose a multiple
+of 8,192 in a receive counter (which steps at most once per 12.8 ns), of 4,096 in
+``TX*_STATUS`` and of 2,048 in ``TX*_HOLD_TICKS`` and ``TXU_RESENT``. The other
+counters cannot lose counts in a core stop.
 
 State
 ~~~~~
@@ -813,7 +824,12 @@ its K flag set and a value other than 0xBC. The byte lane in which it appears be
 the top lane: each aligned word is that byte and the bytes below it in the same received
 word, followed by the bytes above it in the next received word. A packet-start K that
 later appears in another lane re-aligns the receiver, drops the packet in progress and
-counts one frame error. The first alignment after a reset counts none.
+counts one frame error. The first alignment after a reset counts none. Every byte
+before the new start K is still judged in the old lane for the errors below, so an error
+in the last word before a re-alignment, or in a word that the new start K cuts short,
+counts besides the re-alignment. The K flag of the new start belongs to the new packet
+and is no error of the word that it cuts. A packet that starts before the new start K is
+dropped by the re-alignment, and its room is not judged.
 
 A packet is written into the receive FIFO only when it is complete and its CRC is good,
 and status packets are taken by the receiver and never written. These are errors,
@@ -1177,7 +1193,11 @@ kind at the first edge of its clock at which the reset is in effect.
      - The packet being received and the alignment. ``RX*_RESET_DROP`` counts the
        packet in progress, a packet start seen but not yet taken, and every packet
        start that arrives while in reset. The hold flag that the receiver supplies
-       falls at once.
+       falls at once. The receiver takes the reset at the second rising edge after
+       the pin falls, and from that edge it commits no packet. A packet is committed
+       at the first edge after the edge that samples its last word, or at the second
+       when its start K arrived in the top byte lane, so a packet that would be
+       completed from a word sampled in reset is always dropped and counted.
      - Complete packets already in its receive FIFO.
      - The first word that can be received is the one sampled at the second rising
        edge after the reset rises, and earlier words are dropped. The first
@@ -1339,7 +1359,8 @@ These are the places where two requests can meet on one address or resource.
      - The write takes effect at its access edge. A packet or event in process at that
        edge may use the old value for some fields and the new for others. Which
        packets see which value is free. Writes of the static values used in ``clk_tx``
-       are allowed only as stated under Configuration.
+       are allowed only as stated under Configuration. ``NODE`` and ``HOLD_LAPSE``
+       reach the receivers with the latency given there.
    * - A first match while the pair unit is full
      - The match is not taken (``MATCH_BUSY``), the event stays unowned, and a later
        packet may still own it.

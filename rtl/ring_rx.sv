@@ -25,6 +25,8 @@ module ring_rx #(
     input  logic             relay_ack,
     output logic [3:0][12:0] cnt_gray,
     input  logic             tx_reset_n,
+    input  logic             config_req,
+    output logic             config_ack,
     input  logic [7:0]       cfg_hold_lapse,
     input  logic [8:0]       cfg_node
 );
@@ -82,6 +84,36 @@ module ring_rx #(
         last_k <= pin_k;
     end
 
+    // the reset as the receiver uses it, one edge ahead of srst_n, so that no word
+    // sampled in reset completes a packet. reset_mark_n falls with the pin through
+    // arst_n and is sampled once, so the reset takes effect at the second edge after
+    // the pin falls. reset_seen_n is loaded high at the edge at which srst_n rises and
+    // at the next, before reset_mark_n has risen, so that the release keeps its edge.
+    logic reset_mark_n;
+    logic srst_last_n;
+    logic reset_seen_n;
+    logic rx_srst_n;
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            reset_mark_n <= 1'b0;
+        end else begin
+            reset_mark_n <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            srst_last_n <= 1'b0;
+            reset_seen_n <= 1'b1;
+        end else begin
+            srst_last_n <= srst_n;
+            reset_seen_n <= reset_mark_n || !srst_n || !srst_last_n;
+        end
+    end
+
+    assign rx_srst_n = srst_n && reset_seen_n;
+
     // packet starts in the newest word
     logic [3:0] raw_start;
     logic       any_start;
@@ -123,7 +155,7 @@ module ring_rx #(
     end
 
     always_ff @(posedge clk) begin
-        if (!srst_n) begin
+        if (!rx_srst_n) begin
             aligned <= 1'b0;
             lane <= 2'd3;
         end else if (realign) begin
@@ -158,7 +190,8 @@ module ring_rx #(
         endcase
     end
 
-    // a realignment discards the word formed with the old lane unless it ends a packet
+    // a realignment takes no packet start from the word formed with the old lane, but
+    // that word is still judged for errors and may end a packet
     assign word_valid = aligned && !realign;
 
     // delimiting
@@ -222,6 +255,50 @@ module ring_rx #(
     assign used = commit_pointer - read_pointer;
     assign room = (32'(used) + 32'(type_length)) <= DEPTH;
 
+    // errors in the cycle of a realignment. The word of the old lane ends where the new
+    // start begins, so the K flags at and after it belong to the new packet. A new start
+    // in a lower lane skips the bytes between that word and the start, which are judged
+    // as the top of the old lane's next word.
+    logic [3:0] cut_mask;
+    logic [3:0] skip_mask;
+    logic       kept_k;
+    logic       start_bad;
+    logic [1:0] cut_errors;
+    logic       cut_open;
+    logic [7:0] skip_byte;
+    logic       skip_start;
+    logic       skip_known;
+    logic       skip_k;
+    logic       skip_other_k;
+    logic [1:0] skip_errors;
+
+    always_comb begin
+        cut_mask = 4'b0000;
+        skip_mask = 4'b0000;
+        if (realign && aligned) begin
+            for (int p = 0; p < 4; p++) begin
+                if ((start_lane > lane) && (p + 32'(lane) < 32'(start_lane))) begin
+                    cut_mask[p] = 1'b1;
+                end
+                if ((p <= 32'(lane)) && (p > 32'(start_lane))) begin
+                    skip_mask[p] = 1'b1;
+                end
+            end
+        end
+    end
+
+    assign kept_k = (word_k & ~cut_mask) != 4'b0000;
+    assign start_bad = !type_known || ((word_k[2:0] & ~cut_mask[2:0]) != 3'b000);
+    assign cut_errors = word_start ? ({1'b0, in_packet} + {1'b0, start_bad}) : {1'b0, in_packet && kept_k};
+    assign cut_open = word_start ? !start_bad : (in_packet && !kept_k && !last_word);
+
+    assign skip_byte = pin_data[8*lane +: 8];
+    assign skip_start = (raw_start & skip_mask) != 4'b0000;
+    assign skip_known = (skip_byte == 8'h1C) || (skip_byte == 8'h5C) || (skip_byte == 8'h7C) || (skip_byte == 8'h9C);
+    assign skip_k = (pin_k & skip_mask) != 4'b0000;
+    assign skip_other_k = (pin_k & skip_mask & ~(4'b0001 << lane)) != 4'b0000;
+    assign skip_errors = skip_start ? ({1'b0, cut_open} + {1'b0, !skip_known || skip_other_k}) : {1'b0, cut_open && skip_k};
+
     // word handling
     logic start_frame_error;
     logic start_data;
@@ -234,7 +311,7 @@ module ring_rx #(
     logic write_enable;
     logic [AW-1:0] write_slot;
 
-    assign start_frame_error = word_valid && word_start && (!type_known || (word_k[2:0] != 3'b000));
+    assign start_frame_error = word_valid && word_start && start_bad;
     assign start_status = word_valid && word_start && !start_frame_error && type_status;
     assign start_data = word_valid && word_start && !start_frame_error && !type_status && room;
     assign start_overflow = word_valid && word_start && !start_frame_error && !type_status && !room;
@@ -248,7 +325,7 @@ module ring_rx #(
     assign write_slot = start_data ? commit_pointer[AW-1:0] : work_pointer[AW-1:0];
 
     always_ff @(posedge clk) begin
-        if (!srst_n) begin
+        if (!rx_srst_n) begin
             in_packet <= 1'b0;
             in_status <= 1'b0;
             words_left <= '0;
@@ -270,7 +347,7 @@ module ring_rx #(
     logic crc_load;
     logic crc_clk;
 
-    assign crc_load = !srst_n || (word_valid && word_start) || (body_word && !realign);
+    assign crc_load = !rx_srst_n || (word_valid && word_start) || (body_word && !realign);
 
     clock_gate u_crc_gate (
         .clk     (clk),
@@ -280,7 +357,7 @@ module ring_rx #(
     );
 
     always_ff @(posedge crc_clk) begin
-        if (!srst_n) begin
+        if (!rx_srst_n) begin
             crc <= '0;
         end else if (word_valid && word_start) begin
             crc <= crc_bits24(16'hFFFF, word[23:0]);
@@ -329,7 +406,7 @@ module ring_rx #(
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             commit_pairs <= '0;
-        end else if (srst_n && packet_good && !in_status) begin
+        end else if (rx_srst_n && packet_good && !in_status) begin
             commit_pairs <= work_pointer[AW:1] + 1'b1;
         end
     end
@@ -362,6 +439,48 @@ module ring_rx #(
         end
     end
 
+    // configuration copies, loaded from the core's held values at a change of its
+    // request and acknowledged by returning the request
+    logic       config_req_sync;
+    logic       config_load;
+    logic       config_clk;
+    logic [7:0] hold_lapse;
+
+    sync_bit #(
+        .WIDTH (1)
+    ) u_config_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (config_req),
+        .q     (config_req_sync)
+    );
+
+    assign config_load = config_req_sync != config_ack;
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            config_ack <= 1'b0;
+        end else begin
+            config_ack <= config_req_sync;
+        end
+    end
+
+    // open during power-on reset as well, as the configuration bank's gate is
+    clock_gate u_config_gate (
+        .clk     (clk),
+        .en      (config_load || !por_n),
+        .test_en (scan_en),
+        .gclk    (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge por_n) begin
+        if (!por_n) begin
+            hold_lapse <= 8'd205;
+        end else begin
+            hold_lapse <= cfg_hold_lapse;
+        end
+    end
+
     // ticks of 64 ns since the last good status, held once the lapse is reached
     logic [2:0] lapse_prescale;
     logic       lapse_tick;
@@ -369,10 +488,10 @@ module ring_rx #(
     logic       lapsed;
 
     assign lapse_tick = (lapse_prescale == 3'd4);
-    assign lapsed = (silent_ticks >= cfg_hold_lapse);
+    assign lapsed = (silent_ticks >= hold_lapse);
 
     always_ff @(posedge clk) begin
-        if (!srst_n || lapse_tick) begin
+        if (!rx_srst_n || lapse_tick) begin
             lapse_prescale <= '0;
         end else begin
             lapse_prescale <= lapse_prescale + 1'b1;
@@ -380,7 +499,7 @@ module ring_rx #(
     end
 
     always_ff @(posedge clk) begin
-        if (!srst_n || status_good) begin
+        if (!rx_srst_n || status_good) begin
             silent_ticks <= '0;
         end else if (lapse_tick && !lapsed) begin
             silent_ticks <= silent_ticks + 1'b1;
@@ -394,7 +513,7 @@ module ring_rx #(
     always_ff @(posedge clk or negedge arst_n) begin
         if (!arst_n) begin
             hold <= 1'b0;
-        end else if (!srst_n) begin
+        end else if (!rx_srst_n) begin
             hold <= 1'b0;
         end else if (status_good) begin
             hold <= status_hold;
@@ -422,6 +541,15 @@ module ring_rx #(
             logic       relay_waiting;
             logic       relay_loading;
             logic       relay_transfer;
+            logic [8:0] own_node;
+
+            always_ff @(posedge config_clk or negedge por_n) begin
+                if (!por_n) begin
+                    own_node <= 9'd0;
+                end else begin
+                    own_node <= cfg_node;
+                end
+            end
 
             sync_bit #(
                 .WIDTH (1)
@@ -452,9 +580,9 @@ module ring_rx #(
                 .q     (tx_reset_sync_n)
             );
 
-            assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != cfg_node)));
-            assign transfer = srst_n && waiting && !loading && (ack_sync == mb_req);
-            assign relay_transfer = srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
+            assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != own_node)));
+            assign transfer = rx_srst_n && waiting && !loading && (ack_sync == mb_req);
+            assign relay_transfer = rx_srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
 
             // a waiting or loading status is dropped at once when the lane loses
             // lock, so that the relock never delivers a status from before it
@@ -540,38 +668,38 @@ module ring_rx #(
     endgenerate
 
     // drop counts, at most one step a cycle
-    logic [1:0] crc_events;
-    logic [1:0] frame_events;
-    logic [1:0] overflow_events;
-    logic [1:0] reset_events;
+    logic [2:0] crc_events;
+    logic [2:0] frame_events;
+    logic [2:0] overflow_events;
+    logic [2:0] reset_events;
 
-    assign crc_events = {1'b0, srst_n && packet_bad};
-    assign overflow_events = {1'b0, srst_n && start_overflow};
+    assign crc_events = {2'b0, rx_srst_n && packet_bad};
+    assign overflow_events = {2'b0, rx_srst_n && start_overflow};
 
     always_comb begin
-        if (!srst_n) begin
-            frame_events = 2'd0;
-        end else if (realign) begin
-            frame_events = {1'b0, aligned};
+        if (!rx_srst_n) begin
+            frame_events = 3'd0;
+        end else if (realign && aligned) begin
+            frame_events = 3'd1 + {1'b0, cut_errors} + {1'b0, skip_errors};
         end else if (word_valid && word_start) begin
-            frame_events = {1'b0, in_packet} + {1'b0, start_frame_error};
+            frame_events = {2'b0, in_packet} + {2'b0, start_frame_error};
         end else begin
-            frame_events = {1'b0, body_frame_error};
+            frame_events = {2'b0, body_frame_error};
         end
     end
 
     // in the first reset cycle the aligned word may still hold a start that was seen
     // in the pin register but not yet taken
     always_comb begin
-        reset_events = 2'd0;
-        if (!srst_n) begin
-            reset_events = {1'b0, in_packet} + {1'b0, aligned && word_start} + {1'b0, any_start};
+        reset_events = 3'd0;
+        if (!rx_srst_n) begin
+            reset_events = {2'b0, in_packet} + {2'b0, aligned && word_start} + {2'b0, any_start};
         end
     end
 
-    logic [3:0][1:0] events;
-    logic [3:0][1:0] owed;
-    logic [3:0][2:0] pending;
+    logic [3:0][2:0] events;
+    logic [3:0][2:0] owed;
+    logic [3:0][3:0] pending;
 
     assign events[0] = crc_events;
     assign events[1] = frame_events;
@@ -591,9 +719,9 @@ module ring_rx #(
             owed <= '0;
         end else begin
             for (int c = 0; c < 4; c++) begin
-                if (pending[c] != 3'd0) begin
+                if (pending[c] != 4'd0) begin
                     cnt_gray[c] <= gray_increment(cnt_gray[c]);
-                    owed[c] <= (pending[c] > 3'd4) ? 2'd3 : 2'(pending[c] - 3'd1);
+                    owed[c] <= (pending[c] > 4'd8) ? 3'd7 : 3'(pending[c] - 4'd1);
                 end
             end
         end

@@ -7735,6 +7735,444 @@ package manadora_tests;
       acquisition(0);
       #((model.effective_retention() + model.age_margin + 4) * 64.0 + 1500.0);
       model.advance($realtime);
+    // a status packet on an otherwise quiet link, so that the receiver is aligned to the lane
+    // in which the next packet start will lie. Aligning to another lane counts one frame error.
+    task review22_align(link_source source, int domain, int lane);
+      int     frame_address;
+      longint frame_start;
+      longint value;
+      frame_address = domain == D_RXU ? C_RXU_FRAME_ERR : C_RXD_FRAME_ERR;
+      read_value(frame_address, frame_start);
+      @(negedge (domain == D_RXU ? vif.clk_rxu : vif.clk_rxd));
+      source.rotate((source.start_lane() - lane + 4) % 4);
+      source.status_request = 1;
+      wait_edges(domain, 2);
+      while (!source.idle() || source.on_wire.size() != 0 || source.status_request)
+        wait_edges(domain, 1);
+      wait_edges(domain, 4);
+      read_value(frame_address, value);
+      if (value - frame_start > 1)
+        fail($sformatf("%s: %s rose by %0d at a status packet on an idle link", source.name,
+                       reg_name(frame_address), value - frame_start));
+      model.count(frame_address, int'(value - frame_start));
+    endtask
+
+    // quiet a link: status packets only when requested
+    task review22_quiet(link_source source, int domain);
+      source.status_interval = 1 << 30;
+      while (!source.idle() || source.on_wire.size() != 0)
+        wait_edges(domain, 1);
+      wait_edges(domain, 4);
+    endtask
+
+    // Resets: rst_rx*_n "clears the packet being received" and RX*_RESET_DROP counts "the
+    // packet in progress". A packet whose start K lies below the top lane spans one received
+    // word more than its length, and the reset falls three quarters of a period after the edge
+    // that samples its second-to-last received word, so that its last word is sampled in
+    // reset. In the top lane the reset falls after the edge that samples the last word, which
+    // the receiver has not yet taken. The clock runs on, or stops at once for 1 to 5 us as on a
+    // loss of lock. The packet must be neither forwarded nor looked up, and it counts once.
+    task review22_rx_reset_trial(int domain, int lane, bit stop_clock);
+      link_source source;
+      link_packet p;
+      string      what;
+      int         drop_address;
+      int         forward_address;
+      int         first_byte;
+      int         last_word;
+      int         fall_edge;
+      longint     drop_before;
+      longint     forward_before;
+      longint     lookups_before;
+      longint     value;
+      realtime    stop_at;
+      source = domain == D_RXU ? source_rxu : source_rxd;
+      drop_address = domain == D_RXU ? C_RXU_RESET_DROP : C_RXD_RESET_DROP;
+      forward_address = domain == D_RXU ? P_CO_FWD : P_PR_FWD;
+      review22_align(source, domain, lane);
+      read_value(drop_address, drop_before);
+      read_value(forward_address, forward_before);
+      read_value(P_LOOKUPS, lookups_before);
+
+      if (domain == D_RXU) begin
+        p = coin_packet(300 + lane, model.hops, 2, background_time());
+        if (int'(p.node) == model.node)
+          p.node = p.node + 1;
+      end else begin
+        p = pair_packet(2);
+      end
+      p.serial = -1;
+      what = $sformatf("rx reset: %s, %s in lane %0d, clock %s", source.name, kind_name(p), lane,
+                       stop_clock ? "stopped" : "running");
+
+      // the next posedge drives received word 0, which the block samples at the posedge after
+      @(negedge (domain == D_RXU ? vif.clk_rxu : vif.clk_rxd));
+      source.rotate((source.start_lane() - lane + 4) % 4);
+      first_byte = source.stream.size();
+      p.sent_at = $realtime;
+      source.packets_started++;
+      source.push_packet(p, F_NONE);
+      last_word = (first_byte + 4 * p.length() - 1) / 4;
+      fall_edge = lane == 3 ? last_word + 2 : last_word + 1;
+      wait_edges(domain, fall_edge);
+      #(0.75 * period[domain]);
+      set_reset(domain, 0);
+      if (domain == D_RXD)
+        sink_txd.hold_on = 0;
+      else
+        sink_txu.hold_on = 0;
+      if (stop_clock) begin
+        stop_at = $realtime;
+        running[domain] = 0;
+        #(random_ns(1000.0, 5000.0));
+        phase[domain] = random_ns(0.1, period[domain]);
+        running[domain] = 1;
+        wait_edges(domain, 4 + $urandom_range(4, 0));
+      end else begin
+        wait_edges(domain, $urandom_range(200, 4));
+      end
+      #(cycle_point(domain, 0.2));
+      release_reset(domain);
+      wait_edges(domain, 8);
+      #(1500.0);
+
+      read_value(drop_address, value);
+      if (value - drop_before != 1)
+        fail($sformatf("%s: %s rose by %0d, expected 1 for the packet that the reset cut", what,
+                       reg_name(drop_address), value - drop_before));
+      read_value(forward_address, value);
+      if (value != forward_before)
+        fail($sformatf("%s: the packet that the reset cut was forwarded, %s rose by %0d", what,
+                       reg_name(forward_address), value - forward_before));
+      read_value(P_LOOKUPS, value);
+      if (value != lookups_before)
+        fail($sformatf("%s: the packet that the reset cut was looked up, LOOKUPS rose by %0d", what,
+                       value - lookups_before));
+      model.count(drop_address);
+    endtask
+
+    task review22_rx_reset();
+      int interval[2];
+      $display("[%0t] review22 rx_reset", $time);
+      interval[0] = source_rxu.status_interval;
+      interval[1] = source_rxd.status_interval;
+      for (int domain = D_RXU; domain <= D_RXD; domain++) begin
+        link_source source;
+        source = domain == D_RXU ? source_rxu : source_rxd;
+        review22_quiet(source, domain);
+        for (int lane = 0; lane < 4; lane++)
+          for (int stop_clock = 0; stop_clock < 2; stop_clock++)
+            review22_rx_reset_trial(domain, lane, stop_clock);
+        source.status_interval = interval[domain - D_RXU];
+        source.status_request = 1;
+      end
+      #(1000.0);
+    endtask
+
+    // Receiving: a K flag inside a packet, a start K that names no known type and a
+    // re-alignment each count one frame error, and a start K inside a packet ends it with one.
+    // Each trial puts one such error just ahead of a good packet whose start K lies in
+    // another lane, a few comma bytes later or cutting the last word short, so that the good
+    // packet re-aligns the receiver: kind 0 is a packet whose last word carries 0xBC with its
+    // K flag in byte 2 (2 errors), kind 1 a lone start word with K 0xFC (2), and kind 2 one to
+    // five words of a packet followed by such a start word (3). The good packet is received.
+    task review22_realign_trial(int domain, int kind, int lane, int place, int words);
+      link_source  source;
+      link_packet  first;
+      link_packet  good;
+      logic [31:0] encoded[$];
+      logic [9:0]  bytes[$];
+      string       what;
+      int          frame_address;
+      int          crc_address;
+      int          forward_address;
+      int          expected;
+      int          gap;
+      int          cut;
+      int          seen_before;
+      int          seen;
+      longint      frame_before;
+      longint      crc_before;
+      longint      forward_before;
+      longint      value;
+      realtime     limit;
+      source = domain == D_RXU ? source_rxu : source_rxd;
+      frame_address = domain == D_RXU ? C_RXU_FRAME_ERR : C_RXD_FRAME_ERR;
+      crc_address = domain == D_RXU ? C_RXU_CRC_ERR : C_RXD_CRC_ERR;
+      forward_address = domain == D_RXU ? P_CO_FWD : P_PR_FWD;
+
+      // places 0 to 2 leave 1 to 3 comma bytes, places 3 to 5 keep 3 to 1 bytes of the last word
+      gap = place < 3 ? place + 1 : 0;
+      cut = place < 3 ? 4 : 6 - place;
+      if (domain == D_RXU) begin
+        first = coin_packet(150 + place, 3, 2, background_time());
+        good = coin_packet(170 + place, 3, 2, background_time());
+      end else begin
+        first = pair_packet(2);
+        good = pair_packet(2);
+      end
+      first.encode(encoded);
+      case (kind)
+        0: begin
+          encoded[encoded.size() - 1][23:16] = K_COMMA;
+          for (int w = 0; w < encoded.size(); w++)
+            for (int b = 3; b >= 0; b--)
+              bytes.push_back({1'b0, (w == 0 && b == 3) || (w == encoded.size() - 1 && b == 2),
+                               encoded[w][8 * b +: 8]});
+          expected = 2;
+        end
+        default: begin
+          for (int w = 0; w < (kind == 2 ? words : 0); w++)
+            for (int b = 3; b >= 0; b--)
+              bytes.push_back({1'b0, w == 0 && b == 3, encoded[w][8 * b +: 8]});
+          bytes.push_back({2'b01, 8'hFC});
+          for (int b = 2; b >= 0; b--)
+            bytes.push_back({2'b00, 8'($urandom)});
+          expected = kind == 2 ? 3 : 2;
+        end
+      endcase
+      for (int b = 0; b < 4 - cut; b++)
+        void'(bytes.pop_back());
+      what = $sformatf("re-alignment errors: %s, %s in lane %0d, then %0s, good %s start K %0s",
+                       source.name, kind == 0 ? {kind_name(first), " with a K flag in its last word"}
+                       : kind == 1 ? "a lone start word with K 0xFC"
+                       : $sformatf("%0d word%s of a %s and a start word with K 0xFC", words,
+                                   words == 1 ? "" : "s", kind_name(first)),
+                       lane, gap > 0 ? $sformatf("%0d comma byte%s", gap, gap == 1 ? "" : "s") : "no comma",
+                       kind_name(good), gap > 0 ? "after them" : $sformatf("after %0d byte%s of the last word",
+                       cut, cut == 1 ? "" : "s"));
+
+      review22_align(source, domain, lane);
+      read_value(frame_address, frame_before);
+      read_value(crc_address, crc_before);
+      read_value(forward_address, forward_before);
+      seen_before = domain == D_RXU ? model.seen_fwd_coin : model.seen_fwd_pair;
+
+      @(negedge (domain == D_RXU ? vif.clk_rxu : vif.clk_rxd));
+      source.rotate((source.start_lane() - lane + 4) % 4);
+      foreach (bytes[i])
+        source.stream.push_back(bytes[i]);
+      source.rotate(gap);
+      good.sent_at = $realtime;
+      source.packets_started++;
+      source.push_packet(good, F_NONE);
+      while (!source.idle() || source.on_wire.size() != 0)
+        wait_edges(domain, 1);
+
+      limit = $realtime + 2000.0;
+      seen = 0;
+      while (seen < 1 && $realtime < limit) begin
+        #(10.0);
+        seen = (domain == D_RXU ? model.seen_fwd_coin : model.seen_fwd_pair) - seen_before;
+      end
+      #(100.0);
+      read_value(frame_address, value);
+      if (value - frame_before != expected)
+        fail($sformatf("%s: %s rose by %0d, expected %0d", what, reg_name(frame_address),
+                       value - frame_before, expected));
+      model.count(frame_address, expected);
+      read_value(crc_address, value);
+      if (value != crc_before)
+        fail($sformatf("%s: %s rose by %0d", what, reg_name(crc_address), value - crc_before));
+      read_value(forward_address, value);
+      if (value - forward_before != 1 || seen != 1)
+        fail($sformatf("%s: the good packet was not received, %s rose by %0d", what,
+                       reg_name(forward_address), value - forward_before));
+    endtask
+
+    task review22_realign_errors();
+      int interval[2];
+      int trial;
+      $display("[%0t] review22 realign_errors", $time);
+      interval[0] = source_rxu.status_interval;
+      interval[1] = source_rxd.status_interval;
+      trial = 0;
+      for (int domain = D_RXU; domain <= D_RXD; domain++) begin
+        link_source source;
+        source = domain == D_RXU ? source_rxu : source_rxd;
+        review22_quiet(source, domain);
+        for (int kind = 0; kind < 3; kind++)
+          for (int lane = 0; lane < 4; lane++)
+            for (int place = 0; place < 6; place++) begin
+              // the K flag of kind 0 lies in byte 2, so the good start may cut only bytes 1 and 0
+              if (kind == 0 && place == 5)
+                continue;
+              trial++;
+              review22_realign_trial(domain, kind, lane, place,
+                                     domain == D_RXU ? 1 : 1 + trial % 5);
+            end
+        source.status_interval = interval[domain - D_RXU];
+        source.status_request = 1;
+      end
+      #(1000.0);
+    endtask
+
+    // ticks with a hold or a relayed stop in force, which the run's counters leave at zero
+    longint review22_ticks[int];
+
+    // the last status sent on txd carries these stop fields
+    function void review22_expect_sent(string what, bit stop, int node_value, int hops);
+      if (absent(lane_status[0])) begin
+        fail($sformatf("%s: no status packet seen on txd", what));
+      end else if (lane_status[0].stop != stop || int'(lane_status[0].stop_node) != node_value
+                   || int'(lane_status[0].stop_hops) != hops) begin
+        fail($sformatf("%s: txd status carries %s, expected stop %0d node %0d hops %0d", what,
+                       lane_status[0].text(), stop, node_value, hops));
+      end
+    endfunction
+
+    // Configuration: NODE and HOLD_LAPSE may be written while the receivers take status
+    // packets, and each receiver takes a written value whole. Both neighbours send status
+    // with hold = 1 every 78 words, and the upstream one sets and clears a relayed stop from
+    // node 0x0FF in turn. NODE is written between 0x0F0 and 0x10F and HOLD_LAPSE between 128
+    // and 127, values that differ in every bit, so that a value taken partly old and partly
+    // new can equal 0x0FF or lie below the ticks since the last status. A torn NODE would
+    // drop a set or clear, or carry one status's stop with another's fields, and a torn
+    // HOLD_LAPSE would let a hold lapse early, so the holds must stay in force, a true pair
+    // must wait on txu, and the relayed stop must follow every status. Then the receivers
+    // must use the new values: a stop from NODE is not relayed, and a hold lapses once
+    // HOLD_LAPSE is written below its silent ticks.
+    task review22_config_writes();
+      logic [8:0]  node_a;
+      logic [8:0]  node_b;
+      logic [8:0]  stopper;
+      logic [31:0] status;
+      link_packet  p;
+      string       what;
+      int          interval[2];
+      longint      base[int];
+      longint      value;
+      realtime     last_status;
+      realtime     written;
+      int          addresses[$];
+      $display("[%0t] review22 config_writes", $time);
+      node_a = 9'h0F0;
+      node_b = 9'h10F;
+      stopper = 9'h0FF;
+      addresses = '{P_STOP_TICKS, P_TXD_HOLD_TICKS, P_TXU_HOLD_TICKS};
+      foreach (addresses[i])
+        read_value(addresses[i], base[addresses[i]]);
+      interval[0] = source_rxu.status_interval;
+      interval[1] = source_rxd.status_interval;
+
+      // holds in force on both lanes, a true pair waiting behind the txu hold
+      reg_write(R_HOLD_LAPSE, 128);
+      sink_txd.hold_lapse_ns = 126 * 64.0;
+      sink_txu.hold_lapse_ns = 126 * 64.0;
+      source_rxu.status_interval = 78;
+      source_rxd.status_interval = 78;
+      source_rxu.status_hold = 1;
+      source_rxd.status_hold = 1;
+      source_rxu.status_request = 1;
+      source_rxd.status_request = 1;
+      wait_status(7, 1, 3000.0, "config writes: txd hold");
+      wait_status(8, 1, 3000.0, "config writes: txu hold");
+      copy_seen.delete();
+      copy_watch = 1;
+      p = pair_packet(2);
+      source_rxd.send(p, 0);
+
+      // writes while status packets arrive
+      for (int i = 0; i < 24; i++) begin
+        bit stop;
+        stop = i % 2 == 0;
+        source_rxu.status_stop = stop;
+        source_rxu.status_stop_node = stop ? stopper : 9'd0;
+        source_rxu.status_stop_hops = stop ? 6'd40 : 6'd0;
+        source_rxu.status_request = 1;
+        #(random_ns(0.0, 600.0));
+        reg_write(R_NODE, 32'(i % 4 < 2 ? node_a : node_b));
+        #(random_ns(0.0, 400.0));
+        reg_write(R_HOLD_LAPSE, i % 2 == 0 ? 127 : 128);
+        #(1500.0);
+        what = $sformatf("config writes: write %0d of NODE and HOLD_LAPSE", i + 1);
+        reg_read(S_STATUS, status);
+        if (!status[7] || !status[8])
+          fail($sformatf("%s: hold lapsed with a status every 78 words and HOLD_LAPSE 127 or 128 (STATUS 0x%08h)",
+                         what, status));
+        if (status[2] != stop)
+          fail($sformatf("%s: relayed stop %0d in STATUS, the last status from upstream has stop %0d",
+                         what, status[2], stop));
+        review22_expect_sent(what, stop, stop ? int'(stopper) : 0, stop ? 39 : 0);
+        if (copy_seen.size() != 0)
+          fail($sformatf("%s: true pair sent on txu while its hold was in force", what));
+      end
+
+      // a stop from the node's own number is not relayed
+      source_rxu.status_stop = 0;
+      source_rxu.status_stop_node = 0;
+      source_rxu.status_stop_hops = 0;
+      source_rxu.status_request = 1;
+      #(1500.0);
+      reg_write(R_NODE, 32'(stopper));
+      #(300.0);
+      source_rxu.status_stop = 1;
+      source_rxu.status_stop_node = stopper;
+      source_rxu.status_stop_hops = 40;
+      source_rxu.status_request = 1;
+      #(1500.0);
+      reg_read(S_STATUS, status);
+      if (status[2])
+        fail("config writes: a stop from this node's own number was relayed 300 ns after NODE was written");
+      review22_expect_sent("config writes: NODE 0x0FF", 0, 0, 0);
+      reg_write(R_NODE, 32'(node_a));
+      #(300.0);
+      source_rxu.status_request = 1;
+      #(1500.0);
+      reg_read(S_STATUS, status);
+      if (!status[2])
+        fail("config writes: a stop from another node was not relayed 300 ns after NODE was written");
+      review22_expect_sent("config writes: NODE 0x0F0", 1, int'(stopper), 39);
+
+      // a hold lapses once HOLD_LAPSE is written below the ticks since the last status
+      last_status = sink_txd.status_at;
+      while (sink_txd.status_at == last_status)
+        #(5.0);
+      source_rxd.status_enable = 0;
+      last_status = sink_txd.status_at;
+      #(last_status + 70 * 64.0 - $realtime);
+      reg_read(S_STATUS, status);
+      if (!status[7])
+        fail($sformatf("config writes: txd hold gone %0.0f ns after the last status with HOLD_LAPSE 128",
+                       $realtime - last_status));
+      reg_write(R_HOLD_LAPSE, 60);
+      written = $realtime;
+      #(5 * period[D_CORE] + 4 * period[D_RXD] + 3 * period[D_TX]);
+      reg_read(S_STATUS, status);
+      if (status[7])
+        fail($sformatf("config writes: txd hold still in force %0.0f ns after HOLD_LAPSE was written 60, %0.0f ticks after the last status",
+                       $realtime - written, ($realtime - last_status) / 64.0));
+      source_rxd.status_enable = 1;
+
+      // back to the configuration of the run
+      reg_write(R_HOLD_LAPSE, 205);
+      reg_write(R_NODE, 32'(model.node));
+      sink_txd.hold_lapse_ns = 204 * 64.0;
+      sink_txu.hold_lapse_ns = 204 * 64.0;
+      source_rxu.status_stop = 0;
+      source_rxu.status_stop_node = 0;
+      source_rxu.status_stop_hops = 0;
+      source_rxu.status_hold = 0;
+      source_rxd.status_hold = 0;
+      source_rxu.status_request = 1;
+      source_rxd.status_request = 1;
+      wait_status(7, 0, 3000.0, "config writes: txd hold release");
+      wait_status(8, 0, 3000.0, "config writes: txu hold release");
+      wait_status(2, 0, 3000.0, "config writes: relayed stop clear");
+      #(2000.0);
+      if (copy_seen.size() != 1)
+        fail($sformatf("config writes: %0d packets sent on txu after the hold, the waiting true pair expected",
+                       copy_seen.size()));
+      copy_watch = 0;
+      source_rxu.status_interval = interval[0];
+      source_rxd.status_interval = interval[1];
+      #(500.0);
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        if (!review22_ticks.exists(addresses[i]))
+          review22_ticks[addresses[i]] = 0;
+        review22_ticks[addresses[i]] += value - base[addresses[i]];
+      end
     endtask
 
     // each case starts from a settled node and leaves one, with its counts given to the model
@@ -7743,6 +8181,9 @@ package manadora_tests;
       if (review22_selected("sensor_stop")) review22_sensor_stop();
 
       // receivers
+      if (review22_selected("rx_reset")) review22_rx_reset();
+      if (review22_selected("realign_errors")) review22_realign_errors();
+      if (review22_selected("config_writes")) review22_config_writes();
 
       // transmit lanes
 
@@ -7760,6 +8201,8 @@ package manadora_tests;
       review22_cases();
       settle(1);
       open_counters();
+      foreach (review22_ticks[address])
+        free_counter(address, review22_ticks[address], review22_ticks[address]);
       reconcile("review22");
     endtask
 
