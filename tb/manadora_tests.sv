@@ -7735,6 +7735,8 @@ package manadora_tests;
       acquisition(0);
       #((model.effective_retention() + model.age_margin + 4) * 64.0 + 1500.0);
       model.advance($realtime);
+    endtask
+
     // a status packet on an otherwise quiet link, so that the receiver is aligned to the lane
     // in which the next packet start will lie. Aligning to another lane counts one frame error.
     task review22_align(link_source source, int domain, int lane);
