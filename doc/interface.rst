@@ -737,7 +737,8 @@ Packet formats
 
 Fields are listed from bit 31 down. Node numbers are 9 bits, hops and ages 6 bits,
 times 16 bits in 62.5 ps units, energies 16 bits and centroid coordinates 8 bits.
-Unused bits are sent as zero and ignored on receipt.
+Unused bits are sent as zero and ignored on receipt, so a forwarded packet leaves with
+them zero whatever it carried.
 
 .. list-table::
    :header-rows: 1

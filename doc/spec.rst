@@ -560,8 +560,9 @@ head. The type byte is decoded only while at least two words are published, so t
 unwritten storage is never decoded, and a packet is dispatched only when all its words
 are published. A CDP with ``dst_node`` equal to ``cfg_node`` is assembled (two pops of
 two words) and offered as a join. Other CDPs and true pairs are copied one word per cycle,
-or dropped whole when the pair FIFO lacks room. Packets of any other type are popped
-and dropped without a count. While ``fwd_enable`` is low, a forwarded coincidence
+or dropped whole when the pair FIFO lacks room. A copy writes the unused bits (CDP W3,
+true pair W4 and W5) and the received CRC as zero, since the lane writes its own CRC.
+Packets of any other type are popped and dropped without a count. While ``fwd_enable`` is low, a forwarded coincidence
 packet is dropped and counted in ``cnt_co_fwd_drop``. ``cnt_co_local`` and ``cnt_co_fwd``
 pulse in the cycle after the commit of the packet is taken, and a flop records which of
 the two the packet in the write port is. A second flop records whether a forwarded packet
@@ -1045,9 +1046,9 @@ Internal buses
 TX FIFO words. The coincidence FIFO holds ``W0 = {stamp[7:0], node[8:0],
 hops_left[5:0], age[5:0], 3'b0}`` and ``W1 = {time[15:0], 16'b0}``. The pair FIFO holds
 ``W0 = {type, stamp[6:0], bits 23:0 of the link W0}``, with ``type`` 0 for a CDP and 1
-for a true pair, and then the link words, the low 16 bits of the last word being
-ignored. ``stamp`` is ``tx_time`` when the first word is written. The lane puts the K
-character in place of the top byte, adds ``(tx_time - stamp)`` (modulo 256 on the
+for a true pair, and then the link words with the unused bits and the low 16 bits of the
+last word zero. ``stamp`` is ``tx_time`` when the first word is written. The lane puts
+the K character in place of the top byte, adds ``(tx_time - stamp)`` (modulo 256 on the
 coincidence lane and 128 on the pair lane) and ``cfg_link_allow`` to the age,
 saturating at 63, and writes the CRC. A residence of 64 ticks (4.1 us) or more gives
 age 63. A held coincidence lane drops expired packets from its head, so its packets

@@ -687,3 +687,25 @@ stay under the 5 s per run of ``design.json``. ``resets`` (8.3 s) and ``stopfiel
        reset
      - It changes only a clock gate's enable, which no port shows, and an RTL
        assertion cannot catch it in the mutants check (see above).
+
+Release 2.2
+-----------
+
+The cases of release 2.2 run in ``review22``, which is not one of the twelve runs of
+``design.json``. It brings a node up, runs the cases chosen by ``+case=NAME`` (all of them
+without it), drains and reconciles every counter with the model. Each case starts and
+ends with a settled node, so the cases run in any order.
+
+.. list-table:: Cases of ``review22``
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - What it checks
+   * - ``unused_bits``
+     - The CDP ``7C5B2825 3712607E 004A92F8 DCBCE99D`` for node 182, with a good CRC over
+       ``W3[31:16] = 0xDCBC``, and three true pairs with ``W4`` and ``W5[31:16]``
+       nonzero, on ``rxd``. On ``txu`` these bits must be zero and the CRC must be the
+       one over the words sent.
+
+The sinks of both lanes refuse any packet with a nonzero unused bit, in every run.

@@ -267,6 +267,8 @@ module ring_fwd (
 
     dispatch_t  dispatch;
     logic [2:0] dispatch_left;
+    logic       copy_pair;
+    logic       copy_blank;
 
     // pair FIFO port
     logic pkt_active;
@@ -341,6 +343,7 @@ module ring_fwd (
             cnt_pair        <= 1'b0;
             dispatch        <= D_IDLE;
             dispatch_left   <= 3'd0;
+            copy_pair       <= 1'b0;
             join_valid      <= 1'b0;
             pkt_active      <= 1'b0;
             pkt_dropping    <= 1'b0;
@@ -375,6 +378,7 @@ module ring_fwd (
                         pair_wr_valid <= 1'b1;
                         dispatch      <= D_COPY;
                         dispatch_left <= head_words - 3'd1;
+                        copy_pair     <= head_pair;
                     end else if (rxd_drop_start && head_pair) begin
                         dispatch      <= D_DROP;
                         dispatch_left <= 3'd2;
@@ -468,8 +472,12 @@ module ring_fwd (
     end
 
     // pair FIFO word
+    // the unused bits of a copy go in as zero (CDP W3, true pair W4 and W5), and so does the
+    // received CRC, since the lane puts its own in the last word
     logic pair_word_load;
     logic pair_word_clk;
+
+    assign copy_blank = (dispatch_left == 3'd1) || (copy_pair && dispatch_left == 3'd2);
 
     assign pair_word_load = !srst_n || head_look || (dispatch == D_COPY) || pkt_write;
 
@@ -486,7 +494,7 @@ module ring_fwd (
         end else if (pkt_write) begin
             pair_wr_word <= pkt_start ? {pkt_word[31], tx_time[6:0], pkt_word[23:0]} : pkt_word;
         end else if (dispatch == D_COPY) begin
-            pair_wr_word <= rxd_word0;
+            pair_wr_word <= copy_blank ? 32'd0 : rxd_word0;
         end else begin
             pair_wr_word <= {head_pair, tx_time[6:0], rxd_word0[23:0]};
         end

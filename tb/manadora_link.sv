@@ -285,6 +285,10 @@ package manadora_link;
     // set by a test around a core reset, during which the core reports both fills as low
     bit             core_resetting;
 
+    // words of every data packet sent, kept while a test asks for them
+    bit             keep_words;
+    logic [31:0]    kept_words[$];
+
     function new(string name_value, bit pair_value, manadora_model model_value);
       name = name_value;
       pair_lane = pair_value;
@@ -321,6 +325,7 @@ package manadora_link;
       hold_sent = 0;
       status_due_by = -1;
       core_resetting = 0;
+      keep_words = 0;
       set_timing(8.333, 12.8);
     endfunction
 
@@ -500,6 +505,9 @@ package manadora_link;
         link_packet p;
         string problem;
         p = new(PK_COIN);
+        if (keep_words && words[0][31:24] != K_STATUS)
+          foreach (words[i])
+            kept_words.push_back(words[i]);
         problem = p.decode(words);
         in_packet = 0;
         if (problem != "") begin

@@ -259,8 +259,10 @@ package manadora_ref;
     logic [7:0]  y_a;
     logic [7:0]  x_b;
     logic [7:0]  y_b;
-    // unused W4 of a true pair, which a receiver ignores
+    // unused W4 of a true pair and bits 31:16 of the last word of a CDP or true pair, which a
+    // receiver ignores
     logic [31:0] unused;
+    logic [15:0] unused_last;
 
     // bench bookkeeping
     int          serial;
@@ -293,6 +295,7 @@ package manadora_ref;
       x_b = 0;
       y_b = 0;
       unused = 0;
+      unused_last = 0;
       serial = 0;
       sent_at = 0;
       lossy = 0;
@@ -325,6 +328,7 @@ package manadora_ref;
       other.x_b = x_b;
       other.y_b = y_b;
       other.unused = unused;
+      other.unused_last = unused_last;
       other.serial = serial;
       other.sent_at = sent_at;
       other.lossy = lossy;
@@ -359,7 +363,7 @@ package manadora_ref;
           words.push_back({K_CDP, node_a, node_b, age});
           words.push_back({time_a, time_b});
           words.push_back({energy_b, x_b, y_b});
-          words.push_back(32'h0);
+          words.push_back({unused_last, 16'h0});
         end
         default: begin
           words.push_back({K_PAIR, node_a, node_b, age});
@@ -367,7 +371,7 @@ package manadora_ref;
           words.push_back({energy_a, x_a, y_a});
           words.push_back({energy_b, x_b, y_b});
           words.push_back(unused);
-          words.push_back(32'h0);
+          words.push_back({unused_last, 16'h0});
         end
       endcase
       crc = packet_crc(words);

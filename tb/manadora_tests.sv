@@ -349,17 +349,20 @@ package manadora_tests;
       sink_txu.status_at = at;
     endfunction
 
-    // rxd packets delivered and txu packets seen, while a directed case watches the forwarding
+    // rxd packets delivered and txu packets seen, while a directed case watches the forwarding;
+    // a packet is seen when its W0 is on the pins
     bit         copy_watch = 0;
     link_packet copy_sent[$];
     realtime    copy_sent_at[$];
     link_packet copy_seen[$];
+    realtime    copy_seen_at[$];
 
     // the same for rxu packets and the coincidence packets that txd forwards
     bit         pass_watch = 0;
     link_packet pass_sent[$];
     realtime    pass_sent_at[$];
     link_packet pass_seen[$];
+    realtime    pass_seen_at[$];
 
     // the block's transmitters, as the neighbours see them
     link_packet last_txd_status;
@@ -397,8 +400,10 @@ package manadora_tests;
           end
           if (trace_tx)
             $display("[%0t] txd %s", $time, p.text());
-          if (pass_watch && p.kind == PK_COIN)
+          if (pass_watch && p.kind == PK_COIN) begin
             pass_seen.push_back(p);
+            pass_seen_at.push_back(start - period[D_TX]);
+          end
           if (p.kind != PK_STATUS)
             probe_seen(p);
           e = model.txd_seen(p, at, start - period[D_TX]);
@@ -424,8 +429,10 @@ package manadora_tests;
           end
           if (trace_tx)
             $display("[%0t] txu %s", $time, p.text());
-          if (copy_watch && p.kind != PK_STATUS)
+          if (copy_watch && p.kind != PK_STATUS) begin
             copy_seen.push_back(p);
+            copy_seen_at.push_back(start - period[D_TX]);
+          end
           if (p.kind != PK_STATUS)
             probe_seen(p);
           model.txu_seen(p, at, start - period[D_TX]);
@@ -2929,6 +2936,7 @@ package manadora_tests;
       copy_sent.delete();
       copy_sent_at.delete();
       copy_seen.delete();
+      copy_seen_at.delete();
 
       // the stream is periodic for two rounds ahead of the target and two after it, so the edge
       // offsets, which span a round, meet every word of the copies in progress
@@ -3125,6 +3133,7 @@ package manadora_tests;
       pass_sent.delete();
       pass_sent_at.delete();
       pass_seen.delete();
+      pass_seen_at.delete();
 
       for (int round = 0; round < 3; round++) begin
         send_pass(PK_CDP, pair_like);
@@ -3382,6 +3391,7 @@ package manadora_tests;
       offered = 6;
       pass_sent.delete();
       pass_seen.delete();
+      pass_seen_at.delete();
       for (int i = 0; i < offered; i++)
         source_rxu.send(pass_coin(), 0);
       while (pass_sent.size() < 2)
@@ -4830,6 +4840,7 @@ package manadora_tests;
       source_rxu.status_enable = 0;
       first = sink_txu.status_at;
       copy_seen.delete();
+      copy_seen_at.delete();
       copy_watch = 1;
       source_rxd.send(pair_packet(2), 0);
       #(first + 59 * 64.0 - 400.0 - $realtime);
@@ -4880,6 +4891,7 @@ package manadora_tests;
         copy_sent.delete();
         copy_sent_at.delete();
         copy_seen.delete();
+        copy_seen_at.delete();
         pair = pair_packet(3);
         cdp = forward_cdp();
         cdp.age = 2;
@@ -5060,6 +5072,7 @@ package manadora_tests;
       read_value(P_PR_FWD, forwarded_before);
       drain(20000.0, acknowledged);
       copy_seen.delete();
+      copy_seen_at.delete();
       copy_watch = 1;
       for (int i = 0; i < 5; i++) begin
         link_packet p;
@@ -7642,6 +7655,95 @@ package manadora_tests;
       return review22_case == "" || review22_case == name;
     endfunction
 
+    // receive FIFO reads
+
+    // Packet formats: "Unused bits are sent as zero and ignored on receipt" (CDP W3[31:16], true
+    // pair W4 and W5[31:16]), and CRC: the CRC covers every payload bit as sent. A CDP for
+    // another node with 0xDCBC in W3[31:16] and a good CRC over it, and true pairs with W4 and
+    // W5[31:16] nonzero, must leave txu with those bits zero and the CRC over the zeros.
+    task review22_unused_bits();
+      link_packet  sent[4];
+      logic [31:0] words[$];
+      logic [31:0] example[4];
+      logic [31:0] packet[$];
+      longint      forwarded_before;
+      longint      forwarded_after;
+      realtime     limit;
+      int          checked;
+      int          at;
+      string       what;
+      what = "unused_bits";
+      $display("[%0t] %s: CDP and true pairs with nonzero unused bits forwarded on txu", $time, what);
+      example = '{32'h7C5B2825, 32'h3712607E, 32'h004A92F8, 32'hDCBCE99D};
+      sent[0] = cdp_packet(182, 16'h3712, 160, 16'h607E, 37);
+      sent[0].energy_b = 74;
+      sent[0].x_b = 146;
+      sent[0].y_b = 248;
+      sent[0].unused_last = 16'hDCBC;
+      sent[0].encode(words);
+      foreach (example[i])
+        if (words[i] != example[i])
+          fail($sformatf("%s: bench CDP word %0d 0x%08h, the example has 0x%08h", what, i, words[i], example[i]));
+      for (int i = 1; i < 4; i++) begin
+        sent[i] = pair_packet(2);
+        sent[i].unused = $urandom | 32'h1;
+        sent[i].unused_last = 16'($urandom_range(65535, 1));
+      end
+      read_value(P_PR_FWD, forwarded_before);
+      copy_seen.delete();
+      copy_seen_at.delete();
+      copy_watch = 1;
+      sink_txu.kept_words.delete();
+      sink_txu.keep_words = 1;
+      foreach (sent[i])
+        source_rxd.send(sent[i], 0);
+      limit = $realtime + 3000.0;
+      while (sink_txu.kept_words.size() < 4 + 3 * 6 && $realtime < limit)
+        #(10.0);
+      #(200.0);
+      sink_txu.keep_words = 0;
+      copy_watch = 0;
+
+      // every packet as it was sent on txu
+      checked = 0;
+      at = 0;
+      while (at < sink_txu.kept_words.size()) begin
+        int length;
+        int last;
+        logic [15:0] crc;
+        length = packet_length(sink_txu.kept_words[at][31:24]);
+        if (length == 0 || at + length > sink_txu.kept_words.size())
+          break;
+        packet.delete();
+        for (int i = 0; i < length; i++)
+          packet.push_back(sink_txu.kept_words[at + i]);
+        at += length;
+        last = length - 1;
+        foreach (sent[i]) begin
+          logic [31:0] expected[$];
+          sent[i].encode(expected);
+          if (expected.size() != length || expected[1] != packet[1] || expected[2] != packet[2])
+            continue;
+          checked++;
+          crc = packet_crc(packet);
+          if (sent[i].kind == PK_CDP && packet[3][31:16] != 0)
+            fail($sformatf("%s: CDP dst %0d forwarded on txu with W3 0x%08h, received with 0x%08h, bits 31:16 unused and not zero",
+                           what, sent[i].node_a, packet[3], expected[3]));
+          if (sent[i].kind == PK_PAIR && (packet[4] != 0 || packet[5][31:16] != 0))
+            fail($sformatf("%s: true pair a %0d b %0d forwarded on txu with W4 0x%08h and W5 0x%08h, received with 0x%08h and 0x%08h, unused bits not zero",
+                           what, sent[i].node_a, sent[i].node_b, packet[4], packet[5], expected[4], expected[5]));
+          if (packet[last][15:0] != crc)
+            fail($sformatf("%s: %s forwarded on txu with CRC 0x%04h, 0x%04h over the words sent", what,
+                           sent[i].text(), packet[last][15:0], crc));
+        end
+      end
+      if (checked != 4)
+        fail($sformatf("%s: %0d of 4 packets with unused bits set found on txu", what, checked));
+      read_value(P_PR_FWD, forwarded_after);
+      if (forwarded_after - forwarded_before != 4)
+        fail($sformatf("%s: PR_FWD rose by %0d for 4 packets", what, forwarded_after - forwarded_before));
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -7653,7 +7755,7 @@ package manadora_tests;
       // retirement and time-outs
 
       // receive FIFO reads
-
+      if (review22_selected("unused_bits")) review22_unused_bits();
     endtask
 
     task test_review22();
