@@ -997,7 +997,9 @@ residence in the TX FIFO and by ``LINK_ALLOW``. The lane measures the residence 
 waited. A CDP that has waited that long in the pair TX FIFO, for example behind true
 pairs on a held lane, is therefore dropped and counted in ``TXU_EXPIRED``. A packet's
 wait in a receive FIFO is not counted, because the core reads the receive FIFOs faster
-than the links fill them. Waits that cannot be measured are handled by discarding:
+than the links fill them, also during an index sweep, so that outside a drain no packet
+waits there for more than a few cycles. Waits that cannot be measured are handled by
+discarding:
 events in the input buffer when the core leaves reset count as ``EV_STALE``, packets in
 the receive FIFOs when the core restarts or resumes are flushed, and coincidence
 packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped.
@@ -1208,15 +1210,17 @@ kind at the first edge of its clock at which the reset is in effect.
        (``RX*_FLUSH``). A packet whose reading the reset cut, up to and including
        the edge at which its last word is committed to the TX FIFO, is flushed whole
        and counted in ``RX*_FLUSH`` alone, and none of its words is sent. If the
-       index is dirty, a sweep of 256 cycles runs first, and lookups and acquisition
-       start after it. After a drained stop, lookups start within 40 cycles.
+       index is dirty, a sweep of 256 cycles runs first, and acquisition starts after
+       it. Both receive FIFOs are read again within 40 cycles, during the sweep as at
+       other times, and a lookup during the sweep finds no event.
 
 The index-dirty flag is set by ``por_n`` and by the first insertion, and cleared by a
 completed drain or sweep. After an undrained core reset the bin index may still hold
 events of the discarded history, so the core sweeps both banks (256 cycles) before it
-looks up or inserts anything. An undrained core reset therefore returns to service
-after 256 cycles plus the release, which is longer than the 64 cycles that apply to a
-clock stop. A clock stop of the core always follows a drain and needs no sweep.
+inserts anything, and no lookup finds an event until the sweep ends. An undrained core
+reset therefore returns to service after 256 cycles plus the release, which is longer
+than the 64 cycles that apply to a clock stop. A clock stop of the core always follows a
+drain and needs no sweep.
 
 Back in service
 ~~~~~~~~~~~~~~~
@@ -1326,10 +1330,11 @@ These are the places where two requests can meet on one address or resource.
        normally has that room, so the CDP holds them in their receive FIFO for one
        cycle. While the pair unit is full, coincidence packets go on being looked up
        and the CDP waits.
-   * - A CDP addressed here and an index sweep
-     - A CDP that is looked up while the sweep runs finds no event and counts as
-       ``CDP_NO_EVENT``. A coincidence packet whose lookup was under way when the
-       sweep began finds no event either.
+   * - A lookup and an index sweep
+     - Both receive FIFOs are read during the sweep as at other times. A lookup made
+       while the sweep runs finds no event, so a CDP addressed here then counts as
+       ``CDP_NO_EVENT``. A lookup that read the index before the sweep began sees it as
+       it was.
    * - A register write during traffic
      - The write takes effect at its access edge. A packet or event in process at that
        edge may use the old value for some fields and the new for others. Which

@@ -629,7 +629,7 @@ levels keep their last values, and ``ring_tx`` releases the hold by its own coun
    "``me_idle``, ``pu_idle``, ``fwd_idle``, ``closed``, ``sweeping``", "in", "1 each", ""
    "``rxu_flushing``, ``rxd_flushing``", "in", "1, 1", "from both ``rx_fifo_read``"
    "``drain_req``", "out", "1", "acquisition off; high out of a core reset for 8 cycles, and from drain step 1 until resume"
-   "``lookup_enable``, ``rxd_enable``", "out", "1, 1", "low for 8 cycles after a core reset, during a sweep or a flush, and from drain step 3 until resume or restart"
+   "``lookup_enable``, ``rxd_enable``", "out", "1, 1", "low for 8 cycles after a core reset, during a flush, and from drain step 3 until resume or restart, but not during a sweep, in which every lookup reads an empty index"
    "``fwd_enable``", "out", "1", "low for 8 cycles after a core reset, and from drain step 4 until resume or restart"
    "``close_all``", "out", "1", "drain steps 4 and 5"
    "``drain_clean``", "out", "1", "pulse at drain step 5"

@@ -113,7 +113,7 @@ is 8.333 ns in all of them.
        forwarded packets are copied from ``rxd`` to ``txu`` and while CDPs and pairs on
        ``rxu`` are passed over, and ``por_n`` alone followed by all reset values. Case
        ``core_reset_losses`` places core resets one edge apart across a forward, a
-       burst of joins and a run of drops, and one with the walker places full.
+       stream of joins and a run of drops, and one with the walker places full.
        Case ``core_reset_own_packets`` places them one edge apart across the way of an
        own coincidence packet, CDP and true pair to its TX FIFO. Each of these resets
        is balanced exactly against the counters and the lanes.
@@ -702,10 +702,25 @@ ends with a settled node, so the cases run in any order.
 
    * - Case
      - What it checks
+   * - ``sweep_reads``
+     - Four index sweeps, two after ``CTRL.index_clear`` and two after an undrained
+       ``rst_core_n`` pulse of 5 to 20 cycles, each with a live event in the history.
+       0.1 to 1.8 us into the sweep a coincidence packet for that event (``hops_left``
+       3, age 2) arrives on ``rxu``, and a CDP for another node (age 2) and a CDP
+       addressed here for the event arrive on ``rxd``. Both forwarded packets must
+       leave with at least their age, ``LINK_ALLOW`` and their ticks in the node less 4,
+       or be counted as dropped. The CDP addressed here must count ``CDP_NO_EVENT``, and
+       ``MATCHES``, ``EV_MULTIPLE`` and ``MATCH_BUSY`` must not move.
    * - ``unused_bits``
      - The CDP ``7C5B2825 3712607E 004A92F8 DCBCE99D`` for node 182, with a good CRC over
        ``W3[31:16] = 0xDCBC``, and three true pairs with ``W4`` and ``W5[31:16]``
        nonzero, on ``rxd``. On ``txu`` these bits must be zero and the CRC must be the
        one over the words sent.
 
-The sinks of both lanes refuse any packet with a nonzero unused bit, in every run.
+The model holds every forwarded packet on either lane to the same least age, counted in
+``clk_tx`` edges, which the lanes' time base follows. The ticks of the way from the
+receive port to the TX FIFO write (7 link and 10 core cycles) and one tick of rounding
+are left out. A packet that crossed a disturbance is held only to 50 ticks less, since
+it may have waited in a stopped receiver. In the twelve runs every other forwarded packet
+came out at least one tick above this bound. The sinks of both lanes also refuse any
+packet with a nonzero unused bit, in every run.

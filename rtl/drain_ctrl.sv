@@ -172,8 +172,9 @@ module drain_ctrl (
 
     assign drained = pm_stop_ack;
 
-    // receive FIFOs are read only outside a flush and a sweep
-    assign lookup_enable = reading & ~flush & ~flush_hold & ~rxu_flushing & ~rxd_flushing & ~sweeping;
+    // receive FIFOs are read also during a sweep, in which every lookup finds an empty index,
+    // because a packet's wait in them is not counted in its age
+    assign lookup_enable = reading & ~flush & ~flush_hold & ~rxu_flushing & ~rxd_flushing;
     assign rxd_enable    = lookup_enable;
 
 endmodule

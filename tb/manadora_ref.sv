@@ -702,6 +702,7 @@ package manadora_ref;
     bit must;
     bit seen;
     realtime created_at;
+    longint created_edge;
     int age_low;
     int age_high;
 
@@ -712,6 +713,7 @@ package manadora_ref;
       must = must_value;
       seen = 0;
       created_at = now;
+      created_edge = 0;
       age_low = 0;
       age_high = 63;
     endfunction
@@ -746,6 +748,14 @@ package manadora_ref;
     // age_above units
     real         age_below;
     real         age_above;
+
+    // clk_tx edges while por_n is high. A forwarded packet's age must grow by its time in the
+    // node, counted in ticks of the lanes' time base (5 clk_tx edges), which stands still while
+    // clk_tx is stopped. Not counted are its way from the receive port to its stamp at the TX
+    // FIFO write (path_edges) and the rounding of the stamp and the send. A packet that crossed
+    // a disturbance (lossy) may have waited in a stopped receiver as well.
+    longint      tx_edges;
+    longint      path_edges;
 
     sensor_event events[$];
     sensor_event awaiting_own[$];
@@ -803,6 +813,8 @@ package manadora_ref;
       join_race_ns = 500.0;
       draining = 0;
       set_age_tolerance(10.0, 8.333, 12.8);
+      tx_edges = 0;
+      set_forward_timing(12.8, 8.333, 12.8);
       errors = 0;
       next_serial = 1;
       verbose = 0;
@@ -893,6 +905,31 @@ package manadora_ref;
     // age of an event in 64 ns units as the block sees it, give or take one
     function real age_of(sensor_event e, realtime now);
       return (now - e.age_origin) / 64.0;
+    endfunction
+
+    // least age of a forwarded packet whose last word is on the pins now: its age on arrival and
+    // LINK_ALLOW, and the lane ticks that it has spent in the node less those that its age does
+    // not count
+    function int forward_least(expected_packet x, link_packet p);
+      longint edges;
+      int     least;
+      edges = tx_edges - p.length() - x.created_edge - path_edges;
+      if (x.packet.lossy)
+        edges -= 50 * 5;
+      least = x.age_low + int'(edges / 5) - 1;
+      if (least > 63)
+        least = 63;
+      return least;
+    endfunction
+
+    // receiver, alignment, CRC check and publication in the link's clock, the crossing, the read
+    // and the forwarding in the core's
+    function void set_forward_timing(real rx_ns, real core_ns, real tx_ns);
+      path_edges = longint'($ceil((7.0 * rx_ns + 10.0 * core_ns) / tx_ns));
+    endfunction
+
+    function void tx_edge();
+      tx_edges++;
     endfunction
 
     // events
@@ -1071,6 +1108,7 @@ package manadora_ref;
         f = p.copy();
         f.hops = p.hops - 1;
         x = new(f, null, certain && !expire_possible, now);
+        x.created_edge = tx_edges;
         x.age_low = int'(p.age) + link_allow;
         x.age_high = 63;
         fwd_attempt_high++;
@@ -1263,6 +1301,7 @@ package manadora_ref;
         link_packet f;
         f = p.copy();
         x = new(f, null, certain, now);
+        x.created_edge = tx_edges;
         x.age_low = int'(p.age) + link_allow;
         x.age_high = 63;
         count_or_maybe(P_PR_FWD, certain);
@@ -1399,6 +1438,7 @@ package manadora_ref;
     function sensor_event txd_seen(link_packet p, realtime now, realtime sent_at);
       string why;
       sensor_event e;
+      int least;
       if (p.kind == PK_STATUS) begin
         return null;
       end
@@ -1427,6 +1467,10 @@ package manadora_ref;
           seen_fwd_coin++;
           if (int'(p.age) < x.age_low && x.age_low <= 63)
             fail($sformatf("txd: forwarded %s has age below %0d", p.text(), x.age_low));
+          least = forward_least(x, p);
+          if (int'(p.age) < least)
+            fail($sformatf("txd: forwarded %s has age below %0d after %0.0f ns in the node (received with age %0d)",
+                           p.text(), least, sent_at - x.created_at, x.packet.age));
           if (!x.packet.lossy
               && real'(p.age) > real'(x.packet.age) + link_allow + (now - x.created_at) / 64.0 + 3.0)
             fail($sformatf("txd: forwarded %s is older than its residence allows (received with age %0d)",
@@ -1440,7 +1484,7 @@ package manadora_ref;
 
     // a packet seen on txu
     function void txu_seen(link_packet p, realtime now, realtime sent_at);
-      int resided;
+      int least;
       if (p.kind == PK_STATUS) begin
         return;
       end
@@ -1491,14 +1535,11 @@ package manadora_ref;
           seen_fwd_pair++;
           if (int'(p.age) < x.age_low && x.age_low <= 63)
             fail($sformatf("txu: forwarded %s has age below %0d", p.text(), x.age_low));
-          // the residence in the pair FIFO adds to the age. The margin covers the way from rxd
-          // to the FIFO write, a wait in the rxd FIFO during a sweep or behind a join, and the
-          // rounding of both stamps
-          resided = int'((sent_at - x.created_at) / 64.0) - 50;
-          if (resided > 0 && x.age_low + resided <= 63 && int'(p.age) < x.age_low + resided)
-            fail($sformatf("txu: forwarded %s has age below %0d after %0.0f ns", p.text(),
-                           x.age_low + resided, sent_at - x.created_at));
-          if (resided > 0 && p.kind == PK_CDP && x.age_low + resided > effective_retention())
+          least = forward_least(x, p);
+          if (int'(p.age) < least)
+            fail($sformatf("txu: forwarded %s has age below %0d after %0.0f ns in the node (received with age %0d)",
+                           p.text(), least, sent_at - x.created_at, x.packet.age));
+          if (p.kind == PK_CDP && least > effective_retention())
             fail($sformatf("txu: forwarded %s sent %0.0f ns after it arrived, past RETENTION",
                            p.text(), sent_at - x.created_at));
           return;

@@ -372,6 +372,8 @@ package manadora_tests;
     task on_tx_edge();
       edges[D_TX]++;
       edge_at[D_TX] = $realtime;
+      if (present(model) && vif.por_n)
+        model.tx_edge();
       if (present(sink_txd) && vif.por_n) begin
         sink_txd.push(vif.txd_data, vif.txd_k, $realtime);
         sink_txu.push(vif.txu_data, vif.txu_k, $realtime);
@@ -3411,20 +3413,17 @@ package manadora_tests;
       model.count(C_RXU_FLUSH, int'(rise[C_RXU_FLUSH]));
     endtask
 
-    // rxd: CDPs addressed here that queued during an index sweep are joined back to back when it
-    // ends, each waiting a cycle for the one ahead to leave E2, and find no event
+    // rxd: CDPs addressed here, each joined as it arrives, which finds no event
     task loss_join_trial(int offset);
       longint rise[int];
-      longint start_edge;
       int     offered;
       offered = 6;
-      reg_write(R_CTRL, ctrl_value(0, model.collection) | 32'h4);
-      start_edge = cfg_access_edge;
+      copy_sent.delete();
       for (int i = 0; i < offered; i++)
         source_rxd.send(cdp_packet(model.node, background_time(), $urandom_range(511, 10), 16'($urandom),
                                    $urandom_range(10, 0)), 0);
-      while (edges[D_CORE] < start_edge + 252)
-        @(posedge vif.clk_core);
+      while (copy_sent.size() < 2)
+        #(0.5);
       loss_reset(offset, 1, "sweep after a core reset in a join");
       while (!source_rxd.idle())
         #(10.0);
@@ -3550,10 +3549,13 @@ package manadora_tests;
       loss_mark('{C_CDP_NO_EVENT, C_RXD_FLUSH, C_RXD_OVERFLOW},
                 '{C_CDP_DUPLICATE, P_CDP_CROSSED, C_PAIR_FORMED, P_PR_FWD, C_RXD_CRC_ERR, C_RXD_FRAME_ERR,
                   C_RXU_FLUSH});
-      for (int offset = 0; offset < 16; offset++)
+      copy_watch = 1;
+      span = int'($ceil(8 * period[D_RXD] / period[D_CORE])) + 10;
+      for (int offset = 0; offset < span; offset++)
         loss_join_trial(offset);
-      loss_quiet_check("core resets in a burst of joins");
-      $display("[%0t] 16 core resets in a burst of joins", $time);
+      copy_watch = 0;
+      loss_quiet_check("core resets in a stream of joins");
+      $display("[%0t] %0d core resets in a stream of joins", $time, span);
 
       // a pair FIFO held above 80 %: the first of three senders waits with its CDP, and the
       // closes of the first two wait in the walker places
@@ -7158,8 +7160,8 @@ package manadora_tests;
       tx_down_at = $realtime;
     endtask
 
-    // the lane counts a packet's residence in ticks of its own time base, which stands still
-    // while clk_tx is absent, so the model's residence leaves out the absence
+    // the model counts a packet's residence in clk_tx edges, so it leaves out the absence as
+    // the lane's own time base does
     task tx_relock_end(output realtime released);
       realtime up_at;
       phase[D_TX] = random_ns(0.1, period[D_TX]);
@@ -7167,11 +7169,6 @@ package manadora_tests;
       wait_edges(D_TX, 1);
       up_at = $realtime;
       tx_up_at = up_at;
-      foreach (model.fwd_pair[i])
-        if (model.fwd_pair[i].created_at < tx_down_at)
-          model.fwd_pair[i].created_at += up_at - tx_down_at;
-        else if (model.fwd_pair[i].created_at < up_at)
-          model.fwd_pair[i].created_at = up_at;
       wait_edges(D_TX, 3 + $urandom_range(4, 0));
       #(cycle_point(D_TX, 0.2));
       release_reset(D_TX);
@@ -7639,6 +7636,8 @@ package manadora_tests;
       sink_txu.set_timing(period[D_CORE], period[D_TX]);
       stop_rule.set_timing(period[D_CORE], period[D_RXU], period[D_TX]);
       model.set_age_tolerance(period[D_SNS], period[D_CORE], period[D_TX]);
+      model.set_forward_timing(period[D_RXU] > period[D_RXD] ? period[D_RXU] : period[D_RXD], period[D_CORE],
+                               period[D_TX]);
     endfunction
 
     real     watchdog_ns = 600000.0;
@@ -7656,6 +7655,168 @@ package manadora_tests;
     endfunction
 
     // receive FIFO reads
+
+    // least age of a packet forwarded after some time in the node: its age on arrival, LINK_ALLOW
+    // and the ticks in the node, less 4 for its way to the TX FIFO and the rounding of two
+    // time bases
+    function int forward_least(link_packet sent, real in_node_ns);
+      int least;
+      least = int'(sent.age) + model.link_allow + int'($floor(in_node_ns / 64.0)) - 4;
+      return least > 63 ? 63 : least;
+    endfunction
+
+    // the forwarded copy of a packet among those seen, or -1
+    function int seen_index(link_packet expected, link_packet seen[$]);
+      foreach (seen[i])
+        if (seen[i].same_content(expected))
+          return i;
+      return -1;
+    endfunction
+
+    // Time and age: "A packet's wait in a receive FIFO is not counted, because the core reads the
+    // receive FIFOs faster than the links fill them." An index sweep after CTRL.index_clear or an
+    // undrained core reset therefore stops no read: a coincidence packet from rxu and a CDP for
+    // another node from rxd, both sent into the sweep, leave with their time in the node in their
+    // age, or are discarded and counted. Their lookups find no event (Contention), so a CDP
+    // addressed here for a live event counts CDP_NO_EVENT and the coincidence packet matches
+    // nothing.
+    task sweep_trial(bit by_reset, real delay_ns);
+      sensor_event e;
+      link_packet  coin;
+      link_packet  onward;
+      link_packet  here;
+      link_packet  forwarded;
+      longint      at_start[int];
+      longint      at_end[int];
+      int          addresses[$];
+      int          found;
+      int          least;
+      realtime     swept_from;
+      realtime     limit;
+      string       what;
+      logic [31:0] value;
+      what = $sformatf("sweep_reads, %s, packets %0.0f ns into the sweep",
+                       by_reset ? "undrained core reset" : "CTRL.index_clear", delay_ns);
+      $display("[%0t] %s", $time, what);
+
+      // a live event, so that the index is dirty and a lookup would find it
+      acquisition(1);
+      e = push_event(SC_SINGLE);
+      wait_own(e, 4000.0);
+      acquisition(0);
+      limit = $realtime + 2000.0;
+      do
+        reg_read(S_INFLIGHT, value);
+      while (value[10:0] != 0 && $realtime < limit);
+      reg_read(S_STATUS, value);
+      if (!value[3])
+        fail($sformatf("%s: index not dirty with a live event (STATUS 0x%08h)", what, value));
+
+      addresses = '{C_CDP_NO_EVENT, P_MATCHES, C_EV_MULTIPLE, P_MATCH_BUSY, P_CO_FWD, P_PR_FWD, C_CO_FWD_DROP,
+                    C_PR_FWD_DROP, C_RXU_FLUSH, C_RXD_FLUSH};
+      foreach (addresses[i])
+        read_value(addresses[i], at_start[addresses[i]]);
+      pass_sent.delete();
+      pass_sent_at.delete();
+      pass_seen.delete();
+      pass_seen_at.delete();
+      copy_sent.delete();
+      copy_sent_at.delete();
+      copy_seen.delete();
+      copy_seen_at.delete();
+      pass_watch = 1;
+      copy_watch = 1;
+
+      // the sweep, from the first cycle after the reset ends or from the write
+      if (by_reset) begin
+        sink_txd.core_resetting = 1;
+        sink_txu.core_resetting = 1;
+        wait_edges(D_CORE, 1);
+        #(cycle_point(D_CORE, 0.2));
+        set_reset(D_CORE, 0);
+        model.core_reset($realtime);
+        wait_edges(D_CORE, $urandom_range(20, 5));
+        #(cycle_point(D_CORE, 0.2));
+        release_reset(D_CORE);
+        wait_edges(D_CORE, 2);
+      end else begin
+        reg_write(R_CTRL, ctrl_value(0, model.collection) | 32'h4);
+        model.bin_table.delete();
+      end
+      swept_from = $realtime;
+      #(delay_ns);
+      coin = coin_packet((model.node + 100) & 511, 3, 2, e.time_value + 16'(random_offset(1)));
+      onward = forward_cdp();
+      onward.age = 2;
+      here = cdp_packet(model.node, e.time_value, (model.node + 200) & 511, 16'($urandom), 2);
+      source_rxu.send(coin, 0);
+      source_rxd.send(onward, 0);
+      source_rxd.send(here, 0);
+      while (pass_sent.size() < 1 || copy_sent.size() < 2)
+        #(1.0);
+      if (copy_sent_at[1] > swept_from + 250 * period[D_CORE])
+        fail($sformatf("%s: packets delivered %0.0f ns after the sweep began, after its end", what,
+                       copy_sent_at[1] - swept_from));
+      wait_status(4, 0, 256 * period[D_CORE] + 2000.0, {what, ": sweep"});
+      limit = $realtime + 3000.0;
+      while ((pass_seen.size() < 1 || copy_seen.size() < 1) && $realtime < limit)
+        #(10.0);
+      #(500.0);
+      pass_watch = 0;
+      copy_watch = 0;
+      sink_txd.core_resetting = 0;
+      sink_txu.core_resetting = 0;
+      foreach (addresses[i])
+        read_value(addresses[i], at_end[addresses[i]]);
+
+      // the coincidence packet on txd, with hops_left less one
+      forwarded = coin.copy();
+      forwarded.hops = coin.hops - 1;
+      found = seen_index(forwarded, pass_seen);
+      if (found >= 0) begin
+        least = forward_least(coin, pass_seen_at[found] - pass_sent_at[0]);
+        if (int'(pass_seen[found].age) < least)
+          fail($sformatf("%s: %s sent on txd with age %0d after %0.0f ns in the node, received with age %0d, at least %0d expected",
+                         what, pass_seen[found].text(), pass_seen[found].age, pass_seen_at[found] - pass_sent_at[0],
+                         coin.age, least));
+      end else if (at_end[C_CO_FWD_DROP] + at_end[C_RXU_FLUSH] == at_start[C_CO_FWD_DROP] + at_start[C_RXU_FLUSH]) begin
+        fail($sformatf("%s: %s neither forwarded on txd nor counted", what, coin.text()));
+      end
+
+      // the CDP for another node on txu
+      found = seen_index(onward, copy_seen);
+      if (found >= 0) begin
+        least = forward_least(onward, copy_seen_at[found] - copy_sent_at[0]);
+        if (int'(copy_seen[found].age) < least)
+          fail($sformatf("%s: %s sent on txu with age %0d after %0.0f ns in the node, received with age %0d, at least %0d expected",
+                         what, copy_seen[found].text(), copy_seen[found].age, copy_seen_at[found] - copy_sent_at[0],
+                         onward.age, least));
+      end else if (at_end[C_PR_FWD_DROP] + at_end[C_RXD_FLUSH] == at_start[C_PR_FWD_DROP] + at_start[C_RXD_FLUSH]) begin
+        fail($sformatf("%s: %s neither forwarded on txu nor counted", what, onward.text()));
+      end
+
+      // lookups in the sweep find no event
+      if (at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT] + at_end[C_RXD_FLUSH] - at_start[C_RXD_FLUSH]
+            - (found < 0 ? 1 : 0) != 1)
+        fail($sformatf("%s: CDP_NO_EVENT rose by %0d and RXD_FLUSH by %0d for a CDP addressed here in the sweep",
+                       what, at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT], at_end[C_RXD_FLUSH] - at_start[C_RXD_FLUSH]));
+      foreach (addresses[i])
+        if ((addresses[i] == P_MATCHES || addresses[i] == C_EV_MULTIPLE || addresses[i] == P_MATCH_BUSY)
+            && at_end[addresses[i]] != at_start[addresses[i]])
+          fail($sformatf("%s: %s rose by %0d for a lookup in the sweep", what, reg_name(addresses[i]),
+                         at_end[addresses[i]] - at_start[addresses[i]]));
+      model.count(C_RXU_FLUSH, int'(at_end[C_RXU_FLUSH] - at_start[C_RXU_FLUSH]));
+      model.count(C_RXD_FLUSH, int'(at_end[C_RXD_FLUSH] - at_start[C_RXD_FLUSH]));
+    endtask
+
+    task review22_sweep_reads();
+      sweep_trial(0, random_ns(100.0, 400.0));
+      sweep_trial(0, random_ns(100.0, 1800.0));
+      sweep_trial(1, random_ns(100.0, 400.0));
+      sweep_trial(1, random_ns(100.0, 1800.0));
+      #((model.effective_retention() + model.age_margin + 4) * 64.0);
+      model.advance($realtime);
+    endtask
 
     // Packet formats: "Unused bits are sent as zero and ignored on receipt" (CDP W3[31:16], true
     // pair W4 and W5[31:16]), and CRC: the CRC covers every payload bit as sent. A CDP for
@@ -7755,6 +7916,7 @@ package manadora_tests;
       // retirement and time-outs
 
       // receive FIFO reads
+      if (review22_selected("sweep_reads")) review22_sweep_reads();
       if (review22_selected("unused_bits")) review22_unused_bits();
     endtask
 
