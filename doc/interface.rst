@@ -554,8 +554,8 @@ Performance
    * - 0x0188
      - ``MATCH_BUSY``
      - core
-     - First matches not taken because the pair unit had no room. The event stays
-       unowned.
+     - First matches and CDP joins not taken because the pair unit had no room. The
+       event keeps its state.
    * - 0x018C
      - ``CDP_SENT``
      - core
@@ -997,9 +997,9 @@ residence in the TX FIFO and by ``LINK_ALLOW``. The lane measures the residence 
 waited. A CDP that has waited that long in the pair TX FIFO, for example behind true
 pairs on a held lane, is therefore dropped and counted in ``TXU_EXPIRED``. A packet's
 wait in a receive FIFO is not counted, because the core reads the receive FIFOs faster
-than the links fill them, also during an index sweep, so that outside a drain no packet
-waits there for more than a few cycles. Waits that cannot be measured are handled by
-discarding:
+than the links fill them, also during an index sweep and while the pair unit is full, so
+that outside a drain no packet waits there for more than a few cycles. Waits that cannot
+be measured are handled by discarding:
 events in the input buffer when the core leaves reset count as ``EV_STALE``, packets in
 the receive FIFOs when the core restarts or resumes are flushed, and coincidence
 packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped.
@@ -1325,11 +1325,9 @@ These are the places where two requests can meet on one address or resource.
      - The crossing rule joins exactly one of them, at the node whose event is
        earlier.
    * - A CDP addressed here and coincidence packets
-     - The CDP is looked up first. While it waits for the lookups ahead of it to
-       leave room in the pair unit, no coincidence packet is taken. The pair unit
-       normally has that room, so the CDP holds them in their receive FIFO for one
-       cycle. While the pair unit is full, coincidence packets go on being looked up
-       and the CDP waits.
+     - The CDP is looked up first, and the coincidence packets wait one cycle, or two
+       when it follows another CDP addressed here. The CDP never waits for room in the
+       pair unit.
    * - A lookup and an index sweep
      - Both receive FIFOs are read during the sweep as at other times. A lookup made
        while the sweep runs finds no event, so a CDP addressed here then counts as
@@ -1340,9 +1338,10 @@ These are the places where two requests can meet on one address or resource.
        edge may use the old value for some fields and the new for others. Which
        packets see which value is free. Writes of the static values used in ``clk_tx``
        are allowed only as stated under Configuration.
-   * - A first match while the pair unit is full
-     - The match is not taken (``MATCH_BUSY``), the event stays unowned, and a later
-       packet may still own it.
+   * - A first match or a CDP addressed here while the pair unit is full
+     - When the lookup finds its event and the pair unit has no room for the record,
+       the match or CDP is dropped and counted in ``MATCH_BUSY``, and the event keeps
+       its state. A later packet may still own the event, and a later CDP join it.
    * - Own and forwarded coincidence packets on the ``txd`` FIFO
      - The own packet is written first. A forwarded packet waits in a one-packet
        buffer while the write port is busy. It is dropped (``CO_FWD_DROP``) when that

@@ -448,15 +448,14 @@ Match and pairs
    "``cnt_match``, ``cnt_multiple``, ``cnt_busy``, ``cnt_returned``, ``cnt_no_event``", "out", "1 each", "counts"
    "``cfg_node``, ``cfg_fov_min``, ``cfg_fov_max``, ``cfg_hops``, ``cfg_window``", "in", "9, 6, 6, 6, 6", ""
 
-A join always places a record at E4 when it finds its event, so it is taken only when
-that record is sure of a place in the pair queue. ``join_ready`` is high when no other
-join is in E0 to E2 and ``mrec_free`` is greater than the number of records that may
-enter ahead of it (a packet in E0, lookups in E1 and E2, a record in E3). While a join
-waits and ``mrec_free`` is not zero, no ``rxu`` packet is taken. The queue normally has
-that room, so the join is taken at once and holds ``rxu`` for 1 cycle. While the queue
-is full, ``rxu`` packets go on being looked up. Joins ignore ``lookup_enable``, because
-a join assembled before drain step 3 would otherwise wait for ever and hold up the
-drain.
+The join fields wait in one register (``join_hold``) until E4, so ``join_ready`` is
+high when no other join is in E0 to E2. While ``join_valid`` is high no ``rxu`` packet
+is taken, so a join holds ``rxu`` for 1 cycle, or 2 right behind another join. A join
+that finds its event places a record under the same rule as a first match, and without
+a place in the pair queue it counts ``cnt_busy`` and neither tags nor records, so a
+join never waits for the pair unit and the ``rxd`` packets behind it never wait for a
+join. Joins ignore ``lookup_enable``, because a join assembled before drain step 3
+would otherwise wait for ever and hold up the drain.
 A join compares for equal times (window 0). Packets on ``rxu`` of other types than
 coincidence are popped whole, two words per cycle by their length, without a count.
 ``rxu_end`` is high in the cycle after the pop of a coincidence packet and after the last
@@ -725,11 +724,11 @@ not counted in that cycle. Every item is counted exactly once:
    "CDPs addressed here from the end of their ``rxd_end`` cycle to the count of their outcome (waiting join, E0 to E2, record at E4, match places of the pair unit, true pair in the pair FIFO's write port)", "``reset_join``, ``reset_joins``", "``RXD_FLUSH``"
 
 A packet that has not left its receive FIFO when the reset is seen is returned to it and
-counted by the flush after the reset. A join's outcome is ``CDP_NO_EVENT`` at E4,
-``CDP_DUPLICATE`` or ``CDP_CROSSED`` in the pair unit, or ``PAIR_FORMED`` when
-``ring_fwd`` commits the true pair. A true pair dropped in a drain counts in
-``PR_FWD_DROP`` instead. At most 3 coincidence packets, 12 CDPs and 2 close records can
-be discarded at once.
+counted by the flush after the reset. A join's outcome is ``CDP_NO_EVENT`` or
+``MATCH_BUSY`` at E4, ``CDP_DUPLICATE`` or ``CDP_CROSSED`` in the pair unit, or
+``PAIR_FORMED`` when ``ring_fwd`` commits the true pair. A true pair dropped in a drain
+counts in ``PR_FWD_DROP`` instead. At most 3 coincidence packets, 12 CDPs and 2 close
+records can be discarded at once.
 
 Own coincidence packets and the pair unit's CDPs count only at their commit, so one
 that a core reset discards before its commit counts as no packet, and its event is
@@ -1089,12 +1088,11 @@ Bypasses. A lookup in its E2 cycle reads ``owned`` while the lookup ahead of it 
 its E3 cycle, whose tag lands at the same edge. The E3 register's slot and tag bit are
 therefore compared with the slot being read, and a match counts as owned. A lookup
 takes a first match only when ``mrec_free``, less one if the lookup in its E3 cycle
-holds a record, is at least one. A join is admitted at E0 only when its record is
-sure of a place (see ``match_engine``), and walker records have places of their own,
-so the queue never overflows. Tags from lookups two or more ahead are already in the
-array. The port B write bypass covers a
-lookup and a write of the same bin at E1. No other bypass is needed, and the pipeline
-never stalls: a lookup that cannot place its record counts ``MATCH_BUSY``.
+holds a record, is at least one, and a join that finds its event takes a place by the
+same rule. Walker records have places of their own, so the queue never overflows. Tags
+from lookups two or more ahead are already in the array. The port B write bypass covers
+a lookup and a write of the same bin at E1. No other bypass is needed, and the pipeline
+never stalls: a lookup or join that cannot place its record counts ``MATCH_BUSY``.
 
 Retirement. The retirement walker clears the bin, and the clear's write edge is W.
 Every lookup that could have read the bin before the clear had its E1 at W - 1 or
@@ -1156,12 +1154,12 @@ handed to a one-packet buffer at E1 and dropped when it cannot be written, and a
 match that finds the pair queue full is counted and not taken. The receive FIFO gives
 both words of a coincidence packet in one cycle. The packet interval is therefore one
 cycle whenever the ``rxu`` FIFO holds a packet and no CDP addressed to this node waits
-to be joined, since a join normally takes the place of one ``rxu`` packet. A link
-delivers one word per 12.8 ns, 0.33 packets per core cycle, so the throughput run drives
-``clk_rxu`` at 250 MHz or more (two words per core cycle). It also drives ``clk_tx`` at
-250 MHz, so the coincidence FIFO drains faster than its write port can fill it, stays
-below 80 % and never stops acquisition. Forwarded packets beyond the write port's rate
-of one word per core cycle are dropped and counted. The run prints
+to be joined, since a join takes the place of one ``rxu`` packet, or two right behind
+another join. A link delivers one word per 12.8 ns, 0.33 packets per core cycle, so the
+throughput run drives ``clk_rxu`` at 250 MHz or more (two words per core cycle). It also
+drives ``clk_tx`` at 250 MHz, so the coincidence FIFO drains faster than its write port
+can fill it, stays below 80 % and never stops acquisition. Forwarded packets beyond the
+write port's rate of one word per core cycle are dropped and counted. The run prints
 ``FIGURE event_interval_cycles`` and ``FIGURE packet_interval_cycles`` measured over a
 window in which input is always waiting.
 

@@ -711,6 +711,16 @@ ends with a settled node, so the cases run in any order.
        leave with at least their age, ``LINK_ALLOW`` and their ticks in the node less 4,
        or be counted as dropped. The CDP addressed here must count ``CDP_NO_EVENT``, and
        ``MATCHES``, ``EV_MULTIPLE`` and ``MATCH_BUSY`` must not move.
+   * - ``join_waits``
+     - ``txu`` held by the upstream neighbour's status and 204 words of true pairs in
+       the pair FIFO. Twelve events are matched at once as senders, the first sender's
+       CDP takes the FIFO above 80 %, and the pair unit fills. 0.5 us later two CDPs
+       addressed here arrive on ``rxd``, then three CDPs and three true pairs for other
+       nodes with age 2, and the hold is released 1.5 to 2 us later. The true pairs
+       must leave with their ticks in the node in their age (63 here), every CDP whose
+       age so counted exceeds ``RETENTION`` must be dropped at the head and counted in
+       ``TXU_EXPIRED`` with the pair unit's own expired CDPs, and the twelve matches and
+       both CDPs addressed here must each be counted once.
    * - ``unused_bits``
      - The CDP ``7C5B2825 3712607E 004A92F8 DCBCE99D`` for node 182, with a good CRC over
        ``W3[31:16] = 0xDCBC``, and three true pairs with ``W4`` and ``W5[31:16]``

@@ -121,18 +121,15 @@ module match_engine (
     logic        take_coincidence;
     logic        take_other;
     logic        join_in_flight;
-    logic [2:0]  records_ahead;
 
     assign head_type = rxu_word0[31:24];
 
-    // a join needs a queue entry at E4, so it waits until the free entries cover every record
-    // that may enter ahead of it
+    // the join fields wait in one register until E4, so a join waits only for the one ahead
     assign join_in_flight = (e0_valid && e0_join) || (e1_valid && e1_join) || (e2_valid && e2_join);
-    assign records_ahead = {2'b00, e3_record} + {2'b00, e2_look} + {2'b00, e1_look} + {2'b00, e0_valid};
-    assign join_ready = !join_in_flight && mrec_free > records_ahead;
+    assign join_ready = !join_in_flight;
     assign take_join = join_valid && join_ready;
 
-    assign head_ready = lookup_enable && rxu_avail >= 7'd2 && !(join_valid && mrec_free != 3'd0);
+    assign head_ready = lookup_enable && rxu_avail >= 7'd2 && !join_valid;
     assign take_coincidence = head_ready && skip_pairs == 2'd0 && head_type == TYPE_COINCIDENCE;
     assign take_other = head_ready && (skip_pairs != 2'd0 || head_type != TYPE_COINCIDENCE);
     assign rxu_pop = (take_coincidence || take_other) ? 2'd2 : 2'd0;
@@ -362,17 +359,20 @@ module match_engine (
     assign pick_owned = pick_even ? even_owned : odd_owned;
 
     // role and tag decision
+    // a first match or join without a place in the pair queue counts busy and changes nothing
     logic        room;
     logic        first;
     logic        earlier;
+    logic        wanted;
     logic        record;
     logic        tag;
 
     assign room = mrec_free > {2'b00, e3_record};
     assign first = found && !pick_owned;
     assign earlier = pick_distance < 0 || (pick_distance == 0 && cfg_node < e2_node);
-    assign record = e2_join ? found : first && room;
-    assign tag = first && (e2_join || room);
+    assign wanted = e2_join ? found : first;
+    assign record = wanted && room;
+    assign tag = first && room;
 
     // E3
     always_ff @(posedge clk) begin
@@ -393,7 +393,7 @@ module match_engine (
             e3_lookup <= e2_look && !e2_join && !e2_forward;
             e3_match <= !e2_join && first && room;
             e3_multiple <= !e2_join && found && pick_owned;
-            e3_busy <= !e2_join && first && !room;
+            e3_busy <= wanted && !room;
             e3_no_event <= e2_look && e2_join && !found;
         end
     end

@@ -740,8 +740,8 @@ package manadora_ref;
     bit          draining;
 
     // a coincidence packet this soon after a CDP on rxd may be looked up before the CDP's
-    // join; the documents bound the CDP's wait for room in the pair unit nowhere, and 500 ns
-    // covers a full queue of records
+    // join. The CDP's longer way (two more words on the link, its assembly, and a join ahead
+    // of it) takes under 100 ns, and a join never waits for room in the pair unit.
     real         join_race_ns;
 
     // a packet's age against the bench's clock may fall short by age_below or exceed it by
@@ -810,7 +810,7 @@ package manadora_ref;
       for (int i = 0; i < 16; i++)
         skew[i] = 0;
       age_margin = 3;
-      join_race_ns = 500.0;
+      join_race_ns = 200.0;
       draining = 0;
       set_age_tolerance(10.0, 8.333, 12.8);
       tx_edges = 0;
@@ -1171,9 +1171,8 @@ package manadora_ref;
         mark_uncertain(best);
       end
       // a CDP goes from rxd to its join through a longer path than a coincidence packet from
-      // rxu to its lookup, and it waits while the pair unit is full, so a packet that arrives
-      // shortly after the CDP that claimed the event may still be first. The CDP then meets
-      // an event with a role and may be crossed.
+      // rxu to its lookup, so a packet that arrives shortly after the CDP that claimed the
+      // event may still be first. The CDP then meets an event with a role and may be crossed.
       if (best.owned && now - best.claimed_at < join_race_ns) begin
         mark_uncertain(best);
         best.outcome_mask |= (1 << close_outcome(best, 0));
@@ -1386,6 +1385,7 @@ package manadora_ref;
         end
         return;
       end
+      // a full pair unit may drop the join (MATCH_BUSY), which the reconciliation allows for
       expect_pair(e, p, certain, now);
       if (!certain)
         e.outcome_mask |= (1 << close_outcome(e, 0)) | (1 << close_outcome(e, 1));

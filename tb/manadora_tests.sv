@@ -1256,11 +1256,14 @@ package manadora_tests;
         expect_status_period(tag);
       end
 
-      // packets that had to come out
+      // packets that had to come out; a join that met a full pair unit counts in MATCH_BUSY
+      // and forms no pair
       missing = model.count_missing(model.own_cdp);
       if (missing > c(P_MATCH_BUSY) + c(C_TXU_RESET_DROP) + c(C_PR_FWD_DROP))
         void'(model.missing_must(model.own_cdp, "txu own CDP"));
-      void'(model.missing_must(model.own_pair, "txu own true pair"));
+      missing = model.count_missing(model.own_pair);
+      if (missing > c(P_MATCH_BUSY))
+        void'(model.missing_must(model.own_pair, "txu own true pair"));
     endtask
 
     // with both FIFOs empty, the next status on each lane reports a fill of zero
@@ -1313,17 +1316,17 @@ package manadora_tests;
                        seen[1], 3.0 * 300.0 * period[D_TX]));
     endtask
 
-    // counters that the model does not predict by itself, as a run leaves them
+    // counters that the model does not predict by itself, as a run leaves them. Hold and stop
+    // ticks, and busy matches beyond the few that a full pair unit may give, are zero unless a
+    // case has given them to the model.
     task open_counters();
       free_counter(P_TXD_STATUS, 0, 1 << 30);
       free_counter(P_TXU_STATUS, 0, 1 << 30);
-      free_counter(P_TXD_HOLD_TICKS, 0, 0);
-      free_counter(P_TXU_HOLD_TICKS, 0, 0);
-      free_counter(P_STOP_TICKS, 0, 0);
       free_counter(P_CO_LOCAL_SENT, model.seen_own_coin, model.seen_own_coin + 1000000);
       free_counter(P_CO_FWD, 0, model.fwd_attempt_high);
       free_counter(C_CO_FWD_DROP, 0, model.fwd_attempt_high / 20 + 2);
-      free_counter(P_MATCH_BUSY, 0, model.high_of(P_MATCHES) / 20 + 2);
+      free_counter(P_MATCH_BUSY, model.low_of(P_MATCH_BUSY),
+                   model.high_of(P_MATCH_BUSY) + model.high_of(P_MATCHES) / 20 + 2);
     endtask
 
     // pm_stop
@@ -7818,6 +7821,160 @@ package manadora_tests;
       model.advance($realtime);
     endtask
 
+    // Contention, a CDP addressed here and coincidence packets: a CDP addressed here is looked up
+    // at once and never waits for room in the pair unit, so the packets behind it on rxd are
+    // forwarded as they arrive. Transmitting: the lane adds each packet's residence in the pair
+    // FIFO to its age and drops a CDP whose age exceeds RETENTION. Here txu is held and the pair
+    // FIFO above 80 %, so the pair unit's CDPs wait and its records fill up with senders. Two
+    // CDPs addressed here arrive, the second one while the first meets the full pair unit, and
+    // the CDPs and true pairs behind them wait in the pair FIFO for the hold and the words ahead.
+    // The true pairs leave with that time in their age, and the CDPs, older than RETENTION by
+    // then, are dropped at the head and counted in TXU_EXPIRED.
+    task review22_join_waits();
+      sensor_event events[12];
+      link_packet  partners[12];
+      link_packet  addressed;
+      link_packet  behind[6];
+      longint      at_start[int];
+      longint      at_end[int];
+      int          addresses[$];
+      int          found;
+      int          least;
+      int          dropped;
+      int          own_seen;
+      longint      own_written;
+      longint      outcomes;
+      realtime     held_at;
+      realtime     stop_at;
+      realtime     arrived;
+      string       what;
+      what = "join_waits";
+      $display("[%0t] %s: a CDP addressed here while the pair unit is full, with packets behind it", $time, what);
+      addresses = '{P_MATCHES, P_MATCH_BUSY, C_EV_MULTIPLE, C_CDP_NO_EVENT, C_PAIR_FORMED, P_CDP_CROSSED,
+                    C_CDP_DUPLICATE, C_RXD_FLUSH, C_TXU_EXPIRED, P_CDP_SENT, P_PR_FWD, C_PR_FWD_DROP};
+      foreach (addresses[i])
+        read_value(addresses[i], at_start[addresses[i]]);
+      hold_pair_lane();
+
+      // txu held, and 204 words of true pairs, below 80 %, so that acquisition stays active
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      wait_status(8, 1, 2000.0, {what, ": txu hold"});
+      held_at = $realtime;
+      stream_pairs(34, 0);
+      wait_pair_fill(204, {what, ": true pairs into the held pair FIFO"});
+
+      // twelve senders matched at once. The first sender's CDP takes the pair FIFO above 80 %, so
+      // the pair unit keeps every later one, and the matches it has no room for count MATCH_BUSY.
+      // The senders' CDPs wait past RETENTION, which this case does not judge.
+      acquisition(1);
+      foreach (events[i])
+        events[i] = push_event(SC_SINGLE);
+      foreach (events[i])
+        wait_own(events[i], 6000.0);
+      acquisition(0);
+      foreach (events[i]) begin
+        partners[i] = partner_packet(events[i], random_offset(1), partner_distance());
+        model.mark_uncertain(events[i]);
+        source_rxu.send(partners[i], 0);
+      end
+      model.maybe(P_MATCH_BUSY, 14);
+      wait_status(1, 1, 3000.0, {what, ": local stop above 80 %"});
+      stop_at = $realtime;
+
+      // 0.5 us later two CDPs addressed here, for the last two senders, and behind them three
+      // CDPs and three true pairs for other nodes
+      while (!source_rxu.idle())
+        #(2.0);
+      #(500.0);
+      copy_sent.delete();
+      copy_sent_at.delete();
+      copy_seen.delete();
+      copy_seen_at.delete();
+      copy_watch = 1;
+      addressed = cdp_packet(model.node, events[11].time_value, partners[11].node, partners[11].time_value, 2);
+      source_rxd.send(addressed, 0);
+      addressed = cdp_packet(model.node, events[10].time_value, partners[10].node, partners[10].time_value, 2);
+      source_rxd.send(addressed, 0);
+      for (int i = 0; i < 3; i++) begin
+        behind[2 * i] = forward_cdp();
+        behind[2 * i].age = 2;
+        behind[2 * i + 1] = pair_packet(2);
+      end
+      foreach (behind[i])
+        source_rxd.send(behind[i], 0);
+      while (copy_sent.size() < 8)
+        #(1.0);
+
+      // the hold released 1.5 to 2 us later
+      #(copy_sent_at[7] + random_ns(1500.0, 2000.0) - $realtime);
+      release_txu_hold();
+      wait_status(8, 0, 2000.0, {what, ": txu release"});
+      model.count(P_TXU_HOLD_TICKS, int'(($realtime - held_at) / 64.0) - 6);
+      model.maybe(P_TXU_HOLD_TICKS, 12);
+      wait_status(1, 0, 8000.0, {what, ": local stop after the release"});
+      model.count(P_STOP_TICKS, int'(($realtime - stop_at) / 64.0) - 6);
+      model.maybe(P_STOP_TICKS, 12);
+      wait_fills_empty(20000.0, {what, ": pair FIFO after the release"});
+      #(1000.0);
+      copy_watch = 0;
+      foreach (addresses[i])
+        read_value(addresses[i], at_end[addresses[i]]);
+
+      // each packet behind the CDPs addressed here against its time in the node
+      dropped = 0;
+      foreach (behind[i]) begin
+        arrived = copy_sent_at[i + 2];
+        found = seen_index(behind[i], copy_seen);
+        if (found < 0) begin
+          if (behind[i].kind == PK_PAIR)
+            fail($sformatf("%s: %s, received behind CDPs addressed here, not forwarded", what, behind[i].text()));
+          else
+            dropped++;
+          continue;
+        end
+        least = forward_least(behind[i], copy_seen_at[found] - arrived);
+        $display("%s: %s sent on txu %0.0f ns after it arrived, age %0d, at least %0d expected", what,
+                 copy_seen[found].text(), copy_seen_at[found] - arrived, copy_seen[found].age, least);
+        if (int'(copy_seen[found].age) < least)
+          fail($sformatf("%s: %s sent on txu with age %0d after %0.0f ns in the node, received with age 2 behind CDPs addressed here, at least %0d expected",
+                         what, copy_seen[found].text(), copy_seen[found].age, copy_seen_at[found] - arrived, least));
+        if (behind[i].kind == PK_CDP && least > model.effective_retention())
+          fail($sformatf("%s: %s sent on txu %0.0f ns after it arrived, so its age exceeds RETENTION %0d and it must be dropped at the head",
+                         what, copy_seen[found].text(), copy_seen_at[found] - arrived, model.effective_retention()));
+      end
+
+      // TXU_EXPIRED counts the CDPs behind that were not sent and the pair unit's CDPs not sent
+      own_seen = 0;
+      foreach (copy_seen[i])
+        if (copy_seen[i].kind == PK_CDP && int'(copy_seen[i].node_b) == model.node)
+          own_seen++;
+      own_written = at_end[P_CDP_SENT] - at_start[P_CDP_SENT];
+      if (at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED] != dropped + own_written - own_seen)
+        fail($sformatf("%s: TXU_EXPIRED rose by %0d, %0d CDPs behind the CDPs addressed here and %0d of %0d own CDPs were not sent",
+                       what, at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED], dropped, own_written - own_seen, own_written));
+      if (at_end[P_PR_FWD] - at_start[P_PR_FWD] != 40 || at_end[C_PR_FWD_DROP] != at_start[C_PR_FWD_DROP])
+        fail($sformatf("%s: PR_FWD rose by %0d and PR_FWD_DROP by %0d for 40 packets forwarded", what,
+                       at_end[P_PR_FWD] - at_start[P_PR_FWD], at_end[C_PR_FWD_DROP] - at_start[C_PR_FWD_DROP]));
+
+      // every match and both CDPs addressed here counted once
+      outcomes = 0;
+      foreach (addresses[i])
+        if (addresses[i] inside {P_MATCHES, P_MATCH_BUSY, C_EV_MULTIPLE, C_CDP_NO_EVENT, C_PAIR_FORMED,
+                                 P_CDP_CROSSED, C_CDP_DUPLICATE, C_RXD_FLUSH})
+          outcomes += at_end[addresses[i]] - at_start[addresses[i]];
+      if (outcomes != 14)
+        fail($sformatf("%s: MATCHES, MATCH_BUSY, EV_MULTIPLE, CDP_NO_EVENT, PAIR_FORMED, CDP_CROSSED, CDP_DUPLICATE and RXD_FLUSH rose by %0d for 12 matches and 2 CDPs addressed here",
+                       what, outcomes));
+      $display("%s: MATCHES +%0d, MATCH_BUSY +%0d, PAIR_FORMED +%0d, TXU_EXPIRED +%0d", what,
+               at_end[P_MATCHES] - at_start[P_MATCHES], at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY],
+               at_end[C_PAIR_FORMED] - at_start[C_PAIR_FORMED], at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED]);
+
+      #((model.effective_retention() + model.age_margin + 4) * 64.0);
+      model.advance($realtime);
+      model.pair_expire_possible = 0;
+    endtask
+
     // Packet formats: "Unused bits are sent as zero and ignored on receipt" (CDP W3[31:16], true
     // pair W4 and W5[31:16]), and CRC: the CRC covers every payload bit as sent. A CDP for
     // another node with 0xDCBC in W3[31:16] and a good CRC over it, and true pairs with W4 and
@@ -7917,6 +8074,7 @@ package manadora_tests;
 
       // receive FIFO reads
       if (review22_selected("sweep_reads")) review22_sweep_reads();
+      if (review22_selected("join_waits")) review22_join_waits();
       if (review22_selected("unused_bits")) review22_unused_bits();
     endtask
 
