@@ -7799,10 +7799,9 @@ package manadora_tests;
       end
 
       // lookups in the sweep find no event
-      if (at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT] + at_end[C_RXD_FLUSH] - at_start[C_RXD_FLUSH]
-            - (found < 0 ? 1 : 0) != 1)
-        fail($sformatf("%s: CDP_NO_EVENT rose by %0d and RXD_FLUSH by %0d for a CDP addressed here in the sweep",
-                       what, at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT], at_end[C_RXD_FLUSH] - at_start[C_RXD_FLUSH]));
+      if (at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT] != 1)
+        fail($sformatf("%s: CDP_NO_EVENT rose by %0d for a CDP addressed here in the sweep", what,
+                       at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT]));
       foreach (addresses[i])
         if ((addresses[i] == P_MATCHES || addresses[i] == C_EV_MULTIPLE || addresses[i] == P_MATCH_BUSY)
             && at_end[addresses[i]] != at_start[addresses[i]])
