@@ -564,8 +564,8 @@ Performance
    * - 0x0188
      - ``MATCH_BUSY``
      - core
-     - First matches not taken because the pair unit had no room. The event stays
-       unowned.
+     - First matches and CDP joins not taken because the pair unit had no room. The
+       event keeps its state.
    * - 0x018C
      - ``CDP_SENT``
      - core
@@ -748,7 +748,8 @@ Packet formats
 
 Fields are listed from bit 31 down. Node numbers are 9 bits, hops and ages 6 bits,
 times 16 bits in 62.5 ps units, energies 16 bits and centroid coordinates 8 bits.
-Unused bits are sent as zero and ignored on receipt.
+Unused bits are sent as zero and ignored on receipt, so a forwarded packet leaves with
+them zero whatever it carried.
 
 .. list-table::
    :header-rows: 1
@@ -1012,7 +1013,9 @@ residence in the TX FIFO and by ``LINK_ALLOW``. The lane measures the residence 
 waited. A CDP that has waited that long in the pair TX FIFO, for example behind true
 pairs on a held lane, is therefore dropped and counted in ``TXU_EXPIRED``. A packet's
 wait in a receive FIFO is not counted, because the core reads the receive FIFOs faster
-than the links fill them. Waits that cannot be measured are handled by discarding:
+than the links fill them, also during an index sweep and while the pair unit is full, so
+that outside a drain no packet waits there for more than a few cycles. Waits that cannot
+be measured are handled by discarding:
 events in the input buffer when the core leaves reset count as ``EV_STALE``, packets in
 the receive FIFOs when the core restarts or resumes are flushed, and coincidence
 packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped. An event
@@ -1233,15 +1236,17 @@ kind at the first edge of its clock at which the reset is in effect.
        (``RX*_FLUSH``). A packet whose reading the reset cut, up to and including
        the edge at which its last word is committed to the TX FIFO, is flushed whole
        and counted in ``RX*_FLUSH`` alone, and none of its words is sent. If the
-       index is dirty, a sweep of 256 cycles runs first, and lookups and acquisition
-       start after it. After a drained stop, lookups start within 40 cycles.
+       index is dirty, a sweep of 256 cycles runs first, and acquisition starts after
+       it. Both receive FIFOs are read again within 40 cycles, during the sweep as at
+       other times, and a lookup during the sweep finds no event.
 
 The index-dirty flag is set by ``por_n`` and by the first insertion, and cleared by a
 completed drain or sweep. After an undrained core reset the bin index may still hold
 events of the discarded history, so the core sweeps both banks (256 cycles) before it
-looks up or inserts anything. An undrained core reset therefore returns to service
-after 256 cycles plus the release, which is longer than the 64 cycles that apply to a
-clock stop. A clock stop of the core always follows a drain and needs no sweep.
+inserts anything, and no lookup finds an event until the sweep ends. An undrained core
+reset therefore returns to service after 256 cycles plus the release, which is longer
+than the 64 cycles that apply to a clock stop. A clock stop of the core always follows a
+drain and needs no sweep.
 
 Back in service
 ~~~~~~~~~~~~~~~
@@ -1346,24 +1351,24 @@ These are the places where two requests can meet on one address or resource.
      - The crossing rule joins exactly one of them, at the node whose event is
        earlier.
    * - A CDP addressed here and coincidence packets
-     - The CDP is looked up first. While it waits for the lookups ahead of it to
-       leave room in the pair unit, no coincidence packet is taken. The pair unit
-       normally has that room, so the CDP holds them in their receive FIFO for one
-       cycle. While the pair unit is full, coincidence packets go on being looked up
-       and the CDP waits.
-   * - A CDP addressed here and an index sweep
-     - A CDP that is looked up while the sweep runs finds no event and counts as
-       ``CDP_NO_EVENT``. A coincidence packet whose lookup was under way when the
-       sweep began finds no event either.
+     - The CDP is looked up first, and the coincidence packets wait one cycle, or two
+       when it follows another CDP addressed here. The CDP never waits for room in the
+       pair unit.
+   * - A lookup and an index sweep
+     - Both receive FIFOs are read during the sweep as at other times. A lookup made
+       while the sweep runs finds no event, so a CDP addressed here then counts as
+       ``CDP_NO_EVENT``. A lookup that read the index before the sweep began sees it as
+       it was.
    * - A register write during traffic
      - The write takes effect at its access edge. A packet or event in process at that
        edge may use the old value for some fields and the new for others. Which
        packets see which value is free. Writes of the static values used in ``clk_tx``
        are allowed only as stated under Configuration. ``NODE`` and ``HOLD_LAPSE``
        reach the receivers with the latency given there.
-   * - A first match while the pair unit is full
-     - The match is not taken (``MATCH_BUSY``), the event stays unowned, and a later
-       packet may still own it.
+   * - A first match or a CDP addressed here while the pair unit is full
+     - When the lookup finds its event and the pair unit has no room for the record,
+       the match or CDP is dropped and counted in ``MATCH_BUSY``, and the event keeps
+       its state. A later packet may still own the event, and a later CDP join it.
    * - Own and forwarded coincidence packets on the ``txd`` FIFO
      - The own packet is written first. A forwarded packet waits in a one-packet
        buffer while the write port is busy. It is dropped (``CO_FWD_DROP``) when that

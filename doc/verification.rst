@@ -113,7 +113,7 @@ is 8.333 ns in all of them.
        forwarded packets are copied from ``rxd`` to ``txu`` and while CDPs and pairs on
        ``rxu`` are passed over, and ``por_n`` alone followed by all reset values. Case
        ``core_reset_losses`` places core resets one edge apart across a forward, a
-       burst of joins and a run of drops, and one with the walker places full.
+       stream of joins and a run of drops, and one with the walker places full.
        Case ``core_reset_own_packets`` places them one edge apart across the way of an
        own coincidence packet, CDP and true pair to its TX FIFO. Each of these resets
        is balanced exactly against the counters and the lanes.
@@ -721,6 +721,12 @@ selects (all of them without it), drains the node and reconciles every counter w
 model. Each case starts from a settled node and leaves one.
 
 .. list-table:: Receiver cases of run ``review22``
+The cases of release 2.2 run in ``review22``, which is not one of the twelve runs of
+``design.json``. It brings a node up, runs the cases chosen by ``+case=NAME`` (all of them
+without it), drains and reconciles every counter with the model. Each case starts and
+ends with a settled node, so the cases run in any order.
+
+.. list-table:: Cases of ``review22``
    :header-rows: 1
    :widths: 16 84
 
@@ -753,3 +759,35 @@ The simulation has no metastability, so a value taken partly old and partly new,
 ``config_writes`` would show at the ports, cannot arise in it, and the case passes on the
 RTL of release 2.1 as well. The crossing itself is checked by the sign-off crossing check
 on the synthesized netlist.
+   * - ``sweep_reads``
+     - Four index sweeps, two after ``CTRL.index_clear`` and two after an undrained
+       ``rst_core_n`` pulse of 5 to 20 cycles, each with a live event in the history.
+       0.1 to 1.8 us into the sweep a coincidence packet for that event (``hops_left``
+       3, age 2) arrives on ``rxu``, and a CDP for another node (age 2) and a CDP
+       addressed here for the event arrive on ``rxd``. Both forwarded packets must
+       leave with at least their age, ``LINK_ALLOW`` and their ticks in the node less 4,
+       or be counted as dropped. The CDP addressed here must count ``CDP_NO_EVENT``, and
+       ``MATCHES``, ``EV_MULTIPLE`` and ``MATCH_BUSY`` must not move.
+   * - ``join_waits``
+     - ``txu`` held by the upstream neighbour's status and 204 words of true pairs in
+       the pair FIFO. Twelve events are matched at once as senders, the first sender's
+       CDP takes the FIFO above 80 %, and the pair unit fills. 0.5 us later two CDPs
+       addressed here arrive on ``rxd``, then three CDPs and three true pairs for other
+       nodes with age 2, and the hold is released 1.5 to 2 us later. The true pairs
+       must leave with their ticks in the node in their age (63 here), every CDP whose
+       age so counted exceeds ``RETENTION`` must be dropped at the head and counted in
+       ``TXU_EXPIRED`` with the pair unit's own expired CDPs, and the twelve matches and
+       both CDPs addressed here must each be counted once.
+   * - ``unused_bits``
+     - The CDP ``7C5B2825 3712607E 004A92F8 DCBCE99D`` for node 182, with a good CRC over
+       ``W3[31:16] = 0xDCBC``, and three true pairs with ``W4`` and ``W5[31:16]``
+       nonzero, on ``rxd``. On ``txu`` these bits must be zero and the CRC must be the
+       one over the words sent.
+
+The model holds every forwarded packet on either lane to the same least age, counted in
+``clk_tx`` edges, which the lanes' time base follows. The ticks of the way from the
+receive port to the TX FIFO write (7 link and 10 core cycles) and one tick of rounding
+are left out. A packet that crossed a disturbance is held only to 50 ticks less, since
+it may have waited in a stopped receiver. In the twelve runs every other forwarded packet
+came out at least one tick above this bound. The sinks of both lanes also refuse any
+packet with a nonzero unused bit, in every run.

@@ -357,17 +357,20 @@ package manadora_tests;
       sink_txu.status_at = at;
     endfunction
 
-    // rxd packets delivered and txu packets seen, while a directed case watches the forwarding
+    // rxd packets delivered and txu packets seen, while a directed case watches the forwarding;
+    // a packet is seen when its W0 is on the pins
     bit         copy_watch = 0;
     link_packet copy_sent[$];
     realtime    copy_sent_at[$];
     link_packet copy_seen[$];
+    realtime    copy_seen_at[$];
 
     // the same for rxu packets and the coincidence packets that txd forwards
     bit         pass_watch = 0;
     link_packet pass_sent[$];
     realtime    pass_sent_at[$];
     link_packet pass_seen[$];
+    realtime    pass_seen_at[$];
 
     // the block's transmitters, as the neighbours see them
     link_packet last_txd_status;
@@ -377,6 +380,8 @@ package manadora_tests;
     task on_tx_edge();
       edges[D_TX]++;
       edge_at[D_TX] = $realtime;
+      if (present(model) && vif.por_n)
+        model.tx_edge();
       if (present(sink_txd) && vif.por_n) begin
         sink_txd.push(vif.txd_data, vif.txd_k, $realtime);
         sink_txu.push(vif.txu_data, vif.txu_k, $realtime);
@@ -405,8 +410,10 @@ package manadora_tests;
           end
           if (trace_tx)
             $display("[%0t] txd %s", $time, p.text());
-          if (pass_watch && p.kind == PK_COIN)
+          if (pass_watch && p.kind == PK_COIN) begin
             pass_seen.push_back(p);
+            pass_seen_at.push_back(start - period[D_TX]);
+          end
           if (p.kind != PK_STATUS)
             probe_seen(p);
           e = model.txd_seen(p, at, start - period[D_TX]);
@@ -432,8 +439,10 @@ package manadora_tests;
           end
           if (trace_tx)
             $display("[%0t] txu %s", $time, p.text());
-          if (copy_watch && p.kind != PK_STATUS)
+          if (copy_watch && p.kind != PK_STATUS) begin
             copy_seen.push_back(p);
+            copy_seen_at.push_back(start - period[D_TX]);
+          end
           if (p.kind != PK_STATUS)
             probe_seen(p);
           model.txu_seen(p, at, start - period[D_TX]);
@@ -1255,11 +1264,14 @@ package manadora_tests;
         expect_status_period(tag);
       end
 
-      // packets that had to come out
+      // packets that had to come out; a join that met a full pair unit counts in MATCH_BUSY
+      // and forms no pair
       missing = model.count_missing(model.own_cdp);
       if (missing > c(P_MATCH_BUSY) + c(C_TXU_RESET_DROP) + c(C_PR_FWD_DROP))
         void'(model.missing_must(model.own_cdp, "txu own CDP"));
-      void'(model.missing_must(model.own_pair, "txu own true pair"));
+      missing = model.count_missing(model.own_pair);
+      if (missing > c(P_MATCH_BUSY))
+        void'(model.missing_must(model.own_pair, "txu own true pair"));
     endtask
 
     // with both FIFOs empty, the next status on each lane reports a fill of zero
@@ -1312,17 +1324,17 @@ package manadora_tests;
                        seen[1], 3.0 * 300.0 * period[D_TX]));
     endtask
 
-    // counters that the model does not predict by itself, as a run leaves them
+    // counters that the model does not predict by itself, as a run leaves them. Hold and stop
+    // ticks, and busy matches beyond the few that a full pair unit may give, are zero unless a
+    // case has given them to the model.
     task open_counters();
       free_counter(P_TXD_STATUS, 0, 1 << 30);
       free_counter(P_TXU_STATUS, 0, 1 << 30);
-      free_counter(P_TXD_HOLD_TICKS, 0, 0);
-      free_counter(P_TXU_HOLD_TICKS, 0, 0);
-      free_counter(P_STOP_TICKS, 0, 0);
       free_counter(P_CO_LOCAL_SENT, model.seen_own_coin, model.seen_own_coin + 1000000);
       free_counter(P_CO_FWD, 0, model.fwd_attempt_high);
       free_counter(C_CO_FWD_DROP, 0, model.fwd_attempt_high / 20 + 2);
-      free_counter(P_MATCH_BUSY, 0, model.high_of(P_MATCHES) / 20 + 2);
+      free_counter(P_MATCH_BUSY, model.low_of(P_MATCH_BUSY),
+                   model.high_of(P_MATCH_BUSY) + model.high_of(P_MATCHES) / 20 + 2);
     endtask
 
     // pm_stop
@@ -2938,6 +2950,7 @@ package manadora_tests;
       copy_sent.delete();
       copy_sent_at.delete();
       copy_seen.delete();
+      copy_seen_at.delete();
 
       // the stream is periodic for two rounds ahead of the target and two after it, so the edge
       // offsets, which span a round, meet every word of the copies in progress
@@ -3134,6 +3147,7 @@ package manadora_tests;
       pass_sent.delete();
       pass_sent_at.delete();
       pass_seen.delete();
+      pass_seen_at.delete();
 
       for (int round = 0; round < 3; round++) begin
         send_pass(PK_CDP, pair_like);
@@ -3391,6 +3405,7 @@ package manadora_tests;
       offered = 6;
       pass_sent.delete();
       pass_seen.delete();
+      pass_seen_at.delete();
       for (int i = 0; i < offered; i++)
         source_rxu.send(pass_coin(), 0);
       while (pass_sent.size() < 2)
@@ -3410,20 +3425,17 @@ package manadora_tests;
       model.count(C_RXU_FLUSH, int'(rise[C_RXU_FLUSH]));
     endtask
 
-    // rxd: CDPs addressed here that queued during an index sweep are joined back to back when it
-    // ends, each waiting a cycle for the one ahead to leave E2, and find no event
+    // rxd: CDPs addressed here, each joined as it arrives, which finds no event
     task loss_join_trial(int offset);
       longint rise[int];
-      longint start_edge;
       int     offered;
       offered = 6;
-      reg_write(R_CTRL, ctrl_value(0, model.collection) | 32'h4);
-      start_edge = cfg_access_edge;
+      copy_sent.delete();
       for (int i = 0; i < offered; i++)
         source_rxd.send(cdp_packet(model.node, background_time(), $urandom_range(511, 10), 16'($urandom),
                                    $urandom_range(10, 0)), 0);
-      while (edges[D_CORE] < start_edge + 252)
-        @(posedge vif.clk_core);
+      while (copy_sent.size() < 2)
+        #(0.5);
       loss_reset(offset, 1, "sweep after a core reset in a join");
       while (!source_rxd.idle())
         #(10.0);
@@ -3549,10 +3561,13 @@ package manadora_tests;
       loss_mark('{C_CDP_NO_EVENT, C_RXD_FLUSH, C_RXD_OVERFLOW},
                 '{C_CDP_DUPLICATE, P_CDP_CROSSED, C_PAIR_FORMED, P_PR_FWD, C_RXD_CRC_ERR, C_RXD_FRAME_ERR,
                   C_RXU_FLUSH});
-      for (int offset = 0; offset < 16; offset++)
+      copy_watch = 1;
+      span = int'($ceil(8 * period[D_RXD] / period[D_CORE])) + 10;
+      for (int offset = 0; offset < span; offset++)
         loss_join_trial(offset);
-      loss_quiet_check("core resets in a burst of joins");
-      $display("[%0t] 16 core resets in a burst of joins", $time);
+      copy_watch = 0;
+      loss_quiet_check("core resets in a stream of joins");
+      $display("[%0t] %0d core resets in a stream of joins", $time, span);
 
       // a pair FIFO held above 80 %: the first of three senders waits with its CDP, and the
       // closes of the first two wait in the walker places
@@ -4839,6 +4854,7 @@ package manadora_tests;
       source_rxu.status_enable = 0;
       first = sink_txu.status_at;
       copy_seen.delete();
+      copy_seen_at.delete();
       copy_watch = 1;
       source_rxd.send(pair_packet(2), 0);
       #(first + 59 * 64.0 - 400.0 - $realtime);
@@ -4889,6 +4905,7 @@ package manadora_tests;
         copy_sent.delete();
         copy_sent_at.delete();
         copy_seen.delete();
+        copy_seen_at.delete();
         pair = pair_packet(3);
         cdp = forward_cdp();
         cdp.age = 2;
@@ -5069,6 +5086,7 @@ package manadora_tests;
       read_value(P_PR_FWD, forwarded_before);
       drain(20000.0, acknowledged);
       copy_seen.delete();
+      copy_seen_at.delete();
       copy_watch = 1;
       for (int i = 0; i < 5; i++) begin
         link_packet p;
@@ -7154,8 +7172,8 @@ package manadora_tests;
       tx_down_at = $realtime;
     endtask
 
-    // the lane counts a packet's residence in ticks of its own time base, which stands still
-    // while clk_tx is absent, so the model's residence leaves out the absence
+    // the model counts a packet's residence in clk_tx edges, so it leaves out the absence as
+    // the lane's own time base does
     task tx_relock_end(output realtime released);
       realtime up_at;
       phase[D_TX] = random_ns(0.1, period[D_TX]);
@@ -7163,11 +7181,6 @@ package manadora_tests;
       wait_edges(D_TX, 1);
       up_at = $realtime;
       tx_up_at = up_at;
-      foreach (model.fwd_pair[i])
-        if (model.fwd_pair[i].created_at < tx_down_at)
-          model.fwd_pair[i].created_at += up_at - tx_down_at;
-        else if (model.fwd_pair[i].created_at < up_at)
-          model.fwd_pair[i].created_at = up_at;
       wait_edges(D_TX, 3 + $urandom_range(4, 0));
       #(cycle_point(D_TX, 0.2));
       release_reset(D_TX);
@@ -7635,6 +7648,8 @@ package manadora_tests;
       sink_txu.set_timing(period[D_CORE], period[D_TX]);
       stop_rule.set_timing(period[D_CORE], period[D_RXU], period[D_TX]);
       model.set_age_tolerance(period[D_SNS], period[D_CORE], period[D_TX]);
+      model.set_forward_timing(period[D_RXU] > period[D_RXD] ? period[D_RXU] : period[D_RXD], period[D_CORE],
+                               period[D_TX]);
     endfunction
 
     real     watchdog_ns = 600000.0;
@@ -8009,9 +8024,6 @@ package manadora_tests;
       #(1000.0);
     endtask
 
-    // ticks with a hold or a relayed stop in force, which the run's counters leave at zero
-    longint review22_ticks[int];
-
     // the last status sent on txd carries these stop fields
     function void review22_expect_sent(string what, bit stop, int node_value, int hops);
       if (absent(lane_status[0])) begin
@@ -8171,10 +8183,412 @@ package manadora_tests;
       #(500.0);
       foreach (addresses[i]) begin
         read_value(addresses[i], value);
-        if (!review22_ticks.exists(addresses[i]))
-          review22_ticks[addresses[i]] = 0;
-        review22_ticks[addresses[i]] += value - base[addresses[i]];
+        model.count(addresses[i], int'(value - base[addresses[i]]));
       end
+    endtask
+
+    // receive FIFO reads
+
+    // least age of a packet forwarded after some time in the node: its age on arrival, LINK_ALLOW
+    // and the ticks in the node, less 4 for its way to the TX FIFO and the rounding of two
+    // time bases
+    function int forward_least(link_packet sent, real in_node_ns);
+      int least;
+      least = int'(sent.age) + model.link_allow + int'($floor(in_node_ns / 64.0)) - 4;
+      return least > 63 ? 63 : least;
+    endfunction
+
+    // the forwarded copy of a packet among those seen, or -1
+    function int seen_index(link_packet expected, link_packet seen[$]);
+      foreach (seen[i])
+        if (seen[i].same_content(expected))
+          return i;
+      return -1;
+    endfunction
+
+    // Time and age: "A packet's wait in a receive FIFO is not counted, because the core reads the
+    // receive FIFOs faster than the links fill them." An index sweep after CTRL.index_clear or an
+    // undrained core reset therefore stops no read: a coincidence packet from rxu and a CDP for
+    // another node from rxd, both sent into the sweep, leave with their time in the node in their
+    // age, or are discarded and counted. Their lookups find no event (Contention), so a CDP
+    // addressed here for a live event counts CDP_NO_EVENT and the coincidence packet matches
+    // nothing.
+    task sweep_trial(bit by_reset, real delay_ns);
+      sensor_event e;
+      link_packet  coin;
+      link_packet  onward;
+      link_packet  here;
+      link_packet  forwarded;
+      longint      at_start[int];
+      longint      at_end[int];
+      int          addresses[$];
+      int          found;
+      int          least;
+      realtime     swept_from;
+      realtime     limit;
+      string       what;
+      logic [31:0] value;
+      what = $sformatf("sweep_reads, %s, packets %0.0f ns into the sweep",
+                       by_reset ? "undrained core reset" : "CTRL.index_clear", delay_ns);
+      $display("[%0t] %s", $time, what);
+
+      // a live event, so that the index is dirty and a lookup would find it
+      acquisition(1);
+      e = push_event(SC_SINGLE);
+      wait_own(e, 4000.0);
+      acquisition(0);
+      limit = $realtime + 2000.0;
+      do
+        reg_read(S_INFLIGHT, value);
+      while (value[10:0] != 0 && $realtime < limit);
+      reg_read(S_STATUS, value);
+      if (!value[3])
+        fail($sformatf("%s: index not dirty with a live event (STATUS 0x%08h)", what, value));
+
+      addresses = '{C_CDP_NO_EVENT, P_MATCHES, C_EV_MULTIPLE, P_MATCH_BUSY, P_CO_FWD, P_PR_FWD, C_CO_FWD_DROP,
+                    C_PR_FWD_DROP, C_RXU_FLUSH, C_RXD_FLUSH};
+      foreach (addresses[i])
+        read_value(addresses[i], at_start[addresses[i]]);
+      pass_sent.delete();
+      pass_sent_at.delete();
+      pass_seen.delete();
+      pass_seen_at.delete();
+      copy_sent.delete();
+      copy_sent_at.delete();
+      copy_seen.delete();
+      copy_seen_at.delete();
+      pass_watch = 1;
+      copy_watch = 1;
+
+      // the sweep, from the first cycle after the reset ends or from the write
+      if (by_reset) begin
+        sink_txd.core_resetting = 1;
+        sink_txu.core_resetting = 1;
+        wait_edges(D_CORE, 1);
+        #(cycle_point(D_CORE, 0.2));
+        set_reset(D_CORE, 0);
+        model.core_reset($realtime);
+        wait_edges(D_CORE, $urandom_range(20, 5));
+        #(cycle_point(D_CORE, 0.2));
+        release_reset(D_CORE);
+        wait_edges(D_CORE, 2);
+      end else begin
+        reg_write(R_CTRL, ctrl_value(0, model.collection) | 32'h4);
+        model.bin_table.delete();
+      end
+      swept_from = $realtime;
+      #(delay_ns);
+      coin = coin_packet((model.node + 100) & 511, 3, 2, e.time_value + 16'(random_offset(1)));
+      onward = forward_cdp();
+      onward.age = 2;
+      here = cdp_packet(model.node, e.time_value, (model.node + 200) & 511, 16'($urandom), 2);
+      source_rxu.send(coin, 0);
+      source_rxd.send(onward, 0);
+      source_rxd.send(here, 0);
+      while (pass_sent.size() < 1 || copy_sent.size() < 2)
+        #(1.0);
+      if (copy_sent_at[1] > swept_from + 250 * period[D_CORE])
+        fail($sformatf("%s: packets delivered %0.0f ns after the sweep began, after its end", what,
+                       copy_sent_at[1] - swept_from));
+      wait_status(4, 0, 256 * period[D_CORE] + 2000.0, {what, ": sweep"});
+      limit = $realtime + 3000.0;
+      while ((pass_seen.size() < 1 || copy_seen.size() < 1) && $realtime < limit)
+        #(10.0);
+      #(500.0);
+      pass_watch = 0;
+      copy_watch = 0;
+      sink_txd.core_resetting = 0;
+      sink_txu.core_resetting = 0;
+      foreach (addresses[i])
+        read_value(addresses[i], at_end[addresses[i]]);
+
+      // the coincidence packet on txd, with hops_left less one
+      forwarded = coin.copy();
+      forwarded.hops = coin.hops - 1;
+      found = seen_index(forwarded, pass_seen);
+      if (found >= 0) begin
+        least = forward_least(coin, pass_seen_at[found] - pass_sent_at[0]);
+        if (int'(pass_seen[found].age) < least)
+          fail($sformatf("%s: %s sent on txd with age %0d after %0.0f ns in the node, received with age %0d, at least %0d expected",
+                         what, pass_seen[found].text(), pass_seen[found].age, pass_seen_at[found] - pass_sent_at[0],
+                         coin.age, least));
+      end else if (at_end[C_CO_FWD_DROP] + at_end[C_RXU_FLUSH] == at_start[C_CO_FWD_DROP] + at_start[C_RXU_FLUSH]) begin
+        fail($sformatf("%s: %s neither forwarded on txd nor counted", what, coin.text()));
+      end
+
+      // the CDP for another node on txu
+      found = seen_index(onward, copy_seen);
+      if (found >= 0) begin
+        least = forward_least(onward, copy_seen_at[found] - copy_sent_at[0]);
+        if (int'(copy_seen[found].age) < least)
+          fail($sformatf("%s: %s sent on txu with age %0d after %0.0f ns in the node, received with age %0d, at least %0d expected",
+                         what, copy_seen[found].text(), copy_seen[found].age, copy_seen_at[found] - copy_sent_at[0],
+                         onward.age, least));
+      end else if (at_end[C_PR_FWD_DROP] + at_end[C_RXD_FLUSH] == at_start[C_PR_FWD_DROP] + at_start[C_RXD_FLUSH]) begin
+        fail($sformatf("%s: %s neither forwarded on txu nor counted", what, onward.text()));
+      end
+
+      // lookups in the sweep find no event
+      if (at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT] != 1)
+        fail($sformatf("%s: CDP_NO_EVENT rose by %0d for a CDP addressed here in the sweep", what,
+                       at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT]));
+      foreach (addresses[i])
+        if ((addresses[i] == P_MATCHES || addresses[i] == C_EV_MULTIPLE || addresses[i] == P_MATCH_BUSY)
+            && at_end[addresses[i]] != at_start[addresses[i]])
+          fail($sformatf("%s: %s rose by %0d for a lookup in the sweep", what, reg_name(addresses[i]),
+                         at_end[addresses[i]] - at_start[addresses[i]]));
+      model.count(C_RXU_FLUSH, int'(at_end[C_RXU_FLUSH] - at_start[C_RXU_FLUSH]));
+      model.count(C_RXD_FLUSH, int'(at_end[C_RXD_FLUSH] - at_start[C_RXD_FLUSH]));
+    endtask
+
+    task review22_sweep_reads();
+      sweep_trial(0, random_ns(100.0, 400.0));
+      sweep_trial(0, random_ns(100.0, 1800.0));
+      sweep_trial(1, random_ns(100.0, 400.0));
+      sweep_trial(1, random_ns(100.0, 1800.0));
+      #((model.effective_retention() + model.age_margin + 4) * 64.0);
+      model.advance($realtime);
+    endtask
+
+    // Contention, a CDP addressed here and coincidence packets: a CDP addressed here is looked up
+    // at once and never waits for room in the pair unit, so the packets behind it on rxd are
+    // forwarded as they arrive. Transmitting: the lane adds each packet's residence in the pair
+    // FIFO to its age and drops a CDP whose age exceeds RETENTION. Here txu is held and the pair
+    // FIFO above 80 %, so the pair unit's CDPs wait and its records fill up with senders. Two
+    // CDPs addressed here arrive, the second one while the first meets the full pair unit, and
+    // the CDPs and true pairs behind them wait in the pair FIFO for the hold and the words ahead.
+    // The true pairs leave with that time in their age, and the CDPs, older than RETENTION by
+    // then, are dropped at the head and counted in TXU_EXPIRED.
+    task review22_join_waits();
+      sensor_event events[12];
+      link_packet  partners[12];
+      link_packet  addressed;
+      link_packet  behind[6];
+      longint      at_start[int];
+      longint      at_end[int];
+      int          addresses[$];
+      int          found;
+      int          least;
+      int          dropped;
+      int          own_seen;
+      longint      own_written;
+      longint      outcomes;
+      realtime     held_at;
+      realtime     stop_at;
+      realtime     arrived;
+      string       what;
+      what = "join_waits";
+      $display("[%0t] %s: a CDP addressed here while the pair unit is full, with packets behind it", $time, what);
+      addresses = '{P_MATCHES, P_MATCH_BUSY, C_EV_MULTIPLE, C_CDP_NO_EVENT, C_PAIR_FORMED, P_CDP_CROSSED,
+                    C_CDP_DUPLICATE, C_RXD_FLUSH, C_TXU_EXPIRED, P_CDP_SENT, P_PR_FWD, C_PR_FWD_DROP};
+      foreach (addresses[i])
+        read_value(addresses[i], at_start[addresses[i]]);
+      hold_pair_lane();
+
+      // txu held, and 204 words of true pairs, below 80 %, so that acquisition stays active
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      wait_status(8, 1, 2000.0, {what, ": txu hold"});
+      held_at = $realtime;
+      stream_pairs(34, 0);
+      wait_pair_fill(204, {what, ": true pairs into the held pair FIFO"});
+
+      // twelve senders matched at once. The first sender's CDP takes the pair FIFO above 80 %, so
+      // the pair unit keeps every later one, and the matches it has no room for count MATCH_BUSY.
+      // The senders' CDPs wait past RETENTION, which this case does not judge.
+      acquisition(1);
+      foreach (events[i])
+        events[i] = push_event(SC_SINGLE);
+      foreach (events[i])
+        wait_own(events[i], 6000.0);
+      acquisition(0);
+      foreach (events[i]) begin
+        partners[i] = partner_packet(events[i], random_offset(1), partner_distance());
+        model.mark_uncertain(events[i]);
+        source_rxu.send(partners[i], 0);
+      end
+      model.maybe(P_MATCH_BUSY, 14);
+      wait_status(1, 1, 3000.0, {what, ": local stop above 80 %"});
+      stop_at = $realtime;
+
+      // 0.5 us later two CDPs addressed here, for the last two senders, and behind them three
+      // CDPs and three true pairs for other nodes
+      while (!source_rxu.idle())
+        #(2.0);
+      #(500.0);
+      copy_sent.delete();
+      copy_sent_at.delete();
+      copy_seen.delete();
+      copy_seen_at.delete();
+      copy_watch = 1;
+      addressed = cdp_packet(model.node, events[11].time_value, partners[11].node, partners[11].time_value, 2);
+      source_rxd.send(addressed, 0);
+      addressed = cdp_packet(model.node, events[10].time_value, partners[10].node, partners[10].time_value, 2);
+      source_rxd.send(addressed, 0);
+      for (int i = 0; i < 3; i++) begin
+        behind[2 * i] = forward_cdp();
+        behind[2 * i].age = 2;
+        behind[2 * i + 1] = pair_packet(2);
+      end
+      foreach (behind[i])
+        source_rxd.send(behind[i], 0);
+      while (copy_sent.size() < 8)
+        #(1.0);
+
+      // the hold released 1.5 to 2 us later
+      #(copy_sent_at[7] + random_ns(1500.0, 2000.0) - $realtime);
+      release_txu_hold();
+      wait_status(8, 0, 2000.0, {what, ": txu release"});
+      model.count(P_TXU_HOLD_TICKS, int'(($realtime - held_at) / 64.0) - 6);
+      model.maybe(P_TXU_HOLD_TICKS, 12);
+      wait_status(1, 0, 8000.0, {what, ": local stop after the release"});
+      model.count(P_STOP_TICKS, int'(($realtime - stop_at) / 64.0) - 6);
+      model.maybe(P_STOP_TICKS, 12);
+      wait_fills_empty(20000.0, {what, ": pair FIFO after the release"});
+      #(1000.0);
+      copy_watch = 0;
+      foreach (addresses[i])
+        read_value(addresses[i], at_end[addresses[i]]);
+
+      // each packet behind the CDPs addressed here against its time in the node
+      dropped = 0;
+      foreach (behind[i]) begin
+        arrived = copy_sent_at[i + 2];
+        found = seen_index(behind[i], copy_seen);
+        if (found < 0) begin
+          if (behind[i].kind == PK_PAIR)
+            fail($sformatf("%s: %s, received behind CDPs addressed here, not forwarded", what, behind[i].text()));
+          else
+            dropped++;
+          continue;
+        end
+        least = forward_least(behind[i], copy_seen_at[found] - arrived);
+        $display("%s: %s sent on txu %0.0f ns after it arrived, age %0d, at least %0d expected", what,
+                 copy_seen[found].text(), copy_seen_at[found] - arrived, copy_seen[found].age, least);
+        if (int'(copy_seen[found].age) < least)
+          fail($sformatf("%s: %s sent on txu with age %0d after %0.0f ns in the node, received with age 2 behind CDPs addressed here, at least %0d expected",
+                         what, copy_seen[found].text(), copy_seen[found].age, copy_seen_at[found] - arrived, least));
+        if (behind[i].kind == PK_CDP && least > model.effective_retention())
+          fail($sformatf("%s: %s sent on txu %0.0f ns after it arrived, so its age exceeds RETENTION %0d and it must be dropped at the head",
+                         what, copy_seen[found].text(), copy_seen_at[found] - arrived, model.effective_retention()));
+      end
+
+      // TXU_EXPIRED counts the CDPs behind that were not sent and the pair unit's CDPs not sent
+      own_seen = 0;
+      foreach (copy_seen[i])
+        if (copy_seen[i].kind == PK_CDP && int'(copy_seen[i].node_b) == model.node)
+          own_seen++;
+      own_written = at_end[P_CDP_SENT] - at_start[P_CDP_SENT];
+      if (at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED] != dropped + own_written - own_seen)
+        fail($sformatf("%s: TXU_EXPIRED rose by %0d, %0d CDPs behind the CDPs addressed here and %0d of %0d own CDPs were not sent",
+                       what, at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED], dropped, own_written - own_seen, own_written));
+      if (at_end[P_PR_FWD] - at_start[P_PR_FWD] != 40 || at_end[C_PR_FWD_DROP] != at_start[C_PR_FWD_DROP])
+        fail($sformatf("%s: PR_FWD rose by %0d and PR_FWD_DROP by %0d for 40 packets forwarded", what,
+                       at_end[P_PR_FWD] - at_start[P_PR_FWD], at_end[C_PR_FWD_DROP] - at_start[C_PR_FWD_DROP]));
+
+      // every match and both CDPs addressed here counted once
+      outcomes = 0;
+      foreach (addresses[i])
+        if (addresses[i] inside {P_MATCHES, P_MATCH_BUSY, C_EV_MULTIPLE, C_CDP_NO_EVENT, C_PAIR_FORMED,
+                                 P_CDP_CROSSED, C_CDP_DUPLICATE, C_RXD_FLUSH})
+          outcomes += at_end[addresses[i]] - at_start[addresses[i]];
+      if (outcomes != 14)
+        fail($sformatf("%s: MATCHES, MATCH_BUSY, EV_MULTIPLE, CDP_NO_EVENT, PAIR_FORMED, CDP_CROSSED, CDP_DUPLICATE and RXD_FLUSH rose by %0d for 12 matches and 2 CDPs addressed here",
+                       what, outcomes));
+      $display("%s: MATCHES +%0d, MATCH_BUSY +%0d, PAIR_FORMED +%0d, TXU_EXPIRED +%0d", what,
+               at_end[P_MATCHES] - at_start[P_MATCHES], at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY],
+               at_end[C_PAIR_FORMED] - at_start[C_PAIR_FORMED], at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED]);
+
+      #((model.effective_retention() + model.age_margin + 4) * 64.0);
+      model.advance($realtime);
+      model.pair_expire_possible = 0;
+    endtask
+
+    // Packet formats: "Unused bits are sent as zero and ignored on receipt" (CDP W3[31:16], true
+    // pair W4 and W5[31:16]), and CRC: the CRC covers every payload bit as sent. A CDP for
+    // another node with 0xDCBC in W3[31:16] and a good CRC over it, and true pairs with W4 and
+    // W5[31:16] nonzero, must leave txu with those bits zero and the CRC over the zeros.
+    task review22_unused_bits();
+      link_packet  sent[4];
+      logic [31:0] words[$];
+      logic [31:0] example[4];
+      logic [31:0] packet[$];
+      longint      forwarded_before;
+      longint      forwarded_after;
+      realtime     limit;
+      int          checked;
+      int          at;
+      string       what;
+      what = "unused_bits";
+      $display("[%0t] %s: CDP and true pairs with nonzero unused bits forwarded on txu", $time, what);
+      example = '{32'h7C5B2825, 32'h3712607E, 32'h004A92F8, 32'hDCBCE99D};
+      sent[0] = cdp_packet(182, 16'h3712, 160, 16'h607E, 37);
+      sent[0].energy_b = 74;
+      sent[0].x_b = 146;
+      sent[0].y_b = 248;
+      sent[0].unused_last = 16'hDCBC;
+      sent[0].encode(words);
+      foreach (example[i])
+        if (words[i] != example[i])
+          fail($sformatf("%s: bench CDP word %0d 0x%08h, the example has 0x%08h", what, i, words[i], example[i]));
+      for (int i = 1; i < 4; i++) begin
+        sent[i] = pair_packet(2);
+        sent[i].unused = $urandom | 32'h1;
+        sent[i].unused_last = 16'($urandom_range(65535, 1));
+      end
+      read_value(P_PR_FWD, forwarded_before);
+      copy_seen.delete();
+      copy_seen_at.delete();
+      copy_watch = 1;
+      sink_txu.kept_words.delete();
+      sink_txu.keep_words = 1;
+      foreach (sent[i])
+        source_rxd.send(sent[i], 0);
+      limit = $realtime + 3000.0;
+      while (sink_txu.kept_words.size() < 4 + 3 * 6 && $realtime < limit)
+        #(10.0);
+      #(200.0);
+      sink_txu.keep_words = 0;
+      copy_watch = 0;
+
+      // every packet as it was sent on txu
+      checked = 0;
+      at = 0;
+      while (at < sink_txu.kept_words.size()) begin
+        int length;
+        int last;
+        logic [15:0] crc;
+        length = packet_length(sink_txu.kept_words[at][31:24]);
+        if (length == 0 || at + length > sink_txu.kept_words.size())
+          break;
+        packet.delete();
+        for (int i = 0; i < length; i++)
+          packet.push_back(sink_txu.kept_words[at + i]);
+        at += length;
+        last = length - 1;
+        foreach (sent[i]) begin
+          logic [31:0] expected[$];
+          sent[i].encode(expected);
+          if (expected.size() != length || expected[1] != packet[1] || expected[2] != packet[2])
+            continue;
+          checked++;
+          crc = packet_crc(packet);
+          if (sent[i].kind == PK_CDP && packet[3][31:16] != 0)
+            fail($sformatf("%s: CDP dst %0d forwarded on txu with W3 0x%08h, received with 0x%08h, bits 31:16 unused and not zero",
+                           what, sent[i].node_a, packet[3], expected[3]));
+          if (sent[i].kind == PK_PAIR && (packet[4] != 0 || packet[5][31:16] != 0))
+            fail($sformatf("%s: true pair a %0d b %0d forwarded on txu with W4 0x%08h and W5 0x%08h, received with 0x%08h and 0x%08h, unused bits not zero",
+                           what, sent[i].node_a, sent[i].node_b, packet[4], packet[5], expected[4], expected[5]));
+          if (packet[last][15:0] != crc)
+            fail($sformatf("%s: %s forwarded on txu with CRC 0x%04h, 0x%04h over the words sent", what,
+                           sent[i].text(), packet[last][15:0], crc));
+        end
+      end
+      if (checked != 4)
+        fail($sformatf("%s: %0d of 4 packets with unused bits set found on txu", what, checked));
+      read_value(P_PR_FWD, forwarded_after);
+      if (forwarded_after - forwarded_before != 4)
+        fail($sformatf("%s: PR_FWD rose by %0d for 4 packets", what, forwarded_after - forwarded_before));
     endtask
 
     // each case starts from a settled node and leaves one, with its counts given to the model
@@ -8192,7 +8606,9 @@ package manadora_tests;
       // retirement and time-outs
 
       // receive FIFO reads
-
+      if (review22_selected("sweep_reads")) review22_sweep_reads();
+      if (review22_selected("join_waits")) review22_join_waits();
+      if (review22_selected("unused_bits")) review22_unused_bits();
     endtask
 
     task test_review22();
@@ -8203,8 +8619,6 @@ package manadora_tests;
       review22_cases();
       settle(1);
       open_counters();
-      foreach (review22_ticks[address])
-        free_counter(address, review22_ticks[address], review22_ticks[address]);
       reconcile("review22");
     endtask
 
