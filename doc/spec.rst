@@ -1064,9 +1064,12 @@ the start of the previous one, less the few core and ``clk_tx`` cycles from its 
 its publication. Its residence modulo 128 is therefore exact unless it is below the
 ticks since the current period began, in which case it has waited 128 ticks or more.
 The lane takes both cases as a residence of 64 or more, so the age saturates at 63 and
-such a CDP is dropped and counted in ``TXU_EXPIRED``. A mark that the head passes
-follows the head, so the 9-bit pointer compare never aliases. The two marks take
-18 flops, reset by ``por_n``.
+such a CDP is dropped and counted in ``TXU_EXPIRED``. A mark that the committed read
+pointer passes follows that pointer, so the 9-bit pointer compare never aliases. The
+marks must not follow the head, because a ``clk_tx`` reset returns the head to the
+committed pointer, and the packets between the two, such as a true pair sent again,
+would then lie behind a mark and be sent with age 63. The two marks take 18 flops,
+reset by ``por_n``.
 
 Match pipeline
 --------------

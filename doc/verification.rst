@@ -171,6 +171,25 @@ in ``resets``, after a build of the bench.
 ``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside
 the sign-off command.
 
+The run ``review22`` is not one of the twelve. It brings a node up, runs the cases
+named by ``+case=NAME`` (every case without it), drains and reconciles every counter
+with the model. Each case fails on the RTL of release 2.1.
+
+.. list-table:: Cases of ``review22``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - What it covers
+   * - ``resent_age``
+     - Six trials of six true pairs for other nodes on ``rxd`` with ages 0 to 30,
+       forwarded to ``txu``. 150 to 500 ns after the first arrives, ``rst_tx_n`` falls
+       in word 6 of a pair, in word 1 of a pair right behind another, or in a word
+       between, and is held 80 to 300 ns with ``clk_tx`` running or while ``clk_tx``
+       stops for 0.1 to 1.5 us. Every pair sent must carry its age received plus its
+       time in the node plus ``LINK_ALLOW``, within 2 units above and 3 below, less
+       the clock stop for a pair sent after it.
+
 Runs of release 1.1
 -------------------
 

@@ -833,14 +833,16 @@ module ring_tx (
     assign pair_behind_residence = saturated_residence(pair_behind_waited, pair_behind_position,
                                                        pair_recent_next, pair_older_next, period_phase);
 
-    // a mark that the head has passed follows the head, so it never aliases
+    // A mark that the committed pointer has passed follows it, so it never aliases.
+    // Following the head instead would leave a packet sent again after a reset, which
+    // returns the head to the committed pointer, behind a mark, and saturate its age.
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
             pair_recent_mark <= '0;
             pair_older_mark <= '0;
         end else begin
-            pair_recent_mark <= ahead(pair_recent_next, pair_head) ? pair_recent_next : pair_head;
-            pair_older_mark <= ahead(pair_older_next, pair_head) ? pair_older_next : pair_head;
+            pair_recent_mark <= ahead(pair_recent_next, pair_commit) ? pair_recent_next : pair_commit;
+            pair_older_mark <= ahead(pair_older_next, pair_commit) ? pair_older_next : pair_commit;
         end
     end
 

@@ -317,6 +317,10 @@ package manadora_tests;
             copy_sent.push_back(p);
             copy_sent_at.push_back(at);
           end
+          if (pair_watch && p.kind == PK_PAIR) begin
+            pair_watch_in.push_back(p);
+            pair_watch_in_at.push_back(at);
+          end
           if (p.kind == PK_STATUS)
             rxd_status_delivered(p, at);
           else
@@ -354,6 +358,14 @@ package manadora_tests;
     link_packet copy_sent[$];
     realtime    copy_sent_at[$];
     link_packet copy_seen[$];
+
+    // true pairs delivered on rxd and true pairs sent on txu with the edge that drove their
+    // first word, while a directed case watches their ages
+    bit         pair_watch = 0;
+    link_packet pair_watch_in[$];
+    realtime    pair_watch_in_at[$];
+    link_packet pair_watch_out[$];
+    realtime    pair_watch_out_at[$];
 
     // the same for rxu packets and the coincidence packets that txd forwards
     bit         pass_watch = 0;
@@ -426,6 +438,10 @@ package manadora_tests;
             $display("[%0t] txu %s", $time, p.text());
           if (copy_watch && p.kind != PK_STATUS)
             copy_seen.push_back(p);
+          if (pair_watch && p.kind == PK_PAIR) begin
+            pair_watch_out.push_back(p);
+            pair_watch_out_at.push_back(start - period[D_TX]);
+          end
           if (p.kind != PK_STATUS)
             probe_seen(p);
           model.txu_seen(p, at, start - period[D_TX]);
@@ -7642,6 +7658,121 @@ package manadora_tests;
       return review22_case == "" || review22_case == name;
     endfunction
 
+    // Forwarded true pairs and a clk_tx reset while one of them is on txu, with clk_tx running
+    // or stopped. Every pair sent carries its age received, its residence and LINK_ALLOW. The
+    // residence is counted by the clk_tx time base, so a clock stop shortens it, and it starts
+    // at the FIFO write, up to 3 ticks after the pair arrived.
+    task resent_age_trial(int word, bit stopped);
+      int      pairs;
+      int      position;
+      int      previous;
+      int      resent;
+      bit      placed;
+      real     absent_ns;
+      real     held_ns;
+      realtime started;
+      realtime released;
+      pairs = 6;
+      pair_watch = 1;
+      pair_watch_in.delete();
+      pair_watch_in_at.delete();
+      pair_watch_out.delete();
+      pair_watch_out_at.delete();
+      for (int i = 0; i < pairs; i++)
+        source_rxd.send(pair_packet($urandom_range(30, 0)), 0);
+      while (pair_watch_in.size() == 0)
+        wait_edges(D_RXD, 1);
+      #(random_ns(150.0, 500.0));
+
+      // the reset falls in the chosen word of a pair, word 1 only right behind another pair
+      position = 0;
+      placed = 0;
+      for (int waited = 0; waited < 400 && !placed; waited++) begin
+        wait_edges(D_TX, 1);
+        #0.1;
+        previous = position;
+        if (vif.txu_k == 4'b1000 && vif.txu_data[31:24] == K_PAIR)
+          position = 1;
+        else if (position > 0 && position < 6 && vif.txu_k == 4'b0000)
+          position++;
+        else
+          position = 0;
+        placed = position == word && (word != 1 || previous == 6);
+      end
+      if (!placed) begin
+        fail($sformatf("resent_age: no word %0d of a true pair on txu for the clk_tx reset", word));
+        pair_watch = 0;
+        return;
+      end
+      resent = sink_txu.resent_pairs;
+      #(random_ns(0.1, period[D_TX] - 0.3));
+      tx_disturb();
+      set_reset(D_TX, 0);
+      absent_ns = 0.0;
+      if (stopped) begin
+        wait_edges(D_TX, 1);
+        running[D_TX] = 0;
+        started = $realtime;
+        #(random_ns(100.0, 1500.0));
+        phase[D_TX] = random_ns(0.1, period[D_TX]);
+        running[D_TX] = 1;
+        wait_edges(D_TX, 1);
+        absent_ns = $realtime - started;
+        wait_edges(D_TX, 3 + $urandom_range(4, 0));
+      end else begin
+        held_ns = random_ns(80.0, 300.0);
+        #(held_ns);
+      end
+      #(cycle_point(D_TX, 0.2));
+      release_reset(D_TX);
+      released = $realtime;
+      $display("[%0t] resent_age: clk_tx reset in word %0d of a true pair, %s", $time, word,
+               stopped ? $sformatf("clk_tx stopped for %0.0f ns", absent_ns)
+                       : $sformatf("held for %0.0f ns", held_ns));
+      expect_status_after_tx_reset(64);
+      #(3000.0);
+      model.count(P_TXU_RESENT, sink_txu.resent_pairs - resent);
+
+      // ages of the pairs sent, against their arrival on rxd
+      foreach (pair_watch_out[i]) begin
+        link_packet p;
+        realtime    sent_at;
+        p = pair_watch_out[i];
+        sent_at = pair_watch_out_at[i];
+        foreach (pair_watch_in[j]) begin
+          real in_node;
+          real low;
+          real high;
+          if (!pair_watch_in[j].same_content(p))
+            continue;
+          in_node = sent_at - pair_watch_in_at[j];
+          high = real'(pair_watch_in[j].age) + in_node / 64.0 + model.link_allow + 2.0;
+          low = real'(pair_watch_in[j].age) + (in_node - (sent_at > released ? absent_ns : 0.0)) / 64.0
+                + model.link_allow - 3.0;
+          if (high > 63.0)
+            high = 63.0;
+          if (low > 63.0)
+            low = 63.0;
+          if (real'(p.age) > high || real'(p.age) < low)
+            fail($sformatf("resent_age: true pair sent %s the clk_tx reset with age %0d, expected %0.1f to %0.1f (received with age %0d, %0.0f ns in the node, LINK_ALLOW %0d)",
+                           sent_at > released ? "after" : "before", p.age, low, high, pair_watch_in[j].age,
+                           in_node, model.link_allow));
+          break;
+        end
+      end
+      pair_watch = 0;
+    endtask
+
+    task review22_resent_age();
+      $display("[%0t] review22 resent_age", $time);
+      resent_age_trial(6, 0);
+      resent_age_trial(6, 1);
+      resent_age_trial(1, 0);
+      resent_age_trial(1, 1);
+      resent_age_trial($urandom_range(5, 2), 0);
+      resent_age_trial($urandom_range(5, 2), 1);
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -7649,6 +7780,7 @@ package manadora_tests;
       // receivers
 
       // transmit lanes
+      if (review22_selected("resent_age")) review22_resent_age();
 
       // retirement and time-outs
 
