@@ -669,7 +669,7 @@ State
    * - 
      - 
      - 24:16
-     - ``stop_node``: origin of the relayed stop in force.
+     - ``stop_node``: origin of the relayed stop in force, 0 while none is.
    * - 0x01C4
      - ``INFLIGHT``
      - 4:0
@@ -957,13 +957,16 @@ From release 1.1 the transmit lanes apply this rule themselves, so it holds whet
   shorter reset a status received in the 4 ``clk_rxu`` cycles before it may be taken.
 * A status received on ``rxu`` before a loss of lock is never taken after the lock
   returns, also one that the lanes had not yet taken when the lock was lost.
-* Only a status that sets, refreshes or clears by the rule is passed on to the lanes
-  and the core, so a later status that the rule ignores (``stop_hops = 0`` or the
-  node's own number) never takes the place of one that is still on its way.
+* Only a status that sets, refreshes or clears by the rule is passed on to the lanes,
+  so a later status that the rule ignores (``stop_hops = 0`` or the node's own number)
+  never takes the place of one that is still on its way.
 
-Acquisition follows the relayed stop that the lanes hold. The stop fields that a status
-packet carries may trail the rule by the crossing latencies that the specification
-states (section "Stop fields in release 1.1"), and by nothing more.
+Acquisition follows the relayed stop that the lanes hold, and ``STATUS.ring_stop`` and
+``STATUS.stop_node`` show it, the flag and its node together, in every state of the
+core and of ``clk_tx``. A core reset or clock stop does not clear them. The stop fields
+that a status packet carries, acquisition and ``STATUS`` may trail the rule by the
+crossing latencies that the specification states (section "Stop fields in release
+1.1"), and by nothing more.
 
 Release 1.0 takes the stop fields from the core, so they keep their values while
 ``clk_core`` is stopped and are not relayed then, and a core reset clears the local

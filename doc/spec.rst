@@ -60,8 +60,8 @@ uses ``srst_n``, so surviving state changes only at clean edges.
    "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
    "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
    "tx time base", "tx, core", "8-bit Gray, one step per tick"
-   "Status, relay and stop mailboxes", "rxu, core; rxu, tx (release 1.1); core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
-   "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``; from release 1.1 also ``core_alive`` and the core's ``arst_n`` (core, tx) and ``ring_stop`` (tx, core)"
+   "Relay, stop and relayed stop mailboxes", "rxu, tx (release 1.1); core, tx; tx, core", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
+   "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``; from release 1.1 also ``core_alive`` and the core's ``arst_n`` (core, tx)"
    "Remote counters", "sns, rx, tx to core", "Gray counts of 8 to 13 bits"
    "Static configuration", "core, tx; core, rx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
    "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
@@ -596,15 +596,14 @@ Flow, drain and registers
    "``core_alive``", "out", "1", "release 1.1: toggles every second cycle, a square wave of 4 cycles, to ``ring_tx``; reset by ``por_n``"
    "``tx_time_gray``", "in", "8", "from ``ring_tx``"
    "``tx_time``", "out", "8", "synchronized binary copy"
-   "``mb_req``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "in", "1, 1, 9, 6", "status mailbox of ``u_ring_rxu``; from release 1.1 for ``ring_stop_node`` only"
-   "``mb_ack``", "out", "1", "mailbox acknowledge toggle"
+   "``ring_view_req``, ``ring_view_stop``, ``ring_view_node``", "in", "1, 1, 9", "relayed stop mailbox of ``ring_tx``: the relayed stop that the lanes hold and its node"
+   "``ring_view_ack``", "out", "1", "relayed stop mailbox acknowledge toggle"
    "``coin_fill``, ``pair_fill``, ``holders``", "in", "10, 9, 10", "local fills"
    "``cfg_acq_enable``, ``drain_req``, ``sweeping``", "in", "1 each", ""
    "``acq_active``", "out", "1", "to ``sns_if``; cleared by ``arst_n``"
    "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "out", "1, 1, 9, 6", "stop mailbox to ``ring_tx``; release 1.1: ``stop_flag`` is the local stop, ``stop_node`` is ``cfg_node``, and ``stop_hops`` is removed"
    "``stop_ack``", "in", "1", "from ``ring_tx``"
-   "``tx_ring_stop``", "in", "1", "release 1.1: ``ring_stop`` of ``ring_tx``, synchronized here"
-   "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``; release 1.1: ``ring_stop`` is the synchronized ``tx_ring_stop``, and ``ring_stop_node`` a read-back from the status mailbox"
+   "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``; ``ring_stop`` and ``ring_stop_node`` are taken together from the relayed stop mailbox and reset by ``por_n`` only"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "out", "1 each", "registered levels without hysteresis: ``coin_fill >= 410``, ``coin_fill <= 51``, ``pair_fill >= 205``, ``pair_fill <= 25``, to ``ring_tx``; cleared by ``arst_n`` to 0 for the high levels and 1 for the low levels"
    "``cnt_stop_ticks``", "out", "1", "pulse per core tick with a local or relayed stop in force, whether or not acquisition is enabled"
    "``cfg_node``", "in", "9", ""
@@ -756,7 +755,7 @@ Ring domains
    "``hold``", "out", "1", "``hold`` of the last good status, cleared when it lapses; cleared at once by ``arst_n``"
    "``mb_req``", "out", "1", "toggles once for every good status received, from release 1.1 for every one that sets, refreshes or clears a stop; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
-   "``mb_ack``", "in", "1", "from ``flow_ctrl``"
+   "``mb_ack``", "in", "1", "tied low on both instances, since no unit reads the status mailbox"
    "``relay_req``", "out", "1", "release 1.1: relay mailbox to ``ring_tx``, toggles once for every good status that sets, refreshes or clears a stop and arrives outside a reset of ``clk_tx``; only with ``STOP_INFO``"
    "``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "out", "1, 9, 6", "release 1.1: set one cycle before ``relay_req`` toggles, held until ``relay_ack`` equals ``relay_req``"
    "``relay_ack``", "in", "1", "release 1.1: from ``ring_tx``"
@@ -805,7 +804,8 @@ one. The tick divider and the count take 11 flops per receiver and are cleared b
    "``core_alive``, ``core_arst_n``", "in", "1, 1", "release 1.1: square wave of ``flow_ctrl`` and ``arst_n`` of ``clk_core``, synchronized here by one 2-bit ``sync_bit``"
    "``relay_req``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "in", "1, 1, 9, 6", "release 1.1: relay mailbox of ``u_ring_rxu``"
    "``relay_ack``", "out", "1", "release 1.1: relay mailbox acknowledge toggle"
-   "``ring_stop``", "out", "1", "release 1.1: relayed stop in force, a flop reset by ``por_n``, to ``flow_ctrl``"
+   "``ring_view_req``, ``ring_view_stop``, ``ring_view_node``", "out", "1, 1, 9", "relayed stop mailbox to ``flow_ctrl``: ``ring_stop`` and, while it is set, ``ring_stop_node`` (0 otherwise); reset by ``por_n`` only"
+   "``ring_view_ack``", "in", "1", "from ``flow_ctrl``"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit`` and combined with the lane's own counts; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
    "``tx_time_gray``", "out", "8", "tx time base"
    "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
@@ -883,8 +883,7 @@ one with ``stop = 0``, or with ``stop = 1``, ``stop_hops`` above zero and ``stop
 other than ``cfg_node``. A status that the rule ignores would otherwise replace a waiting
 one. If the upstream neighbour sends its own stop, then a clear, then a status that the
 rule ignores, all before the first is acknowledged, the clear would be lost and the stop
-kept until its lapse. The filter serves both mailboxes, so ``STATUS.stop_node`` no longer
-loses a clear in that case either. ``cfg_node`` reaches ``u_ring_rxu`` as static
+kept until its lapse. ``cfg_node`` reaches ``u_ring_rxu`` as static
 configuration, as ``cfg_hold_lapse`` does. The hold flag and the lapse count of the
 receiver still follow every good status.
 
@@ -963,17 +962,21 @@ both reset by ``por_n`` alone, so it stays exact through a core reset and in the
 after it. The local stop is reset by ``por_n``. After the reset it follows the usual
 hysteresis, so a fill between 10 % and 80 % keeps it in force.
 
-Relayed stop in the core. ``ring_tx`` drives ``ring_stop`` to ``flow_ctrl`` as a
-registered level, which ``flow_ctrl`` synchronizes (``u_ring_stop_sync``) and uses for
-acquisition, ``STATUS.ring_stop`` and ``STOP_TICKS``. The core keeps no copy or lapse of
-its own, so after any restart its view is that of the lanes within 3 core cycles. The
-status mailbox is kept for ``STATUS.stop_node`` alone, which is a read-back.
-``ring_stop_node`` takes the node of every status that sets or refreshes a relayed
-stop, and is cleared by a status with ``stop = 0`` and by ``srst_n``. It does not lapse
-and is not updated while ``clk_core`` is stopped, so it is valid only while
-``STATUS.ring_stop`` reads 1. After a lapse it keeps the node, and after a core reset it
-reads 0 until the next status arrives on ``rxu``, within 256 link words, while
-``STATUS.ring_stop`` may already read 1.
+Relayed stop in the core. ``ring_tx`` passes its relayed stop to ``flow_ctrl`` through
+the relayed stop mailbox, built as the stop mailbox in the other direction. An item
+carries ``ring_stop`` and, while it is set, ``ring_stop_node`` (0 otherwise), so the
+flag and the node cross together. ``ring_tx`` loads the fields when they differ from
+the last item and no item is pending, and toggles ``ring_view_req`` one cycle later.
+``flow_ctrl`` takes every item into ``ring_stop`` and ``ring_stop_node`` whatever the
+state of the core, also while ``srst_n`` is low, and uses them for acquisition,
+``STATUS.ring_stop``, ``STATUS.stop_node`` and ``STOP_TICKS``. Both sides of the
+mailbox are reset by ``por_n`` only, and the core keeps no lapse of its own. A core
+reset therefore changes neither field, a lapse, clear or ``clk_tx`` reset reaches
+``STATUS`` only as it changes the lanes' relayed stop, and a status that a ``clk_tx``
+reset catches before the lanes take it never reaches ``STATUS``. An item sent while
+``clk_core`` is stopped waits, so the core holds the lanes' latest within two
+handshakes of the restart. The status mailbox of ``u_ring_rxu`` is no longer read. Its
+outputs are left open and its acknowledge is tied low, as on ``u_ring_rxd``.
 
 Sent fields. Each lane sends the stop fields of the first case that applies:
 
@@ -997,13 +1000,15 @@ pins, with both ``clk_rxu`` and ``clk_tx`` at 12.8 ns.
    "Local stop, core reset", "the fall of ``rst_core_n``, both FIFO counts at or below 10 %", "5 ``clk_tx``"
    "Local stop, ``clk_core`` gated", "the last core edge, both FIFO counts at or below 10 %", "14 ``clk_tx``"
    "Local stop, core down", "the ``clk_tx`` edge at which the lane commits the read that brings its count to 10 %", "5 ``clk_tx``"
-   "Relayed stop into the core", "the change of ``ring_stop`` in ``ring_tx``", "3 core to ``STATUS``, 4 to ``acq_active``"
+   "Relayed stop into the core", "the change of ``ring_stop`` in ``ring_tx``", "2 ``clk_tx`` and 4 core to ``STATUS``, 5 core to ``acq_active``"
 
 Each figure grows by the waits that apply: up to 3 ``clk_tx`` cycles while a status
 packet is in progress on either lane, the rest of the packet in progress on the lane
 (up to 1 cycle on ``txd`` and 5 on ``txu``), and for a relay item that arrives before
 the previous one has been acknowledged, such as a status right after another, up to
-5 cycles more. The worst relayed stop therefore takes 18 cycles on ``txd`` and 22 on
+5 cycles more. An item of the stop mailbox or of the relayed stop mailbox that waits
+for the previous one adds up to 3 core and 4 ``clk_tx`` cycles. The worst relayed stop
+therefore takes 18 cycles on ``txd`` and 22 on
 ``txu``, and the worst hand-over at the gating of ``clk_core`` 18 and 22.
 
 The change adds 57 flops and no port. ``ring_rx`` gains 23 (the relay mailbox and the
@@ -1030,16 +1035,15 @@ Internal buses
    "Event record", "estimator to ``history``", "``ev_valid``, ``ev_time[15:0]``, ``ev_birth[6:0]``, ``ev_energy[15:0]``, ``ev_x[7:0]``, ``ev_y[7:0]``", "all from flops, valid in the ``ev_valid`` cycle, 32 cycles after beat 0; at least 12 cycles apart; never held"
    "Receive FIFO read", "``rx_fifo_read`` to its consumer", "``word0``, ``word1``, ``avail[6:0]``, ``pop[1:0]``, ``packet_end``", "``avail`` zero-extended from 6 bits; the consumer tracks packet boundaries from the type byte of ``word0`` and pulses ``packet_end`` from a flop in the cycle after the last pop of each packet"
    "TX FIFO write", "``ring_fwd`` to ``tx_fifo_write``", "``wr_valid``, ``wr_word[31:0]``, ``wr_commit``, ``room``", "one word per cycle, commit with the last word"
-   "Status mailbox", "``ring_rx`` (``rxu``) to ``flow_ctrl``", "``mb_req``, ``mb_ack``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "toggle handshake, fields stable while ``mb_req`` differs from ``mb_ack``"
-   "Relay mailbox (release 1.1)", "``ring_rx`` (``rxu``) to ``ring_tx``", "``relay_req``, ``relay_ack``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "toggle handshake as above"
+   "Relay mailbox (release 1.1)", "``ring_rx`` (``rxu``) to ``ring_tx``", "``relay_req``, ``relay_ack``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "toggle handshake, fields stable while ``relay_req`` differs from ``relay_ack``"
    "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request; release 1.1: local stop and node number, without ``stop_hops``"
+   "Relayed stop mailbox", "``ring_tx`` to ``flow_ctrl``", "``ring_view_req``, ``ring_view_ack``, ``ring_view_stop``, ``ring_view_node``", "toggle handshake as above; every change of the lanes' relayed stop or its node is a new request"
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "Gray counts of 8 to 13 bits", "one step per source cycle at most"
    "Static configuration", "``cfg_regs`` to ``ring_tx`` and both ``ring_rx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow`` to ``ring_tx``, ``cfg_hold_lapse`` to ``ring_rx``, from release 1.1 ``cfg_node`` to ``u_ring_rxu``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
    "Core down (release 1.1)", "``flow_ctrl`` and ``u_rst_core`` to ``ring_tx``", "``core_alive``, ``arst_n`` of ``clk_core``", "square wave and reset level, synchronized in ``ring_tx``"
-   "Relayed stop (release 1.1)", "``ring_tx`` to ``flow_ctrl``", "``ring_stop``", "level from a flop, synchronized in ``flow_ctrl``"
    "Lanes' reset (release 1.1)", "``rst_tx_n`` pin to ``u_ring_rxu``", "``tx_reset_n``", "level, synchronized in ``ring_rx``"
 
 TX FIFO words. The coincidence FIFO holds ``W0 = {stamp[7:0], node[8:0],

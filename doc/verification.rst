@@ -189,6 +189,13 @@ with the model. Each case fails on the RTL of release 2.1.
        stops for 0.1 to 1.5 us. Every pair sent must carry its age received plus its
        time in the node plus ``LINK_ALLOW``, within 2 units above and 3 below, less
        the clock stop for a pair sent after it.
+   * - ``stop_node``
+     - A relayed stop from node 360 with no further status, then a core reset of 1 to
+       4 us, with the clock running and over a drained clock stop. Then eight trials
+       of a relayed stop from one node and a status from another, caught 0 to 6
+       ``clk_rxu`` cycles after its last word by an ``rst_tx_n`` of 0.1 to 0.8 us.
+       After each, ``STATUS.ring_stop`` and ``STATUS.stop_node`` must equal the stop
+       fields that both lanes send.
 
 Runs of release 1.1
 -------------------

@@ -8,11 +8,10 @@ module flow_ctrl (
     output logic       core_alive,
     input  logic [7:0] tx_time_gray,
     output logic [7:0] tx_time,
-    input  logic       mb_req,
-    input  logic       mb_stop,
-    input  logic [8:0] mb_stop_node,
-    input  logic [5:0] mb_stop_hops,
-    output logic       mb_ack,
+    input  logic       ring_view_req,
+    input  logic       ring_view_stop,
+    input  logic [8:0] ring_view_node,
+    output logic       ring_view_ack,
     input  logic [9:0] coin_fill,
     input  logic [8:0] pair_fill,
     input  logic [9:0] holders,
@@ -24,7 +23,6 @@ module flow_ctrl (
     output logic       stop_flag,
     output logic [8:0] stop_node,
     input  logic       stop_ack,
-    input  logic       tx_ring_stop,
     output logic       local_stop,
     output logic       ring_stop,
     output logic [8:0] ring_stop_node,
@@ -96,44 +94,29 @@ module flow_ctrl (
         end
     end
 
-    // status mailbox from the upstream receiver
-    logic mb_req_sync;
-    logic mb_new;
-    logic mb_sets;
+    // relayed stop that the lanes hold, with its node, taken whatever the state
+    // of the core
+    logic view_req_sync;
+    logic view_new;
 
-    sync_bit u_mb_sync (
+    sync_bit u_ring_view_sync (
         .clk   (clk),
         .rst_n (por_n),
-        .d     (mb_req),
-        .q     (mb_req_sync)
+        .d     (ring_view_req),
+        .q     (view_req_sync)
     );
 
-    assign mb_new  = mb_req_sync ^ mb_ack;
-    assign mb_sets = mb_stop & (mb_stop_hops != 6'd0) & (mb_stop_node != cfg_node);
+    assign view_new = view_req_sync ^ ring_view_ack;
 
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
-            mb_ack <= 1'b0;
-        end else if (mb_new) begin
-            mb_ack <= mb_req_sync;
-        end
-    end
-
-    // relayed stop from the lanes, and its node for STATUS only
-    sync_bit u_ring_stop_sync (
-        .clk   (clk),
-        .rst_n (por_n),
-        .d     (tx_ring_stop),
-        .q     (ring_stop)
-    );
-
-    always_ff @(posedge clk) begin
-        if (!srst_n) begin
+            ring_view_ack  <= 1'b0;
+            ring_stop      <= 1'b0;
             ring_stop_node <= 9'd0;
-        end else if (mb_new && mb_sets) begin
-            ring_stop_node <= mb_stop_node;
-        end else if (mb_new && !mb_stop) begin
-            ring_stop_node <= 9'd0;
+        end else if (view_new) begin
+            ring_view_ack  <= view_req_sync;
+            ring_stop      <= ring_view_stop;
+            ring_stop_node <= ring_view_node;
         end
     end
 

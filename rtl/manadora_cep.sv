@@ -302,13 +302,6 @@ module manadora_cep #(
     assign rxu_avail = 7'(rxu_avail_words);
     assign rxd_avail = 7'(rxd_avail_words);
 
-    // status mailbox
-    logic       mb_req;
-    logic       mb_ack;
-    logic       mb_stop;
-    logic [8:0] mb_stop_node;
-    logic [5:0] mb_stop_hops;
-
     // relay mailbox
     logic       relay_req;
     logic       relay_ack;
@@ -352,7 +345,10 @@ module manadora_cep #(
     logic            stop_flag;
     logic [8:0]      stop_node;
     logic            core_alive;
-    logic            tx_ring_stop;
+    logic            ring_view_req;
+    logic            ring_view_ack;
+    logic            ring_view_stop;
+    logic [8:0]      ring_view_node;
     logic            txd_held;
     logic            txu_held;
     logic [100:0]    tx_cnt_gray;
@@ -859,11 +855,10 @@ module manadora_cep #(
         .core_alive     (core_alive),
         .tx_time_gray   (tx_time_gray),
         .tx_time        (tx_time),
-        .mb_req         (mb_req),
-        .mb_stop        (mb_stop),
-        .mb_stop_node   (mb_stop_node),
-        .mb_stop_hops   (mb_stop_hops),
-        .mb_ack         (mb_ack),
+        .ring_view_req  (ring_view_req),
+        .ring_view_stop (ring_view_stop),
+        .ring_view_node (ring_view_node),
+        .ring_view_ack  (ring_view_ack),
         .coin_fill      (coin_fill),
         .pair_fill      (pair_fill),
         .holders        (holders),
@@ -875,7 +870,6 @@ module manadora_cep #(
         .stop_flag      (stop_flag),
         .stop_node      (stop_node),
         .stop_ack       (stop_ack),
-        .tx_ring_stop   (tx_ring_stop),
         .local_stop     (local_stop),
         .ring_stop      (ring_stop),
         .ring_stop_node (ring_stop_node),
@@ -1012,11 +1006,11 @@ module manadora_cep #(
         .wr_gray      (rxu_wr_gray),
         .rd_gray      (rxu_rd_gray),
         .hold         (hold_rxu),
-        .mb_req       (mb_req),
-        .mb_stop      (mb_stop),
-        .mb_stop_node (mb_stop_node),
-        .mb_stop_hops (mb_stop_hops),
-        .mb_ack       (mb_ack),
+        .mb_req       (),
+        .mb_stop      (),
+        .mb_stop_node (),
+        .mb_stop_hops (),
+        .mb_ack       (1'b0),
         .relay_req    (relay_req),
         .relay_stop   (relay_stop),
         .relay_stop_node (relay_stop_node),
@@ -1204,7 +1198,10 @@ module manadora_cep #(
         .relay_stop_node (relay_stop_node),
         .relay_stop_hops (relay_stop_hops),
         .relay_ack       (relay_ack),
-        .ring_stop       (tx_ring_stop),
+        .ring_view_req   (ring_view_req),
+        .ring_view_stop  (ring_view_stop),
+        .ring_view_node  (ring_view_node),
+        .ring_view_ack   (ring_view_ack),
         .coin_high       (coin_high),
         .coin_low        (coin_low),
         .pair_high       (pair_high),

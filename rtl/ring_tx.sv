@@ -31,7 +31,10 @@ module ring_tx (
     input  logic [8:0]      relay_stop_node,
     input  logic [5:0]      relay_stop_hops,
     output logic            relay_ack,
-    output logic            ring_stop,
+    output logic            ring_view_req,
+    output logic            ring_view_stop,
+    output logic [8:0]      ring_view_node,
+    input  logic            ring_view_ack,
     input  logic            coin_high,
     input  logic            coin_low,
     input  logic            pair_high,
@@ -351,6 +354,7 @@ module ring_tx (
     logic       relay_new;
     logic       relay_open;
     logic       relay_take;
+    logic       ring_stop;
     logic [8:0] ring_stop_node;
     logic [5:0] ring_stop_hops;
     logic [7:0] ring_stop_lapse;
@@ -407,6 +411,43 @@ module ring_tx (
             end
             if (!srst_n) begin
                 ring_stop_hops <= 6'd1;
+            end
+        end
+    end
+
+    // relayed stop for the core, the flag and the node in one mailbox so that STATUS
+    // never pairs them from different stops. Fields settle one cycle before the toggle.
+    logic view_ack_sync;
+    logic view_load;
+    logic view_idle;
+    logic view_changed;
+
+    sync_bit #(
+        .WIDTH (1)
+    ) u_ring_view_ack_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (ring_view_ack),
+        .q     (view_ack_sync)
+    );
+
+    assign view_idle = (view_ack_sync == ring_view_req) && !view_load;
+    assign view_changed = {ring_stop, ring_stop ? ring_stop_node : 9'd0} != {ring_view_stop, ring_view_node};
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            ring_view_req <= 1'b0;
+            ring_view_stop <= 1'b0;
+            ring_view_node <= '0;
+            view_load <= 1'b0;
+        end else begin
+            view_load <= view_idle && view_changed;
+            if (view_idle && view_changed) begin
+                ring_view_stop <= ring_stop;
+                ring_view_node <= ring_stop ? ring_stop_node : 9'd0;
+            end
+            if (view_load) begin
+                ring_view_req <= !ring_view_req;
             end
         end
     end

@@ -120,25 +120,6 @@ from = ["u_ring_tx.tx_time_gray"]
 to = ["u_flow_ctrl.u_tx_time_sync.first_stage"]
 reason = "tx time base, an 8-bit Gray code that steps once per 64 ns tick"
 
-# status mailbox
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_rxu.mb_req"]
-to = ["u_flow_ctrl.u_mb_sync.first_stage"]
-reason = "status mailbox request, a toggle level"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_flow_ctrl.mb_ack"]
-to = ["u_ring_rxu.g_mailbox.u_ack_sync.first_stage"]
-reason = "status mailbox acknowledge, a toggle level"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_rxu.mb_stop", "u_ring_rxu.mb_stop_node", "u_ring_rxu.mb_stop_hops"]
-to = ["u_flow_ctrl.ring_stop_node"]
-reason = "the mailbox fields settle one cycle before mb_req toggles and are held until mb_ack equals mb_req. flow_ctrl takes them only in the cycle in which the synchronized mb_req differs from mb_ack. From release 1.1 they feed only the node that STATUS reads back."
-
 # stop mailbox
 [[crossing]]
 scheme = "synchroniser"
@@ -191,11 +172,24 @@ from = ["u_flow_ctrl.core_alive", "u_rst_core.rst_second"]
 to = ["u_ring_tx.u_core_sync.first_stage"]
 reason = "two independent levels: the core's square wave, which stops with clk_core, and the core's reset, asserted at once by rst_core_n. The lanes take the core as down while the synchronized reset is low or the square wave has not changed for 8 cycles. scan_mode is held low in this mode, so the reset comes from the synchronizer's last flop."
 
+# relayed stop for the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_tx.ring_stop"]
-to = ["u_flow_ctrl.u_ring_stop_sync.first_stage"]
-reason = "the lanes' relayed stop, a level from a flop, which the core uses for acquisition, STATUS and STOP_TICKS"
+from = ["u_ring_tx.ring_view_req"]
+to = ["u_flow_ctrl.u_ring_view_sync.first_stage"]
+reason = "relayed stop mailbox request, a toggle level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flow_ctrl.ring_view_ack"]
+to = ["u_ring_tx.u_ring_view_ack_sync.first_stage"]
+reason = "relayed stop mailbox acknowledge, a toggle level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_tx.ring_view_stop", "u_ring_tx.ring_view_node"]
+to = ["u_flow_ctrl.ring_stop", "u_flow_ctrl.ring_stop_node"]
+reason = "the lanes' relayed stop and its node settle one cycle before ring_view_req toggles and change again only after the synchronized ring_view_ack equals ring_view_req. flow_ctrl takes both in the cycle in which the synchronized ring_view_req differs from ring_view_ack, for acquisition, STATUS and STOP_TICKS."
 
 # hold flags and levels
 [[crossing]]

@@ -7658,6 +7658,19 @@ package manadora_tests;
       return review22_case == "" || review22_case == name;
     endfunction
 
+    // ranges that cases add to the counters which open_counters leaves at zero
+    longint review22_free_low[int];
+    longint review22_free_high[int];
+
+    function void review22_free(int address, longint low_value, longint high_value);
+      if (!review22_free_low.exists(address)) begin
+        review22_free_low[address] = 0;
+        review22_free_high[address] = 0;
+      end
+      review22_free_low[address] += low_value;
+      review22_free_high[address] += high_value;
+    endfunction
+
     // Forwarded true pairs and a clk_tx reset while one of them is on txu, with clk_tx running
     // or stopped. Every pair sent carries its age received, its residence and LINK_ALLOW. The
     // residence is counted by the clk_tx time base, so a clock stop shortens it, and it starts
@@ -7773,6 +7786,110 @@ package manadora_tests;
       resent_age_trial($urandom_range(5, 2), 1);
     endtask
 
+    // STATUS.ring_stop and stop_node against the stop fields that both lanes send
+    task stop_node_check(string tag);
+      logic [31:0] status;
+      reg_read(S_STATUS, status);
+      if (absent(lane_status[0]) || absent(lane_status[1])) begin
+        fail($sformatf("stop_node: %s: no status sent on both lanes", tag));
+        return;
+      end
+      if (fields_of(lane_status[0]) != fields_of(lane_status[1]))
+        fail($sformatf("stop_node: %s: txd sends %s and txu %s", tag, fields_text(fields_of(lane_status[0])),
+                       fields_text(fields_of(lane_status[1]))));
+      $display("[%0t] stop_node: %s: STATUS 0x%08h, lanes send %s", $time, tag, status,
+               fields_text(fields_of(lane_status[0])));
+      if (status[2] != lane_status[0].stop || int'(status[24:16]) != int'(lane_status[0].stop_node))
+        fail($sformatf("stop_node: %s: STATUS reads ring_stop %0d stop_node %0d, the lanes send %s", tag,
+                       status[2], status[24:16], fields_text(fields_of(lane_status[0]))));
+    endtask
+
+    // a relayed stop from node 360 and no further status, then a core reset of 1 to 4 us,
+    // with the clock running or over a drained clock stop
+    task stop_node_core(bit stopped);
+      string   tag;
+      real     held_ns;
+      realtime down_at;
+      tag = stopped ? "core reset over a drained clock stop" : "core reset";
+      upstream_fields(1, 360, 40);
+      await_fields(stop_fields(1, 360, 39), 3000.0, {"stop_node: ", tag});
+      source_rxu.status_enable = 0;
+      #(500.0);
+      held_ns = random_ns(1000.0, 4000.0);
+      if (stopped) begin
+        core_drain();
+        down_at = $realtime;
+        core_clock_off(1);
+        #(down_at + held_ns - $realtime);
+        core_restart(1);
+      end else begin
+        sink_txd.core_resetting = 1;
+        sink_txu.core_resetting = 1;
+        #(cycle_point(D_CORE, 0.2));
+        set_reset(D_CORE, 0);
+        model.core_reset($realtime);
+        #(held_ns);
+        #(cycle_point(D_CORE, 0.2));
+        release_reset(D_CORE);
+        #(1000.0);
+        sink_txd.core_resetting = 0;
+        sink_txu.core_resetting = 0;
+      end
+      #(1000.0);
+      stop_node_check($sformatf("%s of %0.0f ns", tag, held_ns));
+      source_rxu.status_enable = 1;
+    endtask
+
+    // a relayed stop from node a, then a status from node b on rxu, caught 0 to 6 clk_rxu
+    // cycles after its last word by an rst_tx_n of 0.1 to 0.8 us
+    task stop_node_tx(int first, int second);
+      realtime delivered;
+      int      after;
+      real     held_ns;
+      upstream_fields(1, first, 40);
+      await_fields(stop_fields(1, first, 39), 3000.0, "stop_node: relayed stop before the clk_tx reset");
+      #(random_ns(200.0, 1000.0));
+      upstream_fields(1, second, 40);
+      upstream_status(3000.0, delivered);
+      source_rxu.status_enable = 0;
+      after = $urandom_range(6, 0);
+      if (after > 0)
+        wait_edges(D_RXU, after);
+      #(cycle_point(D_RXU, 0.2));
+      tx_disturb();
+      set_reset(D_TX, 0);
+      held_ns = random_ns(100.0, 800.0);
+      #(held_ns);
+      #(cycle_point(D_TX, 0.2));
+      release_reset(D_TX);
+      expect_status_after_tx_reset(64);
+      #(1500.0);
+      stop_node_check($sformatf("status from %0d after one from %0d, rst_tx_n %0d clk_rxu cycles after it for %0.0f ns",
+                                second, first, after, held_ns));
+      source_rxu.status_enable = 1;
+    endtask
+
+    task review22_stop_node();
+      longint ticks_before;
+      longint ticks_after;
+      realtime started;
+      $display("[%0t] review22 stop_node", $time);
+      read_value(P_STOP_TICKS, ticks_before);
+      started = $realtime;
+      stop_node_core(0);
+      stop_node_core(1);
+      for (int i = 0; i < 8; i++)
+        stop_node_tx(100 + 20 * i, 300 + 20 * i);
+      upstream_fields(0, 0, 0);
+      await_fields(0, 3000.0, "stop_node: clear");
+      wait_status(2, 0, 3000.0, "stop_node: clear");
+      read_value(P_STOP_TICKS, ticks_after);
+      if (ticks_after - ticks_before > longint'(($realtime - started) / 64.0) + 1)
+        fail($sformatf("stop_node: STOP_TICKS rose by %0d in %0.0f ns", ticks_after - ticks_before,
+                       $realtime - started));
+      review22_free(P_STOP_TICKS, ticks_after - ticks_before, ticks_after - ticks_before);
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -7781,6 +7898,7 @@ package manadora_tests;
 
       // transmit lanes
       if (review22_selected("resent_age")) review22_resent_age();
+      if (review22_selected("stop_node")) review22_stop_node();
 
       // retirement and time-outs
 
@@ -7796,6 +7914,8 @@ package manadora_tests;
       review22_cases();
       settle(1);
       open_counters();
+      foreach (review22_free_low[address])
+        free_counter(address, review22_free_low[address], review22_free_high[address]);
       reconcile("review22");
     endtask
 
