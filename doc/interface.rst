@@ -377,10 +377,9 @@ value that acts is limited.
 
 ``HOLD_TIMEOUT`` must be smaller than ``RETENTION`` less the largest time that a CDP
 takes round the ring, so that a time-out CDP finds the other event still live.
-``NODE``, ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` are
-also used in ``clk_tx`` as static values, and ``HOLD_LAPSE`` in both receivers. They
-must be written only while acquisition is inactive and both lanes are idle. Other
-registers may be written at any time (see Contention).
+``NODE`` is also used in the ``rxu`` receiver, and ``HOLD_LAPSE`` in both receivers, as
+static values. They must be written only while acquisition is inactive and both lanes
+are idle. Other registers may be written at any time (see Contention).
 
 Event accounting
 ~~~~~~~~~~~~~~~~
@@ -911,7 +910,10 @@ The collection node (``CTRL.collection = 1``) is where the pair channel leaves t
 ring: its ``txu`` lane feeds the scanner's acquisition link, which takes the true pairs
 and never reports a hold. Its ``txu`` lane therefore ignores the hold flag. In every
 other respect it behaves as any node, and every node forwards CDPs and true pairs that
-are not addressed to it.
+are not addressed to it. ``CTRL.collection`` may be written at any time. The lane
+takes the new value within 5 core and 8 ``clk_tx`` cycles of the write's access edge
+and acts on it at its next packet boundary. ``STATUS.txu_hold`` and ``TXU_HOLD_TICKS``
+follow the hold that the lane obeys.
 
 Ring stop
 ~~~~~~~~~
@@ -1338,8 +1340,12 @@ These are the places where two requests can meet on one address or resource.
    * - A register write during traffic
      - The write takes effect at its access edge. A packet or event in process at that
        edge may use the old value for some fields and the new for others. Which
-       packets see which value is free. Writes of the static values used in ``clk_tx``
-       are allowed only as stated under Configuration.
+       packets see which value is free. ``CTRL.collection``, ``MATCH_LIMIT``,
+       ``RETENTION`` and ``LINK_ALLOW`` reach the transmit lanes together, within 5
+       core and 8 ``clk_tx`` cycles of the access edge, so a packet that a lane checks
+       or sends uses either all old or all new values of these.
+       Writes of the static values used in the receivers are allowed only as stated
+       under Configuration.
    * - A first match while the pair unit is full
      - The match is not taken (``MATCH_BUSY``), the event stays unowned, and a later
        packet may still own it.

@@ -60,10 +60,10 @@ uses ``srst_n``, so surviving state changes only at clean edges.
    "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
    "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
    "tx time base", "tx, core", "8-bit Gray, one step per tick"
-   "Relay, stop and relayed stop mailboxes", "rxu, tx (release 1.1); core, tx; tx, core", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
+   "Relay, stop, relayed stop and lane configuration mailboxes", "rxu, tx (release 1.1); core, tx; tx, core; core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
    "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``; from release 1.1 also ``core_alive`` and the core's ``arst_n`` (core, tx)"
    "Remote counters", "sns, rx, tx to core", "Gray counts of 8 to 13 bits"
-   "Static configuration", "core, tx; core, rx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
+   "Static configuration", "core, rx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
    "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
 
 Memories
@@ -602,11 +602,14 @@ Flow, drain and registers
    "``cfg_acq_enable``, ``drain_req``, ``sweeping``", "in", "1 each", ""
    "``acq_active``", "out", "1", "to ``sns_if``; cleared by ``arst_n``"
    "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "out", "1, 1, 9, 6", "stop mailbox to ``ring_tx``; release 1.1: ``stop_flag`` is the local stop, ``stop_node`` is ``cfg_node``, and ``stop_hops`` is removed"
+   "``lane_req``, ``lane_collection``, ``lane_match_limit``, ``lane_retention``, ``lane_link_allow``", "out", "1, 1, 6, 6, 4", "lane configuration mailbox to ``ring_tx``: ``cfg_collection`` and the acting ``cfg_match_limit``, ``cfg_retention`` and ``cfg_link_allow``; reset by ``por_n`` to the registers' reset values"
+   "``lane_ack``", "in", "1", "from ``ring_tx``"
    "``stop_ack``", "in", "1", "from ``ring_tx``"
    "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``; ``ring_stop`` and ``ring_stop_node`` are taken together from the relayed stop mailbox and reset by ``por_n`` only"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "out", "1 each", "registered levels without hysteresis: ``coin_fill >= 410``, ``coin_fill <= 51``, ``pair_fill >= 205``, ``pair_fill <= 25``, to ``ring_tx``; cleared by ``arst_n`` to 0 for the high levels and 1 for the low levels"
    "``cnt_stop_ticks``", "out", "1", "pulse per core tick with a local or relayed stop in force, whether or not acquisition is enabled"
-   "``cfg_node``", "in", "9", ""
+   "``cfg_node``", "in", "9", "for the stop mailbox"
+   "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "in", "1, 6, 6, 4", "for the lane configuration mailbox"
 
 The threshold levels feed only the synchronizers in ``ring_tx``, so ``arst_n`` clears
 them at once. During a core reset the lanes therefore see both FIFOs below 10 % and
@@ -798,8 +801,10 @@ one. The tick divider and the count take 11 flops per receiver and are cleared b
    "``pair_en``, ``pair_addr``, ``pair_rdata``", "", "1, 8, 32", "port B of ``u_pair_fifo``"
    "``coin_wr_gray``, ``coin_rd_gray``", "in, out", "10, 10", "pointers of the coincidence FIFO"
    "``pair_wr_gray``, ``pair_rd_gray``", "in, out", "9, 9", "pointers of the pair FIFO"
-   "``hold_rxu``, ``hold_rxd``", "in", "1, 1", "from ``ring_rx``, synchronized here; ``txu`` obeys ``hold_rxu`` unless ``cfg_collection``, ``txd`` obeys ``hold_rxd``"
+   "``hold_rxu``, ``hold_rxd``", "in", "1, 1", "from ``ring_rx``, synchronized here; ``txu`` obeys ``hold_rxu`` unless the lanes' copy of ``CTRL.collection`` is set, ``txd`` obeys ``hold_rxd``"
    "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "in", "1, 1, 9, 6", "stop mailbox; release 1.1: local stop and node number, ``stop_hops`` removed"
+   "``lane_req``, ``lane_collection``, ``lane_match_limit``, ``lane_retention``, ``lane_link_allow``", "in", "1, 1, 6, 6, 4", "lane configuration mailbox of ``flow_ctrl``, taken into ``collection``, ``match_limit``, ``retention`` and ``link_allow``, which are reset by ``por_n`` to the registers' reset values and are the only copy that the lanes use"
+   "``lane_ack``", "out", "1", "lane configuration mailbox acknowledge toggle"
    "``stop_ack``", "out", "1", ""
    "``core_alive``, ``core_arst_n``", "in", "1, 1", "release 1.1: square wave of ``flow_ctrl`` and ``arst_n`` of ``clk_core``, synchronized here by one 2-bit ``sync_bit``"
    "``relay_req``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "in", "1, 1, 9, 6", "release 1.1: relay mailbox of ``u_ring_rxu``"
@@ -808,9 +813,8 @@ one. The tick divider and the count take 11 flops per receiver and are cleared b
    "``ring_view_ack``", "in", "1", "from ``flow_ctrl``"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit`` and combined with the lane's own counts; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
    "``tx_time_gray``", "out", "8", "tx time base"
-   "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
+   "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys, for ``STATUS``: ``txd_held`` is the synchronized ``hold_rxd``, ``txu_held`` a flop one cycle behind the ``txu`` hold"
    "``cnt_gray``", "out", "101", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``, of 10, 8, 10, 8, 12, 12, 11, 11, 8 and 11 bits, packed in that order from bit 0"
-   "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "in", "1, 6, 6, 4", "static"
 
 Each lane chooses its next packet during the last word of the current one, so a due
 status packet follows without a gap. Each lane keeps a working read pointer and a
@@ -855,6 +859,20 @@ words of a status packet carry one set.
 The ``fill`` fields are the lane's own counts, taken from the synchronized write
 pointers and its committed read pointers, so they may trail the core's fills by a few
 words.
+
+The lanes use ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` in
+every cycle, at the head of a held lane too, so they take them from registers of their
+own (``collection``, ``match_limit``, ``retention``, ``link_allow``). ``flow_ctrl``
+copies the four registers into the lane configuration mailbox when one of them changes
+and no item is pending, and toggles ``lane_req`` one cycle later. ``ring_tx`` takes the
+four at one edge, so every packet is checked and built with one set. A write reaches
+the lanes 2 core and 4 ``clk_tx`` cycles after its access edge, or up to 3 core and 4
+``clk_tx`` cycles later while an earlier item is pending. The hold that ``txu`` obeys
+(``txu_hold``) is masked by ``collection`` and registered once more as ``txu_held``,
+so that ``cfg_regs`` synchronizes a single flop for ``STATUS.txu_hold``. The mailbox
+adds 21 flops in ``flow_ctrl`` (the copy, the request, its load flag and the
+acknowledge synchronizer) and 21 in ``ring_tx`` (the lanes' registers, the request
+synchronizer, the acknowledge and ``txu_held``).
 
 Stop fields in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1037,11 +1055,12 @@ Internal buses
    "TX FIFO write", "``ring_fwd`` to ``tx_fifo_write``", "``wr_valid``, ``wr_word[31:0]``, ``wr_commit``, ``room``", "one word per cycle, commit with the last word"
    "Relay mailbox (release 1.1)", "``ring_rx`` (``rxu``) to ``ring_tx``", "``relay_req``, ``relay_ack``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "toggle handshake, fields stable while ``relay_req`` differs from ``relay_ack``"
    "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request; release 1.1: local stop and node number, without ``stop_hops``"
+   "Lane configuration mailbox", "``flow_ctrl`` to ``ring_tx``", "``lane_req``, ``lane_ack``, ``lane_collection``, ``lane_match_limit``, ``lane_retention``, ``lane_link_allow``", "toggle handshake as above; every change of one of the four registers is a new request"
    "Relayed stop mailbox", "``ring_tx`` to ``flow_ctrl``", "``ring_view_req``, ``ring_view_ack``, ``ring_view_stop``, ``ring_view_node``", "toggle handshake as above; every change of the lanes' relayed stop or its node is a new request"
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "Gray counts of 8 to 13 bits", "one step per source cycle at most"
-   "Static configuration", "``cfg_regs`` to ``ring_tx`` and both ``ring_rx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow`` to ``ring_tx``, ``cfg_hold_lapse`` to ``ring_rx``, from release 1.1 ``cfg_node`` to ``u_ring_rxu``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
+   "Static configuration", "``cfg_regs`` to both ``ring_rx``", "``cfg_hold_lapse`` to ``ring_rx``, from release 1.1 ``cfg_node`` to ``u_ring_rxu``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
    "Core down (release 1.1)", "``flow_ctrl`` and ``u_rst_core`` to ``ring_tx``", "``core_alive``, ``arst_n`` of ``clk_core``", "square wave and reset level, synchronized in ``ring_tx``"
    "Lanes' reset (release 1.1)", "``rst_tx_n`` pin to ``u_ring_rxu``", "``tx_reset_n``", "level, synchronized in ``ring_rx``"

@@ -173,7 +173,8 @@ the sign-off command.
 
 The run ``review22`` is not one of the twelve. It brings a node up, runs the cases
 named by ``+case=NAME`` (every case without it), drains and reconciles every counter
-with the model. Each case fails on the RTL of release 2.1.
+with the model. Each case fails on the RTL of release 2.1, except ``collection``, whose
+fault (an unsynchronized crossing) cannot show in a simulation without delays.
 
 .. list-table:: Cases of ``review22``
    :header-rows: 1
@@ -196,6 +197,12 @@ with the model. Each case fails on the RTL of release 2.1.
        ``clk_rxu`` cycles after its last word by an ``rst_tx_n`` of 0.1 to 0.8 us.
        After each, ``STATUS.ring_stop`` and ``STATUS.stop_node`` must equal the stop
        fields that both lanes send.
+   * - ``collection``
+     - ``txu`` held by the upstream neighbour with six true pairs queued, then
+       ``CTRL.collection`` set and cleared again while the hold is still reported.
+       The queued pairs must leave, ``STATUS.txu_hold`` must read 0 and
+       ``TXU_HOLD_TICKS`` must stand still while it is set, and the lane must hold
+       again, counting every tick, once it is cleared.
 
 Runs of release 1.1
 -------------------

@@ -23,6 +23,12 @@ module flow_ctrl (
     output logic       stop_flag,
     output logic [8:0] stop_node,
     input  logic       stop_ack,
+    output logic       lane_req,
+    output logic       lane_collection,
+    output logic [5:0] lane_match_limit,
+    output logic [5:0] lane_retention,
+    output logic [3:0] lane_link_allow,
+    input  logic       lane_ack,
     output logic       local_stop,
     output logic       ring_stop,
     output logic [8:0] ring_stop_node,
@@ -31,7 +37,11 @@ module flow_ctrl (
     output logic       pair_high,
     output logic       pair_low,
     output logic       cnt_stop_ticks,
-    input  logic [8:0] cfg_node
+    input  logic [8:0] cfg_node,
+    input  logic       cfg_collection,
+    input  logic [5:0] cfg_match_limit,
+    input  logic [5:0] cfg_retention,
+    input  logic [3:0] cfg_link_allow
 );
 
     // core time base, 25/3 ns per cycle against 64 ns per tick
@@ -197,6 +207,46 @@ module flow_ctrl (
             end
             if (stop_load) begin
                 stop_req <= ~stop_req;
+            end
+        end
+    end
+
+    // configuration of the transmit lanes, the four values in one item
+    logic lane_ack_sync;
+    logic lane_load;
+    logic lane_idle;
+    logic lane_changed;
+
+    sync_bit u_lane_ack_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (lane_ack),
+        .q     (lane_ack_sync)
+    );
+
+    assign lane_idle    = (lane_ack_sync == lane_req) & ~lane_load;
+    assign lane_changed = {cfg_collection, cfg_match_limit, cfg_retention, cfg_link_allow}
+                          != {lane_collection, lane_match_limit, lane_retention, lane_link_allow};
+
+    // fields settle one cycle before the request toggles
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            lane_collection  <= 1'b0;
+            lane_match_limit <= 6'd54;
+            lane_retention   <= 6'd54;
+            lane_link_allow  <= 4'd1;
+            lane_load        <= 1'b0;
+            lane_req         <= 1'b0;
+        end else begin
+            lane_load <= lane_idle & lane_changed;
+            if (lane_idle && lane_changed) begin
+                lane_collection  <= cfg_collection;
+                lane_match_limit <= cfg_match_limit;
+                lane_retention   <= cfg_retention;
+                lane_link_allow  <= cfg_link_allow;
+            end
+            if (lane_load) begin
+                lane_req <= ~lane_req;
             end
         end
     end

@@ -344,6 +344,12 @@ module manadora_cep #(
     logic            stop_ack;
     logic            stop_flag;
     logic [8:0]      stop_node;
+    logic            lane_req;
+    logic            lane_ack;
+    logic            lane_collection;
+    logic [5:0]      lane_match_limit;
+    logic [5:0]      lane_retention;
+    logic [3:0]      lane_link_allow;
     logic            core_alive;
     logic            ring_view_req;
     logic            ring_view_ack;
@@ -870,6 +876,12 @@ module manadora_cep #(
         .stop_flag      (stop_flag),
         .stop_node      (stop_node),
         .stop_ack       (stop_ack),
+        .lane_req       (lane_req),
+        .lane_collection (lane_collection),
+        .lane_match_limit (lane_match_limit),
+        .lane_retention (lane_retention),
+        .lane_link_allow (lane_link_allow),
+        .lane_ack       (lane_ack),
         .local_stop     (local_stop),
         .ring_stop      (ring_stop),
         .ring_stop_node (ring_stop_node),
@@ -878,7 +890,11 @@ module manadora_cep #(
         .pair_high      (pair_high),
         .pair_low       (pair_low),
         .cnt_stop_ticks (cnt_stop_ticks),
-        .cfg_node       (cfg_node)
+        .cfg_node       (cfg_node),
+        .cfg_collection (cfg_collection),
+        .cfg_match_limit (cfg_match_limit),
+        .cfg_retention  (cfg_retention),
+        .cfg_link_allow (cfg_link_allow)
     );
 
     drain_ctrl u_drain_ctrl (
@@ -1191,6 +1207,12 @@ module manadora_cep #(
         .stop_flag       (stop_flag),
         .stop_node       (stop_node),
         .stop_ack        (stop_ack),
+        .lane_req        (lane_req),
+        .lane_collection (lane_collection),
+        .lane_match_limit (lane_match_limit),
+        .lane_retention  (lane_retention),
+        .lane_link_allow (lane_link_allow),
+        .lane_ack        (lane_ack),
         .core_alive      (core_alive),
         .core_arst_n     (arst_core_n),
         .relay_req       (relay_req),
@@ -1209,11 +1231,7 @@ module manadora_cep #(
         .tx_time_gray    (tx_time_gray),
         .txd_held        (txd_held),
         .txu_held        (txu_held),
-        .cnt_gray        (tx_cnt_gray),
-        .cfg_collection  (cfg_collection),
-        .cfg_match_limit (cfg_match_limit),
-        .cfg_retention   (cfg_retention),
-        .cfg_link_allow  (cfg_link_allow)
+        .cnt_gray        (tx_cnt_gray)
     );
 
 endmodule

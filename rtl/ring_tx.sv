@@ -24,6 +24,12 @@ module ring_tx (
     input  logic            stop_flag,
     input  logic [8:0]      stop_node,
     output logic            stop_ack,
+    input  logic            lane_req,
+    input  logic            lane_collection,
+    input  logic [5:0]      lane_match_limit,
+    input  logic [5:0]      lane_retention,
+    input  logic [3:0]      lane_link_allow,
+    output logic            lane_ack,
     input  logic            core_alive,
     input  logic            core_arst_n,
     input  logic            relay_req,
@@ -42,11 +48,7 @@ module ring_tx (
     output logic [7:0]      tx_time_gray,
     output logic            txd_held,
     output logic            txu_held,
-    output logic [100:0]    cnt_gray,
-    input  logic            cfg_collection,
-    input  logic [5:0]      cfg_match_limit,
-    input  logic [5:0]      cfg_retention,
-    input  logic [3:0]      cfg_link_allow
+    output logic [100:0]    cnt_gray
 );
 
     localparam logic [31:0] IDLE_WORD = 32'hBCBCBCBC;
@@ -156,9 +158,45 @@ module ring_tx (
         end
     end
 
+    // configuration from the core, the only copy that the lanes use
+    logic       lane_req_sync;
+    logic       lane_capture;
+    logic       collection;
+    logic [5:0] match_limit;
+    logic [5:0] retention;
+    logic [3:0] link_allow;
+
+    sync_bit #(
+        .WIDTH (1)
+    ) u_lane_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (lane_req),
+        .q     (lane_req_sync)
+    );
+
+    assign lane_capture = (lane_req_sync != lane_ack);
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            lane_ack <= 1'b0;
+            collection <= 1'b0;
+            match_limit <= 6'd54;
+            retention <= 6'd54;
+            link_allow <= 4'd1;
+        end else if (lane_capture) begin
+            lane_ack <= lane_req_sync;
+            collection <= lane_collection;
+            match_limit <= lane_match_limit;
+            retention <= lane_retention;
+            link_allow <= lane_link_allow;
+        end
+    end
+
     // neighbour holds
     logic hold_rxu_sync;
     logic hold_rxd_sync;
+    logic txu_hold;
 
     sync_bit #(
         .WIDTH (2)
@@ -170,7 +208,16 @@ module ring_tx (
     );
 
     assign txd_held = hold_rxd_sync;
-    assign txu_held = hold_rxu_sync && !cfg_collection;
+    assign txu_hold = hold_rxu_sync && !collection;
+
+    // registered for STATUS, so that a single flop crosses into the core
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            txu_held <= 1'b0;
+        end else begin
+            txu_held <= txu_hold;
+        end
+    end
 
     // write pointers from the core
     logic [9:0] coin_write_sync;
@@ -548,8 +595,8 @@ module ring_tx (
     assign coin_head_word = coin_queue[coin_queue_head[1:0]];
     assign coin_behind_stamp = coin_queue[coin_behind][31:24];
     assign coin_behind_field = coin_queue[coin_behind][8:3];
-    assign coin_head_age = built_age(coin_head_word[8:3], tx_time_next - coin_head_word[31:24], cfg_link_allow);
-    assign coin_behind_age = built_age(coin_behind_field, tx_time_next - coin_behind_stamp, cfg_link_allow);
+    assign coin_head_age = built_age(coin_head_word[8:3], tx_time_next - coin_head_word[31:24], link_allow);
+    assign coin_behind_age = built_age(coin_behind_field, tx_time_next - coin_behind_stamp, link_allow);
     assign coin_next_age = txd_second ? coin_behind_age : coin_head_age;
 
     always_ff @(posedge clk) begin
@@ -562,7 +609,7 @@ module ring_tx (
 
     always_ff @(posedge clk) begin
         coin_age <= coin_next_age;
-        coin_expired <= (coin_next_age > cfg_match_limit);
+        coin_expired <= (coin_next_age > match_limit);
     end
 
     assign coin_mark_distance = coin_mark - coin_head;
@@ -855,8 +902,8 @@ module ring_tx (
     assign pair_behind_field = pair_queue[pair_behind][5:0];
     assign pair_head_waited = tx_time_next[6:0] - pair_entry[30:24];
     assign pair_behind_waited = tx_time_next[6:0] - pair_behind_stamp;
-    assign pair_head_age = built_age(pair_entry[5:0], pair_head_residence, cfg_link_allow);
-    assign pair_behind_age = built_age(pair_behind_field, pair_behind_residence, cfg_link_allow);
+    assign pair_head_age = built_age(pair_entry[5:0], pair_head_residence, link_allow);
+    assign pair_behind_age = built_age(pair_behind_field, pair_behind_residence, link_allow);
     assign pair_next_age = txu_last ? pair_behind_age : pair_head_age;
     assign pair_next_type = txu_last ? pair_behind_type : pair_entry[31];
 
@@ -898,7 +945,7 @@ module ring_tx (
     always_ff @(posedge clk) begin
         pair_age <= pair_next_age;
         pair_true <= pair_next_type;
-        pair_expired <= !pair_next_type && (pair_next_age > cfg_retention);
+        pair_expired <= !pair_next_type && (pair_next_age > retention);
     end
 
     assign pair_length = pair_true ? 9'd6 : 9'd4;
@@ -914,7 +961,7 @@ module ring_tx (
 
     assign txu_boundary = !txu_busy && !txu_status_second;
     assign txu_status_start = srst_n && txu_boundary && (txu_status_due || level_change || (txu_since_status >= 8'd248));
-    assign pair_send = txu_boundary && !txu_status_start && !txu_held && pair_present && pair_published
+    assign pair_send = txu_boundary && !txu_status_start && !txu_hold && pair_present && pair_published
                        && !pair_drop && pair_ready;
     assign pair_pop = pair_send || txu_busy;
 
@@ -1184,7 +1231,7 @@ module ring_tx (
     assign count_event[4] = srst_n && txd_status_out[1];
     assign count_event[5] = srst_n && txu_status_out[1];
     assign count_event[6] = tick && txd_held;
-    assign count_event[7] = tick && txu_held;
+    assign count_event[7] = tick && txu_hold;
     assign count_event[8] = 1'b0;
     assign count_event[9] = srst_n && pair_event2[2];
 

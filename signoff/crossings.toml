@@ -139,6 +139,25 @@ from = ["u_flow_ctrl.stop_flag", "u_flow_ctrl.stop_node"]
 to = ["u_ring_tx.local_stop", "u_ring_tx.local_node"]
 reason = "the local stop and the node number settle one cycle before stop_req toggles and change again only after the synchronized stop_ack equals stop_req. ring_tx takes them only while the synchronized stop_req differs from stop_ack."
 
+# lane configuration mailbox
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flow_ctrl.lane_req"]
+to = ["u_ring_tx.u_lane_sync.first_stage"]
+reason = "lane configuration mailbox request, a toggle level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_tx.lane_ack"]
+to = ["u_flow_ctrl.u_lane_ack_sync.first_stage"]
+reason = "lane configuration mailbox acknowledge, a toggle level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_flow_ctrl.lane_collection", "u_flow_ctrl.lane_match_limit", "u_flow_ctrl.lane_retention", "u_flow_ctrl.lane_link_allow"]
+to = ["u_ring_tx.collection", "u_ring_tx.match_limit", "u_ring_tx.retention", "u_ring_tx.link_allow"]
+reason = "CTRL.collection, MATCH_LIMIT, RETENTION and LINK_ALLOW as the lanes use them: flow_ctrl copies the registers one cycle before lane_req toggles and changes the copy again only after the synchronized lane_ack equals lane_req. ring_tx takes the four values only while the synchronized lane_req differs from lane_ack, into its own registers, which are all that the lanes read."
+
 # relay mailbox (release 1.1)
 [[crossing]]
 scheme = "synchroniser"
@@ -206,9 +225,9 @@ reason = "four independent fill threshold levels for the status packets, each us
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_tx.u_hold_sync.q"]
+from = ["u_ring_tx.u_hold_sync.q[0]", "u_ring_tx.txu_held"]
 to = ["u_cfg_regs.u_hold_sync.first_stage"]
-reason = "the hold that each lane obeys, two independent levels for STATUS. The txu level is masked by the static cfg_collection."
+reason = "the hold that each lane obeys, two independent levels for STATUS, each from a flop: the synchronized hold of rxd, and the hold of rxu masked by the lanes' copy of CTRL.collection and registered"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -230,12 +249,6 @@ to = ["u_cfg_regs.u_sns_cnt_sync.first_stage", "u_cfg_regs.u_rxu_cnt_sync.first_
 reason = "Gray counts of the sensor (8 bits each), receive (13 bits each) and transmit domains (8 to 12 bits each, packed), each stepping at most once per source cycle and accumulated in cfg_regs, which takes a wrap from the falling top bit"
 
 # static configuration
-[[crossing]]
-scheme = "static"
-from = ["u_cfg_regs.cfg_collection", "u_cfg_regs.match_limit", "u_cfg_regs.retention", "u_cfg_regs.cfg_link_allow"]
-to = ["u_ring_tx.*", "u_pair_fifo.u_macro.B_MEN"]
-reason = "CTRL.collection, MATCH_LIMIT, RETENTION and LINK_ALLOW are used in clk_tx without synchronization. The interface allows them to be written only while acquisition is inactive and both lanes are idle, so they do not change while the lanes use them."
-
 [[crossing]]
 scheme = "static"
 from = ["u_cfg_regs.cfg_hold_lapse"]

@@ -7890,6 +7890,86 @@ package manadora_tests;
       review22_free(P_STOP_TICKS, ticks_after - ticks_before, ticks_after - ticks_before);
     endtask
 
+    // TXU_HOLD_TICKS over an interval, against the ticks that it should count
+    task hold_ticks_over(string what, real interval_ns, bit held, inout longint counted);
+      longint first;
+      longint last;
+      longint low;
+      longint high;
+      read_value(P_TXU_HOLD_TICKS, first);
+      #(interval_ns);
+      read_value(P_TXU_HOLD_TICKS, last);
+      low = held ? longint'(interval_ns / 64.0) - 2 : 0;
+      high = held ? longint'(interval_ns / 64.0) + 2 : 0;
+      $display("[%0t] collection: TXU_HOLD_TICKS rose by %0d in %0.0f ns %s", $time, last - first,
+               interval_ns, what);
+      if (last - first < low || last - first > high)
+        fail($sformatf("collection: TXU_HOLD_TICKS rose by %0d in %0.0f ns %s, expected %0d to %0d", last - first,
+                       interval_ns, what, low, high));
+      counted += last - first;
+    endtask
+
+    // the pair FIFO's fill, waited for
+    task pair_fill_within(int low, int high, real timeout_ns, string what);
+      logic [31:0] fills;
+      realtime     limit;
+      limit = $realtime + timeout_ns;
+      do begin
+        #(100.0);
+        reg_read(S_FILLS, fills);
+      end while ((int'(fills[24:16]) < low || int'(fills[24:16]) > high) && $realtime < limit);
+      if (int'(fills[24:16]) < low || int'(fills[24:16]) > high)
+        fail($sformatf("collection: pair FIFO at %0d words %s, %0d to %0d expected", fills[24:16], what, low,
+                       high));
+    endtask
+
+    // CTRL.collection written while the upstream neighbour holds txu with true pairs queued:
+    // the lane sends them, TXU_HOLD_TICKS stops and STATUS.txu_hold falls. Written back to 0
+    // while the hold is still reported, the lane holds again and the count goes on.
+    task review22_collection();
+      logic [31:0] status;
+      longint      counted;
+      realtime     begin_at;
+      realtime     low_at;
+      $display("[%0t] review22 collection", $time);
+      counted = 0;
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      wait_status(8, 1, 3000.0, "collection: txu hold");
+      stream_pairs(6, 0);
+      while (!source_rxd.idle())
+        #(10.0);
+      pair_fill_within(36, 36, 2000.0, "behind the hold");
+      hold_ticks_over("with txu held", 2000.0, 1, counted);
+
+      // the collection node ignores the hold, from the access edge of the write on
+      sink_txu.hold_on = 0;
+      reg_write(R_CTRL, ctrl_value(0, 1));
+      model.collection = 1;
+      pair_fill_within(0, 0, 1500.0, "after CTRL.collection was set");
+      reg_read(S_STATUS, status);
+      if (status[8])
+        fail($sformatf("collection: STATUS 0x%08h reads txu_hold 1 at the collection node", status));
+      hold_ticks_over("at the collection node, the hold still reported", 2000.0, 0, counted);
+
+      // and a node holds again
+      reg_write(R_CTRL, ctrl_value(0, 0));
+      model.collection = 0;
+      sink_txu.hold_on = 1;
+      sink_txu.hold_since = $realtime;
+      wait_status(8, 1, 1000.0, "collection: txu hold after CTRL.collection was cleared");
+      stream_pairs(4, 0);
+      while (!source_rxd.idle())
+        #(10.0);
+      hold_ticks_over("with txu held again", 2000.0, 1, counted);
+      pair_fill_within(24, 24, 500.0, "behind the hold after CTRL.collection was cleared");
+
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+      pair_fill_within(0, 0, 3000.0, "after the hold was released");
+      review22_free(P_TXU_HOLD_TICKS, counted, counted + 2 * 1500 / 64 + 4);
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -7899,6 +7979,7 @@ package manadora_tests;
       // transmit lanes
       if (review22_selected("resent_age")) review22_resent_age();
       if (review22_selected("stop_node")) review22_stop_node();
+      if (review22_selected("collection")) review22_collection();
 
       // retirement and time-outs
 
