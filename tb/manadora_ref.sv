@@ -766,6 +766,9 @@ package manadora_ref;
     bit          pair_expire_possible;
     bit          ages_fast;
 
+    // the lanes' tick, or 64 ns where it is longer, for the most that a residence can add
+    real         tx_tick_ns;
+
     // observed totals
     int          seen_own_coin;
     int          seen_fwd_coin;
@@ -806,6 +809,7 @@ package manadora_ref;
       expire_possible = 0;
       pair_expire_possible = 0;
       ages_fast = 0;
+      tx_tick_ns = 64.0;
       seen_own_coin = 0;
       seen_fwd_coin = 0;
       seen_own_cdp = 0;
@@ -1369,6 +1373,7 @@ package manadora_ref;
     function void set_age_tolerance(real sns_ns, real core_ns, real tx_ns);
       age_below = 3.0 + (3.0 * sns_ns + 6.0 * core_ns + 2.0 * tx_ns) / 64.0;
       age_above = 3.0 + (2.0 * core_ns - sns_ns) / 64.0;
+      tx_tick_ns = 5.0 * tx_ns < 64.0 ? 5.0 * tx_ns : 64.0;
     endfunction
 
     // age window of a packet built from an event, with W0 driven on the pins at sent_at
@@ -1497,6 +1502,10 @@ package manadora_ref;
           if (resided > 0 && p.kind == PK_CDP && x.age_low + resided > effective_retention())
             fail($sformatf("txu: forwarded %s sent %0.0f ns after it arrived, past RETENTION",
                            p.text(), sent_at - x.created_at));
+          if (!x.packet.lossy
+              && real'(p.age) > real'(x.packet.age) + link_allow + (now - x.created_at) / tx_tick_ns + 3.0)
+            fail($sformatf("txu: forwarded %s is older than its residence allows (received with age %0d)",
+                           p.text(), x.packet.age));
           return;
         end
       end
