@@ -48,7 +48,9 @@ Testbench
        A run is chosen with ``+test=NAME``.
 
 Each packet on ``txd`` and ``txu`` is matched against the model when its last word
-arrives, and a packet that the model does not expect fails the run at once. At the end
+arrives, and a packet that the model does not expect fails the run at once. A
+forwarded packet's age must lie between its age received plus ``LINK_ALLOW`` and that
+sum plus its time in the node, in ticks of the lanes' clock, plus 3. At the end
 of a run, with traffic stopped and all events retired or drained, the bench reads all
 counters and compares them with the model's bounds, the status counters exactly
 with the status packets seen (see Release 2.1). It also checks the event
