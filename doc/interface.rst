@@ -836,17 +836,17 @@ Transmitting
 ~~~~~~~~~~~~
 
 Each lane sends the packets of its TX FIFO in order, each on consecutive cycles, and
-idles in between. At every packet boundary a status packet, when one is due, goes
-first. A lane builds the age field as it sends: the age written into the FIFO plus the
-packet's residence in the FIFO plus ``LINK_ALLOW``, saturating at 63. The residence is
-counted in ticks of the ``clk_tx`` time base from the packet's write into the FIFO to
-its sending, also for a true pair sent again after a ``clk_tx`` reset, so it leaves
-out any time for which ``clk_tx`` was stopped. The coincidence lane drops and counts a
-packet whose age so built exceeds ``MATCH_LIMIT``, and the pair lane a CDP whose age
-exceeds ``RETENTION``. These checks are made at the head of
-the FIFO, also while the lane is held, so a held lane keeps dropping expired packets.
-A packet leaves the FIFO, sent or dropped, at the third rising edge of ``clk_tx``
-after its last word was driven or it was dropped, and the drop is counted then.
+idles in between. At every packet boundary a status packet, when one is due, goes first.
+A lane builds the age field as it sends: the age written into the FIFO plus the packet's
+residence in the FIFO plus ``LINK_ALLOW``, saturating at 63. The residence is counted in
+ticks of the ``clk_tx`` time base from the packet's write into the FIFO to its sending,
+also for a true pair sent again after a ``clk_tx`` reset, so it leaves out any time for
+which ``clk_tx`` was stopped. The coincidence lane drops and counts a packet whose age
+so built exceeds ``MATCH_LIMIT``, and the pair lane a CDP whose age exceeds
+``RETENTION``. These checks are made at the head of the FIFO, also while the lane is
+held, so a held lane keeps dropping expired packets. A packet leaves the FIFO, sent or
+dropped, at the third rising edge of ``clk_tx`` after its last word was driven or it was
+dropped, and the drop is counted then.
 
 Flow control
 ------------
@@ -1343,9 +1343,8 @@ These are the places where two requests can meet on one address or resource.
        packets see which value is free. ``CTRL.collection``, ``MATCH_LIMIT``,
        ``RETENTION`` and ``LINK_ALLOW`` reach the transmit lanes together, within 5
        core and 8 ``clk_tx`` cycles of the access edge, so a packet that a lane checks
-       or sends uses either all old or all new values of these.
-       Writes of the static values used in the receivers are allowed only as stated
-       under Configuration.
+       or sends uses either all old or all new values of these. Writes of the static
+       values used in the receivers are allowed only as stated under Configuration.
    * - A first match while the pair unit is full
      - The match is not taken (``MATCH_BUSY``), the event stays unowned, and a later
        packet may still own it.
