@@ -377,10 +377,8 @@ value that acts is limited.
 
 ``HOLD_TIMEOUT`` must be smaller than ``RETENTION`` less the largest time that a CDP
 takes round the ring, so that a time-out CDP finds the other event still live.
-``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` are also used
-in ``clk_tx`` as static values. They and ``NODE`` must be written only while acquisition
-is inactive and both lanes are idle. Other registers may be written at any time (see
-Contention).
+``NODE`` must be written only while acquisition is inactive and both lanes are idle.
+Other registers may be written at any time (see Contention).
 
 ``NODE`` (used by the ``rxu`` receiver for the ring stop) and ``HOLD_LAPSE`` (used by
 both receivers) reach the receivers through a handshake, so a receiver takes each
@@ -680,7 +678,7 @@ State
    * - 
      - 
      - 24:16
-     - ``stop_node``: origin of the relayed stop in force.
+     - ``stop_node``: origin of the relayed stop in force, 0 while none is.
    * - 0x01C4
      - ``INFLIGHT``
      - 4:0
@@ -854,14 +852,17 @@ Transmitting
 ~~~~~~~~~~~~
 
 Each lane sends the packets of its TX FIFO in order, each on consecutive cycles, and
-idles in between. At every packet boundary a status packet, when one is due, goes
-first. A lane builds the age field as it sends: the age written into the FIFO plus the
-packet's residence in the FIFO plus ``LINK_ALLOW``, saturating at 63. The coincidence
-lane drops and counts a packet whose age so built exceeds ``MATCH_LIMIT``, and the
-pair lane a CDP whose age exceeds ``RETENTION``. These checks are made at the head of
-the FIFO, also while the lane is held, so a held lane keeps dropping expired packets.
-A packet leaves the FIFO, sent or dropped, at the third rising edge of ``clk_tx``
-after its last word was driven or it was dropped, and the drop is counted then.
+idles in between. At every packet boundary a status packet, when one is due, goes first.
+A lane builds the age field as it sends: the age written into the FIFO plus the packet's
+residence in the FIFO plus ``LINK_ALLOW``, saturating at 63. The residence is counted in
+ticks of the ``clk_tx`` time base from the packet's write into the FIFO to its sending,
+also for a true pair sent again after a ``clk_tx`` reset, so it leaves out any time for
+which ``clk_tx`` was stopped. The coincidence lane drops and counts a packet whose age
+so built exceeds ``MATCH_LIMIT``, and the pair lane a CDP whose age exceeds
+``RETENTION``. These checks are made at the head of the FIFO, also while the lane is
+held, so a held lane keeps dropping expired packets. A packet leaves the FIFO, sent or
+dropped, at the third rising edge of ``clk_tx`` after its last word was driven or it was
+dropped, and the drop is counted then.
 
 Flow control
 ------------
@@ -925,7 +926,10 @@ The collection node (``CTRL.collection = 1``) is where the pair channel leaves t
 ring: its ``txu`` lane feeds the scanner's acquisition link, which takes the true pairs
 and never reports a hold. Its ``txu`` lane therefore ignores the hold flag. In every
 other respect it behaves as any node, and every node forwards CDPs and true pairs that
-are not addressed to it.
+are not addressed to it. ``CTRL.collection`` may be written at any time. The lane
+takes the new value within 5 core and 8 ``clk_tx`` cycles of the write's access edge
+and acts on it at its next packet boundary. ``STATUS.txu_hold`` and ``TXU_HOLD_TICKS``
+follow the hold that the lane obeys.
 
 Ring stop
 ~~~~~~~~~
@@ -971,13 +975,16 @@ From release 1.1 the transmit lanes apply this rule themselves, so it holds whet
   shorter reset a status received in the 4 ``clk_rxu`` cycles before it may be taken.
 * A status received on ``rxu`` before a loss of lock is never taken after the lock
   returns, also one that the lanes had not yet taken when the lock was lost.
-* Only a status that sets, refreshes or clears by the rule is passed on to the lanes
-  and the core, so a later status that the rule ignores (``stop_hops = 0`` or the
-  node's own number) never takes the place of one that is still on its way.
+* Only a status that sets, refreshes or clears by the rule is passed on to the lanes,
+  so a later status that the rule ignores (``stop_hops = 0`` or the node's own number)
+  never takes the place of one that is still on its way.
 
-Acquisition follows the relayed stop that the lanes hold. The stop fields that a status
-packet carries may trail the rule by the crossing latencies that the specification
-states (section "Stop fields in release 1.1"), and by nothing more.
+Acquisition follows the relayed stop that the lanes hold, and ``STATUS.ring_stop`` and
+``STATUS.stop_node`` show it, the flag and its node together, in every state of the
+core and of ``clk_tx``. A core reset or clock stop does not clear them. The stop fields
+that a status packet carries, acquisition and ``STATUS`` may trail the rule by the
+crossing latencies that the specification states (section "Stop fields in release
+1.1"), and by nothing more.
 
 Release 1.0 takes the stop fields from the core, so they keep their values while
 ``clk_core`` is stopped and are not relayed then, and a core reset clears the local
@@ -1362,9 +1369,11 @@ These are the places where two requests can meet on one address or resource.
    * - A register write during traffic
      - The write takes effect at its access edge. A packet or event in process at that
        edge may use the old value for some fields and the new for others. Which
-       packets see which value is free. Writes of the static values used in ``clk_tx``
-       are allowed only as stated under Configuration. ``NODE`` and ``HOLD_LAPSE``
-       reach the receivers with the latency given there.
+       packets see which value is free. ``CTRL.collection``, ``MATCH_LIMIT``,
+       ``RETENTION`` and ``LINK_ALLOW`` reach the transmit lanes together, within 5
+       core and 8 ``clk_tx`` cycles of the access edge, so a packet that a lane checks
+       or sends uses either all old or all new values of these. ``NODE`` and
+       ``HOLD_LAPSE`` reach the receivers with the latency given under Configuration.
    * - A first match or a CDP addressed here while the pair unit is full
      - When the lookup finds its event and the pair unit has no room for the record,
        the match or CDP is dropped and counted in ``MATCH_BUSY``, and the event keeps

@@ -61,10 +61,9 @@ the stale mark of the input buffer (see Sensor domain).
    "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
    "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
    "tx time base", "tx, core", "8-bit Gray, one step per tick"
-   "Status, relay and stop mailboxes", "rxu, core; rxu, tx (release 1.1); core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
-   "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``; from release 1.1 also ``core_alive`` and the core's ``arst_n`` (core, tx) and ``ring_stop`` (tx, core)"
+   "Relay, stop, relayed stop and lane configuration mailboxes", "rxu, tx (release 1.1); core, tx; tx, core; core, tx", "toggle request and acknowledge through ``sync_bit``, fields held while pending"
+   "Hold flags, levels", "rx, tx; core, tx; core, sns; sns, core; tx, core", "``sync_bit``; from release 1.1 also ``core_alive`` and the core's ``arst_n`` (core, tx)"
    "Remote counters", "sns, rx, tx to core", "Gray counts of 8 to 13 bits"
-   "Static configuration", "core, tx", "unsynchronized; written only while the lanes are idle, declared as such in the constraints"
    "Receiver configuration", "core, rx", "``NODE`` and ``HOLD_LAPSE`` held in ``cfg_regs``; toggle request and acknowledge through ``sync_bit``, copies loaded in the receive domain"
    "``cfg_req``, ``pm_stop_req``", "pins, core", "``sync_bit``; ``cfg_addr``, ``cfg_we``, ``cfg_wdata`` and ``cfg_rdata`` bounded to one core period"
 
@@ -612,18 +611,20 @@ Flow, drain and registers
    "``core_alive``", "out", "1", "release 1.1: toggles every second cycle, a square wave of 4 cycles, to ``ring_tx``; reset by ``por_n``"
    "``tx_time_gray``", "in", "8", "from ``ring_tx``"
    "``tx_time``", "out", "8", "synchronized binary copy"
-   "``mb_req``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "in", "1, 1, 9, 6", "status mailbox of ``u_ring_rxu``; from release 1.1 for ``ring_stop_node`` only"
-   "``mb_ack``", "out", "1", "mailbox acknowledge toggle"
+   "``ring_view_req``, ``ring_view_stop``, ``ring_view_node``", "in", "1, 1, 9", "relayed stop mailbox of ``ring_tx``: the relayed stop that the lanes hold and its node"
+   "``ring_view_ack``", "out", "1", "relayed stop mailbox acknowledge toggle"
    "``coin_fill``, ``pair_fill``, ``holders``", "in", "10, 9, 10", "local fills"
    "``cfg_acq_enable``, ``drain_req``, ``sweeping``", "in", "1 each", ""
    "``acq_active``", "out", "1", "to ``sns_if``; cleared by ``arst_n``"
    "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "out", "1, 1, 9, 6", "stop mailbox to ``ring_tx``; release 1.1: ``stop_flag`` is the local stop, ``stop_node`` is ``cfg_node``, and ``stop_hops`` is removed"
+   "``lane_req``, ``lane_collection``, ``lane_match_limit``, ``lane_retention``, ``lane_link_allow``", "out", "1, 1, 6, 6, 4", "lane configuration mailbox to ``ring_tx``: ``cfg_collection`` and the acting ``cfg_match_limit``, ``cfg_retention`` and ``cfg_link_allow``; reset by ``por_n`` to the registers' reset values"
+   "``lane_ack``", "in", "1", "from ``ring_tx``"
    "``stop_ack``", "in", "1", "from ``ring_tx``"
-   "``tx_ring_stop``", "in", "1", "release 1.1: ``ring_stop`` of ``ring_tx``, synchronized here"
-   "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``; release 1.1: ``ring_stop`` is the synchronized ``tx_ring_stop``, and ``ring_stop_node`` a read-back from the status mailbox"
+   "``local_stop``, ``ring_stop``, ``ring_stop_node``", "out", "1, 1, 9", "for ``STATUS``; ``ring_stop`` and ``ring_stop_node`` are taken together from the relayed stop mailbox and reset by ``por_n`` only"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "out", "1 each", "registered levels without hysteresis: ``coin_fill >= 410``, ``coin_fill <= 51``, ``pair_fill >= 205``, ``pair_fill <= 25``, to ``ring_tx``; cleared by ``arst_n`` to 0 for the high levels and 1 for the low levels"
    "``cnt_stop_ticks``", "out", "1", "pulse per core tick with a local or relayed stop in force, whether or not acquisition is enabled"
-   "``cfg_node``", "in", "9", ""
+   "``cfg_node``", "in", "9", "for the stop mailbox"
+   "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "in", "1, 6, 6, 4", "for the lane configuration mailbox"
 
 The threshold levels feed only the synchronizers in ``ring_tx``, so ``arst_n`` clears
 them at once. During a core reset the lanes therefore see both FIFOs below 10 % and
@@ -789,7 +790,7 @@ Ring domains
    "``hold``", "out", "1", "``hold`` of the last good status, cleared when it lapses; cleared at once by ``arst_n``"
    "``mb_req``", "out", "1", "toggles once for every good status received, from release 1.1 for every one that sets, refreshes or clears a stop; only with ``STOP_INFO``"
    "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
-   "``mb_ack``", "in", "1", "from ``flow_ctrl``"
+   "``mb_ack``", "in", "1", "tied low on both instances, since no unit reads the status mailbox"
    "``relay_req``", "out", "1", "release 1.1: relay mailbox to ``ring_tx``, toggles once for every good status that sets, refreshes or clears a stop and arrives outside a reset of ``clk_tx``; only with ``STOP_INFO``"
    "``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "out", "1, 9, 6", "release 1.1: set one cycle before ``relay_req`` toggles, held until ``relay_ack`` equals ``relay_req``"
    "``relay_ack``", "in", "1", "release 1.1: from ``ring_tx``"
@@ -865,18 +866,20 @@ count take 11 flops per receiver and are cleared by ``rx_srst_n``.
    "``pair_en``, ``pair_addr``, ``pair_rdata``", "", "1, 8, 32", "port B of ``u_pair_fifo``"
    "``coin_wr_gray``, ``coin_rd_gray``", "in, out", "10, 10", "pointers of the coincidence FIFO"
    "``pair_wr_gray``, ``pair_rd_gray``", "in, out", "9, 9", "pointers of the pair FIFO"
-   "``hold_rxu``, ``hold_rxd``", "in", "1, 1", "from ``ring_rx``, synchronized here; ``txu`` obeys ``hold_rxu`` unless ``cfg_collection``, ``txd`` obeys ``hold_rxd``"
+   "``hold_rxu``, ``hold_rxd``", "in", "1, 1", "from ``ring_rx``, synchronized here; ``txu`` obeys ``hold_rxu`` unless the lanes' copy of ``CTRL.collection`` is set, ``txd`` obeys ``hold_rxd``"
    "``stop_req``, ``stop_flag``, ``stop_node``, ``stop_hops``", "in", "1, 1, 9, 6", "stop mailbox; release 1.1: local stop and node number, ``stop_hops`` removed"
+   "``lane_req``, ``lane_collection``, ``lane_match_limit``, ``lane_retention``, ``lane_link_allow``", "in", "1, 1, 6, 6, 4", "lane configuration mailbox of ``flow_ctrl``, taken into ``collection``, ``match_limit``, ``retention`` and ``link_allow``, which are reset by ``por_n`` to the registers' reset values and are the only copy that the lanes use"
+   "``lane_ack``", "out", "1", "lane configuration mailbox acknowledge toggle"
    "``stop_ack``", "out", "1", ""
    "``core_alive``, ``core_arst_n``", "in", "1, 1", "release 1.1: square wave of ``flow_ctrl`` and ``arst_n`` of ``clk_core``, synchronized here by one 2-bit ``sync_bit``"
    "``relay_req``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "in", "1, 1, 9, 6", "release 1.1: relay mailbox of ``u_ring_rxu``"
    "``relay_ack``", "out", "1", "release 1.1: relay mailbox acknowledge toggle"
-   "``ring_stop``", "out", "1", "release 1.1: relayed stop in force, a flop reset by ``por_n``, to ``flow_ctrl``"
+   "``ring_view_req``, ``ring_view_stop``, ``ring_view_node``", "out", "1, 1, 9", "relayed stop mailbox to ``flow_ctrl``: ``ring_stop`` and, while it is set, ``ring_stop_node`` (0 otherwise); reset by ``por_n`` only"
+   "``ring_view_ack``", "in", "1", "from ``flow_ctrl``"
    "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "in", "1 each", "from ``flow_ctrl``, synchronized here by one 4-bit ``sync_bit`` and combined with the lane's own counts; ``pair_high`` gives the ``hold`` bit of the ``txd`` status and ``coin_high`` that of the ``txu`` status"
    "``tx_time_gray``", "out", "8", "tx time base"
-   "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys"
+   "``txd_held``, ``txu_held``", "out", "1, 1", "the hold each lane obeys, for ``STATUS``: ``txd_held`` is the synchronized ``hold_rxd``, ``txu_held`` a flop one cycle behind the ``txu`` hold"
    "``cnt_gray``", "out", "101", "``TXD_EXPIRED``, ``TXU_EXPIRED``, ``TXD_RESET_DROP``, ``TXU_RESET_DROP``, ``TXD_STATUS``, ``TXU_STATUS``, ``TXD_HOLD_TICKS``, ``TXU_HOLD_TICKS``, ``TXD_RESENT``, ``TXU_RESENT``, of 10, 8, 10, 8, 12, 12, 11, 11, 8 and 11 bits, packed in that order from bit 0"
-   "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "in", "1, 6, 6, 4", "static"
 
 Each lane chooses its next packet during the last word of the current one, so a due
 status packet follows without a gap. Each lane keeps a working read pointer and a
@@ -922,6 +925,20 @@ The ``fill`` fields are the lane's own counts, taken from the synchronized write
 pointers and its committed read pointers, so they may trail the core's fills by a few
 words.
 
+The lanes use ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` in
+every cycle, at the head of a held lane too, so they take them from registers of their
+own (``collection``, ``match_limit``, ``retention``, ``link_allow``). ``flow_ctrl``
+copies the four registers into the lane configuration mailbox when one of them changes
+and no item is pending, and toggles ``lane_req`` one cycle later. ``ring_tx`` takes the
+four at one edge, so every packet is checked and built with one set. A write reaches
+the lanes 2 core and 4 ``clk_tx`` cycles after its access edge, or up to 3 core and 4
+``clk_tx`` cycles later while an earlier item is pending. The hold that ``txu`` obeys
+(``txu_hold``) is masked by ``collection`` and registered once more as ``txu_held``,
+so that ``cfg_regs`` synchronizes a single flop for ``STATUS.txu_hold``. The mailbox
+adds 21 flops in ``flow_ctrl`` (the copy, the request, its load flag and the
+acknowledge synchronizer) and 21 in ``ring_tx`` (the lanes' registers, the request
+synchronizer, the acknowledge and ``txu_held``).
+
 Stop fields in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -949,10 +966,9 @@ one with ``stop = 0``, or with ``stop = 1``, ``stop_hops`` above zero and ``stop
 other than ``cfg_node``. A status that the rule ignores would otherwise replace a waiting
 one. If the upstream neighbour sends its own stop, then a clear, then a status that the
 rule ignores, all before the first is acknowledged, the clear would be lost and the stop
-kept until its lapse. The filter serves both mailboxes, so ``STATUS.stop_node`` no longer
-loses a clear in that case either. ``u_ring_rxu`` compares the stop node with its copy
-of ``NODE``, which it takes through the configuration handshake of ``cfg_regs``. The
-hold flag and the lapse count of the receiver still follow every good status.
+kept until its lapse. ``u_ring_rxu`` compares the stop node with its copy of ``NODE``,
+which it takes through the configuration handshake of ``cfg_regs``. The hold flag and
+the lapse count of the receiver still follow every good status.
 
 ``ring_tx`` keeps the relayed stop (``ring_stop``, ``ring_stop_node``,
 ``ring_stop_hops``) and a lapse count of its own 64 ns ticks (``ring_stop_lapse``), all
@@ -1029,17 +1045,21 @@ both reset by ``por_n`` alone, so it stays exact through a core reset and in the
 after it. The local stop is reset by ``por_n``. After the reset it follows the usual
 hysteresis, so a fill between 10 % and 80 % keeps it in force.
 
-Relayed stop in the core. ``ring_tx`` drives ``ring_stop`` to ``flow_ctrl`` as a
-registered level, which ``flow_ctrl`` synchronizes (``u_ring_stop_sync``) and uses for
-acquisition, ``STATUS.ring_stop`` and ``STOP_TICKS``. The core keeps no copy or lapse of
-its own, so after any restart its view is that of the lanes within 3 core cycles. The
-status mailbox is kept for ``STATUS.stop_node`` alone, which is a read-back.
-``ring_stop_node`` takes the node of every status that sets or refreshes a relayed
-stop, and is cleared by a status with ``stop = 0`` and by ``srst_n``. It does not lapse
-and is not updated while ``clk_core`` is stopped, so it is valid only while
-``STATUS.ring_stop`` reads 1. After a lapse it keeps the node, and after a core reset it
-reads 0 until the next status arrives on ``rxu``, within 256 link words, while
-``STATUS.ring_stop`` may already read 1.
+Relayed stop in the core. ``ring_tx`` passes its relayed stop to ``flow_ctrl`` through
+the relayed stop mailbox, built as the stop mailbox in the other direction. An item
+carries ``ring_stop`` and, while it is set, ``ring_stop_node`` (0 otherwise), so the
+flag and the node cross together. ``ring_tx`` loads the fields when they differ from
+the last item and no item is pending, and toggles ``ring_view_req`` one cycle later.
+``flow_ctrl`` takes every item into ``ring_stop`` and ``ring_stop_node`` whatever the
+state of the core, also while ``srst_n`` is low, and uses them for acquisition,
+``STATUS.ring_stop``, ``STATUS.stop_node`` and ``STOP_TICKS``. Both sides of the
+mailbox are reset by ``por_n`` only, and the core keeps no lapse of its own. A core
+reset therefore changes neither field, a lapse, clear or ``clk_tx`` reset reaches
+``STATUS`` only as it changes the lanes' relayed stop, and a status that a ``clk_tx``
+reset catches before the lanes take it never reaches ``STATUS``. An item sent while
+``clk_core`` is stopped waits, so the core holds the lanes' latest within two
+handshakes of the restart. The status mailbox of ``u_ring_rxu`` is no longer read. Its
+outputs are left open and its acknowledge is tied low, as on ``u_ring_rxd``.
 
 Sent fields. Each lane sends the stop fields of the first case that applies:
 
@@ -1063,13 +1083,15 @@ pins, with both ``clk_rxu`` and ``clk_tx`` at 12.8 ns.
    "Local stop, core reset", "the fall of ``rst_core_n``, both FIFO counts at or below 10 %", "5 ``clk_tx``"
    "Local stop, ``clk_core`` gated", "the last core edge, both FIFO counts at or below 10 %", "14 ``clk_tx``"
    "Local stop, core down", "the ``clk_tx`` edge at which the lane commits the read that brings its count to 10 %", "5 ``clk_tx``"
-   "Relayed stop into the core", "the change of ``ring_stop`` in ``ring_tx``", "3 core to ``STATUS``, 4 to ``acq_active``"
+   "Relayed stop into the core", "the change of ``ring_stop`` in ``ring_tx``", "2 ``clk_tx`` and 4 core to ``STATUS``, 5 core to ``acq_active``"
 
 Each figure grows by the waits that apply: up to 3 ``clk_tx`` cycles while a status
 packet is in progress on either lane, the rest of the packet in progress on the lane
 (up to 1 cycle on ``txd`` and 5 on ``txu``), and for a relay item that arrives before
 the previous one has been acknowledged, such as a status right after another, up to
-5 cycles more. The worst relayed stop therefore takes 18 cycles on ``txd`` and 22 on
+5 cycles more. An item of the stop mailbox or of the relayed stop mailbox that waits
+for the previous one adds up to 3 core and 4 ``clk_tx`` cycles. The worst relayed stop
+therefore takes 18 cycles on ``txd`` and 22 on
 ``txu``, and the worst hand-over at the gating of ``clk_core`` 18 and 22.
 
 The change adds 57 flops and no port. ``ring_rx`` gains 23 (the relay mailbox and the
@@ -1096,17 +1118,16 @@ Internal buses
    "Event record", "estimator to ``history``", "``ev_valid``, ``ev_time[15:0]``, ``ev_birth[6:0]``, ``ev_energy[15:0]``, ``ev_x[7:0]``, ``ev_y[7:0]``", "all from flops, valid in the ``ev_valid`` cycle, 32 cycles after beat 0; at least 12 cycles apart; never held"
    "Receive FIFO read", "``rx_fifo_read`` to its consumer", "``word0``, ``word1``, ``avail[6:0]``, ``pop[1:0]``, ``packet_end``", "``avail`` zero-extended from 6 bits; the consumer tracks packet boundaries from the type byte of ``word0`` and pulses ``packet_end`` from a flop in the cycle after the last pop of each packet"
    "TX FIFO write", "``ring_fwd`` to ``tx_fifo_write``", "``wr_valid``, ``wr_word[31:0]``, ``wr_commit``, ``room``", "one word per cycle, commit with the last word"
-   "Status mailbox", "``ring_rx`` (``rxu``) to ``flow_ctrl``", "``mb_req``, ``mb_ack``, ``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "toggle handshake, fields stable while ``mb_req`` differs from ``mb_ack``"
-   "Relay mailbox (release 1.1)", "``ring_rx`` (``rxu``) to ``ring_tx``", "``relay_req``, ``relay_ack``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "toggle handshake as above"
+   "Relay mailbox (release 1.1)", "``ring_rx`` (``rxu``) to ``ring_tx``", "``relay_req``, ``relay_ack``, ``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "toggle handshake, fields stable while ``relay_req`` differs from ``relay_ack``"
    "Stop mailbox", "``flow_ctrl`` to ``ring_tx``", "``stop_req``, ``stop_ack``, ``stop_flag``, ``stop_node``, ``stop_hops``", "toggle handshake as above; every change of the stop fields is a new request; release 1.1: local stop and node number, without ``stop_hops``"
+   "Lane configuration mailbox", "``flow_ctrl`` to ``ring_tx``", "``lane_req``, ``lane_ack``, ``lane_collection``, ``lane_match_limit``, ``lane_retention``, ``lane_link_allow``", "toggle handshake as above; every change of one of the four registers is a new request"
+   "Relayed stop mailbox", "``ring_tx`` to ``flow_ctrl``", "``ring_view_req``, ``ring_view_ack``, ``ring_view_stop``, ``ring_view_node``", "toggle handshake as above; every change of the lanes' relayed stop or its node is a new request"
    "Hold flags", "``ring_rx`` to ``ring_tx``", "``hold``", "level, synchronized in ``ring_tx``; cleared at once by the receiver's ``arst_n``"
    "Fill thresholds", "``flow_ctrl`` to ``ring_tx``", "``coin_high``, ``coin_low``, ``pair_high``, ``pair_low``", "levels registered in ``flow_ctrl`` and cleared by its ``arst_n``, synchronized in ``ring_tx``"
    "Remote counts", "each domain to ``cfg_regs``", "Gray counts of 8 to 13 bits", "one step per source cycle at most"
-   "Static configuration", "``cfg_regs`` to ``ring_tx``", "``cfg_collection``, ``cfg_match_limit``, ``cfg_retention``, ``cfg_link_allow``", "not synchronized; written only while acquisition is inactive and the lanes are idle"
    "Receiver configuration", "``cfg_regs`` to both ``ring_rx``", "``config_req``, ``config_ack``, ``cfg_hold_lapse``, ``cfg_node``", "toggle handshake, held values stable while ``config_req`` differs from the synchronized ``config_ack``"
    "Core levels", "``flow_ctrl`` to ``sns_if``, ``sns_if`` to ``drain_ctrl``", "``acq_active``, ``sns_quiet``", "levels, synchronized by the receiver"
    "Core down (release 1.1)", "``flow_ctrl`` and ``u_rst_core`` to ``ring_tx``", "``core_alive``, ``arst_n`` of ``clk_core``", "square wave and reset level, synchronized in ``ring_tx``"
-   "Relayed stop (release 1.1)", "``ring_tx`` to ``flow_ctrl``", "``ring_stop``", "level from a flop, synchronized in ``flow_ctrl``"
    "Lanes' reset (release 1.1)", "``rst_tx_n`` pin to ``u_ring_rxu``", "``tx_reset_n``", "level, synchronized in ``ring_rx``"
 
 TX FIFO words. The coincidence FIFO holds ``W0 = {stamp[7:0], node[8:0],
@@ -1131,9 +1152,12 @@ the start of the previous one, less the few core and ``clk_tx`` cycles from its 
 its publication. Its residence modulo 128 is therefore exact unless it is below the
 ticks since the current period began, in which case it has waited 128 ticks or more.
 The lane takes both cases as a residence of 64 or more, so the age saturates at 63 and
-such a CDP is dropped and counted in ``TXU_EXPIRED``. A mark that the head passes
-follows the head, so the 9-bit pointer compare never aliases. The two marks take
-18 flops, reset by ``por_n``.
+such a CDP is dropped and counted in ``TXU_EXPIRED``. A mark that the committed read
+pointer passes follows that pointer, so the 9-bit pointer compare never aliases. The
+marks must not follow the head, because a ``clk_tx`` reset returns the head to the
+committed pointer, and the packets between the two, such as a true pair sent again,
+would then lie behind a mark and be sent with age 63. The two marks take 18 flops,
+reset by ``por_n``.
 
 Match pipeline
 --------------

@@ -48,7 +48,9 @@ Testbench
        A run is chosen with ``+test=NAME``.
 
 Each packet on ``txd`` and ``txu`` is matched against the model when its last word
-arrives, and a packet that the model does not expect fails the run at once. At the end
+arrives, and a packet that the model does not expect fails the run at once. A
+forwarded packet's age must lie between its age received plus ``LINK_ALLOW`` and that
+sum plus its time in the node, in ticks of the lanes' clock, plus 3. At the end
 of a run, with traffic stopped and all events retired or drained, the bench reads all
 counters and compares them with the model's bounds, the status counters exactly
 with the status packets seen (see Release 2.1). It also checks the event
@@ -170,6 +172,39 @@ In sign-off run r13 the twelve runs took 9.0 s together in Verilator, 4.0 s of i
 in ``resets``, after a build of the bench.
 ``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside
 the sign-off command.
+
+The run ``review22`` is not one of the twelve. It brings a node up, runs the cases
+named by ``+case=NAME`` (every case without it), drains and reconciles every counter
+with the model. Each case fails on the RTL of release 2.1, except ``collection``, whose
+fault (an unsynchronized crossing) cannot show in a simulation without delays.
+
+.. list-table:: Cases of ``review22``
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - What it covers
+   * - ``resent_age``
+     - Six trials of six true pairs for other nodes on ``rxd`` with ages 0 to 30,
+       forwarded to ``txu``. 150 to 500 ns after the first arrives, ``rst_tx_n`` falls
+       in word 6 of a pair, in word 1 of a pair right behind another, or in a word
+       between, and is held 80 to 300 ns with ``clk_tx`` running or while ``clk_tx``
+       stops for 0.1 to 1.5 us. Every pair sent must carry its age received plus its
+       time in the node plus ``LINK_ALLOW``, within 2 units above and 3 below, less
+       the clock stop for a pair sent after it.
+   * - ``stop_node``
+     - A relayed stop from node 360 with no further status, then a core reset of 1 to
+       4 us, with the clock running and over a drained clock stop. Then eight trials
+       of a relayed stop from one node and a status from another, caught 0 to 6
+       ``clk_rxu`` cycles after its last word by an ``rst_tx_n`` of 0.1 to 0.8 us.
+       After each, ``STATUS.ring_stop`` and ``STATUS.stop_node`` must equal the stop
+       fields that both lanes send.
+   * - ``collection``
+     - ``txu`` held by the upstream neighbour with six true pairs queued, then
+       ``CTRL.collection`` set and cleared again while the hold is still reported.
+       The queued pairs must leave, ``STATUS.txu_hold`` must read 0 and
+       ``TXU_HOLD_TICKS`` must stand still while it is set, and the lane must hold
+       again, counting every tick, once it is cleared.
 
 Runs of release 1.1
 -------------------

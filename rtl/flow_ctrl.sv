@@ -8,11 +8,10 @@ module flow_ctrl (
     output logic       core_alive,
     input  logic [7:0] tx_time_gray,
     output logic [7:0] tx_time,
-    input  logic       mb_req,
-    input  logic       mb_stop,
-    input  logic [8:0] mb_stop_node,
-    input  logic [5:0] mb_stop_hops,
-    output logic       mb_ack,
+    input  logic       ring_view_req,
+    input  logic       ring_view_stop,
+    input  logic [8:0] ring_view_node,
+    output logic       ring_view_ack,
     input  logic [9:0] coin_fill,
     input  logic [8:0] pair_fill,
     input  logic [9:0] holders,
@@ -24,7 +23,12 @@ module flow_ctrl (
     output logic       stop_flag,
     output logic [8:0] stop_node,
     input  logic       stop_ack,
-    input  logic       tx_ring_stop,
+    output logic       lane_req,
+    output logic       lane_collection,
+    output logic [5:0] lane_match_limit,
+    output logic [5:0] lane_retention,
+    output logic [3:0] lane_link_allow,
+    input  logic       lane_ack,
     output logic       local_stop,
     output logic       ring_stop,
     output logic [8:0] ring_stop_node,
@@ -33,7 +37,11 @@ module flow_ctrl (
     output logic       pair_high,
     output logic       pair_low,
     output logic       cnt_stop_ticks,
-    input  logic [8:0] cfg_node
+    input  logic [8:0] cfg_node,
+    input  logic       cfg_collection,
+    input  logic [5:0] cfg_match_limit,
+    input  logic [5:0] cfg_retention,
+    input  logic [3:0] cfg_link_allow
 );
 
     // core time base, 25/3 ns per cycle against 64 ns per tick
@@ -96,44 +104,29 @@ module flow_ctrl (
         end
     end
 
-    // status mailbox from the upstream receiver
-    logic mb_req_sync;
-    logic mb_new;
-    logic mb_sets;
+    // relayed stop that the lanes hold, with its node, taken whatever the state
+    // of the core
+    logic view_req_sync;
+    logic view_new;
 
-    sync_bit u_mb_sync (
+    sync_bit u_ring_view_sync (
         .clk   (clk),
         .rst_n (por_n),
-        .d     (mb_req),
-        .q     (mb_req_sync)
+        .d     (ring_view_req),
+        .q     (view_req_sync)
     );
 
-    assign mb_new  = mb_req_sync ^ mb_ack;
-    assign mb_sets = mb_stop & (mb_stop_hops != 6'd0) & (mb_stop_node != cfg_node);
+    assign view_new = view_req_sync ^ ring_view_ack;
 
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
-            mb_ack <= 1'b0;
-        end else if (mb_new) begin
-            mb_ack <= mb_req_sync;
-        end
-    end
-
-    // relayed stop from the lanes, and its node for STATUS only
-    sync_bit u_ring_stop_sync (
-        .clk   (clk),
-        .rst_n (por_n),
-        .d     (tx_ring_stop),
-        .q     (ring_stop)
-    );
-
-    always_ff @(posedge clk) begin
-        if (!srst_n) begin
+            ring_view_ack  <= 1'b0;
+            ring_stop      <= 1'b0;
             ring_stop_node <= 9'd0;
-        end else if (mb_new && mb_sets) begin
-            ring_stop_node <= mb_stop_node;
-        end else if (mb_new && !mb_stop) begin
-            ring_stop_node <= 9'd0;
+        end else if (view_new) begin
+            ring_view_ack  <= view_req_sync;
+            ring_stop      <= ring_view_stop;
+            ring_stop_node <= ring_view_node;
         end
     end
 
@@ -214,6 +207,46 @@ module flow_ctrl (
             end
             if (stop_load) begin
                 stop_req <= ~stop_req;
+            end
+        end
+    end
+
+    // configuration of the transmit lanes, the four values in one item
+    logic lane_ack_sync;
+    logic lane_load;
+    logic lane_idle;
+    logic lane_changed;
+
+    sync_bit u_lane_ack_sync (
+        .clk   (clk),
+        .rst_n (por_n),
+        .d     (lane_ack),
+        .q     (lane_ack_sync)
+    );
+
+    assign lane_idle    = (lane_ack_sync == lane_req) & ~lane_load;
+    assign lane_changed = {cfg_collection, cfg_match_limit, cfg_retention, cfg_link_allow}
+                          != {lane_collection, lane_match_limit, lane_retention, lane_link_allow};
+
+    // fields settle one cycle before the request toggles
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            lane_collection  <= 1'b0;
+            lane_match_limit <= 6'd54;
+            lane_retention   <= 6'd54;
+            lane_link_allow  <= 4'd1;
+            lane_load        <= 1'b0;
+            lane_req         <= 1'b0;
+        end else begin
+            lane_load <= lane_idle & lane_changed;
+            if (lane_idle && lane_changed) begin
+                lane_collection  <= cfg_collection;
+                lane_match_limit <= cfg_match_limit;
+                lane_retention   <= cfg_retention;
+                lane_link_allow  <= cfg_link_allow;
+            end
+            if (lane_load) begin
+                lane_req <= ~lane_req;
             end
         end
     end

@@ -311,13 +311,6 @@ module manadora_cep #(
     assign rxu_avail = 7'(rxu_avail_words);
     assign rxd_avail = 7'(rxd_avail_words);
 
-    // status mailbox
-    logic       mb_req;
-    logic       mb_ack;
-    logic       mb_stop;
-    logic [8:0] mb_stop_node;
-    logic [5:0] mb_stop_hops;
-
     // relay mailbox
     logic       relay_req;
     logic       relay_ack;
@@ -360,8 +353,17 @@ module manadora_cep #(
     logic            stop_ack;
     logic            stop_flag;
     logic [8:0]      stop_node;
+    logic            lane_req;
+    logic            lane_ack;
+    logic            lane_collection;
+    logic [5:0]      lane_match_limit;
+    logic [5:0]      lane_retention;
+    logic [3:0]      lane_link_allow;
     logic            core_alive;
-    logic            tx_ring_stop;
+    logic            ring_view_req;
+    logic            ring_view_ack;
+    logic            ring_view_stop;
+    logic [8:0]      ring_view_node;
     logic            txd_held;
     logic            txu_held;
     logic [100:0]    tx_cnt_gray;
@@ -870,11 +872,10 @@ module manadora_cep #(
         .core_alive     (core_alive),
         .tx_time_gray   (tx_time_gray),
         .tx_time        (tx_time),
-        .mb_req         (mb_req),
-        .mb_stop        (mb_stop),
-        .mb_stop_node   (mb_stop_node),
-        .mb_stop_hops   (mb_stop_hops),
-        .mb_ack         (mb_ack),
+        .ring_view_req  (ring_view_req),
+        .ring_view_stop (ring_view_stop),
+        .ring_view_node (ring_view_node),
+        .ring_view_ack  (ring_view_ack),
         .coin_fill      (coin_fill),
         .pair_fill      (pair_fill),
         .holders        (holders),
@@ -886,7 +887,12 @@ module manadora_cep #(
         .stop_flag      (stop_flag),
         .stop_node      (stop_node),
         .stop_ack       (stop_ack),
-        .tx_ring_stop   (tx_ring_stop),
+        .lane_req       (lane_req),
+        .lane_collection (lane_collection),
+        .lane_match_limit (lane_match_limit),
+        .lane_retention (lane_retention),
+        .lane_link_allow (lane_link_allow),
+        .lane_ack       (lane_ack),
         .local_stop     (local_stop),
         .ring_stop      (ring_stop),
         .ring_stop_node (ring_stop_node),
@@ -895,7 +901,11 @@ module manadora_cep #(
         .pair_high      (pair_high),
         .pair_low       (pair_low),
         .cnt_stop_ticks (cnt_stop_ticks),
-        .cfg_node       (cfg_node)
+        .cfg_node       (cfg_node),
+        .cfg_collection (cfg_collection),
+        .cfg_match_limit (cfg_match_limit),
+        .cfg_retention  (cfg_retention),
+        .cfg_link_allow (cfg_link_allow)
     );
 
     drain_ctrl u_drain_ctrl (
@@ -1029,11 +1039,11 @@ module manadora_cep #(
         .wr_gray      (rxu_wr_gray),
         .rd_gray      (rxu_rd_gray),
         .hold         (hold_rxu),
-        .mb_req       (mb_req),
-        .mb_stop      (mb_stop),
-        .mb_stop_node (mb_stop_node),
-        .mb_stop_hops (mb_stop_hops),
-        .mb_ack       (mb_ack),
+        .mb_req       (),
+        .mb_stop      (),
+        .mb_stop_node (),
+        .mb_stop_hops (),
+        .mb_ack       (1'b0),
         .relay_req    (relay_req),
         .relay_stop   (relay_stop),
         .relay_stop_node (relay_stop_node),
@@ -1218,6 +1228,12 @@ module manadora_cep #(
         .stop_flag       (stop_flag),
         .stop_node       (stop_node),
         .stop_ack        (stop_ack),
+        .lane_req        (lane_req),
+        .lane_collection (lane_collection),
+        .lane_match_limit (lane_match_limit),
+        .lane_retention  (lane_retention),
+        .lane_link_allow (lane_link_allow),
+        .lane_ack        (lane_ack),
         .core_alive      (core_alive),
         .core_arst_n     (arst_core_n),
         .relay_req       (relay_req),
@@ -1225,7 +1241,10 @@ module manadora_cep #(
         .relay_stop_node (relay_stop_node),
         .relay_stop_hops (relay_stop_hops),
         .relay_ack       (relay_ack),
-        .ring_stop       (tx_ring_stop),
+        .ring_view_req   (ring_view_req),
+        .ring_view_stop  (ring_view_stop),
+        .ring_view_node  (ring_view_node),
+        .ring_view_ack   (ring_view_ack),
         .coin_high       (coin_high),
         .coin_low        (coin_low),
         .pair_high       (pair_high),
@@ -1233,11 +1252,7 @@ module manadora_cep #(
         .tx_time_gray    (tx_time_gray),
         .txd_held        (txd_held),
         .txu_held        (txu_held),
-        .cnt_gray        (tx_cnt_gray),
-        .cfg_collection  (cfg_collection),
-        .cfg_match_limit (cfg_match_limit),
-        .cfg_retention   (cfg_retention),
-        .cfg_link_allow  (cfg_link_allow)
+        .cnt_gray        (tx_cnt_gray)
     );
 
 endmodule

@@ -120,25 +120,6 @@ from = ["u_ring_tx.tx_time_gray"]
 to = ["u_flow_ctrl.u_tx_time_sync.first_stage"]
 reason = "tx time base, an 8-bit Gray code that steps once per 64 ns tick"
 
-# status mailbox
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_rxu.mb_req"]
-to = ["u_flow_ctrl.u_mb_sync.first_stage"]
-reason = "status mailbox request, a toggle level"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_flow_ctrl.mb_ack"]
-to = ["u_ring_rxu.g_mailbox.u_ack_sync.first_stage"]
-reason = "status mailbox acknowledge, a toggle level"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_rxu.mb_stop", "u_ring_rxu.mb_stop_node", "u_ring_rxu.mb_stop_hops"]
-to = ["u_flow_ctrl.ring_stop_node"]
-reason = "the mailbox fields settle one cycle before mb_req toggles and are held until mb_ack equals mb_req. flow_ctrl takes them only in the cycle in which the synchronized mb_req differs from mb_ack. From release 1.1 they feed only the node that STATUS reads back."
-
 # stop mailbox
 [[crossing]]
 scheme = "synchroniser"
@@ -157,6 +138,25 @@ scheme = "qualified"
 from = ["u_flow_ctrl.stop_flag", "u_flow_ctrl.stop_node"]
 to = ["u_ring_tx.local_stop", "u_ring_tx.local_node"]
 reason = "the local stop and the node number settle one cycle before stop_req toggles and change again only after the synchronized stop_ack equals stop_req. ring_tx takes them only while the synchronized stop_req differs from stop_ack."
+
+# lane configuration mailbox
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flow_ctrl.lane_req"]
+to = ["u_ring_tx.u_lane_sync.first_stage"]
+reason = "lane configuration mailbox request, a toggle level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_tx.lane_ack"]
+to = ["u_flow_ctrl.u_lane_ack_sync.first_stage"]
+reason = "lane configuration mailbox acknowledge, a toggle level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_flow_ctrl.lane_collection", "u_flow_ctrl.lane_match_limit", "u_flow_ctrl.lane_retention", "u_flow_ctrl.lane_link_allow"]
+to = ["u_ring_tx.collection", "u_ring_tx.match_limit", "u_ring_tx.retention", "u_ring_tx.link_allow"]
+reason = "CTRL.collection, MATCH_LIMIT, RETENTION and LINK_ALLOW as the lanes use them: flow_ctrl copies the registers one cycle before lane_req toggles and changes the copy again only after the synchronized lane_ack equals lane_req. ring_tx takes the four values only while the synchronized lane_req differs from lane_ack, into its own registers, which are all that the lanes read."
 
 # relay mailbox (release 1.1)
 [[crossing]]
@@ -191,11 +191,24 @@ from = ["u_flow_ctrl.core_alive", "u_rst_core.rst_second"]
 to = ["u_ring_tx.u_core_sync.first_stage"]
 reason = "two independent levels: the core's square wave, which stops with clk_core, and the core's reset, asserted at once by rst_core_n. The lanes take the core as down while the synchronized reset is low or the square wave has not changed for 8 cycles. scan_mode is held low in this mode, so the reset comes from the synchronizer's last flop."
 
+# relayed stop for the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_tx.ring_stop"]
-to = ["u_flow_ctrl.u_ring_stop_sync.first_stage"]
-reason = "the lanes' relayed stop, a level from a flop, which the core uses for acquisition, STATUS and STOP_TICKS"
+from = ["u_ring_tx.ring_view_req"]
+to = ["u_flow_ctrl.u_ring_view_sync.first_stage"]
+reason = "relayed stop mailbox request, a toggle level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flow_ctrl.ring_view_ack"]
+to = ["u_ring_tx.u_ring_view_ack_sync.first_stage"]
+reason = "relayed stop mailbox acknowledge, a toggle level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_tx.ring_view_stop", "u_ring_tx.ring_view_node"]
+to = ["u_flow_ctrl.ring_stop", "u_flow_ctrl.ring_stop_node"]
+reason = "the lanes' relayed stop and its node settle one cycle before ring_view_req toggles and change again only after the synchronized ring_view_ack equals ring_view_req. flow_ctrl takes both in the cycle in which the synchronized ring_view_req differs from ring_view_ack, for acquisition, STATUS and STOP_TICKS."
 
 # hold flags and levels
 [[crossing]]
@@ -212,9 +225,9 @@ reason = "four independent fill threshold levels for the status packets, each us
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_tx.u_hold_sync.q"]
+from = ["u_ring_tx.u_hold_sync.q[0]", "u_ring_tx.txu_held"]
 to = ["u_cfg_regs.u_hold_sync.first_stage"]
-reason = "the hold that each lane obeys, two independent levels for STATUS. The txu level is masked by the static cfg_collection."
+reason = "the hold that each lane obeys, two independent levels for STATUS, each from a flop: the synchronized hold of rxd, and the hold of rxu masked by the lanes' copy of CTRL.collection and registered"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -234,13 +247,6 @@ scheme = "synchroniser"
 from = ["u_sns_if.cnt_gray", "u_ring_rxu.cnt_gray", "u_ring_rxd.cnt_gray", "u_ring_tx.cnt_gray"]
 to = ["u_cfg_regs.u_sns_cnt_sync.first_stage", "u_cfg_regs.u_rxu_cnt_sync.first_stage", "u_cfg_regs.u_rxd_cnt_sync.first_stage", "u_cfg_regs.u_tx_cnt_sync.first_stage"]
 reason = "Gray counts of the sensor (8 bits each), receive (13 bits each) and transmit domains (8 to 12 bits each, packed), each stepping at most once per source cycle and accumulated in cfg_regs, which takes a wrap from the falling top bit"
-
-# static configuration
-[[crossing]]
-scheme = "static"
-from = ["u_cfg_regs.cfg_collection", "u_cfg_regs.match_limit", "u_cfg_regs.retention", "u_cfg_regs.cfg_link_allow"]
-to = ["u_ring_tx.*", "u_pair_fifo.u_macro.B_MEN"]
-reason = "CTRL.collection, MATCH_LIMIT, RETENTION and LINK_ALLOW are used in clk_tx without synchronization. The interface allows them to be written only while acquisition is inactive and both lanes are idle, so they do not change while the lanes use them."
 
 # receiver configuration
 [[crossing]]

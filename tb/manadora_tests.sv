@@ -325,6 +325,10 @@ package manadora_tests;
             copy_sent.push_back(p);
             copy_sent_at.push_back(at);
           end
+          if (pair_watch && p.kind == PK_PAIR) begin
+            pair_watch_in.push_back(p);
+            pair_watch_in_at.push_back(at);
+          end
           if (p.kind == PK_STATUS)
             rxd_status_delivered(p, at);
           else
@@ -364,6 +368,14 @@ package manadora_tests;
     realtime    copy_sent_at[$];
     link_packet copy_seen[$];
     realtime    copy_seen_at[$];
+
+    // true pairs delivered on rxd and true pairs sent on txu with the edge that drove their
+    // first word, while a directed case watches their ages
+    bit         pair_watch = 0;
+    link_packet pair_watch_in[$];
+    realtime    pair_watch_in_at[$];
+    link_packet pair_watch_out[$];
+    realtime    pair_watch_out_at[$];
 
     // the same for rxu packets and the coincidence packets that txd forwards
     bit         pass_watch = 0;
@@ -442,6 +454,10 @@ package manadora_tests;
           if (copy_watch && p.kind != PK_STATUS) begin
             copy_seen.push_back(p);
             copy_seen_at.push_back(start - period[D_TX]);
+          end
+          if (pair_watch && p.kind == PK_PAIR) begin
+            pair_watch_out.push_back(p);
+            pair_watch_out_at.push_back(start - period[D_TX]);
           end
           if (p.kind != PK_STATUS)
             probe_seen(p);
@@ -8591,6 +8607,306 @@ package manadora_tests;
         fail($sformatf("%s: PR_FWD rose by %0d for 4 packets", what, forwarded_after - forwarded_before));
     endtask
 
+    // Forwarded true pairs and a clk_tx reset while one of them is on txu, with clk_tx running
+    // or stopped. Every pair sent carries its age received, its residence and LINK_ALLOW. The
+    // residence is counted by the clk_tx time base, so a clock stop shortens it, and it starts
+    // at the FIFO write, up to 3 ticks after the pair arrived.
+    task resent_age_trial(int word, bit stopped);
+      int      pairs;
+      int      position;
+      int      previous;
+      int      resent;
+      bit      placed;
+      real     absent_ns;
+      real     held_ns;
+      realtime started;
+      realtime released;
+      pairs = 6;
+      pair_watch = 1;
+      pair_watch_in.delete();
+      pair_watch_in_at.delete();
+      pair_watch_out.delete();
+      pair_watch_out_at.delete();
+      for (int i = 0; i < pairs; i++)
+        source_rxd.send(pair_packet($urandom_range(30, 0)), 0);
+      while (pair_watch_in.size() == 0)
+        wait_edges(D_RXD, 1);
+      #(random_ns(150.0, 500.0));
+
+      // the reset falls in the chosen word of a pair, word 1 only right behind another pair
+      position = 0;
+      placed = 0;
+      for (int waited = 0; waited < 400 && !placed; waited++) begin
+        wait_edges(D_TX, 1);
+        #0.1;
+        previous = position;
+        if (vif.txu_k == 4'b1000 && vif.txu_data[31:24] == K_PAIR)
+          position = 1;
+        else if (position > 0 && position < 6 && vif.txu_k == 4'b0000)
+          position++;
+        else
+          position = 0;
+        placed = position == word && (word != 1 || previous == 6);
+      end
+      if (!placed) begin
+        fail($sformatf("resent_age: no word %0d of a true pair on txu for the clk_tx reset", word));
+        pair_watch = 0;
+        return;
+      end
+      resent = sink_txu.resent_pairs;
+      #(random_ns(0.1, period[D_TX] - 0.3));
+      tx_disturb();
+      set_reset(D_TX, 0);
+      absent_ns = 0.0;
+      if (stopped) begin
+        wait_edges(D_TX, 1);
+        running[D_TX] = 0;
+        started = $realtime;
+        #(random_ns(100.0, 1500.0));
+        phase[D_TX] = random_ns(0.1, period[D_TX]);
+        running[D_TX] = 1;
+        wait_edges(D_TX, 1);
+        absent_ns = $realtime - started;
+        wait_edges(D_TX, 3 + $urandom_range(4, 0));
+      end else begin
+        held_ns = random_ns(80.0, 300.0);
+        #(held_ns);
+      end
+      #(cycle_point(D_TX, 0.2));
+      release_reset(D_TX);
+      released = $realtime;
+      $display("[%0t] resent_age: clk_tx reset in word %0d of a true pair, %s", $time, word,
+               stopped ? $sformatf("clk_tx stopped for %0.0f ns", absent_ns)
+                       : $sformatf("held for %0.0f ns", held_ns));
+      expect_status_after_tx_reset(64);
+      #(3000.0);
+      model.count(P_TXU_RESENT, sink_txu.resent_pairs - resent);
+
+      // ages of the pairs sent, against their arrival on rxd
+      foreach (pair_watch_out[i]) begin
+        link_packet p;
+        realtime    sent_at;
+        p = pair_watch_out[i];
+        sent_at = pair_watch_out_at[i];
+        foreach (pair_watch_in[j]) begin
+          real in_node;
+          real low;
+          real high;
+          if (!pair_watch_in[j].same_content(p))
+            continue;
+          in_node = sent_at - pair_watch_in_at[j];
+          high = real'(pair_watch_in[j].age) + in_node / 64.0 + model.link_allow + 2.0;
+          low = real'(pair_watch_in[j].age) + (in_node - (sent_at > released ? absent_ns : 0.0)) / 64.0
+                + model.link_allow - 3.0;
+          if (high > 63.0)
+            high = 63.0;
+          if (low > 63.0)
+            low = 63.0;
+          if (real'(p.age) > high || real'(p.age) < low)
+            fail($sformatf("resent_age: true pair sent %s the clk_tx reset with age %0d, expected %0.1f to %0.1f (received with age %0d, %0.0f ns in the node, LINK_ALLOW %0d)",
+                           sent_at > released ? "after" : "before", p.age, low, high, pair_watch_in[j].age,
+                           in_node, model.link_allow));
+          break;
+        end
+      end
+      pair_watch = 0;
+    endtask
+
+    task review22_resent_age();
+      $display("[%0t] review22 resent_age", $time);
+      resent_age_trial(6, 0);
+      resent_age_trial(6, 1);
+      resent_age_trial(1, 0);
+      resent_age_trial(1, 1);
+      resent_age_trial($urandom_range(5, 2), 0);
+      resent_age_trial($urandom_range(5, 2), 1);
+    endtask
+
+    // STATUS.ring_stop and stop_node against the stop fields that both lanes send
+    task stop_node_check(string tag);
+      logic [31:0] status;
+      reg_read(S_STATUS, status);
+      if (absent(lane_status[0]) || absent(lane_status[1])) begin
+        fail($sformatf("stop_node: %s: no status sent on both lanes", tag));
+        return;
+      end
+      if (fields_of(lane_status[0]) != fields_of(lane_status[1]))
+        fail($sformatf("stop_node: %s: txd sends %s and txu %s", tag, fields_text(fields_of(lane_status[0])),
+                       fields_text(fields_of(lane_status[1]))));
+      $display("[%0t] stop_node: %s: STATUS 0x%08h, lanes send %s", $time, tag, status,
+               fields_text(fields_of(lane_status[0])));
+      if (status[2] != lane_status[0].stop || int'(status[24:16]) != int'(lane_status[0].stop_node))
+        fail($sformatf("stop_node: %s: STATUS reads ring_stop %0d stop_node %0d, the lanes send %s", tag,
+                       status[2], status[24:16], fields_text(fields_of(lane_status[0]))));
+    endtask
+
+    // a relayed stop from node 360 and no further status, then a core reset of 1 to 4 us,
+    // with the clock running or over a drained clock stop
+    task stop_node_core(bit stopped);
+      string   tag;
+      real     held_ns;
+      realtime down_at;
+      tag = stopped ? "core reset over a drained clock stop" : "core reset";
+      upstream_fields(1, 360, 40);
+      await_fields(stop_fields(1, 360, 39), 3000.0, {"stop_node: ", tag});
+      source_rxu.status_enable = 0;
+      #(500.0);
+      held_ns = random_ns(1000.0, 4000.0);
+      if (stopped) begin
+        core_drain();
+        down_at = $realtime;
+        core_clock_off(1);
+        #(down_at + held_ns - $realtime);
+        core_restart(1);
+      end else begin
+        sink_txd.core_resetting = 1;
+        sink_txu.core_resetting = 1;
+        #(cycle_point(D_CORE, 0.2));
+        set_reset(D_CORE, 0);
+        model.core_reset($realtime);
+        #(held_ns);
+        #(cycle_point(D_CORE, 0.2));
+        release_reset(D_CORE);
+        #(1000.0);
+        sink_txd.core_resetting = 0;
+        sink_txu.core_resetting = 0;
+      end
+      #(1000.0);
+      stop_node_check($sformatf("%s of %0.0f ns", tag, held_ns));
+      source_rxu.status_enable = 1;
+    endtask
+
+    // a relayed stop from node a, then a status from node b on rxu, caught 0 to 6 clk_rxu
+    // cycles after its last word by an rst_tx_n of 0.1 to 0.8 us
+    task stop_node_tx(int first, int second);
+      realtime delivered;
+      int      after;
+      real     held_ns;
+      upstream_fields(1, first, 40);
+      await_fields(stop_fields(1, first, 39), 3000.0, "stop_node: relayed stop before the clk_tx reset");
+      #(random_ns(200.0, 1000.0));
+      upstream_fields(1, second, 40);
+      upstream_status(3000.0, delivered);
+      source_rxu.status_enable = 0;
+      after = $urandom_range(6, 0);
+      if (after > 0)
+        wait_edges(D_RXU, after);
+      #(cycle_point(D_RXU, 0.2));
+      tx_disturb();
+      set_reset(D_TX, 0);
+      held_ns = random_ns(100.0, 800.0);
+      #(held_ns);
+      #(cycle_point(D_TX, 0.2));
+      release_reset(D_TX);
+      expect_status_after_tx_reset(64);
+      #(1500.0);
+      stop_node_check($sformatf("status from %0d after one from %0d, rst_tx_n %0d clk_rxu cycles after it for %0.0f ns",
+                                second, first, after, held_ns));
+      source_rxu.status_enable = 1;
+    endtask
+
+    task review22_stop_node();
+      longint ticks_before;
+      longint ticks_after;
+      realtime started;
+      $display("[%0t] review22 stop_node", $time);
+      read_value(P_STOP_TICKS, ticks_before);
+      started = $realtime;
+      stop_node_core(0);
+      stop_node_core(1);
+      for (int i = 0; i < 8; i++)
+        stop_node_tx(100 + 20 * i, 300 + 20 * i);
+      upstream_fields(0, 0, 0);
+      await_fields(0, 3000.0, "stop_node: clear");
+      wait_status(2, 0, 3000.0, "stop_node: clear");
+      read_value(P_STOP_TICKS, ticks_after);
+      if (ticks_after - ticks_before > longint'(($realtime - started) / 64.0) + 1)
+        fail($sformatf("stop_node: STOP_TICKS rose by %0d in %0.0f ns", ticks_after - ticks_before,
+                       $realtime - started));
+      model.count(P_STOP_TICKS, int'(ticks_after - ticks_before));
+    endtask
+
+    // TXU_HOLD_TICKS over an interval, against the ticks that it should count
+    task hold_ticks_over(string what, real interval_ns, bit held, inout longint counted);
+      longint first;
+      longint last;
+      longint low;
+      longint high;
+      read_value(P_TXU_HOLD_TICKS, first);
+      #(interval_ns);
+      read_value(P_TXU_HOLD_TICKS, last);
+      low = held ? longint'(interval_ns / 64.0) - 2 : 0;
+      high = held ? longint'(interval_ns / 64.0) + 2 : 0;
+      $display("[%0t] collection: TXU_HOLD_TICKS rose by %0d in %0.0f ns %s", $time, last - first,
+               interval_ns, what);
+      if (last - first < low || last - first > high)
+        fail($sformatf("collection: TXU_HOLD_TICKS rose by %0d in %0.0f ns %s, expected %0d to %0d", last - first,
+                       interval_ns, what, low, high));
+      counted += last - first;
+    endtask
+
+    // the pair FIFO's fill, waited for
+    task pair_fill_within(int low, int high, real timeout_ns, string what);
+      logic [31:0] fills;
+      realtime     limit;
+      limit = $realtime + timeout_ns;
+      do begin
+        #(100.0);
+        reg_read(S_FILLS, fills);
+      end while ((int'(fills[24:16]) < low || int'(fills[24:16]) > high) && $realtime < limit);
+      if (int'(fills[24:16]) < low || int'(fills[24:16]) > high)
+        fail($sformatf("collection: pair FIFO at %0d words %s, %0d to %0d expected", fills[24:16], what, low,
+                       high));
+    endtask
+
+    // CTRL.collection written while the upstream neighbour holds txu with true pairs queued:
+    // the lane sends them, TXU_HOLD_TICKS stops and STATUS.txu_hold falls. Written back to 0
+    // while the hold is still reported, the lane holds again and the count goes on.
+    task review22_collection();
+      logic [31:0] status;
+      longint      counted;
+      realtime     begin_at;
+      realtime     low_at;
+      $display("[%0t] review22 collection", $time);
+      counted = 0;
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      wait_status(8, 1, 3000.0, "collection: txu hold");
+      stream_pairs(6, 0);
+      while (!source_rxd.idle())
+        #(10.0);
+      pair_fill_within(36, 36, 2000.0, "behind the hold");
+      hold_ticks_over("with txu held", 2000.0, 1, counted);
+
+      // the collection node ignores the hold, from the access edge of the write on
+      sink_txu.hold_on = 0;
+      reg_write(R_CTRL, ctrl_value(0, 1));
+      model.collection = 1;
+      pair_fill_within(0, 0, 1500.0, "after CTRL.collection was set");
+      reg_read(S_STATUS, status);
+      if (status[8])
+        fail($sformatf("collection: STATUS 0x%08h reads txu_hold 1 at the collection node", status));
+      hold_ticks_over("at the collection node, the hold still reported", 2000.0, 0, counted);
+
+      // and a node holds again
+      reg_write(R_CTRL, ctrl_value(0, 0));
+      model.collection = 0;
+      sink_txu.hold_on = 1;
+      sink_txu.hold_since = $realtime;
+      wait_status(8, 1, 1000.0, "collection: txu hold after CTRL.collection was cleared");
+      stream_pairs(4, 0);
+      while (!source_rxd.idle())
+        #(10.0);
+      hold_ticks_over("with txu held again", 2000.0, 1, counted);
+      pair_fill_within(24, 24, 500.0, "behind the hold after CTRL.collection was cleared");
+
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+      pair_fill_within(0, 0, 3000.0, "after the hold was released");
+      model.count(P_TXU_HOLD_TICKS, int'(counted));
+      model.maybe(P_TXU_HOLD_TICKS, 2 * 1500 / 64 + 4);
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -8602,6 +8918,9 @@ package manadora_tests;
       if (review22_selected("config_writes")) review22_config_writes();
 
       // transmit lanes
+      if (review22_selected("resent_age")) review22_resent_age();
+      if (review22_selected("stop_node")) review22_stop_node();
+      if (review22_selected("collection")) review22_collection();
 
       // retirement and time-outs
 
