@@ -91,7 +91,10 @@ proc clock_gates {} {
 
 # the centroid of the flops on a gate's output, or nothing for a gate that clocks
 # none. Spare flops take a leaf of their domain above every gate, so that a later
-# change never waits on an enable, and one found behind a gate is an error
+# change never waits on an enable, and one found behind a gate is an error.
+# The flops of a macro's capture and write registers can lie on both sides of it, so
+# a centroid inside a macro or its 20 um of cut rows is moved to the nearest edge of
+# that area, where the gate can stand
 proc gate_centroid {gate} {
     set net [[$gate findITerm GCLK] getNet]
     if {$net eq "NULL"} {
@@ -114,7 +117,27 @@ proc gate_centroid {gate} {
     if {![llength $xs]} {
         return {}
     }
-    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set halo [expr {20 * [[ord::get_db_block] getDefUnits]}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - $halo}]
+        set right [expr {[$box xMax] + $halo}]
+        set bottom [expr {[$box yMin] - $halo}]
+        set top [expr {[$box yMax] + $halo}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+            continue
+        }
+        set nearest [lindex [lsort -integer -index 0 [list \
+            [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]] 0]
+        lassign $nearest distance x y
+    }
+    list $x $y
 }
 
 # every gate at its flops once legal. Legalization left gates at most 17.4 um from
