@@ -2,6 +2,7 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/mutant_cases.mk
+include scripts/cases.mk
 include scripts/views.mk
 include eco/eco.mk
 include scripts/power.mk

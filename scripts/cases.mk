@@ -1,0 +1,31 @@
+# cases of the review22 run, each on the RTL and on release 2.1's: it passes on the RTL and
+# fails on release 2.1's with the message of the defect that it was written for
+CASES_DIR     := $(CHECK_DIR)/cases
+CASES_RELEASE := 2.1
+CASES_COMMIT   = $(call release_field,$(CASES_RELEASE),2)
+CASES_OLD_RTL  = $(addprefix $(CASES_DIR)/release/,$(shell git ls-tree --name-only $(CASES_COMMIT) rtl/))
+
+.PHONY: cases-before cases-release-rtl
+
+cases-release-rtl:
+	@[ -n "$(CASES_COMMIT)" ] || { echo "release $(CASES_RELEASE) is not in $(RELEASE_TABLE)"; exit 1; }
+	rm -rf $(CASES_DIR)/release
+	mkdir -p $(CASES_DIR)/release
+	git archive $(CASES_COMMIT) rtl | tar -x -C $(CASES_DIR)/release
+
+# $(call case_before,CASE,MESSAGE)
+define case_before
+	tools/bench_run.sh $(CASES_DIR)/$(1)/rtl_run review22:$(1) $(CHECK_RTL)
+	tools/bench_run.sh $(CASES_DIR)/$(1)/release_run review22:$(1) $(CASES_OLD_RTL); test $$? -eq 1
+	grep -m 1 -E '$(2)' $(CASES_DIR)/$(1)/release_run/review22_$(1).log
+endef
+
+cases-before: cases-release-rtl
+	$(call case_before,sensor_stop,BENCH ERROR: sensor stop [0-9]+$(comma) .*so the clk_sns stop is missing from its age)
+	$(call case_before,rx_reset,BENCH ERROR: rx reset: rx[ud]$(comma) .*RESET_DROP rose by 0$(comma) expected 1 for the packet that the reset cut)
+	$(call case_before,realign_errors,BENCH ERROR: re-alignment errors: rx[ud]$(comma) .*FRAME_ERR rose by [0-9]+$(comma) expected [23])
+	$(call case_before,resent_age,BENCH ERROR: resent_age: true pair sent after the clk_tx reset with age 63$(comma) expected)
+	$(call case_before,stop_node,BENCH ERROR: stop_node: .*STATUS reads ring_stop 1 stop_node [0-9]+$(comma) the lanes send stop 1 stop_node)
+	$(call case_before,sweep_reads,BENCH ERROR: txd: forwarded coincidence .* has age below [0-9]+ after [0-9]+ ns in the node)
+	$(call case_before,join_waits,BENCH ERROR: txu: forwarded (CDP|pair) .* has age below [0-9]+ after [0-9]+ ns in the node)
+	$(call case_before,unused_bits,BENCH ERROR: txu: bad packet: nonzero unused bits in CDP W3)
