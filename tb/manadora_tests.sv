@@ -5141,10 +5141,15 @@ package manadora_tests;
       #(1000.0);
       rxd_flush_alone();
       #(1000.0);
+      model.count(P_TXD_HOLD_TICKS, int'(review3_txd_ticks - 40));
+      model.maybe(P_TXD_HOLD_TICKS, 80);
+      model.count(P_TXU_HOLD_TICKS, int'(review3_txu_ticks - 40));
+      model.maybe(P_TXU_HOLD_TICKS, 80);
+      model.count(P_STOP_TICKS, review3_stop_ticks > 0 ? 1 : 0);
+      model.maybe(P_STOP_TICKS, int'(review3_stop_ticks) - (review3_stop_ticks > 0 ? 1 : 0));
+      review22_cases();
+      settle(1);
       open_counters();
-      free_counter(P_TXD_HOLD_TICKS, review3_txd_ticks - 40, review3_txd_ticks + 40);
-      free_counter(P_TXU_HOLD_TICKS, review3_txu_ticks - 40, review3_txu_ticks + 40);
-      free_counter(P_STOP_TICKS, review3_stop_ticks > 0 ? 1 : 0, review3_stop_ticks);
       reconcile("review3");
     endtask
 
@@ -9014,6 +9019,8 @@ package manadora_tests;
         watchdog_ns = 2000000.0;
       if (test_name == "review11")
         watchdog_ns = 3000000.0;
+      if (test_name == "review3" || test_name == "review22")
+        watchdog_ns = 1500000.0;
       watchdog_at = watchdog_ns;
       fork
         watchdog();
