@@ -50,7 +50,9 @@ module history (
     output logic [5:0]   loc_age,
 
     input  logic [5:0]   core_time,
+    output logic [15:0]  time_wide,
     input  logic         close_all,
+    input  logic         close_counted,
     output logic         closed,
     output logic [9:0]   live_count,
     output logic         dirty_set,
@@ -85,25 +87,20 @@ module history (
     logic        pair_pending;
     logic [1:0]  read_owner;
     logic [1:0]  capture_owner;
-    logic [53:0] capture;
-    logic        capture_high;
-    logic [53:0] pair_word;
+    logic [63:0] capture;
+    logic [63:0] pair_word;
 
     logic           load_valid;
     logic [15:0]    load_time;
     logic [6:0]     load_birth;
 
-    logic [1:0]     close_count;
-    logic           close_write;
-    logic           close_read;
+    logic [8:0]     settled;
     logic           clear_busy;
-    logic [15:0]    close_time [2];
-    logic [5:0]     close_birth [2];
-    logic           close_done [2];
-    logic [1:0]     close_hold [2];
+    logic [1:0]     settle_delay;
+    logic [9:0]     live_total;
 
     timeout_state_t timeout_state;
-    logic [53:0]    timeout_word;
+    logic [63:0]    timeout_word;
 
     // core time with one bit above the time base, kept so that an event that arrives old or
     // retires late is still seen as due; a 6-bit age would wrap and make it young again
@@ -113,13 +110,23 @@ module history (
 
     assign time_long = {time_high ^ (time_top & !core_time[5]), core_time};
 
+    // nine more bits above it, so that an age taken from a history word stays exact for 4.19 ms
+    // however long its record waits for the pair unit
+    logic [8:0]  time_upper;
+    logic [8:0]  time_upper_now;
+
+    assign time_upper_now = time_upper + {8'd0, time_high & !time_long[6]};
+    assign time_wide = {time_upper_now, time_long};
+
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             time_top <= 1'b0;
             time_high <= 1'b0;
+            time_upper <= 9'd0;
         end else begin
             time_top <= core_time[5];
             time_high <= time_long[6];
+            time_upper <= time_upper_now;
         end
     end
 
@@ -128,9 +135,12 @@ module history (
     logic        event_stale;
     logic        insert;
 
+    logic [15:0] birth_wide;
+
     assign event_age = time_long - ev_birth;
     assign event_stale = event_age >= {1'b0, cfg_retention};
     assign insert = ev_valid && !event_stale;
+    assign birth_wide = time_wide - {9'd0, event_age};
 
     // history port: insertion, pair-unit reads, retirement walker, time-out walker
     logic        pair_grant;
@@ -150,7 +160,7 @@ module history (
 
     assign ram_en = insert || pair_grant || retire_grant || timeout_grant;
     assign ram_we = insert;
-    assign ram_wdata = {ev_time, ev_energy, ev_x, ev_y, ev_birth[5:0], ev_birth[6], 9'd0};
+    assign ram_wdata = {ev_time, ev_energy, ev_x, ev_y, birth_wide[5:0], birth_wide[6], birth_wide[15:7]};
 
     always_comb begin
         if (insert) begin
@@ -175,8 +185,7 @@ module history (
     );
 
     always_ff @(posedge capture_clk) begin
-        capture <= ram_rdata[63:10];
-        capture_high <= ram_rdata[9];
+        capture <= ram_rdata;
     end
 
     always_ff @(posedge clk) begin
@@ -225,17 +234,18 @@ module history (
         pair_word <= capture;
     end
 
-    assign prd_word = prd_ack ? {capture, 10'd0} : {pair_word, 10'd0};
+    assign prd_word = prd_ack ? capture : pair_word;
 
     // walker records, time-outs ahead of closes
+    // a close follows the settled clears from the tail and never passes the time-out walker,
+    // except in a drain, where no time-out is sent and the close pushes the walker on
     logic        timeout_offer;
     logic        retire_offer;
     logic        timeout_taken;
     logic        retire_taken;
 
     assign timeout_offer = timeout_state == TIMEOUT_OFFER && !close_all;
-    assign retire_offer = close_count != 2'd0 && close_done[close_read] && close_hold[close_read] == 2'd0
-                          && !timeout_offer;
+    assign retire_offer = tail != settled && (timeout_slot != tail || close_all) && !timeout_offer;
     assign timeout_taken = timeout_offer && wrec_ready;
     assign retire_taken = retire_offer && wrec_ready;
 
@@ -243,15 +253,14 @@ module history (
     assign wrec_kind = !timeout_offer;
     assign wrec_drain = close_all;
     assign wrec_slot = timeout_offer ? timeout_slot : tail;
-    assign wrec_word = timeout_offer ? {timeout_word, 10'd0}
-                                     : {close_time[close_read], 32'd0, close_birth[close_read], 10'd0};
+    assign wrec_word = timeout_word;
 
-    // slots, live count and match state
+    // slots and events whose outcome is not yet counted
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             head <= 9'd0;
             tail <= 9'd0;
-            live_count <= 10'd0;
+            live_total <= 10'd0;
         end else begin
             if (insert) begin
                 head <= head + 9'd1;
@@ -259,15 +268,17 @@ module history (
             if (retire_taken) begin
                 tail <= tail + 9'd1;
             end
-            if (insert && !retire_taken) begin
-                live_count <= live_count + 10'd1;
-            end else if (retire_taken && !insert) begin
-                live_count <= live_count - 10'd1;
+            if (insert && !close_counted) begin
+                live_total <= live_total + 10'd1;
+            end else if (close_counted && !insert) begin
+                live_total <= live_total - 10'd1;
             end
         end
     end
 
-    assign closed = live_count == 10'd0;
+    // the close counted in this cycle is left out, so a core reset never counts it twice
+    assign live_count = live_total - {9'd0, close_counted};
+    assign closed = live_total == 10'd0;
 
     // the slot is cleared a cycle after its insertion, before its bin can be written
     for (genvar word = 0; word < 32; word++) begin : owned_word
@@ -343,15 +354,15 @@ module history (
     assign loc_time = insert_time;
 
     // retirement walker
-    // the next slot is read and cleared while earlier closes wait, so retirement keeps ahead
-    // of insertion. a close waits three edges after the clear's write, so every lookup that
-    // read the bin before it has tagged and queued its record.
+    // a bin is cleared at its retention age whatever the closes wait for. a close waits three
+    // edges after the clear's write, so every lookup that read the bin before it has tagged
+    // and queued its record.
     logic        load_due;
     logic        clear_request;
     logic        clear_accept;
 
     assign load_due = close_all || time_long - load_birth >= {1'b0, cfg_retention};
-    assign clear_request = load_valid && load_due && close_count != 2'd2;
+    assign clear_request = load_valid && load_due;
     assign clear_accept = clear_request && !insert_pending && bop_ready;
 
     always_ff @(posedge clk) begin
@@ -376,8 +387,8 @@ module history (
     );
 
     always_ff @(posedge load_clk) begin
-        load_time <= capture[53:38];
-        load_birth <= {capture_high, capture[5:0]};
+        load_time <= capture[63:48];
+        load_birth <= {capture[9], capture[15:10]};
     end
 
     // bin operations, insertion first
@@ -387,66 +398,31 @@ module history (
     assign bop_fine = insert_pending ? insert_time[5:0] : load_time[5:0];
     assign bop_slot = insert_pending ? insert_slot : clear_slot;
 
-    // closes in slot order from the tail, the newest one's clear in flight
+    // settled clears, one in flight at a time
     always_ff @(posedge clk) begin
         if (!srst_n) begin
-            close_count <= 2'd0;
-            close_write <= 1'b0;
-            close_read <= 1'b0;
             clear_busy <= 1'b0;
-            close_done[0] <= 1'b0;
-            close_done[1] <= 1'b0;
-            close_hold[0] <= 2'd0;
-            close_hold[1] <= 2'd0;
+            settle_delay <= 2'd0;
+            settled <= 9'd0;
         end else begin
-            close_count <= close_count + {1'b0, clear_accept} - {1'b0, retire_taken};
-            close_write <= close_write ^ clear_accept;
-            close_read <= close_read ^ retire_taken;
             if (clear_accept) begin
                 clear_busy <= 1'b1;
             end else if (bop_done) begin
                 clear_busy <= 1'b0;
             end
-            for (int i = 0; i < 2; i++) begin
-                if (clear_accept && close_write == 1'(i)) begin
-                    close_done[i] <= 1'b0;
-                end else if (clear_busy && bop_done && close_write != 1'(i)) begin
-                    close_done[i] <= 1'b1;
-                    close_hold[i] <= 2'd2;
-                end else if (close_hold[i] != 2'd0) begin
-                    close_hold[i] <= close_hold[i] - 2'd1;
-                end
+            settle_delay <= {settle_delay[0], clear_busy && bop_done};
+            if (settle_delay[1]) begin
+                settled <= settled + 9'd1;
             end
         end
     end
 
-    for (genvar entry = 0; entry < 2; entry++) begin : close_entry
-        logic        close_clk;
-        logic [15:0] time_value;
-        logic [5:0]  birth;
-
-        clock_gate u_close_gate (
-            .clk     (clk),
-            .en      (clear_accept && close_write == 1'(entry)),
-            .test_en (scan_en),
-            .gclk    (close_clk)
-        );
-
-        always_ff @(posedge close_clk) begin
-            time_value <= load_time;
-            birth <= load_birth[5:0];
-        end
-
-        assign close_time[entry] = time_value;
-        assign close_birth[entry] = birth;
-    end
-
-    // time-out walker, pushed on by the retirement walker
-    logic [5:0]  timeout_age;
+    // time-out walker, pushed on by the closes of a drain
+    logic [15:0] timeout_age;
     logic        timeout_owned;
     logic        timeout_pushed;
 
-    assign timeout_age = core_time - timeout_word[5:0];
+    assign timeout_age = time_wide - {timeout_word[8:0], timeout_word[9], timeout_word[15:10]};
     assign timeout_owned = owned[timeout_slot];
     assign timeout_pushed = retire_taken && timeout_slot == tail;
 
@@ -470,7 +446,7 @@ module history (
                     end
                 end
                 TIMEOUT_LOADED: begin
-                    if (!close_all && timeout_age >= cfg_hold_timeout) begin
+                    if (!close_all && timeout_age >= {10'd0, cfg_hold_timeout}) begin
                         if (timeout_owned) begin
                             timeout_state <= TIMEOUT_OFFER;
                         end else begin

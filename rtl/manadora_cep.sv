@@ -185,7 +185,9 @@ module manadora_cep #(
     logic [5:0]   loc_age;
     logic         close_all;
     logic         closed;
+    logic         close_counted;
     logic [9:0]   live_count;
+    logic [15:0]  time_wide;
     logic         dirty_set;
 
     // bin operations
@@ -408,7 +410,6 @@ module manadora_cep #(
     logic cnt_stop_ticks;
 
     // discarded by a core reset
-    logic [1:0] reset_closes;
     logic [1:0] reset_coins;
     logic [1:0] reset_join_fwd;
     logic [1:0] reset_joins_match;
@@ -589,7 +590,9 @@ module manadora_cep #(
         .loc_time         (loc_time),
         .loc_age          (loc_age),
         .core_time        (core_time),
+        .time_wide        (time_wide),
         .close_all        (close_all),
+        .close_counted    (close_counted),
         .closed           (closed),
         .live_count       (live_count),
         .dirty_set        (dirty_set),
@@ -769,10 +772,10 @@ module manadora_cep #(
         .pkt_ready         (pkt_ready),
         .pkt_word          (pkt_word),
         .pkt_last          (pkt_last),
-        .core_time         (core_time),
+        .time_wide         (time_wide),
         .holders           (holders),
         .idle              (pu_idle),
-        .reset_closes      (reset_closes),
+        .close_counted     (close_counted),
         .reset_joins       (reset_joins_pair),
         .cnt_single        (cnt_single),
         .cnt_sender        (cnt_sender),
@@ -781,7 +784,8 @@ module manadora_cep #(
         .cnt_drained       (cnt_drained),
         .cnt_crossed       (cnt_crossed),
         .cnt_duplicate     (cnt_duplicate),
-        .cfg_node          (cfg_node)
+        .cfg_node          (cfg_node),
+        .cfg_hold_timeout  (cfg_hold_timeout)
     );
 
     sram_sp_512x64 u_pending_ram (
@@ -986,7 +990,7 @@ module manadora_cep #(
         .ibuf_count        (ibuf_count),
         .est_count         (est_count),
         .live_count        (live_count),
-        .reset_closes      (reset_closes),
+        .reset_closes      (2'd0),
         .reset_coins       (reset_coins),
         .reset_join_fwd    (reset_join_fwd),
         .reset_joins_match (reset_joins_match),

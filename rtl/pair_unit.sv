@@ -48,10 +48,10 @@ module pair_unit (
     output logic [31:0]  pkt_word,
     output logic         pkt_last,
 
-    input  logic [5:0]   core_time,
+    input  logic [15:0]  time_wide,
     output logic [9:0]   holders,
     output logic         idle,
-    output logic [1:0]   reset_closes,
+    output logic         close_counted,
     output logic [3:0]   reset_joins,
 
     output logic         cnt_single,
@@ -62,7 +62,8 @@ module pair_unit (
     output logic         cnt_crossed,
     output logic         cnt_duplicate,
 
-    input  logic [8:0]   cfg_node
+    input  logic [8:0]   cfg_node,
+    input  logic [5:0]   cfg_hold_timeout
 );
 
     localparam logic [2:0] KIND_SENDER = 3'd0;
@@ -95,6 +96,7 @@ module pair_unit (
     logic        match_claimed [DEPTH];
     logic [8:0]  match_slot [DEPTH];
     logic [62:0] match_data [DEPTH];
+    logic [6:0]  match_stamp [DEPTH];
     logic [7:0]  match_valid;
     logic [2:0]  write_index;
     logic [2:0]  read_index;
@@ -107,7 +109,7 @@ module pair_unit (
     logic        walker_owned [2];
     logic        walker_drain [2];
     logic [8:0]  walker_slot [2];
-    logic [53:0] walker_word [2];
+    logic [63:0] walker_word [2];
     logic [7:0]  walker_after [2];
     logic        walker_write;
     logic        walker_read;
@@ -172,12 +174,15 @@ module pair_unit (
     end
 
     // record places, a gate for each
+    // the stamp is the core time at entry, so that the time-out is decided by the ages at which
+    // the event was matched and joined, whenever the records are handled
     for (genvar i = 0; i < DEPTH; i++) begin : match_place
         logic        match_clk;
         logic [1:0]  kind;
         logic        claimed;
         logic [8:0]  slot;
         logic [62:0] data;
+        logic [6:0]  stamp;
 
         clock_gate u_match_gate (
             .clk     (clk),
@@ -190,6 +195,7 @@ module pair_unit (
             kind <= mrec_kind;
             claimed <= mrec_claimed;
             slot <= mrec_slot;
+            stamp <= time_wide[6:0];
             if (mrec_kind == KIND_JOIN[1:0]) begin
                 data <= mrec_cdp[62:0];
             end else begin
@@ -201,6 +207,7 @@ module pair_unit (
         assign match_claimed[i] = claimed;
         assign match_slot[i] = slot;
         assign match_data[i] = data;
+        assign match_stamp[i] = stamp;
     end
 
     for (genvar j = 0; j < 2; j++) begin : walker_place
@@ -212,7 +219,7 @@ module pair_unit (
         logic        owned_bit;
         logic        drain;
         logic [8:0]  slot;
-        logic [53:0] word;
+        logic [63:0] word;
         logic [7:0]  after;
 
         assign walker_load = wrec_taken && walker_write == 1'(j);
@@ -229,7 +236,7 @@ module pair_unit (
             owned_bit <= owned[wrec_slot];
             drain <= wrec_drain;
             slot <= wrec_slot;
-            word <= wrec_word[63:10];
+            word <= wrec_word;
         end
 
         // the mask only clears bits, so it needs the clock only while a bit is set
@@ -265,7 +272,9 @@ module pair_unit (
     logic        head_flag;
     logic [8:0]  head_slot;
     logic [62:0] head_data;
+    logic [6:0]  head_stamp;
     logic        head_owned;
+    logic [63:0] record_word;
 
     assign walker_first = walker_count != 2'd0 && walker_after[walker_read] == 8'd0;
     assign use_walker = (state == ST_IDLE) ? walker_first : current_walker;
@@ -282,22 +291,26 @@ module pair_unit (
             head_kind = walker_close[walker_read] ? KIND_CLOSE : KIND_TIMEOUT;
             head_flag = walker_drain[walker_read];
             head_slot = walker_slot[walker_read];
-            head_data = {9'd0, walker_word[walker_read]};
+            head_data = 63'd0;
+            head_stamp = 7'd0;
         end else begin
             head_kind = {1'b0, match_kind[read_index]};
             head_flag = match_claimed[read_index];
             head_slot = match_slot[read_index];
             head_data = match_data[read_index];
+            head_stamp = match_stamp[read_index];
         end
     end
 
     assign head_owned = walker_owned[walker_read];
+    assign record_word = walker_word[walker_read];
 
     // pending word, captured next to the macro
-    logic [27:0] pend_capture;
+    logic [34:0] pend_capture;
     logic [1:0]  pend_role;
     logic        pend_joined;
     logic [24:0] pend_partner;
+    logic [6:0]  pend_stamp;
 
     // the macro's output changes only after an access, so the capture is clocked only then
     logic        pend_access;
@@ -315,12 +328,13 @@ module pair_unit (
     );
 
     always_ff @(posedge pend_capture_clk) begin
-        pend_capture <= pend_rdata[63:36];
+        pend_capture <= pend_rdata[63:29];
     end
 
-    assign pend_role = pend_capture[27:26];
-    assign pend_joined = pend_capture[25];
-    assign pend_partner = pend_capture[24:0];
+    assign pend_role = pend_capture[34:33];
+    assign pend_joined = pend_capture[32];
+    assign pend_partner = pend_capture[31:7];
+    assign pend_stamp = pend_capture[6:0];
 
     // own event: from the time-out record or from the history read
     logic        own_from_record;
@@ -328,16 +342,32 @@ module pair_unit (
     logic [15:0] own_energy;
     logic [7:0]  own_x;
     logic [7:0]  own_y;
-    logic [5:0]  own_birth;
+    logic [63:0] own_word;
+    logic [15:0] own_birth;
+    logic [15:0] own_elapsed;
     logic [5:0]  own_age;
 
     assign own_from_record = head_kind == KIND_TIMEOUT;
-    assign own_time = own_from_record ? head_data[53:38] : prd_word[63:48];
-    assign own_energy = own_from_record ? head_data[37:22] : prd_word[47:32];
-    assign own_x = own_from_record ? head_data[21:14] : prd_word[31:24];
-    assign own_y = own_from_record ? head_data[13:6] : prd_word[23:16];
-    assign own_birth = own_from_record ? head_data[5:0] : prd_word[15:10];
-    assign own_age = core_time - own_birth;
+    assign own_word = own_from_record ? record_word : prd_word;
+    assign own_time = own_word[63:48];
+    assign own_energy = own_word[47:32];
+    assign own_x = own_word[31:24];
+    assign own_y = own_word[23:16];
+    assign own_birth = {own_word[8:0], own_word[9], own_word[15:10]};
+    assign own_elapsed = time_wide - own_birth;
+    assign own_age = own_elapsed[15:6] != 10'd0 ? 6'd63 : own_elapsed[5:0];
+
+    // ages of the event at the holder's match and at this record's entry, exact on 7 bits
+    // because both records entered while the event was live
+    logic [6:0]  holder_age;
+    logic [6:0]  entry_age;
+    logic        holder_early;
+    logic        entry_late;
+
+    assign holder_age = pend_stamp - own_birth[6:0];
+    assign entry_age = head_stamp - own_birth[6:0];
+    assign holder_early = holder_age < {1'b0, cfg_hold_timeout};
+    assign entry_late = entry_age >= {1'b0, cfg_hold_timeout};
 
     // crossing rule: own event earlier than the cdp's source, lower node on equal times
     logic [15:0] time_difference;
@@ -356,6 +386,8 @@ module pair_unit (
     logic        timeout_fires;
     logic        join_duplicate;
     logic        join_partner;
+    logic        join_timed_out;
+    logic [1:0]  join_role;
     logic        join_takes;
     logic        packet_done;
 
@@ -364,14 +396,18 @@ module pair_unit (
                                       || (head_kind == KIND_JOIN && head_flag));
     assign first_read = dispatch && !first_write && head_kind != KIND_HOLDER && !close_unowned;
     assign timeout_fires = state == ST_DECIDE && head_kind == KIND_TIMEOUT && head_owned
-                           && pend_role == ROLE_HOLDER && !pend_joined;
+                           && pend_role == ROLE_HOLDER && !pend_joined && holder_early;
     assign join_duplicate = pend_joined;
 
     // an event with a role joins only its own partner's cdp, so a cdp from a node whose
     // match came second can never pair the event twice
+    // a holder matched before the time-out age had timed out at that age, so a cdp that enters
+    // later meets a timed-out event, whether or not the time-out record has been handled
     assign join_partner = pend_partner == head_data[62:38];
+    assign join_timed_out = pend_role == ROLE_HOLDER && holder_early && entry_late;
+    assign join_role = join_timed_out ? ROLE_TIMED_OUT : pend_role;
     assign join_takes = state == ST_JOIN && !join_duplicate
-                        && (pend_role == ROLE_NONE || (join_partner && (pend_role == ROLE_HOLDER || own_earlier)));
+                        && (join_role == ROLE_NONE || (join_partner && (join_role == ROLE_HOLDER || own_earlier)));
     assign packet_done = state == ST_SEND && pkt_ready && pkt_last;
 
     assign dequeue = (dispatch && (head_kind == KIND_HOLDER || close_unowned))
@@ -441,11 +477,13 @@ module pair_unit (
     logic [1:0]  write_role;
     logic        write_joined;
     logic [24:0] write_partner;
+    logic [6:0]  write_stamp;
 
     always_comb begin
         if (state == ST_IDLE) begin
             write_joined = head_kind == KIND_JOIN;
             write_partner = head_data[62:38];
+            write_stamp = head_stamp;
             if (head_kind == KIND_SENDER) begin
                 write_role = ROLE_SENDER;
             end else if (head_kind == KIND_HOLDER) begin
@@ -457,17 +495,19 @@ module pair_unit (
             write_role = pend_role;
             write_joined = 1'b1;
             write_partner = pend_partner;
+            write_stamp = pend_stamp;
         end else begin
             write_role = ROLE_TIMED_OUT;
             write_joined = pend_joined;
             write_partner = pend_partner;
+            write_stamp = pend_stamp;
         end
     end
 
     assign pend_en = first_write || first_read || timeout_fires || join_takes;
     assign pend_we = first_write || timeout_fires || join_takes;
     assign pend_addr = head_slot;
-    assign pend_wdata = {write_role, write_joined, write_partner, 36'd0};
+    assign pend_wdata = {write_role, write_joined, write_partner, write_stamp, 29'd0};
 
     // history read
     assign prd_req = dispatch && (head_kind == KIND_SENDER || head_kind == KIND_JOIN);
@@ -484,7 +524,7 @@ module pair_unit (
     assign pair_age = own_age > head_data[5:0] ? own_age : head_data[5:0];
 
     // the age is taken a cycle before the first word leaves, off the word path, and follows
-    // the time base while that word waits for the port
+    // the time base while that word waits for the port, saturating at 63
     always_ff @(posedge clk) begin
         if (state != ST_SEND || word_index == 3'd0) begin
             packet_age <= head_kind == KIND_JOIN ? pair_age : own_age;
@@ -551,25 +591,20 @@ module pair_unit (
 
     assign idle = count == 4'd0 && walker_count == 2'd0 && state == ST_IDLE;
 
-    // records that a core reset discards before their outcome is counted: closes in the walker
-    // places and joins in the match places, less the one that counts in this cycle. The true
-    // pair of a join counts at its commit in ring_fwd, so a join handing over its last word
-    // is still held here.
-    logic [1:0]  walker_held;
+    // the close counted in this cycle, for the history's count of events without an outcome
+    assign close_counted = walker_dequeue && walker_close[walker_read];
+
+    // join records that a core reset discards before their outcome is counted, less the one
+    // that counts in this cycle. The true pair of a join counts at its commit in ring_fwd, so a
+    // join handing over its last word is still held here.
     logic [7:0]  join_held;
 
     always_comb begin
-        for (int j = 0; j < 2; j++) begin
-            walker_held[j] = (walker_count == 2'd2 || (walker_count == 2'd1 && walker_read == 1'(j)))
-                             && walker_close[j] && !(walker_dequeue && walker_read == 1'(j));
-        end
         reset_joins = 4'd0;
         for (int i = 0; i < DEPTH; i++) begin
             join_held[i] = match_valid[i] && !(dequeue_mask[i] && !packet_done) && match_kind[i] == KIND_JOIN[1:0];
             reset_joins = reset_joins + {3'd0, join_held[i]};
         end
     end
-
-    assign reset_closes = {1'b0, walker_held[0]} + {1'b0, walker_held[1]};
 
 endmodule

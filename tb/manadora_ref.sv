@@ -700,6 +700,8 @@ package manadora_ref;
     realtime created_at;
     int age_low;
     int age_high;
+    int seen_age;
+    realtime seen_at;
 
     function new(link_packet packet_value, sensor_event source_value, bit must_value,
                  realtime now);
@@ -710,6 +712,8 @@ package manadora_ref;
       created_at = now;
       age_low = 0;
       age_high = 63;
+      seen_age = -1;
+      seen_at = 0;
     endfunction
   endclass
 
@@ -1451,6 +1455,8 @@ package manadora_ref;
           if (!own_cdp[i].seen && own_cdp[i].packet.same_content(p)) begin
             string why;
             own_cdp[i].seen = 1;
+            own_cdp[i].seen_age = p.age;
+            own_cdp[i].seen_at = sent_at;
             seen_own_cdp++;
             if (present(own_cdp[i].source) && !own_cdp[i].source.uncertain
                 && !age_plausible(own_cdp[i].source, p.age, sent_at, why))
@@ -1466,6 +1472,8 @@ package manadora_ref;
         foreach (own_pair[i]) begin
           if (!own_pair[i].seen && own_pair[i].packet.same_content(p)) begin
             own_pair[i].seen = 1;
+            own_pair[i].seen_age = p.age;
+            own_pair[i].seen_at = sent_at;
             seen_own_pair++;
             return;
           end

@@ -3580,11 +3580,11 @@ package manadora_tests;
       end
       while (model.age_of(senders[2], $realtime) < real'(model.effective_retention() + model.age_margin + 2))
         #(50.0);
-      // the pair unit is stuck on the first sender's CDP, so two retired events without an
-      // outcome are the two closes in the walker places
+      // the pair unit is stuck on the first sender's CDP, so the three retired events wait for
+      // their outcome, two of them as closes in the walker places, and INFLIGHT counts all three
       events_waiting(waiting, live);
-      if (waiting != 2)
-        fail($sformatf("core reset with the walker places full: %0d retired events wait for their outcome, %0d live, expected 2 closes in the walker places",
+      if (waiting != 0 || live != 3)
+        fail($sformatf("core reset with the walker places full: %0d events uncounted outside INFLIGHT, %0d in INFLIGHT, expected the 3 retired events without an outcome in INFLIGHT",
                        waiting, live));
       read_value(C_EV_RESET_LOST, lost_before);
       loss_reset(0, 1, "sweep after a core reset with full walker places");
@@ -7642,6 +7642,146 @@ package manadora_tests;
       return review22_case == "" || review22_case == name;
     endfunction
 
+    // counts that the cases' holds and refused matches add to the run
+    longint review22_match_busy = 0;
+    longint review22_txu_hold_ticks = 0;
+    longint review22_stop_ticks = 0;
+
+    // retirement behind a held pair lane
+    //
+    // the interface, Own events: "A live event retires when its age reaches RETENTION". Joining
+    // a CDP: a CDP addressed here "must find a live event whose time equals dst_time exactly, or
+    // it counts as CDP_NO_EVENT". Time and age: ages saturate at 63, and the pair lane drops a
+    // CDP whose age exceeds RETENTION.
+    //
+    // txu is held by the upstream neighbour's status and the pair FIFO is filled above 80 % with
+    // true pairs from rxd, so the pair unit cannot send. Twelve events are matched at once as
+    // senders: the pair unit takes what it has room for and the rest count MATCH_BUSY and stay
+    // unowned. A CDP addressed to each of four unowned events arrives 8, 12, 16 and 20 ticks
+    // after the event's age has passed RETENTION, while the lane is still held. Whenever these
+    // CDPs are looked up, the events have retired, so none forms a true pair. The senders' CDPs
+    // are built after the hold, when their events are more than 63 ticks old, so each carries
+    // age 63 and is dropped at the txu head.
+    task review22_retire_held();
+      sensor_event events[$];
+      sensor_event unowned[$];
+      longint      at_start[int];
+      longint      at_end[int];
+      int          addresses[$];
+      longint      value;
+      int          seen_cdp;
+      int          seen_pair;
+      realtime     released_at;
+
+      $display("[%0t] review22 retire_held: retirement with the pair unit stuck behind a held txu", $time);
+      addresses = '{P_MATCHES, P_MATCH_BUSY, C_CDP_NO_EVENT, C_PAIR_FORMED, P_CDP_SENT, C_TXU_EXPIRED,
+                    C_EV_SENDER, C_EV_SINGLE, C_EV_JOINED, P_TXU_HOLD_TICKS, P_STOP_TICKS};
+      quiet_links();
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_start[addresses[i]] = value;
+      end
+      seen_cdp = model.seen_own_cdp;
+      seen_pair = model.seen_own_pair;
+
+      // held txu, pair FIFO at 198 words
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      hold_pair_lane();
+      #(500.0);
+      stream_pairs(33, 0);
+      wait_pair_fill(198, "retire_held: pairs into a held txu");
+
+      // twelve events, then the FIFO above 205 words
+      acquisition(1);
+      for (int i = 0; i < 12; i++)
+        events.push_back(push_event(SC_SINGLE));
+      foreach (events[i])
+        wait_own(events[i], 6000.0);
+      acquisition(0);
+      stream_pairs(2, 0);
+      wait_pair_fill(205, "retire_held: pairs above 80 % of a held txu");
+
+      // a partner on rxu for each event, this node's event the earlier
+      foreach (events[i])
+        source_rxu.send(partner_packet(events[i], random_offset(1), partner_distance()), 0);
+      while (!source_rxu.idle())
+        #(10.0);
+      #(500.0);
+      read_value(P_MATCHES, value);
+      at_end[P_MATCHES] = value;
+      read_value(P_MATCH_BUSY, value);
+      at_end[P_MATCH_BUSY] = value;
+      if (at_end[P_MATCHES] - at_start[P_MATCHES] + at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY] != 12
+          || at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY] < 4) begin
+        fail($sformatf("retire_held: MATCHES rose by %0d and MATCH_BUSY by %0d for 12 first matches against a stuck pair unit",
+                       at_end[P_MATCHES] - at_start[P_MATCHES], at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY]));
+        return;
+      end
+      review22_match_busy += at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY];
+
+      // the last four were refused and stay unowned; a CDP for each after its retention
+      for (int i = 8; i < 12; i++)
+        unowned.push_back(events[i]);
+      foreach (unowned[i]) begin
+        link_packet  j;
+        realtime     due;
+        due = unowned[i].age_origin + (model.effective_retention() + 8 + 4 * i) * 64.0;
+        if (due > $realtime)
+          #(due - $realtime);
+        j = cdp_packet(model.node, unowned[i].time_value, (model.node + 2 + i) & 511,
+                       unowned[i].time_value + 16'd3, 2);
+        source_rxd.send(j, 0);
+      end
+      while (!source_rxd.idle())
+        #(10.0);
+      #(2000.0);
+
+      // the hold released
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+      released_at = $realtime;
+      // the forwarded pairs ahead of the own packets leave txu over 2.7 us, and the pair unit
+      // has written its packets well before that
+      #(1500.0);
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_end[addresses[i]] = value;
+      end
+      if (at_end[C_PAIR_FORMED] != at_start[C_PAIR_FORMED] || at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT] != 4)
+        fail($sformatf("retire_held: CDPs that arrived 8 to 20 ticks after their events reached RETENTION joined them: PAIR_FORMED rose by %0d and CDP_NO_EVENT by %0d of 4, so the events had not retired while the pair unit waited for the held lane",
+                       at_end[C_PAIR_FORMED] - at_start[C_PAIR_FORMED], at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT]));
+
+      // the lane drains, and every sender's CDP leaves the FIFO as expired
+      wait_fills_empty(20000.0, "retire_held: pair FIFO after the hold");
+      wait_status(1, 0, 3000.0, "retire_held: local stop after the hold");
+      #(1000.0);
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_end[addresses[i]] = value;
+      end
+      if (model.seen_own_cdp != seen_cdp || model.seen_own_pair != seen_pair)
+        fail($sformatf("retire_held: %0d own CDPs and %0d own true pairs sent on txu after the hold, though every event was more than 63 ticks old when the hold ended",
+                       model.seen_own_cdp - seen_cdp, model.seen_own_pair - seen_pair));
+      if (at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED] != at_end[P_CDP_SENT] - at_start[P_CDP_SENT]
+          || at_end[P_CDP_SENT] - at_start[P_CDP_SENT] != at_end[P_MATCHES] - at_start[P_MATCHES])
+        fail($sformatf("retire_held: CDP_SENT rose by %0d and TXU_EXPIRED by %0d for %0d senders whose CDPs were built more than 63 ticks after their events' first offer",
+                       at_end[P_CDP_SENT] - at_start[P_CDP_SENT], at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED],
+                       at_end[P_MATCHES] - at_start[P_MATCHES]));
+      if (at_end[C_EV_SENDER] - at_start[C_EV_SENDER] != at_end[P_MATCHES] - at_start[P_MATCHES]
+          || at_end[C_EV_SINGLE] - at_start[C_EV_SINGLE] != at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY])
+        fail($sformatf("retire_held: EV_SENDER rose by %0d and EV_SINGLE by %0d for %0d matches and %0d refused",
+                       at_end[C_EV_SENDER] - at_start[C_EV_SENDER], at_end[C_EV_SINGLE] - at_start[C_EV_SINGLE],
+                       at_end[P_MATCHES] - at_start[P_MATCHES], at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY]));
+      $display("[%0t] retire_held: %0d senders, %0d refused, CDP_NO_EVENT +%0d, PAIR_FORMED +%0d, TXU_EXPIRED +%0d, lane released %0.0f ns before",
+               $time, at_end[P_MATCHES] - at_start[P_MATCHES], at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY],
+               at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT], at_end[C_PAIR_FORMED] - at_start[C_PAIR_FORMED],
+               at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED], $realtime - released_at);
+      review22_txu_hold_ticks += at_end[P_TXU_HOLD_TICKS] - at_start[P_TXU_HOLD_TICKS];
+      review22_stop_ticks += at_end[P_STOP_TICKS] - at_start[P_STOP_TICKS];
+      model.pair_expire_possible = 0;
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -7651,6 +7791,7 @@ package manadora_tests;
       // transmit lanes
 
       // retirement and time-outs
+      if (review22_selected("retire_held")) review22_retire_held();
 
       // receive FIFO reads
 
@@ -7664,6 +7805,9 @@ package manadora_tests;
       review22_cases();
       settle(1);
       open_counters();
+      free_counter(P_MATCH_BUSY, review22_match_busy, model.high_of(P_MATCHES) / 20 + 2 + review22_match_busy);
+      free_counter(P_TXU_HOLD_TICKS, review22_txu_hold_ticks, review22_txu_hold_ticks);
+      free_counter(P_STOP_TICKS, review22_stop_ticks, review22_stop_ticks);
       reconcile("review22");
     endtask
 
