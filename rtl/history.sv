@@ -92,7 +92,7 @@ module history (
 
     logic           load_valid;
     logic [15:0]    load_time;
-    logic [6:0]     load_birth;
+    logic [15:0]    load_birth;
 
     logic [8:0]     settled;
     logic           clear_busy;
@@ -102,16 +102,15 @@ module history (
     timeout_state_t timeout_state;
     logic [63:0]    timeout_word;
 
-    // core time with one bit above the time base, kept so that an event that arrives old or
-    // retires late is still seen as due; a 6-bit age would wrap and make it young again
+    // core time with one bit above the time base, for the insertion age, which can pass 63
     logic        time_top;
     logic        time_high;
     logic [6:0]  time_long;
 
     assign time_long = {time_high ^ (time_top & !core_time[5]), core_time};
 
-    // nine more bits above it, so that an age taken from a history word stays exact for 4.19 ms
-    // however long its record waits for the pair unit
+    // nine more bits above it, so that an age taken from a history word stays exact for 4.19 ms,
+    // however late a walker comes or long a record waits for the pair unit
     logic [8:0]  time_upper;
     logic [8:0]  time_upper_now;
 
@@ -361,7 +360,7 @@ module history (
     logic        clear_request;
     logic        clear_accept;
 
-    assign load_due = close_all || time_long - load_birth >= {1'b0, cfg_retention};
+    assign load_due = close_all || time_wide - load_birth >= {10'd0, cfg_retention};
     assign clear_request = load_valid && load_due;
     assign clear_accept = clear_request && !insert_pending && bop_ready;
 
@@ -388,7 +387,7 @@ module history (
 
     always_ff @(posedge load_clk) begin
         load_time <= capture[63:48];
-        load_birth <= {capture[9], capture[15:10]};
+        load_birth <= {capture[8:0], capture[9], capture[15:10]};
     end
 
     // bin operations, insertion first
