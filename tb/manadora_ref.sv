@@ -1479,6 +1479,14 @@ package manadora_ref;
           end
         end
         seen_own_pair++;
+        foreach (events[i]) begin
+          if (events[i].time_value == p.time_a && events[i].closed && events[i].inserted
+              && !events[i].uncertain) begin
+            fail($sformatf("txu: true pair from this node for %s, which had retired at RETENTION %0d or been drained before its CDP arrived: %s",
+                           events[i].text(), effective_retention(), p.text()));
+            return;
+          end
+        end
         fail($sformatf("txu: true pair from this node that the model did not expect: %s", p.text()));
         return;
       end

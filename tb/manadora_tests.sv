@@ -7782,6 +7782,300 @@ package manadora_tests;
       model.pair_expire_possible = 0;
     endtask
 
+    // time-outs and ages at the rated event rate
+    //
+    // the interface, Roles: "The time-out is decided once, when the event's age reaches
+    // HOLD_TIMEOUT. A holder whose first match comes after that age never times out and sends
+    // no CDP of its own." Own events: "A live event retires when its age reaches RETENTION".
+    // Time and age: a CDP or true pair built here follows the core time base until its first
+    // word is written, and a true pair carries the larger of the two events' ages.
+    //
+    // clk_sns at 200 MHz fills the input buffer, so that events reach the core every 12 core
+    // cycles, at ages near HOLD_TIMEOUT (36) once the buffer is full. Five bursts of 60 events
+    // with pauses between them also give young events at the start of each burst. Partners on
+    // rxu make senders and holders, holders early (before HOLD_TIMEOUT, with or without their
+    // partner's CDP) and late (3 to 5 ticks after it, with or without a CDP), and CDPs reach
+    // unowned events 3 to 6 ticks after RETENTION. CDPs and true pairs for other nodes pass at
+    // about 0.8 per us. Both lanes are free. The bench's ages give or take 3 units, which the
+    // margins cover.
+    localparam int RATED_SINGLE     = 0;
+    localparam int RATED_SENDER     = 1;
+    localparam int RATED_EARLY      = 2;
+    localparam int RATED_EARLY_JOIN = 3;
+    localparam int RATED_LATE       = 4;
+    localparam int RATED_LATE_JOIN  = 5;
+    localparam int RATED_MULTIPLE   = 6;
+    localparam int RATED_LATE_CDP   = 7;
+
+    int          rated_kind[int];
+    sensor_event rated_events[$];
+
+    task rated_wait_age(sensor_event e, real age);
+      realtime due;
+      due = e.age_origin + age * 64.0;
+      if (due > $realtime)
+        #(due - $realtime);
+    endtask
+
+    // a CDP addressed here waits in the rxd FIFO while the pair unit is full, so its join may
+    // come after the time-out or the retirement of its event
+    function void rated_join_open(link_packet c);
+      c.lossy = 1;
+      model.maybe(C_CDP_NO_EVENT);
+      model.maybe(P_CDP_CROSSED);
+    endfunction
+
+    task rated_partner(sensor_event e, int position);
+      int         kind;
+      int         choice;
+      real        first;
+      link_packet p;
+      link_packet c;
+      realtime    limit;
+      limit = $realtime + 20000.0;
+      while (!e.own_seen && $realtime < limit)
+        #(10.0);
+      if (!e.own_seen)
+        return;
+      // the sensor domain counts its ticks for a 100 MHz clock, so the block takes the wait from
+      // the first offer to beat 11 as that much longer, and the model follows it
+      e.age_origin -= (e.accepted_at - e.offered_at) * (10.0 / period[D_SNS] - 1.0);
+      first = model.age_of(e, $realtime);
+      choice = $urandom_range(99, 0);
+      // the first events of a burst load the pair unit with CDPs and true pairs, so that its
+      // records queue; later ones are matched or joined just past HOLD_TIMEOUT or RETENTION
+      if (position < 32) begin
+        if (choice < 45)
+          kind = RATED_SENDER;
+        else if (choice < 90)
+          kind = first < real'(model.hold_timeout - 10) ? RATED_EARLY_JOIN : RATED_LATE_JOIN;
+        else
+          kind = first < real'(model.hold_timeout - 10) ? RATED_EARLY : RATED_LATE;
+      end else begin
+        if (choice < 5)
+          kind = RATED_SINGLE;
+        else if (choice < 30)
+          kind = RATED_SENDER;
+        else if (choice < 60)
+          kind = RATED_LATE;
+        else if (choice < 70)
+          kind = RATED_LATE_JOIN;
+        else if (choice < 80)
+          kind = RATED_MULTIPLE;
+        else
+          kind = RATED_LATE_CDP;
+      end
+      rated_kind[e.id] = kind;
+      #(random_ns(10.0, 60.0));
+      case (kind)
+        RATED_SENDER: begin
+          source_rxu.send(partner_packet(e, random_offset(1), partner_distance()), 0);
+        end
+        RATED_EARLY, RATED_EARLY_JOIN: begin
+          p = partner_packet(e, random_offset(0), partner_distance());
+          source_rxu.send(p, 0);
+          if (kind == RATED_EARLY_JOIN) begin
+            rated_wait_age(e, first + 4.0 < real'(model.hold_timeout - 6) ? first + 4.0
+                                                                            : real'(model.hold_timeout - 6));
+            c = cdp_packet(model.node, e.time_value, p.node, p.time_value, $urandom_range(8, 2));
+            rated_join_open(c);
+            source_rxd.send(c, 0);
+          end
+        end
+        RATED_LATE, RATED_LATE_JOIN: begin
+          rated_wait_age(e, real'(model.hold_timeout + model.age_margin) + random_ns(0.3, 2.0));
+          p = partner_packet(e, random_offset(0), partner_distance());
+          source_rxu.send(p, 0);
+          if (kind == RATED_LATE_JOIN) begin
+            #(random_ns(128.0, 256.0));
+            c = cdp_packet(model.node, e.time_value, p.node, p.time_value, $urandom_range(8, 2));
+            rated_join_open(c);
+            source_rxd.send(c, 0);
+          end
+        end
+        RATED_MULTIPLE: begin
+          source_rxu.send(partner_packet(e, random_offset($urandom_range(1, 0)), partner_distance()), 0);
+          #(random_ns(100.0, 300.0));
+          source_rxu.send(partner_packet(e, random_offset($urandom_range(1, 0)), partner_distance()), 0);
+        end
+        RATED_LATE_CDP: begin
+          rated_wait_age(e, real'(model.effective_retention() + model.age_margin) + random_ns(0.3, 3.0));
+          c = cdp_packet(model.node, e.time_value, (model.node + 7) & 511, e.time_value + 16'd5,
+                         $urandom_range(8, 2));
+          source_rxd.send(c, 0);
+        end
+        default: ;
+      endcase
+    endtask
+
+    // age window of a packet of this node's event
+    function bit rated_age_fits(sensor_event e, int age, realtime sent_at, output real expected);
+      expected = model.age_of(e, sent_at) + model.link_allow;
+      if (expected > 63.0)
+        expected = 63.0;
+      return real'(age) >= expected - model.age_below && real'(age) <= expected + model.age_above;
+    endfunction
+
+    task review22_rated_timeouts();
+      longint  at_start[int];
+      longint  at_end[int];
+      int      addresses[$];
+      longint  value;
+      int      previous_timeout;
+      real     previous_sns;
+      int      counts[8];
+      int      late_cdps;
+      int      unsent;
+      int      checked_ages;
+      real     background_gap;
+      string   names[8];
+
+      $display("[%0t] review22 rated_timeouts: time-outs, retirement and ages at the rated event rate", $time);
+      names = '{"single", "sender", "early holder", "early holder joined", "late holder",
+                "late holder joined", "multiple", "CDP after retention"};
+      addresses = '{C_CDP_NO_EVENT, C_PAIR_FORMED, P_CDP_SENT, P_MATCH_BUSY, C_EV_TIMEOUT, C_TXU_EXPIRED};
+      quiet_links();
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_start[addresses[i]] = value;
+      end
+      previous_timeout = model.hold_timeout;
+      reg_write(R_HOLD_TIMEOUT, 36);
+      model.hold_timeout = 36;
+      previous_sns = period[D_SNS];
+      period[D_SNS] = 5.0;
+      clock_timing();
+      rated_events.delete();
+      rated_kind.delete();
+
+      // the pair unit cannot keep up with a match for nearly every event, so some CDPs are built
+      // past RETENTION and dropped at the txu head
+      model.pair_expire_possible = 1;
+      model.maybe(C_TXU_EXPIRED, 1000);
+
+      // CDPs and true pairs for other nodes only; the case's own CDPs go to rxd directly
+      rxd_joins = 0;
+      background_gap = background_rxd_gap;
+      background_rxd_gap = 1250.0;
+      traffic_generation++;
+      background_on = 1;
+      fork
+        background_rxd();
+      join_none
+
+      acquisition(1);
+      for (int burst = 0; burst < 5; burst++) begin
+        for (int i = 0; i < 60; i++) begin
+          sensor_event e;
+          e = push_event(SC_SINGLE);
+          rated_events.push_back(e);
+          fork
+            automatic int position = i;
+            rated_partner(e, position);
+          join_none
+        end
+        while (sns_queue.size() != 0 || present(sns_current))
+          #(10.0);
+        #(3000.0);
+      end
+      acquisition(0);
+      background_on = 0;
+      #((model.effective_retention() + 12) * 64.0 + 2000.0);
+      while (!(source_rxu.idle() && source_rxd.idle()))
+        #(10.0);
+      #((model.effective_retention() + model.age_margin + 4) * 64.0 + 1500.0);
+      model.advance($realtime);
+      wait_fills_empty(20000.0, "rated_timeouts: TX FIFOs after the traffic");
+      #(1000.0);
+
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_end[addresses[i]] = value;
+      end
+
+      // every holder against its time-out CDP. A time-out CDP of an early holder may have been
+      // dropped at the txu head, and a first match refused for a full pair unit leaves no holder,
+      // so only that many may be missing.
+      late_cdps = 0;
+      checked_ages = 0;
+      unsent = 0;
+      foreach (rated_events[i]) begin
+        sensor_event e;
+        int          kind;
+        real         matched;
+        e = rated_events[i];
+        if (!rated_kind.exists(e.id))
+          continue;
+        kind = rated_kind[e.id];
+        counts[kind]++;
+        if (kind == RATED_LATE_CDP)
+          late_cdps++;
+        if (e.uncertain)
+          continue;
+        matched = model.age_of(e, e.role_at);
+        if (e.role == ROLE_HOLDER || e.role == ROLE_TIMED_OUT) begin
+          if (matched >= real'(model.hold_timeout + model.age_margin) && present(e.timeout_packet)
+              && e.timeout_packet.seen)
+            fail($sformatf("rated_timeouts: holder %s first matched at age %0.1f, after HOLD_TIMEOUT %0d, sent a time-out CDP with age %0d",
+                           e.text(), matched, model.hold_timeout, e.timeout_packet.seen_age));
+          if (matched < real'(model.hold_timeout - model.age_margin) && !e.joined
+              && !(present(e.timeout_packet) && e.timeout_packet.seen)) begin
+            unsent++;
+            $display("holder %s first matched at age %0.1f and not joined: no time-out CDP seen", e.text(), matched);
+          end
+        end
+      end
+      if (unsent > at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED] + at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY])
+        fail($sformatf("rated_timeouts: %0d holders first matched before HOLD_TIMEOUT %0d and not joined sent no time-out CDP, against %0d CDPs expired at the txu head and %0d first matches refused",
+                       unsent, model.hold_timeout, at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED],
+                       at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY]));
+
+      // ages of this node's CDPs and true pairs. The joining CDPs carry ages of 2 to 8, below their
+      // partners' own, so every packet carries its own event's age, whatever its outcome.
+      foreach (model.own_cdp[i]) begin
+        expected_packet x;
+        real            expected;
+        x = model.own_cdp[i];
+        if (!x.seen || absent(x.source) || !rated_kind.exists(x.source.id))
+          continue;
+        checked_ages++;
+        if (!rated_age_fits(x.source, x.seen_age, x.seen_at, expected))
+          fail($sformatf("rated_timeouts: CDP %s of %s sent with age %0d, its event's age is about %0.1f",
+                         x.packet.text(), x.source.text(), x.seen_age, expected));
+      end
+      foreach (model.own_pair[i]) begin
+        expected_packet x;
+        real            expected;
+        x = model.own_pair[i];
+        if (!x.seen || absent(x.source) || !rated_kind.exists(x.source.id))
+          continue;
+        checked_ages++;
+        if (!rated_age_fits(x.source, x.seen_age, x.seen_at, expected))
+          fail($sformatf("rated_timeouts: true pair %s of %s sent with age %0d, its event's age is about %0.1f",
+                         x.packet.text(), x.source.text(), x.seen_age, expected));
+      end
+
+      if (at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT] < late_cdps)
+        fail($sformatf("rated_timeouts: CDP_NO_EVENT rose by %0d for %0d CDPs that arrived 3 to 6 ticks after their events reached RETENTION",
+                       at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT], late_cdps));
+      review22_match_busy += at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY];
+      $display("[%0t] rated_timeouts: %0d events, ages of %0d own packets checked, CDP_SENT +%0d, PAIR_FORMED +%0d, EV_TIMEOUT +%0d, MATCH_BUSY +%0d, TXU_EXPIRED +%0d",
+               $time, rated_events.size(), checked_ages, at_end[P_CDP_SENT] - at_start[P_CDP_SENT],
+               at_end[C_PAIR_FORMED] - at_start[C_PAIR_FORMED], at_end[C_EV_TIMEOUT] - at_start[C_EV_TIMEOUT],
+               at_end[P_MATCH_BUSY] - at_start[P_MATCH_BUSY], at_end[C_TXU_EXPIRED] - at_start[C_TXU_EXPIRED]);
+      foreach (counts[k])
+        $display("  %-20s %0d", names[k], counts[k]);
+
+      // back to the run's settings
+      model.pair_expire_possible = 0;
+      rxd_joins = 1;
+      background_rxd_gap = background_gap;
+      period[D_SNS] = previous_sns;
+      clock_timing();
+      reg_write(R_HOLD_TIMEOUT, 32'(previous_timeout));
+      model.hold_timeout = previous_timeout;
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -7792,6 +8086,7 @@ package manadora_tests;
 
       // retirement and time-outs
       if (review22_selected("retire_held")) review22_retire_held();
+      if (review22_selected("rated_timeouts")) review22_rated_timeouts();
 
       // receive FIFO reads
 
