@@ -681,7 +681,8 @@ State
    * - 
      - 
      - 25:16
-     - Live events in the history.
+     - Events in the history whose outcome is not yet counted: live events, and retired
+       events whose records the pair unit has not yet handled.
    * - 0x01C8
      - ``FILLS``
      - 9:0
@@ -990,7 +991,9 @@ exactly every 64 ns. ``clk_tx`` keeps one that ticks every 5 cycles. Both are re
 from the first offer of beat 0 to the transfer of beat 11, its wait in the input buffer
 measured in the core from the moment the core sees it published, and its time in the
 core. A CDP or true pair built by this node follows the core time base until its first
-word is written into the pair TX FIFO. A packet's age grows at each lane by its
+word is written into the pair TX FIFO. The core keeps every event's age on 16 bits, so
+the age of such a packet is true however long its event's records wait in the core, up
+to 4.19 ms. A packet's age grows at each lane by its
 residence in the TX FIFO and by ``LINK_ALLOW``. The lane measures the residence in
 64 ns ticks, and a residence of 64 ticks or more gives age 63, however long the packet
 waited. A CDP that has waited that long in the pair TX FIFO, for example behind true
@@ -1014,7 +1017,8 @@ An estimated event whose age has reached ``RETENTION`` is not inserted and count
 ``EV_STALE``. Every other event is inserted into the history and its time bin, and if
 ``HOPS`` is not zero, a coincidence packet with ``hops_left = HOPS``, this node's
 number, its time and its age is written for ``txd``. A live event retires when its age
-reaches ``RETENTION``. The bin index holds one event per 4 ns bin, so an insertion
+reaches ``RETENTION``, whatever the lanes and the pair unit are doing, and from then on no
+lookup or CDP finds it. The bin index holds one event per 4 ns bin, so an insertion
 replaces the bin's earlier event, which can no longer be matched (``BIN_REPLACED``)
 but retires and counts normally.
 
@@ -1053,10 +1057,12 @@ is lower than the packet's ``node``. Otherwise it is the holder.
   join, the holder sends a CDP of its own to the packet's source, built in the same
   way, and becomes timed out.
 
-The time-out is decided once, when the event's age reaches ``HOLD_TIMEOUT``. A holder
-whose first match comes after that age never times out and sends no CDP of its own.
-Unless a CDP joins it, it closes as holder timed out (``EV_TIMEOUT``), or as closed by
-drain in a drain.
+The time-out is decided once, as at the moment the event's age reaches ``HOLD_TIMEOUT``.
+Matches and joins count at the age at which their lookup finds the event, however long
+the pair unit takes to handle them. A holder whose first match comes at or after that
+age never times out and sends no CDP of its own. Unless a CDP joins it, it closes as
+holder timed out (``EV_TIMEOUT``), or as closed by drain in a drain. Outside a drain, a
+holder matched before that age and not joined by then always sends its time-out CDP.
 
 Joining a CDP
 ~~~~~~~~~~~~~
@@ -1100,7 +1106,10 @@ Outcomes
 ~~~~~~~~
 
 Every accepted event ends in exactly one outcome, counted when its history entry
-closes (retirement, drain or core reset) or when it is found stale:
+closes (retirement, drain or core reset) or when it is found stale. The outcome of a
+retired event is counted when the pair unit has handled the event's earlier records, so
+it can trail the retirement while the pair unit waits for room in the pair TX FIFO.
+Until then the event counts in ``INFLIGHT[25:16]``.
 
 .. list-table::
    :header-rows: 1
@@ -1139,9 +1148,12 @@ any reset, the testbench can check::
 and, counting beat-0 transfers at the port as events offered,
 ``offered = EV_ACCEPTED + EV_CUT + EV_FRAMING`` plus one if an event is in progress.
 Quiescent means that acquisition has been inactive for longer than the retention age
-plus 64 core cycles and no packet has arrived in that time, or that ``pm_stop_ack`` is high, in which case
-every ``INFLIGHT`` field is zero. Registers are read one at a time, so at other moments
-the equation holds only within the events that move during the reads.
+plus 64 core cycles and no packet has arrived in that time, or that ``pm_stop_ack`` is
+high. ``INFLIGHT[4:0]`` and ``INFLIGHT[10:8]`` are then zero, and so is
+``INFLIGHT[25:16]`` unless the pair unit waits for room in the pair TX FIFO. While
+``pm_stop_ack`` is high every ``INFLIGHT`` field is zero. Registers are read one at a
+time, so at other moments the equation holds only within the events that move during
+the reads.
 
 Resets
 ------
@@ -1266,7 +1278,9 @@ the block drains and then holds ``pm_stop_ack`` high. The drain proceeds as foll
 #. It stops forwarding, and closes every live history entry, clearing its bin and
    counting its outcome, at about 4 core cycles per entry. Entries unowned or holding
    count as ``EV_DRAINED``. No holder times out from this step on, so no time-out CDP is
-   sent.
+   sent. A holder matched before ``HOLD_TIMEOUT`` whose time-out CDP has not been sent
+   by then sends none, and a CDP that found it at or after that age has been dropped by
+   the crossing rule, so that pair is not formed.
 #. It clears the index-dirty flag and raises ``pm_stop_ack``.
 
 Packets already in the TX FIFOs stay there and are sent by ``clk_tx`` during the stop.
@@ -1308,14 +1322,16 @@ These are the places where two requests can meet on one address or resource.
      - A retiring event's outcome is decided only after every lookup that could have
        found it has taken effect, so a match found before the bin is cleared counts.
    * - Tag and insertion on the history
-     - A history slot is reused only after its event has closed, and the history has
-       512 slots against at most 36 live events, so a tag never meets the insertion of
-       its slot.
+     - A history slot is reused only after its event's outcome is counted. The history
+       has 512 slots against at most 36 live events and the retired events that wait
+       for the pair unit, which waits long only while the pair TX FIFO holds 205 words or
+       more and the local stop keeps acquisition inactive. A tag never meets the
+       insertion of its slot.
    * - A CDP for a holder and its time-out
-     - The pair unit handles both in the order in which they are found. If the CDP
-       comes first, the event is joined and the time-out does nothing. If the time-out
-       comes first, its CDP is sent and the incoming CDP is dropped by the crossing
-       rule. Either way exactly one pair is formed.
+     - A CDP whose lookup finds the holder before its age reaches ``HOLD_TIMEOUT`` joins
+       it, and the time-out does nothing. A CDP found at or after that age meets a
+       timed-out event and is dropped by the crossing rule, and the time-out CDP is
+       sent. Either way exactly one pair is formed.
    * - Two CDPs crossing
      - The crossing rule joins exactly one of them, at the node whose event is
        earlier.

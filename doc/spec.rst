@@ -354,23 +354,27 @@ exactly 9 cycles and one division can start every cycle. A zero divisor gives 0.
    "``prd_ack``, ``prd_word``", "out", "1, 64", "pulse with the read data, which comes straight from the capture flops; ``prd_word`` held after it until the next read"
    "``loc_valid``, ``loc_time``, ``loc_age``", "out", "1, 16, 6", "pulse: own coincidence packet, to ``ring_fwd``"
    "``core_time``", "in", "6", "from ``flow_ctrl``"
+   "``time_wide``", "out", "16", "``core_time`` extended by ten bits, to ``pair_unit``"
    "``close_all``", "in", "1", "drain: retire every live entry regardless of age"
-   "``closed``", "out", "1", "no live entry and no walker record outstanding"
-   "``live_count``", "out", "10", "live entries (``INFLIGHT[25:16]``)"
+   "``close_counted``", "in", "1", "pulse from ``pair_unit``: the outcome of a close is counted in this cycle"
+   "``closed``", "out", "1", "no entry whose outcome is not yet counted"
+   "``live_count``", "out", "10", "entries whose outcome is not yet counted, less a close counted in this cycle (``INFLIGHT[25:16]``)"
    "``dirty_set``", "out", "1", "pulse with every insertion"
    "``cnt_stale``", "out", "1", "pulse per event not inserted for age"
    "``cfg_retention``, ``cfg_hold_timeout``, ``cfg_hops``", "in", "6 each", ""
 
 History word: ``time[63:48]``, ``energy[47:32]``, ``x[31:24]``, ``y[23:16]``,
-``birth[15:10]`` (the low six bits), birth bit 6 in bit 9, zero below. The seventh
-birth bit arrives with the event record. ``history`` extends ``core_time`` by one bit
-above it in the same way as ``ibuf_reader``, and takes the insertion age as the extended
-time less ``ev_birth``, modulo 128. The event is stale when this age is at least
-``cfg_retention``. The retirement walker also compares a 7-bit age. An event that
-arrives old, or a retirement that comes late, is therefore still seen as due instead of
-looking 64 ticks younger. Elsewhere an event's age is ``(core_time - birth) mod 64``.
-The insertion age is exact while it is below 128, and it is at most about 105 (63 at
-the port, 36 in the input buffer and 6 in the estimator).
+``birth[15:10]`` (the low six bits), birth bit 6 in bit 9, birth bits 15 to 7 in bits
+8 to 0. The seventh birth bit arrives with the event record. ``history`` extends
+``core_time`` by one bit above it in the same way as ``ibuf_reader``, and takes the
+insertion age as the extended time less ``ev_birth``, modulo 128. The insertion age is
+exact while it is below 128, and it is at most about 105 (63 at the port, 36 in the
+input buffer and 6 in the estimator). The event is stale when this age is at least
+``cfg_retention``. A further nine bits above the extended time make ``time_wide``, and
+the stored birth is ``time_wide`` less the insertion age, so every age taken from a
+history word (both walkers, CDPs, true pairs) is ``time_wide`` less the birth, exact
+for 65,536 ticks (4.19 ms) of waiting, and saturated at 63 where it is sent. An event
+that arrives old, or a walker held up by sweeps, therefore still sees the true age.
 
 Slots are used in order. Insertion writes the word, requests the bin insertion and
 emits ``loc_valid`` (when ``cfg_hops`` is not zero), all within 4 cycles of
@@ -379,16 +383,20 @@ written, which is still before the bin word can be written, so no lookup can tag
 slot first. The history port is given, in this order, to insertion, pair-unit reads, the
 retirement walker and the time-out walker. The retirement walker reads the live slots in
 order and, when a slot's age reaches ``cfg_retention`` or ``close_all`` is high,
-requests its bin clear. Each close waits until 3 cycles after ``bop_done`` of its clear
-before its record is offered. The walker is pipelined: it reads and clears the next slot
-while up to two closes wait, and takes about 4 cycles per event, also when a drain
-closes every entry. The time-out walker follows the slots in order. When a slot's age
-reaches ``cfg_hold_timeout`` it offers a time-out record if the slot is owned, and
-otherwise passes it over, so an event whose first match comes later never gets a
-time-out record. It is pushed forward by the retirement walker if it falls behind it.
-When both walkers offer a record, the time-out goes first. While ``close_all`` is high
-the time-out walker offers nothing. A time-out record carries the slot's history word,
-and a close record only its time and the low six bits of its birth.
+requests its bin clear, whatever the closes wait for. It takes about 4 cycles per event,
+also when a drain closes every entry. A pointer of settled clears moves one slot 3
+cycles after ``bop_done`` of each clear, and the close records follow it from the tail
+in slot order. A close is offered only once the time-out walker has passed its slot,
+except while ``close_all`` is high, when a close pushes the time-out walker past its
+slot. The time-out walker follows the slots in order. When a slot's age reaches
+``cfg_hold_timeout`` it offers a time-out record if the slot is owned, and otherwise
+passes it over. Whether a time-out fires is decided in ``pair_unit`` from the ages at
+which the records of the event entered, so the walker may be late. When both walkers
+offer a record, the time-out goes first. While ``close_all`` is high the time-out walker
+offers nothing. A time-out record carries the slot's history word, and a close record
+carries nothing that ``pair_unit`` uses. ``live_count`` counts an event from its
+insertion to ``close_counted``, so a retired event whose close waits for the pair unit
+stays in ``INFLIGHT[25:16]``, and counts in ``EV_RESET_LOST`` if a core reset comes first.
 
 ``bin_index`` (core):
 
@@ -481,17 +489,18 @@ lookup uncounted as well.
    "``wrec_valid``, ``wrec_ready``", "in, out", "1, 1", "walker record, taken while a walker place is free"
    "``wrec_kind``", "in", "1", "0 time-out, 1 close"
    "``wrec_drain``", "in", "1", "close during a drain"
-   "``wrec_slot``, ``wrec_word``", "in", "9, 64", "slot and its history word; a close record carries only ``time`` and ``birth``"
+   "``wrec_slot``, ``wrec_word``", "in", "9, 64", "slot and its history word; the word of a close record is not used"
    "``owned``", "in", "512", "read for the record being handled"
    "``prd_*``", "", "", "history read"
    "``pend_en``, ``pend_we``, ``pend_addr``, ``pend_wdata``, ``pend_rdata``", "", "1, 1, 9, 64, 64", "pending-pair macro"
    "``pkt_valid``, ``pkt_ready``, ``pkt_word``, ``pkt_last``", "out, in, out, out", "1, 1, 32, 1", "CDP and true-pair words in pair-FIFO format to ``ring_fwd``"
-   "``core_time``", "in", "6", ""
+   "``time_wide``", "in", "16", "from ``history``"
    "``holders``", "out", "10", "holder entries not yet joined or timed out"
    "``idle``", "out", "1", "queue empty, no packet in progress"
-   "``reset_closes``, ``reset_joins``", "out", "2, 4", "close records in the walker places and join records in the match places whose outcome is not counted in this cycle, for ``EV_RESET_LOST`` and ``RXD_FLUSH`` at a core reset"
+   "``close_counted``", "out", "1", "the outcome of a close record is counted in this cycle"
+   "``reset_joins``", "out", "4", "join records in the match places whose outcome is not counted in this cycle, for ``RXD_FLUSH`` at a core reset"
    "``cnt_single``, ``cnt_sender``, ``cnt_joined``, ``cnt_timeout``, ``cnt_drained``, ``cnt_crossed``, ``cnt_duplicate``", "out", "1 each", "outcomes and pair counts"
-   "``cfg_node``", "in", "9", ""
+   "``cfg_node``, ``cfg_hold_timeout``", "in", "9, 6", ""
 
 The queue has 8 places for match records and 2 for walker records, and ``mrec_free``
 reads at most 7 of the 8 on its three bits. Match records are handled in the order of
@@ -506,11 +515,19 @@ still held in that cycle, because ``PAIR_FORMED`` counts at the commit. A core r
 clears the queue, and the records whose outcome it discards are counted from their
 places, as described for ``cfg_regs``.
 
-The age of a CDP or true pair is taken from ``core_time`` in every cycle until
-``ring_fwd`` takes its first word, so it follows the time base while the packet waits
-for the port. Pending word:
+Each match record is stamped with ``time_wide[6:0]`` as it enters. A stamp less the
+event's birth is the age at which the lookup found the event, exact on 7 bits because
+the event was live then. A holder is early when its stamp age is below
+``cfg_hold_timeout``, and a record is late when its stamp age is at least
+``cfg_hold_timeout``. An early holder that is not joined by a record that is not late
+had timed out at that age, whenever its time-out record is handled.
+
+The age of a CDP or true pair is ``time_wide`` less the event's 16-bit birth,
+saturating at 63, taken in every cycle until ``ring_fwd`` takes its first word, so it
+follows the time base while the packet waits for the port. Pending word:
 ``role[63:62]`` (0 none, 1 sender, 2 holder, 3 timed out), ``joined[61]``,
-``partner_node[60:52]``, ``partner_time[51:36]``, zero below. The word of a slot is
+``partner_node[60:52]``, ``partner_time[51:36]``, the holder's ``stamp[35:29]``, zero
+below. The word of a slot is
 written whole by the first record that finds the slot owned, and is read only while
 the slot is owned. The handling of each record:
 
@@ -519,11 +536,11 @@ the slot is owned. The handling of each record:
    :widths: 20, 80
 
    "sender", "write role sender; read the history word; send the CDP"
-   "holder", "write role holder and partner; ``holders`` plus one"
+   "holder", "write role holder, partner and stamp; ``holders`` plus one"
    "join, claimed", "write role none, joined; read the history word; send the true pair"
-   "join, not claimed", "read the pending word and the history word and apply the table of Joining a CDP: an already joined event counts ``cnt_duplicate``; with role none the CDP joins; with a role it joins only when its ``src_node`` and ``src_time`` equal the pending word's partner fields (one compare), and for a sender or timed-out event only when its own event is the earlier; otherwise ``cnt_crossed``. On a join set ``joined``, send the true pair, and if holder ``holders`` less one"
-   "time-out", "if owned: read the pending word; if holder and not joined, send the CDP, write role timed out, ``holders`` less one"
-   "close", "if owned at entry, read the pending word, count the outcome of the interface document's table (``wrec_drain`` selects drain), and for a holder not joined lower ``holders``; if not owned, count single or drained in 1 cycle"
+   "join, not claimed", "read the pending word and the history word and apply the table of Joining a CDP: an already joined event counts ``cnt_duplicate``; with role none the CDP joins; with a role it joins only when its ``src_node`` and ``src_time`` equal the pending word's partner fields (one compare), and for a sender or timed-out event only when its own event is the earlier, an early holder met by a late join counting as timed out; otherwise ``cnt_crossed``. On a join set ``joined``, send the true pair, and if holder ``holders`` less one"
+   "time-out", "if owned: read the pending word; if an early holder and not joined, send the CDP, write role timed out, ``holders`` less one"
+   "close", "if owned at entry, read the pending word, count the outcome of the interface document's table (``wrec_drain`` selects drain), and for a holder not joined lower ``holders``; if not owned, count single or drained in 1 cycle; pulse ``close_counted`` with the count"
 
 ``ring_fwd`` (core):
 
@@ -718,8 +735,7 @@ not counted in that cycle. Every item is counted exactly once:
    :header: "Discarded at the reset", "From", "Counter"
    :widths: 52, 24, 24
 
-   "events in the estimator and live in the history", "``est_count``, ``live_count``", "``EV_RESET_LOST``"
-   "close records in the pair unit's walker places", "``reset_closes``", "``EV_RESET_LOST``"
+   "events in the estimator, and events in the history whose outcome is not counted (live, or retired with the close waiting or in the walker places)", "``est_count``, ``live_count``", "``EV_RESET_LOST``"
    "forwarded coincidence packets between E1 and the commit to the coincidence TX FIFO (E1, the forward buffer, the two words in the write port)", "``reset_coins``", "``RXU_FLUSH``"
    "CDPs addressed here from the end of their ``rxd_end`` cycle to the count of their outcome (waiting join, E0 to E2, record at E4, match places of the pair unit, true pair in the pair FIFO's write port)", "``reset_join``, ``reset_joins``", "``RXD_FLUSH``"
 
@@ -727,8 +743,9 @@ A packet that has not left its receive FIFO when the reset is seen is returned t
 counted by the flush after the reset. A join's outcome is ``CDP_NO_EVENT`` at E4,
 ``CDP_DUPLICATE`` or ``CDP_CROSSED`` in the pair unit, or ``PAIR_FORMED`` when
 ``ring_fwd`` commits the true pair. A true pair dropped in a drain counts in
-``PR_FWD_DROP`` instead. At most 3 coincidence packets, 12 CDPs and 2 close records can
-be discarded at once.
+``PR_FWD_DROP`` instead. At most 3 coincidence packets and 12 CDPs can be discarded at
+once. The top ties the ``reset_closes`` input of ``cfg_regs`` to zero, because
+``live_count`` includes the closes that wait in the walker places.
 
 Own coincidence packets and the pair unit's CDPs count only at their commit, so one
 that a core reset discards before its commit counts as no packet, and its event is
@@ -1101,7 +1118,7 @@ earlier and its E4 at W + 2 or earlier, and a lookup with E1 at W takes the clea
 word by bypass. The close record is therefore offered no earlier than W + 3, and since
 the pair unit handles it after every match record of its slot that entered before it,
 the close sees every match of the event. A slot is inserted again only after its close
-record has been queued.
+has been counted.
 
 Flow-control budget
 -------------------
@@ -1751,6 +1768,11 @@ are known and not yet closed. Each is also stated where it applies.
 * Release 2.0: the equivalence of the final netlist with the RTL rests on random
   simulation for 121 of 33,563 compare points (``u_est_sums.column_q`` and others behind
   valid-gated stages), where the proof did not close.
+* Release 2.2: a holder matched before ``HOLD_TIMEOUT`` whose time-out record the
+  walker has not offered when drain step 4 begins sends no time-out CDP, and a CDP for it
+  found at or after that age was dropped by the crossing rule, so that pair is not formed.
+  The window is the few cycles that the walker takes to reach a due slot after the pair
+  unit has gone idle.
 * Release 2.0: power was derived and measured on the sustained workload only. A gated
   group draws clock power only in the cycles in which it loads, so the power at other
   event rates follows the rate more closely than in release 1.x, but it was not

@@ -687,3 +687,35 @@ stay under the 5 s per run of ``design.json``. ``resets`` (8.3 s) and ``stopfiel
        reset
      - It changes only a clock gate's enable, which no port shows, and an RTL
        assertion cannot catch it in the mutants check (see above).
+
+Release 2.2
+-----------
+
+The cases of release 2.2 form the run ``review22`` of the testbench, which brings a node
+up, runs the cases chosen by ``+case`` (all of them by default), drains and reconciles
+every counter with the model.
+
+.. list-table:: Cases of the run review22
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Case
+     - What it checks
+   * - ``retire_held``
+     - ``txu`` is held by the upstream neighbour's status and the pair TX FIFO is filled
+       above 205 words, so that the pair unit cannot send. Twelve events are matched at
+       once as senders, eight enter the pair unit and four count ``MATCH_BUSY``. A CDP
+       for each unowned event arrives 8, 12, 16 and 20 ticks after its age passed
+       ``RETENTION``. After the hold ``CDP_NO_EVENT`` must have risen by 4 and
+       ``PAIR_FORMED`` by 0, and every sender's CDP, built when its event was more than
+       63 ticks old, must carry age 63 and be dropped at the ``txu`` head.
+   * - ``rated_timeouts``
+     - ``clk_sns`` at 200 MHz and five bursts of 60 events at the rated rate, with
+       ``HOLD_TIMEOUT`` 36. The first events of each burst load the pair unit with
+       senders and joined holders, and later ones are matched 3 to 5 ticks after
+       ``HOLD_TIMEOUT`` or get a CDP 3 to 6 ticks after ``RETENTION``. No holder matched
+       after ``HOLD_TIMEOUT`` may send a time-out CDP, every holder matched before it and
+       not joined must send one (or be counted in ``TXU_EXPIRED`` or ``MATCH_BUSY``), no
+       late CDP may join, and every own CDP and true pair must carry its event's age
+       within the bench's age tolerance. The model takes the sensor domain's wait at
+       the faster clock as the block counts it.
