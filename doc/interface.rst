@@ -1271,16 +1271,15 @@ the block drains and then holds ``pm_stop_ack`` high. The drain proceeds as foll
 #. The core waits until the sensor domain reports no event in progress, reads the
    input buffer empty and lets the estimator finish, inserting every event.
 #. It stops reading both receive FIFOs, and finishes and commits every packet already
-   taken, including every pending CDP and true pair and a CDP already taken from
-   ``rxd`` for a join. A packet that then finds no room in its TX FIFO is dropped and
+   taken, including every pending CDP and true pair, a CDP already taken from ``rxd``
+   for a join, and the time-out CDP of every holder whose age has reached
+   ``HOLD_TIMEOUT``. A packet that then finds no room in its TX FIFO is dropped and
    counted (``CO_LOCAL_DROP``, ``CO_FWD_DROP`` or ``PR_FWD_DROP``), so a held lane
    cannot stop the drain.
 #. It stops forwarding, and closes every live history entry, clearing its bin and
    counting its outcome, at about 4 core cycles per entry. Entries unowned or holding
    count as ``EV_DRAINED``. No holder times out from this step on, so no time-out CDP is
-   sent. A holder matched before ``HOLD_TIMEOUT`` whose time-out CDP has not been sent
-   by then sends none, and a CDP that found it at or after that age has been dropped by
-   the crossing rule, so that pair is not formed.
+   sent.
 #. It clears the index-dirty flag and raises ``pm_stop_ack``.
 
 Packets already in the TX FIFOs stay there and are sent by ``clk_tx`` during the stop.

@@ -358,6 +358,7 @@ exactly 9 cycles and one division can start every cycle. A zero divisor gives 0.
    "``close_all``", "in", "1", "drain: retire every live entry regardless of age"
    "``close_counted``", "in", "1", "pulse from ``pair_unit``: the outcome of a close is counted in this cycle"
    "``closed``", "out", "1", "no entry whose outcome is not yet counted"
+   "``timeout_waiting``", "out", "1", "the time-out walker holds a slot at its age or has yet to load one, and ``close_all`` is low"
    "``live_count``", "out", "10", "entries whose outcome is not yet counted, less a close counted in this cycle (``INFLIGHT[25:16]``)"
    "``dirty_set``", "out", "1", "pulse with every insertion"
    "``cnt_stale``", "out", "1", "pulse per event not inserted for age"
@@ -393,7 +394,10 @@ slot. The time-out walker follows the slots in order. When a slot's age reaches
 passes it over. Whether a time-out fires is decided in ``pair_unit`` from the ages at
 which the records of the event entered, so the walker may be late. When both walkers
 offer a record, the time-out goes first. While ``close_all`` is high the time-out walker
-offers nothing. A time-out record carries the slot's history word, and a close record
+offers nothing. Before that, ``timeout_waiting`` is high while the walker holds a slot at
+its time-out age or has yet to load the next slot, and ``pair_unit`` is not idle then, so
+a drain closes the entries only after every time-out decided before them has been
+handled. A time-out record carries the slot's history word, and a close record
 carries nothing that ``pair_unit`` uses. ``live_count`` counts an event from its
 insertion to ``close_counted``, so a retired event whose close waits for the pair unit
 stays in ``INFLIGHT[25:16]``, and counts in ``EV_RESET_LOST`` if a core reset comes first.
@@ -495,8 +499,9 @@ lookup uncounted as well.
    "``pend_en``, ``pend_we``, ``pend_addr``, ``pend_wdata``, ``pend_rdata``", "", "1, 1, 9, 64, 64", "pending-pair macro"
    "``pkt_valid``, ``pkt_ready``, ``pkt_word``, ``pkt_last``", "out, in, out, out", "1, 1, 32, 1", "CDP and true-pair words in pair-FIFO format to ``ring_fwd``"
    "``time_wide``", "in", "16", "from ``history``"
+   "``timeout_waiting``", "in", "1", "from ``history``; keeps ``idle`` low"
    "``holders``", "out", "10", "holder entries not yet joined or timed out"
-   "``idle``", "out", "1", "queue empty, no packet in progress"
+   "``idle``", "out", "1", "queue empty, no packet in progress, ``timeout_waiting`` low"
    "``close_counted``", "out", "1", "the outcome of a close record is counted in this cycle"
    "``reset_joins``", "out", "4", "join records in the match places whose outcome is not counted in this cycle, for ``RXD_FLUSH`` at a core reset"
    "``cnt_single``, ``cnt_sender``, ``cnt_joined``, ``cnt_timeout``, ``cnt_drained``, ``cnt_crossed``, ``cnt_duplicate``", "out", "1 each", "outcomes and pair counts"
@@ -1768,11 +1773,6 @@ are known and not yet closed. Each is also stated where it applies.
 * Release 2.0: the equivalence of the final netlist with the RTL rests on random
   simulation for 121 of 33,563 compare points (``u_est_sums.column_q`` and others behind
   valid-gated stages), where the proof did not close.
-* Release 2.2: a holder matched before ``HOLD_TIMEOUT`` whose time-out record the
-  walker has not offered when drain step 4 begins sends no time-out CDP, and a CDP for it
-  found at or after that age was dropped by the crossing rule, so that pair is not formed.
-  The window is the few cycles that the walker takes to reach a due slot after the pair
-  unit has gone idle.
 * Release 2.0: power was derived and measured on the sustained workload only. A gated
   group draws clock power only in the cycles in which it loads, so the power at other
   event rates follows the rate more closely than in release 1.x, but it was not

@@ -54,6 +54,7 @@ module history (
     input  logic         close_all,
     input  logic         close_counted,
     output logic         closed,
+    output logic         timeout_waiting,
     output logic [9:0]   live_count,
     output logic         dirty_set,
     output logic         cnt_stale,
@@ -424,6 +425,12 @@ module history (
     assign timeout_age = time_wide - {timeout_word[8:0], timeout_word[9], timeout_word[15:10]};
     assign timeout_owned = owned[timeout_slot];
     assign timeout_pushed = retire_taken && timeout_slot == tail;
+
+    // a slot at its time-out age, or one not yet loaded, keeps a drain from closing the
+    // entries, so that a time-out decided before the closes is still sent
+    assign timeout_waiting = !close_all && (timeout_state == TIMEOUT_OFFER
+                                            || (timeout_state == TIMEOUT_LOADED && timeout_age >= {10'd0, cfg_hold_timeout})
+                                            || (timeout_state != TIMEOUT_LOADED && timeout_slot != head));
 
     always_ff @(posedge clk) begin
         if (!srst_n) begin

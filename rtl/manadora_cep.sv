@@ -186,6 +186,7 @@ module manadora_cep #(
     logic         close_all;
     logic         closed;
     logic         close_counted;
+    logic         timeout_waiting;
     logic [9:0]   live_count;
     logic [15:0]  time_wide;
     logic         dirty_set;
@@ -594,6 +595,7 @@ module manadora_cep #(
         .close_all        (close_all),
         .close_counted    (close_counted),
         .closed           (closed),
+        .timeout_waiting  (timeout_waiting),
         .live_count       (live_count),
         .dirty_set        (dirty_set),
         .cnt_stale        (cnt_stale_history),
@@ -773,6 +775,7 @@ module manadora_cep #(
         .pkt_word          (pkt_word),
         .pkt_last          (pkt_last),
         .time_wide         (time_wide),
+        .timeout_waiting   (timeout_waiting),
         .holders           (holders),
         .idle              (pu_idle),
         .close_counted     (close_counted),

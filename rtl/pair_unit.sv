@@ -49,6 +49,7 @@ module pair_unit (
     output logic         pkt_last,
 
     input  logic [15:0]  time_wide,
+    input  logic         timeout_waiting,
     output logic [9:0]   holders,
     output logic         idle,
     output logic         close_counted,
@@ -589,7 +590,7 @@ module pair_unit (
     assign cnt_crossed = state == ST_JOIN && !join_duplicate && !join_takes;
     assign cnt_duplicate = state == ST_JOIN && join_duplicate;
 
-    assign idle = count == 4'd0 && walker_count == 2'd0 && state == ST_IDLE;
+    assign idle = count == 4'd0 && walker_count == 2'd0 && state == ST_IDLE && !timeout_waiting;
 
     // the close counted in this cycle, for the history's count of events without an outcome
     assign close_counted = walker_dequeue && walker_close[walker_read];
