@@ -707,6 +707,8 @@ package manadora_ref;
     longint created_edge;
     int age_low;
     int age_high;
+    int seen_age;
+    realtime seen_at;
 
     function new(link_packet packet_value, sensor_event source_value, bit must_value,
                  realtime now);
@@ -718,6 +720,8 @@ package manadora_ref;
       created_edge = 0;
       age_low = 0;
       age_high = 63;
+      seen_age = -1;
+      seen_at = 0;
     endfunction
   endclass
 
@@ -731,6 +735,8 @@ package manadora_ref;
     int          match_limit;
     int          retention;
     int          hold_timeout;
+    // the sensor domain counts its wait in cycles of the nominal 10 ns clock
+    real         sns_period = 10.0;
     int          link_allow;
     bit          collection;
     logic [15:0] skew[16];
@@ -952,6 +958,7 @@ package manadora_ref;
     function void event_accepted(sensor_event e, realtime now);
       e.state = EV_ACCEPTED;
       e.accepted_at = now;
+      e.age_origin -= (now - e.age_origin) * (10.0 / sns_period - 1.0);
       e.own_expected = (hops != 0);
       e.own_must = !e.uncertain;
       e.outcome_mask = 0;
@@ -1523,6 +1530,8 @@ package manadora_ref;
           if (!own_cdp[i].seen && own_cdp[i].packet.same_content(p)) begin
             string why;
             own_cdp[i].seen = 1;
+            own_cdp[i].seen_age = p.age;
+            own_cdp[i].seen_at = sent_at;
             seen_own_cdp++;
             if (present(own_cdp[i].source) && !own_cdp[i].source.uncertain
                 && !age_plausible(own_cdp[i].source, p.age, sent_at, why))
@@ -1538,11 +1547,21 @@ package manadora_ref;
         foreach (own_pair[i]) begin
           if (!own_pair[i].seen && own_pair[i].packet.same_content(p)) begin
             own_pair[i].seen = 1;
+            own_pair[i].seen_age = p.age;
+            own_pair[i].seen_at = sent_at;
             seen_own_pair++;
             return;
           end
         end
         seen_own_pair++;
+        foreach (events[i]) begin
+          if (events[i].time_value == p.time_a && events[i].closed && events[i].inserted
+              && !events[i].uncertain) begin
+            fail($sformatf("txu: true pair from this node for %s, which had retired at RETENTION %0d or been drained before its CDP arrived: %s",
+                           events[i].text(), effective_retention(), p.text()));
+            return;
+          end
+        end
         fail($sformatf("txu: true pair from this node that the model did not expect: %s", p.text()));
         return;
       end
