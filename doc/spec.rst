@@ -783,8 +783,8 @@ counted by the flush after the reset. A join's outcome is ``CDP_NO_EVENT`` or
 ``MATCH_BUSY`` at E4, ``CDP_DUPLICATE`` or ``CDP_CROSSED`` in the pair unit, or
 ``PAIR_FORMED`` when ``ring_fwd`` commits the true pair. A true pair dropped in a drain
 counts in ``PR_FWD_DROP`` instead. At most 3 coincidence packets and 12 CDPs can be
-discarded at once. The top ties the ``reset_closes`` input of ``cfg_regs`` to zero, because
-``live_count`` includes the closes that wait in the walker places.
+discarded at once. ``live_count`` includes the closes that wait in the walker places, so the
+events lost with them are counted from it.
 
 Own coincidence packets and the pair unit's CDPs count only at their commit, so one
 that a core reset discards before its commit counts as no packet, and its event is

@@ -77,7 +77,6 @@ module cfg_regs (
     input  logic [4:0]       ibuf_count,
     input  logic [2:0]       est_count,
     input  logic [9:0]       live_count,
-    input  logic [1:0]       reset_closes,
     input  logic [1:0]       reset_coins,
     input  logic [1:0]       reset_join_fwd,
     input  logic [1:0]       reset_joins_match,
@@ -392,7 +391,7 @@ module cfg_regs (
     end
 
     assign reset_first = !srst_n && !in_reset;
-    assign reset_lost  = reset_first ? {8'd0, est_count} + {1'b0, live_count} + {9'd0, reset_closes} : 11'd0;
+    assign reset_lost  = reset_first ? {8'd0, est_count} + {1'b0, live_count} : 11'd0;
     assign reset_rxu   = reset_first ? reset_coins : 2'd0;
     assign reset_rxd   = reset_first ? {3'd0, reset_join_fwd} + {3'd0, reset_joins_match} + {1'b0, reset_joins_pair} : 5'd0;
 

@@ -1020,7 +1020,6 @@ module manadora_cep #(
         .ibuf_count        (ibuf_count),
         .est_count         (est_count),
         .live_count        (live_count),
-        .reset_closes      (2'd0),
         .reset_coins       (reset_coins),
         .reset_join_fwd    (reset_join_fwd),
         .reset_joins_match (reset_joins_match),
