@@ -831,8 +831,11 @@ and is no error of the word that it cuts. A packet that starts before the new st
 dropped by the re-alignment, and its room is not judged.
 
 A packet is written into the receive FIFO only when it is complete and its CRC is good,
-and status packets are taken by the receiver and never written. These are errors,
-after which the receiver waits for the next packet start:
+and status packets are taken by the receiver and never written. A packet is committed,
+and can be read by the core from then on, at the first rising edge after the edge that
+samples its last word, or at the second when its start K arrived in the top byte lane.
+A status packet is taken at the same edge. These are errors, after which the receiver
+waits for the next packet start:
 
 * bad CRC, status packets included (one ``*_CRC_ERR``);
 * a start K that names no known type or whose word carries another K flag (one
@@ -1021,13 +1024,15 @@ waited. A CDP that has waited that long in the pair TX FIFO, for example behind 
 pairs on a held lane, is therefore dropped and counted in ``TXU_EXPIRED``. A packet's
 wait in a receive FIFO is not counted, because the core reads the receive FIFOs faster
 than the links fill them, also during an index sweep and while the pair unit is full, so
-that outside a drain no packet waits there for more than a few cycles. Waits that cannot
-be measured are handled by discarding:
-events in the input buffer when the core leaves reset count as ``EV_STALE``, packets in
-the receive FIFOs when the core restarts or resumes are flushed, and coincidence
-packets and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped. An event
-whose beat 11 is transferred at the last rising edge of ``clk_sns`` before ``rst_sns_n``
-is asserted is accepted, and its sensor wait is taken as 63. It therefore reaches the
+that outside a drain no packet waits there for more than a few cycles. The core can read
+a packet from the edge that commits it, whatever the receive clock does after that edge.
+Waits that cannot be measured are handled by discarding: events in the input buffer
+when the core leaves reset count as ``EV_STALE``, packets in the receive FIFOs when the
+core restarts or resumes are flushed, a packet that a receiver would commit at or after
+the first edge after its reset pin falls is dropped (see Resets), and coincidence packets
+and CDPs in the TX FIFOs when a ``clk_tx`` reset ends are dropped. An event whose beat
+11 is transferred at the last rising edge of ``clk_sns`` before ``rst_sns_n`` is
+asserted is accepted, and its sensor wait is taken as 63. It therefore reaches the
 history at the retention age and ends as ``EV_STALE``. The block writes such an event
 into the input buffer only at the next edge, which a stop of ``clk_sns`` under the reset
 can delay without limit. Every other accepted event reaches the core with its waits
@@ -1201,13 +1206,12 @@ kind at the first edge of its clock at which the reset is in effect.
        transfers at the fourth. Beats are discarded until ``sns_first``.
    * - ``rst_rxu_n``, ``rst_rxd_n``
      - The packet being received and the alignment. ``RX*_RESET_DROP`` counts the
-       packet in progress, a packet start seen but not yet taken, and every packet
-       start that arrives while in reset. The hold flag that the receiver supplies
-       falls at once. The receiver takes the reset at the second rising edge after
-       the pin falls, and from that edge it commits no packet. A packet is committed
-       at the first edge after the edge that samples its last word, or at the second
-       when its start K arrived in the top byte lane, so a packet that would be
-       completed from a word sampled in reset is always dropped and counted.
+       packet in progress, a packet or status packet whose commit or taking (see
+       Receiving) would fall at or after the first rising edge after the pin falls, a
+       packet start seen but not yet taken, and every packet start that arrives while
+       in reset. That edge can follow a clock stop of any length. The hold flag that
+       the receiver supplies falls at once. The receiver takes the reset at the second
+       rising edge after the pin falls.
      - Complete packets already in its receive FIFO.
      - The first word that can be received is the one sampled at the second rising
        edge after the reset rises, and earlier words are dropped. The first

@@ -47,8 +47,9 @@ registers, pointers) and is the largest. ``srst_<d>_n`` is an ordinary synchrono
 input and is timed as data, which is how the core's reset reaches its thousands of
 control flops without a release-spread problem. ``scan_mode`` bypasses all three.
 Every flop that a domain reset clears but that feeds a surviving flop or an SRAM pin
-uses ``srst_n``, so surviving state changes only at clean edges. The one exception is
-the stale mark of the input buffer (see Sensor domain).
+uses ``srst_n``, so surviving state changes only at clean edges. The exceptions are
+the stale mark of the input buffer (see Sensor domain) and the step of each receiver's
+committed packet count (see Ring domains).
 
 .. csv-table::
    :header: "Crossing", "From, to", "Method"
@@ -56,7 +57,7 @@ the stale mark of the input buffer (see Sensor domain).
 
    "Input buffer", "sns, core", "SRAM; published event count, 6-bit Gray, one step per event at the edge of its beat 11 write; slot wait table and stale marks read only for published slots"
    "Input buffer release", "core, sns", "released event count, 6-bit Gray"
-   "Receive FIFOs", "rx, core", "32 x 32 flops; committed write pointer in pairs of words, 5-bit Gray, stepped one pair per cycle; words read only below it"
+   "Receive FIFOs", "rx, core", "32 x 32 flops; committed packet count, 5-bit Gray, one step per packet at the edge of its commit; the core adds each packet's length from the type bits of its first word and reads words only within committed packets"
    "Receive FIFO release", "core, rx", "start of the packet being read, in pairs of words, 5-bit Gray, stepped one pair per core cycle"
    "TX FIFOs", "core, tx", "SRAM; committed write pointer, 10-bit or 9-bit Gray, stepped"
    "TX FIFO release", "tx, core", "committed read pointer, Gray, stepped"
@@ -145,7 +146,7 @@ port-facing outputs also ``arst_n``. They come from that domain's ``rst_sync``:
   ``sns_quiet``, the ``hold`` of each ``ring_rx``, the four threshold levels of
   ``flow_ctrl``), from release 1.1 for the waiting and loading flags of the two
   mailboxes of ``u_ring_rxu``, and for ``reset_mark_n`` of each ``ring_rx``, which
-  only one flop of its own domain samples;
+  only ``reset_seen_n`` and the step of ``commit_gray`` sample;
 * ``srst_n`` (``srst_<d>_n``) is synchronous reset for every other control flop of
   the domain, which each ``ring_rx`` brings forward by one edge at its assertion
   (``rx_srst_n``).
@@ -218,29 +219,36 @@ for 32 words):
    :header: "Signal", "Dir", "Width", "Meaning and timing"
    :widths: 20, 6, 8, 66
 
-   "``fifo_words``", "in", "32 x 32", "storage flops of ``ring_rx``, stable wherever published"
-   "``wr_gray``", "in", "5", "published write pointer in pairs of words, modulo 32"
+   "``fifo_words``", "in", "32 x 32", "storage flops of ``ring_rx``, stable within committed packets"
+   "``commit_gray``", "in", "5", "count of packets committed by ``ring_rx``, Gray, modulo 32"
    "``rd_gray``", "out", "5", "``packet_start`` halved (pairs of words), Gray, from a ``gray_stepper``, to ``ring_rx``"
    "``word0``, ``word1``", "out", "32, 32", "the two words at the read pointer (combinational from the storage)"
-   "``avail``", "out", "6", "published words from the read pointer, zero-extended to 7 bits at the consumers"
+   "``avail``", "out", "6", "words of counted packets from the read pointer, zero-extended to 7 bits at the consumers"
    "``pop``", "in", "2", "words consumed this cycle, 0 to 2, never more than ``avail``"
    "``packet_end``", "in", "1", "pulse from a flop of the consumer, in the cycle after the last pop of a packet"
-   "``flush``", "in", "1", "pulse: drop every whole packet published at this edge, one packet per cycle"
+   "``flush``", "in", "1", "pulse: drop every packet committed at this edge, one packet per cycle"
    "``flushing``", "out", "1", "flush in progress; the consumer must not pop"
    "``cnt_flush``", "out", "1", "pulse per flushed packet, from a flop, one cycle after the drop"
 
-Every packet is an even number of words, so both pointers cross in pairs of words and
-each steps one pair per cycle of its clock. This keeps up with the two words per cycle
-that the core can read, and either pointer steps over a 6-word packet in 3 cycles. The
-read pointer is kept in words inside, because ``ring_fwd`` pops single words while it
-copies a packet.
+The receiver publishes a count of committed packets, which steps once per packet at the
+edge of its commit, so that a packet never waits for its publication. The core adds one
+packet per cycle to its write pointer (``counted``, ``write_pointer``), with the length
+that bits 31:30 of the packet's first word give (0x1C, 0x7C and 0x9C are the only types
+stored), and reads those bits only for a packet that the synchronized count shows. One
+packet per cycle keeps up with the reads, which take at most one packet per cycle.
+During a flush the count stops at the packets committed at the flush edge
+(``flush_count``) until they are dropped, so the packets that arrive after that edge are
+kept. Every packet is an even number of words, so the read side crosses back in pairs of
+words and steps one pair per core cycle, which keeps up with the two words per cycle that
+the core can read. The read pointer is kept in words inside, because ``ring_fwd`` pops
+single words while it copies a packet.
 
 A second pointer, ``packet_start``, holds the start of the packet being read. It takes
 the read pointer when ``packet_end`` is high and ``srst_n`` is high, and after every
 packet dropped by a flush. It is the pointer that is published, so the words of a
 packet stay protected until it ends, and the receiver sees up to one packet less room
-until one cycle after the last pop of the packet. Both pointers are reset by ``por_n``
-only. While ``srst_n`` is low the read pointer returns to ``packet_start`` at every
+until one cycle after the last pop of the packet. Both pointers, the packet count and
+the write pointer are reset by ``por_n`` only. While ``srst_n`` is low the read pointer returns to ``packet_start`` at every
 edge, so a packet whose reading a core reset cut is read again from its first word and
 is flushed whole after the reset. The exception is the edge right after a flush drop,
 at which ``packet_start`` moves past the dropped packet and the read pointer stays, so a
@@ -785,7 +793,7 @@ Ring domains
 
    "``rx_data``, ``rx_k``", "in", "32, 4", "pins"
    "``fifo_words``", "out", "32 x 32", "storage flops, aligned link words of whole packets, K character in the top byte of the first word, CRC kept"
-   "``wr_gray``", "out", "5", "published write pointer in pairs of words, stepped toward the committed pointer, which moves only past packets with a good CRC"
+   "``commit_gray``", "out", "5", "count of committed packets, Gray, stepped at the edge of each commit, reset by ``por_n``"
    "``rd_gray``", "in", "5", "start of the packet being read in the core, in pairs of words, from ``rx_fifo_read``"
    "``hold``", "out", "1", "``hold`` of the last good status, cleared when it lapses; cleared at once by ``arst_n``"
    "``mb_req``", "out", "1", "toggles once for every good status received, from release 1.1 for every one that sets, refreshes or clears a stop; only with ``STOP_INFO``"
@@ -803,8 +811,11 @@ Ring domains
 
 A data packet is taken at its start word only when the FIFO has room for its whole
 length, counted against the synchronized read pointer in words (twice the pairs). Its
-words are written at a tentative pointer, and the committed pointer moves past the
-packet when its CRC is good. Every good status packet is a new mailbox item, even when
+words are written at a tentative pointer, and the packet is committed when its CRC is
+good, at the edge that takes its last aligned word. That edge steps ``commit_gray``, so
+the packet is published at the edge of its commit and no committed packet waits for its
+publication behind a stopped clock. The committed pointer is kept in pairs of words,
+since every packet is an even number of words. Every good status packet is a new mailbox item, even when
 its fields equal the last. From release 1.1 only one that sets, refreshes or clears a
 stop is (see "Stop fields in release 1.1"). A status received while the mailbox is not
 yet acknowledged waits in one register, and a newer status replaces it. ``mb_req`` and
@@ -818,13 +829,27 @@ The receiver resets its packet state one edge ahead of ``srst_n``, with ``rx_srs
 pin, and ``reset_seen_n`` samples it once, so ``rx_srst_n`` falls at the second edge
 after the pin falls. ``reset_seen_n`` is loaded high at the edge at which ``srst_n``
 rises and at the next, before ``reset_mark_n`` has risen, so the release stays at the
-edge of ``srst_n``. The first edge after the pin falls can still commit a packet, but
-only one whose last word was sampled before the reset, because the last aligned word of
-a packet is taken one edge after its last bytes are sampled, or two when the
-packet-start K came in the top byte lane. ``reset_seen_n`` may go metastable when the pin falls next to an
+edge of ``srst_n``. ``reset_seen_n`` may go metastable when the pin falls next to an
 edge, and it has the following cycle to settle, as a synchronizer's first stage has.
 Every control flop of the receiver, the hold's synchronous clear and the count gating
 use ``rx_srst_n``.
+
+The first edge after the pin falls may come after a clock stop of any length, so no
+packet is published there. The last aligned word of a packet is taken one edge after its
+last bytes are sampled, or two when the packet-start K came in the top byte lane, so a
+packet whose last word was sampled before the reset can complete at that edge.
+``reset_mark_n`` refuses the step of ``commit_gray`` there. The step flips one bit, and
+every other bit of the count keeps its value whatever ``reset_mark_n`` does, so a pin
+that falls next to the edge can leave only that bit metastable, which then has a cycle to
+settle. The committed pointer follows the count and not the other way round. At the
+commit the packet's end (``commit_end``) and the parity of the count (``commit_parity``)
+are kept, and at the next edge ``commit_pending`` compares the parity with that of the
+settled count. A changed parity makes the end the committed pointer (``commit_pairs``,
+and at once through ``committed_pairs`` for a start in that cycle), and an unchanged one
+counts the packet in ``RESET_DROP``. A status taken at the first edge after the pin falls
+changes nothing, because ``arst_n`` holds the hold and the mailbox flags clear, and it
+is counted at the next edge from ``status_last``. The packets and statuses that complete
+later find ``rx_srst_n`` low.
 
 At a re-alignment the word formed in the old lane is not taken as a packet start, but it
 is judged for errors as in any other cycle and can still end a packet. A new start in a

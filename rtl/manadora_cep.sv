@@ -284,7 +284,7 @@ module manadora_cep #(
 
     // receive FIFOs
     logic [RX_WORDS-1:0][31:0] rxu_fifo_words;
-    logic [RX_AW-1:0]          rxu_wr_gray;
+    logic [RX_AW-1:0]          rxu_commit_gray;
     logic [RX_AW-1:0]          rxu_rd_gray;
     logic [RX_AW:0]            rxu_avail_words;
     logic [31:0]       rxu_word0;
@@ -294,7 +294,7 @@ module manadora_cep #(
     logic              rxu_end;
     logic              rxu_flushing;
     logic [RX_WORDS-1:0][31:0] rxd_fifo_words;
-    logic [RX_AW-1:0]          rxd_wr_gray;
+    logic [RX_AW-1:0]          rxd_commit_gray;
     logic [RX_AW-1:0]          rxd_rd_gray;
     logic [RX_AW:0]            rxd_avail_words;
     logic [31:0]       rxd_word0;
@@ -1036,7 +1036,7 @@ module manadora_cep #(
         .rx_data      (rxu_data),
         .rx_k         (rxu_k),
         .fifo_words   (rxu_fifo_words),
-        .wr_gray      (rxu_wr_gray),
+        .commit_gray  (rxu_commit_gray),
         .rd_gray      (rxu_rd_gray),
         .hold         (hold_rxu),
         .mb_req       (),
@@ -1069,7 +1069,7 @@ module manadora_cep #(
         .rx_data      (rxd_data),
         .rx_k         (rxd_k),
         .fifo_words   (rxd_fifo_words),
-        .wr_gray      (rxd_wr_gray),
+        .commit_gray  (rxd_commit_gray),
         .rd_gray      (rxd_rd_gray),
         .hold         (hold_rxd),
         .mb_req       (),
@@ -1097,7 +1097,7 @@ module manadora_cep #(
         .por_n      (por_core_n),
         .srst_n     (srst_core_n),
         .fifo_words (rxu_fifo_words),
-        .wr_gray    (rxu_wr_gray),
+        .commit_gray (rxu_commit_gray),
         .rd_gray    (rxu_rd_gray),
         .word0      (rxu_word0),
         .word1      (rxu_word1),
@@ -1116,7 +1116,7 @@ module manadora_cep #(
         .por_n      (por_core_n),
         .srst_n     (srst_core_n),
         .fifo_words (rxd_fifo_words),
-        .wr_gray    (rxd_wr_gray),
+        .commit_gray (rxd_commit_gray),
         .rd_gray    (rxd_rd_gray),
         .word0      (rxd_word0),
         .word1      (rxd_word1),

@@ -10,7 +10,7 @@ module ring_rx #(
     input  logic [31:0]      rx_data,
     input  logic [3:0]       rx_k,
     output logic [(1<<AW)-1:0][31:0] fifo_words,
-    output logic [AW-1:0]    wr_gray,
+    output logic [AW-1:0]    commit_gray,
     input  logic [AW-1:0]    rd_gray,
     output logic             hold,
     output logic             mb_req,
@@ -59,6 +59,12 @@ module ring_rx #(
             binary[i] = binary[i + 1] ^ gray[i];
         end
         return binary;
+    endfunction
+
+    function automatic logic [AW-1:0] gray_step(input logic [AW-1:0] gray);
+        logic [AW-1:0] binary;
+        binary = gray_to_binary(gray) + 1'b1;
+        return binary ^ (binary >> 1);
     endfunction
 
     function automatic logic [12:0] gray_increment(input logic [12:0] gray);
@@ -233,12 +239,18 @@ module ring_rx #(
 
     // receive storage room, the read pointer crossing in pairs of words
     logic [AW-1:0] read_gray_sync;
-    logic [AW:0] read_pointer;
+    logic [AW:0]   read_pointer;
     logic [AW-1:0] commit_pairs;
-    logic [AW:0] commit_pointer;
-    logic [AW:0] work_pointer;
-    logic [AW:0] used;
-    logic        room;
+    logic [AW-1:0] commit_end;
+    logic          commit_pending;
+    logic          commit_parity;
+    logic          commit_published;
+    logic          commit_refused;
+    logic [AW-1:0] committed_pairs;
+    logic [AW:0]   commit_pointer;
+    logic [AW:0]   work_pointer;
+    logic [AW:0]   used;
+    logic          room;
 
     sync_bit #(
         .WIDTH (AW)
@@ -250,7 +262,6 @@ module ring_rx #(
     );
 
     assign read_pointer = {gray_to_binary(read_gray_sync), 1'b0};
-
 
     assign used = commit_pointer - read_pointer;
     assign room = (32'(used) + 32'(type_length)) <= DEPTH;
@@ -400,28 +411,53 @@ module ring_rx #(
         end
     end
 
-    // commit on a good CRC. Every packet is an even number of words, so the
-    // committed pointer is kept and published in pairs of words, and the last
-    // word of a packet is always at an odd pointer.
+    // commit on a good CRC, published at the same edge as a Gray count of packets, so
+    // that no committed packet waits unpublished behind a stopped clock. The first edge
+    // after the reset pin falls may follow a clock stop of any length, so reset_mark_n
+    // refuses the step there. A fall next to that edge can only leave the one bit that
+    // would flip metastable, and the next edge takes the settled count by its parity.
+    logic          packet_commit;
+    logic          commit_step;
+    logic [AW-1:0] commit_flip;
+
+    assign packet_commit = rx_srst_n && packet_good && !in_status;
+    assign commit_step = packet_commit && reset_mark_n;
+    assign commit_flip = commit_gray ^ gray_step(commit_gray);
+
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
-            commit_pairs <= '0;
-        end else if (rx_srst_n && packet_good && !in_status) begin
-            commit_pairs <= work_pointer[AW:1] + 1'b1;
+            commit_gray <= '0;
+        end else begin
+            commit_gray <= commit_gray ^ (commit_flip & {AW{commit_step}});
         end
     end
 
-    assign commit_pointer = {commit_pairs, 1'b0};
+    // every packet is an even number of words, so the committed pointer is kept in
+    // pairs and the last word of a packet is always at an odd pointer
+    always_ff @(posedge clk) begin
+        if (packet_commit) begin
+            commit_parity <= ^commit_gray;
+            commit_end <= work_pointer[AW:1] + 1'b1;
+        end
+    end
 
-    gray_stepper #(
-        .WIDTH (AW)
-    ) u_publish (
-        .clk    (clk),
-        .rst_n  (por_n),
-        .target (commit_pairs),
-        .gray   (wr_gray),
-        .value  ()
-    );
+    assign commit_published = commit_pending && ((^commit_gray) != commit_parity);
+    assign commit_refused = commit_pending && ((^commit_gray) == commit_parity);
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            commit_pending <= 1'b0;
+            commit_pairs <= '0;
+        end else begin
+            commit_pending <= packet_commit;
+            if (commit_published) begin
+                commit_pairs <= commit_end;
+            end
+        end
+    end
+
+    assign committed_pairs = commit_published ? commit_end : commit_pairs;
+    assign commit_pointer = {committed_pairs, 1'b0};
 
     // status packets
     logic       status_hold;
@@ -430,6 +466,18 @@ module ring_rx #(
     logic       status_good;
 
     assign status_good = packet_good && in_status;
+
+    // a status taken at the first edge after the reset pin falls is lost with the hold
+    // and the mailbox flags, which arst_n clears, and is counted at the next edge
+    logic status_last;
+
+    always_ff @(posedge clk) begin
+        if (!rx_srst_n) begin
+            status_last <= 1'b0;
+        end else begin
+            status_last <= status_good;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (start_status) begin
@@ -693,8 +741,9 @@ module ring_rx #(
     always_comb begin
         reset_events = 3'd0;
         if (!rx_srst_n) begin
-            reset_events = {2'b0, in_packet} + {2'b0, aligned && word_start} + {2'b0, any_start};
+            reset_events = {2'b0, in_packet} + {2'b0, aligned && word_start} + {2'b0, any_start} + {2'b0, status_last};
         end
+        reset_events = reset_events + {2'b0, commit_refused};
     end
 
     logic [3:0][2:0] events;

@@ -5,7 +5,7 @@ module rx_fifo_read #(
     input  logic             por_n,
     input  logic             srst_n,
     input  logic [(1<<AW)-1:0][31:0] fifo_words,
-    input  logic [AW-1:0]    wr_gray,
+    input  logic [AW-1:0]    commit_gray,
     output logic [AW-1:0]    rd_gray,
     output logic [31:0]      word0,
     output logic [31:0]      word1,
@@ -26,8 +26,12 @@ module rx_fifo_read #(
         return binary;
     endfunction
 
-    logic [AW-1:0] write_gray_sync;
-    logic [AW-1:0] write_decoded;
+    logic [AW-1:0] commit_gray_sync;
+    logic [AW-1:0] committed;
+    logic [AW-1:0] counted;
+    logic          count_next;
+    logic [1:0]    count_type;
+    logic [2:0]    count_length;
     logic [AW:0]   write_pointer;
     logic [AW:0]   read_pointer;
     logic [AW-1:0] second_index;
@@ -35,30 +39,42 @@ module rx_fifo_read #(
     logic          rewind;
     logic [AW:0]   read_base;
     logic [AW-1:0] second_base;
-    logic [AW:0]   flush_end;
+    logic [AW-1:0] flush_count;
     logic [AW:0]   flush_left;
     logic [2:0] head_length;
     logic       drop_head;
     logic [2:0] advance;
 
-    // write pointer from the receiver, in pairs of words
+    // committed packets from the receiver, counted into the write pointer one packet a
+    // cycle from the type bits of each first word
     sync_bit #(
         .WIDTH (AW)
-    ) u_write_sync (
+    ) u_commit_sync (
         .clk   (clk),
         .rst_n (por_n),
-        .d     (wr_gray),
-        .q     (write_gray_sync)
+        .d     (commit_gray),
+        .q     (commit_gray_sync)
     );
 
-    assign write_decoded = gray_to_binary(write_gray_sync);
+    assign committed = gray_to_binary(commit_gray_sync);
+    assign count_type = fifo_words[{write_pointer[AW-1:1], 1'b0}][31:30];
+    assign count_next = (counted != committed) && !(flushing && (counted == flush_count));
 
+    always_comb begin
+        case (count_type)
+            2'b10: count_length = 3'd6;
+            2'b01: count_length = 3'd4;
+            default: count_length = 3'd2;
+        endcase
+    end
 
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
+            counted <= '0;
             write_pointer <= '0;
-        end else begin
-            write_pointer <= {write_decoded, 1'b0};
+        end else if (count_next) begin
+            counted <= counted + 1'b1;
+            write_pointer <= write_pointer + (AW + 1)'(count_length);
         end
     end
 
@@ -81,21 +97,22 @@ module rx_fifo_read #(
         endcase
     end
 
-    assign flush_left = flush_end - read_pointer;
+    assign flush_left = write_pointer - read_pointer;
     // the head's type is decoded only while published words remain, never from empty storage
     assign drop_head = flushing && (flush_left != 0) && (32'(flush_left) >= 32'(head_length));
 
+    // the count stops at the packets committed at the flush edge until they are dropped
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             flushing <= 1'b0;
-            flush_end <= '0;
+            flush_count <= '0;
             cnt_flush <= 1'b0;
         end else begin
             cnt_flush <= drop_head;
             if (flush) begin
                 flushing <= 1'b1;
-                flush_end <= write_pointer;
-            end else if (flushing && !drop_head) begin
+                flush_count <= committed;
+            end else if (flushing && !drop_head && (counted == flush_count)) begin
                 flushing <= 1'b0;
             end
         end

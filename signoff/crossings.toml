@@ -85,9 +85,9 @@ reason = "a slot's port wait and stale mark are written at the edge that publish
 # receive fifos
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_rxu.u_publish.gray", "u_ring_rxd.u_publish.gray"]
-to = ["u_rx_fifo_rxu.u_write_sync.first_stage", "u_rx_fifo_rxd.u_write_sync.first_stage"]
-reason = "committed write pointer of each receive FIFO in pairs of words, a 5-bit Gray code from a gray_stepper, one step per receive cycle"
+from = ["u_ring_rxu.commit_gray", "u_ring_rxd.commit_gray"]
+to = ["u_rx_fifo_rxu.u_commit_sync.first_stage", "u_rx_fifo_rxd.u_commit_sync.first_stage"]
+reason = "count of the packets committed to each receive FIFO, a 5-bit Gray code that steps once per packet at the edge of its commit, at most once in two receive cycles"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,7 +98,7 @@ reason = "read pointer of each receive FIFO in pairs of words, a 5-bit Gray code
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_rxu.fifo_words", "u_ring_rxd.fifo_words"]
-reason = "receive FIFO words are written only above the published write pointer and are read in the core only below its synchronized copy, which gives avail and the flush end"
+reason = "receive FIFO words are written only beyond the committed packets and are read in the core only within packets that the synchronized commit count shows: the type bits of each first word when rx_fifo_read counts the packet into its write pointer, and the words below that pointer, which gives avail and the flush"
 
 # transmit fifos
 [[crossing]]
