@@ -789,6 +789,17 @@ ends with a settled node, so the cases run in any order.
        follow every set and clear. A stop from a ``NODE`` just written is not relayed,
        and a hold lapses within the stated latency of a ``HOLD_LAPSE`` written below
        its silent ticks.
+   * - ``rx_stop_publish``
+     - On each receiver and in each byte lane, a coincidence packet (``rxu``), a CDP or
+       true pair for another node (``rxd``) or a status packet, whose last received word
+       is sampled one or two edges before the receiver's reset falls. The clock stops
+       at once for 0.3 to 2 us and the reset is released 4 to 8 cycles after it
+       returns. A data packet must either leave with at least its age, ``LINK_ALLOW``
+       and its ticks in the node less 4, or be counted once in ``RX*_RESET_DROP``, and
+       not both. A status must count once exactly when it is taken at the first edge
+       after the reset falls or later. On release 2.1, 21 of the 24 data packets left
+       after the clock returned with the stop missing from their age, and 8 of the 16
+       statuses were lost without a count.
 
 The simulation has no metastability, so a value taken partly old and partly new, which
 ``config_writes`` would show at the ports, cannot arise in it, and the case passes on the

@@ -7902,6 +7902,162 @@ package manadora_tests;
       #(1000.0);
     endtask
 
+    // Time and age: "Waits that cannot be measured are handled by discarding". A packet whose
+    // last received word is sampled one or two edges before rst_rx*_n falls, with the clock
+    // then stopped for 0.3 to 2 us as on a loss of lock and the reset released 4 to 8 cycles
+    // after it returns, either leaves with its whole time in the node in its age or is dropped
+    // and counted in RX*_RESET_DROP, never both. On rxd a CDP or true pair for another node is
+    // forwarded on txu, on rxu a coincidence packet from another node on txd. A status packet
+    // leaves nothing to see but its count, so it is held to the rule of Receiving and Resets:
+    // one taken at the first edge after the reset falls or later is dropped and counted, and it
+    // is taken one edge after the edge that samples its last word, two in the top byte lane.
+    task review22_stop_publish_trial(int domain, int kind, int lane, int edges_ahead, real stopped_ns,
+                                     inout int forwarded, inout int dropped);
+      link_source source;
+      link_packet p;
+      link_packet copy;
+      link_packet seen[$];
+      realtime    seen_at[$];
+      realtime    arrived[$];
+      string      what;
+      bit         status;
+      int         drop_address;
+      int         first_byte;
+      int         last_word;
+      int         found;
+      int         least;
+      int         expected;
+      longint     drop_before;
+      longint     value;
+      realtime    limit;
+      source = domain == D_RXU ? source_rxu : source_rxd;
+      drop_address = domain == D_RXU ? C_RXU_RESET_DROP : C_RXD_RESET_DROP;
+      review22_align(source, domain, lane);
+      read_value(drop_address, drop_before);
+
+      // kind 0 is a CDP on rxd or a coincidence packet on rxu, 1 a true pair, 2 a status
+      status = kind == 2;
+      if (status) begin
+        p = source.status_packet();
+        p.serial = -1;
+        copy = p;
+      end else if (domain == D_RXU) begin
+        p = coin_packet((model.node + 100 + lane) & 511, 3, 2, background_time());
+        copy = p.copy();
+        copy.hops = p.hops - 1;
+      end else begin
+        p = kind == 0 ? forward_cdp() : pair_packet(2);
+        p.age = 2;
+        copy = p;
+      end
+      // the model takes it as may be lost, and the age is judged here
+      p.lossy = 1;
+      what = $sformatf("rx stop publish: %s, %s in lane %0d, last word sampled %0d edge%s before the reset, clock stopped %0.0f ns",
+                       source.name, kind_name(p), lane, edges_ahead, edges_ahead == 1 ? "" : "s", stopped_ns);
+      pass_sent.delete();
+      pass_sent_at.delete();
+      pass_seen.delete();
+      pass_seen_at.delete();
+      copy_sent.delete();
+      copy_sent_at.delete();
+      copy_seen.delete();
+      copy_seen_at.delete();
+      pass_watch = domain == D_RXU;
+      copy_watch = domain == D_RXD;
+
+      // received word k is sampled at the (k + 2)th posedge after this negedge
+      @(negedge (domain == D_RXU ? vif.clk_rxu : vif.clk_rxd));
+      source.rotate((source.start_lane() - lane + 4) % 4);
+      first_byte = source.stream.size();
+      p.sent_at = $realtime;
+      source.packets_started++;
+      source.push_packet(p, F_NONE);
+      last_word = (first_byte + 4 * p.length() - 1) / 4;
+      wait_edges(domain, last_word + 1 + edges_ahead);
+      #(cycle_point(domain, 0.2));
+      set_reset(domain, 0);
+      if (domain == D_RXD)
+        sink_txd.hold_on = 0;
+      else
+        sink_txu.hold_on = 0;
+      running[domain] = 0;
+      #(stopped_ns);
+      phase[domain] = random_ns(0.1, period[domain]);
+      running[domain] = 1;
+      wait_edges(domain, 4 + $urandom_range(4, 0));
+      #(cycle_point(domain, 0.2));
+      release_reset(domain);
+
+      limit = $realtime + 2000.0;
+      do begin
+        #(10.0);
+        seen = domain == D_RXU ? pass_seen : copy_seen;
+      end while (!status && seen_index(copy, seen) < 0 && $realtime < limit);
+      #(500.0);
+      seen = domain == D_RXU ? pass_seen : copy_seen;
+      seen_at = domain == D_RXU ? pass_seen_at : copy_seen_at;
+      arrived = domain == D_RXU ? pass_sent_at : copy_sent_at;
+      pass_watch = 0;
+      copy_watch = 0;
+      read_value(drop_address, value);
+      model.count(drop_address, int'(value - drop_before));
+
+      found = status ? -1 : seen_index(copy, seen);
+      if (status) begin
+        expected = (lane == 3 || edges_ahead == 1) ? 1 : 0;
+        $display("%s: %s rose by %0d", what, reg_name(drop_address), value - drop_before);
+        if (value - drop_before != expected)
+          fail($sformatf("%s: %s rose by %0d, expected %0d, as a status taken at the first edge after the reset fell or later is dropped and counted",
+                         what, reg_name(drop_address), value - drop_before, expected));
+      end else if (found >= 0 && arrived.size() == 1) begin
+        forwarded++;
+        least = forward_least(p, seen_at[found] - arrived[0]);
+        $display("%s: forwarded %0.0f ns after it arrived, age %0d, at least %0d", what,
+                 seen_at[found] - arrived[0], seen[found].age, least);
+        if (int'(seen[found].age) < least)
+          fail($sformatf("%s: sent on %s with age %0d after %0.0f ns in the node, received with age %0d, at least %0d expected, so its wait behind the stopped clock is missing from its age",
+                         what, domain == D_RXU ? "txd" : "txu", seen[found].age, seen_at[found] - arrived[0],
+                         p.age, least));
+        if (value != drop_before)
+          fail($sformatf("%s: forwarded, and %s rose by %0d as well", what, reg_name(drop_address),
+                         value - drop_before));
+      end else if (found >= 0) begin
+        fail($sformatf("%s: %0d deliveries recorded on %s for one packet", what, arrived.size(), source.name));
+      end else begin
+        dropped++;
+        $display("%s: not forwarded, %s rose by %0d", what, reg_name(drop_address), value - drop_before);
+        if (value - drop_before != 1)
+          fail($sformatf("%s: neither forwarded nor counted, %s rose by %0d", what, reg_name(drop_address),
+                         value - drop_before));
+      end
+    endtask
+
+    task review22_rx_stop_publish();
+      int interval[2];
+      int forwarded;
+      int dropped;
+      $display("[%0t] review22 rx_stop_publish", $time);
+      interval[0] = source_rxu.status_interval;
+      interval[1] = source_rxd.status_interval;
+      forwarded = 0;
+      dropped = 0;
+      for (int domain = D_RXU; domain <= D_RXD; domain++) begin
+        link_source source;
+        source = domain == D_RXU ? source_rxu : source_rxd;
+        review22_quiet(source, domain);
+        for (int kind = 0; kind < 3; kind++)
+          for (int lane = 0; lane < 4; lane++)
+            for (int edges = 1; edges <= 2; edges++)
+              if (domain == D_RXD || kind != 1)
+                review22_stop_publish_trial(domain, kind, lane, edges, random_ns(300.0, 2000.0), forwarded,
+                                            dropped);
+        source.status_interval = interval[domain - D_RXU];
+        source.status_request = 1;
+      end
+      $display("rx stop publish: %0d packets forwarded with their ages, %0d dropped and counted", forwarded, dropped);
+      #(1000.0);
+    endtask
+
     // Receiving: a K flag inside a packet, a start K that names no known type and a
     // re-alignment each count one frame error, and a start K inside a packet ends it with one.
     // Each trial puts one such error just ahead of a good packet whose start K lies in
@@ -8914,6 +9070,7 @@ package manadora_tests;
 
       // receivers
       if (review22_selected("rx_reset")) review22_rx_reset();
+      if (review22_selected("rx_stop_publish")) review22_rx_stop_publish();
       if (review22_selected("realign_errors")) review22_realign_errors();
       if (review22_selected("config_writes")) review22_config_writes();
 
