@@ -2065,6 +2065,8 @@ package manadora_tests;
       int           lane;
       link_source   source;
       int           kind;
+      longint       expired_before[2];
+      longint       expired_after;
       r.domain = domain;
       r.condition = condition;
       r.position = "";
@@ -2212,7 +2214,10 @@ package manadora_tests;
         end
         default: begin
           if (condition) begin
-            // both neighbours report a hold, so that words wait in both TX FIFOs
+            // both neighbours report a hold, so that words wait in both TX FIFOs. The hold lasts
+            // until they do, and a packet may expire at a held head meanwhile.
+            read_value(C_TXD_EXPIRED, expired_before[0]);
+            read_value(C_TXU_EXPIRED, expired_before[1]);
             source_rxd.status_hold = 1;
             source_rxd.status_request = 1;
             source_rxu.status_hold = 1;
@@ -2250,6 +2255,12 @@ package manadora_tests;
           else
             stop_log[index].back = sink_txd.release_to_first > sink_txu.release_to_first
                                    ? sink_txd.release_to_first : sink_txu.release_to_first;
+          if (condition) begin
+            read_value(C_TXD_EXPIRED, expired_after);
+            model.maybe(C_TXD_EXPIRED, int'(expired_after - expired_before[0]));
+            read_value(C_TXU_EXPIRED, expired_after);
+            model.maybe(C_TXU_EXPIRED, int'(expired_after - expired_before[1]));
+          end
         end
       endcase
     endtask
