@@ -455,8 +455,8 @@ says so.
        passed on as new, and the lanes refresh a stop from a 100 us old status.
        The status mailbox of release 1.0 has the same fault.
      - minor
-     - ``waiting`` is cleared by the receiver's ``arst_n`` and ``transfer`` is
-       gated by ``srst_n``, in both mailboxes.
+     - ``relay_waiting`` is cleared by the receiver's ``arst_n`` and
+       ``relay_transfer`` is gated by ``srst_n``.
      - ``test=stopfields`` n7
    * - N8
      - The interface document still described the stop fields of release 1.0,

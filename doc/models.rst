@@ -236,9 +236,7 @@ The model leaves out the data packets and holds, which appear only as fills
 that rise while the core is in service and fall while ``clk_tx`` runs. It
 leaves out the core's threshold levels and the lanes' hold release, the ring
 beyond U, the status periods (U sends when it likes, so a status can be
-missing for a whole lapse), words, CRC errors and the counters. The status
-mailbox to the core is left out, because it now feeds only
-``STATUS.stop_node``, a read-back. Time is counted in ticks only, and every
+missing for a whole lapse), words, CRC errors and the counters. Time is counted in ticks only, and every
 crossing of a running clock completes within the tick in which it starts, so
 the crossing latencies of the specification are not measured. The difference
 between the core's and the lanes' counts of one FIFO is not modelled.
@@ -321,9 +319,8 @@ back, and each fault is covered by a testbench case of the run
    * - F1
      - A status that the rule ignores (hops 0 or the node's own number)
        replaces a waiting one in the relay mailbox, so the lanes miss a set
-       or a clear that the rule has taken. The status mailbox to the core
-       loses it in the same way, which is also true of release 1.0.
-     - The receiver passes to both mailboxes only a status that sets,
+       or a clear that the rule has taken.
+     - The receiver passes to the relay mailbox only a status that sets,
        refreshes or clears (``QUEUE_ONLY_EFFECTIVE_STATUS``).
      - m1
    * - F2

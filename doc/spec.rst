@@ -144,8 +144,8 @@ port-facing outputs also ``arst_n``. They come from that domain's ``rst_sync``:
   only (``sns_ready``, ``cfg_ack``, ``pm_stop_ack``, the link outputs) and for the
   few flags that feed only a synchronizer in another domain (``acq_active``,
   ``sns_quiet``, the ``hold`` of each ``ring_rx``, the four threshold levels of
-  ``flow_ctrl``), from release 1.1 for the waiting and loading flags of the two
-  mailboxes of ``u_ring_rxu``, and for ``reset_mark_n`` of each ``ring_rx``, which
+  ``flow_ctrl``), from release 1.1 for the waiting and loading flags of the relay
+  mailbox of ``u_ring_rxu``, and for ``reset_mark_n`` of each ``ring_rx``, which
   only ``reset_seen_n`` and the step of ``commit_gray`` sample;
 * ``srst_n`` (``srst_<d>_n``) is synchronous reset for every other control flop of
   the domain, which each ``ring_rx`` brings forward by one edge at its assertion
@@ -796,10 +796,7 @@ Ring domains
    "``commit_gray``", "out", "5", "count of committed packets, Gray, stepped at the edge of each commit, reset by ``por_n``"
    "``rd_gray``", "in", "5", "start of the packet being read in the core, in pairs of words, from ``rx_fifo_read``"
    "``hold``", "out", "1", "``hold`` of the last good status, cleared when it lapses; cleared at once by ``arst_n``"
-   "``mb_req``", "out", "1", "toggles once for every good status received, from release 1.1 for every one that sets, refreshes or clears a stop; only with ``STOP_INFO``"
-   "``mb_stop``, ``mb_stop_node``, ``mb_stop_hops``", "out", "1, 9, 6", "set one cycle before ``mb_req`` toggles, held until ``mb_ack`` equals ``mb_req``"
-   "``mb_ack``", "in", "1", "tied low on both instances, since no unit reads the status mailbox"
-   "``relay_req``", "out", "1", "release 1.1: relay mailbox to ``ring_tx``, toggles once for every good status that sets, refreshes or clears a stop and arrives outside a reset of ``clk_tx``; only with ``STOP_INFO``"
+      "``relay_req``", "out", "1", "release 1.1: relay mailbox to ``ring_tx``, toggles once for every good status that sets, refreshes or clears a stop and arrives outside a reset of ``clk_tx``; only with ``STOP_INFO``"
    "``relay_stop``, ``relay_stop_node``, ``relay_stop_hops``", "out", "1, 9, 6", "release 1.1: set one cycle before ``relay_req`` toggles, held until ``relay_ack`` equals ``relay_req``"
    "``relay_ack``", "in", "1", "release 1.1: from ``ring_tx``"
    "``cnt_gray``", "out", "4 x 13", "``CRC_ERR``, ``FRAME_ERR``, ``OVERFLOW``, ``RESET_DROP``"
@@ -815,11 +812,7 @@ words are written at a tentative pointer, and the packet is committed when its C
 good, at the edge that takes its last aligned word. That edge steps ``commit_gray``, so
 the packet is published at the edge of its commit and no committed packet waits for its
 publication behind a stopped clock. The committed pointer is kept in pairs of words,
-since every packet is an even number of words. Every good status packet is a new mailbox item, even when
-its fields equal the last. From release 1.1 only one that sets, refreshes or clears a
-stop is (see "Stop fields in release 1.1"). A status received while the mailbox is not
-yet acknowledged waits in one register, and a newer status replaces it. ``mb_req`` and
-the mailbox fields are reset by ``por_n`` only. Each count steps at most once per cycle,
+since every packet is an even number of words. Each count steps at most once per cycle,
 and a cycle that adds more (a reset cycle, a start of an unknown type inside a packet,
 or a re-alignment after errors) carries the rest into the following cycles, up to 7
 counts of each kind.
@@ -976,10 +969,10 @@ arrives on ``rxu`` during the core stop is not relayed, and a core reset clears 
 local stop at any fill.
 
 Relayed stop. ``u_ring_rxu`` passes the stop fields of a good status to ``ring_tx``
-through the relay mailbox. It is built as the status mailbox to ``flow_ctrl``, with a
-waiting flag, a loading flag, a request, an acknowledge synchronizer and field registers
-of its own. Both mailboxes take their fields from one waiting register, which the newest
-status replaces. In both, the waiting and loading flags are cleared at once by the
+through the relay mailbox, with a waiting flag, a loading flag, a request, an
+acknowledge synchronizer and field registers. It takes its fields from one waiting
+register, which the newest status replaces. A status received while the mailbox is not
+yet acknowledged waits there. The waiting and loading flags are cleared at once by the
 receiver's ``arst_n`` and no item is transferred while ``srst_n`` is low, so a status
 received before a loss of lock is never delivered after the relock. These flags feed
 surviving flops, against the rule for ``arst_n``. A transfer that the reset cuts can
@@ -1083,8 +1076,7 @@ reset therefore changes neither field, a lapse, clear or ``clk_tx`` reset reache
 ``STATUS`` only as it changes the lanes' relayed stop, and a status that a ``clk_tx``
 reset catches before the lanes take it never reaches ``STATUS``. An item sent while
 ``clk_core`` is stopped waits, so the core holds the lanes' latest within two
-handshakes of the restart. The status mailbox of ``u_ring_rxu`` is no longer read. Its
-outputs are left open and its acknowledge is tied low, as on ``u_ring_rxd``.
+handshakes of the restart.
 
 Sent fields. Each lane sends the stop fields of the first case that applies:
 

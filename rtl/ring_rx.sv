@@ -13,11 +13,6 @@ module ring_rx #(
     output logic [AW-1:0]    commit_gray,
     input  logic [AW-1:0]    rd_gray,
     output logic             hold,
-    output logic             mb_req,
-    output logic             mb_stop,
-    output logic [8:0]       mb_stop_node,
-    output logic [5:0]       mb_stop_hops,
-    input  logic             mb_ack,
     output logic             relay_req,
     output logic             relay_stop,
     output logic [8:0]       relay_stop_node,
@@ -570,21 +565,16 @@ module ring_rx #(
         end
     end
 
-    // status mailbox to the core and relay mailbox to the lanes, both fed from
-    // one register that the newest status replaces. Only a status that sets,
-    // refreshes or clears a stop enters it, so that one the rule ignores never
-    // replaces a waiting clear.
+    // relay mailbox to the lanes, fed from one register that the newest status
+    // replaces. Only a status that sets, refreshes or clears a stop enters it, so
+    // that one the rule ignores never replaces a waiting clear.
     generate
         if (STOP_INFO) begin : g_mailbox
             logic       status_counts;
             logic       tx_reset_sync_n;
-            logic       ack_sync;
-            logic       waiting;
             logic       waiting_stop;
             logic [8:0] waiting_node;
             logic [5:0] waiting_hops;
-            logic       loading;
-            logic       transfer;
             logic       relay_ack_sync;
             logic       relay_waiting;
             logic       relay_loading;
@@ -598,15 +588,6 @@ module ring_rx #(
                     own_node <= cfg_node;
                 end
             end
-
-            sync_bit #(
-                .WIDTH (1)
-            ) u_ack_sync (
-                .clk   (clk),
-                .rst_n (por_n),
-                .d     (mb_ack),
-                .q     (ack_sync)
-            );
 
             sync_bit #(
                 .WIDTH (1)
@@ -629,23 +610,15 @@ module ring_rx #(
             );
 
             assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != own_node)));
-            assign transfer = rx_srst_n && waiting && !loading && (ack_sync == mb_req);
             assign relay_transfer = rx_srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
 
             // a waiting or loading status is dropped at once when the lane loses
             // lock, so that the relock never delivers a status from before it
             always_ff @(posedge clk or negedge arst_n) begin
                 if (!arst_n) begin
-                    waiting <= 1'b0;
-                    loading <= 1'b0;
                     relay_waiting <= 1'b0;
                     relay_loading <= 1'b0;
                 end else begin
-                    if (status_counts) begin
-                        waiting <= 1'b1;
-                    end else if (transfer) begin
-                        waiting <= 1'b0;
-                    end
                     // a status that arrives in the lanes' reset is cleared at the
                     // next edge rather than refused, so that one just after the
                     // release, which the synchronizer shows late, is kept
@@ -654,7 +627,6 @@ module ring_rx #(
                     end else if (relay_transfer || !tx_reset_sync_n) begin
                         relay_waiting <= 1'b0;
                     end
-                    loading <= transfer;
                     relay_loading <= relay_transfer;
                 end
             end
@@ -668,24 +640,6 @@ module ring_rx #(
             end
 
             // fields settle one cycle ahead of the toggle
-            always_ff @(posedge clk or negedge por_n) begin
-                if (!por_n) begin
-                    mb_req <= 1'b0;
-                    mb_stop <= 1'b0;
-                    mb_stop_node <= '0;
-                    mb_stop_hops <= '0;
-                end else begin
-                    if (loading) begin
-                        mb_req <= !mb_req;
-                    end
-                    if (transfer) begin
-                        mb_stop <= waiting_stop;
-                        mb_stop_node <= waiting_node;
-                        mb_stop_hops <= waiting_hops;
-                    end
-                end
-            end
-
             always_ff @(posedge clk or negedge por_n) begin
                 if (!por_n) begin
                     relay_req <= 1'b0;
@@ -704,10 +658,6 @@ module ring_rx #(
                 end
             end
         end else begin : g_no_mailbox
-            assign mb_req = 1'b0;
-            assign mb_stop = 1'b0;
-            assign mb_stop_node = '0;
-            assign mb_stop_hops = '0;
             assign relay_req = 1'b0;
             assign relay_stop = 1'b0;
             assign relay_stop_node = '0;
