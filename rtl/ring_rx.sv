@@ -10,14 +10,9 @@ module ring_rx #(
     input  logic [31:0]      rx_data,
     input  logic [3:0]       rx_k,
     output logic [(1<<AW)-1:0][31:0] fifo_words,
-    output logic [AW-1:0]    wr_gray,
+    output logic [AW-1:0]    commit_gray,
     input  logic [AW-1:0]    rd_gray,
     output logic             hold,
-    output logic             mb_req,
-    output logic             mb_stop,
-    output logic [8:0]       mb_stop_node,
-    output logic [5:0]       mb_stop_hops,
-    input  logic             mb_ack,
     output logic             relay_req,
     output logic             relay_stop,
     output logic [8:0]       relay_stop_node,
@@ -59,6 +54,12 @@ module ring_rx #(
             binary[i] = binary[i + 1] ^ gray[i];
         end
         return binary;
+    endfunction
+
+    function automatic logic [AW-1:0] gray_step(input logic [AW-1:0] gray);
+        logic [AW-1:0] binary;
+        binary = gray_to_binary(gray) + 1'b1;
+        return binary ^ (binary >> 1);
     endfunction
 
     function automatic logic [12:0] gray_increment(input logic [12:0] gray);
@@ -233,12 +234,18 @@ module ring_rx #(
 
     // receive storage room, the read pointer crossing in pairs of words
     logic [AW-1:0] read_gray_sync;
-    logic [AW:0] read_pointer;
+    logic [AW:0]   read_pointer;
     logic [AW-1:0] commit_pairs;
-    logic [AW:0] commit_pointer;
-    logic [AW:0] work_pointer;
-    logic [AW:0] used;
-    logic        room;
+    logic [AW-1:0] commit_end;
+    logic          commit_pending;
+    logic          commit_parity;
+    logic          commit_published;
+    logic          commit_refused;
+    logic [AW-1:0] committed_pairs;
+    logic [AW:0]   commit_pointer;
+    logic [AW:0]   work_pointer;
+    logic [AW:0]   used;
+    logic          room;
 
     sync_bit #(
         .WIDTH (AW)
@@ -250,7 +257,6 @@ module ring_rx #(
     );
 
     assign read_pointer = {gray_to_binary(read_gray_sync), 1'b0};
-
 
     assign used = commit_pointer - read_pointer;
     assign room = (32'(used) + 32'(type_length)) <= DEPTH;
@@ -400,28 +406,53 @@ module ring_rx #(
         end
     end
 
-    // commit on a good CRC. Every packet is an even number of words, so the
-    // committed pointer is kept and published in pairs of words, and the last
-    // word of a packet is always at an odd pointer.
+    // commit on a good CRC, published at the same edge as a Gray count of packets, so
+    // that no committed packet waits unpublished behind a stopped clock. The first edge
+    // after the reset pin falls may follow a clock stop of any length, so reset_mark_n
+    // refuses the step there. A fall next to that edge can only leave the one bit that
+    // would flip metastable, and the next edge takes the settled count by its parity.
+    logic          packet_commit;
+    logic          commit_step;
+    logic [AW-1:0] commit_flip;
+
+    assign packet_commit = rx_srst_n && packet_good && !in_status;
+    assign commit_step = packet_commit && reset_mark_n;
+    assign commit_flip = commit_gray ^ gray_step(commit_gray);
+
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
-            commit_pairs <= '0;
-        end else if (rx_srst_n && packet_good && !in_status) begin
-            commit_pairs <= work_pointer[AW:1] + 1'b1;
+            commit_gray <= '0;
+        end else begin
+            commit_gray <= commit_gray ^ (commit_flip & {AW{commit_step}});
         end
     end
 
-    assign commit_pointer = {commit_pairs, 1'b0};
+    // every packet is an even number of words, so the committed pointer is kept in
+    // pairs and the last word of a packet is always at an odd pointer
+    always_ff @(posedge clk) begin
+        if (packet_commit) begin
+            commit_parity <= ^commit_gray;
+            commit_end <= work_pointer[AW:1] + 1'b1;
+        end
+    end
 
-    gray_stepper #(
-        .WIDTH (AW)
-    ) u_publish (
-        .clk    (clk),
-        .rst_n  (por_n),
-        .target (commit_pairs),
-        .gray   (wr_gray),
-        .value  ()
-    );
+    assign commit_published = commit_pending && ((^commit_gray) != commit_parity);
+    assign commit_refused = commit_pending && ((^commit_gray) == commit_parity);
+
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            commit_pending <= 1'b0;
+            commit_pairs <= '0;
+        end else begin
+            commit_pending <= packet_commit;
+            if (commit_published) begin
+                commit_pairs <= commit_end;
+            end
+        end
+    end
+
+    assign committed_pairs = commit_published ? commit_end : commit_pairs;
+    assign commit_pointer = {committed_pairs, 1'b0};
 
     // status packets
     logic       status_hold;
@@ -430,6 +461,18 @@ module ring_rx #(
     logic       status_good;
 
     assign status_good = packet_good && in_status;
+
+    // a status taken at the first edge after the reset pin falls is lost with the hold
+    // and the mailbox flags, which arst_n clears, and is counted at the next edge
+    logic status_last;
+
+    always_ff @(posedge clk) begin
+        if (!rx_srst_n) begin
+            status_last <= 1'b0;
+        end else begin
+            status_last <= status_good;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (start_status) begin
@@ -522,21 +565,16 @@ module ring_rx #(
         end
     end
 
-    // status mailbox to the core and relay mailbox to the lanes, both fed from
-    // one register that the newest status replaces. Only a status that sets,
-    // refreshes or clears a stop enters it, so that one the rule ignores never
-    // replaces a waiting clear.
+    // relay mailbox to the lanes, fed from one register that the newest status
+    // replaces. Only a status that sets, refreshes or clears a stop enters it, so
+    // that one the rule ignores never replaces a waiting clear.
     generate
         if (STOP_INFO) begin : g_mailbox
             logic       status_counts;
             logic       tx_reset_sync_n;
-            logic       ack_sync;
-            logic       waiting;
             logic       waiting_stop;
             logic [8:0] waiting_node;
             logic [5:0] waiting_hops;
-            logic       loading;
-            logic       transfer;
             logic       relay_ack_sync;
             logic       relay_waiting;
             logic       relay_loading;
@@ -550,15 +588,6 @@ module ring_rx #(
                     own_node <= cfg_node;
                 end
             end
-
-            sync_bit #(
-                .WIDTH (1)
-            ) u_ack_sync (
-                .clk   (clk),
-                .rst_n (por_n),
-                .d     (mb_ack),
-                .q     (ack_sync)
-            );
 
             sync_bit #(
                 .WIDTH (1)
@@ -581,23 +610,15 @@ module ring_rx #(
             );
 
             assign status_counts = status_good && (!status_stop || ((word[31:26] != 6'd0) && (status_node != own_node)));
-            assign transfer = rx_srst_n && waiting && !loading && (ack_sync == mb_req);
             assign relay_transfer = rx_srst_n && tx_reset_sync_n && relay_waiting && !relay_loading && (relay_ack_sync == relay_req);
 
             // a waiting or loading status is dropped at once when the lane loses
             // lock, so that the relock never delivers a status from before it
             always_ff @(posedge clk or negedge arst_n) begin
                 if (!arst_n) begin
-                    waiting <= 1'b0;
-                    loading <= 1'b0;
                     relay_waiting <= 1'b0;
                     relay_loading <= 1'b0;
                 end else begin
-                    if (status_counts) begin
-                        waiting <= 1'b1;
-                    end else if (transfer) begin
-                        waiting <= 1'b0;
-                    end
                     // a status that arrives in the lanes' reset is cleared at the
                     // next edge rather than refused, so that one just after the
                     // release, which the synchronizer shows late, is kept
@@ -606,7 +627,6 @@ module ring_rx #(
                     end else if (relay_transfer || !tx_reset_sync_n) begin
                         relay_waiting <= 1'b0;
                     end
-                    loading <= transfer;
                     relay_loading <= relay_transfer;
                 end
             end
@@ -620,24 +640,6 @@ module ring_rx #(
             end
 
             // fields settle one cycle ahead of the toggle
-            always_ff @(posedge clk or negedge por_n) begin
-                if (!por_n) begin
-                    mb_req <= 1'b0;
-                    mb_stop <= 1'b0;
-                    mb_stop_node <= '0;
-                    mb_stop_hops <= '0;
-                end else begin
-                    if (loading) begin
-                        mb_req <= !mb_req;
-                    end
-                    if (transfer) begin
-                        mb_stop <= waiting_stop;
-                        mb_stop_node <= waiting_node;
-                        mb_stop_hops <= waiting_hops;
-                    end
-                end
-            end
-
             always_ff @(posedge clk or negedge por_n) begin
                 if (!por_n) begin
                     relay_req <= 1'b0;
@@ -656,10 +658,6 @@ module ring_rx #(
                 end
             end
         end else begin : g_no_mailbox
-            assign mb_req = 1'b0;
-            assign mb_stop = 1'b0;
-            assign mb_stop_node = '0;
-            assign mb_stop_hops = '0;
             assign relay_req = 1'b0;
             assign relay_stop = 1'b0;
             assign relay_stop_node = '0;
@@ -693,8 +691,9 @@ module ring_rx #(
     always_comb begin
         reset_events = 3'd0;
         if (!rx_srst_n) begin
-            reset_events = {2'b0, in_packet} + {2'b0, aligned && word_start} + {2'b0, any_start};
+            reset_events = {2'b0, in_packet} + {2'b0, aligned && word_start} + {2'b0, any_start} + {2'b0, status_last};
         end
+        reset_events = reset_events + {2'b0, commit_refused};
     end
 
     logic [3:0][2:0] events;
