@@ -23,9 +23,12 @@ endef
 cases-before: cases-release-rtl
 	$(call case_before,sensor_stop,BENCH ERROR: sensor stop [0-9]+$(comma) .*so the clk_sns stop is missing from its age)
 	$(call case_before,rx_reset,BENCH ERROR: rx reset: rx[ud]$(comma) .*RESET_DROP rose by 0$(comma) expected 1 for the packet that the reset cut)
+	$(call case_before,rx_stop_publish,BENCH ERROR: rx stop publish: rx[ud]$(comma) .*so its wait behind the stopped clock is missing from its age)
 	$(call case_before,realign_errors,BENCH ERROR: re-alignment errors: rx[ud]$(comma) .*FRAME_ERR rose by [0-9]+$(comma) expected [23])
 	$(call case_before,resent_age,BENCH ERROR: resent_age: true pair sent after the clk_tx reset with age 63$(comma) expected)
 	$(call case_before,stop_node,BENCH ERROR: stop_node: .*STATUS reads ring_stop 1 stop_node [0-9]+$(comma) the lanes send stop 1 stop_node)
+	$(call case_before,retire_held,BENCH ERROR: retire_held: CDPs that arrived .* after their events reached RETENTION joined them)
+	$(call case_before,rated_timeouts,BENCH ERROR: rated_timeouts: holder .* first matched at age [0-9.]+$(comma) after HOLD_TIMEOUT 36$(comma) sent a time-out CDP)
 	$(call case_before,sweep_reads,BENCH ERROR: txd: forwarded coincidence .* has age below [0-9]+ after [0-9]+ ns in the node)
 	$(call case_before,join_waits,BENCH ERROR: txu: forwarded (CDP|pair) .* has age below [0-9]+ after [0-9]+ ns in the node)
 	$(call case_before,unused_bits,BENCH ERROR: txu: bad packet: nonzero unused bits in CDP W3)

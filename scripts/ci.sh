@@ -30,6 +30,7 @@ step reset_known_bad make reset-known-bad
 step stops make stops
 step stops_bad make stops-bad
 step mutant_cases make mutant-cases
+step cases_before make cases-before
 step place make place
 step check_place_clocks make check-place-clocks
 step check_place_clocks_bad make check-place-clocks-bad
