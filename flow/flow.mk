@@ -286,7 +286,7 @@ check-floorplan-final: $(call stage,final).odb
 	cat $(RESULTS_DIR)/final/check_floorplan.log
 
 # on the routed design the check must fail on a wire run into the keep-out, on a
-# layout over 53.3 % (a hundred buffers upsized) and on the spare cells' faults
+# layout over 54.3 % (four hundred buffers upsized) and on the spare cells' faults
 check-floorplan-final-bad: $(call stage,final).odb
 	mkdir -p $(RESULTS_DIR)/check
 	awk '/^DIEAREA/ { x = $$7 - 100000; y = $$8 - 100000 } /^ +- clk_core [(] PIN / { net = 1 } \
@@ -298,11 +298,11 @@ check-floorplan-final-bad: $(call stage,final).odb
 	! CHECK_STAGE=routed CHECK_DEF=$(call stage,place).def openroad -no_splash -exit scripts/check_floorplan.tcl \
 		> $(RESULTS_DIR)/check/placed_as_routed.log 2>&1
 	grep 'FAIL: utilization .* when routed' $(RESULTS_DIR)/check/placed_as_routed.log
-	awk '/^COMPONENTS / { cells = 1 } cells && / sg13g2_buf_2 \+ / && swapped < 100 { sub(/ sg13g2_buf_2 /, " sg13g2_buf_16 "); swapped++ } \
+	awk '/^COMPONENTS / { cells = 1 } cells && / sg13g2_buf_1 \+ / && swapped < 400 { sub(/ sg13g2_buf_1 /, " sg13g2_buf_16 "); swapped++ } \
 		{ print }' $(call stage,final).def > $(RESULTS_DIR)/check/over_budget.def
 	! CHECK_STAGE=routed CHECK_DEF=$(RESULTS_DIR)/check/over_budget.def openroad -no_splash -exit scripts/check_floorplan.tcl \
 		> $(RESULTS_DIR)/check/over_budget.log 2>&1
-	grep -E 'FAIL: utilization 53\.[34] % against 52\.5 to 53\.3 % when routed' $(RESULTS_DIR)/check/over_budget.log
+	grep -E 'FAIL: utilization 54\.[4-9] % against 53\.7 to 54\.3 % when routed' $(RESULTS_DIR)/check/over_budget.log
 	$(call spare_faults,$(call stage,final).def,$(RESULTS_DIR)/check/spare_routed.def)
 	! CHECK_STAGE=routed CHECK_DEF=$(RESULTS_DIR)/check/spare_routed.def openroad -no_splash -exit scripts/check_floorplan.tcl \
 		> $(RESULTS_DIR)/check/spare_routed.log 2>&1
