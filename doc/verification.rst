@@ -49,9 +49,9 @@ Testbench
 
 Each packet on ``txd`` and ``txu`` is matched against the model when its last word
 arrives, and a packet that the model does not expect fails the run at once. A
-forwarded packet's age must lie between its age received plus ``LINK_ALLOW`` and that
-sum plus its time in the node, in ticks of the lanes' clock, plus 3. At the end
-of a run, with traffic stopped and all events retired or drained, the bench reads all
+forwarded packet's age must be at most its age received plus ``LINK_ALLOW`` plus its
+time in the node in ticks of the lanes' clock, plus 3, and at least that sum less the
+ticks of its way through the node (see Release 2.2). At the end of a run, with traffic stopped and all events retired or drained, the bench reads all
 counters and compares them with the model's bounds, the status counters exactly
 with the status packets seen (see Release 2.1). It also checks the event
 accounting equation, that ``INFLIGHT``, ``FILLS`` and ``HOLDERS`` are zero, that each
@@ -67,8 +67,9 @@ sender, sender joined, holder joined, holder timed out, crossed CDPs, a CDP for 
 unowned event, two matches of one event, a duplicate CDP, a near miss outside the
 window, a packet out of the field of view and equal times. Background packets on both
 links use bins that no event uses. A run passes when its last line is ``BENCH PASS``.
-A watchdog ends a run that has not finished after 600 us of simulated time (1.8 ms for
-``resets``, and 200 us plus 20 us per stop for ``stops``).
+A watchdog ends a run that has not finished after 600 us of simulated time (1.5 ms for
+``review3`` and ``review22``, 1.8 ms for ``resets``, 2 ms for ``stopfields``, and 200 us
+plus 20 us per stop for ``stops``).
 
 Runs
 ----
@@ -145,7 +146,8 @@ is 8.333 ns in all of them.
        drained core stop at the 52.3 us bound, with the ``rxu`` receiver held in reset
        under a packet start on every word and ``txd`` held, must leave
        ``RXU_RESET_DROP`` and ``TXD_HOLD_TICKS`` exact. A last case flushes five true
-       pairs from the ``rxd`` FIFO alone at a resume.
+       pairs from the ``rxd`` FIFO alone at a resume. The cases of ``review22`` follow
+       (see Release 2.2).
    * - ``crc``
      - CRC errors, framing errors and lane alignment on both receivers, packets of
        other types passed over without a count, a re-alignment right behind a complete
@@ -172,39 +174,6 @@ In sign-off run r13 the twelve runs took 9.0 s together in Verilator, 4.0 s of i
 in ``resets``, after a build of the bench.
 ``tools/bench_fourstate.sh`` runs the same runs in the four-state simulator, outside
 the sign-off command.
-
-The run ``review22`` is not one of the twelve. It brings a node up, runs the cases
-named by ``+case=NAME`` (every case without it), drains and reconciles every counter
-with the model. Each case fails on the RTL of release 2.1, except ``collection``, whose
-fault (an unsynchronized crossing) cannot show in a simulation without delays.
-
-.. list-table:: Cases of ``review22``
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Case
-     - What it covers
-   * - ``resent_age``
-     - Six trials of six true pairs for other nodes on ``rxd`` with ages 0 to 30,
-       forwarded to ``txu``. 150 to 500 ns after the first arrives, ``rst_tx_n`` falls
-       in word 6 of a pair, in word 1 of a pair right behind another, or in a word
-       between, and is held 80 to 300 ns with ``clk_tx`` running or while ``clk_tx``
-       stops for 0.1 to 1.5 us. Every pair sent must carry its age received plus its
-       time in the node plus ``LINK_ALLOW``, within 2 units above and 3 below, less
-       the clock stop for a pair sent after it.
-   * - ``stop_node``
-     - A relayed stop from node 360 with no further status, then a core reset of 1 to
-       4 us, with the clock running and over a drained clock stop. Then eight trials
-       of a relayed stop from one node and a status from another, caught 0 to 6
-       ``clk_rxu`` cycles after its last word by an ``rst_tx_n`` of 0.1 to 0.8 us.
-       After each, ``STATUS.ring_stop`` and ``STATUS.stop_node`` must equal the stop
-       fields that both lanes send.
-   * - ``collection``
-     - ``txu`` held by the upstream neighbour with six true pairs queued, then
-       ``CTRL.collection`` set and cleared again while the hold is still reported.
-       The queued pairs must leave, ``STATUS.txu_hold`` must read 0 and
-       ``TXU_HOLD_TICKS`` must stand still while it is set, and the lane must hold
-       again, counting every tick, once it is cleared.
 
 Runs of release 1.1
 -------------------
@@ -726,138 +695,213 @@ stay under the 5 s per run of ``design.json``. ``resets`` (8.3 s) and ``stopfiel
 Release 2.2
 -----------
 
-The ``review22`` run, which is not one of the twelve runs of ``design.json``, brings a
-node up, runs the cases that ``+case=NAME`` selects (all of them by default), drains
-and reconciles every counter with the model. Each case fails on the RTL of release 2.1.
+Release 2.2 repairs eleven faults that release 2.1 shows at its ports or in its
+crossings, and each repair has a case in the run ``review22``. The run brings a node up,
+runs the cases that ``+case=NAME`` selects (every case without it), drains the node and
+reconciles every counter with the model. Each case starts from a settled node and
+leaves one, with its counts given to the model, so the cases run in any order.
+``review22`` is not one of the twelve runs of ``design.json``, so ``review3`` runs all
+its cases after its own and before its reconciliation. The sign-off bench, its netlist
+runs and its mutant draw therefore take them with ``review3``.
 
-.. list-table:: Cases of the review22 run
-The cases of release 2.2 form the run ``review22`` of the testbench, which brings a node
-up, runs the cases chosen by ``+case`` (all of them by default), drains and reconciles
-every counter with the model.
-
-.. list-table:: Cases of the run review22
+.. list-table:: Cases of the run ``review22``
    :header-rows: 1
-   :widths: 18 82
+   :widths: 13 33 30 24
 
    * - Case
-     - What it covers
-   * - ``sensor_stop``
-     - Eight sensor stops with acquisition active. ``rst_sns_n`` falls a quarter period
-       after the ``clk_sns`` edge that transfers an event's beat 11, or after the next
-       edge, in turn, and ``clk_sns`` stops at once for 3 us. The reset is released 4 to
-       8 cycles after the clock returns. An event of the first kind must count once in
-       ``EV_ACCEPTED`` and ``EV_STALE`` and send no coincidence packet. One of the second
-       kind must send its packet with its age counted from the first offer of beat 0.
-       ``EV_CUT`` must not move. On release 2.1 both kinds sent their packets about
-       3.5 us after the stop began, with age 9 or 10 where 57 units had passed.
-
-The model applies the same rule in every run. It expects an event whose beat 11 is
-taken at the last ``clk_sns`` edge before ``rst_sns_n`` falls to end as ``EV_STALE``
-without a coincidence packet, and the stop-and-restart balance counts such an event
-among those accepted but never published.
-The cases of release 2.2 are gathered in the run ``review22``, which is not one of the
-twelve runs of ``design.json``. It brings a node up, runs the cases that ``+case=NAME``
-selects (all of them without it), drains the node and reconciles every counter with the
-model. Each case starts from a settled node and leaves one.
-
-.. list-table:: Receiver cases of run ``review22``
-The cases of release 2.2 run in ``review22``, which is not one of the twelve runs of
-``design.json``. It brings a node up, runs the cases chosen by ``+case=NAME`` (all of them
-without it), drains and reconciles every counter with the model. Each case starts and
-ends with a settled node, so the cases run in any order.
-
-.. list-table:: Cases of ``review22``
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Case
+     - What it drives
      - What it checks
+     - Message on release 2.1
+   * - ``sensor_stop``
+     - Eight sensor stops with acquisition active, ``HOPS`` 4 and ``LINK_ALLOW`` 1.
+       ``rst_sns_n`` falls a quarter period after the ``clk_sns`` edge that transfers
+       an event's beat 11, or after the next edge, in turn, and ``clk_sns`` stops at
+       once for 3 us. The reset is released 4 to 8 cycles after the clock returns.
+     - An event of the first kind counts once in ``EV_ACCEPTED`` and ``EV_STALE`` and
+       sends no coincidence packet. One of the second kind sends its packet with its
+       age counted from the first offer of beat 0. ``EV_CUT`` does not move.
+     - ``sensor stop 1, ...: own packet sent 3515 ns after its beat 11 was
+       transferred, with age 10, where 57.4 units passed ..., so the clk_sns stop is
+       missing from its age``
    * - ``rx_reset``
-     - On each receiver, a coincidence packet (``rxu``) or true pair (``rxd``) with its
-       start K in each byte lane. The receiver's reset falls three quarters of a period
-       after the edge that samples the packet's second-to-last received word, or in the
-       top lane its last word, with the clock running on for 4 to 200 cycles or stopped
-       at once for 1 to 5 us. ``RX*_RESET_DROP`` must rise by exactly 1, and the packet
-       must be neither forwarded nor looked up.
+     - On each receiver, a coincidence packet (``rxu``) or true pair (``rxd``) with
+       its start K in each byte lane. The reset falls three quarters of a period after
+       the edge that samples the packet's second-to-last received word, or in the top
+       lane its last word, with the clock running on for 4 to 200 cycles or stopped at
+       once for 1 to 5 us.
+     - ``RX*_RESET_DROP`` rises by exactly 1, and the packet is neither forwarded nor
+       looked up.
+     - ``rx reset: rxu, coincidence in lane 0, clock running: RXU_RESET_DROP rose by
+       0, expected 1 for the packet that the reset cut`` (all 16 trials)
+   * - ``rx_stop_publish``
+     - On each receiver and in each byte lane, a coincidence packet (``rxu``), a CDP
+       or true pair for another node (``rxd``) or a status packet, whose last received
+       word is sampled one or two edges before the receiver's reset falls. The clock
+       stops at once for 0.3 to 2 us, and the reset is released 4 to 8 cycles after
+       it returns.
+     - A data packet leaves with at least its age, ``LINK_ALLOW`` and its ticks in the
+       node less 4, or counts once in ``RX*_RESET_DROP``, and not both. A status
+       counts once exactly when it is taken at the first edge after the reset falls or
+       later.
+     - ``rx stop publish: rxu, coincidence in lane 0, ...: sent on txd with age 6
+       after 1483 ns in the node, ..., so its wait behind the stopped clock is
+       missing from its age`` (21 of 24 data packets, and 8 of 16 statuses lost
+       without a count)
    * - ``realign_errors``
      - On each receiver and in each byte lane, a packet whose last word carries 0xBC
        with its K flag in byte 2, a lone start word with K 0xFC, or one to five words
-       of a packet and a start word with K 0xFC, followed by a good packet whose start K
-       lies one to three comma bytes later or cuts the last word short. ``RX*_FRAME_ERR``
-       must rise by exactly 2, 2 and 3, ``RX*_CRC_ERR`` not at all, and the good packet
-       must be forwarded.
+       of a packet and a start word with K 0xFC, each followed by a good packet whose
+       start K lies one to three comma bytes later or cuts the last word short (136
+       trials).
+     - ``RX*_FRAME_ERR`` rises by exactly 2, 2 and 3, ``RX*_CRC_ERR`` not at all, and
+       the good packet is forwarded.
+     - ``re-alignment errors: rxu, ...: RXU_FRAME_ERR rose by 1, expected 2`` (100 of
+       136 trials)
    * - ``config_writes``
-     - ``NODE`` and ``HOLD_LAPSE`` written 24 times each between values that differ in
-       every bit while both neighbours send status with ``hold = 1`` every 78 words and
-       the upstream one sets and clears a relayed stop. Both holds must stay in force,
-       a true pair must wait on ``txu``, and ``STATUS`` and the ``txd`` status must
-       follow every set and clear. A stop from a ``NODE`` just written is not relayed,
-       and a hold lapses within the stated latency of a ``HOLD_LAPSE`` written below
-       its silent ticks.
-   * - ``rx_stop_publish``
-     - On each receiver and in each byte lane, a coincidence packet (``rxu``), a CDP or
-       true pair for another node (``rxd``) or a status packet, whose last received word
-       is sampled one or two edges before the receiver's reset falls. The clock stops
-       at once for 0.3 to 2 us and the reset is released 4 to 8 cycles after it
-       returns. A data packet must either leave with at least its age, ``LINK_ALLOW``
-       and its ticks in the node less 4, or be counted once in ``RX*_RESET_DROP``, and
-       not both. A status must count once exactly when it is taken at the first edge
-       after the reset falls or later. On release 2.1, 21 of the 24 data packets left
-       after the clock returned with the stop missing from their age, and 8 of the 16
-       statuses were lost without a count.
-
-The simulation has no metastability, so a value taken partly old and partly new, which
-``config_writes`` would show at the ports, cannot arise in it, and the case passes on the
-RTL of release 2.1 as well. The crossing itself is checked by the sign-off crossing check
-on the synthesized netlist.
+     - ``NODE`` written 24 times between 0x0F0 and 0x10F and ``HOLD_LAPSE`` between 128
+       and 127, values that differ in every bit, while both neighbours send status with
+       ``hold = 1`` every 78 words and the upstream one sets and clears a relayed stop
+       from node 0x0FF in turn.
+     - Both holds stay in force and a true pair waits on ``txu``. ``STATUS`` and the
+       ``txd`` status follow every set and clear. A stop from a ``NODE`` just written
+       is not relayed, and a hold lapses within the stated latency of a
+       ``HOLD_LAPSE`` written below its silent ticks.
+     - None, the case passes (see below).
+   * - ``resent_age``
+     - Six trials of six true pairs for other nodes on ``rxd`` with ages 0 to 30,
+       forwarded to ``txu``. 150 to 500 ns after the first arrives, ``rst_tx_n`` falls
+       in word 6 of a pair, in word 1 of a pair right behind another, or in a word
+       between, and is held 80 to 300 ns with ``clk_tx`` running or over a ``clk_tx``
+       stop of 0.1 to 1.5 us.
+     - Every pair sent carries its age received plus its time in the node plus
+       ``LINK_ALLOW``, within 2 units above and 3 below, less the clock stop for a pair
+       sent after it.
+     - ``resent_age: true pair sent after the clk_tx reset with age 63, expected 34.5
+       to 39.5`` (four of six trials)
+   * - ``stop_node``
+     - A relayed stop from node 360 with no further status, then a core reset of 1 to
+       4 us, with the clock running and over a drained clock stop. Then eight trials of
+       a relayed stop from one node and a status from another, caught 0 to 6
+       ``clk_rxu`` cycles after its last word by an ``rst_tx_n`` of 0.1 to 0.8 us.
+     - After each, ``STATUS.ring_stop`` and ``STATUS.stop_node`` equal the stop fields
+       that both lanes send.
+     - ``stop_node: core reset of 2317 ns: STATUS reads ring_stop 1 stop_node 0, the
+       lanes send stop 1 stop_node 360 stop_hops 39`` (all ten trials)
+   * - ``collection``
+     - ``txu`` held by the upstream neighbour with six true pairs queued, then
+       ``CTRL.collection`` set and cleared again while the hold is still reported.
+     - The queued pairs leave, ``STATUS.txu_hold`` reads 0 and ``TXU_HOLD_TICKS``
+       stands still while it is set (0 ticks in 2 us), and the lane holds again and
+       counts every tick (32 in 2 us) once it is cleared.
+     - None, the case passes (see below).
+   * - ``retire_held``
+     - ``txu`` held by the upstream neighbour's status and the pair TX FIFO above 205
+       words, so that the pair unit cannot send. Twelve events are matched at once as
+       senders, eight enter the pair unit and four count ``MATCH_BUSY``. A CDP for each
+       unowned event arrives 8, 12, 16 and 20 ticks after its age passed
+       ``RETENTION``.
+     - After the hold ``CDP_NO_EVENT`` has risen by 4 and ``PAIR_FORMED`` by 0. Every
+       sender's CDP, built when its event was more than 63 ticks old, carries age 63
+       and is dropped at the ``txu`` head.
+     - ``retire_held: CDPs that arrived 8 to 20 ticks after their events reached
+       RETENTION joined them``
+   * - ``rated_timeouts``
+     - ``clk_sns`` at 200 MHz, so that events reach the core every 12 core cycles, with
+       ``HOLD_TIMEOUT`` 36 and ``RETENTION`` 54, in five bursts of 60 events. The first
+       32 events of each burst are matched at once as senders or as holders joined by
+       their partner's CDP. Later ones are matched as holders 3 to 5 ticks after
+       ``HOLD_TIMEOUT``, or get a CDP 3 to 6 ticks after ``RETENTION``. CDPs and true
+       pairs for other nodes pass at 0.8 per us on free lanes.
+     - No holder matched after ``HOLD_TIMEOUT`` sends a time-out CDP, and every holder
+       matched before it and not joined sends one or is counted in ``TXU_EXPIRED`` or
+       ``MATCH_BUSY``. No late CDP joins, and every own CDP and true pair carries its
+       event's age within the bench's tolerance.
+     - ``rated_timeouts: holder ... first matched at age 40.7, after HOLD_TIMEOUT 36,
+       sent a time-out CDP`` (seeds 1 to 16)
    * - ``sweep_reads``
-     - Four index sweeps, two after ``CTRL.index_clear`` and two after an undrained
-       ``rst_core_n`` pulse of 5 to 20 cycles, each with a live event in the history.
-       0.1 to 1.8 us into the sweep a coincidence packet for that event (``hops_left``
-       3, age 2) arrives on ``rxu``, and a CDP for another node (age 2) and a CDP
-       addressed here for the event arrive on ``rxd``. Both forwarded packets must
-       leave with at least their age, ``LINK_ALLOW`` and their ticks in the node less 4,
-       or be counted as dropped. The CDP addressed here must count ``CDP_NO_EVENT``, and
-       ``MATCHES``, ``EV_MULTIPLE`` and ``MATCH_BUSY`` must not move.
+     - Two index sweeps after ``CTRL.index_clear`` and two after an undrained
+       ``rst_core_n`` pulse of 5 to 20 cycles, each with a live event. 0.1 to 1.8 us
+       into the sweep a coincidence packet for that event (``hops_left`` 3, age 2)
+       arrives on ``rxu``, and a CDP for another node (age 2) and a CDP addressed here
+       for the event arrive on ``rxd``.
+     - Both forwarded packets leave with at least their age, ``LINK_ALLOW`` and their
+       ticks in the node less 4, or are counted as dropped. The CDP addressed here
+       raises ``CDP_NO_EVENT`` by exactly 1, and ``MATCHES``, ``EV_MULTIPLE`` and
+       ``MATCH_BUSY`` do not move.
+     - ``txd: forwarded coincidence ... has age below 30 after 1969 ns in the node
+       (received with age 2)``
    * - ``join_waits``
      - ``txu`` held by the upstream neighbour's status and 204 words of true pairs in
        the pair FIFO. Twelve events are matched at once as senders, the first sender's
        CDP takes the FIFO above 80 %, and the pair unit fills. 0.5 us later two CDPs
-       addressed here arrive on ``rxd``, then three CDPs and three true pairs for other
-       nodes with age 2, and the hold is released 1.5 to 2 us later. The true pairs
-       must leave with their ticks in the node in their age (63 here), every CDP whose
-       age so counted exceeds ``RETENTION`` must be dropped at the head and counted in
-       ``TXU_EXPIRED`` with the pair unit's own expired CDPs, and the twelve matches and
-       both CDPs addressed here must each be counted once.
+       addressed here arrive on ``rxd``, then three CDPs and three true pairs for
+       other nodes with age 2, and the hold is released 1.5 to 2 us later.
+     - The true pairs leave with their ticks in the node in their age (63 here).
+       Every CDP whose age so counted exceeds ``RETENTION`` is dropped at the head and
+       counted in ``TXU_EXPIRED`` with the pair unit's own expired CDPs. The twelve
+       matches and both CDPs addressed here count once each.
+     - ``txu: forwarded CDP ... has age below 63 after 5267 ns in the node (received
+       with age 2)``, and ``RXD_OVERFLOW`` 1
    * - ``unused_bits``
-     - The CDP ``7C5B2825 3712607E 004A92F8 DCBCE99D`` for node 182, with a good CRC over
-       ``W3[31:16] = 0xDCBC``, and three true pairs with ``W4`` and ``W5[31:16]``
-       nonzero, on ``rxd``. On ``txu`` these bits must be zero and the CRC must be the
-       one over the words sent.
+     - On ``rxd``, the CDP ``7C5B2825 3712607E 004A92F8 DCBCE99D`` for node 182, with a
+       good CRC over ``W3[31:16] = 0xDCBC``, and three true pairs with ``W4`` and
+       ``W5[31:16]`` nonzero.
+     - On ``txu`` these bits are zero and the CRC is the one over the words sent.
+     - ``txu: bad packet: nonzero unused bits in CDP W3``
 
-The model holds every forwarded packet on either lane to the same least age, counted in
-``clk_tx`` edges, which the lanes' time base follows. The ticks of the way from the
-receive port to the TX FIFO write (7 link and 10 core cycles) and one tick of rounding
-are left out. A packet that crossed a disturbance is held only to 50 ticks less, since
-it may have waited in a stopped receiver. In the twelve runs every other forwarded packet
-came out at least one tick above this bound. The sinks of both lanes also refuse any
-packet with a nonzero unused bit, in every run.
-     - What it checks
-   * - ``retire_held``
-     - ``txu`` is held by the upstream neighbour's status and the pair TX FIFO is filled
-       above 205 words, so that the pair unit cannot send. Twelve events are matched at
-       once as senders, eight enter the pair unit and four count ``MATCH_BUSY``. A CDP
-       for each unowned event arrives 8, 12, 16 and 20 ticks after its age passed
-       ``RETENTION``. After the hold ``CDP_NO_EVENT`` must have risen by 4 and
-       ``PAIR_FORMED`` by 0, and every sender's CDP, built when its event was more than
-       63 ticks old, must carry age 63 and be dropped at the ``txu`` head.
-   * - ``rated_timeouts``
-     - ``clk_sns`` at 200 MHz and five bursts of 60 events at the rated rate, with
-       ``HOLD_TIMEOUT`` 36. The first events of each burst load the pair unit with
-       senders and joined holders, and later ones are matched 3 to 5 ticks after
-       ``HOLD_TIMEOUT`` or get a CDP 3 to 6 ticks after ``RETENTION``. No holder matched
-       after ``HOLD_TIMEOUT`` may send a time-out CDP, every holder matched before it and
-       not joined must send one (or be counted in ``TXU_EXPIRED`` or ``MATCH_BUSY``), no
-       late CDP may join, and every own CDP and true pair must carry its event's age
-       within the bench's age tolerance. The model takes the sensor domain's wait at
-       the faster clock as the block counts it.
+``config_writes`` and ``collection`` pass on the RTL of release 2.1 too. Their fault is
+a crossing without a synchronizer, of ``NODE`` and ``HOLD_LAPSE`` into the receivers and
+of ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` into
+``clk_tx``. Such a crossing goes wrong only when a flop takes a value partly old and
+partly new through metastability, which a simulation without delays cannot produce, and
+no input shows the old structure's fault at the ports. The two cases therefore check
+the function of the handshakes that replace these crossings. The crossing structure is
+checked by sign-off's crossing check on the synthesized netlist, where every new crossing
+must be one of the listed schemes, and that check passed.
+
+``make cases-before`` runs each of the other eleven cases in the four-state simulator
+twice: on the RTL, where it must pass, and on the RTL of release 2.1, taken from the
+release's commit, where the run must fail and its log must contain the message of the
+table. A case that cannot run fails the target. CI and ``make signoff`` run it.
+
+The model changed in these ways, which apply to every run:
+
+* A forwarded packet on either lane is held to a least age, its age received plus
+  ``LINK_ALLOW`` plus its ticks in the node, and to the same sum plus 3 from above. The
+  ticks are counted in ``clk_tx`` edges, which the lanes' time base follows, so a
+  ``clk_tx`` absence is left out, and the way from the receive port to the TX FIFO write
+  (7 link and 10 core cycles) and one tick of rounding are taken off the least age. A
+  packet that crossed a disturbance is held to 50 ticks less, since it may have waited
+  in a stopped receiver. In the twelve runs every other forwarded packet came out at
+  least one tick above the least age. On ``txu`` the model bounded these ages only from
+  below before, so a true pair sent again with age 63 after a ``clk_tx`` reset passed
+  every run.
+* Both sinks refuse any packet with a nonzero unused bit.
+* The sensor domain counts its wait in ticks of a 100 MHz ``clk_sns``, so at a faster
+  clock the block takes the wait from the first offer to beat 11 as longer than it was.
+  The model moves each event's age origin by the difference at its acceptance.
+* An event whose beat 11 is transferred at the last ``clk_sns`` edge before
+  ``rst_sns_n`` falls is expected to count as ``EV_STALE`` with no coincidence packet,
+  and a packet of it fails the run. A core reset within 10 us may find it in the
+  estimator, so ``EV_RESET_LOST`` is then allowed instead. The stop-and-restart balance
+  counts such events among those accepted and never published, where it had required
+  every accepted event to be published or dropped.
+* In ``stops`` the stop of ``clk_tx`` has both neighbours report a hold until words
+  wait in both TX FIFOs, so coincidence packets can expire at the held ``txd`` head. The
+  run reads ``TXD_EXPIRED`` and ``TXU_EXPIRED`` before it raises the hold and after the
+  lanes are back in service, and gives the model the difference as possible expiries.
+* A join that finds the pair unit full forms no pair, so the reconciliation allows
+  missing own true pairs up to ``MATCH_BUSY``, as it already did for own CDPs. The
+  window in which a CDP's join and a coincidence packet's lookup may race is 200 ns,
+  down from 500 ns, since a join no longer waits for the pair unit.
+* The reconciliation keeps what a case has told the model of ``MATCH_BUSY``, the hold
+  ticks and ``STOP_TICKS``, and ``review3`` gives the model the hold and stop ticks of
+  its own cases as counts.
+* ``INFLIGHT[25:16]`` now counts retired events whose outcome the pair unit has not yet
+  counted. Case ``core_reset_losses`` of ``resets`` expects all three such events of its
+  trial inside ``INFLIGHT``, none outside.
+* An index sweep no longer holds the receive FIFOs, so the trial of ``resets`` that
+  queued a burst of joins in a sweep now places its core resets across a stream of CDPs
+  addressed here as they arrive (23 resets, each flushing 1 to 3 joins).
+
+Coverage and mutant figures: see the sign-off run of release 2.2 (runs/r28_release_2_2.rst).
