@@ -18,6 +18,84 @@ next edge must know whether the coming edge transfers beat 0 or beat 11, so
 that ready never falls inside an event. Their budget is the same 4.5 ns of the
 10 ns period as for the other sensor inputs.
 
+Release 2.2
+-----------
+
+Release 2.2 repairs faults that release 2.1 shows at its ports and in its crossings, and
+is laid out anew from RTL. Its pins, outline, keep-out, supply pins, clocks and modes
+are those of release 2.1, and so is the abstract (LEF), so the chip's floorplan and its
+wiring to the block do not change. The register map keeps its addresses and fields.
+For the chip:
+
+* The clock trees were built again, so the insertion delays moved (table under Clocks
+  and port timing). At the slow corner ``clk_core`` arrives at (figure of run r28),
+  ``clk_sns`` at (figure of run r28), ``clk_rxu`` at (figure of run r28), ``clk_rxd``
+  at (figure of run r28) and ``clk_tx`` at (figure of run r28), so the chip balances to
+  release 2.2's Liberty views.
+* Power on the sustained workload at the typical corner is (figure of run r28), against
+  40.85 mW for release 2.1.
+* ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` may be written
+  at any time. The transmit lanes take the four together within 5 core and 8 ``clk_tx``
+  cycles of the write's access edge, so every packet is checked and built with either
+  the old or the new values of all four.
+* ``NODE`` and ``HOLD_LAPSE`` reach the receivers through a handshake. A receiver uses
+  a written value from the third edge of its clock after the core edge that follows the
+  access edge, and at most 3 core and 6 receiver cycles after the access edge while an
+  earlier write is still on its way. A value written while a receive clock is stopped
+  is taken at the third edge after the clock returns. ``HOLD_LAPSE`` may be written at
+  any time, and ``NODE`` still only while acquisition is inactive and both lanes are
+  idle.
+* ``STATUS.stop_node`` reads 0 while no relayed stop is in force. With
+  ``STATUS.ring_stop`` it follows the relayed stop that the lanes hold, in every state
+  of the core and of ``clk_tx``, 2 ``clk_tx`` and 4 core cycles after the lanes change
+  it. A core reset no longer leaves it at 0 while the lanes send a stop, and a status
+  that a ``clk_tx`` reset catches before the lanes take it never reaches it.
+* Every event retires at ``RETENTION``, whatever the lanes and the pair unit do.
+  ``INFLIGHT[25:16]`` counts the events in the history whose outcome is not yet
+  counted, the live events and the retired events whose records the pair unit has not
+  yet handled, so it can stay above zero while the pair TX FIFO holds 205 words or
+  more. ``EV_RESET_LOST`` counts such events at a core reset. The time-out is decided
+  as at the moment the event's age reaches ``HOLD_TIMEOUT``, so a holder first matched
+  at or after that age never sends a time-out CDP.
+* ``MATCH_BUSY`` counts CDP joins besides first matches. A CDP addressed here that finds
+  its event while the pair unit has no room is dropped and counted there, and the event
+  keeps its state. Such a CDP never waits for the pair unit, so it no longer holds up
+  the ``rxd`` packets behind it.
+* The core keeps every event's age on 16 bits, so this node's CDPs and true pairs carry
+  their true age, saturating at 63, for up to 4.19 ms of waiting in the core. A true
+  pair sent again after a ``clk_tx`` reset carries its age received plus its residence
+  and ``LINK_ALLOW``, where release 2.1 sent 63.
+* Both receive FIFOs are read during an index sweep, after ``CTRL.index_clear`` or an
+  undrained core reset, so packets are forwarded during the sweep with their true age.
+  A lookup during the sweep finds no event, and a CDP addressed here then counts in
+  ``CDP_NO_EVENT``.
+* An event whose beat 11 is transferred at the last ``clk_sns`` edge before
+  ``rst_sns_n`` is asserted counts in ``EV_ACCEPTED`` and ends as ``EV_STALE`` without a
+  coincidence packet, because its wait under a stopped sensor clock cannot be measured.
+  Every other accepted event reaches the core with its waits measured. The front end
+  needs no change.
+* A received packet is committed, and can be read by the core, at the first rising edge
+  after the edge that samples its last word, or at the second when its start K came in
+  the top byte lane. ``rst_rxu_n`` and ``rst_rxd_n`` drop and count in
+  ``RX*_RESET_DROP`` the packet in progress and every packet or status packet whose
+  commit or taking would fall at or after the first rising edge after the pin falls,
+  since that edge can follow a clock stop of any length. A packet whose last word
+  arrived one or two cycles before a loss of lock is therefore counted as a reset drop,
+  where release 2.1 could forward it late or complete it from words sampled in reset.
+* Every error in the received word of a re-alignment, and in the bytes that a
+  re-aligning start K skips, is counted besides the re-alignment, so one re-alignment
+  can add up to 4 to ``RX*_FRAME_ERR``.
+* Forwarded CDPs and true pairs leave with their unused bits zero (CDP ``W3[31:16]``,
+  true pair ``W4`` and ``W5[31:16]``) and the CRC over the zeros, whatever they arrived
+  with.
+* A received packet reaches the core 1 to 3 receive clock cycles sooner than in
+  release 2.1 (3 for a true pair), so the link and SerDes latency may be up to 93.0 ns
+  in each direction (see Link latency and flow control), against 73.8 ns before.
+
+The interface specification gives each rule (Configuration, Ring stop, Time and age,
+Outcomes, Receiving, Resets and Contention), and the specification gives the mechanism
+and its crossing latencies.
+
 Release 2.1
 -----------
 
@@ -123,9 +201,10 @@ What changes in behaviour:
   after the reset carry ``stop = 1`` with ``stop_hops = 0`` until the next status from
   ``rxu`` is taken, which leaves the downstream nodes' own stop as it is. For this,
   ``rst_tx_n`` must be low for at least 4 ``clk_rxu`` and 1 ``clk_tx`` cycles with
-  ``clk_tx`` running (about 64 ns). ``NODE`` is now also read in ``clk_rxu``, under
-  the rule that already applies to it (written only while acquisition is inactive and
-  both lanes are idle).
+  ``clk_tx`` running (about 64 ns). ``NODE`` is now also read in ``clk_rxu``, which
+  release 1.1 leaves to the rule that already applies to it (written only while
+  acquisition is inactive and both lanes are idle). From release 2.2 it reaches the
+  receiver through a handshake (see Release 2.2).
 * ``STATUS.ring_stop``, acquisition and ``STOP_TICKS`` follow the relayed stop that the
   lanes hold. ``TXD_STATUS`` and ``TXU_STATUS`` count a status packet once its first
   word has gone out, so a ``clk_tx`` reset no longer counts one that no neighbour saw.
@@ -493,24 +572,22 @@ at 3 cycles of its clock.
    * - This node's receiver: port register, alignment, delimiting, CRC check
      - 3 ``clk_rxd`` cycles
      - 38.4
-   * - Published pointer stepping over a 6-word packet, one pair of words
-       per cycle
-     - 3 ``clk_rxd`` cycles
-     - 38.4
-   * - Pointer into ``clk_core`` (3 cycles), a packet of the pair unit in
-       progress (6 cycles) and forwarding to the TX FIFO (2 cycles)
+   * - Committed packet count into ``clk_core`` and the write pointer (3
+       cycles), a packet of the pair unit in progress (6 cycles) and forwarding
+       to the TX FIFO (2 cycles)
      - 11 ``clk_core`` cycles
      - 91.7
    * - Total without the link
-     - 39.5 words
-     - 505.2
+     - 36.5 words
+     - 466.8
 
-This leaves 147.6 ns for the two link crossings. The link and SerDes latency
-(L), from the block's transmit pins to the neighbour's receive pins, with
-serialization, the channel, clock recovery, deserialization and word alignment
-included, must therefore be at most 73.8 ns in each direction, which is 5.7
-words. A SerDes whose latency is a whole number of words may take 5 words
-(64.0 ns) each way. For the coincidence TX FIFO (102 words of headroom) the
+The receiver publishes each packet at the edge of its commit, so no cycles are
+added between the CRC check and the crossing. This leaves 186.0 ns for the two
+link crossings. The link and SerDes latency (L), from the block's transmit pins
+to the neighbour's receive pins, with serialization, the channel, clock
+recovery, deserialization and word alignment included, must therefore be at
+most 93.0 ns in each direction, which is 7.2 words. A SerDes whose latency is a
+whole number of words may take 7 words (89.6 ns) each way. For the coincidence TX FIFO (102 words of headroom) the
 status travels on ``txu`` behind packets of up to 6 words, while the packets to
 be absorbed are of 2 words. The same count leaves it more than 400 ns per
 direction, so the pair FIFO sets the bound.

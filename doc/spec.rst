@@ -1256,13 +1256,13 @@ the FIFO not draining at all and each synchronizer taken at 3 cycles of its cloc
    "Link and SerDes, upstream (words on their way)", "L", ""
    "Rest of a 6-word packet before its CRC is checked", "64.0", "5 words"
    "This node's ``rxd`` receiver: port flop, alignment, CRC check", "38.4", "3 cycles"
-   "Published write pointer stepping over a 6-word packet", "38.4", "3 ``clk_rxd`` cycles, one pair of words each"
-   "Pointer into ``clk_core``, a pair-unit packet in progress, forwarding", "91.7", "3 + 6 + 2 core cycles"
-   "Total", "505.2 + 2 L", ""
+   "Committed packet count into ``clk_core`` and the write pointer, a pair-unit packet in progress, forwarding", "91.7", "3 + 6 + 2 core cycles"
+   "Total", "466.8 + 2 L", ""
 
-The headroom is 51 words of 12.8 ns, 652.8 ns, so ``2 L <= 147.6 ns`` and the link and
-SerDes latency must be at most 73.8 ns in each direction, which is the bound in the
-integration notes. Status packets of the neighbour are counted as data, which adds a
+The receiver steps its committed packet count at the edge of the commit, so no cycles
+lie between the CRC check and the crossing. The headroom is 51 words of 12.8 ns,
+652.8 ns, so ``2 L <= 186.0 ns`` and the link and SerDes latency must be at most
+93.0 ns in each direction, which is the bound in the integration notes. Status packets of the neighbour are counted as data, which adds a
 little margin. The coincidence FIFO has 102 words of headroom and its neighbour's
 packets are 2 words long, so the same count leaves it more than 400 ns per direction.
 A packet that finds a FIFO full despite this, for example behind a longer link, is
