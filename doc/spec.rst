@@ -1320,33 +1320,40 @@ writes.
 Gated groups
 ~~~~~~~~~~~~
 
-The table lists the gates by unit. Flops are counted in the synthesized netlist, duty is
-the fraction of cycles in which an enable is high on the sustained workload, averaged
-over the unit's gates, and the saving is derived below.
+The table lists the gates by unit. Gates and flops are counted in the synthesized
+netlist of the present RTL, where each gate is the sg13g2_slgcp_1 cell ``u_cell`` of a
+``clock_gate`` instance. Duty is the fraction of cycles in which an enable is high on the
+sustained workload, averaged over the unit's gates, and the saving is derived below. Both
+were derived for release 2.0, and the later repairs changed only the counts of gates and
+flops.
 
 .. csv-table::
    :header: "Unit", "Clock", "Registers", "Enable terms", "Gates", "Flops", "Duty", "Saving (mW)"
    :widths: 13, 8, 25, 26, 6, 6, 7, 9
 
-   "``cfg_regs``", "core", "48 counters, read data", "the counter's count inputs, or its synchronized Gray count against its low bits; a read access", "49", "1,568", "0.9 %", "9.70"
-   "``pair_unit``", "core", "match record places, walker places, pending capture", "record written to the place; walker taken; SRAM access in the previous cycle", "13", "776", "0.7 %", "4.38"
-   "``history``", "core", "owner bits by 16 slots, captures, time and word registers", "insert or tag of a slot in the word; read owner; timeout read", "39", "773", "0.8 %", "4.25"
-   "``ring_rx`` (``rxd``)", "``clk_rxd``", "FIFO words, packet check", "write of the word; word start or body word", "33", "1,040", "1.0 %", "3.59"
-   "``ring_rx`` (``rxu``)", "``clk_rxu``", "FIFO words, packet check", "write of the word; word start or body word", "33", "944", "1.1 %", "3.36"
+   "``cfg_regs``", "core", "48 counters, read data, the receivers' held ``NODE`` and ``HOLD_LAPSE`` (one group per receiver)", "the counter's count inputs, or its synchronized Gray count against its low bits; a read access; a load of the receiver's held values", "51", "1,593", "0.9 %", "9.70"
+   "``pair_unit``", "core", "match record places with their entry stamps, walker places, pending capture", "record written to the place; walker taken; SRAM access in the previous cycle", "13", "859", "0.7 %", "4.38"
+   "``history``", "core", "owner bits by 16 slots, captures, time and word registers", "insert or tag of a slot in the word; read owner; timeout read", "37", "767", "0.8 %", "4.25"
+   "``ring_rx`` (``rxd``)", "``clk_rxd``", "FIFO words, packet check, ``hold_lapse``", "write of the word; word start or body word; change of the synchronized configuration request", "34", "1,048", "1.0 %", "3.59"
+   "``ring_rx`` (``rxu``)", "``clk_rxu``", "FIFO words, packet check, ``hold_lapse`` and ``own_node``", "write of the word; word start or body word; change of the synchronized configuration request", "34", "961", "1.1 %", "3.36"
    "``divider`` (two)", "core", "operands, seven stages, quotient", "valid of the stage's input", "18", "650", "4.5 %", "3.57"
    "``est_time``", "core", "offsets, corrected counts, terms, sum, reference, hold, output", "phase, beat, term and output valids", "7", "454", "24 %", "1.76"
    "``ring_tx``", "``clk_tx``", "prefetch queues, read captures, CRCs, marks, resend end", "capture into the queue slot; issue; status or packet start", "14", "365", "10 %", "1.24"
    "``match_engine``", "core", "join hold, E0 to E3 stage data", "join or coincidence taken; the previous stage's valid", "6", "223", "6 %", "1.21"
    "``ring_fwd``", "core", "own entry, forward entry, join and pair words, second time", "local or forward load; join start; copy or write", "7", "219", "9 %", "1.12"
    "``ibuf_reader``", "core", "birth table, staged beat", "birth published; buffer read; stage valid", "3", "233", "38 %", "1.03"
-   "``sns_if``", "``clk_sns``", "slot wait table", "event complete", "1", "126", "5.7 %", "0.63"
+   "``sns_if``", "``clk_sns``", "slot wait table and stale marks", "event complete", "1", "147", "5.7 %", "0.63"
    "``est_sums``", "core", "row and column sums, energy, moments, record", "fire, sum valid, sums done, divider valid", "4", "130", "20 %", "0.63"
    "``tx_fifo_write`` (two)", "core", "write pointer, SRAM address and data", "write valid", "2", "100", "19 %", "0.53"
    "``bin_index``", "core", "write word", "write operation", "1", "16", "9 %", "0.08"
-   "Total", "", "", "", "230", "7,617", "", "37.1"
+   "Total", "", "", "", "232", "7,765", "", "37.1"
 
 The configuration bank keeps its gate of release 1.0 (321 flops, opened by a register
-write), which the table leaves out. Of 10,388 flops, 7,938 are behind a gate.
+write), which the table leaves out, so the netlist has 233 gates. Of its 10,624 flops,
+8,086 are behind a gate. The groups of the receivers' configuration (the held values in
+``cfg_regs``, 17 and 8 flops, and the copies in ``ring_rx``) are new since the
+derivation and are left out of its duty and saving. The lane configuration and relayed
+stop mailboxes are not gated, like the rest of the stop mechanism.
 
 Registers that are never gated
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
