@@ -201,10 +201,10 @@ synchronizer is always a ``sync_bit`` flop.
 one per cycle toward the target, so its Gray code changes by one bit per cycle.
 
 ``clock_gate``: ``clk``, ``en``, ``test_en``, ``gclk``, built on sg13g2_slgcp_1, with
-``test_en`` always ``scan_en``. It is used once, in ``cfg_regs`` for the configuration
-bank. Its ``en`` is the write strobe or ``por_n`` low, so the bank also sees clock
-edges during a power-on reset, which a simulation that starts with ``por_n`` already
-low needs to reset it.
+``test_en`` always ``scan_en``. Every clock gate of the block is one (see Clock
+gating). The gate of the configuration bank in ``cfg_regs`` takes as ``en`` the write
+strobe or ``por_n`` low, so the bank also sees clock edges during a power-on reset,
+which a simulation that starts with ``por_n`` already low needs to reset it.
 
 SRAM wrappers (``sram_tp_256x32``, ``sram_sp_512x64``, ``sram_tp_512x16``,
 ``sram_tp_512x32``) take ``scan_en`` and per port ``clk``, ``en``, ``we``, ``addr``,
@@ -995,7 +995,7 @@ through the relay mailbox, with a waiting flag, a loading flag, a request, an
 acknowledge synchronizer and field registers. It takes its fields from one waiting
 register, which the newest status replaces. A status received while the mailbox is not
 yet acknowledged waits there. The waiting and loading flags are cleared at once by the
-receiver's ``arst_n`` and no item is transferred while ``srst_n`` is low, so a status
+receiver's ``arst_n`` and no item is transferred while ``rx_srst_n`` is low, so a status
 received before a loss of lock is never delivered after the relock. These flags feed
 surviving flops, against the rule for ``arst_n``. A transfer that the reset cuts can
 leave the field registers partly loaded, but no request toggles after it, and the next
