@@ -1396,9 +1396,10 @@ hundreds of flops until the reset trees are built. No enable takes a term from a
 clock's flops, such as the receive FIFO's read multiplexer, because a change there
 while the gate's latch closes would clip the gated clock of a whole group. The entry
 gates of the match engine and the join and pair word gates of the forwarding unit
-therefore open on every look at a FIFO head, a superset of their loads. The one
-exception is the configuration bank, which changes only while acquisition is off and
-both lanes are idle. The placement step stops on any other such path.
+therefore open on every look at a FIFO head, a superset of their loads. The registers
+that other domains use reach them only through the configuration handshakes, whose
+copies are loaded by gates of their own domain, so no enable takes a term from the
+configuration bank either. The placement step stops on any such path.
 
 Divider margin
 ~~~~~~~~~~~~~~

@@ -243,9 +243,8 @@ on the gated RTL as before.
 
 The gating adds these checks to the project's own:
 
-* The placement step stops on a gate enable that takes another clock's flops (the
-  configuration bank excepted, which changes only while acquisition is off and both
-  lanes are idle). It failed on the RTL before review row H1 was fixed, with 400
+* The placement step stops on a gate enable that takes another clock's flops, the
+  configuration bank's included since release 2.2. It failed on the RTL before review row H1 was fixed, with 400
   paths into four gates (run r19), and passes since.
 * The clock report measures insertion and skew through the gates and, for each gate,
   the mean arrival of its flops against its clock's mean at every corner. A gate that
@@ -333,9 +332,9 @@ a clean clone at commit a898f15, the cone check's bad input included.
    * - Placement clocks (``make check-place-clocks``)
      - The placement step's own checks, run on the placed database: every endpoint
        constrained and every register clocked, spare flops included, every path between
-       two clocks bounded, no gate enable taken from another clock's flops (the
-       configuration bank excepted), no spare flop behind a gate, and every gate within
-       50 um of the centroid of its flops. The step runs the first three before global
+       two clocks bounded, no gate enable taken from another clock's flops, no spare
+       flop behind a gate, and every gate within 50 um of the centroid of its flops,
+       moved out of any macro and its cut rows. The step runs the first three before global
        placement, and the gate and endpoint checks again at its end.
      - A register's clock cut before placement and a spare flop's clock cut after it
        (``check-place-clocks-bad``), a core gate's enable taken from a sensor flop

@@ -54,21 +54,17 @@ proc check_crossings {} {
 }
 
 # a clock gate's enable takes no term from another clock's flops: a change there
-# while the gate's latch closes would clip the gated clock of the whole group. The
-# configuration bank is exempt, since the interface lets it change only while
-# acquisition is off and both lanes are idle
+# while the gate's latch closes would clip the gated clock of the whole group
 proc check_gate_enables {} {
     set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp_*"] -filter "lib_pin_name == GATE"]
-    set config_clock [get_nets -of_objects [get_pins -quiet u_cfg_regs.u_cfg_gate.u_cell/GCLK]]
     set foreign {}
     foreach source [lmap clock [all_clocks] { get_name $clock }] {
         foreach path [find_timing_paths -from [get_clocks $source] -to $enables -path_delay max -group_path_count 100000 \
                 -endpoint_path_count 100] {
-            set start [get_cells -of_objects [get_property $path startpoint]]
-            set start_clock [get_nets -quiet -of_objects [get_pins -quiet -of_objects $start -filter "lib_pin_name == CLK"]]
-            if {[get_name [get_property $path endpoint_clock]] eq $source || $start_clock eq $config_clock} {
+            if {[get_name [get_property $path endpoint_clock]] eq $source} {
                 continue
             }
+            set start [get_cells -of_objects [get_property $path startpoint]]
             lappend foreign "[get_full_name [get_property $path endpoint]] from [get_full_name $start]"
         }
     }
