@@ -11,7 +11,11 @@ threads=$4
 command -v poppy >/dev/null 2>&1 || { echo "poppy not found" >&2; exit 1; }
 [ -f "$netlist" ] || { echo "no netlist $netlist" >&2; exit 1; }
 [ -f "$chains" ] || { echo "no chain listing $chains" >&2; exit 1; }
-[ "$netlist" -nt "$chains" ] || { echo "$netlist is older than $chains" >&2; exit 1; }
+# the listing and the netlist come from one layout when every listed flop is in it
+missing=$(awk 'NR == FNR { if ($1 ~ /^sg13g2_sdf/) { name = $2; sub(/^\\/, "", name); names[name] = 1 } next }
+    NF == 1 { name = $1; gsub(/\\/, "", name); if (!(name in names)) count++ } END { print count + 0 }' \
+    "$netlist" "$chains")
+[ "$missing" -eq 0 ] || { echo "$missing flops of $chains are not in $netlist" >&2; exit 1; }
 mkdir -p "$work"
 
 # lengths from the headers, each held to the flops listed under it
