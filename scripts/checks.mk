@@ -111,7 +111,7 @@ stops-bad:
 	rm -rf $(CHECK_DIR)/stops_bad
 	mkdir -p $(CHECK_DIR)/stops_bad/rtl
 	cp $(CHECK_RTL) $(CHECK_DIR)/stops_bad/rtl
-	sed -i 's/reset_events = {1.b0, in_packet} + /reset_events = /' $(CHECK_DIR)/stops_bad/rtl/ring_rx.sv
+	sed -i 's/reset_events = {2.b0, in_packet} + /reset_events = /' $(CHECK_DIR)/stops_bad/rtl/ring_rx.sv
 	! cmp -s rtl/ring_rx.sv $(CHECK_DIR)/stops_bad/rtl/ring_rx.sv
 	! tools/stops.sh $(CHECK_DIR)/stops_bad 1 $(STOPS_SEED) $(STOPS_COUNT) \
 		$(patsubst rtl/%,$(CHECK_DIR)/stops_bad/rtl/%,$(CHECK_RTL)) > $(CHECK_DIR)/stops_bad/report.log 2>&1
