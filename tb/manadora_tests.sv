@@ -2489,16 +2489,19 @@ package manadora_tests;
                        c(C_EV_CUT) + c(C_EV_FRAMING) + outcomes + inflight, 0, 0, widths));
       $display(balance("events accepted: bench against EV_ACCEPTED", sns_accepted, c(C_EV_ACCEPTED), 0, 0, widths));
       $display(balance("events cut: bench against EV_CUT", sns_cut, c(C_EV_CUT), 0, 0, widths));
-      // an event taken just before a sensor reset is never published and counts as EV_STALE.
-      // An undrained core reset discards events before they are published, in EV_RESET_LOST
-      // (estimator) and EV_STALE (input buffer), which also count other events.
+      // an event counted as EV_STALE is never published: one taken just before a sensor
+      // reset, one at the retention age on reaching the history, and one in the input buffer
+      // when the core leaves reset. Whether a sensor reset near the clock edge after beat 11
+      // came before that edge is decided inside the block, behind its clock tree, so the
+      // count is taken from EV_STALE rather than from the pins. An undrained core reset also
+      // discards events of the estimator in EV_RESET_LOST, which counts live events too.
       undrained_stops = 0;
       foreach (stop_log[i])
         if (stop_log[i].domain == D_CORE && !stop_log[i].condition)
           undrained_stops++;
       $display(balance("events accepted: published or dropped", c(C_EV_ACCEPTED),
-                       c(P_CO_LOCAL_SENT) + c(C_CO_LOCAL_DROP) + model.unmeasured_count, 0,
-                       undrained_stops > 0 ? c(C_EV_RESET_LOST) + c(C_EV_STALE) : 0, widths));
+                       c(P_CO_LOCAL_SENT) + c(C_CO_LOCAL_DROP) + c(C_EV_STALE), 0,
+                       undrained_stops > 0 ? c(C_EV_RESET_LOST) : 0, widths));
       $display(balance("rxu starts: receiver drops, flushed, read", rx_starts[0],
                        c(C_RXU_RESET_DROP) + c(C_RXU_OVERFLOW) + c(C_RXU_CRC_ERR) + c(C_RXU_FRAME_ERR)
                        + c(C_RXU_FLUSH) + c(C_CO_RETURNED) + c(P_CO_FWD) + c(C_CO_FWD_DROP), 0, 0, widths));
