@@ -8212,6 +8212,101 @@ package manadora_tests;
       #(1000.0);
     endtask
 
+    // Re-alignment to a lower lane: a start K in the old lane's top byte, followed in the same
+    // received word by data bytes and a good packet's start K. The skipped start K begins a word
+    // of the old lane that the new start cuts, so it counts a frame error of its own when it
+    // names no known type, and none when it names one or is a comma.
+    task review22_skip_trial(int domain, logic [7:0] value, int lane, int start);
+      link_source  source;
+      link_packet  good;
+      string       code;
+      string       what;
+      int          frame_address;
+      int          expected;
+      int          seen_before;
+      int          seen;
+      longint      frame_before;
+      longint      frame_after;
+      realtime     limit;
+      source = domain == D_RXU ? source_rxu : source_rxd;
+      frame_address = domain == D_RXU ? C_RXU_FRAME_ERR : C_RXD_FRAME_ERR;
+      good = domain == D_RXU ? coin_packet(190 + lane, 3, 2, background_time()) : pair_packet(2);
+      expected = value inside {K_COIN, K_STATUS, K_CDP, K_PAIR, K_COMMA} ? 1 : 2;
+      code = $sformatf("%02h", value);
+      what = $sformatf("skipped start: %s, K 0x%s in lane %0d, then %sa good %s in lane %0d", source.name,
+                       code.toupper(), lane, lane - start > 1 ?
+                       $sformatf("%0d data byte%s and ", lane - start - 1, lane - start > 2 ? "s" : "") : "",
+                       kind_name(good), start);
+
+      review22_align(source, domain, lane);
+      read_value(frame_address, frame_before);
+      seen_before = domain == D_RXU ? model.seen_fwd_coin : model.seen_fwd_pair;
+
+      @(negedge (domain == D_RXU ? vif.clk_rxu : vif.clk_rxd));
+      source.rotate((source.start_lane() - lane + 4) % 4);
+      source.stream.push_back({2'b01, value});
+      for (int b = lane - 1; b > start; b--)
+        source.stream.push_back({2'b00, 8'($urandom)});
+      good.sent_at = $realtime;
+      source.packets_started++;
+      source.push_packet(good, F_NONE);
+      while (!source.idle() || source.on_wire.size() != 0)
+        wait_edges(domain, 1);
+
+      limit = $realtime + 2000.0;
+      seen = 0;
+      while (seen < 1 && $realtime < limit) begin
+        #(10.0);
+        seen = (domain == D_RXU ? model.seen_fwd_coin : model.seen_fwd_pair) - seen_before;
+      end
+      if (seen != 1)
+        fail($sformatf("%s: the good packet was not forwarded", what));
+      read_value(frame_address, frame_after);
+      if (frame_after - frame_before != expected)
+        fail($sformatf("%s: %s rose by %0d, expected %0d", what, reg_name(frame_address),
+                       frame_after - frame_before, expected));
+      model.count(frame_address, expected);
+    endtask
+
+    // the four start types and every value one bit from them, on both receivers
+    task review22_skipped_start();
+      logic [7:0] types[4];
+      logic [7:0] values[$];
+      int         interval[2];
+      int         trial;
+      $display("[%0t] review22 skipped_start", $time);
+      types = '{K_COIN, K_STATUS, K_CDP, K_PAIR};
+      foreach (types[t])
+        for (int b = -1; b < 8; b++) begin
+          logic [7:0] value;
+          bit         listed;
+          value = b < 0 ? types[t] : types[t] ^ (8'h01 << b);
+          listed = 0;
+          foreach (values[i])
+            listed |= values[i] == value;
+          if (!listed)
+            values.push_back(value);
+        end
+
+      interval[0] = source_rxu.status_interval;
+      interval[1] = source_rxd.status_interval;
+      trial = 0;
+      for (int domain = D_RXU; domain <= D_RXD; domain++) begin
+        link_source source;
+        source = domain == D_RXU ? source_rxu : source_rxd;
+        review22_quiet(source, domain);
+        foreach (values[i]) begin
+          int lane;
+          lane = 1 + trial % 3;
+          review22_skip_trial(domain, values[i], lane, (trial / 3) % lane);
+          trial++;
+        end
+        source.status_interval = interval[domain - D_RXU];
+        source.status_request = 1;
+      end
+      #(1000.0);
+    endtask
+
     // the last status sent on txd carries these stop fields
     function void review22_expect_sent(string what, bit stop, int node_value, int hops);
       if (absent(lane_status[0])) begin
@@ -9516,6 +9611,7 @@ package manadora_tests;
       if (review22_selected("rx_reset")) review22_rx_reset();
       if (review22_selected("rx_stop_publish")) review22_rx_stop_publish();
       if (review22_selected("realign_errors")) review22_realign_errors();
+      if (review22_selected("skipped_start")) review22_skipped_start();
       if (review22_selected("config_writes")) review22_config_writes();
 
       // transmit lanes
