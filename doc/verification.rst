@@ -636,6 +636,12 @@ not finish fails the target.
      - ``ring_fwd.sv`` line 104: ``fwd_take`` made ``1'b0`` in the drop count
      - ``flow``
      - ``full FIFO: CO_FWD_DROP rose by 0, 40 of 296 packets found no room``
+   * - ``mutant-skip-known``
+     - ``ring_rx.sv`` line 303: bit 1 of ``skip_byte`` taken as 0 in the 0x9C compare
+       of ``skip_known``, so that K 0x9E skipped by a re-alignment names a known type
+     - ``review3``, case ``skipped_start``
+     - ``skipped start: rxd, K 0x9E in lane 1, then a good true pair in lane 0:
+       RXD_FRAME_ERR rose by 1, expected 2``
 
 Both targets passed at commit 61430cb, in about 10 s together. The lookups target failed,
 as it must, with the simulator taken off the path.

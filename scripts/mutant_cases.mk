@@ -1,12 +1,13 @@
 MUTANT_DIR := $(CHECK_DIR)/mutants
 comma      := ,
 
-.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop
+.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop mutant-skip-known
 
-mutant-cases: mutant-lookups mutant-co-fwd-drop
+mutant-cases: mutant-lookups mutant-co-fwd-drop mutant-skip-known
 
 # a survivor of the mutant draw applied to a copy of the RTL by scripts/mutants/NAME.sed, which
-# must change one line. The run passes on the RTL and must fail on the copy with the message.
+# must change one line. The run (RUN, or review22:CASE for one case that review3 also runs)
+# passes on the RTL and must fail on the copy with the message.
 # $(call mutant_case,NAME,FILE,RUN,MESSAGE)
 define mutant_case
 	rm -rf $(MUTANT_DIR)/$(1)
@@ -17,7 +18,7 @@ define mutant_case
 	tools/bench_run.sh $(MUTANT_DIR)/$(1)/rtl_run $(3) $(CHECK_RTL)
 	tools/bench_run.sh $(MUTANT_DIR)/$(1)/mutant_run $(3) \
 		$(patsubst rtl/%,$(MUTANT_DIR)/$(1)/rtl/%,$(CHECK_RTL)); test $$? -eq 1
-	grep -E '$(4)' $(MUTANT_DIR)/$(1)/mutant_run/$(3).log
+	grep -E '$(4)' $(MUTANT_DIR)/$(1)/mutant_run/$(subst :,_,$(3)).log
 endef
 
 # match_engine.sv: the lookup term of packets that end here stuck at 0, caught by the lookups
@@ -29,3 +30,8 @@ mutant-lookups:
 # FIFO of flow
 mutant-co-fwd-drop:
 	$(call mutant_case,co_fwd_drop,ring_fwd.sv,flow,BENCH ERROR: full FIFO: CO_FWD_DROP rose by [0-9]+$(comma) 40 of 296 packets found no room)
+
+# ring_rx.sv: bit 1 of the skipped byte stuck at 0 in the 0x9C compare of skip_known, which
+# takes K 0x9E for a known type, caught by the skipped start K of skipped_start
+mutant-skip-known:
+	$(call mutant_case,skip_known,ring_rx.sv,review22:skipped_start,BENCH ERROR: skipped start: rxd$(comma) K 0x9E in lane 1$(comma) then a good true pair in lane 0: RXD_FRAME_ERR rose by 1$(comma) expected 2)
