@@ -636,6 +636,12 @@ not finish fails the target.
      - ``ring_fwd.sv`` line 104: ``fwd_take`` made ``1'b0`` in the drop count
      - ``flow``
      - ``full FIFO: CO_FWD_DROP rose by 0, 40 of 296 packets found no room``
+   * - ``mutant-slot-wait``
+     - ``sns_if.sv`` line 220: bit 0 of ``wait_final`` made ``1'b0`` where input
+       buffer slot 13 takes its port wait
+     - ``review3``
+     - ``slot wait: events 6, 27 and every 21st after them, which share an input
+       buffer slot, read 0.96 units younger on average``
 
 Both targets passed at commit 61430cb, in about 10 s together. The lookups target failed,
 as it must, with the simulator taken off the path.
@@ -722,6 +728,17 @@ runs and its mutant draw therefore take them with ``review3``.
      - ``sensor stop 1, ...: own packet sent 3515 ns after its beat 11 was
        transferred, with age 10, where 57.4 units passed ..., so the clk_sns stop is
        missing from its age``
+   * - ``slot_wait``
+     - 105 events, one every 40 ``clk_sns`` cycles, each with 21 idle cycles after
+       beat 0, so that every event waits exactly 32 cycles (5 units) at the port and
+       each input buffer slot takes five of them.
+     - Every fourth event meets the same phases of the time bases. The age of each own
+       packet less its time from the first offer of beat 0 to its sending is compared
+       with that of the two nearest events of its class, and no slot's five events may
+       read more than 0.6 units younger on average. Over seeds 1 to 20 the worst slot
+       read 0.34 units younger.
+     - None, the case passes. It catches a surviving mutant (see Sign-off function
+       checks).
    * - ``rx_reset``
      - On each receiver, a coincidence packet (``rxu``) or true pair (``rxd``) with
        its start K in each byte lane. The reset falls three quarters of a period after

@@ -1,9 +1,9 @@
 MUTANT_DIR := $(CHECK_DIR)/mutants
 comma      := ,
 
-.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop
+.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop mutant-slot-wait
 
-mutant-cases: mutant-lookups mutant-co-fwd-drop
+mutant-cases: mutant-lookups mutant-co-fwd-drop mutant-slot-wait
 
 # a survivor of the mutant draw applied to a copy of the RTL by scripts/mutants/NAME.sed, which
 # must change one line. The run passes on the RTL and must fail on the copy with the message.
@@ -29,3 +29,8 @@ mutant-lookups:
 # FIFO of flow
 mutant-co-fwd-drop:
 	$(call mutant_case,co_fwd_drop,ring_fwd.sv,flow,BENCH ERROR: full FIFO: CO_FWD_DROP rose by [0-9]+$(comma) 40 of 296 packets found no room)
+
+# sns_if.sv: bit 0 of the port wait stuck at 0 in the write of input buffer slot 13, caught by the
+# slot_wait case at the end of review3, whose events all wait 5 units at the port
+mutant-slot-wait:
+	$(call mutant_case,slot_wait,sns_if.sv,review3,BENCH ERROR: slot wait: events [0-9]+$(comma) [0-9]+ and every 21st after them$(comma) which share an input buffer slot$(comma) read [0-9.]+ units younger)

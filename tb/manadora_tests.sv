@@ -117,6 +117,8 @@ package manadora_tests;
     bit          sns_orphans = 0;
     int          sns_orphan_beats = 0;
     int          sns_gap_percent = 0;
+    int          sns_pause = 0;
+    int          sns_pause_left = 0;
     bit          sns_continue_cut = 0;
     bit          sns_was_reset = 0;
     longint      sns_offered = 0;
@@ -157,6 +159,7 @@ package manadora_tests;
           if (sns_beat == 0) begin
             sns_offered++;
             sns_current.first_at = $realtime;
+            sns_pause_left = sns_pause;
             if (port_log_on) begin
               port_log_at.push_back($realtime);
               if (!sns_beat0_waited)
@@ -234,6 +237,11 @@ package manadora_tests;
       end
       if (sns_orphans) begin
         vif.sns_valid <= 1;
+        vif.sns_first <= 0;
+        vif.sns_data <= {$urandom, $urandom};
+      end else if (present(sns_current) && sns_beat > 0 && sns_pause_left > 0) begin
+        sns_pause_left--;
+        vif.sns_valid <= 0;
         vif.sns_first <= 0;
         vif.sns_data <= {$urandom, $urandom};
       end else if (present(sns_current)
@@ -7784,6 +7792,87 @@ package manadora_tests;
       model.advance($realtime);
     endtask
 
+    // Every event waits exactly 32 clk_sns cycles (5 units) from the first offer of its beat 0 to
+    // the transfer of beat 11, the front end leaving 21 idle cycles after beat 0. The events
+    // follow each other every 40 cycles (400 ns), so every fourth event meets the same phases of
+    // the three time bases and of clk_tx, and the residual of its age against the bench's clock
+    // is that of its neighbours in this class, but for a step of one unit where a slow drift of
+    // clk_core crosses a sampling edge. Five passes through the 21-event input buffer give each
+    // buffer position five events. By the Time and age section of the Manadora-CEP interface
+    // the sensor wait is part of every event's age, so a position whose events read younger
+    // than their class neighbours by more than 0.6 units on average has lost part of it.
+    task review22_slot_wait();
+      sensor_event events[$];
+      real         residual[$];
+      real         younger[21];
+      int          visits[21];
+      int          passes;
+      int          spacing;
+      int          worst;
+
+      $display("[%0t] review22 slot_wait: ages of events with equal sensor waits in every input buffer position", $time);
+      passes = 5;
+      spacing = 40;
+      acquisition(1);
+      sns_pause = 21;
+      wait_edges(D_SNS, 8);
+      for (int i = 0; i < 21 * passes; i++) begin
+        #(1.0);
+        events.push_back(push_event(SC_SINGLE));
+        wait_edges(D_SNS, spacing);
+      end
+      while (sns_queue.size() != 0 || present(sns_current))
+        #(10.0);
+      sns_pause = 0;
+      foreach (events[i])
+        wait_own(events[i], 3000.0);
+
+      // residual of each age against the time from the first offer to the packet on txd
+      foreach (events[i]) begin
+        sensor_event e;
+        e = events[i];
+        if (e.first_at - e.offered_at > 1.5 * period[D_SNS] || e.accepted_at - e.first_at > 32.5 * period[D_SNS])
+          fail($sformatf("slot wait: beat 0 of %s offered at %0.1f ns, taken at %0.1f ns, beat 11 at %0.1f ns, where sns_ready must take an event of 32 cycles at once",
+                         e.text(), e.offered_at, e.first_at, e.accepted_at));
+        residual.push_back(e.own_seen ? real'(e.own_age) - (e.own_seen_at - e.offered_at) / 64.0 : 0.0);
+      end
+
+      // each event against the two nearest of its class
+      foreach (events[i]) begin
+        real nearest;
+        int  found;
+        nearest = 0.0;
+        found = 0;
+        for (int step = 4; found < 2 && step < events.size(); step += 4) begin
+          if (i - step >= 0) begin
+            nearest += residual[i - step];
+            found++;
+          end
+          if (found < 2 && i + step < events.size()) begin
+            nearest += residual[i + step];
+            found++;
+          end
+        end
+        younger[i % 21] += nearest / 2.0 - residual[i];
+        visits[i % 21]++;
+      end
+      worst = 0;
+      for (int position = 0; position < 21; position++) begin
+        younger[position] /= real'(visits[position]);
+        if (younger[position] > younger[worst])
+          worst = position;
+        if (younger[position] > 0.6)
+          fail($sformatf("slot wait: events %0d, %0d and every 21st after them, which share an input buffer slot, read %0.2f units younger on average than the events of their class around them, so a unit of their 5-unit sensor wait is lost",
+                         position + 1, position + 22, younger[position]));
+      end
+      $display("[%0t] slot_wait: %0d events, at most %0.2f units younger on average in one input buffer slot (events %0d, %0d, ...)",
+               $time, events.size(), younger[worst], worst + 1, worst + 22);
+
+      acquisition(0);
+      #((model.effective_retention() + model.age_margin + 4) * 64.0 + 1500.0);
+      model.advance($realtime);
+    endtask
+
     // a status packet on an otherwise quiet link, so that the receiver is aligned to the lane
     // in which the next packet start will lie. Aligning to another lane counts one frame error.
     task review22_align(link_source source, int domain, int lane);
@@ -9511,6 +9600,7 @@ package manadora_tests;
     task review22_cases();
       // sensor
       if (review22_selected("sensor_stop")) review22_sensor_stop();
+      if (review22_selected("slot_wait")) review22_slot_wait();
 
       // receivers
       if (review22_selected("rx_reset")) review22_rx_reset();
