@@ -1,9 +1,9 @@
 MUTANT_DIR := $(CHECK_DIR)/mutants
 comma      := ,
 
-.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop mutant-skip-known
+.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop mutant-skip-known mutant-slot-wait
 
-mutant-cases: mutant-lookups mutant-co-fwd-drop mutant-skip-known
+mutant-cases: mutant-lookups mutant-co-fwd-drop mutant-skip-known mutant-slot-wait
 
 # a survivor of the mutant draw applied to a copy of the RTL by scripts/mutants/NAME.sed, which
 # must change one line. The run (RUN, or review22:CASE for one case that review3 also runs)
@@ -35,3 +35,8 @@ mutant-co-fwd-drop:
 # takes K 0x9E for a known type, caught by the skipped start K of skipped_start
 mutant-skip-known:
 	$(call mutant_case,skip_known,ring_rx.sv,review22:skipped_start,BENCH ERROR: skipped start: rxd$(comma) K 0x9E in lane 1$(comma) then a good true pair in lane 0: RXD_FRAME_ERR rose by 1$(comma) expected 2)
+
+# sns_if.sv: bit 0 of the port wait stuck at 0 in the write of input buffer slot 13, caught by the
+# slot_wait case at the end of review3, whose events all wait 5 units at the port
+mutant-slot-wait:
+	$(call mutant_case,slot_wait,sns_if.sv,review3,BENCH ERROR: slot wait: events [0-9]+$(comma) [0-9]+ and every 21st after them$(comma) which share an input buffer slot$(comma) read [0-9.]+ units younger)
