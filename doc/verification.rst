@@ -636,6 +636,11 @@ not finish fails the target.
      - ``ring_fwd.sv`` line 104: ``fwd_take`` made ``1'b0`` in the drop count
      - ``flow``
      - ``full FIFO: CO_FWD_DROP rose by 0, 40 of 296 packets found no room``
+   * - ``mutant-time-upper``
+     - ``history.sv`` line 118: bit 7 of ``time_upper`` made 1 where it is read
+     - ``review3``
+     - ``uptime_ages: event ..., first offered at tick 16346 after the core reset, sent
+       no CDP when matched as the earlier event at age 46, below RETENTION 54``
 
 Both targets passed at commit 61430cb, in about 10 s together. The lookups target failed,
 as it must, with the simulator taken off the path.
@@ -847,6 +852,17 @@ runs and its mutant draw therefore take them with ``review3``.
        ``W5[31:16]`` nonzero.
      - On ``txu`` these bits are zero and the CRC is the one over the words sent.
      - ``txu: bad packet: nonzero unused bits in CDP W3``
+   * - ``uptime_ages``
+     - Four events 1.5 us apart, the first 84 ticks before the core's count of ticks
+       since its last reset reaches 16,384 (1.05 ms), so that one of them is live
+       across that moment whatever the time base's phase at the reset. Each is matched
+       from ``rxu`` as the earlier event at age ``RETENTION`` less 8, and its partner's
+       CDP arrives on ``rxd`` 6 ticks after ``RETENTION``.
+     - Every event sends its CDP with its own age. ``MATCHES``, ``CDP_SENT``,
+       ``EV_SENDER`` and ``CDP_NO_EVENT`` rise by 4, and ``PAIR_FORMED`` and
+       ``EV_STALE`` do not move.
+     - None, the case passes. It catches a survivor of release 2.2's mutant draw (see
+       below).
 
 ``config_writes`` and ``collection`` pass on the RTL of release 2.1 too. Their fault is
 a crossing without a synchronizer, of ``NODE`` and ``HOLD_LAPSE`` into the receivers and
@@ -862,6 +878,19 @@ must be one of the listed schemes, and that check passed.
 twice: on the RTL, where it must pass, and on the RTL of release 2.1, taken from the
 release's commit, where the run must fail and its log must contain the message of the
 table. A case that cannot run fails the target. CI and ``make signoff`` run it.
+
+``uptime_ages`` answers a survivor of release 2.2's mutant draw over all modules, bit 7
+of ``time_upper`` stuck at 1 in ``history.sv``. The core's 16-bit time then leaps by
+16,384 ticks once every 16,384 ticks, first 1.05 ms after the core reset, and every
+event live at that moment retires at once, so that a later lookup or CDP finds nothing.
+No run had an event live that long after a core reset. The case passes on the RTL of
+release 2.1 as well, so ``cases-before`` leaves it out, and ``make mutant-time-upper``
+runs it on the mutated copy. In ``review3`` it waits for the first such moment after
+power-up. ``stop_node`` resets the core, so ``review3`` runs the retirement cases ahead
+of those of the transmit lanes. The core's clock stops in the earlier parts hold its
+count, so the wait adds 0.36 ms of simulated time (``review3`` ends at 1.23 ms, against
+0.87 ms) and about 2.5 s in Verilator (13.3 s against 10.8 s for the same seed on the
+same machine).
 
 The model changed in these ways, which apply to every run:
 

@@ -1,9 +1,9 @@
 MUTANT_DIR := $(CHECK_DIR)/mutants
 comma      := ,
 
-.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop
+.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop mutant-time-upper
 
-mutant-cases: mutant-lookups mutant-co-fwd-drop
+mutant-cases: mutant-lookups mutant-co-fwd-drop mutant-time-upper
 
 # a survivor of the mutant draw applied to a copy of the RTL by scripts/mutants/NAME.sed, which
 # must change one line. The run passes on the RTL and must fail on the copy with the message.
@@ -29,3 +29,9 @@ mutant-lookups:
 # FIFO of flow
 mutant-co-fwd-drop:
 	$(call mutant_case,co_fwd_drop,ring_fwd.sv,flow,BENCH ERROR: full FIFO: CO_FWD_DROP rose by [0-9]+$(comma) 40 of 296 packets found no room)
+
+# history.sv: bit 7 of time_upper stuck at 1, so that the core's time leaps by 16,384 ticks where
+# its bit 14 first rises, 1.05 ms after the core reset, caught by the events that review3 places
+# across that moment
+mutant-time-upper:
+	$(call mutant_case,time_upper,history.sv,review3,BENCH ERROR: uptime_ages: event [0-9]+ .*sent no CDP when matched as the earlier event at age 46)

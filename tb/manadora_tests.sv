@@ -9507,6 +9507,112 @@ package manadora_tests;
       model.hold_timeout = previous_timeout;
     endtask
 
+    // ages across the first carry into bit 14 of the core's time
+    //
+    // the core dates its events on a 16-bit count of 64 ns ticks that the core reset clears, and
+    // the count's bit 14 first changes 16,384 ticks (1.05 ms) after the reset, give or take the
+    // 64 ticks of the time base's phase at that reset. Four events 1.5 us apart are placed so
+    // that at least one is inserted before that moment and looked up after it. Each is matched
+    // as the earlier event 8 ticks before RETENTION and must send its CDP with its own age, and
+    // its partner's CDP after RETENTION must find no event.
+    localparam int CARRY_TICKS = 16384;
+
+    task uptime_partner(sensor_event e, int matched_age);
+      link_packet partner;
+      link_packet c;
+      wait_own(e, 6000.0);
+      if (!e.own_seen)
+        return;
+      rated_wait_age(e, real'(matched_age));
+      partner = partner_packet(e, random_offset(1), partner_distance());
+      source_rxu.send(partner, 0);
+      rated_wait_age(e, real'(model.effective_retention() + model.age_margin + 3));
+      c = cdp_packet(model.node, e.time_value, partner.node, partner.time_value, $urandom_range(8, 2));
+      source_rxd.send(c, 0);
+    endtask
+
+    task review22_uptime_ages();
+      sensor_event events[$];
+      longint      at_start[int];
+      longint      at_end[int];
+      int          addresses[$];
+      longint      value;
+      longint      ticks;
+      longint      carry;
+      longint      first_edge;
+      int          matched_age;
+
+      addresses = '{P_MATCHES, P_CDP_SENT, C_CDP_NO_EVENT, C_PAIR_FORMED, C_EV_SENDER, C_EV_STALE};
+      matched_age = model.effective_retention() - 8;
+      quiet_links();
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_start[addresses[i]] = value;
+      end
+
+      // the next carry with room ahead of it, the first event 20 ticks before its earliest moment
+      ticks = (edges[D_CORE] - core_release_edge) * 25 / 192;
+      carry = (ticks / CARRY_TICKS + 1) * CARRY_TICKS;
+      if (carry - 64 - 20 - 100 < ticks)
+        carry += CARRY_TICKS;
+      first_edge = core_release_edge + (carry - 64 - 20) * 192 / 25;
+      $display("[%0t] review22 uptime_ages: events across tick %0d after the core reset, now at tick %0d",
+               $time, carry, ticks);
+      while (edges[D_CORE] < first_edge - 600)
+        #((first_edge - 600 - edges[D_CORE]) * period[D_CORE] + 1.0);
+      acquisition(1);
+      while (edges[D_CORE] < first_edge)
+        #((first_edge - edges[D_CORE]) * period[D_CORE] + 1.0);
+
+      for (int i = 0; i < 4; i++) begin
+        events.push_back(push_event(SC_SINGLE));
+        fork
+          automatic int index = i;
+          uptime_partner(events[index], matched_age);
+        join_none
+        #(1500.0);
+      end
+      acquisition(0);
+      rated_wait_age(events[3], real'(model.effective_retention() + model.age_margin + 3));
+      while (!(source_rxu.idle() && source_rxd.idle()))
+        #(10.0);
+      #(1500.0);
+      model.advance($realtime);
+      foreach (addresses[i]) begin
+        read_value(addresses[i], value);
+        at_end[addresses[i]] = value;
+      end
+
+      // each event's CDP, and the counts
+      foreach (events[i]) begin
+        bit sent;
+        sent = 0;
+        foreach (model.own_cdp[j])
+          if (model.own_cdp[j].source == events[i] && model.own_cdp[j].seen)
+            sent = 1;
+        if (!sent)
+          fail($sformatf("uptime_ages: %s, first offered at tick %0d after the core reset, sent no CDP when matched as the earlier event at age %0d, below RETENTION %0d",
+                         events[i].text(),
+                         longint'((events[i].age_origin - core_edge_at) / period[D_CORE]
+                                  + edges[D_CORE] - core_release_edge) * 25 / 192,
+                         matched_age, model.effective_retention()));
+      end
+      if (at_end[P_MATCHES] - at_start[P_MATCHES] != 4 || at_end[P_CDP_SENT] - at_start[P_CDP_SENT] != 4
+          || at_end[C_EV_SENDER] - at_start[C_EV_SENDER] != 4)
+        fail($sformatf("uptime_ages: MATCHES rose by %0d, CDP_SENT by %0d and EV_SENDER by %0d for 4 events matched at age %0d",
+                       at_end[P_MATCHES] - at_start[P_MATCHES], at_end[P_CDP_SENT] - at_start[P_CDP_SENT],
+                       at_end[C_EV_SENDER] - at_start[C_EV_SENDER], matched_age));
+      if (at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT] != 4 || at_end[C_PAIR_FORMED] != at_start[C_PAIR_FORMED])
+        fail($sformatf("uptime_ages: CDP_NO_EVENT rose by %0d and PAIR_FORMED by %0d for 4 CDPs that arrived after RETENTION",
+                       at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT], at_end[C_PAIR_FORMED] - at_start[C_PAIR_FORMED]));
+      if (at_end[C_EV_STALE] != at_start[C_EV_STALE])
+        fail($sformatf("uptime_ages: EV_STALE rose by %0d for events that reached the core young",
+                       at_end[C_EV_STALE] - at_start[C_EV_STALE]));
+      $display("[%0t] uptime_ages: MATCHES +%0d, CDP_SENT +%0d, CDP_NO_EVENT +%0d, now at tick %0d after the core reset",
+               $time, at_end[P_MATCHES] - at_start[P_MATCHES], at_end[P_CDP_SENT] - at_start[P_CDP_SENT],
+               at_end[C_CDP_NO_EVENT] - at_start[C_CDP_NO_EVENT], (edges[D_CORE] - core_release_edge) * 25 / 192);
+    endtask
+
     // each case starts from a settled node and leaves one, with its counts given to the model
     task review22_cases();
       // sensor
@@ -9518,14 +9624,15 @@ package manadora_tests;
       if (review22_selected("realign_errors")) review22_realign_errors();
       if (review22_selected("config_writes")) review22_config_writes();
 
+      // retirement and time-outs
+      if (review22_selected("retire_held")) review22_retire_held();
+      if (review22_selected("rated_timeouts")) review22_rated_timeouts();
+      if (review22_selected("uptime_ages")) review22_uptime_ages();
+
       // transmit lanes
       if (review22_selected("resent_age")) review22_resent_age();
       if (review22_selected("stop_node")) review22_stop_node();
       if (review22_selected("collection")) review22_collection();
-
-      // retirement and time-outs
-      if (review22_selected("retire_held")) review22_retire_held();
-      if (review22_selected("rated_timeouts")) review22_rated_timeouts();
 
       // receive FIFO reads
       if (review22_selected("sweep_reads")) review22_sweep_reads();
