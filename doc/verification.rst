@@ -454,15 +454,23 @@ design, so no test can catch them. The bench therefore has no run for them.
        ``clk_tx`` during the last word of a true pair followed at once by another.
    * - ``pair_unit.sv`` line 458: bit 8 of ``holders - 1`` stuck at 0
      - The mutant differs only when a holder leaves while ``HOLDERS`` is 257 or more.
-       Every holder is a live event of the history, and an event retires when its age
-       reaches ``RETENTION``, at most 54 ticks (3.456 us). At one event per 12 core
-       cycles that allows about 35 live events. The retirement walker falls behind only
-       while the pair unit, which makes the holders, is stalled. A long stall means a
-       pair TX FIFO above 80 %, whose local stop ends acquisition, so fewer than 100
-       events can be live. In a trial over nine of the runs ``HOLDERS`` reached 4 and
-       the live count 31. A trial that made each event a holder at the core's event
-       rate, with ``HOLD_TIMEOUT`` at 63 so that none timed out, reached 28 holders
-       and 32 live events.
+       ``HOLDERS`` counts the events whose holder record the pair unit has handled and
+       whose time-out, join or close it has not, so it never exceeds the events whose
+       outcome is not yet counted (``INFLIGHT[25:16]``). These are the live events and
+       the retired events whose close waits. Every event retires at ``RETENTION``, at
+       most 54 ticks (3.456 us), whatever the pair unit does, which at one event per 12
+       core cycles allows about 35 live events. A close waits for the time-out walker,
+       which passes each event at ``HOLD_TIMEOUT`` (at most 63 ticks), and for the pair
+       unit, which takes time-outs and closes ahead of match records. The pair unit
+       waits long only for room in the pair TX FIFO. While that FIFO holds 205 words or
+       more, the local stop keeps acquisition inactive, so only the events already in
+       the input buffer (at most 21) and the estimator join those live when the wait
+       began, and the stalled pair unit adds no holder. ``HOLDERS`` therefore stays
+       below 100, and no input reaches bit 8 of the count or the ring stop's 410
+       holders. On the RTL of release 2.2 the twelve runs and ``review22`` reached 9
+       holders and 36 events without an outcome, and a trial that made each event a
+       holder at the rated event rate (``clk_sns`` at 200 MHz) with ``HOLD_TIMEOUT`` at
+       63 reached 33 holders and 37 events without an outcome.
    * - ``est_time.sv`` line 194: bit 3 of the value loaded into ``ev_birth`` inverted
      - The bit is loaded inverted at the edge that takes ``out_load`` and is inverted
        again at each later edge. ``ev_valid`` is high after the eleventh of those, so
@@ -487,6 +495,24 @@ design, so no test can catch them. The bench therefore has no run for them.
 The trials ran on a copy of the RTL with monitors of the resend distance, ``HOLDERS``
 and the live count, and the proofs on copies of the modules with the mutant beside the
 original. Both were made outside the repository and are not runs of the bench.
+
+The control draw of release 2.2 leaves one more survivor that no check of the interface
+can catch, although it changes a port in a window of one cycle. In ``history.sv`` line
+432, ``timeout_state == TIMEOUT_LOADED`` stuck at 0 removes from ``timeout_waiting`` the
+cycle in which the time-out walker, loaded with a holder, sees its age reach
+``HOLD_TIMEOUT``. A drain whose four idle cycles end in exactly that cycle then closes
+the holder as ``EV_DRAINED`` with no time-out CDP, where the design waits, sends the CDP
+and counts ``EV_TIMEOUT``. Each outcome is the design's own for a drain request one core
+cycle earlier or later, and the interface fixes neither the drain's latency nor the
+cycle at which an age, counted in 64 ns ticks from an asynchronous sensor port, reaches
+``HOLD_TIMEOUT``. In a trial of 100 drains on a copy of the RTL, each requested 0 to 6
+core cycles after its holder's age reached 21 by the bench's clock (``HOLD_TIMEOUT``
+24), the design drained holders requested at ages 21.05 to 21.68 and timed out others
+requested at 21.03 to 21.94, so no age separates the two outcomes. One trial met the
+window. With the request at age 21.18, the design raised ``pm_stop_ack`` 50 cycles
+after the request and sent the CDP, while the mutant raised it after 37 cycles and
+counted the holder as drained, as the design does for the trials that drained. The
+bench therefore has no run for this mutant.
 
 The mutant draw of release 2.0 (sign-off's ``mutants`` on the gated RTL, 27 of 30 and
 17 of 20 caught) left six survivors. Three are those of the release above
