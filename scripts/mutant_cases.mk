@@ -1,9 +1,9 @@
 MUTANT_DIR := $(CHECK_DIR)/mutants
 comma      := ,
 
-.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop mutant-skip-known mutant-slot-wait
+.PHONY: mutant-cases mutant-lookups mutant-co-fwd-drop mutant-skip-known mutant-slot-wait mutant-time-upper
 
-mutant-cases: mutant-lookups mutant-co-fwd-drop mutant-skip-known mutant-slot-wait
+mutant-cases: mutant-lookups mutant-co-fwd-drop mutant-skip-known mutant-slot-wait mutant-time-upper
 
 # a survivor of the mutant draw applied to a copy of the RTL by scripts/mutants/NAME.sed, which
 # must change one line. The run (RUN, or review22:CASE for one case that review3 also runs)
@@ -40,3 +40,9 @@ mutant-skip-known:
 # slot_wait case at the end of review3, whose events all wait 5 units at the port
 mutant-slot-wait:
 	$(call mutant_case,slot_wait,sns_if.sv,review3,BENCH ERROR: slot wait: events [0-9]+$(comma) [0-9]+ and every 21st after them$(comma) which share an input buffer slot$(comma) read [0-9.]+ units younger)
+
+# history.sv: bit 7 of time_upper stuck at 1, so that the core's time leaps by 16,384 ticks where
+# its bit 14 first rises, 1.05 ms after the core reset, caught by the events that review3 places
+# across that moment
+mutant-time-upper:
+	$(call mutant_case,time_upper,history.sv,review3,BENCH ERROR: uptime_ages: event [0-9]+ .*sent no CDP when matched as the earlier event at age 46)
