@@ -8986,26 +8986,31 @@ package manadora_tests;
       pair_watch_in_at.delete();
       pair_watch_out.delete();
       pair_watch_out_at.delete();
-      for (int i = 0; i < pairs; i++)
-        source_rxd.send(pair_packet($urandom_range(30, 0)), 0);
-      while (pair_watch_in.size() == 0)
-        wait_edges(D_RXD, 1);
-      #(random_ns(150.0, 500.0));
-
-      // the reset falls in the chosen word of a pair, word 1 only right behind another pair
-      position = 0;
+      // the reset falls in the chosen word of a pair, word 1 only right behind another pair.
+      // A status packet can stand between every two pairs of a batch, so up to three batches
+      // are sent before the trial gives up
       placed = 0;
-      for (int waited = 0; waited < 400 && !placed; waited++) begin
-        wait_edges(D_TX, 1);
-        #0.1;
-        previous = position;
-        if (vif.txu_k == 4'b1000 && vif.txu_data[31:24] == K_PAIR)
-          position = 1;
-        else if (position > 0 && position < 6 && vif.txu_k == 4'b0000)
-          position++;
-        else
-          position = 0;
-        placed = position == word && (word != 1 || previous == 6);
+      for (int batch = 0; batch < 3 && !placed; batch++) begin
+        int arrived;
+        arrived = pair_watch_in.size();
+        for (int i = 0; i < pairs; i++)
+          source_rxd.send(pair_packet($urandom_range(30, 0)), 0);
+        while (pair_watch_in.size() == arrived)
+          wait_edges(D_RXD, 1);
+        #(random_ns(150.0, 300.0));
+        position = 0;
+        for (int waited = 0; waited < 400 && !placed; waited++) begin
+          wait_edges(D_TX, 1);
+          #0.1;
+          previous = position;
+          if (vif.txu_k == 4'b1000 && vif.txu_data[31:24] == K_PAIR)
+            position = 1;
+          else if (position > 0 && position < 6 && vif.txu_k == 4'b0000)
+            position++;
+          else
+            position = 0;
+          placed = position == word && (word != 1 || previous == 6);
+        end
       end
       if (!placed) begin
         fail($sformatf("resent_age: no word %0d of a true pair on txu for the clk_tx reset", word));
