@@ -343,7 +343,7 @@ a clean clone at commit a898f15, the cone check's bad input included.
    * - Floorplan (``make check-floorplan``, ``check-floorplan-final``)
      - On the placed and on the routed DEF: outline and aspect ratio, utilization
        (cells and macros over the core less the keep-out) of 51 to 53.5 % when placed
-       and 52.5 to 53.3 % when routed, with and without the spare cells, the keep-out
+       and 53.7 to 54.3 % when routed, with and without the spare cells, the keep-out
        and its routing blockages, supply wires and their layers, macro positions,
        orientations and spacing, pins by edge and layer, routing layers, scan flops on
        ``scan_en`` and chain ends for every flop but the spare ones. Spare cells fixed
@@ -353,7 +353,7 @@ a clean clone at commit a898f15, the cone check's bad input included.
        into the keep-out.
      - A history macro turned by 90 degrees, and ``sns_data[0]`` moved to the north
        edge (``check-floorplan-bad``). A ``clk_core`` wire run into the keep-out, the
-       placed DEF checked as routed, and a hundred buffers upsized to 53.36 %
+       placed DEF checked as routed, and four hundred buffers upsized to 54.5 %
        (``check-floorplan-final-bad``). At both stages a spare output on ``cfg_ack``,
        a spare flop's data on the tie-high net and another's clock on a tie-low net, a
        spare cell in a macro's halo and one left movable.
@@ -639,7 +639,8 @@ draws its mutants from the RTL as Yosys reads it, with assertions ignored and fo
 cells removed, and runs the bench on that flattened netlist, so such an assertion could
 never catch the mutant. The RTL therefore stays as release 2.0 signed it off.
 
-``make mutant-cases`` runs each of the two other survivors on a copy of the RTL, and CI
+``make mutant-cases`` runs each survivor that a case was written for on a copy of the
+RTL (two of release 2.0's draw and three of release 2.2's), and CI
 runs it. A target copies the RTL under ``build/checks/mutants``, applies the one-line
 change in ``scripts/mutants`` and checks that one line changed. It then runs the
 run that holds the case in the four-state simulator, on the RTL, where it must pass, and
@@ -680,8 +681,9 @@ not finish fails the target.
      - ``uptime_ages: event ..., first offered at tick 16346 after the core reset, sent
        no CDP when matched as the earlier event at age 46, below RETENTION 54``
 
-Both targets passed at commit 61430cb, in about 10 s together. The lookups target failed,
-as it must, with the simulator taken off the path.
+The first two targets passed at commit 61430cb, in about 10 s together, and all five at
+commit 8562ce3, in 39 s. The lookups target failed, as it must, with the simulator taken
+off the path.
 
 The sign-off command's function checks (design, bench, coverage and mutants) ran on
 commit 61430cb, whose RTL is that of release 2.0. The draw is the same 50 mutants as
