@@ -1,20 +1,20 @@
 name,figure,value
 manadora_cep,bench_event_interval_cycles,12
 manadora_cep,bench_packet_interval_cycles,1
-manadora_cep,cell_area_um2,1.08036e+06
+manadora_cep,cell_area_um2,1.11113e+06
 manadora_cep,core_area_um2,3.81405e+06
 manadora_cep,die_area_um2,3.89925e+06
-manadora_cep,die_aspect,1.24558
-manadora_cep,excepted_endpoints,14884
+manadora_cep,die_aspect,1.24596
+manadora_cep,excepted_endpoints,14952
 manadora_cep,exceptions,20
-manadora_cep,hold_slack_ns,0.051099
+manadora_cep,hold_slack_ns,0.058384
 manadora_cep,max_delays_ns,8.333
 manadora_cep,period_ns,8.333
-manadora_cep,power_mw,40.8493
-manadora_cep,setup_slack_ns,0.97935
-manadora_cep,synth_cells,41171
-manadora_cep,timed_endpoints,49757
-manadora_cep,wire_length_um,3.48779e+06
+manadora_cep,power_mw,42.5422
+manadora_cep,setup_slack_ns,0.24248
+manadora_cep,synth_cells,42664
+manadora_cep,timed_endpoints,51010
+manadora_cep,wire_length_um,3.69681e+06
 manadora_cep_eco,bench_event_interval_cycles,12
 manadora_cep_eco,bench_packet_interval_cycles,1
 manadora_cep_eco,cell_area_um2,1.11547e+06
