@@ -28,12 +28,14 @@ wiring to the block do not change. The register map keeps its addresses and fiel
 For the chip:
 
 * The clock trees were built again, so the insertion delays moved (table under Clocks
-  and port timing). At the slow corner ``clk_core`` arrives at (figure of run r28),
-  ``clk_sns`` at (figure of run r28), ``clk_rxu`` at (figure of run r28), ``clk_rxd``
-  at (figure of run r28) and ``clk_tx`` at (figure of run r28), so the chip balances to
-  release 2.2's Liberty views.
-* Power on the sustained workload at the typical corner is (figure of run r28), against
-  40.85 mW for release 2.1.
+  and port timing). At the slow corner ``clk_core`` arrives at 2.110 ns (1.946 ns in
+  release 2.1), ``clk_sns`` at 1.294 ns, ``clk_rxu`` at 1.292 ns, ``clk_rxd`` at
+  1.187 ns and ``clk_tx`` at 1.641 ns (1.256 ns), so the chip balances to release 2.2's
+  Liberty views.
+* Power on the sustained workload at the typical corner is 42.54 mW, against 40.85 mW
+  for release 2.1.
+* The routed layout fills 54.0 % of the core less the keep-out, against 53.2 % in
+  release 2.1, on the same outline.
 * ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` may be written
   at any time. The transmit lanes take the four together within 5 core and 8 ``clk_tx``
   cycles of the write's access edge, so every packet is checked and built with either
@@ -336,7 +338,7 @@ clock at its registers (the minimum and maximum clock tree path of the clock
 pin), and ``make clock-report`` measures both at every corner from the routed
 layout. The chip balances the front end and the SerDes to the mean arrival,
 which lies between the two. ``make clock-report`` measured these on the routed
-layout of release 2.1 (run r26):
+layout of release 2.2 (run r30):
 
 .. list-table::
    :header-rows: 1
@@ -347,25 +349,25 @@ layout of release 2.1 (run r26):
      - Typical, 1.2 V, 25 C
      - Fast, 1.32 V, -40 C
    * - ``clk_core``
-     - 1.946 ns (0.174)
-     - 1.252 ns (0.115)
-     - 0.857 ns (0.091)
+     - 2.110 ns (0.127)
+     - 1.343 ns (0.080)
+     - 0.913 ns (0.058)
    * - ``clk_sns``
-     - 1.407 ns (0.059)
-     - 0.932 ns (0.042)
-     - 0.652 ns (0.032)
+     - 1.294 ns (0.032)
+     - 0.845 ns (0.018)
+     - 0.591 ns (0.018)
    * - ``clk_rxu``
-     - 1.256 ns (0.080)
-     - 0.814 ns (0.051)
-     - 0.573 ns (0.052)
+     - 1.292 ns (0.063)
+     - 0.851 ns (0.051)
+     - 0.599 ns (0.049)
    * - ``clk_rxd``
-     - 1.069 ns (0.099)
-     - 0.686 ns (0.065)
-     - 0.458 ns (0.044)
+     - 1.187 ns (0.120)
+     - 0.763 ns (0.076)
+     - 0.516 ns (0.058)
    * - ``clk_tx``
-     - 1.256 ns (0.090)
-     - 0.821 ns (0.056)
-     - 0.573 ns (0.044)
+     - 1.641 ns (0.116)
+     - 1.095 ns (0.077)
+     - 0.782 ns (0.069)
 
 The chip must balance to each corner's own figure rather than scale the slow one.
 The earliest arrival is the latest less the skew.
@@ -655,12 +657,12 @@ chip:
   metal fill, and its DRC ran without the kit's density rules, which are rules of
   the whole chip. The chip fills the block's area with its own and checks density
   over the whole die. The kit's density deck on the block's GDS alone (``make
-  density-report``, release 2.1) gives the rules that the block misses without
+  density-report``, release 2.2) gives the rules that the block misses without
   fill, with the block's own figures, which the chip's fill must make up over the
   block's area; every other density rule of the deck passes on the block alone.
   The windows take in the macros, whose own metal counts, and the keep-out, which is
   the chip's to fill. The block's sign-off extracted no fill, so its timing
-  margins (setup 0.7 ns and hold 0.05 ns at the worst) must cover the fill's added
+  margins (setup 0.24 ns and hold 0.06 ns at the worst) must cover the fill's added
   capacitance, which the chip checks with its own extraction.
 
   .. include:: density.rst
