@@ -963,8 +963,10 @@ The model changed in these ways, which apply to every run:
   ``rst_sns_n`` falls is expected to count as ``EV_STALE`` with no coincidence packet,
   and a packet of it fails the run. A core reset within 10 us may find it in the
   estimator, so ``EV_RESET_LOST`` is then allowed instead. The stop-and-restart balance
-  counts such events among those accepted and never published, where it had required
-  every accepted event to be published or dropped.
+  takes the events that are never published from ``EV_STALE``, since whether a reset
+  near the edge after beat 11 came before it is decided behind the block's clock tree:
+  with slow-corner delays a reset that the pins show after the edge can come before it
+  inside.
 * In ``stops`` the stop of ``clk_tx`` has both neighbours report a hold until words
   wait in both TX FIFOs, so coincidence packets can expire at the held ``txd`` head. The
   run reads ``TXD_EXPIRED`` and ``TXU_EXPIRED`` before it raises the hold and after the
@@ -983,4 +985,33 @@ The model changed in these ways, which apply to every run:
   queued a burst of joins in a sweep now places its core resets across a stream of CDPs
   addressed here as they arrive (23 resets, each flushing 1 to 3 joins).
 
-Coverage and mutant figures: see the sign-off run of release 2.2 (runs/r28_release_2_2.rst).
+The sign-off command's function checks ran on the RTL of release 2.2 in runs r30 and
+r31 (``runs/r28_release_2_2.rst``). The draw takes new mutants where the repairs changed
+the RTL's text.
+
+.. list-table:: Function figures of release 2.2
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Check
+     - Bar
+     - Result
+   * - bench
+     - all runs pass
+     - 12 of 12 runs pass (19 of 19 items), event interval 12 and packet interval 1
+       core cycles; the runs take 57 s together in Verilator
+   * - coverage
+     - 90 % of lines and of branches
+     - 99.07 % of lines (2,227 of 2,248), 98.04 % of branches (900 of 918)
+   * - mutants, all modules
+     - 26 of 30 (85 %)
+     - 27 of 30 (90 %), with the ``slot_wait``, ``uptime_ages`` and
+       ``skipped_start`` cases; 24 of 30 before them
+   * - mutants, control logic
+     - 14 of 20 (70 %)
+     - 18 of 20 (90 %)
+
+The survivors are ``ring_tx.sv`` bit 3 of ``pair_resend_distance`` and ``sync_bit.sv``
+``u_tx_fifo_pair.u_read_sync`` never reset, as in release 2.1's draw, the pair unit's
+holder count bit 8 and the divider valid, argued above, and ``history.sv``
+``timeout_waiting``, argued in Surviving mutants.

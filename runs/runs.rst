@@ -419,3 +419,48 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.080 mm2, 53.23 %, 40.85 mW
+   * - r28_release_2_2 (r28, first layout)
+     - 68c25e4
+     - placement: stopped, two clock gates 59 and 92 um from a centroid inside a macro
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r28_release_2_2 (r28, repairs merged)
+     - 22c464d
+     - GDS, flow figures
+     - +1.168 (func)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1.111 mm2, 54.05 %
+   * - r28_release_2_2 (r29)
+     - 22c464d
+     - signoff run --record on the working layout
+     - +0.242 (shift), +1.071 (func)
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.111 mm2, 54.05 %, 42.54 mW
+   * - r28_release_2_2 (r30)
+     - 22c464d
+     - make signoff at 51c174d in a clean clone: SIGNOFF PASS
+     - +0.242 (shift), +1.071 (func)
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.111 mm2, 54.05 %, 42.54 mW
+   * - r28_release_2_2 (r31)
+     - 22c464d
+     - signoff run --release on the same layout: SIGNOFF PASS
+     - +0.242 (shift), +1.071 (func)
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.111 mm2, 54.05 %, 42.54 mW
