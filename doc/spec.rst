@@ -1895,10 +1895,19 @@ are known and not yet closed. Each is also stated where it applies.
   keeps sending ``stop = 1`` with this node's number, and the ring stays stopped until
   the core runs again, although the TX FIFOs drain. Release 1.1 closes this item (Stop
   fields in release 1.1).
-* Release 2.0: the equivalence of the final netlist with the RTL rests on random
-  simulation for 121 of 33,563 compare points (``u_est_sums.column_q`` and others behind
+* The equivalence of the final netlist with the RTL rests on random simulation for 122
+  of 34,273 compare points in release 2.2 (``u_est_sums.column_q`` and others behind
   valid-gated stages), where the proof did not close.
 * Release 2.0: power was derived and measured on the sustained workload only. A gated
   group draws clock power only in the cycles in which it loads, so the power at other
   event rates follows the rate more closely than in release 1.x, but it was not
   measured.
+* Release 2.2: the routed layout fills 54.05 % of the core less the keep-out on the
+  kept outline, 1.0 point above the 53 % for which the outline was derived (Size and
+  outline).
+* Release 2.2: ages are kept on 16 bits in the core, so an age is true for waits up to
+  4.19 ms there (interface, Time and age).
+* Release 2.2: the worst setup slack is +0.24 ns, in shift mode, on a path from
+  ``por_n`` through the ``clk_tx`` reset tree to the pair lane's read pointer against
+  the one-core-period bound of the reset inputs. The ``clk_tx`` reset release spread is
+  0.99 ns, against 1.5 ns.
