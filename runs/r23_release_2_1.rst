@@ -180,11 +180,12 @@ and nine stop-and-restart runs of 30 stops over the five clocks:
    "2", "final netlist", "slow-corner SDF", "0", "19, 4, 2, 2, 4"
    "2", "final netlist", "fast-corner SDF", "0", "17, 4, 2, 2, 4"
 
-The limit is 64 cycles of each clock. The sign-off run then gave, with 8 jobs:
+The limit is 64 cycles of each clock. The sign-off run then gave, with 8 jobs (the lock
+check, not applicable in a clone without the locked limits beside it, is left out of
+the excerpt):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        39 of 39 items passed, 435 s
    PASS  clocks       34 of 34 items passed, 957 s
    PASS  routing      6 of 6 items passed, 1344 s
