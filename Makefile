@@ -54,7 +54,7 @@ ci:
 # the layout from a clean checkout, the project's checks on it, then the whole sign-off run
 signoff: final gds clock-report clock-report-bad check-floorplan-final check-floorplan-final-bad \
 		check-place-clocks check-place-clocks-bad check-gate-enable-bad check-gate-placement-bad \
-		check-layout-views check-layout-views-bad checks checks-bad stops-netlist-fast stops-seed2 mutant-cases cases-before
+		check-layout-views check-layout-views-bad checks checks-bad stops-netlist-fast stops-seed2 mutant-cases cases-before case-config-timing
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 signoff-record: final gds

@@ -5,7 +5,7 @@ CASES_RELEASE := 2.1
 CASES_COMMIT   = $(call release_field,$(CASES_RELEASE),2)
 CASES_OLD_RTL  = $(addprefix $(CASES_DIR)/release/,$(shell git ls-tree --name-only $(CASES_COMMIT) rtl/))
 
-.PHONY: cases-before cases-release-rtl
+.PHONY: cases-before cases-release-rtl case-config-timing
 
 cases-release-rtl:
 	@[ -n "$(CASES_COMMIT)" ] || { echo "release $(CASES_RELEASE) is not in $(RELEASE_TABLE)"; exit 1; }
@@ -32,3 +32,21 @@ cases-before: cases-release-rtl
 	$(call case_before,sweep_reads,BENCH ERROR: txd: forwarded coincidence .* has age below [0-9]+ after [0-9]+ ns in the node)
 	$(call case_before,join_waits,BENCH ERROR: txu: forwarded (CDP|pair) .* has age below [0-9]+ after [0-9]+ ns in the node)
 	$(call case_before,unused_bits,BENCH ERROR: txu: bad packet: nonzero unused bits in CDP W3)
+
+# the configuration crossings: a simulation without delays cannot show a register sampled
+# while it changes, so config_timing runs on the final netlist with the slow corner's delays
+# of the routed layout, where it must pass, and on release 2.1's, whose lanes and receivers
+# take the configuration without synchronization, where timing checks must fail in the
+# transmit lanes
+CASES_TIMING := $(CASES_DIR)/config_timing
+RELEASE_SDF   = $(call release_tree,$(CASES_RELEASE))/$(STOPS_SLOW)
+
+case-config-timing: stops-netlist
+	$(MAKE) --no-print-directory release-layout-$(CASES_RELEASE)
+	$(call release_make,$(CASES_RELEASE),stops-netlist)
+	tools/timing_case.sh -d $(STOPS_SLOW)/$(DESIGN_NAME)_slow.sdf -a $(STOPS_SLOW)/arrivals.txt \
+		$(CASES_TIMING)/rtl_run $(CHECK_THREADS) review22:config_timing $(FINAL_NETLIST)
+	tools/timing_case.sh -d $(RELEASE_SDF)/$(DESIGN_NAME)_slow.sdf -a $(RELEASE_SDF)/arrivals.txt \
+		$(CASES_TIMING)/release_run $(CHECK_THREADS) review22:config_timing \
+		$(call release_tree,$(CASES_RELEASE))/$(FINAL_NETLIST); test $$? -eq 1
+	grep -E '^timing check: .*\.u_ring_tx\.' $(CASES_TIMING)/release_run/violations.txt

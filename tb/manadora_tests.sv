@@ -9271,6 +9271,70 @@ package manadora_tests;
       model.maybe(P_TXU_HOLD_TICKS, 2 * 1500 / 64 + 4);
     endtask
 
+    // CTRL.collection written at every phase of clk_tx while true pairs wait behind a held
+    // txu, so that the lane's decision to send a pair changes with each write. The interface
+    // (Configuration) lets the register be written at any time. Without delays the case only
+    // checks that every pair leaves; on the final netlist with the routed layout's delays
+    // the timing checks show whether the lane's flops sample the register while it changes,
+    // which a crossing that is not synchronized does for writes close to a clk_tx edge
+    task review22_config_timing();
+      realtime    begin_at;
+      realtime    stop_ticks_at;
+      int         interval;
+      logic [8:0] node_a;
+      logic [8:0] node_b;
+      node_a = 9'h0F0;
+      node_b = 9'h10F;
+      $display("[%0t] review22 config_timing", $time);
+      source_rxu.status_hold = 1;
+      source_rxu.status_request = 1;
+      wait_status(8, 1, 3000.0, "config_timing: txu hold");
+      // status packets follow each other on rxu with a stop from node_a, which the receiver
+      // takes only while NODE is not node_a, so that the receiver's filter changes with each
+      // write of NODE
+      interval = source_rxu.status_interval;
+      source_rxu.status_interval = 4;
+      source_rxu.status_stop = 1;
+      source_rxu.status_stop_node = node_a;
+      source_rxu.status_stop_hops = 40;
+      source_rxu.status_request = 1;
+
+      // the sink takes txu as a collection node's while the writes go on, so that it judges
+      // no hold
+      model.collection = 1;
+      sink_txu.hold_on = 0;
+      begin_at = $realtime;
+      for (int i = 0; i < 300; i++) begin
+        if (i % 10 == 0)
+          stream_pairs(2, 0);
+        #(random_ns(0.0, period[D_TX]));
+        reg_write(R_CTRL, ctrl_value(0, 1));
+        #(random_ns(0.0, period[D_RXU]));
+        reg_write(R_NODE, 32'(node_a));
+        #(random_ns(0.0, period[D_TX]));
+        reg_write(R_CTRL, ctrl_value(0, 0));
+        #(random_ns(0.0, period[D_RXU]));
+        reg_write(R_NODE, 32'(node_b));
+      end
+      model.collection = 0;
+      reg_write(R_NODE, 32'(model.node));
+      source_rxu.status_stop = 0;
+      source_rxu.status_stop_node = 0;
+      source_rxu.status_stop_hops = 0;
+      source_rxu.status_interval = interval;
+      source_rxu.status_request = 1;
+      stop_ticks_at = $realtime;
+      while (!source_rxd.idle())
+        #(10.0);
+      source_rxu.status_hold = 0;
+      source_rxu.status_request = 1;
+      pair_fill_within(0, 0, 5000.0, "config_timing: after the hold was released");
+      sink_txu.hold_on = 1;
+      sink_txu.hold_since = $realtime;
+      model.maybe(P_TXU_HOLD_TICKS, int'(($realtime - begin_at) / 64.0) + 8);
+      model.maybe(P_STOP_TICKS, int'((stop_ticks_at - begin_at) / 64.0) + 8);
+    endtask
+
     // retirement behind a held pair lane
     //
     // the interface, Own events: "A live event retires when its age reaches RETENTION". Joining
@@ -9827,6 +9891,8 @@ package manadora_tests;
       if (review22_selected("resent_age")) review22_resent_age();
       if (review22_selected("stop_node")) review22_stop_node();
       if (review22_selected("collection")) review22_collection();
+      // timing checks on a netlist with delays only, so run by name alone
+      if (review22_case == "config_timing") review22_config_timing();
 
       // receive FIFO reads
       if (review22_selected("sweep_reads")) review22_sweep_reads();
