@@ -849,6 +849,19 @@ runs and its mutant draw therefore take them with ``review3``.
        stands still while it is set (0 ticks in 2 us), and the lane holds again and
        counts every tick (32 in 2 us) once it is cleared.
      - None, the case passes (see below).
+   * - ``config_timing``
+     - ``txu`` held by the upstream neighbour with true pairs queued, and status packets
+       following each other on ``rxu`` with a stop from a node A. ``CTRL.collection``
+       and ``NODE`` (A or another) are written 300 times each at random phases of
+       ``clk_tx`` and ``clk_rxu``, so that the lane's decision to send a pair and the
+       receiver's stop filter change with the writes. Run by name alone, and only on a
+       netlist with delays (``make case-config-timing``).
+     - Every pair leaves once the hold ends, and no timing check fails after ``por_n``
+       outside the synchronizer first stages, the reset synchronizers and the register
+       port's flops.
+     - On release 2.1's netlist with slow-corner delays, 6 setup checks in
+       ``u_ring_tx`` and the pair FIFO (``pair_read_pointer``, ``txu_data``,
+       ``cnt_gray``)
    * - ``retire_held``
      - ``txu`` held by the upstream neighbour's status and the pair TX FIFO above 205
        words, so that the pair unit cannot send. Twelve events are matched at once as
@@ -918,12 +931,20 @@ runs and its mutant draw therefore take them with ``review3``.
 ``config_writes`` and ``collection`` pass on the RTL of release 2.1 too. Their fault is
 a crossing without a synchronizer, of ``NODE`` and ``HOLD_LAPSE`` into the receivers and
 of ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` into
-``clk_tx``. Such a crossing goes wrong only when a flop takes a value partly old and
-partly new through metastability, which a simulation without delays cannot produce, and
-no input shows the old structure's fault at the ports. The two cases therefore check
-the function of the handshakes that replace these crossings. The crossing structure is
-checked by sign-off's crossing check on the synthesized netlist, where every new crossing
-must be one of the listed schemes, and that check passed.
+``clk_tx``. Such a crossing goes wrong only when a flop samples the value while it
+changes, which a simulation without delays cannot produce, so the two cases check the
+function of the handshakes that replace these crossings. ``config_timing`` shows the
+fault itself: ``make case-config-timing`` builds release 2.1's layout from its commit
+and the SDF of both final netlists, and runs the case on each with the slow corner's
+delays. On release 2.2's netlist no timing check fails outside the places that are
+asynchronous by design (the same rule as the stop-and-restart runs on the netlist), and
+it also passes with fast-corner delays. On release 2.1's, writes of ``CTRL.collection``
+close to a ``clk_tx`` edge fail 6 setup checks in the transmit lanes, and the target
+requires a failure there. The writes of ``NODE`` hit no timing check on either netlist
+in this run, because the receiver's filter feeds its flops only in the cycle of a good
+status, so that part of the crossing is shown by sign-off's crossing check on the
+synthesized netlist alone, where every new crossing must be one of the listed schemes,
+and that check passed.
 
 ``make cases-before`` runs each of the other eleven cases in the four-state simulator
 twice: on the RTL, where it must pass, and on the RTL of release 2.1, taken from the

@@ -6,7 +6,8 @@ commit messages of the merges after commit 294e6ab) and is laid out anew from RT
 r28 is the working build's layouts and checks while the repairs came in. Run r29
 recorded the new figures in ``runs/signoff.csv``. Run r30 ran ``make signoff`` at
 commit 51c174d in a clean clone with an empty build folder and an empty HOME, and run
-r31 ran ``signoff run --release`` on the working build of the same commit.
+r31 ran ``signoff run --release`` on the working build of the same commit. Run r32 ran the
+configuration crossings' case on both releases' final netlists with delays.
 
 Defects and their cases
 -----------------------
@@ -81,8 +82,9 @@ configuration cases, which a simulation without delays cannot make fail.
        hold. Handshakes now carry ``NODE`` and ``HOLD_LAPSE`` to the receivers and
        ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` to the
        lanes; the crossing check passes them as synchronizers and qualified data.
-     - ``config_writes``, ``collection``
-     - none: they pass on release 2.1 without delays
+     - ``config_writes``, ``collection``, ``config_timing``
+     - the first two pass on release 2.1 without delays; ``config_timing`` fails 6
+       setup checks in ``u_ring_tx`` on release 2.1's netlist with delays (run r32)
    * - A received packet published behind a stopped receive clock
      - Found with the sweep repair: ``ring_rx`` stepped its published pointer an edge
        or more after the commit. It now publishes at the commit edge and drops and
@@ -308,6 +310,37 @@ ran. Both runs give power 42.54 mW, setup +0.242 ns (shift) and +1.071 ns
 ``make ci`` passed 19 of 19 steps in 8 minutes in a clean clone with an empty HOME at
 commit 1f23373, beside run r30. ``make all`` on the working build gave the views, the
 picture, the spare table and the density table of release 2.2.
+
+Configuration crossings on the netlists
+---------------------------------------
+
+The two configuration cases pass on release 2.1's RTL, since a simulation without delays
+never samples a value while it changes. Run r32 (commit fabd9b9, ``make
+case-config-timing`` on the working build) ran the case ``config_timing``, 600 writes of
+``CTRL.collection`` and ``NODE`` at random phases of ``clk_tx`` and ``clk_rxu``, on the
+final netlists of both releases with the slow corner's delays. Release 2.1's layout was
+built from its commit with sums equal to run r26's, and its SDF written by its own flow.
+
+.. code-block:: text
+
+   release 2.2: timing checks: 384 before por_n rose, 112 at synchronizer first stages,
+                0 at reset synchronizers, 0 at register port flops, 0 elsewhere
+   release 2.1: timing check: ... u_ring_tx.pair_read_pointer[7]$_DFFE_PP_ ... $setup
+                timing check: ... u_ring_tx.cnt_gray[79]$_DFFE_PP0P_ ... $setup
+                timing check: ... u_ring_tx.txu_data[29]$_DFF_PP1_ ... $setup
+                timing checks: 529 before por_n rose, 76 at synchronizer first stages,
+                0 at reset synchronizers, 0 at register port flops, 6 elsewhere
+
+In release 2.1 ``CTRL.collection`` reaches the lane's pair send decision and the hold
+tick count in every ``clk_tx`` cycle, and writes close to an edge fail the setup checks of
+the flops behind them and of the pair FIFO's address. Release 2.2's lanes take the value
+from the handshake's copy, and the case also passed with fast-corner delays. The writes
+of ``NODE`` failed no timing check on either netlist: the receiver's stop filter feeds its
+flops only in the cycle of a good status, and the hits in 300 writes are too few. That
+part rests on the crossing check of runs r30 and r31.
+
+Run r30 predates the target, which ``make signoff`` now runs after the mutant cases. ``make ci`` passed 19 of 19 steps again
+in a clean clone at commit fabd9b9, in 8 minutes.
 
 Not run
 -------

@@ -437,6 +437,25 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.111 mm2, 54.05 %
+   * - r28_release_2_2 (r28, function checks)
+     - 22c464d
+     - sign-off function checks at 4ab6b56: FAIL, mutants 24 of 30 over all modules
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r28_release_2_2 (r28, project checks)
+     - 22c464d
+     - project checks on the working layout: FAIL, scan shift by file dates, the stop
+       runs' bad input unchanged, one event unaccounted at seed 2 with slow delays
+     - +1.168 (func)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1.111 mm2, 54.05 %
    * - r28_release_2_2 (r29)
      - 22c464d
      - signoff run --record on the working layout
@@ -464,3 +483,13 @@ utilization of cells and macros over the core less the keep-out.
      - 0
      - 0
      - 1.111 mm2, 54.05 %, 42.54 mW
+   * - r28_release_2_2 (r32)
+     - 22c464d
+     - config_timing on both releases' final netlists with slow-corner delays: passes on
+       2.2, 6 setup checks fail on 2.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
