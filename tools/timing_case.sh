@@ -75,7 +75,7 @@ awk -F '\t' -v released="$released" '
     $2 ~ /\.first_stage(\[[0-9]+\])?\$/ { crossing++; next }
     $2 ~ /\.u_rst_(core|sns|rxu|rxd|tx)\./ { resets++; next }
     $2 ~ /\.u_cfg_regs\.(we_q|addr_q\[[0-9]+\]|wdata_q\[[0-9]+\])\$/ { port++; next }
-    { late++; if (late <= 10) print "timing check: " $0 }
+    { late++; if (late <= 40) print "timing check: " $0 }
     END {
         printf "timing checks: %d before por_n rose, %d at synchronizer first stages, ", early, crossing
         printf "%d at reset synchronizers, %d at register port flops, %d elsewhere\n", resets, port, late
