@@ -37,7 +37,7 @@ cases-before: cases-release-rtl
 # while it changes, so config_timing runs on the final netlist with the slow corner's delays
 # of the routed layout, where it must pass, and on release 2.1's, whose lanes and receivers
 # take the configuration without synchronization, where timing checks must fail in the
-# transmit lanes
+# transmit lanes and in a receiver
 CASES_TIMING := $(CASES_DIR)/config_timing
 RELEASE_SDF   = $(call release_tree,$(CASES_RELEASE))/$(STOPS_SLOW)
 
@@ -50,3 +50,4 @@ case-config-timing: stops-netlist
 		$(CASES_TIMING)/release_run $(CHECK_THREADS) review22:config_timing \
 		$(call release_tree,$(CASES_RELEASE))/$(FINAL_NETLIST); test $$? -eq 1
 	grep -E '^timing check: .*\.u_ring_tx\.' $(CASES_TIMING)/release_run/violations.txt
+	grep -E '^timing check: .*\.u_ring_rx[ud]\.' $(CASES_TIMING)/release_run/violations.txt

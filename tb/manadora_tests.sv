@@ -9333,6 +9333,34 @@ package manadora_tests;
       sink_txu.hold_since = $realtime;
       model.maybe(P_TXU_HOLD_TICKS, int'(($realtime - begin_at) / 64.0) + 8);
       model.maybe(P_STOP_TICKS, int'((stop_ticks_at - begin_at) / 64.0) + 8);
+
+      // HOLD_LAPSE written to 0 just after a status with hold = 1 on both receivers, so that
+      // each write ends both holds in the cycle in which it arrives. The value breaks the
+      // rule of the Hold rules section on purpose: it lets a write end a hold without waiting
+      // 53 ticks, so that many writes meet a receiver edge
+      #(2000.0);
+      begin_at = $realtime;
+      source_rxu.status_enable = 0;
+      source_rxd.status_enable = 0;
+      source_rxu.status_hold = 1;
+      source_rxd.status_hold = 1;
+      for (int i = 0; i < 1000; i++) begin
+        reg_write(R_HOLD_LAPSE, 255);
+        source_rxu.status_request = 1;
+        source_rxd.status_request = 1;
+        #(300.0 + random_ns(0.0, period[D_RXD]));
+        reg_write(R_HOLD_LAPSE, 0);
+      end
+      reg_write(R_HOLD_LAPSE, 205);
+      source_rxu.status_hold = 0;
+      source_rxd.status_hold = 0;
+      source_rxu.status_enable = 1;
+      source_rxd.status_enable = 1;
+      source_rxu.status_request = 1;
+      source_rxd.status_request = 1;
+      #(2000.0);
+      model.maybe(P_TXU_HOLD_TICKS, int'(($realtime - begin_at) / 64.0) + 8);
+      model.maybe(P_TXD_HOLD_TICKS, int'(($realtime - begin_at) / 64.0) + 8);
     endtask
 
     // retirement behind a held pair lane
@@ -9984,8 +10012,10 @@ package manadora_tests;
         watchdog_ns = 2000000.0;
       if (test_name == "review11")
         watchdog_ns = 3000000.0;
-      if (test_name == "review3" || test_name == "review22")
+      if (test_name == "review3")
         watchdog_ns = 1500000.0;
+      if (test_name == "review22")
+        watchdog_ns = 3000000.0;
       watchdog_at = watchdog_ns;
       fork
         watchdog();
