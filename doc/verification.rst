@@ -854,14 +854,17 @@ runs and its mutant draw therefore take them with ``review3``.
        following each other on ``rxu`` with a stop from a node A. ``CTRL.collection``
        and ``NODE`` (A or another) are written 300 times each at random phases of
        ``clk_tx`` and ``clk_rxu``, so that the lane's decision to send a pair and the
-       receiver's stop filter change with the writes. Run by name alone, and only on a
-       netlist with delays (``make case-config-timing``).
+       receiver's stop filter change with the writes. Then ``HOLD_LAPSE`` is written
+       1,000 times to 0 just after a status with ``hold = 1`` on both receivers, so that
+       each write ends both holds (0 breaks the rule of Hold rules on purpose, so that a
+       write need not wait 53 ticks). Run by name alone, and only on a netlist with
+       delays (``make case-config-timing``).
      - Every pair leaves once the hold ends, and no timing check fails after ``por_n``
        outside the synchronizer first stages, the reset synchronizers and the register
        port's flops.
-     - On release 2.1's netlist with slow-corner delays, 6 setup checks in
+     - On release 2.1's netlist with slow-corner delays, 8 setup checks: 6 in
        ``u_ring_tx`` and the pair FIFO (``pair_read_pointer``, ``txu_data``,
-       ``cnt_gray``)
+       ``cnt_gray``) and 2 in ``u_ring_rxd.silent_ticks``
    * - ``retire_held``
      - ``txu`` held by the upstream neighbour's status and the pair TX FIFO above 205
        words, so that the pair unit cannot send. Twelve events are matched at once as
@@ -939,8 +942,9 @@ and the SDF of both final netlists, and runs the case on each with the slow corn
 delays. On release 2.2's netlist no timing check fails outside the places that are
 asynchronous by design (the same rule as the stop-and-restart runs on the netlist), and
 it also passes with fast-corner delays. On release 2.1's, writes of ``CTRL.collection``
-close to a ``clk_tx`` edge fail 6 setup checks in the transmit lanes, and the target
-requires a failure there. The writes of ``NODE`` hit no timing check on either netlist
+close to a ``clk_tx`` edge fail 6 setup checks in the transmit lanes and writes of
+``HOLD_LAPSE`` fail 2 in the ``rxd`` receiver's count of silent ticks, and the target
+requires a failure in each. The writes of ``NODE`` hit no timing check on either netlist
 in this run, because the receiver's filter feeds its flops only in the cycle of a good
 status, so that part of the crossing is shown by sign-off's crossing check on the
 synthesized netlist alone, where every new crossing must be one of the listed schemes,

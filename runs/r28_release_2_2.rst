@@ -83,8 +83,9 @@ configuration cases, which a simulation without delays cannot make fail.
        ``CTRL.collection``, ``MATCH_LIMIT``, ``RETENTION`` and ``LINK_ALLOW`` to the
        lanes; the crossing check passes them as synchronizers and qualified data.
      - ``config_writes``, ``collection``, ``config_timing``
-     - the first two pass on release 2.1 without delays; ``config_timing`` fails 6
-       setup checks in ``u_ring_tx`` on release 2.1's netlist with delays (run r32)
+     - the first two pass on release 2.1 without delays; ``config_timing`` fails 8
+       setup checks in ``u_ring_tx`` and ``u_ring_rxd`` on release 2.1's netlist with
+       delays (run r32)
    * - A received packet published behind a stopped receive clock
      - Found with the sweep repair: ``ring_rx`` stepped its published pointer an edge
        or more after the commit. It now publishes at the commit edge and drops and
@@ -315,32 +316,36 @@ Configuration crossings on the netlists
 ---------------------------------------
 
 The two configuration cases pass on release 2.1's RTL, since a simulation without delays
-never samples a value while it changes. Run r32 (commit fabd9b9, ``make
+never samples a value while it changes. Run r32 (commit 206ff79, ``make
 case-config-timing`` on the working build) ran the case ``config_timing``, 600 writes of
-``CTRL.collection`` and ``NODE`` at random phases of ``clk_tx`` and ``clk_rxu``, on the
-final netlists of both releases with the slow corner's delays. Release 2.1's layout was
+``CTRL.collection`` and ``NODE`` at random phases of ``clk_tx`` and ``clk_rxu`` and 1,000
+writes of ``HOLD_LAPSE`` that end a hold on both receivers, on the final netlists of both
+releases with the slow corner's delays. Release 2.1's layout was
 built from its commit with sums equal to run r26's, and its SDF written by its own flow.
 
 .. code-block:: text
 
-   release 2.2: timing checks: 384 before por_n rose, 112 at synchronizer first stages,
+   release 2.2: timing checks: 384 before por_n rose, 411 at synchronizer first stages,
                 0 at reset synchronizers, 0 at register port flops, 0 elsewhere
    release 2.1: timing check: ... u_ring_tx.pair_read_pointer[7]$_DFFE_PP_ ... $setup
                 timing check: ... u_ring_tx.cnt_gray[79]$_DFFE_PP0P_ ... $setup
                 timing check: ... u_ring_tx.txu_data[29]$_DFF_PP1_ ... $setup
-                timing checks: 529 before por_n rose, 76 at synchronizer first stages,
-                0 at reset synchronizers, 0 at register port flops, 6 elsewhere
+                timing check: ... u_ring_rxd.silent_ticks[2]$_DFFE_PP_ ... $setup
+                timing checks: 529 before por_n rose, 232 at synchronizer first stages,
+                0 at reset synchronizers, 0 at register port flops, 8 elsewhere
 
 In release 2.1 ``CTRL.collection`` reaches the lane's pair send decision and the hold
 tick count in every ``clk_tx`` cycle, and writes close to an edge fail the setup checks of
-the flops behind them and of the pair FIFO's address. Release 2.2's lanes take the value
+the flops behind them and of the pair FIFO's address. ``HOLD_LAPSE`` reaches each
+receiver's lapse compare in every cycle, and two writes failed the setup checks of
+``u_ring_rxd.silent_ticks``. Release 2.2's lanes take the value
 from the handshake's copy, and the case also passed with fast-corner delays. The writes
 of ``NODE`` failed no timing check on either netlist: the receiver's stop filter feeds its
-flops only in the cycle of a good status, and the hits in 300 writes are too few. That
-part rests on the crossing check of runs r30 and r31.
+flops only in the cycle of a good status, and 300 writes gave no hit. That part rests on
+the crossing check of runs r30 and r31.
 
-Run r30 predates the target, which ``make signoff`` now runs after the mutant cases. ``make ci`` passed 19 of 19 steps again
-in a clean clone at commit fabd9b9, in 8 minutes.
+Run r30 predates the target, which ``make signoff`` now runs after the mutant cases. ``make
+ci`` passed 19 of 19 steps again in a clean clone at commit fabd9b9, and at 206ff79.
 
 Not run
 -------

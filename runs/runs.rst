@@ -486,7 +486,7 @@ utilization of cells and macros over the core less the keep-out.
    * - r28_release_2_2 (r32)
      - 22c464d
      - config_timing on both releases' final netlists with slow-corner delays: passes on
-       2.2, 6 setup checks fail on 2.1
+       2.2, 8 setup checks fail on 2.1 (lanes and rxd receiver)
      - -
      - -
      - -
