@@ -277,11 +277,11 @@ second access.
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. Unmapped addresses read as zero and
-ignore writes. Every register and counter is reset by ``por_n`` only, so a domain reset
-or a clock stop changes no register. Bits not listed read as zero, and no register
-uses write data above bit 15. Counters are 32 bits, read-only, wrapping, and count by
-one per item.
+Addresses are byte addresses of 32-bit registers. An address that is not a multiple of 4
+is unmapped. Unmapped addresses read as zero and ignore writes. Every register and
+counter is reset by ``por_n`` only, so a domain reset or a clock stop changes no
+register. Bits not listed read as zero, and no register uses write data above bit 15.
+Counters are 32 bits, read-only, wrapping, and count by one per item.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -824,12 +824,13 @@ its K flag set and a value other than 0xBC. The byte lane in which it appears be
 the top lane: each aligned word is that byte and the bytes below it in the same received
 word, followed by the bytes above it in the next received word. A packet-start K that
 later appears in another lane re-aligns the receiver, drops the packet in progress and
-counts one frame error. The first alignment after a reset counts none. Every byte
-before the new start K is still judged in the old lane for the errors below, so an error
-in the last word before a re-alignment, or in a word that the new start K cuts short,
-counts besides the re-alignment. The K flag of the new start belongs to the new packet
-and is no error of the word that it cuts. A packet that starts before the new start K is
-dropped by the re-alignment, and its room is not judged.
+counts one frame error, and the packet that it starts is received. The first alignment
+after a reset counts none. Every byte before the new start K is still judged in the old
+lane for the errors below, so an error in the last word before a re-alignment, or in a
+word that the new start K cuts short, counts besides the re-alignment. The K flag of the
+new start belongs to the new packet and is no error of the word that it cuts. A packet
+that starts before the new start K is dropped by the re-alignment, and its room is not
+judged.
 
 A packet is written into the receive FIFO only when it is complete and its CRC is good,
 and status packets are taken by the receiver and never written. A packet is committed,
@@ -885,9 +886,15 @@ which the downstream neighbour's ``txu`` feeds. ``hold`` is 1 while that fill is
 above 80 % of its FIFO, which is 410 of 512 words for the coincidence FIFO and 205 of
 256 for the pair FIFO. The thresholds are judged on the core's count of the fill
 (words committed by the core less words whose sending the core has seen), which is
-never below the true fill, and ``fill`` is the lane's own count, which may trail it by
-a few words. A lane also takes a FIFO whose ``fill`` is at or below 10 % as below 80 %,
-which matters only while ``clk_core`` is stopped.
+never below the true fill. ``fill`` is the lane's own count, the words whose commit it
+has seen less the packets that have left, taken 2 ``clk_tx`` cycles before the status
+packet's first word is driven. As that word is driven it is at most 14 words of the pair
+FIFO, or 10 of the coincidence FIFO, below the true fill (the words of one packet that
+the core has committed and not yet passed on, which it does at one word per cycle, and
+the words passed on in the last 8 core cycles), and at most 10 or 4 words above it
+(packets that left the FIFO at the last two edges). A lane also takes a FIFO whose
+``fill`` is at or below 10 % as below 80 %, which matters only while ``clk_core`` is
+stopped.
 
 A lane sends a status packet:
 
@@ -968,15 +975,17 @@ From release 1.1 the transmit lanes apply this rule themselves, so it holds whet
   FIFOs.
 * A core reset keeps a local stop that was in force while either TX FIFO holds more
   than 10 %, and the usual hysteresis applies once the core is out of reset.
-* A ``clk_tx`` reset loses the relayed stop. If one was in force, the status packets
-  after the reset carry ``stop = 1``, its ``stop_node`` and ``stop_hops = 0`` until the
-  first status received on ``rxu`` after the reset is taken, or for at most 205 ticks.
-  Such fields set, refresh and clear nothing at the receiver, so the downstream nodes
-  keep their own relayed stop and lapse it by their own count. A status received while
-  ``clk_tx`` was stopped or in reset is never taken, and neither is one that the reset
-  catches before the lanes have taken it. This needs ``rst_tx_n`` low for at least 4
-  ``clk_rxu`` and 1 ``clk_tx`` cycles with ``clk_tx`` running (about 64 ns); after a
-  shorter reset a status received in the 4 ``clk_rxu`` cycles before it may be taken.
+* A ``clk_tx`` reset keeps a relayed stop in force without its refreshes. The status
+  packets after the reset carry ``stop = 1``, its ``stop_node`` and ``stop_hops = 0``,
+  and ``STATUS.ring_stop``, acquisition and ``STOP_TICKS`` follow it, until the first
+  status received on ``rxu`` after the reset is taken or the stop lapses, at most 205
+  ticks after its last refresh. Such fields set, refresh and clear nothing at the
+  receiver, so the downstream nodes keep their own relayed stop and lapse it by their
+  own count. A status received while ``clk_tx`` was stopped or in reset is never
+  taken, and neither is one that the reset catches before the lanes have taken it.
+  This needs ``rst_tx_n`` low for at least 4 ``clk_rxu`` and 1 ``clk_tx`` cycles with
+  ``clk_tx`` running (about 64 ns); after a shorter reset a status received in the 4
+  ``clk_rxu`` cycles before it may be taken.
 * A status received on ``rxu`` before a loss of lock is never taken after the lock
   returns, also one that the lanes had not yet taken when the lock was lost.
 * Only a status that sets, refreshes or clears by the rule is passed on to the lanes,
@@ -1006,11 +1015,11 @@ cycles.
 Time and age
 ------------
 
-The 16-bit event time repeats every 4.096 us, so every event and packet also carries
-an age in 64 ns units, saturating at 63, counted from the event's arrival at its own
-sensor port, which is the first cycle in which its beat 0 is offered (``sns_valid`` and
-``sns_first`` high), whether or not ``sns_ready`` is high. The front-end latency is the same in every module, so ages of different
-modules compare.
+The 16-bit event time repeats every 4.096 us, so every event and packet also carries an
+age in 64 ns units, saturating at 63, counted from the event's arrival at its own sensor
+port, which is the first cycle in which its beat 0 is offered (``sns_valid`` and
+``sns_first`` high), whether or not ``sns_ready`` is high. The front-end latency is the
+same in every module, so ages of different modules compare.
 
 The core keeps a time base that adds 25 per cycle modulo 192 and ticks when it wraps,
 exactly every 64 ns. ``clk_tx`` keeps one that ticks every 5 cycles. Both are reset by
@@ -1040,6 +1049,19 @@ history at the retention age and ends as ``EV_STALE``. The block writes such an 
 into the input buffer only at the next edge, which a stop of ``clk_sns`` under the reset
 can delay without limit. Every other accepted event reaches the core with its waits
 measured, whatever the sensor clock does after its beat 11.
+
+Each part is counted in whole ticks of its own time base, and a count over an interval
+lies within one tick of it either way. No count takes in up to one ``clk_sns`` cycle at
+the port, the cycles from the transfer of beat 11 to the core's record of the published
+event (1 ``clk_sns`` and 2 core cycles to 2 and 4), from the build of a packet to its
+write into the TX FIFO (up to 3 core cycles), or from the lane's choice to the pins (up
+to 2 ``clk_tx`` cycles). The residence starts 1 to 4 core cycles before the write,
+because the lane's stamp is the core's synchronized copy of the ``clk_tx`` time base. At
+the nominal clock rates the age of a coincidence packet or CDP built by this node, as
+sent, less ``LINK_ALLOW`` and below 63, therefore lies at most 4.65 ticks below and at
+most 3.10 ticks above the time from the first offer of beat 0 to the packet's first word
+on the pins, in 64 ns ticks. A true pair carries the larger of its own event's age,
+counted in the same way, and the age with which its CDP arrived.
 
 ``MATCH_LIMIT`` and ``RETENTION`` are at most 54 units (3.456 us), so two times that
 are compared are never more than 3.5 us apart and the 16-bit time never aliases.
@@ -1081,6 +1103,16 @@ The lookup makes no age check. The lane that sent the packet has dropped it if i
 with ``LINK_ALLOW`` included, exceeded ``MATCH_LIMIT``, and its wait in the receive
 FIFO is not counted (see Time and age).
 
+A coincidence packet is committed at the ``clk_rxu`` edge after the edge that samples
+its last word, or at the second when its start K arrived in the top byte lane (see
+Receiving). When its receive FIFO holds no earlier packet, no CDP addressed here is
+taken ahead of it (see Contention), and no drain or index sweep runs, its two bins are
+read at the 5th or 6th rising edge of ``clk_core`` after the commit edge, and its tag,
+which owns the event at a first match and passes the record to the pair unit, lands 3
+core cycles later, at the 8th or 9th. The later edges apply when the commit edge comes
+too close before a core edge for the synchronizer to take it. The Contention rows count
+from these two edges.
+
 Roles
 ~~~~~
 
@@ -1100,6 +1132,10 @@ the pair unit takes to handle them. A holder whose first match comes at or after
 age never times out and sends no CDP of its own. Unless a CDP joins it, it closes as
 holder timed out (``EV_TIMEOUT``), or as closed by drain in a drain. Outside a drain, a
 holder matched before that age and not joined by then always sends its time-out CDP.
+A write of ``HOLD_TIMEOUT`` applies to every holder that has not yet timed out. One
+whose age has already passed the new value times out at once, when the history has
+passed the older events, if its first match came before the new value, and otherwise
+never times out.
 
 Joining a CDP
 ~~~~~~~~~~~~~
@@ -1108,7 +1144,8 @@ A CDP received on ``rxd`` with ``dst_node`` other than ``NODE`` is forwarded on 
 and so is every true pair. Packets of other types that arrive on ``rxd`` are dropped
 without a count. A CDP addressed to this node is looked up by ``dst_time`` through the
 bin index and must find a live event whose time equals ``dst_time`` exactly, or it
-counts as ``CDP_NO_EVENT``. The event's state then decides:
+counts as ``CDP_NO_EVENT``. The event's state then decides, by the first row that
+applies:
 
 .. list-table::
    :header-rows: 1
@@ -1116,6 +1153,8 @@ counts as ``CDP_NO_EVENT``. The event's state then decides:
 
    * - State of the event
      - Result of the CDP
+   * - Already joined
+     - Dropped, counted in ``CDP_DUPLICATE``.
    * - No role (unowned), CDP from any node
      - Joined: a true pair is sent on ``txu`` and the event becomes joined.
    * - Holder, CDP from its partner (the node and event time that made it holder)
@@ -1127,8 +1166,6 @@ counts as ``CDP_NO_EVENT``. The event's state then decides:
      - Dropped by the crossing rule, counted only in ``CDP_CROSSED``.
    * - Sender, holder or timed out, CDP from another node or event
      - Dropped, counted only in ``CDP_CROSSED``.
-   * - Already joined
-     - Dropped, counted in ``CDP_DUPLICATE``.
 
 A CDP that joins an unowned event makes it owned, so later coincidence matches of it
 count as multiples. An event with a role joins only its partner's CDP. Without that
@@ -1230,14 +1267,17 @@ kind at the first edge of its clock at which the reset is in effect.
        packet-start K from then on sets the alignment and is received.
    * - ``rst_tx_n``
      - The packet being sent, and one whose last word was on the pins when the reset
-       was asserted, stay in the FIFO. Both outputs idle at once. From release 1.1 the
-       relayed stop is lost (see Ring stop).
-     - Both TX FIFOs. Packets committed by the core stay. The local stop.
+       was asserted, stay in the FIFO. Both outputs idle at once.
+     - Both TX FIFOs. Packets committed by the core stay. The local stop. From
+       release 1.1 a relayed stop, kept in force without its refreshes until the
+       first status taken after the reset or its lapse (see Ring stop).
      - Idle is sent until the third rising edge, then a status packet on each lane.
        Coincidence packets and CDPs that were in the FIFOs at that edge, as published
        to the lane, are dropped (``TX*_RESET_DROP``), and so is one of which only
-       some words were published then. True pairs are sent, a cut one again whole
-       (``TXU_RESENT``).
+       some words were published then. Each lane drops them at about one packet per
+       5 ``clk_tx`` cycles, so a full coincidence TX FIFO (256 packets) takes about
+       16.4 us, with the local stop in force until the fills are below 10 %. True
+       pairs are sent, a cut one again whole (``TXU_RESENT``).
    * - ``rst_core_n``
      - Events in the estimator, live in the history or retired with their outcome not
        yet counted (``EV_RESET_LOST``), lookups, the pair unit and every packet not yet
@@ -1333,13 +1373,14 @@ once the FIFO drains, or at once when ``rst_core_n`` is asserted. The stop field
 the ring stop rule for a stopped core (see Ring stop): a local stop in force at the
 drain is sent until both TX FIFOs are at or below 10 %, and stops from ``rxu`` are
 relayed and lapse. In release 1.0 the stop fields keep the values of the moment the
-clock stopped until the core runs again. When ``pm_stop_req`` falls,
-``pm_stop_ack`` falls within 4 core cycles, packets in the receive FIFOs are flushed and
-counted, and the block resumes. If ``pm_stop_req`` falls before ``pm_stop_ack`` rises,
-the drain stops where it is and the block resumes, flushing the receive FIFOs first if
-step 3 had stopped reading them. If ``pm_stop_req`` is still high when the core leaves
-reset, the block drains again, finds itself empty, and raises ``pm_stop_ack``. Register
-accesses are served throughout.
+clock stopped until the core runs again. When ``pm_stop_req`` falls, ``pm_stop_ack``
+falls within 4 core cycles, packets in the receive FIFOs are flushed and counted, and
+the block resumes. Because the request is synchronized, ``pm_stop_ack`` can still rise
+up to 2 core cycles after ``pm_stop_req`` falls, and it then falls within 4 cycles. If
+``pm_stop_req`` falls before ``pm_stop_ack`` rises, the drain stops where it is and the
+block resumes, flushing the receive FIFOs first if step 3 had stopped reading them. If
+``pm_stop_req`` is still high when the core leaves reset, the block drains again, finds
+itself empty, and raises ``pm_stop_ack``. Register accesses are served throughout.
 
 Contention
 ----------
@@ -1394,9 +1435,12 @@ These are the places where two requests can meet on one address or resource.
        or sends uses either all old or all new values of these. ``NODE`` and
        ``HOLD_LAPSE`` reach the receivers with the latency given under Configuration.
    * - A first match or a CDP addressed here while the pair unit is full
-     - When the lookup finds its event and the pair unit has no room for the record,
-       the match or CDP is dropped and counted in ``MATCH_BUSY``, and the event keeps
-       its state. A later packet may still own the event, and a later CDP join it.
+     - The pair unit holds 8 records of first matches and joins, the one it is
+       handling included, and builds one CDP or true pair at a time, so a burst of first
+       matches can fill it while both lanes are free. When the lookup finds its event
+       and the pair unit has no room for the record, the match or CDP is dropped and
+       counted in ``MATCH_BUSY``, and the event keeps its state. A later packet may
+       still own the event, and a later CDP join it.
    * - Own and forwarded coincidence packets on the ``txd`` FIFO
      - The own packet is written first. A forwarded packet waits in a one-packet
        buffer while the write port is busy. It is dropped (``CO_FWD_DROP``) when that
