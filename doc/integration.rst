@@ -199,11 +199,14 @@ What changes in behaviour:
   drained to 10 %. Release 1.0 sends the stop fields of the moment the clock stopped.
 * A core reset keeps the local stop while either TX FIFO holds more than 10 %.
   Release 1.0 clears it.
-* A ``clk_tx`` reset loses the relayed stop. If one was in force, the status packets
-  after the reset carry ``stop = 1`` with ``stop_hops = 0`` until the next status from
-  ``rxu`` is taken, which leaves the downstream nodes' own stop as it is. For this,
-  ``rst_tx_n`` must be low for at least 4 ``clk_rxu`` and 1 ``clk_tx`` cycles with
-  ``clk_tx`` running (about 64 ns). ``NODE`` is now also read in ``clk_rxu``, which
+* A ``clk_tx`` reset keeps a relayed stop in force without its refreshes. The status
+  packets after the reset carry ``stop = 1``, its ``stop_node`` and ``stop_hops = 0``,
+  and ``STATUS.ring_stop``, acquisition and ``STOP_TICKS`` follow it, until the next
+  status from ``rxu`` is taken or the stop lapses, at most 205 ticks after its last
+  refresh. Such fields leave the downstream nodes' own stop as it is. A status that the
+  reset catches before the lanes take it is never taken, for which ``rst_tx_n`` must be
+  low for at least 4 ``clk_rxu`` and 1 ``clk_tx`` cycles with ``clk_tx`` running (about
+  64 ns). ``NODE`` is now also read in ``clk_rxu``, which
   release 1.1 leaves to the rule that already applies to it (written only while
   acquisition is inactive and both lanes are idle). From release 2.2 it reaches the
   receiver through a handshake (see Release 2.2).
@@ -710,15 +713,14 @@ Delivered views
      - clocks, port budgets and exceptions
      - ``func``, ``shift``
 
-``make all`` builds every view of release 1.1 from the ECO's routed database in
-``build/eco/final``. The timing views
-are written one corner to a session of the router, because with several corners
-loaded the fast view takes the slow corner's clock-to-output delays and hides hold
-misses at the next level. The kit's extraction rules hold one process model, so
-the three SPEF files carry the same parasitics. The SDC views are written out in
-full and source no file. Their port budgets refer to the clock pin of one
-register of each clock, the one nearest that clock's mean arrival, so they are
-read with the netlist view.
+``make all`` builds every view of release 2.2 from the flow's routed database in
+``build/flow/final``. The timing views are written one corner to a session of the
+router, because with several corners loaded the fast view takes the slow corner's
+clock-to-output delays and hides hold misses at the next level. The kit's extraction
+rules hold one process model, so the three SPEF files carry the same parasitics. The
+SDC views are written out in full and source no file. Their port budgets refer to the
+clock pin of one register of each clock, the one nearest that clock's mean arrival, so
+they are read with the netlist view.
 
 ``make check-views`` reads each view back as the chip does and fails on any
 fault. It holds the LEF to the pins by edge and layer above, the supply pins to
