@@ -1040,3 +1040,12 @@ The survivors are ``ring_tx.sv`` bit 3 of ``pair_resend_distance`` and ``sync_bi
 ``u_tx_fifo_pair.u_read_sync`` never reset, as in release 2.1's draw, the pair unit's
 holder count bit 8 and the divider valid, argued above, and ``history.sv``
 ``timeout_waiting``, argued in Surviving mutants.
+
+Some statements of the interface specification are derived from the RTL, and no check
+of the testbench holds them: the edges of a lookup's bin read and tag (Lookup), the
+rate at which the lanes drop old packets after a ``clk_tx`` reset (Resets), the bounds
+of a status packet's ``fill`` (Status packets), the pair unit's 8 records (Contention)
+and the effect of a ``HOLD_TIMEOUT`` write on a holder past the new value (Roles). The
+bound of an age as sent (Time and age) is the window to which the model holds own
+coincidence packets and CDPs, from below in every run and from above in the runs at
+nominal clock rates.
