@@ -879,22 +879,22 @@ acquisition follows a ring stop.
 Status packets
 ~~~~~~~~~~~~~~
 
-Both lanes send status packets. The status sent on ``txu`` carries in ``fill`` the
-fill in words of this node's coincidence TX FIFO, which the upstream neighbour's
-``txd`` feeds. The status sent on ``txd`` carries the fill of this node's pair TX FIFO,
-which the downstream neighbour's ``txu`` feeds. ``hold`` is 1 while that fill is at or
-above 80 % of its FIFO, which is 410 of 512 words for the coincidence FIFO and 205 of
-256 for the pair FIFO. The thresholds are judged on the core's count of the fill
-(words committed by the core less words whose sending the core has seen), which is
-never below the true fill. ``fill`` is the lane's own count, the words whose commit it
-has seen less the packets that have left, taken 2 ``clk_tx`` cycles before the status
-packet's first word is driven. As that word is driven it is at most 14 words of the pair
-FIFO, or 10 of the coincidence FIFO, below the true fill (the words of one packet that
-the core has committed and not yet passed on, which it does at one word per cycle, and
-the words passed on in the last 8 core cycles), and at most 10 or 4 words above it
-(packets that left the FIFO at the last two edges). A lane also takes a FIFO whose
-``fill`` is at or below 10 % as below 80 %, which matters only while ``clk_core`` is
-stopped.
+Both lanes send status packets. The status sent on ``txu`` carries in ``fill`` the fill
+in words of this node's coincidence TX FIFO, which the upstream neighbour's ``txd``
+feeds. The status sent on ``txd`` carries the fill of this node's pair TX FIFO, which
+the downstream neighbour's ``txu`` feeds. ``hold`` is 1 while that fill is at or above
+80 % of its FIFO, which is 410 of 512 words for the coincidence FIFO and 205 of 256 for
+the pair FIFO. The thresholds are judged on the core's count of the fill (words
+committed by the core less words whose sending the core has seen), which is never below
+the true fill. ``fill`` is the lane's own count, the words whose commit it has seen less
+the packets that have left, taken 2 ``clk_tx`` cycles before the status packet's first
+word is driven. As that word is driven, at the nominal clock rates, it is at most 14
+words of the pair FIFO, or 10 of the coincidence FIFO, below the true fill (the words of
+one packet that the core has committed and not yet passed on, which it does at one word
+per cycle, and the words passed on in the last 8 core cycles), and at most 10 or 4 words
+above it (packets that left the FIFO at the last two edges). A lane also takes a FIFO
+whose ``fill`` is at or below 10 % as below 80 %, which matters only while ``clk_core``
+is stopped.
 
 A lane sends a status packet:
 
