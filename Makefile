@@ -7,6 +7,7 @@ include scripts/views.mk
 include eco/eco.mk
 include scripts/power.mk
 include scripts/releases.mk
+include scripts/probe.mk
 
 SIGNOFF_CONFIG := signoff/manadora_cep.toml
 SIGNOFF_JOBS   ?= 8
