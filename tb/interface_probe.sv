@@ -9,7 +9,8 @@
 //    not counted.
 //  * Status fill: the fill field of each status packet that a lane starts, less the true fill
 //    (committed words less the lane's committed read pointer) just after the edge that
-//    drives the word, only while clk_tx and clk_core run at their nominal periods.
+//    drives the word, apart for the times when clk_tx and clk_core run at their nominal
+//    periods and for the others.
 //  * Drops: clk_tx cycles between consecutive drops of one lane.
 module interface_probe;
   // lookup edges
@@ -65,33 +66,35 @@ module interface_probe;
     return tx_period > 12.79 && tx_period < 12.81 && core_period > 8.32 && core_period < 8.34;
   endfunction
 
-  // status fill against the true fill
-  int pair_low = 1000, pair_high = -1000, pair_count;
-  int coin_low = 1000, coin_high = -1000, coin_count;
+  // status fill against the true fill, at nominal periods (index 0) and at others (index 1)
+  int pair_low[2] = '{1000, 1000}, pair_high[2] = '{-1000, -1000}, pair_count[2];
+  int coin_low[2] = '{1000, 1000}, coin_high[2] = '{-1000, -1000}, coin_count[2];
 
   always @(posedge tb_manadora_cep.dut.clk_tx) begin
-    int field, true_fill;
-    if (nominal() && tb_manadora_cep.dut.u_ring_tx.srst_n && tb_manadora_cep.dut.u_tx_fifo_pair.srst_n
+    int field, true_fill, k;
+    k = nominal() ? 0 : 1;
+    if (tb_manadora_cep.dut.u_ring_tx.srst_n && tb_manadora_cep.dut.u_tx_fifo_pair.srst_n
         && tb_manadora_cep.dut.u_ring_tx.txd_status_start) begin
       field = tb_manadora_cep.dut.u_ring_tx.pair_fill;
       #0.001;
       true_fill = 9'(tb_manadora_cep.dut.u_tx_fifo_pair.commit_pointer - tb_manadora_cep.dut.u_ring_tx.pair_commit);
-      pair_count++;
-      if (field - true_fill < pair_low) pair_low = field - true_fill;
-      if (field - true_fill > pair_high) pair_high = field - true_fill;
+      pair_count[k]++;
+      if (field - true_fill < pair_low[k]) pair_low[k] = field - true_fill;
+      if (field - true_fill > pair_high[k]) pair_high[k] = field - true_fill;
     end
   end
 
   always @(posedge tb_manadora_cep.dut.clk_tx) begin
-    int field, true_fill;
-    if (nominal() && tb_manadora_cep.dut.u_ring_tx.srst_n && tb_manadora_cep.dut.u_tx_fifo_coin.srst_n
+    int field, true_fill, k;
+    k = nominal() ? 0 : 1;
+    if (tb_manadora_cep.dut.u_ring_tx.srst_n && tb_manadora_cep.dut.u_tx_fifo_coin.srst_n
         && tb_manadora_cep.dut.u_ring_tx.txu_status_start) begin
       field = tb_manadora_cep.dut.u_ring_tx.coin_fill;
       #0.001;
       true_fill = 10'(tb_manadora_cep.dut.u_tx_fifo_coin.commit_pointer - tb_manadora_cep.dut.u_ring_tx.coin_commit);
-      coin_count++;
-      if (field - true_fill < coin_low) coin_low = field - true_fill;
-      if (field - true_fill > coin_high) coin_high = field - true_fill;
+      coin_count[k]++;
+      if (field - true_fill < coin_low[k]) coin_low[k] = field - true_fill;
+      if (field - true_fill > coin_high[k]) coin_high[k] = field - true_fill;
     end
   end
 
@@ -116,14 +119,20 @@ module interface_probe;
       if (e0_edges[i] != 0)
         $display("PROBE lookup: E0 at core edge %0d after the commit for %0d packets", i, e0_edges[i]);
     $display("PROBE lookup: %0d packets not counted", lookups_skipped);
-    if (pair_count > 0)
-      $display("PROBE fill: pair field less true fill %0d to %0d over %0d status packets", pair_low, pair_high, pair_count);
-    else
-      $display("PROBE fill: pair no status packet at nominal periods");
-    if (coin_count > 0)
-      $display("PROBE fill: coincidence field less true fill %0d to %0d over %0d status packets", coin_low, coin_high, coin_count);
-    else
-      $display("PROBE fill: coincidence no status packet at nominal periods");
+    for (int k = 0; k < 2; k++) begin
+      string periods;
+      periods = k == 0 ? "nominal" : "other";
+      if (pair_count[k] > 0)
+        $display("PROBE fill: pair field less true fill %0d to %0d over %0d status packets at %s periods",
+                 pair_low[k], pair_high[k], pair_count[k], periods);
+      else
+        $display("PROBE fill: pair no status packet at %s periods", periods);
+      if (coin_count[k] > 0)
+        $display("PROBE fill: coincidence field less true fill %0d to %0d over %0d status packets at %s periods",
+                 coin_low[k], coin_high[k], coin_count[k], periods);
+      else
+        $display("PROBE fill: coincidence no status packet at %s periods", periods);
+    end
     for (int i = 1; i < 12; i++)
       if (coin_apart[i] != 0 || pair_apart[i] != 0)
         $display("PROBE drops: %0d cycles apart, coincidence lane %0d, pair lane %0d", i, coin_apart[i], pair_apart[i]);
