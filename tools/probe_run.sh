@@ -1,6 +1,7 @@
 #!/bin/sh
 # One run of the testbench (such as "flow") in Poppy on the RTL, with tb/interface_probe.sv bound
-# into a copy of the testbench top. The log is WORK/RUN.log and the probe's lines WORK/RUN.probe.
+# into a copy of the testbench top. The log is WORK/RUN.log and the probe's lines WORK/RUN.probe;
+# every file of a run is named by the run, so that runs share WORK side by side.
 # Exits 0 when the run passes and the probe printed its end line, 1 when the run fails, and 2
 # when it cannot run or the probe's lines are missing. PROBE_FILE gives another probe source,
 # for the bad input.
@@ -21,20 +22,20 @@ probe=${PROBE_FILE:-tb/interface_probe.sv}
 [ -f "$probe" ] || { echo "no probe $probe" >&2; exit 2; }
 top=tb/tb_manadora_cep.sv
 grep -q '^endmodule' "$top" || { echo "no endmodule in $top" >&2; exit 2; }
-sed 's/^endmodule/  interface_probe probe ();\nendmodule/' "$top" > "$work/tb_probe_top.sv"
+sed 's/^endmodule/  interface_probe probe ();\nendmodule/' "$top" > "$work/$run.top.sv"
 
-tools/kit_models.sh > "$work/files.f" || exit 2
+tools/kit_models.sh > "$work/$run.files.f" || exit 2
 python3 -c '
 import json
 d = json.load(open("design.json"))
 print("\n".join(d["files"]))
 print("\n".join(f for f in d["bench"]["files"] if not f.endswith("tb_manadora_cep.sv")))
-' >> "$work/files.f"
-printf '%s\n' "$probe" "$work/tb_probe_top.sv" >> "$work/files.f"
+' >> "$work/$run.files.f"
+printf '%s\n' "$probe" "$work/$run.top.sv" >> "$work/$run.files.f"
 period=$(python3 -c 'import json; print("%g" % json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 status=0
-timeout 1800 poppy sim -f "$work/files.f" --top tb_manadora_cep --timescale 1ns/1ps -nospecify \
+timeout 1800 poppy sim -f "$work/$run.files.f" --top tb_manadora_cep --timescale 1ns/1ps -nospecify \
     "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
 grep '^PROBE' "$log" > "$work/$run.probe" || true
 if [ $status -ne 0 ] || [ "$(grep -c '^BENCH PASS' "$log")" -ne 1 ] || grep -q '^BENCH FAIL' "$log"; then
