@@ -1045,7 +1045,13 @@ Some statements of the interface specification are derived from the RTL, and no 
 of the testbench holds them: the edges of a lookup's bin read and tag (Lookup), the
 rate at which the lanes drop old packets after a ``clk_tx`` reset (Resets), the bounds
 of a status packet's ``fill`` (Status packets), the pair unit's 8 records (Contention)
-and the effect of a ``HOLD_TIMEOUT`` write on a holder past the new value (Roles). The
+and the effect of a ``HOLD_TIMEOUT`` write on a holder past the new value (Roles).
+``make probe-interface`` measures the first three in every bench run and judges nothing
+(run r33, ``runs/r33_interface_figures.rst``): 1,550 lookups took E0 at the 4th core edge
+after their commit, the fill field lay from 9 words below to 6 above the true
+fill (pair) and from 6 below to 2 above (coincidence) at nominal periods, and a lane's drops came at least
+5 cycles apart. The simulation has no delays, so the later edges that the interface
+allows near a core edge were not seen. The
 bound of an age as sent (Time and age) is the window to which the model holds own
 coincidence packets and CDPs, from below in every run and from above in the runs at
 nominal clock rates.

@@ -493,3 +493,61 @@ utilization of cells and macros over the core less the keep-out.
      - -
      - -
      - -
+   * - r33_interface_figures (probe outside the repository)
+     - 22c464d
+     - eleven bench runs with a probe of the interface figures: the coincidence fill
+       trailed the true fill by 14 words with ``clk_tx`` at a third of its rate, so the
+       bounds are stated at nominal rates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r33_interface_figures (first ``make probe-interface``)
+     - 22c464d
+     - FAIL: 2 of 12 runs could not read their sources, the runs sharing one file list
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r33_interface_figures (r33)
+     - 22c464d
+     - ``make probe-interface`` at cd31ffd: 12 of 12 runs, lookups E0 at core edge 4,
+       fill -9..+6 and -6..+2 words at nominal rates, drops at least 5 cycles apart; the
+       bad input exits 2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r33_interface_figures (``make ci`` at 80c79c9)
+     - 22c464d
+     - FAIL: started without ``FLOW_HOME``, 11 layout steps failed, 8 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r33_interface_figures (``make ci`` at 2c45b51)
+     - 22c464d
+     - FAIL: 19 of 19 steps, the clone deleted and laid anew under the running checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r33_interface_figures (``make ci`` at 2c567e0 and cd31ffd)
+     - 22c464d
+     - 19 of 19 steps passed in a clean clone with an empty HOME, about 8 minutes each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
